@@ -1,0 +1,693 @@
+==========================================
+Tunnel Egress Engine Interface
+==========================================
+
+.. ---------------------------------------------------------------------------
+.. interface.rst : behaviour at the pins and registers
+.. ---------------------------------------------------------------------------
+
+1 Function
+==========
+
+The engine connects four network ports to four host ports, all gigabit
+RGMII. A frame received on network port *n* is a VXLAN or Geneve tunnel
+frame. Its outer headers are removed and its inner frame is sent to one of
+the four host ports, but only when the outer source and VNI hit the endpoint
+table and the tenant, inner source MAC and inner source address hit a binding
+that names the same endpoint. Every other frame received on a network port
+is dropped, counted and offered to the drop log. A frame received on host
+port *n* is sent unchanged out of network port *n*.
+
+A board controller writes the tables, reads the counters and pops the drop
+log through a QSPI register bus.
+
+Every figure that a testbench or the reference model needs is given in this
+document once. Byte and bit numbering follow the network order: byte 0 of a
+frame is the first byte after the SFD, and a multi-byte field is transmitted
+most significant byte first.
+
+2 Pins
+======
+
+Each port uses RXC, RX_CTL, RXD[3:0], TXC, TX_CTL, TXD[3:0] and a PHY reset.
+The pins, banks and I/O standards are given in the following table, which is
+generated together with the constraint file and frozen.
+
+.. include:: pin_table.inc
+
+The top-level ports are listed in the following table.
+
+=================  ====  ======  =================================================
+Port               Dir   Width   Function
+=================  ====  ======  =================================================
+osc_clk            in    1       25 MHz reference for the PLL
+reset_n            in    1       global reset, active low, asynchronous
+irq_n              out   1       interrupt to the controller, active low
+qspi_sck           in    1       QSPI clock, up to 50 MHz
+qspi_cs_n          in    1       QSPI chip select, active low
+qspi_io            inout 4       QSPI data
+net_rxc            in    4       receive clock of network port *n*
+net_rx_ctl         in    4       RX_CTL of network port *n*
+net_rxd            in    16      RXD of network port *n* in bits [4n+3:4n]
+net_txc            out   4       forwarded transmit clock
+net_tx_ctl         out   4       TX_CTL
+net_txd            out   16      TXD, bits [4n+3:4n]
+net_phy_rst_n      out   4       PHY reset, low while the engine is in global reset
+host_*             -     -       the same eleven signals for host port *n*
+=================  ====  ======  =================================================
+
+3 RGMII
+=======
+
+3.1 Receive
+-----------
+
+The receive side follows the RGMII 2.0 timing with the PHY's internal delay
+on RXC. RXD[3:0] carries bits [3:0] of a byte on the rising edge of RXC and
+bits [7:4] on the falling edge. RX_CTL carries RX_DV on the rising edge and
+RX_DV XOR RX_ER on the falling edge. A frame is the run of bytes with RX_DV
+set. The preamble and the SFD (0xD5) are removed, and every byte after the
+SFD, FCS included, is the received frame. A frame without an SFD among its
+first eight bytes is discarded and counted as a runt.
+
+A received frame is good when all of the following hold. Otherwise it is bad
+and the first failing condition in this list is its receive error.
+
+==========  ==========================================================
+Error       Condition
+==========  ==========================================================
+rx_er       RX_ER is asserted in any byte of the frame
+runt        fewer than 64 bytes, FCS included
+oversize    more than 2,000 bytes, FCS included
+fcs         the CRC-32 over all bytes after the SFD is not the residue
+overflow    the frame did not fit the receive FIFO and was truncated
+aborted     the port went down while the frame was being received
+==========  ==========================================================
+
+Between frames, RXD carries the PHY's in-band status on both edges:
+RXD[0] is link up, RXD[2:1] is the speed (2 for 1000 Mb/s) and RXD[3] is
+full duplex.
+
+3.2 Transmit
+------------
+
+The transmit side sends seven bytes of 0x55 and the SFD, then the frame, with
+at least 12 idle byte times between frames. TXC is forwarded from the
+transmit clock with its edges aligned to the data, so the PHY's internal
+delay centres them. TX_CTL carries TX_EN on the rising edge and TX_EN XOR
+TX_ER on the falling edge.
+
+On a host port the frame is the inner frame, padded with zero bytes to 60
+bytes, followed by a new FCS. On a network port the frame is sent as it was
+received, FCS included, and no FCS is added.
+
+A frame that is *ended with a transmit error* is sent with TX_ER asserted
+during its last four byte times, where the FCS stands. A receiver discards it.
+This happens when the frame's outer status turns out bad after transmission
+started, or when the transmit FIFO runs empty inside a frame. Such a frame
+is counted as a transmit error and never as transmitted.
+
+3.3 Port state
+--------------
+
+A port is up when its receive clock and its in-band status have both passed
+for a continuous 1 ms and its flush bit is clear. The receive clock passes
+when it toggles within every 320 ns and completes between 1,256 and 1,304
+cycles in every 10.24 µs window. The in-band status passes when it reports
+link up at 1000 Mb/s full duplex. A port that fails either test, or whose
+flush bit is set, goes down at once. While a port is down, its receive FIFO
+is flushed, a frame being received is ended as aborted, and frames routed to
+it are dropped. A port comes back up on its own when both tests pass again for
+1 ms, without any reset. Every transition is shown in ``STATUS`` and raises
+the port interrupt.
+
+4 Frame Processing
+==================
+
+4.1 Classification
+------------------
+
+Every frame received on network port *n* gets exactly one outcome: it is
+delivered to a host port, bypassed to host port *n*, or dropped with one
+reason. The outcome is decided by the steps below in order. The first step
+that decides ends the classification, except that receive errors and the
+length check are applied at the end of the frame and override a lookup
+outcome, as stated in step 8.
+
+Offsets in this section are byte offsets into the received frame. A frame
+has *N* bytes, FCS included, so its data ends at *N* − 4.
+
+1. **Not ready.** While the tables are being cleared after a reset, every
+   frame is dropped with ``NOT_READY``.
+2. **Outer Ethernet.** The EtherType at bytes 12 and 13 selects the next
+   step: 0x0800 IPv4 (step 3), 0x86DD IPv6 (step 4), 0x0806 ARP (step 6).
+   Any other value, 0x8100 included, gives ``NOT_TUNNEL``.
+3. **Outer IPv4** at byte 14. The version must be 4, the header length 5
+   words, the more-fragments flag and the fragment offset zero, the total
+   length *TL* at least 20, and the header checksum correct. Otherwise the
+   outcome is ``OUTER_HEADER``. The IP end is *E* = 14 + *TL* and the source
+   is stored in mapped form, ``::ffff:a.b.c.d``. The UDP header follows at
+   byte 34 when the protocol is 17.
+4. **Outer IPv6** at byte 14. The version must be 6. When the next header is
+   an extension header (0, 43, 44, 50, 51, 60, 135, 139, 140, 253 or 254)
+   the outcome is ``OUTER_HEADER``. The IP end is *E* = 54 + payload length,
+   and the UDP header follows at byte 54 when the next header is 17.
+5. **Tunnel.** A packet whose protocol is UDP (17) with destination port 4789
+   is VXLAN, and with destination port 6081 is Geneve. Every other IP packet
+   goes to step 6. For a tunnel packet over IPv6, a source in ::ffff:0:0/96
+   or in ff00::/8 gives ``OUTER_HEADER``. With *U* the offset of the byte
+   after the UDP header:
+
+   * VXLAN needs the I flag (bit 3 of byte *U*). The VNI is bytes *U*+4 to
+     *U*+6 and the inner frame starts at *S* = *U* + 8.
+   * Geneve needs version 0 (bits 7 and 6 of byte *U*), the O and C bits
+     (bits 7 and 6 of byte *U*+1) clear and protocol type 0x6558 at bytes
+     *U*+2 and *U*+3. The option length is bits 5 to 0 of byte *U*, in 4-byte
+     words, the VNI is bytes *U*+4 to *U*+6, and the inner frame starts at
+     *S* = *U* + 8 + 4 × option length. The options are not interpreted.
+
+   A failed check gives ``OUTER_HEADER``, and so does *E* < *S* + 14. Other
+   flag and reserved bits, the UDP source port, length and checksum and the
+   outer destination addresses are not checked. A frame whose outer headers
+   pass this step is a *tunnel frame*, and its inner length is *L* = *E* − *S*.
+6. **Bypass.** A non-tunnel frame is eligible for bypass when it is ARP
+   (step 2), or an IPv4 or IPv6 packet that passed step 3 or 4 and is not UDP
+   to port 4789 or 6081. An eligible frame is bypassed when the port's bypass
+   bit is set, and dropped with ``NOT_TUNNEL`` otherwise.
+7. **Lookup.** A tunnel frame is looked up as in section 4.3 and gets a
+   lookup outcome.
+8. **End of frame.** When the frame's last byte and its receive status are
+   known, a bad receive status gives ``RX_ERROR`` and, for a tunnel frame,
+   *N* ≠ *E* + 4 gives ``OUTER_LENGTH``, in that order of precedence and in
+   place of any outcome of steps 2 to 7. A frame that ends before a field
+   that a step reads is decided by this step alone: ``RX_ERROR`` when its
+   status is bad, ``OUTER_LENGTH`` when it is a tunnel frame, and
+   ``OUTER_HEADER`` otherwise.
+
+4.2 Inner frame
+---------------
+
+The inner frame is bytes *S* to *E* − 1. Its EtherType at inner bytes 12
+and 13 selects the binding table and the source address, as shown in the
+following table. Inner bytes that lie beyond *E* but inside the frame are
+still read for the key, because the frame then fails the length check.
+
+=======  ==========  ==============  ================  ===================
+Type     EtherType   Minimum *L*     Source address    Binding table
+=======  ==========  ==============  ================  ===================
+IPv4     0x0800      34              inner bytes 26-29  IPv4
+IPv6     0x86DD      54              inner bytes 22-37  IPv6
+ARP      0x0806      42              inner bytes 28-31  IPv4
+=======  ==========  ==============  ================  ===================
+
+The inner source MAC is inner bytes 6 to 11. An ARP frame must also have
+hardware type 1, protocol type 0x0800, lengths 6 and 4 (inner bytes 14 to
+19), and its sender hardware address (inner bytes 22 to 27) must equal the
+inner source MAC. The inner frame is dropped, after the endpoint half of the
+lookup, with the first matching reason:
+
+=================  ===========================================================
+Reason             Condition
+=================  ===========================================================
+``INNER_TYPE``     another EtherType (a tagged inner frame included), *L* below
+                   the minimum, or an ARP header with other types or lengths
+``INNER_LENGTH``   *L* > 1,514
+``ARP_SENDER``     the ARP sender hardware address differs from the source MAC
+=================  ===========================================================
+
+4.3 Lookup outcome
+------------------
+
+The endpoint key is the outer source (128 bits, IPv4 in mapped form) and the
+VNI. The binding key is the endpoint's tenant, the inner source MAC and the
+inner source address. A tunnel frame gets the first outcome of this list
+that applies. The tenant is *known* from the third line on.
+
+======  =======================================================  ========================
+Order   Condition                                                Outcome
+======  =======================================================  ========================
+1       a parity error in any word read for the endpoint         ``PARITY``
+2       no valid endpoint entry holds the key                    ``ENDPOINT_MISS``
+3       the inner frame fails section 4.2                        its reason
+4       a parity error in any word read for the binding          ``PARITY``
+5       no valid binding entry holds the key                     ``BINDING_MISS``
+6       the binding's endpoint differs from the endpoint found   ``ENDPOINT_MISMATCH``
+7       the endpoint's host port is down                         ``HOST_DOWN``
+8       the host queue lacks room for *L* bytes                  ``QUEUE_FULL``
+9       otherwise                                                delivered
+======  =======================================================  ========================
+
+A lookup reads both buckets of both tables in full, so a parity error in any
+slot of a bucket that a frame reads drops that frame, whichever slot holds
+its key. Stash entries carry no parity.
+
+A delivered frame leaves the host port named by its endpoint entry as the
+inner frame, *L* bytes, padded and with a new FCS. Transmission can start
+before the end of the outer frame (cut-through). When step 8 of section 4.1
+then fails, the frame is ended with a transmit error and counted as dropped
+with that reason, and never as passed.
+
+4.4 Bypassed frames
+-------------------
+
+A bypassed frame leaves host port *n* as it was received without its FCS,
+padded and with a new FCS. A bypassed frame counts only in the port counter
+``BYPASSED``, is never logged, and reserves 1,514 bytes in the host queue.
+When host port *n* is down or its queue lacks the room, the frame is dropped
+and counted in ``BYPASS_DROPPED``. A bypassed frame with a bad receive status,
+or longer than 1,514 bytes without FCS, is ended with a transmit error.
+
+4.5 Drop reasons
+----------------
+
+The drop reasons and their codes are given in the following table. A drop
+whose tenant is known is counted in that tenant's dropped-frame counter.
+Every other drop is counted in the counter of its network port and reason.
+
+=====  =======================  ==========================================
+Code   Name                     Meaning
+=====  =======================  ==========================================
+0      ``PASS``                 delivered, not a drop
+1      ``NOT_READY``            tables are being cleared
+2      ``RX_ERROR``             bad receive status (section 3.1)
+3      ``NOT_TUNNEL``           not a tunnel frame, and not bypassed
+4      ``OUTER_HEADER``         outer headers malformed or unsupported
+5      ``OUTER_LENGTH``         frame does not end 4 bytes after the IP end
+6      ``ENDPOINT_MISS``        outer source and VNI not in the endpoint table
+7      ``PARITY``               parity error in a table word read
+8      ``INNER_TYPE``           unsupported inner frame
+9      ``INNER_LENGTH``         inner frame longer than 1,514 bytes
+10     ``ARP_SENDER``           ARP sender address differs from source MAC
+11     ``BINDING_MISS``         tenant, MAC and address not bound
+12     ``ENDPOINT_MISMATCH``    binding names another endpoint
+13     ``HOST_DOWN``            destination host port is down
+14     ``QUEUE_FULL``           destination host queue lacks room
+=====  =======================  ==========================================
+
+4.6 Ordering
+------------
+
+Frames leave a host port in the order in which they were admitted to its
+queue. Frames from one network port to one host port keep their order.
+Frames from different network ports to one host port are admitted in the
+order in which their lookups complete, which depends on timing, so a
+testbench compares them per pair of ports. Host frames leave network port
+*n* in the order in which they arrived on host port *n*.
+
+4.7 Return path
+---------------
+
+A frame received on host port *n* is sent out of network port *n* with all
+its bytes, FCS included. Its transmission starts once 64 bytes are buffered
+or the frame has ended. A frame with a bad receive status is ended with a
+transmit error. A frame that arrives while network port *n* is down, or while
+the return buffer holds less than 2,000 free bytes, is dropped and counted in
+``RETURN_DROPPED`` of host port *n*.
+
+5 Tables
+========
+
+5.1 Entries
+-----------
+
+The three tables hold the entries given in the following table. An entry's
+data is a little-endian bit vector: bit 0 of the vector is bit 0 of data
+word 0 in a table command or result.
+
+=============  ======  ===================================================
+Table          Code    Entry data, bit ranges
+=============  ======  ===================================================
+Endpoint       0       [127:0] outer source, [151:128] VNI, [161:152]
+                       tenant, [171:162] endpoint, [173:172] host port,
+                       [174] valid
+IPv4 binding   1       [47:0] inner MAC, [79:48] IPv4 address, [89:80]
+                       tenant, [99:90] endpoint, [100] valid
+IPv6 binding   2       [47:0] inner MAC, [175:48] IPv6 address, [185:176]
+                       tenant, [195:186] endpoint, [196] valid
+=============  ======  ===================================================
+
+Addresses and MACs are stored as integers in network order, so the first
+byte of a MAC is bits [47:40]. The key of an endpoint entry is bits
+[151:0], and of a binding entry the tenant, MAC and address. The engine
+sets the valid bit itself, and a command's valid bit is ignored.
+
+5.2 Geometry and parity
+-----------------------
+
+Each table has two banks of 512 buckets and a stash of four entries. A bucket
+holds 2 endpoint, 10 IPv4 or 2 IPv6 slots. A slot is stored as 5, 3 or 6
+words of 36 bits. Word *w* holds entry bits [35w+34:35w] in its bits [34:0]
+and even parity over them in bit 35. Bits above the entry width are zero.
+
+A key may be stored in bucket *h*\ :sub:`0` of bank 0, bucket *h*\ :sub:`1`
+of bank 1, or the stash. The bucket indices are 9-bit hashes:
+
+* endpoint: *h*\ :sub:`b` = *A*\ :sub:`b` · mix(key), with the key
+  {VNI, source} as 152 bits;
+* binding: *h*\ :sub:`b` = *A*\ :sub:`b` · mix({address, MAC}) ⊕
+  *T*\ :sub:`b` · tenant, with 80 bits for IPv4 and 176 for IPv6.
+
+Each product is over GF(2). mix() applies two rounds of
+*y*\ :sub:`i` = *x*\ :sub:`i` ⊕ (¬*x*\ :sub:`i+a` ∧ *x*\ :sub:`i+b`),
+indices modulo the width, with (*a*, *b*) = (1, 2) and then (11, 29). The
+matrices are generated from a fixed seed by the project's hash generator,
+and the tenant matrices have rank 9. The nonlinear mix keeps dense address
+plans from collapsing onto a subspace of the buckets.
+
+6 Table Commands
+================
+
+6.1 Commands
+------------
+
+A command is written as data words ``CMD_DATA0`` to ``CMD_DATA6`` followed
+by ``CMD_OP``. Writing ``CMD_OP`` queues the command, and commands run one at
+a time in the order written. The command word is given in the following
+table.
+
+========  =================================================================
+Bits      Field
+========  =================================================================
+[3:0]     opcode
+[5:4]     table code
+[15:6]    zero
+[31:16]   tag, returned in the result
+========  =================================================================
+
+The commands and their data are given in the following table.
+
+==============  ======  ====================================================
+Command         Code    Action
+==============  ======  ====================================================
+INSERT          1       Store the entry. A present key is rewritten in
+                        place (``REPLACED``). Otherwise a free slot of
+                        either bucket is used, else a cuckoo path of at most
+                        three moves is searched breadth-first and the
+                        entries are moved from its free end backwards, else
+                        the entry goes to a free stash entry (``STASHED``),
+                        else the command fails (``FULL``) and the table is
+                        unchanged.
+DELETE          2       Remove the key (``OK``) or report ``NOT_FOUND``.
+FIND            3       Return the key's location and entry, or
+                        ``NOT_FOUND``.
+READ_SLOT       4       Return the raw words of one slot, with ``PARITY``
+                        when a word fails parity. Nothing is changed.
+CLEAR_SLOT      5       Re-read one slot and clear it only when a word still
+                        fails parity (``OK``). A slot with good parity is
+                        left alone (``NOT_CLEARED``). The read and the clear
+                        are one indivisible operation of the engine.
+CLEAR           6       Clear every slot and stash entry of the table.
+INJECT_ERROR    7       Invert the parity bit of word ``CMD_DATA0`` [19:16]
+                        of one slot, for tests of the controller's repair
+                        path. Nothing else is changed.
+==============  ======  ====================================================
+
+For INSERT, DELETE and FIND the data words carry the entry of section 5.1.
+For READ_SLOT, CLEAR_SLOT and INJECT_ERROR, ``CMD_DATA0`` carries the
+location in the format of result word 1: bits [3:0] slot, [12:4] row, [13]
+bank and [14] stash. An opcode, table code, location or word number out of
+range gives ``BAD_COMMAND``, and so does a stash location for these three
+commands.
+
+INSERT works in the following exact order, so that its result and the
+placement it leaves can be predicted:
+
+1. Read the key's buckets, bank 0 then bank 1, and the stash. A slot with a
+   parity error is cleared and reported first, and is then free.
+2. A present key (bank 0 slots in order, bank 1 slots, stash entries) is
+   rewritten in place.
+3. Otherwise the lowest free slot of bank 0, then of bank 1, is used.
+4. Otherwise a breadth-first search runs over buckets. The queue starts with
+   the bank 0 bucket and then the bank 1 bucket, both at depth 0. For the
+   bucket at the head of the queue, slots are taken in order. The occupant
+   of a slot has its other bucket, in the other bank, which is read. When
+   that bucket has a free slot, the lowest one ends the search. Otherwise
+   that bucket joins the queue at one more depth, if the depth is still 0.
+   A path therefore moves at most two entries.
+5. The path is carried out from its free end backwards: the last occupant is
+   written to the free slot, then each earlier occupant over the slot its
+   successor left, and finally the new entry over the first slot.
+6. Otherwise the lowest free stash entry is used, else ``FULL``.
+
+After a DELETE, CLEAR_SLOT or any slot clear, and before the next command,
+each stash entry in turn, lowest first, is moved to the lowest free slot of
+its bank 0 bucket, else of its bank 1 bucket, when one has room. The entry
+is written to the slot before it leaves the stash.
+
+The engine checks parity on every word it reads. It never copies a slot with
+a parity error. Such a slot found by INSERT, DELETE or FIND, by a move or by
+the scrub is cleared and reported in ``PARITY_INFO``. A background task moves
+stash entries into a bucket that has room, and a scrub reads every row of
+every table once a second.
+
+6.2 Results
+-----------
+
+Each command leaves one result. The head result is read at ``RESULT0`` to
+``RESULT8`` and removed by writing ``RESULT_POP``. Its words are given in the
+following table.
+
+======  ==========  =======================================================
+Word    Bits        Field
+======  ==========  =======================================================
+0       [15:0]      tag of the command
+0       [19:16]     status
+0       [23:20]     opcode
+0       [25:24]     table code
+1       [3:0]       slot, or stash entry when bit 14 is set
+1       [12:4]      row
+1       [13]        bank
+1       [14]        stash
+1       [15]        location valid
+1       [23:16]     entries moved by an INSERT
+2-8     [31:0]      entry data, word 2 holding bits [31:0], or the raw
+                    words of READ_SLOT, 35 data bits and parity each, in
+                    words 2 to 7
+======  ==========  =======================================================
+
+The result statuses are given in the following table.
+
+=====  ===============  ==================================================
+Code   Status           Meaning
+=====  ===============  ==================================================
+0      ``OK``           done
+1      ``REPLACED``     INSERT rewrote a present key in place
+2      ``STASHED``      INSERT stored the entry in the stash
+3      ``NOT_FOUND``    key not present
+4      ``FULL``         no slot, path or stash entry, table unchanged
+5      ``PARITY``       READ_SLOT found a parity error
+6      ``NOT_CLEARED``  CLEAR_SLOT found good parity and left the slot
+7      ``BAD_COMMAND``  opcode, table or location out of range
+=====  ===============  ==================================================
+
+6.3 Commands and lookups on one key
+-----------------------------------
+
+A lookup that overlaps a command on its own key sees either the entry before
+the command or the entry after it. A move caused by a command on another key
+never changes a lookup's outcome. A lookup never sees half an entry. Two
+commands never overlap, so their order is the order written.
+
+7 Counters and Drop Log
+=======================
+
+7.1 Tenant counters
+-------------------
+
+Each of 1,024 tenants has three 64-bit counters: passed frames, passed bytes
+(inner frame bytes without FCS) and dropped frames. They are cleared by a
+reset and wrap at 2\ :sup:`64`.
+
+7.2 Port counters
+-----------------
+
+Each port has the 32-bit counters given in the following table, which wrap.
+Drops of unknown tenant are counted per network port and reason in a further
+32-bit counter for each reason code 1 to 14.
+
+======  ===================  =============================================
+Index   Name                 Counts
+======  ===================  =============================================
+0       ``RX_GOOD``          good received frames
+1       ``RX_FCS``           frames with receive error fcs
+2       ``RX_RUNT``          frames with receive error runt
+3       ``RX_OVERSIZE``      frames with receive error oversize
+4       ``RX_ER``            frames with receive error rx_er
+5       ``RX_OVERFLOW``      frames with receive error overflow or aborted
+6       ``TX_FRAMES``        frames transmitted without error
+7       ``TX_ERRORS``        frames ended with a transmit error
+8       ``LINK_DOWN``        transitions of the port to down
+9       ``BYPASSED``         frames bypassed (network ports)
+10      ``BYPASS_DROPPED``   bypass-eligible frames dropped (network ports)
+11      ``RETURN_DROPPED``   frames dropped by the return path (host ports)
+======  ===================  =============================================
+
+7.3 Drop log
+------------
+
+Every dropped frame of a network port is offered to a log of 64 entries.
+When the log is full, or still writing the previous entry, the entry is lost
+and ``LOG_OVERFLOW`` advances, while the counters stay complete. Writing an
+entry takes 32 core clock cycles, so drops closer than that are sampled. The head entry is read at ``LOG_ENTRY0`` to
+``LOG_ENTRY31`` and removed by writing ``LOG_POP``. Its words are given in the
+following table.
+
+=======  ========  ======================================================
+Word     Bits      Field
+=======  ========  ======================================================
+0        [1:0]     network port
+0        [7:4]     reason code
+0        [17:8]    tenant
+0        [18]      tenant valid
+0        [28:19]   endpoint
+0        [29]      endpoint valid
+0        [30]      inner frame found (a tunnel frame)
+1        [23:0]    VNI
+1        [24]      VNI valid
+1        [25]      outer source valid
+2-5      [31:0]    outer source, word 2 holding bits [31:0]
+6        [15:0]    *L* when the inner frame was found, else *N*
+7-8      [31:0]    timestamp, core clock cycles, word 7 the low half
+9-15     -         zero
+16-31    [31:0]    first 64 bytes, byte 4k+j in bits [8j+7:8j] of word 16+k
+=======  ========  ======================================================
+
+The captured bytes are the inner frame's when a tunnel frame was found, and
+otherwise the received frame's, FCS included. Bytes beyond *L*, or beyond *N*,
+are zero. The endpoint is valid when the endpoint entry was hit without a
+parity error, the VNI and the outer source when step 5 of section 4.1
+reached them. The timestamp is the value of a free-running 64-bit counter
+when the entry is written, the one read at ``TIMESTAMP_LO``, so a testbench
+checks it only for order. Entries
+from one port are logged in the order their frames ended.
+
+8 Register Bus
+==============
+
+8.1 Transactions
+----------------
+
+The QSPI slave uses SPI mode 0, with every phase on all four lines, most
+significant nibble first. A transaction starts when ``qspi_cs_n`` falls and
+consists of the phases given in the following table.
+
+=========  ======  ===========================================================
+Phase      Clocks  Content
+=========  ======  ===========================================================
+Command    2       0x02 write, 0x0B read, any other value ignored to the end
+Address    4       16-bit word address
+Dummy      8       reads only, the engine drives nothing
+Data       8 each  32-bit words, the address incremented after each word
+=========  ======  ===========================================================
+
+The controller drives qspi_io on the falling edge and the engine samples on
+the rising edge. In a read, the engine drives qspi_io from the falling edge
+after the last dummy clock and releases it when ``qspi_cs_n`` rises. A write
+word takes effect only when all 32 bits have arrived. A transaction may end
+after any whole word, and ``qspi_cs_n`` may rise right after the last rising
+edge. ``qspi_cs_n`` must stay high for at least 2 core clock periods and at
+least 40 ns between transactions.
+
+8.2 Timing budget
+-----------------
+
+The read data is launched on the falling edge of qspi_sck. The figures
+below, marked *assumed*, are the controller's and the board's and must be
+confirmed on the board.
+
+==========================================  ========  ===================
+Item                                        Value     Source
+==========================================  ========  ===================
+qspi_sck period at 50 MHz                   20 ns
+half period at 45/55 duty                   9 ns
+output delay, sck pin to io pin             6.1 ns    assumed
+board trace, both ways                      1.0 ns    assumed
+controller setup                            2.0 ns    assumed
+margin when sampled on the next rising edge −0.1 ns
+margin when sampled half a cycle later      +9.9 ns   controller assumed
+margin at 33 MHz, next rising edge          +5.9 ns
+==========================================  ========  ===================
+
+At 50 MHz the controller must sample read data half a cycle late, on the
+falling edge after the rising edge, which is an assumed feature of the
+controller. At 33 MHz or below it samples on the rising edge. The testbench
+master samples at the stated point with the budget's worst output delay.
+
+8.3 Register map
+----------------
+
+The registers are 32 bits wide and addressed by word. Reserved bits read as
+zero. Reads of an unmapped address return zero. The registers are given in
+the following table.
+
+=============  =================  ======  ===========================================
+Address        Name               Access  Content
+=============  =================  ======  ===========================================
+0x0000         ``ID``             RO      0x56540001
+0x0001         ``CONTROL``        RW      [0] soft reset, [7:4] bypass of network
+                                          port 0-3, [23:16] flush of port 0-7
+0x0002         ``STATUS``         RO      [0] ready, [1] engine busy, [2] result
+                                          available, [3] log not empty, [15:8]
+                                          port up 0-7
+0x0003         ``IRQ_STATUS``     W1C     [0] command done, [1] log not empty,
+                                          [2] parity error, [3] port state change
+0x0004         ``IRQ_ENABLE``     RW      mask of ``IRQ_STATUS``
+0x0005         ``DISCARDED``      RO      writes discarded while not ready
+0x0006         ``TIMESTAMP_LO``   RO      core clock cycles since the global reset,
+                                          snapshot of the high half
+0x0007         ``TIMESTAMP_HI``   RO      high half at the last low read
+0x0010-0x0016  ``CMD_DATA0-6``    RW      command data words
+0x0017         ``CMD_OP``         WO      command word, queues the command
+0x0018         ``CMD_DROPPED``    RO      commands lost to a full queue
+0x0020-0x0028  ``RESULT0-8``      RO      head result
+0x0029         ``RESULT_POP``     WO      any value removes the head result
+0x0030         ``PARITY_INFO``    RO      last parity error: [1:0] table, [2] bank,
+                                          [11:3] row, [13:12] source (0 lookup,
+                                          1 command, 2 scrub)
+0x0031         ``PARITY_COUNT``   RO      parity errors found
+0x0040         ``LOG_STATUS``     RO      [6:0] entries held
+0x0041         ``LOG_POP``        WO      any value removes the head entry
+0x0042         ``LOG_OVERFLOW``   RO      entries lost to a full log
+0x0080-0x009F  ``LOG_ENTRY0-31``  RO      head log entry
+0x0100-0x017F  port counters      RO      port *p* counter *k* at 0x0100 + 16p + k
+0x0200-0x023F  port drops         RO      network port *p* reason *r* at
+                                          0x0200 + 16p + r
+0x4000-0x5FFF  tenant counters    RO      tenant *t* at 0x4000 + 8t: +0/+1 passed
+                                          frames low/high, +2/+3 passed bytes,
+                                          +4/+5 dropped frames
+=============  =================  ======  ===========================================
+
+Reading the low word of a tenant counter takes a snapshot of the whole
+counter, and the high word read next returns the snapshot's high half.
+The soft reset bit holds the core in reset, clears every table, counter and
+the log, and clears itself when the clearing ends. Until then ``STATUS``
+reads with bit 0 clear, other reads return zero, and writes other than to
+``CONTROL`` are discarded and counted in ``DISCARDED``. The register bus
+itself is reset only by ``reset_n``.
+
+``irq_n`` is asserted while any bit of ``IRQ_STATUS`` is set and enabled.
+Bit 0 is set when a result is queued, bit 1 while the log holds an entry,
+bit 2 when a parity error is found and bit 3 when any port goes up or down.
+
+9 Resets
+========
+
+The resets are given in the following table.
+
+===============  ================================  ===========================
+Reset            Asserted by                       Effect
+===============  ================================  ===========================
+Global           ``reset_n`` low, PLL not locked   every domain
+Core             soft reset bit                    parsers, lookup, engine,
+                                                   queues, return path,
+                                                   counters and log; tables
+                                                   cleared, frames dropped as
+                                                   ``NOT_READY`` until done
+Receive port     port down (section 3.3)           that port's receive MAC
+                                                   and FIFO
+QSPI framing     ``qspi_cs_n`` high                bit counter and phase only
+===============  ================================  ===========================
+
+No port accepts a transfer while the logic behind it is in reset. A frame
+that is being transmitted when its source is reset is ended with a transmit
+error.

@@ -1,0 +1,254 @@
+// ----------------------------------------------------------------------------
+// vtep_core.sv : core clock domain units and their wiring
+// ----------------------------------------------------------------------------
+module vtep_core
+  import vtep_pkg::*;
+#(
+  parameter int SCRUB_ROW_CYCLES = 65_536
+)
+(
+  input  logic         clk,
+  input  logic         rst_global,
+  input  logic         rst,
+
+  // network ports
+  input  stream_word_t net_rx_word  [4],
+  input  logic [3:0]   net_rx_valid,
+  output logic [3:0]   net_rx_ready,
+  output stream_word_t net_tx_word  [4],
+  output logic [3:0]   net_tx_valid,
+  input  logic [3:0]   net_tx_ready,
+
+  // host ports
+  input  stream_word_t host_rx_word [4],
+  input  logic [3:0]   host_rx_valid,
+  output logic [3:0]   host_rx_ready,
+  output stream_word_t host_tx_word [4],
+  output logic [3:0]   host_tx_valid,
+  input  logic [3:0]   host_tx_ready,
+
+  // port state, network ports 0-3 then host ports 4-7
+  input  logic [7:0]   port_up,
+  input  port_events_t port_events  [8],
+  output logic [7:0]   port_flush,
+
+  // register bus core side
+  input  logic         bus_request,
+  input  logic         bus_write,
+  input  logic [15:0]  bus_address,
+  input  logic [31:0]  bus_write_data,
+  output logic         bus_done,
+  output logic [31:0]  bus_read_data,
+
+  output logic         soft_reset,
+  output logic         irq
+);
+
+  // ==========================================================================
+  // Interconnect
+  // ==========================================================================
+  logic              ready;
+  logic [3:0]        bypass;
+
+  lookup_request_t   lookup_request        [4];
+  logic [3:0]        lookup_request_valid;
+  logic [3:0]        lookup_request_ready;
+  lookup_response_t  lookup_response;
+  logic [3:0]        lookup_response_valid;
+
+  admit_request_t    admit_request         [4];
+  logic [3:0]        admit_valid;
+  logic [3:0]        admit_done;
+  logic [3:0]        admit_granted;
+  reason_t           admit_reason          [4];
+
+  stream_word_t      inner_word            [4];
+  logic [3:0]        inner_valid;
+  logic [3:0]        inner_ready;
+
+  frame_report_t     report                [4];
+  logic [3:0]        report_valid;
+  logic [3:0]        report_ready;
+
+  command_t          command;
+  logic              command_valid;
+  logic              command_ready;
+  logic [3:0]        result_address;
+  logic [31:0]       result_data;
+  logic              result_available;
+  logic              result_pop;
+  logic              engine_busy;
+  parity_report_t    parity_report;
+  logic              parity_valid;
+  logic              tables_ready;
+
+  logic              stats_request;
+  logic              stats_write;
+  logic [15:0]       stats_address;
+  logic [31:0]       stats_write_data;
+  logic              stats_done;
+  logic [31:0]       stats_read_data;
+  logic              log_not_empty;
+  logic              stats_ready;
+  logic [3:0]        return_drop;
+  logic [63:0]       timestamp;
+
+  assign ready = tables_ready && stats_ready;
+
+  // ==========================================================================
+  // Parsers
+  // ==========================================================================
+  for (genvar p = 0; p < 4; p++) begin : g_parser
+    decap_parser #(.PORT(p)) u_parser (
+      .clk                     (clk),
+      .rst                     (rst),
+      .ready                   (ready),
+      .bypass                  (bypass[p]),
+      .rx_word                 (net_rx_word[p]),
+      .rx_valid                (net_rx_valid[p]),
+      .rx_ready                (net_rx_ready[p]),
+      .lookup_request          (lookup_request[p]),
+      .lookup_request_valid    (lookup_request_valid[p]),
+      .lookup_request_ready    (lookup_request_ready[p]),
+      .lookup_response         (lookup_response),
+      .lookup_response_valid   (lookup_response_valid[p]),
+      .admit_request           (admit_request[p]),
+      .admit_valid             (admit_valid[p]),
+      .admit_done              (admit_done[p]),
+      .admit_granted           (admit_granted[p]),
+      .admit_reason            (admit_reason[p]),
+      .out_word                (inner_word[p]),
+      .out_valid               (inner_valid[p]),
+      .out_ready               (inner_ready[p]),
+      .report                  (report[p]),
+      .report_valid            (report_valid[p]),
+      .report_ready            (report_ready[p])
+    );
+  end
+
+  // ==========================================================================
+  // Chained lookup and update engine
+  // ==========================================================================
+  lookup_top #(
+    .SCRUB_ROW_CYCLES (SCRUB_ROW_CYCLES)
+  ) u_lookup (
+    .clk                   (clk),
+    .rst                   (rst),
+    .request               (lookup_request),
+    .request_valid         (lookup_request_valid),
+    .request_ready         (lookup_request_ready),
+    .response              (lookup_response),
+    .response_valid        (lookup_response_valid),
+    .command               (command),
+    .command_valid         (command_valid),
+    .command_ready         (command_ready),
+    .result_address        (result_address),
+    .result_data           (result_data),
+    .result_available      (result_available),
+    .result_pop            (result_pop),
+    .busy                  (engine_busy),
+    .parity_report         (parity_report),
+    .parity_valid          (parity_valid),
+    .ready                 (tables_ready)
+  );
+
+  // ==========================================================================
+  // Host output queues
+  // ==========================================================================
+  host_queues u_queues (
+    .clk                   (clk),
+    .rst                   (rst),
+    .host_up               (port_up[7:4]),
+    .admit_request         (admit_request),
+    .admit_valid           (admit_valid),
+    .admit_done            (admit_done),
+    .admit_granted         (admit_granted),
+    .admit_reason          (admit_reason),
+    .in_word               (inner_word),
+    .in_valid              (inner_valid),
+    .in_ready              (inner_ready),
+    .tx_word               (host_tx_word),
+    .tx_valid              (host_tx_valid),
+    .tx_ready              (host_tx_ready)
+  );
+
+  // ==========================================================================
+  // Return path
+  // ==========================================================================
+  for (genvar p = 0; p < 4; p++) begin : g_return
+    return_path u_return (
+      .clk                 (clk),
+      .rst                 (rst),
+      .net_up              (port_up[p]),
+      .rx_word             (host_rx_word[p]),
+      .rx_valid            (host_rx_valid[p]),
+      .rx_ready            (host_rx_ready[p]),
+      .tx_word             (net_tx_word[p]),
+      .tx_valid            (net_tx_valid[p]),
+      .tx_ready            (net_tx_ready[p]),
+      .drop                (return_drop[p])
+    );
+  end
+
+  // ==========================================================================
+  // Counters and drop log
+  // ==========================================================================
+  stats u_stats (
+    .clk                   (clk),
+    .rst                   (rst),
+    .report                (report),
+    .report_valid          (report_valid),
+    .report_ready          (report_ready),
+    .port_events           (port_events),
+    .return_drop           (return_drop),
+    .timestamp             (timestamp),
+    .request               (stats_request),
+    .write                 (stats_write),
+    .address               (stats_address),
+    .write_data            (stats_write_data),
+    .done                  (stats_done),
+    .read_data             (stats_read_data),
+    .log_not_empty         (log_not_empty),
+    .ready                 (stats_ready)
+  );
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  registers u_registers (
+    .clk                   (clk),
+    .rst                   (rst_global),
+    .bus_request           (bus_request),
+    .bus_write             (bus_write),
+    .bus_address           (bus_address),
+    .bus_write_data        (bus_write_data),
+    .bus_done              (bus_done),
+    .bus_read_data         (bus_read_data),
+    .core_in_reset         (rst),
+    .ready                 (ready),
+    .soft_reset            (soft_reset),
+    .bypass                (bypass),
+    .port_flush            (port_flush),
+    .port_up               (port_up),
+    .command               (command),
+    .command_valid         (command_valid),
+    .command_ready         (command_ready),
+    .result_address        (result_address),
+    .result_data           (result_data),
+    .result_available      (result_available),
+    .result_pop            (result_pop),
+    .engine_busy           (engine_busy),
+    .parity_report         (parity_report),
+    .parity_valid          (parity_valid),
+    .stats_request         (stats_request),
+    .stats_write           (stats_write),
+    .stats_address         (stats_address),
+    .stats_write_data      (stats_write_data),
+    .stats_done            (stats_done),
+    .stats_read_data       (stats_read_data),
+    .log_not_empty         (log_not_empty),
+    .timestamp             (timestamp),
+    .irq                   (irq)
+  );
+
+endmodule
