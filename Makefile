@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# Makefile : build, test and implementation entry points
+# ----------------------------------------------------------------------------
+BUILD    ?= build
+PYTHON   ?= python3
+JOBS     ?= $(shell nproc)
+
+RTL_PKGS := rtl/vtep_pkg.sv rtl/generated/vtep_hash_pkg.sv
+RTL      := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(shell find rtl -name '*.sv')))
+
+.PHONY: all test generated pins lint model-test unit tb tb-test synth pack \
+        model full ooc clean
+
+all: test
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+test: generated pins lint model-test unit tb-test synth pack
+
+generated:
+	$(PYTHON) scripts/check_generated.py
+
+pins:
+	$(PYTHON) tests/pins/check_pin_plan.py
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing \
+	  --top-module vtep_top $(RTL)
+
+model-test:
+	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
+
+unit:
+	$(PYTHON) scripts/run_unit_tests.py --build $(BUILD)/unit
+
+tb:
+	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb
+
+tb-test:
+	$(MAKE) -C tb test BUILD=$(abspath $(BUILD))/tb
+
+# ============================================================================
+# Implementation
+# ============================================================================
+synth:
+	$(PYTHON) scripts/stage.py $(BUILD)/synth/.stamp $(RTL) flow/synth.sh -- \
+	  sh flow/synth.sh $(BUILD)/synth $(RTL)
+	$(PYTHON) scripts/utilisation.py $(BUILD)/synth/stat.txt
+
+pack: synth
+	sh flow/pack.sh $(BUILD)/synth
+
+# full-size place and route on four seeds, outside CI
+full: synth
+	$(PYTHON) scripts/stage.py $(BUILD)/pnr/.stamp $(BUILD)/synth/vtep_top.json \
+	  constraints/vtep.lpf flow/pnr.sh -- sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr
+	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr
+
+ooc:
+	sh flow/ooc.sh $(BUILD)/ooc $(RTL)
+
+# ============================================================================
+# Model checking, outside CI
+# ============================================================================
+model:
+	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/unit $(BUILD)/tb $(BUILD)/model

@@ -1,0 +1,444 @@
+======================================
+Tunnel Egress Engine Specification
+======================================
+
+.. ---------------------------------------------------------------------------
+.. specification.rst : architecture, units, budgets and crossings
+.. ---------------------------------------------------------------------------
+
+1 Design
+========
+
+The engine is a SystemVerilog design for the LFE5U-85F in speed grade 7 and
+the CABGA554 package. It sits between four network RGMII ports and four host
+RGMII ports. A frame received on a network port is parsed, its outer headers
+are removed, and its inner frame is checked against an endpoint table and a
+binding table before it is cut through to a host port. A frame received on a
+host port is sent unchanged out of the network port with the same number. A
+board controller writes the tables and reads counters and the drop log over
+QSPI. What is seen at the pins and registers is given in the Tunnel Egress
+Engine Interface, and this document describes how the design achieves it.
+
+A frame from a network port passes these units in order:
+
+1. The receive MAC (receive clock) removes the preamble, checks the FCS and
+   writes 36-bit stream words into its receive FIFO, which crosses to the
+   core clock.
+2. The parser and realigner (core clock) checks the outer headers, builds the
+   lookup key and holds the frame in the receive FIFO until its verdict.
+3. The chained lookup finds the endpoint entry, then the binding entry, and
+   returns a verdict.
+4. The parser asks the host output queue named by the endpoint entry for
+   room, and streams the realigned inner frame into it.
+5. The host output queue cuts the frame through to the transmit FIFO of its
+   host port, which crosses to the transmit clock.
+6. The transmit MAC adds the preamble, pads the frame and appends a new FCS
+   once the outer frame's status is known.
+
+Every frame of a network port ends in one frame report to the counter block,
+which updates a tenant or port counter and offers dropped frames to the log.
+
+1.1 Stream words
+----------------
+
+All frame paths carry 36-bit stream words: 32 data bits and a 4-bit tag. Byte
+*k* of a frame is in lane *k* mod 4, bits [8(*k* mod 4)+7 : 8(*k* mod 4)]. The
+word kinds are given in the following table.
+
+=========  ======  =========================================================
+Kind       Tag     Content
+=========  ======  =========================================================
+DATA       00xx    four bytes
+LAST       01nn    the frame's last *nn* + 1 bytes
+STATUS     1000    bit 0 good, bits 1 to 7 fcs, rx_er, runt, oversize,
+                   truncated, aborted and length errors, bits [31:16] the
+                   frame's byte count
+=========  ======  =========================================================
+
+Every frame is DATA words, one LAST word and exactly one STATUS word. A
+frame can be a STATUS word alone. On every stream that ends at a transmit
+MAC, a LAST word is offered only when its STATUS word can follow in the next
+cycle, because the MAC decides between the new FCS and a transmit error from
+the status and cannot pause inside a frame. This is the FCS hold.
+
+2 Device and Resources
+======================
+
+The LFE5U-85F has 83,640 LUT4, 208 EBR of 18 Kbit, four PLLs and 259 user
+I/O in this package. The planned use of each unit is given in the following
+table. LUT figures are estimates, and the EBR figures are the design.
+
+====================================  =====  ===========  =======  ==========
+Unit                                  Count  LUT each     EBR      EBR total
+====================================  =====  ===========  =======  ==========
+RGMII MAC, FIFOs and counters         8      2,000        2        16
+Decapsulation parser and realigner    4      3,200        0        0
+Chained endpoint and binding lookup   1      5,500        104      104
+Table update engine with stash        1      2,500        2        2
+Host output queue                     4      1,800        6        24
+Return-path forwarder                 4      800          2        8
+Tenant counters and drop log          1      2,000        16       16
+Register bus and control              1      1,200        0        0
+Total                                        50,400 (60%)          170 (82%)
+====================================  =====  ===========  =======  ==========
+
+The customer's table gives the lookup 88 EBR and the device 154. That
+estimate contradicts the required capacities, which are the external figure
+and are kept. Each slot is stored in 36-bit words of 35 data bits and a
+parity bit, and each bank has 512 buckets because a 9-bit hash indexes a
+512-deep EBR. The arithmetic is given in the following table.
+
+==============  ========  ==========  =============  ======  =========  =====
+Table           Entries   Slot bits   Words a slot   Slots   Load       EBR
+==============  ========  ==========  =============  ======  =========  =====
+Endpoint        1,024     175 + 5     5              2 x 2   50%        20
+IPv4 binding    8,192     101 + 3     3              2 x 10  80%        60
+IPv6 binding    1,024     197 + 6     6              2 x 2   50%        24
+==============  ========  ==========  =============  ======  =========  =====
+
+With one slot a bucket, the endpoint and IPv6 tables would be at 100% load,
+which a two-choice cuckoo table cannot reach, and with eight IPv4 slots the
+IPv4 table would be at 100% too. The next geometry up gives 104 EBR against
+88, and 170 for the device against 154, with 38 EBR left.
+
+3 Clocks
+========
+
+The design has twelve clocks, given in the following table.
+
+===============  ==================  ==================================  ==========================================
+Clock            Frequency           Source                              Logic
+===============  ==================  ==================================  ==========================================
+rx_clk[0:3]      125 MHz ±100 ppm    network PHY RXC on a PCLKT pin      IDDR, receive MAC, receive FIFO write side
+rx_clk[4:7]      125 MHz ±100 ppm    host PHY RXC on a PCLKT pin         the same for the host ports
+tx_clk           125 MHz             PLL CLKOP, VCO 500 MHz / 4          eight transmit MACs, ODDR cells
+core_clk         100 MHz             PLL CLKOS, VCO 500 MHz / 5          parsers, lookup, engine, queues, return
+                                                                         path, counters, registers
+qspi_sck         up to 50 MHz        controller, PCLKT1_0                QSPI shift registers
+osc_clk          25 MHz              oscillator, ULC_GPLL1T_IN           PLL reference only
+===============  ==================  ==================================  ==========================================
+
+One EHXPLLL makes tx_clk and core_clk with CLKI_DIV 1, CLKFB_DIV 5 and
+feedback from CLKOP. Although both come from one VCO, the crossing between
+them is an asynchronous FIFO, so it does not depend on their phase, and the
+timing run ignores the relation between the two PLL outputs.
+
+4 Resets
+========
+
+Each reset is asserted asynchronously and released synchronously in its own
+domain. Each unit takes its own registered copy of its reset, and datapath
+registers have no reset. The resets are given in the following table.
+
+=================  =================================  ===================================================
+Reset              Asserted by                        Effect
+=================  =================================  ===================================================
+Global             reset_n pin, PLL lock lost          every domain, and the PHY resets
+Core               soft reset bit                     parsers, lookup, engine, queues, return path and
+                                                      counters; tables, counters and log are cleared by a
+                                                      512-cycle sweep and frames are dropped as NOT_READY
+                                                      until it ends
+Receive port       port down                          that port's receive MAC and the write side of its
+                                                      receive FIFO
+QSPI framing       qspi_cs_n high                     bit counter and phase of the QSPI slave only
+=================  =================================  ===================================================
+
+No port accepts a transfer while the logic behind it is in reset. A FIFO
+between two domains holds both its sides until each has seen the reset of
+either. The register bus, both halves of its crossings and the soft reset
+bit take only the global reset, so a soft reset never replays the word that
+set it. The receive and transmit FIFOs take the global reset on their core
+side, so a soft reset leaves them running and the parser, once out of reset,
+drops what they hold as NOT_READY until the sweep ends.
+
+A lost receive clock is found in the core domain. A bit in the receive
+domain toggles every fourth cycle, outside the port's own reset. The core
+requires a change in every 32 core cycles and counts the changes in each
+window of 1,024 core cycles, which are 320 at 125 MHz. It accepts 314 to
+326, so a 25 MHz clock (64 changes) fails. A port comes back up after its
+clock and its link status have both passed for a continuous 1 ms, without
+any other reset.
+
+5 Pins and Banks
+================
+
+The bank plan is given in the following table, with 113 of 259 pins used.
+
+======  =====  ================  ===========================================  ===========
+Bank    Side   VCCIO             Use                                          Pins
+======  =====  ================  ===========================================  ===========
+7       left   2.5 V             network ports 0 and 1                        26 of 32
+6       left   2.5 V             network ports 2 and 3                        26 of 48
+2       right  2.5 V             host ports 0 and 1                           26 of 32
+3       right  2.5 V             host ports 2 and 3                           26 of 48
+0       top    3.3 V (assumed)   osc_clk, reset_n, irq_n                      3 of 32
+1       top    3.3 V (assumed)   qspi_sck, qspi_cs_n, qspi_io[3:0]            6 of 40
+======  =====  ================  ===========================================  ===========
+
+The pins were chosen once from the package database and frozen. Each
+receive clock is on its bank's PCLKT pin, and the other pins of a port are
+the free pins nearest to it, leaving PLL inputs, VREF pins and the GR_PCLK
+pins unused. The pin table is given below, and a test compares it with the
+constraint file, the top level and the package database, and fails on a
+moved pin.
+
+.. include:: pin_table.inc
+
+6 Units
+=======
+
+6.1 RGMII MAC
+-------------
+
+The receive side captures RXD and RX_CTL in IDDRX1F cells on the receive
+clock and assembles one byte per cycle. It removes the preamble and SFD,
+checks the FCS, classifies the receive errors of the Interface, section 3.1,
+and writes every byte after the SFD, FCS included, into a 512 by 36
+asynchronous FIFO, followed by the STATUS word. A frame that does not fit
+is truncated, keeping space for its STATUS word. The transmit side reads a
+512 by 36 asynchronous FIFO on tx_clk, one word ahead, and starts a frame
+once the whole frame or a start threshold of words is present. The data
+leaves through ODDRX1F cells, and TXC is forwarded by another ODDRX1F so
+clock and data leave aligned. Each port uses 2 EBR.
+
+6.2 Parser and Realigner
+------------------------
+
+The parser picks header fields from the receive FIFO's words as they pass,
+without a frame buffer. It follows the classification of the Interface,
+section 4, and issues one lookup request for every tunnel frame as soon as
+the inner source address is complete, the inner frame is found
+unsupported, or the frame ends. It stops reading the FIFO while the verdict
+is pending, so no byte leaves before a pass. The realigner discards whole
+words while a counter runs down the inner offset (50 to 322 bytes) and then
+shifts by the offset modulo 4 with a 4-to-1 byte multiplexer, so no wide
+shifter is built. The inner length comes from the outer IP length, so the
+host queue can reserve room before the first byte. A trailer is detected
+when its first byte arrives and a short frame when it ends, so the STATUS
+word that follows the inner frame is bad before any new FCS could be sent.
+
+6.3 Chained Lookup
+------------------
+
+The three tables are given in the Interface, section 5, with their entry
+formats, parity and hashes. Each EBR is a 512 by 36 pseudo-dual-port RAM
+holding one word of one slot position of one bank, so a bucket is read whole
+in one cycle. The read port serves lookups and the update engine's reads,
+and the write port serves the update engine. Each table also has a
+four-entry stash in registers, compared in parallel with the RAM.
+
+The binding index is the fold of the mixed MAC and address XOR the fold of
+the tenant. The first term is computed while the endpoint read is in flight,
+so only the 10-input tenant fold and an XOR lie between the endpoint result
+and the registered binding RAM address.
+
+The pipeline takes one request per cycle from a round-robin arbiter over the
+four parsers. Both banks and the stash of a table are read in the same
+cycle, each slot is compared and its parity checked next to its RAM, and the
+results are then reduced.
+
+6.4 Table Update Engine
+-----------------------
+
+The engine executes the commands of the Interface, section 6, from a command
+FIFO in one EBR and writes results to a result FIFO in another. Five rules
+keep every lookup correct while entries move:
+
+1. A move writes the entry at its new slot before it erases or overwrites
+   the old one, so a lookup that reads both banks and the stash in one cycle
+   sees at least one copy. A move into or out of the stash obeys the same
+   order.
+2. All EBRs of a slot are written in the same cycle, so a lookup never sees
+   half an entry.
+3. Writes to one table are issued in order, at most one per cycle.
+4. No write is issued in a cycle in which a lookup reads the same table,
+   because an EBR read of the row being written returns undefined data.
+5. The engine reads a bucket only after its own earlier writes to that table
+   are complete.
+
+The engine checks parity on every word it reads and never copies a slot with
+a parity error, because copying would give a corrupted entry fresh parity
+and could admit a frame that was never bound. The scrub reads one row of
+each table in idle cycles and clears any slot with a parity error.
+
+Where a command and a lookup, or two requests, can meet on one key, RAM row
+or resource, the outcome is given in the following table.
+
+==============================================  ==============================================
+Meeting                                         Outcome
+==============================================  ==============================================
+lookup and a command on the lookup's key         the lookup sees the entry before or after the
+                                                 command
+lookup and a move of another key                 no effect on the lookup
+lookup read and an engine write, one table       the write waits for the next cycle
+lookup read and an engine read, one table        the engine read waits
+lookup and the scrub clearing a bad slot         the frame is dropped either way (PARITY or
+                                                 the key's own outcome without the slot)
+lookup and INJECT_ERROR on its bucket            the lookup sees the parity before or after
+two parsers' requests in one cycle               served in round-robin order, order free
+CLEAR_SLOT and a stash move or scrub             CLEAR_SLOT's read and clear are one operation
+two commands                                     executed in the order written
+CMD_OP while the command FIFO is full            the command is discarded and counted
+two parsers asking one host queue for room       served in round-robin order, order of
+                                                 admission is the order of grant
+two reports to the counters in one cycle         both counted, order free
+register read of a counter and its update        the value before or after the update
+==============================================  ==============================================
+
+6.5 Host Output Queue
+---------------------
+
+Each host port has a buffer of 1,536 by 64 bits (12 KB) in 6 EBR, used as a
+ring allocated in 64-bit words in the order of admission. Frames leave in
+that order, so space is freed in order at the head and no free list is
+needed. This replaces the plan's 128-byte cells, which rounded every
+60-byte frame up to 128 bytes. A frame is admitted when its verdict passes
+and its inner length fits, and is refused whole otherwise. When the port is
+idle, the head frame is read as soon as its first words are written. A frame
+whose status is bad before its transmission starts is discarded and freed.
+
+6.6 Return-Path Forwarder
+-------------------------
+
+Each host port's received frames go unchanged to the network port with the
+same number through a 4 KB buffer of 2 EBR. A frame is admitted at its first
+word when the buffer has room for a 2,000-byte frame, and transmission
+starts after 64 bytes. A host clock 200 ppm fast at full load gains one
+byte in 5,000, so the buffer absorbs about 160 ms of back-to-back traffic
+before a frame is dropped. This is a limit of the Ethernet clock tolerance.
+
+6.7 Tenant Counters and Drop Log
+--------------------------------
+
+Each of 1,024 tenants has 64-bit counters of passed frames, passed bytes and
+dropped frames, held in 12 EBR as two 36-bit words for each of 3,072
+counters and updated by a read-modify-write pipeline. Drops of unknown
+tenant and port events are counted in registers. The drop log holds 64
+entries of 32 words in 4 EBR. An entry takes 32 cycles to write, so drops
+that come closer are sampled, while the counters stay complete.
+
+6.8 Register Bus
+----------------
+
+The QSPI slave runs mode 0 with command, address and data on four lines.
+Each word crosses to the core by a toggle handshake with its data held until
+it is acknowledged. ``qspi_cs_n`` is a framing signal that clears the bit
+counter and phase asynchronously in both directions, because no sck edge
+exists to synchronize to. Its bound is the controller's CS-to-SCK setup
+(assumed figure), listed as a timing exception in section 7.
+
+7 Clock Crossings
+=================
+
+Every crossing is one of three kinds: a Gray-pointer FIFO, a two-register
+synchronizer on a level, or a toggle handshake with the data held stable
+until it is acknowledged. The crossings are given in the following table.
+The bound is the routed delay that the release run must show for the path
+from the launching register to the first synchronizer register.
+
+==========================  =================  =====================  ==========================================  ============
+Crossing                    From               To                     Kind                                        Bound
+==========================  =================  =====================  ==========================================  ============
+receive FIFO (x8)           rx_clk[n]          core_clk               Gray-pointer FIFO, both pointers            8 ns
+transmit FIFO (x8)          core_clk           tx_clk                 Gray-pointer FIFO, both pointers            8 ns
+port clock monitor (x8)     rx_clk[n]          core_clk               toggle bit, two registers                   10 ns
+link status (x8)            rx_clk[n]          core_clk               level, two registers                        10 ns
+receive events (x8)         rx_clk[n]          core_clk               toggle per event kind, two registers        10 ns
+transmit events (x8)        tx_clk             core_clk               toggle per event kind, two registers        10 ns
+port down to receive (x8)   core_clk           rx_clk[n]              level reset, asynchronous assert            8 ns
+register write/read         qspi_sck           core_clk               toggle handshake, data held                 10 ns
+register read data          core_clk           qspi_sck               toggle handshake, data held                 20 ns
+global reset                osc_clk, reset_n   every domain           asynchronous assert, synchronous release    n/a
+qspi_cs_n framing           qspi_cs_n          qspi_sck               asynchronous clear, bounded by CS setup     assumed
+==========================  =================  =====================  ==========================================  ============
+
+8 Budgets
+=========
+
+8.1 Lookup rate
+---------------
+
+The smallest encapsulated frame is 114 bytes, or 134 bytes on the wire with
+preamble and gap, so a network port brings 0.933 million frames per second
+and four bring 3.73 million. At 100 MHz that leaves 26.8 core cycles per
+frame for the chained lookup. The pipeline accepts one request per cycle and
+each request reads each table's read port in at most one cycle, so lookups
+occupy at most 3.8% of any table's read cycles and the rest serve the
+engine.
+
+8.2 First-byte latency
+----------------------
+
+The latency from the first inner byte at a network pin to the first inner
+byte at the host pins, for an IPv6 inner frame whose host port is idle, is
+estimated in the following table. The testbench measures it.
+
+=======================================================  ======
+Step                                                     ns
+=======================================================  ======
+inner bytes 0 to 37 arrive                               304
+receive MAC, word packing and FIFO crossing              90
+parser and arbitration                                   60
+lookup pipeline                                          160
+admission, queue write and cut-through start             60
+transmit FIFO crossing and start                         60
+preamble and SFD                                         64
+output cells                                             10
+total, against the required 1,500                        808
+=======================================================  ======
+
+8.3 Host queue bandwidth and bursts
+-----------------------------------
+
+A queue writes one 64-bit word per cycle, 800 MB/s, against at most 500 MB/s
+from four parsers at line rate, and reads 400 MB/s into a transmit FIFO that
+drains at 125 MB/s. With four network ports sending minimum frames to one host
+port, the queue fills at 224 MB/s and drains at 89 MB/s of inner bytes, so
+its 12,288 bytes absorb about 91 µs of such a burst.
+
+8.4 FIFO depths
+---------------
+
+The depth of each FIFO against its reader's worst stall is given in the
+following table.
+
+===================  =======  ===============================================  ==========
+FIFO                 Depth    Worst stall of the reader                        Covers
+===================  =======  ===============================================  ==========
+receive FIFO         2 KB     verdict wait and admission, under 0.5 µs         16 µs
+transmit FIFO        2 KB     none, the writer is 3.2 times faster             -
+host queue           12 KB    transmit at line rate, see 8.3                   91 µs
+return buffer        4 KB     clock offset of 200 ppm                          160 ms
+command FIFO         64       one INSERT, up to about 10 µs                    -
+===================  =======  ===============================================  ==========
+
+8.5 Insert rate
+---------------
+
+An INSERT reads at most 2 + 2S + 2S\ :sup:`2` buckets for S slots a bucket,
+222 for the IPv4 table, each in a few cycles, so the worst insert takes
+about 1,000 cycles or 10 µs even when lookups take 4% of the read cycles.
+Over QSPI at 50 MHz an insert is 70 clocks to write and about 36 to read its
+result and pop it, 2.1 µs. Both are far above the required 10,000 inserts a
+second under line-rate traffic.
+
+8.6 Drop-log read rate
+----------------------
+
+One log entry is 2 + 4 + 8 + 32 x 8 = 270 clocks to read and 14 to pop, or
+5.7 µs at 50 MHz, about 176,000 entries a second. Line-rate drops can reach
+3.7 million frames a second, so the log is a sample and the counters are
+complete.
+
+9 Traffic for the No-Loss Tests
+===============================
+
+A host port is oversubscribed when, over some interval, the wire time of the
+frames sent to it (inner frame padded to 60 bytes, FCS, preamble and gap)
+exceeds the interval by more than the time its buffer of 12,288 bytes takes
+to drain at line rate. A minimum tunnel frame takes 134 byte times on its
+uplink and its 60-byte inner frame 84 on the host wire. Four network ports at
+line rate spread evenly over four host ports load each to 63%, and over
+three to 84%. With 1,514-byte inner frames, four uplinks over three host
+ports load each to 4/3 x 1,538 / 1,588 = 129%. The no-loss tests therefore
+use minimum frames on three or four host ports, and mixed sizes only on four.

@@ -1,0 +1,34 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# pnr.sh : full-size place and route on four seeds, then pack
+# ----------------------------------------------------------------------------
+# usage: pnr.sh SYNTHDIR OUTDIR
+# Seed 1 is the committed seed.  nextpnr places on one core, so the four
+# seeds run side by side.
+set -eu
+synth=$1
+out=$2
+seeds="${SEEDS:-1 2 3 4}"
+mkdir -p "$out"
+
+for seed in $seeds; do
+  mkdir -p "$out/seed$seed"
+  ( start=$(date +%s)
+    status=0
+    nextpnr-ecp5 --85k --speed 7 --package CABGA554 \
+      --json "$synth/vtep_top.json" --lpf constraints/vtep.lpf \
+      --placer static --seed "$seed" \
+      --report "$out/seed$seed/report.json" --detailed-timing-report \
+      --write "$out/seed$seed/routed.json" \
+      --textcfg "$out/seed$seed/vtep_top.config" \
+      --log "$out/seed$seed/nextpnr.log" -q \
+      > "$out/seed$seed/stdout.txt" 2>&1 || status=$?
+    echo $status > "$out/seed$seed/exit"
+    echo $(( $(date +%s) - start )) > "$out/seed$seed/seconds" ) &
+done
+wait
+
+first=$(echo $seeds | cut -d' ' -f1)
+if [ "$(cat "$out/seed$first/exit")" = 0 ]; then
+  ecppack --compress "$out/seed$first/vtep_top.config" "$out/vtep_top.bit"
+fi
