@@ -1,0 +1,56 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# ooc.sh : each unit alone, out of context, a third above its clock
+# ----------------------------------------------------------------------------
+# usage: ooc.sh OUTDIR RTL...
+# Units run side by side, since nextpnr places on one core.
+set -eu
+out=$1
+shift
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+# unit            target MHz   yosys top and parameters
+units="
+rgmii_port        166          rgmii_port
+decap_parser      133          decap_parser
+lookup_top        133          lookup_top
+host_queues       133          host_queues
+return_path       133          return_path
+stats             133          stats
+registers         133          registers
+qspi_slave        133          qspi_slave
+"
+
+echo "$units" | {
+while read -r unit mhz top; do
+  [ -n "$unit" ] || continue
+  (
+    dir="$out/$unit"
+    mkdir -p "$dir"
+    status=0
+    yosys -q -l "$dir/synth.log" -p "
+      read_slang -D SYNTHESIS $* --top $top
+      synth_ecp5 -top $top
+      tee -q -o $dir/stat.txt stat
+      write_json $dir/$unit.json
+    " > /dev/null 2>&1 || status=$?
+    if [ $status = 0 ]; then
+      nextpnr-ecp5 --85k --speed 7 --package CABGA554 --out-of-context \
+        --json "$dir/$unit.json" --freq "$mhz" --placer static \
+        --report "$dir/report.json" --log "$dir/nextpnr.log" -q \
+        > /dev/null 2>&1 || status=$?
+    fi
+    echo $status > "$dir/exit"
+  ) &
+done
+wait
+}
+
+for dir in "$out"/*/; do
+  unit=$(basename "$dir")
+  printf '%-14s exit %s  ' "$unit" "$(cat "$dir/exit")"
+  grep -h "Max frequency for clock" "$dir/nextpnr.log" 2>/dev/null | tail -n 3 | \
+    sed 's/Info: Max frequency for clock//' | tr '\n' ' '
+  echo
+done
