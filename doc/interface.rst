@@ -253,9 +253,13 @@ with that reason, and never as passed.
 A bypassed frame leaves host port *n* as it was received without its FCS,
 padded and with a new FCS. A bypassed frame counts only in the port counter
 ``BYPASSED``, is never logged, and reserves 1,514 bytes in the host queue.
-When host port *n* is down or its queue lacks the room, the frame is dropped
-and counted in ``BYPASS_DROPPED``. A bypassed frame with a bad receive status,
-or longer than 1,514 bytes without FCS, is ended with a transmit error.
+One longer than 1,514 bytes without FCS is still counted as bypassed, and its
+output is ended with a transmit error. When host port *n* is down or its
+queue lacks the room, the frame is dropped, counted only in
+``BYPASS_DROPPED`` and not logged. A bypass-eligible frame whose receive
+status turns out bad is an ``RX_ERROR`` drop of its port by step 8, logged
+and not counted as bypassed, and its output, if started, is ended with a
+transmit error.
 
 4.5 Drop reasons
 ----------------
@@ -382,7 +386,7 @@ Command         Code    Action
 INSERT          1       Store the entry. A present key is rewritten in
                         place (``REPLACED``). Otherwise a free slot of
                         either bucket is used, else a cuckoo path of at most
-                        three moves is searched breadth-first and the
+                        two moves is searched breadth-first and the
                         entries are moved from its free end backwards, else
                         the entry goes to a free stash entry (``STASHED``),
                         else the command fails (``FULL``) and the table is
@@ -460,10 +464,15 @@ Word    Bits        Field
 1       [14]        stash
 1       [15]        location valid
 1       [23:16]     entries moved by an INSERT
-2-8     [31:0]      entry data, word 2 holding bits [31:0], or the raw
-                    words of READ_SLOT, 35 data bits and parity each, in
-                    words 2 to 7
+2-8     [31:0]      entry data, word 2 holding bits [31:0]
 ======  ==========  =======================================================
+
+Words 2 to 8 hold the entry as stored, valid bit set, for INSERT, the
+removed entry for DELETE and the found entry for FIND. For READ_SLOT they
+hold the slot's raw 36-bit words, word *w* in bits [36w+35:36w] of the
+224-bit vector that words 2 to 8 form. They are zero for every other
+command and for a failed one. READ_SLOT, CLEAR_SLOT and INJECT_ERROR return
+their location with bit 15 of word 1 set.
 
 The result statuses are given in the following table.
 
@@ -555,8 +564,11 @@ Word     Bits      Field
 The captured bytes are the inner frame's when a tunnel frame was found, and
 otherwise the received frame's, FCS included. Bytes beyond *L*, or beyond *N*,
 are zero. The endpoint is valid when the endpoint entry was hit without a
-parity error, the VNI and the outer source when step 5 of section 4.1
-reached them. The timestamp is the value of a free-running 64-bit counter
+parity error. The outer source is valid once step 5 of section 4.1 starts,
+that is for a UDP packet to port 4789 or 6081 whose IP header passed, and the
+VNI once the VXLAN or Geneve header checks pass. A field that is not valid
+reads zero. A drop whose tenant is known, ``RX_ERROR`` and ``OUTER_LENGTH``
+included, has the tenant and endpoint valid. The timestamp is the value of a free-running 64-bit counter
 when the entry is written, the one read at ``TIMESTAMP_LO``, so a testbench
 checks it only for order. Entries
 from one port are logged in the order their frames ended.
@@ -659,11 +671,17 @@ Address        Name               Access  Content
 
 Reading the low word of a tenant counter takes a snapshot of the whole
 counter, and the high word read next returns the snapshot's high half.
-The soft reset bit holds the core in reset, clears every table, counter and
-the log, and clears itself when the clearing ends. Until then ``STATUS``
+The soft reset bit holds the core in reset, clears every table, every
+counter, port counters included, and the log, keeps the bypass and flush
+bits, and clears itself when the clearing ends. Until then ``STATUS``
 reads with bit 0 clear, other reads return zero, and writes other than to
 ``CONTROL`` are discarded and counted in ``DISCARDED``. The register bus
 itself is reset only by ``reset_n``.
+
+A lookup reports every bucket in which it finds a parity error, endpoint
+bank 0, bank 1, then the binding buckets, and each report advances
+``PARITY_COUNT``. The engine reports every slot it clears for a parity error.
+READ_SLOT and CLEAR_SLOT report nothing.
 
 ``irq_n`` is asserted while any bit of ``IRQ_STATUS`` is set and enabled.
 Bit 0 is set when a result is queued, bit 1 while the log holds an entry,

@@ -1,0 +1,936 @@
+// ----------------------------------------------------------------------------
+// model_test.cc : unit tests of the reference model
+// ----------------------------------------------------------------------------
+#include <cstdio>
+#include <cstring>
+#include <functional>
+#include <set>
+#include <stdexcept>
+#include <string>
+
+#include "frames.h"
+#include "vtep_model.h"
+
+using namespace vtep;
+using frames::Bytes;
+
+// ============================================================================
+// Test harness
+// ============================================================================
+static int g_passed = 0, g_failed = 0;
+static const char* g_test = "";
+
+#define CHECK(cond)                                                              \
+  do {                                                                           \
+    if (cond) {                                                                  \
+      ++g_passed;                                                                \
+    } else {                                                                     \
+      ++g_failed;                                                                \
+      std::printf("FAIL %s: %s (line %d)\n", g_test, #cond, __LINE__);           \
+    }                                                                            \
+  } while (0)
+
+#define CHECK_EQ(a, b)                                                           \
+  do {                                                                           \
+    long long va = (long long)(a), vb = (long long)(b);                          \
+    if (va == vb) {                                                              \
+      ++g_passed;                                                                \
+    } else {                                                                     \
+      ++g_failed;                                                                \
+      std::printf("FAIL %s: %s == %s, %lld != %lld (line %d)\n", g_test, #a, #b, \
+                  va, vb, __LINE__);                                             \
+    }                                                                            \
+  } while (0)
+
+// ============================================================================
+// Fixtures
+// ============================================================================
+constexpr uint32_t kSource   = 0xC0000201;   // 192.0.2.1
+constexpr uint32_t kVni      = 100;
+constexpr int      kTenant   = 7;
+constexpr int      kEndpointId = 21;
+constexpr int      kHost     = 2;
+constexpr uint64_t kMac      = 0x020000000005ULL;
+constexpr uint32_t kAddress  = 0x0A000005;
+
+static Result run(Model& m, int opcode, int table, const EntryWords& data, int tag = 1) {
+  return m.command(data, uint32_t(opcode) | uint32_t(table) << 4 | uint32_t(tag) << 16);
+}
+
+static int status_of(const Result& r) { return (r[0] >> 16) & 0xF; }
+
+static void bind_default(Model& m) {
+  run(m, kInsert, kEndpoint, endpoint_entry(mapped_ipv4(kSource), kVni, kTenant, kEndpointId, kHost));
+  run(m, kInsert, kBind4, bind4_entry(kTenant, kMac, kAddress, kEndpointId));
+}
+
+static Bytes good_frame(frames::Outer outer = {}) {
+  return frames::tunnel(outer, frames::inner_ipv4(kMac, kAddress));
+}
+
+static Verdict send(Model& m, const Bytes& bytes, int port = 0, int rx_er = -1) {
+  return m.net_frame(port, frames::rx(bytes, rx_er));
+}
+
+static Address16 ipv6(uint16_t first, uint32_t low) {
+  Address16 a{};
+  a[0] = uint8_t(first >> 8);
+  a[1] = uint8_t(first);
+  a[2] = 0x0d;
+  a[3] = 0xb8;
+  for (int k = 0; k < 4; ++k) a[12 + k] = uint8_t(low >> (24 - 8 * k));
+  return a;
+}
+
+// ============================================================================
+// FCS and hashes
+// ============================================================================
+static void test_fcs() {
+  const char* text = "123456789";
+  CHECK_EQ(crc32(reinterpret_cast<const uint8_t*>(text), 9), 0xCBF43926u);
+  Bytes frame(60, 0x5A);
+  append_fcs(frame);
+  CHECK(fcs_good(frame));
+  frame[10] ^= 0x80;
+  CHECK(!fcs_good(frame));
+}
+
+// Figures from the hash generator's key_index and tenant_index.
+static void test_hash() {
+  CHECK_EQ(bucket_index(kEndpoint, 0, endpoint_entry(mapped_ipv4(0xC0000201), 100, 0, 0, 0)), 31);
+  CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(mapped_ipv4(0xC0000201), 100, 0, 0, 0)), 297);
+  Address16 low5{};
+  low5[0] = 0x20; low5[1] = 0x01; low5[2] = 0x0d; low5[3] = 0xb8; low5[15] = 5;
+  CHECK_EQ(bucket_index(kEndpoint, 0, endpoint_entry(low5, 0xABCDEF, 0, 0, 0)), 8);
+  CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(low5, 0xABCDEF, 0, 0, 0)), 200);
+  Address16 one{};
+  one[15] = 1;
+  CHECK_EQ(bucket_index(kEndpoint, 0, endpoint_entry(one, 0x800000, 0, 0, 0)), 23);
+  CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(one, 0x800000, 0, 0, 0)), 235);
+  CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(Address16{}, 0, 5, 6, 3)), 0);
+  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(7, 0x020000000005ULL, 0x0A000001, 0)), 64);
+  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(7, 0x020000000005ULL, 0x0A000001, 0)), 298);
+  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(1023, 0x02AB00000164ULL, 0xC0A80164, 0)), 13);
+  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(1023, 0x02AB00000164ULL, 0xC0A80164, 0)), 56);
+  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(0, 0, 0x80000000, 0)), 163);
+  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(0, 0, 0x80000000, 0)), 4);
+  Address16 nine{};
+  nine[0] = 0x20; nine[1] = 0x01; nine[2] = 0x0d; nine[3] = 0xb8; nine[15] = 9;
+  CHECK_EQ(bucket_index(kBind6, 0, bind6_entry(31, 0x02CD00000009ULL, nine, 0)), 186);
+  CHECK_EQ(bucket_index(kBind6, 1, bind6_entry(31, 0x02CD00000009ULL, nine, 0)), 290);
+  Address16 top{};
+  top[0] = 0x80;
+  CHECK_EQ(bucket_index(kBind6, 0, bind6_entry(512, 0xFFFFFFFFFFFFULL, top, 0)), 355);
+  CHECK_EQ(bucket_index(kBind6, 1, bind6_entry(512, 0xFFFFFFFFFFFFULL, top, 0)), 291);
+}
+
+// ============================================================================
+// Classification
+// ============================================================================
+static void test_pass_vxlan() {
+  Model m;
+  bind_default(m);
+  Bytes inner = frames::inner_ipv4(kMac, kAddress, 60);
+  Verdict v = send(m, frames::tunnel({}, inner), 1);
+  CHECK_EQ(v.reason, kPass);
+  CHECK(v.tenant_valid && v.tenant == kTenant && v.endpoint == kEndpointId);
+  CHECK_EQ(v.out_port, 4 + kHost);
+  CHECK_EQ(v.length, 60);
+  auto& out = m.expected(1, 4 + kHost);
+  CHECK_EQ(out.size(), 1u);
+  Bytes padded = inner;
+  append_fcs(padded);
+  CHECK(!out.empty() && out.front().bytes == padded && !out.front().tx_error);
+  CHECK_EQ(m.tenant_passed_frames(kTenant), 1);
+  CHECK_EQ(m.tenant_passed_bytes(kTenant), 60);
+  CHECK_EQ(m.port_counter(1, kRxGood), 1);
+  CHECK_EQ(m.port_counter(4 + kHost, kTxFrames), 1);
+  CHECK(m.log().empty());
+
+  // short inner frame is padded to 60
+  Bytes small = frames::inner_ipv4(kMac, kAddress, 34);
+  v = send(m, frames::tunnel({}, small), 1);
+  CHECK_EQ(v.reason, kPass);
+  CHECK(out.size() == 2 && out.back().bytes.size() == 64);
+  CHECK_EQ(m.tenant_passed_bytes(kTenant), 94);
+}
+
+static void test_geneve_options() {
+  for (int family = 0; family < 2; ++family) {
+    Model m;
+    frames::Outer outer;
+    outer.ipv6 = family;
+    outer.source6 = ipv6(0x2001, 0x77);
+    outer.geneve = true;
+    Address16 source = family ? outer.source6 : mapped_ipv4(outer.source4);
+    run(m, kInsert, kEndpoint, endpoint_entry(source, kVni, kTenant, kEndpointId, 1));
+    run(m, kInsert, kBind4, bind4_entry(kTenant, kMac, kAddress, kEndpointId));
+    int passes = 0;
+    for (int words = 0; words < 64; ++words) {
+      outer.option_words = words;
+      passes += send(m, good_frame(outer)).reason == kPass;
+    }
+    CHECK_EQ(passes, 64);
+    CHECK_EQ(m.expected(0, 5).size(), 64u);
+  }
+}
+
+static void test_endpoint_checks() {
+  Model m;
+  bind_default(m);
+  frames::Outer other;
+  other.source4 = 0xC0000299;
+  Verdict v = send(m, good_frame(other));
+  CHECK_EQ(v.reason, kEndpointMiss);
+  CHECK(!v.tenant_valid);
+  CHECK_EQ(m.port_drops(0, kEndpointMiss), 1);
+
+  frames::Outer vni;
+  vni.vni = kVni + 1;
+  CHECK_EQ(send(m, good_frame(vni)).reason, kEndpointMiss);
+
+  // forged inner MAC, forged inner address
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_ipv4(kMac + 1, kAddress))).reason, kBindingMiss);
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_ipv4(kMac, kAddress + 1))).reason, kBindingMiss);
+  CHECK_EQ(m.tenant_dropped(kTenant), 2);
+
+  // binding owned by another endpoint of the same tenant
+  run(m, kInsert, kEndpoint, endpoint_entry(mapped_ipv4(0xC0000233), kVni, kTenant, 22, kHost));
+  frames::Outer second;
+  second.source4 = 0xC0000233;
+  v = send(m, good_frame(second));
+  CHECK_EQ(v.reason, kEndpointMismatch);
+  CHECK(v.tenant_valid && v.endpoint == 22);
+  CHECK_EQ(m.tenant_dropped(kTenant), 3);
+  CHECK_EQ(m.port_drops(0, kBindingMiss) + m.port_drops(0, kEndpointMismatch), 0);
+}
+
+static void test_inner_types() {
+  Model m;
+  bind_default(m);
+
+  // VLAN-tagged inner, other type, too short
+  Bytes tagged = frames::inner_ipv4(kMac, kAddress);
+  tagged.insert(tagged.begin() + 12, {0x81, 0x00, 0x00, 0x05});
+  CHECK_EQ(send(m, frames::tunnel({}, tagged)).reason, kInnerType);
+  Bytes other = frames::inner_ipv4(kMac, kAddress);
+  other[12] = 0x88; other[13] = 0xB5;
+  CHECK_EQ(send(m, frames::tunnel({}, other)).reason, kInnerType);
+  Bytes short4 = frames::inner_ipv4(kMac, kAddress, 33);
+  CHECK_EQ(send(m, frames::tunnel({}, short4)).reason, kInnerType);
+  Bytes short6 = frames::inner_ipv6(kMac, ipv6(0x2001, 5), 53);
+  CHECK_EQ(send(m, frames::tunnel({}, short6)).reason, kInnerType);
+  CHECK_EQ(m.tenant_dropped(kTenant), 4);
+
+  // inner length
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_ipv4(kMac, kAddress, 1514))).reason, kPass);
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_ipv4(kMac, kAddress, 1515))).reason, kInnerLength);
+
+  // ARP
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_arp(kMac, kMac, kAddress))).reason, kPass);
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_arp(kMac, kMac + 1, kAddress))).reason, kArpSender);
+  Bytes arp = frames::inner_arp(kMac, kMac, kAddress);
+  arp[19] = 16;
+  CHECK_EQ(send(m, frames::tunnel({}, arp)).reason, kInnerType);
+  Bytes arp_short = frames::inner_arp(kMac, kMac, kAddress);
+  arp_short.resize(41);
+  CHECK_EQ(send(m, frames::tunnel({}, arp_short)).reason, kInnerType);
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_arp(kMac, kMac, kAddress + 1))).reason, kBindingMiss);
+
+  // IPv6 inner
+  Address16 address6 = ipv6(0x2001, 0x55);
+  run(m, kInsert, kBind6, bind6_entry(kTenant, kMac, address6, kEndpointId));
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_ipv6(kMac, address6))).reason, kPass);
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_ipv6(kMac, ipv6(0x2001, 0x56)))).reason, kBindingMiss);
+
+  // unknown endpoint: inner type charged to the port
+  frames::Outer stranger;
+  stranger.source4 = 0xC0000277;
+  CHECK_EQ(send(m, frames::tunnel(stranger, other)).reason, kEndpointMiss);
+}
+
+static void test_outer_headers() {
+  Model m;
+  bind_default(m);
+  Bytes frame = good_frame();
+
+  // IPv4 header faults
+  auto patched = [&](int at, uint8_t value, bool fix_sum) {
+    Bytes b(frame.begin(), frame.end() - 4);
+    b[at] = value;
+    if (fix_sum) {
+      b[24] = b[25] = 0;
+      uint16_t sum = frames::ip_checksum(b, 14);
+      b[24] = uint8_t(sum >> 8);
+      b[25] = uint8_t(sum);
+    }
+    return frames::plain(b);
+  };
+  CHECK_EQ(send(m, patched(14, 0x46, true)).reason, kOuterHeader);      // options
+  CHECK_EQ(send(m, patched(20, 0x20, true)).reason, kOuterHeader);      // more fragments
+  CHECK_EQ(send(m, patched(21, 0x01, true)).reason, kOuterHeader);      // offset
+  CHECK_EQ(send(m, patched(25, frame[25] ^ 1, false)).reason, kOuterHeader);   // checksum
+  CHECK_EQ(send(m, patched(42, 0x00, false)).reason, kOuterHeader);     // VXLAN I flag
+  CHECK_EQ(send(m, patched(42, 0x08 | 0x80, false)).reason, kPass);     // other flags ignored
+
+  // not IP, VLAN outer
+  Bytes vlan(frame.begin(), frame.end() - 4);
+  vlan.insert(vlan.begin() + 12, {0x81, 0x00, 0x00, 0x01});
+  CHECK_EQ(send(m, frames::plain(vlan)).reason, kNotTunnel);
+
+  // IPv6 sources and extension header
+  frames::Outer six;
+  six.ipv6 = true;
+  six.source6 = mapped_ipv4(kSource);
+  CHECK_EQ(send(m, good_frame(six)).reason, kOuterHeader);
+  six.source6 = ipv6(0xFF02, 1);
+  CHECK_EQ(send(m, good_frame(six)).reason, kOuterHeader);
+  six.source6 = ipv6(0x2001, 1);
+  CHECK_EQ(send(m, good_frame(six)).reason, kEndpointMiss);
+  Bytes ext = good_frame(six);
+  ext.resize(ext.size() - 4);
+  ext[20] = 60;
+  CHECK_EQ(send(m, frames::plain(ext)).reason, kOuterHeader);
+
+  // Geneve faults
+  frames::Outer geneve;
+  geneve.geneve = true;
+  Bytes g(good_frame(geneve));
+  g.resize(g.size() - 4);
+  Bytes version = g; version[42] |= 0x40;
+  CHECK_EQ(send(m, frames::plain(version)).reason, kOuterHeader);
+  Bytes control = g; control[43] |= 0x80;
+  CHECK_EQ(send(m, frames::plain(control)).reason, kOuterHeader);
+  Bytes critical = g; critical[43] |= 0x40;
+  CHECK_EQ(send(m, frames::plain(critical)).reason, kOuterHeader);
+  Bytes protocol = g; protocol[45] = 0x59;
+  CHECK_EQ(send(m, frames::plain(protocol)).reason, kOuterHeader);
+
+  // IP end before a 14-byte inner header: options claim more than the packet
+  geneve.option_words = 20;
+  Bytes tiny = frames::tunnel(geneve, Bytes(10, 0x11));
+  CHECK_EQ(send(m, tiny).reason, kOuterHeader);
+  CHECK_EQ(m.port_drops(0, kOuterHeader), 13);
+  CHECK_EQ(m.port_drops(0, kNotTunnel), 1);
+}
+
+static void test_bypass() {
+  Model m;
+  bind_default(m);
+  Bytes arp = frames::plain([] {
+    Bytes b;
+    frames::ethernet(b, 0xFFFFFFFFFFFFULL, 0x020000000009ULL, 0x0806);
+    b.resize(60, 0x33);
+    return b;
+  }());
+  Bytes udp = good_frame();
+  udp.resize(udp.size() - 4);
+  udp[36] = 0x00; udp[37] = 53;        // UDP to port 53
+  udp = frames::plain(udp);
+  Bytes bad_tunnel = good_frame();
+  bad_tunnel.resize(bad_tunnel.size() - 4);
+  bad_tunnel[42] = 0;
+  bad_tunnel = frames::plain(bad_tunnel);
+
+  CHECK_EQ(send(m, arp, 2).reason, kNotTunnel);
+  m.write_register(kRegControl, 1u << (4 + 2));
+  Verdict v = send(m, arp, 2);
+  CHECK(v.reason == kPass && v.bypassed && v.out_port == 6);
+  CHECK_EQ(send(m, udp, 2).reason, kPass);
+  CHECK_EQ(send(m, bad_tunnel, 2).reason, kOuterHeader);
+  Bytes vlan = arp;
+  vlan[12] = 0x81;
+  CHECK_EQ(send(m, frames::plain(Bytes(vlan.begin(), vlan.end() - 4)), 2).reason, kNotTunnel);
+  CHECK_EQ(m.port_counter(2, kBypassed), 2);
+  CHECK_EQ(m.expected(2, 6).size(), 2u);
+  Bytes stripped(arp.begin(), arp.end() - 4);
+  append_fcs(stripped);
+  CHECK(m.expected(2, 6).front().bytes == stripped);
+  CHECK_EQ(m.log().size(), 3u);
+
+  // bypass on a frame longer than 1,514 bytes, host port down
+  Bytes big;
+  frames::ethernet(big, 1, 2, 0x0806);
+  big.resize(1600, 0);
+  v = send(m, frames::plain(big), 2);
+  CHECK(v.reason == kPass && v.tx_error);
+  m.set_port_up(6, false);
+  v = send(m, arp, 2);
+  CHECK(v.bypassed && v.reason == kHostDown);
+  CHECK_EQ(m.port_counter(2, kBypassDropped), 1);
+  CHECK_EQ(m.log().size(), 3u);
+}
+
+static void test_length_and_errors() {
+  Model m;
+  bind_default(m);
+  for (int trailer : {1, 1000}) {
+    for (int bad : {0, 1}) {
+      frames::Outer outer;
+      outer.trailer = trailer;
+      outer.bad_fcs = bad;
+      Verdict v = send(m, good_frame(outer));
+      CHECK_EQ(v.reason, bad ? kRxError : kOuterLength);
+      CHECK(v.tx_error && v.out_port == 4 + kHost && v.tenant_valid);
+    }
+  }
+  frames::Outer cut;
+  cut.cut = 10;
+  CHECK_EQ(send(m, good_frame(cut)).reason, kOuterLength);
+  CHECK_EQ(m.expected(0, 4 + kHost).size(), 5u);
+  CHECK_EQ(m.port_counter(4 + kHost, kTxErrors), 5);
+  CHECK_EQ(m.port_counter(0, kRxFcs), 2);
+  CHECK_EQ(m.tenant_dropped(kTenant), 5);
+  CHECK_EQ(m.tenant_passed_frames(kTenant), 0);
+
+  // cut before the inner source address: no lookup, charged to the port
+  frames::Outer early;
+  early.cut = 40;
+  Verdict v = send(m, good_frame(early));
+  CHECK(v.reason == kOuterLength && !v.tenant_valid && v.out_port < 0);
+  CHECK_EQ(m.port_drops(0, kOuterLength), 1);
+
+  // RX_ER and runt
+  v = send(m, good_frame(), 0, 70);
+  CHECK(v.reason == kRxError && v.tx_error);
+  CHECK_EQ(m.port_counter(0, kRxEr), 1);
+  Bytes whole = good_frame();
+  Bytes runt(whole.begin(), whole.begin() + 40);
+  v = send(m, frames::plain(runt));
+  CHECK(v.reason == kRxError && !v.inner_found);
+  CHECK_EQ(m.port_counter(0, kRxRunt), 1);
+  CHECK_EQ(m.port_drops(0, kRxError), 1);
+
+  // host port down and queue full
+  m.set_port_up(4 + kHost, false);
+  CHECK_EQ(send(m, good_frame()).reason, kHostDown);
+  m.set_port_up(4 + kHost, true);
+  m.set_queue_room(kHost, false);
+  CHECK_EQ(send(m, good_frame()).reason, kQueueFull);
+  m.set_queue_room(kHost, true);
+  CHECK_EQ(send(m, good_frame()).reason, kPass);
+  CHECK_EQ(m.port_counter(4 + kHost, kLinkDown), 1);
+
+  // flush bit
+  m.write_register(kRegControl, 1u << (16 + 4 + kHost));
+  CHECK_EQ(send(m, good_frame()).reason, kHostDown);
+  CHECK_EQ(m.port_counter(4 + kHost, kLinkDown), 2);
+  CHECK_EQ((m.read_register(kRegStatus) >> 8) & 0xFF, 0xFF & ~(1 << (4 + kHost)));
+  m.write_register(kRegControl, 0);
+
+  // down input port: nothing is received
+  m.set_port_up(3, false);
+  CHECK_EQ(send(m, good_frame(), 3).reason, -1);
+  CHECK_EQ(m.port_counter(3, kRxGood), 0);
+}
+
+static void test_return_path() {
+  Model m;
+  Bytes frame = frames::plain(Bytes(80, 0x42));
+  m.host_frame(5, frames::rx(frame));
+  m.host_frame(5, frames::rx(frame, 7));
+  auto& out = m.expected(5, 1);
+  CHECK(out.size() == 2 && out[0].bytes == frame && !out[0].tx_error && out[1].tx_error);
+  CHECK_EQ(m.port_counter(1, kTxFrames), 1);
+  CHECK_EQ(m.port_counter(1, kTxErrors), 1);
+  m.set_port_up(1, false);
+  m.host_frame(5, frames::rx(frame));
+  CHECK_EQ(m.port_counter(5, kReturnDropped), 1);
+  CHECK_EQ(m.port_counter(5, kRxGood), 2);
+}
+
+// ============================================================================
+// Drop log and registers
+// ============================================================================
+static void test_log_layout() {
+  Model m;
+  bind_default(m);
+  Bytes inner = frames::inner_ipv4(kMac + 1, kAddress, 100);
+  send(m, frames::tunnel({}, inner), 3);
+  CHECK_EQ(m.log().size(), 1u);
+  const LogEntry& e = m.log().front();
+  CHECK_EQ(e[0], 3u | kBindingMiss << 4 | kTenant << 8 | 1u << 18 | uint32_t(kEndpointId) << 19 |
+                     1u << 29 | 1u << 30);
+  CHECK_EQ(e[1], kVni | 1u << 24 | 1u << 25);
+  CHECK_EQ(e[2], kSource);
+  CHECK_EQ(e[3], 0xFFFFu);
+  CHECK_EQ(e[4], 0u);
+  CHECK_EQ(e[5], 0u);
+  CHECK_EQ(e[6], 100u);
+  CHECK_EQ(e[7] | e[8] | e[9] | e[15], 0u);
+  CHECK_EQ(e[16], uint32_t(inner[0] | inner[1] << 8 | inner[2] << 16 | uint32_t(inner[3]) << 24));
+  CHECK_EQ(e[31] >> 24, inner[63]);
+  CHECK_EQ(m.read_register(kRegLogEntry0 + 6), 100u);
+  CHECK_EQ(m.read_register(kRegLogStatus), 1u);
+
+  // non-tunnel frame: received bytes with FCS, zero beyond N
+  Bytes arp;
+  frames::ethernet(arp, 1, 2, 0x0806);
+  arp.resize(60, 0x77);
+  arp = frames::plain(arp);
+  send(m, arp, 1);
+  const LogEntry& f = m.log().back();
+  CHECK_EQ(f[0], 1u | kNotTunnel << 4);
+  CHECK_EQ(f[1], 0u);
+  CHECK_EQ(f[6], 64u);
+  CHECK_EQ(f[31], uint32_t(arp[60] | arp[61] << 8 | arp[62] << 16 | uint32_t(arp[63]) << 24));
+  Bytes runt(arp.begin(), arp.begin() + 44);
+  send(m, runt, 1);
+  const LogEntry& g = m.log().back();
+  CHECK_EQ(g[0], 1u | kRxError << 4);
+  CHECK_EQ(g[6], 44u);
+  CHECK_EQ(g[26], 0x77777777u);
+  CHECK_EQ(g[27], 0u);
+
+  m.write_register(kRegLogPop, 0);
+  CHECK_EQ(m.log().size(), 2u);
+  CHECK_EQ(m.read_register(kRegLogEntry0) & 0xF0, kNotTunnel << 4);
+}
+
+static void test_registers() {
+  Model m;
+  bind_default(m);
+  send(m, good_frame());
+  CHECK_EQ(m.read_register(kRegId), 0x56540001u);
+  CHECK_EQ(m.read_register(kRegTenant + 8 * kTenant), 1u);
+  CHECK_EQ(m.read_register(kRegTenant + 8 * kTenant + 2), 60u);
+  CHECK_EQ(m.read_register(kRegPortCounter + kRxGood), 1u);
+  CHECK_EQ(m.read_register(kRegStatus) & 0xFF05, 0xFF05u);
+
+  // command through registers
+  EntryWords entry = bind4_entry(kTenant, kMac, kAddress, 0);
+  for (int k = 0; k < 7; ++k) m.write_register(kRegCmdData0 + k, entry[k]);
+  m.write_register(kRegCmdOp, kFind | kBind4 << 4 | 0x1234u << 16);
+  CHECK_EQ(m.read_register(kRegResult0 + 2 * 0) & 0xFFFF, 0x0001u);
+  int pops = 0;
+  while (m.read_register(kRegStatus) & 4) {
+    m.write_register(kRegResultPop, 0);
+    ++pops;
+  }
+  CHECK_EQ(pops, 3);
+
+  // soft reset clears tables and counters, keeps the bypass bits
+  m.write_register(kRegControl, 0x11);
+  CHECK_EQ(m.read_register(kRegControl), 0x10u);
+  CHECK_EQ(m.read_register(kRegTenant + 8 * kTenant), 0u);
+  CHECK_EQ(send(m, good_frame()).reason, kEndpointMiss);
+}
+
+// ============================================================================
+// Table commands
+// ============================================================================
+static uint32_t g_key_counter = 1;
+
+// Endpoint key with a chosen bucket in one bank.
+static EntryWords endpoint_key(int bank, int row, int tenant = 1) {
+  for (;;) {
+    EntryWords e = endpoint_entry(mapped_ipv4(0x0A000000 + g_key_counter++), 9, tenant, 1, 0);
+    if (bucket_index(kEndpoint, bank, e) == row) return e;
+  }
+}
+
+static Result insert(Model& m, const EntryWords& e) { return run(m, kInsert, kEndpoint, e); }
+
+static uint32_t where(Model& m, const EntryWords& e) {
+  return uint32_t(m.locate(kEndpoint, e)) & ~(1u << 15);
+}
+
+static uint32_t at(int bank, int row, int slot) { return location_word(slot, row, bank, false); }
+
+static std::vector<EntryWords> occupants(Model& m, int bank, int row);
+
+// Fills an endpoint bucket; a bank 1 entry needs its bank 0 bucket full first.
+static void make_full(Model& m, int bank, int row, int depth = 0) {
+  for (int tries = 0; tries < 4 && depth < 3 && occupants(m, bank, row).size() < 2; ++tries) {
+    EntryWords e = endpoint_key(bank, row);
+    if (bank == 1) make_full(m, 0, bucket_index(kEndpoint, 0, e), depth + 1);
+    insert(m, e);
+  }
+}
+
+static std::vector<EntryWords> occupants(Model& m, int bank, int row) {
+  std::vector<EntryWords> out;
+  for (int s = 0; s < 2; ++s) {
+    Result r = m.command({at(bank, row, s)}, kReadSlot | kEndpoint << 4);
+    // raw words back to entry bits
+    uint64_t raw[4] = {};
+    for (int k = 0; k < 7; ++k) raw[k / 2] |= uint64_t(r[2 + k]) << (32 * (k % 2));
+    EntryWords e{};
+    for (int w = 0; w < 5; ++w)
+      for (int i = 0; i < 35; ++i) {
+        int from = 36 * w + i, to = 35 * w + i;
+        if ((raw[from / 64] >> (from % 64)) & 1) e[to / 32] |= 1u << (to % 32);
+      }
+    if ((e[5] >> (174 - 160)) & 1) out.push_back(e);
+  }
+  return out;
+}
+
+static bool full(Model& m, int bank, int row) { return occupants(m, bank, row).size() == 2; }
+
+static void test_insert_order() {
+  Model m;
+  EntryWords k = endpoint_key(0, 40);
+  int a = 40, b = bucket_index(kEndpoint, 1, k);
+
+  // free slots: bank 0 first, then bank 1
+  EntryWords a1 = endpoint_key(0, a), a2 = endpoint_key(0, a), a3 = endpoint_key(0, a);
+  CHECK_EQ(insert(m, a1)[1], at(0, a, 0) | 1u << 15);
+  CHECK_EQ(insert(m, a2)[1], at(0, a, 1) | 1u << 15);
+  Result third = insert(m, a3);
+  CHECK_EQ(third[1], at(1, bucket_index(kEndpoint, 1, a3), 0) | 1u << 15);
+  CHECK_EQ(status_of(third), kOk);
+
+  // replacement in place
+  EntryWords changed = a2;
+  changed[5] ^= 1u << (162 - 160);
+  Result replaced = insert(m, changed);
+  CHECK_EQ(status_of(replaced), kReplaced);
+  CHECK_EQ(replaced[1], at(0, a, 1) | 1u << 15);
+  Result found = run(m, kFind, kEndpoint, a2);
+  CHECK_EQ(found[7], (changed[5] | 1u << (174 - 160)));
+
+  // one move: bank 1 bucket b full, first occupant of a moves to its bank 1 bucket
+  run(m, kDelete, kEndpoint, a3);
+  make_full(m, 1, b);
+  CHECK(full(m, 0, a) && full(m, 1, b));
+  int a1_alt = bucket_index(kEndpoint, 1, a1);
+  CHECK(!full(m, 1, a1_alt));
+  int free_before = int(occupants(m, 1, a1_alt).size());
+  Result moved = insert(m, k);
+  CHECK_EQ(status_of(moved), kOk);
+  CHECK_EQ(moved[1], at(0, a, 0) | 1u << 15 | 1u << 16);
+  CHECK_EQ(where(m, a1), at(1, a1_alt, free_before));
+  CHECK_EQ(where(m, k), at(0, a, 0));
+}
+
+struct TwoMoves {
+  EntryWords k, a1;
+  std::vector<EntryWords> x;
+  int a = 0, a1_alt = 0, x_home = 0;
+};
+
+// Both bank 1 alternates of bucket a full, with room behind the first one.
+static bool setup_two_moves(Model& m, TwoMoves& t, int a) {
+  t.a = a;
+  t.k = endpoint_key(0, a);
+  int b = bucket_index(kEndpoint, 1, t.k);
+  t.a1 = endpoint_key(0, a);
+  EntryWords a2 = endpoint_key(0, a);
+  insert(m, t.a1);
+  insert(m, a2);
+  make_full(m, 1, b);
+  for (auto& c : occupants(m, 1, b)) make_full(m, 0, bucket_index(kEndpoint, 0, c));
+  t.a1_alt = bucket_index(kEndpoint, 1, t.a1);
+  int a2_alt = bucket_index(kEndpoint, 1, a2);
+  make_full(m, 1, t.a1_alt);
+  make_full(m, 1, a2_alt);
+  t.x = occupants(m, 1, t.a1_alt);
+  CHECK_EQ(t.x.size(), 2u);
+  if (t.x.size() != 2) return false;
+  t.x_home = bucket_index(kEndpoint, 0, t.x[0]);
+  auto blockers = occupants(m, 0, t.x_home);
+  CHECK_EQ(blockers.size(), 2u);
+  if (blockers.size() != 2) return false;
+  run(m, kDelete, kEndpoint, blockers[1]);
+  CHECK(!full(m, 0, t.x_home));
+  for (auto& c : occupants(m, 1, b)) CHECK(full(m, 0, bucket_index(kEndpoint, 0, c)));
+  CHECK(full(m, 1, a2_alt));
+  return true;
+}
+
+static void test_two_moves() {
+  Model m;
+  TwoMoves t;
+  if (!setup_two_moves(m, t, 77)) return;
+  Result r = insert(m, t.k);
+  CHECK_EQ(status_of(r), kOk);
+  CHECK_EQ(r[1], at(0, t.a, 0) | 1u << 15 | 2u << 16);
+  CHECK_EQ(where(m, t.k), at(0, t.a, 0));
+  CHECK_EQ(where(m, t.a1), at(1, t.a1_alt, 0));
+  CHECK_EQ(where(m, t.x[0]), at(0, t.x_home, 1));
+}
+
+// A bad slot on the search path is cleared and reported, never copied, and
+// its room ends the search one move earlier.
+static void test_parity_on_path() {
+  Model m;
+  TwoMoves t;
+  if (!setup_two_moves(m, t, 91)) return;
+  m.command({at(1, t.a1_alt, 1) | 3u << 16}, kInject | kEndpoint << 4);
+  uint32_t count = m.parity_count();
+  Result r = insert(m, t.k);
+  CHECK_EQ(status_of(r), kOk);
+  CHECK_EQ(r[1], at(0, t.a, 0) | 1u << 15 | 1u << 16);
+  CHECK_EQ(m.parity_count(), count + 1);
+  CHECK_EQ(m.parity_info(), uint32_t(kEndpoint | 1 << 2 | t.a1_alt << 3 | 1 << 12));
+  CHECK_EQ(where(m, t.a1), at(1, t.a1_alt, 1));
+  CHECK_EQ(m.locate(kEndpoint, t.x[1]), -1);
+  CHECK_EQ(where(m, t.x[0]), at(1, t.a1_alt, 0));
+}
+
+// Blocks every path of length two or less for an endpoint key.
+static void block_paths(Model& m, const EntryWords& k) {
+  int a = bucket_index(kEndpoint, 0, k), b = bucket_index(kEndpoint, 1, k);
+  make_full(m, 0, a);
+  make_full(m, 1, b);
+  for (int round = 0; round < 2; ++round) {
+    for (auto& o : occupants(m, 0, a)) make_full(m, 1, bucket_index(kEndpoint, 1, o));
+    for (auto& o : occupants(m, 1, b)) make_full(m, 0, bucket_index(kEndpoint, 0, o));
+    for (auto& o : occupants(m, 0, a))
+      for (auto& p : occupants(m, 1, bucket_index(kEndpoint, 1, o)))
+        make_full(m, 0, bucket_index(kEndpoint, 0, p));
+    for (auto& o : occupants(m, 1, b))
+      for (auto& p : occupants(m, 0, bucket_index(kEndpoint, 0, o)))
+        make_full(m, 1, bucket_index(kEndpoint, 1, p));
+  }
+}
+
+static void test_stash_and_full() {
+  Model m;
+  std::vector<EntryWords> keys;
+  for (int i = 0; i < 5; ++i) keys.push_back(endpoint_key(0, 100 + 30 * i));
+  for (auto& k : keys) block_paths(m, k);
+  for (int i = 0; i < 4; ++i) {
+    Result r = insert(m, keys[i]);
+    CHECK_EQ(status_of(r), kStashed);
+    CHECK_EQ(r[1], location_word(i, 0, 0, true) | 1u << 15);
+  }
+  CHECK_EQ(m.stash_used(kEndpoint), 4);
+  Result full_result = insert(m, keys[4]);
+  CHECK_EQ(status_of(full_result), kFull);
+  CHECK_EQ(full_result[1], 0u);
+  CHECK_EQ(m.locate(kEndpoint, keys[4]), -1);
+
+  // stash entry replaced in place, found, then lookups hit it
+  EntryWords changed = keys[1];
+  changed[5] ^= 1u << (172 - 160);
+  CHECK_EQ(status_of(insert(m, changed)), kReplaced);
+  Result found = run(m, kFind, kEndpoint, keys[1]);
+  CHECK_EQ(found[1], location_word(1, 0, 0, true) | 1u << 15);
+
+  // a delete in bank 1 of key 2 moves it out of the stash
+  int b2 = bucket_index(kEndpoint, 1, keys[2]);
+  auto victims = occupants(m, 1, b2);
+  CHECK_EQ(victims.size(), 2u);
+  if (victims.empty()) return;
+  CHECK_EQ(status_of(run(m, kDelete, kEndpoint, victims[0])), kOk);
+  CHECK_EQ(where(m, keys[2]), at(1, b2, 0));
+  CHECK_EQ(m.stash_used(kEndpoint), 3);
+
+  // now there is stash room again
+  CHECK_EQ(status_of(insert(m, keys[4])), kStashed);
+  CHECK_EQ(where(m, keys[4]), location_word(2, 0, 0, true));
+
+  // delete of a stash entry and of an absent key
+  CHECK_EQ(status_of(run(m, kDelete, kEndpoint, keys[0])), kOk);
+  CHECK_EQ(status_of(run(m, kDelete, kEndpoint, keys[0])), kNotFound);
+  CHECK_EQ(m.stash_used(kEndpoint), 3);
+
+  // CLEAR_SLOT of a bad slot makes room for a stash entry
+  int a3 = bucket_index(kEndpoint, 0, keys[3]);
+  CHECK(m.locate(kEndpoint, keys[3]) >= 0 && (m.locate(kEndpoint, keys[3]) & (1 << 14)));
+  m.command({at(0, a3, 1)}, kInject | kEndpoint << 4);
+  CHECK_EQ(status_of(m.command({at(0, a3, 1)}, kClearSlot | kEndpoint << 4)), kOk);
+  CHECK_EQ(where(m, keys[3]), at(0, a3, 1));
+  CHECK_EQ(m.stash_used(kEndpoint), 2);
+
+  // CLEAR empties the table
+  CHECK_EQ(status_of(run(m, kClear, kEndpoint, {})), kOk);
+  CHECK_EQ(m.stash_used(kEndpoint), 0);
+  CHECK_EQ(m.locate(kEndpoint, keys[2]), -1);
+}
+
+static void test_bad_commands() {
+  Model m;
+  CHECK_EQ(status_of(m.command({}, 0)), kBadCommand);
+  CHECK_EQ(status_of(m.command({}, 8)), kBadCommand);
+  CHECK_EQ(status_of(m.command({}, kFind | 3 << 4)), kBadCommand);
+  CHECK_EQ(status_of(m.command({at(0, 1, 2)}, kReadSlot | kEndpoint << 4)), kBadCommand);
+  CHECK_EQ(status_of(m.command({at(0, 1, 9)}, kReadSlot | kBind4 << 4)), kOk);
+  CHECK_EQ(status_of(m.command({at(0, 1, 10)}, kReadSlot | kBind4 << 4)), kBadCommand);
+  CHECK_EQ(status_of(m.command({location_word(0, 0, 0, true)}, kClearSlot | kBind4 << 4)), kBadCommand);
+  CHECK_EQ(status_of(m.command({at(0, 1, 0) | 5u << 16}, kInject | kEndpoint << 4)), kBadCommand);
+  CHECK_EQ(status_of(m.command({at(0, 1, 0) | 4u << 16}, kInject | kEndpoint << 4)), kOk);
+  Result r = m.command({}, kFind | kBind6 << 4 | 0xBEEFu << 16);
+  CHECK_EQ(r[0], 0xBEEFu | kNotFound << 16 | kFind << 20 | kBind6 << 24);
+}
+
+// ============================================================================
+// Parity
+// ============================================================================
+static void test_parity() {
+  Model m;
+  bind_default(m);
+  EntryWords ep = endpoint_entry(mapped_ipv4(kSource), kVni, kTenant, kEndpointId, kHost);
+  int row = bucket_index(kEndpoint, 1, ep);
+
+  // error in the empty slot of a bucket the frame reads
+  uint32_t slot1 = location_word(1, row, 1, false);
+  CHECK_EQ(status_of(m.command({slot1 | 2u << 16}, kInject | kEndpoint << 4)), kOk);
+  Verdict v = send(m, good_frame());
+  CHECK(v.reason == kParity && !v.tenant_valid);
+  CHECK_EQ(m.port_drops(0, kParity), 1);
+  CHECK_EQ(m.parity_info(), uint32_t(kEndpoint | 1 << 2 | row << 3));
+  CHECK_EQ(m.parity_count(), 1u);
+  Result raw = m.command({slot1}, kReadSlot | kEndpoint << 4);
+  CHECK_EQ(status_of(raw), kParityBad);
+  CHECK_EQ((raw[2 + 3] >> 11) & 1, 1u);   // parity bit of word 2 at vector bit 107
+
+  // repair, then a second clear finds nothing
+  CHECK_EQ(status_of(m.command({slot1}, kClearSlot | kEndpoint << 4)), kOk);
+  CHECK_EQ(status_of(m.command({slot1}, kClearSlot | kEndpoint << 4)), kNotCleared);
+  CHECK_EQ(send(m, good_frame()).reason, kPass);
+
+  // double inversion restores parity
+  m.command({slot1 | 1u << 16}, kInject | kEndpoint << 4);
+  m.command({slot1 | 1u << 16}, kInject | kEndpoint << 4);
+  CHECK_EQ(send(m, good_frame()).reason, kPass);
+
+  // binding bucket: tenant known
+  EntryWords bind = bind4_entry(kTenant, kMac, kAddress, kEndpointId);
+  int brow = bucket_index(kBind4, 0, bind);
+  uint32_t bslot = location_word(9, brow, 0, false);
+  m.command({bslot}, kInject | kBind4 << 4);
+  v = send(m, good_frame());
+  CHECK(v.reason == kParity && v.tenant_valid);
+  CHECK_EQ(m.tenant_dropped(kTenant), 1);
+  CHECK_EQ(m.parity_info(), uint32_t(kBind4 | brow << 3));
+
+  // an INSERT reading the bucket clears the bad slot and reports it
+  EntryWords other = bind4_entry(kTenant, kMac + 0x100, kAddress + 0x100, kEndpointId);
+  for (uint32_t i = 1; bucket_index(kBind4, 0, other) != brow; ++i)
+    other = bind4_entry(kTenant, kMac + i, kAddress + i, kEndpointId);
+  uint32_t count = m.parity_count();
+  Result r = m.command(other, kInsert | kBind4 << 4);
+  CHECK_EQ(status_of(r), kOk);
+  CHECK_EQ(m.parity_count(), count + 1);
+  CHECK_EQ(m.parity_info(), uint32_t(kBind4 | brow << 3 | 1 << 12));
+  CHECK_EQ(status_of(m.command({bslot}, kReadSlot | kBind4 << 4)), kOk);
+  CHECK_EQ(send(m, good_frame()).reason, kPass);
+
+  // a corrupted slot holding the key: FIND clears it and misses
+  {
+    int32_t loc = m.locate(kBind4, bind);
+    m.command({uint32_t(loc)}, kInject | kBind4 << 4);
+    CHECK_EQ(send(m, good_frame()).reason, kParity);
+    CHECK_EQ(status_of(m.command(bind, kFind | kBind4 << 4)), kNotFound);
+    CHECK_EQ(send(m, good_frame()).reason, kBindingMiss);
+  }
+}
+
+// ============================================================================
+// Capacity
+// ============================================================================
+static void test_capacity() {
+  Model m;
+  int failed = 0;
+  int moves[3] = {0, 0, 0};
+  for (int i = 0; i < 1024; ++i) {
+    Result r = m.command(endpoint_entry(mapped_ipv4(0x0A400000 + i), 5000 + i / 32, i / 32, i, i % 4),
+                         kInsert | kEndpoint << 4);
+    failed += status_of(r) != kOk && status_of(r) != kStashed;
+    moves[0] += (r[1] >> 16) & 0xFF;
+  }
+  CHECK_EQ(failed, 0);
+  for (int t = 0; t < 32; ++t)
+    for (int i = 0; i < 256; ++i) {
+      uint32_t address = 0x0A000000 | t << 16 | i;
+      Result r = m.command(bind4_entry(t, 0x025400000000ULL | t << 8 | i, address, t),
+                           kInsert | kBind4 << 4);
+      failed += status_of(r) != kOk && status_of(r) != kStashed;
+      moves[1] += (r[1] >> 16) & 0xFF;
+    }
+  CHECK_EQ(failed, 0);
+  for (int i = 0; i < 1024; ++i) {
+    Address16 address = ipv6(0x2001, uint32_t(i));
+    Result r = m.command(bind6_entry(i / 32, 0x026600000000ULL | i, address, i / 32),
+                         kInsert | kBind6 << 4);
+    failed += status_of(r) != kOk && status_of(r) != kStashed;
+    moves[2] += (r[1] >> 16) & 0xFF;
+  }
+  CHECK_EQ(failed, 0);
+  std::printf("capacity: stash use endpoint %d, IPv4 %d, IPv6 %d; moves %d, %d, %d\n",
+              m.stash_used(kEndpoint), m.stash_used(kBind4), m.stash_used(kBind6), moves[0], moves[1],
+              moves[2]);
+
+  // every key still found where the model says
+  int missing = 0;
+  for (int t = 0; t < 32; ++t)
+    for (int i = 0; i < 256; ++i)
+      missing += m.locate(kBind4, bind4_entry(t, 0x025400000000ULL | t << 8 | i,
+                                              0x0A000000 | t << 16 | i, 0)) < 0;
+  CHECK_EQ(missing, 0);
+}
+
+// ============================================================================
+// Scenario parser
+// ============================================================================
+static void test_parser() {
+  auto events = parse_scenario(
+      "# comment\n"
+      "net 1 00112233 rx_er=2 gap=40  # trailing\n"
+      "host 3 aabb\n"
+      "write 0x0001 0x10\n"
+      "cmd insert bind4 7 1 2 3 4 5 6 0x7\n"
+      "link 6 down\n"
+      "sync\n"
+      "expect_reason 2 BINDING_MISS\n");
+  CHECK_EQ(events.size(), 7u);
+  CHECK(events[0].kind == kEventNet && events[0].port == 1 && events[0].frame.bytes.size() == 4);
+  CHECK(events[0].frame.rx_er_index == 2 && events[0].gap == 40);
+  CHECK(events[1].kind == kEventHost && events[1].port == 7);
+  CHECK(events[2].address == 1 && events[2].value == 0x10);
+  CHECK_EQ(events[3].op_word, kInsert | kBind4 << 4 | 7u << 16);
+  CHECK_EQ(events[3].data[6], 7u);
+  CHECK(events[4].port == 6 && !events[4].up);
+  CHECK_EQ(events[6].reason, kBindingMiss);
+  const char* bad[] = {"net 4 00\n", "net 0 0g\n", "net 0 001\n", "frame 0 00\n",
+                       "cmd insert bind5 0 0 0 0 0 0 0 0\n", "write 1\n", "sync now\n",
+                       "link 2 sideways\n", "net 0 00 gap=x\n", "expect_reason 0 GOOD\n"};
+  int thrown = 0;
+  for (const char* line : bad) {
+    try {
+      parse_scenario(line);
+    } catch (const std::runtime_error&) {
+      ++thrown;
+    }
+  }
+  CHECK_EQ(thrown, 10);
+}
+
+// ============================================================================
+// Runner
+// ============================================================================
+int main() {
+  const std::pair<const char*, void (*)()> tests[] = {
+      {"fcs", test_fcs},
+      {"hash", test_hash},
+      {"pass_vxlan", test_pass_vxlan},
+      {"geneve_options", test_geneve_options},
+      {"endpoint_checks", test_endpoint_checks},
+      {"inner_types", test_inner_types},
+      {"outer_headers", test_outer_headers},
+      {"bypass", test_bypass},
+      {"length_and_errors", test_length_and_errors},
+      {"return_path", test_return_path},
+      {"log_layout", test_log_layout},
+      {"registers", test_registers},
+      {"insert_order", test_insert_order},
+      {"two_moves", test_two_moves},
+      {"parity_on_path", test_parity_on_path},
+      {"stash_and_full", test_stash_and_full},
+      {"bad_commands", test_bad_commands},
+      {"parity", test_parity},
+      {"capacity", test_capacity},
+      {"parser", test_parser},
+  };
+  for (const auto& test : tests) {
+    g_test = test.first;
+    int before = g_failed;
+    test.second();
+    std::printf("%-20s %s\n", test.first, g_failed == before ? "ok" : "FAILED");
+  }
+  std::printf("%d passed, %d failed\n", g_passed, g_failed);
+  return g_failed ? 1 : 0;
+}
