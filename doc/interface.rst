@@ -433,8 +433,16 @@ placement it leaves can be predicted:
    successor left, and finally the new entry over the first slot.
 6. Otherwise the lowest free stash entry is used, else ``FULL``.
 
-After a DELETE, CLEAR_SLOT or any slot clear, and before the next command,
-each stash entry in turn, lowest first, is moved to the lowest free slot of
+When a bucket read during the search holds a slot with a parity error, the
+slot is cleared and reported, the search ends, and the INSERT starts again at
+step 1 once the clear is written. A freed slot found in the middle of a
+search could otherwise lie on the path already taken, so that one entry would
+be lost and a stale copy written back. An INSERT that finds its own key in a
+bad slot clears it and inserts the key as new (``OK``), so lookups in between
+miss it. The stash has no parity.
+
+After every DELETE (``NOT_FOUND`` included), CLEAR_SLOT or any slot clear,
+and before the next command, each stash entry in turn, lowest first, is moved to the lowest free slot of
 its bank 0 bucket, else of its bank 1 bucket, when one has room. The entry
 is written to the slot before it leaves the stash.
 
@@ -447,7 +455,8 @@ every table once a second.
 6.2 Results
 -----------
 
-Each command leaves one result. The head result is read at ``RESULT0`` to
+Each command leaves one result, and the engine waits while the result FIFO
+is full. A command completes only after its last write has landed. The head result is read at ``RESULT0`` to
 ``RESULT8`` and removed by writing ``RESULT_POP``. Its words are given in the
 following table.
 
@@ -682,6 +691,10 @@ A lookup reports every bucket in which it finds a parity error, endpoint
 bank 0, bank 1, then the binding buckets, and each report advances
 ``PARITY_COUNT``. The engine reports every slot it clears for a parity error.
 READ_SLOT and CLEAR_SLOT report nothing.
+
+``PARITY_INFO`` holds only the last error, so the controller clears
+``IRQ_STATUS`` bit 2 before it reads ``PARITY_INFO``, to avoid losing a report
+that arrives in between.
 
 ``irq_n`` is asserted while any bit of ``IRQ_STATUS`` is set and enabled.
 Bit 0 is set when a result is queued, bit 1 while the log holds an entry,

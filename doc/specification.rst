@@ -256,10 +256,16 @@ keep every lookup correct while entries move:
 5. The engine reads a bucket only after its own earlier writes to that table
    are complete.
 
-The engine checks parity on every word it reads and never copies a slot with
+Lookups have priority on a table's read port. Each frame reads each table
+at most once, so at line rate lookups take at most 2 of every 26.8 cycles of
+a table and the engine keeps at least 92% of the read cycles. The engine
+checks parity on every word it reads and never copies a slot with
 a parity error, because copying would give a corrupted entry fresh parity
 and could admit a frame that was never bound. The scrub reads one row of
-each table in idle cycles and clears any slot with a parity error.
+each table in idle cycles and clears any slot with a parity error. A parity
+clear during an INSERT's search restarts the INSERT, a fault that the
+Murphi model of the pipelines found in the first order of steps (the run
+record of the model check).
 
 Where a command and a lookup, or two requests, can meet on one key, RAM row
 or resource, the outcome is given in the following table.
