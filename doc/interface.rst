@@ -687,9 +687,10 @@ reads with bit 0 clear, other reads return zero, and writes other than to
 ``CONTROL`` are discarded and counted in ``DISCARDED``. The register bus
 itself is reset only by ``reset_n``.
 
-A lookup reports every bucket in which it finds a parity error, endpoint
-bank 0, bank 1, then the binding buckets, and each report advances
-``PARITY_COUNT``. The engine reports every slot it clears for a parity error.
+A lookup reports at most one parity error, the first of endpoint bank 0,
+endpoint bank 1, binding bank 0 and binding bank 1 in which it finds one,
+and each report advances ``PARITY_COUNT``. The binding buckets are read only
+when the endpoint hit without an error. The engine reports every slot it clears for a parity error.
 READ_SLOT and CLEAR_SLOT report nothing.
 
 ``PARITY_INFO`` holds only the last error, so the controller clears

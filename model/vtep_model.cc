@@ -555,7 +555,10 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
       CuckooTable::Lookup endpoint = s.tables[kEndpoint]->lookup(key);
       int endpoint_bucket[2] = {hash_index(kEndpoint, 0, key), hash_index(kEndpoint, 1, key)};
       for (int bank = 0; bank < 2; ++bank)
-        if (endpoint.parity_error[bank]) s.report_parity(kEndpoint, bank, endpoint_bucket[bank], 0);
+        if (endpoint.parity_error[bank]) {
+          s.report_parity(kEndpoint, bank, endpoint_bucket[bank], 0);
+          break;
+        }
 
       if (endpoint.parity_error[0] || endpoint.parity_error[1]) {
         reason = kParity;
@@ -584,7 +587,10 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
           CuckooTable::Lookup binding = s.tables[table]->lookup(bind);
           int binding_bucket[2] = {hash_index(table, 0, bind), hash_index(table, 1, bind)};
           for (int bank = 0; bank < 2; ++bank)
-            if (binding.parity_error[bank]) s.report_parity(table, bank, binding_bucket[bank], 0);
+            if (binding.parity_error[bank]) {
+              s.report_parity(table, bank, binding_bucket[bank], 0);
+              break;
+            }
           if (binding.parity_error[0] || binding.parity_error[1])
             reason = kParity;
           else if (!binding.hit)

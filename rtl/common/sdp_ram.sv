@@ -17,7 +17,9 @@ module sdp_ram #(
   output logic [WIDTH-1:0] read_data
 );
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  // Every user keeps a read and a write of one row apart (checked below in
+  // simulation), so no collision logic is built around the block RAM.
+  (* no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
   always_ff @(posedge clk) begin
     if (write_enable)
