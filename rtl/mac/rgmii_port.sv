@@ -1,0 +1,356 @@
+// ----------------------------------------------------------------------------
+// rgmii_port.sv : one RGMII port, MACs, FIFOs and port state
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module rgmii_port
+  import vtep_pkg::*;
+#(
+  parameter bit APPEND_FCS     = 1'b0,
+  parameter int PORT_UP_CYCLES = 100_000
+) (
+  input  logic         rxc,
+  input  logic         rx_ctl,
+  input  logic [3:0]   rxd,
+  output logic         txc,
+  output logic         tx_ctl,
+  output logic [3:0]   txd,
+  output logic         phy_rst_n,
+
+  input  logic         rst_async_n,
+  input  logic         tx_clk,
+  input  logic         tx_rst,
+  input  logic         core_clk,
+  input  logic         core_rst,
+
+  output stream_word_t rx_word,
+  output logic         rx_valid,
+  input  logic         rx_ready,
+  input  stream_word_t tx_word,
+  input  logic         tx_valid,
+  output logic         tx_ready,
+
+  input  logic         flush,
+  output logic         port_up,
+  output port_events_t events
+);
+
+  localparam int START_WORDS   = 8;
+  localparam int RX_DELAY_TAPS = 0;
+
+  // ==========================================================================
+  // Receive pins
+  // ==========================================================================
+  // The PHY's internal delay centres RXC in the data eye, so no delay taps
+  // are added. The DELAYG cells stay so that the sampling point can be
+  // trimmed by DEL_VALUE alone; the open flow ignores DEL_MODE presets.
+  logic [4:0] pin_delayed;
+  logic [4:0] pin_rise;
+  logic [4:0] pin_fall;
+
+  for (genvar i = 0; i < 5; i++) begin : g_rx_pin
+    ecp5_delay #(
+      .MODE   ("USER_DEFINED"),
+      .VALUE  (RX_DELAY_TAPS)
+    ) u_delay (
+      .d  (i < 4 ? rxd[i % 4] : rx_ctl),
+      .q  (pin_delayed[i])
+    );
+
+    ecp5_iddr u_iddr (
+      .clk     (rxc),
+      .d       (pin_delayed[i]),
+      .q_rise  (pin_rise[i]),
+      .q_fall  (pin_fall[i])
+    );
+  end
+
+  logic [7:0] rx_byte;
+  logic       rx_dv;
+  logic       rx_er;
+
+  always_ff @(posedge rxc) begin
+    rx_byte <= {pin_fall[3:0], pin_rise[3:0]};
+    rx_dv   <= pin_rise[4];
+    rx_er   <= pin_rise[4] ^ pin_fall[4];
+  end
+
+  // ==========================================================================
+  // Receive resets
+  // ==========================================================================
+  // The global receive reset keeps the clock check and event toggles; the
+  // port reset also follows the port state from the core domain.
+  logic rx_global_rst;
+  logic rx_port_rst;
+  logic port_down;
+
+  assign port_down = !port_up;
+
+  reset_sync u_rx_global_reset (
+    .clk        (rxc),
+    .rst_async  (!rst_async_n),
+    .rst        (rx_global_rst)
+  );
+
+  reset_sync u_rx_port_reset (
+    .clk        (rxc),
+    .rst_async  (!rst_async_n || port_down),
+    .rst        (rx_port_rst)
+  );
+
+  // ==========================================================================
+  // Port state
+  // ==========================================================================
+  logic link_down;
+
+  port_monitor #(
+    .PORT_UP_CYCLES (PORT_UP_CYCLES)
+  ) u_monitor (
+    .rx_clk     (rxc),
+    .rx_rst     (rx_global_rst),
+    .rx_nibble  (rx_byte[3:0]),
+    .rx_dv      (rx_dv),
+    .rx_er      (rx_er),
+    .core_clk   (core_clk),
+    .core_rst   (core_rst),
+    .flush      (flush),
+    .port_up    (port_up),
+    .link_down  (link_down)
+  );
+
+  // ==========================================================================
+  // Receive MAC and FIFO
+  // ==========================================================================
+  logic         rx_write_valid;
+  stream_word_t rx_write_word;
+  logic [9:0]   rx_write_free;
+  logic [5:0]   rx_event;
+  logic         rx_fifo_rst;
+  logic         rx_fifo_valid;
+  stream_word_t rx_fifo_word;
+  logic         rx_fifo_ready;
+
+  rx_mac u_rx_mac (
+    .clk             (rxc),
+    .rst             (rx_port_rst),
+    .rx_byte         (rx_byte),
+    .rx_dv           (rx_dv),
+    .rx_er           (rx_er),
+    .write_valid     (rx_write_valid),
+    .write_word      (rx_write_word),
+    .write_free      (rx_write_free),
+    .event_good      (rx_event[0]),
+    .event_fcs       (rx_event[1]),
+    .event_runt      (rx_event[2]),
+    .event_oversize  (rx_event[3]),
+    .event_rx_er     (rx_event[4]),
+    .event_overflow  (rx_event[5])
+  );
+
+  assign rx_fifo_rst = core_rst || port_down;
+
+  cdc_fifo #(
+    .WIDTH  (36),
+    .DEPTH  (512)
+  ) u_rx_fifo (
+    .write_clk    (rxc),
+    .write_rst    (rx_port_rst),
+    .write_valid  (rx_write_valid),
+    .write_data   (rx_write_word),
+    .write_mark   (1'b0),
+    .write_ready  (),
+    .write_free   (rx_write_free),
+    .read_clk     (core_clk),
+    .read_rst     (rx_fifo_rst),
+    .read_valid   (rx_fifo_valid),
+    .read_data    (rx_fifo_word),
+    .read_ready   (rx_fifo_ready),
+    .read_mark    (1'b0),
+    .read_count   (),
+    .read_marked  ()
+  );
+
+  // ==========================================================================
+  // Abort insertion
+  // ==========================================================================
+  // A frame partly delivered when the port goes down is closed with an
+  // ABORTED status, so the reader never waits for an end that is flushed.
+  logic        core_reset;
+  logic        frame_open;
+  logic        abort_pending;
+  logic [15:0] delivered;
+  logic        abort_event;
+
+  always_ff @(posedge core_clk) core_reset <= core_rst;
+
+  assign rx_valid      = abort_pending || (rx_fifo_valid && port_up);
+  assign rx_fifo_ready = rx_ready && !abort_pending && port_up;
+
+  always_comb begin
+    rx_word = rx_fifo_word;
+    if (abort_pending) begin
+      rx_word.kind       = KIND_STATUS;
+      rx_word.last_bytes = 2'd0;
+      rx_word.data       = {delivered, 16'(1 << ST_ABORTED)};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    abort_event <= 1'b0;
+    if (core_reset) begin
+      frame_open    <= 1'b0;
+      abort_pending <= 1'b0;
+      delivered     <= '0;
+    end else if (abort_pending) begin
+      if (rx_ready) begin
+        abort_pending <= 1'b0;
+        frame_open    <= 1'b0;
+        delivered     <= '0;
+        abort_event   <= 1'b1;
+      end
+    end else if (!port_up) begin
+      abort_pending <= frame_open;
+    end else if (rx_valid && rx_ready) begin
+      frame_open <= rx_word.kind != KIND_STATUS;
+      case (rx_word.kind)
+        KIND_DATA:   delivered <= delivered + 16'd4;
+        KIND_LAST:   delivered <= delivered + 16'(rx_word.last_bytes) + 16'd1;
+        default:     delivered <= '0;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Transmit FIFO and MAC
+  // ==========================================================================
+  logic         tx_head_valid;
+  stream_word_t tx_head_word;
+  logic         tx_head_ready;
+  logic [9:0]   tx_read_count;
+  logic         tx_frame_ready;
+  logic [7:0]   tx_byte;
+  logic         tx_en;
+  logic         tx_er;
+  logic [1:0]   tx_event;
+
+  cdc_fifo #(
+    .WIDTH  (36),
+    .DEPTH  (512)
+  ) u_tx_fifo (
+    .write_clk    (core_clk),
+    .write_rst    (core_rst),
+    .write_valid  (tx_valid),
+    .write_data   (tx_word),
+    .write_mark   (tx_word.kind == KIND_STATUS),
+    .write_ready  (tx_ready),
+    .write_free   (),
+    .read_clk     (tx_clk),
+    .read_rst     (tx_rst),
+    .read_valid   (tx_head_valid),
+    .read_data    (tx_head_word),
+    .read_ready   (tx_head_ready),
+    .read_mark    (tx_head_word.kind == KIND_STATUS),
+    .read_count   (tx_read_count),
+    .read_marked  (tx_frame_ready)
+  );
+
+  tx_mac #(
+    .APPEND_FCS   (APPEND_FCS),
+    .START_WORDS  (START_WORDS)
+  ) u_tx_mac (
+    .clk          (tx_clk),
+    .rst          (tx_rst),
+    .head_valid   (tx_head_valid),
+    .head_word    (tx_head_word),
+    .head_ready   (tx_head_ready),
+    .read_count   (tx_read_count),
+    .frame_ready  (tx_frame_ready),
+    .tx_byte      (tx_byte),
+    .tx_en        (tx_en),
+    .tx_er        (tx_er),
+    .event_frame  (tx_event[0]),
+    .event_error  (tx_event[1])
+  );
+
+  // ==========================================================================
+  // Transmit pins
+  // ==========================================================================
+  for (genvar i = 0; i < 4; i++) begin : g_txd
+    ecp5_oddr u_oddr (
+      .clk     (tx_clk),
+      .d_rise  (tx_byte[i]),
+      .d_fall  (tx_byte[i+4]),
+      .q       (txd[i])
+    );
+  end
+
+  ecp5_oddr u_tx_ctl (
+    .clk     (tx_clk),
+    .d_rise  (tx_en),
+    .d_fall  (tx_en ^ tx_er),
+    .q       (tx_ctl)
+  );
+
+  ecp5_oddr u_txc (
+    .clk     (tx_clk),
+    .d_rise  (1'b1),
+    .d_fall  (1'b0),
+    .q       (txc)
+  );
+
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst)
+      phy_rst_n <= 1'b0;
+    else
+      phy_rst_n <= 1'b1;
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  logic [5:0] rx_event_core;
+  logic [1:0] tx_event_core;
+  logic       overflow_held;
+
+  for (genvar i = 0; i < 6; i++) begin : g_rx_event
+    pulse_sync u_sync (
+      .source_clk         (rxc),
+      .source_rst         (rx_global_rst),
+      .source_pulse       (rx_event[i]),
+      .destination_clk    (core_clk),
+      .destination_rst    (core_rst),
+      .destination_pulse  (rx_event_core[i])
+    );
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_tx_event
+    pulse_sync u_sync (
+      .source_clk         (tx_clk),
+      .source_rst         (tx_rst),
+      .source_pulse       (tx_event[i]),
+      .destination_clk    (core_clk),
+      .destination_rst    (core_rst),
+      .destination_pulse  (tx_event_core[i])
+    );
+  end
+
+  // An abort and a receive overflow in one cycle are counted one cycle apart.
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      events        <= '0;
+      overflow_held <= 1'b0;
+    end else begin
+      overflow_held          <= abort_event && rx_event_core[5];
+      events.rx_good         <= rx_event_core[0];
+      events.rx_fcs_error    <= rx_event_core[1];
+      events.rx_runt         <= rx_event_core[2];
+      events.rx_oversize     <= rx_event_core[3];
+      events.rx_rx_er        <= rx_event_core[4];
+      events.rx_overflow     <= rx_event_core[5] || abort_event || overflow_held;
+      events.tx_frame        <= tx_event_core[0];
+      events.tx_error        <= tx_event_core[1];
+      events.link_down       <= link_down;
+    end
+  end
+
+endmodule

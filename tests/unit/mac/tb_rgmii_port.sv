@@ -1,0 +1,605 @@
+// ----------------------------------------------------------------------------
+// tb_rgmii_port.sv : smoke test of two RGMII ports and clocking
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module tb_rgmii_port;
+  import vtep_pkg::*;
+
+  localparam int PORT_UP_CYCLES = 64;
+  localparam int NET  = 0;
+  localparam int HOST = 1;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string name);
+    if (condition)
+      passed++;
+    else begin
+      failed++;
+      $display("FAIL %0t: %s", $time, name);
+    end
+  endtask
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  logic osc_clk = 1'b0;
+  logic reset_n = 1'b0;
+  logic soft_reset = 1'b0;
+  logic tx_clk, core_clk, rst_async_n, tx_rst, core_rst_global, core_rst;
+
+  always #20 osc_clk = !osc_clk;
+
+  clock_reset u_clock_reset (
+    .osc_clk          (osc_clk),
+    .reset_n          (reset_n),
+    .soft_reset       (soft_reset),
+    .tx_clk           (tx_clk),
+    .core_clk         (core_clk),
+    .rst_async_n      (rst_async_n),
+    .tx_rst           (tx_rst),
+    .core_rst_global  (core_rst_global),
+    .core_rst         (core_rst)
+  );
+
+  // ==========================================================================
+  // Ports, network then host
+  // ==========================================================================
+  logic         rxc [2];
+  logic         rx_ctl [2];
+  logic [3:0]   rxd [2];
+  logic         txc [2];
+  logic         tx_ctl [2];
+  logic [3:0]   txd [2];
+  logic [1:0]   phy_rst_n;
+  stream_word_t rx_word [2];
+  logic [1:0]   rx_valid;
+  logic [1:0]   rx_ready;
+  stream_word_t tx_word [2];
+  logic [1:0]   tx_valid;
+  logic [1:0]   tx_ready;
+  logic [1:0]   flush;
+  logic [1:0]   port_up;
+  port_events_t events [2];
+
+  phy_model u_phy_net  (.rxc(rxc[0]), .rx_ctl(rx_ctl[0]), .rxd(rxd[0]),
+                        .txc(txc[0]), .tx_ctl(tx_ctl[0]), .txd(txd[0]));
+  phy_model u_phy_host (.rxc(rxc[1]), .rx_ctl(rx_ctl[1]), .rxd(rxd[1]),
+                        .txc(txc[1]), .tx_ctl(tx_ctl[1]), .txd(txd[1]));
+
+  for (genvar p = 0; p < 2; p++) begin : g_port
+    rgmii_port #(
+      .APPEND_FCS     (p == 1),
+      .PORT_UP_CYCLES (PORT_UP_CYCLES)
+    ) u_port (
+      .rxc          (rxc[p]),
+      .rx_ctl       (rx_ctl[p]),
+      .rxd          (rxd[p]),
+      .txc          (txc[p]),
+      .tx_ctl       (tx_ctl[p]),
+      .txd          (txd[p]),
+      .phy_rst_n    (phy_rst_n[p]),
+      .rst_async_n  (rst_async_n),
+      .tx_clk       (tx_clk),
+      .tx_rst       (tx_rst),
+      .core_clk     (core_clk),
+      .core_rst     (core_rst_global),
+      .rx_word      (rx_word[p]),
+      .rx_valid     (rx_valid[p]),
+      .rx_ready     (rx_ready[p]),
+      .tx_word      (tx_word[p]),
+      .tx_valid     (tx_valid[p]),
+      .tx_ready     (tx_ready[p]),
+      .flush        (flush[p]),
+      .port_up      (port_up[p]),
+      .events       (events[p])
+    );
+  end
+
+  // ==========================================================================
+  // Receive stream collector and event counters
+  // ==========================================================================
+  typedef struct {
+    byte unsigned data[$];
+    logic [31:0]  status;
+    bit           has_last;
+  } rx_frame_t;
+
+  rx_frame_t    received [2][$];
+  byte unsigned partial [2][$];
+  bit           saw_last [2];
+  bit           hold_rx [2];
+  logic [15:0]  lfsr = 16'hACE1;
+  int           count_good [2], count_fcs [2], count_runt [2], count_oversize [2];
+  int           count_rx_er [2], count_overflow [2], count_tx_frame [2];
+  int           count_tx_error [2], count_link_down [2];
+
+  always_ff @(posedge core_clk) lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+
+  always_comb begin
+    rx_ready[0] = !hold_rx[0] && lfsr[3:1] != 3'b000;
+    rx_ready[1] = !hold_rx[1] && lfsr[7:5] != 3'b000;
+  end
+
+  // Sampled in the low phase, where every handshake signal holds the value
+  // that the next rising edge uses
+  always @(negedge core_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rx_valid[p] && rx_ready[p]) begin
+        case (rx_word[p].kind)
+          KIND_DATA:
+            for (int k = 0; k < 4; k++) partial[p].push_back(rx_word[p].data[8*k +: 8]);
+          KIND_LAST: begin
+            for (int k = 0; k <= int'(rx_word[p].last_bytes); k++)
+              partial[p].push_back(rx_word[p].data[8*k +: 8]);
+            saw_last[p] = 1;
+          end
+          default: begin
+            rx_frame_t f;
+            f.data     = partial[p];
+            f.status   = rx_word[p].data;
+            f.has_last = saw_last[p];
+            received[p].push_back(f);
+            partial[p].delete();
+            saw_last[p] = 0;
+          end
+        endcase
+      end
+      count_good[p]      += int'(events[p].rx_good);
+      count_fcs[p]       += int'(events[p].rx_fcs_error);
+      count_runt[p]      += int'(events[p].rx_runt);
+      count_oversize[p]  += int'(events[p].rx_oversize);
+      count_rx_er[p]     += int'(events[p].rx_rx_er);
+      count_overflow[p]  += int'(events[p].rx_overflow);
+      count_tx_frame[p]  += int'(events[p].tx_frame);
+      count_tx_error[p]  += int'(events[p].tx_error);
+      count_link_down[p] += int'(events[p].link_down);
+    end
+  end
+
+  // ==========================================================================
+  // Frame helpers
+  // ==========================================================================
+  function automatic logic [31:0] crc32(input byte unsigned data[$]);
+    logic [31:0] crc = '1;
+    foreach (data[i]) begin
+      crc = crc ^ 32'(data[i]);
+      for (int b = 0; b < 8; b++)
+        crc = (crc >> 1) ^ (crc[0] ? 32'hEDB8_8320 : 32'h0);
+    end
+    return ~crc;
+  endfunction
+
+  function automatic void add_fcs(ref byte unsigned data[$]);
+    logic [31:0] fcs = crc32(data);
+    for (int k = 0; k < 4; k++)
+      data.push_back(fcs[8*k +: 8]);
+  endfunction
+
+  function automatic void make_frame(ref byte unsigned data[$], input int bytes,
+                                     input bit good_fcs = 1, input int seed = 0);
+    data.delete();
+    for (int i = 0; i < bytes - 4; i++)
+      data.push_back(8'((i * 7 + seed * 13 + 1) ^ (i >> 3)));
+    add_fcs(data);
+    if (!good_fcs)
+      data[bytes-1] = data[bytes-1] ^ 8'h01;
+  endfunction
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_frames(input int p, input int count, input int limit = 40000);
+    int waited = 0;
+    while (received[p].size() < count && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  task automatic wait_wire(input int p, input int count, input int limit = 40000);
+    int waited = 0;
+    while ((p == 0 ? u_phy_net.frames.size() : u_phy_host.frames.size()) < count
+           && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+  endtask
+
+  // Inputs change in the low phase of core_clk, away from the active edge
+  task automatic push_word(input int p, input word_kind_t kind, input logic [1:0] last_bytes,
+                           input logic [31:0] data);
+    @(negedge core_clk);
+    tx_word[p].kind       = kind;
+    tx_word[p].last_bytes = last_bytes;
+    tx_word[p].data       = data;
+    tx_valid[p]           = 1'b1;
+    while (!tx_ready[p])
+      @(negedge core_clk);
+    @(posedge core_clk);
+    #1 tx_valid[p] = 1'b0;
+  endtask
+
+  // Words from first_word up to the end; the status follows the LAST word
+  task automatic push_frame(input int p, input byte unsigned data[$], input bit ok,
+                            input int first_word = 0, input int last_word = -1);
+    int words = (data.size() + 3) / 4;
+    int stop  = (last_word < 0) ? words : last_word;
+    for (int w = first_word; w < stop; w++) begin
+      logic [31:0] value = '0;
+      int          count = (w == words - 1) ? data.size() - 4 * w : 4;
+      for (int k = 0; k < count; k++)
+        value[8*k +: 8] = data[4*w + k];
+      push_word(p, (w == words - 1) ? KIND_LAST : KIND_DATA, 2'(count - 1), value);
+    end
+    if (stop == words)
+      push_word(p, KIND_STATUS, 2'd0, {16'(data.size()), 15'd0, ok});
+  endtask
+
+  function automatic bit same(input byte unsigned a[$], input byte unsigned b[$]);
+    if (a.size() != b.size())
+      return 0;
+    foreach (a[i])
+      if (a[i] !== b[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // Expected line_bytes bytes: preamble, SFD and the frame
+  function automatic void with_preamble(ref byte unsigned line_bytes[$], input byte unsigned data[$]);
+    line_bytes.delete();
+    repeat (7) line_bytes.push_back(8'h55);
+    line_bytes.push_back(8'hD5);
+    foreach (data[i])
+      line_bytes.push_back(data[i]);
+  endfunction
+
+  task automatic check_rx(input int p, input byte unsigned sent[$], input int status_bit,
+                          input string name, input int stored = -1);
+    rx_frame_t f;
+    byte unsigned expect_data[$];
+    int limit = (stored < 0) ? sent.size() : stored;
+    if (received[p].size() == 0) begin
+      check(0, {name, ": no frame"});
+      return;
+    end
+    f = received[p].pop_front();
+    for (int i = 0; i < limit; i++)
+      expect_data.push_back(sent[i]);
+    check(same(f.data, expect_data), {name, ": data"});
+    check(f.has_last, {name, ": LAST word"});
+    check(f.status[6:0] == 7'(1 << status_bit), $sformatf("%s: status %h", name, f.status));
+    check(f.status[31:16] == 16'(sent.size()), $sformatf("%s: byte count %0d", name, f.status[31:16]));
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  byte unsigned frame[$];
+  byte unsigned frame2[$];
+  byte unsigned frame3[$];
+  byte unsigned line_bytes[$];
+  int           start_time;
+  int           up_cycles;
+
+  initial begin
+    tx_valid = '0;
+    flush    = '0;
+    hold_rx  = '{0, 0};
+    tx_word[0] = '0;
+    tx_word[1] = '0;
+
+    // Reset and port up
+    #200;
+    check(phy_rst_n == 2'b00, "PHY reset low in global reset");
+    reset_n = 1'b1;
+    wait (rst_async_n);
+    @(posedge core_clk);
+    up_cycles = 0;
+    while (port_up != 2'b11 && up_cycles < 5000) begin
+      @(posedge core_clk);
+      up_cycles++;
+    end
+    check(port_up == 2'b11, "ports up after reset");
+    check(up_cycles >= 1024 + PORT_UP_CYCLES && up_cycles <= 2 * 1024 + PORT_UP_CYCLES + 40,
+          $sformatf("port up after %0d cycles", up_cycles));
+    check(phy_rst_n == 2'b11, "PHY reset released");
+
+    // ------------------------------------------------------------------------
+    // Receive classification
+    // ------------------------------------------------------------------------
+    make_frame(frame, 64, 1, 1);
+    u_phy_net.send(frame);
+    wait_frames(NET, 1);
+    check_rx(NET, frame, ST_OK, "good 64");
+
+    make_frame(frame, 127, 1, 2);
+    u_phy_host.send(frame, -1, 12, 3);
+    wait_frames(HOST, 1);
+    check_rx(HOST, frame, ST_OK, "good 127, short preamble");
+
+    make_frame(frame, 100, 0, 3);
+    u_phy_net.send(frame);
+    wait_frames(NET, 1);
+    check_rx(NET, frame, ST_FCS, "bad FCS");
+
+    make_frame(frame, 63, 1, 4);
+    u_phy_net.send(frame);
+    wait_frames(NET, 1);
+    check_rx(NET, frame, ST_RUNT, "runt 63");
+
+    make_frame(frame, 2001, 1, 5);
+    u_phy_net.send(frame);
+    wait_frames(NET, 1);
+    check_rx(NET, frame, ST_OVERSIZE, "oversize 2001", 2000);
+
+    make_frame(frame, 2000, 1, 6);
+    u_phy_net.send(frame);
+    wait_frames(NET, 1);
+    check_rx(NET, frame, ST_OK, "good 2000");
+
+    make_frame(frame, 80, 1, 7);
+    u_phy_net.send(frame, 20);
+    wait_frames(NET, 1);
+    check_rx(NET, frame, ST_RX_ER, "rx_er in byte 20");
+
+    make_frame(frame, 40, 0, 8);
+    u_phy_net.send(frame, 5);
+    wait_frames(NET, 1);
+    check_rx(NET, frame, ST_RX_ER, "rx_er ahead of runt and FCS");
+
+    core_cycles(50);
+    check(count_good[NET] == 2 && count_good[HOST] == 1, "rx_good events");
+    check(count_fcs[NET] == 1, "rx_fcs_error event");
+    check(count_runt[NET] == 1, "rx_runt event");
+    check(count_oversize[NET] == 1, "rx_oversize event");
+    check(count_rx_er[NET] == 2, "rx_rx_er events");
+
+    // Preamble without SFD: discarded, counted as runt
+    u_phy_net.idle(12);
+    for (int i = 0; i < 10; i++) u_phy_net.drive(8'h55, 1'b1, 1'b0);
+    u_phy_net.idle(2);
+    core_cycles(50);
+    check(received[NET].size() == 0, "no SFD: nothing written");
+    check(count_runt[NET] == 2, "no SFD: runt event");
+
+    // ------------------------------------------------------------------------
+    // FIFO overflow
+    // ------------------------------------------------------------------------
+    @(posedge core_clk);
+    #1 hold_rx[NET] = 1;
+    make_frame(frame, 1500, 1, 9);
+    make_frame(frame2, 1500, 1, 10);
+    make_frame(frame3, 200, 1, 11);
+    u_phy_net.send(frame);
+    u_phy_net.send(frame2);
+    u_phy_net.send(frame3);
+    core_cycles(100);
+    @(posedge core_clk);
+    #1 hold_rx[NET] = 0;
+    wait_frames(NET, 2);
+    core_cycles(200);
+    check(received[NET].size() == 2, $sformatf("overflow: %0d frames delivered", received[NET].size()));
+    check_rx(NET, frame, ST_OK, "overflow: first frame whole");
+    if (received[NET].size() > 0) begin
+      rx_frame_t f;
+      f = received[NET].pop_front();
+      check(f.status[ST_TRUNCATED] && f.status[6:0] == 7'(1 << ST_TRUNCATED), "overflow: second truncated");
+      // 376 words of the first frame, the truncated data, LAST and STATUS
+      // fill the 512 rows and the two output registers
+      check(f.data.size() % 4 == 0 && 376 + f.data.size() / 4 + 1 >= 510
+            && 376 + f.data.size() / 4 + 1 <= 514,
+            $sformatf("overflow: truncated at %0d bytes", f.data.size()));
+      check(f.status[31:16] == 16'd1500, "overflow: truncated byte count");
+      for (int i = 0; i < f.data.size(); i++)
+        if (f.data[i] != frame2[i]) begin
+          check(0, "overflow: truncated data");
+          break;
+        end
+    end
+    check(count_overflow[NET] == 2, $sformatf("overflow events %0d", count_overflow[NET]));
+    check(count_good[NET] == 3, "overflow: good event");
+
+    // ------------------------------------------------------------------------
+    // Transmit
+    // ------------------------------------------------------------------------
+    make_frame(frame, 26, 1, 12);
+    frame = frame[0:25];
+    push_frame(HOST, frame[0:21], 1);
+    wait_wire(HOST, 1);
+    begin
+      byte unsigned padded[$];
+      padded = frame[0:21];
+      while (padded.size() < 60) padded.push_back(8'h00);
+      add_fcs(padded);
+      with_preamble(line_bytes, padded);
+      check(u_phy_host.frames.size() == 1, "host tx: one frame");
+      if (u_phy_host.frames.size() == 1) begin
+        check(same(u_phy_host.frames[0].data, line_bytes), "host tx: padding and FCS");
+        check(u_phy_host.frames[0].error_count == 0, "host tx: no TX_ER");
+        void'(u_phy_host.frames.pop_front());
+      end
+    end
+
+    make_frame(frame, 70, 1, 13);
+    push_frame(NET, frame, 1);
+    wait_wire(NET, 1);
+    with_preamble(line_bytes, frame);
+    check(u_phy_net.frames.size() == 1, "network tx: one frame");
+    if (u_phy_net.frames.size() == 1) begin
+      check(same(u_phy_net.frames[0].data, line_bytes), "network tx: bytes unchanged");
+      check(u_phy_net.frames[0].error_count == 0, "network tx: no TX_ER");
+      void'(u_phy_net.frames.pop_front());
+    end
+
+    make_frame(frame, 100, 1, 14);
+    push_frame(HOST, frame[0:95], 1);
+    wait_wire(HOST, 1);
+    with_preamble(line_bytes, frame);
+    if (u_phy_host.frames.size() == 1) begin
+      check(same(u_phy_host.frames[0].data, line_bytes), "host tx: 96 bytes and FCS");
+      void'(u_phy_host.frames.pop_front());
+    end else
+      check(0, "host tx: 96 bytes");
+
+    // Bad status: TX_ER over the last four byte times
+    for (int n = 61; n <= 64; n++) begin
+      make_frame(frame, n, 1, n);
+      push_frame(NET, frame, 0);
+      wait_wire(NET, 1);
+      if (u_phy_net.frames.size() == 1) begin
+        check(u_phy_net.frames[0].error_count == 4 && u_phy_net.frames[0].first_error == 8 + n - 4,
+              $sformatf("network tx bad status %0d: TX_ER %0d from %0d", n,
+                        u_phy_net.frames[0].error_count, u_phy_net.frames[0].first_error));
+        void'(u_phy_net.frames.pop_front());
+      end else
+        check(0, "network tx bad status: frame");
+    end
+
+    make_frame(frame, 30, 1, 15);
+    push_frame(HOST, frame[0:25], 0);
+    wait_wire(HOST, 1);
+    if (u_phy_host.frames.size() == 1) begin
+      check(u_phy_host.frames[0].data.size() == 8 + 64 && u_phy_host.frames[0].error_count == 4
+            && u_phy_host.frames[0].first_error == 8 + 60, "host tx bad status: TX_ER on FCS");
+      void'(u_phy_host.frames.pop_front());
+    end else
+      check(0, "host tx bad status: frame");
+
+    // Underrun: 12 words, a pause, then the rest
+    make_frame(frame, 200, 1, 16);
+    push_frame(NET, frame, 1, 0, 12);
+    core_cycles(300);
+    push_frame(NET, frame, 1, 12);
+    make_frame(frame2, 80, 1, 17);
+    push_frame(NET, frame2, 1);
+    wait_wire(NET, 2);
+    if (u_phy_net.frames.size() == 2) begin
+      check(u_phy_net.frames[0].data.size() == 8 + 48 && u_phy_net.frames[0].error_count == 4
+            && u_phy_net.frames[0].first_error == 8 + 44,
+            $sformatf("underrun: %0d bytes, TX_ER %0d from %0d", u_phy_net.frames[0].data.size(),
+                      u_phy_net.frames[0].error_count, u_phy_net.frames[0].first_error));
+      with_preamble(line_bytes, frame2);
+      check(same(u_phy_net.frames[1].data, line_bytes), "underrun: rest discarded, next frame sent");
+      u_phy_net.frames.delete();
+    end else
+      check(0, $sformatf("underrun: %0d frames", u_phy_net.frames.size()));
+
+    // Back-to-back frames keep the gap
+    for (int i = 0; i < 4; i++) begin
+      make_frame(frame, 64 + i, 1, 20 + i);
+      push_frame(NET, frame, 1);
+      push_frame(HOST, frame[0:59+i], 1);
+    end
+    wait_wire(NET, 4);
+    wait_wire(HOST, 4);
+    check(u_phy_net.frames.size() == 4 && u_phy_host.frames.size() == 4, "back-to-back frames");
+    check(u_phy_net.min_gap >= 12 && u_phy_host.min_gap >= 12,
+          $sformatf("inter-frame gap %0d, %0d", u_phy_net.min_gap, u_phy_host.min_gap));
+    u_phy_net.frames.delete();
+    u_phy_host.frames.delete();
+
+    core_cycles(50);
+    check(count_tx_frame[NET] == 6 && count_tx_error[NET] == 5,
+          $sformatf("network tx events %0d/%0d", count_tx_frame[NET], count_tx_error[NET]));
+    check(count_tx_frame[HOST] == 6 && count_tx_error[HOST] == 1,
+          $sformatf("host tx events %0d/%0d", count_tx_frame[HOST], count_tx_error[HOST]));
+
+    // ------------------------------------------------------------------------
+    // Port state
+    // ------------------------------------------------------------------------
+    // Clock stopped mid-frame: aborted status, then recovery
+    make_frame(frame, 600, 1, 30);
+    fork
+      u_phy_host.send(frame);
+    join_none
+    #2000;
+    u_phy_host.clock_on = 0;
+    start_time = $time;
+    wait (!port_up[HOST]);
+    check(($time - start_time) < 400, $sformatf("clock stop: down after %0d ns", $time - start_time));
+    wait_frames(HOST, 1);
+    if (received[HOST].size() == 1) begin
+      rx_frame_t f;
+      f = received[HOST].pop_front();
+      check(f.status[6:0] == 7'(1 << ST_ABORTED) && f.status[31:16] == 16'(f.data.size())
+            && f.data.size() > 0, $sformatf("clock stop: aborted status %h after %0d bytes",
+                                            f.status, f.data.size()));
+    end else
+      check(0, "clock stop: aborted status");
+    core_cycles(10);
+    check(count_link_down[HOST] == 1, "clock stop: link_down event");
+    check(count_overflow[HOST] == 1, "clock stop: aborted counted as overflow");
+    disable fork;
+    #1000;
+    u_phy_host.clock_on = 1;
+    u_phy_host.rx_ctl = 1'b0;
+    u_phy_host.rxd = 4'b1101;
+    up_cycles = 0;
+    while (!port_up[HOST] && up_cycles < 5000) begin
+      @(posedge core_clk);
+      up_cycles++;
+    end
+    check(port_up[HOST], $sformatf("clock restart: up again after %0d cycles", up_cycles));
+    make_frame(frame, 90, 1, 31);
+    u_phy_host.send(frame);
+    wait_frames(HOST, 1);
+    check_rx(HOST, frame, ST_OK, "clock restart: good frame");
+
+    // 25 MHz receive clock is rejected
+    u_phy_net.half_period = 20.0;
+    core_cycles(3000);
+    check(!port_up[NET], "25 MHz clock: port down");
+    check(count_link_down[NET] == 1, "25 MHz clock: link_down event");
+    u_phy_net.half_period = 4.0;
+    up_cycles = 0;
+    while (!port_up[NET] && up_cycles < 5000) begin
+      @(posedge core_clk);
+      up_cycles++;
+    end
+    check(port_up[NET], "125 MHz again: port up");
+
+    // Link reported down with the clock running
+    u_phy_net.link = 0;
+    u_phy_net.idle(4);
+    core_cycles(20);
+    check(!port_up[NET], "link down: port down");
+    u_phy_net.link = 1;
+    u_phy_net.idle(4);
+    core_cycles(PORT_UP_CYCLES + 20);
+    check(port_up[NET], "link up: port up");
+
+    // Flush: down at once, up again after PORT_UP_CYCLES
+    @(posedge core_clk);
+    #1 flush[NET] = 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    #1 check(!port_up[NET], "flush: port down");
+    flush[NET] = 1'b0;
+    core_cycles(PORT_UP_CYCLES + 4);
+    check(port_up[NET], "flush: port up again");
+    make_frame(frame, 64, 1, 32);
+    u_phy_net.send(frame);
+    wait_frames(NET, 1);
+    check_rx(NET, frame, ST_OK, "after flush: good frame");
+
+    core_cycles(100);
+    check(received[NET].size() == 0 && received[HOST].size() == 0, "no stray frames");
+    check(u_phy_net.frames.size() == 0 && u_phy_host.frames.size() == 0, "no stray line_bytes frames");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "rgmii_port smoke test failed");
+    $finish;
+  end
+
+  initial begin
+    #3ms;
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "time-out");
+  end
+
+endmodule
