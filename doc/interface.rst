@@ -573,9 +573,9 @@ Word     Bits      Field
 The captured bytes are the inner frame's when a tunnel frame was found, and
 otherwise the received frame's, FCS included. Bytes beyond *L*, or beyond *N*,
 are zero. The endpoint is valid when the endpoint entry was hit without a
-parity error. The outer source is valid once step 5 of section 4.1 starts,
-that is for a UDP packet to port 4789 or 6081 whose IP header passed, and the
-VNI once the VXLAN or Geneve header checks pass. A field that is not valid
+parity error. The outer source is valid when the outer IPv4 or IPv6 header passed step 3
+or 4 of section 4.1, whatever it carries, and the VNI is valid for a tunnel
+frame. A field that is not valid
 reads zero. A drop whose tenant is known, ``RX_ERROR`` and ``OUTER_LENGTH``
 included, has the tenant and endpoint valid. The timestamp is the value of a free-running 64-bit counter
 when the entry is written, the one read at ``TIMESTAMP_LO``, so a testbench

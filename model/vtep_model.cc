@@ -455,6 +455,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
         } else {
           ip_end = 14 + total;
           protocol = b[23];
+          source_valid = true;
           source = mapped_ipv4(uint32_t(b[26]) << 24 | b[27] << 16 | b[28] << 8 | b[29]);
           udp = 34;
         }
@@ -467,6 +468,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
       } else {
         ip_end = 54 + u16(18);
         protocol = b[20];
+        source_valid = true;
         std::copy(b.begin() + 22, b.begin() + 38, source.begin());
         udp = 54;
       }
@@ -491,7 +493,6 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
         early = true;
       } else {
         int u = udp + 8;
-        source_valid = true;
         bool header_good;
         if (port_number == 4789) {
           header_good = (b[u] >> 3) & 1;
@@ -501,7 +502,6 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
           inner = u + 8 + 4 * (b[u] & 0x3F);
         }
         vni = uint32_t(b[u + 4]) << 16 | b[u + 5] << 8 | b[u + 6];
-        vni_valid = header_good;
         bool bad_source = ether_type == 0x86DD &&
                           (source[0] == 0xFF ||
                            (std::all_of(source.begin(), source.begin() + 10,
@@ -510,7 +510,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
         if (bad_source || !header_good || ip_end < inner + 14)
           reason = kOuterHeader;
         else
-          tunnel = true;
+          tunnel = vni_valid = true;
       }
     }
   }

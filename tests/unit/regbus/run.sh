@@ -18,7 +18,7 @@ verilator --binary --timing -j 0 -O2 -Wno-fatal --timescale 1ns/1ps \
 
 status=0
 "$build/obj/tb_regbus" | tee "$build/run.log" || status=$?
-if [ $status != 0 ] || ! tail -n 1 "$build/run.log" | grep -q "^[0-9]* passed, 0 failed$"; then
+if [ $status != 0 ] || ! grep "^[0-9]* passed, [0-9]* failed$" "$build/run.log" | tail -n 1 | grep -q " 0 failed$"; then
   grep -q "passed, [0-9]* failed$" "$build/run.log" || echo "0 passed, 1 failed"
   exit 1
 fi

@@ -1,0 +1,44 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# mutants.sh : planted parser faults that the smoke test must catch
+# ----------------------------------------------------------------------------
+set -u
+ROOT=${ROOT:-$(cd "$(dirname "$0")/../../.." && pwd)}
+BUILD=${BUILD:-/var/cache/memmingen-vtep/build/parser/tb}
+missed=0
+n=0
+
+while IFS= read -r pattern; do
+  n=$((n + 1))
+  dir=$BUILD/mutant$n
+  mkdir -p "$dir"
+  sed "$pattern" "$ROOT/rtl/parser/decap_parser.sv" > "$dir/decap_parser.sv"
+  if cmp -s "$dir/decap_parser.sv" "$ROOT/rtl/parser/decap_parser.sv"; then
+    echo "mutant $n: pattern not found ($pattern)"
+    missed=$((missed + 1))
+    continue
+  fi
+  if ! verilator --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
+         --top-module tb_decap_parser --Mdir "$dir/obj" -o "$dir/tb" \
+         "$ROOT/rtl/vtep_pkg.sv" "$ROOT/rtl/generated/vtep_hash_pkg.sv" \
+         "$dir/decap_parser.sv" "$ROOT/tests/unit/parser/tb_decap_parser.sv" \
+         > "$dir/build.log" 2>&1; then
+    echo "mutant $n: does not build"
+    missed=$((missed + 1))
+    continue
+  fi
+  if "$dir/tb" > "$dir/run.log" 2>&1; then
+    echo "mutant $n: not detected ($pattern)"
+    missed=$((missed + 1))
+  else
+    echo "mutant $n: detected, $(grep -c '^FAIL' "$dir/run.log") failed checks"
+  fi
+done <<'LIST'
+s/q + 32'(shift) < 4/q + 32'(shift) <= 4/
+s/else if (inner_fail)/else if (1'b0)/
+s/near + 5'sd4 <=/near + 5'sd5 <=/
+s/checksum == 20'(k \* 65535)/checksum == 20'(k * 65534)/
+LIST
+
+echo "$((n - missed)) passed, $missed failed"
+[ "$missed" -eq 0 ]

@@ -1,0 +1,923 @@
+// ----------------------------------------------------------------------------
+// tb_decap_parser.sv : parser smoke test with lookup and queue stubs
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module tb_decap_parser;
+  import vtep_pkg::*;
+
+  typedef byte unsigned bytes_t [$];
+
+  localparam int PORT = 1;
+
+  // ==========================================================================
+  // Expected outcome of one frame
+  // ==========================================================================
+  class frame_case;
+    string        name;
+    bytes_t       frame;
+    bit           rx_good      = 1;
+    bit           ready_low    = 0;
+    bit           bypass_bit   = 0;
+    reason_t      reason       = REASON_PASS;
+    bit           bypassed     = 0;
+    bit           tenant_valid = 0;
+    logic [9:0]   tenant       = '0;
+    bit           vni_valid    = 0;
+    logic [23:0]  vni          = '0;
+    bit           source_valid = 0;
+    logic [127:0] source       = '0;
+    bit           inner_found  = 0;
+    int           length       = 0;
+    bytes_t       capture;
+    bit           delivered    = 0;
+    bytes_t       out_bytes;
+    bit           out_ok       = 0;
+    bit           out_length   = 0;
+    int           key_word     = -1;
+    bit           early_status = 0;
+  endclass
+
+  // ==========================================================================
+  // DUT
+  // ==========================================================================
+  logic             clk = 0;
+  logic             rst = 1;
+  logic             ready;
+  logic             bypass;
+  stream_word_t     rx_word;
+  logic             rx_valid;
+  logic             rx_ready;
+  lookup_request_t  lookup_request;
+  logic             lookup_request_valid;
+  logic             lookup_request_ready;
+  lookup_response_t lookup_response;
+  logic             lookup_response_valid;
+  admit_request_t   admit_request;
+  logic             admit_valid;
+  logic             admit_done;
+  logic             admit_granted;
+  reason_t          admit_reason;
+  stream_word_t     out_word;
+  logic             out_valid;
+  logic             out_ready;
+  frame_report_t    report;
+  logic             report_valid;
+  logic             report_ready;
+
+  always #5 clk = ~clk;
+
+  decap_parser #(.PORT(PORT)) dut (.*);
+
+  // ==========================================================================
+  // Scoreboard state
+  // ==========================================================================
+  int          passed = 0;
+  int          failed = 0;
+  longint      cycle  = 0;
+
+  frame_case   report_queue [$];
+  frame_case   output_queue [$];
+  stream_word_t rx_fifo     [$];
+  bit          fifo_ready_low [$];
+  bit          fifo_bypass    [$];
+  int          fifo_key_word  [$];
+  bit          fifo_first     [$];
+  bit          fifo_hold      [$];
+  bit          early_seen = 0;
+  int          hold_cycles = 0;
+
+  // stub tables
+  logic [31:0] endpoint_table [logic [151:0]];   // {host_port, endpoint, tenant}
+  logic [9:0]  binding_table  [logic [185:0]];   // {kind, tenant, mac, address}
+  logic [23:0] parity_vni     [$];
+  logic [47:0] parity_mac     [$];
+  bit          host_up [4]    = '{1, 1, 1, 1};
+  int          host_space [4] = '{100000, 100000, 100000, 100000};
+
+  // knobs
+  int          rx_gap_percent     = 30;
+  int          out_stall_percent  = 30;
+  int          report_stall_pct   = 30;
+  int          lookup_delay_min   = 16;
+  int          lookup_delay_span  = 9;
+
+  task automatic check(input bit condition, input string what);
+    if (condition)
+      passed++;
+    else begin
+      failed++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  // ==========================================================================
+  // Frame builders
+  // ==========================================================================
+  function automatic void put16(ref bytes_t b, input int value);
+    b.push_back(8'(value >> 8));
+    b.push_back(8'(value));
+  endfunction
+
+  function automatic void put_bytes(ref bytes_t b, input logic [127:0] value, input int count);
+    for (int i = count - 1; i >= 0; i--)
+      b.push_back(value[8*i +: 8]);
+  endfunction
+
+  function automatic void append(ref bytes_t b, input bytes_t tail);
+    foreach (tail[i])
+      b.push_back(tail[i]);
+  endfunction
+
+  function automatic bytes_t ethernet(input logic [47:0] source_mac, input int ether_type);
+    bytes_t b;
+    put_bytes(b, 48'h02_00_00_00_00_aa, 6);
+    put_bytes(b, source_mac, 6);
+    put16(b, ether_type);
+    return b;
+  endfunction
+
+  function automatic bytes_t ipv4_header(input logic [31:0] source_ip, input int protocol,
+                                         input int payload);
+    bytes_t b;
+    int     sum;
+    b.push_back(8'h45); b.push_back(8'h00);
+    put16(b, 20 + payload);
+    put16(b, 16'h1234); put16(b, 16'h4000);
+    b.push_back(8'd64); b.push_back(8'(protocol));
+    put16(b, 0);
+    put_bytes(b, source_ip, 4);
+    put_bytes(b, 32'h0a00_0001, 4);
+    sum = 0;
+    for (int i = 0; i < 20; i += 2)
+      sum += {b[i], b[i + 1]};
+    while (sum > 16'hffff)
+      sum = (sum & 16'hffff) + (sum >> 16);
+    b[10] = 8'(~sum >> 8);
+    b[11] = 8'(~sum);
+    return b;
+  endfunction
+
+  function automatic bytes_t ipv6_header(input logic [127:0] source_ip, input int next_header,
+                                         input int payload);
+    bytes_t b;
+    b.push_back(8'h60); b.push_back(8'h00); put16(b, 0);
+    put16(b, payload);
+    b.push_back(8'(next_header)); b.push_back(8'd64);
+    put_bytes(b, source_ip, 16);
+    put_bytes(b, 128'h2001_0db8_0000_0000_0000_0000_0000_0001, 16);
+    return b;
+  endfunction
+
+  function automatic bytes_t inner_frame(input int kind, input logic [47:0] mac,
+                                         input logic [127:0] address, input int total,
+                                         input logic [47:0] sender);
+    bytes_t b;
+    case (kind)
+      4: begin
+        b = ethernet(mac, 16'h0800);
+        b.push_back(8'h45); b.push_back(0); put16(b, total - 14);
+        repeat (8) b.push_back(8'h11);
+        put_bytes(b, address, 4);
+        put_bytes(b, 32'h0a01_0203, 4);
+      end
+      6: begin
+        b = ethernet(mac, 16'h86dd);
+        b.push_back(8'h60); repeat (7) b.push_back(0);
+        put_bytes(b, address, 16);
+        put_bytes(b, 128'hfd00_0000_0000_0000_0000_0000_0000_0002, 16);
+      end
+      1: begin
+        b = ethernet(mac, 16'h0806);
+        put16(b, 1); put16(b, 16'h0800); b.push_back(6); b.push_back(4); put16(b, 1);
+        put_bytes(b, sender, 6);
+        put_bytes(b, address, 4);
+        repeat (6) b.push_back(0);
+        put_bytes(b, 32'h0a00_00fe, 4);
+      end
+      default: begin
+        b = ethernet(mac, kind);
+      end
+    endcase
+    while (b.size() < total)
+      b.push_back(8'(b.size() * 7 + 3));
+    while (b.size() > total)
+      void'(b.pop_back());
+    return b;
+  endfunction
+
+  // tunnel frame: returns frame, inner start and IP end
+  function automatic bytes_t tunnel_frame(input bit outer_v6, input bit geneve, input int options,
+                                          input logic [127:0] outer_source, input logic [23:0] vni,
+                                          input bytes_t inner, input int trailer,
+                                          output int inner_start, output int ip_end);
+    bytes_t b;
+    bytes_t udp_payload;
+    if (geneve) begin
+      udp_payload.push_back(8'(options)); udp_payload.push_back(0);
+      put16(udp_payload, 16'h6558);
+      put_bytes(udp_payload, vni, 3); udp_payload.push_back(0);
+      repeat (4 * options) udp_payload.push_back(8'h5a);
+    end else begin
+      udp_payload.push_back(8'h08); repeat (3) udp_payload.push_back(0);
+      put_bytes(udp_payload, vni, 3); udp_payload.push_back(0);
+    end
+    append(udp_payload, inner);
+    b = ethernet(48'h02_00_00_00_00_01, outer_v6 ? 16'h86dd : 16'h0800);
+    if (outer_v6)
+      append(b, ipv6_header(outer_source, 17, 8 + udp_payload.size()));
+    else
+      append(b, ipv4_header(outer_source[31:0], 17, 8 + udp_payload.size()));
+    put16(b, 16'hc000);
+    put16(b, geneve ? 6081 : 4789);
+    put16(b, 8 + udp_payload.size());
+    put16(b, 0);
+    inner_start = b.size() + udp_payload.size() - inner.size();
+    append(b, udp_payload);
+    ip_end = b.size();
+    repeat (trailer) b.push_back(8'hee);
+    put_bytes(b, 32'hdead_beef, 4);
+    return b;
+  endfunction
+
+  // ==========================================================================
+  // Case helpers
+  // ==========================================================================
+  function automatic bytes_t slice(input bytes_t b, input int first, input int limit);
+    bytes_t r;
+    for (int i = first; i < limit && i < b.size(); i++)
+      r.push_back(b[i]);
+    return r;
+  endfunction
+
+  function automatic bytes_t capture_of(input bytes_t b, input int first, input int limit);
+    bytes_t r = slice(b, first, limit < first + 64 ? limit : first + 64);
+    while (r.size() < 64)
+      r.push_back(0);
+    return r;
+  endfunction
+
+  function automatic void add_words(input bytes_t frame, input bit good, input bit ready_low,
+                                    input bit bypass_bit, input int key_word, input bit hold);
+    int n = frame.size();
+    for (int i = 0; i < n; i += 4) begin
+      stream_word_t w;
+      w.kind       = i + 4 >= n ? KIND_LAST : KIND_DATA;
+      w.last_bytes = w.kind == KIND_LAST ? 2'(n - i - 1) : 2'd0;
+      w.data       = '0;
+      for (int l = 0; l < 4 && i + l < n; l++)
+        w.data[8*l +: 8] = frame[i + l];
+      if (w.kind == KIND_LAST && w.last_bytes != 2'd3)
+        w.data[31:24] = 8'hcc;
+      rx_fifo.push_back(w);
+      fifo_ready_low.push_back(ready_low);
+      fifo_bypass.push_back(bypass_bit);
+      fifo_key_word.push_back(key_word);
+      fifo_first.push_back(i == 0);
+      fifo_hold.push_back(0);
+    end
+    begin
+      stream_word_t s;
+      s.kind       = KIND_STATUS;
+      s.last_bytes = 2'd0;
+      s.data       = {16'(n), 16'd0};
+      s.data[ST_OK]  = good;
+      s.data[ST_FCS] = !good;
+      rx_fifo.push_back(s);
+      fifo_ready_low.push_back(ready_low);
+      fifo_bypass.push_back(bypass_bit);
+      fifo_key_word.push_back(key_word);
+      fifo_first.push_back(n == 0);
+      fifo_hold.push_back(hold);
+    end
+  endfunction
+
+  function automatic void submit(input frame_case c);
+    add_words(c.frame, c.rx_good, c.ready_low, c.bypass_bit, c.key_word,
+              c.delivered && c.early_status);
+    report_queue.push_back(c);
+    if (c.delivered)
+      output_queue.push_back(c);
+  endfunction
+
+  // tunnel case with the outcome given by the caller
+  function automatic frame_case tunnel_case(
+      input string name, input bit outer_v6, input bit geneve, input int options,
+      input logic [127:0] outer_source, input logic [23:0] vni,
+      input int inner_kind, input logic [47:0] mac, input logic [127:0] address,
+      input int inner_total, input reason_t reason, input bit tenant_valid,
+      input logic [9:0] tenant, input int trailer = 0, input int cut = 0,
+      input bit good = 1, input logic [47:0] sender = 48'h0);
+    frame_case c = new;
+    bytes_t    inner;
+    int        s, e, n;
+    inner  = inner_frame(inner_kind, mac, address, inner_total, sender == 0 ? mac : sender);
+    c.name = name;
+    c.frame = tunnel_frame(outer_v6, geneve, options, outer_source, vni, inner, trailer, s, e);
+    repeat (cut) void'(c.frame.pop_back());
+    n = c.frame.size();
+    c.rx_good      = good;
+    c.reason       = reason;
+    c.tenant_valid = tenant_valid;
+    c.tenant       = tenant;
+    c.vni_valid    = 1;
+    c.vni          = vni;
+    c.source_valid = 1;
+    c.source       = outer_v6 ? outer_source : {80'd0, 16'hffff, outer_source[31:0]};
+    c.inner_found  = 1;
+    c.length       = e - s;
+    c.capture      = capture_of(c.frame, s, e);
+    c.out_bytes    = slice(c.frame, s, e);
+    c.out_ok       = good && n == e + 4;
+    c.out_length   = n != e + 4;
+    c.early_status = n > e + 4;
+    c.key_word     = (s + (inner_kind == 6 ? 37 : inner_kind == 1 ? 31 : 29)) / 4;
+    return c;
+  endfunction
+
+  function automatic frame_case raw_case(input string name, input bytes_t frame,
+                                         input reason_t reason, input bit good = 1);
+    frame_case c = new;
+    c.name    = name;
+    c.frame   = frame;
+    c.rx_good = good;
+    c.reason  = reason;
+    c.length  = frame.size();
+    c.capture = capture_of(frame, 0, frame.size());
+    return c;
+  endfunction
+
+  function automatic void expect_bypass(frame_case c, input bit admitted);
+    int n = c.frame.size();
+    c.bypass_bit = 1;
+    c.bypassed   = c.rx_good;
+    c.delivered  = admitted;
+    c.out_bytes  = slice(c.frame, 0, n - 4 < MAX_INNER_BYTES ? n - 4 : MAX_INNER_BYTES);
+    c.out_length = n - 4 > MAX_INNER_BYTES;
+    c.out_ok     = c.rx_good && !c.out_length;
+    c.early_status = n > MAX_INNER_BYTES + 4;
+  endfunction
+
+  // ==========================================================================
+  // Receive FIFO, first word fall through
+  // ==========================================================================
+  bit   rx_gap;
+  logic ready_now;
+
+  always @(negedge clk) rx_gap <= $urandom_range(99) < rx_gap_percent;
+
+  // A frame with bytes beyond its end must close its output before its
+  // receive status is offered, so that status is held back until then.
+  always @(negedge clk) begin
+    if (rx_fifo.size() != 0 && fifo_hold[0] && !early_seen) begin
+      hold_cycles++;
+      if (hold_cycles > 5000) begin
+        check(0, "status word sent early");
+        early_seen = 1;
+      end
+    end else
+      hold_cycles = 0;
+  end
+
+  always_comb begin
+    rx_valid = rx_fifo.size() != 0 && !rx_gap && !(fifo_hold[0] && !early_seen);
+    rx_word  = rx_fifo.size() != 0 ? rx_fifo[0] : '0;
+    ready    = rx_fifo.size() != 0 ? !fifo_ready_low[0] : 1'b1;
+    bypass   = rx_fifo.size() != 0 ? fifo_bypass[0] : 1'b0;
+  end
+
+  // latency probes
+  longint key_cycle      = -1;
+  longint request_cycle  = -1;
+  longint verdict_cycle  = -1;
+  int     key_latency_max     = 0;
+  int     verdict_latency_max = 0;
+  int     word_count          = 0;
+  bit     first_output_pending = 0;
+  longint frame_start_cycle [$];
+
+  // The FIFO moves at the falling edge so the parser never races the pop.
+  bit took;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    took  <= rx_valid && rx_ready;
+  end
+
+  always @(negedge clk) begin
+    if (took) begin
+      if (fifo_first[0])
+        word_count = 0;
+      if (fifo_key_word[0] == word_count && rx_fifo[0].kind != KIND_STATUS)
+        key_cycle = cycle - 1;
+      word_count++;
+      void'(rx_fifo.pop_front());
+      void'(fifo_ready_low.pop_front());
+      void'(fifo_bypass.pop_front());
+      void'(fifo_key_word.pop_front());
+      void'(fifo_first.pop_front());
+      if (fifo_hold.pop_front())
+        early_seen = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Lookup stub
+  // ==========================================================================
+  lookup_response_t pending_response;
+  int               response_countdown = -1;
+
+  function automatic lookup_response_t answer(input lookup_request_t q);
+    lookup_response_t r;
+    logic [151:0]     endpoint_key = {q.source, q.vni};
+    logic [185:0]     binding_key;
+    r = '0;
+    r.reason = REASON_PASS;
+    if (q.vni inside {parity_vni}) begin
+      r.reason = REASON_PARITY;
+      return r;
+    end
+    if (!endpoint_table.exists(endpoint_key)) begin
+      r.reason = REASON_ENDPOINT_MISS;
+      return r;
+    end
+    r.tenant_valid = 1;
+    r.tenant       = endpoint_table[endpoint_key][9:0];
+    r.endpoint     = endpoint_table[endpoint_key][19:10];
+    r.host_port    = endpoint_table[endpoint_key][21:20];
+    if (q.kind == LOOKUP_ENDPOINT_ONLY)
+      return r;
+    if (q.mac inside {parity_mac}) begin
+      r.reason = REASON_PARITY;
+      return r;
+    end
+    binding_key = {q.kind, r.tenant, q.mac, q.address};
+    if (!binding_table.exists(binding_key))
+      r.reason = REASON_BINDING_MISS;
+    else if (binding_table[binding_key] != r.endpoint)
+      r.reason = REASON_ENDPOINT_MISMATCH;
+    return r;
+  endfunction
+
+  lookup_request_t last_request;
+  bit              request_seen = 0;
+
+  always @(posedge clk) begin
+    lookup_response_valid <= 1'b0;
+    if (rst)
+      response_countdown = -1;
+    else if (response_countdown > 0)
+      response_countdown--;
+    else if (response_countdown == 0) begin
+      lookup_response       <= pending_response;
+      lookup_response_valid <= 1'b1;
+      verdict_cycle          = cycle;
+      first_output_pending   = pending_response.reason == REASON_PASS;
+      response_countdown     = -1;
+    end
+    if (lookup_request_valid && lookup_request_ready) begin
+      check(response_countdown < 0, "one lookup outstanding");
+      pending_response   = answer(lookup_request);
+      last_request       = lookup_request;
+      response_countdown = lookup_delay_min + $urandom_range(lookup_delay_span - 1);
+    end
+    if (lookup_request_valid && !request_seen) begin
+      if (key_cycle >= 0 && lookup_request.kind != LOOKUP_ENDPOINT_ONLY
+          && int'(cycle - key_cycle) > key_latency_max)
+        key_latency_max = int'(cycle - key_cycle);
+      key_cycle = -1;
+    end
+    request_seen = lookup_request_valid && !(lookup_request_valid && lookup_request_ready);
+    lookup_request_ready <= $urandom_range(3) != 0;
+  end
+
+  // ==========================================================================
+  // Admission stub
+  // ==========================================================================
+  int admit_countdown = -1;
+
+  always @(posedge clk) begin
+    admit_done <= 1'b0;
+    if (admit_valid && !admit_done && admit_countdown < 0)
+      admit_countdown = 1;
+    else if (admit_countdown > 0)
+      admit_countdown--;
+    else if (admit_countdown == 0) begin
+      admit_done      <= 1'b1;
+      admit_granted   <= host_up[admit_request.host_port]
+                      && host_space[admit_request.host_port] >= int'(admit_request.length);
+      admit_reason    <= !host_up[admit_request.host_port] ? REASON_HOST_DOWN : REASON_QUEUE_FULL;
+      admit_countdown = -1;
+    end
+  end
+
+  // ==========================================================================
+  // Output checker
+  // ==========================================================================
+  int out_index = 0;
+  bit out_closed = 0;
+
+  always @(posedge clk) begin
+    out_ready <= $urandom_range(99) >= out_stall_percent;
+    if (out_valid && out_ready) begin
+      if (first_output_pending) begin
+        if (int'(cycle - verdict_cycle - 1) > verdict_latency_max)
+          verdict_latency_max = int'(cycle - verdict_cycle - 1);
+        first_output_pending = 0;
+      end
+      if (output_queue.size() == 0)
+        check(0, "output word without a delivered frame");
+      else begin
+        frame_case c;
+        c = output_queue[0];
+        if (out_word.kind == KIND_STATUS) begin
+          check(out_closed, {c.name, ": status after last"});
+          check(out_index == c.out_bytes.size(), $sformatf("%s: output length %0d, expected %0d",
+                c.name, out_index, c.out_bytes.size()));
+          check(out_word.data[ST_OK] == c.out_ok, $sformatf("%s: status ok %0d", c.name, out_word.data[ST_OK]));
+          check(out_word.data[ST_LENGTH] == c.out_length, {c.name, ": status length flag"});
+          if (c.early_status)
+            early_seen = 1;
+          void'(output_queue.pop_front());
+          out_index  = 0;
+          out_closed = 0;
+        end else begin
+          int count;
+          bit same;
+          count = out_word.kind == KIND_LAST ? int'(out_word.last_bytes) + 1 : 4;
+          same  = 1;
+          check(!out_closed, {c.name, ": data after last"});
+          for (int l = 0; l < count; l++)
+            if (out_index + l >= c.out_bytes.size() || out_word.data[8*l +: 8] != c.out_bytes[out_index + l])
+              same = 0;
+          check(same, $sformatf("%s: output bytes at %0d", c.name, out_index));
+          out_index += count;
+          if (out_word.kind == KIND_LAST)
+            out_closed = 1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Report checker
+  // ==========================================================================
+  int reports_seen = 0;
+  longint last_report_cycle = 0;
+
+  always @(posedge clk) begin
+    report_ready <= $urandom_range(99) >= report_stall_pct;
+    if (report_valid && report_ready) begin
+      reports_seen++;
+      last_report_cycle = cycle;
+      if (report_queue.size() == 0)
+        check(0, "report without a frame");
+      else begin
+        frame_case c;
+        bit capture_ok;
+        c = report_queue.pop_front();
+        capture_ok = 1;
+        for (int i = 0; i < 64; i++)
+          if (report.capture[8*i +: 8] != c.capture[i])
+            capture_ok = 0;
+        check(report.port == 2'(PORT), {c.name, ": port"});
+        check(report.reason == c.reason, $sformatf("%s: reason %s, expected %s", c.name,
+              report.reason.name(), c.reason.name()));
+        check(report.bypassed == c.bypassed, {c.name, ": bypassed"});
+        check(report.tenant_valid == c.tenant_valid
+              && (!c.tenant_valid || report.tenant == c.tenant), {c.name, ": tenant"});
+        check(report.vni_valid == c.vni_valid && (!c.vni_valid || report.vni == c.vni),
+              {c.name, ": vni"});
+        check(report.source_valid == c.source_valid && (!c.source_valid || report.source == c.source),
+              $sformatf("%s: source %0d %h", c.name, report.source_valid, report.source));
+        check(report.inner_found == c.inner_found, {c.name, ": inner found"});
+        check(int'(report.length) == c.length, $sformatf("%s: length %0d, expected %0d", c.name,
+              report.length, c.length));
+        check(capture_ok, {c.name, ": capture"});
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+  localparam logic [127:0] SRC4  = 128'hc0a8_0101;
+  localparam logic [127:0] SRC6  = 128'h2001_0db8_0000_0000_0000_0000_0000_0042;
+  localparam logic [47:0]  MAC_A = 48'h02_11_22_33_44_55;
+  localparam logic [47:0]  MAC_B = 48'h02_66_77_88_99_aa;
+  localparam logic [127:0] IP4_A = 128'h0a00_0005;
+  localparam logic [127:0] IP6_A = 128'hfd00_0000_0000_0000_0000_0000_0000_0005;
+
+  task automatic bind_endpoint(input logic [127:0] source, input logic [23:0] vni,
+                               input int tenant, input int endpoint, input int host_port);
+    endpoint_table[{source, vni}] = {10'd0, 2'(host_port), 10'(endpoint), 10'(tenant)};
+  endtask
+
+  task automatic bind_source(input lookup_kind_t kind, input int tenant, input logic [47:0] mac,
+                             input logic [127:0] address, input int endpoint);
+    binding_table[{kind, 10'(tenant), mac, address}] = 10'(endpoint);
+  endtask
+
+  task automatic wait_idle();
+    int guard = 0;
+    while ((rx_fifo.size() != 0 || report_queue.size() != 0 || output_queue.size() != 0)
+           && guard < 200000) begin
+      @(posedge clk);
+      guard++;
+    end
+    check(guard < 200000, "drained in time");
+    repeat (40) @(posedge clk);
+  endtask
+
+  task automatic functional_cases();
+    frame_case c;
+    bytes_t    b;
+    logic [127:0] mapped4 = {80'd0, 16'hffff, SRC4[31:0]};
+
+    bind_endpoint(mapped4, 24'h000100, 17, 40, 2);
+    bind_endpoint(SRC6,    24'h000200, 18, 41, 3);
+    bind_endpoint(mapped4, 24'h000300, 19, 42, 0);
+    bind_source(LOOKUP_BIND4, 17, MAC_A, IP4_A, 40);
+    bind_source(LOOKUP_BIND6, 18, MAC_A, IP6_A, 41);
+    bind_source(LOOKUP_BIND4, 18, MAC_A, IP4_A, 41);
+    bind_source(LOOKUP_BIND4, 19, MAC_A, IP4_A, 99);
+    parity_vni.push_back(24'h000666);
+    parity_mac.push_back(48'h02_de_ad_00_00_01);
+
+    // VXLAN over IPv4
+    c = tunnel_case("vxlan4 min", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_PASS, 1, 17);
+    c.delivered = 1; submit(c);
+    c = tunnel_case("vxlan4 1514", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 1514, REASON_PASS, 1, 17);
+    c.delivered = 1; submit(c);
+    c = tunnel_case("vxlan4 ipv4 inner L=34", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 34, REASON_PASS, 1, 17);
+    c.delivered = 1; submit(c);
+
+    // Geneve over IPv6, option lengths
+    for (int i = 0; i < 4; i++) begin
+      int options = i == 0 ? 0 : i == 1 ? 1 : i == 2 ? 62 : 63;
+      c = tunnel_case($sformatf("geneve6 options %0d", options), 1, 1, options, SRC6, 24'h200, 6,
+                      MAC_A, IP6_A, 100 + options, REASON_PASS, 1, 18);
+      c.delivered = 1; submit(c);
+    end
+    c = tunnel_case("geneve6 ipv4 inner 63", 1, 1, 63, SRC6, 24'h200, 4, MAC_A, IP4_A, 64,
+                    REASON_PASS, 1, 18);
+    c.delivered = 1; submit(c);
+    c = tunnel_case("vxlan6", 1, 0, 0, SRC6, 24'h200, 6, MAC_A, IP6_A, 54, REASON_PASS, 1, 18);
+    c.delivered = 1; submit(c);
+    c = tunnel_case("geneve4 options 5", 0, 1, 5, SRC4, 24'h100, 4, MAC_A, IP4_A, 61, REASON_PASS, 1, 17);
+    c.delivered = 1; submit(c);
+
+    // ARP inner
+    bind_source(LOOKUP_BIND4, 17, MAC_B, 128'h0a00_0007, 40);
+    c = tunnel_case("arp inner", 0, 0, 0, SRC4, 24'h100, 1, MAC_B, 128'h0a00_0007, 60, REASON_PASS, 1, 17);
+    c.delivered = 1; submit(c);
+    c = tunnel_case("arp sender", 0, 0, 0, SRC4, 24'h100, 1, MAC_B, 128'h0a00_0007, 60,
+                    REASON_ARP_SENDER, 1, 17, 0, 0, 1, 48'h02_00_00_00_00_77);
+    submit(c);
+    c = tunnel_case("arp short", 0, 0, 0, SRC4, 24'h100, 1, MAC_B, 128'h0a00_0007, 41,
+                    REASON_INNER_TYPE, 1, 17);
+    submit(c);
+
+    // unsupported inner
+    c = tunnel_case("inner vlan", 0, 0, 0, SRC4, 24'h100, 16'h8100, MAC_A, IP4_A, 60,
+                    REASON_INNER_TYPE, 1, 17);
+    submit(c);
+    c = tunnel_case("inner ipv4 short", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 33,
+                    REASON_INNER_TYPE, 1, 17);
+    submit(c);
+    c = tunnel_case("inner too long", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 1515,
+                    REASON_INNER_LENGTH, 1, 17);
+    submit(c);
+    c = tunnel_case("inner type unknown endpoint", 0, 0, 0, SRC4, 24'h999, 16'h88cc, MAC_A, IP4_A, 60,
+                    REASON_ENDPOINT_MISS, 0, 0);
+    submit(c);
+
+    // lookup outcomes
+    c = tunnel_case("endpoint miss", 0, 0, 0, SRC4, 24'h101, 4, MAC_A, IP4_A, 60, REASON_ENDPOINT_MISS, 0, 0);
+    submit(c);
+    c = tunnel_case("binding miss", 0, 0, 0, SRC4, 24'h100, 4, MAC_B, IP4_A, 60, REASON_BINDING_MISS, 1, 17);
+    submit(c);
+    c = tunnel_case("mismatch", 0, 0, 0, SRC4, 24'h300, 4, MAC_A, IP4_A, 60, REASON_ENDPOINT_MISMATCH, 1, 19);
+    submit(c);
+    c = tunnel_case("endpoint parity", 0, 0, 0, SRC4, 24'h666, 4, MAC_A, IP4_A, 60, REASON_PARITY, 0, 0);
+    submit(c);
+    c = tunnel_case("binding parity", 0, 0, 0, SRC4, 24'h100, 4, 48'h02_de_ad_00_00_01, IP4_A, 60,
+                    REASON_PARITY, 1, 17);
+    submit(c);
+
+    // length and receive errors, cut through
+    c = tunnel_case("trailer 1", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_OUTER_LENGTH, 1, 17, 1);
+    c.delivered = 1; submit(c);
+    c = tunnel_case("trailer 1000", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_RX_ERROR, 1, 17,
+                    1000, 0, 0);
+    c.delivered = 1; submit(c);
+    c = tunnel_case("short frame", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 200, REASON_OUTER_LENGTH, 1, 17,
+                    0, 107);
+    c.delivered = 1;
+    c.out_bytes = slice(c.frame, 50, c.frame.size());
+    c.capture   = capture_of(c.frame, 50, c.frame.size());
+    submit(c);
+    c = tunnel_case("short before key", 1, 1, 40, SRC6, 24'h200, 6, MAC_A, IP6_A, 200,
+                    REASON_OUTER_LENGTH, 1, 18, 0, 200 + 4 - 20);
+    c.capture = capture_of(c.frame, 70 + 160, c.frame.size());
+    submit(c);
+    c = tunnel_case("bad fcs", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_RX_ERROR, 1, 17, 0, 0, 0);
+    c.delivered = 1; submit(c);
+    c = tunnel_case("bad fcs dropped", 0, 0, 0, SRC4, 24'h101, 4, MAC_A, IP4_A, 60, REASON_RX_ERROR, 0, 0,
+                    0, 0, 0);
+    submit(c);
+
+    // admission refused
+    wait_idle();
+    host_up[3] = 0;
+    c = tunnel_case("host down", 1, 0, 0, SRC6, 24'h200, 6, MAC_A, IP6_A, 80, REASON_HOST_DOWN, 1, 18);
+    submit(c);
+    wait_idle();
+    host_up[3] = 1;
+    host_space[2] = 100;
+    c = tunnel_case("queue full", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 101, REASON_QUEUE_FULL, 1, 17);
+    submit(c);
+    c = tunnel_case("queue fits", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 100, REASON_PASS, 1, 17);
+    c.delivered = 1; submit(c);
+    wait_idle();
+    host_space[2] = 100000;
+
+    // outer header failures and non-tunnel frames
+    c = tunnel_case("vxlan no I flag", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_OUTER_HEADER, 0, 0);
+    c.frame[42] = 8'h00;
+    c.vni_valid = 0; c.inner_found = 0; c.length = c.frame.size();
+    c.capture = capture_of(c.frame, 0, c.frame.size());
+    submit(c);
+    c = tunnel_case("geneve critical", 1, 1, 2, SRC6, 24'h200, 6, MAC_A, IP6_A, 60, REASON_OUTER_HEADER, 0, 0);
+    c.frame[63] = 8'h40;
+    c.vni_valid = 0; c.inner_found = 0; c.length = c.frame.size();
+    c.capture = capture_of(c.frame, 0, c.frame.size());
+    submit(c);
+    c = tunnel_case("bad checksum", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_OUTER_HEADER, 0, 0);
+    c.frame[25] ^= 8'h01;
+    c.vni_valid = 0; c.inner_found = 0; c.source_valid = 0; c.length = c.frame.size();
+    c.capture = capture_of(c.frame, 0, c.frame.size());
+    submit(c);
+    c = tunnel_case("mapped v6 source", 1, 0, 0, {80'd0, 16'hffff, 32'h0a000001}, 24'h200, 6, MAC_A,
+                    IP6_A, 60, REASON_OUTER_HEADER, 0, 0);
+    c.vni_valid = 0; c.inner_found = 0; c.length = c.frame.size();
+    c.capture = capture_of(c.frame, 0, c.frame.size());
+    submit(c);
+
+    b = ethernet(48'h02_00_00_00_00_01, 16'h8100);
+    repeat (60) b.push_back(8'h33);
+    c = raw_case("vlan outer", b, REASON_NOT_TUNNEL);
+    submit(c);
+
+    b = ethernet(48'h02_00_00_00_00_01, 16'h0800);
+    append(b, ipv4_header(SRC4[31:0], 6, 40));
+    repeat (44) b.push_back(8'h44);
+    c = raw_case("tcp not bypassed", b, REASON_NOT_TUNNEL);
+    c.source_valid = 1; c.source = {80'd0, 16'hffff, SRC4[31:0]};
+    submit(c);
+
+    // bypass
+    c = raw_case("tcp bypassed", b, REASON_PASS);
+    c.source_valid = 1; c.source = {80'd0, 16'hffff, SRC4[31:0]};
+    expect_bypass(c, 1);
+    submit(c);
+
+    b = ethernet(48'h02_00_00_00_00_01, 16'h0806);
+    repeat (46) b.push_back(8'h21);
+    for (int n = 64; n < 68; n++) begin
+      c = raw_case($sformatf("arp bypassed %0d", n), b, REASON_PASS);
+      expect_bypass(c, 1);
+      submit(c);
+      b.push_back(8'h22);
+    end
+
+    b = ethernet(48'h02_00_00_00_00_01, 16'h0806);
+    repeat (10) b.push_back(8'h21);
+    c = raw_case("arp runt bypassed", b, REASON_RX_ERROR, 0);
+    expect_bypass(c, 1);
+    submit(c);
+
+    b = ethernet(48'h02_00_00_00_00_01, 16'h86dd);
+    append(b, ipv6_header(SRC6, 17, 100));
+    put16(b, 1000); put16(b, 53); put16(b, 108); put16(b, 0);
+    repeat (92) b.push_back(8'h55);
+    c = raw_case("udp6 bypassed", b, REASON_PASS);
+    c.source_valid = 1; c.source = SRC6;
+    expect_bypass(c, 1);
+    submit(c);
+
+    for (int extra = 0; extra < 4; extra++) begin
+      b = ethernet(48'h02_00_00_00_00_01, 16'h0806);
+      while (b.size() < 1518 + extra) b.push_back(8'(b.size()));
+      c = raw_case($sformatf("bypass %0d bytes", 1518 + extra), b, REASON_PASS);
+      expect_bypass(c, 1);
+      submit(c);
+    end
+
+    wait_idle();
+    host_up[PORT] = 0;
+    c = raw_case("bypass host down", b, REASON_HOST_DOWN);
+    expect_bypass(c, 0);
+    submit(c);
+    wait_idle();
+    host_up[PORT] = 1;
+
+    // status only frame and not ready
+    b.delete();
+    c = raw_case("status only", b, REASON_RX_ERROR, 0);
+    submit(c);
+    c = tunnel_case("not ready", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_NOT_READY, 0, 0);
+    c.ready_low = 1; c.vni_valid = 0; c.inner_found = 0; c.source_valid = 0; c.length = c.frame.size();
+    c.capture = capture_of(c.frame, 0, c.frame.size());
+    submit(c);
+    c = tunnel_case("after not ready", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_PASS, 1, 17);
+    c.delivered = 1; submit(c);
+
+    wait_idle();
+  endtask
+
+  // every end alignment, with trailers and cuts
+  task automatic sweep_cases();
+    frame_case c;
+    bytes_t    b;
+    int        option_set [5] = '{0, 1, 2, 3, 63};
+    foreach (option_set[o])
+      for (int length = 54; length < 62; length++)
+        for (int variant = -6; variant <= 4; variant++) begin
+          int      trailer = variant > 0 ? variant : 0;
+          int      cut     = variant < 0 ? -variant : 0;
+          reason_t reason  = variant == 0 ? REASON_PASS : REASON_OUTER_LENGTH;
+          c = tunnel_case($sformatf("sweep o%0d L%0d v%0d", option_set[o], length, variant), 1, 1,
+                          option_set[o], SRC6, 24'h200, 6, MAC_A, IP6_A, length, reason, 1, 18,
+                          trailer, cut);
+          c.delivered = 1;
+          submit(c);
+        end
+    for (int n = 60; n < 80; n++) begin
+      b = ethernet(48'h02_00_00_00_00_01, 16'h0806);
+      while (b.size() < n) b.push_back(8'(b.size()));
+      c = raw_case($sformatf("sweep bypass %0d", n), b, REASON_PASS);
+      expect_bypass(c, 1);
+      submit(c);
+    end
+    wait_idle();
+  endtask
+
+  // back-to-back minimum frames, no stalls
+  task automatic throughput_run(input int frames);
+    frame_case c;
+    longint    start;
+    int        per_frame_x10;
+    rx_gap_percent    = 0;
+    out_stall_percent = 0;
+    report_stall_pct  = 0;
+    lookup_delay_min  = 24;
+    lookup_delay_span = 1;
+    for (int i = 0; i < frames; i++) begin
+      c = tunnel_case("rate", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_PASS, 1, 17);
+      c.delivered = 1;
+      submit(c);
+    end
+    start = cycle;
+    wait_idle();
+    per_frame_x10 = int'((last_report_cycle - start) * 10 / frames);
+    $display("throughput: %0d minimum frames, %0d.%0d cycles per frame (budget 107)",
+             frames, per_frame_x10 / 10, per_frame_x10 % 10);
+    check(per_frame_x10 < 1070, "minimum frames within 107 cycles each");
+  endtask
+
+  initial begin
+    lookup_response_valid = 0;
+    lookup_request_ready  = 0;
+    admit_done            = 0;
+    admit_granted         = 0;
+    admit_reason          = REASON_PASS;
+    repeat (5) @(posedge clk);
+    rst = 0;
+    repeat (5) @(posedge clk);
+
+    functional_cases();
+    sweep_cases();
+    key_latency_max     = 0;
+    verdict_latency_max = 0;
+    throughput_run(100);
+    $display("latency: word with the last key byte taken to request valid %0d cycles",
+             key_latency_max);
+    $display("latency: verdict pulse to first output word valid %0d cycles, with the admission stub answering in 2",
+             verdict_latency_max);
+
+    check(reports_seen > 0, "reports seen");
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "parser smoke test failed");
+    $finish;
+  end
+
+  initial begin
+    #20ms;
+    $display("FAIL time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "time-out");
+  end
+
+endmodule
