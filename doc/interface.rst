@@ -237,6 +237,10 @@ Order   Condition                                                Outcome
 9       otherwise                                                delivered
 ======  =======================================================  ========================
 
+A tunnel frame that ends before its inner source address is complete still
+looks up its endpoint, so its drop (``RX_ERROR`` or ``OUTER_LENGTH``) is
+charged to the tenant when the endpoint hits.
+
 A lookup reads both buckets of both tables in full, so a parity error in any
 slot of a bucket that a frame reads drops that frame, whichever slot holds
 its key. Stash entries carry no parity.

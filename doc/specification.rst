@@ -149,7 +149,10 @@ either. The register bus, both halves of its crossings and the soft reset
 bit take only the global reset, so a soft reset never replays the word that
 set it. The receive and transmit FIFOs take the global reset on their core
 side, so a soft reset leaves them running and the parser, once out of reset,
-drops what they hold as NOT_READY until the sweep ends.
+drops what they hold as NOT_READY until the sweep ends. A transmit FIFO whose
+writer is reset in the middle of a frame gets an aborted STATUS word in its
+place, so the MAC ends that frame with a transmit error and does not take the
+next frame for the rest of the open one.
 
 A lost receive clock is found in the core domain. A bit in the receive
 domain toggles every fourth cycle, outside the port's own reset. The core

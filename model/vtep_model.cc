@@ -545,7 +545,9 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
       }
     }
 
-    if (!early) {
+    // Every tunnel frame looks up its endpoint, even one that ends before its
+    // inner key, so that its drop is charged to the tenant.
+    {
       looked_up = true;
 
       // endpoint
@@ -571,7 +573,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
         host_port = int(endpoint.data.field(172, 2));
         if (inner_reason != kPass) {
           reason = inner_reason;
-        } else {
+        } else if (!early) {
           // binding
           int table = type;
           const Geometry& g = geometry(table);
@@ -611,7 +613,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
   if (!tunnel && !early && reason == kPass && !bypass) reason = kNotTunnel;
 
   // end of frame, step 8
-  bool sent = (tunnel && looked_up && reason == kPass) || bypass;
+  bool sent = (tunnel && looked_up && !early && reason == kPass) || bypass;
   int final_reason = reason;
   if (early)
     final_reason = status != kRxOk ? kRxError : tunnel ? kOuterLength : kOuterHeader;

@@ -108,6 +108,7 @@ module vtep_top
       .tx_word      (tx_word[p]),
       .tx_valid     (tx_valid[p]),
       .tx_ready     (tx_ready[p]),
+      .tx_source_rst(core_rst),
       .flush        (port_flush[p]),
       .port_up      (port_up[p]),
       .events       (port_events[p])

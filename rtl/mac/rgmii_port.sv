@@ -29,6 +29,7 @@ module rgmii_port
   input  stream_word_t tx_word,
   input  logic         tx_valid,
   output logic         tx_ready,
+  input  logic         tx_source_rst,
 
   input  logic         flush,
   output logic         port_up,
@@ -233,16 +234,36 @@ module rgmii_port
   logic         tx_er;
   logic [1:0]   tx_event;
 
+  // A reset of the writer alone would leave its frame open in the FIFO, and
+  // the MAC would then discard the next frame as that frame's rest, so the
+  // open frame is closed here with an aborted status.
+  logic         tx_open;
+  logic         tx_write_valid;
+  logic         tx_write_ready;
+  stream_word_t tx_write_word;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst)
+      tx_open <= 1'b0;
+    else if (tx_write_valid && tx_write_ready)
+      tx_open <= tx_write_word.kind != KIND_STATUS;
+  end
+
+  assign tx_write_valid = tx_source_rst ? tx_open : tx_valid;
+  assign tx_write_word  = tx_source_rst ? '{kind: KIND_STATUS, last_bytes: 2'd0, data: 32'(1) << ST_ABORTED}
+                                        : tx_word;
+  assign tx_ready       = !tx_source_rst && tx_write_ready;
+
   cdc_fifo #(
     .WIDTH  (36),
     .DEPTH  (512)
   ) u_tx_fifo (
     .write_clk    (core_clk),
     .write_rst    (core_rst),
-    .write_valid  (tx_valid),
-    .write_data   (tx_word),
-    .write_mark   (tx_word.kind == KIND_STATUS),
-    .write_ready  (tx_ready),
+    .write_valid  (tx_write_valid),
+    .write_data   (tx_write_word),
+    .write_mark   (tx_write_word.kind == KIND_STATUS),
+    .write_ready  (tx_write_ready),
     .write_free   (),
     .read_clk     (tx_clk),
     .read_rst     (tx_rst),

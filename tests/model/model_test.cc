@@ -383,12 +383,13 @@ static void test_length_and_errors() {
   CHECK_EQ(m.tenant_dropped(kTenant), 5);
   CHECK_EQ(m.tenant_passed_frames(kTenant), 0);
 
-  // cut before the inner source address: no lookup, charged to the port
+  // cut before the inner source address: endpoint half only, charged to the tenant
   frames::Outer early;
   early.cut = 40;
   Verdict v = send(m, good_frame(early));
-  CHECK(v.reason == kOuterLength && !v.tenant_valid && v.out_port < 0);
-  CHECK_EQ(m.port_drops(0, kOuterLength), 1);
+  CHECK(v.reason == kOuterLength && v.tenant_valid && v.out_port < 0);
+  CHECK_EQ(m.port_drops(0, kOuterLength), 0);
+  CHECK_EQ(m.tenant_dropped(kTenant), 6);
 
   // RX_ER and runt
   v = send(m, good_frame(), 0, 70);

@@ -91,6 +91,7 @@ module tb_rgmii_port;
       .rx_ready     (rx_ready[p]),
       .tx_word      (tx_word[p]),
       .tx_valid     (tx_valid[p]),
+      .tx_source_rst(1'b0),
       .tx_ready     (tx_ready[p]),
       .flush        (flush[p]),
       .port_up      (port_up[p]),
