@@ -1,0 +1,177 @@
+# ----------------------------------------------------------------------------
+# Makefile : top-level testbench build and test runs
+# ----------------------------------------------------------------------------
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD     ?= /var/cache/memmingen-vtep/build/tb
+JOBS      ?= $(shell nproc)
+VERILATOR ?= verilator
+PYTHON    ?= python3
+COVERAGE  ?= 0
+OPT       ?= -O2
+
+# ============================================================================
+# Sources
+# ============================================================================
+RTL_FIRST := $(ROOT)/rtl/vtep_pkg.sv $(ROOT)/rtl/generated/vtep_hash_pkg.sv
+RTL_ALL    = $(sort $(shell find $(ROOT)/rtl -name '*.sv'))
+RTL        = $(RTL_FIRST) $(filter-out $(RTL_FIRST),$(RTL_ALL))
+STUBS     := $(ROOT)/tests/tb/selftest/selftest_stubs.sv
+STUB_RTL  := $(RTL_FIRST) $(STUBS) $(ROOT)/rtl/vtep_top.sv
+TB_CPP    := $(wildcard $(ROOT)/tb/*.cpp)
+TB_H      := $(wildcard $(ROOT)/tb/*.h)
+MODEL_LIB := $(BUILD)/model/libvtep_model.a
+
+PORT_UP_CYCLES := 2000
+SCRUB_EXACT    := 2000000000
+SCRUB_FAST     := 16
+
+VFLAGS := --cc --exe --build --timing --pins-inout-enables --top-module vtep_top \
+          --timescale 1ns/1ps -O3 --x-assign unique --x-initial unique \
+          -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+          -GPORT_UP_CYCLES=$(PORT_UP_CYCLES) \
+          -CFLAGS "$(OPT) -std=c++17 -I$(ROOT)/model -I$(ROOT)/tb" \
+          -LDFLAGS "$(MODEL_LIB)" --build-jobs $(JOBS)
+# line coverage builds live apart, and every run writes its own data file
+ifeq ($(COVERAGE),1)
+VFLAGS   += --coverage-line
+OUT      := $(BUILD)/coverage
+COVER_ARG = --coverage $(RESULTS)/$(1).dat
+else
+OUT      := $(BUILD)
+COVER_ARG =
+endif
+
+.PHONY: all build model selftest scenarios test long coverage clean clean-results list run-ci run-long
+
+all: build
+build: $(OUT)/exact/vtep_tb $(OUT)/scrub/vtep_tb
+
+model: $(MODEL_LIB)
+
+$(MODEL_LIB): $(wildcard $(ROOT)/model/*.cc $(ROOT)/model/*.h $(ROOT)/model/generated/*)
+	$(MAKE) -C $(ROOT)/model lib BUILD=$(BUILD)/model
+
+# ============================================================================
+# Verilated builds
+# ============================================================================
+# exact: the scrub never runs, so every table read is predictable
+$(OUT)/exact/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(MODEL_LIB)
+	@mkdir -p $(OUT)/exact
+	$(VERILATOR) $(VFLAGS) -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/exact/obj \
+	  -o ../vtep_tb $(RTL) $(TB_CPP) > $(OUT)/exact/verilator.log 2>&1 \
+	  || { tail -40 $(OUT)/exact/verilator.log; exit 1; }
+
+# scrub: every row is scrubbed within a few tens of microseconds
+$(OUT)/scrub/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(MODEL_LIB)
+	@mkdir -p $(OUT)/scrub
+	$(VERILATOR) $(VFLAGS) -GSCRUB_ROW_CYCLES=$(SCRUB_FAST) -Mdir $(OUT)/scrub/obj \
+	  -o ../vtep_tb $(RTL) $(TB_CPP) > $(OUT)/scrub/verilator.log 2>&1 \
+	  || { tail -40 $(OUT)/scrub/verilator.log; exit 1; }
+
+# selftest: loopback stand-ins for the design units
+$(OUT)/selftest/vtep_tb: $(STUB_RTL) $(TB_CPP) $(TB_H) $(MODEL_LIB)
+	@mkdir -p $(OUT)/selftest
+	$(VERILATOR) $(VFLAGS) -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/selftest/obj \
+	  -o ../vtep_tb $(STUB_RTL) $(TB_CPP) > $(OUT)/selftest/verilator.log 2>&1 \
+	  || { tail -40 $(OUT)/selftest/verilator.log; exit 1; }
+
+selftest: $(OUT)/selftest/vtep_tb
+	$(OUT)/selftest/vtep_tb test selftest_loopback
+	$(OUT)/selftest/vtep_tb test selftest_qspi
+
+# directed scenarios are written by the testbench from its frame builders
+scenarios: $(OUT)/selftest/vtep_tb
+	$(OUT)/selftest/vtep_tb write-scenarios $(ROOT)/tests/cases
+
+# ============================================================================
+# Test sets
+# ============================================================================
+# Scenarios named long_* and the tests in LONG_TESTS run only in the long set.
+# The directed scenarios are listed, so a missing file is a failure.
+DIRECTED    := directed_r4_trailer directed_r5_parity directed_host_down \
+               directed_backpressure directed_inner_types
+SCENARIOS   = $(sort $(DIRECTED) $(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.scn))))
+CI_SCN      = $(filter-out long_%,$(SCENARIOS))
+LONG_SCN    = $(filter long_%,$(SCENARIOS))
+CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
+              ports_up_after_reset port_slow_clock port_clock_stop port_link_down \
+              soft_reset_odd soft_reset_even global_reset_traffic latency \
+              backpressure_overflow scrub_repair selftest_loopback selftest_qspi
+SCRUB_TESTS := scrub_repair
+SELF_TESTS  := selftest_loopback selftest_qspi
+LONG_TESTS  := dense_tables line_rate_four line_rate_three
+
+RESULTS     = $(OUT)/results
+
+define run_test
+	@mkdir -p $(RESULTS)
+	@$(1) > $(RESULTS)/$(2).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(RESULTS)/$(2).log > $(RESULTS)/$(2).result \
+	  || echo "FAIL $(2): exited with status $$status without a verdict" > $(RESULTS)/$(2).result; \
+	  grep -v -E '^(PASS|FAIL) ' $(RESULTS)/$(2).log | head -20; cat $(RESULTS)/$(2).result
+endef
+
+binary_for = $(OUT)/$(if $(filter $(1),$(SCRUB_TESTS)),scrub,$(if $(filter $(1),$(SELF_TESTS)),selftest,exact))/vtep_tb
+
+LIMITS = --limit-us $(if $(filter long run-long,$(MAKECMDGOALS)),2000000,30000) \
+         --wall-s $(if $(filter long run-long,$(MAKECMDGOALS)),10000,900)
+
+$(RESULTS)/scn_%.result: build
+	$(call run_test,$(OUT)/exact/vtep_tb $(LIMITS) $(call COVER_ARG,scn_$*) scenario $(ROOT)/tests/cases/$*.scn,scn_$*)
+
+$(RESULTS)/test_%.result: build $(OUT)/selftest/vtep_tb
+	$(call run_test,$(call binary_for,$*) $(LIMITS) $(call COVER_ARG,test_$*) test $*,test_$*)
+
+# the committed directed scenarios must equal what the writer gives now
+$(RESULTS)/written.result: $(OUT)/selftest/vtep_tb
+	@mkdir -p $(RESULTS) && rm -rf $(BUILD)/written && mkdir -p $(BUILD)/written
+	@$(OUT)/selftest/vtep_tb write-scenarios $(BUILD)/written; \
+	  stale=$$(for f in $(BUILD)/written/*.scn; do \
+	    cmp -s $$f $(ROOT)/tests/cases/$$(basename $$f) || basename $$f; done | xargs); \
+	  if [ -n "$$stale" ]; then echo "FAIL directed_scenarios_written: differ from the writer: $$stale"; \
+	  else echo "PASS directed_scenarios_written"; fi > $@; cat $@
+
+CI_RESULTS   = $(CI_SCN:%=$(RESULTS)/scn_%.result) $(CI_TESTS:%=$(RESULTS)/test_%.result) \
+               $(RESULTS)/written.result
+LONG_RESULTS = $(LONG_SCN:%=$(RESULTS)/scn_%.result) $(LONG_TESTS:%=$(RESULTS)/test_%.result)
+
+define summary
+	@cat $(1) > $(RESULTS)/$(2).summary
+	@passed=$$(grep -c '^PASS ' $(RESULTS)/$(2).summary); \
+	  failed=$$(grep -c '^FAIL ' $(RESULTS)/$(2).summary); \
+	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+endef
+
+clean-results:
+	rm -rf $(RESULTS)
+
+test: clean-results
+	@$(MAKE) -f $(lastword $(MAKEFILE_LIST)) build $(OUT)/selftest/vtep_tb \
+	  || { echo "FAIL build: model or Verilator build failed"; echo "0 passed, 1 failed"; exit 1; }
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) run-ci
+
+run-ci: $(CI_RESULTS)
+	$(call summary,$(CI_RESULTS),ci)
+
+long: clean-results
+	@$(MAKE) -f $(lastword $(MAKEFILE_LIST)) build \
+	  || { echo "FAIL build: model or Verilator build failed"; echo "0 passed, 1 failed"; exit 1; }
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) run-long
+
+run-long: $(LONG_RESULTS)
+	$(call summary,$(LONG_RESULTS),long)
+
+# merged line coverage of the last run, RTL files only
+coverage:
+	verilator_coverage --write $(RESULTS)/merged.dat $(RESULTS)/*.dat
+	verilator_coverage --annotate $(RESULTS)/annotated --annotate-min 1 $(RESULTS)/merged.dat \
+	  | tail -3
+
+list:
+	@for f in $(CI_SCN); do echo "ci   scenario $$(basename $$f .scn)"; done
+	@for t in $(CI_TESTS); do echo "ci   test     $$t"; done
+	@for f in $(LONG_SCN); do echo "long scenario $$(basename $$f .scn)"; done
+	@for t in $(LONG_TESTS); do echo "long test     $$t"; done
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,414 @@
+// ----------------------------------------------------------------------------
+// fixture.cpp : endpoints, bindings and directed scenario writers
+// ----------------------------------------------------------------------------
+#include "fixture.h"
+
+#include <functional>
+#include <stdexcept>
+
+// ============================================================================
+// Event lists
+// ============================================================================
+EventList::EventList() {
+  model.reset();
+}
+
+void EventList::comment(const std::string& text) {
+  lines.push_back("");
+  lines.push_back("# " + text);
+}
+
+vtep::Verdict EventList::add(const vtep::Event& event) {
+  events.push_back(event);
+  lines.push_back(scenario_line(event));
+  vtep::Result result{};
+  vtep::Verdict verdict = vtep::apply_event(model, event, &result);
+  if (event.kind == vtep::kEventCmd) model.write_register(vtep::kRegResultPop, 0);
+  if (event.kind == vtep::kEventSync) {
+    for (int in = 0; in < vtep::kPorts; in++)
+      for (int out = 0; out < vtep::kPorts; out++) model.expected(in, out).clear();
+    model.log().clear();
+  }
+  return verdict;
+}
+
+void EventList::expect(int port, int reason) {
+  vtep::Event event;
+  event.kind = vtep::kEventExpectReason;
+  event.port = port;
+  event.reason = reason;
+  add(event);
+}
+
+void EventList::net(int port, const Bytes& frame, int gap, int rx_er) {
+  add(net_event(port, frame, gap, rx_er));
+}
+
+void EventList::host(int port, const Bytes& frame, int gap, int rx_er) {
+  add(host_event(port + 4, frame, gap, rx_er));
+}
+
+void EventList::command(int opcode, int table, const vtep::EntryWords& data) {
+  add(command_event(opcode, table, next_tag++, data));
+}
+
+std::string EventList::text() const {
+  std::string out;
+  for (const auto& line : lines) out += line + "\n";
+  return out;
+}
+
+// ============================================================================
+// World
+// ============================================================================
+World::World() {
+  for (int i = 0; i < 8; i++) {
+    Endpoint endpoint;
+    endpoint.outer_v6 = i % 2 == 1;
+    endpoint.source4 = 0xC6336400u + uint32_t(i + 1);           // 198.51.100.x
+    endpoint.source6 = ipv6_address(0x20010db800010000ULL, uint64_t(i + 1));
+    endpoint.vni = 5000 + uint32_t(i);
+    endpoint.tenant = 10 + i;
+    endpoint.id = 100 + i;
+    endpoint.host_port = i % 4;
+    endpoints.push_back(endpoint);
+
+    Workload workload;
+    workload.v6 = i % 3 == 2;
+    workload.mac = 0x021000000000ULL | uint64_t(i + 1);
+    workload.address4 = 0x0A000100u + uint32_t(i + 1);
+    workload.address6 = ipv6_address(0xfd00000000000010ULL, uint64_t(i + 1));
+    workloads.push_back(workload);
+  }
+}
+
+void World::install(EventList& list) const {
+  list.comment("endpoints and their bound workloads");
+  for (size_t i = 0; i < endpoints.size(); i++) {
+    list.command(vtep::kInsert, vtep::kEndpoint, endpoints[i].entry());
+    const Workload& workload = workloads[i];
+    list.command(vtep::kInsert, workload.v6 ? vtep::kBind6 : vtep::kBind4,
+                 workload.binding(endpoints[i].tenant, endpoints[i].id));
+  }
+}
+
+Bytes World::frame(int index, int inner_length, int option_words, uint8_t fill) const {
+  return tunnel_frame(endpoints[index], inner_frame(workloads[index], inner_length, fill),
+                      option_words);
+}
+
+// ============================================================================
+// Directed scenarios
+// ============================================================================
+namespace {
+
+// outer frame with its FCS recomputed after an edit
+Bytes refcs(Bytes frame) {
+  frame.resize(frame.size() - 4);
+  return with_fcs(frame);
+}
+
+Bytes bad_fcs(Bytes frame) {
+  frame.back() ^= 0x5A;
+  return frame;
+}
+
+Bytes with_trailer(const Bytes& frame, int length) {
+  Bytes out(frame.begin(), frame.end() - 4);
+  for (int i = 0; i < length; i++) out.push_back(uint8_t(0xE0 + i));
+  return with_fcs(out);
+}
+
+void write_trailer(EventList& list) {
+  World world;
+  world.install(list);
+  list.sync();
+  for (int index : {0, 1}) {
+    int options = index == 1 ? 63 : -1;
+    Bytes good = world.frame(index, 60, options);
+    list.comment(std::string(index ? "Geneve over IPv6, 252 option bytes" : "VXLAN over IPv4") +
+                 ": reference frame");
+    list.expect(0, vtep::kPass);
+    list.net(0, good);
+    list.sync();
+
+    for (int trailer : {1, 1000}) {
+      list.comment(std::to_string(trailer) + "-byte trailer, good FCS");
+      list.expect(0, vtep::kOuterLength);
+      list.net(0, with_trailer(good, trailer));
+      list.sync();
+      list.comment(std::to_string(trailer) + "-byte trailer, bad FCS");
+      list.expect(0, vtep::kRxError);
+      list.net(0, bad_fcs(with_trailer(good, trailer)));
+      list.sync();
+    }
+
+    list.comment("frame ends 10 bytes before its IP end");
+    Bytes shorter(good.begin(), good.end() - 14);
+    list.expect(0, vtep::kOuterLength);
+    list.net(0, with_fcs(shorter));
+    list.sync();
+
+    list.comment("bad outer FCS found after cut-through started");
+    list.expect(0, vtep::kRxError);
+    list.net(0, bad_fcs(world.frame(index, 1000, options)));
+    list.sync();
+    list.comment("bad outer FCS and RX_ER late in a long frame");
+    Bytes long_frame = world.frame(index, 1400, options);
+    list.expect(0, vtep::kRxError);
+    list.net(0, long_frame, 12, int(long_frame.size()) - 20);
+    list.sync();
+  }
+}
+
+// Finds a key variant whose bucket in the given bank is wanted.
+template <typename Make>
+vtep::EntryWords search(int table, int bank, int wanted, int& counter, Make make) {
+  for (int tries = 0; tries < 200000; tries++) {
+    vtep::EntryWords entry = make(counter++);
+    if (vtep::bucket_index(table, bank, entry) == wanted) return entry;
+  }
+  throw std::runtime_error("no key found for bucket " + std::to_string(wanted));
+}
+
+void write_parity(EventList& list) {
+  World world;
+  world.install(list);
+  list.sync();
+  auto endpoint_variant = [&](int n) {
+    Endpoint endpoint = world.endpoints[0];
+    endpoint.source4 = 0xCB007100u + uint32_t(n);                // 203.0.113.x
+    endpoint.vni = 70000 + uint32_t(n);
+    endpoint.tenant = 200 + n % 100;
+    endpoint.id = 300 + n % 500;
+    return endpoint.entry();
+  };
+  int counter = 0;
+
+  // ==========================================================================
+  // Unrelated slot of a bucket read by a bound frame
+  // ==========================================================================
+  list.comment("a second endpoint shares the bank 0 bucket of endpoint 0");
+  int bucket = vtep::bucket_index(vtep::kEndpoint, 0, world.endpoints[0].entry());
+  vtep::EntryWords neighbour = search(vtep::kEndpoint, 0, bucket, counter, endpoint_variant);
+  list.command(vtep::kInsert, vtep::kEndpoint, neighbour);
+  int32_t location = list.model.locate(vtep::kEndpoint, neighbour);
+  int32_t own = list.model.locate(vtep::kEndpoint, world.endpoints[0].entry());
+  list.expect(0, vtep::kPass);
+  list.net(0, world.frame(0, 80));
+  list.sync();
+
+  list.comment("parity error in the neighbour's word 2 drops the frame");
+  vtep::EntryWords inject{};
+  inject[0] = uint32_t(location) | 2u << 16;
+  list.command(vtep::kInject, vtep::kEndpoint, inject);
+  list.command(vtep::kReadSlot, vtep::kEndpoint, inject);
+  list.expect(0, vtep::kParity);
+  list.net(0, world.frame(0, 80));
+  list.sync();
+
+  list.comment("repair: clear the bad slot, a good slot is left alone");
+  vtep::EntryWords clear{};
+  clear[0] = uint32_t(location);
+  list.command(vtep::kClearSlot, vtep::kEndpoint, clear);
+  clear[0] = uint32_t(own);
+  list.command(vtep::kClearSlot, vtep::kEndpoint, clear);
+  list.expect(0, vtep::kPass);
+  list.net(0, world.frame(0, 80));
+  list.command(vtep::kFind, vtep::kEndpoint, neighbour);
+  list.sync();
+
+  list.comment("the same in the IPv4 binding table, tenant known");
+  const Workload& workload = world.workloads[0];
+  int tenant = world.endpoints[0].tenant;
+  int endpoint_id = world.endpoints[0].id;
+  int bind_bucket = vtep::bucket_index(vtep::kBind4, 0, workload.binding(tenant, endpoint_id));
+  vtep::EntryWords other = search(vtep::kBind4, 0, bind_bucket, counter, [&](int n) {
+    Workload variant = workload;
+    variant.mac = 0x023000000000ULL + uint64_t(n);
+    variant.address4 = 0x0A100000u + uint32_t(n);
+    return variant.binding(tenant, endpoint_id);
+  });
+  list.command(vtep::kInsert, vtep::kBind4, other);
+  int32_t other_location = list.model.locate(vtep::kBind4, other);
+  inject[0] = uint32_t(other_location) | 1u << 16;
+  list.command(vtep::kInject, vtep::kBind4, inject);
+  list.expect(0, vtep::kParity);
+  list.net(0, world.frame(0, 80));
+  list.sync();
+  clear[0] = uint32_t(other_location);
+  list.command(vtep::kClearSlot, vtep::kBind4, clear);
+  list.command(vtep::kClearSlot, vtep::kBind4, clear);
+  list.expect(0, vtep::kPass);
+  list.net(0, world.frame(0, 80));
+  list.sync();
+
+  // ==========================================================================
+  // Slot on a cuckoo path during an insert
+  // ==========================================================================
+  // The new key's two buckets are filled first. Each bank 1 occupant needs
+  // its own bank 0 bucket full, so that bucket is filled before it.
+  list.comment("fill both buckets of a new endpoint key");
+  vtep::EntryWords fresh = endpoint_variant(counter++);
+  int row0 = vtep::bucket_index(vtep::kEndpoint, 0, fresh);
+  int row1 = vtep::bucket_index(vtep::kEndpoint, 1, fresh);
+  std::vector<vtep::EntryWords> first;
+  for (int i = 0; i < 2; i++) {
+    first.push_back(search(vtep::kEndpoint, 0, row0, counter, endpoint_variant));
+    list.command(vtep::kInsert, vtep::kEndpoint, first.back());
+  }
+  for (int i = 0; i < 2; i++) {
+    vtep::EntryWords occupant = search(vtep::kEndpoint, 1, row1, counter, endpoint_variant);
+    int own_row = vtep::bucket_index(vtep::kEndpoint, 0, occupant);
+    for (int k = 0; k < 2; k++)
+      list.command(vtep::kInsert, vtep::kEndpoint,
+                   search(vtep::kEndpoint, 0, own_row, counter, endpoint_variant));
+    list.command(vtep::kInsert, vtep::kEndpoint, occupant);
+  }
+
+  list.comment("parity error in the first occupant's slot, then the insert");
+  int32_t path_slot = list.model.locate(vtep::kEndpoint, first[0]);
+  inject[0] = uint32_t(path_slot) | 4u << 16;
+  list.command(vtep::kInject, vtep::kEndpoint, inject);
+  list.command(vtep::kInsert, vtep::kEndpoint, fresh);
+  list.command(vtep::kFind, vtep::kEndpoint, first[0]);
+  list.command(vtep::kFind, vtep::kEndpoint, first[1]);
+  list.command(vtep::kFind, vtep::kEndpoint, fresh);
+  list.sync();
+
+  list.comment("parity error in a bucket that the path search reads");
+  vtep::EntryWords second = endpoint_variant(counter++);
+  row0 = vtep::bucket_index(vtep::kEndpoint, 0, second);
+  row1 = vtep::bucket_index(vtep::kEndpoint, 1, second);
+  first.clear();
+  for (int i = 0; i < 2; i++) {
+    first.push_back(search(vtep::kEndpoint, 0, row0, counter, endpoint_variant));
+    list.command(vtep::kInsert, vtep::kEndpoint, first.back());
+  }
+  for (int i = 0; i < 2; i++) {
+    vtep::EntryWords occupant = search(vtep::kEndpoint, 1, row1, counter, endpoint_variant);
+    int own_row = vtep::bucket_index(vtep::kEndpoint, 0, occupant);
+    for (int k = 0; k < 2; k++)
+      list.command(vtep::kInsert, vtep::kEndpoint,
+                   search(vtep::kEndpoint, 0, own_row, counter, endpoint_variant));
+    list.command(vtep::kInsert, vtep::kEndpoint, occupant);
+  }
+  int path_row = vtep::bucket_index(vtep::kEndpoint, 1, first[0]);
+  for (int i = 0; i < 2; i++) {
+    vtep::EntryWords occupant = search(vtep::kEndpoint, 1, path_row, counter, endpoint_variant);
+    int own_row = vtep::bucket_index(vtep::kEndpoint, 0, occupant);
+    for (int k = 0; k < 2; k++)
+      list.command(vtep::kInsert, vtep::kEndpoint,
+                   search(vtep::kEndpoint, 0, own_row, counter, endpoint_variant));
+    list.command(vtep::kInsert, vtep::kEndpoint, occupant);
+    if (i == 0) inject[0] = uint32_t(list.model.locate(vtep::kEndpoint, occupant));
+  }
+  list.command(vtep::kInject, vtep::kEndpoint, inject);
+  list.command(vtep::kInsert, vtep::kEndpoint, second);
+  list.command(vtep::kFind, vtep::kEndpoint, first[0]);
+  list.command(vtep::kFind, vtep::kEndpoint, second);
+  list.expect(0, vtep::kPass);
+  list.net(0, world.frame(0, 64));
+  list.sync();
+}
+
+void write_host_down(EventList& list) {
+  World world;
+  world.install(list);
+  list.sync();
+  list.comment("host port 0 reports link down: its frames are HOST_DOWN");
+  list.link(4, false);
+  list.expect(0, vtep::kHostDown);
+  list.net(0, world.frame(0, 100));
+  list.expect(1, vtep::kHostDown);
+  list.net(1, world.frame(4, 100));
+  list.expect(2, vtep::kPass);
+  list.net(2, world.frame(1, 100));
+  list.sync();
+  list.comment("network port 1 down: host port 1 frames are dropped on the return path");
+  list.link(1, false);
+  list.host(1, with_fcs(ethernet(0x02BB00000001ULL, 0x0210000000AAULL, 0x88B5, Bytes(60, 0x11))));
+  list.host(2, with_fcs(ethernet(0x02BB00000002ULL, 0x0210000000ABULL, 0x88B5, Bytes(60, 0x22))));
+  list.sync();
+  list.comment("both links back");
+  list.link(4, true);
+  list.link(1, true);
+  list.net(0, world.frame(0, 100));
+  list.host(1, with_fcs(ethernet(0x02BB00000001ULL, 0x0210000000AAULL, 0x88B5, Bytes(80, 0x33))));
+  list.sync();
+}
+
+void write_backpressure(EventList& list) {
+  World world;
+  world.install(list);
+  list.sync();
+  list.comment("bursts from all four network ports to host port 0");
+  for (int round = 0; round < 2; round++) {
+    for (int port = 0; port < 4; port++) {
+      int index = round == 0 ? 0 : 4;
+      list.net(port, world.frame(index, 900 + 10 * port + round, -1, uint8_t(16 * port + round)),
+               12);
+    }
+  }
+  list.comment("bursts to host port 1 with minimum frames, back to back");
+  for (int n = 0; n < 24; n++) list.net(n % 4, world.frame(n % 2 ? 5 : 1, 60, -1, uint8_t(n)), 12);
+  list.sync();
+}
+
+void write_inner_types(EventList& list) {
+  World world;
+  world.install(list);
+  list.sync();
+  const Endpoint& endpoint = world.endpoints[0];
+  const Workload& workload = world.workloads[0];
+  list.comment("unsupported inner frames are charged to the tenant");
+  Bytes tagged = ethernet(0x020000000001ULL, workload.mac, 0x8100,
+                          {0x00, 0x05, 0x08, 0x00, 0x45, 0, 0, 20});
+  tagged.resize(80, 0);
+  list.expect(0, vtep::kInnerType);
+  list.net(0, tunnel_frame(endpoint, tagged));
+  Bytes other_type = ethernet(0x020000000001ULL, workload.mac, 0x88B5, Bytes(60, 1));
+  list.expect(0, vtep::kInnerType);
+  list.net(0, tunnel_frame(endpoint, other_type));
+  Bytes short_ipv4 = inner_frame(workload, 34);
+  short_ipv4.resize(30);
+  list.expect(0, vtep::kInnerType);
+  list.net(0, tunnel_frame(endpoint, short_ipv4));
+  list.expect(0, vtep::kInnerLength);
+  list.net(0, tunnel_frame(endpoint, inner_frame(workload, 1515)));
+  Bytes arp = ethernet(0xFFFFFFFFFFFFULL, workload.mac, 0x0806,
+                       {0, 1, 8, 0, 6, 4, 0, 1});
+  for (int i = 5; i >= 0; i--) arp.push_back(uint8_t((workload.mac ^ 1) >> (8 * i)));
+  for (int i = 3; i >= 0; i--) arp.push_back(uint8_t(workload.address4 >> (8 * i)));
+  arp.resize(60, 0);
+  list.expect(0, vtep::kArpSender);
+  list.net(0, tunnel_frame(endpoint, arp));
+  list.comment("the bound workload passes, another address of it does not");
+  list.expect(0, vtep::kPass);
+  list.net(0, world.frame(0, 60));
+  Workload forged = workload;
+  forged.address4 ^= 0x10;
+  list.expect(0, vtep::kBindingMiss);
+  list.net(0, tunnel_frame(endpoint, inner_frame(forged, 60)));
+  Workload elsewhere = workload;
+  elsewhere.mac ^= 0x100;
+  list.command(vtep::kInsert, vtep::kBind4, elsewhere.binding(endpoint.tenant, 999));
+  list.expect(0, vtep::kEndpointMismatch);
+  list.net(0, tunnel_frame(endpoint, inner_frame(elsewhere, 60)));
+  list.sync();
+}
+
+}  // namespace
+
+std::vector<ScenarioWriter>& scenario_writers() {
+  static std::vector<ScenarioWriter> writers = {
+      {"directed_r4_trailer", "trailers, short frames and late FCS errors", write_trailer},
+      {"directed_r5_parity", "parity errors on a cuckoo path and in a bucket",
+       write_parity},
+      {"directed_host_down", "host and network ports with link down", write_host_down},
+      {"directed_backpressure", "bursts from four uplinks to one host port",
+       write_backpressure},
+      {"directed_inner_types", "inner frame drops charged to the tenant", write_inner_types},
+  };
+  return writers;
+}

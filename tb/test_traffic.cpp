@@ -1,0 +1,210 @@
+// ----------------------------------------------------------------------------
+// test_traffic.cpp : back-pressure, dense tables and line rate
+// ----------------------------------------------------------------------------
+#include <algorithm>
+#include <cstdio>
+#include <map>
+
+#include "fixture.h"
+#include "scenario.h"
+#include "tests.h"
+
+namespace {
+
+void merge(TestContext& context, const ScenarioRun& run, const std::string& phase) {
+  for (const auto& text : run.failures) context.check(false, phase + ": " + text);
+}
+
+std::string figure(const char* format, double value) {
+  char text[128];
+  snprintf(text, sizeof text, format, value);
+  return text;
+}
+
+}  // namespace
+
+// ============================================================================
+// Back-pressure beyond the host buffer
+// ============================================================================
+// Four uplinks send long frames to host port 0 at once. The queue must drop
+// whole frames as QUEUE_FULL and deliver the rest intact and in order.
+TB_TEST(backpressure_overflow) {
+  bench.power_up();
+  World world;
+  EventList setup;
+  world.install(setup);
+  ScenarioRun run(bench);
+  run.run(setup.events);
+
+  vtep::Model model;
+  model.reset();
+  for (const auto& event : setup.events) vtep::apply_event(model, event);
+  model.write_register(vtep::kRegResultPop, 0);
+
+  const int per_port = 6;
+  std::map<int, int> sent_by_tenant;
+  for (int n = 0; n < per_port; n++)
+    for (int port = 0; port < 4; port++) {
+      int index = port % 2 == 0 ? 0 : 4;
+      Bytes frame = world.frame(index, 1514, -1, uint8_t(16 * port + n));
+      vtep::RxFrame rx;
+      rx.bytes = frame;
+      model.net_frame(port, rx);
+      bench.send(port, frame, 12);
+      sent_by_tenant[world.endpoints[size_t(index)].tenant]++;
+    }
+  bench.wait_sources_idle(500 * kUs);
+  bench.sim.advance(5 * kUs);
+  bench.wait_quiet(3 * kUs, 500 * kUs);
+
+  std::array<size_t, 4> next{};
+  int delivered = 0;
+  auto& seen = bench.sinks[4]->frames();
+  for (const auto& frame : seen) {
+    context.check(!frame.tx_error, "delivered frame ended with TX_ER");
+    bool found = false;
+    for (int in = 0; in < 4 && !found; in++) {
+      auto& queue = model.expected(in, 4);
+      for (size_t j = next[in]; j < queue.size(); j++)
+        if (queue[j].bytes == frame.bytes) {
+          next[in] = j + 1;
+          found = true;
+          break;
+        }
+    }
+    context.check(found, "frame on host0 out of order or not expected: " + hex(frame.bytes));
+    delivered++;
+  }
+
+  int dropped = 0;
+  for (const auto& [tenant, sent] : sent_by_tenant) {
+    Words words = bench.read(uint16_t(reg::kTenant + 8 * tenant), 6);
+    int passed = int(words[0]);
+    int lost = int(words[4]);
+    dropped += lost;
+    context.check(passed + lost == sent, "tenant " + std::to_string(tenant) + ": " +
+                                             std::to_string(passed) + " passed and " +
+                                             std::to_string(lost) + " dropped of " +
+                                             std::to_string(sent));
+  }
+  context.check(delivered + dropped == 4 * per_port,
+                std::to_string(delivered) + " delivered and " + std::to_string(dropped) +
+                    " dropped of " + std::to_string(4 * per_port));
+  context.check(dropped > 0, "the burst did not overflow the host buffer");
+  uint32_t held = bench.read(reg::kLogStatus) & 0x7F;
+  for (uint32_t i = 0; i < held; i++) {
+    uint32_t reason = (bench.read(reg::kLogEntry0) >> 4) & 15;
+    context.check(reason == vtep::kQueueFull,
+                  std::string("log reason ") + vtep::reason_name(int(reason)));
+    bench.write(reg::kLogPop, 0);
+  }
+  context.note(std::to_string(delivered) + " delivered, " + std::to_string(dropped) +
+               " dropped as QUEUE_FULL");
+}
+
+// ============================================================================
+// Full dense tables
+// ============================================================================
+// 8,192 IPv4 bindings, 32 tenants of 256 consecutive addresses whose MACs
+// follow the address, inserted through the pins, then frames for a sample.
+TB_TEST(dense_tables) {
+  bench.power_up();
+  EventList list;
+  std::vector<Endpoint> endpoints;
+  for (int t = 0; t < 32; t++) {
+    Endpoint endpoint;
+    endpoint.source4 = 0xC6120000u + uint32_t(t);
+    endpoint.vni = 9000 + uint32_t(t);
+    endpoint.tenant = 500 + t;
+    endpoint.id = 600 + t;
+    endpoint.host_port = t % 4;
+    endpoints.push_back(endpoint);
+    list.command(vtep::kInsert, vtep::kEndpoint, endpoint.entry());
+  }
+  auto workload = [](int a) {
+    Workload w;
+    w.address4 = 0x0A010000u + uint32_t(a);
+    w.mac = 0x02000A010000ULL + uint64_t(a);
+    return w;
+  };
+  for (int t = 0; t < 32; t++)
+    for (int a = 0; a < 256; a++)
+      list.command(vtep::kInsert, vtep::kBind4,
+                   workload(a).binding(endpoints[size_t(t)].tenant, endpoints[size_t(t)].id));
+  list.sync();
+  for (int n = 0; n < 256; n++) {
+    int t = int(bench.random() % 32), a = int(bench.random() % 256);
+    list.net(n % 4, tunnel_frame(endpoints[size_t(t)], inner_frame(workload(a), 60, uint8_t(n))));
+  }
+  ScenarioRun run(bench);
+  run.run(list.events);
+  merge(context, run, "dense");
+  context.note(std::to_string(list.model.stash_used(vtep::kBind4)) +
+               " IPv4 bindings in the model's stash");
+}
+
+// ============================================================================
+// Line rate
+// ============================================================================
+// Minimum frames back to back on all four uplinks, spread evenly over the
+// host ports, so no valid frame may be lost.
+static void line_rate(Bench& bench, TestContext& context, int hosts) {
+  bench.power_up();
+  EventList list;
+  std::vector<Endpoint> endpoints;
+  std::vector<Workload> workloads;
+  for (int h = 0; h < hosts; h++) {
+    Endpoint endpoint;
+    endpoint.source4 = 0xC6130000u + uint32_t(h);
+    endpoint.vni = 7000 + uint32_t(h);
+    endpoint.tenant = 40 + h;
+    endpoint.id = 80 + h;
+    endpoint.host_port = h;
+    endpoints.push_back(endpoint);
+    Workload workload;
+    workload.address4 = 0x0A020000u + uint32_t(h);
+    workload.mac = 0x020000020000ULL + uint64_t(h);
+    workloads.push_back(workload);
+    list.command(vtep::kInsert, vtep::kEndpoint, endpoint.entry());
+    list.command(vtep::kInsert, vtep::kBind4, workload.binding(endpoint.tenant, endpoint.id));
+  }
+  list.sync();
+
+  const int per_port = 2000;
+  for (int n = 0; n < per_port; n++)
+    for (int port = 0; port < 4; port++) {
+      int h = (n + port) % hosts;
+      Bytes frame = tunnel_frame(endpoints[size_t(h)],
+                                 inner_frame(workloads[size_t(h)], 60, uint8_t(n + 64 * port)));
+      list.net(port, frame, 12);
+    }
+  ScenarioRun run(bench);
+  size_t start[kPorts], out_start[kPorts];
+  for (int port = 0; port < kPorts; port++) {
+    start[port] = bench.sources[port]->sent().size();
+    out_start[port] = bench.sinks[port]->frames().size();
+  }
+  run.run(list.events);
+  merge(context, run, "line rate");
+
+  for (int port = 0; port < 4; port++) {
+    auto& sent = bench.sources[port]->sent();
+    size_t first = start[port] + 0;
+    size_t count = sent.size() - first;
+    if (count < 2) continue;
+    double span = double(sent.back().first_byte_time - sent[first].first_byte_time) * 1e-12;
+    context.note(port_name(port) + " in: " + figure("%.4f Mpps", double(count - 1) / span / 1e6));
+  }
+  for (int port = 4; port < 4 + hosts; port++) {
+    auto& seen = bench.sinks[port]->frames();
+    size_t count = seen.size() - out_start[port];
+    if (count < 2) continue;
+    double span =
+        double(seen.back().first_byte_time - seen[out_start[port]].first_byte_time) * 1e-12;
+    context.note(port_name(port) + " out: " + std::to_string(count) + " frames, " +
+                 figure("%.4f Mpps", double(count - 1) / span / 1e6));
+  }
+}
+
+TB_TEST(line_rate_four) { line_rate(bench, context, 4); }
+TB_TEST(line_rate_three) { line_rate(bench, context, 3); }
