@@ -16,7 +16,8 @@ all: test
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test: generated pins lint model-test unit tb-test synth pack
+test:
+	sh scripts/test_all.sh $(abspath $(BUILD)) $(PYTHON)
 
 generated:
 	$(PYTHON) scripts/check_generated.py
@@ -38,7 +39,7 @@ tb:
 	$(MAKE) -C tb BUILD=$(abspath $(BUILD))/tb
 
 tb-test:
-	$(MAKE) -C tb test BUILD=$(abspath $(BUILD))/tb
+	$(MAKE) -C tb test -j$(JOBS) BUILD=$(abspath $(BUILD))/tb
 
 # ============================================================================
 # Implementation

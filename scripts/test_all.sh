@@ -1,0 +1,51 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# test_all.sh : every CI stage, synthesis beside the simulations
+# ----------------------------------------------------------------------------
+# usage: test_all.sh BUILD PYTHON
+# Synthesis takes one core for about ten minutes, so it runs beside the
+# simulation stages.  Each stage's log is kept in BUILD/logs; a stage passes
+# only when its command exits 0.
+set -u
+build=$1
+python=$2
+logs="$build/logs"
+mkdir -p "$logs"
+
+stage() {
+  name=$1
+  shift
+  start=$(date +%s)
+  if "$@" > "$logs/$name.log" 2>&1; then
+    result=PASS
+  else
+    result=FAIL
+  fi
+  echo "$result $name ($(( $(date +%s) - start )) s)" | tee "$logs/$name.result"
+  grep -E "^[0-9]+ passed, [0-9]+ failed" "$logs/$name.log" | tail -n 1 | sed 's/^/  /'
+}
+
+# implementation, in the background
+( stage synth make --no-print-directory synth BUILD="$build" PYTHON="$python"
+  stage pack  make --no-print-directory pack  BUILD="$build" PYTHON="$python" ) &
+implementation=$!
+
+# checks and simulations
+stage generated  make --no-print-directory generated  PYTHON="$python"
+stage pins       make --no-print-directory pins       PYTHON="$python"
+stage lint       make --no-print-directory lint
+stage model-test make --no-print-directory model-test BUILD="$build" PYTHON="$python"
+stage unit       make --no-print-directory unit       BUILD="$build" PYTHON="$python"
+stage tb-test    make --no-print-directory tb-test    BUILD="$build" PYTHON="$python"
+wait $implementation
+
+# summary
+passed=$(grep -l "^PASS" "$logs"/*.result | wc -l)
+failed=$(grep -l "^FAIL" "$logs"/*.result | wc -l)
+for result in $(grep -l "^FAIL" "$logs"/*.result); do
+  name=$(basename "$result" .result)
+  echo "--- tail of $name.log"
+  tail -n 30 "$logs/$name.log"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]

@@ -57,7 +57,7 @@ Trace of BugEraseFirst. Key 1 needs a one-move path: key 2 at bank 0 row 0 can m
 
 The first run of `table_moves` failed. Keys 1 to 3 share both buckets (row 0 of each bank) and key 4 sits at bank 1 row 1. An INSERT of key 1 reads its home buckets (keys 3 and 2) and starts the search. A parity fault then strikes key 2 at bank 1 row 0. The search reads that bucket again as the other bucket of key 3, clears it and, as documented, takes the freed slot as the free end. The path then runs through bank 1 row 0 twice: key 3 is written there, key 2 is written back to bank 0 row 0 from the register copy taken before the fault, and key 1 overwrites key 3. Key 3 is lost and key 2, reported lost, reappears.
 
-The fix is that a parity clear during the search ends the search, and the INSERT starts again at step 1 once the clear has landed. The home read then sees the freed slot. The mutant BugNoRestart keeps the old behaviour and fails as above. The interface document must state this.
+The fix is that a parity clear during the search ends the search, and the INSERT starts again at step 1 once the clear has landed. The home read then sees the freed slot. The mutant BugNoRestart keeps the old behaviour and fails as above. The Tunnel Egress Engine Interface states the restart in section 6.1.
 
 ## 5 Limits
 
