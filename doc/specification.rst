@@ -320,11 +320,15 @@ before a frame is dropped. This is a limit of the Ethernet clock tolerance.
 --------------------------------
 
 Each of 1,024 tenants has 64-bit counters of passed frames, passed bytes and
-dropped frames, held in 12 EBR as two 36-bit words for each of 3,072
-counters and updated by a read-modify-write pipeline. Drops of unknown
-tenant and port events are counted in registers. The drop log holds 64
-entries of 32 words in 4 EBR. An entry takes 32 cycles to write, so drops
-that come closer are sampled, while the counters stay complete.
+dropped frames. They are held in 11 EBR as one 198-bit row for each tenant,
+so a report reads and writes its tenant's row whole, and the 152 port and
+port-drop counters take one more EBR. A report is taken at most every 4
+cycles, against one every 27 at line rate, from registered state, so a
+parser never waits longer than one minimum-frame time. Port events are
+summed per line and added to their rows by a scanner. A register read that
+meets the write of its row gets the value before the update. The drop log
+holds 64 entries of 32 words in 4 EBR. An entry takes 32 cycles to write,
+so drops that come closer are sampled, while the counters stay complete.
 
 6.8 Register Bus
 ----------------

@@ -38,10 +38,11 @@ module stats
   localparam logic [15:0] ADDR_LOG_OVERFLOW = 16'h0042;
 
   typedef enum logic [1:0] {
-    TENANT_NONE,
-    TENANT_PASS,
-    TENANT_DROP
-  } tenant_op_t;
+    COUNT_NONE,
+    COUNT_PASS,
+    COUNT_DROP,
+    COUNT_PORT
+  } count_t;
 
   // ==========================================================================
   // Reset and clearing
@@ -102,17 +103,9 @@ module stats
   logic        read_now;
   logic        stage_raw;
   logic        stage_select;
-  logic [15:0] read_address_q;
   read_kind_t  access_kind;
-  read_kind_t  read_kind_q;
-  logic        tenant_collide;
-  logic        port_collide;
-  logic        collide;
-  logic        forward_q;
   logic        log_pop;
 
-  // The RAM outputs are registered before any selection, because the block
-  // RAM clock-to-output delay leaves no room for logic in the same cycle.
   assign access_kind = ready ? decode(address) : READ_ZERO;
   assign read_now    = request && !write;
   assign log_pop     = request && write && address == ADDR_LOG_POP && ready;
@@ -130,115 +123,188 @@ module stats
   end
 
   // ==========================================================================
-  // Report arbitration
+  // Report grant
   // ==========================================================================
-  logic       [3:0] is_pass;
-  logic       [3:0] log_eligible;
-  logic       [3:0] port_op;
-  logic       [7:0] port_row   [4];
-  tenant_op_t       tenant_op  [4];
-  logic       [3:0] hazard;
-
-  logic             s1_move;
-  logic             s1_free;
-  tenant_op_t       s1_tenant_op, s2_tenant_op, s3_tenant_op, s4_tenant_op;
-  logic       [9:0] s1_tenant,    s2_tenant,    s3_tenant,    s4_tenant;
-  logic      [15:0] s1_length,    s2_length,    s3_length;
-  logic             s1_port_op,   s2_port_op,   s3_port_op,   s4_port_op;
-  logic       [7:0] s1_port_row,  s2_port_row,  s3_port_row,  s4_port_row;
-  logic       [3:0] s1_amount,    s2_amount,    s3_amount;
+  // report_ready comes straight from a register. The grant for the next
+  // cycle is decided from registered state and the valid flags, which the
+  // parsers hold until their report is taken.
+  logic [3:0] log_eligible;
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      is_pass[p]      = report[p].reason == REASON_PASS;
-      log_eligible[p] = !is_pass[p] && !report[p].bypassed;
-      port_op[p]      = report[p].bypassed || (!is_pass[p] && !report[p].tenant_valid);
-      port_row[p]     = report[p].bypassed
-                      ? {1'b0, 1'b0, 2'(p), is_pass[p] ? 4'd9 : 4'd10}
-                      : {2'b10, 2'(p), report[p].reason};
-      if (report[p].bypassed || !report[p].tenant_valid)
-        tenant_op[p] = TENANT_NONE;
-      else
-        tenant_op[p] = is_pass[p] ? TENANT_PASS : TENANT_DROP;
-
-      hazard[p] = (tenant_op[p] != TENANT_NONE
-                   && ((s1_tenant_op != TENANT_NONE && s1_tenant == report[p].tenant)
-                    || (s2_tenant_op != TENANT_NONE && s2_tenant == report[p].tenant)
-                    || (s3_tenant_op != TENANT_NONE && s3_tenant == report[p].tenant)))
-               || (port_op[p]
-                   && ((s1_port_op && s1_port_row == port_row[p])
-                    || (s2_port_op && s2_port_row == port_row[p])
-                    || (s3_port_op && s3_port_row == port_row[p])));
-    end
+    for (int p = 0; p < 4; p++)
+      log_eligible[p] = report[p].reason != REASON_PASS && !report[p].bypassed;
   end
 
-  logic       [1:0] round_robin;
-  logic       [1:0] candidate;
-  logic             candidate_valid;
-  logic             start_log;
-  logic             accept;
-  logic             log_free;
-  logic             scan_cycle;
-  logic             log_active;
-  logic             log_written;
-  logic       [1:0] log_port;
-  logic       [6:0] log_count;
-  logic       [4:0] log_timer;
+  logic       op_valid;
+  logic       op_free;
+  logic [1:0] round_robin;
+  logic [3:0] waiting;
+  logic [3:0] pick;
+  logic [3:0] pick_q;
+  logic [3:0] chosen;
+  logic [1:0] candidate;
+  logic       grant_copy;
+  logic       grant_new;
+  logic       start_log;
+  logic [1:0] grant_port;
+  logic       grant_logged;
+  logic       taken;
 
-  // A report being copied into the log stays with its parser until the copy
-  // is complete, and is then taken ahead of the others.
+  logic       log_active;
+  logic       log_written;
+  logic [3:0] log_hold;
+  logic       log_free;
+  logic [1:0] log_port;
+  logic [6:0] log_count;
+  logic       log_full;
+  logic [4:0] log_timer;
+
+  // The round-robin pick is registered and checked again against the grant
+  // and copy state of its cycle, which keeps the wide pick logic off the
+  // grant decision. log_hold marks the port whose report is being copied or
+  // waits for its grant after the copy.
+  assign waiting = report_valid & ~report_ready & ~log_hold;
+
   always_comb begin
-    candidate       = round_robin;
-    candidate_valid = 1'b0;
-    if (log_written) begin
-      candidate       = log_port;
-      candidate_valid = report_valid[log_port];
-    end else begin
-      for (int i = 3; i >= 0; i--) begin
-        if (report_valid[2'(round_robin + 2'(i))]
-            && !(log_active && log_port == 2'(round_robin + 2'(i)))) begin
-          candidate       = 2'(round_robin + 2'(i));
-          candidate_valid = 1'b1;
-        end
+    pick = '0;
+    for (int i = 3; i >= 0; i--)
+      if (waiting[2'(round_robin + 2'(i))]) begin
+        pick = '0;
+        pick[2'(round_robin + 2'(i))] = 1'b1;
       end
-    end
-  end
-
-  assign s1_move  = !read_now;
-  assign s1_free  = (s1_tenant_op == TENANT_NONE && !s1_port_op) || s1_move;
-  assign log_free = !log_active && !log_written && log_timer == '0
-                 && log_count != 7'(LOG_ENTRIES);
-
-  assign start_log = ready && candidate_valid && !log_written
-                  && log_eligible[candidate] && log_free;
-  assign accept    = ready && candidate_valid && !start_log && s1_free
-                  && !hazard[candidate] && !(port_op[candidate] && scan_cycle);
-
-  always_comb begin
-    report_ready = '0;
-    report_ready[candidate] = accept;
   end
 
   always_ff @(posedge clk) begin
     if (rst_q)
-      round_robin <= '0;
-    else if (accept || start_log)
-      round_robin <= candidate + 2'd1;
+      pick_q <= '0;
+    else
+      pick_q <= pick;
+  end
+
+  assign chosen    = pick_q & waiting;
+  assign candidate = {chosen[3] || chosen[2], chosen[3] || chosen[1]};
+
+  // A report taken in this cycle still fills the op register, so a grant
+  // waits until the register is empty and no grant is open.
+  assign op_free    = !op_valid && report_ready == '0;
+  assign log_free   = !log_active && !log_written && log_timer == '0 && !log_full;
+
+  assign grant_copy = ready && log_written && op_free;
+  assign start_log  = ready && !grant_copy && log_free && |(chosen & log_eligible);
+  assign grant_new  = ready && !grant_copy && !start_log && chosen != '0 && op_free;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      report_ready <= '0;
+      log_hold     <= '0;
+      round_robin  <= '0;
+      grant_logged <= 1'b0;
+    end else begin
+      report_ready <= grant_copy ? log_hold : grant_new ? chosen : 4'b0000;
+      if (start_log)
+        log_hold <= chosen;
+      else if (grant_copy)
+        log_hold <= '0;
+      grant_logged <= grant_copy;
+      if (start_log || grant_new)
+        round_robin <= candidate + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk)
+    grant_port <= grant_copy ? log_port : candidate;
+
+  assign taken = |(report_ready & report_valid);
+
+  // ==========================================================================
+  // Counter operation of the taken report
+  // ==========================================================================
+  count_t      op_kind;
+  logic [9:0]  op_index;
+  logic [15:0] op_amount;
+  reason_t     granted_reason;
+  logic        granted_bypassed;
+  logic        granted_known;
+  logic [9:0]  granted_tenant;
+  logic [15:0] granted_length;
+  logic        granted_pass;
+  count_t      granted_kind;
+  logic [9:0]  granted_index;
+
+  always_comb begin
+    unique case (grant_port)
+      2'd0:    {granted_reason, granted_bypassed, granted_known, granted_tenant, granted_length}
+                 = {report[0].reason, report[0].bypassed, report[0].tenant_valid,
+                    report[0].tenant, report[0].length};
+      2'd1:    {granted_reason, granted_bypassed, granted_known, granted_tenant, granted_length}
+                 = {report[1].reason, report[1].bypassed, report[1].tenant_valid,
+                    report[1].tenant, report[1].length};
+      2'd2:    {granted_reason, granted_bypassed, granted_known, granted_tenant, granted_length}
+                 = {report[2].reason, report[2].bypassed, report[2].tenant_valid,
+                    report[2].tenant, report[2].length};
+      default: {granted_reason, granted_bypassed, granted_known, granted_tenant, granted_length}
+                 = {report[3].reason, report[3].bypassed, report[3].tenant_valid,
+                    report[3].tenant, report[3].length};
+    endcase
+  end
+
+  assign granted_pass = granted_reason == REASON_PASS;
+
+  always_comb begin
+    granted_kind  = COUNT_NONE;
+    granted_index = granted_tenant;
+    if (granted_bypassed) begin
+      granted_kind  = COUNT_PORT;
+      granted_index = {2'b00, 2'b00, grant_port, granted_pass ? 4'd9 : 4'd10};
+    end else if (granted_known)
+      granted_kind  = granted_pass ? COUNT_PASS : COUNT_DROP;
+    else if (!granted_pass) begin
+      granted_kind  = COUNT_PORT;
+      granted_index = {2'b00, 2'b10, grant_port, granted_reason};
+    end
+  end
+
+  logic report_busy;
+  logic issue_report;
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      op_valid <= 1'b0;
+    else if (taken)
+      op_valid <= granted_kind != COUNT_NONE;
+    else if (issue_report)
+      op_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      op_kind   <= granted_kind;
+      op_index  <= granted_index;
+      op_amount <= granted_kind == COUNT_PASS ? granted_length : 16'd1;
+    end
   end
 
   // ==========================================================================
   // Port event scanner
   // ==========================================================================
-  // Events are summed per line and a scanner adds each sum to its counter
-  // through the same read-modify-write pipeline as the report counters.
+  // Events are summed per line and a scanner issues each sum to the counter
+  // pipeline in every cycle that no report operation takes.
   logic [3:0] pending [8*EVENT_SLOTS];
   logic [8*EVENT_SLOTS-1:0] scan_select;
+  logic [8*EVENT_SLOTS-1:0] event_line;
   logic [2:0] scan_port;
   logic [3:0] scan_slot;
   logic [3:0] scan_amount;
-  logic       scan_issue;
   logic [7:0] scan_row;
-  logic [8*EVENT_SLOTS-1:0] event_line;
+  logic       scan_issue;
+  logic       scan_advance;
+  logic       hold_valid;
+  logic       hold_take;
+  logic [3:0] hold_amount;
+  logic [7:0] hold_row;
+  logic       spare_valid;
+  logic [3:0] spare_amount;
+  logic [7:0] spare_row;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -253,35 +319,33 @@ module stats
     for (int l = 0; l < 8*EVENT_SLOTS; l++)
       scan_amount |= scan_select[l] ? pending[l] : 4'h0;
   end
-  assign scan_row    = {1'b0, scan_port, scan_slot == 4'd9 ? 4'd11 : scan_slot};
-  // The scanner owns the port slot of S1 on alternate cycles, which keeps
-  // it independent of the report arbitration.
+
+  // A visited line goes to the hold register, or to the spare register while
+  // the hold waits for its slot, and an empty line is passed over. The scan
+  // stops only while the spare is full, so its advance, which fans out to
+  // every line, depends on one register alone.
+  assign scan_row     = {1'b0, scan_port, scan_slot == 4'd9 ? 4'd11 : scan_slot};
+  assign hold_valid   = hold_amount != '0;
+  assign spare_valid  = spare_amount != '0;
+  assign scan_advance = !spare_valid;
+  assign hold_take    = !hold_valid || scan_issue;
+
   always_ff @(posedge clk) begin
-    if (rst_q)
-      scan_cycle <= 1'b0;
-    else
-      scan_cycle <= !scan_cycle;
+    if (rst_q) begin
+      hold_amount  <= '0;
+      spare_amount <= '0;
+    end else if (hold_take) begin
+      hold_amount  <= spare_valid ? spare_amount : scan_amount;
+      spare_amount <= '0;
+    end else if (!spare_valid)
+      spare_amount <= scan_amount;
   end
 
-  // A visited line moves its sum into the hold register, which waits for a
-  // slot, so the slot decision never depends on the line multiplexer.
-  logic       hold_valid;
-  logic [3:0] hold_amount;
-  logic [7:0] hold_row;
-  logic       scan_advance;
-
-  assign scan_issue   = ready && s1_free && scan_cycle && hold_valid;
-  assign scan_advance = !hold_valid || scan_issue;
-
   always_ff @(posedge clk) begin
-    if (rst_q)
-      hold_valid <= 1'b0;
-    else if (scan_advance)
-      hold_valid <= scan_amount != '0;
-    if (scan_advance) begin
-      hold_amount <= scan_amount;
-      hold_row    <= scan_row;
-    end
+    if (hold_take)
+      hold_row <= spare_valid ? spare_row : scan_row;
+    else if (!spare_valid)
+      spare_row <= scan_row;
   end
 
   always_ff @(posedge clk) begin
@@ -312,111 +376,95 @@ module stats
   // ==========================================================================
   // Counter pipeline
   // ==========================================================================
-  // S1 reads both RAMs, S2 has the RAM data, S3 adds the low halves and S4
-  // adds the high halves and writes. A report whose tenant or port counter is
-  // in S1 to S3 waits, so no read sees a row before its pending write.
+  // An operation reads its row in the issue cycle, has the RAM data in S2,
+  // adds in S3 and writes in S4. Only one report operation is in flight at
+  // a time, and a scanner line comes back only after a full sweep, so no
+  // read ever meets a pending write of its own row and no address compare
+  // is needed. A register read of the tenant row being written defers that
+  // write by one cycle and returns the value before the update. A register
+  // read of the port row being written takes the write data instead.
+  count_t      s2_kind,   s3_kind;
+  logic [9:0]  s2_index,  s3_index;
+  logic [15:0] s2_amount, s3_amount;
+  logic        s2_report, s3_report, s4_report;
+  logic        tenant_pending;
+  logic [9:0]  tenant_row;
+  logic        port_pending;
+  logic [7:0]  port_row;
+  logic        tenant_collide;
+  logic        port_collide;
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TENANT_SLICES*18-1:0] tenant_read;       // top six bits are padding
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [31:0]                 port_read;
-  logic [191:0]                s3_row;
-  logic [31:0]                 s3_port_value;
-  logic [31:0]                 s4_low       [3];
-  logic [31:0]                 s4_high      [3];
-  logic [2:0]                  s4_carry;
-  logic [31:0]                 s4_port_value;
-  logic [3:0]                  s4_amount;
-  logic [191:0]                tenant_sum;
-  logic [31:0]                 port_sum;
-  logic [31:0]                 increment    [3];
+  logic [31:0]  port_read;
+  logic [191:0] row_data;
+  logic [31:0]  port_data;
+  logic [191:0] tenant_sum;
+  logic [31:0]  port_sum;
+  logic [63:0]  increment [3];
 
-  logic [9:0]  candidate_tenant;
-  logic [15:0] candidate_length;
-
-  always_comb begin
-    unique case (candidate)
-      2'd0:    {candidate_tenant, candidate_length} = {report[0].tenant, report[0].length};
-      2'd1:    {candidate_tenant, candidate_length} = {report[1].tenant, report[1].length};
-      2'd2:    {candidate_tenant, candidate_length} = {report[2].tenant, report[2].length};
-      default: {candidate_tenant, candidate_length} = {report[3].tenant, report[3].length};
-    endcase
-  end
+  assign report_busy  = s2_report || s3_report || s4_report || tenant_pending;
+  assign issue_report = op_valid && !report_busy && !read_now;
+  assign scan_issue   = hold_valid && ready && !read_now && !(op_valid && !report_busy);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      s1_tenant_op <= TENANT_NONE;
-      s1_port_op   <= 1'b0;
-    end else if (s1_free) begin
-      s1_tenant_op <= accept ? tenant_op[candidate] : TENANT_NONE;
-      s1_tenant    <= candidate_tenant;
-      s1_length    <= candidate_length;
-      s1_port_op   <= (accept && port_op[candidate]) || scan_issue;
-      s1_port_row  <= accept && port_op[candidate] ? port_row[candidate] : hold_row;
-      s1_amount    <= accept && port_op[candidate] ? 4'd1 : hold_amount;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      s2_tenant_op <= TENANT_NONE;
-      s3_tenant_op <= TENANT_NONE;
-      s4_tenant_op <= TENANT_NONE;
-      s2_port_op   <= 1'b0;
-      s3_port_op   <= 1'b0;
-      s4_port_op   <= 1'b0;
+      s2_kind        <= COUNT_NONE;
+      s3_kind        <= COUNT_NONE;
+      s2_report      <= 1'b0;
+      s3_report      <= 1'b0;
+      s4_report      <= 1'b0;
+      tenant_pending <= 1'b0;
+      port_pending   <= 1'b0;
     end else begin
-      s2_tenant_op <= s1_move ? s1_tenant_op : TENANT_NONE;
-      s2_port_op   <= s1_move && s1_port_op;
-      s3_tenant_op <= s2_tenant_op;
-      s3_port_op   <= s2_port_op;
-      s4_tenant_op <= s3_tenant_op;
-      s4_port_op   <= s3_port_op;
+      s2_kind        <= issue_report ? op_kind : scan_issue ? COUNT_PORT : COUNT_NONE;
+      s2_report      <= issue_report;
+      s3_kind        <= s2_kind;
+      s3_report      <= s2_report;
+      s4_report      <= s3_report;
+      tenant_pending <= s3_kind == COUNT_PASS || s3_kind == COUNT_DROP
+                     || (tenant_pending && tenant_collide);
+      port_pending   <= s3_kind == COUNT_PORT;
     end
   end
 
   always_ff @(posedge clk) begin
-    s2_tenant     <= s1_tenant;
-    s2_length     <= s1_length;
-    s2_port_row   <= s1_port_row;
-    s2_amount     <= s1_amount;
-    s3_tenant     <= s2_tenant;
-    s3_length     <= s2_length;
-    s3_port_row   <= s2_port_row;
-    s3_amount     <= s2_amount;
-    s3_row        <= tenant_read[191:0];
-    s3_port_value <= port_read;
-    s4_tenant     <= s3_tenant;
-    s4_port_row   <= s3_port_row;
-    s4_amount     <= clearing ? '0 : s3_amount;
-    s4_port_value <= clearing ? '0 : s3_port_value;
+    s2_index  <= issue_report ? op_index : {2'b00, hold_row};
+    s2_amount <= issue_report ? op_amount : {12'd0, hold_amount};
+    s3_index  <= s2_index;
+    s3_amount <= s2_amount;
+    if (s3_kind == COUNT_PASS || s3_kind == COUNT_DROP)
+      tenant_row <= s3_index;
+    port_row <= s3_index[7:0];
+  end
+
+  // The RAM outputs are registered before any use, because the block RAM
+  // clock-to-output delay leaves no room for logic in the same cycle. The
+  // same registers serve register reads.
+  always_ff @(posedge clk) begin
+    row_data  <= tenant_read[191:0];
+    port_data <= port_read;
   end
 
   always_comb begin
-    increment[0] = s3_tenant_op == TENANT_PASS ? 32'd1 : 32'd0;
-    increment[1] = s3_tenant_op == TENANT_PASS ? 32'(s3_length) : 32'd0;
-    increment[2] = s3_tenant_op == TENANT_DROP ? 32'd1 : 32'd0;
+    increment[0] = s3_kind == COUNT_PASS ? 64'd1 : 64'd0;
+    increment[1] = s3_kind == COUNT_PASS ? 64'(s3_amount) : 64'd0;
+    increment[2] = s3_kind == COUNT_DROP ? 64'd1 : 64'd0;
   end
 
-  // S4 is held at zero while clearing, so the sums are the clearing data.
+  // The sums are held at zero while clearing, so they are the clearing data.
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 3; c++) begin
-      if (clearing) begin
-        s4_carry[c] <= 1'b0;
-        s4_low[c]   <= '0;
-        s4_high[c]  <= '0;
-      end else begin
-        {s4_carry[c], s4_low[c]} <= {1'b0, s3_row[64*c +: 32]} + {1'b0, increment[c]};
-        s4_high[c]               <= s3_row[64*c + 32 +: 32];
-      end
+    if (clearing) begin
+      tenant_sum <= '0;
+      port_sum   <= '0;
+    end else begin
+      if (s3_kind == COUNT_PASS || s3_kind == COUNT_DROP)
+        for (int c = 0; c < 3; c++)
+          tenant_sum[64*c +: 64] <= row_data[64*c +: 64] + increment[c];
+      port_sum <= port_data + 32'(s3_amount);
     end
   end
-
-  always_comb begin
-    for (int c = 0; c < 3; c++)
-      tenant_sum[64*c +: 64] = {s4_high[c] + 32'(s4_carry[c]), s4_low[c]};
-  end
-
-  assign port_sum = s4_port_value + 32'(s4_amount);
 
   // ==========================================================================
   // Counter RAMs
@@ -431,28 +479,31 @@ module stats
   logic                        port_write_enable;
   logic [7:0]                  port_write_row;
   logic [31:0]                 port_write_data;
+  logic                        issue_tenant;
+  logic [9:0]                  issue_index;
 
-  assign tenant_write_enable = clearing || s4_tenant_op != TENANT_NONE;
-  assign tenant_write_row    = clearing ? clear_row : s4_tenant;
+  assign tenant_collide = read_now && access_kind == READ_TENANT && tenant_pending
+                       && tenant_row == address[12:3];
+  assign port_collide   = read_now && access_kind == READ_PORT && port_pending
+                       && port_row == port_row_of(address[9], address[6:0]);
+
+  assign tenant_write_enable = clearing || (tenant_pending && !tenant_collide);
+  assign tenant_write_row    = clearing ? clear_row : tenant_row;
   assign tenant_write_data   = {6'd0, tenant_sum};
-  assign port_write_enable   = clearing || s4_port_op;
-  assign port_write_row      = clearing ? clear_row[7:0] : s4_port_row;
+  assign port_write_enable   = clearing || port_pending;
+  assign port_write_row      = clearing ? clear_row[7:0] : port_row;
   assign port_write_data     = port_sum;
 
-  // A register read of the row being written in the same cycle takes the
-  // write data instead of the RAM.
-  assign tenant_collide = access_kind == READ_TENANT && s4_tenant_op != TENANT_NONE
-                       && s4_tenant == address[12:3];
-  assign port_collide   = access_kind == READ_PORT && s4_port_op
-                       && s4_port_row == port_row_of(address[9], address[6:0]);
-  assign collide        = tenant_collide || port_collide;
+  assign issue_tenant = op_kind == COUNT_PASS || op_kind == COUNT_DROP;
+  assign issue_index  = op_valid && !report_busy ? op_index : {2'b00, hold_row};
 
-  assign tenant_read_enable = read_now ? access_kind == READ_TENANT && !collide
-                                       : s1_tenant_op != TENANT_NONE;
-  assign tenant_read_row    = read_now ? address[12:3] : s1_tenant;
-  assign port_read_enable   = read_now ? access_kind == READ_PORT && !collide
-                                       : s1_port_op;
-  assign port_read_row      = read_now ? port_row_of(address[9], address[6:0]) : s1_port_row;
+  assign tenant_read_enable = read_now ? access_kind == READ_TENANT
+                                       : issue_report && issue_tenant;
+  assign tenant_read_row    = read_now ? address[12:3] : issue_index;
+  assign port_read_enable   = read_now ? access_kind == READ_PORT && !port_collide
+                                       : (issue_report && !issue_tenant) || scan_issue;
+  assign port_read_row      = read_now ? port_row_of(address[9], address[6:0])
+                                       : issue_index[7:0];
 
   for (genvar i = 0; i < TENANT_SLICES; i++) begin : g_tenant_ram
     sdp_ram #(.WIDTH(18), .DEPTH(1024)) u_ram (
@@ -487,31 +538,37 @@ module stats
   logic [63:0] log_time;
   logic [31:0] log_overflow;
   logic        log_commit;
+  logic        log_write;
+  logic        log_stored;
+  logic [8:0]  log_write_row;
   logic [31:0] log_write_data [4];
   logic [31:0] log_read       [4];
+  logic [31:0] log_raw        [4];
+  logic        log_pop_head;
 
-  assign log_commit = log_active && log_step == 3'd7;
+  assign log_commit   = log_active && log_step == 3'd7;
+  assign log_pop_head = log_pop && log_count != '0;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       log_active   <= 1'b0;
       log_written  <= 1'b0;
+      log_write    <= 1'b0;
+      log_stored   <= 1'b0;
       log_step     <= '0;
-      log_port     <= '0;
       log_timer    <= '0;
       log_head     <= '0;
       log_tail     <= '0;
       log_count    <= '0;
+      log_full     <= 1'b0;
       log_overflow <= '0;
     end else begin
       if (log_timer != '0)
         log_timer <= log_timer - 5'd1;
 
+      // log_step wraps to zero after the last row, ready for the next copy
       if (start_log) begin
         log_active <= 1'b1;
-        log_step   <= '0;
-        log_port   <= candidate;
-        log_time   <= timestamp;
         log_timer  <= 5'(LOG_PERIOD - 1);
       end else if (log_active) begin
         log_step <= log_step + 3'd1;
@@ -522,14 +579,27 @@ module stats
         end
       end
 
-      if (accept && log_written)
+      if (grant_copy)
         log_written <= 1'b0;
-      else if (accept && log_eligible[candidate])
+      if (taken && log_eligible[grant_port] && !grant_logged)
         log_overflow <= log_overflow + 32'd1;
 
-      if (log_pop && log_count != '0)
+      log_write  <= log_active;
+      log_stored <= log_commit;
+
+      if (log_pop_head)
         log_head <= log_head + 6'd1;
-      log_count <= log_count + 7'(log_commit) - 7'(log_pop && log_count != '0);
+      log_count <= log_count + 7'(log_stored) - 7'(log_pop_head);
+      log_full  <= log_count + 7'(log_stored) - 7'(log_pop_head) == 7'(LOG_ENTRIES);
+    end
+  end
+
+  // The port and time follow the candidate until a copy starts, which keeps
+  // start_log off their enables.
+  always_ff @(posedge clk) begin
+    if (!log_active && !log_written) begin
+      log_port <= candidate;
+      log_time <= timestamp;
     end
   end
 
@@ -555,58 +625,69 @@ module stats
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Every word position is fixed per bank and row, so the copy is a port
-  // multiplexer followed by a row multiplexer.
-  // Explicit selects keep synthesis from building a shifter with a stride of
-  // one report.
-  frame_report_t log_report;
+  // Every word is fixed to one bank and row, so each written bit is an
+  // AND-OR over step and port with a one-hot select, which maps to fewer
+  // LUTs than a binary multiplexer. The data is registered ahead of the RAM
+  // to take the parser's output logic off the write path.
+  logic [31:0] log_select;
 
-  always_comb begin
-    unique case (log_port)
-      2'd0:    log_report = report[0];
-      2'd1:    log_report = report[1];
-      2'd2:    log_report = report[2];
-      default: log_report = report[3];
-    endcase
+  // The select is all zero between copies, so start_log only feeds the
+  // lowest row.
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      log_select <= '0;
+    else
+      log_select <= {log_select[27:0], chosen & {4{start_log}}};
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_log_bank
-    logic [31:0] row_word [8];
+    logic [31:0] word [8][4];
 
     for (genvar r = 0; r < 8; r++) begin : g_row
-      if (4*r + b == 7) begin : g_time_low
-        assign row_word[r] = log_time[31:0];
-      end else if (4*r + b == 8) begin : g_time_high
-        assign row_word[r] = log_time[63:32];
-      end else begin : g_entry
-        assign row_word[r] = entry_word(log_report, 4*r + b);
+      for (genvar p = 0; p < 4; p++) begin : g_port
+        if (4*r + b == 7) begin : g_time_low
+          assign word[r][p] = log_time[31:0];
+        end else if (4*r + b == 8) begin : g_time_high
+          assign word[r][p] = log_time[63:32];
+        end else begin : g_entry
+          assign word[r][p] = entry_word(report[p], 4*r + b);
+        end
       end
     end
 
-    assign log_write_data[b] = row_word[log_step];
+    logic [31:0] selected;
+
+    always_comb begin
+      selected = '0;
+      for (int r = 0; r < 8; r++)
+        for (int p = 0; p < 4; p++)
+          selected |= word[r][p] & {32{log_select[4*r + p]}};
+    end
+
+    always_ff @(posedge clk)
+      log_write_data[b] <= selected;
 
     sdp_ram #(.WIDTH(32), .DEPTH(LOG_ENTRIES * 8)) u_ram (
       .clk            (clk),
-      .write_enable   (log_active),
-      .write_address  ({log_tail, log_step}),
+      .write_enable   (log_write),
+      .write_address  (log_write_row),
       .write_data     (log_write_data[b]),
-      .read_enable    (read_now && access_kind == READ_LOG),
+      .read_enable    (read_now && access_kind == READ_LOG && log_count != '0),
       .read_address   ({log_head, address[4:2]}),
       .read_data      (log_read[b])
     );
   end
 
+  always_ff @(posedge clk)
+    log_write_row <= {log_tail, log_step};
+
   // ==========================================================================
   // Read data
   // ==========================================================================
-  // Reading a low word keeps the high word of the same counter, which the
-  // next read of that high word returns.
-  logic [191:0] forward_row;
+  logic [15:0]  read_address_q;
+  read_kind_t   read_kind_q;
+  logic         forward_q;
   logic [31:0]  forward_port;
-  logic [191:0] tenant_raw;
-  logic [31:0]  port_raw;
-  logic [31:0]  log_raw [4];
-  logic [191:0] tenant_source;
   logic [31:0]  tenant_word;
   logic [31:0]  tenant_high;
   logic [31:0]  snapshot_high;
@@ -616,26 +697,20 @@ module stats
   always_ff @(posedge clk) begin
     if (read_now) begin
       read_address_q <= address;
-      read_kind_q    <= access_kind;
-      forward_q      <= collide;
-      forward_row    <= tenant_sum;
+      read_kind_q    <= access_kind == READ_LOG && log_count == '0 ? READ_ZERO : access_kind;
+      forward_q      <= port_collide;
       forward_port   <= port_sum;
     end
-    if (stage_raw) begin
-      tenant_raw <= tenant_read[191:0];
-      port_raw   <= port_read;
-      log_raw    <= log_read;
-    end
+    log_raw <= log_read;
   end
 
-  assign tenant_source = forward_q ? forward_row : tenant_raw;
-  assign word_index    = read_address_q[2:0];
+  assign word_index = read_address_q[2:0];
 
   always_comb begin
     unique case (word_index[2:1])
-      2'd0:    {tenant_high, tenant_word} = tenant_source[63:0];
-      2'd1:    {tenant_high, tenant_word} = tenant_source[127:64];
-      default: {tenant_high, tenant_word} = tenant_source[191:128];
+      2'd0:    {tenant_high, tenant_word} = row_data[63:0];
+      2'd1:    {tenant_high, tenant_word} = row_data[127:64];
+      default: {tenant_high, tenant_word} = row_data[191:128];
     endcase
     if (word_index[0])
       tenant_word = tenant_high;
@@ -652,15 +727,14 @@ module stats
             read_data <= snapshot_high;
           else
             read_data <= tenant_word;
-        READ_PORT:         read_data <= forward_q ? forward_port : port_raw;
+        READ_PORT:         read_data <= forward_q ? forward_port : port_data;
         READ_LOG:
-          if (log_count != '0)
-            unique case (read_address_q[1:0])
-              2'd0:    read_data <= log_raw[0];
-              2'd1:    read_data <= log_raw[1];
-              2'd2:    read_data <= log_raw[2];
-              default: read_data <= log_raw[3];
-            endcase
+          unique case (read_address_q[1:0])
+            2'd0:    read_data <= log_raw[0];
+            2'd1:    read_data <= log_raw[1];
+            2'd2:    read_data <= log_raw[2];
+            default: read_data <= log_raw[3];
+          endcase
         READ_LOG_STATUS:   read_data <= {25'd0, log_count};
         READ_LOG_OVERFLOW: read_data <= log_overflow;
         default:           read_data <= '0;

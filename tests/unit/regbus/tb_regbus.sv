@@ -11,6 +11,7 @@ module tb_regbus;
   localparam int   STATS_BUDGET = 3;      // stats_request to stats_done, retry included
   localparam real  PAD_DELAY    = 7.1;    // sck pin to io pin plus board trace, ns
   localparam int   TABLE_SWEEP  = 600;    // stub tables ready after core reset
+  localparam int   REPORT_WAIT  = 107;    // minimum frame time of one network port, core cycles
 
   int passed = 0;
   int failed = 0;
@@ -235,6 +236,8 @@ module tb_regbus;
   int last_request_cycle = -1;
   int request_cycles [$];
   int collisions = 0;
+  int tenant_collisions = 0;
+  int port_collisions = 0;
   logic accessible_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -271,14 +274,37 @@ module tb_regbus;
       stats_age  = 0;
     end
 
-    if (u_stats.read_now && u_stats.collide)
+    if (u_stats.tenant_collide || u_stats.port_collide)
       collisions++;
+    if (u_stats.tenant_collide)
+      tenant_collisions++;
+    if (u_stats.port_collide)
+      port_collisions++;
     if (soft_reset && !soft_reset_q && !rst_global)
       soft_reset_rises++;
 
     if (u_registers.accessible && !accessible_seen)
       accessible_cycle = cycle;
     accessible_seen <= u_registers.accessible;
+  end
+
+  // ==========================================================================
+  // Report monitor
+  // ==========================================================================
+  // A parser holds its report until it is taken, so the wait must stay below
+  // the time of that port's next minimum frame.
+  int report_wait [4] = '{0, 0, 0, 0};
+  int worst_report_wait = 0;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (report_valid[p] && report_ready[p]) begin
+        if (report_wait[p] > worst_report_wait)
+          worst_report_wait = report_wait[p];
+        report_wait[p] = 0;
+      end else if (report_valid[p])
+        report_wait[p]++;
+    end
   end
 
   // ==========================================================================
@@ -565,6 +591,7 @@ module tb_regbus;
     logic [8:0]      bits;
     logic            pulse;
     frame_report_t   f;
+    bit              events_busy;
 
     for (int p = 0; p < 8; p++)
       port_events[p] = '0;
@@ -760,6 +787,60 @@ module tb_regbus;
     check_tenant(7, "tenant 7 back-to-back");
     check_ports("port counters and port drops");
 
+    // ----- register reads at every offset from a counter write of their row
+    for (int offset = 0; offset < 24; offset++) begin
+      logic [31:0] earlier;
+      read_register(16'h4000 + 16'(8*5), earlier);
+      fork
+        read_register(16'h4000 + 16'(8*5), value);
+        begin
+          wait_cycles(offset);
+          push_report(make_report(offset % 4, REASON_PASS, 1'b0, 1'b1, 5, 64));
+        end
+      join
+      check(value == earlier || value == earlier + 1, "tenant read against a write of its row");
+      drain_reports();
+    end
+    // every event line fires each 8 cycles, so scanner reads of other rows
+    // fall between a port operation's read and its write
+    events_busy = 1'b1;
+    fork
+      for (int offset = 0; offset < 24; offset++) begin
+        logic [31:0] earlier;
+        read_register(16'h0100 + 16'(16*1 + 9), earlier);
+        fork
+          read_register(16'h0100 + 16'(16*1 + 9), value);
+          begin
+            wait_cycles(offset);
+            push_report(make_report(1, REASON_PASS, 1'b1, 1'b0, 0, 64));
+          end
+        join
+        check(value == earlier || value == earlier + 1, "port read against a write of its row");
+        drain_reports();
+        if (offset == 23)
+          events_busy = 1'b0;
+      end
+      while (events_busy) begin
+        @(posedge clk);
+        for (int p = 0; p < 8; p++) begin
+          port_events[p] <= cycle % 8 == 0 ? '1 : '0;
+          if (cycle % 8 == 0)
+            for (int k = 0; k < 9; k++)
+              expect_port[16*p + k]++;
+        end
+      end
+    join
+    @(posedge clk);
+    for (int p = 0; p < 8; p++)
+      port_events[p] <= '0;
+    drain_reports();
+    check(tenant_collisions > 0, "tenant reads met writes of their row");
+    check(port_collisions > 0, "port reads met writes of their row");
+    $display("  %0d tenant and %0d port reads met a write of their row",
+             tenant_collisions, port_collisions);
+    check_tenant(5, "tenant 5 after reads against writes");
+    check_ports("port counters after reads against writes");
+
     // ----- 64-bit counter and snapshot
     for (int n = 0; n < 66000; n++)
       push_report(make_report(n % 4, REASON_PASS, 1'b0, 1'b1, 900, 65535));
@@ -848,6 +929,8 @@ module tb_regbus;
 
     $display("  worst bus answer %0d cycles (budget %0d), worst stats answer %0d cycles",
              worst_bus, BUS_BUDGET, worst_stats);
+    $display("  worst report wait %0d cycles (budget %0d)", worst_report_wait, REPORT_WAIT);
+    check(worst_report_wait <= REPORT_WAIT, "reports taken within a minimum frame time");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "regbus smoke test failed");
