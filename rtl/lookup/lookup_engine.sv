@@ -1,0 +1,1000 @@
+// ----------------------------------------------------------------------------
+// lookup_engine.sv : table command engine, stash and scrub
+// ----------------------------------------------------------------------------
+module lookup_engine
+  import vtep_pkg::*;
+#(
+  parameter int SCRUB_ROW_CYCLES = 65_536
+)
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              ready,
+
+  input  command_t          command,
+  input  logic              command_valid,
+  output logic              command_ready,
+  input  logic [3:0]        result_address,
+  output logic [31:0]       result_data,
+  output logic              result_available,
+  input  logic              result_pop,
+  output logic              busy,
+
+  // pipeline jobs, fields held from request to done
+  output logic              job_request,
+  output logic [2:0]        job_kind,
+  output logic [1:0]        job_table,
+  output logic [223:0]      job_entry,
+  output logic              job_bank,
+  output logic [8:0]        job_row,
+  output logic [3:0]        job_slot,
+  output logic              job_stash,
+  output logic [5:0]        job_flip,
+  output logic              job_report,
+  output logic [1:0]        job_report_source,
+  input  logic              job_grant,
+  input  logic              job_done,
+
+  input  logic [1:0][9:0]   probe_valid,
+  input  logic [1:0][9:0]   probe_match,
+  input  logic [1:0][9:0]   probe_parity,
+  input  logic [3:0]        probe_stash_match,
+  input  logic [1:0][8:0]   probe_rows,
+  input  logic [215:0]      probe_extract,
+  input  logic [5:0]        probe_extract_bad,
+  input  logic [3:0]        stash_valid
+);
+
+  localparam logic [2:0] JOB_HASH      = 3'd0;
+  localparam logic [2:0] JOB_DIRECT    = 3'd1;
+  localparam logic [2:0] JOB_WRITE     = 3'd2;
+  localparam logic [2:0] JOB_STASH     = 3'd3;
+  localparam logic [2:0] JOB_CLEAR_ROW = 3'd4;
+
+  localparam int SCRUB_BITS = $clog2(SCRUB_ROW_CYCLES + 1);
+
+  logic rst_q;
+  always_ff @(posedge clk)
+    rst_q <= rst;
+
+  // ==========================================================================
+  // Table geometry
+  // ==========================================================================
+  function automatic logic [3:0] slots_of(input logic [1:0] code);
+    case (code)
+      TABLE_ENDPOINT: slots_of = 4'(EP_SLOTS);
+      TABLE_BIND4:    slots_of = 4'(B4_SLOTS);
+      default:        slots_of = 4'(B6_SLOTS);
+    endcase
+  endfunction
+
+  function automatic logic [3:0] words_of(input logic [1:0] code);
+    case (code)
+      TABLE_ENDPOINT: words_of = 4'(EP_WORDS);
+      TABLE_BIND4:    words_of = 4'(B4_WORDS);
+      default:        words_of = 4'(B6_WORDS);
+    endcase
+  endfunction
+
+  localparam logic [223:0] EP_MASK = 224'({(EP_DATA_BITS-1){1'b1}});
+  localparam logic [223:0] B4_MASK = 224'({(B4_DATA_BITS-1){1'b1}});
+  localparam logic [223:0] B6_MASK = 224'({(B6_DATA_BITS-1){1'b1}});
+  localparam logic [223:0] EP_VALID = 224'(1) << (EP_DATA_BITS - 1);
+  localparam logic [223:0] B4_VALID = 224'(1) << (B4_DATA_BITS - 1);
+  localparam logic [223:0] B6_VALID = 224'(1) << (B6_DATA_BITS - 1);
+
+  // entry bits of a table, valid bit set by the engine
+  function automatic logic [223:0] entry_mask(input logic [1:0] code, input logic [223:0] data);
+    case (code)
+      TABLE_ENDPOINT: entry_mask = (data & EP_MASK) | EP_VALID;
+      TABLE_BIND4:    entry_mask = (data & B4_MASK) | B4_VALID;
+      default:        entry_mask = (data & B6_MASK) | B6_VALID;
+    endcase
+  endfunction
+
+  // raw RAM words to entry bits
+  function automatic logic [223:0] raw_entry(input logic [215:0] raw);
+    raw_entry = '0;
+    for (int w = 0; w < 6; w++)
+      raw_entry[35*w +: 35] = raw[36*w +: 35];
+  endfunction
+
+  // lowest set bit: {found, index}
+  function automatic logic [4:0] lowest(input logic [9:0] vector);
+    lowest = '0;
+    for (int i = 9; i >= 0; i--)
+      if (vector[i])
+        lowest = {1'b1, 4'(i)};
+  endfunction
+
+  function automatic logic [3:0] lowest_index(input logic [9:0] vector);
+    lowest_index = '0;
+    for (int i = 9; i >= 0; i--)
+      if (vector[i])
+        lowest_index = 4'(i);
+  endfunction
+
+  function automatic logic [9:0] slot_mask(input logic [1:0] code);
+    slot_mask = 10'((1 << slots_of(code)) - 1);
+  endfunction
+
+  // ==========================================================================
+  // Command FIFO, 64 records of eight words in one RAM
+  // ==========================================================================
+  logic [255:0] hold;
+  logic         hold_valid;
+  logic [2:0]   hold_word;
+  logic [5:0]   command_tail, command_head;
+  logic [6:0]   command_count;
+  logic         command_read;
+  logic [8:0]   command_read_address;
+  logic [31:0]  command_word;
+  logic         command_taken;
+
+  assign command_ready = ready && !hold_valid && command_count < 7'd64;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      hold_valid    <= 1'b0;
+      hold_word     <= '0;
+      command_tail  <= '0;
+      command_head  <= '0;
+      command_count <= '0;
+    end else begin
+      if (command_valid && command_ready) begin
+        hold       <= command;
+        hold_valid <= 1'b1;
+        hold_word  <= '0;
+      end else if (hold_valid) begin
+        hold_word <= hold_word + 3'd1;
+        if (hold_word == 3'd7) begin
+          hold_valid   <= 1'b0;
+          command_tail <= command_tail + 6'd1;
+        end
+      end
+      if (command_taken)
+        command_head <= command_head + 6'd1;
+      command_count <= command_count + 7'(hold_valid && hold_word == 3'd7) - 7'(command_taken);
+    end
+  end
+
+  sdp_ram #(.WIDTH(32), .DEPTH(512)) u_command_ram (
+    .clk           (clk),
+    .write_enable  (hold_valid),
+    .write_address ({command_tail, hold_word}),
+    .write_data    (hold[32*hold_word +: 32]),
+    .read_enable   (command_read),
+    .read_address  (command_read_address),
+    .read_data     (command_word)
+  );
+
+  // ==========================================================================
+  // Result FIFO, 32 records in 16-word slots
+  // ==========================================================================
+  logic [4:0]   result_tail, result_head;
+  logic [5:0]   result_count;
+  logic         result_write;
+  logic [3:0]   result_word;
+  logic [31:0]  result_write_data;
+  logic         result_commit;
+  logic [31:0]  result_read;
+  logic         result_pop_q;
+
+  assign result_pop_q = result_pop && result_count != '0;
+
+  assign result_available = result_count != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      result_tail  <= '0;
+      result_head  <= '0;
+      result_count <= '0;
+    end else begin
+      if (result_commit)
+        result_tail <= result_tail + 5'd1;
+      if (result_pop_q)
+        result_head <= result_head + 5'd1;
+      result_count <= result_count + 6'(result_commit) - 6'(result_pop_q);
+    end
+  end
+
+  // The head slot is read only while it holds a result, so it never meets
+  // the slot being written.
+  sdp_ram #(.WIDTH(32), .DEPTH(512)) u_result_ram (
+    .clk           (clk),
+    .write_enable  (result_write),
+    .write_address ({result_tail, result_word}),
+    .write_data    (result_write_data),
+    .read_enable   (result_available),
+    .read_address  ({result_head, result_address}),
+    .read_data     (result_read)
+  );
+
+  always_ff @(posedge clk)
+    result_data <= result_read;
+
+  // ==========================================================================
+  // Scrub timer
+  // ==========================================================================
+  logic [SCRUB_BITS-1:0] scrub_timer;
+  logic                  scrub_due;
+  logic                  scrub_taken;
+  logic [8:0]            scrub_row;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      scrub_timer <= SCRUB_BITS'(SCRUB_ROW_CYCLES - 1);
+      scrub_due   <= 1'b0;
+    end else begin
+      if (scrub_timer == '0) begin
+        scrub_timer <= SCRUB_BITS'(SCRUB_ROW_CYCLES - 1);
+        scrub_due   <= 1'b1;
+      end else if (ready) begin
+        scrub_timer <= scrub_timer - 1'b1;
+      end
+      if (scrub_taken)
+        scrub_due <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+  typedef enum logic [5:0] {
+    S_IDLE, S_FETCH, S_DECODE, S_ISSUE, S_WAIT, S_CLEAN,
+    S_INSERT_CAPTURE, S_INSERT_DECIDE,
+    S_SEARCH_HEAD, S_SEARCH_EXTRACT, S_SEARCH_OCCUPANT, S_SEARCH_HASH, S_SEARCH_OTHER,
+    S_SEARCH_CHECK, S_MOVE_FIRST, S_MOVE_PARENT, S_MOVE_SECOND, S_MOVE_UNDO, S_MOVE_NEW,
+    S_INSERT_RESTART, S_INSERT_STASH,
+    S_FIND_CAPTURE, S_FIND_DECIDE, S_FIND_EXTRACT, S_FIND_REMOVE,
+    S_SLOT_READ, S_SLOT_DONE,
+    S_CLEAR_ROW, S_CLEAR_STASH,
+    S_STASH_NEXT, S_STASH_ADVANCE, S_STASH_ENTRY, S_STASH_PROBE, S_STASH_BANK0, S_STASH_BANK1,
+    S_STASH_FREE,
+    S_SCRUB_NEXT, S_SCRUB_CAPTURE,
+    S_RESULT, S_COMMIT
+  } state_t;
+
+  state_t       state, after, clean_return;
+
+  // command
+  logic [223:0] command_data;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0]  op_word;     // reserved bits [15:6] are ignored
+  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0]   fetch_index;
+  logic [3:0]   opcode;
+  logic [1:0]   table_code;
+  logic [3:0]   location_slot;
+  logic [8:0]   location_row;
+  logic         location_bank;
+  logic         location_stash;
+  logic [3:0]   location_word;
+
+  assign opcode         = op_word[3:0];
+  assign table_code     = op_word[5:4];
+  assign location_slot  = command_data[3:0];
+  assign location_row   = command_data[12:4];
+  assign location_bank  = command_data[13];
+  assign location_stash = command_data[14];
+  assign location_word  = command_data[19:16];
+
+  // working state
+  logic [223:0]    work;
+  logic [223:0]    mover;
+  logic [1:0][9:0] bucket_valid;
+  logic [1:0][9:0] bucket_match;
+  logic [1:0][9:0] clean_mask;
+  logic [1:0]      clean_source;
+  logic [3:0]      stash_hit;
+  logic [1:0][8:0] bucket_row;
+  logic            cleared;
+  logic [2:0]      reinsert;
+  logic [9:0]      table_slots;
+  logic [4:0]      pick0, pick1, pick_stash, free0, free1;
+
+  assign table_slots = slot_mask(job_table);
+
+  // breadth-first queue: two roots, then the depth-1 buckets
+  localparam int CHILDREN = 2 * B4_SLOTS;
+
+  logic [1:0][8:0] root_row;
+  logic [8:0]      child_row    [CHILDREN];
+  logic            child_parent [CHILDREN];
+  logic [3:0]      child_slot   [CHILDREN];
+  logic [4:0]      child_count, head_index;
+  logic            head_bank, head_deep, head_parent;
+  logic [8:0]      head_row;
+  logic [3:0]      head_parent_slot;
+  logic [3:0]      search_slot;
+  logic [223:0]    next_entry;
+  logic            next_ok;
+  logic            free_bank;
+  logic [8:0]      free_row;
+  logic [3:0]      free_slot;
+  logic [3:0]      last_slot;
+
+  assign last_slot = slots_of(job_table) - 4'd1;
+
+  // result record
+  logic [3:0]      result_status;
+  logic [15:0]     result_location;
+  logic [7:0]      result_moves;
+  logic [223:0]    result_entry;
+
+  logic [1:0]      stash_index;
+  logic            stash_again;
+  logic [1:0]      scrub_table;
+  logic            start_reinsert, start_command, start_scrub;
+
+  assign job_request   = state == S_ISSUE;
+  assign command_read  = state == S_FETCH && fetch_index < 4'd8;
+  assign command_read_address = {command_head, fetch_index[2:0]};
+  assign command_taken = state == S_FETCH && fetch_index == 4'd8;
+  assign start_reinsert = ready && reinsert != '0;
+  assign start_command  = ready && !start_reinsert && command_count != '0
+                          && result_count + 6'(result_commit) < 6'd32;
+  assign start_scrub    = ready && !start_reinsert && !start_command && scrub_due;
+  assign scrub_taken    = state == S_IDLE && start_scrub;
+  assign busy          = command_count != '0 || hold_valid || state != S_IDLE || reinsert != '0;
+
+  // lowest candidates of the captured buckets
+  // Lowest picks of the captured buckets, registered. Every state that reads
+  // them is entered at least two cycles after the bucket registers change.
+  always_ff @(posedge clk) begin
+    pick0      <= lowest(bucket_match[0]);
+    pick1      <= lowest(bucket_match[1]);
+    pick_stash <= lowest({6'b0, stash_hit});
+    free0      <= lowest(~bucket_valid[0] & table_slots);
+    free1      <= lowest(~bucket_valid[1] & table_slots);
+  end
+
+  function automatic logic [15:0] location_of(input logic bank, input logic [8:0] row,
+                                              input logic [3:0] slot, input logic stash);
+    location_of = {1'b1, stash, bank, row, slot};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    result_write  <= 1'b0;
+    result_commit <= 1'b0;
+
+    case (state)
+      // ----------------------------------------------------------------------
+      S_IDLE: begin
+        job_report <= 1'b0;
+        if (!ready) begin
+          state <= S_IDLE;
+        end else if (start_reinsert) begin
+          job_table   <= reinsert[0] ? TABLE_ENDPOINT : reinsert[1] ? TABLE_BIND4 : TABLE_BIND6;
+          stash_index <= '0;
+          stash_again <= 1'b0;
+          state       <= S_STASH_NEXT;
+        end else if (start_command) begin
+          fetch_index <= '0;
+          state       <= S_FETCH;
+        end else if (start_scrub) begin
+          scrub_table <= '0;
+          state       <= S_SCRUB_NEXT;
+        end
+      end
+
+      S_FETCH: begin
+        fetch_index <= fetch_index + 4'd1;
+        if (fetch_index != 4'd0) begin
+          if (fetch_index == 4'd8)
+            op_word <= command_word;
+          else
+            command_data[32*(int'(fetch_index)-1) +: 32] <= command_word;
+        end
+        if (fetch_index == 4'd8)
+          state <= S_DECODE;
+      end
+
+      // ----------------------------------------------------------------------
+      S_DECODE: begin
+        result_status   <= RESULT_OK;
+        result_location <= '0;
+        result_moves    <= '0;
+        result_entry    <= '0;
+        cleared         <= 1'b0;
+        clean_source    <= 2'd1;
+        job_table       <= table_code;
+        job_report      <= 1'b0;
+        job_flip        <= '0;
+        job_stash       <= 1'b0;
+        work            <= entry_mask(table_code, command_data);
+        job_entry       <= entry_mask(table_code, command_data);
+        job_bank        <= location_bank;
+        job_row         <= location_row;
+        job_slot        <= location_slot;
+        if (opcode < OP_INSERT || opcode > OP_INJECT || table_code == 2'd3 ||
+            ((opcode == OP_READ_SLOT || opcode == OP_CLEAR_SLOT || opcode == OP_INJECT) &&
+             (location_stash || location_slot >= slots_of(table_code))) ||
+            (opcode == OP_INJECT && location_word >= words_of(table_code))) begin
+          result_status <= RESULT_BAD_COMMAND;
+          state         <= S_RESULT;
+        end else begin
+          case (opcode)
+            OP_INSERT: begin
+              job_kind <= JOB_HASH;
+              after    <= S_INSERT_CAPTURE;
+              state    <= S_ISSUE;
+            end
+            OP_DELETE, OP_FIND: begin
+              job_kind <= JOB_HASH;
+              after    <= S_FIND_CAPTURE;
+              state    <= S_ISSUE;
+            end
+            OP_CLEAR: begin
+              job_kind  <= JOB_CLEAR_ROW;
+              job_entry <= '0;
+              job_row   <= '0;
+              after    <= S_CLEAR_ROW;
+              state    <= S_ISSUE;
+            end
+            default: begin
+              result_location <= location_of(location_bank, location_row, location_slot, 1'b0);
+              job_kind        <= JOB_DIRECT;
+              after           <= S_SLOT_READ;
+              state           <= S_ISSUE;
+            end
+          endcase
+        end
+      end
+
+      // ----------------------------------------------------------------------
+      S_ISSUE:
+        if (job_grant)
+          state <= S_WAIT;
+
+      S_WAIT:
+        if (job_done)
+          state <= after;
+
+      // Clear every flagged slot, bank 0 first, and treat it as free.
+      S_CLEAN: begin
+        job_report <= 1'b0;
+        if (clean_mask[0] != '0 || clean_mask[1] != '0) begin
+          automatic logic       bank = clean_mask[0] == '0;
+          automatic logic [3:0] pick = lowest_index(clean_mask[bank]);
+          job_kind          <= JOB_WRITE;
+          job_entry         <= '0;
+          job_flip          <= '0;
+          job_stash         <= 1'b0;
+          job_bank          <= bank;
+          job_row           <= bucket_row[bank];
+          job_slot          <= pick;
+          job_report        <= 1'b1;
+          job_report_source <= clean_source;
+          clean_mask[bank][pick]   <= 1'b0;
+          bucket_valid[bank][pick] <= 1'b0;
+          bucket_match[bank][pick] <= 1'b0;
+          cleared           <= 1'b1;
+          after             <= S_CLEAN;
+          state             <= S_ISSUE;
+        end else begin
+          state <= clean_return;
+        end
+      end
+
+      // ======================================================================
+      // INSERT
+      // ======================================================================
+      S_INSERT_CAPTURE: begin
+        bucket_valid <= probe_valid;
+        bucket_match <= probe_match & ~probe_parity;
+        clean_mask   <= probe_parity;
+        bucket_row   <= probe_rows;
+        stash_hit    <= probe_stash_match;
+        clean_return <= S_INSERT_DECIDE;
+        state        <= S_CLEAN;
+      end
+
+      S_INSERT_DECIDE: begin
+        job_entry <= work;
+        job_flip  <= '0;
+        job_kind  <= JOB_WRITE;
+        after     <= S_RESULT;
+        state     <= S_ISSUE;
+        if (pick0[4] || pick1[4]) begin
+          job_bank        <= !pick0[4];
+          job_row         <= pick0[4] ? bucket_row[0] : bucket_row[1];
+          job_slot        <= pick0[4] ? pick0[3:0] : pick1[3:0];
+          result_status   <= RESULT_REPLACED;
+          result_location <= location_of(!pick0[4], pick0[4] ? bucket_row[0] : bucket_row[1],
+                                         pick0[4] ? pick0[3:0] : pick1[3:0], 1'b0);
+          result_entry    <= work;
+        end else if (pick_stash[4]) begin
+          job_kind        <= JOB_STASH;
+          job_slot        <= pick_stash[3:0];
+          result_status   <= RESULT_REPLACED;
+          result_location <= location_of(1'b0, '0, pick_stash[3:0], 1'b1);
+          result_entry    <= work;
+        end else if (free0[4] || free1[4]) begin
+          job_bank        <= !free0[4];
+          job_row         <= free0[4] ? bucket_row[0] : bucket_row[1];
+          job_slot        <= free0[4] ? free0[3:0] : free1[3:0];
+          result_location <= location_of(!free0[4], free0[4] ? bucket_row[0] : bucket_row[1],
+                                         free0[4] ? free0[3:0] : free1[3:0], 1'b0);
+          result_entry    <= work;
+        end else begin
+          root_row        <= bucket_row;
+          child_count     <= '0;
+          head_index      <= '0;
+          state           <= S_SEARCH_HEAD;
+        end
+      end
+
+      // Breadth-first search over buckets. A hash job reads the occupant's own
+      // bucket again, which is the head bucket, so it also extracts the next
+      // occupant and saves a read per slot.
+      S_SEARCH_HEAD: begin
+        search_slot <= '0;
+        if (head_index < 5'd2) begin
+          head_bank <= head_index[0];
+          head_row  <= root_row[head_index[0]];
+          head_deep <= 1'b0;
+        end else begin
+          head_bank        <= !child_parent[head_index - 5'd2];
+          head_row         <= child_row[head_index - 5'd2];
+          head_parent      <= child_parent[head_index - 5'd2];
+          head_parent_slot <= child_slot[head_index - 5'd2];
+          head_deep        <= 1'b1;
+        end
+        state <= S_SEARCH_EXTRACT;
+      end
+
+      S_SEARCH_EXTRACT: begin
+        job_kind  <= JOB_DIRECT;
+        job_bank  <= head_bank;
+        job_row   <= head_row;
+        job_slot  <= search_slot;
+        job_stash <= 1'b0;
+        after     <= S_SEARCH_OCCUPANT;
+        state     <= S_ISSUE;
+      end
+
+      S_SEARCH_OCCUPANT: begin
+        mover      <= raw_entry(probe_extract);
+        bucket_row <= probe_rows;
+        if (probe_parity[head_bank] != '0) begin
+          clean_mask            <= '0;
+          clean_mask[head_bank] <= probe_parity[head_bank];
+          clean_return          <= S_INSERT_RESTART;
+          state                 <= S_CLEAN;
+        end else begin
+          state <= S_SEARCH_HASH;
+        end
+      end
+
+      S_SEARCH_HASH: begin
+        job_kind  <= JOB_HASH;
+        job_entry <= mover;
+        job_bank  <= head_bank;
+        job_slot  <= search_slot + 4'd1;
+        after     <= S_SEARCH_OTHER;
+        state     <= S_ISSUE;
+      end
+
+      S_SEARCH_OTHER: begin
+        bucket_valid <= probe_valid;
+        bucket_row   <= probe_rows;
+        next_entry   <= raw_entry(probe_extract);
+        next_ok      <= probe_rows[head_bank] == head_row;
+        clean_mask   <= probe_parity;
+        clean_return <= probe_parity != '0 ? S_INSERT_RESTART : S_SEARCH_CHECK;
+        state        <= S_CLEAN;
+      end
+
+      S_SEARCH_CHECK: begin
+        automatic logic [4:0] free = head_bank ? free0 : free1;
+        if (free[4]) begin
+          free_bank <= !head_bank;
+          free_row  <= bucket_row[!head_bank];
+          free_slot <= free[3:0];
+          state     <= S_MOVE_FIRST;
+        end else begin
+          if (!head_deep) begin
+            child_row[child_count]    <= bucket_row[!head_bank];
+            child_parent[child_count] <= head_bank;
+            child_slot[child_count]   <= search_slot;
+            child_count               <= child_count + 5'd1;
+          end
+          if (search_slot != last_slot) begin
+            search_slot <= search_slot + 4'd1;
+            mover       <= next_entry;
+            state       <= next_ok ? S_SEARCH_HASH : S_SEARCH_EXTRACT;
+          end else if (head_index == child_count + 5'd1 + 5'(!head_deep)) begin
+            state <= S_INSERT_STASH;
+          end else begin
+            head_index <= head_index + 5'd1;
+            state      <= S_SEARCH_HEAD;
+          end
+        end
+      end
+
+      // Moves run from the free end backwards, each entry written to its new
+      // slot before its old slot is overwritten.
+      S_MOVE_FIRST: begin
+        job_kind     <= JOB_WRITE;
+        job_entry    <= mover;
+        job_flip     <= '0;
+        job_bank     <= free_bank;
+        job_row      <= free_row;
+        job_slot     <= free_slot;
+        result_moves <= 8'd1;
+        after        <= head_deep ? S_MOVE_PARENT : S_MOVE_NEW;
+        state        <= S_ISSUE;
+      end
+
+      S_MOVE_PARENT: begin
+        job_kind <= JOB_DIRECT;
+        job_bank <= head_parent;
+        job_row  <= root_row[head_parent];
+        job_slot <= head_parent_slot;
+        after    <= S_MOVE_SECOND;
+        state    <= S_ISSUE;
+      end
+
+      // A parent slot that now fails parity is never copied. It is cleared,
+      // the first move is undone by clearing the old copy, and the INSERT
+      // starts again.
+      S_MOVE_SECOND: begin
+        bucket_row <= probe_rows;
+        if (probe_parity[head_parent] != '0) begin
+          clean_mask              <= '0;
+          clean_mask[head_parent] <= probe_parity[head_parent];
+          clean_return            <= S_MOVE_UNDO;
+          state                   <= S_CLEAN;
+        end else begin
+          job_kind     <= JOB_WRITE;
+          job_entry    <= raw_entry(probe_extract);
+          job_bank     <= head_bank;
+          job_row      <= head_row;
+          job_slot     <= search_slot;
+          result_moves <= 8'd2;
+          head_bank    <= head_parent;
+          head_row     <= root_row[head_parent];
+          search_slot  <= head_parent_slot;
+          after        <= S_MOVE_NEW;
+          state        <= S_ISSUE;
+        end
+      end
+
+      S_MOVE_UNDO: begin
+        job_kind   <= JOB_WRITE;
+        job_entry  <= '0;
+        job_flip   <= '0;
+        job_report <= 1'b0;
+        job_bank   <= head_bank;
+        job_row    <= head_row;
+        job_slot   <= search_slot;
+        after      <= S_INSERT_RESTART;
+        state      <= S_ISSUE;
+      end
+
+      S_MOVE_NEW: begin
+        job_kind        <= JOB_WRITE;
+        job_entry       <= work;
+        job_bank        <= head_bank;
+        job_row         <= head_row;
+        job_slot        <= search_slot;
+        result_location <= location_of(head_bank, head_row, search_slot, 1'b0);
+        result_entry    <= work;
+        after           <= S_RESULT;
+        state           <= S_ISSUE;
+      end
+
+      // A slot cleared during the search may lie on the path already taken,
+      // so the INSERT begins again from its first read.
+      S_INSERT_RESTART: begin
+        job_kind     <= JOB_HASH;
+        job_entry    <= work;
+        job_stash    <= 1'b0;
+        job_report   <= 1'b0;
+        result_moves <= '0;
+        after        <= S_INSERT_CAPTURE;
+        state        <= S_ISSUE;
+      end
+
+      S_INSERT_STASH: begin
+        automatic logic [4:0] free = lowest({6'b0, ~stash_valid});
+        if (free[4]) begin
+          job_kind        <= JOB_STASH;
+          job_entry       <= work;
+          job_slot        <= free[3:0];
+          result_status   <= RESULT_STASHED;
+          result_location <= location_of(1'b0, '0, free[3:0], 1'b1);
+          result_entry    <= work;
+          after           <= S_RESULT;
+          state           <= S_ISSUE;
+        end else begin
+          result_status <= RESULT_FULL;
+          state         <= S_RESULT;
+        end
+      end
+
+      // ======================================================================
+      // FIND and DELETE
+      // ======================================================================
+      S_FIND_CAPTURE: begin
+        bucket_valid <= probe_valid;
+        bucket_match <= probe_match & ~probe_parity;
+        clean_mask   <= probe_parity;
+        bucket_row   <= probe_rows;
+        stash_hit    <= probe_stash_match;
+        clean_return <= S_FIND_DECIDE;
+        state        <= S_CLEAN;
+      end
+
+      S_FIND_DECIDE: begin
+        job_kind <= JOB_DIRECT;
+        after    <= S_FIND_EXTRACT;
+        if (pick0[4] || pick1[4]) begin
+          job_bank        <= !pick0[4];
+          job_row         <= pick0[4] ? bucket_row[0] : bucket_row[1];
+          job_slot        <= pick0[4] ? pick0[3:0] : pick1[3:0];
+          job_stash       <= 1'b0;
+          result_location <= location_of(!pick0[4], pick0[4] ? bucket_row[0] : bucket_row[1],
+                                         pick0[4] ? pick0[3:0] : pick1[3:0], 1'b0);
+          state           <= S_ISSUE;
+        end else if (pick_stash[4]) begin
+          job_slot        <= pick_stash[3:0];
+          job_stash       <= 1'b1;
+          result_location <= location_of(1'b0, '0, pick_stash[3:0], 1'b1);
+          state           <= S_ISSUE;
+        end else begin
+          result_status <= RESULT_NOT_FOUND;
+          state         <= S_RESULT;
+        end
+      end
+
+      S_FIND_EXTRACT: begin
+        result_entry <= raw_entry(probe_extract);
+        state        <= opcode == OP_DELETE ? S_FIND_REMOVE : S_RESULT;
+      end
+
+      S_FIND_REMOVE: begin
+        job_kind  <= job_stash ? JOB_STASH : JOB_WRITE;
+        job_entry <= '0;
+        job_flip  <= '0;
+        after     <= S_RESULT;
+        state     <= S_ISSUE;
+      end
+
+      // ======================================================================
+      // READ_SLOT, CLEAR_SLOT and INJECT_ERROR
+      // ======================================================================
+      S_SLOT_READ: begin
+        state <= S_RESULT;
+        case (opcode)
+          OP_READ_SLOT: begin
+            result_entry  <= 224'(probe_extract);
+            result_status <= probe_extract_bad != '0 ? RESULT_PARITY : RESULT_OK;
+          end
+          OP_CLEAR_SLOT: begin
+            if (probe_extract_bad != '0) begin
+              job_kind  <= JOB_WRITE;
+              job_entry <= '0;
+              job_flip  <= '0;
+              cleared   <= 1'b1;
+              after     <= S_RESULT;
+              state     <= S_ISSUE;
+            end else begin
+              result_status <= RESULT_NOT_CLEARED;
+            end
+          end
+          default: begin
+            // rewrite every word as read, with one parity bit inverted
+            job_kind  <= JOB_WRITE;
+            job_entry <= raw_entry(probe_extract);
+            job_flip  <= probe_extract_bad ^ 6'(1 << location_word);
+            after     <= S_RESULT;
+            state     <= S_ISSUE;
+          end
+        endcase
+      end
+
+      // ======================================================================
+      // CLEAR
+      // ======================================================================
+      S_CLEAR_ROW: begin
+        if (job_row == 9'd511) begin
+          job_kind  <= JOB_STASH;
+          job_entry <= '0;
+          job_slot  <= '0;
+          after     <= S_CLEAR_STASH;
+          state     <= S_ISSUE;
+        end else begin
+          job_row <= job_row + 9'd1;
+          state   <= S_ISSUE;
+        end
+      end
+
+      S_CLEAR_STASH: begin
+        if (job_slot == 4'd3) begin
+          state <= S_RESULT;
+        end else begin
+          job_slot <= job_slot + 4'd1;
+          state    <= S_ISSUE;
+        end
+      end
+
+      // ======================================================================
+      // Stash re-insertion, lowest entry first, repeated while slots clear
+      // ======================================================================
+      S_STASH_NEXT: begin
+        job_report   <= 1'b0;
+        clean_source <= 2'd1;
+        if (stash_valid[stash_index]) begin
+          job_kind  <= JOB_DIRECT;
+          job_stash <= 1'b1;
+          job_slot  <= 4'(stash_index);
+          after     <= S_STASH_ENTRY;
+          state     <= S_ISSUE;
+        end else begin
+          state <= S_STASH_ADVANCE;
+        end
+      end
+
+      S_STASH_ADVANCE: begin
+        state <= S_STASH_NEXT;
+        if (stash_index != 2'd3) begin
+          stash_index <= stash_index + 2'd1;
+        end else if (stash_again) begin
+          stash_index <= '0;
+          stash_again <= 1'b0;
+        end else begin
+          reinsert[job_table] <= 1'b0;
+          state               <= S_IDLE;
+        end
+      end
+
+      S_STASH_ENTRY: begin
+        mover     <= raw_entry(probe_extract);
+        job_entry <= raw_entry(probe_extract);
+        job_stash <= 1'b0;
+        job_kind  <= JOB_HASH;
+        after     <= S_STASH_PROBE;
+        state     <= S_ISSUE;
+      end
+
+      S_STASH_PROBE: begin
+        bucket_valid    <= probe_valid;
+        bucket_row      <= probe_rows;
+        clean_mask      <= '0;
+        clean_mask[0]   <= probe_parity[0];
+        cleared         <= 1'b0;
+        clean_return    <= S_STASH_BANK0;
+        state           <= S_CLEAN;
+      end
+
+      S_STASH_BANK0: begin
+        automatic logic [4:0] free = free0;
+        if (cleared)
+          stash_again <= 1'b1;
+        if (free[4]) begin
+          job_kind  <= JOB_WRITE;
+          job_entry <= mover;
+          job_flip  <= '0;
+          job_bank  <= 1'b0;
+          job_row   <= bucket_row[0];
+          job_slot  <= free[3:0];
+          after     <= S_STASH_FREE;
+          state     <= S_ISSUE;
+        end else begin
+          clean_mask[1] <= probe_parity[1];
+          cleared       <= 1'b0;
+          clean_return  <= S_STASH_BANK1;
+          state         <= S_CLEAN;
+        end
+      end
+
+      S_STASH_BANK1: begin
+        automatic logic [4:0] free = free1;
+        if (cleared)
+          stash_again <= 1'b1;
+        if (free[4]) begin
+          job_kind  <= JOB_WRITE;
+          job_entry <= mover;
+          job_flip  <= '0;
+          job_bank  <= 1'b1;
+          job_row   <= bucket_row[1];
+          job_slot  <= free[3:0];
+          after     <= S_STASH_FREE;
+          state     <= S_ISSUE;
+        end else begin
+          state <= S_STASH_ADVANCE;
+        end
+      end
+
+      // the entry now sits in its slot, so the stash copy can go
+      S_STASH_FREE: begin
+        job_kind  <= JOB_STASH;
+        job_entry <= '0;
+        job_slot  <= 4'(stash_index);
+        after     <= S_STASH_ADVANCE;
+        state     <= S_ISSUE;
+      end
+
+      // ======================================================================
+      // Scrub, one row of every table
+      // ======================================================================
+      S_SCRUB_NEXT: begin
+        job_report <= 1'b0;
+        if (scrub_table == 2'd3) begin
+          scrub_row <= scrub_row + 9'd1;
+          state     <= S_IDLE;
+        end else begin
+          job_table    <= scrub_table;
+          job_kind     <= JOB_DIRECT;
+          job_row      <= scrub_row;
+          job_bank     <= 1'b0;
+          job_slot     <= '0;
+          job_stash    <= 1'b0;
+          clean_source <= 2'd2;
+          cleared      <= 1'b0;
+          after        <= S_SCRUB_CAPTURE;
+          state        <= S_ISSUE;
+        end
+      end
+
+      S_SCRUB_CAPTURE: begin
+        bucket_valid <= probe_valid;
+        bucket_row   <= probe_rows;
+        clean_mask   <= probe_parity;
+        scrub_table  <= scrub_table + 2'd1;
+        clean_return <= S_SCRUB_NEXT;
+        state        <= S_CLEAN;
+        if (probe_parity != '0)
+          reinsert[job_table] <= 1'b1;
+      end
+
+      // ======================================================================
+      // Result record
+      // ======================================================================
+      S_RESULT: begin
+        job_report  <= 1'b0;
+        result_word <= '0;
+        state       <= S_COMMIT;
+        if (((opcode == OP_DELETE || opcode == OP_CLEAR_SLOT) && result_status != RESULT_BAD_COMMAND)
+            || cleared)
+          reinsert[job_table] <= 1'b1;
+      end
+
+      S_COMMIT: begin
+        result_write <= 1'b1;
+        result_word  <= result_write ? result_word + 4'd1 : result_word;
+        if (result_write && result_word == 4'd8) begin
+          result_write  <= 1'b0;
+          result_commit <= 1'b1;
+          state         <= S_IDLE;
+        end
+      end
+
+      default:
+        state <= S_IDLE;
+    endcase
+
+    // the table sweep after a reset writes this data
+    if (rst_q) begin
+      job_entry     <= '0;
+      job_flip      <= '0;
+      state         <= S_IDLE;
+      reinsert      <= '0;
+      scrub_row     <= '0;
+      job_report    <= 1'b0;
+      result_write  <= 1'b0;
+      result_commit <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    case (result_word)
+      4'd0:    result_write_data = {6'b0, op_word[5:4], op_word[3:0], result_status, op_word[31:16]};
+      4'd1:    result_write_data = {8'b0, result_moves, result_location};
+      default: result_write_data = result_entry[32*(int'(result_word)-2) +: 32];
+    endcase
+  end
+
+endmodule

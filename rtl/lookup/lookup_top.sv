@@ -1,0 +1,653 @@
+// ----------------------------------------------------------------------------
+// lookup_top.sv : chained endpoint and binding lookup pipeline
+// ----------------------------------------------------------------------------
+module lookup_top
+  import vtep_pkg::*;
+  import vtep_hash_pkg::*;
+#(
+  parameter int SCRUB_ROW_CYCLES = 65_536
+)
+(
+  input  logic              clk,
+  input  logic              rst,
+
+  input  lookup_request_t   request        [4],
+  input  logic [3:0]        request_valid,
+  output logic [3:0]        request_ready,
+  output lookup_response_t  response,
+  output logic [3:0]        response_valid,
+
+  input  command_t          command,
+  input  logic              command_valid,
+  output logic              command_ready,
+  input  logic [3:0]        result_address,
+  output logic [31:0]       result_data,
+  output logic              result_available,
+  input  logic              result_pop,
+  output logic              busy,
+
+  output parity_report_t    parity_report,
+  output logic              parity_valid,
+  output logic              ready
+);
+
+  // engine job kinds
+  localparam logic [2:0] JOB_HASH      = 3'd0;
+  localparam logic [2:0] JOB_DIRECT    = 3'd1;
+  localparam logic [2:0] JOB_WRITE     = 3'd2;
+  localparam logic [2:0] JOB_STASH     = 3'd3;
+  localparam logic [2:0] JOB_CLEAR_ROW = 3'd4;
+
+  // ==========================================================================
+  // Reset and table sweep
+  // ==========================================================================
+  logic       rst_q;
+  logic       sweep;
+  logic [8:0] sweep_row;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst;
+    if (rst_q) begin
+      sweep     <= 1'b1;
+      sweep_row <= '0;
+      ready     <= 1'b0;
+    end else if (sweep) begin
+      sweep_row <= sweep_row + 9'd1;
+      if (sweep_row == 9'd511) begin
+        sweep <= 1'b0;
+        ready <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Engine
+  // ==========================================================================
+  logic                  job_request;
+  logic [2:0]            job_kind;
+  logic [1:0]            job_table;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [223:0]          job_entry;   // bits above the widest entry stay zero
+  // verilator lint_on UNUSEDSIGNAL
+  logic                  job_bank;
+  logic [8:0]            job_row;
+  logic [3:0]            job_slot;
+  logic                  job_stash;
+  logic [5:0]            job_flip;
+  logic                  job_report;
+  logic [1:0]            job_report_source;
+  logic                  job_grant;
+  logic                  job_done;
+
+  logic [1:0][9:0]       probe_valid, probe_match, probe_parity;
+  logic [3:0]            probe_stash_match;
+  logic [1:0][8:0]       probe_rows;
+  logic [215:0]          probe_extract;
+  logic [5:0]            probe_extract_bad;
+  logic [3:0]            stash_valid;
+
+  lookup_engine #(
+    .SCRUB_ROW_CYCLES (SCRUB_ROW_CYCLES)
+  ) u_engine (
+    .clk               (clk),
+    .rst               (rst),
+    .ready             (ready),
+    .command           (command),
+    .command_valid     (command_valid),
+    .command_ready     (command_ready),
+    .result_address    (result_address),
+    .result_data       (result_data),
+    .result_available  (result_available),
+    .result_pop        (result_pop),
+    .busy              (busy),
+    .job_request       (job_request),
+    .job_kind          (job_kind),
+    .job_table         (job_table),
+    .job_entry         (job_entry),
+    .job_bank          (job_bank),
+    .job_row           (job_row),
+    .job_slot          (job_slot),
+    .job_stash         (job_stash),
+    .job_flip          (job_flip),
+    .job_report        (job_report),
+    .job_report_source (job_report_source),
+    .job_grant         (job_grant),
+    .job_done          (job_done),
+    .probe_valid       (probe_valid),
+    .probe_match       (probe_match),
+    .probe_parity      (probe_parity),
+    .probe_stash_match (probe_stash_match),
+    .probe_rows        (probe_rows),
+    .probe_extract     (probe_extract),
+    .probe_extract_bad (probe_extract_bad),
+    .stash_valid       (stash_valid)
+  );
+
+  logic job_probe;
+  assign job_probe = job_kind == JOB_HASH || job_kind == JOB_DIRECT;
+
+  // ==========================================================================
+  // Arbiter, round robin over four requesters and the engine
+  // ==========================================================================
+  logic [4:0] candidates;
+  logic [4:0] grant;
+  logic [4:0] after_last;   // requesters after the last grant, in turn
+  logic [4:0] masked;
+
+  function automatic logic [4:0] first_of(input logic [4:0] vector);
+    first_of = '0;
+    for (int i = 4; i >= 0; i--)
+      if (vector[i])
+        first_of = 5'(1) << i;
+  endfunction
+
+  assign candidates = ready ? {job_request, request_valid} : 5'b0;
+  assign masked     = candidates & after_last;
+  assign grant      = masked != '0 ? first_of(masked) : first_of(candidates);
+
+  assign request_ready = grant[3:0];
+  assign job_grant     = grant[4];
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      after_last <= 5'b11111;
+    else if (grant != '0)
+      after_last <= {|grant[3:0], |grant[2:0], |grant[1:0], grant[0], 1'b0};
+  end
+
+  // ==========================================================================
+  // Stage 1, request
+  // ==========================================================================
+  localparam int LAST = 15;
+
+  logic [LAST:1]  stage_valid;
+  logic [LAST:1]  stage_engine;
+  logic [1:0]     stage_port [1:LAST];
+  lookup_kind_t   stage_kind [1:LAST];
+
+  logic [127:0]   source_1, address_1;
+  logic [23:0]    vni_1;
+  logic [47:0]    mac_1;
+
+  logic [1:0] stage_port_next;
+  assign stage_port_next = {grant[3] || grant[2], grant[3] || grant[1]};
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      stage_valid[1] <= 1'b0;
+    end else begin
+      stage_valid[1] <= |grant;
+    end
+    stage_engine[1] <= grant[4];
+    stage_port[1]   <= stage_port_next;
+    stage_kind[1]   <= grant[4] ? lookup_kind_t'(job_table) : request[stage_port_next].kind;
+    source_1        <= request[stage_port_next].source;
+    vni_1           <= request[stage_port_next].vni;
+    mac_1           <= request[stage_port_next].mac;
+    address_1       <= request[stage_port_next].address;
+  end
+
+  // The engine key joins at stage 2 rather than in the request multiplexer,
+  // which it may do because the engine holds its job fields until done.
+  logic [127:0]   source_k, address_k;
+  logic [23:0]    vni_k;
+  logic [47:0]    mac_k;
+  logic [9:0]     tenant_k;
+
+  always_comb begin
+    if (stage_engine[1]) begin
+      source_k  = job_entry[127:0];
+      vni_k     = job_entry[151:128];
+      mac_k     = job_entry[47:0];
+      address_k = job_table == TABLE_BIND4 ? {96'b0, job_entry[79:48]} : job_entry[175:48];
+      tenant_k  = job_table == TABLE_BIND4 ? job_entry[89:80] : job_entry[185:176];
+    end else begin
+      source_k  = source_1;
+      vni_k     = vni_1;
+      mac_k     = mac_1;
+      address_k = address_1;
+      tenant_k  = '0;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 2, key mix
+  // ==========================================================================
+  logic [151:0]   ep_mixed_2;
+  logic [79:0]    b4_mixed_2;
+  logic [175:0]   b6_mixed_2;
+  logic [127:0]   source_2, address_2;
+  logic [23:0]    vni_2;
+  logic [47:0]    mac_2;
+  logic [9:0]     tenant_2;
+
+  always_ff @(posedge clk) begin
+    ep_mixed_2 <= ep_mix({vni_k, source_k});
+    b4_mixed_2 <= b4_mix({address_k[31:0], mac_k});
+    b6_mixed_2 <= b6_mix({address_k, mac_k});
+    source_2   <= source_k;
+    vni_2      <= vni_k;
+    mac_2      <= mac_k;
+    address_2  <= address_k;
+    tenant_2   <= tenant_k;
+  end
+
+  // ==========================================================================
+  // Stage 3, fold in quarters
+  // ==========================================================================
+  // The folds are linear, so each quarter of the mixed key is folded alone
+  // and the four parts are combined in the next stage.
+  function automatic logic [151:0] ep_quarter(input logic [151:0] value, input int q);
+    ep_quarter = '0;
+    ep_quarter[38*q +: 38] = value[38*q +: 38];
+  endfunction
+
+  function automatic logic [79:0] b4_quarter(input logic [79:0] value, input int q);
+    b4_quarter = '0;
+    b4_quarter[20*q +: 20] = value[20*q +: 20];
+  endfunction
+
+  function automatic logic [175:0] b6_quarter(input logic [175:0] value, input int q);
+    b6_quarter = '0;
+    b6_quarter[44*q +: 44] = value[44*q +: 44];
+  endfunction
+
+  logic [1:0][3:0][8:0] ep_part_3, b4_part_3, b6_part_3;
+  logic [127:0]         source_3, address_3;
+  logic [23:0]          vni_3;
+  logic [47:0]          mac_3;
+  logic [9:0]           tenant_3;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++)
+      for (int q = 0; q < 4; q++) begin
+        ep_part_3[b][q] <= ep_fold(1'(b), ep_quarter(ep_mixed_2, q));
+        b4_part_3[b][q] <= b4_fold(1'(b), b4_quarter(b4_mixed_2, q));
+        b6_part_3[b][q] <= b6_fold(1'(b), b6_quarter(b6_mixed_2, q));
+      end
+    source_3  <= source_2;
+    vni_3     <= vni_2;
+    mac_3     <= mac_2;
+    address_3 <= address_2;
+    tenant_3  <= tenant_2;
+  end
+
+  // ==========================================================================
+  // Stage 4, endpoint address and key terms
+  // ==========================================================================
+  logic [1:0][8:0] ep_row_4;
+  logic [1:0][8:0] b4_term [4:9];
+  logic [1:0][8:0] b6_term [4:9];
+  logic [151:0]    ep_key_4;
+  logic [127:0]    address_4 [4:9];
+  logic [47:0]     mac_4     [4:9];
+  logic [9:0]      tenant_4  [4:9];
+  logic            ep_read_4, ep_write_4, ep_stash_4, ep_clear_4;
+
+  logic stage3_engine_ep;
+  assign stage3_engine_ep = stage_valid[3] && stage_engine[3] && job_table == TABLE_ENDPOINT;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      ep_row_4[b]   <= ep_part_3[b][0] ^ ep_part_3[b][1] ^ ep_part_3[b][2] ^ ep_part_3[b][3];
+      b4_term[4][b] <= b4_part_3[b][0] ^ b4_part_3[b][1] ^ b4_part_3[b][2] ^ b4_part_3[b][3];
+      b6_term[4][b] <= b6_part_3[b][0] ^ b6_part_3[b][1] ^ b6_part_3[b][2] ^ b6_part_3[b][3];
+      if (stage_engine[3] && job_kind == JOB_DIRECT)
+        ep_row_4[b] <= job_row;
+    end
+    ep_key_4     <= {vni_3, source_3};
+    address_4[4] <= address_3;
+    mac_4[4]     <= mac_3;
+    tenant_4[4]  <= tenant_3;
+
+    ep_read_4  <= stage_valid[3] && (!stage_engine[3] || (stage3_engine_ep && job_probe));
+    ep_write_4 <= stage3_engine_ep && job_kind == JOB_WRITE;
+    ep_stash_4 <= stage3_engine_ep && job_kind == JOB_STASH;
+    ep_clear_4 <= stage3_engine_ep && job_kind == JOB_CLEAR_ROW;
+
+    for (int s = 5; s <= 9; s++) begin
+      b4_term[s]   <= b4_term[s-1];
+      b6_term[s]   <= b6_term[s-1];
+      address_4[s] <= address_4[s-1];
+      mac_4[s]     <= mac_4[s-1];
+      tenant_4[s]  <= tenant_4[s-1];
+    end
+  end
+
+  // ==========================================================================
+  // Stage control pipeline
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      stage_valid[LAST:2] <= '0;
+    else
+      stage_valid[LAST:2] <= stage_valid[LAST-1:1];
+    stage_engine[LAST:2] <= stage_engine[LAST-1:1];
+    for (int s = 2; s <= LAST; s++) begin
+      stage_port[s] <= stage_port[s-1];
+      stage_kind[s] <= stage_kind[s-1];
+    end
+  end
+
+  // ==========================================================================
+  // Endpoint table, read at stage 4, results at stage 9
+  // ==========================================================================
+  logic [1:0][1:0]  ep_valid, ep_match, ep_parity;
+  logic [3:0]       ep_stash_match, ep_stash_valid;
+  logic             ep_hit;
+  logic [21:0]      ep_payload;
+  logic [1:0]       ep_bank_parity;
+  logic [1:0][8:0]  ep_rows;
+  logic [179:0]     ep_extract;
+  logic [4:0]       ep_extract_bad;
+
+  lookup_table #(
+    .SLOTS (EP_SLOTS), .WORDS (EP_WORDS), .WIDTH (EP_DATA_BITS),
+    .KEY_BITS (152), .PAY_BITS (22)
+  ) u_endpoint (
+    .clk             (clk),
+    .rst             (rst_q),
+    .sweep           (sweep),
+    .sweep_row       (sweep_row),
+    .read_enable     (ep_read_4),
+    .read_row        (ep_row_4),
+    .key             (ep_key_4),
+    .select_bank     (job_bank),
+    .select_slot     (job_slot),
+    .select_stash    (job_stash),
+    .write_slot      (ep_write_4),
+    .write_stash     (ep_stash_4),
+    .write_row_clear (ep_clear_4),
+    .write_bank      (job_bank),
+    .write_row       (job_row),
+    .write_index     (job_slot),
+    .write_data      (job_entry[EP_DATA_BITS-1:0]),
+    .write_flip      (job_flip[EP_WORDS-1:0]),
+    .slot_valid      (ep_valid),
+    .slot_match      (ep_match),
+    .slot_parity     (ep_parity),
+    .stash_match     (ep_stash_match),
+    .hit             (ep_hit),
+    .payload         (ep_payload),
+    .bank_parity     (ep_bank_parity),
+    .rows            (ep_rows),
+    .extract         (ep_extract),
+    .extract_bad     (ep_extract_bad),
+    .stash_valid     (ep_stash_valid)
+  );
+
+  // ==========================================================================
+  // Stage 9, binding address
+  // ==========================================================================
+  // The tenant fold and one XOR are all that lie between the endpoint result
+  // and the registered binding address.
+  logic [9:0]       lookup_tenant;
+  logic [1:0][8:0]  b4_row_10, b6_row_10;
+  logic [89:0]      b4_key_10;
+  logic [185:0]     b6_key_10;
+  logic             b4_read_10, b4_write_10, b4_stash_10, b4_clear_10;
+  logic             b6_read_10, b6_write_10, b6_stash_10, b6_clear_10;
+  logic             stage9_engine, stage9_direct;
+
+  assign lookup_tenant = stage_engine[9] ? tenant_4[9] : ep_payload[9:0];
+  assign stage9_engine = stage_valid[9] && stage_engine[9];
+  assign stage9_direct = stage_engine[9] && job_kind == JOB_DIRECT;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      b4_row_10[b] <= stage9_direct ? job_row : b4_term[9][b] ^ b4_tenant_fold(1'(b), lookup_tenant);
+      b6_row_10[b] <= stage9_direct ? job_row : b6_term[9][b] ^ b6_tenant_fold(1'(b), lookup_tenant);
+    end
+    b4_key_10 <= {lookup_tenant, address_4[9][31:0], mac_4[9]};
+    b6_key_10 <= {lookup_tenant, address_4[9], mac_4[9]};
+
+    b4_read_10  <= stage_valid[9] && stage_kind[9] == LOOKUP_BIND4 && (!stage_engine[9] || job_probe);
+    b6_read_10  <= stage_valid[9] && stage_kind[9] == LOOKUP_BIND6 && (!stage_engine[9] || job_probe);
+    b4_write_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND4 && job_kind == JOB_WRITE;
+    b4_stash_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND4 && job_kind == JOB_STASH;
+    b4_clear_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND4 && job_kind == JOB_CLEAR_ROW;
+    b6_write_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND6 && job_kind == JOB_WRITE;
+    b6_stash_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND6 && job_kind == JOB_STASH;
+    b6_clear_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND6 && job_kind == JOB_CLEAR_ROW;
+  end
+
+  // endpoint result, carried to the response
+  logic [21:0]     ep_payload_r [10:LAST];
+  logic            ep_hit_r     [10:LAST];
+  logic [1:0]      ep_bank_r    [10:LAST];
+  logic [1:0][8:0] ep_rows_r    [10:LAST];
+
+  always_ff @(posedge clk) begin
+    ep_payload_r[10] <= ep_payload;
+    ep_hit_r[10]     <= ep_hit;
+    ep_bank_r[10]    <= ep_bank_parity;
+    ep_rows_r[10]    <= ep_rows;
+    for (int s = 11; s <= LAST; s++) begin
+      ep_payload_r[s] <= ep_payload_r[s-1];
+      ep_hit_r[s]     <= ep_hit_r[s-1];
+      ep_bank_r[s]    <= ep_bank_r[s-1];
+      ep_rows_r[s]    <= ep_rows_r[s-1];
+    end
+  end
+
+  // ==========================================================================
+  // Binding tables, read at stage 10, results at stage 15
+  // ==========================================================================
+  logic [1:0][9:0]  b4_valid, b4_match, b4_parity;
+  logic [1:0][1:0]  b6_valid, b6_match, b6_parity;
+  logic [3:0]       b4_stash_match, b4_stash_valid, b6_stash_match, b6_stash_valid;
+  logic             b4_hit, b6_hit;
+  logic [9:0]       b4_payload, b6_payload;
+  logic [1:0]       b4_bank_parity, b6_bank_parity;
+  logic [1:0][8:0]  b4_rows, b6_rows;
+  logic [107:0]     b4_extract;
+  logic [215:0]     b6_extract;
+  logic [2:0]       b4_extract_bad;
+  logic [5:0]       b6_extract_bad;
+
+  lookup_table #(
+    .SLOTS (B4_SLOTS), .WORDS (B4_WORDS), .WIDTH (B4_DATA_BITS),
+    .KEY_BITS (90), .PAY_BITS (10)
+  ) u_bind4 (
+    .clk             (clk),
+    .rst             (rst_q),
+    .sweep           (sweep),
+    .sweep_row       (sweep_row),
+    .read_enable     (b4_read_10),
+    .read_row        (b4_row_10),
+    .key             (b4_key_10),
+    .select_bank     (job_bank),
+    .select_slot     (job_slot),
+    .select_stash    (job_stash),
+    .write_slot      (b4_write_10),
+    .write_stash     (b4_stash_10),
+    .write_row_clear (b4_clear_10),
+    .write_bank      (job_bank),
+    .write_row       (job_row),
+    .write_index     (job_slot),
+    .write_data      (job_entry[B4_DATA_BITS-1:0]),
+    .write_flip      (job_flip[B4_WORDS-1:0]),
+    .slot_valid      (b4_valid),
+    .slot_match      (b4_match),
+    .slot_parity     (b4_parity),
+    .stash_match     (b4_stash_match),
+    .hit             (b4_hit),
+    .payload         (b4_payload),
+    .bank_parity     (b4_bank_parity),
+    .rows            (b4_rows),
+    .extract         (b4_extract),
+    .extract_bad     (b4_extract_bad),
+    .stash_valid     (b4_stash_valid)
+  );
+
+  lookup_table #(
+    .SLOTS (B6_SLOTS), .WORDS (B6_WORDS), .WIDTH (B6_DATA_BITS),
+    .KEY_BITS (186), .PAY_BITS (10)
+  ) u_bind6 (
+    .clk             (clk),
+    .rst             (rst_q),
+    .sweep           (sweep),
+    .sweep_row       (sweep_row),
+    .read_enable     (b6_read_10),
+    .read_row        (b6_row_10),
+    .key             (b6_key_10),
+    .select_bank     (job_bank),
+    .select_slot     (job_slot),
+    .select_stash    (job_stash),
+    .write_slot      (b6_write_10),
+    .write_stash     (b6_stash_10),
+    .write_row_clear (b6_clear_10),
+    .write_bank      (job_bank),
+    .write_row       (job_row),
+    .write_index     (job_slot),
+    .write_data      (job_entry[B6_DATA_BITS-1:0]),
+    .write_flip      (job_flip[B6_WORDS-1:0]),
+    .slot_valid      (b6_valid),
+    .slot_match      (b6_match),
+    .slot_parity     (b6_parity),
+    .stash_match     (b6_stash_match),
+    .hit             (b6_hit),
+    .payload         (b6_payload),
+    .bank_parity     (b6_bank_parity),
+    .rows            (b6_rows),
+    .extract         (b6_extract),
+    .extract_bad     (b6_extract_bad),
+    .stash_valid     (b6_stash_valid)
+  );
+
+  // ==========================================================================
+  // Engine probe capture
+  // ==========================================================================
+  // An endpoint job ends at stage 9 and a binding job at stage 15. Only one
+  // engine job is in flight, and the tail of an endpoint job that has ended
+  // does nothing in the later stages.
+  logic ep_done, bind_done;
+
+  assign ep_done   = stage_valid[9] && stage_engine[9] && stage_kind[9] == LOOKUP_ENDPOINT_ONLY;
+  assign bind_done = stage_valid[LAST] && stage_engine[LAST] &&
+                     stage_kind[LAST] != LOOKUP_ENDPOINT_ONLY;
+  assign job_done  = ep_done || bind_done;
+
+  always_ff @(posedge clk) begin
+    if (ep_done) begin
+      probe_valid       <= {8'b0, ep_valid[1], 8'b0, ep_valid[0]};
+      probe_match       <= {8'b0, ep_match[1], 8'b0, ep_match[0]};
+      probe_parity      <= {8'b0, ep_parity[1], 8'b0, ep_parity[0]};
+      probe_stash_match <= ep_stash_match;
+      probe_rows        <= ep_rows;
+      probe_extract     <= 216'(ep_extract);
+      probe_extract_bad <= 6'(ep_extract_bad);
+    end else if (bind_done && stage_kind[LAST] == LOOKUP_BIND4) begin
+      probe_valid       <= b4_valid;
+      probe_match       <= b4_match;
+      probe_parity      <= b4_parity;
+      probe_stash_match <= b4_stash_match;
+      probe_rows        <= b4_rows;
+      probe_extract     <= 216'(b4_extract);
+      probe_extract_bad <= 6'(b4_extract_bad);
+    end else if (bind_done) begin
+      probe_valid       <= {8'b0, b6_valid[1], 8'b0, b6_valid[0]};
+      probe_match       <= {8'b0, b6_match[1], 8'b0, b6_match[0]};
+      probe_parity      <= {8'b0, b6_parity[1], 8'b0, b6_parity[0]};
+      probe_stash_match <= b6_stash_match;
+      probe_rows        <= b6_rows;
+      probe_extract     <= b6_extract;
+      probe_extract_bad <= b6_extract_bad;
+    end
+  end
+
+  assign stash_valid = job_table == TABLE_ENDPOINT ? ep_stash_valid :
+                       job_table == TABLE_BIND4    ? b4_stash_valid : b6_stash_valid;
+
+  // The engine report leaves at stage 15 for every table, where no lookup
+  // can meet it, so its fields are taken at stage 9 while the job is current.
+  logic           report_r      [10:LAST];
+  parity_report_t report_data_r [10:LAST];
+
+  always_ff @(posedge clk) begin
+    report_r[10]      <= stage_engine[9] && job_report;
+    report_data_r[10] <= '{table_id: table_t'(job_table), bank: job_bank, row: job_row,
+                          source: job_report_source};
+    for (int s = 11; s <= LAST; s++) begin
+      report_r[s]      <= report_r[s-1];
+      report_data_r[s] <= report_data_r[s-1];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 15, response and parity report
+  // ==========================================================================
+  logic       lookup_done;
+  logic       endpoint_bad, endpoint_found, bind_bad, bind_found;
+  logic [9:0] bind_endpoint;
+  logic       bind_bank;
+  logic [1:0][8:0] bind_rows;
+  table_t     bind_table;
+
+  assign lookup_done    = stage_valid[LAST] && !stage_engine[LAST];
+  assign endpoint_bad   = |ep_bank_r[LAST];
+  assign endpoint_found = ep_hit_r[LAST];
+  assign bind_table     = stage_kind[LAST] == LOOKUP_BIND6 ? TABLE_BIND6 : TABLE_BIND4;
+  assign bind_bad       = stage_kind[LAST] == LOOKUP_BIND6 ? |b6_bank_parity : |b4_bank_parity;
+  assign bind_found     = stage_kind[LAST] == LOOKUP_BIND6 ? b6_hit : b4_hit;
+  assign bind_endpoint  = stage_kind[LAST] == LOOKUP_BIND6 ? b6_payload : b4_payload;
+  assign bind_bank      = stage_kind[LAST] == LOOKUP_BIND6 ? b6_bank_parity[0] : b4_bank_parity[0];
+  assign bind_rows      = stage_kind[LAST] == LOOKUP_BIND6 ? b6_rows : b4_rows;
+
+  always_ff @(posedge clk) begin
+    response_valid <= '0;
+    parity_valid   <= 1'b0;
+
+    if (lookup_done) begin
+      response_valid[stage_port[LAST]] <= 1'b1;
+      response.tenant_valid <= 1'b0;
+      response.tenant       <= '0;
+      response.endpoint     <= '0;
+      response.host_port    <= '0;
+      if (endpoint_bad) begin
+        response.reason <= REASON_PARITY;
+      end else if (!endpoint_found) begin
+        response.reason <= REASON_ENDPOINT_MISS;
+      end else begin
+        response.tenant_valid <= 1'b1;
+        response.tenant       <= ep_payload_r[LAST][9:0];
+        response.endpoint     <= ep_payload_r[LAST][19:10];
+        response.host_port    <= ep_payload_r[LAST][21:20];
+        if (stage_kind[LAST] == LOOKUP_ENDPOINT_ONLY)
+          response.reason <= REASON_PASS;
+        else if (bind_bad)
+          response.reason <= REASON_PARITY;
+        else if (!bind_found)
+          response.reason <= REASON_BINDING_MISS;
+        else if (bind_endpoint != ep_payload_r[LAST][19:10])
+          response.reason <= REASON_ENDPOINT_MISMATCH;
+        else
+          response.reason <= REASON_PASS;
+      end
+    end
+
+    // one report per lookup, endpoint bank 0, bank 1, then the binding banks
+    parity_report.source <= 2'd0;
+    if (lookup_done && endpoint_bad) begin
+      parity_valid            <= 1'b1;
+      parity_report.table_id  <= TABLE_ENDPOINT;
+      parity_report.bank      <= !ep_bank_r[LAST][0];
+      parity_report.row       <= ep_bank_r[LAST][0] ? ep_rows_r[LAST][0] : ep_rows_r[LAST][1];
+    end else if (lookup_done && endpoint_found && stage_kind[LAST] != LOOKUP_ENDPOINT_ONLY
+                 && bind_bad) begin
+      parity_valid            <= 1'b1;
+      parity_report.table_id  <= bind_table;
+      parity_report.bank      <= !bind_bank;
+      parity_report.row       <= bind_bank ? bind_rows[0] : bind_rows[1];
+    end else if (stage_valid[LAST] && stage_engine[LAST] && report_r[LAST]) begin
+      parity_valid            <= 1'b1;
+      parity_report           <= report_data_r[LAST];
+    end
+
+    if (rst_q) begin
+      response_valid <= '0;
+      parity_valid   <= 1'b0;
+    end
+  end
+
+endmodule
