@@ -26,8 +26,8 @@ pins:
 	$(PYTHON) tests/pins/check_pin_plan.py
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP --timing \
-	  --top-module vtep_top $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME --timing \
+	  --top-module vtep_top flow/lint.vlt $(RTL)
 
 model-test:
 	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model

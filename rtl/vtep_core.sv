@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // vtep_core.sv : core clock domain units and their wiring
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module vtep_core
   import vtep_pkg::*;
 #(

@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // reset_sync.sv : asynchronous assert, synchronous release
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module reset_sync (
   input  logic clk,
   input  logic rst_async,

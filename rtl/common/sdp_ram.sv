@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // sdp_ram.sv : simple dual-port block RAM, registered read
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module sdp_ram #(
   parameter int WIDTH = 36,
   parameter int DEPTH = 512,

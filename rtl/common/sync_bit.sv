@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // sync_bit.sv : two-register level synchronizer
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module sync_bit #(
   parameter bit RESET_VALUE = 1'b0
 ) (

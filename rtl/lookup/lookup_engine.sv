@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // lookup_engine.sv : table command engine, stash and scrub
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module lookup_engine
   import vtep_pkg::*;
 #(

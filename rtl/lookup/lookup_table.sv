@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // lookup_table.sv : two-bank cuckoo table with stash and parity
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module lookup_table #(
   parameter int SLOTS    = 2,
   parameter int WORDS    = 5,

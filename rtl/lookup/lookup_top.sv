@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // lookup_top.sv : chained endpoint and binding lookup pipeline
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module lookup_top
   import vtep_pkg::*;
   import vtep_hash_pkg::*;

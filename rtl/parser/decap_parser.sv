@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // decap_parser.sv : tunnel decapsulation parser and realigner
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module decap_parser
   import vtep_pkg::*;
 #(

@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // qspi_slave.sv : QSPI framing and toggle handshake to core
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module qspi_slave (
   input  logic        sck,
   input  logic        cs_n,

@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // registers.sv : register map, soft reset, interrupts and timestamp
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module registers
   import vtep_pkg::*;
 (
