@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // host_queue_port.sv : one host queue, ring buffer and cut-through reader
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module host_queue_port
   import vtep_pkg::*;
 #(

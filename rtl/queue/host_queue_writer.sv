@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // host_queue_writer.sv : parser stream packing into host queue rows
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module host_queue_writer
   import vtep_pkg::*;
 #(

@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // host_queues.sv : four host output queues with shared admission
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module host_queues
   import vtep_pkg::*;
 (

@@ -1,6 +1,7 @@
 // ----------------------------------------------------------------------------
 // return_path.sv : host receive to network transmit frame forwarder
 // ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
 module return_path
   import vtep_pkg::*;
 (
