@@ -8,8 +8,8 @@ JOBS     ?= $(shell nproc)
 RTL_PKGS := rtl/vtep_pkg.sv rtl/generated/vtep_hash_pkg.sv
 RTL      := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(shell find rtl -name '*.sv')))
 
-.PHONY: all test generated pins lint model-test unit tb tb-test synth pack \
-        model full ooc clean
+.PHONY: all test generated pins lint model-test unit tb tb-test mutation synth \
+        pack model full ooc clean
 
 all: test
 
@@ -40,6 +40,9 @@ tb:
 
 tb-test:
 	$(MAKE) -C tb test -j$(JOBS) BUILD=$(abspath $(BUILD))/tb
+
+mutation:
+	$(PYTHON) scripts/mutation.py run --build $(BUILD)/mutation
 
 # ============================================================================
 # Implementation

@@ -43,7 +43,7 @@ CONSTRAINT_OPERATORS = [
     ("frequency",  r"125\.0 MHZ",         "62.5 MHZ"),
     ("iostandard", r"IO_TYPE=LVCMOS25",   "IO_TYPE=LVCMOS33"),
 ]
-RTL_CHECK = "make lint unit tb-test"
+RTL_CHECK = "make lint unit"
 CONSTRAINT_CHECK = "make pins"
 
 
@@ -70,6 +70,9 @@ def candidates(path, operators, regex):
                 continue
             for name, original, replacement in operators:
                 hit = re.search(original, text) if regex else (original in text)
+                # a nonblocking assignment is not a comparison
+                if hit and original in (" <= ", " < ") and re.match(r"^[\w.\[\]:' +-]+ <= ", text):
+                    hit = False
                 if hit:
                     out.append((text, name, original, replacement))
                     break

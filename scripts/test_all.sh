@@ -37,6 +37,7 @@ stage lint       make --no-print-directory lint
 stage model-test make --no-print-directory model-test BUILD="$build" PYTHON="$python"
 stage unit       make --no-print-directory unit       BUILD="$build" PYTHON="$python"
 stage tb-test    make --no-print-directory tb-test    BUILD="$build" PYTHON="$python"
+stage mutation   make --no-print-directory mutation   BUILD="$build" PYTHON="$python"
 wait $implementation
 
 # summary
