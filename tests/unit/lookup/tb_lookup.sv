@@ -412,6 +412,13 @@ module tb_lookup;
     endpoint_map.delete(ep_one[151:0]);
     insert_endpoint(ep_two);
 
+    // an INSERT clears a corrupted slot of its bucket and then uses it
+    location = result[1][15:0];
+    run(OP_INJECT, TABLE_ENDPOINT, 224'({16'd2, location}));
+    insert_endpoint(ep_two);
+    check(status() == RESULT_OK && result[1][15:0] == location,
+          "insert clears a corrupted slot and takes it");
+
     run(OP_READ_SLOT, TABLE_BIND4, 224'({16'd0, 1'b1, 15'd10}));
     check(status() == RESULT_BAD_COMMAND, "slot out of range");
     run(OP_INJECT, TABLE_BIND4, 224'({16'd3, 16'd0}));
