@@ -813,6 +813,24 @@ def scenario_parity():
     s.cmd("read_slot", "bind4", location(8, row, 0))
     s.sync()
     send_all("after the insert")
+
+    s.comment("error in an empty slot, an INSERT refills it, the late repair leaves it")
+    target = world.workloads[0]
+    taken = {bucket("bind4", 0, bind4_value(w.tenant, w.mac, w.address4, 0)) for w in world.workloads}
+    taken.add(row)
+    while True:
+        mac, address = 0x02F300000000 | rng.getrandbits(32), 0x0AF30000 | rng.getrandbits(16)
+        refill = bind4_value(target.tenant, mac, address, target.endpoint.ident)
+        if bucket("bind4", 0, refill) not in taken:
+            break
+    spare = location(0, bucket("bind4", 0, refill), 0)
+    s.cmd("inject", "bind4", spare | 1 << 16)
+    s.cmd("insert", "bind4", refill)
+    s.cmd("clear_slot", "bind4", spare)
+    s.cmd("find", "bind4", refill)
+    s.sync()
+    s.net(1, world.frame(target, inner_ipv4(mac, address)), "PASS")
+    s.sync()
     return s
 
 
