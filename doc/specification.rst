@@ -391,14 +391,19 @@ Step                                                     ns
 =======================================================  ======
 inner bytes 0 to 37 arrive                               304
 receive MAC, word packing and FIFO crossing              90
-parser and arbitration                                   60
-lookup pipeline                                          160
-admission, queue write and cut-through start             60
-transmit FIFO crossing and start                         60
+parser, key to request, and arbitration                  60
+lookup pipeline, 16 cycles                               160
+admission (4 cycles) and queue write to first word       130
+transmit FIFO crossing and start threshold               100
 preamble and SFD                                         64
 output cells                                             10
-total, against the required 1,500                        808
+total, against the required 1,500                        918
 =======================================================  ======
+
+The testbench measured 979 ns for Geneve over IPv6 with 252 option bytes and
+981 ns for VXLAN over IPv4, from the receive clock edge of the first inner
+byte to the transmit clock edge of the first byte after the SFD (testbench
+test ``latency``, run on commit b3450b1).
 
 8.3 Host queue bandwidth and bursts
 -----------------------------------
@@ -429,8 +434,11 @@ command FIFO         64       one INSERT, up to about 10 µs                    
 ---------------
 
 An INSERT reads at most 2 + 2S + 2S\ :sup:`2` buckets for S slots a bucket,
-222 for the IPv4 table, each in a few cycles, so the worst insert takes
-about 1,000 cycles or 10 µs even when lookups take 4% of the read cycles.
+222 for the IPv4 table. Each read is a job of about 13 cycles through the
+lookup pipeline, and the worst insert seen in the lookup smoke test, a full
+search ending in ``FULL`` with lookups from four requesters in every cycle,
+took 5,161 cycles (51.6 µs), or 19,000 inserts a second. Dense tables fill
+with a worst insert of 95 cycles.
 Over QSPI at 50 MHz an insert is 70 clocks to write and about 36 to read its
 result and pop it, 2.1 µs. Both are far above the required 10,000 inserts a
 second under line-rate traffic.

@@ -36,7 +36,7 @@ while read -r unit mhz top; do
       write_json $dir/$unit.json
     " > /dev/null 2>&1 || status=$?
     if [ $status = 0 ]; then
-      nextpnr-ecp5 --85k --speed 7 --package CABGA554 --out-of-context \
+      timeout "${OOC_TIMEOUT:-2400}" nextpnr-ecp5 --85k --speed 7 --package CABGA554 --out-of-context \
         --json "$dir/$unit.json" --freq "$mhz" --placer static \
         --report "$dir/report.json" --log "$dir/nextpnr.log" -q \
         > /dev/null 2>&1 || status=$?
