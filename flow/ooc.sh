@@ -22,6 +22,11 @@ registers         133          registers
 qspi_slave        133          qspi_slave
 "
 
+# OOC_ONLY names a subset of the units, separated by spaces
+if [ -n "${OOC_ONLY:-}" ]; then
+  units=$(echo "$units" | grep -E "^($(echo "$OOC_ONLY" | tr ' ' '|')) ")
+fi
+
 echo "$units" | {
 while read -r unit mhz top; do
   [ -n "$unit" ] || continue
@@ -30,7 +35,7 @@ while read -r unit mhz top; do
     mkdir -p "$dir"
     status=0
     yosys -q -l "$dir/synth.log" -p "
-      read_slang -D SYNTHESIS $* --top $top
+      read_slang -D SYNTHESIS -D OUT_OF_CONTEXT $* --top $top
       synth_ecp5 -top $top
       tee -q -o $dir/stat.txt stat
       write_json $dir/$unit.json
