@@ -9,7 +9,7 @@ RTL_PKGS := rtl/vtep_pkg.sv rtl/generated/vtep_hash_pkg.sv
 RTL      := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(shell find rtl -name '*.sv')))
 
 .PHONY: all test generated pins lint model-test unit tb tb-test mutation synth \
-        pack model full ooc clean
+        pack model full ooc netlist clean
 
 all: test
 
@@ -63,6 +63,11 @@ full: synth
 
 ooc:
 	sh flow/ooc.sh $(BUILD)/ooc $(RTL)
+
+# gate-level four-state run and smoke test on a netlist of their own
+netlist:
+	$(MAKE) -C tests/netlist fourstate BUILD=$(abspath $(BUILD))/netlist
+	$(MAKE) -C tests/netlist smoke BUILD=$(abspath $(BUILD))/netlist
 
 # ============================================================================
 # Model checking, outside CI
