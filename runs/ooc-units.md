@@ -1,0 +1,44 @@
+# Units Alone, Out of Context
+
+Each unit was synthesized alone and placed and routed out of context with
+`make ooc` (nextpnr-ecp5 0.11.1, `--placer static`, default seed), on the
+RTL of commit ecd83e9. The target is a third above the unit's clock: 133 MHz
+for the core clock and 166 MHz for the port clocks (the port unit runs all
+three of its clocks at 166 MHz). The lookup row comes from the lookup's own
+out-of-context runs on the RTL of commit cdcfb8f, which did not finish
+routing.
+
+| Unit | Logic cells | FF | EBR | Fmax MHz | Target | Worst path |
+|---|---|---|---|---|---|---|
+| rgmii_port | 1,143 | 845 | 2 | rx 167.7, tx 166.8, core 164.1 | 166 | tx FIFO EBR to read register (5.99 ns) |
+| decap_parser | 2,768 | 1,165 | 0 | 128.4 | 133 | `remaining_near` to capture register (7.79 ns) |
+| lookup_top | about 20,000 | 14,671 | 106 | 72.8 placed, not routed | 133 | engine start decode into the job slot multiplexers |
+| host_queues (four) | 6,402 | 3,456 | 24 | 118.7 | 133 | descriptor LUT-RAM through a 16:1 multiplexer to `snap_limit` (8.43 ns) |
+| return_path | - | - | 2 | 156.9 | 133 | EBR output to the prefetch register |
+| stats | 3,835 | 1,566 | 16 | 144.5 | 133 | `log_count` to `log_full` (6.92 ns) |
+| registers | - | - | 0 | 179.8 | 133 | |
+| qspi_slave | - | - | 0 | core 439.0, sck 145.5 | 133 / 66 | |
+
+## Findings
+
+The port, the return path, the counters and the register bus meet their
+targets. The port's core side is timed at 166 MHz here, well above the
+133 MHz it needs. Its transmit path from the EBR output to the read register
+is 5.99 ns, of which 5.05 ns is the EBR's clock-to-output without its output
+register, which yosys never uses for DP16KD.
+
+The parser misses by 3.5% on this seed, where its own runs reached 135.8 MHz
+before the change that keeps bypass counts out of RX_ERROR drops. The host
+queues miss by 11% on the descriptor read, and registering that read one
+cycle earlier is the next change. The lookup is the unit that decides
+closure: its out-of-context runs place at an estimated 72.8 MHz and the
+router does not converge, with router1 leaving 87,000 arcs and router2
+stalling at 15,000 overused wires. Out of context, nextpnr routes the clock
+on general fabric, so part of that congestion may not occur in the full
+device, which the full-size runs decide.
+
+## Not checked
+
+Out-of-context runs do not time the unit's inputs and outputs, so paths
+between units are timed only in the full-size runs. One seed was run for
+each unit.
