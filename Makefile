@@ -8,7 +8,7 @@ JOBS     ?= $(shell nproc)
 RTL_PKGS := rtl/vtep_pkg.sv rtl/generated/vtep_hash_pkg.sv
 RTL      := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(shell find rtl -name '*.sv')))
 
-.PHONY: all test generated pins lint model-test unit tb tb-test mutation synth \
+.PHONY: all test generated docs pins lint model-test unit tb tb-test mutation synth \
         pack model full ooc netlist clean
 
 all: test
@@ -21,6 +21,9 @@ test:
 
 generated:
 	$(PYTHON) scripts/check_generated.py
+
+docs:
+	$(PYTHON) scripts/check_docs.py
 
 pins:
 	$(PYTHON) tests/pins/check_pin_plan.py

@@ -37,24 +37,24 @@ generated together with the constraint file and frozen.
 
 The top-level ports are listed in the following table.
 
-=================  ====  ======  =================================================
-Port               Dir   Width   Function
-=================  ====  ======  =================================================
-osc_clk            in    1       25 MHz reference for the PLL
-reset_n            in    1       global reset, active low, asynchronous
-irq_n              out   1       interrupt to the controller, active low
-qspi_sck           in    1       QSPI clock, up to 50 MHz
-qspi_cs_n          in    1       QSPI chip select, active low
-qspi_io            inout 4       QSPI data
-net_rxc            in    4       receive clock of network port *n*
-net_rx_ctl         in    4       RX_CTL of network port *n*
-net_rxd            in    16      RXD of network port *n* in bits [4n+3:4n]
-net_txc            out   4       forwarded transmit clock
-net_tx_ctl         out   4       TX_CTL
-net_txd            out   16      TXD, bits [4n+3:4n]
-net_phy_rst_n      out   4       PHY reset, low while the engine is in global reset
-host_*             -     -       the same eleven signals for host port *n*
-=================  ====  ======  =================================================
+=================  =====  ======  =================================================
+Port               Dir    Width   Function
+=================  =====  ======  =================================================
+osc_clk            in     1       25 MHz reference for the PLL
+reset_n            in     1       global reset, active low, asynchronous
+irq_n              out    1       interrupt to the controller, active low
+qspi_sck           in     1       QSPI clock, up to 50 MHz
+qspi_cs_n          in     1       QSPI chip select, active low
+qspi_io            inout  4       QSPI data
+net_rxc            in     4       receive clock of network port *n*
+net_rx_ctl         in     4       RX_CTL of network port *n*
+net_rxd            in     16      RXD of network port *n* in bits [4n+3:4n]
+net_txc            out    4       forwarded transmit clock
+net_tx_ctl         out    4       TX_CTL
+net_txd            out    16      TXD, bits [4n+3:4n]
+net_phy_rst_n      out    4       PHY reset, low while the engine is in global reset
+host_*             -      -       the same eleven signals for host port *n*
+=================  =====  ======  =================================================
 
 3 RGMII
 =======
@@ -192,13 +192,13 @@ and 13 selects the binding table and the source address, as shown in the
 following table. Inner bytes that lie beyond *E* but inside the frame are
 still read for the key, because the frame then fails the length check.
 
-=======  ==========  ==============  ================  ===================
-Type     EtherType   Minimum *L*     Source address    Binding table
-=======  ==========  ==============  ================  ===================
+=======  ==========  ==============  =================  ===================
+Type     EtherType   Minimum *L*     Source address     Binding table
+=======  ==========  ==============  =================  ===================
 IPv4     0x0800      34              inner bytes 26-29  IPv4
 IPv6     0x86DD      54              inner bytes 22-37  IPv6
 ARP      0x0806      42              inner bytes 28-31  IPv4
-=======  ==========  ==============  ================  ===================
+=======  ==========  ==============  =================  ===================
 
 The inner source MAC is inner bytes 6 to 11. An ARP frame must also have
 hardware type 1, protocol type 0x0800, lengths 6 and 4 (inner bytes 14 to
@@ -620,18 +620,18 @@ The read data is launched on the falling edge of qspi_sck. The figures
 below, marked *assumed*, are the controller's and the board's and must be
 confirmed on the board.
 
-==========================================  ========  ===================
-Item                                        Value     Source
-==========================================  ========  ===================
-qspi_sck period at 50 MHz                   20 ns
-half period at 45/55 duty                   9 ns
-output delay, sck pin to io pin             6.1 ns    assumed
-board trace, both ways                      1.0 ns    assumed
-controller setup                            2.0 ns    assumed
-margin when sampled on the next rising edge −0.1 ns
-margin when sampled half a cycle later      +9.9 ns   controller assumed
-margin at 33 MHz, next rising edge          +5.9 ns
-==========================================  ========  ===================
+=============================================  ========  ====================
+Item                                           Value     Source
+=============================================  ========  ====================
+qspi_sck period at 50 MHz                      20 ns
+half period at 45/55 duty                      9 ns
+output delay, sck pin to io pin                6.1 ns    assumed
+board trace, both ways                         1.0 ns    assumed
+controller setup                               2.0 ns    assumed
+margin when sampled on the next rising edge    −0.1 ns
+margin when sampled half a cycle later         +9.9 ns   controller assumed
+margin at 33 MHz, next rising edge             +5.9 ns
+=============================================  ========  ====================
 
 At 50 MHz the controller must sample read data half a cycle late, on the
 falling edge after the rising edge, which is an assumed feature of the

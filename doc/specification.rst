@@ -68,19 +68,19 @@ The LFE5U-85F has 83,640 LUT4, 208 EBR of 18 Kbit, four PLLs and 259 user
 I/O in this package. The planned use of each unit is given in the following
 table. LUT figures are estimates, and the EBR figures are the design.
 
-====================================  =====  ===========  =======  ==========
-Unit                                  Count  LUT each     EBR      EBR total
-====================================  =====  ===========  =======  ==========
-RGMII MAC, FIFOs and counters         8      2,000        2        16
-Decapsulation parser and realigner    4      3,200        0        0
-Chained endpoint and binding lookup   1      5,500        104      104
-Table update engine with stash        1      2,500        2        2
-Host output queue                     4      1,800        6        24
-Return-path forwarder                 4      800          2        8
-Tenant counters and drop log          1      2,000        16       16
-Register bus and control              1      1,200        0        0
-Total                                        50,400 (60%)          170 (82%)
-====================================  =====  ===========  =======  ==========
+====================================  =====  ============  =======  ==========
+Unit                                  Count  LUT each      EBR      EBR total
+====================================  =====  ============  =======  ==========
+RGMII MAC, FIFOs and counters         8      2,000         2        16
+Decapsulation parser and realigner    4      3,200         0        0
+Chained endpoint and binding lookup   1      5,500         104      104
+Table update engine with stash        1      2,500         2        2
+Host output queue                     4      1,800         6        24
+Return-path forwarder                 4      800           2        8
+Tenant counters and drop log          1      2,000         16       16
+Register bus and control              1      1,200         0        0
+Total                                        50,400 (60%)           170 (82%)
+====================================  =====  ============  =======  ==========
 
 The customer's table gives the lookup 88 EBR and the device 154. That
 estimate contradicts the required capacities, which are the external figure

@@ -32,6 +32,7 @@ implementation=$!
 
 # checks and simulations
 stage generated  make --no-print-directory generated  PYTHON="$python"
+stage docs       make --no-print-directory docs       PYTHON="$python"
 stage pins       make --no-print-directory pins       PYTHON="$python"
 stage lint       make --no-print-directory lint
 stage model-test make --no-print-directory model-test BUILD="$build" PYTHON="$python"

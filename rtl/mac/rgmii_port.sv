@@ -36,6 +36,29 @@ module rgmii_port
   output port_events_t events
 );
 
+  // ==========================================================================
+  // Port-local resets
+  // ==========================================================================
+  // The shared resets cross the die to eight ports, so each port takes its
+  // own synchronized copies and drives its logic from them.
+  logic tx_rst_local;
+  logic core_rst_local;
+  logic tx_source_rst_q;
+
+  reset_sync u_tx_reset_local (
+    .clk        (tx_clk),
+    .rst_async  (tx_rst),
+    .rst        (tx_rst_local)
+  );
+
+  reset_sync u_core_reset_local (
+    .clk        (core_clk),
+    .rst_async  (core_rst),
+    .rst        (core_rst_local)
+  );
+
+  always_ff @(posedge core_clk) tx_source_rst_q <= tx_source_rst;
+
   localparam int START_WORDS   = 8;
   localparam int RX_DELAY_TAPS = 0;
 
@@ -113,7 +136,7 @@ module rgmii_port
     .rx_dv      (rx_dv),
     .rx_er      (rx_er),
     .core_clk   (core_clk),
-    .core_rst   (core_rst),
+    .core_rst         (core_rst_local),
     .flush      (flush),
     .port_up    (port_up),
     .link_down  (link_down)
@@ -148,7 +171,7 @@ module rgmii_port
     .event_overflow  (rx_event[5])
   );
 
-  assign rx_fifo_rst = core_rst || port_down;
+  assign rx_fifo_rst = core_rst_local || port_down;
 
   cdc_fifo #(
     .WIDTH  (36),
@@ -182,7 +205,7 @@ module rgmii_port
   logic [15:0] delivered;
   logic        abort_event;
 
-  always_ff @(posedge core_clk) core_reset <= core_rst;
+  always_ff @(posedge core_clk) core_reset <= core_rst_local;
 
   assign rx_valid      = abort_pending || (rx_fifo_valid && port_up);
   assign rx_fifo_ready = rx_ready && !abort_pending && port_up;
@@ -243,30 +266,30 @@ module rgmii_port
   stream_word_t tx_write_word;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst)
+    if (core_rst_local)
       tx_open <= 1'b0;
     else if (tx_write_valid && tx_write_ready)
       tx_open <= tx_write_word.kind != KIND_STATUS;
   end
 
-  assign tx_write_valid = tx_source_rst ? tx_open : tx_valid;
-  assign tx_write_word  = tx_source_rst ? '{kind: KIND_STATUS, last_bytes: 2'd0, data: 32'(1) << ST_ABORTED}
+  assign tx_write_valid = tx_source_rst_q ? tx_open : tx_valid;
+  assign tx_write_word  = tx_source_rst_q ? '{kind: KIND_STATUS, last_bytes: 2'd0, data: 32'(1) << ST_ABORTED}
                                         : tx_word;
-  assign tx_ready       = !tx_source_rst && tx_write_ready;
+  assign tx_ready       = !tx_source_rst_q && tx_write_ready;
 
   cdc_fifo #(
     .WIDTH  (36),
     .DEPTH  (512)
   ) u_tx_fifo (
     .write_clk    (core_clk),
-    .write_rst    (core_rst),
+    .write_rst    (core_rst_local),
     .write_valid  (tx_write_valid),
     .write_data   (tx_write_word),
     .write_mark   (tx_write_word.kind == KIND_STATUS),
     .write_ready  (tx_write_ready),
     .write_free   (),
     .read_clk     (tx_clk),
-    .read_rst     (tx_rst),
+    .read_rst     (tx_rst_local),
     .read_valid   (tx_head_valid),
     .read_data    (tx_head_word),
     .read_ready   (tx_head_ready),
@@ -280,7 +303,7 @@ module rgmii_port
     .START_WORDS  (START_WORDS)
   ) u_tx_mac (
     .clk          (tx_clk),
-    .rst          (tx_rst),
+    .rst          (tx_rst_local),
     .head_valid   (tx_head_valid),
     .head_word    (tx_head_word),
     .head_ready   (tx_head_ready),
@@ -319,8 +342,8 @@ module rgmii_port
     .q       (txc)
   );
 
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst)
+  always_ff @(posedge tx_clk or posedge tx_rst_local) begin
+    if (tx_rst_local)
       phy_rst_n <= 1'b0;
     else
       phy_rst_n <= 1'b1;
@@ -339,7 +362,7 @@ module rgmii_port
       .source_rst         (rx_global_rst),
       .source_pulse       (rx_event[i]),
       .destination_clk    (core_clk),
-      .destination_rst    (core_rst),
+      .destination_rst    (core_rst_local),
       .destination_pulse  (rx_event_core[i])
     );
   end
@@ -347,10 +370,10 @@ module rgmii_port
   for (genvar i = 0; i < 2; i++) begin : g_tx_event
     pulse_sync u_sync (
       .source_clk         (tx_clk),
-      .source_rst         (tx_rst),
+      .source_rst         (tx_rst_local),
       .source_pulse       (tx_event[i]),
       .destination_clk    (core_clk),
-      .destination_rst    (core_rst),
+      .destination_rst    (core_rst_local),
       .destination_pulse  (tx_event_core[i])
     );
   end
