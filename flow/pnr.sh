@@ -17,7 +17,7 @@ for seed in $seeds; do
     status=0
     nextpnr-ecp5 --85k --speed 7 --package CABGA554 \
       --json "$synth/vtep_top.json" --lpf constraints/vtep.lpf \
-      --placer static --seed "$seed" \
+      --placer static --router router2 --seed "$seed" \
       --report "$out/seed$seed/report.json" --detailed-timing-report \
       --write "$out/seed$seed/routed.json" \
       --textcfg "$out/seed$seed/vtep_top.config" \
