@@ -91,8 +91,7 @@ general fabric. Wide buses between units add to it: each parser sends a
 
 The tx_clk estimate of 75.5 MHz, for logic that reaches 166 MHz alone, came
 from the shared transmit reset, which fanned out from one register to all
-eight ports. Each port now synchronizes its own copy (commit after
-f2027bf, "Give each port its own reset synchronizers"). The core_clk
+eight ports. Each port now synchronizes its own copy (commit 8bad48e). The core_clk
 estimate has no path report, because nextpnr reports paths only after
 routing.
 
