@@ -224,10 +224,14 @@ word that follows the inner frame is bad before any new FCS could be sent.
 ------------------
 
 The three tables are given in the Interface, section 5, with their entry
-formats, parity and hashes. Each EBR is a 512 by 36 pseudo-dual-port RAM
-holding one word of one slot position of one bank, so a bucket is read whole
-in one cycle. The read port serves lookups and the update engine's reads,
-and the write port serves the update engine. Each table also has a
+formats, parity and hashes. Each EBR holds one 36-bit word of one slot
+position of one bank, stored as two 18-bit halves in a 1,024 by 18
+configuration with the EBR's output register on, so a bucket is read whole
+in two cycles and a slot is written in two. Port B serves lookups and the
+update engine's reads, port A the engine's writes, and a row clear writes
+zeros through port B in one cycle. Halving the data width halves the nets
+at every RAM, which the router needed: with 36-bit words read in one cycle
+the wiring along the EBR rows did not route. Each table also has a
 four-entry stash in registers, compared in parallel with the RAM.
 
 The binding index is the fold of the mixed MAC and address XOR the fold of
@@ -235,10 +239,10 @@ the tenant. The first term is computed while the endpoint read is in flight,
 so only the 10-input tenant fold and an XOR lie between the endpoint result
 and the registered binding RAM address.
 
-The pipeline takes one request per cycle from a round-robin arbiter over the
-four parsers. Both banks and the stash of a table are read in the same
-cycle, each slot is compared and its parity checked next to its RAM, and the
-results are then reduced.
+The pipeline takes one request every two cycles from a round-robin arbiter
+over the four parsers and the engine, and answers in 21 cycles. Both banks
+and the stash of a table are read together, each slot is compared and its
+parity checked next to its RAM, and the results are then reduced.
 
 6.4 Table Update Engine
 -----------------------
@@ -259,9 +263,11 @@ keep every lookup correct while entries move:
 5. The engine reads a bucket only after its own earlier writes to that table
    are complete.
 
-Lookups have priority on a table's read port. Each frame reads each table
-at most once, so at line rate lookups take at most 2 of every 26.8 cycles of
-a table and the engine keeps at least 92% of the read cycles. The engine
+The engine's reads and writes go down the lookup pipeline as jobs of the
+same arbiter, so a write is applied in the cycle its table is read and the
+ordering rules hold by construction. Each frame reads each table at most
+once, so at line rate lookups take at most 4 of every 26.8 cycles of a
+table and the engine keeps the rest. The engine
 checks parity on every word it reads and never copies a slot with
 a parity error, because copying would give a corrupted entry fresh parity
 and could admit a frame that was never bound. The scrub reads one row of
@@ -374,10 +380,10 @@ qspi_cs_n framing           qspi_cs_n          qspi_sck               asynchrono
 The smallest encapsulated frame is 114 bytes, or 134 bytes on the wire with
 preamble and gap, so a network port brings 0.933 million frames per second
 and four bring 3.73 million. At 100 MHz that leaves 26.8 core cycles per
-frame for the chained lookup. The pipeline accepts one request per cycle and
-each request reads each table's read port in at most one cycle, so lookups
-occupy at most 3.8% of any table's read cycles and the rest serve the
-engine.
+frame for the chained lookup. The pipeline accepts one request every two
+cycles, 13 in 26.8, against one needed, and each request reads each table
+once, so lookups occupy at most 7.5% of any table's read cycles and the rest
+serve the engine.
 
 8.2 First-byte latency
 ----------------------
@@ -392,18 +398,19 @@ Step                                                     ns
 inner bytes 0 to 37 arrive                               304
 receive MAC, word packing and FIFO crossing              90
 parser, key to request, and arbitration                  60
-lookup pipeline, 16 cycles                               160
+lookup pipeline, 21 cycles                               210
 admission (4 cycles) and queue write to first word       130
 transmit FIFO crossing and start threshold               100
 preamble and SFD                                         64
 output cells                                             10
-total, against the required 1,500                        918
+total, against the required 1,500                        968
 =======================================================  ======
 
-The testbench measured 979 ns for Geneve over IPv6 with 252 option bytes and
-981 ns for VXLAN over IPv4, from the receive clock edge of the first inner
+The testbench measured 1,050.5 ns for Geneve over IPv6 with 252 option bytes
+and 1,045.1 ns for VXLAN over IPv4, from the receive clock edge of the first inner
 byte to the transmit clock edge of the first byte after the SFD (testbench
-test ``latency``, run on commit b3450b1).
+test ``latency``, on the commit that brought the 21-cycle lookup). The 16-cycle
+lookup before it gave 979 and 981 ns.
 
 8.3 Host queue bandwidth and bursts
 -----------------------------------
@@ -437,7 +444,7 @@ An INSERT reads at most 2 + 2S + 2S\ :sup:`2` buckets for S slots a bucket,
 222 for the IPv4 table. Each read is a job of about 13 cycles through the
 lookup pipeline, and the worst insert seen in the lookup smoke test, a full
 search ending in ``FULL`` with lookups from four requesters in every cycle,
-took 5,161 cycles (51.6 µs), or 19,000 inserts a second. Dense tables fill
+took 6,392 cycles (64 µs), or 15,600 inserts a second. Dense tables fill
 with a worst insert of 95 cycles.
 Over QSPI at 50 MHz an insert is 70 clocks to write and about 36 to read its
 result and pop it, 2.1 µs. Both are far above the required 10,000 inserts a

@@ -294,8 +294,6 @@ module lookup_engine
   logic [9:0]      table_slots;
   logic [4:0]      pick0, pick1, pick_stash, free0, free1;
 
-  assign table_slots = slot_mask(job_table);
-
   // breadth-first queue: two roots, then the depth-1 buckets
   localparam int CHILDREN = 2 * B4_SLOTS;
 
@@ -315,7 +313,12 @@ module lookup_engine
   logic [3:0]      free_slot;
   logic [3:0]      last_slot;
 
-  assign last_slot = slots_of(job_table) - 4'd1;
+  // Table shape, registered. The engine sets its table at least two cycles
+  // before a state that reads these.
+  always_ff @(posedge clk) begin
+    table_slots <= slot_mask(job_table);
+    last_slot   <= slots_of(job_table) - 4'd1;
+  end
 
   // result record
   logic [3:0]      result_status;

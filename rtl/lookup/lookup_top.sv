@@ -61,6 +61,12 @@ module lookup_top
     end
   end
 
+  // The sweep writes only once the reset has released, because a table read
+  // can still be in flight in the first cycles of the reset.
+  logic sweep_write;
+
+  assign sweep_write = sweep && !rst_q;
+
   // ==========================================================================
   // Engine
   // ==========================================================================
@@ -142,7 +148,10 @@ module lookup_top
         first_of = 5'(1) << i;
   endfunction
 
-  assign candidates = ready ? {job_request, request_valid} : 5'b0;
+  // Every table read takes two cycles, so a grant is followed by a free cycle.
+  logic granted;
+
+  assign candidates = ready && !granted ? {job_request, request_valid} : 5'b0;
   assign masked     = candidates & after_last;
   assign grant      = masked != '0 ? first_of(masked) : first_of(candidates);
 
@@ -150,6 +159,7 @@ module lookup_top
   assign job_grant     = grant[4];
 
   always_ff @(posedge clk) begin
+    granted <= |grant && !rst_q;
     if (rst_q)
       after_last <= 5'b11111;
     else if (grant != '0)
@@ -159,7 +169,7 @@ module lookup_top
   // ==========================================================================
   // Stage 1, request
   // ==========================================================================
-  localparam int LAST = 15;
+  localparam int LAST = 19;
 
   logic [LAST:1]  stage_valid;
   logic [LAST:1]  stage_engine;
@@ -277,12 +287,7 @@ module lookup_top
   // Stage 4, endpoint address and key terms
   // ==========================================================================
   logic [1:0][8:0] ep_row_4;
-  logic [1:0][8:0] b4_term [4:9];
-  logic [1:0][8:0] b6_term [4:9];
   logic [151:0]    ep_key_4;
-  logic [127:0]    address_4 [4:9];
-  logic [47:0]     mac_4     [4:9];
-  logic [9:0]      tenant_4  [4:9];
   logic            ep_read_4, ep_write_4, ep_stash_4, ep_clear_4;
 
   logic stage3_engine_ep;
@@ -290,30 +295,57 @@ module lookup_top
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      ep_row_4[b]   <= ep_part_3[b][0] ^ ep_part_3[b][1] ^ ep_part_3[b][2] ^ ep_part_3[b][3];
-      b4_term[4][b] <= b4_part_3[b][0] ^ b4_part_3[b][1] ^ b4_part_3[b][2] ^ b4_part_3[b][3];
-      b6_term[4][b] <= b6_part_3[b][0] ^ b6_part_3[b][1] ^ b6_part_3[b][2] ^ b6_part_3[b][3];
+      ep_row_4[b] <= ep_part_3[b][0] ^ ep_part_3[b][1] ^ ep_part_3[b][2] ^ ep_part_3[b][3];
       if (stage_engine[3] && job_kind == JOB_DIRECT)
         ep_row_4[b] <= job_row;
     end
-    ep_key_4     <= {vni_3, source_3};
-    address_4[4] <= address_3;
-    mac_4[4]     <= mac_3;
-    tenant_4[4]  <= tenant_3;
+    ep_key_4 <= {vni_3, source_3};
 
     ep_read_4  <= stage_valid[3] && (!stage_engine[3] || (stage3_engine_ep && job_probe));
     ep_write_4 <= stage3_engine_ep && job_kind == JOB_WRITE;
     ep_stash_4 <= stage3_engine_ep && job_kind == JOB_STASH;
     ep_clear_4 <= stage3_engine_ep && job_kind == JOB_CLEAR_ROW;
+  end
 
-    for (int s = 5; s <= 9; s++) begin
-      b4_term[s]   <= b4_term[s-1];
-      b6_term[s]   <= b6_term[s-1];
-      address_4[s] <= address_4[s-1];
-      mac_4[s]     <= mac_4[s-1];
-      tenant_4[s]  <= tenant_4[s-1];
+  // ==========================================================================
+  // Binding key carry, stage 3 to stage 11
+  // ==========================================================================
+  // The binding terms and key wait eight cycles for the tenant. The pipeline
+  // never stalls, so they are written to a 16-entry distributed RAM at stage
+  // 3 and read back eight writes later, which saves a register chain.
+  typedef struct packed {
+    logic [1:0][8:0] b4_term;
+    logic [1:0][8:0] b6_term;
+    logic [127:0]    address;
+    logic [47:0]     mac;
+    logic [9:0]      tenant;
+  } carry_t;
+
+  carry_t     carry_3, carry_11;
+  carry_t     carry_ring [16];
+  logic [3:0] carry_write, carry_read;
+
+  always_comb begin
+    carry_3.address = address_3;
+    carry_3.mac     = mac_3;
+    carry_3.tenant  = tenant_3;
+    for (int b = 0; b < 2; b++) begin
+      carry_3.b4_term[b] = b4_part_3[b][0] ^ b4_part_3[b][1] ^ b4_part_3[b][2] ^ b4_part_3[b][3];
+      carry_3.b6_term[b] = b6_part_3[b][0] ^ b6_part_3[b][1] ^ b6_part_3[b][2] ^ b6_part_3[b][3];
     end
   end
+
+  always_ff @(posedge clk) begin
+    carry_ring[carry_write] <= carry_3;
+    carry_write <= carry_write + 4'd1;
+    carry_read  <= carry_read + 4'd1;
+    if (rst_q) begin
+      carry_write <= 4'd0;
+      carry_read  <= 4'd8;
+    end
+  end
+
+  assign carry_11 = carry_ring[carry_read];
 
   // ==========================================================================
   // Stage control pipeline
@@ -331,7 +363,7 @@ module lookup_top
   end
 
   // ==========================================================================
-  // Endpoint table, read at stage 4, results at stage 9
+  // Endpoint table, read at stage 4, results at stage 11
   // ==========================================================================
   logic [1:0][1:0]  ep_valid, ep_match, ep_parity;
   logic [3:0]       ep_stash_match, ep_stash_valid;
@@ -348,7 +380,7 @@ module lookup_top
   ) u_endpoint (
     .clk             (clk),
     .rst             (rst_q),
-    .sweep           (sweep),
+    .sweep           (sweep_write),
     .sweep_row       (sweep_row),
     .read_enable     (ep_read_4),
     .read_row        (ep_row_4),
@@ -378,52 +410,52 @@ module lookup_top
   );
 
   // ==========================================================================
-  // Stage 9, binding address
+  // Stage 11, binding address
   // ==========================================================================
   // The tenant fold and one XOR are all that lie between the endpoint result
   // and the registered binding address.
   logic [9:0]       lookup_tenant;
-  logic [1:0][8:0]  b4_row_10, b6_row_10;
-  logic [89:0]      b4_key_10;
-  logic [185:0]     b6_key_10;
-  logic             b4_read_10, b4_write_10, b4_stash_10, b4_clear_10;
-  logic             b6_read_10, b6_write_10, b6_stash_10, b6_clear_10;
-  logic             stage9_engine, stage9_direct;
+  logic [1:0][8:0]  b4_row_12, b6_row_12;
+  logic [89:0]      b4_key_12;
+  logic [185:0]     b6_key_12;
+  logic             b4_read_12, b4_write_12, b4_stash_12, b4_clear_12;
+  logic             b6_read_12, b6_write_12, b6_stash_12, b6_clear_12;
+  logic             stage11_engine, stage11_direct;
 
-  assign lookup_tenant = stage_engine[9] ? tenant_4[9] : ep_payload[9:0];
-  assign stage9_engine = stage_valid[9] && stage_engine[9];
-  assign stage9_direct = stage_engine[9] && job_kind == JOB_DIRECT;
+  assign lookup_tenant  = stage_engine[11] ? carry_11.tenant : ep_payload[9:0];
+  assign stage11_engine = stage_valid[11] && stage_engine[11];
+  assign stage11_direct = stage_engine[11] && job_kind == JOB_DIRECT;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      b4_row_10[b] <= stage9_direct ? job_row : b4_term[9][b] ^ b4_tenant_fold(1'(b), lookup_tenant);
-      b6_row_10[b] <= stage9_direct ? job_row : b6_term[9][b] ^ b6_tenant_fold(1'(b), lookup_tenant);
+      b4_row_12[b] <= stage11_direct ? job_row : carry_11.b4_term[b] ^ b4_tenant_fold(1'(b), lookup_tenant);
+      b6_row_12[b] <= stage11_direct ? job_row : carry_11.b6_term[b] ^ b6_tenant_fold(1'(b), lookup_tenant);
     end
-    b4_key_10 <= {lookup_tenant, address_4[9][31:0], mac_4[9]};
-    b6_key_10 <= {lookup_tenant, address_4[9], mac_4[9]};
+    b4_key_12 <= {lookup_tenant, carry_11.address[31:0], carry_11.mac};
+    b6_key_12 <= {lookup_tenant, carry_11.address, carry_11.mac};
 
-    b4_read_10  <= stage_valid[9] && stage_kind[9] == LOOKUP_BIND4 && (!stage_engine[9] || job_probe);
-    b6_read_10  <= stage_valid[9] && stage_kind[9] == LOOKUP_BIND6 && (!stage_engine[9] || job_probe);
-    b4_write_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND4 && job_kind == JOB_WRITE;
-    b4_stash_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND4 && job_kind == JOB_STASH;
-    b4_clear_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND4 && job_kind == JOB_CLEAR_ROW;
-    b6_write_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND6 && job_kind == JOB_WRITE;
-    b6_stash_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND6 && job_kind == JOB_STASH;
-    b6_clear_10 <= stage9_engine && stage_kind[9] == LOOKUP_BIND6 && job_kind == JOB_CLEAR_ROW;
+    b4_read_12  <= stage_valid[11] && stage_kind[11] == LOOKUP_BIND4 && (!stage_engine[11] || job_probe);
+    b6_read_12  <= stage_valid[11] && stage_kind[11] == LOOKUP_BIND6 && (!stage_engine[11] || job_probe);
+    b4_write_12 <= stage11_engine && stage_kind[11] == LOOKUP_BIND4 && job_kind == JOB_WRITE;
+    b4_stash_12 <= stage11_engine && stage_kind[11] == LOOKUP_BIND4 && job_kind == JOB_STASH;
+    b4_clear_12 <= stage11_engine && stage_kind[11] == LOOKUP_BIND4 && job_kind == JOB_CLEAR_ROW;
+    b6_write_12 <= stage11_engine && stage_kind[11] == LOOKUP_BIND6 && job_kind == JOB_WRITE;
+    b6_stash_12 <= stage11_engine && stage_kind[11] == LOOKUP_BIND6 && job_kind == JOB_STASH;
+    b6_clear_12 <= stage11_engine && stage_kind[11] == LOOKUP_BIND6 && job_kind == JOB_CLEAR_ROW;
   end
 
   // endpoint result, carried to the response
-  logic [21:0]     ep_payload_r [10:LAST];
-  logic            ep_hit_r     [10:LAST];
-  logic [1:0]      ep_bank_r    [10:LAST];
-  logic [1:0][8:0] ep_rows_r    [10:LAST];
+  logic [21:0]     ep_payload_r [12:LAST];
+  logic            ep_hit_r     [12:LAST];
+  logic [1:0]      ep_bank_r    [12:LAST];
+  logic [1:0][8:0] ep_rows_r    [12:LAST];
 
   always_ff @(posedge clk) begin
-    ep_payload_r[10] <= ep_payload;
-    ep_hit_r[10]     <= ep_hit;
-    ep_bank_r[10]    <= ep_bank_parity;
-    ep_rows_r[10]    <= ep_rows;
-    for (int s = 11; s <= LAST; s++) begin
+    ep_payload_r[12] <= ep_payload;
+    ep_hit_r[12]     <= ep_hit;
+    ep_bank_r[12]    <= ep_bank_parity;
+    ep_rows_r[12]    <= ep_rows;
+    for (int s = 13; s <= LAST; s++) begin
       ep_payload_r[s] <= ep_payload_r[s-1];
       ep_hit_r[s]     <= ep_hit_r[s-1];
       ep_bank_r[s]    <= ep_bank_r[s-1];
@@ -432,7 +464,7 @@ module lookup_top
   end
 
   // ==========================================================================
-  // Binding tables, read at stage 10, results at stage 15
+  // Binding tables, read at stage 12, results at stage 19
   // ==========================================================================
   logic [1:0][9:0]  b4_valid, b4_match, b4_parity;
   logic [1:0][1:0]  b6_valid, b6_match, b6_parity;
@@ -452,17 +484,17 @@ module lookup_top
   ) u_bind4 (
     .clk             (clk),
     .rst             (rst_q),
-    .sweep           (sweep),
+    .sweep           (sweep_write),
     .sweep_row       (sweep_row),
-    .read_enable     (b4_read_10),
-    .read_row        (b4_row_10),
-    .key             (b4_key_10),
+    .read_enable     (b4_read_12),
+    .read_row        (b4_row_12),
+    .key             (b4_key_12),
     .select_bank     (job_bank),
     .select_slot     (job_slot),
     .select_stash    (job_stash),
-    .write_slot      (b4_write_10),
-    .write_stash     (b4_stash_10),
-    .write_row_clear (b4_clear_10),
+    .write_slot      (b4_write_12),
+    .write_stash     (b4_stash_12),
+    .write_row_clear (b4_clear_12),
     .write_bank      (job_bank),
     .write_row       (job_row),
     .write_index     (job_slot),
@@ -487,17 +519,17 @@ module lookup_top
   ) u_bind6 (
     .clk             (clk),
     .rst             (rst_q),
-    .sweep           (sweep),
+    .sweep           (sweep_write),
     .sweep_row       (sweep_row),
-    .read_enable     (b6_read_10),
-    .read_row        (b6_row_10),
-    .key             (b6_key_10),
+    .read_enable     (b6_read_12),
+    .read_row        (b6_row_12),
+    .key             (b6_key_12),
     .select_bank     (job_bank),
     .select_slot     (job_slot),
     .select_stash    (job_stash),
-    .write_slot      (b6_write_10),
-    .write_stash     (b6_stash_10),
-    .write_row_clear (b6_clear_10),
+    .write_slot      (b6_write_12),
+    .write_stash     (b6_stash_12),
+    .write_row_clear (b6_clear_12),
     .write_bank      (job_bank),
     .write_row       (job_row),
     .write_index     (job_slot),
@@ -519,12 +551,12 @@ module lookup_top
   // ==========================================================================
   // Engine probe capture
   // ==========================================================================
-  // An endpoint job ends at stage 9 and a binding job at stage 15. Only one
+  // An endpoint job ends at stage 11 and a binding job at stage 19. Only one
   // engine job is in flight, and the tail of an endpoint job that has ended
   // does nothing in the later stages.
   logic ep_done, bind_done;
 
-  assign ep_done   = stage_valid[9] && stage_engine[9] && stage_kind[9] == LOOKUP_ENDPOINT_ONLY;
+  assign ep_done   = stage_valid[11] && stage_engine[11] && stage_kind[11] == LOOKUP_ENDPOINT_ONLY;
   assign bind_done = stage_valid[LAST] && stage_engine[LAST] &&
                      stage_kind[LAST] != LOOKUP_ENDPOINT_ONLY;
   assign job_done  = ep_done || bind_done;
@@ -560,47 +592,69 @@ module lookup_top
   assign stash_valid = job_table == TABLE_ENDPOINT ? ep_stash_valid :
                        job_table == TABLE_BIND4    ? b4_stash_valid : b6_stash_valid;
 
-  // The engine report leaves at stage 15 for every table, where no lookup
-  // can meet it, so its fields are taken at stage 9 while the job is current.
-  logic           report_r      [10:LAST];
-  parity_report_t report_data_r [10:LAST];
+  // The engine report leaves at stage 19 for every table, where no lookup
+  // can meet it, so its fields are taken at stage 11 while the job is current.
+  logic           report_r      [12:LAST];
+  parity_report_t report_data_r [12:LAST];
 
   always_ff @(posedge clk) begin
-    report_r[10]      <= stage_engine[9] && job_report;
-    report_data_r[10] <= '{table_id: table_t'(job_table), bank: job_bank, row: job_row,
+    report_r[12]      <= stage_engine[11] && job_report;
+    report_data_r[12] <= '{table_id: table_t'(job_table), bank: job_bank, row: job_row,
                           source: job_report_source};
-    for (int s = 11; s <= LAST; s++) begin
+    for (int s = 13; s <= LAST; s++) begin
       report_r[s]      <= report_r[s-1];
       report_data_r[s] <= report_data_r[s-1];
     end
   end
 
   // ==========================================================================
-  // Stage 15, response and parity report
+  // Stage 19, verdict terms
   // ==========================================================================
-  logic       lookup_done;
-  logic       endpoint_bad, endpoint_found, bind_bad, bind_found;
-  logic [9:0] bind_endpoint;
-  logic       bind_bank;
-  logic [1:0][8:0] bind_rows;
-  table_t     bind_table;
+  logic            lookup_done, engine_report;
+  logic [1:0]      done_port;
+  logic            endpoint_only;
+  logic            endpoint_bad, endpoint_found, bind_bad, bind_found, bind_other;
+  logic [21:0]     endpoint_payload;
+  logic            endpoint_bank, bind_bank;
+  logic [8:0]      endpoint_row, bind_row;
+  table_t          bind_table;
+  parity_report_t  engine_data;
 
-  assign lookup_done    = stage_valid[LAST] && !stage_engine[LAST];
-  assign endpoint_bad   = |ep_bank_r[LAST];
-  assign endpoint_found = ep_hit_r[LAST];
-  assign bind_table     = stage_kind[LAST] == LOOKUP_BIND6 ? TABLE_BIND6 : TABLE_BIND4;
-  assign bind_bad       = stage_kind[LAST] == LOOKUP_BIND6 ? |b6_bank_parity : |b4_bank_parity;
-  assign bind_found     = stage_kind[LAST] == LOOKUP_BIND6 ? b6_hit : b4_hit;
-  assign bind_endpoint  = stage_kind[LAST] == LOOKUP_BIND6 ? b6_payload : b4_payload;
-  assign bind_bank      = stage_kind[LAST] == LOOKUP_BIND6 ? b6_bank_parity[0] : b4_bank_parity[0];
-  assign bind_rows      = stage_kind[LAST] == LOOKUP_BIND6 ? b6_rows : b4_rows;
+  always_ff @(posedge clk) begin
+    automatic logic bind6 = stage_kind[LAST] == LOOKUP_BIND6;
 
+    lookup_done      <= stage_valid[LAST] && !stage_engine[LAST] && !rst_q;
+    engine_report    <= stage_valid[LAST] && stage_engine[LAST] && report_r[LAST] && !rst_q;
+    engine_data      <= report_data_r[LAST];
+    done_port        <= stage_port[LAST];
+    endpoint_only    <= stage_kind[LAST] == LOOKUP_ENDPOINT_ONLY;
+    endpoint_bad     <= |ep_bank_r[LAST];
+    endpoint_found   <= ep_hit_r[LAST];
+    endpoint_payload <= ep_payload_r[LAST];
+    endpoint_bank    <= !ep_bank_r[LAST][0];
+    endpoint_row     <= ep_bank_r[LAST][0] ? ep_rows_r[LAST][0] : ep_rows_r[LAST][1];
+    bind_table       <= bind6 ? TABLE_BIND6 : TABLE_BIND4;
+    bind_bad         <= bind6 ? |b6_bank_parity : |b4_bank_parity;
+    bind_found       <= bind6 ? b6_hit : b4_hit;
+    bind_other       <= (bind6 ? b6_payload : b4_payload) != ep_payload_r[LAST][19:10];
+    if (bind6) begin
+      bind_bank <= !b6_bank_parity[0];
+      bind_row  <= b6_bank_parity[0] ? b6_rows[0] : b6_rows[1];
+    end else begin
+      bind_bank <= !b4_bank_parity[0];
+      bind_row  <= b4_bank_parity[0] ? b4_rows[0] : b4_rows[1];
+    end
+  end
+
+  // ==========================================================================
+  // Stage 20, response and parity report
+  // ==========================================================================
   always_ff @(posedge clk) begin
     response_valid <= '0;
     parity_valid   <= 1'b0;
 
     if (lookup_done) begin
-      response_valid[stage_port[LAST]] <= 1'b1;
+      response_valid[done_port] <= 1'b1;
       response.tenant_valid <= 1'b0;
       response.tenant       <= '0;
       response.endpoint     <= '0;
@@ -611,16 +665,16 @@ module lookup_top
         response.reason <= REASON_ENDPOINT_MISS;
       end else begin
         response.tenant_valid <= 1'b1;
-        response.tenant       <= ep_payload_r[LAST][9:0];
-        response.endpoint     <= ep_payload_r[LAST][19:10];
-        response.host_port    <= ep_payload_r[LAST][21:20];
-        if (stage_kind[LAST] == LOOKUP_ENDPOINT_ONLY)
+        response.tenant       <= endpoint_payload[9:0];
+        response.endpoint     <= endpoint_payload[19:10];
+        response.host_port    <= endpoint_payload[21:20];
+        if (endpoint_only)
           response.reason <= REASON_PASS;
         else if (bind_bad)
           response.reason <= REASON_PARITY;
         else if (!bind_found)
           response.reason <= REASON_BINDING_MISS;
-        else if (bind_endpoint != ep_payload_r[LAST][19:10])
+        else if (bind_other)
           response.reason <= REASON_ENDPOINT_MISMATCH;
         else
           response.reason <= REASON_PASS;
@@ -632,17 +686,16 @@ module lookup_top
     if (lookup_done && endpoint_bad) begin
       parity_valid            <= 1'b1;
       parity_report.table_id  <= TABLE_ENDPOINT;
-      parity_report.bank      <= !ep_bank_r[LAST][0];
-      parity_report.row       <= ep_bank_r[LAST][0] ? ep_rows_r[LAST][0] : ep_rows_r[LAST][1];
-    end else if (lookup_done && endpoint_found && stage_kind[LAST] != LOOKUP_ENDPOINT_ONLY
-                 && bind_bad) begin
+      parity_report.bank      <= endpoint_bank;
+      parity_report.row       <= endpoint_row;
+    end else if (lookup_done && endpoint_found && !endpoint_only && bind_bad) begin
       parity_valid            <= 1'b1;
       parity_report.table_id  <= bind_table;
-      parity_report.bank      <= !bind_bank;
-      parity_report.row       <= bind_bank ? bind_rows[0] : bind_rows[1];
-    end else if (stage_valid[LAST] && stage_engine[LAST] && report_r[LAST]) begin
+      parity_report.bank      <= bind_bank;
+      parity_report.row       <= bind_row;
+    end else if (engine_report) begin
       parity_valid            <= 1'b1;
-      parity_report           <= report_data_r[LAST];
+      parity_report           <= engine_data;
     end
 
     if (rst_q) begin

@@ -391,10 +391,26 @@ module DP16KD (
   reg  [17:0] out_b;
   reg  [17:0] memory [0:1023];
 
+  // output registers, enabled by OCE, when REGMODE is OUTREG
+  reg  [17:0] held_a;
+  reg  [17:0] held_b;
+
+  always @(posedge CLKA)
+    if (RSTA && RESETMODE == "SYNC")
+      held_a <= '0;
+    else if (OCEA)
+      held_a <= out_a;
+
+  always @(posedge CLKB)
+    if (RSTB && RESETMODE == "SYNC")
+      held_b <= '0;
+    else if (OCEB)
+      held_b <= out_b;
+
   assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
-          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
+          DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? held_a : out_a;
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
-          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+          DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? held_b : out_b;
 
   function automatic [2:0] csdecode(input [39:0] text);
     csdecode = {text[16], text[8], text[0]};
@@ -411,7 +427,9 @@ module DP16KD (
       $display("ERROR: DP16KD %m: initial contents are not modelled");
       $finish;
     end
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG" || RESETMODE != "ASYNC"
+    if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG")
+        || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")
+        || (RESETMODE != "ASYNC" && RESETMODE != "SYNC")
         || (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36)
         || !legal_width(DATA_WIDTH_A) || !legal_width(DATA_WIDTH_B)) begin
       $display("ERROR: DP16KD %m: configuration %0d/%0d %0s %0s %0s is not modelled",

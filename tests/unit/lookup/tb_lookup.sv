@@ -655,7 +655,8 @@ module tb_lookup;
              moved_inserts, stashed, full, worst_cycles);
     check(inserted + full == 8192, "binding fill ran");
 
-    // look every dense binding up from four ports
+    // look every dense binding up from four ports, one request every other
+    // cycle because each table read takes two cycles
     traffic_endpoints.delete();
     traffic_bindings.delete();
     for (int t = 0; t < 32; t++)
@@ -668,7 +669,7 @@ module tb_lookup;
     repeat (20000) @(posedge clk);
     traffic = 1'b0;
     repeat (20) @(posedge clk);
-    check(lookups_checked > 19000 && lookup_misses == 0, $sformatf(
+    check(lookups_checked > 9500 && lookup_misses == 0, $sformatf(
           "%0d dense lookups, %0d misses", lookups_checked, lookup_misses));
 
     $display("%0d passed, %0d failed", passed, failed);

@@ -1,0 +1,28 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# pnr.sh : in-context place and route of the lookup harness
+# ----------------------------------------------------------------------------
+# usage: pnr.sh BUILD_DIR [SEED]
+# The harness pins are left unplaced, which is acceptable for this unit only.
+set -eu
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$1
+seed=${2:-1}
+mkdir -p "$build"
+
+sources="$root/rtl/vtep_pkg.sv $root/rtl/generated/vtep_hash_pkg.sv
+  $root/rtl/common/sdp_ram.sv $root/rtl/lookup/lookup_top.sv
+  $root/rtl/lookup/lookup_table.sv $root/rtl/lookup/lookup_engine.sv
+  $root/tests/unit/lookup/lookup_harness.sv"
+
+yosys -q -l "$build/synth.log" -p "
+  read_slang -D SYNTHESIS $(echo $sources) --top lookup_harness
+  synth_ecp5 -top lookup_harness -json $build/harness.json
+  tee -q -o $build/stat.txt stat
+"
+
+nextpnr-ecp5 --85k --speed 7 --package CABGA554 --json "$build/harness.json" \
+  --lpf "$root/tests/unit/lookup/harness.lpf" --lpf-allow-unconstrained \
+  --placer static --router router2 --router2-heatmap "$build/heat" --seed "$seed" \
+  --report "$build/report.json" --detailed-timing-report \
+  --log "$build/nextpnr.log" -q
