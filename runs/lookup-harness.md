@@ -1,0 +1,65 @@
+# Lookup Alone, in a Harness
+
+The lookup did not route out of context, where nextpnr routes the clock on
+general fabric. To decide whether the congestion was real, `lookup_top` was
+placed and routed in context inside a small harness
+(`tests/unit/lookup/lookup_harness.sv`, run by `tests/unit/lookup/pnr.sh`):
+its wide inputs come from shift registers fed by a few pins and its outputs
+are XOR-reduced, so nothing is optimized away. The clock is constrained to
+133 MHz and the few pins are left unplaced (`--lpf-allow-unconstrained`, for
+this unit experiment only). nextpnr-ecp5 0.11.1 ran with `--placer static
+--router router2`, seed 1 unless stated.
+
+## Cause
+
+The stall was real. Router2 went from 39,808 overused wires in its first
+iteration to 21,151 in its ninth and stopped improving. Its congestion
+heatmap put the overuse in a band along the EBR rows, on the nets given in
+the following table (congestion summed over the first iteration, 176,518 in
+all).
+
+| Nets | Congestion |
+|---|---|
+| IPv4 binding RAM outputs | 31,091 |
+| IPv4 binding compare intermediates | 22,289 |
+| IPv6 binding RAM outputs | 15,014 |
+| IPv4 binding write data | 7,237 |
+
+All 106 EBR ran as 512 by 36 with 36 outputs and 36 write-data inputs each,
+and every output fed three consumers: the compare, the parity check and the
+engine's extraction multiplexer.
+
+## Changes and results
+
+The steps are given in the following table. Harness LUT4 and FF include the
+harness's own registers.
+
+| Step | Change | LUT4 / FF | Placed estimate | Router2 |
+|---|---|---|---|---|
+| base | as committed in cdcfb8f | 18,390 / 16,265 | 75.8 MHz | 21,151 overused at iteration 9, stalled |
+| 1 | EBR output register | 18,512 / 15,552 | 68.0 MHz | 11,074 at iteration 10, falling slowly |
+| 2 | 18-bit read halves over two cycles | 15,757 / 14,799 | 67.6 MHz | 4,757 at iteration 20, stalled |
+| 3 | verdict stage, registered table shape | 15,791 / 14,878 | 79.5 MHz | 4,694 at iteration 13, stalled |
+| 4 | 18-bit write halves through port A | 15,961 / 14,960 | 70.3 MHz | routed at iteration 114, 58.3 MHz (seed 2: 59.1 MHz) |
+| 5 | per-slot address copies kept | 16,051 / 15,488 | 73.2 MHz | stalled at about 4,600 |
+| 6 | step 5 and a registered slot select | 16,059 / 15,516 | | stalled at about 7,300 |
+| 7 | step 6 without the kept copies | 16,059 / 14,980 | 75.6 MHz | routed at iteration 90, 68.9 MHz |
+
+Only halving both the read and the write width made the unit route. Step 7
+is the committed design (f43573a): 15,944 LUT4, 13,386 FF, 106 EBR and 66
+distributed-RAM cells alone.
+
+## What limits it now
+
+The routed critical path of step 7 runs from an engine job field
+(`job_slot`) to the stash select in the IPv4 binding table: 0.88 ns of logic
+and 13.64 ns of routing. The remaining long paths are static engine fields
+fanning out to all tables, engine clock-enable nets with about 200 loads and
+the stash write decode, also about 200 loads. The next changes are a
+registered copy of each job field per table and duplicated or pipelined
+clock enables.
+
+## Not checked
+
+One or two seeds were run per step, and convergence varied a lot between
+seeds. The harness times no path into or out of the lookup.
