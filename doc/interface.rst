@@ -370,7 +370,9 @@ plans from collapsing onto a subspace of the buckets.
 
 A command is written as data words ``CMD_DATA0`` to ``CMD_DATA6`` followed
 by ``CMD_OP``. Writing ``CMD_OP`` queues the command, and commands run one at
-a time in the order written. The command word is given in the following
+a time in the order written. The command queue holds 64 commands and the
+result queue 32 results. A command written while the command queue is full
+is discarded and counted in ``CMD_DROPPED``. The command word is given in the following
 table.
 
 ========  =================================================================

@@ -96,8 +96,10 @@ LONG_SCN    = $(filter long_%,$(SCENARIOS))
 CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
               ports_up_after_reset port_slow_clock port_clock_stop port_link_down \
               soft_reset_odd soft_reset_even global_reset_traffic latency \
-              backpressure_overflow scrub_repair selftest_loopback selftest_qspi
-SCRUB_TESTS := scrub_repair
+              backpressure_overflow scrub_repair selftest_loopback selftest_qspi \
+              table_commands table_commands_scrub register_map command_queue_full \
+              bypass_oversize
+SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi
 LONG_TESTS  := dense_tables line_rate_four line_rate_three
 
