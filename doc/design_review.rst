@@ -10,8 +10,8 @@ Design Review Findings
 ==========
 
 The plan was reviewed before design work by working concrete cases through
-it and recomputing its budgets, and rows R20 to R22 were found later, by the
-testbench, the Murphi models and the first full-size placement. Each finding below shows a failing case. The
+it and recomputing its budgets, and rows R20 to R23 were found later, by the
+testbench, the Murphi models and the full-size and harness runs. Each finding below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The test or run
 that would fail if the fault came back is named in the last column, and one
 marked *not yet written* does not exist yet. Test names are those of the
@@ -70,7 +70,7 @@ R17    M    a bypassed frame's length is unknown when the host queue     a bypas
             must reserve room
 R18    M    a background stash move at an arbitrary time makes command   stash entries move after each DELETE or clear, before the   model test stash_and_full;
             results and placement unpredictable                          next command                                                scenario table_churn
-R19    M    the two PLL outputs are related clocks, so the timing run    the crossing is an asynchronous FIFO, the relation is       full-size run record (not yet
+R19    M    the two PLL outputs are related clocks, so the timing run    the crossing is an asynchronous FIFO, the relation is       routed crossing report (not yet
             would time the Gray pointers against a 2 ns edge distance    ignored and the routed delay is bounded instead             written: no routed run)
 R20    S    a soft reset that cut a frame in the host queue left it      the port writes an aborted STATUS word while its writer     tb soft_reset_odd,
             open in the transmit FIFO, and the MAC then took the next    is in reset with a frame open                               soft_reset_even
@@ -78,6 +78,10 @@ R20    S    a soft reset that cut a frame in the host queue left it      the por
 R21    S    a parity clear met in the middle of an INSERT's search       the INSERT restarts at step 1 after such a clear            Murphi table_moves
             could put one bucket on the path twice, losing a key and                                                                 (BugNoRestart); lookup smoke
             writing back a stale copy                                                                                                restart case
-R22    M    the shared resets fan out from one register to all eight     each port synchronizes its own copies of the transmit and   full-size run record
-            ports, which placement estimates at 75 MHz for tx_clk        core resets
+R22    M    the shared resets fan out from one register to all eight     each port synchronizes its own copies of the transmit and   full-size attempts 1 and 2
+            ports, which placement estimated at 75 MHz for tx_clk        core resets; the estimate did not rise, so the cause of
+                                                                         the tx_clk figure is still open
+R23    S    the lookup's 106 EBR read 36-bit words whole, and each       words stored as two 18-bit halves, read and written in      runs lookup-harness (routes
+            output fed compare, parity and extraction, so the wiring     two cycles, with the EBR output register on                 alone), full-size attempt 2
+            along the EBR rows did not route
 =====  ===  ===========================================================  ==========================================================  ===================================

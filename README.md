@@ -67,66 +67,75 @@ Each figure names the commit and the run that made it.
 |---|---|---|---|
 | Specification, interface, pin plan, review table | written | 22 findings in the review table | |
 | Pin plan frozen | met | 113 of 259 pins, checked against the package database | `make pins`, every CI run |
-| Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught | `make model`, `runs/model-check.md` |
-| Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test` |
-| RTL at full size | written | 44,507 LUT4, 32,111 FF, 170 EBR (synthesis) | full-size attempt 1, `runs/full-size-01.md` |
-| Top-level testbench, CI set | PENDING | | |
-| First-byte latency, host port idle | met | 979 ns (Geneve/IPv6, 252 option bytes), 981 ns (VXLAN/IPv4), against 1,500 | tb `latency`, commit b3450b1 |
-| Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink, no loss over 4 and over 3 host ports | tb long `line_rate_four`, `line_rate_three` (testbench engineer's run on the RTL before commit b3450b1) |
+| Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught, 3 min 55 s | `make model` on commit 8bad48e, `runs/model-check.md` |
+| Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test`, every CI run |
+| RTL at full size | written | 42,423 LUT4, 30,881 FF, 170 of 208 EBR after synthesis | commit f43573a, full-size attempt 2 |
+| Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 704f0df |
+| Line coverage of the testbench | met | 92.2% (2,710 of 2,940 lines) | `make -C tb COVERAGE=1 test coverage`, commit 704f0df |
+| First-byte latency, host port idle | met | 1,045.1 ns VXLAN/IPv4, 1,050.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, commit f43573a |
+| Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink, no loss over 4 and over 3 host ports | tb long `line_rate_four`, `line_rate_three`, on the RTL of commit b3450b1 |
 | Full dense tables through the pins | met | 8,192 IPv4 bindings, 256 frames sampled | tb long `dense_tables`, same run |
-| Insert rate under traffic | met | worst insert 51.6 µs, 19,000 a second against 10,000 | lookup smoke test, commit cdcfb8f |
-| Units alone at a third above their clock | partly | port, return path, counters, register bus met; parser 128.4, queues 118.7, lookup 72.8 (placed) against 133 MHz | `runs/ooc-units.md` |
-| Full-size place and route, 100 and 125 MHz | not met | see known issues | `runs/full-size-01.md` |
-| Four-state run and smoke test on the netlist | met | 44 and 13 checks | `make netlist`, `runs/netlist-checks.md` |
-| Line coverage of the testbench, 90% | not met | 81% (2,309 of 2,817 lines) | `make -C tb COVERAGE=1 test coverage`, testbench engineer's run before commit b3450b1 |
-| Planted faults caught by CI | met | 3 of 3 | `make mutation` |
+| Insert rate under traffic | met | worst insert 64 µs, 15,600 a second against 10,000 | lookup smoke test, commit f43573a |
+| Units alone at a third above their clock | not met | port, return path, counters, register bus met; parser 128.4, queues 118.7, lookup 68.9 (in a harness) against 133 MHz | `runs/ooc-units.md`, `runs/lookup-harness.md` |
+| Full-size place and route at 100 and 125 MHz | not met | see known issues 1 and 2 | `runs/full-size-01.md`, `runs/full-size-02.md` |
+| Four-state run and smoke test on the netlist | met before the lookup rebuild | 44 and 13 checks | `make netlist` on commit 4512a12, `runs/netlist-checks.md` |
+| Planted faults caught by CI | met | 3 of 3 | `make mutation`, every CI run |
 
 ## Known issues
 
 Missed targets, failing tests and unbuilt parts, each with its reason.
 
-1. **The full-size design does not route.** It places (44,507 LUT4, 32,111
-   FF, 170 of 208 EBR), but router2 stalls at about 33,000 overused wires and
-   router1 leaves most arcs unrouted (`runs/full-size-01.md`). The wiring
-   concentrates around the EBR rows, where the lookup holds 106 EBR with
-   per-slot address, write-data and key copies and one extraction
-   multiplexer per table. Two restructures of the lookup have not made it
-   routable: the first placed at an estimated 38.8 MHz alone, the second at
-   72.8 MHz, and neither routed out of context.
+1. **The full-size design does not route.** Both attempts placed, and
+   router2 stalled: at about 33,000 overused wires in attempt 1
+   (`runs/full-size-01.md`) and at 13,000 to 20,000 in attempt 2, after the
+   lookup was rebuilt for routability (`runs/full-size-02.md`). The lookup's
+   own congestion along the EBR rows is resolved (it routes alone, in a
+   harness, `runs/lookup-harness.md`); what is left is not yet located,
+   because nextpnr gives path and congestion reports only after routing or
+   with a heatmap that the full design has not been run with.
 2. **Timing at 100 MHz core and 125 MHz port clocks is not met.** With no
-   routed run, the best figures are the placement estimates of attempt 1:
-   core_clk 52.0 MHz, tx_clk 75.5 MHz, host_rxc[0] 113.2 MHz. The tx_clk
-   figure came from the shared transmit reset, now synchronized per port,
-   which no run has measured yet. No hold figure, routed crossing delay or
-   bitstream exists, and the four-seed release check has not run.
+   routed run, the best figures are placement estimates: core_clk 59.9 MHz
+   (attempt 2, seed 1), tx_clk 75.5 MHz (attempt 1), host_rxc[0] 113.2 MHz
+   (attempt 1). The port clocks, which meet 166 MHz in the port alone, are
+   probably limited by the distance between the pins' DDR cells and the
+   FIFO EBR that the placer finds free. Three lookup structures have been
+   tried for closure: the first placed at 38.8 MHz alone, the second at
+   72.8 MHz, the third routes alone at 68.9 MHz, all against 133 MHz. No
+   hold figure, routed crossing delay or bitstream exists, and the
+   four-seed release check has not passed.
 3. **Units alone miss a third above their clock:** decap_parser 128.4 MHz,
    host_queues 118.7 MHz (descriptor read through a 16:1 multiplexer),
-   lookup_top 72.8 MHz placed and not routed, against 133 MHz
-   (`runs/ooc-units.md`).
-4. **Line coverage of the testbench is 81%**, against 90%, mostly in the
-   update engine (77 lines never reached).
-5. **LUT estimates exceeded:** the lookup and engine take about 17,200 logic
-   cells against 8,000, the counters and log 3,838 against 2,000 (the log
-   copy gathers four 712-bit reports). The device total, 48,075 cells, is
+   lookup_top 68.9 MHz routed in a harness, against 133 MHz
+   (`runs/ooc-units.md`, `runs/lookup-harness.md`).
+4. **LUT estimates exceeded:** the lookup and engine take about 15,900 LUT4
+   against 8,000, the counters and log about 3,500 against 2,000 (the log
+   copy gathers four 712-bit reports). The device total, 42,423 LUT4, is
    within the 50,400 estimate.
-6. **nextpnr-ecp5 has no hold analysis**, so the release's hold check has no
+5. **nextpnr-ecp5 has no hold analysis**, so the release's hold check has no
    tool. The relation that nextpnr draws between the two PLL outputs is to
    be ignored for the Gray-pointer crossings and replaced by a routed-delay
    report of each crossing, which is not written yet.
-7. **Receive sampling point not compensated.** DELAYG is set to 0 taps, the
+6. **Receive sampling point not compensated.** DELAYG is set to 0 taps, the
    PHY's RGMII-ID delay alone places the sample (assumed), and nextpnr does
    not time the RGMII input path. The RXC insertion delay is not measured.
-8. **EBR output registers unused.** Yosys maps DP16KD without its output
-   register, so 5.05 ns of EBR clock-to-output opens the worst paths of the
-   port, the return path and the queues.
-9. **The netlist checks run outside CI.** The four-state run and the smoke
-   test need their own synthesis with `PORT_UP_CYCLES` = 100 and take about
-   11 and 15 minutes (`make netlist`). Their PLL, DDR and block RAM models
-   are stand-ins checked only by these runs.
-10. **Timing-dependent outcomes are not predicted by the model:** the scrub,
-    QUEUE_FULL, log entries lost while the log is busy, NOT_READY counts
-    after a soft reset. The testbench checks these by hand-written rules
-    (`tb/README.rst`).
+7. **EBR output registers unused outside the lookup.** Yosys maps DP16KD
+   without its output register, so 5.05 ns of EBR clock-to-output opens the
+   worst paths of the ports, the return path and the queues.
+8. **The netlist checks run outside CI and were not rerun after the lookup
+   rebuild.** The four-state run and the smoke test need their own
+   synthesis and take about 11 and 15 minutes (`make netlist`); they passed
+   on commit 4512a12. The lookup now instantiates DP16KD with its output
+   register, which the netlist's block RAM model was extended for but not
+   run with. The PLL, DDR and block RAM models are stand-ins.
+9. **Timing-dependent outcomes are not predicted by the model:** the scrub,
+   QUEUE_FULL, log entries lost while the log is busy, NOT_READY counts
+   after a soft reset. The testbench checks these by hand-written rules
+   (`tb/README.rst`).
+10. **Lines the testbench cannot reach** (7.8% of the RTL's lines): engine
+    branches for parity errors that an earlier read of the same command
+    always clears, default arms, a register-read time-out, the network
+    port's padding states, an unknown QSPI command byte and a receive frame
+    without an SFD, which the pin drivers never send.
 11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained endpoint-then-binding lookup,
     the QSPI crossing and soft reset are not modelled, rules 3 and 5 hold by
@@ -142,3 +151,5 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
 15. **QSPI figures are assumed:** the controller samples half a cycle late at
     50 MHz, and the pad, trace and setup figures of the interface budget
     must be confirmed on the board.
+16. **The long testbench runs** (line rate, dense tables) were last run on
+    the RTL of commit b3450b1, before the lookup's two rebuilds.
