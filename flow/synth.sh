@@ -11,7 +11,7 @@ mkdir -p "$out"
 export TMPDIR=/tmp
 yosys -q -l "$out/synth.log" -p "
   read_slang -D SYNTHESIS $* --top vtep_top
-  synth_ecp5 -top vtep_top -noflatten
+  synth_ecp5 -top vtep_top
   tee -q -o $out/stat.txt stat -top vtep_top
   write_json $out/vtep_top.json
 "

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# utilisation.py : per-unit LUT, FF and EBR from the synthesis statistics
+# utilisation.py : LUT, FF and EBR from the synthesis statistics
 # ----------------------------------------------------------------------------
 # usage: utilisation.py STAT [--markdown]
 # LUT counts LUT4 cells plus two per CCU2C carry cell, as the device does.
@@ -8,16 +8,6 @@ import re
 import sys
 from collections import defaultdict
 
-# unit budgets from the specification: (instance path prefix, LUT each, EBR each)
-UNITS = [
-    ("RGMII MAC, FIFOs, counters",         r"g_port\[\d\]\.u_port",             2000, 2),
-    ("Decapsulation parser and realigner", r"u_core/g_parser\[\d\]\.u_parser",  3200, 0),
-    ("Chained lookup and update engine",   r"u_core/u_lookup",                  8000, 106),
-    ("Host output queues",                 r"u_core/u_queues",                  7200, 24),
-    ("Return-path forwarder",              r"u_core/g_return\[\d\]\.u_return",  800, 2),
-    ("Tenant counters and drop log",       r"u_core/u_stats",                   2000, 16),
-    ("Register bus and control",           r"(u_qspi|u_core/u_registers)",      1200, 0),
-]
 
 
 def parse(text):
