@@ -62,6 +62,8 @@ pack: synth
 full: synth
 	$(PYTHON) scripts/stage.py $(BUILD)/pnr/.stamp $(BUILD)/synth/vtep_top.json \
 	  constraints/vtep.lpf flow/pnr.sh -- sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr
+	$(PYTHON) scripts/run_record.py $(BUILD)/pnr > $(BUILD)/pnr/record.md
+	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed1/routed.json $(BUILD)/pnr/placement.png
 	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr
 
 ooc:

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # utilisation.py : LUT, FF and EBR from the synthesis statistics
 # ----------------------------------------------------------------------------
-# usage: utilisation.py STAT [--markdown]
+# usage: utilisation.py STAT
 # LUT counts LUT4 cells plus two per CCU2C carry cell, as the device does.
 import re
 import sys
