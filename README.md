@@ -73,8 +73,9 @@ Each figure names the commit and the run that made it.
 | Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 704f0df |
 | Line coverage of the testbench | met | 92.2% (2,710 of 2,940 lines) | `make -C tb COVERAGE=1 test coverage`, commit 704f0df |
 | First-byte latency, host port idle | met | 1,045.1 ns VXLAN/IPv4, 1,050.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, commit f43573a |
-| Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink, no loss over 4 and over 3 host ports | tb long `line_rate_four`, `line_rate_three`, on the RTL of commit b3450b1 |
-| Full dense tables through the pins | met | 8,192 IPv4 bindings, 256 frames sampled | tb long `dense_tables`, same run |
+| Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink; 0.9328 Mpps out of each of 4 host ports, 1.244 Mpps out of each of 3, no loss | tb long `line_rate_four`, `line_rate_three`, commit 704f0df |
+| Long scenarios, minimum and mixed sizes | met | 10,000 and 6,000 frames compared | tb long `long_line_rate_min3`, `long_line_rate_mix4`, commit 704f0df |
+| Full dense tables through the pins | met | 8,192 IPv4 bindings, none in the stash, 256 frames sampled | tb long `dense_tables`, commit 704f0df |
 | Insert rate under traffic | met | worst insert 64 µs, 15,600 a second against 10,000 | lookup smoke test, commit f43573a |
 | Units alone at a third above their clock | not met | port, return path, counters, register bus met; parser 128.4, queues 118.7, lookup 68.9 (in a harness) against 133 MHz | `runs/ooc-units.md`, `runs/lookup-harness.md` |
 | Full-size place and route at 100 and 125 MHz | not met | see known issues 1 and 2 | `runs/full-size-01.md`, `runs/full-size-02.md` |
@@ -151,5 +152,3 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
 15. **QSPI figures are assumed:** the controller samples half a cycle late at
     50 MHz, and the pad, trace and setup figures of the interface budget
     must be confirmed on the board.
-16. **The long testbench runs** (line rate, dense tables) were last run on
-    the RTL of commit b3450b1, before the lookup's two rebuilds.
