@@ -12,7 +12,9 @@ seeds side by side (`make full`).
 
 The picture shows the placement of seed 4 with the colours of attempt 1:
 network ports orange, host ports magenta, parsers blue, lookup red, host
-queues green, return path olive, counters purple, register bus black.
+queues green, return path olive, counters purple, register bus black. Part
+of the host ports' logic lies at the lower left, far from their pins on the
+right edge, and part of the network ports' logic along the top.
 
 ## Figures
 
@@ -20,6 +22,21 @@ Synthesis gave 36,923 LUT4, 2,750 CCU2C (42,423 LUT4 in all), 294
 TRELLIS_DPR16X4, 30,881 TRELLIS_FF and 170 DP16KD. After packing, nextpnr
 used 46,325 of 83,640 logic cells (55%), 30,881 flip-flops (36%), 170 of 208
 EBR (81%) and 11 global buffers.
+
+The cells of each unit in the placed netlist of seed 4 are given in the
+following table.
+
+| Unit | Logic cells | FF | EBR |
+|---|---|---|---|
+| network ports (4) | 3,506 | 3,312 | 8 |
+| host ports (4) | 3,685 | 3,344 | 8 |
+| parsers (4) | 10,177 | 4,672 | 0 |
+| lookup and update engine | 15,159 | 13,381 | 106 |
+| host queues (4) | 6,102 | 3,447 | 24 |
+| return path (4) | 860 | 424 | 8 |
+| counters and drop log | 3,923 | 1,562 | 16 |
+| register bus | 648 | 725 | 0 |
+| unassigned by name | 2,265 | 14 | 0 |
 
 The post-placement estimates of the four seeds are given in the following
 table, against attempt 1's seed 1.
@@ -57,8 +74,9 @@ port alone, estimates at 62 to 74 MHz, and host_rxc[0] at about 100 MHz.
 The port-local reset synchronizers did not raise tx_clk, so the shared
 reset was not its cause. The likely cause, to be confirmed by the first
 routed path report, is the distance between a port's IDDR and ODDR cells,
-which sit at its pins, and its FIFO EBR, which the placer puts wherever an
-EBR is free once the lookup has taken 106 of them: the receive MAC writes
+which sit at its pins, and its FIFO EBR and logic, which the placer puts
+wherever an EBR is free once the lookup has taken 106 of them, as the
+picture shows for the host ports: the receive MAC writes
 the EBR and the transmit MAC reads it with its 5 ns clock-to-output and
 drives the ODDR in the same cycle. The core clock's estimate, 47 to 60 MHz,
 has no path report.
