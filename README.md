@@ -79,7 +79,7 @@ Each figure names the commit and the run that made it.
 | Insert rate under traffic | met | worst insert 64 µs, 15,600 a second against 10,000 | lookup smoke test, commit f43573a |
 | Units alone at a third above their clock | not met | port, return path, counters, register bus met; parser 128.4, queues 118.7, lookup 68.9 (in a harness) against 133 MHz | `runs/ooc-units.md`, `runs/lookup-harness.md` |
 | Full-size place and route at 100 and 125 MHz | not met | see known issues 1 and 2 | `runs/full-size-01.md`, `runs/full-size-02.md` |
-| Four-state run and smoke test on the netlist | met before the lookup rebuild | 44 and 13 checks | `make netlist` on commit 4512a12, `runs/netlist-checks.md` |
+| Four-state run and smoke test on the netlist | met | 44 and 13 checks | `make netlist` on commit 3c72005, `runs/netlist-checks.md` |
 | Planted faults caught by CI | met | 3 of 3 | `make mutation`, every CI run |
 
 ## Known issues
@@ -122,12 +122,11 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
 7. **EBR output registers unused outside the lookup.** Yosys maps DP16KD
    without its output register, so 5.05 ns of EBR clock-to-output opens the
    worst paths of the ports, the return path and the queues.
-8. **The netlist checks run outside CI and were not rerun after the lookup
-   rebuild.** The four-state run and the smoke test need their own
-   synthesis and take about 11 and 15 minutes (`make netlist`); they passed
-   on commit 4512a12. The lookup now instantiates DP16KD with its output
-   register, which the netlist's block RAM model was extended for but not
-   run with. The PLL, DDR and block RAM models are stand-ins.
+8. **The netlist checks run outside CI.** The four-state run and the smoke
+   test need their own synthesis and take about 11 and 15 minutes
+   (`make netlist`). Their PLL, DDR and block RAM models are stand-ins,
+   checked only by these runs; the block RAM model's output register was
+   added for the lookup's DP16KD and is checked only by these runs too.
 9. **Timing-dependent outcomes are not predicted by the model:** the scrub,
    QUEUE_FULL, log entries lost while the log is busy, NOT_READY counts
    after a soft reset. The testbench checks these by hand-written rules
