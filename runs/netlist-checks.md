@@ -88,6 +88,15 @@ The run times on the build host (15 cores shared with other runs, load average 9
 
 The netlist synthesis alone takes as long as the project's own synthesis step, so the two targets fit in a 20-minute CI only if the netlist is shared with that step or the targets run outside CI. Once the netlist exists, the four-state run is within the 5-minute target and the smoke run is at it. A Verilator build of the smoke bench was tried and stopped after 12 min, with 32 of 150 C++ files compiled on one core.
 
-## 5 Not Checked
+## 5 Rerun After the Lookup Rebuild
+
+The lookup later instantiated DP16KD directly, as 1,024 by 18 with the output
+register of port B and synchronous reset mode, which the block RAM model did
+not cover and would have stopped on. The model now adds an output register
+enabled by OCE when REGMODE is OUTREG and accepts both reset modes. `make
+netlist` on commit 3c72005 passed both checks again: 44 passed in the
+four-state run and 13 in the smoke test.
+
+## 6 Not Checked
 
 The DDR and PLL models are behavioural, so no I/O or clock timing of the device is simulated. The four-state run covers 5 µs after reset with idle ports, so no port comes up and no frame is sent. The smoke test sends one frame of one format and reads no drop log or port counter.
