@@ -67,7 +67,7 @@ Each figure names the commit and the run that made it.
 |---|---|---|---|
 | Specification, interface, pin plan, review table | written | 22 findings in the review table | |
 | Pin plan frozen | met | 113 of 259 pins, checked against the package database | `make pins`, every CI run |
-| Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught, 3 min 55 s | `make model` on commit 8bad48e, `runs/model-check.md` |
+| Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught, 3 min 55 s | `make model` on commit c6e8206, `runs/model-check.md` |
 | Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test`, every CI run |
 | RTL at full size | written | 42,423 LUT4, 30,881 FF, 170 of 208 EBR after synthesis | commit f43573a, full-size attempt 2 |
 | Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 704f0df |
@@ -79,7 +79,7 @@ Each figure names the commit and the run that made it.
 | Insert rate under traffic | met | worst insert 64 µs, 15,600 a second against 10,000 | lookup smoke test, commit f43573a |
 | Units alone at a third above their clock | not met | port, return path, counters, register bus met; parser 128.4, queues 118.7, lookup 68.9 (in a harness) against 133 MHz | `runs/ooc-units.md`, `runs/lookup-harness.md` |
 | Full-size place and route at 100 and 125 MHz | not met | see known issues 1 and 2 | `runs/full-size-01.md`, `runs/full-size-02.md` |
-| Four-state run and smoke test on the netlist | met | 44 and 13 checks | `make netlist` on commit 3c72005, `runs/netlist-checks.md` |
+| Four-state run and smoke test on the netlist | met | 44 and 13 checks | `make netlist` on commit 16ec830, `runs/netlist-checks.md` |
 | Planted faults caught by CI | met | 3 of 3 | `make mutation`, every CI run |
 
 ## Known issues

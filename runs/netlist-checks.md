@@ -94,7 +94,7 @@ The lookup later instantiated DP16KD directly, as 1,024 by 18 with the output
 register of port B and synchronous reset mode, which the block RAM model did
 not cover and would have stopped on. The model now adds an output register
 enabled by OCE when REGMODE is OUTREG and accepts both reset modes. `make
-netlist` on commit 3c72005 passed both checks again: 44 passed in the
+netlist` on commit 16ec830 passed both checks again: 44 passed in the
 four-state run and 13 in the smoke test.
 
 ## 6 Not Checked
