@@ -38,11 +38,12 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It checks that the generated files match their generators and that the pin
-plan matches its table, the top level and the package database, lints the
-RTL, runs the reference model's unit tests and scenarios, the units' smoke
-tests, the top-level testbench's CI set and the planted faults, and
-synthesizes the whole design and packs it for the device. Synthesis runs
+It checks that the generated files match their generators, that every
+document parses and that the pin plan matches its table, the top level and
+the package database, lints the RTL, runs the reference model's unit tests
+and scenarios, the units' smoke tests, the top-level testbench's CI set and
+the planted faults, and synthesizes the whole design and packs it for the
+device. Synthesis runs
 beside the simulations. It needs yosys (with `read_slang`), nextpnr-ecp5,
 ecppack, Verilator 5, Icarus Verilog, g++ and Python 3.
 
@@ -65,7 +66,7 @@ Each figure names the commit and the run that made it.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Specification, interface, pin plan, review table | written | 22 findings in the review table | |
+| Specification, interface, pin plan, review table | written | 23 findings in the review table, each with its test or run | |
 | Pin plan frozen | met | 113 of 259 pins, checked against the package database | `make pins`, every CI run |
 | Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught, 3 min 55 s | `make model` on commit c6e8206, `runs/model-check.md` |
 | Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test`, every CI run |
