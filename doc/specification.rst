@@ -335,6 +335,10 @@ summed per line and added to their rows by a scanner. A register read that
 meets the write of its row gets the value before the update. The drop log
 holds 64 entries of 32 words in 4 EBR. An entry takes 32 cycles to write,
 so drops that come closer are sampled, while the counters stay complete.
+The counter block takes only the counted fields of each report. A small
+unit beside each parser hands it the entry one registered row of four words
+at a time, so the 64-byte capture and the outer source do not cross the
+device in full: 4 x 128 wires reach the log instead of 4 x 712.
 
 6.8 Register Bus
 ----------------

@@ -70,6 +70,9 @@ module vtep_core
   frame_report_t     report                [4];
   logic [3:0]        report_valid;
   logic [3:0]        report_ready;
+  report_count_t     report_count          [4];
+  logic [127:0]      report_words          [4];
+  logic [2:0]        log_row;
 
   command_t          command;
   logic              command_valid;
@@ -124,6 +127,19 @@ module vtep_core
       .report                  (report[p]),
       .report_valid            (report_valid[p]),
       .report_ready            (report_ready[p])
+    );
+
+    assign report_count[p] = '{reason:       report[p].reason,
+                               bypassed:     report[p].bypassed,
+                               tenant_valid: report[p].tenant_valid,
+                               tenant:       report[p].tenant,
+                               length:       report[p].length};
+
+    report_rows u_rows (
+      .clk                     (clk),
+      .report                  (report[p]),
+      .row                     (log_row),
+      .words                   (report_words[p])
     );
   end
 
@@ -197,9 +213,11 @@ module vtep_core
   stats u_stats (
     .clk                   (clk),
     .rst                   (rst),
-    .report                (report),
+    .report                (report_count),
     .report_valid          (report_valid),
     .report_ready          (report_ready),
+    .log_row               (log_row),
+    .log_words             (report_words),
     .port_events           (port_events),
     .return_drop           (return_drop),
     .timestamp             (timestamp),

@@ -168,6 +168,16 @@ package vtep_pkg;
     logic [511:0] capture;     // first 64 bytes, lanes as in stream words
   } frame_report_t;
 
+  // The part of a frame report that the counters take. The drop log takes
+  // the rest in rows of four words from report_rows beside each parser.
+  typedef struct packed {
+    reason_t      reason;
+    logic         bypassed;
+    logic         tenant_valid;
+    logic [9:0]   tenant;
+    logic [15:0]  length;
+  } report_count_t;
+
   // ==========================================================================
   // Table commands
   // ==========================================================================

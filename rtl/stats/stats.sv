@@ -8,9 +8,11 @@ module stats
   input  logic          clk,
   input  logic          rst,
 
-  input  frame_report_t report        [4],
+  input  report_count_t report        [4],
   input  logic [3:0]    report_valid,
   output logic [3:0]    report_ready,
+  output logic [2:0]    log_row,        // to report_rows
+  input  logic [127:0]  log_words     [4],
 
   input  port_events_t  port_events   [8],
   input  logic [3:0]    return_drop,
@@ -539,6 +541,10 @@ module stats
   logic [63:0] log_time;
   logic [31:0] log_overflow;
   logic        log_commit;
+  logic        log_active_d;
+  logic        log_commit_d;
+  logic [2:0]  log_step_d;
+  logic [8:0]  log_row_d;
   logic        log_write;
   logic        log_stored;
   logic [8:0]  log_write_row;
@@ -554,6 +560,8 @@ module stats
     if (rst_q) begin
       log_active   <= 1'b0;
       log_written  <= 1'b0;
+      log_active_d <= 1'b0;
+      log_commit_d <= 1'b0;
       log_write    <= 1'b0;
       log_stored   <= 1'b0;
       log_step     <= '0;
@@ -585,8 +593,12 @@ module stats
       if (taken && log_eligible[grant_port] && !grant_logged)
         log_overflow <= log_overflow + 32'd1;
 
-      log_write  <= log_active;
-      log_stored <= log_commit;
+      // report_rows answers a row one cycle after it is asked for, so the
+      // write and the commit follow the step by one cycle.
+      log_active_d <= log_active;
+      log_commit_d <= log_commit;
+      log_write    <= log_active_d;
+      log_stored   <= log_commit_d;
 
       if (log_pop_head)
         log_head <= log_head + 6'd1;
@@ -607,62 +619,28 @@ module stats
   always_ff @(posedge clk)
     log_not_empty <= log_count != '0 && !rst_q;
 
-  // The bypass flag has no place in an entry, since bypassed frames are
-  // never logged.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [31:0] entry_word(frame_report_t f, int w);
-    if (w == 0)
-      return {1'b0, f.inner_found, f.endpoint_valid, f.endpoint,
-              f.tenant_valid, f.tenant, f.reason, 2'b00, f.port};
-    if (w == 1)
-      return {6'd0, f.source_valid, f.vni_valid, f.vni};
-    if (w >= 2 && w <= 5)
-      return f.source[32*(w - 2) +: 32];
-    if (w == 6)
-      return {16'd0, f.length};
-    if (w >= 16)
-      return f.capture[32*(w - 16) +: 32];
-    return '0;
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
+  // The row asked of report_rows is the step; the answer comes back one
+  // cycle later, beside log_step_d. Each bank takes the word of the port
+  // being copied (log_hold is one-hot for the whole copy), or the timestamp
+  // in words 7 and 8. The data is registered ahead of the RAM.
+  assign log_row = log_step;
 
-  // Every word is fixed to one bank and row, so each written bit is an
-  // AND-OR over step and port with a one-hot select, which maps to fewer
-  // LUTs than a binary multiplexer. The data is registered ahead of the RAM
-  // to take the parser's output logic off the write path.
-  logic [31:0] log_select;
-
-  // The select is all zero between copies, so start_log only feeds the
-  // lowest row.
   always_ff @(posedge clk) begin
-    if (rst_q)
-      log_select <= '0;
-    else
-      log_select <= {log_select[27:0], chosen & {4{start_log}}};
+    log_step_d <= log_step;
+    log_row_d  <= {log_tail, log_step};
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_log_bank
-    logic [31:0] word [8][4];
-
-    for (genvar r = 0; r < 8; r++) begin : g_row
-      for (genvar p = 0; p < 4; p++) begin : g_port
-        if (4*r + b == 7) begin : g_time_low
-          assign word[r][p] = log_time[31:0];
-        end else if (4*r + b == 8) begin : g_time_high
-          assign word[r][p] = log_time[63:32];
-        end else begin : g_entry
-          assign word[r][p] = entry_word(report[p], 4*r + b);
-        end
-      end
-    end
-
     logic [31:0] selected;
 
     always_comb begin
       selected = '0;
-      for (int r = 0; r < 8; r++)
-        for (int p = 0; p < 4; p++)
-          selected |= word[r][p] & {32{log_select[4*r + p]}};
+      for (int p = 0; p < 4; p++)
+        selected |= log_words[p][32*b +: 32] & {32{log_hold[p]}};
+      if (b == 3 && log_step_d == 3'd1)
+        selected = log_time[31:0];
+      if (b == 0 && log_step_d == 3'd2)
+        selected = log_time[63:32];
     end
 
     always_ff @(posedge clk)
@@ -680,7 +658,7 @@ module stats
   end
 
   always_ff @(posedge clk)
-    log_write_row <= {log_tail, log_step};
+    log_write_row <= log_row_d;
 
   // ==========================================================================
   // Read data

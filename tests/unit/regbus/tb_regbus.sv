@@ -148,12 +148,35 @@ module tb_regbus;
     .irq               (irq)
   );
 
+  // The counter block takes the count fields of each report and its log
+  // rows from report_rows, as in the core.
+  report_count_t report_count [4];
+  logic [127:0]  report_words [4];
+  logic [2:0]    log_row;
+
+  for (genvar p = 0; p < 4; p++) begin : g_rows
+    assign report_count[p] = '{reason:       report[p].reason,
+                               bypassed:     report[p].bypassed,
+                               tenant_valid: report[p].tenant_valid,
+                               tenant:       report[p].tenant,
+                               length:       report[p].length};
+
+    report_rows u_rows (
+      .clk     (clk),
+      .report  (report[p]),
+      .row     (log_row),
+      .words   (report_words[p])
+    );
+  end
+
   stats u_stats (
     .clk            (clk),
     .rst            (core_rst),
-    .report         (report),
+    .report         (report_count),
     .report_valid   (report_valid),
     .report_ready   (report_ready),
+    .log_row        (log_row),
+    .log_words      (report_words),
     .port_events    (port_events),
     .return_drop    (return_drop),
     .timestamp      (timestamp),

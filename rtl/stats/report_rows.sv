@@ -1,0 +1,43 @@
+// ----------------------------------------------------------------------------
+// report_rows.sv : drop-log rows of one parser's frame report
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+// A drop-log entry is 32 words in 8 rows of four; word w is in row w/4 and
+// bank w%4. This unit sits beside its parser and hands the counter block one
+// row at a time, so the 64-byte capture and the outer source never cross the
+// device in full. The row asked for in one cycle is on `words` in the next.
+// The two timestamp words (7 and 8) are zero here and filled in by the
+// counter block.
+module report_rows
+  import vtep_pkg::*;
+(
+  input  logic          clk,
+  // The bypass flag has no place in an entry, since bypassed frames are
+  // never logged.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  frame_report_t report,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [2:0]    row,
+  output logic [127:0]  words
+);
+
+  logic [31:0] word0, word1, word6;
+
+  assign word0 = {1'b0, report.inner_found, report.endpoint_valid, report.endpoint,
+                  report.tenant_valid, report.tenant, report.reason, 2'b00, report.port};
+  assign word1 = {6'd0, report.source_valid, report.vni_valid, report.vni};
+  assign word6 = {16'd0, report.length};
+
+  always_ff @(posedge clk) begin
+    unique case (row)
+      3'd0:    words <= {report.source[63:0], word1, word0};
+      3'd1:    words <= {32'd0, word6, report.source[127:64]};
+      3'd4:    words <= report.capture[127:0];
+      3'd5:    words <= report.capture[255:128];
+      3'd6:    words <= report.capture[383:256];
+      3'd7:    words <= report.capture[511:384];
+      default: words <= '0;
+    endcase
+  end
+
+endmodule
