@@ -240,7 +240,11 @@ so only the 10-input tenant fold and an XOR lie between the endpoint result
 and the registered binding RAM address.
 
 The pipeline takes one request every two cycles from a round-robin arbiter
-over the four parsers and the engine, and answers in 21 cycles. Both banks
+over the four parsers and the engine, and answers in 21 cycles. Each parser
+sends its request over a 176-bit word in two halves: the outer source, VNI
+and kind while it waits for the grant, and the inner MAC and address, held
+from the grant, in the next cycle. The binding key is therefore mixed one
+stage after the endpoint key, which the carry to the binding stage absorbs. Both banks
 and the stash of a table are read together, each slot is compared and its
 parity checked next to its RAM, and the results are then reduced.
 

@@ -52,6 +52,7 @@ module vtep_core
   logic [3:0]        bypass;
 
   lookup_request_t   lookup_request        [4];
+  request_word_t     lookup_word           [4];
   logic [3:0]        lookup_request_valid;
   logic [3:0]        lookup_request_ready;
   lookup_response_t  lookup_response;
@@ -129,6 +130,13 @@ module vtep_core
       .report_ready            (report_ready[p])
     );
 
+    request_halves u_halves (
+      .clk                     (clk),
+      .request                 (lookup_request[p]),
+      .ready                   (lookup_request_ready[p]),
+      .word                    (lookup_word[p])
+    );
+
     assign report_count[p] = '{reason:       report[p].reason,
                                bypassed:     report[p].bypassed,
                                tenant_valid: report[p].tenant_valid,
@@ -151,7 +159,7 @@ module vtep_core
   ) u_lookup (
     .clk                   (clk),
     .rst                   (rst),
-    .request               (lookup_request),
+    .request               (lookup_word),
     .request_valid         (lookup_request_valid),
     .request_ready         (lookup_request_ready),
     .response              (lookup_response),

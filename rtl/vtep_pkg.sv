@@ -123,6 +123,22 @@ package vtep_pkg;
     logic [127:0] address;     // inner source address, IPv4 in [31:0]
   } lookup_request_t;
 
+  // A request crosses to the lookup in two halves on one 176-bit word: the
+  // head while it waits for the grant, and the tail in the next cycle.
+  typedef struct packed {
+    logic [21:0]  spare;       // zero
+    lookup_kind_t kind;
+    logic [23:0]  vni;
+    logic [127:0] source;
+  } request_head_t;
+
+  typedef struct packed {
+    logic [47:0]  mac;
+    logic [127:0] address;
+  } request_tail_t;
+
+  typedef logic [175:0] request_word_t;
+
   typedef struct packed {
     reason_t      reason;      // PASS, ENDPOINT_MISS, PARITY, BINDING_MISS or ENDPOINT_MISMATCH
     logic         tenant_valid;

@@ -12,7 +12,7 @@ module lookup_top
   input  logic              clk,
   input  logic              rst,
 
-  input  lookup_request_t   request        [4],
+  input  request_word_t     request        [4],   // from request_halves
   input  logic [3:0]        request_valid,
   output logic [3:0]        request_ready,
   output lookup_response_t  response,
@@ -176,12 +176,18 @@ module lookup_top
   logic [1:0]     stage_port [1:LAST];
   lookup_kind_t   stage_kind [1:LAST];
 
-  logic [127:0]   source_1, address_1;
+  logic [127:0]   source_1;
   logic [23:0]    vni_1;
-  logic [47:0]    mac_1;
 
-  logic [1:0] stage_port_next;
+  logic [1:0]    stage_port_next;
+  /* verilator lint_off UNUSEDSIGNAL */
+  request_head_t head;        // the spare bits are zero
+  /* verilator lint_on UNUSEDSIGNAL */
+  request_tail_t tail;
+
   assign stage_port_next = {grant[3] || grant[2], grant[3] || grant[1]};
+  assign head            = request_head_t'(request[stage_port_next]);
+  assign tail            = request_tail_t'(request[stage_port[1]]);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -191,15 +197,17 @@ module lookup_top
     end
     stage_engine[1] <= grant[4];
     stage_port[1]   <= stage_port_next;
-    stage_kind[1]   <= grant[4] ? lookup_kind_t'(job_table) : request[stage_port_next].kind;
-    source_1        <= request[stage_port_next].source;
-    vni_1           <= request[stage_port_next].vni;
-    mac_1           <= request[stage_port_next].mac;
-    address_1       <= request[stage_port_next].address;
+    stage_kind[1]   <= grant[4] ? lookup_kind_t'(job_table) : head.kind;
+    source_1        <= head.source;
+    vni_1           <= head.vni;
   end
 
   // The engine key joins at stage 2 rather than in the request multiplexer,
   // which it may do because the engine holds its job fields until done.
+  // The tail of a request arrives one cycle after its head, straight from
+  // the request bus, so the binding key is registered at stage 2 and mixed
+  // at stage 3, one stage behind the endpoint key. The carry ring takes it
+  // one stage later and gives it back at stage 11 all the same.
   logic [127:0]   source_k, address_k;
   logic [23:0]    vni_k;
   logic [47:0]    mac_k;
@@ -215,8 +223,8 @@ module lookup_top
     end else begin
       source_k  = source_1;
       vni_k     = vni_1;
-      mac_k     = mac_1;
-      address_k = address_1;
+      mac_k     = tail.mac;
+      address_k = tail.address;
       tenant_k  = '0;
     end
   end
@@ -225,8 +233,6 @@ module lookup_top
   // Stage 2, key mix
   // ==========================================================================
   logic [151:0]   ep_mixed_2;
-  logic [79:0]    b4_mixed_2;
-  logic [175:0]   b6_mixed_2;
   logic [127:0]   source_2, address_2;
   logic [23:0]    vni_2;
   logic [47:0]    mac_2;
@@ -234,8 +240,6 @@ module lookup_top
 
   always_ff @(posedge clk) begin
     ep_mixed_2 <= ep_mix({vni_k, source_k});
-    b4_mixed_2 <= b4_mix({address_k[31:0], mac_k});
-    b6_mixed_2 <= b6_mix({address_k, mac_k});
     source_2   <= source_k;
     vni_2      <= vni_k;
     mac_2      <= mac_k;
@@ -263,24 +267,42 @@ module lookup_top
     b6_quarter[44*q +: 44] = value[44*q +: 44];
   endfunction
 
-  logic [1:0][3:0][8:0] ep_part_3, b4_part_3, b6_part_3;
+  logic [1:0][3:0][8:0] ep_part_3;
   logic [127:0]         source_3, address_3;
   logic [23:0]          vni_3;
   logic [47:0]          mac_3;
   logic [9:0]           tenant_3;
+  logic [79:0]          b4_mixed_3;
+  logic [175:0]         b6_mixed_3;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++)
-      for (int q = 0; q < 4; q++) begin
+      for (int q = 0; q < 4; q++)
         ep_part_3[b][q] <= ep_fold(1'(b), ep_quarter(ep_mixed_2, q));
-        b4_part_3[b][q] <= b4_fold(1'(b), b4_quarter(b4_mixed_2, q));
-        b6_part_3[b][q] <= b6_fold(1'(b), b6_quarter(b6_mixed_2, q));
-      end
+    b4_mixed_3 <= b4_mix({address_2[31:0], mac_2});
+    b6_mixed_3 <= b6_mix({address_2, mac_2});
     source_3  <= source_2;
     vni_3     <= vni_2;
     mac_3     <= mac_2;
     address_3 <= address_2;
     tenant_3  <= tenant_2;
+  end
+
+  // binding folds, one stage behind the endpoint's
+  logic [1:0][3:0][8:0] b4_part_4, b6_part_4;
+  logic [127:0]         address_4;
+  logic [47:0]          mac_4;
+  logic [9:0]           tenant_4;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++)
+      for (int q = 0; q < 4; q++) begin
+        b4_part_4[b][q] <= b4_fold(1'(b), b4_quarter(b4_mixed_3, q));
+        b6_part_4[b][q] <= b6_fold(1'(b), b6_quarter(b6_mixed_3, q));
+      end
+    mac_4     <= mac_3;
+    address_4 <= address_3;
+    tenant_4  <= tenant_3;
   end
 
   // ==========================================================================
@@ -310,9 +332,9 @@ module lookup_top
   // ==========================================================================
   // Binding key carry, stage 3 to stage 11
   // ==========================================================================
-  // The binding terms and key wait eight cycles for the tenant. The pipeline
+  // The binding terms and key wait seven cycles for the tenant. The pipeline
   // never stalls, so they are written to a 16-entry distributed RAM at stage
-  // 3 and read back eight writes later, which saves a register chain.
+  // 4 and read back seven writes later, which saves a register chain.
   typedef struct packed {
     logic [1:0][8:0] b4_term;
     logic [1:0][8:0] b6_term;
@@ -321,27 +343,27 @@ module lookup_top
     logic [9:0]      tenant;
   } carry_t;
 
-  carry_t     carry_3, carry_11;
+  carry_t     carry_4, carry_11;
   carry_t     carry_ring [16];
   logic [3:0] carry_write, carry_read;
 
   always_comb begin
-    carry_3.address = address_3;
-    carry_3.mac     = mac_3;
-    carry_3.tenant  = tenant_3;
+    carry_4.address = address_4;
+    carry_4.mac     = mac_4;
+    carry_4.tenant  = tenant_4;
     for (int b = 0; b < 2; b++) begin
-      carry_3.b4_term[b] = b4_part_3[b][0] ^ b4_part_3[b][1] ^ b4_part_3[b][2] ^ b4_part_3[b][3];
-      carry_3.b6_term[b] = b6_part_3[b][0] ^ b6_part_3[b][1] ^ b6_part_3[b][2] ^ b6_part_3[b][3];
+      carry_4.b4_term[b] = b4_part_4[b][0] ^ b4_part_4[b][1] ^ b4_part_4[b][2] ^ b4_part_4[b][3];
+      carry_4.b6_term[b] = b6_part_4[b][0] ^ b6_part_4[b][1] ^ b6_part_4[b][2] ^ b6_part_4[b][3];
     end
   end
 
   always_ff @(posedge clk) begin
-    carry_ring[carry_write] <= carry_3;
+    carry_ring[carry_write] <= carry_4;
     carry_write <= carry_write + 4'd1;
     carry_read  <= carry_read + 4'd1;
     if (rst_q) begin
       carry_write <= 4'd0;
-      carry_read  <= 4'd8;
+      carry_read  <= 4'd9;
     end
   end
 

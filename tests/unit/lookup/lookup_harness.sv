@@ -39,10 +39,21 @@ module lookup_harness
 
   assign request_valid = command_chain[3:0];
 
+  request_word_t    request_word [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_halves
+    request_halves u_halves (
+      .clk     (clk),
+      .request (request[p]),
+      .ready   (request_ready[p]),
+      .word    (request_word[p])
+    );
+  end
+
   lookup_top u_lookup (
     .clk              (clk),
     .rst              (rst),
-    .request          (request),
+    .request          (request_word),
     .request_valid    (request_valid),
     .request_ready    (request_ready),
     .response         (response),

@@ -30,7 +30,19 @@ module tb_lookup;
   logic             parity_valid;
   logic             ready;
 
-  lookup_top #(.SCRUB_ROW_CYCLES(SCRUB)) dut (.*);
+  // Each requester reaches the lookup through request_halves, as in the core.
+  request_word_t    request_word [4];
+
+  for (genvar p = 0; p < 4; p++) begin : g_halves
+    request_halves u_halves (
+      .clk     (clk),
+      .request (request[p]),
+      .ready   (request_ready[p]),
+      .word    (request_word[p])
+    );
+  end
+
+  lookup_top #(.SCRUB_ROW_CYCLES(SCRUB)) dut (.*, .request(request_word));
 
   // ==========================================================================
   // Bookkeeping
