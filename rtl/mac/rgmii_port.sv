@@ -62,6 +62,11 @@ module rgmii_port
   localparam int START_WORDS   = 8;
   localparam int RX_DELAY_TAPS = 0;
 
+  // Registers between the DDR cells and the MACs in each direction. The
+  // port's FIFO EBR and MAC logic can be placed far from its pins, so the
+  // pin bits cross that distance in three register steps.
+  localparam int PIN_STAGES    = 3;
+
   // ==========================================================================
   // Receive pins
   // ==========================================================================
@@ -92,12 +97,15 @@ module rgmii_port
   logic [7:0] rx_byte;
   logic       rx_dv;
   logic       rx_er;
+  logic [9:0] rx_pipe [PIN_STAGES];
 
   always_ff @(posedge rxc) begin
-    rx_byte <= {pin_fall[3:0], pin_rise[3:0]};
-    rx_dv   <= pin_rise[4];
-    rx_er   <= pin_rise[4] ^ pin_fall[4];
+    rx_pipe[0] <= {pin_rise[4] ^ pin_fall[4], pin_rise[4], pin_fall[3:0], pin_rise[3:0]};
+    for (int s = 1; s < PIN_STAGES; s++)
+      rx_pipe[s] <= rx_pipe[s-1];
   end
+
+  assign {rx_er, rx_dv, rx_byte} = rx_pipe[PIN_STAGES-1];
 
   // ==========================================================================
   // Receive resets
@@ -319,19 +327,47 @@ module rgmii_port
   // ==========================================================================
   // Transmit pins
   // ==========================================================================
+  // The MAC's output registers are the first of the PIN_STAGES steps. The
+  // control bits are reset with the MAC, so the pins stay idle in reset.
+  logic [7:0] pin_byte;
+  logic       pin_en;
+  logic       pin_ctl_fall;
+  logic [7:0] tx_byte_pipe [1:PIN_STAGES-1];
+  logic [1:0] tx_ctl_pipe  [1:PIN_STAGES-1];
+
+  always_ff @(posedge tx_clk) begin
+    tx_byte_pipe[1] <= tx_byte;
+    for (int s = 2; s < PIN_STAGES; s++)
+      tx_byte_pipe[s] <= tx_byte_pipe[s-1];
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (tx_rst_local) begin
+      for (int s = 1; s < PIN_STAGES; s++)
+        tx_ctl_pipe[s] <= '0;
+    end else begin
+      tx_ctl_pipe[1] <= {tx_en ^ tx_er, tx_en};
+      for (int s = 2; s < PIN_STAGES; s++)
+        tx_ctl_pipe[s] <= tx_ctl_pipe[s-1];
+    end
+  end
+
+  assign pin_byte                = tx_byte_pipe[PIN_STAGES-1];
+  assign {pin_ctl_fall, pin_en}  = tx_ctl_pipe[PIN_STAGES-1];
+
   for (genvar i = 0; i < 4; i++) begin : g_txd
     ecp5_oddr u_oddr (
       .clk     (tx_clk),
-      .d_rise  (tx_byte[i]),
-      .d_fall  (tx_byte[i+4]),
+      .d_rise  (pin_byte[i]),
+      .d_fall  (pin_byte[i+4]),
       .q       (txd[i])
     );
   end
 
   ecp5_oddr u_tx_ctl (
     .clk     (tx_clk),
-    .d_rise  (tx_en),
-    .d_fall  (tx_en ^ tx_er),
+    .d_rise  (pin_en),
+    .d_fall  (pin_ctl_fall),
     .q       (tx_ctl)
   );
 
