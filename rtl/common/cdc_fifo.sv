@@ -77,7 +77,7 @@ module cdc_fifo #(
   // ==========================================================================
   // Write side
   // ==========================================================================
-  logic                 write_reset;
+  (* keep *) logic                 write_reset;
   logic                 write_running;
   logic                 read_running;
   logic                 peer_read_running;
@@ -144,7 +144,7 @@ module cdc_fifo #(
   // ==========================================================================
   // Read side
   // ==========================================================================
-  logic                 read_reset;
+  (* keep *) logic                 read_reset;
   logic                 peer_write_running;
   logic [ADDR:0]        write_gray_sync;
   logic [ADDR:0]        write_pointer_sync;

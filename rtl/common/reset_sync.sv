@@ -8,7 +8,7 @@ module reset_sync (
   output logic rst
 );
 
-  (* async_reg = "true" *) logic [2:0] stages;
+  (* async_reg = "true", keep *) logic [2:0] stages;
 
   always_ff @(posedge clk or posedge rst_async) begin
     if (rst_async)

@@ -11,7 +11,7 @@ module sync_bit #(
   output logic q
 );
 
-  (* async_reg = "true" *) logic [1:0] stages;
+  (* async_reg = "true", keep *) logic [1:0] stages;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)

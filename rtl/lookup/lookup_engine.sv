@@ -54,7 +54,7 @@ module lookup_engine
 
   localparam int SCRUB_BITS = $clog2(SCRUB_ROW_CYCLES + 1);
 
-  logic rst_q;
+  (* keep *) logic rst_q;
   always_ff @(posedge clk)
     rst_q <= rst;
 

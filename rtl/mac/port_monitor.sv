@@ -55,7 +55,7 @@ module port_monitor #(
   // ==========================================================================
   // Core domain checks
   // ==========================================================================
-  logic        reset;
+  (* keep *) logic        reset;
   logic        heartbeat_sync;
   logic        heartbeat_seen;
   logic        link_good;

@@ -43,7 +43,7 @@ module rgmii_port
   // own synchronized copies and drives its logic from them.
   logic tx_rst_local;
   logic core_rst_local;
-  logic tx_source_rst_q;
+  (* keep *) logic tx_source_rst_q;
 
   reset_sync u_tx_reset_local (
     .clk        (tx_clk),
@@ -207,7 +207,7 @@ module rgmii_port
   // ==========================================================================
   // A frame partly delivered when the port goes down is closed with an
   // ABORTED status, so the reader never waits for an end that is flushed.
-  logic        core_reset;
+  (* keep *) logic        core_reset;
   logic        frame_open;
   logic        abort_pending;
   logic [15:0] delivered;

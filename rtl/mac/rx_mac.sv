@@ -45,7 +45,7 @@ module rx_mac
   } state_t;
 
   state_t       state;
-  logic         reset;
+  (* keep *) logic         reset;
   logic [2:0]   preamble_count;
   logic [31:0]  crc;
   logic [31:0]  crc_next;

@@ -39,7 +39,7 @@ module tx_mac
   } state_t;
 
   state_t        state;
-  logic          reset;
+  (* keep *) logic          reset;
   logic [3:0]    gap_count;
   logic [2:0]    step;
   logic [31:0]   crc;

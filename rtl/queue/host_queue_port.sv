@@ -43,7 +43,7 @@ module host_queue_port
 
   localparam int DESCRIPTORS = 1 << INDEX_BITS;
 
-  logic rst_q;
+  (* keep *) logic rst_q;
 
   always_ff @(posedge clk)
     rst_q <= rst;

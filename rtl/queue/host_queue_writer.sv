@@ -42,7 +42,7 @@ module host_queue_writer
   output logic [7:0]              written
 );
 
-  logic                    rst_q;
+  (* keep *) logic                    rst_q;
   stream_word_t            low;
   logic                    low_valid;
   logic                    row_valid;

@@ -31,7 +31,7 @@ module host_queues
   localparam int ADDRESS_BITS = 11;
   localparam int INDEX_BITS   = 8;
 
-  logic       rst_q;
+  (* keep *) logic       rst_q;
   logic [3:0] up_q;
 
   always_ff @(posedge clk) begin

@@ -27,7 +27,7 @@ module return_path
   localparam int ROOM        = 501;   // 2,000 bytes and a status word
   localparam int START_WORDS = 16;
 
-  logic rst_q;
+  (* keep *) logic rst_q;
   logic up_q;
 
   always_ff @(posedge clk) begin

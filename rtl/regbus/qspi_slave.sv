@@ -126,7 +126,7 @@ module qspi_slave (
   // ==========================================================================
   // Core side
   // ==========================================================================
-  logic        rst_q;
+  (* keep *) logic        rst_q;
   logic        request_synced;
   logic        request_seen;
   logic        read_pending;

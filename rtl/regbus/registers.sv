@@ -69,7 +69,7 @@ module registers
   localparam int STATS_TIMEOUT     = 4;
   localparam int RESULT_LATENCY    = 3;
 
-  logic rst_q;
+  (* keep *) logic rst_q;
 
   always_ff @(posedge clk)
     rst_q <= rst;

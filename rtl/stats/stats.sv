@@ -52,7 +52,7 @@ module stats
   // ==========================================================================
   // Every tenant row and port counter is written with zero after the reset,
   // one row per cycle in all RAMs at once, before ready rises.
-  logic       rst_q;
+  (* keep *) logic       rst_q;
   logic       clearing;
   logic [9:0] clear_row;
 
