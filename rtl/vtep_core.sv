@@ -67,6 +67,16 @@ module vtep_core
   stream_word_t      inner_word            [4];
   logic [3:0]        inner_valid;
   logic [3:0]        inner_ready;
+  stream_word_t      queue_word            [4];
+  logic [3:0]        queue_valid;
+  logic [3:0]        queue_ready;
+
+  stream_word_t      return_in_word        [4];
+  logic [3:0]        return_in_valid;
+  logic [3:0]        return_in_ready;
+  stream_word_t      return_out_word       [4];
+  logic [3:0]        return_out_valid;
+  logic [3:0]        return_out_ready;
 
   frame_report_t     report                [4];
   logic [3:0]        report_valid;
@@ -130,6 +140,18 @@ module vtep_core
       .report_ready            (report_ready[p])
     );
 
+    // The inner frame crosses from the parser to the host queues.
+    stream_slice #(.WIDTH($bits(stream_word_t))) u_inner_slice (
+      .clk                     (clk),
+      .rst                     (rst),
+      .in_data                 (inner_word[p]),
+      .in_valid                (inner_valid[p]),
+      .in_ready                (inner_ready[p]),
+      .out_data                (queue_word[p]),
+      .out_valid               (queue_valid[p]),
+      .out_ready               (queue_ready[p])
+    );
+
     request_halves u_halves (
       .clk                     (clk),
       .request                 (lookup_request[p]),
@@ -189,9 +211,9 @@ module vtep_core
     .admit_done            (admit_done),
     .admit_granted         (admit_granted),
     .admit_reason          (admit_reason),
-    .in_word               (inner_word),
-    .in_valid              (inner_valid),
-    .in_ready              (inner_ready),
+    .in_word               (queue_word),
+    .in_valid              (queue_valid),
+    .in_ready              (queue_ready),
     .tx_word               (host_tx_word),
     .tx_valid              (host_tx_valid),
     .tx_ready              (host_tx_ready)
@@ -200,18 +222,42 @@ module vtep_core
   // ==========================================================================
   // Return path
   // ==========================================================================
+  // A host port's frames cross the device to the network port of the same
+  // number, so the return path has a registered stage on each side.
   for (genvar p = 0; p < 4; p++) begin : g_return
+    stream_slice #(.WIDTH($bits(stream_word_t))) u_in_slice (
+      .clk                 (clk),
+      .rst                 (rst),
+      .in_data             (host_rx_word[p]),
+      .in_valid            (host_rx_valid[p]),
+      .in_ready            (host_rx_ready[p]),
+      .out_data            (return_in_word[p]),
+      .out_valid           (return_in_valid[p]),
+      .out_ready           (return_in_ready[p])
+    );
+
     return_path u_return (
       .clk                 (clk),
       .rst                 (rst),
       .net_up              (port_up[p]),
-      .rx_word             (host_rx_word[p]),
-      .rx_valid            (host_rx_valid[p]),
-      .rx_ready            (host_rx_ready[p]),
-      .tx_word             (net_tx_word[p]),
-      .tx_valid            (net_tx_valid[p]),
-      .tx_ready            (net_tx_ready[p]),
+      .rx_word             (return_in_word[p]),
+      .rx_valid            (return_in_valid[p]),
+      .rx_ready            (return_in_ready[p]),
+      .tx_word             (return_out_word[p]),
+      .tx_valid            (return_out_valid[p]),
+      .tx_ready            (return_out_ready[p]),
       .drop                (return_drop[p])
+    );
+
+    stream_slice #(.WIDTH($bits(stream_word_t))) u_out_slice (
+      .clk                 (clk),
+      .rst                 (rst),
+      .in_data             (return_out_word[p]),
+      .in_valid            (return_out_valid[p]),
+      .in_ready            (return_out_ready[p]),
+      .out_data            (net_tx_word[p]),
+      .out_valid           (net_tx_valid[p]),
+      .out_ready           (net_tx_ready[p])
     );
   end
 
