@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 # usage: pnr.sh SYNTHDIR OUTDIR
 # Seed 1 is the committed seed.  nextpnr places on one core, so the four
-# seeds run side by side.
+# seeds run side by side.  router1 is used because router2 stalled on this
+# design with 11,000 to 20,000 overused wires where router1 finished.
 set -eu
 synth=$1
 out=$2
@@ -17,7 +18,7 @@ for seed in $seeds; do
     status=0
     nextpnr-ecp5 --85k --speed 7 --package CABGA554 \
       --json "$synth/vtep_top.json" --lpf constraints/vtep.lpf \
-      --placer static --router router2 --seed "$seed" \
+      --placer static --router router1 --seed "$seed" \
       --report "$out/seed$seed/report.json" --detailed-timing-report \
       --write "$out/seed$seed/routed.json" \
       --textcfg "$out/seed$seed/vtep_top.config" \

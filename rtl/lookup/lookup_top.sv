@@ -134,6 +134,41 @@ module lookup_top
   assign job_probe = job_kind == JOB_HASH || job_kind == JOB_DIRECT;
 
   // ==========================================================================
+  // Engine job fields, one registered copy for each table
+  // ==========================================================================
+  // The tables lie across the device, so each takes its own copy of the
+  // engine's slot selection and write data, which lags the engine by one
+  // cycle. The engine sets its job fields as it raises job_request and holds
+  // them until job_done, and a table first uses them at stage 4, three
+  // cycles after the earliest grant, so no table uses a stale copy. The
+  // check at the end of this unit asserts it in every cycle of an engine job.
+  typedef struct packed {
+    logic       bank;
+    logic [8:0] row;
+    logic [3:0] slot;
+    logic       stash;
+    logic [5:0] flip;
+  } job_place_t;
+
+  job_place_t                       job_place;
+  (* keep *) job_place_t            ep_place, b4_place, b6_place;
+  (* keep *) logic [EP_DATA_BITS-1:0] ep_data;
+  (* keep *) logic [B4_DATA_BITS-1:0] b4_data;
+  (* keep *) logic [B6_DATA_BITS-1:0] b6_data;
+
+  assign job_place = '{bank: job_bank, row: job_row, slot: job_slot, stash: job_stash,
+                       flip: job_flip};
+
+  always_ff @(posedge clk) begin
+    ep_place <= job_place;
+    b4_place <= job_place;
+    b6_place <= job_place;
+    ep_data  <= job_entry[EP_DATA_BITS-1:0];
+    b4_data  <= job_entry[B4_DATA_BITS-1:0];
+    b6_data  <= job_entry[B6_DATA_BITS-1:0];
+  end
+
+  // ==========================================================================
   // Arbiter, round robin over four requesters and the engine
   // ==========================================================================
   logic [4:0] candidates;
@@ -407,17 +442,17 @@ module lookup_top
     .read_enable     (ep_read_4),
     .read_row        (ep_row_4),
     .key             (ep_key_4),
-    .select_bank     (job_bank),
-    .select_slot     (job_slot),
-    .select_stash    (job_stash),
+    .select_bank     (ep_place.bank),
+    .select_slot     (ep_place.slot),
+    .select_stash    (ep_place.stash),
     .write_slot      (ep_write_4),
     .write_stash     (ep_stash_4),
     .write_row_clear (ep_clear_4),
-    .write_bank      (job_bank),
-    .write_row       (job_row),
-    .write_index     (job_slot),
-    .write_data      (job_entry[EP_DATA_BITS-1:0]),
-    .write_flip      (job_flip[EP_WORDS-1:0]),
+    .write_bank      (ep_place.bank),
+    .write_row       (ep_place.row),
+    .write_index     (ep_place.slot),
+    .write_data      (ep_data),
+    .write_flip      (ep_place.flip[EP_WORDS-1:0]),
     .slot_valid      (ep_valid),
     .slot_match      (ep_match),
     .slot_parity     (ep_parity),
@@ -511,17 +546,17 @@ module lookup_top
     .read_enable     (b4_read_12),
     .read_row        (b4_row_12),
     .key             (b4_key_12),
-    .select_bank     (job_bank),
-    .select_slot     (job_slot),
-    .select_stash    (job_stash),
+    .select_bank     (b4_place.bank),
+    .select_slot     (b4_place.slot),
+    .select_stash    (b4_place.stash),
     .write_slot      (b4_write_12),
     .write_stash     (b4_stash_12),
     .write_row_clear (b4_clear_12),
-    .write_bank      (job_bank),
-    .write_row       (job_row),
-    .write_index     (job_slot),
-    .write_data      (job_entry[B4_DATA_BITS-1:0]),
-    .write_flip      (job_flip[B4_WORDS-1:0]),
+    .write_bank      (b4_place.bank),
+    .write_row       (b4_place.row),
+    .write_index     (b4_place.slot),
+    .write_data      (b4_data),
+    .write_flip      (b4_place.flip[B4_WORDS-1:0]),
     .slot_valid      (b4_valid),
     .slot_match      (b4_match),
     .slot_parity     (b4_parity),
@@ -546,17 +581,17 @@ module lookup_top
     .read_enable     (b6_read_12),
     .read_row        (b6_row_12),
     .key             (b6_key_12),
-    .select_bank     (job_bank),
-    .select_slot     (job_slot),
-    .select_stash    (job_stash),
+    .select_bank     (b6_place.bank),
+    .select_slot     (b6_place.slot),
+    .select_stash    (b6_place.stash),
     .write_slot      (b6_write_12),
     .write_stash     (b6_stash_12),
     .write_row_clear (b6_clear_12),
-    .write_bank      (job_bank),
-    .write_row       (job_row),
-    .write_index     (job_slot),
-    .write_data      (job_entry[B6_DATA_BITS-1:0]),
-    .write_flip      (job_flip[B6_WORDS-1:0]),
+    .write_bank      (b6_place.bank),
+    .write_row       (b6_place.row),
+    .write_index     (b6_place.slot),
+    .write_data      (b6_data),
+    .write_flip      (b6_place.flip[B6_WORDS-1:0]),
     .slot_valid      (b6_valid),
     .slot_match      (b6_match),
     .slot_parity     (b6_parity),
@@ -725,5 +760,29 @@ module lookup_top
       parity_valid   <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // An engine job is in flight from the cycle after its grant to the cycle of
+  // its done, and in all of them every table's copy equals the engine's job.
+  logic job_in_flight;
+
+  always_ff @(posedge clk) begin
+    if (rst_q || job_done)
+      job_in_flight <= 1'b0;
+    else if (job_grant)
+      job_in_flight <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q && (job_in_flight || job_done)
+        && (ep_place != job_place || b4_place != job_place || b6_place != job_place
+            || ep_data != job_entry[EP_DATA_BITS-1:0] || b4_data != job_entry[B4_DATA_BITS-1:0]
+            || b6_data != job_entry[B6_DATA_BITS-1:0]))
+      $error("lookup: a table's copy of the engine job differs from the engine's job");
+  end
+`endif
 
 endmodule
