@@ -172,7 +172,8 @@ module lookup_top
   // Arbiter, round robin over four requesters and the engine
   // ==========================================================================
   logic [4:0] candidates;
-  logic [4:0] grant;
+  logic [4:0] choice;
+  logic [4:0] grant;        // registered, the requester served in this cycle
   logic [4:0] after_last;   // requesters after the last grant, in turn
   logic [4:0] masked;
 
@@ -183,22 +184,27 @@ module lookup_top
         first_of = 5'(1) << i;
   endfunction
 
-  // Every table read takes two cycles, so a grant is followed by a free cycle.
-  logic granted;
-
-  assign candidates = ready && !granted ? {job_request, request_valid} : 5'b0;
+  // Every table read takes two cycles, so a grant is followed by a free
+  // cycle. The next grant is chosen in that free cycle and registered, so
+  // the ready flags, the engine's grant and the request multiplexer's select
+  // all come from registers. A requester holds its valid flag until it is
+  // served, so the one chosen is still waiting when its grant arrives.
+  assign candidates = ready && grant == '0 ? {job_request, request_valid} : 5'b0;
   assign masked     = candidates & after_last;
-  assign grant      = masked != '0 ? first_of(masked) : first_of(candidates);
+  assign choice     = masked != '0 ? first_of(masked) : first_of(candidates);
 
   assign request_ready = grant[3:0];
   assign job_grant     = grant[4];
 
   always_ff @(posedge clk) begin
-    granted <= |grant && !rst_q;
-    if (rst_q)
+    if (rst_q) begin
+      grant      <= '0;
       after_last <= 5'b11111;
-    else if (grant != '0)
-      after_last <= {|grant[3:0], |grant[2:0], |grant[1:0], grant[0], 1'b0};
+    end else begin
+      grant <= choice;
+      if (choice != '0)
+        after_last <= {|choice[3:0], |choice[2:0], |choice[1:0], choice[0], 1'b0};
+    end
   end
 
   // ==========================================================================

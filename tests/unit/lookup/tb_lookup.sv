@@ -238,9 +238,10 @@ module tb_lookup;
   longint           accepted_at;
   int               latency;
 
-  // clock edges from the accepting edge to the first edge with the response
+  // clock edges from the grant to the first edge with the response; the
+  // lookup grants port 0 only while it asks
   always @(posedge clk) begin
-    if (request_valid[0] && request_ready[0])
+    if (request_ready[0])
       accepted_at <= cycle;
     if (response_valid[0])
       latency <= int'(cycle - accepted_at);
