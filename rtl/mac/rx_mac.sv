@@ -59,6 +59,7 @@ module rx_mac
   logic         held_valid;
   logic         status_pending;
   logic         reached_min;
+  logic         counted;        // byte_count != 0, registered
   logic         at_max;
   logic         over_max;
   logic         room_for_frame;
@@ -109,18 +110,14 @@ module rx_mac
   logic store_byte;
   logic flush_held;
 
-  assign frame_end  = state == S_FRAME && !rx_dv && byte_count != '0 && !dropped;
+  assign frame_end  = state == S_FRAME && !rx_dv && counted && !dropped;
   assign flush_held = state == S_FRAME && rx_dv && held_valid && fill == 2'd0
                    && !truncated && !at_max;
   assign store_byte = state == S_FRAME && rx_dv && !dropped && !at_max
                    && !truncated && !(flush_held && !room_for_data);
 
   always_ff @(posedge clk) begin
-    event_good     <= 1'b0;
-    event_fcs      <= 1'b0;
     event_runt     <= 1'b0;
-    event_oversize <= 1'b0;
-    event_rx_er    <= 1'b0;
     event_overflow <= 1'b0;
     write_valid    <= 1'b0;
 
@@ -133,6 +130,7 @@ module rx_mac
       dropped        <= 1'b0;
       error_seen     <= 1'b0;
       byte_count     <= '0;
+      counted        <= 1'b0;
       preamble_count <= '0;
       reached_min    <= 1'b0;
       at_max         <= 1'b0;
@@ -157,6 +155,7 @@ module rx_mac
           end
           crc         <= '1;
           byte_count  <= '0;
+          counted     <= 1'b0;
           reached_min <= 1'b0;
           at_max      <= 1'b0;
           over_max    <= 1'b0;
@@ -186,6 +185,7 @@ module rx_mac
             crc        <= crc_next;
             if (byte_count != '1)
               byte_count <= byte_count + 16'd1;
+            counted <= 1'b1;
             if (byte_count == 16'(MIN_BYTES - 1))
               reached_min <= 1'b1;
             if (byte_count == 16'(MAX_BYTES - 1))
@@ -194,7 +194,7 @@ module rx_mac
               over_max <= 1'b1;
           end else begin
             state <= S_IDLE;
-            if (byte_count == '0)
+            if (!counted)
               event_runt <= 1'b1;
             else if (dropped)
               event_overflow <= 1'b1;
@@ -244,14 +244,19 @@ module rx_mac
         write_word.kind       <= KIND_STATUS;
         write_word.last_bytes <= 2'd0;
         write_word.data       <= {byte_count, 9'd0, error_bits};
-        event_good            <= error_bits[ST_OK];
-        event_fcs             <= error_bits[ST_FCS];
         event_runt            <= error_bits[ST_RUNT];
-        event_oversize        <= error_bits[ST_OVERSIZE];
-        event_rx_er           <= error_bits[ST_RX_ER];
         event_overflow        <= error_bits[ST_TRUNCATED];
       end
     end
+  end
+
+  // The status events have one source each, kept out of the state machine
+  // so that their flip-flops take no share of its reset and strobe logic.
+  always_ff @(posedge clk) begin
+    event_good     <= !reset && status_pending && error_bits[ST_OK];
+    event_fcs      <= !reset && status_pending && error_bits[ST_FCS];
+    event_oversize <= !reset && status_pending && error_bits[ST_OVERSIZE];
+    event_rx_er    <= !reset && status_pending && error_bits[ST_RX_ER];
   end
 
 endmodule
