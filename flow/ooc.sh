@@ -36,7 +36,10 @@ while read -r unit mhz top; do
     status=0
     yosys -q -l "$dir/synth.log" -p "
       read_slang -D SYNTHESIS -D OUT_OF_CONTEXT $* --top $top
-      synth_ecp5 -top $top
+      hierarchy -top $top
+      proc
+      setattr -set keep 1 w:* a:keep %i %ci1:+\$dff,\$adff[Q] c:* %i
+      synth_ecp5 -top $top -nowidelut
       tee -q -o $dir/stat.txt stat
       write_json $dir/$unit.json
     " > /dev/null 2>&1 || status=$?

@@ -652,8 +652,21 @@ module lookup_top
     end
   end
 
-  assign stash_valid = job_table == TABLE_ENDPOINT ? ep_stash_valid :
-                       job_table == TABLE_BIND4    ? b4_stash_valid : b6_stash_valid;
+  // Each table's stash occupancy is registered once more on its way to the
+  // engine. A stash changes only by a write of an engine job, which lands at
+  // least five cycles before that job's done, and the engine reads the
+  // occupancy only between jobs, so it never sees a stale copy; the check at
+  // the end of this unit asserts that the copies are current between jobs.
+  logic [3:0] ep_stash_q, b4_stash_q, b6_stash_q;
+
+  always_ff @(posedge clk) begin
+    ep_stash_q <= ep_stash_valid;
+    b4_stash_q <= b4_stash_valid;
+    b6_stash_q <= b6_stash_valid;
+  end
+
+  assign stash_valid = job_table == TABLE_ENDPOINT ? ep_stash_q :
+                       job_table == TABLE_BIND4    ? b4_stash_q : b6_stash_q;
 
   // The engine report leaves at stage 19 for every table, where no lookup
   // can meet it, so its fields are taken at stage 11 while the job is current.
@@ -788,6 +801,13 @@ module lookup_top
             || ep_data != job_entry[EP_DATA_BITS-1:0] || b4_data != job_entry[B4_DATA_BITS-1:0]
             || b6_data != job_entry[B6_DATA_BITS-1:0]))
       $error("lookup: a table's copy of the engine job differs from the engine's job");
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q && ready && !job_in_flight && !job_done
+        && (ep_stash_q != ep_stash_valid || b4_stash_q != b4_stash_valid
+            || b6_stash_q != b6_stash_valid))
+      $error("lookup: the engine's copy of a stash occupancy is stale between jobs");
   end
 `endif
 

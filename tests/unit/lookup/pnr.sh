@@ -15,14 +15,18 @@ sources="$root/rtl/vtep_pkg.sv $root/rtl/generated/vtep_hash_pkg.sv
   $root/rtl/lookup/lookup_table.sv $root/rtl/lookup/lookup_engine.sv
   $root/tests/unit/lookup/lookup_harness.sv"
 
+# The same synthesis steps as flow/synth.sh: kept registers stay apart.
 yosys -q -l "$build/synth.log" -p "
   read_slang -D SYNTHESIS $(echo $sources) --top lookup_harness
-  synth_ecp5 -top lookup_harness -json $build/harness.json
+  hierarchy -top lookup_harness
+  proc
+  setattr -set keep 1 w:* a:keep %i %ci1:+\$dff,\$adff[Q] c:* %i
+  synth_ecp5 -top lookup_harness -nowidelut -json $build/harness.json
   tee -q -o $build/stat.txt stat
 "
 
 nextpnr-ecp5 --85k --speed 7 --package CABGA554 --json "$build/harness.json" \
   --lpf "$root/tests/unit/lookup/harness.lpf" --lpf-allow-unconstrained \
-  --placer static --router router2 --router2-heatmap "$build/heat" --seed "$seed" \
+  --placer static --router router1 --seed "$seed" \
   --report "$build/report.json" --detailed-timing-report \
   --log "$build/nextpnr.log" -q
