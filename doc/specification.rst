@@ -128,7 +128,10 @@ timing run ignores the relation between the two PLL outputs.
 
 Each reset is asserted asynchronously and released synchronously in its own
 domain. Each unit takes its own registered copy of its reset, and datapath
-registers have no reset. The resets are given in the following table.
+registers have no reset. These copies and every synchronizer stage carry the
+keep attribute, and synthesis keeps their flip-flops apart, because copies
+with the same input would otherwise be merged into one flip-flop driving the
+whole device. The resets are given in the following table.
 
 =================  =================================  ===================================================
 Reset              Asserted by                        Effect
@@ -202,7 +205,15 @@ is truncated, keeping space for its STATUS word. The transmit side reads a
 512 by 36 asynchronous FIFO on tx_clk, one word ahead, and starts a frame
 once the whole frame or a start threshold of words is present. The data
 leaves through ODDRX1F cells, and TXC is forwarded by another ODDRX1F so
-clock and data leave aligned. Each port uses 2 EBR.
+clock and data leave aligned. Each port uses 2 EBR. Three registers lie
+between the DDR cells and each MAC in each direction, because the placer
+puts a port's FIFO EBR and MAC near the core logic they serve, which can be
+far from the port's pins.
+
+Streams that cross the device pass a registered valid/ready stage with one
+skid word: into and out of each return path, and from each parser to the
+host queues. The stage keeps the order and, while its output is ready, the
+spacing of the words, so the FCS hold survives it.
 
 6.2 Parser and Realigner
 ------------------------
@@ -404,21 +415,23 @@ estimated in the following table. The testbench measures it.
 Step                                                     ns
 =======================================================  ======
 inner bytes 0 to 37 arrive                               304
-receive MAC, word packing and FIFO crossing              90
-parser, key to request, and arbitration                  60
+pin registers, receive MAC, packing and FIFO crossing    106
+parser, key to request, and registered arbitration       70
 lookup pipeline, 21 cycles                               210
-admission (4 cycles) and queue write to first word       130
+admission (4 cycles), stream stage, queue write          140
 transmit FIFO crossing and start threshold               100
-preamble and SFD                                         64
+pin registers, preamble and SFD                          80
 output cells                                             10
-total, against the required 1,500                        968
+total, against the required 1,500                        1,020
 =======================================================  ======
 
-The testbench measured 1,050.5 ns for Geneve over IPv6 with 252 option bytes
-and 1,045.1 ns for VXLAN over IPv4, from the receive clock edge of the first inner
+The testbench measured 1,106.5 ns for Geneve over IPv6 with 252 option bytes
+and 1,100.5 ns for VXLAN over IPv4, from the receive clock edge of the first inner
 byte to the transmit clock edge of the first byte after the SFD (testbench
-test ``latency``, on the commit that brought the 21-cycle lookup). The 16-cycle
-lookup before it gave 979 and 981 ns.
+test ``latency``, on commit 56df31f, which added two pin registers in each
+direction, the stream stage between parser and queue and the registered
+lookup grant). The commit that brought the 21-cycle lookup gave 1,050.5 and
+1,045.1 ns, and the 16-cycle lookup before it 979 and 981 ns.
 
 8.3 Host queue bandwidth and bursts
 -----------------------------------
