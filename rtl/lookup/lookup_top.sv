@@ -174,6 +174,7 @@ module lookup_top
   logic [4:0] candidates;
   logic [4:0] choice;
   logic [4:0] grant;        // registered, the requester served in this cycle
+  logic       granting;     // registered, |grant, for the arbiter alone
   logic [4:0] after_last;   // requesters after the last grant, in turn
   logic [4:0] masked;
 
@@ -188,8 +189,10 @@ module lookup_top
   // cycle. The next grant is chosen in that free cycle and registered, so
   // the ready flags, the engine's grant and the request multiplexer's select
   // all come from registers. A requester holds its valid flag until it is
-  // served, so the one chosen is still waiting when its grant arrives.
-  assign candidates = ready && grant == '0 ? {job_request, request_valid} : 5'b0;
+  // served, so the one chosen is still waiting when its grant arrives. The
+  // grant register drives the wide request multiplexer, so the arbiter
+  // keeps its own copy of whether a grant is out.
+  assign candidates = ready && !granting ? {job_request, request_valid} : 5'b0;
   assign masked     = candidates & after_last;
   assign choice     = masked != '0 ? first_of(masked) : first_of(candidates);
 
@@ -199,9 +202,11 @@ module lookup_top
   always_ff @(posedge clk) begin
     if (rst_q) begin
       grant      <= '0;
+      granting   <= 1'b0;
       after_last <= 5'b11111;
     end else begin
-      grant <= choice;
+      grant    <= choice;
+      granting <= choice != '0;
       if (choice != '0)
         after_last <= {|choice[3:0], |choice[2:0], |choice[1:0], choice[0], 1'b0};
     end
