@@ -250,7 +250,7 @@ module lookup_engine
     S_FIND_CAPTURE, S_FIND_DECIDE, S_FIND_EXTRACT, S_FIND_REMOVE,
     S_SLOT_READ, S_SLOT_DONE,
     S_CLEAR_ROW, S_CLEAR_STASH,
-    S_STASH_NEXT, S_STASH_ADVANCE, S_STASH_ENTRY, S_STASH_PROBE, S_STASH_BANK0, S_STASH_BANK1,
+    S_STASH_LOOK, S_STASH_NEXT, S_STASH_ADVANCE, S_STASH_ENTRY, S_STASH_PROBE, S_STASH_BANK0, S_STASH_BANK1,
     S_STASH_FREE,
     S_SCRUB_NEXT, S_SCRUB_CAPTURE,
     S_RESULT, S_COMMIT
@@ -342,6 +342,19 @@ module lookup_engine
   assign scrub_taken    = state == S_IDLE && start_scrub;
   assign busy          = command_count != '0 || hold_valid || state != S_IDLE || reinsert != '0;
 
+  // The stash occupancy is read through the table multiplexer and its
+  // lowest free entry is found a cycle ahead of use: stash_here serves
+  // S_STASH_NEXT, which is entered only from S_STASH_LOOK with the same
+  // table and index, and stash_free serves S_INSERT_STASH, entered between
+  // jobs from S_SEARCH_CHECK, while the stash does not change.
+  logic       stash_here;
+  logic [4:0] stash_free;
+
+  always_ff @(posedge clk) begin
+    stash_here <= stash_valid[stash_index];
+    stash_free <= lowest({6'b0, ~stash_valid});
+  end
+
   // lowest candidates of the captured buckets
   // Lowest picks of the captured buckets, registered. Every state that reads
   // them is entered at least two cycles after the bucket registers change.
@@ -372,7 +385,7 @@ module lookup_engine
           job_table   <= reinsert[0] ? TABLE_ENDPOINT : reinsert[1] ? TABLE_BIND4 : TABLE_BIND6;
           stash_index <= '0;
           stash_again <= 1'b0;
-          state       <= S_STASH_NEXT;
+          state       <= S_STASH_LOOK;
         end else if (start_command) begin
           fetch_index <= '0;
           state       <= S_FETCH;
@@ -702,7 +715,7 @@ module lookup_engine
       end
 
       S_INSERT_STASH: begin
-        automatic logic [4:0] free = lowest({6'b0, ~stash_valid});
+        automatic logic [4:0] free = stash_free;
         if (free[4]) begin
           job_kind        <= JOB_STASH;
           job_entry       <= work;
@@ -827,10 +840,14 @@ module lookup_engine
       // ======================================================================
       // Stash re-insertion, lowest entry first, repeated while slots clear
       // ======================================================================
+      // stash_here is registered from the table and index of this state
+      S_STASH_LOOK:
+        state <= S_STASH_NEXT;
+
       S_STASH_NEXT: begin
         job_report   <= 1'b0;
         clean_source <= 2'd1;
-        if (stash_valid[stash_index]) begin
+        if (stash_here) begin
           job_kind  <= JOB_DIRECT;
           job_stash <= 1'b1;
           job_slot  <= 4'(stash_index);
@@ -842,7 +859,7 @@ module lookup_engine
       end
 
       S_STASH_ADVANCE: begin
-        state <= S_STASH_NEXT;
+        state <= S_STASH_LOOK;
         if (stash_index != 2'd3) begin
           stash_index <= stash_index + 2'd1;
         end else if (stash_again) begin
@@ -992,6 +1009,15 @@ module lookup_engine
       result_commit <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst_q && state == S_STASH_NEXT && stash_here != stash_valid[stash_index])
+      $error("engine: stash_here is stale in S_STASH_NEXT");
+    if (!rst_q && state == S_INSERT_STASH && stash_free != lowest({6'b0, ~stash_valid}))
+      $error("engine: stash_free is stale in S_INSERT_STASH");
+  end
+`endif
 
   always_comb begin
     case (result_word)
