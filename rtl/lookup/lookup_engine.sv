@@ -36,13 +36,13 @@ module lookup_engine
   input  logic              job_grant,
   input  logic              job_done,
 
-  input  logic [1:0][9:0]   probe_valid,
-  input  logic [1:0][9:0]   probe_match,
-  input  logic [1:0][9:0]   probe_parity,
-  input  logic [3:0]        probe_stash_match,
-  input  logic [1:0][8:0]   probe_rows,
-  input  logic [215:0]      probe_extract,
-  input  logic [5:0]        probe_extract_bad,
+  input  logic [1:0][9:0]   probe_valid_in,
+  input  logic [1:0][9:0]   probe_match_in,
+  input  logic [1:0][9:0]   probe_parity_in,
+  input  logic [3:0]        probe_stash_match_in,
+  input  logic [1:0][8:0]   probe_rows_in,
+  input  logic [215:0]      probe_extract_in,
+  input  logic [5:0]        probe_extract_bad_in,
   input  logic [3:0]        stash_valid
 );
 
@@ -242,7 +242,7 @@ module lookup_engine
   // Sequencer
   // ==========================================================================
   typedef enum logic [5:0] {
-    S_IDLE, S_FETCH, S_DECODE, S_ISSUE, S_WAIT, S_CLEAN,
+    S_IDLE, S_FETCH, S_DECODE, S_ISSUE, S_WAIT, S_SETTLE, S_CLEAN,
     S_INSERT_CAPTURE, S_INSERT_DECIDE,
     S_SEARCH_HEAD, S_SEARCH_EXTRACT, S_SEARCH_OCCUPANT, S_SEARCH_HASH, S_SEARCH_OTHER,
     S_SEARCH_CHECK, S_MOVE_FIRST, S_MOVE_PARENT, S_MOVE_SECOND, S_MOVE_UNDO, S_MOVE_NEW,
@@ -341,6 +341,26 @@ module lookup_engine
   assign start_scrub    = ready && !start_reinsert && !start_command && scrub_due;
   assign scrub_taken    = state == S_IDLE && start_scrub;
   assign busy          = command_count != '0 || hold_valid || state != S_IDLE || reinsert != '0;
+
+  // The probe results, registered by the lookup at a job's done, are
+  // registered once more here, beside the logic that reads them. The engine
+  // passes S_SETTLE after every job's done, so the copies are current in the
+  // state that follows; a check at the end asserts it.
+  logic [1:0][9:0] probe_valid, probe_match, probe_parity;
+  logic [3:0]      probe_stash_match;
+  logic [1:0][8:0] probe_rows;
+  logic [215:0]    probe_extract;
+  logic [5:0]      probe_extract_bad;
+
+  always_ff @(posedge clk) begin
+    probe_valid       <= probe_valid_in;
+    probe_match       <= probe_match_in;
+    probe_parity      <= probe_parity_in;
+    probe_stash_match <= probe_stash_match_in;
+    probe_rows        <= probe_rows_in;
+    probe_extract     <= probe_extract_in;
+    probe_extract_bad <= probe_extract_bad_in;
+  end
 
   // The stash occupancy is read through the table multiplexer and its
   // lowest free entry is found a cycle ahead of use: stash_here serves
@@ -466,7 +486,10 @@ module lookup_engine
 
       S_WAIT:
         if (job_done)
-          state <= after;
+          state <= S_SETTLE;
+
+      S_SETTLE:
+        state <= after;
 
       // Clear every flagged slot, bank 0 first, and treat it as free.
       S_CLEAN: begin
@@ -1012,6 +1035,12 @@ module lookup_engine
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
+    if (!rst_q && state != S_SETTLE
+        && (probe_valid != probe_valid_in || probe_match != probe_match_in
+            || probe_parity != probe_parity_in || probe_stash_match != probe_stash_match_in
+            || probe_rows != probe_rows_in || probe_extract != probe_extract_in
+            || probe_extract_bad != probe_extract_bad_in))
+      $error("engine: a probe copy is stale outside S_SETTLE");
     if (!rst_q && state == S_STASH_NEXT && stash_here != stash_valid[stash_index])
       $error("engine: stash_here is stale in S_STASH_NEXT");
     if (!rst_q && state == S_INSERT_STASH && stash_free != lowest({6'b0, ~stash_valid}))

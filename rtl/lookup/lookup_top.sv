@@ -120,13 +120,13 @@ module lookup_top
     .job_report_source (job_report_source),
     .job_grant         (job_grant),
     .job_done          (job_done),
-    .probe_valid       (probe_valid),
-    .probe_match       (probe_match),
-    .probe_parity      (probe_parity),
-    .probe_stash_match (probe_stash_match),
-    .probe_rows        (probe_rows),
-    .probe_extract     (probe_extract),
-    .probe_extract_bad (probe_extract_bad),
+    .probe_valid_in    (probe_valid),
+    .probe_match_in    (probe_match),
+    .probe_parity_in   (probe_parity),
+    .probe_stash_match_in (probe_stash_match),
+    .probe_rows_in     (probe_rows),
+    .probe_extract_in  (probe_extract),
+    .probe_extract_bad_in (probe_extract_bad),
     .stash_valid       (stash_valid)
   );
 
