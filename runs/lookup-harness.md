@@ -63,3 +63,22 @@ clock enables.
 
 One or two seeds were run per step, and convergence varied a lot between
 seeds. The harness times no path into or out of the lookup.
+
+## Later steps
+
+The harness's synthesis was brought in line with the full-size flow (kept
+registers marked, `-nowidelut`) and it now routes with router1, in about
+five minutes. Its routed Fmax at 133 MHz target, seed 1, is given in the
+following table.
+
+| Commit | Change | LUT4 / FF | Routed |
+|---|---|---|---|
+| f3acae9 | request halves, registered table copies of the engine's job | 16,450 / 16,265 | 89.4 MHz |
+| bd6a276 | registered grant | 16,567 / 16,269 | 100.4 MHz |
+| 56df31f | registered stash occupancy | 16,615 / 16,269 | 97.1 MHz |
+
+On bd6a276 the worst path lay inside the engine's state machine, from a
+registered free-slot pick through eight LUTs to the enable of the 224-bit
+result entry; on 56df31f it ran from the registered grant, which also
+steers the request multiplexers, back into the arbiter (10.3 ns, 1.92 ns
+logic), which aac724d separates.

@@ -42,3 +42,25 @@ device, which the full-size runs decide.
 Out-of-context runs do not time the unit's inputs and outputs, so paths
 between units are timed only in the full-size runs. One seed was run for
 each unit.
+
+## Rerun on 56df31f
+
+The units were run again with `make ooc` on the RTL of commit 56df31f,
+whose synthesis marks the kept registers and maps with `-nowidelut` as the
+full-size flow does. The lookup is timed in its harness instead
+(`runs/lookup-harness.md`). Figures are routed Fmax in MHz.
+
+| Unit | Logic cells | FF | EBR | Fmax MHz | Target | Worst path |
+|---|---|---|---|---|---|---|
+| rgmii_port | 1,001 | 902 | 2 | rx 183.9, tx 163.6, core 161.5 | 166 | |
+| decap_parser | 2,689 | 1,165 | 0 | 130.5 | 133 | replay index to the pushed-byte count (7.66 ns) |
+| host_queues (four) | 6,350 | 3,464 | 24 | 106.0 | 133 | a writer's row request through a queue's round-robin grant back into another writer's request (9.44 ns, 6.75 ns routing) |
+| return_path | 236 | 107 | 2 | 135.6 | 133 | fill count to the held count (7.38 ns) |
+| stats | 2,278 | 1,545 | 16 | 141.2 | 133 | |
+| registers | 848 | 606 | 0 | 184.6 | 133 | |
+| qspi_slave | 148 | 172 | 0 | core 434.4, sck 157.6 | 133 | |
+
+The host queues lost 12.7 MHz against ecd83e9: the row handshake between
+the four writers and the four queues is a combinational round trip in one
+cycle, and is now their worst path. The port misses 166 MHz by 1.5% on its
+transmit and core sides, which still leaves 31% above 125 and 100 MHz.
