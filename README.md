@@ -70,49 +70,49 @@ Each figure names the commit and the run that made it.
 | Pin plan frozen | met | 113 of 259 pins, checked against the package database | `make pins`, every CI run |
 | Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught, 3 min 55 s | `make model` on commit c6e8206, `runs/model-check.md` |
 | Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test`, every CI run |
-| RTL at full size | written | 42,423 LUT4, 30,881 FF, 170 of 208 EBR after synthesis | commit f43573a, full-size attempt 2 |
-| Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 704f0df |
-| Line coverage of the testbench | met | 92.2% (2,710 of 2,940 lines) | `make -C tb COVERAGE=1 test coverage`, commit 704f0df |
-| First-byte latency, host port idle | met | 1,045.1 ns VXLAN/IPv4, 1,050.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, commit f43573a |
-| Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink; 0.9328 Mpps out of each of 4 host ports, 1.244 Mpps out of each of 3, no loss | tb long `line_rate_four`, `line_rate_three`, commit 704f0df |
-| Long scenarios, minimum and mixed sizes | met | 10,000 and 6,000 frames compared | tb long `long_line_rate_min3`, `long_line_rate_mix4`, commit 704f0df |
-| Full dense tables through the pins | met | 8,192 IPv4 bindings, none in the stash, 256 frames sampled | tb long `dense_tables`, commit 704f0df |
-| Insert rate under traffic | met | worst insert 64 µs, 15,600 a second against 10,000 | lookup smoke test, commit f43573a |
-| Units alone at a third above their clock | not met | port, return path, counters, register bus met; parser 128.4, queues 118.7, lookup 68.9 (in a harness) against 133 MHz | `runs/ooc-units.md`, `runs/lookup-harness.md` |
-| Full-size place and route at 100 and 125 MHz | not met | see known issues 1 and 2 | `runs/full-size-01.md`, `runs/full-size-02.md` |
-| Four-state run and smoke test on the netlist | met | 44 and 13 checks | `make netlist` on commit 16ec830, `runs/netlist-checks.md` |
+| RTL at full size | written | 43,605 LUT4 (38,087 LUT4 and 2,759 CCU2C), 34,004 FF, 170 of 208 EBR after synthesis | commit 56df31f, `runs/full-size-04.md` |
+| Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 3566446 |
+| Line coverage of the testbench | met | 92.2% (2,710 of 2,940 lines); not measured since | `make -C tb COVERAGE=1 test coverage`, commit 704f0df |
+| First-byte latency, host port idle | met | 1,100.5 ns VXLAN/IPv4, 1,106.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, commit 56df31f |
+| Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink; 0.9328 Mpps out of each of 4 host ports, 1.244 Mpps out of each of 3, no loss | tb long `line_rate_four`, `line_rate_three`, commit 3566446 |
+| Long scenarios, minimum and mixed sizes | met | 10,000 and 6,000 frames compared | tb long `long_line_rate_min3`, `long_line_rate_mix4`, commit 3566446 |
+| Full dense tables through the pins | met | 8,192 IPv4 bindings, none in the model's stash | tb long `dense_tables`, commit 3566446 |
+| Insert rate under traffic | met | worst insert 65.8 µs (6,584 cycles), 15,190 a second against 10,000 | lookup smoke test, commit 3566446 |
+| Units alone at a third above their clock | not met | return path, counters, register bus met; port 163.6 and 161.5 against 166; parser 130.5, queues 106.0, lookup 97.1 (in a harness) against 133 MHz | commit 56df31f, `runs/ooc-units.md`, `runs/lookup-harness.md` |
+| Full-size place and route | met | routes on all four seeds with router1, 1,916 to 3,123 s a seed | `make full` from a clean clone of 56df31f, `runs/full-size-04.md` |
+| Timing at 100 MHz core and 125 MHz port clocks | not met | seed 1: core_clk 85.7 MHz, every port clock met (tx_clk 126.8, receive clocks 131.2 to 170.0); no seed meets core_clk | `runs/full-size-04.md`; see known issue 1 |
+| Four-state run and smoke test on the netlist | met on an earlier commit | 44 and 13 checks; not rerun since | `make netlist` on commit 16ec830, `runs/netlist-checks.md` |
 | Planted faults caught by CI | met | 3 of 3 | `make mutation`, every CI run |
 
 ## Known issues
 
 Missed targets, failing tests and unbuilt parts, each with its reason.
 
-1. **The full-size design does not route.** Both attempts placed, and
-   router2 stalled: at about 33,000 overused wires in attempt 1
-   (`runs/full-size-01.md`) and at 13,000 to 20,000 in attempt 2, after the
-   lookup was rebuilt for routability (`runs/full-size-02.md`). The lookup's
-   own congestion along the EBR rows is resolved (it routes alone, in a
-   harness, `runs/lookup-harness.md`); what is left is not yet located,
-   because nextpnr gives path and congestion reports only after routing or
-   with a heatmap that the full design has not been run with.
-2. **Timing at 100 MHz core and 125 MHz port clocks is not met.** With no
-   routed run, the best figures are placement estimates: core_clk 59.9 MHz
-   (attempt 2, seed 1), tx_clk 75.5 MHz (attempt 1), host_rxc[0] 113.2 MHz
-   (attempt 1). The port clocks, which meet 166 MHz in the port alone, are
-   probably limited by the distance between the pins' DDR cells and the
-   FIFO EBR that the placer finds free. Three lookup structures have been
-   tried for closure: the first placed at 38.8 MHz alone, the second at
-   72.8 MHz, the third routes alone at 68.9 MHz, all against 133 MHz. No
-   hold figure, routed crossing delay or bitstream exists, and the
-   four-seed release check has not passed.
-3. **Units alone miss a third above their clock:** decap_parser 128.4 MHz,
-   host_queues 118.7 MHz (descriptor read through a 16:1 multiplexer),
-   lookup_top 68.9 MHz routed in a harness, against 133 MHz
-   (`runs/ooc-units.md`, `runs/lookup-harness.md`).
-4. **LUT estimates exceeded:** the lookup and engine take about 15,900 LUT4
-   against 8,000, the counters and log about 3,500 against 2,000 (the log
-   copy gathers four 712-bit reports). The device total, 42,423 LUT4, is
-   within the 50,400 estimate.
+1. **core_clk misses 100 MHz.** The best routed figure is 85.7 MHz (seed 1
+   of `make full` on 56df31f, `runs/full-size-04.md`); the other seeds
+   give 83.8, 85.0 and 80.8 MHz. Every seed's worst core path ends in the
+   table update engine's next job fields, 8 to 9 ns of it routing, because
+   the engine's state machine and its 224-bit registers spread out. Commits
+   aac724d, 95a80da and 3566446 register the engine's inputs once more and
+   have not yet been through a full-size run. The lookup alone, in its
+   harness, reaches 97.1 MHz against the 133 MHz aimed at for a unit. Three
+   attempts at the lookup's structure are recorded (`runs/lookup-harness.md`);
+   the engine's own restructure, deciding in one cycle and loading its wide
+   registers in the next, is not done.
+2. **Port clocks are met on two seeds of four.** Seed 1 meets every port
+   clock, but tx_clk reaches only 107.4 and 122.4 MHz on seeds 2 and 3
+   (a transmit FIFO's EBR and its MAC placed apart), host_rxc[3] 116.6 MHz
+   on seed 2 and host_rxc[0] 124.4 MHz on seed 4. The release check, which
+   asks the committed seed and one other to meet every clock, fails.
+3. **Units alone miss a third above their clock:** host_queues 106.0 MHz
+   (the row handshake between writers and queues is a combinational round
+   trip), decap_parser 130.5 MHz, the lookup 97.1 MHz in its harness,
+   against 133 MHz; the port's transmit and core sides 163.6 and 161.5 MHz
+   against 166 MHz (`runs/ooc-units.md`).
+4. **LUT estimates exceeded:** the lookup and engine take 17,112 logic cells
+   against an estimate of 8,000 LUT4, the parsers with their report rows,
+   request halves and stream stages 10,789 against 12,800 for the parsers
+   alone. The device total, 43,605 LUT4, is within the 50,400 estimate.
 5. **nextpnr-ecp5 has no hold analysis**, so the release's hold check has no
    tool. The relation that nextpnr draws between the two PLL outputs is to
    be ignored for the Gray-pointer crossings and replaced by a routed-delay
@@ -121,22 +121,23 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
    PHY's RGMII-ID delay alone places the sample (assumed), and nextpnr does
    not time the RGMII input path. The RXC insertion delay is not measured.
 7. **EBR output registers unused outside the lookup.** Yosys maps DP16KD
-   without its output register, so 5.05 ns of EBR clock-to-output opens the
-   worst paths of the ports, the return path and the queues.
-8. **The netlist checks run outside CI.** The four-state run and the smoke
-   test need their own synthesis and take about 11 and 15 minutes
+   without its output register, so 5.05 ns of EBR clock-to-output opens
+   paths of the ports, the return path and the queues.
+8. **The netlist checks run outside CI** and were last run on commit
+   16ec830, before the changes of this attempt. The four-state run and the
+   smoke test need their own synthesis and take about 11 and 15 minutes
    (`make netlist`). Their PLL, DDR and block RAM models are stand-ins,
-   checked only by these runs; the block RAM model's output register was
-   added for the lookup's DP16KD and is checked only by these runs too.
+   checked only by these runs.
 9. **Timing-dependent outcomes are not predicted by the model:** the scrub,
    QUEUE_FULL, log entries lost while the log is busy, NOT_READY counts
    after a soft reset. The testbench checks these by hand-written rules
    (`tb/README.rst`).
-10. **Lines the testbench cannot reach** (7.8% of the RTL's lines): engine
-    branches for parity errors that an earlier read of the same command
-    always clears, default arms, a register-read time-out, the network
-    port's padding states, an unknown QSPI command byte and a receive frame
-    without an SFD, which the pin drivers never send.
+10. **Lines the testbench cannot reach** (7.8% of the RTL's lines on commit
+    704f0df): engine branches for parity errors that an earlier read of the
+    same command always clears, default arms, a register-read time-out, the
+    network port's padding states, an unknown QSPI command byte and a
+    receive frame without an SFD, which the pin drivers never send.
+    Coverage has not been measured on the current RTL.
 11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained endpoint-then-binding lookup,
     the QSPI crossing and soft reset are not modelled, rules 3 and 5 hold by
@@ -152,3 +153,11 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
 15. **QSPI figures are assumed:** the controller samples half a cycle late at
     50 MHz, and the pad, trace and setup figures of the interface budget
     must be confirmed on the board.
+16. **router2 does not finish this design.** It stalled at 11,000 to 20,000
+    overused wires on every netlist it was run on (`runs/full-size-02.md`,
+    `runs/full-size-03.md`), so the flow routes with router1.
+17. **The lookup unit test's directed lookups drop valid in the grant
+    cycle.** Its task deasserts valid at the edge where it sees ready, which
+    with the registered grant is the grant cycle itself; the lookup serves
+    the request anyway, and the test measures the 21-cycle answer from the
+    grant. The parsers hold valid through the grant cycle.
