@@ -10,7 +10,7 @@ Design Review Findings
 ==========
 
 The plan was reviewed before design work by working concrete cases through
-it and recomputing its budgets, and rows R20 to R23 were found later, by the
+it and recomputing its budgets, and rows R20 to R26 were found later, by the
 testbench, the Murphi models and the full-size and harness runs. Each finding below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The test or run
 that would fail if the fault came back is named in the last column, and one
@@ -71,17 +71,27 @@ R17    M    a bypassed frame's length is unknown when the host queue     a bypas
 R18    M    a background stash move at an arbitrary time makes command   stash entries move after each DELETE or clear, before the   model test stash_and_full;
             results and placement unpredictable                          next command                                                scenario table_churn
 R19    M    the two PLL outputs are related clocks, so the timing run    the crossing is an asynchronous FIFO, the relation is       routed crossing report (not yet
-            would time the Gray pointers against a 2 ns edge distance    ignored and the routed delay is bounded instead             written: no routed run)
+            would time the Gray pointers against a 2 ns edge distance    ignored and the routed delay is bounded instead             written)
 R20    S    a soft reset that cut a frame in the host queue left it      the port writes an aborted STATUS word while its writer     tb soft_reset_odd,
             open in the transmit FIFO, and the MAC then took the next    is in reset with a frame open                               soft_reset_even
             frame for its rest and discarded it
 R21    S    a parity clear met in the middle of an INSERT's search       the INSERT restarts at step 1 after such a clear            Murphi table_moves
             could put one bucket on the path twice, losing a key and                                                                 (BugNoRestart); lookup smoke
             writing back a stale copy                                                                                                restart case
-R22    M    the shared resets fan out from one register to all eight     each port synchronizes its own copies of the transmit and   full-size attempts 1 and 2
-            ports, which placement estimated at 75 MHz for tx_clk        core resets; the estimate did not rise, so the cause of
-                                                                         the tx_clk figure is still open
+R22    M    the shared resets fan out from one register to all eight     each port synchronizes its own copies of the transmit and   kept-cell count in synthesis;
+            ports, and synthesis merged every unit's reset copy and      core resets, and every reset copy and synchronizer stage    full-size attempts 3 and 4
+            every synchronizer with the same input into one flip-flop    carries keep, which synthesis honours (124 kept cells)
+            that drove the whole device (tx_clk 87.8 MHz routed)
 R23    S    the lookup's 106 EBR read 36-bit words whole, and each       words stored as two 18-bit halves, read and written in      runs lookup-harness (routes
             output fed compare, parity and extraction, so the wiring     two cycles, with the EBR output register on                 alone), full-size attempt 2
             along the EBR rows did not route
+R24    S    the placer puts a port's FIFO EBR and MACs near the core     three registers between the DDR cells and each MAC;         full-size attempt 4 (port
+            logic they serve, up to 90 columns from the port's pins,     registered stream stages on the streams that cross the      clocks met on seed 1)
+            and the return path crosses the device in one cycle          device
+R25    S    the lookup's round-robin grant was combinational from four   the grant is chosen in the free cycle after each grant and  full-size attempt 3, run a-nwl;
+            parsers' valid flags into the ready flags, the request       registered                                                  lookup smoke latency
+            multiplexer and the engine's state (14.9 ns routed)
+R26    M    the frame reports (4 x 712 bits) and lookup requests (4 x    the log takes one registered row of 128 bits at a time;     router2 heatmap, full-size
+            330 bits) were the most congested net groups after the       requests cross in two 176-bit halves                        attempt 3
+            lookup's own
 =====  ===  ===========================================================  ==========================================================  ===================================

@@ -66,7 +66,7 @@ Each figure names the commit and the run that made it.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Specification, interface, pin plan, review table | written | 23 findings in the review table, each with its test or run | |
+| Specification, interface, pin plan, review table | written | 26 findings in the review table, each naming its test or run; one run (R19) not yet written | |
 | Pin plan frozen | met | 113 of 259 pins, checked against the package database | `make pins`, every CI run |
 | Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught, 3 min 55 s | `make model` on commit c6e8206, `runs/model-check.md` |
 | Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test`, every CI run |
