@@ -81,7 +81,7 @@ Each figure names the commit and the run that made it.
 | Units alone at a third above their clock | not met | return path, counters, register bus met; port 163.6 and 161.5 against 166; parser 130.5, queues 106.0, lookup 97.1 (in a harness) against 133 MHz | commit 56df31f, `runs/ooc-units.md`, `runs/lookup-harness.md` |
 | Full-size place and route | met | routes on all four seeds with router1, 1,916 to 3,123 s a seed | `make full` from a clean clone of 56df31f, `runs/full-size-04.md` |
 | Timing at 100 MHz core and 125 MHz port clocks | not met | seed 1: core_clk 85.7 MHz, every port clock met (tx_clk 126.8, receive clocks 131.2 to 170.0); no seed meets core_clk | `runs/full-size-04.md`; see known issue 1 |
-| Four-state run and smoke test on the netlist | met on an earlier commit | 44 and 13 checks; not rerun since | `make netlist` on commit 16ec830, `runs/netlist-checks.md` |
+| Four-state run and smoke test on the netlist | met | 44 and 13 checks | `make netlist` on commit 2d58fd3, `runs/netlist-checks.md` |
 | Planted faults caught by CI | met | 3 of 3 | `make mutation`, every CI run |
 
 ## Known issues
@@ -123,10 +123,9 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
 7. **EBR output registers unused outside the lookup.** Yosys maps DP16KD
    without its output register, so 5.05 ns of EBR clock-to-output opens
    paths of the ports, the return path and the queues.
-8. **The netlist checks run outside CI** and were last run on commit
-   16ec830, before the changes of this attempt. The four-state run and the
-   smoke test need their own synthesis and take about 11 and 15 minutes
-   (`make netlist`). Their PLL, DDR and block RAM models are stand-ins,
+8. **The netlist checks run outside CI.** The four-state run and the
+   smoke test need their own synthesis and took 1,068 s together on commit
+   2d58fd3 (`make netlist`). Their PLL, DDR and block RAM models are stand-ins,
    checked only by these runs.
 9. **Timing-dependent outcomes are not predicted by the model:** the scrub,
    QUEUE_FULL, log entries lost while the log is busy, NOT_READY counts

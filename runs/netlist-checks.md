@@ -97,6 +97,14 @@ enabled by OCE when REGMODE is OUTREG and accepts both reset modes. `make
 netlist` on commit 16ec830 passed both checks again: 44 passed in the
 four-state run and 13 in the smoke test.
 
-## 6 Not Checked
+## 6 Rerun on the Routed Design's RTL
+
+`make netlist` on commit 2d58fd3 (the RTL of 3566446, with the pin
+registers, stream stages, kept reset copies and the engine's registered
+inputs) passed both checks: 44 passed in the four-state run (116 s of
+simulation) and 13 in the smoke test (398 s), 1,068 s in all with an empty
+netlist folder.
+
+## 7 Not Checked
 
 The DDR and PLL models are behavioural, so no I/O or clock timing of the device is simulated. The four-state run covers 5 µs after reset with idle ports, so no port comes up and no frame is sent. The smoke test sends one frame of one format and reads no drop log or port counter.
