@@ -67,6 +67,9 @@ module vtep_core
   stream_word_t      inner_word            [4];
   logic [3:0]        inner_valid;
   logic [3:0]        inner_ready;
+  stream_word_t      parser_word           [4];
+  logic [3:0]        parser_valid;
+  logic [3:0]        parser_ready;
   stream_word_t      queue_word            [4];
   logic [3:0]        queue_valid;
   logic [3:0]        queue_ready;
@@ -114,14 +117,27 @@ module vtep_core
   // Parsers
   // ==========================================================================
   for (genvar p = 0; p < 4; p++) begin : g_parser
+    // The receive FIFO's words reach the parser through a registered stage,
+    // which extends the FIFO and so takes only the global reset.
+    stream_slice #(.WIDTH($bits(stream_word_t))) u_rx_slice (
+      .clk                     (clk),
+      .rst                     (rst_global),
+      .in_data                 (net_rx_word[p]),
+      .in_valid                (net_rx_valid[p]),
+      .in_ready                (net_rx_ready[p]),
+      .out_data                (parser_word[p]),
+      .out_valid               (parser_valid[p]),
+      .out_ready               (parser_ready[p])
+    );
+
     decap_parser #(.PORT(p)) u_parser (
       .clk                     (clk),
       .rst                     (rst),
       .ready                   (ready),
       .bypass                  (bypass[p]),
-      .rx_word                 (net_rx_word[p]),
-      .rx_valid                (net_rx_valid[p]),
-      .rx_ready                (net_rx_ready[p]),
+      .rx_word                 (parser_word[p]),
+      .rx_valid                (parser_valid[p]),
+      .rx_ready                (parser_ready[p]),
       .lookup_request          (lookup_request[p]),
       .lookup_request_valid    (lookup_request_valid[p]),
       .lookup_request_ready    (lookup_request_ready[p]),
@@ -223,11 +239,14 @@ module vtep_core
   // Return path
   // ==========================================================================
   // A host port's frames cross the device to the network port of the same
-  // number, so the return path has a registered stage on each side.
+  // number, so the return path has a registered stage on each side. The
+  // input stage extends the host port's receive FIFO and, like the FIFO's
+  // core side, takes only the global reset, so a soft reset never drops a
+  // word from the middle of the host stream.
   for (genvar p = 0; p < 4; p++) begin : g_return
     stream_slice #(.WIDTH($bits(stream_word_t))) u_in_slice (
       .clk                 (clk),
-      .rst                 (rst),
+      .rst                 (rst_global),
       .in_data             (host_rx_word[p]),
       .in_valid            (host_rx_valid[p]),
       .in_ready            (host_rx_ready[p]),

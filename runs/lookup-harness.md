@@ -76,9 +76,17 @@ following table.
 | f3acae9 | request halves, registered table copies of the engine's job | 16,450 / 16,265 | 89.4 MHz |
 | bd6a276 | registered grant | 16,567 / 16,269 | 100.4 MHz |
 | 56df31f | registered stash occupancy | 16,615 / 16,269 | 97.1 MHz |
+| 3566446 | arbiter's own grant flag, engine reads stash and probe results from its own registers | 16,553 / 16,578 | 106.7 MHz |
 
 On bd6a276 the worst path lay inside the engine's state machine, from a
 registered free-slot pick through eight LUTs to the enable of the 224-bit
 result entry; on 56df31f it ran from the registered grant, which also
 steers the request multiplexers, back into the arbiter (10.3 ns, 1.92 ns
-logic), which aac724d separates.
+logic), which aac724d separates. On 3566446 the worst path (9.37 ns, 1.92 ns
+logic) runs inside the engine from its clean mask through eight LUTs of
+next-state logic to the 224-bit job entry: the engine's state is six
+binary-coded bits that yosys does not recode, because the state is loaded
+from the register of the state to return to, and many of its 42 states
+assign the wide registers under their own conditions. Deciding in one
+cycle and loading the wide registers in the next is the change this
+calls for, and it is not made.
