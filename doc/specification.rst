@@ -211,9 +211,13 @@ puts a port's FIFO EBR and MAC near the core logic they serve, which can be
 far from the port's pins.
 
 Streams that cross the device pass a registered valid/ready stage with one
-skid word: into and out of each return path, and from each parser to the
-host queues. The stage keeps the order and, while its output is ready, the
-spacing of the words, so the FCS hold survives it.
+skid word: from each receive FIFO into its parser, into and out of each
+return path, and from each parser to the host queues. The stage keeps the
+order and, while its output is ready, the spacing of the words, so the FCS
+hold survives it. A stage that extends a receive FIFO takes only the global
+reset, as the FIFO's core side does, so a soft reset never drops a word from
+the middle of a stream; the others take the core reset with the units on
+both their sides.
 
 6.2 Parser and Realigner
 ------------------------
@@ -416,20 +420,20 @@ Step                                                     ns
 =======================================================  ======
 inner bytes 0 to 37 arrive                               304
 pin registers, receive MAC, packing and FIFO crossing    106
-parser, key to request, and registered arbitration       70
+stream stage, parser, key to request, arbitration        80
 lookup pipeline, 21 cycles                               210
 admission (4 cycles), stream stage, queue write          140
 transmit FIFO crossing and start threshold               100
 pin registers, preamble and SFD                          80
 output cells                                             10
-total, against the required 1,500                        1,020
+total, against the required 1,500                        1,030
 =======================================================  ======
 
-The testbench measured 1,106.5 ns for Geneve over IPv6 with 252 option bytes
-and 1,100.5 ns for VXLAN over IPv4, from the receive clock edge of the first inner
+The testbench measured 1,114.5 ns for Geneve over IPv6 with 252 option bytes
+and 1,108.5 ns for VXLAN over IPv4, from the receive clock edge of the first inner
 byte to the transmit clock edge of the first byte after the SFD (testbench
-test ``latency``, on commit 56df31f, which added two pin registers in each
-direction, the stream stage between parser and queue and the registered
+test ``latency``, on commit 29a7982, which has two more pin registers in each
+direction, stream stages before and after the parser and the registered
 lookup grant). The commit that brought the 21-cycle lookup gave 1,050.5 and
 1,045.1 ns, and the 16-cycle lookup before it 979 and 981 ns.
 

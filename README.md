@@ -71,9 +71,9 @@ Each figure names the commit and the run that made it.
 | Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught, 3 min 55 s | `make model` on commit c6e8206, `runs/model-check.md` |
 | Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test`, every CI run |
 | RTL at full size | written | 43,605 LUT4 (38,087 LUT4 and 2,759 CCU2C), 34,004 FF, 170 of 208 EBR after synthesis | commit 56df31f, `runs/full-size-04.md` |
-| Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 3566446 |
+| Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 29a7982 |
 | Line coverage of the testbench | met | 92.2% (2,710 of 2,940 lines); not measured since | `make -C tb COVERAGE=1 test coverage`, commit 704f0df |
-| First-byte latency, host port idle | met | 1,100.5 ns VXLAN/IPv4, 1,106.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, commit 56df31f |
+| First-byte latency, host port idle | met | 1,108.5 ns VXLAN/IPv4, 1,114.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, commit 29a7982 |
 | Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink; 0.9328 Mpps out of each of 4 host ports, 1.244 Mpps out of each of 3, no loss | tb long `line_rate_four`, `line_rate_three`, commit 3566446 |
 | Long scenarios, minimum and mixed sizes | met | 10,000 and 6,000 frames compared | tb long `long_line_rate_min3`, `long_line_rate_mix4`, commit 3566446 |
 | Full dense tables through the pins | met | 8,192 IPv4 bindings, none in the model's stash | tb long `dense_tables`, commit 3566446 |
