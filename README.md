@@ -74,9 +74,9 @@ Each figure names the commit and the run that made it.
 | Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 29a7982 |
 | Line coverage of the testbench | met | 92.2% (2,710 of 2,940 lines); not measured since | `make -C tb COVERAGE=1 test coverage`, commit 704f0df |
 | First-byte latency, host port idle | met | 1,108.5 ns VXLAN/IPv4, 1,114.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, commit 29a7982 |
-| Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink; 0.9328 Mpps out of each of 4 host ports, 1.244 Mpps out of each of 3, no loss | tb long `line_rate_four`, `line_rate_three`, commit 3566446 |
-| Long scenarios, minimum and mixed sizes | met | 10,000 and 6,000 frames compared | tb long `long_line_rate_min3`, `long_line_rate_mix4`, commit 3566446 |
-| Full dense tables through the pins | met | 8,192 IPv4 bindings, none in the model's stash | tb long `dense_tables`, commit 3566446 |
+| Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink; 0.9328 Mpps out of each of 4 host ports, 1.244 Mpps out of each of 3, no loss | tb long `line_rate_four`, `line_rate_three`, commit 29a7982 |
+| Long scenarios, minimum and mixed sizes | met | 10,000 and 6,000 frames compared | tb long `long_line_rate_min3`, `long_line_rate_mix4`, commit 29a7982 |
+| Full dense tables through the pins | met | 8,192 IPv4 bindings, none in the model's stash | tb long `dense_tables`, commit 29a7982 |
 | Insert rate under traffic | met | worst insert 65.8 µs (6,584 cycles), 15,190 a second against 10,000 | lookup smoke test, commit 3566446 |
 | Units alone at a third above their clock | not met | return path, counters, register bus met; port 163.6 and 161.5 against 166; parser 130.5, queues 106.0, lookup 97.1 (in a harness) against 133 MHz | commit 56df31f, `runs/ooc-units.md`, `runs/lookup-harness.md` |
 | Full-size place and route | met | routes on all four seeds with router1, 1,916 to 3,123 s a seed | `make full` from a clean clone of 56df31f, `runs/full-size-04.md` |
