@@ -85,6 +85,7 @@ module vtep_core
   logic [3:0]        report_valid;
   logic [3:0]        report_ready;
   report_count_t     report_count          [4];
+  logic [3:0]        report_count_valid;
   logic [127:0]      report_words          [4];
   logic [2:0]        log_row;
 
@@ -175,15 +176,14 @@ module vtep_core
       .word                    (lookup_word[p])
     );
 
-    assign report_count[p] = '{reason:       report[p].reason,
-                               bypassed:     report[p].bypassed,
-                               tenant_valid: report[p].tenant_valid,
-                               tenant:       report[p].tenant,
-                               length:       report[p].length};
-
     report_rows u_rows (
       .clk                     (clk),
+      .rst                     (rst),
       .report                  (report[p]),
+      .report_valid            (report_valid[p]),
+      .report_ready            (report_ready[p]),
+      .count                   (report_count[p]),
+      .count_valid             (report_count_valid[p]),
       .row                     (log_row),
       .words                   (report_words[p])
     );
@@ -287,7 +287,7 @@ module vtep_core
     .clk                   (clk),
     .rst                   (rst),
     .report                (report_count),
-    .report_valid          (report_valid),
+    .report_valid          (report_count_valid),
     .report_ready          (report_ready),
     .log_row               (log_row),
     .log_words             (report_words),

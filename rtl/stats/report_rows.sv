@@ -8,18 +8,41 @@
 // device in full. The row asked for in one cycle is on `words` in the next.
 // The two timestamp words (7 and 8) are zero here and filled in by the
 // counter block.
+//
+// The counted fields and the valid flag are registered here too, so that
+// the counter block decides its grant from registers beside it rather than
+// from the parser's logic across the device. The copy of the valid flag
+// rises a cycle after the parser's and falls with the handshake, which the
+// counter block makes with the parser's own flag held high.
 module report_rows
   import vtep_pkg::*;
 (
   input  logic          clk,
+  input  logic          rst,
   // The bypass flag has no place in an entry, since bypassed frames are
   // never logged.
   /* verilator lint_off UNUSEDSIGNAL */
   input  frame_report_t report,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic          report_valid,
+  input  logic          report_ready,
+  output report_count_t count,
+  output logic          count_valid,
   input  logic [2:0]    row,
   output logic [127:0]  words
 );
+
+  (* keep *) logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q       <= rst;
+    count_valid <= !rst_q && report_valid && !report_ready;
+    count       <= '{reason:       report.reason,
+                     bypassed:     report.bypassed,
+                     tenant_valid: report.tenant_valid,
+                     tenant:       report.tenant,
+                     length:       report.length};
+  end
 
   logic [31:0] word0, word1, word6;
 

@@ -151,19 +151,19 @@ module tb_regbus;
   // The counter block takes the count fields of each report and its log
   // rows from report_rows, as in the core.
   report_count_t report_count [4];
+  logic [3:0]    report_count_valid;
   logic [127:0]  report_words [4];
   logic [2:0]    log_row;
 
   for (genvar p = 0; p < 4; p++) begin : g_rows
-    assign report_count[p] = '{reason:       report[p].reason,
-                               bypassed:     report[p].bypassed,
-                               tenant_valid: report[p].tenant_valid,
-                               tenant:       report[p].tenant,
-                               length:       report[p].length};
-
     report_rows u_rows (
-      .clk     (clk),
-      .report  (report[p]),
+      .clk          (clk),
+      .rst          (core_rst),
+      .report       (report[p]),
+      .report_valid (report_valid[p]),
+      .report_ready (report_ready[p]),
+      .count        (report_count[p]),
+      .count_valid  (report_count_valid[p]),
       .row     (log_row),
       .words   (report_words[p])
     );
@@ -173,7 +173,7 @@ module tb_regbus;
     .clk            (clk),
     .rst            (core_rst),
     .report         (report_count),
-    .report_valid   (report_valid),
+    .report_valid   (report_count_valid),
     .report_ready   (report_ready),
     .log_row        (log_row),
     .log_words      (report_words),
