@@ -267,7 +267,12 @@ parity checked next to its RAM, and the results are then reduced.
 -----------------------
 
 The engine executes the commands of the Interface, section 6, from a command
-FIFO in one EBR and writes results to a result FIFO in another. Five rules
+FIFO in one EBR and writes results to a result FIFO in another. It reads
+the lookup's probe results and the tables' stash occupancy from registers of
+its own: a settle state follows each job's done and a wait state precedes
+each stash read, so those copies are current where they are read, which
+simulation checks assert. Each table likewise takes a registered copy of
+the engine's job fields. Five rules
 keep every lookup correct while entries move:
 
 1. A move writes the entry at its new slot before it erases or overwrites
@@ -357,7 +362,10 @@ so drops that come closer are sampled, while the counters stay complete.
 The counter block takes only the counted fields of each report. A small
 unit beside each parser hands it the entry one registered row of four words
 at a time, so the 64-byte capture and the outer source do not cross the
-device in full: 4 x 128 wires reach the log instead of 4 x 712.
+device in full: 4 x 128 wires reach the log instead of 4 x 712. The same
+unit registers the counted fields and a copy of the report's valid flag,
+which rises a cycle after the parser's and falls with the handshake, so the
+counter block's grant is decided from registers.
 
 6.8 Register Bus
 ----------------
