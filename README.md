@@ -70,7 +70,7 @@ Each figure names the commit and the run that made it.
 | Pin plan frozen | met | 113 of 259 pins, checked against the package database | `make pins`, every CI run |
 | Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught, 3 min 55 s | `make model` on commit c6e8206, `runs/model-check.md` |
 | Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test`, every CI run |
-| RTL at full size | written | 43,605 LUT4 (38,087 LUT4 and 2,759 CCU2C), 34,004 FF, 170 of 208 EBR after synthesis | commit 56df31f, `runs/full-size-04.md` |
+| RTL at full size | written | 43,810 LUT4 (38,288 LUT4 and 2,761 CCU2C), 34,749 FF, 170 of 208 EBR after synthesis | commit 912be53, `runs/full-size-06.md` |
 | Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 29a7982 |
 | Line coverage of the testbench | met | 92.2% (2,710 of 2,940 lines); not measured since | `make -C tb COVERAGE=1 test coverage`, commit 704f0df |
 | First-byte latency, host port idle | met | 1,108.5 ns VXLAN/IPv4, 1,114.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, commit 29a7982 |
@@ -79,8 +79,8 @@ Each figure names the commit and the run that made it.
 | Full dense tables through the pins | met | 8,192 IPv4 bindings, none in the model's stash | tb long `dense_tables`, commit 29a7982 |
 | Insert rate under traffic | met | worst insert 65.8 µs (6,584 cycles), 15,190 a second against 10,000 | lookup smoke test, commit 3566446 |
 | Units alone at a third above their clock | not met | return path, counters, register bus met; port 163.6 and 161.5 against 166; parser 130.5, queues 106.0, lookup 97.1 (in a harness) against 133 MHz | commit 56df31f, `runs/ooc-units.md`, `runs/lookup-harness.md` |
-| Full-size place and route | met | routes on all four seeds with router1, 1,916 to 3,123 s a seed | `make full` from a clean clone of 56df31f, `runs/full-size-04.md` |
-| Timing at 100 MHz core and 125 MHz port clocks | not met | seed 1: core_clk 85.7 MHz, every port clock met (tx_clk 126.8, receive clocks 131.2 to 170.0); no seed meets core_clk | `runs/full-size-04.md`; see known issue 1 |
+| Full-size place and route | met | routes on all four seeds with router1, 2,352 to 2,795 s a seed (eight runs side by side) | `make full` from a clean clone of 912be53, `runs/full-size-06.md`; also 56df31f, 3566446 and 29a7982 (`runs/full-size-04.md` to `-06.md`) |
+| Timing at 100 MHz core and 125 MHz port clocks | not met | 912be53: core_clk 85.0, 66.1, 81.5 and 91.4 MHz on seeds 1 to 4; seed 3 meets every port clock; no seed of any run meets core_clk | `runs/full-size-06.md`; see known issues 1 and 2 |
 | Four-state run and smoke test on the netlist | met | 44 and 13 checks | `make netlist` on commit 2d58fd3, `runs/netlist-checks.md` |
 | Planted faults caught by CI | met | 3 of 3 | `make mutation`, every CI run |
 
@@ -88,22 +88,27 @@ Each figure names the commit and the run that made it.
 
 Missed targets, failing tests and unbuilt parts, each with its reason.
 
-1. **core_clk misses 100 MHz.** The best routed figure is 85.7 MHz (seed 1
-   of `make full` on 56df31f, `runs/full-size-04.md`); the other seeds
-   give 83.8, 85.0 and 80.8 MHz. Every seed's worst core path ends in the
-   table update engine's next job fields, 8 to 9 ns of it routing, because
-   the engine's state machine and its 224-bit registers spread out. Commits
-   aac724d, 95a80da and 3566446 register the engine's inputs once more and
-   have not yet been through a full-size run. The lookup alone, in its
-   harness, reaches 97.1 MHz against the 133 MHz aimed at for a unit. Three
-   attempts at the lookup's structure are recorded (`runs/lookup-harness.md`);
-   the engine's own restructure, deciding in one cycle and loading its wide
-   registers in the next, is not done.
-2. **Port clocks are met on two seeds of four.** Seed 1 meets every port
-   clock, but tx_clk reaches only 107.4 and 122.4 MHz on seeds 2 and 3
-   (a transmit FIFO's EBR and its MAC placed apart), host_rxc[3] 116.6 MHz
-   on seed 2 and host_rxc[0] 124.4 MHz on seed 4. The release check, which
-   asks the committed seed and one other to meet every clock, fails.
+1. **core_clk misses 100 MHz.** The best routed figure is 91.4 MHz (seed 4
+   of `make full` on 912be53, `runs/full-size-06.md`); that run's seeds give
+   85.0, 66.1, 81.5 and 91.4 MHz, and the committed seed 1 85.0 MHz. The
+   worst core paths now lie inside the parsers (bypass flag to pushed-byte
+   count, 11.8 to 12.3 ns), and on seed 2 in a receive stream stage placed
+   far from its parser (15.1 ns). The engine's next-state logic, the worst
+   path of every seed on 56df31f, was answered by registering its inputs
+   (3566446) and no longer leads, but the lookup alone still reaches only
+   106.7 MHz in its harness, inside the engine. Seven full-size attempts
+   and three lookup structures are recorded (`runs/full-size-01.md` to
+   `-06.md`, `runs/lookup-harness.md`). Not done: the engine deciding in one
+   cycle and loading its wide registers in the next, a registered row grant
+   in the host queues, the parser's capture and counts split across two
+   stages, placement regions.
+2. **Port clocks depend on the seed.** On 912be53 seed 3 meets every port
+   clock, seeds 1, 2 and 4 miss tx_clk (114.6, 120.4 and 121.3 MHz): a
+   transmit MAC's CRC, byte step or pointer synchronizer with 5.6 to 6.4 ns
+   of routing inside one port, whose cells the placer spreads (on seed 2 of
+   attempt 4 a transmit FIFO's EBR and its MAC lay 8 ns apart). The
+   release check, which asks the committed seed and one other to meet every
+   clock, fails.
 3. **Units alone miss a third above their clock:** host_queues 106.0 MHz
    (the row handshake between writers and queues is a combinational round
    trip), decap_parser 130.5 MHz, the lookup 97.1 MHz in its harness,
