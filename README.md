@@ -72,7 +72,7 @@ Each figure names the commit and the run that made it.
 | Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test`, every CI run |
 | RTL at full size | written | 43,810 LUT4 (38,288 LUT4 and 2,761 CCU2C), 34,749 FF, 170 of 208 EBR after synthesis | commit 912be53, `runs/full-size-06.md` |
 | Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 29a7982 |
-| Line coverage of the testbench | met | 92.2% (2,710 of 2,940 lines); not measured since | `make -C tb COVERAGE=1 test coverage`, commit 704f0df |
+| Line coverage of the testbench | met | 92.0% (2,816 of 3,034 lines) | `make -C tb COVERAGE=1 test coverage`, commit 30900e0 |
 | First-byte latency, host port idle | met | 1,108.5 ns VXLAN/IPv4, 1,114.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, commit 29a7982 |
 | Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink; 0.9328 Mpps out of each of 4 host ports, 1.244 Mpps out of each of 3, no loss | tb long `line_rate_four`, `line_rate_three`, commit 29a7982 |
 | Long scenarios, minimum and mixed sizes | met | 10,000 and 6,000 frames compared | tb long `long_line_rate_min3`, `long_line_rate_mix4`, commit 29a7982 |
@@ -136,12 +136,13 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
    QUEUE_FULL, log entries lost while the log is busy, NOT_READY counts
    after a soft reset. The testbench checks these by hand-written rules
    (`tb/README.rst`).
-10. **Lines the testbench cannot reach** (7.8% of the RTL's lines on commit
-    704f0df): engine branches for parity errors that an earlier read of the
+10. **Lines the testbench does not reach** (8.0% of the RTL's lines on
+    commit 30900e0; they were read on commit 704f0df, at 7.8%): engine branches for parity errors that an earlier read of the
     same command always clears, default arms, a register-read time-out, the
     network port's padding states, an unknown QSPI command byte and a
-    receive frame without an SFD, which the pin drivers never send.
-    Coverage has not been measured on the current RTL.
+    receive frame without an SFD, which the pin drivers never send. The
+    lines added since 704f0df among the unreached ones have not been read
+    one by one.
 11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained endpoint-then-binding lookup,
     the QSPI crossing and soft reset are not modelled, rules 3 and 5 hold by
