@@ -137,12 +137,12 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
    after a soft reset. The testbench checks these by hand-written rules
    (`tb/README.rst`).
 10. **Lines the testbench does not reach** (8.0% of the RTL's lines on
-    commit 30900e0; they were read on commit 704f0df, at 7.8%): engine branches for parity errors that an earlier read of the
-    same command always clears, default arms, a register-read time-out, the
+    commit 30900e0; they were read one by one on commit 704f0df, at 7.8%):
+    engine branches for parity errors that an earlier read of the same
+    command always clears, default arms, a register-read time-out, the
     network port's padding states, an unknown QSPI command byte and a
     receive frame without an SFD, which the pin drivers never send. The
-    lines added since 704f0df among the unreached ones have not been read
-    one by one.
+    unreached lines added since 704f0df have not been read one by one.
 11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained endpoint-then-binding lookup,
     the QSPI crossing and soft reset are not modelled, rules 3 and 5 hold by
