@@ -507,38 +507,3 @@ module lookup_ram (
 `endif
 
 endmodule
-
-`ifdef SYNTHESIS
-// Declaration of the block RAM primitive, replaced by the cell library of the
-// synthesis tool.
-(* blackbox *)
-module DP16KD #(
-  parameter int    DATA_WIDTH_A        = 18,
-  parameter int    DATA_WIDTH_B        = 18,
-  parameter string REGMODE_A           = "NOREG",
-  parameter string REGMODE_B           = "NOREG",
-  parameter string RESETMODE           = "SYNC",
-  parameter string ASYNC_RESET_RELEASE = "SYNC",
-  parameter string CSDECODE_A          = "0b000",
-  parameter string CSDECODE_B          = "0b000",
-  parameter string WRITEMODE_A         = "NORMAL",
-  parameter string WRITEMODE_B         = "NORMAL",
-  parameter string GSR                 = "ENABLED"
-) (
-  input  logic CLKA, CEA, OCEA, WEA, RSTA, CSA0, CSA1, CSA2,
-  input  logic ADA0, ADA1, ADA2, ADA3, ADA4, ADA5, ADA6, ADA7, ADA8, ADA9, ADA10, ADA11,
-  input  logic ADA12, ADA13,
-  input  logic DIA0, DIA1, DIA2, DIA3, DIA4, DIA5, DIA6, DIA7, DIA8, DIA9, DIA10, DIA11,
-  input  logic DIA12, DIA13, DIA14, DIA15, DIA16, DIA17,
-  input  logic CLKB, CEB, OCEB, WEB, RSTB, CSB0, CSB1, CSB2,
-  input  logic ADB0, ADB1, ADB2, ADB3, ADB4, ADB5, ADB6, ADB7, ADB8, ADB9, ADB10, ADB11,
-  input  logic ADB12, ADB13,
-  input  logic DIB0, DIB1, DIB2, DIB3, DIB4, DIB5, DIB6, DIB7, DIB8, DIB9, DIB10, DIB11,
-  input  logic DIB12, DIB13, DIB14, DIB15, DIB16, DIB17,
-  output logic DOA0, DOA1, DOA2, DOA3, DOA4, DOA5, DOA6, DOA7, DOA8, DOA9, DOA10, DOA11,
-  output logic DOA12, DOA13, DOA14, DOA15, DOA16, DOA17,
-  output logic DOB0, DOB1, DOB2, DOB3, DOB4, DOB5, DOB6, DOB7, DOB8, DOB9, DOB10, DOB11,
-  output logic DOB12, DOB13, DOB14, DOB15, DOB16, DOB17
-);
-endmodule
-`endif

@@ -11,7 +11,8 @@ seed=${2:-1}
 mkdir -p "$build"
 
 sources="$root/rtl/vtep_pkg.sv $root/rtl/generated/vtep_hash_pkg.sv
-  $root/rtl/common/sdp_ram.sv $root/rtl/lookup/request_halves.sv $root/rtl/lookup/lookup_top.sv
+  $root/rtl/clock/ecp5_cells.sv $root/rtl/common/sdp_ram.sv $root/rtl/common/ebr_ram.sv
+  $root/rtl/lookup/request_halves.sv $root/rtl/lookup/lookup_top.sv
   $root/rtl/lookup/lookup_table.sv $root/rtl/lookup/lookup_engine.sv
   $root/tests/unit/lookup/lookup_harness.sv"
 
