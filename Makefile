@@ -9,7 +9,7 @@ RTL_PKGS := rtl/vtep_pkg.sv rtl/generated/vtep_hash_pkg.sv
 RTL      := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(shell find rtl -name '*.sv')))
 
 .PHONY: all test generated docs pins lint model-test unit tb tb-test mutation synth \
-        pack model full ooc netlist clean
+        pack model full ooc netlist timing-checks clean
 
 all: test
 
@@ -47,6 +47,9 @@ tb-test:
 mutation:
 	$(PYTHON) scripts/mutation.py run --build $(BUILD)/mutation
 
+timing-checks:
+	sh tests/timing/run.sh $(BUILD)/timing $(PYTHON)
+
 # ============================================================================
 # Implementation
 # ============================================================================
@@ -58,13 +61,23 @@ synth:
 pack: synth
 	sh flow/pack.sh $(BUILD)/synth
 
-# full-size place and route on four seeds, outside CI
+# full-size place and route on four seeds, outside CI; the crossing report,
+# hold check and I/O figures are taken on the committed seed
+SEED1 := $(BUILD)/pnr/seed1
+
 full: synth
 	$(PYTHON) scripts/stage.py $(BUILD)/pnr/.stamp $(BUILD)/synth/vtep_top.json \
 	  constraints/vtep.lpf flow/pnr.sh -- sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr
 	$(PYTHON) scripts/run_record.py $(BUILD)/pnr > $(BUILD)/pnr/record.md
 	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed1/routed.json $(BUILD)/pnr/placement.png
-	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr
+	status=0; \
+	$(PYTHON) scripts/crossing_report.py $(SEED1)/routed.json $(SEED1)/vtep_top.sdf \
+	  --report $(SEED1)/crossings.txt || status=1; \
+	$(PYTHON) scripts/hold_check.py $(SEED1)/vtep_top.sdf --report $(SEED1)/hold.txt || status=1; \
+	$(PYTHON) scripts/hold_check.py $(SEED1)/vtep_top.sdf --io $(SEED1)/routed.json \
+	  --report $(SEED1)/io_figures.txt || status=1; \
+	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr || status=1; \
+	exit $$status
 
 ooc:
 	sh flow/ooc.sh $(BUILD)/ooc $(RTL)

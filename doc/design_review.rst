@@ -13,8 +13,7 @@ The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets, and rows R20 to R26 were found later, by the
 testbench, the Murphi models and the full-size and harness runs. Each finding below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The test or run
-that would fail if the fault came back is named in the last column, and one
-marked *not yet written* does not exist yet. Test names are those of the
+that would fail if the fault came back is named in the last column. Test names are those of the
 top-level testbench (tb), its scenarios in ``tests/cases/``, the model's unit
 tests, the units' smoke tests and the Murphi models. Severity is S (serious, a
 requirement is broken) or M (minor, a figure or a corner case).
@@ -70,8 +69,9 @@ R17    M    a bypassed frame's length is unknown when the host queue     a bypas
             must reserve room
 R18    M    a background stash move at an arbitrary time makes command   stash entries move after each DELETE or clear, before the   model test stash_and_full;
             results and placement unpredictable                          next command                                                scenario table_churn
-R19    M    the two PLL outputs are related clocks, so the timing run    the crossing is an asynchronous FIFO, the relation is       routed crossing report (not yet
-            would time the Gray pointers against a 2 ns edge distance    ignored and the routed delay is bounded instead             written)
+R19    M    the two PLL outputs are related clocks, so the timing run    the crossing is an asynchronous FIFO, which nextpnr         crossing report in make full,
+            would time the Gray pointers against a 2 ns edge distance    reports but never checks, and the crossing report           run record timing checks
+                                                                         bounds the routed delay of every crossing instead           (912be53 seed 1), CI timing-checks
 R20    S    a soft reset that cut a frame in the host queue left it      the port writes an aborted STATUS word while its writer     tb soft_reset_odd,
             open in the transmit FIFO, and the MAC then took the next    is in reset with a frame open                               soft_reset_even
             frame for its rest and discarded it

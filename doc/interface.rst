@@ -121,6 +121,73 @@ it are dropped. A port comes back up on its own when both tests pass again for
 1 ms, without any reset. Every transition is shown in ``STATUS`` and raises
 the port interrupt.
 
+3.4 Receive timing budget
+-------------------------
+
+RXC reaches the IDDRX1F cells through its input buffer, the PCLKT path to a
+DCCA and the primary clock network. Each data pin reaches its IDDRX1F cell
+through its input buffer and a DELAYG cell set to 0 taps. The PHY runs in
+RGMII-ID mode, so its internal delay places RXC inside the data eye at the
+pins. The budget at the IDDRX1F input is given in the following table. The
+figures marked *assumed* are the PHY's and the board's and must be confirmed
+on the board. The routed figures are those of seed 1 of the full-size run on
+commit 912be53, as recorded in the run record of the timing checks.
+
+=============================================  ================  ====================
+Item                                           Value             Source
+=============================================  ================  ====================
+data stable before each RXC edge at the pins   1.0 ns            PHY, assumed
+data stable after each RXC edge at the pins    1.0 ns            PHY, assumed
+RXC to data trace mismatch                     ±0.05 ns          board, assumed
+RXC pin to IDDR clock                          1.107–1.190 ns    routed
+RXD, RX_CTL pin to IDDR input, 0 taps          1.007–1.090 ns    routed
+IDDRX1F setup and hold                         0.353, 0.215 ns   speed 7 database
+setup margin                                   +0.61 ns
+hold margin                                    +0.55 ns
+=============================================  ================  ====================
+
+The setup margin is 1.0 − 0.05 + 1.107 − 1.090 − 0.353 ns, taking the
+earliest clock and the latest data, and the hold margin 1.0 − 0.05 − 1.190 +
+1.007 − 0.215 ns, taking the latest clock and the earliest data.
+
+The routed figures hold the database's LVCMOS25 input buffer (0.857 to
+0.940 ns) on both pins and, for the rest, fixed figures of nextpnr: 0.25 ns
+from the clock pin to its DCCA, 0 ns on the primary clock network, 0.05 ns
+into the I/O logic and 0.10 ns through the delay cell. The insertion delay
+*T* of the primary clock network is therefore missing. It adds to the setup
+margin and takes from the hold margin one for one, so 0 taps hold only while
+*T* stays below 0.55 ns. The sample is centred by (*T* + 0.03 ns) / *t* taps,
+where *t* is the DELAYG step (25 ps, assumed). With the routed figures that
+is one tap, within one step of the setting, and an insertion of 1 ns would
+need 41 taps. The setting stays at 0 taps until *T* is measured.
+
+3.5 Transmit timing budget
+--------------------------
+
+TXD, TX_CTL and TXC leave through ODDRX1F cells on tx_clk. The TXC cell
+drives 1 on the rising edge and 0 on the falling edge, so clock and data
+edges leave together and the PHY's internal delay centres the clock in the
+data eye. The budget at the PHY's pins is given in the following table.
+
+=============================================  ================  ====================
+Item                                           Value             Source
+=============================================  ================  ====================
+tx_clk to TXD and TX_CTL pins                  2.802–2.809 ns    routed
+tx_clk to TXC pin                              2.802–2.809 ns    routed
+data minus TXC at the device pins              ±0.007 ns         routed
+clock skew between the ODDRX1F cells           ±0.10 ns          assumed
+TXC to data trace mismatch                     ±0.05 ns          board, assumed
+data minus TXC at the PHY pins                 ±0.16 ns
+data minus TXC that the PHY accepts            ±0.5 ns           PHY, assumed
+margin                                         +0.34 ns
+=============================================  ================  ====================
+
+The routed figures hold the database's ODDRX1F clock to output (0.861 to
+0.865 ns) and LVCMOS25 output buffer (1.841 to 1.844 ns), with nextpnr's
+fixed 0.10 ns between them. nextpnr gives the primary clock network 0 ns, so
+the skew between the cells of one port is the bound assumed by the hold
+check (Tunnel Egress Engine Specification, section 3).
+
 4 Frame Processing
 ==================
 
@@ -618,27 +685,37 @@ least 40 ns between transactions.
 8.2 Timing budget
 -----------------
 
-The read data is launched on the falling edge of qspi_sck. The figures
-below, marked *assumed*, are the controller's and the board's and must be
-confirmed on the board.
+The read data is launched on the falling edge of qspi_sck. The first nibble
+of a read also turns the output drivers on, and its delay is that of the
+enable. The figures below, marked *assumed*, are the controller's and the
+board's and must be confirmed on the board. The routed figures are those of
+seed 1 of the full-size run on commit 912be53, as recorded in the run record
+of the timing checks.
 
 =============================================  ========  ====================
 Item                                           Value     Source
 =============================================  ========  ====================
 qspi_sck period at 50 MHz                      20 ns
 half period at 45/55 duty                      9 ns
-output delay, sck pin to io pin                6.1 ns    assumed
+output delay, sck pin to io pin, data          6.36 ns   routed
+output delay, sck pin to io pin, enable        7.10 ns   routed
 board trace, both ways                         1.0 ns    assumed
 controller setup                               2.0 ns    assumed
-margin when sampled on the next rising edge    −0.1 ns
-margin when sampled half a cycle later         +9.9 ns   controller assumed
-margin at 33 MHz, next rising edge             +5.9 ns
+margin when sampled on the next rising edge    −1.1 ns
+margin when sampled half a cycle later         +8.9 ns   controller assumed
+margin at 33 MHz, next rising edge             +4.9 ns
 =============================================  ========  ====================
 
-At 50 MHz the controller must sample read data half a cycle late, on the
-falling edge after the rising edge, which is an assumed feature of the
-controller. At 33 MHz or below it samples on the rising edge. The testbench
-master samples at the stated point with the budget's worst output delay.
+The routed delays are the database's LVCMOS33 input and output buffers and
+the register's clock to output, the routed wires, and nextpnr's fixed
+0.25 ns from the clock pin to its DCCA. nextpnr gives the primary clock
+network 0 ns, so its insertion delay adds to both figures and is not in the
+margins. At 50 MHz the controller must sample read data half a cycle late,
+on the falling edge after the rising edge, which is an assumed feature of
+the controller. At 33 MHz or below it samples on the rising edge. The
+testbench master checks that the read data is stable from 6.1 ns after the
+launching edge to the sample, which is stricter than the routed figures
+require.
 
 8.3 Register map
 ----------------

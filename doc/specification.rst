@@ -120,8 +120,33 @@ osc_clk          25 MHz              oscillator, ULC_GPLL1T_IN           PLL ref
 
 One EHXPLLL makes tx_clk and core_clk with CLKI_DIV 1, CLKFB_DIV 5 and
 feedback from CLKOP. Although both come from one VCO, the crossing between
-them is an asynchronous FIFO, so it does not depend on their phase, and the
-timing run ignores the relation between the two PLL outputs.
+them is an asynchronous FIFO, so it does not depend on their phase.
+
+nextpnr-ecp5 times a path against a period only when it is launched and
+captured by the same clock net. It relates two clock nets only when both are
+driven through combinational cells from one common net, and the two PLL
+outputs are separate generated clocks, so tx_clk and core_clk are unrelated to
+it. Paths between them, like every other crossing, are reported in the log as
+"Max delay" lines and never checked against the 2 ns between their edges
+(seed 1 of the full-size run on commit 912be53 shows 2.12 ns from core_clk to
+tx_clk with no error). The flow therefore needs neither ``--ignore-rel-clk``,
+which only turns a failed check of related clocks into a warning, nor a false
+path, which nextpnr has no way to express. What the Gray pointers need
+instead is a bounded routed delay, which the crossing report of section 7
+checks.
+
+Hold time is not checked by nextpnr-ecp5, so a hold check computes the slack
+of every register-to-register path within a clock from the routed SDF, DDR
+and block RAM cells included. Its minimum delays are 0.8 times the SDF's
+minimum figures, because the speed 7 database has no fast corner. nextpnr
+writes 0 ps for every primary clock net, so the clock tree is bounded by an
+assumed skew of 100 ps between any two registers of one clock. Slice and
+block RAM hold times are the larger of the SDF's and the database's. The
+SDF's figures for the I/O logic are fixed values of nextpnr, so IDDRX1F
+takes its clock to output and hold time from the database, and the ODDRX1F
+data inputs, for which the database has none, take the output register's
+hold time (0 ps). The derate and the skew are assumptions, and the report
+states the skew that each clock would tolerate.
 
 4 Resets
 ========
@@ -384,7 +409,11 @@ Every crossing is one of three kinds: a Gray-pointer FIFO, a two-register
 synchronizer on a level, or a toggle handshake with the data held stable
 until it is acknowledged. The crossings are given in the following table.
 The bound is the routed delay that the release run must show for the path
-from the launching register to the first synchronizer register.
+from the launching register to the first synchronizer register, clock-to-Q,
+routing and logic included. For a handshake it also bounds every path of the
+held data into the other domain. The bits of a Gray pointer must also
+arrive within the bound of each other, which is no longer than one period of
+either clock, so two pointer values never overlap at the synchronizer.
 
 ==========================  =================  =====================  ==========================================  ============
 Crossing                    From               To                     Kind                                        Bound
@@ -401,6 +430,19 @@ register read data          core_clk           qspi_sck               toggle han
 global reset                osc_clk, reset_n   every domain           asynchronous assert, synchronous release    n/a
 qspi_cs_n framing           qspi_cs_n          qspi_sck               asynchronous clear, bounded by CS setup     assumed
 ==========================  =================  =====================  ==========================================  ============
+
+The crossing report reads the routed design and its SDF. A synchronizer
+stage is a flip-flop of ``sync_bit`` whose output net carries keep and
+async_reg, and a crossing is any path whose launching and capturing registers
+are on different clock nets. Each path is assigned to a row of the table by
+the source file of its launching register, the kind of its capturing
+register (synchronizer, reset synchronizer or held data) and its clocks. The
+report fails on a path over its bound, on a row without a path in every
+instance it names, on a FIFO crossing in only one direction, on a path that
+fits no row, on a synchronizer fed through logic and on any input it cannot
+parse. The global reset is listed
+without a bound, and qspi_cs_n launches from a pin, not a register, so no
+routed path belongs to its row.
 
 8 Budgets
 =========

@@ -1,0 +1,582 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# hold_check.py : hold slack of routed paths within each clock
+# ----------------------------------------------------------------------------
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+DATABASE = Path("/usr/local/share/trellis/database/ECP5/timing/speed_7")
+DERATE   = 0.8
+SKEW     = 100.0
+CLOCK_PINS = {"CLK", "CLKA", "CLKB", "WCK"}
+
+
+class CheckError(Exception):
+    pass
+
+
+# ============================================================================
+# SDF reader
+# ============================================================================
+TRIPLE = r"\((-?[\d.]+):(-?[\d.]+):(-?[\d.]+)\)"
+HEADER = re.compile(r'^\((DELAYFILE|SDFVERSION "[^"]*"\)|DESIGN "[^"]*"\)|VENDOR "[^"]*"\)'
+                    r'|PROGRAM "[^"]*"\)|DIVIDER /\)|VERSION "[^"]*"\))$')
+TIMESCALE = re.compile(r"^\(TIMESCALE (\d+)(ps|ns)\)$")
+OPEN = re.compile(r"^\((CELL|DELAY|ABSOLUTE|TIMINGCHECK)$")
+CELLTYPE = re.compile(r'^\(CELLTYPE "([^"]+)"\)$')
+INSTANCE = re.compile(r"^\(INSTANCE ?(\S*)\)$")
+INTERCONNECT = re.compile(r"^\(INTERCONNECT (\S+) (\S+) " + TRIPLE + r" " + TRIPLE + r"\)$")
+IOPATH = re.compile(r"^\(IOPATH (\S+) (\S+) " + TRIPLE + r" " + TRIPLE + r"\)$")
+SETUPHOLD = re.compile(r"^\(SETUPHOLD \((posedge|negedge) (\S+)\) \((posedge|negedge) (\S+)\) "
+                       + TRIPLE + r" " + TRIPLE + r"\)$")
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def split_pin(text):
+    instance, _, pin = unescape(text).rpartition("/")
+    if not instance:
+        raise CheckError(f"no pin in '{text}'")
+    return instance, pin
+
+
+class Design:
+    """Cells and nets of one SDF, delays in ps as (min, max)."""
+
+    def __init__(self):
+        self.cell_type = {}
+        self.iopaths = {}       # (instance, to_pin) -> [(from_pin, min, max)]
+        self.checks = {}        # (instance, pin) -> [(clock_pin, edge, hold_max)]
+        self.driver = {}        # (instance, pin) -> ((instance, pin), min, max)
+        self.loads = {}         # (instance, pin) -> [(instance, pin)]
+        self.clock_of = {}      # (instance, clock_pin) -> (clock, min, max)
+        self.placeholders = set()
+
+
+def read_sdf(path):
+    design = Design()
+    scale = None
+    instance = None
+    cell_type = None
+    with open(path) as handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.strip()
+            if not line or line == ")":
+                continue
+            match = INTERCONNECT.match(line)
+            if match:
+                source = split_pin(match.group(1))
+                sink = split_pin(match.group(2))
+                low, high = float(match.group(3)), float(match.group(5))
+                if sink in design.driver:
+                    raise CheckError(f"line {number}: second driver of {sink[0]}/{sink[1]}")
+                design.driver[sink] = (source, low * scale, high * scale)
+                design.loads.setdefault(source, []).append(sink)
+                continue
+            match = IOPATH.match(line)
+            if match:
+                low, high = float(match.group(3)), float(match.group(5))
+                design.iopaths.setdefault((instance, match.group(2)), []).append(
+                    (match.group(1), low * scale, high * scale))
+                continue
+            match = SETUPHOLD.match(line)
+            if match:
+                hold = max(float(match.group(8)), float(match.group(9)), float(match.group(10)))
+                entry = (match.group(4), match.group(3), hold * scale)
+                entries = design.checks.setdefault((instance, match.group(2)), [])
+                if entry not in entries:
+                    entries.append(entry)
+                continue
+            match = INSTANCE.match(line)
+            if match:
+                instance = unescape(match.group(1))
+                design.cell_type[instance] = cell_type
+                continue
+            match = CELLTYPE.match(line)
+            if match:
+                cell_type = match.group(1)
+                continue
+            if OPEN.match(line) or HEADER.match(line):
+                continue
+            match = TIMESCALE.match(line)
+            if match:
+                scale = float(match.group(1)) * (1000.0 if match.group(2) == "ns" else 1.0)
+                continue
+            raise CheckError(f"{path}: line {number} not parsed: {line[:120]}")
+    if scale is None:
+        raise CheckError(f"{path}: no TIMESCALE")
+    if not design.checks:
+        raise CheckError(f"{path}: no timing checks")
+
+    # Clock pins fed from a global buffer
+    for (instance, pin), (source, low, high) in design.driver.items():
+        if pin in CLOCK_PINS and design.cell_type.get(source[0]) == "DCCA":
+            clock = source[0].replace("$gbuf$", "").replace("$TRELLIS_IO_IN", "")
+            design.clock_of[(instance, pin)] = (clock, low, high)
+    return design
+
+
+# ============================================================================
+# Database figures
+# ============================================================================
+def read_database(directory):
+    path = Path(directory) / "cells.json"
+    try:
+        cells = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cannot read timing database {path}: {error}")
+    return cells
+
+
+def database_hold(cells, key, pin):
+    figures = [max(entry["hold"]) for entry in cells.get(key, [])
+               if entry.get("type") == "SetupHold" and entry.get("pin") == pin]
+    return float(max(figures)) if figures else None
+
+
+def database_path(cells, key, from_pin, to_pin):
+    for entry in cells.get(key, []):
+        if entry.get("type") == "IOPath" and entry.get("from_pin") == from_pin \
+                and entry.get("to_pin") == to_pin:
+            return float(min(entry["rising"] + entry["falling"])), \
+                float(max(entry["rising"] + entry["falling"]))
+    return None
+
+
+def iologic_mode(design, instance):
+    if any((instance, pin) in design.loads for pin in ("RXDATA0", "RXDATA1")) \
+            or (instance, "DI") in design.driver:
+        return "IDDRX1F"
+    if any((instance, pin) in design.driver for pin in ("TXDATA0", "TXDATA1")):
+        return "ODDRX1F"
+    return None
+
+
+SLICE_PINS = {"M": ("M0", "M1"), "DI": ("DI0", "DI1"), "CE": ("CE",), "LSR": ("LSR",)}
+
+
+def slice_hold(cells, cell_type, pin):
+    if cell_type == "TRELLIS_FF":
+        figures = [database_hold(cells, "SLOGICB", name) for name in SLICE_PINS.get(pin, ())]
+    elif cell_type == "DP16KD":
+        figures = [database_hold(cells, key, pin) for key in cells if key.startswith("DP16KD:")]
+    else:
+        return None
+    figures = [figure for figure in figures if figure is not None]
+    return max(figures) if figures else None
+
+
+def apply_database(design, cells):
+    """Replace the SDF's I/O register figures, which nextpnr writes as
+    fixed placeholders, by the speed 7 database figures, and raise any slice
+    or block RAM hold time that is below the database's. Returns notes."""
+    notes = []
+    raised = 0
+    for (instance, pin), entries in design.checks.items():
+        figure = slice_hold(cells, design.cell_type.get(instance), pin)
+        if figure is None:
+            continue
+        if any(hold < figure for _, _, hold in entries):
+            raised += 1
+            design.checks[(instance, pin)] = [(clock_pin, edge, max(hold, figure))
+                                              for clock_pin, edge, hold in entries]
+    if raised:
+        notes.append(f"{raised} slice and block RAM hold times raised to the database's")
+    pins_of = {}
+    for instance, pin in design.checks:
+        pins_of.setdefault(instance, []).append(pin)
+    for instance, cell_type in design.cell_type.items():
+        if cell_type != "IOLOGIC":
+            continue
+        mode = iologic_mode(design, instance)
+        if mode is None:
+            continue
+        key = f"IOLOGIC:MODE={mode}"
+        if key not in cells:
+            raise CheckError(f"timing database has no {key}")
+        if mode == "ODDRX1F":
+            figure = database_path(cells, key, "CLK", "IOLDO")
+            if figure is None:
+                raise CheckError(f"timing database has no {key} CLK to IOLDO")
+            design.iopaths[(instance, "IOLDO")] = [("CLK", figure[0], figure[1])]
+        if mode == "IDDRX1F":
+            # nextpnr writes CLK to INDD as a clocked path, but INDD is the
+            # delayed pad input, which the interface budget covers.
+            design.iopaths.pop((instance, "INDD"), None)
+            for pin in ("RXDATA0", "RXDATA1"):
+                figure = database_path(cells, key, "CLK", pin)
+                if figure is None:
+                    raise CheckError(f"timing database has no {key} CLK to {pin}")
+                design.iopaths[(instance, pin)] = [("CLK", figure[0], figure[1])]
+        for pin in pins_of.get(instance, []):
+            entries = design.checks[(instance, pin)]
+            hold = database_hold(cells, key, pin)
+            if hold is None and mode == "ODDRX1F" and pin.startswith("TXDATA"):
+                # No ODDRX1F input figure exists, so the output register's
+                # TXDATA0 figure stands in for both data inputs.
+                hold = database_hold(cells, "IOLOGIC:MODE=OREG", "TXDATA0")
+                note = f"{mode} {pin} hold from OREG TXDATA0"
+                if note not in notes:
+                    notes.append(note)
+            if hold is None:
+                design.placeholders.add((instance, pin))
+                continue
+            design.checks[(instance, pin)] = [(clock_pin, edge, hold)
+                                              for clock_pin, edge, _ in entries]
+    return notes
+
+
+# ============================================================================
+# Path arrival times
+# ============================================================================
+def is_start(design, instance, pin):
+    paths = design.iopaths.get((instance, pin), [])
+    return paths and all(source in CLOCK_PINS for source, _, _ in paths)
+
+
+def launch_edge(design, instance, clock_pin):
+    edges = set()
+    for entry_pin in ("M", "DI", "CE", "LSR", "TXDATA0", "TXDATA1"):
+        for pin, edge, _ in design.checks.get((instance, entry_pin), []):
+            if pin == clock_pin:
+                edges.add(edge)
+    return edges.pop() if len(edges) == 1 else "posedge"
+
+
+class Arrivals:
+    """Earliest and latest arrival at each pin, per launching clock and edge.
+    Values are (min, max, min_start, max_start) in ps from the clock pin of
+    the launching register."""
+
+    def __init__(self, design):
+        self.design = design
+        self.memory = {}
+
+    def output(self, key):
+        design = self.design
+        instance, pin = key
+        paths = design.iopaths.get(key)
+        if not paths:
+            return {}
+        result = {}
+        if is_start(design, instance, pin):
+            for clock_pin, low, high in paths:
+                clock = design.clock_of.get((instance, clock_pin))
+                if clock is None:
+                    raise CheckError(f"{instance}/{clock_pin} is not on a global clock")
+                edge = launch_edge(design, instance, clock_pin)
+                tag = (clock[0], edge)
+                start = f"{instance}/{pin}"
+                merge(result, tag, clock[1] + low, clock[2] + high, start, start)
+            return result
+        for source, low, high in paths:
+            for tag, (early, late, early_start, late_start) in self.pin((instance, source)).items():
+                merge(result, tag, early + low, late + high, early_start, late_start)
+        return result
+
+    def pin(self, key):
+        if key in self.memory:
+            value = self.memory[key]
+            if value is None:
+                raise CheckError(f"combinational loop through {key[0]}/{key[1]}")
+            return value
+        self.memory[key] = None
+        value = self._pin(key)
+        self.memory[key] = value
+        return value
+
+    def _pin(self, key):
+        design = self.design
+        if key in design.driver:
+            source, low, high = design.driver[key]
+            if design.cell_type.get(source[0]) == "DCCA":
+                return {}
+            result = {}
+            for tag, (early, late, early_start, late_start) in self.pin(source).items():
+                merge(result, tag, early + low, late + high, early_start, late_start)
+            return result
+        return self.output(key)
+
+
+def merge(result, tag, early, late, early_start, late_start):
+    if tag not in result:
+        result[tag] = (early, late, early_start, late_start)
+        return
+    old = result[tag]
+    if early < old[0]:
+        old = (early, old[1], early_start, old[3])
+    if late > old[1]:
+        old = (old[0], late, old[2], late_start)
+    result[tag] = old
+
+
+# ============================================================================
+# Hold slack
+# ============================================================================
+def missing_figures(design):
+    missing = []
+    for instance, pin in design.loads:
+        cell_type = design.cell_type.get(instance)
+        clocked = cell_type in ("TRELLIS_FF", "DP16KD") or \
+            (cell_type == "IOLOGIC" and pin.startswith("RXDATA"))
+        if clocked and (instance, pin) not in design.iopaths:
+            missing.append(f"{instance}/{pin}")
+    return missing
+
+
+def hold_paths(design, derate, skew):
+    missing = missing_figures(design)
+    if missing:
+        raise CheckError(f"no clock-to-output figure for {len(missing)} pins, "
+                         f"first {missing[0]}")
+    arrivals = Arrivals(design)
+    rows = []
+    crossings = 0
+    unclocked = 0
+    for (instance, pin), entries in design.checks.items():
+        if pin in CLOCK_PINS:
+            continue
+        for clock_pin, edge, hold in entries:
+            capture = design.clock_of.get((instance, clock_pin))
+            if capture is None:
+                unclocked += 1
+                continue
+            for (clock, launch), (early, _, start, _) in arrivals.pin((instance, pin)).items():
+                if clock != capture[0]:
+                    crossings += 1
+                    continue
+                if (instance, pin) in design.placeholders:
+                    raise CheckError(f"no database hold figure for {instance}/{pin}")
+                # Opposite edges get no half-period credit, which only adds
+                # pessimism.
+                slack = derate * early - hold - capture[2] - skew
+                rows.append((slack, clock, start, f"{instance}/{pin}", early, hold))
+    return rows, crossings, unclocked
+
+
+# ============================================================================
+# I/O figures
+# ============================================================================
+def read_pads(path):
+    """I/O standard and input delay taps of each pad."""
+    try:
+        design = json.loads(Path(path).read_text())
+        cells = design["modules"]["top"]["cells"]
+    except (OSError, ValueError, KeyError) as error:
+        raise CheckError(f"cannot read routed design {path}: {error}")
+    pads = {}
+    for name, cell in cells.items():
+        if cell.get("type") == "TRELLIS_IO":
+            io_type = cell.get("attributes", {}).get("IO_TYPE")
+            if not io_type:
+                raise CheckError(f"pad {name} has no IO_TYPE")
+            pads[name] = {"type": io_type, "taps": None}
+    for name, cell in cells.items():
+        if cell.get("type") == "IOLOGIC" and name.endswith("$IOL") and name[:-4] in pads:
+            value = cell.get("parameters", {}).get("DELAY.DEL_VALUE", "0")
+            pads[name[:-4]]["taps"] = int(value, 2)
+    return pads
+
+
+def pad_figure(cells, io_type, from_pin, to_pin):
+    figure = database_path(cells, f"PIO:IOTYPE={io_type}", from_pin, to_pin)
+    if figure is None:
+        raise CheckError(f"timing database has no PIO {io_type} {from_pin} to {to_pin}")
+    return figure
+
+
+def wire(design, sink):
+    if sink not in design.driver:
+        raise CheckError(f"no routed delay into {sink[0]}/{sink[1]}")
+    _, low, high = design.driver[sink]
+    return low, high
+
+
+def span(values):
+    return min(v[0] for v in values), max(v[1] for v in values)
+
+
+def io_figures(design, cells, pads):
+    """Pin-to-pin figures of the RGMII and QSPI interfaces, in ps."""
+    arrivals = Arrivals(design)
+    rows = []
+    iddr = cells.get("IOLOGIC:MODE=IDDRX1F", [])
+    setup = [e for e in iddr if e.get("type") == "SetupHold" and e.get("pin") == "DI"]
+    if not setup:
+        raise CheckError("timing database has no IDDRX1F DI setup and hold")
+    rows.append(("IDDRX1F DI setup", (max(setup[0]["setup"]),) * 2))
+    rows.append(("IDDRX1F DI hold", (max(setup[0]["hold"]),) * 2))
+
+    # Receive clock pin to IDDR clock, data pin to IDDR input
+    clocks, data, taps = [], [], set()
+    for pad, info in sorted(pads.items()):
+        base = pad.replace("$tr_io", "")
+        if not re.fullmatch(r"(net|host)_(rxd|rx_ctl|rxc)\[\d+\]", base):
+            continue
+        buffer = pad_figure(cells, info["type"], "PAD", "PADDI")
+        if "_rxc[" in base:
+            buffer_out = wire(design, (f"$gbuf${base}$TRELLIS_IO_IN", "CLKI"))
+            loads = [key for key in design.loads.get((f"$gbuf${base}$TRELLIS_IO_IN", "CLKO"), [])
+                     if key[0].endswith("$IOL")]
+            if not loads:
+                raise CheckError(f"{base} clocks no IDDR")
+            tree = span([wire(design, key) for key in loads])
+            clocks.append((buffer[0] + buffer_out[0] + tree[0], buffer[1] + buffer_out[1] + tree[1]))
+        else:
+            logic = f"{pad}$IOL"
+            into = wire(design, (logic, "PADDI"))
+            delayed = wire(design, (logic, "DI"))
+            data.append((buffer[0] + into[0] + delayed[0], buffer[1] + into[1] + delayed[1]))
+            taps.add(info["taps"])
+    if not clocks or not data:
+        raise CheckError("no RGMII receive pins found")
+    rows.append(("RXC pin to IDDR clock", span(clocks)))
+    rows.append(("RXD, RX_CTL pin to IDDR input", span(data)))
+    rows.append(("DELAYG taps", (min(taps), max(taps))))
+
+    # Transmit clock to TXD, TX_CTL and forwarded TXC pins
+    ports = {}
+    for pad, info in sorted(pads.items()):
+        base = pad.replace("$tr_io", "")
+        match = re.fullmatch(r"(net|host)_(txd|tx_ctl|txc)\[(\d+)\]", base)
+        if not match:
+            continue
+        arrival = arrivals.pin((pad, "IOLDO"))
+        if len(arrival) != 1:
+            raise CheckError(f"{base} is not driven by one clocked ODDR")
+        (_, _), (early, late, _, _) = arrival.popitem()
+        out = pad_figure(cells, info["type"], "PADDO", "PAD")
+        port = int(match.group(3)) // 4 if match.group(2) == "txd" else int(match.group(3))
+        kind = "clock" if match.group(2) == "txc" else "data"
+        ports.setdefault((match.group(1), port), {}).setdefault(kind, []).append(
+            (early + out[0], late + out[1]))
+    skews = []
+    for key, kinds in sorted(ports.items()):
+        if "clock" not in kinds or "data" not in kinds:
+            raise CheckError(f"transmit port {key[0]} {key[1]} lacks TXC or data pins")
+        clock, data_span = span(kinds["clock"]), span(kinds["data"])
+        skews.append((data_span[0] - clock[1], data_span[1] - clock[0]))
+    rows.append(("tx_clk to TXD, TX_CTL pins", span([span(k["data"]) for k in ports.values()])))
+    rows.append(("tx_clk to TXC pin", span([span(k["clock"]) for k in ports.values()])))
+    rows.append(("TXD, TX_CTL minus TXC at the pins", span(skews)))
+
+    # QSPI clock pin to data pins
+    sck = pads.get("qspi_sck$tr_io")
+    if sck is None:
+        raise CheckError("no qspi_sck pad")
+    sck_in = pad_figure(cells, sck["type"], "PAD", "PADDI")
+    sck_wire = wire(design, ("$gbuf$qspi_sck$TRELLIS_IO_IN", "CLKI"))
+    outputs = {"I": ("PADDO", []), "T": ("PADDT", [])}
+    for pad, info in sorted(pads.items()):
+        if not pad.startswith("qspi_io["):
+            continue
+        for pin, (buffer_pin, found) in outputs.items():
+            arrival = arrivals.pin((pad, pin))
+            if "qspi_sck" not in {clock for clock, _ in arrival}:
+                raise CheckError(f"{pad}/{pin} is not launched by qspi_sck")
+            out = pad_figure(cells, info["type"], buffer_pin, "PAD")
+            for (clock, _), (early, late, _, _) in arrival.items():
+                if clock == "qspi_sck":
+                    found.append((sck_in[0] + sck_wire[0] + early + out[0],
+                                  sck_in[1] + sck_wire[1] + late + out[1]))
+    rows.append(("qspi_sck to qspi_io pins, data", span(outputs["I"][1])))
+    rows.append(("qspi_sck to qspi_io pins, enable", span(outputs["T"][1])))
+    return rows
+
+
+def main():
+    sys.setrecursionlimit(100000)
+    parser = argparse.ArgumentParser(description="hold slack from a routed SDF")
+    parser.add_argument("sdf")
+    parser.add_argument("--database", default=str(DATABASE))
+    parser.add_argument("--derate", type=float, default=DERATE)
+    parser.add_argument("--skew", type=float, default=SKEW)
+    parser.add_argument("--worst", type=int, default=5)
+    parser.add_argument("--report")
+    parser.add_argument("--io", metavar="ROUTED_JSON",
+                        help="print the I/O figures of the routed design instead")
+    args = parser.parse_args()
+
+    lines = []
+    if args.io:
+        try:
+            design = read_sdf(args.sdf)
+            cells = read_database(args.database)
+            apply_database(design, cells)
+            rows = io_figures(design, cells, read_pads(args.io))
+        except (CheckError, OSError) as error:
+            print(f"hold_check: FAIL: {error}", file=sys.stderr)
+            return 1
+        lines.append(f"I/O figures of {args.sdf}, ps, min and max")
+        for name, (low, high) in rows:
+            lines.append(f"{name:<36} {low:>7.0f} {high:>7.0f}")
+        text = "\n".join(lines) + "\n"
+        if args.report:
+            Path(args.report).write_text(text)
+        sys.stdout.write(text)
+        return 0
+
+    try:
+        design = read_sdf(args.sdf)
+        notes = apply_database(design, read_database(args.database))
+        rows, crossings, unclocked = hold_paths(design, args.derate, args.skew)
+    except (CheckError, OSError) as error:
+        print(f"hold_check: FAIL: {error}", file=sys.stderr)
+        return 1
+    if not rows:
+        print("hold_check: FAIL: no register-to-register path found", file=sys.stderr)
+        return 1
+    if unclocked:
+        print(f"hold_check: FAIL: {unclocked} timing checks on a pin without a "
+              f"global clock", file=sys.stderr)
+        return 1
+
+    lines.append(f"hold check of {args.sdf}")
+    lines.append(f"minimum delays: {args.derate:.2f} x the SDF minimum; "
+                 f"clock skew bound {args.skew:.0f} ps on top of the SDF clock delays")
+    for note in notes:
+        lines.append(f"database: {note}")
+    lines.append(f"endpoints checked {len(rows)} (the earliest path into each), cross-clock "
+                 f"paths left to the crossing report {crossings}")
+    kinds = {}
+    for row in rows:
+        key = (design.cell_type[row[2].rpartition("/")[0]], design.cell_type[row[3].rpartition("/")[0]])
+        kinds[key] = kinds.get(key, 0) + 1
+    for (launch, capture), count in sorted(kinds.items()):
+        lines.append(f"  {launch:<13} to {capture:<13} {count:>7}")
+    lines.append("")
+    lines.append(f"{'clock':<26} {'endpoints':>9} {'worst slack ps':>15} {'skew tolerated ps':>18}")
+    by_clock = {}
+    for row in rows:
+        by_clock.setdefault(row[1], []).append(row)
+    for clock in sorted(by_clock):
+        worst = min(by_clock[clock])
+        lines.append(f"{clock:<26} {len(by_clock[clock]):>9} {worst[0]:>15.0f} "
+                     f"{worst[0] + args.skew:>18.0f}")
+    lines.append("")
+    for clock in sorted(by_clock):
+        lines.append(f"worst paths of {clock}")
+        lines.append(f"  {'slack':>7} {'path':>6} {'hold':>5}  from -> to")
+        for slack, _, start, end, early, hold in sorted(by_clock[clock])[:args.worst]:
+            lines.append(f"  {slack:>7.0f} {early:>6.0f} {hold:>5.0f}  {start} -> {end}")
+    negative = [row for row in rows if row[0] < 0]
+    lines.append("")
+    if negative:
+        lines.append(f"FAIL: {len(negative)} paths with negative hold slack, "
+                     f"worst {min(negative)[0]:.0f} ps")
+    else:
+        lines.append(f"PASS: worst hold slack {min(rows)[0]:.0f} ps")
+    text = "\n".join(lines) + "\n"
+    if args.report:
+        Path(args.report).write_text(text)
+    sys.stdout.write(text)
+    return 1 if negative else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,78 @@
+#!/bin/sh
+# ----------------------------------------------------------------------------
+# run.sh : self-tests of the crossing report and hold check
+# ----------------------------------------------------------------------------
+# usage: run.sh BUILD [PYTHON]
+set -u
+build=$1
+python=${2:-python3}
+cases=tests/cases/timing
+mkdir -p "$build"
+passed=0
+failed=0
+
+# expect NAME STATUS TEXT COMMAND...
+expect() {
+  name=$1
+  status=$2
+  text=$3
+  shift 3
+  "$@" > "$build/$name.log" 2>&1
+  result=$?
+  if [ "$result" = "$status" ] && grep -qF -- "$text" "$build/$name.log"; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: exit $result, expected $status with '$text'"
+    tail -n 5 "$build/$name.log" | sed 's/^/  /'
+    failed=$((failed + 1))
+  fi
+}
+
+crossings() {
+  $python scripts/crossing_report.py "$cases/$1" "$cases/$2" --spec "$cases/crossings.rst"
+}
+
+holds() {
+  $python scripts/hold_check.py "$cases/$1"
+}
+
+# Crossing report
+expect crossing_pass        0 "PASS: 4 crossing paths" \
+  crossings two_clocks.json two_clocks.sdf
+expect crossing_over_bound  1 "9.46 ns over 8.00 ns" \
+  crossings two_clocks.json crossing_over_bound.sdf
+expect crossing_missing     1 "transmit events: no path found" \
+  crossings two_clocks.json crossing_missing.sdf
+expect crossing_unlisted    1 "unlisted crossing core_clk -> tx_clk" \
+  crossings two_clocks.json crossing_unlisted.sdf
+expect crossing_logic       1 "u_sync.stages_TRELLIS_FF_Q is fed through logic" \
+  crossings two_clocks.json crossing_through_logic.sdf
+expect crossing_no_keep     1 "has no keep and async_reg" \
+  crossings two_clocks_no_keep.json two_clocks.sdf
+expect crossing_unparsed    1 "line 26 not parsed" \
+  crossings two_clocks.json unparsed.sdf
+
+# Hold check
+expect hold_pass            0 "PASS: worst hold slack 162 ps" \
+  holds two_clocks.sdf
+expect hold_negative        1 "worst -58 ps" \
+  holds hold_negative.sdf
+expect hold_missing_figure  1 "no clock-to-output figure" \
+  holds hold_missing_figure.sdf
+expect hold_unparsed        1 "line 26 not parsed" \
+  holds unparsed.sdf
+expect hold_no_database    1 "no database hold figure for net_txd[0]\$tr_io\$IOL/LSR" \
+  holds hold_no_database_figure.sdf
+
+expect hold_io_cells        0 "PASS: worst hold slack 873 ps" \
+  holds io_cells.sdf
+
+# I/O figures
+expect io_figures           0 "TXD, TX_CTL minus TXC at the pins         -7       7" \
+  $python scripts/hold_check.py "$cases/io_cells.sdf" --io "$cases/io_cells.json"
+expect io_figures_no_type   1 "pad qspi_sck\$tr_io has no IO_TYPE" \
+  $python scripts/hold_check.py "$cases/io_cells.sdf" --io "$cases/io_cells_no_type.json"
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]

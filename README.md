@@ -12,7 +12,7 @@ A board controller writes tables and reads counters over QSPI.
 
 | Document | Content |
 |---|---|
-| `doc/interface.rst` | pins, frame handling, tables, commands, counters, drop log, register map, QSPI timing budget |
+| `doc/interface.rst` | pins, frame handling, tables, commands, counters, drop log, register map, RGMII and QSPI timing budgets |
 | `doc/specification.rst` | architecture, units, clocks, resets, pin and bank plan, crossings, budgets |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/scenarios.rst` | format of the test scenarios in `tests/cases/` |
@@ -28,7 +28,7 @@ A board controller writes tables and reads counters over QSPI.
 | `model/` | the C++ reference model and its scenario runner |
 | `tb/` | the Verilator top-level testbench |
 | `murphi/` | the Murphi models of the table update protocol |
-| `tests/` | unit smoke tests, model tests, pin-plan check, planted faults, netlist checks, scenarios |
+| `tests/` | unit smoke tests, model tests, pin-plan check, planted faults, netlist checks, timing-check self-tests, scenarios |
 | `flow/` | synthesis, packing, place-and-route and lint settings |
 | `scripts/` | generators and report tools |
 
@@ -41,9 +41,9 @@ The test command, which CI runs through `.ci/run`, is
 It checks that the generated files match their generators, that every
 document parses and that the pin plan matches its table, the top level and
 the package database, lints the RTL, runs the reference model's unit tests
-and scenarios, the units' smoke tests, the top-level testbench's CI set and
-the planted faults, and synthesizes the whole design and packs it for the
-device. Synthesis runs
+and scenarios, the units' smoke tests, the top-level testbench's CI set,
+the planted faults and the self-tests of the timing checks, and
+synthesizes the whole design and packs it for the device. Synthesis runs
 beside the simulations. It needs yosys (with `read_slang`), nextpnr-ecp5,
 ecppack, Verilator 5, Icarus Verilog, g++ and Python 3.
 
@@ -51,7 +51,7 @@ Outside CI:
 
 | Command | Runs |
 |---|---|
-| `make full` | full-size place and route on four seeds, timing report, bitstream |
+| `make full` | full-size place and route on four seeds, crossing report, hold check and I/O figures on seed 1, timing report, bitstream |
 | `make ooc` | each unit alone, out of context, a third above its clock |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
 | `make -C tb long` | the long testbench runs: line rate, full dense tables |
@@ -66,7 +66,7 @@ Each figure names the commit and the run that made it.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Specification, interface, pin plan, review table | written | 26 findings in the review table, each naming its test or run; one run (R19) not yet written | |
+| Specification, interface, pin plan, review table | written | 26 findings in the review table, each naming its test or run | |
 | Pin plan frozen | met | 113 of 259 pins, checked against the package database | `make pins`, every CI run |
 | Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught, 3 min 55 s | `make model` on commit c6e8206, `runs/model-check.md` |
 | Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test`, every CI run |
@@ -118,10 +118,11 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
    against an estimate of 8,000 LUT4, the parsers with their report rows,
    request halves and stream stages 10,789 against 12,800 for the parsers
    alone. The device total, 43,605 LUT4, is within the 50,400 estimate.
-5. **nextpnr-ecp5 has no hold analysis**, so the release's hold check has no
-   tool. The relation that nextpnr draws between the two PLL outputs is to
-   be ignored for the Gray-pointer crossings and replaced by a routed-delay
-   report of each crossing, which is not written yet.
+5. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
+   analysis and gives every primary clock net 0 ns, so `scripts/hold_check.py`
+   takes 0.8 of the SDF's minimum delays and an assumed clock skew of
+   100 ps. On seed 1 of 912be53 the worst hold slack is 37 ps, which
+   tolerates 137 ps of skew (`runs/timing-checks.md`).
 6. **Receive sampling point not compensated.** DELAYG is set to 0 taps, the
    PHY's RGMII-ID delay alone places the sample (assumed), and nextpnr does
    not time the RGMII input path. The RXC insertion delay is not measured.

@@ -1,0 +1,136 @@
+# Timing Checks: Crossings, Hold and I/O Figures on 912be53
+
+The crossing report, the hold check and the I/O figures were run with the
+scripts of this change on seed 1 of the `make full` run of commit 912be53
+(attempt 7, `runs/full-size-06.md`). The inputs were that seed's
+`routed.json` and an SDF written from it by reloading the routed design into
+nextpnr-ecp5 0.11.1 with `--no-pack --no-place --no-route --sdf` (80 MB).
+`make full` now runs the three reports on seed 1, on the SDF that the
+place-and-route script writes for each seed, but no full-size run has been
+made with that target yet. On one core the crossing report took 18 s, the
+hold check 15 s and the I/O figures 16 s.
+
+The results against the state before this change are given below.
+
+| Item | Before | Seed 1 of 912be53 |
+|---|---|---|
+| Crossings in the routed delays | not reported | 1,295 paths, worst 7.48 ns against 10 ns |
+| Gray pointer skew | not reported | 0.82 ns |
+| Hold within each clock | no check | worst +37 ps (derate and skew assumed) |
+| RGMII receive margins at the IDDR | no budget | +0.61 ns setup, +0.55 ns hold |
+| RGMII transmit skew margin | no budget | +0.34 ns |
+| QSPI sck-to-io delay | 6.1 ns assumed | 7.10 ns routed |
+
+## Related clocks
+
+nextpnr gives a path a period only when one clock net launches and captures
+it, and it relates two clock nets only through a common driver reached over
+combinational cells. CLKOP and CLKOS are separate generated outputs of the
+EHXPLLL, so tx_clk and core_clk are unrelated to it. The log of seed 1 lists
+every crossing as a maximum delay and has no "Max frequency for A -> B"
+line:
+
+    Info: Max delay posedge $glbnet$core_clk                  -> posedge $glbnet$tx_clk                   : 2.12 ns
+    Info: Max delay posedge $glbnet$tx_clk                    -> posedge $glbnet$core_clk                 : 2.50 ns
+
+The 2.12 ns path is longer than the 2 ns between the two clocks' edges and
+raised no error, so the Gray pointers are not timed against it, and
+`--ignore-rel-clk`, which only turns a failed check of related clocks into a
+warning, is not needed.
+
+## Crossings
+
+Every crossing of the specification's table has its paths, none is over its
+bound, and each of the 930 synchronizer flip-flops is fed straight from a
+flip-flop. The report's largest delay of each clock pair equals nextpnr's
+"Max delay" once the capturing pin's setup time is added (core_clk to
+net_rxc[2], 4.64 ns to an LSR pin against 5.00 ns in the log).
+
+| Crossing | Paths | Worst (ns) | Bound (ns) |
+|---|---|---|---|
+| receive FIFO, both pointers | 176 | 1.97 | 8 |
+| transmit FIFO, both pointers | 208 | 2.50 | 8 |
+| port clock monitor | 8 | 1.39 | 10 |
+| link status | 8 | 1.30 | 10 |
+| receive events | 48 | 1.66 | 10 |
+| transmit events | 16 | 1.89 | 10 |
+| port down to receive | 24 | 4.64 | 8 |
+| register write/read, toggle and held data | 774 | 7.48 | 10 |
+| register read data, held | 32 | 1.81 | 20 |
+| global reset | 1 | 1.53 | none |
+
+    port down to receive   8  24  4.64  8.00  g_port[2].u_port.u_monitor.port_up_TRELLIS_FF_Q -> g_port[2].u_port.u_rx_port_reset.stages_TRELLIS_FF_Q_1/LSR
+    register write/read   10 774  7.48 10.00  u_qspi.hold_address_TRELLIS_FF_Q_4 -> u_core.u_registers.command_data[0]_TRELLIS_FF_Q_24/CE
+    Gray pointer buses 40, worst skew 0.82 ns (g_port[2].u_port.u_rx_fifo.g_read_gray[*], 10 bits)
+    PASS: 1295 crossing paths, every one within its bound
+
+## Hold
+
+The hold check took 0.8 of the SDF's minimum delays and an assumed clock
+skew of 100 ps, because the database has no fast corner and nextpnr gives
+every primary clock net 0 ns. It checked the earliest path into each of
+78,503 endpoints within a clock, 80 of them ODDRX1F data inputs and 80 paths
+from IDDRX1F outputs. Every clock has positive slack.
+
+| Clock | Endpoints | Worst slack (ps) | Skew tolerated (ps) |
+|---|---|---|---|
+| core_clk | 68,206 | 161 | 261 |
+| tx_clk | 4,956 | 161 | 261 |
+| each receive clock but host_rxc[2] | 640 | 161 | 261 |
+| host_rxc[2] | 640 | 37 | 137 |
+| qspi_sck | 221 | 161 | 261 |
+
+    37    456   228  g_port[6].u_port.u_rx_mac.write_word_TRELLIS_FF_Q_18/Q -> g_port[6].u_port.u_rx_fifo.memory.0.0/DIB7
+    PASS: worst hold slack 37 ps
+
+The worst path is a receive MAC register placed next to its FIFO's EBR,
+0.38 ns of clock to output and 0.08 ns of wire against the EBR's 0.228 ns
+data hold. Every other clock's worst path is a register feeding another in
+the same tile (0.66 ns against 0.269 ns).
+
+## I/O figures
+
+The figures for the interface budgets, in ps, are given below. The pad
+buffers and the DDR cells come from the speed 7 database. The rest are
+nextpnr's fixed figures (0.25 ns from a clock pin to its DCCA, 0 ns on the
+primary network, 0.05 and 0.10 ns into and through the input logic), so the
+insertion of the primary clock network is in none of them.
+
+| Figure | Min | Max |
+|---|---|---|
+| RXC pin to IDDR clock | 1,107 | 1,190 |
+| RXD, RX_CTL pin to IDDR input, 0 taps | 1,007 | 1,090 |
+| tx_clk to TXD, TX_CTL and TXC pins | 2,802 | 2,809 |
+| TXD, TX_CTL minus TXC at the pins | −7 | 7 |
+| qspi_sck to qspi_io, data | 5,145 | 6,357 |
+| qspi_sck to qspi_io, enable | 5,249 | 7,098 |
+
+With these figures one DELAYG tap would centre the receive sample, which is
+within one step of the 0 taps set. The QSPI output delay of the budget
+goes from 6.1 ns (assumed) to 7.10 ns (routed, first nibble with the
+enable), so the margin on the next rising edge at 50 MHz goes from −0.1 to
+−1.1 ns and half a cycle later from +9.9 to +8.9 ns.
+
+## Checks seen to fail
+
+The self-tests in `tests/cases/timing/` fail each check once: a Gray bit at
+9.46 ns against 8 ns, a crossing row with no path, a path into a register
+that no row names, a synchronizer fed through a LUT, a synchronizer without
+keep, an SDF line that does not parse, a hold path at −58 ps, a register
+without a clock-to-output figure, a register path into an I/O logic pin
+without a database hold time and a pad without an I/O standard. On the
+full-size design the crossing report failed with the bound of "port down to
+receive" set to 4 ns in a copy of the specification (4.64 ns over 4.00 ns on
+port 2), and the hold check failed with a skew of 150 ps (−13 ps on
+host_rxc[2]).
+
+## Not checked
+
+- The primary clock networks: their skew is the assumed 100 ps and their
+  insertion is missing from the receive and QSPI figures.
+- LUT RAM write-to-output paths, which have no figure in the SDF.
+- The ODDRX1F data inputs, whose hold time is the output register's 0 ps
+  because the database has none for ODDRX1F.
+- Paths between opposite edges of qspi_sck get no half-period credit, which
+  only adds pessimism.
+- The other three seeds of the run.
