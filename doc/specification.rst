@@ -163,9 +163,9 @@ Reset              Asserted by                        Effect
 =================  =================================  ===================================================
 Global             reset_n pin, PLL lock lost          every domain, and the PHY resets
 Core               soft reset bit                     parsers, lookup, engine, queues, return path and
-                                                      counters; tables, counters and log are cleared by a
-                                                      512-cycle sweep and frames are dropped as NOT_READY
-                                                      until it ends
+                                                      counters; the tables are cleared in 512 cycles and
+                                                      the counters and log in 1,024, and frames are
+                                                      dropped as NOT_READY until both end
 Receive port       port down                          that port's receive MAC and the write side of its
                                                       receive FIFO
 QSPI framing       qspi_cs_n high                     bit counter and phase of the QSPI slave only
@@ -177,10 +177,10 @@ either. The register bus, both halves of its crossings and the soft reset
 bit take only the global reset, so a soft reset never replays the word that
 set it. The receive and transmit FIFOs take the global reset on their core
 side, so a soft reset leaves them running and the parser, once out of reset,
-drops what they hold as NOT_READY until the sweep ends. A transmit FIFO whose
-writer is reset in the middle of a frame gets an aborted STATUS word in its
-place, so the MAC ends that frame with a transmit error and does not take the
-next frame for the rest of the open one.
+drops what they hold as NOT_READY until the clearing ends. A transmit FIFO
+whose writer is reset in the middle of a frame gets an aborted STATUS word in
+its place, so the MAC ends that frame with a transmit error and does not take
+the next frame for the rest of the open one.
 
 A lost receive clock is found in the core domain. A bit in the receive
 domain toggles every fourth cycle, outside the port's own reset. The core
@@ -189,6 +189,92 @@ window of 1,024 core cycles, which are 320 at 125 MHz. It accepts 314 to
 326, so a 25 MHz clock (64 changes) fails. A port comes back up after its
 clock and its link status have both passed for a continuous 1 ms, without
 any other reset.
+
+4.1 Reset of One Domain
+-----------------------
+
+The effect of a reset of each clock domain alone is given in the following
+table. The transmit clock and the oscillator have no reset of their own, and
+their row describes the global reset as it reaches them.
+
+===============  ========================  ================================  ==================================
+Domain           Own reset                 Cleared                           Keeps running
+===============  ========================  ================================  ==================================
+rx_clk[n]        port down: clock lost,    receive MAC and the write side    pin registers, clock monitor
+                 in-band link down or      of the receive FIFO; the read     divider, link status and event
+                 flush bit                 side is held empty, and a frame   toggles, which take only the
+                                           open towards the core is closed   global reset; the port's transmit
+                                           with an aborted STATUS word       side; every other port
+tx_clk           none                      transmit MACs, read sides of the  nothing in this domain
+                                           transmit FIFOs, TX_CTL low, PHY
+                                           resets asserted
+core_clk         soft reset bit, held 16   parsers, lookup, update engine,   register bus with both halves of
+                 cycles                    host queues, return paths and     its crossings, CONTROL, receive
+                                           counters, then the tables and     FIFO read sides and their stream
+                                           the counters and log              stages, transmit FIFO write sides,
+                                                                             port monitors and every port
+qspi_sck         qspi_cs_n high            bit counter, phase and read       request toggle and holding
+                                           flag, io released                 registers, which take only the
+                                                                             global reset
+osc_clk          none                      nothing, the PLL has no reset     the PLL; a loss of lock asserts
+                                           input in use                      the global reset of every domain
+===============  ========================  ================================  ==================================
+
+While a receive port is down, frames routed to it as a host port are
+dropped as HOST_DOWN, host frames for it as a network port are counted in
+RETURN_DROPPED, and its LINK_DOWN counter, STATUS bit and port interrupt
+record the change. A frame being received when the port goes down is
+counted in RX_OVERFLOW, and its output, once started, ends with a transmit
+error.
+
+During a soft reset CONTROL bit 0 reads 1 and STATUS bit 0 reads 0, other
+registers read zero, and writes other than to CONTROL are discarded and
+counted in DISCARDED. A frame whose first word reaches its parser before
+the clearing ends is dropped as NOT_READY. A frame that a host queue was
+sending is ended with a transmit error. The return path ends the frame it
+was sending with a transmit error too, but then forwards the rest of that
+frame as a new one with the original status, which leaves the network port
+without a transmit error and with a bad FCS (a known fault).
+
+The global reset clears every domain at once and also takes every port
+down, so each port comes up only after its own 1 ms of good clock and link.
+The PHY resets are asserted until the transmit domain is released.
+
+4.2 Release and First Transfer
+------------------------------
+
+The release of each reset and the first transfer that the logic behind it
+accepts are given in the following table. The testbench starts each of
+these transfers in the first cycle after the release, as the Top-Level
+Testbench describes.
+
+===============  ======================================  ==========================================
+Domain           Release                                 First transfer accepted
+===============  ======================================  ==========================================
+rx_clk[n]        third receive clock edge after the      a frame whose first preamble byte is
+                 port is up again                        sampled at the next rising edge
+tx_clk           third transmit clock edge after the     the next frame written to the transmit
+                 global reset, three more in each port   FIFO
+core_clk, soft   the core reset ends soon after the      every register from the cycle STATUS
+                 write, and STATUS reads ready once      bit 0 is set; a frame whose first word
+                 the counters are cleared                reaches its parser from then on
+core_clk,        third core clock edge after the         a QSPI transaction whose first sck edge
+global           global reset, one more in each unit     lies in the next core cycle, which may
+                 and three more in each port             read and write CONTROL and read STATUS;
+                                                         the other registers from STATUS ready
+qspi_sck         qspi_cs_n falling, after at least       the first rising sck edge, after the
+                 40 ns and two core periods high         controller's CS-to-SCK setup (assumed)
+osc_clk          not applicable                          not applicable
+===============  ======================================  ==========================================
+
+A receive MAC leaves reset waiting for an idle byte, so a frame already on
+its pins when it is released is ignored whole and counted nowhere. The pin
+registers are not reset and delay the receive data by four cycles, so a
+frame whose preamble starts up to two receive cycles before the release is
+still received. The figures for the soft reset are those of testbench test
+``reset_soft`` on the RTL of this change: the core reset released 177 ns
+after qspi_cs_n rose on the write, and STATUS read ready 10.26 µs later,
+because the counters take longer to clear than the tables.
 
 5 Pins and Banks
 ================

@@ -25,12 +25,14 @@ PORT_UP_CYCLES := 2000
 SCRUB_EXACT    := 2000000000
 SCRUB_FAST     := 16
 
-VFLAGS := --cc --exe --build --timing --pins-inout-enables --top-module vtep_top \
+TB_VLT    := $(ROOT)/tb/observe.vlt
+
+VFLAGS := --cc --exe --build --timing --vpi --pins-inout-enables --top-module vtep_top \
           --timescale 1ns/1ps -O3 --x-assign unique --x-initial unique \
           -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
           -GPORT_UP_CYCLES=$(PORT_UP_CYCLES) \
           -CFLAGS "$(OPT) -std=c++17 -I$(ROOT)/model -I$(ROOT)/tb" \
-          -LDFLAGS "$(MODEL_LIB)" --build-jobs $(JOBS)
+          -LDFLAGS "$(MODEL_LIB)" --build-jobs $(JOBS) $(TB_VLT)
 # line coverage builds live apart, and every run writes its own data file
 ifeq ($(COVERAGE),1)
 VFLAGS   += --coverage-line
@@ -55,21 +57,21 @@ $(MODEL_LIB): $(wildcard $(ROOT)/model/*.cc $(ROOT)/model/*.h $(ROOT)/model/gene
 # Verilated builds
 # ============================================================================
 # exact: the scrub never runs, so every table read is predictable
-$(OUT)/exact/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(MODEL_LIB)
+$(OUT)/exact/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 	@mkdir -p $(OUT)/exact
 	$(VERILATOR) $(VFLAGS) -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/exact/obj \
 	  -o ../vtep_tb $(RTL) $(TB_CPP) > $(OUT)/exact/verilator.log 2>&1 \
 	  || { tail -40 $(OUT)/exact/verilator.log; exit 1; }
 
 # scrub: every row is scrubbed within a few tens of microseconds
-$(OUT)/scrub/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(MODEL_LIB)
+$(OUT)/scrub/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 	@mkdir -p $(OUT)/scrub
 	$(VERILATOR) $(VFLAGS) -GSCRUB_ROW_CYCLES=$(SCRUB_FAST) -Mdir $(OUT)/scrub/obj \
 	  -o ../vtep_tb $(RTL) $(TB_CPP) > $(OUT)/scrub/verilator.log 2>&1 \
 	  || { tail -40 $(OUT)/scrub/verilator.log; exit 1; }
 
 # selftest: loopback stand-ins for the design units
-$(OUT)/selftest/vtep_tb: $(STUB_RTL) $(TB_CPP) $(TB_H) $(MODEL_LIB)
+$(OUT)/selftest/vtep_tb: $(STUB_RTL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 	@mkdir -p $(OUT)/selftest
 	$(VERILATOR) $(VFLAGS) -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/selftest/obj \
 	  -o ../vtep_tb $(STUB_RTL) $(TB_CPP) > $(OUT)/selftest/verilator.log 2>&1 \
@@ -98,7 +100,9 @@ CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
               soft_reset_odd soft_reset_even global_reset_traffic latency \
               backpressure_overflow scrub_repair selftest_loopback selftest_qspi \
               table_commands table_commands_scrub register_map command_queue_full \
-              bypass_oversize
+              bypass_oversize reset_global reset_pll_lock reset_soft reset_port_clock \
+              reset_port_link reset_port_flush reset_qspi_framing soft_reset_return_frame \
+              rx_dv_storm_counters
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi
 LONG_TESTS  := dense_tables line_rate_four line_rate_three

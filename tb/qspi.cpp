@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 #include "qspi.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace {
@@ -53,6 +54,7 @@ void QspiMaster::drive(bool enable, uint8_t value) {
 // ============================================================================
 void QspiMaster::begin() {
   sim_.advance_to(std::max(sim_.now(), cs_rise_ + cs_high));
+  start_ = sim_.now();
   transactions_++;
 }
 
@@ -165,5 +167,21 @@ void QspiMaster::read_partial(uint16_t address, int nibbles) {
   send(header(kRead, address), 0);
   dummy_clocks();
   for (int i = 0; i < nibbles; i++) clock_in();
+  end(0);
+}
+
+void QspiMaster::cut(bool read, uint16_t address, int clocks) {
+  begin();
+  std::vector<uint8_t> nibbles = header(read ? kRead : kWrite, address);
+  int driven = read ? std::min(clocks, int(nibbles.size())) : clocks;
+  nibbles.resize(size_t(driven), 0xA);
+  send(nibbles, 0);
+  for (int i = driven; i < clocks; i++) {
+    sim_.advance(half_period);
+    set_pins(true, false);
+    sim_.advance(half_period);
+    last_fall_ = sim_.now();
+    set_pins(false, false);
+  }
   end(0);
 }

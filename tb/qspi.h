@@ -34,10 +34,15 @@ class QspiMaster : public Monitor {
                  int extra_nibbles, uint64_t early_cs);
   // Read that stops after some nibbles of the first word.
   void read_partial(uint16_t address, int nibbles);
+  // Transaction cut after a number of rising edges in any phase. Write data
+  // nibbles are 0xA, and a read leaves io released after its address.
+  void cut(bool read, uint16_t address, int clocks);
 
   void after_eval(uint64_t now) override;
 
   uint64_t transactions() const { return transactions_; }
+  uint64_t last_start() const { return start_; }     // cs_n fall of the last transaction
+  uint64_t last_end() const { return cs_rise_; }
   uint64_t words() const { return words_; }
 
  private:
@@ -53,6 +58,7 @@ class QspiMaster : public Monitor {
   bool     driving_ = false;
   uint8_t  value_ = 0xF;
   uint64_t cs_rise_ = 0;
+  uint64_t start_ = 0;
   uint64_t last_fall_ = 0;
   uint8_t  engine_value_ = 0;
   uint8_t  engine_enable_ = 0;

@@ -83,6 +83,15 @@ void RgmiiSource::set_clock(ClockMode mode) {
   if (next_ps_ < sim_.now()) next_ps_ = sim_.now() + 1;
 }
 
+void RgmiiSource::reset_phy() {
+  queue_.clear();
+  if (state_ != State::kIdle) {
+    current_.aborted = true;
+    sent_.push_back(current_);
+    state_ = State::kIdle;
+  }
+}
+
 uint64_t RgmiiSource::backlog_time() const {
   uint64_t bytes = 0;
   for (const auto& frame : queue_) bytes += frame.bytes.size() + 8 + frame.gap;
@@ -112,7 +121,7 @@ void RgmiiSource::next_byte() {
           dv_ = er_ = false;
           return;
         }
-        state_ = State::kPreamble;
+        state_ = current_.raw ? State::kData : State::kPreamble;
         index_ = 0;
         continue;
       case State::kPreamble:

@@ -27,6 +27,7 @@ struct RxFrame {
   uint64_t tag        = 0;
   uint64_t first_byte_time = 0;   // rising edge of byte 0, set when sent
   bool     aborted = false;
+  bool     raw = false;             // bytes sent as they are, no preamble or SFD
 };
 
 enum class ClockMode { kNormal, kStopped, kSlow };
@@ -42,6 +43,9 @@ class RgmiiSource : public Agent {
   bool idle() const { return queue_.empty() && state_ == State::kIdle; }
   bool busy() const { return !idle(); }
   uint64_t backlog_time() const;
+
+  // A PHY reset: the frame on the wire stops and the queue is dropped.
+  void reset_phy();
 
   void set_link(bool up) { link_up_ = up; }
   bool link() const { return link_up_; }

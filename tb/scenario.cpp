@@ -331,6 +331,12 @@ static const char* kCounterNames[12] = {
     "RX_GOOD",    "RX_FCS",   "RX_RUNT",   "RX_OVERSIZE", "RX_ER",          "RX_OVERFLOW",
     "TX_FRAMES",  "TX_ERRORS", "LINK_DOWN", "BYPASSED",   "BYPASS_DROPPED", "RETURN_DROPPED"};
 
+static bool within(const std::map<std::pair<int, int>, int64_t>& slack, int port, int index,
+                   uint32_t got, uint32_t want) {
+  auto found = slack.find({port, index});
+  return found != slack.end() && got >= want && int64_t(got - want) <= found->second;
+}
+
 void ScenarioRun::compare_counters() {
   for (int port = 0; port < kPorts; port++) {
     Words words = bench_.read(uint16_t(reg::kPortCounter + 16 * port), 12);
@@ -339,7 +345,7 @@ void ScenarioRun::compare_counters() {
       if (k == vtep::kTxErrors) want -= absent_errors_[port];
       auto adjust = counter_adjust.find({port, k});
       if (adjust != counter_adjust.end()) want += uint32_t(adjust->second);
-      if (words[k] != want)
+      if (words[k] != want && !within(counter_slack, port, k, words[k], want))
         fail(port_name(port) + " " + kCounterNames[k] + " is " + std::to_string(words[k]) +
              ", model " + std::to_string(want));
     }
@@ -350,7 +356,7 @@ void ScenarioRun::compare_counters() {
       uint32_t want = model.port_drops(port, reason);
       auto adjust = drop_adjust.find({port, reason});
       if (adjust != drop_adjust.end()) want += uint32_t(adjust->second);
-      if (words[reason] != want)
+      if (words[reason] != want && !within(drop_slack, port, reason, words[reason], want))
         fail(port_name(port) + " drops " + vtep::reason_name(reason) + " is " +
              std::to_string(words[reason]) + ", model " + std::to_string(want));
     }
@@ -443,7 +449,7 @@ void ScenarioRun::compare_log() {
     }
   }
 
-  if (held + lost != total)
+  if (held + lost < total || held + lost > total + uint32_t(log_lost_slack))
     fail("log holds " + std::to_string(held) + " entries and lost " + std::to_string(lost) +
          ", model offered " + std::to_string(total));
 

@@ -31,8 +31,14 @@ class ScenarioRun {
   std::map<std::pair<int, int>, int64_t> counter_adjust;
   std::map<std::pair<int, int>, int64_t> drop_adjust;
   std::map<int, int64_t> tenant_drop_adjust;
+  // counts that may exceed the model by up to the given amount, for frames
+  // whose outcome depends on timing and is checked by the test itself
+  std::map<std::pair<int, int>, int64_t> counter_slack;
+  std::map<std::pair<int, int>, int64_t> drop_slack;
   // log entries of frames the model never saw, per network port and reason
   std::map<std::pair<int, int>, int> log_extra;
+  // entries lost to a busy log that may belong to such frames
+  int log_lost_slack = 0;
 
   // takes the engine's present port counters and drops as the baseline
   void baseline_counters();

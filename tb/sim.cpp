@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 #include "sim.h"
 
+#include <algorithm>
 #include <cstdio>
 
 Sim::Sim(const std::string& name, bool trace) {
@@ -15,6 +16,10 @@ Sim::Sim(const std::string& name, bool trace) {
 
 Sim::~Sim() {
   top_->final();
+}
+
+void Sim::remove_monitor(Monitor* monitor) {
+  monitors_.erase(std::remove(monitors_.begin(), monitors_.end(), monitor), monitors_.end());
 }
 
 void Sim::at(uint64_t time, std::function<void()> action) {

@@ -56,6 +56,7 @@ class Sim {
 
   void add_agent(Agent* agent) { agents_.push_back(agent); }
   void add_monitor(Monitor* monitor) { monitors_.push_back(monitor); }
+  void remove_monitor(Monitor* monitor);
   void at(uint64_t time, std::function<void()> action);
 
   // Processes every time slot before time, then moves to it.

@@ -151,9 +151,11 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
     by the lookup rate (`runs/model-check.md`).
 12. **Return path after a soft reset in mid-frame** forwards the tail of the
     cut frame with its original status, so the network port sends a
-    truncated frame whose FCS fails at the receiver.
+    truncated frame whose FCS fails at the receiver. The testbench test
+    `soft_reset_return_frame` fails on it.
 13. **Port event counters can miss events** if a faulty PHY toggles RX_DV
-    every few cycles, because each event kind crosses by one toggle.
+    every few cycles, because each event kind crosses by one toggle. The
+    testbench test `rx_dv_storm_counters` fails on it.
 14. **An outer VLAN tag**, named for a later release, needs the parser's
     fixed word positions reworked.
 15. **QSPI figures are assumed:** the controller samples half a cycle late at
