@@ -24,6 +24,7 @@ generated:
 
 docs:
 	$(PYTHON) scripts/check_docs.py
+	$(PYTHON) tests/docs/check_register_map.py
 
 pins:
 	$(PYTHON) tests/pins/check_pin_plan.py

@@ -84,6 +84,9 @@ overflow    the frame did not fit the receive FIFO and was truncated
 aborted     the port went down while the frame was being received
 ==========  ==========================================================
 
+Each port's receive FIFO holds 512 words of 4 bytes. A frame takes one word
+for every 4 bytes or part of them and one more word for its status.
+
 Between frames, RXD carries the PHY's in-band status on both edges:
 RXD[0] is link up, RXD[2:1] is the speed (2 for 1000 Mb/s) and RXD[3] is
 full duplex.
@@ -117,9 +120,12 @@ cycles in every 10.24 µs window. The in-band status passes when it reports
 link up at 1000 Mb/s full duplex. A port that fails either test, or whose
 flush bit is set, goes down at once. While a port is down, its receive FIFO
 is flushed, a frame being received is ended as aborted, and frames routed to
-it are dropped. A port comes back up on its own when both tests pass again for
-1 ms, without any reset. Every transition is shown in ``STATUS`` and raises
-the port interrupt.
+it are dropped. A host port that goes down also discards every frame waiting
+in its host queue and ends the frame it is sending with a transmit error.
+These frames stay counted as passed or bypassed. A port comes back up on its
+own when both tests pass again for 1 ms, without any reset. A frame already
+on the pins when the port comes up is ignored whole and counted nowhere.
+Every transition is shown in ``STATUS`` and raises the port interrupt.
 
 3.4 Receive timing budget
 -------------------------
@@ -304,6 +310,12 @@ Order   Condition                                                Outcome
 9       otherwise                                                delivered
 ======  =======================================================  ========================
 
+Each host queue holds 12,288 bytes and at most 256 frames. An admitted frame
+takes its length rounded up to a multiple of 8 bytes until it has been read
+out to its port, so a bypassed frame (section 4.4) takes 1,520 bytes.
+Condition 8 holds when the frame does not fit in the free bytes or the queue
+already holds 256 frames.
+
 A tunnel frame that ends before its inner source address is complete still
 looks up its endpoint, so its drop (``RX_ERROR`` or ``OUTER_LENGTH``) is
 charged to the tenant when the endpoint hits.
@@ -316,7 +328,10 @@ A delivered frame leaves the host port named by its endpoint entry as the
 inner frame, *L* bytes, padded and with a new FCS. Transmission can start
 before the end of the outer frame (cut-through). When step 8 of section 4.1
 then fails, the frame is ended with a transmit error and counted as dropped
-with that reason, and never as passed.
+with that reason, and never as passed. When the failure is known before its
+transmission starts, the frame is discarded and leaves nothing at the pins,
+so such a frame is either ended with a transmit error or missing, depending
+on timing.
 
 4.4 Bypassed frames
 -------------------
@@ -364,10 +379,11 @@ Code   Name                     Meaning
 
 Frames leave a host port in the order in which they were admitted to its
 queue. Frames from one network port to one host port keep their order.
-Frames from different network ports to one host port are admitted in the
-order in which their lookups complete, which depends on timing, so a
-testbench compares them per pair of ports. Host frames leave network port
-*n* in the order in which they arrived on host port *n*.
+Frames from different network ports to one host port are admitted one at a
+time in round-robin order over the ports whose verdicts are waiting, so their
+order depends on timing and is free, and a testbench compares them per pair
+of ports. Host frames leave network port *n* in the order in which they
+arrived on host port *n*.
 
 4.7 Return path
 ---------------
@@ -376,8 +392,25 @@ A frame received on host port *n* is sent out of network port *n* with all
 its bytes, FCS included. Its transmission starts once 64 bytes are buffered
 or the frame has ended. A frame with a bad receive status is ended with a
 transmit error. A frame that arrives while network port *n* is down, or while
-the return buffer holds less than 2,000 free bytes, is dropped and counted in
-``RETURN_DROPPED`` of host port *n*.
+the return buffer of 4,096 bytes holds less than 2,000 free bytes, is dropped
+and counted in ``RETURN_DROPPED`` of host port *n*.
+
+4.8 Rates and latency
+---------------------
+
+Each network port takes frames back to back at line rate, down to the
+smallest tunnel frame of 114 bytes, and no frame that would be delivered is
+lost while its host port is not oversubscribed. A host port is
+oversubscribed when, over some interval, the wire time of the frames sent to
+it (inner frame padded to 60 bytes, FCS, preamble and gap) exceeds the
+interval by more than the time its full host queue (section 4.3) takes to
+drain at line rate.
+
+When its host port is idle, the first byte of an inner frame leaves within
+1.5 µs of its arrival. The time is taken from the receive clock edge that
+carries the first inner byte to the transmit clock edge that carries the
+first byte after the SFD. The engine completes at least 10,000 INSERT
+commands a second while all four network ports receive at line rate.
 
 5 Tables
 ========
@@ -436,11 +469,13 @@ plans from collapsing onto a subspace of the buckets.
 ------------
 
 A command is written as data words ``CMD_DATA0`` to ``CMD_DATA6`` followed
-by ``CMD_OP``. Writing ``CMD_OP`` queues the command, and commands run one at
-a time in the order written. The command queue holds 64 commands and the
+by ``CMD_OP``. Writing ``CMD_OP`` queues the command with the data words as
+they stand, and commands run one at a time in the order written. The data
+words keep their values, so a command can reuse those of the one before. The
+command queue holds 64 commands besides the one being executed, and the
 result queue 32 results. A command written while the command queue is full
-is discarded and counted in ``CMD_DROPPED``. The command word is given in the following
-table.
+is discarded and counted in ``CMD_DROPPED``. The command word is given in the
+following table.
 
 ========  =================================================================
 Bits      Field
@@ -528,10 +563,13 @@ every table once a second.
 6.2 Results
 -----------
 
-Each command leaves one result, and the engine waits while the result FIFO
-is full. A command completes only after its last write has landed. The head result is read at ``RESULT0`` to
-``RESULT8`` and removed by writing ``RESULT_POP``. Its words are given in the
-following table.
+Each command leaves one result, and the engine starts no command while the
+result queue is full. A command completes only after its last write has
+landed. The head result is read at ``RESULT0`` to ``RESULT8`` and removed by
+writing ``RESULT_POP``. Reading it has no side effect. While no result is
+held, ``RESULT_POP`` has no effect and ``RESULT0`` to ``RESULT8`` return
+undefined data, so the controller checks ``STATUS`` bit 2 first. The result
+words are given in the following table.
 
 ======  ==========  =======================================================
 Word    Bits        Field
@@ -579,6 +617,16 @@ the command or the entry after it. A move caused by a command on another key
 never changes a lookup's outcome. A lookup never sees half an entry. Two
 commands never overlap, so their order is the order written.
 
+A lookup sees all three tables as they stood after the same number of the
+engine's steps, so a lookup that sees the effect of a command also sees every
+earlier command, in either table. A lookup that meets the clearing of a bad
+slot in a bucket it reads, by the scrub or by a command, sees the slot either
+before the clear, and is dropped as ``PARITY``, or after it. A lookup that
+meets INJECT_ERROR on a slot of its buckets likewise sees the parity bit before
+or after the change. CLEAR empties the table one row of buckets at a time and
+then the stash, so a lookup during CLEAR can still find a key that is not yet
+cleared.
+
 7 Counters and Drop Log
 =======================
 
@@ -587,14 +635,16 @@ commands never overlap, so their order is the order written.
 
 Each of 1,024 tenants has three 64-bit counters: passed frames, passed bytes
 (inner frame bytes without FCS) and dropped frames. They are cleared by a
-reset and wrap at 2\ :sup:`64`.
+reset and wrap at 2\ :sup:`64`. A report updates all three counters of its
+tenant at once.
 
 7.2 Port counters
 -----------------
 
-Each port has the 32-bit counters given in the following table, which wrap.
-Drops of unknown tenant are counted per network port and reason in a further
-32-bit counter for each reason code 1 to 14.
+Ports 0 to 3 are network ports 0 to 3, and ports 4 to 7 are host ports 0 to
+3. Each port has the 32-bit counters given in the following table, which
+wrap. Drops of unknown tenant are counted per network port and reason in a
+further 32-bit counter for each reason code 1 to 14.
 
 ======  ===================  =============================================
 Index   Name                 Counts
@@ -619,8 +669,12 @@ Index   Name                 Counts
 Every dropped frame of a network port is offered to a log of 64 entries.
 When the log is full, or still writing the previous entry, the entry is lost
 and ``LOG_OVERFLOW`` advances, while the counters stay complete. Writing an
-entry takes 32 core clock cycles, so drops closer than that are sampled. The head entry is read at ``LOG_ENTRY0`` to
-``LOG_ENTRY31`` and removed by writing ``LOG_POP``. Its words are given in the
+entry takes 32 core clock cycles, so drops closer than that are sampled.
+``LOG_STATUS`` gives the number of complete entries held, which stops at the
+log's size because a full log takes no entry. The head entry is read at
+``LOG_ENTRY0`` to ``LOG_ENTRY31``, which has no side effect, and removed by
+writing ``LOG_POP``. While the log is empty, ``LOG_POP`` has no effect and
+``LOG_ENTRY0`` to ``LOG_ENTRY31`` read zero. The entry words are given in the
 following table.
 
 =======  ========  ======================================================
@@ -646,14 +700,18 @@ Word     Bits      Field
 The captured bytes are the inner frame's when a tunnel frame was found, and
 otherwise the received frame's, FCS included. Bytes beyond *L*, or beyond *N*,
 are zero. The endpoint is valid when the endpoint entry was hit without a
-parity error. The outer source is valid when the outer IPv4 or IPv6 header passed step 3
-or 4 of section 4.1, whatever it carries, and the VNI is valid for a tunnel
-frame. A field that is not valid
-reads zero. A drop whose tenant is known, ``RX_ERROR`` and ``OUTER_LENGTH``
-included, has the tenant and endpoint valid. The timestamp is the value of a free-running 64-bit counter
-when the entry is written, the one read at ``TIMESTAMP_LO``, so a testbench
-checks it only for order. Entries
-from one port are logged in the order their frames ended.
+parity error. The outer source is valid when the outer IPv4 or IPv6 header
+passed step 3 or 4 of section 4.1, whatever it carries, and the VNI is valid
+for a tunnel frame. A field that is not valid reads zero. A drop whose tenant
+is known, ``RX_ERROR`` and ``OUTER_LENGTH`` included, has the tenant and
+endpoint valid.
+
+The timestamp is the value of the free-running counter read at
+``TIMESTAMP_LO`` when the copy of the entry starts, after the frame has
+ended, so a testbench checks it only for order. Entries are held in the
+order their copies started, so timestamps rise from the head to the tail.
+Entries from one port are logged in the order their frames ended, and the
+order of entries from different ports is free.
 
 8 Register Bus
 ==============
@@ -681,6 +739,16 @@ word takes effect only when all 32 bits have arrived. A transaction may end
 after any whole word, and ``qspi_cs_n`` may rise right after the last rising
 edge. ``qspi_cs_n`` must stay high for at least 2 core clock periods and at
 least 40 ns between transactions.
+
+The address is incremented across register blocks and unmapped addresses
+alike, and wraps from 0xFFFF to 0x0000. A read fetches each word one word
+ahead, the first at the end of the address phase and each further one at the
+first rising edge of the word before it. A read transaction therefore also
+reads the address after the last word whose first rising edge arrived, which
+matters only for the reads with a side effect (section 8.3). When
+``qspi_cs_n`` rises inside a word or before the data phase, the reads
+already fetched and the whole words already written keep their effect, and
+nothing else happens.
 
 8.2 Timing budget
 -----------------
@@ -721,68 +789,98 @@ require.
 ----------------
 
 The registers are 32 bits wide and addressed by word. Reserved bits read as
-zero. Reads of an unmapped address return zero. The registers are given in
-the following table.
+zero, and every register resets to zero except ``ID``. The Reset column names
+the resets that clear a register: G the global reset and S the soft reset.
+The registers are given in the following table.
 
-=============  =================  ======  ===========================================
-Address        Name               Access  Content
-=============  =================  ======  ===========================================
-0x0000         ``ID``             RO      0x56540001
-0x0001         ``CONTROL``        RW      [0] soft reset, [7:4] bypass of network
-                                          port 0-3, [23:16] flush of port 0-7
-0x0002         ``STATUS``         RO      [0] ready, [1] engine busy, [2] result
-                                          available, [3] log not empty, [15:8]
-                                          port up 0-7
-0x0003         ``IRQ_STATUS``     W1C     [0] command done, [1] log not empty,
-                                          [2] parity error, [3] port state change
-0x0004         ``IRQ_ENABLE``     RW      mask of ``IRQ_STATUS``
-0x0005         ``DISCARDED``      RO      writes discarded while not ready
-0x0006         ``TIMESTAMP_LO``   RO      core clock cycles since the global reset,
-                                          snapshot of the high half
-0x0007         ``TIMESTAMP_HI``   RO      high half at the last low read
-0x0010-0x0016  ``CMD_DATA0-6``    RW      command data words
-0x0017         ``CMD_OP``         WO      command word, queues the command
-0x0018         ``CMD_DROPPED``    RO      commands lost to a full queue
-0x0020-0x0028  ``RESULT0-8``      RO      head result
-0x0029         ``RESULT_POP``     WO      any value removes the head result
-0x0030         ``PARITY_INFO``    RO      last parity error: [1:0] table, [2] bank,
-                                          [11:3] row, [13:12] source (0 lookup,
-                                          1 command, 2 scrub)
-0x0031         ``PARITY_COUNT``   RO      parity errors found
-0x0040         ``LOG_STATUS``     RO      [6:0] entries held
-0x0041         ``LOG_POP``        WO      any value removes the head entry
-0x0042         ``LOG_OVERFLOW``   RO      entries lost to a full log
-0x0080-0x009F  ``LOG_ENTRY0-31``  RO      head log entry
-0x0100-0x017F  port counters      RO      port *p* counter *k* at 0x0100 + 16p + k
-0x0200-0x023F  port drops         RO      network port *p* reason *r* at
-                                          0x0200 + 16p + r
-0x4000-0x5FFF  tenant counters    RO      tenant *t* at 0x4000 + 8t: +0/+1 passed
-                                          frames low/high, +2/+3 passed bytes,
-                                          +4/+5 dropped frames
-=============  =================  ======  ===========================================
+=============  =================  ======  =====  ===========================================
+Address        Name               Access  Reset  Content
+=============  =================  ======  =====  ===========================================
+0x0000         ``ID``             RO      -      0x56540001
+0x0001         ``CONTROL``        RW      G      [0] soft reset, [7:4] bypass of network
+                                                 port 0-3, [23:16] flush of port 0-7
+0x0002         ``STATUS``         RO      -      [0] ready, [1] engine busy, [2] result
+                                                 available, [3] log not empty, [15:8]
+                                                 port up 0-7
+0x0003         ``IRQ_STATUS``     W1C     G      [0] head result, [1] log not empty,
+                                                 [2] parity error, [3] port state change
+0x0004         ``IRQ_ENABLE``     RW      G      mask of ``IRQ_STATUS``
+0x0005         ``DISCARDED``      RO      G      writes discarded while not ready
+0x0006         ``TIMESTAMP_LO``   RO      G      core clock cycle count, low half
+0x0007         ``TIMESTAMP_HI``   RO      -      high half, kept by the last low read
+0x0010-0x0016  ``CMD_DATA0-6``    RW      G      command data words
+0x0017         ``CMD_OP``         WO      -      command word, queues the command
+0x0018         ``CMD_DROPPED``    RO      G      commands lost to a full queue
+0x0020-0x0028  ``RESULT0-8``      RO      G S    head result
+0x0029         ``RESULT_POP``     WO      -      any value removes the head result
+0x0030         ``PARITY_INFO``    RO      G      last parity error: [1:0] table, [2] bank,
+                                                 [11:3] row, [13:12] source (0 lookup,
+                                                 1 command, 2 scrub)
+0x0031         ``PARITY_COUNT``   RO      G      parity errors found
+0x0040         ``LOG_STATUS``     RO      G S    [6:0] entries held
+0x0041         ``LOG_POP``        WO      -      any value removes the head entry
+0x0042         ``LOG_OVERFLOW``   RO      G S    entries lost to a full or busy log
+0x0080-0x009F  ``LOG_ENTRY0-31``  RO      G S    head log entry
+0x0100-0x017F  port counters      RO      G S    port *p* counter *k* at 0x0100 + 16p + k
+0x0200-0x023F  port drops         RO      G S    network port *p* reason *r* at
+                                                 0x0200 + 16p + r
+0x4000-0x5FFF  tenant counters    RO      G S    tenant *t* at 0x4000 + 8t: +0/+1 passed
+                                                 frames low/high, +2/+3 passed bytes,
+                                                 +4/+5 dropped frames
+=============  =================  ======  =====  ===========================================
 
-Reading the low word of a tenant counter takes a snapshot of the whole
-counter, and the high word read next returns the snapshot's high half.
-The soft reset bit holds the core in reset, clears every table, every
-counter, port counters included, and the log, keeps the bypass and flush
-bits, and clears itself when the clearing ends. Until then ``STATUS``
-reads with bit 0 clear, other reads return zero, and writes other than to
-``CONTROL`` are discarded and counted in ``DISCARDED``. The register bus
-itself is reset only by ``reset_n``.
+Reads of an unmapped address or a write-only register return zero, and so do
+port counter indexes 12 to 15, port drop reasons 0 and 15 and words +6 and +7
+of each tenant. Writes to a read-only or unmapped address are ignored. Only two
+kinds of read have a side effect: a read of ``TIMESTAMP_LO`` and a read of the
+low word of a tenant counter. ``STATUS`` bit 1 is set while a command is
+queued or running and while the engine moves stash entries or scrubs a row.
+The command and result queues are cleared by both resets. ``DISCARDED``,
+``CMD_DROPPED``, ``PARITY_COUNT`` and ``LOG_OVERFLOW`` are 32-bit counters
+that wrap.
+
+``TIMESTAMP_LO`` counts core clock cycles from the global reset, and the soft
+reset does not clear it. Every read of it, the read-ahead of section 8.1
+included, copies the high half, which ``TIMESTAMP_HI`` returns until the next
+such read. ``TIMESTAMP_HI`` is undefined until ``TIMESTAMP_LO`` has been read
+once.
+
+Reading the low word of a tenant counter keeps that counter's high half, and
+a read of its high word returns the kept half until the low word of a tenant
+counter is read again. A read of any other high word returns the live value.
+The controller therefore reads the low word first and the high word next,
+with no read of another low word in between, the read-ahead of section 8.1
+included. The port counters are 32 bits wide and are read in one word.
+
+Writing ``CONTROL`` with bit 0 set starts a soft reset. The core is held in
+reset for 16 core clock cycles, and then the tables are cleared in 512 cycles
+and the counters and the log in 1,024. The same write sets the bypass and
+flush bits, which the soft reset keeps. Bit 0 reads 1 until the clearing ends
+and then clears itself. From the write until ``STATUS`` bit 0 is set, and in
+the same way after the global reset, ``CONTROL`` and ``STATUS`` read as usual
+and every other read returns zero without side effect. In that time a write
+to ``CONTROL`` sets the bypass and flush bits, and its bit 0 starts a soft
+reset only when none is under way. A write to any other address is discarded
+and counted in ``DISCARDED``. The register bus itself takes only the global
+reset.
 
 A lookup reports at most one parity error, the first of endpoint bank 0,
 endpoint bank 1, binding bank 0 and binding bank 1 in which it finds one,
 and each report advances ``PARITY_COUNT``. The binding buckets are read only
-when the endpoint hit without an error. The engine reports every slot it clears for a parity error.
-READ_SLOT and CLEAR_SLOT report nothing.
+when the endpoint hit without an error. The engine reports every slot it
+clears for a parity error. READ_SLOT and CLEAR_SLOT report nothing.
 
 ``PARITY_INFO`` holds only the last error, so the controller clears
 ``IRQ_STATUS`` bit 2 before it reads ``PARITY_INFO``, to avoid losing a report
 that arrives in between.
 
 ``irq_n`` is asserted while any bit of ``IRQ_STATUS`` is set and enabled.
-Bit 0 is set when a result is queued, bit 1 while the log holds an entry,
-bit 2 when a parity error is found and bit 3 when any port goes up or down.
+Bit 0 is set when a result reaches the head of the result queue, either by
+arriving in an empty queue or because ``RESULT_POP`` leaves another result
+at the head. Bit 1 is set while the log holds an entry and a write does not
+clear it. Bit 2 is set when a parity error is reported and bit 3 when any
+port goes up or down. Bits 0, 2 and 3 are cleared by writing 1. An event in
+the cycle of that write sets its bit again, so no event is lost.
 
 9 Resets
 ========
@@ -806,3 +904,60 @@ QSPI framing     ``qspi_cs_n`` high                bit counter and phase only
 No port accepts a transfer while the logic behind it is in reset. A frame
 that is being transmitted when its source is reset is ended with a transmit
 error.
+
+The QSPI framing is cleared only by ``qspi_cs_n``, so a read that is under
+way when the global reset is asserted keeps driving qspi_io until
+``qspi_cs_n`` rises. Words that complete while the global reset is asserted
+are lost, and read data fetched in that time is undefined.
+
+10 Concurrent Requests
+======================
+
+Where two requests meet on one address or resource, the outcome, or the
+freedom of order that a testbench must allow, is given in the following
+table. Commands and lookups on one key are covered in section 6.3, frames of
+several network ports at one host port in section 4.6, and the two words of
+a tenant counter and a write to ``IRQ_STATUS`` in section 8.3.
+
+=============================================  ==============  ==============================================
+Requests                                       Resource        Outcome
+=============================================  ==============  ==============================================
+counter read and an update of that counter     counter         the value before or after the update, never
+                                                               a mix
+two frame reports in one cycle                 counters        both counted, order free
+``LOG_POP`` and the completion of an entry     drop log        the head is removed and the new entry kept
+log entry read and a new or lost entry         drop log        the head entry, which neither changes
+``CMD_OP`` write with the command queue full   command queue   queued when the engine takes a command within
+                                                               8 core clock cycles of the write, otherwise
+                                                               discarded and counted in ``CMD_DROPPED``
+``RESULT_POP`` and the completion of a result  result queue    the head is removed and the new result kept,
+                                                               and ``IRQ_STATUS`` bit 0 is set for the new
+                                                               head
+result read and the completion of a result     result queue    the head result when one was held at the
+                                                               read, otherwise undefined data
+soft reset and queued or running commands      command queue   every queued or running command and every
+                                                               result is lost, without a count in
+                                                               ``CMD_DROPPED``
+write transaction that starts a soft reset     register bus    the words after ``CONTROL`` are discarded
+                                                               and counted in ``DISCARDED``
+register write as the clearing ends            register bus    taken or discarded, so the controller waits
+                                                               for ``STATUS`` bit 0
+frame received across a soft reset             counters, log   may be counted after the clearing, once in
+                                                               ``RX_GOOD`` of its port, as one drop
+                                                               (``NOT_READY``, ``RX_ERROR`` or
+                                                               ``ENDPOINT_MISS``) with its log entry, and
+                                                               once in ``TX_FRAMES`` or ``TX_ERRORS`` of
+                                                               its output port
+frame starting as its port comes up            receive port    received whole or ignored whole
+change of a bypass bit during classification   parser          the frame uses the bit before or after the
+                                                               change
+host port going down and a frame's admission   host queue      dropped as ``HOST_DOWN``, or admitted and
+                                                               then discarded as in section 3.3
+admission and the freeing of queue room        host queue      room freed in the same cycle may not count
+                                                               yet, so ``QUEUE_FULL`` near the limit
+                                                               depends on timing
+counter or log read soon after a frame         counters, log   the frame may not be counted or logged yet
+=============================================  ==============  ==============================================
+
+The testbench reads counters and the log 5 µs after the last byte of every
+port (Top-Level Testbench, section 3).
