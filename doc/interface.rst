@@ -807,7 +807,7 @@ Address        Name               Access  Reset  Content
 0x0004         ``IRQ_ENABLE``     RW      G      mask of ``IRQ_STATUS``
 0x0005         ``DISCARDED``      RO      G      writes discarded while not ready
 0x0006         ``TIMESTAMP_LO``   RO      G      core clock cycle count, low half
-0x0007         ``TIMESTAMP_HI``   RO      -      high half, kept by the last low read
+0x0007         ``TIMESTAMP_HI``   RO      G      high half, kept by the last low read
 0x0010-0x0016  ``CMD_DATA0-6``    RW      G      command data words
 0x0017         ``CMD_OP``         WO      -      command word, queues the command
 0x0018         ``CMD_DROPPED``    RO      G      commands lost to a full queue
@@ -842,7 +842,7 @@ that wrap.
 ``TIMESTAMP_LO`` counts core clock cycles from the global reset, and the soft
 reset does not clear it. Every read of it, the read-ahead of section 8.1
 included, copies the high half, which ``TIMESTAMP_HI`` returns until the next
-such read. ``TIMESTAMP_HI`` is undefined until ``TIMESTAMP_LO`` has been read
+such read. ``TIMESTAMP_HI`` reads zero until ``TIMESTAMP_LO`` has been read
 once.
 
 Reading the low word of a tenant counter keeps that counter's high half, and

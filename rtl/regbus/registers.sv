@@ -350,7 +350,9 @@ module registers
   assign status_read = bus_address == ADDR_STATUS || bus_address == ADDR_CONTROL;
 
   always_ff @(posedge clk) begin
-    if (take_read && bus_address == ADDR_TIME_LOW && accessible)
+    if (rst_q)
+      time_snapshot <= '0;
+    else if (take_read && bus_address == ADDR_TIME_LOW && accessible)
       time_snapshot <= time_high;
   end
 

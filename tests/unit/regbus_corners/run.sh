@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$root/build/unit/regbus_corners}
 mkdir -p "$build"
 
-verilator --binary --timing -j 0 -O2 -Wno-fatal --timescale 1ns/1ps \
+verilator --binary --timing -j 0 -O2 -Wno-fatal --timescale 1ns/1ps --x-initial unique \
   --top-module tb_regbus_corners -Mdir "$build/obj" -o tb_regbus_corners \
   "$root/rtl/vtep_pkg.sv" "$root/rtl/generated/vtep_hash_pkg.sv" \
   "$root/rtl/common/sdp_ram.sv" "$root/rtl/common/ebr_ram.sv" "$root/rtl/common/sync_bit.sv" \
@@ -18,7 +18,7 @@ verilator --binary --timing -j 0 -O2 -Wno-fatal --timescale 1ns/1ps \
   > "$build/build.log" 2>&1 || { tail -n 40 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 status=0
-"$build/obj/tb_regbus_corners" | tee "$build/run.log" || status=$?
+"$build/obj/tb_regbus_corners" +verilator+rand+reset+2 | tee "$build/run.log" || status=$?
 if [ $status != 0 ] || ! grep "^[0-9]* passed, [0-9]* failed$" "$build/run.log" | tail -n 1 | grep -q " 0 failed$"; then
   grep -q "passed, [0-9]* failed$" "$build/run.log" || echo "0 passed, 1 failed"
   exit 1

@@ -23,7 +23,7 @@ module tb_regbus_corners;
   // Clocks and resets
   // ==========================================================================
   logic clk = 1'b0;
-  logic rst_global = 1'b1;
+  logic rst_global = 1'b0;
   logic soft_reset;
   logic soft_reset_q;
   logic core_rst;
@@ -39,7 +39,7 @@ module tb_regbus_corners;
   // Devices under test
   // ==========================================================================
   logic        sck = 1'b0;
-  logic        cs_n = 1'b1;
+  logic        cs_n = 1'b0;
   logic [3:0]  io_drive = '0;
   logic [3:0]  io_out;
   logic [3:0]  io_oe;
@@ -338,6 +338,10 @@ module tb_regbus_corners;
     for (int p = 0; p < 4; p++)
       report[p] = '0;
 
+    // Registers start random, so the reset and cs_n rise after time zero
+    // to reach the asynchronous clears as edges.
+    #1 rst_global = 1'b1;
+    cs_n = 1'b1;
     repeat (10) @(posedge clk);
     rst_global = 1'b0;
     repeat (5) @(posedge clk);
@@ -348,8 +352,10 @@ module tb_regbus_corners;
     check(!u_registers.accessible, "accesses made before ready");
     wait (ready == 1'b1);
     repeat (5) @(posedge clk);
+    read_register(16'h0007, value);
+    check(value == 32'd0, "TIMESTAMP_HI zero before the first low read");
     read_register(16'h0005, value);
-    check(value == 32'd1, "write before ready discarded and counted");
+    check(value == 32'd1, $sformatf("write before ready discarded and counted (%0d)", value));
     read_register(16'h0004, value);
     check(value == 32'd0, "write before ready had no effect");
     read_register(16'h0001, value);
