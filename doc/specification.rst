@@ -451,32 +451,75 @@ whose status is bad before its transmission starts is discarded and freed.
 -------------------------
 
 Each host port's received frames go unchanged to the network port with the
-same number through a 4 KB buffer of 2 EBR. A frame is admitted at its first
-word when the buffer has room for a 2,000-byte frame, and transmission
-starts after 64 bytes. A host clock 200 ppm fast at full load gains one
-byte in 5,000, so the buffer absorbs about 160 ms of back-to-back traffic
-before a frame is dropped. This is a limit of the Ethernet clock tolerance.
+same number through a 4 KB buffer of 2 EBR, each holding one 18-bit half of
+1,024 stream words. A frame is admitted at its first word when the buffer
+has room for a 2,000-byte frame and its STATUS word (501 words).
+Transmission starts after 64 bytes, or earlier once the frame's STATUS word
+is in the buffer.
+
+The buffer is read through the EBR output register, so a word reaches the
+logic two cycles after its read. It goes into a prefetch FIFO of four words,
+from which every output decision is made, and a read is issued only when
+its word has a place there. Words leave at one a cycle, 400 MB/s against the
+125 MB/s of the network port. A LAST word leaves when its STATUS word is
+held in the prefetch FIFO or arrives there in the same cycle, which keeps
+the FCS hold of section 1.1.
+
+A host clock 200 ppm fast at full load gains one byte in 5,000, so the
+buffer absorbs about 160 ms of back-to-back traffic before a frame is
+dropped. This is a limit of the Ethernet clock tolerance.
+
+The host port's receive FIFO and the stream stage in front of the return
+path take only the global reset, so the rest of a frame cut by a core reset
+still arrives after it. The return path follows the framing of the host
+stream under the global reset alone and discards that rest without counting
+a drop. The part already sent has been ended with a transmit error by the
+network port (section 4), and a frame whose transmission had not started
+is lost with the buffer.
 
 6.7 Tenant Counters and Drop Log
 --------------------------------
 
 Each of 1,024 tenants has 64-bit counters of passed frames, passed bytes and
-dropped frames. They are held in 11 EBR as one 198-bit row for each tenant,
-so a report reads and writes its tenant's row whole, and the 152 port and
-port-drop counters take one more EBR. A report is taken at most every 4
-cycles, against one every 27 at line rate, from registered state, so a
-parser never waits longer than one minimum-frame time. Port events are
-summed per line and added to their rows by a scanner. A register read that
-meets the write of its row gets the value before the update. The drop log
-holds 64 entries of 32 words in 4 EBR. An entry takes 32 cycles to write,
-so drops that come closer are sampled, while the counters stay complete.
-The counter block takes only the counted fields of each report. A small
-unit beside each parser hands it the entry one registered row of four words
-at a time, so the 64-byte capture and the outer source do not cross the
-device in full: 4 x 128 wires reach the log instead of 4 x 712. The same
-unit registers the counted fields and a copy of the report's valid flag,
-which rises a cycle after the parser's and falls with the handshake, so the
-counter block's grant is decided from registers.
+dropped frames, held as one 198-bit row for each tenant, so a report reads
+and writes its tenant's row whole. The counter and log RAMs are given in
+the following table. Each is read through the EBR output register, which
+holds the data from the second cycle after the read and feeds the adders
+and the read data selection without a fabric register between.
+
+==================  ==========================  ===  ==========================================
+RAM                 Organization                EBR  Accessed by
+==================  ==========================  ===  ==========================================
+tenant counters     1,024 rows of 198 bits      11   report read-modify-write, register read
+port counters       256 rows of 32 bits         1    report and scanner read-modify-write,
+                    (152 used)                       register read
+drop log            64 entries of 32 words,     4    log writer, register read
+                    four banks of 512 x 32
+==================  ==========================  ===  ==========================================
+
+A report operation reads its row in the issue cycle, adds from the EBR
+output register in the third cycle and writes the sum in the fourth. A
+report is therefore taken at most every 4 cycles, against one every 27 at
+line rate. The grant is decided from registered state, so a parser never
+waits longer than one minimum-frame time. Port events are summed per line,
+and a scanner hands the sums to the same pipeline in cycles that no report
+takes.
+
+A register read answers in 3 cycles: the RAM read, the choice of its
+source, registered one-hot, and the read data register. A register read
+delays a tenant write that falls in its cycle by one cycle, so a read of
+that row gets the value before the update. A read of a port row being
+written gets the written value.
+
+The drop log holds 64 entries of 32 words. An entry takes 32 cycles to
+write, so drops that come closer are sampled, while the counters stay
+complete. The counter block takes only the counted fields of each report.
+A small unit beside each parser hands it the entry one registered row of
+four words at a time, so the 64-byte capture and the outer source do not
+cross the device in full: 4 x 128 wires reach the log instead of 4 x 712.
+The same unit registers the counted fields and a copy of the report's valid
+flag, which rises a cycle after the parser's and falls with the handshake,
+so the counter block's grant is decided from registers.
 
 6.8 Register Bus
 ----------------

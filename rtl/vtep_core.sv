@@ -258,6 +258,7 @@ module vtep_core
     return_path u_return (
       .clk                 (clk),
       .rst                 (rst),
+      .rst_global          (rst_global),
       .net_up              (port_up[p]),
       .rx_word             (return_in_word[p]),
       .rx_valid            (return_in_valid[p]),

@@ -400,6 +400,53 @@ static void soft_reset_test(Bench& bench, TestContext& context, int parity) {
 TB_TEST(soft_reset_odd) { soft_reset_test(bench, context, 1); }
 TB_TEST(soft_reset_even) { soft_reset_test(bench, context, 0); }
 
+// A soft reset cuts 1,500-byte host frames on their way out of the network
+// ports. Each network port may send the start of its cut frame ended with
+// TX_ER and nothing else of it, and the frame sent after the reset arrives
+// whole.
+TB_TEST(soft_reset_return) {
+  bench.power_up();
+  std::vector<size_t> before;
+  std::vector<Bytes> next;
+  for (int port = 0; port < 4; port++) {
+    before.push_back(bench.sinks[size_t(port)]->frames().size());
+    bench.send(port + 4, with_fcs(ethernet(0x02BB00000000ULL + uint64_t(port), 0x0210000000A0ULL,
+                                           0x88B5, Bytes(1500, uint8_t(port)))));
+    next.push_back(with_fcs(ethernet(0x02CC00000000ULL + uint64_t(port), 0x0210000000A0ULL,
+                                     0x88B5, Bytes(200, uint8_t(0x40 + port)))));
+  }
+  bench.sim.advance(4 * kUs);
+  bench.write(reg::kControl, 1);
+  context.note("soft reset written at " + std::to_string(bench.sim.now() / kNs) + " ns");
+  context.check(bench.wait_ready(400 * kUs), "not ready after the soft reset");
+  bench.wait_sources_idle(100 * kUs);
+  for (int port = 0; port < 4; port++) bench.send(port + 4, next[size_t(port)]);
+  bench.wait_sources_idle(100 * kUs);
+  bench.wait_quiet(3 * kUs, 100 * kUs);
+
+  int aborted = 0;
+  for (int port = 0; port < 4; port++) {
+    const auto& frames = bench.sinks[size_t(port)]->frames();
+    bool next_seen = false;
+    for (size_t i = before[size_t(port)]; i < frames.size(); i++) {
+      const auto& frame = frames[i];
+      if (!frame.tx_error && frame.bytes == next[size_t(port)]) {
+        next_seen = true;
+      } else if (frame.tx_error && !next_seen) {
+        aborted++;
+      } else {
+        context.check(false, port_name(port) + " sent a " + std::to_string(frame.bytes.size()) +
+                                 "-byte frame " + (frame.tx_error ? "with" : "without") +
+                                 " TX_ER and " + (vtep::fcs_good(frame.bytes) ? "a good" : "a bad") +
+                                 " FCS across the soft reset");
+      }
+    }
+    context.check(next_seen, port_name(port) + " did not send the frame after the reset whole");
+  }
+  context.note(std::to_string(aborted) + " cut frames ended with TX_ER");
+  context.check(aborted > 0, "no frame was cut by the soft reset");
+}
+
 // reset_n pulses low in mid-traffic. Every frame cut by the reset must end
 // with TX_ER or a good FCS, and the first accesses after the reset work.
 TB_TEST(global_reset_traffic) {

@@ -7,6 +7,7 @@ module return_path
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_global,
   input  logic         net_up,
 
   // host port receive FIFO
@@ -28,11 +29,13 @@ module return_path
   localparam int START_WORDS = 16;
 
   (* keep *) logic rst_q;
+  (* keep *) logic rst_global_q;
   logic up_q;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst;
-    up_q  <= net_up;
+    rst_q        <= rst;
+    rst_global_q <= rst_global;
+    up_q         <= net_up;
   end
 
   // ==========================================================================
@@ -47,19 +50,28 @@ module return_path
   logic [POINTER:0]   complete;
   logic               status_written;
   logic               status_sent;
+  logic               room;
+  logic               full;
 
-  sdp_ram #(
-    .WIDTH ($bits(stream_word_t)),
-    .DEPTH (DEPTH)
-  ) u_buffer (
-    .clk           (clk),
-    .write_enable  (write_enable),
-    .write_address (write_pointer),
-    .write_data    (rx_word),
-    .read_enable   (read_enable),
-    .read_address  (read_pointer),
-    .read_data     (read_data)
-  );
+  // The buffer is two 18-bit halves of one tile each. As one memory of two
+  // 36-bit tiles, which differ only in their row, the static placer kept
+  // both tiles on one site for over 6,000 iterations.
+  for (genvar half = 0; half < 2; half++) begin : g_buffer
+    ebr_ram #(
+      .WIDTH (18),
+      .DEPTH (DEPTH)
+    ) u_ram (
+      .write_clk     (clk),
+      .write_enable  (write_enable),
+      .write_address (write_pointer),
+      .write_data    (rx_word[18*half +: 18]),
+      .read_clk      (clk),
+      .read_enable   (read_enable),
+      .read_address  (read_pointer),
+      .output_enable (1'b1),
+      .read_data     (read_data[18*half +: 18])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -77,6 +89,34 @@ module return_path
     end
   end
 
+  // The room and full flags come from compares of the count made in the
+  // cycle before, chosen by the change of the count since. This keeps the
+  // count's carry chain off the write enable.
+  localparam int LIMIT = DEPTH - ROOM;
+
+  logic [2:0] room_after;   // the count rose, stayed or fell by one
+  logic [1:0] full_after;
+  logic       rose;
+  logic       fell;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      room_after <= '1;
+      full_after <= '0;
+      rose       <= 1'b0;
+      fell       <= 1'b0;
+    end else begin
+      room_after <= {used <= (POINTER+1)'(LIMIT + 1), used <= (POINTER+1)'(LIMIT),
+                     used <= (POINTER+1)'(LIMIT - 1)};
+      full_after <= {used == (POINTER+1)'(DEPTH), used == (POINTER+1)'(DEPTH - 1)};
+      rose       <= write_enable && !read_enable;
+      fell       <= read_enable && !write_enable;
+    end
+  end
+
+  assign room = rose ? room_after[0] : fell ? room_after[2] : room_after[1];
+  assign full = rose ? full_after[0] : !fell && full_after[1];
+
   // ==========================================================================
   // Input
   // ==========================================================================
@@ -92,10 +132,9 @@ module return_path
   logic      accept;
   logic      first;
   logic      admit;
-  logic      room;
+  logic      host_open;
 
-  assign room     = used <= (POINTER+1)'(DEPTH - ROOM);
-  assign rx_ready = !rst_q && (in_state != IN_PASS || used != (POINTER+1)'(DEPTH));
+  assign rx_ready = !rst_q && (in_state != IN_PASS || !full);
   assign accept   = rx_valid && rx_ready;
   assign first    = accept && in_state == IN_IDLE && rx_word.kind != KIND_STATUS;
   assign admit    = first && up_q && room;
@@ -103,9 +142,21 @@ module return_path
   assign write_enable   = accept && (in_state == IN_PASS || admit);
   assign status_written = write_enable && rx_word.kind == KIND_STATUS;
 
+  // The host stream and its input stage keep running through a core reset,
+  // so a frame cut by one continues after it. host_open follows the stream
+  // under the global reset alone, and the rest of a cut frame is discarded
+  // without a drop. Its start has been ended with a transmit error by the
+  // network port, or was never sent.
+  always_ff @(posedge clk) begin
+    if (rst_global_q)
+      host_open <= 1'b0;
+    else if (accept)
+      host_open <= rx_word.kind != KIND_STATUS;
+  end
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      in_state <= IN_IDLE;
+      in_state <= host_open ? IN_DISCARD : IN_IDLE;
       drop     <= 1'b0;
     end else begin
       drop <= first && !admit;
@@ -119,10 +170,12 @@ module return_path
   // ==========================================================================
   // Output
   // ==========================================================================
-  // The EBR output is slow, so read words go straight into a four-word
-  // prefetch FIFO, and every decision looks only at that FIFO. Prefetch runs
-  // across frame boundaries. The start rule counts every held word, which at
-  // a boundary all belong to the next frame or later ones.
+  // A read reaches read_data two cycles later, from the EBR output register,
+  // and goes straight into a four-word prefetch FIFO. Every decision looks
+  // only at that FIFO. claimed counts its words and the reads in flight, so
+  // a read is issued only when its word has a place. Prefetch runs across
+  // frame boundaries. The start rule counts every held word, which at a
+  // boundary all belong to the next frame or later ones.
   localparam int PREFETCH = 4;
 
   typedef enum logic {
@@ -131,31 +184,32 @@ module return_path
   } out_state_t;
 
   out_state_t       out_state;
-  stream_word_t     prefetch [PREFETCH];
+  stream_word_t     prefetch      [PREFETCH];
+  logic [3:0]       prefetch_last;
   logic [1:0]       prefetch_head;
   logic [1:0]       prefetch_tail;
   logic [2:0]       prefetch_count;
-  logic             in_flight;
+  logic [2:0]       claimed;
+  logic [1:0]       in_flight;
   logic [POINTER:0] held;
-  stream_word_t     head_word;
   logic             head_last;
   logic             output_free;
   logic             start;
   logic             take;
 
-  assign head_word   = prefetch[prefetch_head];
-  assign head_last   = head_word.kind == KIND_LAST;
+  assign head_last   = prefetch_last[prefetch_head];
   assign output_free = !tx_valid || tx_ready;
 
   assign start = out_state == OUT_IDLE
                  && (held >= (POINTER+1)'(START_WORDS) || complete != '0);
 
-  // FCS hold: a LAST word leaves only with its status word right behind it
+  // FCS hold: a LAST word leaves only with its status word right behind it,
+  // held or arriving from the EBR in this cycle
   assign take  = out_state == OUT_SEND && output_free && prefetch_count != '0
-                 && (!head_last || prefetch_count >= 3'd2);
+                 && (!head_last || prefetch_count >= 3'd2 || in_flight[1]);
 
-  assign read_enable = used != '0 && 3'(prefetch_count + 3'(in_flight)) < 3'(PREFETCH);
-  assign status_sent = take && head_word.kind == KIND_STATUS;
+  assign read_enable = used != '0 && !claimed[2];
+  assign status_sent = take && prefetch[prefetch_head].kind == KIND_STATUS;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -163,7 +217,8 @@ module return_path
       prefetch_head  <= '0;
       prefetch_tail  <= '0;
       prefetch_count <= '0;
-      in_flight      <= 1'b0;
+      claimed        <= '0;
+      in_flight      <= '0;
       held           <= '0;
       tx_valid       <= 1'b0;
     end else begin
@@ -172,12 +227,13 @@ module return_path
       else if (status_sent)
         out_state <= OUT_IDLE;
 
-      in_flight <= read_enable;
-      if (in_flight)
+      in_flight <= {in_flight[0], read_enable};
+      if (in_flight[1])
         prefetch_tail <= prefetch_tail + 1'b1;
       if (take)
         prefetch_head <= prefetch_head + 1'b1;
-      prefetch_count <= prefetch_count + 3'(in_flight) - 3'(take);
+      prefetch_count <= prefetch_count + 3'(in_flight[1]) - 3'(take);
+      claimed        <= claimed + 3'(read_enable) - 3'(take);
       held           <= held + (POINTER+1)'(write_enable) - (POINTER+1)'(take);
 
       if (output_free)
@@ -186,10 +242,12 @@ module return_path
   end
 
   always_ff @(posedge clk) begin
-    if (in_flight)
-      prefetch[prefetch_tail] <= read_data;
+    if (in_flight[1]) begin
+      prefetch[prefetch_tail]      <= read_data;
+      prefetch_last[prefetch_tail] <= read_data.kind == KIND_LAST;
+    end
     if (take)
-      tx_word <= head_word;
+      tx_word <= prefetch[prefetch_head];
   end
 
 endmodule

@@ -297,6 +297,8 @@ module stats
   logic [8*EVENT_SLOTS-1:0] event_line;
   logic [2:0] scan_port;
   logic [3:0] scan_slot;
+  logic [3:0] port_pick   [8];
+  logic [3:0] port_amount [8];
   logic [3:0] scan_amount;
   logic [7:0] scan_row;
   logic       scan_issue;
@@ -317,17 +319,38 @@ module stats
     end
   end
 
+  // The visited line is taken into a register of its port, and the eight
+  // port registers are merged in the next cycle, which splits the 80-line
+  // selection over two cycles. A taken sum waits there until the scan
+  // advances again, so it is passed on exactly once.
   always_comb begin
-    scan_amount = '0;
-    for (int l = 0; l < 8*EVENT_SLOTS; l++)
-      scan_amount |= scan_select[l] ? pending[l] : 4'h0;
+    for (int p = 0; p < 8; p++) begin
+      port_pick[p] = '0;
+      for (int k = 0; k < EVENT_SLOTS; k++)
+        port_pick[p] |= scan_select[EVENT_SLOTS*p + k] ? pending[EVENT_SLOTS*p + k] : 4'h0;
+    end
   end
 
-  // A visited line goes to the hold register, or to the spare register while
-  // the hold waits for its slot, and an empty line is passed over. The scan
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++)
+      if (rst_q)
+        port_amount[p] <= '0;
+      else if (scan_advance)
+        port_amount[p] <= port_pick[p];
+    if (scan_advance)
+      scan_row <= {1'b0, scan_port, scan_slot == 4'd9 ? 4'd11 : scan_slot};
+  end
+
+  always_comb begin
+    scan_amount = '0;
+    for (int p = 0; p < 8; p++)
+      scan_amount |= port_amount[p];
+  end
+
+  // A taken sum goes to the hold register, or to the spare register while
+  // the hold waits for its slot, and an empty sum is passed over. The scan
   // stops only while the spare is full, so its advance, which fans out to
   // every line, depends on one register alone.
-  assign scan_row     = {1'b0, scan_port, scan_slot == 4'd9 ? 4'd11 : scan_slot};
   assign hold_valid   = hold_amount != '0;
   assign spare_valid  = spare_amount != '0;
   assign scan_advance = !spare_valid;
@@ -379,17 +402,19 @@ module stats
   // ==========================================================================
   // Counter pipeline
   // ==========================================================================
-  // An operation reads its row in the issue cycle, has the RAM data in S2,
-  // adds in S3 and writes in S4. Only one report operation is in flight at
-  // a time, and a scanner line comes back only after a full sweep, so no
-  // read ever meets a pending write of its own row and no address compare
-  // is needed. A register read of the tenant row being written defers that
-  // write by one cycle and returns the value before the update. A register
-  // read of the port row being written takes the write data instead.
+  // An operation reads its row in the issue cycle, has it in the EBR output
+  // register in S3, where it is added, and writes in S4. Only one report
+  // operation is in flight at a time, and a scanner line comes back only
+  // after a full sweep, so no read ever meets a pending write of its own row
+  // and no address compare is needed. Every register read defers a tenant
+  // write due in its cycle by one cycle, which keeps the row compare off the
+  // write enable of the 11 EBR, so a read of that row returns the value
+  // before the update. A register read of the port row being written takes
+  // the write data instead.
   count_t      s2_kind,   s3_kind;
   logic [9:0]  s2_index,  s3_index;
   logic [15:0] s2_amount, s3_amount;
-  logic        s2_report, s3_report, s4_report;
+  logic        s2_report, s3_report;
   logic        tenant_pending;
   logic [9:0]  tenant_row;
   logic        port_pending;
@@ -407,7 +432,6 @@ module stats
   logic [31:0]  port_sum;
   logic [63:0]  increment [3];
 
-  assign report_busy  = s2_report || s3_report || s4_report || tenant_pending;
   assign issue_report = op_valid && !report_busy && !read_now;
   assign scan_issue   = hold_valid && ready && !read_now && !(op_valid && !report_busy);
 
@@ -417,7 +441,7 @@ module stats
       s3_kind        <= COUNT_NONE;
       s2_report      <= 1'b0;
       s3_report      <= 1'b0;
-      s4_report      <= 1'b0;
+      report_busy    <= 1'b0;
       tenant_pending <= 1'b0;
       port_pending   <= 1'b0;
     end else begin
@@ -425,9 +449,13 @@ module stats
       s2_report      <= issue_report;
       s3_kind        <= s2_kind;
       s3_report      <= s2_report;
-      s4_report      <= s3_report;
       tenant_pending <= s3_kind == COUNT_PASS || s3_kind == COUNT_DROP
-                     || (tenant_pending && tenant_collide);
+                     || (tenant_pending && read_now);
+
+      // a report in S2 to S4 or a tenant write still to come
+      report_busy    <= issue_report || s2_report || s3_report
+                     || s3_kind == COUNT_PASS || s3_kind == COUNT_DROP
+                     || (tenant_pending && read_now);
       port_pending   <= s3_kind == COUNT_PORT;
     end
   end
@@ -442,13 +470,10 @@ module stats
     port_row <= s3_index[7:0];
   end
 
-  // The RAM outputs are registered before any use, because the block RAM
-  // clock-to-output delay leaves no room for logic in the same cycle. The
-  // same registers serve register reads.
-  always_ff @(posedge clk) begin
-    row_data  <= tenant_read[191:0];
-    port_data <= port_read;
-  end
+  // The EBR output registers hold the rows two cycles after the read, for
+  // the adders and for register reads alike.
+  assign row_data  = tenant_read[191:0];
+  assign port_data = port_read;
 
   always_comb begin
     increment[0] = s3_kind == COUNT_PASS ? 64'd1 : 64'd0;
@@ -490,7 +515,7 @@ module stats
   assign port_collide   = read_now && access_kind == READ_PORT && port_pending
                        && port_row == port_row_of(address[9], address[6:0]);
 
-  assign tenant_write_enable = clearing || (tenant_pending && !tenant_collide);
+  assign tenant_write_enable = clearing || (tenant_pending && !read_now);
   assign tenant_write_row    = clearing ? clear_row : tenant_row;
   assign tenant_write_data   = {6'd0, tenant_sum};
   assign port_write_enable   = clearing || port_pending;
@@ -509,24 +534,28 @@ module stats
                                        : issue_index[7:0];
 
   for (genvar i = 0; i < TENANT_SLICES; i++) begin : g_tenant_ram
-    sdp_ram #(.WIDTH(18), .DEPTH(1024)) u_ram (
-      .clk            (clk),
+    ebr_ram #(.WIDTH(18), .DEPTH(1024)) u_ram (
+      .write_clk      (clk),
       .write_enable   (tenant_write_enable),
       .write_address  (tenant_write_row),
       .write_data     (tenant_write_data[18*i +: 18]),
+      .read_clk       (clk),
       .read_enable    (tenant_read_enable),
       .read_address   (tenant_read_row),
+      .output_enable  (1'b1),
       .read_data      (tenant_read[18*i +: 18])
     );
   end
 
-  sdp_ram #(.WIDTH(32), .DEPTH(256)) u_port_ram (
-    .clk            (clk),
+  ebr_ram #(.WIDTH(32), .DEPTH(256)) u_port_ram (
+    .write_clk      (clk),
     .write_enable   (port_write_enable),
     .write_address  (port_write_row),
     .write_data     (port_write_data),
+    .read_clk       (clk),
     .read_enable    (port_read_enable),
     .read_address   (port_read_row),
+    .output_enable  (1'b1),
     .read_data      (port_read)
   );
 
@@ -549,7 +578,6 @@ module stats
   logic        log_stored;
   logic [8:0]  log_write_row;
   logic [31:0] log_write_data [4];
-  logic [31:0] log_read       [4];
   logic [31:0] log_raw        [4];
   logic        log_pop_head;
 
@@ -646,14 +674,16 @@ module stats
     always_ff @(posedge clk)
       log_write_data[b] <= selected;
 
-    sdp_ram #(.WIDTH(32), .DEPTH(LOG_ENTRIES * 8)) u_ram (
-      .clk            (clk),
+    ebr_ram #(.WIDTH(32), .DEPTH(LOG_ENTRIES * 8)) u_ram (
+      .write_clk      (clk),
       .write_enable   (log_write),
       .write_address  (log_write_row),
       .write_data     (log_write_data[b]),
+      .read_clk       (clk),
       .read_enable    (read_now && access_kind == READ_LOG && log_count != '0),
       .read_address   ({log_head, address[4:2]}),
-      .read_data      (log_read[b])
+      .output_enable  (1'b1),
+      .read_data      (log_raw[b])
     );
   end
 
@@ -667,11 +697,17 @@ module stats
   read_kind_t   read_kind_q;
   logic         forward_q;
   logic [31:0]  forward_port;
-  logic [31:0]  tenant_word;
+  logic [2:0]   word_index;
+  logic [5:0]   select_tenant;
+  logic         select_snapshot;
+  logic         select_port;
+  logic         select_forward;
+  logic [3:0]   select_log;
+  logic [31:0]  status_word;
+  logic [31:0]  selected_word;
   logic [31:0]  tenant_high;
   logic [31:0]  snapshot_high;
   logic [15:0]  snapshot_address;
-  logic [2:0]   word_index;
 
   always_ff @(posedge clk) begin
     if (read_now) begin
@@ -680,51 +716,64 @@ module stats
       forward_q      <= port_collide;
       forward_port   <= port_sum;
     end
-    log_raw <= log_read;
   end
 
   assign word_index = read_address_q[2:0];
 
-  always_comb begin
-    unique case (word_index[2:1])
-      2'd0:    {tenant_high, tenant_word} = row_data[63:0];
-      2'd1:    {tenant_high, tenant_word} = row_data[127:64];
-      default: {tenant_high, tenant_word} = row_data[191:128];
-    endcase
-    if (word_index[0])
-      tenant_word = tenant_high;
-  end
-
+  // The source of the word is chosen one-hot in the cycle before the RAM
+  // data arrives, so the EBR outputs pass only an AND-OR into read_data.
   // Reading a low word keeps the high word of the same counter, which the
   // next read of that high word returns.
   always_ff @(posedge clk) begin
-    if (stage_select) begin
-      read_data <= '0;
+    if (stage_raw) begin
+      select_tenant   <= '0;
+      select_snapshot <= 1'b0;
+      select_port     <= 1'b0;
+      select_forward  <= 1'b0;
+      select_log      <= '0;
+      status_word     <= '0;
       unique case (read_kind_q)
         READ_TENANT:
           if (word_index[0] && read_address_q == snapshot_address)
-            read_data <= snapshot_high;
+            select_snapshot <= 1'b1;
           else
-            read_data <= tenant_word;
-        READ_PORT:         read_data <= forward_q ? forward_port : port_data;
-        READ_LOG:
-          unique case (read_address_q[1:0])
-            2'd0:    read_data <= log_raw[0];
-            2'd1:    read_data <= log_raw[1];
-            2'd2:    read_data <= log_raw[2];
-            default: read_data <= log_raw[3];
-          endcase
-        READ_LOG_STATUS:   read_data <= {25'd0, log_count};
-        READ_LOG_OVERFLOW: read_data <= log_overflow;
-        default:           read_data <= '0;
+            select_tenant[word_index] <= 1'b1;
+        READ_PORT:
+          if (forward_q)
+            select_forward <= 1'b1;
+          else
+            select_port <= 1'b1;
+        READ_LOG:          select_log[read_address_q[1:0]] <= 1'b1;
+        READ_LOG_STATUS:   status_word <= {25'd0, log_count};
+        READ_LOG_OVERFLOW: status_word <= log_overflow;
+        default: ;
       endcase
     end
+  end
+
+  always_comb begin
+    selected_word = status_word
+                  | (snapshot_high & {32{select_snapshot}})
+                  | (port_data     & {32{select_port}})
+                  | (forward_port  & {32{select_forward}});
+    tenant_high   = '0;
+    for (int w = 0; w < 6; w++)
+      selected_word |= row_data[32*w +: 32] & {32{select_tenant[w]}};
+    for (int b = 0; b < 4; b++)
+      selected_word |= log_raw[b] & {32{select_log[b]}};
+    for (int c = 0; c < 3; c++)
+      tenant_high |= row_data[64*c + 32 +: 32] & {32{select_tenant[2*c]}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_select)
+      read_data <= selected_word;
   end
 
   always_ff @(posedge clk) begin
     if (rst_q)
       snapshot_address <= '0;
-    else if (stage_select && read_kind_q == READ_TENANT && !word_index[0]) begin
+    else if (stage_select && (select_tenant[0] || select_tenant[2] || select_tenant[4])) begin
       snapshot_high    <= tenant_high;
       snapshot_address <= read_address_q + 16'd1;
     end
@@ -739,6 +788,8 @@ module stats
       if (!rst_q && event_line[l] && pending[l] == '1 && !(scan_advance && scan_select[l]))
         $error("stats: event count of port %0d line %0d overflowed",
                l / EVENT_SLOTS, l % EVENT_SLOTS);
+    if (tenant_collide && tenant_write_enable)
+      $error("stats: tenant row %0d written in the cycle a register read takes it", tenant_row);
   end
 `endif
 

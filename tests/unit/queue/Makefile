@@ -33,10 +33,10 @@ $(BUILD)/host_queues/Vtb_host_queues: tb_host_queues.sv $(RTL)
 	  $(RTL) tb_host_queues.sv > $(BUILD)/host_queues.build.log 2>&1 || \
 	  { tail -n 30 $(BUILD)/host_queues.build.log; exit 1; }
 
-$(BUILD)/return_path/Vtb_return_path: tb_return_path.sv $(RTL)
+$(BUILD)/return_path/Vtb_return_path: tb_return_path.sv $(RTL) $(ROOT)/rtl/common/ebr_ram.sv
 	@mkdir -p $(BUILD)
 	verilator $(VFLAGS) --top-module tb_return_path --Mdir $(BUILD)/return_path \
-	  $(RTL) tb_return_path.sv > $(BUILD)/return_path.build.log 2>&1 || \
+	  $(RTL) $(ROOT)/rtl/common/ebr_ram.sv tb_return_path.sv > $(BUILD)/return_path.build.log 2>&1 || \
 	  { tail -n 30 $(BUILD)/return_path.build.log; exit 1; }
 
 clean:
@@ -47,7 +47,7 @@ clean:
 # ============================================================================
 # Each mutant breaks one rule in a copy of the RTL; the smoke tests must fail.
 MUTANTS := host_queue_port.sv:'s/(!current_last || snap_known)/(1'"'"'b1)/' \
-           return_path.sv:'s/(!head_last || prefetch_count >= 3'"'"'d2)/(1'"'"'b1)/' \
+           return_path.sv:'s/(!head_last || prefetch_count >= 3'"'"'d2 || in_flight\[1\])/(1'"'"'b1)/' \
            host_queues.sv:'s/select_fit    <= fit\[pick\]/select_fit    <= 1'"'"'b1/' \
            host_queue_port.sv:'s/release_rows  = snap_rows/release_rows  = snap_rows + 8'"'"'d1/'
 

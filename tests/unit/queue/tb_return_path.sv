@@ -6,6 +6,7 @@ module tb_return_path;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         rst_global = 1'b1;
   logic         net_up = 1'b1;
   stream_word_t rx_word = '0;
   logic         rx_valid = 1'b0;
@@ -32,6 +33,7 @@ module tb_return_path;
     bit           dropped;
     bit           delivered;
     longint       first_tx;
+    longint       last_tx;
     int           accepted_at_first_tx;
   endclass
 
@@ -42,6 +44,7 @@ module tb_return_path;
   int     ready_mode = 1;
   int     drops = 0;
   bit     debug = 1'b0;
+  bit     flush_host = 1'b0;
 
   task automatic check(bit condition, string what);
     if (condition)
@@ -86,8 +89,10 @@ module tb_return_path;
       rx_word  <= f.words[w];
       rx_valid <= 1'b1;
       @(posedge clk);
-      while (!rx_ready) @(posedge clk);
+      while (!rx_ready && !flush_host) @(posedge clk);
       rx_valid <= 1'b0;
+      if (flush_host)
+        return;
       f.accepted++;
       if (w == f.words.size() - 1)
         f.status_in = 1'b1;
@@ -110,6 +115,17 @@ module tb_return_path;
   bit           in_frame = 1'b0;
   bit           last_pending = 1'b0;
   longint       cycle = 0;
+  logic         port_rst = 1'b1;
+
+  // Raw mode keeps every frame seen, aborted ones included, for the reset
+  // tests, whose cut frames have no place in the order check.
+  typedef struct {
+    stream_word_t words[$];
+    bit           aborted;
+  } seen_t;
+
+  bit    raw_mode = 1'b0;
+  seen_t seen [$];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -120,8 +136,25 @@ module tb_return_path;
     endcase
   end
 
+  // Like the network port, the model takes the core reset through a
+  // register and closes an open frame with an aborted status word.
+  always @(posedge clk)
+    port_rst <= rst;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (port_rst) begin
+      if (in_frame) begin
+        stream_word_t abort;
+        abort.kind       = KIND_STATUS;
+        abort.last_bytes = 2'd0;
+        abort.data       = 32'(1) << ST_ABORTED;
+        received.push_back(abort);
+        in_frame     = 1'b0;
+        last_pending = 1'b0;
+        if (raw_mode)
+          keep_seen(1'b1);
+      end
+    end else begin
       if (last_pending) begin
         check(tx_valid && tx_word.kind == KIND_STATUS, "status word right behind LAST");
         last_pending = 1'b0;
@@ -156,9 +189,20 @@ module tb_return_path;
       last_pending = 1'b1;
     if (word.kind == KIND_STATUS) begin
       in_frame = 1'b0;
-      finish_frame();
+      receiving.last_tx = cycle;
+      if (raw_mode)
+        keep_seen(1'b0);
+      else
+        finish_frame();
     end
   endtask
+
+  function automatic void keep_seen(bit aborted);
+    seen_t s;
+    s.words   = received;
+    s.aborted = aborted;
+    seen.push_back(s);
+  endfunction
 
   task automatic finish_frame();
     bit same;
@@ -205,6 +249,65 @@ module tb_return_path;
   endtask
 
   // ==========================================================================
+  // Resets in mid-frame
+  // ==========================================================================
+  // The host stream keeps its words through a core reset, so the sender
+  // carries on afterwards. A global reset flushes it.
+  task automatic reset_during(frame_c cut, int words_in, bit global);
+    fork
+      send(cut);
+    join_none
+    while (cut.accepted < words_in) @(posedge clk);
+    rst <= 1'b1;
+    if (global) begin
+      rst_global <= 1'b1;
+      flush_host = 1'b1;
+    end
+    repeat (8) @(posedge clk);
+    flush_host = 1'b0;
+    rst        <= 1'b0;
+    rst_global <= 1'b0;
+    while (!cut.status_in && !global) @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  function automatic bit same_words(stream_word_t got[$], stream_word_t want[$], int count);
+    if (got.size() < count || want.size() < count)
+      return 1'b0;
+    for (int w = 0; w < count; w++)
+      if (got[w] != want[w])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // The frame after the cut must pass whole, and the cut frame may appear
+  // only as its start ended by the port's abort, never as a frame of its own.
+  task automatic check_cut(frame_c cut, frame_c next, bit sent_before, string phase);
+    bit cut_ended = 1'b0;
+    bit next_whole = 1'b0;
+    foreach (seen[n]) begin
+      int count = seen[n].words.size();
+      if (seen[n].aborted && same_words(seen[n].words, cut.words, count - 1))
+        cut_ended = 1'b1;
+      else if (!seen[n].aborted && count == next.words.size()
+               && same_words(seen[n].words, next.words, count))
+        next_whole = 1'b1;
+      else begin
+        failed++;
+        $display("FAIL %s: stray %0d-word frame, %s status %h", phase, count,
+                 seen[n].aborted ? "aborted" : "its own", seen[n].words[count - 1].data);
+      end
+    end
+    check(cut_ended == sent_before, $sformatf("%s: cut frame %s", phase,
+          sent_before ? "ended with an abort" : "never sent"));
+    check(next_whole, $sformatf("%s: next frame passed whole", phase));
+    seen.delete();
+    expected.delete();
+    check(dut.used == '0 && dut.held == '0 && dut.complete == '0 && !in_frame,
+          $sformatf("%s: buffer empty again", phase));
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
   frame_c a, b, c, d;
@@ -213,7 +316,8 @@ module tb_return_path;
   initial begin
     debug = $test$plusargs("debug");
     repeat (8) @(posedge clk);
-    rst <= 1'b0;
+    rst        <= 1'b0;
+    rst_global <= 1'b0;
     repeat (4) @(posedge clk);
 
     // pass-through, good and bad frames, random gaps on both sides
@@ -250,6 +354,16 @@ module tb_return_path;
     check(c.delivered, "bad frame with a late status word passed");
     check_empty("threshold");
 
+    // words arriving one a cycle leave one a cycle, without a gap
+    a = make_frame(2000, 1'b1);
+    a.gap = 0;
+    send(a);
+    wait_idle();
+    check(a.delivered && a.last_tx - a.first_tx == longint'(a.words.size() - 1),
+          $sformatf("2,000-byte frame leaves in %0d cycles for %0d words",
+                    a.last_tx - a.first_tx + 1, a.words.size()));
+    check_empty("one word a cycle");
+
     // overflow: two 2,000-byte frames fit, the next two are dropped
     ready_mode = 0;
     drops_before = drops;
@@ -264,6 +378,47 @@ module tb_return_path;
           !frames[frames.size() - 2].delivered && !frames[frames.size() - 1].delivered,
           "first two frames delivered, dropped ones never sent");
     check_empty("overflow");
+
+    // admission at the limit: 523 words held admit a frame, 524 drop it,
+    // with the first word right behind the status word that filled them
+    for (int extra = 0; extra < 2; extra++) begin
+      int held_words;
+      ready_mode   = 0;
+      drops_before = drops;
+      a = make_frame(2000, 1'b1);
+      send(a);
+      repeat (20) @(posedge clk);
+      held_words = 523 + extra;
+      b = make_frame(4 * (held_words - int'(dut.used) - 1), 1'b1);
+      b.gap = 0;
+      c = make_frame(100, 1'b1);
+      c.gap = 0;
+      send(b);
+      send(c);
+      repeat (20) @(posedge clk);
+      check(int'(dut.used) == held_words + (extra == 0 ? c.words.size() : 0)
+            && drops - drops_before == extra,
+            $sformatf("%0d words held before the frame: %0d in the RAM, %0d drops",
+                      held_words, dut.used, drops - drops_before));
+      ready_mode = 2;
+      wait_idle();
+      check_empty("room limit");
+    end
+
+    // a frame longer than the buffer waits while it is full
+    ready_mode = 0;
+    a = make_frame(4400, 1'b1);
+    a.gap = 0;
+    fork
+      send(a);
+    join_none
+    repeat (1200) @(posedge clk);
+    check(dut.used == 11'(1024) && !rx_ready && !a.status_in,
+          $sformatf("long frame stops at a full buffer (%0d words in the RAM)", dut.used));
+    ready_mode = 2;
+    wait_idle();
+    check(a.delivered, "long frame passed after the wait");
+    check_empty("full buffer");
 
     // network port down
     net_up <= 1'b0;
@@ -283,6 +438,55 @@ module tb_return_path;
     wait_idle();
     check(c.delivered, "frames pass again once the port is up");
     check_empty("port down");
+
+    // core reset while the cut frame is on its way out
+    raw_mode     = 1'b1;
+    ready_mode   = 1;
+    drops_before = drops;
+    a = make_frame(800, 1'b1);
+    a.gap = 3;
+    reset_during(a, 60, 1'b0);
+    b = make_frame(200, 1'b1);
+    send(b);
+    wait_idle();
+    check_cut(a, b, 1'b1, "reset in transmission");
+
+    // core reset before the cut frame has started
+    a = make_frame(400, 1'b1);
+    a.gap = 7;
+    reset_during(a, 8, 1'b0);
+    b = make_frame(120, 1'b0);
+    send(b);
+    wait_idle();
+    check_cut(a, b, 1'b0, "reset before the start");
+
+    // core reset between frames keeps the next frame whole
+    a = make_frame(100, 1'b1);
+    send(a);
+    wait_idle();
+    rst <= 1'b1;
+    repeat (8) @(posedge clk);
+    rst <= 1'b0;
+    repeat (4) @(posedge clk);
+    b = make_frame(300, 1'b1);
+    send(b);
+    wait_idle();
+    check(seen.size() == 2 && !seen[0].aborted && !seen[1].aborted
+          && same_words(seen[1].words, b.words, b.words.size()),
+          "reset between frames: both frames passed");
+    seen.delete();
+    expected.delete();
+
+    // global reset, which flushes the host stream
+    a = make_frame(800, 1'b1);
+    a.gap = 3;
+    reset_during(a, 60, 1'b1);
+    b = make_frame(200, 1'b1);
+    send(b);
+    wait_idle();
+    check_cut(a, b, 1'b1, "global reset");
+    check(drops == drops_before, "no drop counted for a cut frame");
+    raw_mode = 1'b0;
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
