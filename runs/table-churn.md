@@ -15,7 +15,7 @@ or DELETE every 20 µs. The bindings that carry traffic are never deleted.
 Each command is chosen on a shadow copy of the model's table, so that
 inserts move bindings in use along cuckoo paths, new traffic bindings land
 in the stash and later deletes move them out while frames use them. The
-test is described in the Top-Level Testbench document, section 4.
+test is described in the Top-Level Testbench document, section 6.
 
 The run simulated 150.8 ms in 1,549.8 s (25 min 50 s on a machine running
 other jobs, at 81% of one core), with seed 8648182700721515872 derived from
