@@ -346,6 +346,39 @@ host queue can reserve room before the first byte. A trailer is detected
 when its first byte arrives and a short frame when it ends, so the STATUS
 word that follows the inner frame is bad before any new FCS could be sent.
 
+Fields are checked at checkpoints, the words that complete a group of them
+(EtherType, IPv6 next header, IPv4 header, UDP port, tunnel header and the
+ends of the inner fields). A checkpoint takes three cycles in which no word
+is taken. The field compares are registered in the first, the decision in
+the second, and the decision is acted on in the third, so no compare drives
+the state directly. The tunnel checkpoint loads the realigner, and one more
+cycle without a take follows it.
+
+Every decode that a taken word would otherwise drive is registered a cycle
+ahead in two versions, one for the current position and one for the position
+after a full word, and the word only selects between them. This covers the
+capture byte enables, the inner checkpoint marks, the inner byte count and
+the flags that end the output words. The state's part of ``rx_ready`` is
+also registered a cycle ahead, so a take is two LUTs deep, and a discarded
+frame loses one cycle when its discard starts. The replay of the words taken
+before the verdict counts down from registers loaded during admission, and
+the byte count of the output STATUS word adds registered word sizes.
+Simulation checks compare each of these registers with its direct decode in
+every cycle that uses it.
+
+The parser's figures are given in the following table, on the RTL of this
+change.
+
+=======================================  ================  =================================
+Figure                                   Value             Run
+=======================================  ================  =================================
+Fmax alone, target 133 MHz               152.7 MHz         ``make ooc``, default seed
+Logic cells and flip-flops alone         2,814 and 1,378   ``make ooc``
+Cycles for each minimum frame            95.3 of 107       parser smoke test, no stalls
+Last key byte taken to request valid     4 cycles          parser smoke test
+Verdict to first output word             6 cycles          parser smoke test, admission in 2
+=======================================  ================  =================================
+
 6.3 Chained Lookup
 ------------------
 
@@ -599,21 +632,24 @@ Step                                                     ns
 =======================================================  ======
 inner bytes 0 to 37 arrive                               304
 pin registers, receive MAC, packing and FIFO crossing    106
-stream stage, parser, key to request, arbitration        80
+stream stage, parser, key to request, arbitration        110
 lookup pipeline, 21 cycles                               210
 admission (4 cycles), stream stage, queue write          140
 transmit FIFO crossing and start threshold               100
 pin registers, preamble and SFD                          80
 output cells                                             10
-total, against the required 1,500                        1,030
+total, against the required 1,500                        1,060
 =======================================================  ======
 
-The testbench measured 1,114.5 ns for Geneve over IPv6 with 252 option bytes
-and 1,108.5 ns for VXLAN over IPv4, from the receive clock edge of the first inner
-byte to the transmit clock edge of the first byte after the SFD (testbench
-test ``latency``, on commit 29a7982, which has two more pin registers in each
-direction, stream stages before and after the parser and the registered
-lookup grant). The commit that brought the 21-cycle lookup gave 1,050.5 and
+The testbench measured 1,137.8 ns for Geneve over IPv6 with 252 option bytes
+and 1,139.8 ns for VXLAN over IPv4, from the receive clock edge of the first
+inner byte to the transmit clock edge of the first byte after the SFD
+(testbench test ``latency``, on the RTL of this change). Commits 29a7982
+and c88f7b3 gave 1,114.5 and 1,108.5 ns, and only the parser differs
+between c88f7b3 and this change, so the rise comes from its three-cycle
+checkpoints and realigner load (section 6.2). Commit 29a7982 brought two more
+pin registers in each direction, stream stages before and after the parser
+and the registered lookup grant. The commit that brought the 21-cycle lookup gave 1,050.5 and
 1,045.1 ns, and the 16-cycle lookup before it 979 and 981 ns.
 
 8.3 Host queue bandwidth and bursts

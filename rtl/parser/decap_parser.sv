@@ -86,7 +86,8 @@ module decap_parser
   (* fsm_encoding = "one-hot" *)
   state_t             state;
   check_t             check;
-  logic               check_wait;
+  logic [1:0]         check_wait;
+  logic               settle;
   logic               check_idle;
   logic               frame_reset;
 
@@ -131,7 +132,8 @@ module decap_parser
 
   // output sequencing
   logic               replaying;
-  logic [3:0]         replay_index;
+  logic [3:0]         replay_next;
+  logic [31:0]        replay_word;
   logic               output_ended;
   logic               pend_flush;
   logic [1:0]         flush_top;
@@ -139,8 +141,9 @@ module decap_parser
   logic               status_sent;
   logic               stage_valid;
   stream_word_t       stage_word;
+  logic [2:0]         stage_bytes;
   logic [15:0]        out_bytes;
-  logic [2:0]         pushed_bytes;
+  logic [2:0]         push_bytes;
 
   // picked fields
   family_t            family;
@@ -198,8 +201,11 @@ module decap_parser
   logic [4:0] tunnel_word;
 
   assign is_v6       = family == FAMILY_IPV6;
-  assign is_geneve   = udp_port == PORT_GENEVE;
   assign tunnel_word = is_v6 ? 5'd15 : 5'd10;
+
+  // the UDP port word is a checkpoint, so the tunnel word comes later
+  always_ff @(posedge clk)
+    is_geneve <= udp_port == PORT_GENEVE;
 
   always_ff @(posedge clk) begin
     if (take_data) begin
@@ -282,42 +288,54 @@ module decap_parser
   // ==========================================================================
   // Outer checks
   // ==========================================================================
+  // Every field is final one cycle after its checkpoint word, so the checks
+  // are registered then and read by the evaluation in the cycle after.
   logic        checksum_ok;
-  logic        header_v4_ok;
+  logic        header_fields_ok;
   logic        next_is_extension;
+  logic        protocol_udp;
   logic        source_mapped;
   logic        source_multicast;
   logic        port_is_tunnel;
   logic        tunnel_header_ok;
+  logic        checksum_match;
+  logic        extension_match;
 
   // The ones' complement sum of the ten header words is 0xffff exactly
   // when their plain sum is a non-zero multiple of 0xffff, which avoids two
-  // end-around carry adders in the checkpoint cycle.
+  // end-around carry adders.
   always_comb begin
-    checksum_ok = 1'b0;
+    checksum_match = 1'b0;
     for (int k = 1; k <= 10; k++)
       if (checksum == 20'(k * 65535))
-        checksum_ok = 1'b1;
+        checksum_match = 1'b1;
   end
-
-  assign header_v4_ok = version_byte == 8'h45 && total_length_ok && fragment_ok && checksum_ok;
 
   always_comb begin
     case (protocol)
       8'd0, 8'd43, 8'd44, 8'd50, 8'd51, 8'd60,
-      8'd135, 8'd139, 8'd140, 8'd253, 8'd254: next_is_extension = 1'b1;
-      default:                                next_is_extension = 1'b0;
+      8'd135, 8'd139, 8'd140, 8'd253, 8'd254: extension_match = 1'b1;
+      default:                                extension_match = 1'b0;
     endcase
   end
 
-  assign source_mapped    = source[127:32] == {80'd0, 16'hffff};
-  assign source_multicast = source[127:120] == 8'hff;
-  assign port_is_tunnel   = udp_port == PORT_VXLAN || udp_port == PORT_GENEVE;
+  always_ff @(posedge clk) begin
+    checksum_ok       <= checksum_match;
+    header_fields_ok  <= version_byte == 8'h45 && total_length_ok && fragment_ok;
+    next_is_extension <= extension_match;
+    protocol_udp      <= protocol == 8'd17;
+    source_mapped     <= source[127:32] == {80'd0, 16'hffff};
+    source_multicast  <= source[127:120] == 8'hff;
+    port_is_tunnel    <= udp_port == PORT_VXLAN || udp_port == PORT_GENEVE;
+    tunnel_header_ok  <= (is_geneve ? geneve_version == 2'd0 && geneve_critical == 2'd0
+                                      && protocol_type_ok
+                                    : vxlan_flag)
+                      && tunnel_length_ok;
+  end
 
-  assign tunnel_header_ok = (is_geneve ? geneve_version == 2'd0 && geneve_critical == 2'd0
-                                         && protocol_type_ok
-                                       : vxlan_flag)
-                         && tunnel_length_ok;
+  logic header_v4_ok;
+
+  assign header_v4_ok = header_fields_ok && checksum_ok;
 
   // lanes of the checkpoint word that its fields need
   logic   ether_present;
@@ -349,54 +367,69 @@ module decap_parser
   // upper part (lanes below 4 - shift) for aligned word base and its lower
   // part for aligned word base - 1.
   logic [31:0] rotated;
-  logic [3:0]  lane_ok;
-  logic [3:0]  lane_ok_rotated;
+  logic [3:0]  lane_present;
   logic [3:0]  upper_lane;
   logic [31:0] merged;
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
-      rotated[8*q +: 8]  = rx_word.data[8*((q + 32'(shift)) % 4) +: 8];
-      lane_ok[q]         = 2'(q) <= top_lane && remaining_near > 5'(q);
-      upper_lane[q]      = q + 32'(shift) < 4;
+      rotated[8*q +: 8] = rx_word.data[8*((q + 32'(shift)) % 4) +: 8];
+      lane_present[q]   = rx_word.kind != KIND_LAST
+                       || 2'((q + 32'(shift)) % 4) <= rx_word.last_bytes;
+      upper_lane[q]     = q + 32'(shift) < 4;
     end
-    for (int q = 0; q < 4; q++)
-      lane_ok_rotated[q] = lane_ok[(q + 32'(shift)) % 4];
     for (int q = 0; q < 4; q++)
       merged[8*q +: 8] = upper_lane[q] ? hold[8*q +: 8] : rotated[8*q +: 8];
   end
 
   localparam logic [6:0] INNER_MARKS [6] = '{7'd14, 7'd20, 7'd28, 7'd30, 7'd32, 7'd38};
 
-  logic [7:0]         avail_sum;
-  logic [6:0]         avail_next;
+  logic [6:0]         avail_choice [4];
   logic               inner_crossing;
   logic signed [10:0] position_next;
 
-  assign avail_sum     = 8'(avail) + 8'(top_lane) + 8'd1;
   assign position_next = position + 11'sd4;
 
-  // the word holding the inner start has its inner bytes in lanes shift to 3
-  always_comb begin
-    if (past_start)
-      avail_next = avail_sum[7] ? 7'd127 : avail_sum[6:0];
-    else if (at_start)
-      avail_next = top_lane >= shift ? 7'(top_lane - shift) + 7'd1 : 7'd0;
-    else
-      avail_next = 7'd0;
-  end
+  // After a word of top_lane + 1 bytes at position p, avail is p + top_lane
+  // + 1, held at 0 below and at 127 from 64 up. This also covers the word
+  // holding the inner start, whose inner bytes are in lanes shift to 3, since
+  // p is then -shift. The four outcomes are registered a cycle ahead, like
+  // the capture selects. No mark, and no replay, needs a count above 63.
+  function automatic logic [6:0] avail_held(input logic signed [10:0] bytes);
+    return bytes[10] ? 7'd0 : |bytes[9:6] ? 7'd127 : {1'b0, bytes[5:0]};
+  endfunction
+
+  always_ff @(posedge clk)
+    for (int t = 0; t < 4; t++)
+      avail_choice[t] <= take_data ? avail_held(position + 11'(t + 5))
+                                   : avail_held(position + 11'(t + 1));
 
   // Inner checkpoints at the ends of the inner fields. A word of top_lane + 1
   // bytes reaches mark T when avail lies in [T - 1 - top_lane, T - 1]. The
   // word holding the inner start brings at most four bytes, below every mark.
-  always_comb begin
-    inner_crossing = 1'b0;
-    foreach (INNER_MARKS[i])
-      for (int t = 0; t < 4; t++)
-        if (past_start && top_lane == 2'(t)
-            && avail <= INNER_MARKS[i] - 7'd1 && avail >= INNER_MARKS[i] - 7'(t + 1))
-          inner_crossing = 1'b1;
-  end
+  // Both outcomes for the next word are tabulated from avail, one for this
+  // avail and one for avail after a full word, and registered a cycle ahead.
+  function automatic logic [511:0] crossing_rom(input int lead);
+    for (int t = 0; t < 4; t++)
+      for (int a = 0; a < 128; a++) begin
+        crossing_rom[128*t + a] = 1'b0;
+        foreach (INNER_MARKS[i])
+          if (a + lead <= int'(INNER_MARKS[i]) - 1 && a + lead >= int'(INNER_MARKS[i]) - 1 - t)
+            crossing_rom[128*t + a] = 1'b1;
+      end
+  endfunction
+
+  localparam logic [511:0] CROSSING_NOW  = crossing_rom(0);
+  localparam logic [511:0] CROSSING_NEXT = crossing_rom(4);
+
+  logic [3:0] crossing;
+
+  always_ff @(posedge clk)
+    for (int t = 0; t < 4; t++)
+      crossing[t] <= past_start && (take_data ? CROSSING_NEXT[128*t + 32'(avail)]
+                                              : CROSSING_NOW[128*t + 32'(avail)]);
+
+  assign inner_crossing = crossing[top_lane];
 
   // ==========================================================================
   // Capture
@@ -409,20 +442,41 @@ module decap_parser
 
   assign tunnel_confirm = take_data && confirm_armed;
 
+  // Word and lane selects are decoded a cycle ahead, for the same position
+  // and for the position after a take, so the taken word only gates them.
+  // A realigner load without a take is followed by a cycle without a take.
+  logic [15:0] capture_select [4];
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 16; k++)
+      for (int q = 0; q < 4; q++)
+        if (take_data)
+          capture_select[q][k] <= remaining_ahead > $signed(5'((q + 32'(shift)) % 4))
+                               && (upper_lane[q] ? base == 8'(k - 1) : base == 8'(k));
+        else
+          capture_select[q][k] <= remaining_near > $signed(5'((q + 32'(shift)) % 4))
+                               && (upper_lane[q] ? base == 8'(k) : base_prev == 8'(k));
+
   always_comb
     for (int k = 0; k < 16; k++)
       for (int q = 0; q < 4; q++)
-        capture_write[q][k] = take_data && lane_ok_rotated[q]
-                           && (upper_lane[q] ? base == 8'(k) : base_prev == 8'(k));
+        capture_write[q][k] = take_data && lane_present[q] && capture_select[q][k];
 
   // The clear runs one cycle late, in a cycle without a take, so it needs no
   // priority against a write. Bytes that the confirming word wrote into word 0
-  // are kept.
+  // are kept. The lanes are registered in every cycle and used only after a
+  // confirm.
+  logic       keep_confirmed;
+  logic [3:0] keep_lanes;
+
   always_ff @(posedge clk) begin
-    clear_pending <= frame_reset || reset_q || tunnel_confirm;
+    clear_pending  <= frame_reset || reset_q || tunnel_confirm;
+    keep_confirmed <= tunnel_confirm && !frame_reset && !reset_q;
     for (int q = 0; q < 4; q++)
-      clear_keep[q] <= tunnel_confirm && capture_write[q][0];
+      keep_lanes[q] <= lane_present[q] && capture_select[q][0];
   end
+
+  assign clear_keep = keep_confirmed ? keep_lanes : 4'd0;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 16; k++)
@@ -449,12 +503,28 @@ module decap_parser
   reason_t     inner_reason_now;
   logic        key_done;
 
-  assign inner_type    = {capture[8*12 +: 8], capture[8*13 +: 8]};
-  assign inner_ipv4    = inner_type == 16'h0800;
-  assign inner_ipv6    = inner_type == 16'h86dd;
-  assign inner_arp     = inner_type == 16'h0806;
-  assign arp_header_ok = capture[8*14 +: 48] == 48'h0406_0008_0100;
-  assign arp_sender_ok = capture[8*22 +: 48] == capture[8*6 +: 48];
+  assign inner_type = {capture[8*12 +: 8], capture[8*13 +: 8]};
+  assign inner_ipv4 = inner_type == 16'h0800;
+  assign inner_ipv6 = inner_type == 16'h86dd;
+  assign inner_arp  = inner_type == 16'h0806;
+
+  // Like the outer checks, the capture compares are registered in the
+  // cycle after the checkpoint word and combined in the cycle after that.
+  logic type_ipv4;
+  logic type_ipv6;
+  logic type_arp;
+  logic [5:0] avail_at;
+
+  always_ff @(posedge clk) begin
+    type_ipv4     <= inner_ipv4;
+    type_ipv6     <= inner_ipv6;
+    type_arp      <= inner_arp;
+    arp_header_ok <= capture[8*14 +: 48] == 48'h0406_0008_0100;
+    arp_sender_ok <= capture[8*22 +: 48] == capture[8*6 +: 48];
+    avail_at      <= {avail >= 7'd38, avail >= 7'd32, avail >= 7'd30,
+                      avail >= 7'd28, avail >= 7'd20, avail >= 7'd14};
+  end
+
   logic below_ipv4;
   logic below_ipv6;
   logic below_arp;
@@ -466,32 +536,32 @@ module decap_parser
     inner_long <= inner_length > 17'(MAX_INNER_BYTES);
   end
 
-  assign inner_short = inner_ipv4 ? below_ipv4 : inner_ipv6 ? below_ipv6 : below_arp;
+  assign inner_short = type_ipv4 ? below_ipv4 : type_ipv6 ? below_ipv6 : below_arp;
 
   always_comb begin
     inner_fail_now   = 1'b0;
     inner_reason_now = REASON_INNER_TYPE;
     key_done         = 1'b0;
-    if (avail >= 7'd14) begin
-      if (!(inner_ipv4 || inner_ipv6 || inner_arp) || inner_short)
+    if (avail_at[0]) begin
+      if (!(type_ipv4 || type_ipv6 || type_arp) || inner_short)
         inner_fail_now = 1'b1;
-      else if (!inner_arp) begin
+      else if (!type_arp) begin
         if (inner_long) begin
           inner_fail_now   = 1'b1;
           inner_reason_now = REASON_INNER_LENGTH;
         end
-      end else if (avail >= 7'd20) begin
+      end else if (avail_at[1]) begin
         if (!arp_header_ok)
           inner_fail_now = 1'b1;
         else if (inner_long) begin
           inner_fail_now   = 1'b1;
           inner_reason_now = REASON_INNER_LENGTH;
-        end else if (avail >= 7'd28 && !arp_sender_ok) begin
+        end else if (avail_at[2] && !arp_sender_ok) begin
           inner_fail_now   = 1'b1;
           inner_reason_now = REASON_ARP_SENDER;
         end
       end
-      key_done = inner_ipv4 ? avail >= 7'd30 : inner_ipv6 ? avail >= 7'd38 : avail >= 7'd32;
+      key_done = type_ipv4 ? avail_at[3] : type_ipv6 ? avail_at[5] : avail_at[4];
     end
   end
 
@@ -502,7 +572,7 @@ module decap_parser
   always_ff @(posedge clk) begin
     inner_fail_q   <= inner_fail_now;
     inner_reason_q <= inner_reason_now;
-    inner_ipv6_q   <= inner_ipv6;
+    inner_ipv6_q   <= type_ipv6;
   end
 
   // ==========================================================================
@@ -551,18 +621,29 @@ module decap_parser
   logic              trailer;
 
   // clamped remaining count of the word after next
-  assign remaining_step = remaining > 18'sd15 ? 5'sd7
-                        : remaining < 18'sd0  ? -5'sd8
-                        : 5'(remaining - 18'sd8);
+  assign remaining_step = remaining[17]          ? -5'sd8
+                        : |remaining[16:4]       ? 5'sd7
+                        : {~remaining[3], ~remaining[3], remaining[2:0]};
 
   // both candidates are formed, the taken word only picks one
   live_t live_stay [5];
   live_t live_step [5];
 
+  // The flags are tabulated over the bypass flag, the shift and the clamped
+  // count, seven bits, so that no adder or compare is built for them.
+  function automatic logic [8*5*128-1:0] live_rom();
+    for (int row = 0; row < 5; row++)
+      for (int index = 0; index < 128; index++)
+        live_rom[8*(128*row + index) +: 8] = live_flags({index[3], 4'(index)}, row < 4, 2'(row),
+                                                        index[6], 2'(index >> 4));
+  endfunction
+
+  localparam logic [8*5*128-1:0] LIVE_ROM = live_rom();
+
   always_comb
     for (int row = 0; row < 5; row++) begin
-      live_stay[row] = live_flags(remaining_near,  row < 4, 2'(row), bypassed, shift);
-      live_step[row] = live_flags(remaining_ahead, row < 4, 2'(row), bypassed, shift);
+      live_stay[row] = LIVE_ROM[8*(128*row + 32'({bypassed, shift, remaining_near[3:0]})) +: 8];
+      live_step[row] = LIVE_ROM[8*(128*row + 32'({bypassed, shift, remaining_ahead[3:0]})) +: 8];
     end
 
   always_ff @(posedge clk)
@@ -577,23 +658,46 @@ module decap_parser
   assign live_flush_top = live.flush_top;
   assign trailer        = live.trailer;
 
-  // replay of words taken before the verdict
+  // Replay of words taken before the verdict. Nothing is taken during the
+  // admission or the replay, so the bytes and words left are set up in
+  // S_ADMIT and then counted down, which keeps compares off the push.
   logic signed [7:0] known_bytes;
-  logic signed [7:0] replay_start;
+  logic signed [7:0] replay_left;
+  logic signed [7:0] replay_gap;
   logic              replay_last;
+  logic              replay_stop;
+  logic              replay_step;
   logic [1:0]        replay_top;
 
-  assign known_bytes  = 8'(avail) - (bypassed ? 8'sd4 : 8'sd0);
-  assign replay_start = 8'({replay_index, 2'b00});
-  assign replay_last  = in_ended && replay_start + 8'sd4 >= known_bytes;
-  assign replay_top   = 2'(known_bytes - replay_start - 8'sd1);
+  assign known_bytes = 8'(avail) - (bypassed ? 8'sd4 : 8'sd0);
+  assign replay_top  = 2'(replay_left[1:0] - 2'd1);
+  assign replay_step = state == S_STREAM && replaying && room
+                    && !stage_valid && !pend_flush && !pend_status;
+
+  always_ff @(posedge clk) begin
+    if (state == S_ADMIT) begin
+      replay_word <= capture[31:0];
+      replay_next <= 4'd1;
+      replay_left <= known_bytes;
+      replay_gap  <= base_prev;
+      replay_last <= in_ended && known_bytes <= 8'sd4;
+      replay_stop <= !in_ended && base_prev <= 8'sd1;
+    end else if (replay_step) begin
+      replay_word <= capture[32*replay_next +: 32];
+      replay_next <= replay_next + 4'd1;
+      replay_left <= replay_left - 8'sd4;
+      replay_gap  <= replay_gap - 8'sd1;
+      replay_last <= in_ended && replay_left <= 8'sd8;
+      replay_stop <= !in_ended && replay_gap <= 8'sd2;
+    end
+  end
 
   // status word
   logic [31:0] status_data;
 
   always_comb begin
     status_data            = '0;
-    status_data[31:16]     = out_bytes + 16'(pushed_bytes);
+    status_data[31:16]     = out_bytes;
     status_data[ST_LENGTH] = 1'b1;
     if (frame_done) begin
       status_data[ST_LENGTH]          = length_fail;
@@ -631,23 +735,43 @@ module decap_parser
         push      = room;
         push_word = '{kind:       replay_last ? KIND_LAST : KIND_DATA,
                       last_bytes: replay_last ? replay_top : 2'd0,
-                      data:       capture[32*replay_index +: 32]};
+                      data:       replay_word};
       end
+    end
+  end
+
+  // bytes of the pushed word, from registers only
+  always_comb begin
+    push_bytes = 3'd0;
+    if (state == S_STREAM && room) begin
+      if (stage_valid)
+        push_bytes = stage_bytes;
+      else if (pend_flush)
+        push_bytes = 3'(flush_top) + 3'd1;
+      else if (!pend_status && replaying)
+        push_bytes = replay_last ? 3'(replay_top) + 3'd1 : 3'd4;
     end
   end
 
   // ==========================================================================
   // Receive handshake
   // ==========================================================================
-  always_comb begin
-    case (state)
-      S_PARSE:   rx_ready = check_idle && !clear_pending;
-      S_DISCARD: rx_ready = !frame_done;
-      S_STREAM:  rx_ready = !frame_done && !replaying && !pend_flush && !pend_status
-                         && (!stage_valid || room);
-      default:   rx_ready = 1'b0;
-    endcase
-  end
+  // The state's own terms of rx_ready are registered a cycle ahead in two
+  // flip-flops, each low outside its states, so the take is two LUTs deep:
+  // plain_go is check_idle && !clear_pending && !settle in S_PARSE and
+  // !frame_done in S_DISCARD, and stream_go is the S_STREAM product without
+  // the output stage. A discarded frame loses one cycle on entry.
+  logic plain_go;
+  logic stream_go;
+  logic parse_go_next;
+  logic discard_go_next;
+  logic stream_go_next;
+  logic checkpoint_now;
+
+  assign checkpoint_now = tunnel_ok ? (tunnel || confirm_armed) && inner_crossing
+                                    : check_next != CHECK_NONE;
+
+  assign rx_ready = plain_go || stream_go && (!stage_valid || room);
 
   // ==========================================================================
   // Checkpoint evaluation
@@ -682,12 +806,12 @@ module decap_parser
       CHECK_NEXT: begin
         eval_drop  = next_is_extension;
         eval_ip_ok = !next_is_extension;
-        eligible   = !next_is_extension && protocol != 8'd17;
+        eligible   = !next_is_extension && !protocol_udp;
       end
       CHECK_HEADER: begin
         eval_drop  = !header_v4_ok;
         eval_ip_ok = header_v4_ok;
-        eligible   = header_v4_ok && protocol != 8'd17;
+        eligible   = header_v4_ok && !protocol_udp;
       end
       CHECK_PORT: begin
         eligible  = !port_is_tunnel;
@@ -708,8 +832,9 @@ module decap_parser
     eval_bypass = eligible && bypass;
   end
 
-  // Every checkpoint takes two cycles: the decision is registered first and
-  // acted on in the second cycle, to keep the field compares off the state.
+  // Every checkpoint takes three cycles without a take: the field checks are
+  // registered first, then the decision, which is acted on in the third
+  // cycle, to keep the field compares off the state.
   logic    eval_ip_ok_q;
   logic    eval_bypass_q;
   logic    eval_drop_q;
@@ -726,6 +851,57 @@ module decap_parser
     eval_request_q <= eval_request;
   end
 
+  // go flags of the receive handshake
+  logic acted_open;
+
+  assign acted_open = check_wait == 2'd0 && !eval_bypass_q && !eval_drop_q
+                   && !eval_tunnel_q && !eval_request_q;
+
+  always_comb begin
+    if (state != S_PARSE || take && !started && !ready || take_status)
+      parse_go_next = 1'b0;
+    else if (take_data)
+      parse_go_next = !checkpoint_now && !confirm_armed;
+    else if (check != CHECK_NONE)
+      parse_go_next = acted_open;
+    else
+      parse_go_next = 1'b1;
+
+    discard_go_next = state == S_DISCARD && !frame_done && !take_status;
+
+    stream_go_next = state == S_STREAM && !frame_done && !take_status
+                  && !(replaying && !(replay_step && (replay_last || replay_stop)))
+                  && !(pend_flush && !(room && !stage_valid))
+                  && !(pend_status && !(room && !stage_valid && !pend_flush))
+                  && !(take_data && !output_ended && live_flush)
+                  && !(take_data && trailer && !status_sent);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q || frame_reset) begin
+      plain_go  <= 1'b0;
+      stream_go <= 1'b0;
+    end else begin
+      plain_go  <= parse_go_next || discard_go_next;
+      stream_go <= stream_go_next;
+    end
+  end
+
+  // realigner start for a tunnel checkpoint, ready before it is acted on
+  logic signed [7:0]  base_load;
+  logic signed [17:0] remaining_load;
+  logic signed [10:0] position_load;
+  logic               at_start_load;
+  logic [16:0]        inner_length_load;
+
+  always_ff @(posedge clk) begin
+    base_load         <= 8'(word_index) - 8'(inner_start[8:2]);
+    remaining_load    <= 18'(ip_end) - 18'({word_index, 2'b00});
+    position_load     <= 11'({word_index, 2'b00}) - 11'(inner_start);
+    at_start_load     <= 11'({word_index, 2'b00}) + 11'sd3 >= 11'(inner_start);
+    inner_length_load <= ip_end - 17'(inner_start);
+  end
+
   // ==========================================================================
   // Frame control
   // ==========================================================================
@@ -735,7 +911,8 @@ module decap_parser
     if (reset_q || frame_reset) begin
       state          <= S_PARSE;
       check          <= CHECK_NONE;
-      check_wait     <= 1'b0;
+      check_wait     <= 2'd0;
+      settle         <= 1'b0;
       check_idle     <= 1'b1;
       stage_valid    <= 1'b0;
       started        <= 1'b0;
@@ -766,13 +943,11 @@ module decap_parser
       at_start       <= 1'b0;
       avail          <= 7'd0;
       replaying      <= 1'b0;
-      replay_index   <= 4'd0;
       output_ended   <= 1'b0;
       pend_flush     <= 1'b0;
       pend_status    <= 1'b0;
       status_sent    <= 1'b0;
       out_bytes      <= 16'd0;
-      pushed_bytes   <= 3'd0;
       if (reset_q)
         lookup_pending <= 1'b0;
     end else begin
@@ -785,15 +960,16 @@ module decap_parser
           base      <= base + 8'sd1;
           base_prev <= base;
         end
-        if (position < 11'sd256)
+        // bit tests for position below 256, in [-4, -1] and in [-7, -5]
+        if (position[10] || position[9:8] == 2'd0)
           position <= position_next;
-        past_start <= past_start || at_start || position_next >= 0;
-        at_start   <= !past_start && !at_start && position_next < 0 && position_next >= -11'sd3;
-        if (remaining > -18'sd65536)
-          remaining <= remaining - 18'sd4;
+        past_start <= past_start || at_start || !position[10] || &position[10:2];
+        at_start   <= !past_start && !at_start && &position[10:3] && !position[2]
+                   && position[1:0] != 2'd0;
+        remaining <= remaining - 18'sd4;
         remaining_near  <= remaining_ahead;
         remaining_ahead <= remaining_step;
-        avail <= avail_next;
+        avail <= avail_choice[top_lane];
         if (take_last)
           in_ended <= 1'b1;
         if (word_index == 5'd7 && !is_v6 || word_index == 5'd9 && is_v6)
@@ -834,19 +1010,18 @@ module decap_parser
             end else
               state <= S_REPORT;
           end else if (take_data) begin
-            if (tunnel_ok) begin
-              check      <= (tunnel || tunnel_confirm) && inner_crossing ? CHECK_INNER : CHECK_NONE;
-              check_idle <= !((tunnel || tunnel_confirm) && inner_crossing);
-            end else begin
-              check      <= check_next;
-              check_idle <= check_next == CHECK_NONE;
-            end
-            check_wait <= 1'b1;
+            if (tunnel_ok)
+              check <= checkpoint_now ? CHECK_INNER : CHECK_NONE;
+            else
+              check <= check_next;
+            check_idle <= !checkpoint_now;
+            check_wait <= 2'd2;
           end
 
           // evaluation cycle, no word is taken
-          if (check != CHECK_NONE && check_wait)
-            check_wait <= 1'b0;
+          settle <= 1'b0;
+          if (check != CHECK_NONE && check_wait != 2'd0)
+            check_wait <= check_wait - 2'd1;
           else if (check != CHECK_NONE) begin
             check      <= CHECK_NONE;
             check_idle <= 1'b1;
@@ -859,19 +1034,20 @@ module decap_parser
               outer_reason <= eval_reason_q;
               state        <= S_DISCARD;
             end else if (eval_tunnel_q) begin
-              tunnel_ok    <= 1'b1;
-              confirm_armed <= 1'b1;
-              inner_length <= ip_end - 17'(inner_start);
-              shift        <= inner_start[1:0];
-              base         <= 8'(word_index) - 8'(inner_start[8:2]);
-              base_prev    <= 8'(word_index) - 8'(inner_start[8:2]) - 8'sd1;
-              remaining    <= 18'(ip_end) - 18'({word_index, 2'b00});
-              remaining_near <= 5'sd7;
+              tunnel_ok       <= 1'b1;
+              confirm_armed   <= 1'b1;
+              settle          <= 1'b1;
+              inner_length    <= inner_length_load;
+              shift           <= inner_start[1:0];
+              base            <= base_load;
+              base_prev       <= base_load - 8'sd1;
+              remaining       <= remaining_load;
+              remaining_near  <= 5'sd7;
               remaining_ahead <= 5'sd7;
-              position     <= 11'({word_index, 2'b00}) - 11'(inner_start);
-              past_start   <= 1'b0;
-              at_start     <= 11'({word_index, 2'b00}) + 11'sd3 >= 11'(inner_start);
-              avail        <= 7'd0;
+              position        <= position_load;
+              past_start      <= 1'b0;
+              at_start        <= at_start_load;
+              avail           <= 7'd0;
             end else if (eval_request_q) begin
               inner_fail   <= inner_fail_q;
               inner_reason <= inner_reason_q;
@@ -903,7 +1079,6 @@ module decap_parser
           if (admit_done) begin
             if (admit_granted) begin
               replaying    <= 1'b1;
-              replay_index <= 4'd0;
               state        <= S_STREAM;
             end else begin
               admit_result <= admit_reason;
@@ -914,12 +1089,7 @@ module decap_parser
 
         // --------------------------------------------------------------------
         S_STREAM: begin
-          // byte count lags one cycle, the status word adds the last step
-          out_bytes    <= out_bytes + 16'(pushed_bytes);
-          pushed_bytes <= !push                         ? 3'd0
-                        : push_word.kind == KIND_DATA   ? 3'd4
-                        : push_word.kind == KIND_LAST   ? 3'(push_word.last_bytes) + 3'd1
-                        :                                 3'd0;
+          out_bytes <= out_bytes + 16'(push_bytes);
 
           if (stage_valid) begin
             if (room)
@@ -934,11 +1104,10 @@ module decap_parser
             end
           end else if (replaying) begin
             if (room) begin
-              replay_index <= replay_index + 4'd1;
               if (replay_last) begin
                 replaying    <= 1'b0;
                 output_ended <= 1'b1;
-              end else if (!in_ended && $signed({4'd0, replay_index}) + 8'sd1 >= base_prev)
+              end else if (replay_stop)
                 replaying <= 1'b0;
             end
           end
@@ -990,8 +1159,10 @@ module decap_parser
   always_ff @(posedge clk) begin
     if (take_data)
       hold <= rotated;
-    if (stage_load)
-      stage_word <= live_word;
+    if (stage_load) begin
+      stage_word  <= live_word;
+      stage_bytes <= live_last ? 3'(live_top) + 3'd1 : 3'd4;
+    end
     if (lookup_response_valid && lookup_pending)
       response <= lookup_response;
   end
@@ -1088,6 +1259,76 @@ module decap_parser
   assign report.inner_found    = tunnel;
   assign report.length         = tunnel ? inner_length[15:0] : rx_status[31:16];
   assign report.capture        = capture;
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  // Every value registered a cycle ahead must equal its direct decode in each
+  // cycle that uses it.
+  logic [3:0]  lane_direct;
+  logic        crossing_direct;
+  logic [7:0]  avail_direct;
+  logic [3:0]  replay_index;
+  logic [15:0] write_direct [4];
+
+  always_comb begin
+    for (int q = 0; q < 4; q++)
+      lane_direct[q] = 2'((q + 32'(shift)) % 4) <= top_lane
+                    && remaining_near > 5'(int'((q + 32'(shift)) % 4));
+    for (int k = 0; k < 16; k++)
+      for (int q = 0; q < 4; q++)
+        write_direct[q][k] = take_data && lane_direct[q]
+                          && (upper_lane[q] ? base == 8'(k) : base_prev == 8'(k));
+
+    crossing_direct = 1'b0;
+    foreach (INNER_MARKS[i])
+      if (past_start && avail <= INNER_MARKS[i] - 7'd1 && avail >= INNER_MARKS[i] - 7'(top_lane) - 7'd1)
+        crossing_direct = 1'b1;
+
+    if (past_start)
+      avail_direct = 8'(avail) + 8'(top_lane) + 8'd1;
+    else if (at_start)
+      avail_direct = top_lane >= shift ? 8'(top_lane - shift) + 8'd1 : 8'd0;
+    else
+      avail_direct = 8'd0;
+
+    replay_index = replay_next - 4'd1;
+  end
+
+  // S_DISCARD opens from its second cycle
+  logic discard_open;
+
+  always_ff @(posedge clk)
+    discard_open <= state == S_DISCARD;
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      if (plain_go != (state == S_PARSE && check_idle && !clear_pending && !settle
+                       || state == S_DISCARD && !frame_done && discard_open))
+        $error("decap_parser %m: plain_go differs from its terms");
+      if (stream_go != (state == S_STREAM && !frame_done && !replaying && !pend_flush
+                        && !pend_status))
+        $error("decap_parser %m: stream_go differs from its terms");
+      if (capture_write != write_direct)
+        $error("decap_parser %m: capture enables differ from their direct decode");
+      if (take_data && inner_crossing != crossing_direct)
+        $error("decap_parser %m: inner checkpoint differs from its direct decode");
+      if (take_data && avail_choice[top_lane] != (avail_direct < 8'd64 ? 7'(avail_direct) : 7'd127))
+        $error("decap_parser %m: byte count differs from its direct sum");
+      if (take_data && live != live_flags(remaining_near, rx_word.kind == KIND_LAST, top_lane,
+                                          bypassed, shift))
+        $error("decap_parser %m: output flags differ from their direct decode");
+      if (replay_step
+          && (replay_last != (in_ended && 8'({replay_index, 2'b00}) + 8'sd4 >= known_bytes)
+              || replay_stop != (!in_ended && $signed({4'd0, replay_index}) + 8'sd1 >= base_prev)
+              || replay_word != capture[32*replay_index +: 32]))
+        $error("decap_parser %m: replay state differs from its direct decode");
+      if (state == S_ADMIT && avail[6])
+        $error("decap_parser %m: replay of more than 63 bytes");
+    end
+  end
+`endif
 
   // ==========================================================================
   // Helpers

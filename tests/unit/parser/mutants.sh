@@ -31,13 +31,15 @@ while IFS= read -r pattern; do
     echo "mutant $n: not detected ($pattern)"
     missed=$((missed + 1))
   else
-    echo "mutant $n: detected, $(grep -c '^FAIL' "$dir/run.log") failed checks"
+    echo "mutant $n: detected, $(grep -c -E '^FAIL|Assertion failed' "$dir/run.log") failed checks"
   fi
 done <<'LIST'
 s/q + 32'(shift) < 4/q + 32'(shift) <= 4/
 s/else if (inner_fail)/else if (1'b0)/
 s/near + 5'sd4 <=/near + 5'sd5 <=/
 s/checksum == 20'(k \* 65535)/checksum == 20'(k * 65534)/
+s/\&\& !eval_tunnel_q \&\& !eval_request_q;/\&\& !eval_request_q;/
+s/                  \&\& !(take_data \&\& trailer \&\& !status_sent);/                  ;/
 LIST
 
 echo "$((n - missed)) passed, $missed failed"
