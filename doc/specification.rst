@@ -71,7 +71,7 @@ table. LUT figures are estimates, and the EBR figures are the design.
 ====================================  =====  ============  =======  ==========
 Unit                                  Count  LUT each      EBR      EBR total
 ====================================  =====  ============  =======  ==========
-RGMII MAC, FIFOs and counters         8      2,000         2        16
+RGMII MAC, FIFOs and counters         8      2,000         4        32
 Decapsulation parser and realigner    4      3,200         0        0
 Chained endpoint and binding lookup   1      5,500         104      104
 Table update engine with stash        1      2,500         2        2
@@ -79,7 +79,7 @@ Host output queue                     4      1,800         6        24
 Return-path forwarder                 4      800           2        8
 Tenant counters and drop log          1      2,000         16       16
 Register bus and control              1      1,200         0        0
-Total                                        50,400 (60%)           170 (82%)
+Total                                        50,400 (60%)           186 (89%)
 ====================================  =====  ============  =======  ==========
 
 The customer's table gives the lookup 88 EBR and the device 154. That
@@ -99,7 +99,8 @@ IPv6 binding    1,024     197 + 6     6              2 x 2   50%        24
 With one slot a bucket, the endpoint and IPv6 tables would be at 100% load,
 which a two-choice cuckoo table cannot reach, and with eight IPv4 slots the
 IPv4 table would be at 100% too. The next geometry up gives 104 EBR against
-88, and 170 for the device against 154, with 38 EBR left.
+88. With 4 EBR in each port (section 6.1) the device takes 186, with 22
+left.
 
 3 Clocks
 ========
@@ -313,13 +314,56 @@ checks the FCS, classifies the receive errors of the Interface, section 3.1,
 and writes every byte after the SFD, FCS included, into a 512 by 36
 asynchronous FIFO, followed by the STATUS word. A frame that does not fit
 is truncated, keeping space for its STATUS word. The transmit side reads a
-512 by 36 asynchronous FIFO on tx_clk, one word ahead, and starts a frame
-once the whole frame or a start threshold of words is present. The data
-leaves through ODDRX1F cells, and TXC is forwarded by another ODDRX1F so
-clock and data leave aligned. Each port uses 2 EBR. Three registers lie
-between the DDR cells and each MAC in each direction, because the placer
-puts a port's FIFO EBR and MAC near the core logic they serve, which can be
-far from the port's pins.
+512 by 36 asynchronous FIFO on tx_clk and starts a frame once the whole
+frame or a start threshold of 8 words is present. It fetches the next word
+and the frame's status into registers of its own, with a ready that is
+itself a register, set a cycle ahead for each cycle in which a word has a
+place. It serializes from a word register shifted a byte at a time.
+The serial byte is registered before the CRC, and the FCS bytes are filled
+in from the CRC one stage later. The data leaves through ODDRX1F cells, and
+TXC is forwarded by another ODDRX1F so clock and data leave aligned. Three
+registers lie between the DDR cells and each MAC in each direction, because
+the placer puts a port's FIFO EBR and MAC near the core logic they serve,
+which can be far from the port's pins.
+
+Both FIFOs store their words in EBR with the output register on. The output
+register of an EBR is only available to a port of 18 bits or less when the
+two ports run on different clocks, so each FIFO takes two 512 by 18 EBR and
+each port takes 4. A row read reaches the EBR output register two read
+cycles after it is issued. The read side issues reads from registered state only,
+so the reader's ready never reaches the pointer logic, and it holds up to
+four words past the RAM: its output register, a queue of three words and
+the reads in flight. Four is the least that keeps a stream at one word per
+cycle, so a stored frame leaves without gaps while its reader is ready and
+its STATUS word follows its LAST word in the next cycle. Each pointer
+crosses in Gray code through two synchronizer registers and is copied once
+more before it is decoded, so the route from the synchronizer carries no
+logic. The FIFO figures are given in the following table.
+
+=======================================  ==========================================
+Figure                                   Value
+=======================================  ==========================================
+words, width                             512 rows and 4 read-side words, 36 bits
+EBR                                      2, 512 by 18, output register on
+Gray write pointer to read issue         5 read cycles (2 synchronizer, copy,
+                                         decode, compare)
+read issue to output register            3 read cycles
+free count and ready at the write side   two write cycles behind its own writes
+=======================================  ==========================================
+
+Each receive event kind is counted in the receive domain, and each transmit
+event kind in tx_clk, in a 5-bit count whose Gray code crosses to core_clk
+through two registers. The core side gives one event a cycle until its own
+count has caught up, so events are never lost, whatever their rate. An
+event kind comes at most every second receive cycle on average (a one-byte
+preamble and one idle cycle) and in bursts of at most two in consecutive
+cycles, while the core side takes one a core cycle. An event is seen by the
+core side at most 2 receive and 5 core cycles after it occurs, so fewer than
+10 are ever in flight, against 31 that the count tells apart. The counts are
+reset asynchronously, so a count whose clock has stopped still clears with
+the global reset. An abort that the port inserts is counted as a receive
+overflow, in the first cycle that carries no overflow from the receive
+side.
 
 Streams that cross the device pass a registered valid/ready stage with one
 skid word: from each receive FIFO into its parser, into and out of each
@@ -567,15 +611,16 @@ exists to synchronize to. Its bound is the controller's CS-to-SCK setup
 7 Clock Crossings
 =================
 
-Every crossing is one of three kinds: a Gray-pointer FIFO, a two-register
-synchronizer on a level, or a toggle handshake with the data held stable
-until it is acknowledged. The crossings are given in the following table.
-The bound is the routed delay that the release run must show for the path
-from the launching register to the first synchronizer register, clock-to-Q,
-routing and logic included. For a handshake it also bounds every path of the
-held data into the other domain. The bits of a Gray pointer must also
-arrive within the bound of each other, which is no longer than one period of
-either clock, so two pointer values never overlap at the synchronizer.
+Every crossing is one of three kinds: a Gray-coded pointer or count, a
+two-register synchronizer on a level, or a toggle handshake with the data
+held stable until it is acknowledged. The crossings are given in the
+following table. The bound is the routed delay that the release run must
+show for the path from the launching register to the first synchronizer
+register, clock-to-Q, routing and logic included. For a handshake it also
+bounds every path of the held data into the other domain. The bits of a
+Gray pointer or count must also arrive within the bound of each other,
+which is no longer than one period of either clock, so two values never
+overlap at the synchronizer.
 
 ==========================  =================  =====================  ==========================================  ============
 Crossing                    From               To                     Kind                                        Bound
@@ -584,8 +629,8 @@ receive FIFO (x8)           rx_clk[n]          core_clk               Gray-point
 transmit FIFO (x8)          core_clk           tx_clk                 Gray-pointer FIFO, both pointers            8 ns
 port clock monitor (x8)     rx_clk[n]          core_clk               toggle bit, two registers                   10 ns
 link status (x8)            rx_clk[n]          core_clk               level, two registers                        10 ns
-receive events (x8)         rx_clk[n]          core_clk               toggle per event kind, two registers        10 ns
-transmit events (x8)        tx_clk             core_clk               toggle per event kind, two registers        10 ns
+receive events (x8)         rx_clk[n]          core_clk               Gray count per event kind, two registers    8 ns
+transmit events (x8)        tx_clk             core_clk               Gray count per event kind, two registers    8 ns
 port down to receive (x8)   core_clk           rx_clk[n]              level reset, asynchronous assert            8 ns
 register write/read         qspi_sck           core_clk               toggle handshake, data held                 10 ns
 register read data          core_clk           qspi_sck               toggle handshake, data held                 20 ns

@@ -55,24 +55,29 @@ module cdc_fifo #(
   // ==========================================================================
   // Storage
   // ==========================================================================
-  // Two clocks on one array, so sdp_ram cannot be used here. The pointers
-  // never let the read port address the row being written.
-  logic [WIDTH-1:0] memory [DEPTH];
+  // The pointers never let the read port address the row being written.
   logic [ADDR:0]    write_pointer;
   logic [ADDR:0]    read_pointer;
   logic             write_accept;
   logic             ram_read;
   logic [WIDTH-1:0] ram_data;
 
-  always_ff @(posedge write_clk) begin
-    if (write_accept)
-      memory[write_pointer[ADDR-1:0]] <= write_data;
-  end
-
-  always_ff @(posedge read_clk) begin
-    if (ram_read)
-      ram_data <= memory[read_pointer[ADDR-1:0]];
-  end
+  ebr_ram #(
+    .WIDTH      (WIDTH),
+    .DEPTH      (DEPTH),
+    .ADDR       (ADDR),
+    .TWO_CLOCKS (1'b1)
+  ) u_ram (
+    .write_clk      (write_clk),
+    .write_enable   (write_accept),
+    .write_address  (write_pointer[ADDR-1:0]),
+    .write_data     (write_data),
+    .read_clk       (read_clk),
+    .read_enable    (ram_read),
+    .read_address   (read_pointer[ADDR-1:0]),
+    .output_enable  (1'b1),
+    .read_data      (ram_data)
+  );
 
   // ==========================================================================
   // Write side
@@ -84,6 +89,7 @@ module cdc_fifo #(
   logic [ADDR:0]        write_gray;
   logic [ADDR:0]        read_gray;
   logic [ADDR:0]        read_gray_sync;
+  logic [ADDR:0]        read_gray_held;
   logic [ADDR:0]        read_pointer_sync;
   logic [ADDR:0]        write_used;
   logic [MARK_BITS-1:0] write_marks;
@@ -111,7 +117,9 @@ module cdc_fifo #(
 
   // The fill level is registered, so free count and ready are two cycles
   // old. Subtracting the two writes they cannot show keeps both exact or
-  // pessimistic, and keeps the write handshake off the carry chains.
+  // pessimistic, and keeps the write handshake off the carry chains. Each
+  // synchronized pointer is copied once more before it is decoded, so the
+  // route from the synchronizer carries no logic.
   always_ff @(posedge write_clk) begin
     if (write_reset) begin
       write_running     <= 1'b0;
@@ -122,12 +130,14 @@ module cdc_fifo #(
       write_used        <= '0;
       write_marks       <= '0;
       write_mark_gray   <= '0;
+      read_gray_held    <= '0;
       read_pointer_sync <= '0;
     end else begin
       write_running     <= 1'b1;
       write_pointer     <= write_pointer + (ADDR+1)'(write_accept);
       write_gray        <= to_gray(write_pointer);
-      read_pointer_sync <= from_gray(read_gray_sync);
+      read_gray_held    <= read_gray_sync;
+      read_pointer_sync <= from_gray(read_gray_held);
       write_used        <= write_pointer - read_pointer_sync;
       if (!write_running || !peer_read_running) begin
         write_ready <= 1'b0;
@@ -147,14 +157,21 @@ module cdc_fifo #(
   (* keep *) logic                 read_reset;
   logic                 peer_write_running;
   logic [ADDR:0]        write_gray_sync;
+  logic [ADDR:0]        write_gray_held;
   logic [ADDR:0]        write_pointer_sync;
   logic [MARK_BITS-1:0] write_mark_gray_sync;
   logic [MARK_BITS-1:0] write_marks_sync;
   logic [MARK_BITS-1:0] read_marks;
-  logic                 stage_valid;
+  logic [ADDR:0]        read_pointer_plus;
+  logic                 rows_pending;
+  logic [1:0]           in_flight;
+  logic                 landed;
   logic                 output_valid;
   logic                 output_take;
-  logic                 stage_move;
+  logic                 output_free;
+  logic [WIDTH-1:0]     queue [3];
+  logic [1:0]           queue_count;
+  logic [2:0]           held_words;
 
   always_ff @(posedge read_clk) read_reset <= read_rst;
 
@@ -183,51 +200,91 @@ module cdc_fifo #(
     );
   end
 
-  assign read_valid         = output_valid && peer_write_running;
-  assign output_take        = read_valid && read_ready;
-  assign stage_move         = stage_valid && (!output_valid || output_take);
-  // The RAM is read only from registered state, so the consumer's ready
-  // never reaches the pointer logic. This gives two words in three cycles.
-  assign ram_read           = read_running && peer_write_running
-                           && read_pointer != write_pointer_sync
-                           && (!stage_valid || !output_valid);
+  // Read issue
+  // A row read lands two cycles later, behind the EBR output register. Up to
+  // four words are held past the RAM (output register, three queue words
+  // and reads in flight), and the RAM is read only from registered state,
+  // so the consumer's ready never reaches the pointer logic. Four is the
+  // least that still streams one word a cycle.
+  //
+  // rows_pending compares the read pointer, for both outcomes of the issue,
+  // with the write pointer of the cycle before, so only a multiplexer lies
+  // between an issue and the next one. A new row waits one cycle longer,
+  // which is always safe.
+  assign landed       = in_flight[1];
+  assign ram_read     = read_running && peer_write_running && rows_pending && !held_words[2];
+
+  // Output register and queue
+  assign read_valid   = output_valid && peer_write_running;
+  assign output_take  = read_valid && read_ready;
+  assign output_free  = !output_valid || output_take;
 
   always_ff @(posedge read_clk) begin
     if (read_reset) begin
       read_running       <= 1'b0;
       read_pointer       <= '0;
+      read_pointer_plus  <= (ADDR+1)'(1);
+      rows_pending       <= 1'b0;
       read_gray          <= '0;
-      stage_valid        <= 1'b0;
+      in_flight          <= '0;
+      held_words         <= '0;
       output_valid       <= 1'b0;
+      queue_count        <= '0;
       read_marks         <= '0;
       read_count         <= '0;
       read_marked        <= 1'b0;
       write_marks_sync   <= '0;
+      write_gray_held    <= '0;
       write_pointer_sync <= '0;
     end else begin
       read_running       <= 1'b1;
       read_pointer       <= read_pointer + (ADDR+1)'(ram_read);
+      read_pointer_plus  <= read_pointer_plus + (ADDR+1)'(ram_read);
+      rows_pending       <= ram_read ? read_pointer_plus != write_pointer_sync
+                                     : read_pointer != write_pointer_sync;
       read_gray          <= to_gray(read_pointer);
-      write_pointer_sync <= from_gray(write_gray_sync);
+      in_flight          <= {in_flight[0], ram_read};
+      held_words         <= held_words + 3'(ram_read) - 3'(output_take);
+      write_gray_held    <= write_gray_sync;
+      write_pointer_sync <= from_gray(write_gray_held);
       write_marks_sync   <= mark_from_gray(write_mark_gray_sync);
       read_marked        <= write_marks_sync != read_marks;
-      if (ram_read)
-        stage_valid <= 1'b1;
-      else if (stage_move)
-        stage_valid <= 1'b0;
-      if (stage_move)
-        output_valid <= 1'b1;
-      else if (output_take)
-        output_valid <= 1'b0;
+
+      if (output_free)
+        output_valid <= queue_count != '0 || landed;
+      queue_count <= queue_count + 2'(landed && !(output_free && queue_count == '0))
+                                 - 2'(output_free && queue_count != '0);
+
       read_marks   <= read_marks + MARK_BITS'(output_take && read_mark);
-      read_count   <= (write_pointer_sync - read_pointer)
-                    + (ADDR+1)'(stage_valid) + (ADDR+1)'(output_valid);
+      read_count   <= (write_pointer_sync - read_pointer) + (ADDR+1)'(held_words);
     end
   end
 
+`ifndef SYNTHESIS
+  // The issue rule counts the words held past the RAM in one register.
   always_ff @(posedge read_clk) begin
-    if (stage_move)
-      read_data <= ram_data;
+    if (!read_reset && held_words != 3'(queue_count) + 3'(output_valid)
+                                    + 3'(in_flight[0]) + 3'(in_flight[1]))
+      $error("cdc_fifo %m: %0d words held, %0d counted", 3'(queue_count) + 3'(output_valid)
+             + 3'(in_flight[0]) + 3'(in_flight[1]), held_words);
+    if (!read_reset && held_words > 3'd4)
+      $error("cdc_fifo %m: %0d words held past the RAM", held_words);
+  end
+`endif
+
+  // The queue shifts toward its head, so the output takes word 0 alone.
+  always_ff @(posedge read_clk) begin
+    if (output_free)
+      read_data <= queue_count != '0 ? queue[0] : ram_data;
+
+    if (output_free && queue_count != '0) begin
+      queue[0] <= queue[1];
+      queue[1] <= queue[2];
+      if (landed)
+        queue[queue_count - 2'd1] <= ram_data;
+    end else if (landed && !(output_free && queue_count == '0)) begin
+      queue[queue_count] <= ram_data;
+    end
   end
 
 endmodule

@@ -110,7 +110,7 @@ module rgmii_port
   // ==========================================================================
   // Receive resets
   // ==========================================================================
-  // The global receive reset keeps the clock check and event toggles; the
+  // The global receive reset keeps the clock check and event counts; the
   // port reset also follows the port state from the core domain.
   logic rx_global_rst;
   logic rx_port_rst;
@@ -390,7 +390,7 @@ module rgmii_port
   // ==========================================================================
   logic [5:0] rx_event_core;
   logic [1:0] tx_event_core;
-  logic       overflow_held;
+  logic       abort_held;
 
   for (genvar i = 0; i < 6; i++) begin : g_rx_event
     pulse_sync u_sync (
@@ -414,19 +414,21 @@ module rgmii_port
     );
   end
 
-  // An abort and a receive overflow in one cycle are counted one cycle apart.
+  // An abort waits for a cycle without a receive overflow. Overflows can
+  // come in consecutive cycles while a backlog drains, but that ends within
+  // a few cycles, and the next abort needs the port up again first.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       events        <= '0;
-      overflow_held <= 1'b0;
+      abort_held    <= 1'b0;
     end else begin
-      overflow_held          <= abort_event && rx_event_core[5];
+      abort_held             <= (abort_held || abort_event) && rx_event_core[5];
       events.rx_good         <= rx_event_core[0];
       events.rx_fcs_error    <= rx_event_core[1];
       events.rx_runt         <= rx_event_core[2];
       events.rx_oversize     <= rx_event_core[3];
       events.rx_rx_er        <= rx_event_core[4];
-      events.rx_overflow     <= rx_event_core[5] || abort_event || overflow_held;
+      events.rx_overflow     <= rx_event_core[5] || abort_held || abort_event;
       events.tx_frame        <= tx_event_core[0];
       events.tx_error        <= tx_event_core[1];
       events.link_down       <= link_down;

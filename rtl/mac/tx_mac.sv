@@ -42,102 +42,100 @@ module tx_mac
   (* keep *) logic          reset;
   logic [3:0]    gap_count;
   logic [2:0]    step;
-  logic [31:0]   crc;
-  logic [31:0]   crc_next;
+  logic          last_byte;
+  logic          more_words;
   logic [5:0]    sent_count;
   logic          bad;
 
   logic [31:0]   current_data;
   logic [1:0]    current_end;
-  logic          current_last;
   logic          current_error;
 
-  logic          next_valid;
-  stream_word_t  next_word;
+  logic          next_data;
+  logic          next_last;
+  logic          next_status;
+  logic [31:0]   next_payload;
+  logic [1:0]    next_end;
   logic          words_done;
   logic          status_valid;
   logic          status_ok;
-
-  logic [7:0]    line_byte [4];
-  logic [3:0]    line_en;
-  logic [3:0]    line_er;
 
   always_ff @(posedge clk) reset <= rst;
 
   // ==========================================================================
   // FIFO head
   // ==========================================================================
+  // head_ready is a register, set for the cycles in which a word has a
+  // place: the word slot, the status slot, a discard, or a stray STATUS
+  // word between frames. It is set a cycle ahead from the same conditions,
+  // and dropped for a cycle after a take unless the take itself opens the
+  // next place.
   logic in_frame;
+  logic next_empty;
   logic fetch_next;
   logic fetch_status;
-  logic drop_head;
+  logic head_status;
+  logic take_head;
   logic start;
+  logic take_data;
 
   assign in_frame     = state == S_PREAMBLE || state == S_DATA;
-  assign fetch_next   = in_frame && !next_valid && !words_done;
-  assign fetch_status = in_frame && words_done && !status_valid && head_word.kind == KIND_STATUS;
-  assign drop_head    = state == S_DISCARD || (state == S_IDLE && head_word.kind == KIND_STATUS);
-  assign head_ready   = head_valid && (fetch_next || fetch_status || drop_head);
+  assign next_empty   = !next_data && !next_last && !next_status;
+  assign fetch_next   = in_frame && next_empty && !words_done;
+  assign fetch_status = in_frame && next_last && !status_valid;
+  assign head_status  = head_word.kind == KIND_STATUS;
+  assign take_head    = head_valid && head_ready;
 
-  assign start = state == S_IDLE && gap_count >= 4'(GAP_BYTES - 1)
-              && head_valid && head_word.kind != KIND_STATUS
-              && (frame_ready || read_count >= 10'(START_WORDS));
-
-  // ==========================================================================
-  // Serializer byte
-  // ==========================================================================
-  logic [7:0]  serial_byte;
-  logic        serial_en;
-  logic        serial_er;
-  logic [31:0] fcs;
-
-  assign fcs = ~crc;
-
-  always_comb begin
-    serial_byte = 8'h00;
-    serial_en   = 1'b1;
-    serial_er   = 1'b0;
-    case (state)
-      S_PREAMBLE: serial_byte = (step == 3'd7) ? 8'hD5 : 8'h55;
-      S_DATA: begin
-        serial_byte = current_data[8*step[1:0] +: 8];
-        serial_er   = current_error;
-      end
-      S_PAD:      serial_byte = 8'h00;
-      S_FCS: begin
-        serial_byte = fcs[8*step[1:0] +: 8];
-        serial_er   = bad;
-      end
-      default:    serial_en = 1'b0;
-    endcase
+  always_ff @(posedge clk) begin
+    if (reset)
+      head_ready <= 1'b0;
+    else
+      head_ready <= ((fetch_next || fetch_status) && !take_head)
+                 || (take_head && fetch_next && head_word.kind == KIND_LAST)
+                 || take_data
+                 || (state == S_DISCARD && !(take_head && head_status))
+                 || (state == S_IDLE && head_valid && head_status && !take_head);
   end
 
-  crc32_byte u_crc (
-    .crc_in   (crc),
-    .data     (serial_byte),
-    .crc_out  (crc_next)
-  );
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!reset && take_head && !(fetch_next || fetch_status || state == S_DISCARD
+                                 || (state == S_IDLE && head_status)))
+      $error("tx_mac %m: word of kind %0d taken without a place", head_word.kind);
+  end
+`endif
+
+  // The start threshold is registered and lags the count by a cycle. Only a
+  // frame that reaches an empty FIFO after the gap has run out starts a
+  // cycle later because of it.
+  logic enough_words;
+
+  always_ff @(posedge clk)
+    enough_words <= read_count >= 10'(START_WORDS);
+
+  assign start = state == S_IDLE && gap_count >= 4'(GAP_BYTES - 1)
+              && head_valid && !head_status && (frame_ready || enough_words);
 
   // ==========================================================================
   // Word boundary
   // ==========================================================================
+  // last_byte marks the last preamble byte or the last byte of a word, a
+  // cycle ahead, so the boundary decisions start from registers.
   logic       boundary;
-  logic       take_data;
   logic       take_last;
   logic       end_good;
   logic       end_error;
   logic       end_discard;
+  logic       end_words;
   logic [3:0] mark;
 
-  assign boundary  = (state == S_PREAMBLE && step == 3'd7)
-                  || (state == S_DATA && step[1:0] == current_end);
-  assign take_data = boundary && !(state == S_DATA && current_last)
-                  && next_valid && next_word.kind == KIND_DATA;
-  assign take_last = boundary && !(state == S_DATA && current_last)
-                  && next_valid && next_word.kind == KIND_LAST && status_valid;
-  assign end_error = boundary && !(state == S_DATA && current_last) && !take_data && !take_last;
-  assign end_discard = end_error && !(next_valid && next_word.kind == KIND_STATUS);
-  assign end_good  = state == S_FCS && step[1:0] == 2'd3;
+  assign boundary    = last_byte && more_words;
+  assign take_data   = boundary && next_data;
+  assign take_last   = boundary && next_last && status_valid;
+  assign end_error   = boundary && !take_data && !take_last;
+  assign end_discard = end_error && !next_status;
+  assign end_words   = last_byte && !more_words;
+  assign end_good    = state == S_FCS && step[1:0] == 2'd3;
 
   // TX_ER marks on the serial byte and the three bytes before it. On an
   // error end they cover the last four bytes sent. On a network port a bad
@@ -148,9 +146,9 @@ module tx_mac
     if (end_error)
       mark = 4'b1111;
     else if (!APPEND_FCS && take_last && !status_ok && state == S_DATA) begin
-      mark[0] = next_word.last_bytes <= 2'd2;
-      mark[1] = next_word.last_bytes <= 2'd1;
-      mark[2] = next_word.last_bytes == 2'd0;
+      mark[0] = next_end <= 2'd2;
+      mark[1] = next_end <= 2'd1;
+      mark[2] = next_end == 2'd0;
     end
   end
 
@@ -164,11 +162,15 @@ module tx_mac
     if (reset) begin
       state        <= S_IDLE;
       gap_count    <= '0;
-      next_valid   <= 1'b0;
+      next_data    <= 1'b0;
+      next_last    <= 1'b0;
+      next_status  <= 1'b0;
       status_valid <= 1'b0;
       words_done   <= 1'b0;
       bad          <= 1'b0;
       step         <= '0;
+      last_byte    <= 1'b0;
+      more_words   <= 1'b0;
     end else begin
       if (state == S_IDLE || state == S_DISCARD) begin
         if (gap_count != 4'hF)
@@ -176,18 +178,19 @@ module tx_mac
       end else
         gap_count <= '0;
 
-      if (head_ready && fetch_next) begin
-        next_valid <= 1'b1;
-        next_word  <= head_word;
-        words_done <= head_word.kind != KIND_DATA;
+      // Word and status slots
+      if (take_head && fetch_next) begin
+        next_data   <= head_word.kind == KIND_DATA;
+        next_last   <= head_word.kind == KIND_LAST;
+        next_status <= head_status;
+        words_done  <= head_word.kind != KIND_DATA;
       end
-      if (head_ready && fetch_status) begin
+      if (take_head && fetch_status) begin
         status_valid <= 1'b1;
         status_ok    <= head_word.data[ST_OK];
       end
 
       if (state == S_DATA || state == S_PAD) begin
-        crc <= crc_next;
         if (sent_count != 6'(MIN_BYTES))
           sent_count <= sent_count + 6'd1;
       end
@@ -195,10 +198,13 @@ module tx_mac
       case (state)
         S_IDLE: begin
           step         <= '0;
-          crc          <= '1;
+          last_byte    <= 1'b0;
+          more_words   <= 1'b1;
           sent_count   <= '0;
           bad          <= 1'b0;
-          next_valid   <= 1'b0;
+          next_data    <= 1'b0;
+          next_last    <= 1'b0;
+          next_status  <= 1'b0;
           status_valid <= 1'b0;
           words_done   <= 1'b0;
           if (start)
@@ -206,21 +212,24 @@ module tx_mac
         end
 
         S_PREAMBLE, S_DATA: begin
-          step <= step + 3'd1;
+          step      <= step + 3'd1;
+          last_byte <= state == S_PREAMBLE ? step == 3'd6 : step[1:0] + 2'd1 == current_end;
           if (take_data || take_last) begin
             step          <= '0;
-            current_data  <= next_word.data;
-            current_end   <= take_last ? next_word.last_bytes : 2'd3;
-            current_last  <= take_last;
+            last_byte     <= take_last && next_end == 2'd0;
+            more_words    <= take_data;
             current_error <= take_last && !APPEND_FCS && !status_ok;
-            next_valid    <= 1'b0;
+            next_data     <= 1'b0;
+            next_last     <= 1'b0;
             bad           <= take_last && !status_ok;
             state         <= S_DATA;
           end else if (end_error) begin
+            last_byte   <= 1'b0;
             event_error <= 1'b1;
             state       <= end_discard ? S_DISCARD : S_IDLE;
-          end else if (boundary && state == S_DATA && current_last) begin
-            step <= '0;
+          end else if (end_words) begin
+            step      <= '0;
+            last_byte <= 1'b0;
             if (!APPEND_FCS) begin
               event_frame <= !bad;
               event_error <= bad;
@@ -247,7 +256,7 @@ module tx_mac
         end
 
         S_DISCARD: begin
-          if (head_ready && head_word.kind == KIND_STATUS)
+          if (take_head && head_status)
             state <= S_IDLE;
         end
 
@@ -256,11 +265,90 @@ module tx_mac
     end
   end
 
+  // Word registers, shifted a byte at a time
+  always_ff @(posedge clk) begin
+    if (take_head && fetch_next) begin
+      next_payload <= head_word.data;
+      next_end     <= head_word.kind == KIND_LAST ? head_word.last_bytes : 2'd3;
+    end
+    if (take_data || take_last) begin
+      current_data <= next_payload;
+      current_end  <= next_end;
+    end else if (state == S_DATA)
+      current_data <= current_data >> 8;
+  end
+
+  // ==========================================================================
+  // Serial byte stage
+  // ==========================================================================
+  // The byte leaves the state machine through a register, and the CRC
+  // follows that register, so neither the state decode nor the byte
+  // multiplexer lies in front of the CRC. FCS bytes are filled in from
+  // the CRC one stage later.
+  logic [7:0]  serial_byte;
+  logic        serial_en;
+  logic        serial_er;
+  logic        serial_crc;
+  logic        serial_fcs;
+  logic [1:0]  serial_index;
+  logic [3:0]  serial_mark;
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic [31:0] fcs;
+
+  always_ff @(posedge clk) begin
+    serial_byte  <= 8'h00;
+    serial_crc   <= 1'b0;
+    serial_fcs   <= 1'b0;
+    serial_index <= step[1:0];
+    case (state)
+      S_PREAMBLE: serial_byte <= last_byte ? 8'hD5 : 8'h55;
+      S_DATA: begin
+        serial_byte <= current_data[7:0];
+        serial_crc  <= 1'b1;
+      end
+      S_PAD:      serial_crc <= 1'b1;
+      S_FCS:      serial_fcs <= 1'b1;
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      serial_en   <= 1'b0;
+      serial_er   <= 1'b0;
+      serial_mark <= '0;
+    end else begin
+      serial_en   <= state == S_PREAMBLE || state == S_DATA || state == S_PAD || state == S_FCS;
+      serial_er   <= (state == S_DATA && current_error) || (state == S_FCS && bad);
+      serial_mark <= mark;
+    end
+  end
+
+  crc32_byte u_crc (
+    .crc_in   (crc),
+    .data     (serial_byte),
+    .crc_out  (crc_next)
+  );
+
+  assign fcs = ~crc;
+
+  always_ff @(posedge clk) begin
+    if (state == S_IDLE)
+      crc <= '1;
+    else if (serial_crc)
+      crc <= crc_next;
+  end
+
   // ==========================================================================
   // Output delay line
   // ==========================================================================
   // Four bytes deep, so that the last four bytes of a frame can still take
   // TX_ER once its status is known.
+  logic [7:0] line_byte [4];
+  logic [3:0] line_en;
+  logic [3:0] line_er;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       line_en <= '0;
@@ -269,14 +357,14 @@ module tx_mac
       tx_er   <= 1'b0;
     end else begin
       line_en <= {line_en[2:0], serial_en};
-      line_er <= {line_er[2:0] | mark[3:1], serial_er | mark[0]};
+      line_er <= {line_er[2:0] | serial_mark[3:1], serial_er | serial_mark[0]};
       tx_en   <= line_en[3];
       tx_er   <= line_er[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    line_byte[0] <= serial_byte;
+    line_byte[0] <= serial_fcs ? fcs[8*serial_index +: 8] : serial_byte;
     for (int i = 1; i < 4; i++)
       line_byte[i] <= line_byte[i-1];
     tx_byte <= line_byte[3];

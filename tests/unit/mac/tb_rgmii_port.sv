@@ -112,6 +112,7 @@ module tb_rgmii_port;
   byte unsigned partial [2][$];
   bit           saw_last [2];
   bit           hold_rx [2];
+  bit           full_rate [2];
   logic [15:0]  lfsr = 16'hACE1;
   int           count_good [2], count_fcs [2], count_runt [2], count_oversize [2];
   int           count_rx_er [2], count_overflow [2], count_tx_frame [2];
@@ -120,8 +121,8 @@ module tb_rgmii_port;
   always_ff @(posedge core_clk) lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
 
   always_comb begin
-    rx_ready[0] = !hold_rx[0] && lfsr[3:1] != 3'b000;
-    rx_ready[1] = !hold_rx[1] && lfsr[7:5] != 3'b000;
+    rx_ready[0] = !hold_rx[0] && (full_rate[0] || lfsr[3:1] != 3'b000);
+    rx_ready[1] = !hold_rx[1] && (full_rate[1] || lfsr[7:5] != 3'b000);
   end
 
   // Sampled in the low phase, where every handshake signal holds the value
@@ -285,11 +286,13 @@ module tb_rgmii_port;
   byte unsigned line_bytes[$];
   int           start_time;
   int           up_cycles;
+  int           good_before;
 
   initial begin
     tx_valid = '0;
     flush    = '0;
     hold_rx  = '{0, 0};
+    full_rate = '{0, 0};
     tx_word[0] = '0;
     tx_word[1] = '0;
 
@@ -368,8 +371,117 @@ module tb_rgmii_port;
     check(count_runt[NET] == 2, "no SFD: runt event");
 
     // ------------------------------------------------------------------------
+    // Event counts with RX_DV toggling every few cycles
+    // ------------------------------------------------------------------------
+    // A runt frame's status and a one-byte preamble right behind it give
+    // runt events in consecutive receive cycles, faster than one toggle can
+    // carry them.
+    begin
+      int base_good, base_fcs, base_runt, base_rx_er, base_overflow;
+      int want_good, want_fcs, want_runt, want_rx_er, want_frames;
+
+      base_good     = count_good[NET];
+      base_fcs      = count_fcs[NET];
+      base_runt     = count_runt[NET];
+      base_rx_er    = count_rx_er[NET];
+      base_overflow = count_overflow[NET];
+      want_good     = 0;
+      want_fcs      = 0;
+      want_runt     = 0;
+      want_rx_er    = 0;
+      want_frames   = 0;
+
+      u_phy_net.idle(4);
+      for (int i = 0; i < 48; i++) begin
+        // short frame after a one-byte preamble, a runt or an RX_ER frame
+        u_phy_net.drive(8'h55, 1'b1, 1'b0);
+        u_phy_net.drive(8'hD5, 1'b1, 1'b0);
+        for (int k = 0; k <= i % 5; k++)
+          u_phy_net.drive(8'(i + k), 1'b1, i % 4 == 3 && k == 0);
+        if (i % 4 == 3)
+          want_rx_er++;
+        else
+          want_runt++;
+        want_frames++;
+        u_phy_net.idle(1);
+
+        // preambles without SFD, one cycle of RX_DV each
+        repeat (1 + i % 3) begin
+          u_phy_net.drive(8'h55, 1'b1, i % 6 == 5);
+          u_phy_net.idle(1);
+          want_runt++;
+        end
+
+        // a minimum frame, good or with a bad FCS, after one idle cycle
+        if (i % 6 == 2) begin
+          make_frame(frame, 64, i % 12 == 2, 40 + i);
+          u_phy_net.drive(8'hD5, 1'b1, 1'b0);
+          foreach (frame[j])
+            u_phy_net.drive(frame[j], 1'b1, 1'b0);
+          u_phy_net.idle(1);
+          if (i % 12 == 2)
+            want_good++;
+          else
+            want_fcs++;
+          want_frames++;
+        end
+      end
+      u_phy_net.idle(12);
+
+      wait_frames(NET, want_frames);
+      core_cycles(100);
+      check(received[NET].size() == want_frames,
+            $sformatf("toggling RX_DV: %0d of %0d frames", received[NET].size(), want_frames));
+      received[NET].delete();
+      check(count_good[NET] - base_good == want_good,
+            $sformatf("toggling RX_DV: good %0d of %0d", count_good[NET] - base_good, want_good));
+      check(count_fcs[NET] - base_fcs == want_fcs,
+            $sformatf("toggling RX_DV: FCS %0d of %0d", count_fcs[NET] - base_fcs, want_fcs));
+      check(count_runt[NET] - base_runt == want_runt,
+            $sformatf("toggling RX_DV: runt %0d of %0d", count_runt[NET] - base_runt, want_runt));
+      check(count_rx_er[NET] - base_rx_er == want_rx_er,
+            $sformatf("toggling RX_DV: RX_ER %0d of %0d", count_rx_er[NET] - base_rx_er, want_rx_er));
+      check(count_overflow[NET] == base_overflow, "toggling RX_DV: no overflow");
+    end
+
+    // ------------------------------------------------------------------------
+    // Receive FIFO read rate
+    // ------------------------------------------------------------------------
+    // A stored frame leaves at one word a cycle while the reader is ready,
+    // its STATUS word right behind its LAST word.
+    begin
+      int cycles, takes;
+      bit done;
+
+      @(posedge core_clk);
+      #1 hold_rx[NET] = 1;
+      make_frame(frame, 200, 1, 39);
+      u_phy_net.send(frame);
+      core_cycles(300);
+      #1 full_rate[NET] = 1;
+      hold_rx[NET] = 0;
+      @(negedge core_clk);
+      while (!rx_valid[NET])
+        @(negedge core_clk);
+      cycles = 0;
+      takes  = 0;
+      do begin
+        cycles++;
+        takes += int'(rx_valid[NET] && rx_ready[NET]);
+        done   = rx_valid[NET] && rx_ready[NET] && rx_word[NET].kind == KIND_STATUS;
+        @(negedge core_clk);
+      end while (!done && cycles < 200);
+      full_rate[NET] = 0;
+      check(takes == 51 && cycles == 51,
+            $sformatf("receive FIFO: 51 words in %0d cycles, %0d taken", cycles, takes));
+      wait_frames(NET, 1);
+      check_rx(NET, frame, ST_OK, "receive FIFO: frame at full rate");
+    end
+
+    // ------------------------------------------------------------------------
     // FIFO overflow
     // ------------------------------------------------------------------------
+    good_before = count_good[NET];
     @(posedge core_clk);
     #1 hold_rx[NET] = 1;
     make_frame(frame, 1500, 1, 9);
@@ -390,9 +502,9 @@ module tb_rgmii_port;
       f = received[NET].pop_front();
       check(f.status[ST_TRUNCATED] && f.status[6:0] == 7'(1 << ST_TRUNCATED), "overflow: second truncated");
       // 376 words of the first frame, the truncated data, LAST and STATUS
-      // fill the 512 rows and the two output registers
-      check(f.data.size() % 4 == 0 && 376 + f.data.size() / 4 + 1 >= 510
-            && 376 + f.data.size() / 4 + 1 <= 514,
+      // fill the 512 rows and the four words held past the RAM
+      check(f.data.size() % 4 == 0 && 376 + f.data.size() / 4 + 1 >= 512
+            && 376 + f.data.size() / 4 + 1 <= 516,
             $sformatf("overflow: truncated at %0d bytes", f.data.size()));
       check(f.status[31:16] == 16'd1500, "overflow: truncated byte count");
       for (int i = 0; i < f.data.size(); i++)
@@ -402,7 +514,7 @@ module tb_rgmii_port;
         end
     end
     check(count_overflow[NET] == 2, $sformatf("overflow events %0d", count_overflow[NET]));
-    check(count_good[NET] == 3, "overflow: good event");
+    check(count_good[NET] == good_before + 1, "overflow: good event");
 
     // ------------------------------------------------------------------------
     // Transmit

@@ -73,12 +73,12 @@ Each figure names the commit and the run that made it.
 | RTL at full size | written | 43,810 LUT4 (38,288 LUT4 and 2,761 CCU2C), 34,749 FF, 170 of 208 EBR after synthesis | commit 912be53, `runs/full-size-06.md` |
 | Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 29a7982 |
 | Line coverage of the testbench | met | 92.0% (2,816 of 3,034 lines) | `make -C tb COVERAGE=1 test coverage`, commit 30900e0 |
-| First-byte latency, host port idle | met | 1,108.5 ns VXLAN/IPv4, 1,114.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, commit 29a7982 |
+| First-byte latency, host port idle | met | 1,164.5 ns VXLAN/IPv4, 1,170.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, on the RTL of this change (1,108.5 and 1,114.5 ns on commit 29a7982) |
 | Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink; 0.9328 Mpps out of each of 4 host ports, 1.244 Mpps out of each of 3, no loss | tb long `line_rate_four`, `line_rate_three`, commit 29a7982 |
 | Long scenarios, minimum and mixed sizes | met | 10,000 and 6,000 frames compared | tb long `long_line_rate_min3`, `long_line_rate_mix4`, commit 29a7982 |
 | Full dense tables through the pins | met | 8,192 IPv4 bindings, none in the model's stash | tb long `dense_tables`, commit 29a7982 |
 | Insert rate under traffic | met | worst insert 65.8 µs (6,584 cycles), 15,190 a second against 10,000 | lookup smoke test, commit 3566446 |
-| Units alone at a third above their clock | not met | return path, counters, register bus met; port 163.6 and 161.5 against 166; parser 130.5, queues 106.0, lookup 97.1 (in a harness) against 133 MHz | commit 56df31f, `runs/ooc-units.md`, `runs/lookup-harness.md` |
+| Units alone at a third above their clock | not met | return path, counters, register bus met; port met (rx 191.5, tx 199.7, core 197.5 against 166 MHz, on the RTL of this change); parser 130.5, queues 106.0, lookup 97.1 (in a harness) against 133 MHz | commit 56df31f, `runs/ooc-units.md`, `runs/lookup-harness.md` |
 | Full-size place and route | met | routes on all four seeds with router1, 2,352 to 2,795 s a seed (eight runs side by side) | `make full` from a clean clone of 912be53, `runs/full-size-06.md`; also 56df31f, 3566446 and 29a7982 (`runs/full-size-04.md` to `-06.md`) |
 | Timing at 100 MHz core and 125 MHz port clocks | not met | 912be53: core_clk 85.0, 66.1, 81.5 and 91.4 MHz on seeds 1 to 4; seed 3 meets every port clock; no seed of any run meets core_clk | `runs/full-size-06.md`; see known issues 1 and 2 |
 | Four-state run and smoke test on the netlist | met | 44 and 13 checks | `make netlist` on commit 2d58fd3, `runs/netlist-checks.md` |
@@ -112,8 +112,7 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
 3. **Units alone miss a third above their clock:** host_queues 106.0 MHz
    (the row handshake between writers and queues is a combinational round
    trip), decap_parser 130.5 MHz, the lookup 97.1 MHz in its harness,
-   against 133 MHz; the port's transmit and core sides 163.6 and 161.5 MHz
-   against 166 MHz (`runs/ooc-units.md`).
+   against 133 MHz (`runs/ooc-units.md`).
 4. **LUT estimates exceeded:** the lookup and engine take 17,112 logic cells
    against an estimate of 8,000 LUT4, the parsers with their report rows,
    request halves and stream stages 10,789 against 12,800 for the parsers
@@ -126,9 +125,9 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
 6. **Receive sampling point not compensated.** DELAYG is set to 0 taps, the
    PHY's RGMII-ID delay alone places the sample (assumed), and nextpnr does
    not time the RGMII input path. The RXC insertion delay is not measured.
-7. **EBR output registers unused outside the lookup.** Yosys maps DP16KD
-   without its output register, so 5.05 ns of EBR clock-to-output opens
-   paths of the ports, the return path and the queues.
+7. **EBR output registers unused outside the lookup and the port FIFOs.**
+   Yosys maps DP16KD without its output register, so 5.05 ns of EBR
+   clock-to-output opens paths of the return path and the queues.
 8. **The netlist checks run outside CI.** The four-state run and the
    smoke test need their own synthesis and took 1,068 s together on commit
    2d58fd3 (`make netlist`). Their PLL, DDR and block RAM models are stand-ins,
@@ -149,22 +148,15 @@ Missed targets, failing tests and unbuilt parts, each with its reason.
     the QSPI crossing and soft reset are not modelled, rules 3 and 5 hold by
     construction, and starvation of the engine by lookups is excluded only
     by the lookup rate (`runs/model-check.md`).
-12. **Return path after a soft reset in mid-frame** forwards the tail of the
-    cut frame with its original status, so the network port sends a
-    truncated frame whose FCS fails at the receiver. The testbench test
-    `soft_reset_return_frame` fails on it.
-13. **Port event counters can miss events** if a faulty PHY toggles RX_DV
-    every few cycles, because each event kind crosses by one toggle. The
-    testbench test `rx_dv_storm_counters` fails on it.
-14. **An outer VLAN tag**, named for a later release, needs the parser's
+12. **An outer VLAN tag**, named for a later release, needs the parser's
     fixed word positions reworked.
-15. **QSPI figures are assumed:** the controller samples half a cycle late at
+13. **QSPI figures are assumed:** the controller samples half a cycle late at
     50 MHz, and the pad, trace and setup figures of the interface budget
     must be confirmed on the board.
-16. **router2 does not finish this design.** It stalled at 11,000 to 20,000
+14. **router2 does not finish this design.** It stalled at 11,000 to 20,000
     overused wires on every netlist it was run on (`runs/full-size-02.md`,
     `runs/full-size-03.md`), so the flow routes with router1.
-17. **The lookup unit test's directed lookups drop valid in the grant
+15. **The lookup unit test's directed lookups drop valid in the grant
     cycle.** Its task deasserts valid at the edge where it sees ready, which
     with the registered grant is the grant cycle itself; the lookup serves
     the request anyway, and the test measures the 21-cycle answer from the
