@@ -22,6 +22,7 @@ for seed in $seeds; do
       --report "$out/seed$seed/report.json" --detailed-timing-report \
       --write "$out/seed$seed/routed.json" \
       --textcfg "$out/seed$seed/vtep_top.config" \
+      --sdf "$out/seed$seed/vtep_top.sdf" \
       --log "$out/seed$seed/nextpnr.log" -q \
       > "$out/seed$seed/stdout.txt" 2>&1 || status=$?
     echo $status > "$out/seed$seed/exit"
