@@ -68,7 +68,7 @@ SEED1 := $(BUILD)/pnr/seed1
 
 full: synth
 	$(PYTHON) scripts/stage.py $(BUILD)/pnr/.stamp $(BUILD)/synth/vtep_top.json \
-	  constraints/vtep.lpf flow/pnr.sh -- sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr
+	  constraints/vtep.lpf flow/pnr.sh flow/floorplan.py -- sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr
 	$(PYTHON) scripts/run_record.py $(BUILD)/pnr > $(BUILD)/pnr/record.md
 	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed1/routed.json $(BUILD)/pnr/placement.png
 	status=0; \

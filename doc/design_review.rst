@@ -48,7 +48,7 @@ R8     M    three host ports were called not oversubscribed, but         oversub
                                                                                                                                      long_line_rate_mix4
 R9     M    an inner frame with an 802.1Q tag never issued a lookup,     every tunnel frame issues at least the endpoint half, and   scenarios inner_formats,
             so its drop was charged to the port                          inner-format drops go to the tenant                         directed_inner_types
-R10    M    the drop-log read rate was stated as 1 million entries a     about 176,000 entries a second                              specification 8.6
+R10    M    the drop-log read rate was stated as 1 million entries a     about 176,000 entries a second                              specification 9.6
             second
 R11    S    with the bypass bit set, a tunnel frame made unparseable     bypass only untagged ARP and IPv4 or IPv6 packets that      scenario bypass; model test
             (IPv4 fragments, options, an outer VLAN tag) went            pass the outer header checks and are not UDP to 4789 or     bypass

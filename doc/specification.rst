@@ -99,7 +99,7 @@ IPv6 binding    1,024     197 + 6     6              2 x 2   50%        24
 With one slot a bucket, the endpoint and IPv6 tables would be at 100% load,
 which a two-choice cuckoo table cannot reach, and with eight IPv4 slots the
 IPv4 table would be at 100% too. The next geometry up gives 104 EBR against
-88. With 4 EBR in each port (section 6.1) the device takes 186, with 22
+88. With 4 EBR in each port (section 7.1) the device takes 186, with 22
 left.
 
 3 Clocks
@@ -133,7 +133,7 @@ it. Paths between them, like every other crossing, are reported in the log as
 tx_clk with no error). The flow therefore needs neither ``--ignore-rel-clk``,
 which only turns a failed check of related clocks into a warning, nor a false
 path, which nextpnr has no way to express. What the Gray pointers need
-instead is a bounded routed delay, which the crossing report of section 7
+instead is a bounded routed delay, which the crossing report of section 8
 checks.
 
 Hold time is not checked by nextpnr-ecp5, so a hold check computes the slack
@@ -302,10 +302,87 @@ moved pin.
 
 .. include:: pin_table.inc
 
-6 Units
+6 Floorplan
+===========
+
+The floorplan places each unit of the full-size image inside a rectangular
+region of the device grid, so that a port stays beside its bank and a parser
+beside its port on every seed. The regions are set in the placer's pre-place
+hook and bound only where a unit's cells may go, not where other cells may
+go. Grid X runs from 2 at the left edge to 124 at the right and Y from 2 at
+the top to 93 at the bottom. The EBR lie in rows 22, 46, 70 and 82, and rows
+10, 34 and 58 hold the DSP blocks, so these seven rows have no logic.
+
+The regions are given in the following table, with the cells that each holds
+and the sites inside it. Logic cells are LUT4 and the halves of CCU2C and of
+distributed RAM. The figures are the hook's own count on the packed netlist
+of commit 912be53.
+
+==============  =================  ==========  ==========  =================  =================  ==========
+Region          Cells              X           Y           Logic cells        FF                 EBR
+==============  =================  ==========  ==========  =================  =================  ==========
+net_port1       network port 1     2 to 15     6 to 25     901 of 2,016       875 of 2,016       2 of 6
+net_port0       network port 0     2 to 15     30 to 46    903 of 1,680       878 of 1,680       2 of 6
+net_port2       network port 2     2 to 15     46 to 62    902 of 1,680       875 of 1,680       2 of 6
+net_port3       network port 3     2 to 15     68 to 85    894 of 1,792       875 of 1,792       2 of 12
+host_port1      host port 1        111 to 124  6 to 25     924 of 2,016       881 of 2,016       2 of 5
+host_port0      host port 0        111 to 124  30 to 46    939 of 1,680       881 of 1,680       2 of 5
+host_port2      host port 2        111 to 124  46 to 62    932 of 1,680       881 of 1,680       2 of 5
+host_port3      host port 3        111 to 124  68 to 85    935 of 1,792       883 of 1,792       2 of 10
+parser1         parser 1           16 to 45    2 to 23     2,739 of 4,800     1,638 of 4,800     0 of 13
+parser0         parser 0           16 to 45    24 to 46    2,732 of 5,040     1,637 of 5,040     0 of 13
+parser2         parser 2           16 to 45    47 to 69    2,733 of 5,280     1,638 of 5,280     0 of 0
+parser3         parser 3           16 to 45    71 to 93    2,713 of 5,280     1,638 of 5,280     0 of 13
+lookup          lookup and engine  16 to 110   12 to 93    16,846 of 57,760   14,084 of 57,760   106 of 164
+queues          host queues        80 to 110   2 to 93     6,093 of 21,080    3,427 of 21,080    24 of 56
+return1         return path 1      86 to 124   2 to 25     247 of 6,864       180 of 6,864       2 of 16
+return0         return path 0      86 to 124   26 to 46    248 of 5,928       180 of 5,928       2 of 16
+return2         return path 2      86 to 124   46 to 69    247 of 6,864       180 of 6,864       2 of 16
+return3         return path 3      86 to 124   70 to 93    247 of 6,864       180 of 6,864       2 of 32
+counters        counters and log   48 to 100   2 to 33     2,190 of 12,720    1,538 of 12,720    16 of 23
+register_bus    registers, QSPI    60 to 95    2 to 21     804 of 5,472       732 of 5,472       0 of 0
+==============  =================  ==========  ==========  =================  =================  ==========
+
+The reasons for the regions are as follows.
+
+- A port region covers its pins' rows and the nearest EBR row, so the DDR
+  registers, both MACs and both FIFO blocks of a port lie within about 20
+  tiles of each other and of the pads.
+- A parser region lies between its network port and the lookup, on the rows
+  of the port, because the receive stream stage and the request to the
+  lookup are the parser's widest boundaries.
+- The lookup region takes the middle of the device below row 12, because its
+  106 EBR need columns in all four EBR rows. It overlaps the parser and queue
+  regions so that the placer can interleave them.
+- The host queue region lies between the lookup and the host ports, so a
+  queue's read side is near its port's transmit FIFO.
+- A return path's input stage and buffer lie on the rows of their host port.
+  Its output stage is left free, so it settles between the host side and the
+  network port that it feeds.
+- The counter and register regions lie under the top bank, near the QSPI
+  pins, and overlap the lookup, whose tables the registers write.
+
+No region fills more than 58% of its logic sites or 70% of its EBR. The
+regions to the right of the network ports overlap, and together they hold
+41,569 of 73,976 logic cells (56%) and 162 of 184 EBR (88%). The network
+ports 0 and 2 share the 6 EBR of row 46 at the left edge and use 4 of them.
+A flip-flop, carry chain or distributed RAM that the packer may tie to a
+cell of another region is left without a region, 653 cells in all, because
+a cluster is placed at one position and cannot meet two regions.
+
+The hook is used only when the full-size run names it (``FLOORPLAN``),
+because nextpnr's static placer did not finish its strict legalisation with
+the regions. On the netlist of 912be53, two seeds with every region stayed
+in that step for more than 30 minutes (seed 1 for more than 50), and two
+seeds with the port regions alone for more than 35 minutes. Without regions, seed 1 of full-size attempt
+7 ran for 2,510 s, of which 434 s were annealing and 1,740 s routing, so
+packing and static placement took under 6 minutes. No routed figures exist with the floorplan, so its effect on the
+seed spread is not known.
+
+7 Units
 =======
 
-6.1 RGMII MAC
+7.1 RGMII MAC
 -------------
 
 The receive side captures RXD and RX_CTL in IDDRX1F cells on the receive
@@ -374,7 +451,7 @@ reset, as the FIFO's core side does, so a soft reset never drops a word from
 the middle of a stream; the others take the core reset with the units on
 both their sides.
 
-6.2 Parser and Realigner
+7.2 Parser and Realigner
 ------------------------
 
 The parser picks header fields from the receive FIFO's words as they pass,
@@ -423,7 +500,7 @@ Last key byte taken to request valid     4 cycles          parser smoke test
 Verdict to first output word             6 cycles          parser smoke test, admission in 2
 =======================================  ================  =================================
 
-6.3 Chained Lookup
+7.3 Chained Lookup
 ------------------
 
 The three tables are given in the Interface, section 5, with their entry
@@ -451,7 +528,7 @@ stage after the endpoint key, which the carry to the binding stage absorbs. Both
 and the stash of a table are read together, each slot is compared and its
 parity checked next to its RAM, and the results are then reduced.
 
-6.4 Table Update Engine
+7.4 Table Update Engine
 -----------------------
 
 The engine executes the commands of the Interface, section 6, from a command
@@ -512,7 +589,7 @@ two reports to the counters in one cycle         both counted, order free
 register read of a counter and its update        the value before or after the update
 ==============================================  ==============================================
 
-6.5 Host Output Queue
+7.5 Host Output Queue
 ---------------------
 
 Each host port has a buffer of 1,536 by 64 bits (12 KB) in 6 EBR, used as a
@@ -524,7 +601,7 @@ and its inner length fits, and is refused whole otherwise. When the port is
 idle, the head frame is read as soon as its first words are written. A frame
 whose status is bad before its transmission starts is discarded and freed.
 
-6.6 Return-Path Forwarder
+7.6 Return-Path Forwarder
 -------------------------
 
 Each host port's received frames go unchanged to the network port with the
@@ -554,7 +631,7 @@ a drop. The part already sent has been ended with a transmit error by the
 network port (section 4), and a frame whose transmission had not started
 is lost with the buffer.
 
-6.7 Tenant Counters and Drop Log
+7.7 Tenant Counters and Drop Log
 --------------------------------
 
 Each of 1,024 tenants has 64-bit counters of passed frames, passed bytes and
@@ -598,7 +675,7 @@ The same unit registers the counted fields and a copy of the report's valid
 flag, which rises a cycle after the parser's and falls with the handshake,
 so the counter block's grant is decided from registers.
 
-6.8 Register Bus
+7.8 Register Bus
 ----------------
 
 The QSPI slave runs mode 0 with command, address and data on four lines.
@@ -606,9 +683,9 @@ Each word crosses to the core by a toggle handshake with its data held until
 it is acknowledged. ``qspi_cs_n`` is a framing signal that clears the bit
 counter and phase asynchronously in both directions, because no sck edge
 exists to synchronize to. Its bound is the controller's CS-to-SCK setup
-(assumed figure), listed as a timing exception in section 7.
+(assumed figure), listed as a timing exception in section 8.
 
-7 Clock Crossings
+8 Clock Crossings
 =================
 
 Every crossing is one of three kinds: a Gray-coded pointer or count, a
@@ -651,10 +728,10 @@ parse. The global reset is listed
 without a bound, and qspi_cs_n launches from a pin, not a register, so no
 routed path belongs to its row.
 
-8 Budgets
+9 Budgets
 =========
 
-8.1 Lookup rate
+9.1 Lookup rate
 ---------------
 
 The smallest encapsulated frame is 114 bytes, or 134 bytes on the wire with
@@ -665,7 +742,7 @@ cycles, 13 in 26.8, against one needed, and each request reads each table
 once, so lookups occupy at most 7.5% of any table's read cycles and the rest
 serve the engine.
 
-8.2 First-byte latency
+9.2 First-byte latency
 ----------------------
 
 The latency from the first inner byte at a network pin to the first inner
@@ -692,12 +769,12 @@ inner byte to the transmit clock edge of the first byte after the SFD
 (testbench test ``latency``, on the RTL of this change). Commits 29a7982
 and c88f7b3 gave 1,114.5 and 1,108.5 ns, and only the parser differs
 between c88f7b3 and this change, so the rise comes from its three-cycle
-checkpoints and realigner load (section 6.2). Commit 29a7982 brought two more
+checkpoints and realigner load (section 7.2). Commit 29a7982 brought two more
 pin registers in each direction, stream stages before and after the parser
 and the registered lookup grant. The commit that brought the 21-cycle lookup gave 1,050.5 and
 1,045.1 ns, and the 16-cycle lookup before it 979 and 981 ns.
 
-8.3 Host queue bandwidth and bursts
+9.3 Host queue bandwidth and bursts
 -----------------------------------
 
 A queue writes one 64-bit word per cycle, 800 MB/s, against at most 500 MB/s
@@ -706,7 +783,7 @@ drains at 125 MB/s. With four network ports sending minimum frames to one host
 port, the queue fills at 224 MB/s and drains at 89 MB/s of inner bytes, so
 its 12,288 bytes absorb about 91 µs of such a burst.
 
-8.4 FIFO depths
+9.4 FIFO depths
 ---------------
 
 The depth of each FIFO against its reader's worst stall is given in the
@@ -717,12 +794,12 @@ FIFO                 Depth    Worst stall of the reader                        C
 ===================  =======  ===============================================  ==========
 receive FIFO         2 KB     verdict wait and admission, under 0.5 µs         16 µs
 transmit FIFO        2 KB     none, the writer is 3.2 times faster             -
-host queue           12 KB    transmit at line rate, see 8.3                   91 µs
+host queue           12 KB    transmit at line rate, see 9.3                   91 µs
 return buffer        4 KB     clock offset of 200 ppm                          160 ms
 command FIFO         64       one INSERT, up to about 10 µs                    -
 ===================  =======  ===============================================  ==========
 
-8.5 Insert rate
+9.5 Insert rate
 ---------------
 
 An INSERT reads at most 2 + 2S + 2S\ :sup:`2` buckets for S slots a bucket,
@@ -735,7 +812,7 @@ Over QSPI at 50 MHz an insert is 70 clocks to write and about 36 to read its
 result and pop it, 2.1 µs. Both are far above the required 10,000 inserts a
 second under line-rate traffic.
 
-8.6 Drop-log read rate
+9.6 Drop-log read rate
 ----------------------
 
 One log entry is 2 + 4 + 8 + 32 x 8 = 270 clocks to read and 14 to pop, or
@@ -743,8 +820,8 @@ One log entry is 2 + 4 + 8 + 32 x 8 = 270 clocks to read and 14 to pop, or
 3.7 million frames a second, so the log is a sample and the counters are
 complete.
 
-9 Traffic for the No-Loss Tests
-===============================
+10 Traffic for the No-Loss Tests
+================================
 
 A host port is oversubscribed when, over some interval, the wire time of the
 frames sent to it (inner frame padded to 60 bytes, FCS, preamble and gap)

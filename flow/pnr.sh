@@ -6,10 +6,15 @@
 # Seed 1 is the committed seed.  nextpnr places on one core, so the four
 # seeds run side by side.  router1 is used because router2 stalled on this
 # design with 11,000 to 20,000 overused wires where router1 finished.
+# FLOORPLAN=flow/floorplan.py adds the placement regions.  They are left out
+# by default because with them the static placer's strict legalisation ran
+# for over 30 minutes without finishing, where packing and the whole static
+# placement take under 6 minutes without them.
 set -eu
 synth=$1
 out=$2
 seeds="${SEEDS:-1 2 3 4}"
+hook="${FLOORPLAN:+--pre-place $FLOORPLAN}"
 mkdir -p "$out"
 
 for seed in $seeds; do
@@ -18,7 +23,7 @@ for seed in $seeds; do
     status=0
     nextpnr-ecp5 --85k --speed 7 --package CABGA554 \
       --json "$synth/vtep_top.json" --lpf constraints/vtep.lpf \
-      --placer static --router router1 --seed "$seed" \
+      $hook --placer static --router router1 --seed "$seed" \
       --report "$out/seed$seed/report.json" --detailed-timing-report \
       --write "$out/seed$seed/routed.json" \
       --textcfg "$out/seed$seed/vtep_top.config" \

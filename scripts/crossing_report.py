@@ -47,11 +47,11 @@ def clock_class(name):
 
 
 def read_table(path):
-    """Rows of the crossing table in section 7 of the specification."""
+    """Rows of the crossing table in the specification's Clock Crossings section."""
     text = Path(path).read_text()
-    section = re.search(r"\n7 Clock Crossings\n=+\n(.*?)\n8 ", text, re.S)
+    section = re.search(r"\n\d+ Clock Crossings\n=+\n(.*?)\n\d+ [A-Z]", text, re.S)
     if not section:
-        raise CheckError(f"{path}: no section 7 Clock Crossings")
+        raise CheckError(f"{path}: no Clock Crossings section")
     lines = section.group(1).splitlines()
     borders = [i for i, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line)]
     if len(borders) < 3:

@@ -4,13 +4,17 @@
 # ----------------------------------------------------------------------------
 # usage: run_record.py PNRDIR [--seed N]
 # Prints, in Markdown, the clocks of every seed, the utilisation, the cells
-# of each unit in the routed netlist and the worst paths of one seed.
+# of each unit and each placement region in the routed netlist and the worst
+# paths of one seed.  Exits 1 when a cell that the floorplan hook constrained
+# lies outside its region.
 import argparse
 import collections
 import glob
+import importlib.util
 import json
 import os
 import re
+import sys
 
 UNITS = [
     ("network ports",     r"^g_port\[[0-3]\]\."),
@@ -56,13 +60,26 @@ def utilisation(seed):
             print("| %s | %d | %d |" % (kind, u["used"], u["available"]))
 
 
-def units(seed):
+def floorplan():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "floorplan.py")
+    spec = importlib.util.spec_from_file_location("floorplan", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def load_routed(seed):
     routed = os.path.join(seed, "routed.json")
     if not os.path.exists(routed):
+        return None
+    design = json.load(open(routed))
+    return design["modules"][next(iter(design["modules"]))]
+
+
+def units(top):
+    if top is None:
         print("(no routed netlist)")
         return
-    design = json.load(open(routed))
-    top = design["modules"][next(iter(design["modules"]))]
     counts = collections.defaultdict(collections.Counter)
     for name, cell in top["cells"].items():
         unit = next((u for u, pattern in UNITS if re.search(pattern, name)), "other")
@@ -72,6 +89,45 @@ def units(seed):
     for unit, _ in UNITS + [("other", None)]:
         c = counts.get(unit, {})
         print("| %s | %d | %d | %d |" % (unit, c.get("TRELLIS_COMB", 0), c.get("TRELLIS_FF", 0), c.get("DP16KD", 0)))
+
+
+def regions(top):
+    if top is None:
+        print("(no routed netlist)")
+        return 0
+    placed = [(cell["attributes"]["floorplan_region"], cell["attributes"].get("NEXTPNR_BEL", ""))
+              for cell in top["cells"].values() if "floorplan_region" in cell.get("attributes", {})]
+    if not placed:
+        print("(run without the floorplan hook)")
+        return 0
+    plan = floorplan()
+    bounds = {region[0]: region for region in plan.REGIONS}
+    cells = collections.Counter()
+    outside = collections.Counter()
+    used = {}
+    for region, bel in placed:
+        cells[region] += 1
+        m = re.match(r"X(\d+)/Y(\d+)/", bel)
+        if region not in bounds or not m:
+            outside[region] += 1
+            continue
+        x, y = int(m.group(1)), int(m.group(2))
+        if not plan.inside(bounds[region], x, y):
+            outside[region] += 1
+        box = used.get(region, (x, y, x, y))
+        used[region] = (min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y))
+    print("| Region | Bounds | Used | Cells | Outside |")
+    print("|---|---|---|---|---|")
+    for name in sorted(cells):
+        region = bounds.get(name)
+        box = used.get(name)
+        print("| %s | %s | %s | %d | %d |" % (
+            name, "%d,%d to %d,%d" % region[1:5] if region else "unknown",
+            "%d,%d to %d,%d" % box if box else "none", cells[name], outside[name]))
+    total = sum(outside.values())
+    if total:
+        print("\n%d cells lie outside their region." % total)
+    return 1 if total else 0
 
 
 def paths(seed, count):
@@ -96,10 +152,14 @@ def main():
     clocks(args.pnr)
     print("\n### Utilisation, seed %d\n" % args.seed)
     utilisation(seed)
+    top = load_routed(seed)
     print("\n### Cells by unit, seed %d\n" % args.seed)
-    units(seed)
+    units(top)
+    print("\n### Placement regions, seed %d\n" % args.seed)
+    status = regions(top)
     print("\n### Worst paths, seed %d\n" % args.seed)
     paths(seed, args.paths)
+    sys.exit(status)
 
 
 if __name__ == "__main__":
