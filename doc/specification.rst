@@ -597,9 +597,59 @@ ring allocated in 64-bit words in the order of admission. Frames leave in
 that order, so space is freed in order at the head and no free list is
 needed. This replaces the plan's 128-byte cells, which rounded every
 60-byte frame up to 128 bytes. A frame is admitted when its verdict passes
-and its inner length fits, and is refused whole otherwise. When the port is
-idle, the head frame is read as soon as its first words are written. A frame
-whose status is bad before its transmission starts is discarded and freed.
+and its inner length fits, and is refused whole otherwise. Admission picks
+one request in round-robin order and applies it two cycles later, which
+admits one frame in four cycles against one in 27 needed at line rate. When
+the port is idle, the head frame is read as soon as its first words are
+written. A frame whose status is bad before its transmission starts is
+discarded and freed.
+
+Each parser has a writer, which packs two stream words into one 72-bit row
+(64 data bits and two kind and byte-count fields) and offers it to the queue
+of its frame. Each queue grants one row a cycle, in round-robin order over
+the writers, from the requests of the cycle before. The grant is
+registered, and the queue copies the row at the end of the cycle in which
+the grant is seen. Because a writer still shows its old request in that
+cycle, the queue skips it for one cycle. A writer forms at most one row
+every two cycles, so the skip costs nothing. While a row waits for its
+grant, the writer forms the next one in a spare row register, so a parser
+sending one word a cycle is never held back. The end-of-frame status is
+handed over in the same way, with fixed priority.
+
+The reader samples the state of the head frame (present, still being
+written, rows written so far, reservation and status) in one cycle and
+registers the result in the next, so every decision sees the head two
+cycles late. All sampled values come from the same cycle, so they always
+agree with each other. The EBR output register is used, and the
+row multiplexer of the three 512-row banks follows it, so a row reaches the
+reader two cycles after its read and enters a three-row prefetch FIFO one
+cycle later. Three rows cover the five cycles from a read to the release
+of its FIFO entry at one word a cycle. The LAST word of a frame waits for
+the frame's status (FCS hold).
+
+The timing of one queue is given in the following table, in core cycles.
+
+=================================================  ==========================
+Step                                               Cycles
+=================================================  ==========================
+row request to grant seen by the writer            1, or more under contention
+grant seen to row written into the EBR             2
+head snapshot, age of every reader decision        2
+read to row in the prefetch FIFO                   3
+output within a frame                              1 word a cycle
+idle cycles between two stored frames              5
+=================================================  ==========================
+
+The queue smoke test checks that a writer alone and two writers sharing a
+queue each take one word a cycle, that four writers keep a queue writing a
+row in every cycle, and the last two rows of the table.
+
+A writer counts a row as written one cycle before its EBR write, and a
+frame stops being busy at the edge at which its status is written. The
+two-cycle snapshot covers both, so the reader never reads a row before it is
+written and never sees a frame complete before its status. Both rules are
+checked by simulation assertions in the queue, and every grant is checked
+to meet a pending request in the writer.
 
 7.6 Return-Path Forwarder
 -------------------------

@@ -63,16 +63,13 @@ module host_queue_port
   logic                    release_frame;
   logic [7:0]              release_rows;
   logic [INDEX_BITS-1:0]   status_index;
-  logic                    status_write;
   logic                    status_value;
+  logic [3:0]              status_pick;
   logic [INDEX_BITS-1:0]   status_index_q;
   logic                    status_write_q;
   logic                    status_value_q;
 
   always_ff @(posedge clk) begin
-    status_write_q <= status_write && !rst_q;
-    status_index_q <= status_index;
-    status_value_q <= status_value;
     if (admit)
       descriptor_rows[tail[INDEX_BITS-1:0]] <= admit_rows;
     if (status_write_q)
@@ -82,72 +79,81 @@ module host_queue_port
   // ==========================================================================
   // Allocation
   // ==========================================================================
+  // A released frame's rows and descriptor return a cycle after the
+  // release, which keeps the reader's decision off the adders. Admission
+  // sees a little less room for that cycle.
   logic [ADDRESS_BITS:0] alloc_next;
+  logic                  released;
+  logic [7:0]            released_rows;
 
   assign alloc_next       = {1'b0, alloc_address} + (ADDRESS_BITS+1)'(admit_rows);
   assign tail_index       = tail[INDEX_BITS-1:0];
   assign descriptors_full = used[INDEX_BITS];
 
   always_ff @(posedge clk) begin
+    released_rows <= release_rows;
     if (rst_q) begin
       tail          <= '0;
       used          <= '0;
       alloc_address <= '0;
       free_rows     <= ADDRESS_BITS'(BUFFER_ROWS);
+      released      <= 1'b0;
     end else begin
+      released <= release_frame;
       if (admit) begin
         tail          <= tail + 1'b1;
         alloc_address <= (alloc_next >= (ADDRESS_BITS+1)'(BUFFER_ROWS))
                          ? ADDRESS_BITS'(alloc_next - (ADDRESS_BITS+1)'(BUFFER_ROWS))
                          : alloc_next[ADDRESS_BITS-1:0];
       end
-      used      <= used + (INDEX_BITS+1)'(admit) - (INDEX_BITS+1)'(release_frame);
+      used      <= used + (INDEX_BITS+1)'(admit) - (INDEX_BITS+1)'(released);
       free_rows <= free_rows
-                   - (admit         ? ADDRESS_BITS'(admit_rows)   : '0)
-                   + (release_frame ? ADDRESS_BITS'(release_rows) : '0);
+                   - (admit    ? ADDRESS_BITS'(admit_rows)    : '0)
+                   + (released ? ADDRESS_BITS'(released_rows) : '0);
     end
   end
 
   // ==========================================================================
   // Row writes
   // ==========================================================================
-  // Round-robin over the writers with a row for this queue. The row is
-  // copied in the next cycle, while the writer still holds it, into one
-  // register stage in front of the RAM.
+  // The grant is registered from the requests of the cycle before, and the
+  // row is copied at the end of the cycle in which the grant is seen, while
+  // the writer still holds it. A writer just served still shows its old
+  // request, so it is left out for one cycle. A writer makes at most one
+  // row every two cycles, so this costs nothing.
+  logic [3:0]              row_open;
+  logic [3:0]              row_pick;
   logic [1:0]              row_pointer;
   logic [1:0]              row_choice;
   logic [1:0]              row_choice_q;
-  logic                    row_any;
-  logic                    row_any_q;
   logic                    write_enable;
   logic [ADDRESS_BITS-1:0] write_address;
   logic [71:0]             write_data;
 
-  // Grant lines come straight from the requests and the pointer, which
-  // keeps them shallow.
+  assign row_open = row_request & ~row_taken;
+
   always_comb begin
     logic [3:0] rotated;
     logic [3:0] first;
-    rotated   = 4'({row_request, row_request} >> row_pointer);
-    first[0]  = rotated[0];
-    first[1]  = rotated[1] && !rotated[0];
-    first[2]  = rotated[2] && !rotated[1] && !rotated[0];
-    first[3]  = rotated[3] && !rotated[2] && !rotated[1] && !rotated[0];
-    row_taken = 4'(({first, first} << row_pointer) >> 4);
+    rotated  = 4'({row_open, row_open} >> row_pointer);
+    first[0] = rotated[0];
+    first[1] = rotated[1] && !rotated[0];
+    first[2] = rotated[2] && !rotated[1] && !rotated[0];
+    first[3] = rotated[3] && !rotated[2] && !rotated[1] && !rotated[0];
+    row_pick = 4'(({first, first} << row_pointer) >> 4);
   end
 
-  assign row_any    = |row_request;
-  assign row_choice = {row_taken[3] | row_taken[2], row_taken[3] | row_taken[1]};
+  assign row_choice = {row_pick[3] | row_pick[2], row_pick[3] | row_pick[1]};
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
+      row_taken    <= '0;
       row_pointer  <= '0;
-      row_any_q    <= 1'b0;
       write_enable <= 1'b0;
     end else begin
-      row_any_q    <= row_any;
-      write_enable <= row_any_q;
-      if (row_any)
+      row_taken    <= row_pick;
+      write_enable <= |row_taken;
+      if (|row_open)
         row_pointer <= row_choice + 2'd1;
     end
     row_choice_q  <= row_choice;
@@ -159,135 +165,166 @@ module host_queue_port
   // Status writes
   // ==========================================================================
   // Fixed priority is enough, because a writer asks once per frame. The
-  // write itself is registered.
+  // grant is registered like the row grant, and the descriptor is written
+  // at the edge that ends the grant cycle, when the writer stops being busy.
   always_comb begin
-    status_taken = '0;
+    status_pick  = '0;
     status_index = writer_index[0];
     status_value = status_ok[0];
     for (int p = 3; p >= 0; p--) begin
-      if (status_request[p]) begin
-        status_taken = '0;
-        status_taken[p] = 1'b1;
-        status_index = writer_index[p];
-        status_value = status_ok[p];
+      if (status_request[p] && !status_taken[p]) begin
+        status_pick    = '0;
+        status_pick[p] = 1'b1;
+        status_index   = writer_index[p];
+        status_value   = status_ok[p];
       end
     end
   end
 
-  assign status_write = |status_request;
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      status_taken   <= '0;
+      status_write_q <= 1'b0;
+    end else begin
+      status_taken   <= status_pick;
+      status_write_q <= |status_pick;
+    end
+    status_index_q <= status_index;
+    status_value_q <= status_value;
+  end
 
   // ==========================================================================
   // Buffer
   // ==========================================================================
-  // Three banks of 512 rows, each captured in its own register. The EBR
-  // output arrives about 5 ns after the clock, which leaves no time for the
-  // bank multiplexer in the same cycle. Captures of banks not read are
-  // cleared, so the banks are merged with an OR.
+  // Three banks of 512 rows. Each EBR output register takes the array's
+  // clock-to-output delay, and the bank multiplexer sits behind it, so a
+  // row reaches read_data two cycles after its read. The banks are kept as
+  // separate RAMs with their own read enables, because the static placer
+  // left the EBRs of one 1,536-row RAM, whose tiles share every input,
+  // overlapping and never finished.
   localparam int BANK_ROWS = 512;
   localparam int BANKS     = BUFFER_ROWS / BANK_ROWS;
   localparam int BANK_BITS = ADDRESS_BITS - 9;
 
+  logic                    issue;
+  logic [ADDRESS_BITS-1:0] read_address;
   logic [BANKS-1:0]        read_enable_bank;
-  logic [8:0]              read_address;
-  logic [71:0]             bank_data    [BANKS];
-  logic [71:0]             capture      [BANKS];
   logic [BANKS-1:0]        read_bank;
+  logic [BANKS-1:0]        output_bank;
+  logic [71:0]             bank_data [BANKS];
   logic [71:0]             read_data;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    sdp_ram #(
+    ebr_ram #(
       .WIDTH (72),
       .DEPTH (BANK_ROWS)
     ) u_ram (
-      .clk           (clk),
+      .write_clk     (clk),
       .write_enable  (write_enable && write_address[ADDRESS_BITS-1:9] == BANK_BITS'(bank)),
       .write_address (write_address[8:0]),
       .write_data    (write_data),
+      .read_clk      (clk),
       .read_enable   (read_enable_bank[bank]),
-      .read_address  (read_address),
+      .read_address  (read_address[8:0]),
+      .output_enable (1'b1),
       .read_data     (bank_data[bank])
     );
+  end
 
-    always_ff @(posedge clk) begin
-      read_bank[bank] <= read_enable_bank[bank];
-      if (read_bank[bank])
-        capture[bank] <= bank_data[bank];
-      else
-        capture[bank] <= '0;
-    end
+  always_ff @(posedge clk) begin
+    read_bank   <= read_enable_bank;
+    output_bank <= read_bank;
   end
 
   always_comb begin
     read_data = '0;
     for (int bank = 0; bank < BANKS; bank++)
-      read_data = read_data | capture[bank];
+      if (output_bank[bank])
+        read_data = read_data | bank_data[bank];
   end
 
   // ==========================================================================
   // Head snapshot
   // ==========================================================================
-  // The head frame's state is registered once, so every decision of the
-  // reader sees it one cycle late. After the head moves, the reader waits a
-  // cycle for a fresh copy.
-  logic [3:0] head_match;
+  // The head frame's state is sampled in one cycle (look) and decided on in
+  // the next (snap), so every decision of the reader sees it two cycles
+  // late. Both stages take their inputs from the same cycle, so the head,
+  // tail, writer state and descriptor always agree. After the head moves,
+  // the reader waits two cycles for a fresh copy.
+  logic       look_present;
+  logic [3:0] look_match;
+  logic [7:0] look_written [4];
+  logic       look_ok;
+  logic [7:0] look_rows;
+  logic       look_drop;
   logic [7:0] head_written;
+  logic       release_q;
   logic       snap_fresh;
   logic       snap_present;
   logic       snap_known;
   logic       snap_ok;
   logic [7:0] snap_rows;
   logic [7:0] snap_limit;
+  logic       snap_any;
+  logic       drop_head;
 
-  for (genvar p = 0; p < 4; p++) begin : g_match
-    assign head_match[p] = writer_busy[p] && writer_queue[p] == 2'(QUEUE)
-                           && writer_index[p] == head[INDEX_BITS-1:0];
+  // While the port is down every queued frame is dropped. The tail seen
+  // last while down marks the frames still to drop once it is back up.
+  logic                up_q;
+  logic                flush_active;
+  logic [INDEX_BITS:0] flush_mark;
+
+  always_ff @(posedge clk) begin
+    up_q <= host_up;
+    if (rst_q)
+      flush_active <= 1'b0;
+    else
+      flush_active <= !up_q || (flush_active && head != flush_mark);
+    if (!up_q)
+      flush_mark <= tail;
+  end
+
+  always_ff @(posedge clk) begin
+    look_present <= head != tail;
+    for (int p = 0; p < 4; p++) begin
+      look_match[p]   <= writer_busy[p] && writer_queue[p] == 2'(QUEUE)
+                         && writer_index[p] == head[INDEX_BITS-1:0];
+      look_written[p] <= writer_written[p];
+    end
+    look_ok   <= descriptor_ok[head[INDEX_BITS-1:0]];
+    look_rows <= descriptor_rows[head[INDEX_BITS-1:0]];
+    look_drop <= !up_q || (flush_active && head != flush_mark);
   end
 
   always_comb begin
     head_written = '0;
     for (int p = 0; p < 4; p++)
-      if (head_match[p])
-        head_written = head_written | writer_written[p];
+      if (look_match[p])
+        head_written = head_written | look_written[p];
   end
 
   always_ff @(posedge clk) begin
-    snap_present <= head != tail;
-    snap_known   <= !(|head_match);
-    snap_ok      <= descriptor_ok[head[INDEX_BITS-1:0]];
-    snap_rows    <= descriptor_rows[head[INDEX_BITS-1:0]];
-    snap_limit   <= (|head_match) ? head_written : descriptor_rows[head[INDEX_BITS-1:0]];
-    snap_fresh   <= !release_frame && !rst_q;
-  end
-
-  // ==========================================================================
-  // Port down
-  // ==========================================================================
-  // While the port is down every queued frame is dropped. The tail seen last
-  // while down marks the frames still to drop once it is back up.
-  // The decision is registered like the head snapshot and so matches it.
-  logic                up_q;
-  logic                flush_active;
-  logic [INDEX_BITS:0] flush_mark;
-  logic                drop_head;
-
-  always_ff @(posedge clk) begin
-    up_q <= host_up;
-    if (rst_q) begin
-      flush_active <= 1'b0;
-      drop_head    <= 1'b0;
-    end else begin
-      flush_active <= !up_q || (flush_active && head != flush_mark);
-      drop_head    <= !up_q || (flush_active && head != flush_mark);
-    end
-    if (!up_q)
-      flush_mark <= tail;
+    snap_present <= look_present;
+    snap_known   <= !(|look_match);
+    snap_ok      <= look_ok;
+    snap_rows    <= look_rows;
+    snap_limit   <= (|look_match) ? head_written : look_rows;
+    snap_any     <= (|look_match) ? head_written != '0 : look_rows != '0;
+    release_q    <= release_frame || rst_q;
+    snap_fresh   <= !release_frame && !release_q && !rst_q;
+    if (rst_q)
+      drop_head <= 1'b0;
+    else
+      drop_head <= look_drop;
   end
 
   // ==========================================================================
   // Reader
   // ==========================================================================
-  // Captured rows go into a two-row prefetch FIFO. Rows past the LAST word
-  // can be prefetched, and the FIFO is cleared when the frame ends.
+  // Rows read go into a prefetch FIFO of three, which covers the five
+  // cycles from a read to the pop of its row at one word a cycle. Rows past
+  // the LAST word can be prefetched, and the FIFO is cleared when the frame
+  // ends.
   typedef enum logic [1:0] {
     READ_IDLE,
     READ_SEND,
@@ -305,10 +342,10 @@ module host_queue_port
   logic                    issue_next;
   logic [ADDRESS_BITS-1:0] address_after;
   (* ram_style = "logic" *)
-  logic [71:0]             prefetch [2];
-  logic [1:0]              prefetch_last [2];
-  logic                    prefetch_head;
-  logic                    prefetch_tail;
+  logic [71:0]             prefetch [3];
+  logic [1:0]              prefetch_last [3];
+  logic [1:0]              prefetch_head;
+  logic [1:0]              prefetch_tail;
   logic [1:0]              prefetch_count;
   logic                    in_flight;
   logic                    captured;
@@ -324,7 +361,6 @@ module host_queue_port
   logic                    take;
   logic                    pop;
   logic                    start;
-  logic                    issue;
   logic                    frame_end;
   logic                    force_end;
   logic                    clear;
@@ -337,7 +373,7 @@ module host_queue_port
 
   // head frame start: discard a bad or dropped frame, else cut through
   assign start = read_state == READ_IDLE && snap_fresh && snap_present
-                 && !drop_head && !(snap_known && !snap_ok) && snap_limit != 0;
+                 && !drop_head && !(snap_known && !snap_ok) && snap_any;
 
   assign release_rows  = snap_rows;
   assign release_frame = (read_state == READ_IDLE && snap_fresh && snap_present && snap_known
@@ -361,20 +397,22 @@ module host_queue_port
   logic row_ok_now;
   logic row_ok_next;
 
+  // The start case compares with 1 by an OR, so that start selects between
+  // two finished results instead of feeding the carry chain.
   always_ff @(posedge clk) begin
     row_ok_now  <= read_row < snap_limit;
-    row_ok_next <= (start ? 8'd1 : read_row + 8'd1) < snap_limit;
+    row_ok_next <= start ? |snap_limit[7:1] : read_row + 8'd1 < snap_limit;
   end
 
   assign row_ok = in_flight ? row_ok_next : row_ok_now;
 
   assign issue_next = read_state == READ_SEND && !reading_done && up_q && !status_next && row_ok
-                      && 3'(prefetch_count) + 3'(in_flight) + 3'(captured) < 3'd2;
+                      && 3'(prefetch_count) + 3'(in_flight) + 3'(captured) < 3'd3;
   assign issue      = start || issue_next;
 
   // bank enables from one-hot registers, off the address multiplexer
   assign read_enable_bank = (start ? base_bank : '0) | (issue_next ? next_bank : '0);
-  assign read_address     = start ? base[8:0] : next_address[8:0];
+  assign read_address     = start ? base : next_address;
   assign address_after    = (next_address == ADDRESS_BITS'(BUFFER_ROWS - 1)) ? '0 : next_address + 1'b1;
   assign base_next    = {1'b0, base} + (ADDRESS_BITS+1)'(snap_rows);
 
@@ -383,8 +421,8 @@ module host_queue_port
       read_state     <= READ_IDLE;
       head           <= '0;
       base           <= '0;
-      prefetch_head  <= 1'b0;
-      prefetch_tail  <= 1'b0;
+      prefetch_head  <= '0;
+      prefetch_tail  <= '0;
       prefetch_count <= '0;
       in_flight      <= 1'b0;
       captured       <= 1'b0;
@@ -415,14 +453,14 @@ module host_queue_port
 
       // prefetch FIFO
       if (clear) begin
-        prefetch_head  <= 1'b0;
-        prefetch_tail  <= 1'b0;
+        prefetch_head  <= '0;
+        prefetch_tail  <= '0;
         prefetch_count <= '0;
       end else begin
         if (captured)
-          prefetch_tail <= !prefetch_tail;
+          prefetch_tail <= (prefetch_tail == 2'd2) ? 2'd0 : prefetch_tail + 2'd1;
         if (pop)
-          prefetch_head <= !prefetch_head;
+          prefetch_head <= (prefetch_head == 2'd2) ? 2'd0 : prefetch_head + 2'd1;
         prefetch_count <= prefetch_count + 2'(captured) - 2'(pop);
       end
       if (pop || clear || start)
@@ -487,5 +525,39 @@ module host_queue_port
     end else if (take)
       tx_word <= current;
   end
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Multicycle checks
+  // ==========================================================================
+  // Writer counts and completion reach the reader only through the snapshot,
+  // two cycles late. The row and status writes behind them must have landed
+  // by then, or the reader would send a stale row or a stale status.
+  logic row_stored    [BUFFER_ROWS];
+  logic status_stored [DESCRIPTORS];
+  logic look_stored;
+  logic snap_stored;
+
+  always_ff @(posedge clk) begin
+    if (admit) begin
+      for (int n = 0; n < 256; n++)
+        if (n < int'(admit_rows))
+          row_stored[(int'(alloc_address) + n) % BUFFER_ROWS] <= 1'b0;
+      status_stored[tail[INDEX_BITS-1:0]] <= 1'b0;
+    end
+    if (write_enable)
+      row_stored[write_address] <= 1'b1;
+    if (status_write_q)
+      status_stored[status_index_q] <= 1'b1;
+
+    look_stored <= status_stored[head[INDEX_BITS-1:0]];
+    snap_stored <= look_stored;
+
+    if (!rst_q && issue && !snap_known && !row_stored[read_address])
+      $error("host_queue_port %m: row %0d read before it was written", read_address);
+    if (!rst_q && snap_fresh && snap_present && snap_known && !snap_stored)
+      $error("host_queue_port %m: frame %0d seen complete before its status", head);
+  end
+`endif
 
 endmodule

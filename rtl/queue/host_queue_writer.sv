@@ -46,16 +46,19 @@ module host_queue_writer
   stream_word_t            low;
   logic                    low_valid;
   logic                    row_valid;
+  logic [71:0]             spare_data;
+  logic                    spare_valid;
+  logic [71:0]             formed;
+  logic                    push;
+  logic                    pop;
   logic                    row_valid_next;
   logic                    status_valid_next;
   logic                    closing;
-  logic                    releasing;
   logic                    seen_last;
   logic                    overflow;
   logic                    low_force;
   logic [7:0]              remaining;
   logic [ADDRESS_BITS-1:0] address_next;
-  logic                    row_written;
 
   always_ff @(posedge clk)
     rst_q <= rst;
@@ -73,15 +76,17 @@ module host_queue_writer
   logic force_last;
 
   // The reset is left out of the internal accept, since every register it
-  // steers is either reset or a data register.
-  assign in_ready    = !rst_q && !(low_valid && row_valid);
-  assign accept      = in_valid && !(low_valid && row_valid);
+  // steers is either reset or a data register. Ready comes from registers
+  // only: a word is refused only while the low half and the spare row are
+  // both full.
+  assign in_ready    = !rst_q && !(low_valid && spare_valid);
+  assign accept      = in_valid && !(low_valid && spare_valid);
   assign word_status = in_word.kind == KIND_STATUS;
   assign word_last   = in_word.kind == KIND_LAST;
 
   // Words after the LAST word, or after the reservation is full, are dropped.
   assign keep        = busy && !closing && !seen_last && !word_status;
-  assign low_flush   = low_valid && (low.kind == KIND_LAST || low_force) && !row_valid;
+  assign low_flush   = low_valid && (low.kind == KIND_LAST || low_force) && !spare_valid;
   assign pair        = accept && keep && low_valid;
   assign final_row   = remaining == 8'd1;
 
@@ -94,14 +99,23 @@ module host_queue_writer
   // ==========================================================================
   // A status word without a LAST word before it turns the word held in
   // the low half, or the status word itself, into a LAST word.
+  assign formed[35:0]  = {low_force ? KIND_LAST : low.kind, low.last_bytes, low.data};
+  assign formed[71:36] = force_last ? {KIND_LAST, 2'd3, in_word.data} : in_word;
+
+  // Rows queue in two places: row_data, offered to the queue, and the
+  // spare. The grant is registered, so a row stays offered for at least two
+  // cycles, and the spare holds the next row meanwhile.
+  assign push = pair || low_flush;
+  assign pop  = row_valid && row_taken;
+
   always_ff @(posedge clk) begin
-    if (pair || low_flush) begin
-      row_data[35:0] <= {low_force ? KIND_LAST : low.kind, low.last_bytes, low.data};
-      if (force_last)
-        row_data[71:36] <= {KIND_LAST, 2'd3, in_word.data};
-      else
-        row_data[71:36] <= in_word;
-    end
+    if (pop)
+      row_data <= spare_valid ? spare_data : formed;
+    else if (push && !row_valid)
+      row_data <= formed;
+
+    if (push && row_valid && !pop)
+      spare_data <= formed;
 
     if (accept && !low_valid)
       low <= in_word;
@@ -114,11 +128,10 @@ module host_queue_writer
     if (rst_q) begin
       busy           <= 1'b0;
       closing        <= 1'b0;
-      releasing      <= 1'b0;
-      row_written    <= 1'b0;
       status_request <= '0;
       low_valid      <= 1'b0;
       row_valid      <= 1'b0;
+      spare_valid    <= 1'b0;
       row_request    <= '0;
     end else begin
       if (start) begin
@@ -135,8 +148,9 @@ module host_queue_writer
 
       // pack
       row_valid   <= row_valid_next;
+      spare_valid <= !pop && (spare_valid || (push && row_valid));
       row_request <= row_valid_next ? 4'(1 << queue) : 4'b0000;
-      if (pair || low_flush) begin
+      if (push) begin
         low_valid <= 1'b0;
         low_force <= 1'b0;
         remaining <= remaining - 8'd1;
@@ -162,39 +176,54 @@ module host_queue_writer
         end
       end
 
-      // row written, a cycle after the queue took it
-      row_written <= row_taken;
-      if (row_written)
+      // The count runs a cycle ahead of the queue's RAM write. The head
+      // snapshot in the queue is two cycles old, which covers it.
+      if (pop)
         written <= written + 8'd1;
 
-      // The queue writes the status one cycle after taking it, so the
-      // frame stays busy until then and is never seen complete without it.
+      // The queue writes the status at the edge that ends its grant, the
+      // same edge at which the frame stops being busy.
       status_request <= status_valid_next ? 4'(1 << queue) : 4'b0000;
-      releasing      <= status_taken;
-      if (releasing) begin
+      if (status_taken) begin
         busy    <= 1'b0;
         closing <= 1'b0;
       end
     end
   end
 
-  assign row_valid_next    = (pair || low_flush) || (row_valid && !row_taken);
-  assign status_valid_next = busy && closing && !low_valid && !row_valid
-                             && !status_taken && !releasing;
+  // A spare row means a row is offered, and pop leaves the spare empty.
+  assign row_valid_next    = push || spare_valid || (row_valid && !row_taken);
+  assign status_valid_next = busy && closing && !low_valid && !row_valid && !spare_valid
+                             && !status_taken;
 
   // ==========================================================================
   // Row address
   // ==========================================================================
-  // The queue reads the address in the cycle after it takes the row, so the
-  // address moves on only then. The next address is kept ready.
+  // The queue copies the address with the row, at the end of the grant
+  // cycle, so the address moves on with the pop. The next one is kept ready.
   always_ff @(posedge clk) begin
     if (start) begin
       row_address  <= start_address;
       address_next <= (start_address == ADDRESS_BITS'(BUFFER_ROWS - 1)) ? '0 : start_address + 1'b1;
-    end else if (row_written) begin
+    end else if (pop) begin
       row_address  <= address_next;
       address_next <= (address_next == ADDRESS_BITS'(BUFFER_ROWS - 1)) ? '0 : address_next + 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  // ==========================================================================
+  // Handshake checks
+  // ==========================================================================
+  // The grants are registered from requests a cycle old, so the queue must
+  // mask a writer it has just served. A grant to an empty writer would copy
+  // a stale row.
+  always_ff @(posedge clk) begin
+    if (!rst_q && row_taken && !row_valid)
+      $error("host_queue_writer %m: row grant without a row");
+    if (!rst_q && status_taken && !(busy && closing && status_request != '0))
+      $error("host_queue_writer %m: status grant without a status");
+  end
+`endif
 
 endmodule

@@ -73,13 +73,16 @@ module host_queues
   // ==========================================================================
   // Admission
   // ==========================================================================
-  // Requests are registered and checked for room, one is selected in
-  // round-robin order, and the selection is applied in the next cycle. The
-  // room check is a cycle old, so no selection follows right after a grant,
-  // which leaves one grant in three cycles. A request waits while its
-  // parser's previous frame is still being written.
+  // Requests are registered and checked for room, one is picked in
+  // round-robin order, its fields are selected in the next cycle, and the
+  // selection is applied in the cycle after. The room check is a cycle old,
+  // so no pick follows until a grant has been applied, which leaves one
+  // grant in four cycles. A request waits while its parser's previous frame
+  // is still being written.
   logic          request_valid  [4];
   logic          request_ready  [4];
+  logic          picked;
+  logic [1:0]    picked_parser;
   logic          applied;
   logic [1:0]    request_queue  [4];
   logic [10:0]   request_length [4];
@@ -137,26 +140,29 @@ module host_queues
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
+      picked       <= 1'b0;
       select_valid <= 1'b0;
       applied      <= 1'b0;
       rr_pointer   <= '0;
       admit_done   <= '0;
     end else begin
+      picked       <= !picked && !select_valid && !applied && pick_any;
+      select_valid <= picked;
       applied      <= select_valid;
-      select_valid <= !select_valid && !applied && pick_any;
-      if (!select_valid && !applied && pick_any)
+      if (!picked && !select_valid && !applied && pick_any)
         rr_pointer <= pick + 2'd1;
       admit_done <= '0;
       if (select_valid)
         admit_done[select_parser] <= 1'b1;
     end
 
-    select_parser <= pick;
-    select_queue  <= request_queue[pick];
-    select_rows   <= request_rows[pick];
-    select_fit    <= fit[pick];
-    select_room   <= !descriptors_full[request_queue[pick]];
-    select_up     <= up_q[request_queue[pick]];
+    picked_parser <= pick;
+    select_parser <= picked_parser;
+    select_queue  <= request_queue[picked_parser];
+    select_rows   <= request_rows[picked_parser];
+    select_fit    <= fit[picked_parser];
+    select_room   <= !descriptors_full[request_queue[picked_parser]];
+    select_up     <= up_q[request_queue[picked_parser]];
 
     if (select_valid) begin
       admit_granted[select_parser] <= grant;

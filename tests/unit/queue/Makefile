@@ -8,9 +8,13 @@ SEED    ?= 1
 
 ROOT_RTL ?= $(ROOT)/rtl/queue
 RTL     := $(ROOT)/rtl/vtep_pkg.sv $(ROOT)/rtl/generated/vtep_hash_pkg.sv \
-           $(ROOT)/rtl/common/sdp_ram.sv $(sort $(wildcard $(ROOT_RTL)/*.sv))
+           $(ROOT)/rtl/common/sdp_ram.sv $(ROOT)/rtl/common/ebr_ram.sv \
+           $(sort $(wildcard $(ROOT_RTL)/*.sv))
+# Verilator 5.046 splits the long initial block of the host queue bench
+# across C++ functions and loses a fork's join counter, so functions are
+# kept whole.
 VFLAGS  := --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -O2 \
-           -CFLAGS -O1
+           --output-split-cfuncs 0 -CFLAGS -O1
 
 .PHONY: test clean
 
@@ -33,10 +37,10 @@ $(BUILD)/host_queues/Vtb_host_queues: tb_host_queues.sv $(RTL)
 	  $(RTL) tb_host_queues.sv > $(BUILD)/host_queues.build.log 2>&1 || \
 	  { tail -n 30 $(BUILD)/host_queues.build.log; exit 1; }
 
-$(BUILD)/return_path/Vtb_return_path: tb_return_path.sv $(RTL) $(ROOT)/rtl/common/ebr_ram.sv
+$(BUILD)/return_path/Vtb_return_path: tb_return_path.sv $(RTL)
 	@mkdir -p $(BUILD)
 	verilator $(VFLAGS) --top-module tb_return_path --Mdir $(BUILD)/return_path \
-	  $(RTL) $(ROOT)/rtl/common/ebr_ram.sv tb_return_path.sv > $(BUILD)/return_path.build.log 2>&1 || \
+	  $(RTL) tb_return_path.sv > $(BUILD)/return_path.build.log 2>&1 || \
 	  { tail -n 30 $(BUILD)/return_path.build.log; exit 1; }
 
 clean:

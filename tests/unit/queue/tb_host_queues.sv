@@ -73,6 +73,42 @@ module tb_host_queues;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // word counts for the rate tests
+  longint in_words  [4];
+  longint in_first  [4];
+  longint in_last   [4];
+  longint tx_words  [4];
+  longint tx_first  [4];
+  longint tx_last   [4];
+  longint row_writes [4];
+
+  always @(posedge clk) begin
+    for (int n = 0; n < 4; n++) begin
+      if (in_valid[n] && in_ready[n] && in_word[n].kind != KIND_STATUS) begin
+        if (in_words[n] == 0)
+          in_first[n] = cycle;
+        in_last[n] = cycle;
+        in_words[n]++;
+      end
+      if (tx_valid[n] && tx_ready[n]) begin
+        if (tx_words[n] == 0)
+          tx_first[n] = cycle;
+        tx_last[n] = cycle;
+        tx_words[n]++;
+      end
+      if (write_enable[n])
+        row_writes[n]++;
+    end
+  end
+
+  task automatic clear_counts();
+    for (int n = 0; n < 4; n++) begin
+      in_words[n]   = 0;
+      tx_words[n]   = 0;
+      row_writes[n] = 0;
+    end
+  endtask
+
   task automatic check(bit condition, string what);
     if (condition)
       passed++;
@@ -261,6 +297,15 @@ module tb_host_queues;
   // ==========================================================================
   // Helpers
   // ==========================================================================
+  int frames_sent = 0;
+
+  task automatic send_new(int parser, int port, int length);
+    frame_c f = make_frame(parser, port, length, 1'b1);
+    f.gap = 0;
+    send(f);
+    frames_sent++;
+  endtask
+
   task automatic wait_idle(int limit);
     int quiet = 0;
     for (int n = 0; n < limit && quiet < 64; n++) begin
@@ -284,6 +329,100 @@ module tb_host_queues;
             $sformatf("%s: queue %0d ring free again (%0d rows)", phase, q,
                       free_rows[q]));
     end
+  endtask
+
+  // ==========================================================================
+  // Rate tests
+  // ==========================================================================
+  task automatic rate_tests();
+    longint first;
+    longint last;
+    int     target;
+
+    // Each parser alone on its own queue must never be held back.
+    clear_counts();
+    for (int q = 0; q < 4; q++) ready_mode[q] = 1;
+    target = frames_sent + 4;
+    fork
+      for (int p = 0; p < 4; p++) begin
+        automatic int pp = p;
+        fork
+          send_new(pp, pp, 1514);
+        join_none
+      end
+    join
+    wait (frames_sent == target);
+    wait_idle(20000);
+    for (int p = 0; p < 4; p++)
+      $display("rate: parser %0d alone, %0d words in %0d cycles", p, in_words[p],
+               in_last[p] - in_first[p] + 1);
+    for (int p = 0; p < 4; p++)
+      check(in_words[p] == 379 && in_last[p] - in_first[p] == 378,
+            $sformatf("parser %0d alone: 379 words in %0d cycles", p,
+                      in_last[p] - in_first[p] + 1));
+    check_empty("one parser a queue");
+
+    // Two parsers share one queue, whose write port they fill exactly. Each
+    // may lose two cycles to the round-robin phase.
+    clear_counts();
+    target = frames_sent + 2;
+    fork
+      for (int p = 0; p < 2; p++) begin
+        automatic int pp = p;
+        fork
+          send_new(pp, 0, 1514);
+        join_none
+      end
+    join
+    wait (frames_sent == target);
+    wait_idle(20000);
+    for (int p = 0; p < 2; p++)
+      $display("rate: two parsers on one queue, parser %0d, %0d words in %0d cycles", p,
+               in_words[p], in_last[p] - in_first[p] + 1);
+    for (int p = 0; p < 2; p++)
+      check(in_words[p] == 379 && in_last[p] - in_first[p] <= 380,
+            $sformatf("two parsers on one queue: parser %0d, 379 words in %0d cycles", p,
+                      in_last[p] - in_first[p] + 1));
+    check_empty("two parsers a queue");
+
+    // Four parsers on one queue: a row is written in every cycle.
+    clear_counts();
+    ready_mode[2] = 0;
+    target = frames_sent + 4;
+    fork
+      for (int p = 0; p < 4; p++) begin
+        automatic int pp = p;
+        fork
+          send_new(pp, 2, 1512);
+        join_none
+      end
+    join
+    wait (frames_sent == target);
+    repeat (20) @(posedge clk);
+    begin
+      first = in_first[0];
+      last  = in_last[0];
+      for (int p = 1; p < 4; p++) begin
+        first = (in_first[p] < first) ? in_first[p] : first;
+        last  = (in_last[p] > last) ? in_last[p] : last;
+      end
+      $display("rate: four parsers on one queue, %0d rows written, input over %0d cycles",
+               row_writes[2], last - first + 1);
+      check(row_writes[2] == 4 * 189 && last - first <= 4 * 189 + 4,
+            $sformatf("four parsers on one queue: %0d rows written, input over %0d cycles",
+                      row_writes[2], last - first + 1));
+    end
+
+    // The four stored frames leave at one word a cycle, each within five
+    // idle cycles of the one before.
+    ready_mode[2] = 1;
+    wait_idle(20000);
+    $display("rate: stored frames out, %0d words in %0d cycles", tx_words[2],
+             tx_last[2] - tx_first[2] + 1);
+    check(tx_words[2] == 4 * 379 && tx_last[2] - tx_first[2] + 1 <= 4 * 379 + 3 * 5,
+          $sformatf("stored frames out: %0d words in %0d cycles", tx_words[2],
+                    tx_last[2] - tx_first[2] + 1));
+    check_empty("four parsers a queue");
   endtask
 
   // ==========================================================================
@@ -434,6 +573,8 @@ module tb_host_queues;
     wait_idle(20000);
     check(a.delivered && a.delivered_ok, "back-to-back cut-through frame delivered");
     check_empty("cut-through");
+
+    rate_tests();
 
     // ------------------------------------------------------------------------
     // Bad status before and after the start
