@@ -520,13 +520,16 @@ so only the 10-input tenant fold and an XOR lie between the endpoint result
 and the registered binding RAM address.
 
 The pipeline takes one request every two cycles from a round-robin arbiter
-over the four parsers and the engine, and answers in 21 cycles. Each parser
-sends its request over a 176-bit word in two halves: the outer source, VNI
-and kind while it waits for the grant, and the inner MAC and address, held
-from the grant, in the next cycle. The binding key is therefore mixed one
-stage after the endpoint key, which the carry to the binding stage absorbs. Both banks
-and the stash of a table are read together, each slot is compared and its
-parity checked next to its RAM, and the results are then reduced.
+over the four parsers and the engine, and answers in 21 cycles. The grant is
+registered from the requests of the cycle before, so a requester must hold
+its valid flag until the end of its grant cycle, which a simulation check
+asserts. Each parser sends its request over a 176-bit word in two halves:
+the outer source, VNI and kind while it waits for the grant, and the inner
+MAC and address, held from the grant, in the next cycle. The binding key is
+therefore mixed one stage after the endpoint key, which the carry to the
+binding stage absorbs. Both banks and the stash of a table are read
+together, each slot is compared and its parity checked next to its RAM, and
+the results are then reduced.
 
 7.4 Table Update Engine
 -----------------------
@@ -537,8 +540,21 @@ the lookup's probe results and the tables' stash occupancy from registers of
 its own: a settle state follows each job's done and a wait state precedes
 each stash read, so those copies are current where they are read, which
 simulation checks assert. Each table likewise takes a registered copy of
-the engine's job fields. Five rules
-keep every lookup correct while entries move:
+the engine's job fields.
+
+The sequencer decides in one cycle and loads its wide registers in the
+next. A state that sets the job entry, the result entry or the entry being
+moved (224 bits each) registers a one-hot choice of source, and the register
+is loaded from it in the following cycle. For the job entry that cycle is
+the first of the request, ahead of the earliest grant. The lowest slot to
+clear is registered, from the probe parity in the cycle of a capture and
+from the clean mask otherwise, and a capture of one bank passes one extra
+state before its first clear. A command starts on registered command and
+result occupancy. Simulation checks assert that no load is pending at a
+grant or at the result write and that the clear pick is current where it is
+read.
+
+Five rules keep every lookup correct while entries move:
 
 1. A move writes the entry at its new slot before it erases or overwrites
    the old one, so a lookup that reads both banks and the stash in one cycle
@@ -856,8 +872,9 @@ An INSERT reads at most 2 + 2S + 2S\ :sup:`2` buckets for S slots a bucket,
 222 for the IPv4 table. Each read is a job of about 13 cycles through the
 lookup pipeline, and the worst insert seen in the lookup smoke test, a full
 search ending in ``FULL`` with lookups from four requesters in every cycle,
-took 6,392 cycles (64 µs), or 15,600 inserts a second. Dense tables fill
-with a worst insert of 95 cycles.
+took 6,584 cycles (65.8 µs), or 15,200 inserts a second (lookup smoke test
+on the RTL of this change). Dense tables fill with a worst insert of 111
+cycles for endpoints and 184 for IPv4 bindings.
 Over QSPI at 50 MHz an insert is 70 clocks to write and about 36 to read its
 result and pop it, 2.1 µs. Both are far above the required 10,000 inserts a
 second under line-rate traffic.

@@ -100,19 +100,19 @@ module lookup_engine
       raw_entry[35*w +: 35] = raw[36*w +: 35];
   endfunction
 
-  // lowest set bit: {found, index}
-  function automatic logic [4:0] lowest(input logic [9:0] vector);
-    lowest = '0;
-    for (int i = 9; i >= 0; i--)
-      if (vector[i])
-        lowest = {1'b1, 4'(i)};
+  // lowest set bit of five, the fifth taken when the first four are clear
+  function automatic logic [2:0] lowest_of_five(input logic [3:0] vector);
+    lowest_of_five = vector[0] ? 3'd0 : vector[1] ? 3'd1 : vector[2] ? 3'd2 :
+                     vector[3] ? 3'd3 : 3'd4;
   endfunction
 
-  function automatic logic [3:0] lowest_index(input logic [9:0] vector);
-    lowest_index = '0;
-    for (int i = 9; i >= 0; i--)
-      if (vector[i])
-        lowest_index = 4'(i);
+  // Lowest set bit, {found, index}. Each half is encoded alone and the two
+  // are joined, which keeps it to three LUT levels.
+  function automatic logic [4:0] lowest(input logic [9:0] vector);
+    logic [2:0] low, high;
+    low  = lowest_of_five(vector[3:0]);
+    high = lowest_of_five(vector[8:5]);
+    lowest = {vector != '0, vector[4:0] != '0 ? {1'b0, low} : 4'd5 + 4'(high)};
   endfunction
 
   function automatic logic [9:0] slot_mask(input logic [1:0] code);
@@ -242,7 +242,7 @@ module lookup_engine
   // Sequencer
   // ==========================================================================
   typedef enum logic [5:0] {
-    S_IDLE, S_FETCH, S_DECODE, S_ISSUE, S_WAIT, S_SETTLE, S_CLEAN,
+    S_IDLE, S_FETCH, S_DECODE, S_ISSUE, S_WAIT, S_SETTLE, S_CLEAN_LOOK, S_CLEAN,
     S_INSERT_CAPTURE, S_INSERT_DECIDE,
     S_SEARCH_HEAD, S_SEARCH_EXTRACT, S_SEARCH_OCCUPANT, S_SEARCH_HASH, S_SEARCH_OTHER,
     S_SEARCH_CHECK, S_MOVE_FIRST, S_MOVE_PARENT, S_MOVE_SECOND, S_MOVE_UNDO, S_MOVE_NEW,
@@ -335,9 +335,19 @@ module lookup_engine
   assign command_read  = state == S_FETCH && fetch_index < 4'd8;
   assign command_read_address = {command_head, fetch_index[2:0]};
   assign command_taken = state == S_FETCH && fetch_index == 4'd8;
+  // Command and result occupancy, registered for the start decision. The
+  // engine takes a command only in S_FETCH, long before it returns to
+  // S_IDLE, and a result commit is counted from S_COMMIT on, so neither
+  // flag is ever late in the engine's favour.
+  logic command_waiting, result_room;
+
+  always_ff @(posedge clk) begin
+    command_waiting <= command_count != '0;
+    result_room     <= result_count + 6'(result_commit) + 6'(state == S_COMMIT) < 6'd32;
+  end
+
   assign start_reinsert = ready && reinsert != '0;
-  assign start_command  = ready && !start_reinsert && command_count != '0
-                          && result_count + 6'(result_commit) < 6'd32;
+  assign start_command  = ready && !start_reinsert && command_waiting && result_room;
   assign start_scrub    = ready && !start_reinsert && !start_command && scrub_due;
   assign scrub_taken    = state == S_IDLE && start_scrub;
   assign busy          = command_count != '0 || hold_valid || state != S_IDLE || reinsert != '0;
@@ -351,8 +361,11 @@ module lookup_engine
   logic [1:0][8:0] probe_rows;
   logic [215:0]    probe_extract;
   logic [5:0]      probe_extract_bad;
+  logic [1:0]      parity_flagged;
 
   always_ff @(posedge clk) begin
+    parity_flagged[0] <= probe_parity_in[0] != '0;
+    parity_flagged[1] <= probe_parity_in[1] != '0;
     probe_valid       <= probe_valid_in;
     probe_match       <= probe_match_in;
     probe_parity      <= probe_parity_in;
@@ -386,6 +399,73 @@ module lookup_engine
     free1      <= lowest(~bucket_valid[1] & table_slots);
   end
 
+  // The lowest flagged slot, bank 0 first, is registered. A capture that
+  // loads the whole probe parity into clean_mask enters S_CLEAN next, so in
+  // its cycle the pick is taken from the probe parity, which capturing
+  // marks from S_SETTLE on. A capture of one bank enters S_CLEAN through
+  // S_CLEAN_LOOK, and S_CLEAN returns to itself three cycles after a clear,
+  // so the pick is current wherever it is read.
+  logic            clean_any, clean_bank, capturing;
+  logic [3:0]      clean_pick;
+  logic [1:0][9:0] pick_mask;
+
+  always_ff @(posedge clk)
+    capturing <= state == S_SETTLE && (after == S_INSERT_CAPTURE || after == S_FIND_CAPTURE
+                                       || after == S_SEARCH_OTHER || after == S_SCRUB_CAPTURE);
+
+  assign pick_mask = capturing ? probe_parity : clean_mask;
+
+  always_ff @(posedge clk) begin
+    automatic logic [4:0] first0 = lowest(pick_mask[0]);
+    automatic logic [4:0] first1 = lowest(pick_mask[1]);
+    clean_any  <= first0[4] || first1[4];
+    clean_bank <= !first0[4];
+    clean_pick <= first0[4] ? first0[3:0] : first1[3:0];
+  end
+
+  // ==========================================================================
+  // Wide loads
+  // ==========================================================================
+  // A state picks the source of a wide register and the register is loaded
+  // in the next cycle from registered one-hot selects, which keeps the
+  // sequencer's decisions off the 224-bit enables. The job entry is thus
+  // loaded in the first cycle of S_ISSUE, before the earliest grant, and the
+  // check at the end asserts that no load is pending at a grant.
+  localparam logic [5:0] LOAD_CLEAR   = 6'b000001;
+  localparam logic [5:0] LOAD_WORK    = 6'b000010;
+  localparam logic [5:0] LOAD_MOVER   = 6'b000100;
+  localparam logic [5:0] LOAD_NEXT    = 6'b001000;
+  localparam logic [5:0] LOAD_EXTRACT = 6'b010000;
+  localparam logic [5:0] LOAD_RAW     = 6'b100000;
+
+  logic [5:0]   load_entry, load_result, load_mover;
+  logic [223:0] extract_entry;
+
+  assign extract_entry = raw_entry(probe_extract);
+
+  function automatic logic [223:0] taken(input logic [5:0] load, input logic [5:0] source,
+                                         input logic [223:0] value);
+    taken = (load & source) != '0 ? value : '0;
+  endfunction
+
+  // the table sweep after a reset writes the cleared job entry
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      job_entry <= '0;
+    else if (load_entry != '0)
+      job_entry <= taken(load_entry, LOAD_WORK, work) | taken(load_entry, LOAD_MOVER, mover)
+                 | taken(load_entry, LOAD_EXTRACT, extract_entry);
+
+    if (load_result != '0)
+      result_entry <= taken(load_result, LOAD_WORK, work)
+                    | taken(load_result, LOAD_EXTRACT, extract_entry)
+                    | taken(load_result, LOAD_RAW, 224'(probe_extract));
+
+    if (load_mover != '0)
+      mover <= taken(load_mover, LOAD_NEXT, next_entry)
+             | taken(load_mover, LOAD_EXTRACT, extract_entry);
+  end
+
   function automatic logic [15:0] location_of(input logic bank, input logic [8:0] row,
                                               input logic [3:0] slot, input logic stash);
     location_of = {1'b1, stash, bank, row, slot};
@@ -394,6 +474,9 @@ module lookup_engine
   always_ff @(posedge clk) begin
     result_write  <= 1'b0;
     result_commit <= 1'b0;
+    load_entry    <= '0;
+    load_result   <= '0;
+    load_mover    <= '0;
 
     case (state)
       // ----------------------------------------------------------------------
@@ -417,12 +500,10 @@ module lookup_engine
 
       S_FETCH: begin
         fetch_index <= fetch_index + 4'd1;
-        if (fetch_index != 4'd0) begin
-          if (fetch_index == 4'd8)
-            op_word <= command_word;
-          else
-            command_data[32*(int'(fetch_index)-1) +: 32] <= command_word;
-        end
+        if (fetch_index == 4'd8)
+          op_word <= command_word;
+        else if (fetch_index != 4'd0)
+          command_data <= {command_word, command_data[223:32]};
         if (fetch_index == 4'd8)
           state <= S_DECODE;
       end
@@ -432,7 +513,7 @@ module lookup_engine
         result_status   <= RESULT_OK;
         result_location <= '0;
         result_moves    <= '0;
-        result_entry    <= '0;
+        load_result     <= LOAD_CLEAR;
         cleared         <= 1'b0;
         clean_source    <= 2'd1;
         job_table       <= table_code;
@@ -440,7 +521,7 @@ module lookup_engine
         job_flip        <= '0;
         job_stash       <= 1'b0;
         work            <= entry_mask(table_code, command_data);
-        job_entry       <= entry_mask(table_code, command_data);
+        load_entry      <= LOAD_WORK;
         job_bank        <= location_bank;
         job_row         <= location_row;
         job_slot        <= location_slot;
@@ -464,7 +545,7 @@ module lookup_engine
             end
             OP_CLEAR: begin
               job_kind  <= JOB_CLEAR_ROW;
-              job_entry <= '0;
+              load_entry <= LOAD_CLEAR;
               job_row   <= '0;
               after    <= S_CLEAR_ROW;
               state    <= S_ISSUE;
@@ -491,24 +572,26 @@ module lookup_engine
       S_SETTLE:
         state <= after;
 
+      // the clean pick is registered from this cycle's mask
+      S_CLEAN_LOOK:
+        state <= S_CLEAN;
+
       // Clear every flagged slot, bank 0 first, and treat it as free.
       S_CLEAN: begin
         job_report <= 1'b0;
-        if (clean_mask[0] != '0 || clean_mask[1] != '0) begin
-          automatic logic       bank = clean_mask[0] == '0;
-          automatic logic [3:0] pick = lowest_index(clean_mask[bank]);
+        if (clean_any) begin
           job_kind          <= JOB_WRITE;
-          job_entry         <= '0;
+          load_entry        <= LOAD_CLEAR;
           job_flip          <= '0;
           job_stash         <= 1'b0;
-          job_bank          <= bank;
-          job_row           <= bucket_row[bank];
-          job_slot          <= pick;
+          job_bank          <= clean_bank;
+          job_row           <= bucket_row[clean_bank];
+          job_slot          <= clean_pick;
           job_report        <= 1'b1;
           job_report_source <= clean_source;
-          clean_mask[bank][pick]   <= 1'b0;
-          bucket_valid[bank][pick] <= 1'b0;
-          bucket_match[bank][pick] <= 1'b0;
+          clean_mask[clean_bank][clean_pick]   <= 1'b0;
+          bucket_valid[clean_bank][clean_pick] <= 1'b0;
+          bucket_match[clean_bank][clean_pick] <= 1'b0;
           cleared           <= 1'b1;
           after             <= S_CLEAN;
           state             <= S_ISSUE;
@@ -531,7 +614,7 @@ module lookup_engine
       end
 
       S_INSERT_DECIDE: begin
-        job_entry <= work;
+        load_entry <= LOAD_WORK;
         job_flip  <= '0;
         job_kind  <= JOB_WRITE;
         after     <= S_RESULT;
@@ -543,20 +626,20 @@ module lookup_engine
           result_status   <= RESULT_REPLACED;
           result_location <= location_of(!pick0[4], pick0[4] ? bucket_row[0] : bucket_row[1],
                                          pick0[4] ? pick0[3:0] : pick1[3:0], 1'b0);
-          result_entry    <= work;
+          load_result     <= LOAD_WORK;
         end else if (pick_stash[4]) begin
           job_kind        <= JOB_STASH;
           job_slot        <= pick_stash[3:0];
           result_status   <= RESULT_REPLACED;
           result_location <= location_of(1'b0, '0, pick_stash[3:0], 1'b1);
-          result_entry    <= work;
+          load_result     <= LOAD_WORK;
         end else if (free0[4] || free1[4]) begin
           job_bank        <= !free0[4];
           job_row         <= free0[4] ? bucket_row[0] : bucket_row[1];
           job_slot        <= free0[4] ? free0[3:0] : free1[3:0];
           result_location <= location_of(!free0[4], free0[4] ? bucket_row[0] : bucket_row[1],
                                          free0[4] ? free0[3:0] : free1[3:0], 1'b0);
-          result_entry    <= work;
+          load_result     <= LOAD_WORK;
         end else begin
           root_row        <= bucket_row;
           child_count     <= '0;
@@ -595,13 +678,13 @@ module lookup_engine
       end
 
       S_SEARCH_OCCUPANT: begin
-        mover      <= raw_entry(probe_extract);
+        load_mover <= LOAD_EXTRACT;
         bucket_row <= probe_rows;
         if (probe_parity[head_bank] != '0) begin
           clean_mask            <= '0;
           clean_mask[head_bank] <= probe_parity[head_bank];
           clean_return          <= S_INSERT_RESTART;
-          state                 <= S_CLEAN;
+          state                 <= S_CLEAN_LOOK;
         end else begin
           state <= S_SEARCH_HASH;
         end
@@ -609,7 +692,7 @@ module lookup_engine
 
       S_SEARCH_HASH: begin
         job_kind  <= JOB_HASH;
-        job_entry <= mover;
+        load_entry <= LOAD_MOVER;
         job_bank  <= head_bank;
         job_slot  <= search_slot + 4'd1;
         after     <= S_SEARCH_OTHER;
@@ -622,7 +705,7 @@ module lookup_engine
         next_entry   <= raw_entry(probe_extract);
         next_ok      <= probe_rows[head_bank] == head_row;
         clean_mask   <= probe_parity;
-        clean_return <= probe_parity != '0 ? S_INSERT_RESTART : S_SEARCH_CHECK;
+        clean_return <= parity_flagged != '0 ? S_INSERT_RESTART : S_SEARCH_CHECK;
         state        <= S_CLEAN;
       end
 
@@ -642,7 +725,7 @@ module lookup_engine
           end
           if (search_slot != last_slot) begin
             search_slot <= search_slot + 4'd1;
-            mover       <= next_entry;
+            load_mover  <= LOAD_NEXT;
             state       <= next_ok ? S_SEARCH_HASH : S_SEARCH_EXTRACT;
           end else if (head_index == child_count + 5'd1 + 5'(!head_deep)) begin
             state <= S_INSERT_STASH;
@@ -657,7 +740,7 @@ module lookup_engine
       // slot before its old slot is overwritten.
       S_MOVE_FIRST: begin
         job_kind     <= JOB_WRITE;
-        job_entry    <= mover;
+        load_entry   <= LOAD_MOVER;
         job_flip     <= '0;
         job_bank     <= free_bank;
         job_row      <= free_row;
@@ -685,10 +768,10 @@ module lookup_engine
           clean_mask              <= '0;
           clean_mask[head_parent] <= probe_parity[head_parent];
           clean_return            <= S_MOVE_UNDO;
-          state                   <= S_CLEAN;
+          state                   <= S_CLEAN_LOOK;
         end else begin
           job_kind     <= JOB_WRITE;
-          job_entry    <= raw_entry(probe_extract);
+          load_entry   <= LOAD_EXTRACT;
           job_bank     <= head_bank;
           job_row      <= head_row;
           job_slot     <= search_slot;
@@ -703,7 +786,7 @@ module lookup_engine
 
       S_MOVE_UNDO: begin
         job_kind   <= JOB_WRITE;
-        job_entry  <= '0;
+        load_entry <= LOAD_CLEAR;
         job_flip   <= '0;
         job_report <= 1'b0;
         job_bank   <= head_bank;
@@ -715,12 +798,12 @@ module lookup_engine
 
       S_MOVE_NEW: begin
         job_kind        <= JOB_WRITE;
-        job_entry       <= work;
+        load_entry      <= LOAD_WORK;
         job_bank        <= head_bank;
         job_row         <= head_row;
         job_slot        <= search_slot;
         result_location <= location_of(head_bank, head_row, search_slot, 1'b0);
-        result_entry    <= work;
+        load_result     <= LOAD_WORK;
         after           <= S_RESULT;
         state           <= S_ISSUE;
       end
@@ -729,7 +812,7 @@ module lookup_engine
       // so the INSERT begins again from its first read.
       S_INSERT_RESTART: begin
         job_kind     <= JOB_HASH;
-        job_entry    <= work;
+        load_entry   <= LOAD_WORK;
         job_stash    <= 1'b0;
         job_report   <= 1'b0;
         result_moves <= '0;
@@ -741,11 +824,11 @@ module lookup_engine
         automatic logic [4:0] free = stash_free;
         if (free[4]) begin
           job_kind        <= JOB_STASH;
-          job_entry       <= work;
+          load_entry      <= LOAD_WORK;
           job_slot        <= free[3:0];
           result_status   <= RESULT_STASHED;
           result_location <= location_of(1'b0, '0, free[3:0], 1'b1);
-          result_entry    <= work;
+          load_result     <= LOAD_WORK;
           after           <= S_RESULT;
           state           <= S_ISSUE;
         end else begin
@@ -790,13 +873,13 @@ module lookup_engine
       end
 
       S_FIND_EXTRACT: begin
-        result_entry <= raw_entry(probe_extract);
+        load_result  <= LOAD_EXTRACT;
         state        <= opcode == OP_DELETE ? S_FIND_REMOVE : S_RESULT;
       end
 
       S_FIND_REMOVE: begin
         job_kind  <= job_stash ? JOB_STASH : JOB_WRITE;
-        job_entry <= '0;
+        load_entry <= LOAD_CLEAR;
         job_flip  <= '0;
         after     <= S_RESULT;
         state     <= S_ISSUE;
@@ -809,13 +892,13 @@ module lookup_engine
         state <= S_RESULT;
         case (opcode)
           OP_READ_SLOT: begin
-            result_entry  <= 224'(probe_extract);
+            load_result   <= LOAD_RAW;
             result_status <= probe_extract_bad != '0 ? RESULT_PARITY : RESULT_OK;
           end
           OP_CLEAR_SLOT: begin
             if (probe_extract_bad != '0) begin
               job_kind  <= JOB_WRITE;
-              job_entry <= '0;
+              load_entry <= LOAD_CLEAR;
               job_flip  <= '0;
               cleared   <= 1'b1;
               after     <= S_RESULT;
@@ -827,7 +910,7 @@ module lookup_engine
           default: begin
             // rewrite every word as read, with one parity bit inverted
             job_kind  <= JOB_WRITE;
-            job_entry <= raw_entry(probe_extract);
+            load_entry <= LOAD_EXTRACT;
             job_flip  <= probe_extract_bad ^ 6'(1 << location_word);
             after     <= S_RESULT;
             state     <= S_ISSUE;
@@ -841,7 +924,7 @@ module lookup_engine
       S_CLEAR_ROW: begin
         if (job_row == 9'd511) begin
           job_kind  <= JOB_STASH;
-          job_entry <= '0;
+          load_entry <= LOAD_CLEAR;
           job_slot  <= '0;
           after     <= S_CLEAR_STASH;
           state     <= S_ISSUE;
@@ -895,8 +978,8 @@ module lookup_engine
       end
 
       S_STASH_ENTRY: begin
-        mover     <= raw_entry(probe_extract);
-        job_entry <= raw_entry(probe_extract);
+        load_mover <= LOAD_EXTRACT;
+        load_entry <= LOAD_EXTRACT;
         job_stash <= 1'b0;
         job_kind  <= JOB_HASH;
         after     <= S_STASH_PROBE;
@@ -910,7 +993,7 @@ module lookup_engine
         clean_mask[0]   <= probe_parity[0];
         cleared         <= 1'b0;
         clean_return    <= S_STASH_BANK0;
-        state           <= S_CLEAN;
+        state           <= S_CLEAN_LOOK;
       end
 
       S_STASH_BANK0: begin
@@ -919,7 +1002,7 @@ module lookup_engine
           stash_again <= 1'b1;
         if (free[4]) begin
           job_kind  <= JOB_WRITE;
-          job_entry <= mover;
+          load_entry <= LOAD_MOVER;
           job_flip  <= '0;
           job_bank  <= 1'b0;
           job_row   <= bucket_row[0];
@@ -930,7 +1013,7 @@ module lookup_engine
           clean_mask[1] <= probe_parity[1];
           cleared       <= 1'b0;
           clean_return  <= S_STASH_BANK1;
-          state         <= S_CLEAN;
+          state         <= S_CLEAN_LOOK;
         end
       end
 
@@ -940,7 +1023,7 @@ module lookup_engine
           stash_again <= 1'b1;
         if (free[4]) begin
           job_kind  <= JOB_WRITE;
-          job_entry <= mover;
+          load_entry <= LOAD_MOVER;
           job_flip  <= '0;
           job_bank  <= 1'b1;
           job_row   <= bucket_row[1];
@@ -955,7 +1038,7 @@ module lookup_engine
       // the entry now sits in its slot, so the stash copy can go
       S_STASH_FREE: begin
         job_kind  <= JOB_STASH;
-        job_entry <= '0;
+        load_entry <= LOAD_CLEAR;
         job_slot  <= 4'(stash_index);
         after     <= S_STASH_ADVANCE;
         state     <= S_ISSUE;
@@ -990,7 +1073,7 @@ module lookup_engine
         scrub_table  <= scrub_table + 2'd1;
         clean_return <= S_SCRUB_NEXT;
         state        <= S_CLEAN;
-        if (probe_parity != '0)
+        if (parity_flagged != '0)
           reinsert[job_table] <= 1'b1;
       end
 
@@ -1020,9 +1103,10 @@ module lookup_engine
         state <= S_IDLE;
     endcase
 
-    // the table sweep after a reset writes this data
     if (rst_q) begin
-      job_entry     <= '0;
+      load_entry    <= '0;
+      load_result   <= '0;
+      load_mover    <= '0;
       job_flip      <= '0;
       state         <= S_IDLE;
       reinsert      <= '0;
@@ -1034,17 +1118,36 @@ module lookup_engine
   end
 
 `ifndef SYNTHESIS
+  logic [4:0] mask_first0, mask_first1;
+
+  assign mask_first0 = lowest(clean_mask[0]);
+  assign mask_first1 = lowest(clean_mask[1]);
+
   always_ff @(posedge clk) begin
     if (!rst_q && state != S_SETTLE
         && (probe_valid != probe_valid_in || probe_match != probe_match_in
             || probe_parity != probe_parity_in || probe_stash_match != probe_stash_match_in
             || probe_rows != probe_rows_in || probe_extract != probe_extract_in
-            || probe_extract_bad != probe_extract_bad_in))
+            || probe_extract_bad != probe_extract_bad_in
+            || parity_flagged != {probe_parity_in[1] != '0, probe_parity_in[0] != '0}))
       $error("engine: a probe copy is stale outside S_SETTLE");
     if (!rst_q && state == S_STASH_NEXT && stash_here != stash_valid[stash_index])
       $error("engine: stash_here is stale in S_STASH_NEXT");
     if (!rst_q && state == S_INSERT_STASH && stash_free != lowest({6'b0, ~stash_valid}))
       $error("engine: stash_free is stale in S_INSERT_STASH");
+    if (!rst_q && state == S_IDLE && start_command
+        && (command_count == '0 || result_count + 6'(result_commit) >= 6'd32))
+      $error("engine: a command starts without a command or without result room");
+    if (!rst_q && job_grant && load_entry != '0)
+      $error("engine: the job entry is still to be loaded at its grant");
+    if (!rst_q && (load_entry & LOAD_MOVER) != '0 && load_mover != '0)
+      $error("engine: the job entry takes the mover while the mover is loaded");
+    if (!rst_q && state == S_COMMIT && load_result != '0)
+      $error("engine: the result entry is still to be loaded in S_COMMIT");
+    if (!rst_q && state == S_CLEAN
+        && {clean_any, clean_bank, clean_pick} != {mask_first0[4] || mask_first1[4], !mask_first0[4],
+                                                   mask_first0[4] ? mask_first0[3:0] : mask_first1[3:0]})
+      $error("engine: the clean pick is stale in S_CLEAN");
   end
 `endif
 

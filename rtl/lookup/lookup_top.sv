@@ -808,6 +808,17 @@ module lookup_top
       $error("lookup: a table's copy of the engine job differs from the engine's job");
   end
 
+  // A requester holds its valid flag until its grant, because the grant is
+  // registered from the request of the cycle before.
+  logic [3:0] request_waiting;
+
+  always_ff @(posedge clk) begin
+    request_waiting <= rst_q ? 4'b0 : request_valid & ~request_ready;
+    if (!rst_q && (request_waiting & ~request_valid) != '0)
+      $error("lookup: a request was withdrawn before its grant (ports %b)",
+             request_waiting & ~request_valid);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q && ready && !job_in_flight && !job_done
         && (ep_stash_q != ep_stash_valid || b4_stash_q != b4_stash_valid

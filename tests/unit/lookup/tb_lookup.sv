@@ -247,6 +247,16 @@ module tb_lookup;
       latency <= int'(cycle - accepted_at);
   end
 
+  // The grant is registered, so the request stays valid through the grant
+  // cycle. The task samples the grant and withdraws the request at falling
+  // edges, because a task that drives at a rising edge races the lookup's
+  // registers in some simulators.
+  task automatic await_grant();
+    do @(negedge clk); while (!request_ready[0]);
+    @(negedge clk);
+    request_valid[0] <= 1'b0;
+  endtask
+
   task automatic lookup_once(input lookup_kind_t kind, input logic [151:0] endpoint_key,
                              input logic [89:0] bind_key);
     pending_t lookup;
@@ -256,8 +266,7 @@ module tb_lookup;
     @(posedge clk);
     request[0]       <= as_request(lookup);
     request_valid[0] <= 1'b1;
-    do @(posedge clk); while (!request_ready[0]);
-    request_valid[0] <= 1'b0;
+    await_grant();
     do @(posedge clk); while (!response_valid[0]);
     single = response;
   endtask
@@ -270,8 +279,7 @@ module tb_lookup;
     request[0].mac     <= bind_key[47:0];
     request[0].address <= bind_key[175:48];
     request_valid[0]   <= 1'b1;
-    do @(posedge clk); while (!request_ready[0]);
-    request_valid[0] <= 1'b0;
+    await_grant();
     do @(posedge clk); while (!response_valid[0]);
     single = response;
   endtask

@@ -90,3 +90,80 @@ from the register of the state to return to, and many of its 42 states
 assign the wide registers under their own conditions. Deciding in one
 cycle and loading the wide registers in the next is the change this
 calls for, and it is not made.
+
+## Engine decisions registered
+
+On c88f7b3, the starting point of this change, the harness gave 106.7 MHz at
+seed 1, as on 3566446, and 108.6 MHz at seed 2. Both worst paths ended at
+the enable of the 224-bit job entry, from the clean mask through eight LUTs
+(seed 1, 9.37 ns) and from the state through seven (seed 2, 9.21 ns). Every
+state that set the entry did so under its own conditions, so the enable
+carried the whole next-state decision to 224 loads.
+
+The sequencer now decides in one cycle and loads its wide registers in the
+next. A state registers a one-hot choice of source for the job entry, the
+result entry or the entry being moved, and the register is loaded from it in
+the following cycle, which for the job entry is the first cycle of the
+request, before the earliest grant. The clean loop takes its lowest flagged
+slot from a register, which is filled from the probe parity in the capture
+cycle. The start of a command is decided on registered command and result
+occupancy, and the lowest-bit encoder is built from two five-bit halves. The
+steps are given in the following table, with LUT4 and FF of the whole
+harness.
+
+| Step | Change | LUT4 / FF | Routed | Worst path |
+|---|---|---|---|---|
+| base | c88f7b3 | 16,553 / 16,578 | 106.7 MHz | clean mask to job entry enable, 8 LUTs |
+| 1 | wide loads from registered selects, registered clean pick behind an extra state | 16,235 / 16,626 | 121.6 MHz | IPv4 binding EBR output to its parity term, 5.0 ns of routing |
+| 2 | step 1, registered start flags and probe parity flags | 16,262 / 16,628 | 113.1 MHz | state through six LUTs to the job row |
+| 3 | step 2, clean pick from the probe parity in the capture cycle, extra state kept for one-bank captures | 16,245 / 16,631 | 116.1 MHz | state through seven LUTs to the arbiter's round-robin mask |
+
+Step 1 entered the clean loop through the extra state after every capture,
+which raised the worst insert of the lookup smoke test from 6,584 to 8,176
+cycles because the engine missed its turn in the arbiter. Step 3 removes it
+from the common case and gives 6,584 cycles again.
+
+Step 3 is the RTL of this change. Its three seeds, run side by side, are
+given in the following table.
+
+| Seed | Routed | Worst path | Logic / routing |
+|---|---|---|---|
+| 1 | 116.05 MHz | engine state, job request, arbiter choice, `after_last` enable | 1.92 / 6.70 ns |
+| 2 | 125.27 MHz | search child count, carry chain, engine next state | 2.86 / 5.13 ns |
+| 3 | 116.56 MHz | engine state through six LUTs to the clean mask enable | 1.71 / 6.87 ns |
+
+The worst of the three, 116.05 MHz, is short of the 133 MHz target.
+
+## Tried and not kept
+
+Two further variants were routed and both lost ground, so neither is in the
+design. A one-hot state register of 42 bits decoded through a unique case
+routed at 112.5 MHz (seed 1), because yosys turned the many clears of each
+state bit and of the job slot into synchronous resets, and the worst path
+reached an LSR pin through eight LUTs. The second added a command check
+registered a cycle ahead of decode, a registered job request and a
+registered last-head flag, and it routed at 111.5 and 114.8 MHz (seeds 1 and
+2), with the worst paths moved into the lookup's stage control and binding
+row registers. The registered job request also failed the simulation check
+that compares it with the issue state, and the cause was not found.
+
+## What limits it now
+
+The engine's sequencer is one case statement of 42 states. A count of LUT
+levels on the synthesized netlist, by a script kept outside the repository,
+still finds 87 engine flip-flops with an input six or seven levels from a
+register, against 677 at six or more on c88f7b3, of which 64 lay eight or
+more levels deep. Routing takes 5 to 7 ns of every worst path, and the state
+register and the job fields are placed apart from the arbiter and from each
+other. The job request is decoded from the binary state and drives the
+arbiter's choice in the same cycle, which is the worst path at seed 1. A
+registered request, a one-hot state built as a next-state function rather
+than in the case body, and the job row and slot loaded from registered
+selects like the job entry are the next changes.
+
+## Not checked
+
+Only the worst path of each run was read. The harness times no path into or
+out of the lookup, the full-size design was not placed and routed, and the
+command and result RAMs were left on `sdp_ram` because no worst path passed
+through them.
