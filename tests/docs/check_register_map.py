@@ -164,7 +164,7 @@ def figures(root):
          r"entry takes {} core clock cycles"),
         ("command queue", search(engine, r"command_count < 7'd(\d+)", "command queue depth"),
          r"command queue holds {} commands"),
-        ("result queue", search(engine, r"result_count \+ 6'\(result_commit\) < 6'd(\d+)",
+        ("result queue", search(engine, r"result_count \+ 6'\(result_commit\)(?: \+ 6'\([^)]*\))? < 6'd(\d+)",
                                 "result queue depth"),
          r"result queue {} results"),
         ("host queue bytes", 8 * rows, r"host queue holds {:,} bytes"),
