@@ -50,8 +50,14 @@ module clock_reset (
       soft_reset_q <= soft_reset;
   end
 
-  // Both terms are registers of the core domain, and the soft reset term is
-  // low whenever the global term changes, so the OR cannot glitch.
-  assign core_rst = core_rst_global || soft_reset_q;
+  // The combined reset is a register of its own, set with the global
+  // reset, so that no unit sees a gate between its reset copy and a
+  // flip-flop that the placer may put far from both.
+  always_ff @(posedge core_clk or posedge core_rst_global) begin
+    if (core_rst_global)
+      core_rst <= 1'b1;
+    else
+      core_rst <= soft_reset_q;
+  end
 
 endmodule

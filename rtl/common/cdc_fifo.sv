@@ -32,11 +32,12 @@ module cdc_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Each bit is its own reduction of the bits above it, so synthesis
+  // builds shallow XOR trees instead of one chain through every bit.
   function automatic logic [ADDR:0] from_gray(input logic [ADDR:0] gray);
     logic [ADDR:0] value;
-    value[ADDR] = gray[ADDR];
-    for (int i = ADDR - 1; i >= 0; i--)
-      value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i <= ADDR; i++)
+      value[i] = ^(gray >> i);
     return value;
   endfunction
 

@@ -22,9 +22,8 @@ module pulse_sync #(
 
   function automatic logic [COUNT_BITS-1:0] from_gray(input logic [COUNT_BITS-1:0] gray);
     logic [COUNT_BITS-1:0] value;
-    value[COUNT_BITS-1] = gray[COUNT_BITS-1];
-    for (int i = COUNT_BITS - 2; i >= 0; i--)
-      value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i < COUNT_BITS; i++)
+      value[i] = ^(gray >> i);
     return value;
   endfunction
 

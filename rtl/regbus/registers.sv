@@ -93,7 +93,13 @@ module registers
 
   // Everything behind the bus is closed from the soft reset write until the
   // core reports ready again. CONTROL stays open in both directions.
-  assign accessible = !core_in_reset && ready && !soft_active;
+  // The core reset is registered here because it reaches the write
+  // enables of the whole register file.
+  logic core_in_reset_q;
+
+  always_ff @(posedge clk) core_in_reset_q <= core_in_reset;
+
+  assign accessible = !core_in_reset_q && ready && !soft_active;
   assign take_write = bus_request && bus_write
                    && (accessible || bus_address == ADDR_CONTROL);
   assign take_read  = bus_request && !bus_write;
@@ -157,15 +163,15 @@ module registers
           end
         SOFT_ASSERT: begin
           soft_count <= soft_count - 5'd1;
-          soft_seen  <= soft_seen || core_in_reset;
+          soft_seen  <= soft_seen || core_in_reset_q;
           if (soft_count == '0) begin
             soft_state <= SOFT_WAIT;
             soft_reset <= 1'b0;
           end
         end
         SOFT_WAIT: begin
-          soft_seen <= soft_seen || core_in_reset;
-          if (soft_seen && !core_in_reset && ready)
+          soft_seen <= soft_seen || core_in_reset_q;
+          if (soft_seen && !core_in_reset_q && ready)
             soft_state <= SOFT_IDLE;
         end
         default:
