@@ -873,7 +873,7 @@ An INSERT reads at most 2 + 2S + 2S\ :sup:`2` buckets for S slots a bucket,
 lookup pipeline, and the worst insert seen in the lookup smoke test, a full
 search ending in ``FULL`` with lookups from four requesters in every cycle,
 took 6,584 cycles (65.8 µs), or 15,200 inserts a second (lookup smoke test
-on the RTL of this change). Dense tables fill with a worst insert of 111
+on commit a47ebd2). Dense tables fill with a worst insert of 111
 cycles for endpoints and 184 for IPv4 bindings.
 Over QSPI at 50 MHz an insert is 70 clocks to write and about 36 to read its
 result and pop it, 2.1 µs. Both are far above the required 10,000 inserts a

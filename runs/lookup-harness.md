@@ -93,7 +93,7 @@ calls for, and it is not made.
 
 ## Engine decisions registered
 
-On c88f7b3, the starting point of this change, the harness gave 106.7 MHz at
+On c88f7b3, the starting point of commit a47ebd2, the harness gave 106.7 MHz at
 seed 1, as on 3566446, and 108.6 MHz at seed 2. Both worst paths ended at
 the enable of the 224-bit job entry, from the clean mask through eight LUTs
 (seed 1, 9.37 ns) and from the state through seven (seed 2, 9.21 ns). Every
@@ -123,7 +123,7 @@ which raised the worst insert of the lookup smoke test from 6,584 to 8,176
 cycles because the engine missed its turn in the arbiter. Step 3 removes it
 from the common case and gives 6,584 cycles again.
 
-Step 3 is the RTL of this change. Its three seeds, run side by side, are
+Step 3 is the RTL of commit a47ebd2. Its three seeds, run side by side, are
 given in the following table.
 
 | Seed | Routed | Worst path | Logic / routing |

@@ -65,10 +65,10 @@ the four writers and the four queues is a combinational round trip in one
 cycle, and is now their worst path. The port misses 166 MHz by 1.5% on its
 transmit and core sides, which still leaves 31% above 125 and 100 MHz.
 
-## Port rerun on the RTL of this change
+## Port rerun on d4bd4cb
 
 The port was run alone with `OOC_ONLY="rgmii_port" make ooc` on commit
-c88f7b3 and on the RTL of this change, and each netlist was placed and
+c88f7b3 and on the RTL of commit d4bd4cb, and each netlist was placed and
 routed again with `--seed 2` and `--seed 3` (same nextpnr command as
 `flow/ooc.sh`). All three port clocks are timed at 166 MHz.
 
@@ -85,7 +85,7 @@ receive MAC logic that the change did not touch on rxc.
 
     c88f7b3   clk-to-q  5.05  5.05 Source u_tx_fifo.memory.0.0.DOB17
               routing   1.07  6.11 Net u_tx_fifo.ram_data[35]
-    change    clk-to-q  0.46  0.46 Source u_tx_mac.head_ready_TRELLIS_FF_Q.Q
+    d4bd4cb   clk-to-q  0.46  0.46 Source u_tx_mac.head_ready_TRELLIS_FF_Q.Q
               1.29 ns logic, 3.72 ns routing
 
 The routed Fmax in MHz and the cell counts after synthesis are given in
@@ -96,9 +96,9 @@ the following table.
 | c88f7b3, default seed | 183.9 | 163.6 | 161.5 | 689 | 111 | 1,001 | 902 | 2 |
 | c88f7b3, seed 2 | 194.3 | 163.7 | 161.6 | | | | | |
 | c88f7b3, seed 3 | 179.9 | 158.5 | 167.0 | | | | | |
-| change, default seed | 191.5 | 199.7 | 197.5 | 1,022 | 169 | 1,522 | 1,461 | 4 |
-| change, seed 2 | 193.1 | 190.8 | 205.9 | | | | | |
-| change, seed 3 | 189.4 | 203.3 | 204.5 | | | | | |
+| d4bd4cb, default seed | 191.5 | 199.7 | 197.5 | 1,022 | 169 | 1,522 | 1,461 | 4 |
+| d4bd4cb, seed 2 | 193.1 | 190.8 | 205.9 | | | | | |
+| d4bd4cb, seed 3 | 189.4 | 203.3 | 204.5 | | | | | |
 
 The port grows by 521 logic cells and 559 FF. Most of it is the read
 queues of both FIFOs (216 FF) and the eight event counts with their
@@ -106,7 +106,7 @@ synchronizers (36 FF each, against 5 for a toggle). Each FIFO takes two
 EBR, because the output register of a two-clock EBR needs the 18-bit
 shape.
 
-Not checked: the full device was not placed and routed with this change,
+Not checked: the full device was not placed and routed with this change alone,
 so the routing between a port's FIFO EBR and its MAC that missed tx_clk in
 `runs/full-size-06.md` is not yet measured, and no routed crossing delays
 were reported.
