@@ -72,6 +72,7 @@ full: synth
 	$(PYTHON) scripts/run_record.py $(BUILD)/pnr > $(BUILD)/pnr/record.md
 	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed1/routed.json $(BUILD)/pnr/placement.png
 	status=0; \
+	$(PYTHON) scripts/check_kept.py $(BUILD)/synth/vtep_top.json || status=1; \
 	$(PYTHON) scripts/crossing_report.py $(SEED1)/routed.json $(SEED1)/vtep_top.sdf \
 	  --report $(SEED1)/crossings.txt || status=1; \
 	$(PYTHON) scripts/hold_check.py $(SEED1)/vtep_top.sdf --report $(SEED1)/hold.txt || status=1; \

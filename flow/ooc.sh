@@ -38,7 +38,7 @@ while read -r unit mhz top; do
       read_slang -D SYNTHESIS -D OUT_OF_CONTEXT $* --top $top
       hierarchy -top $top
       proc
-      setattr -set keep 1 w:* a:keep %i %ci1:+\$dff,\$adff[Q] c:* %i
+      setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
       synth_ecp5 -top $top -nowidelut
       tee -q -o $dir/stat.txt stat
       write_json $dir/$unit.json

@@ -9,9 +9,11 @@ shift
 mkdir -p "$out"
 
 # Registers whose signal carries (* keep *) in the RTL are each unit's own
-# reset copy and the synchronizer stages. Their flip-flops are marked keep
-# before synthesis, because opt_merge would otherwise fold every copy with
-# the same input into one flip-flop that drives the whole device.
+# reset copy and the synchronizer stages. Their flip-flops, of any kind, are
+# marked keep before synthesis, because opt_merge would otherwise fold every
+# copy with the same input into one flip-flop that drives the whole device.
+# read_slang gives an asynchronous set as $aldff, so the cells are found by
+# their Q port rather than by type.
 # -nowidelut leaves multiplexers in LUT4s, so that the placer is not bound
 # to keep PFUMX and L6MUX21 clusters together.
 export TMPDIR=/tmp
@@ -19,7 +21,7 @@ yosys -q -l "$out/synth.log" -p "
   read_slang -D SYNTHESIS $* --top vtep_top
   hierarchy -top vtep_top
   proc
-  setattr -set keep 1 w:* a:keep %i %ci1:+\$dff,\$adff[Q] c:* %i
+  setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
   tee -q -o $out/kept.txt select -count c:* a:keep %i
   synth_ecp5 -top vtep_top -nowidelut
   tee -q -o $out/stat.txt stat -top vtep_top

@@ -21,7 +21,7 @@ yosys -q -l "$build/synth.log" -p "
   read_slang -D SYNTHESIS $(echo $sources) --top lookup_harness
   hierarchy -top lookup_harness
   proc
-  setattr -set keep 1 w:* a:keep %i %ci1:+\$dff,\$adff[Q] c:* %i
+  setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
   synth_ecp5 -top lookup_harness -nowidelut -json $build/harness.json
   tee -q -o $build/stat.txt stat
 "
