@@ -403,6 +403,21 @@ registers lie between the DDR cells and each MAC in each direction, because
 the placer puts a port's FIFO EBR and MAC near the core logic they serve,
 which can be far from the port's pins.
 
+The placer can also split a receive MAC between the pins and the core, so the
+MAC registers the byte, RX_DV and RX_ER once more before any logic, and its
+frame end works from registered flags only. The length limits are compared
+one cycle ahead of the byte they concern. The receive error class is
+registered in the cycle after the last byte, and the CRC residue compare
+in the same cycle, so the STATUS word still follows the LAST word in the
+next cycle. The LAST word leaves the MAC three receive cycles after the
+frame's last byte enters it. A runt or overflow that has no STATUS word (a
+preamble without SFD, an SFD without bytes, a frame dropped at its start)
+leaves the MAC one cycle after it is found, which keeps it out of the cycle
+of any STATUS word's event. In the out-of-context synthesis of the port
+(synth_ecp5 with -nowidelut, on the RTL of this change), every path from the
+pin registers into the MAC has at most one LUT level, and every path into
+the FIFO write and the event outputs has at most two.
+
 Both FIFOs store their words in EBR with the output register on. The output
 register of an EBR is only available to a port of 18 bits or less when the
 two ports run on different clocks, so each FIFO takes two 512 by 18 EBR and

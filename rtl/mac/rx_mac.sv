@@ -46,32 +46,62 @@ module rx_mac
 
   state_t       state;
   (* keep *) logic         reset;
+  logic [7:0]   in_byte;
+  logic         in_dv;
+  logic         in_er;
+  logic         in_sfd_low;
+  logic         in_sfd_high;
   logic [2:0]   preamble_count;
+  logic         preamble_last;
   logic [31:0]  crc;
   logic [31:0]  crc_next;
+  logic         crc_match;
   logic [15:0]  byte_count;
+  logic         count_full;
   logic         error_seen;
   logic         dropped;
   logic         truncated;
+  logic         counted;
+  logic         accepting;
+  logic         frame_open;
   logic [1:0]   fill;
   logic [23:0]  partial;
   logic [31:0]  held;
   logic         held_valid;
   logic         status_pending;
   logic         reached_min;
-  logic         counted;        // byte_count != 0, registered
-  logic         at_max;
+  logic         byte_is_min;
+  logic         byte_is_limit;
+  logic         byte_is_over;
   logic         over_max;
   logic         room_for_frame;
   logic         room_for_data;
+  logic         runt_seen;
+  logic         overflow_seen;
 
   always_ff @(posedge clk) reset <= rst;
 
+  // Input register
+  // The port's pin registers can be placed far from the MAC, so their bits
+  // enter a register of the MAC before any logic. The SFD compare is split
+  // by nibble so that it takes one LUT on the way.
+  always_ff @(posedge clk) begin
+    in_byte     <= rx_byte;
+    in_dv       <= rx_dv;
+    in_er       <= rx_er;
+    in_sfd_low  <= rx_byte[3:0] == SFD[3:0];
+    in_sfd_high <= rx_byte[7:4] == SFD[7:4];
+  end
+
   crc32_byte u_crc (
     .crc_in   (crc),
-    .data     (rx_byte),
+    .data     (in_byte),
     .crc_out  (crc_next)
   );
+
+  // The residue compare is registered. The cycle after a frame's last byte
+  // holds the final CRC, so the flag is valid with the STATUS word.
+  always_ff @(posedge clk) crc_match <= crc == CRC_RESIDUE;
 
   // Free space flags, one cycle old. A frame start tolerates the two words
   // of the previous frame that they do not show yet.
@@ -80,183 +110,245 @@ module rx_mac
     room_for_data  <= write_free >= 10'(DATA_FREE);
   end
 
+  // Length compares, one cycle early. In a frame every cycle carries a byte,
+  // so the count a cycle before is the present count less one. Outside a
+  // frame the flags are cleared, which also covers the first byte, whose
+  // count was not advanced in the cycle before.
+  always_ff @(posedge clk) begin
+    byte_is_min   <= state == S_FRAME && byte_count == 16'(MIN_BYTES - 2);
+    byte_is_limit <= state == S_FRAME && byte_count == 16'(MAX_BYTES - 2);
+    byte_is_over  <= state == S_FRAME && byte_count == 16'(MAX_BYTES - 1);
+  end
+
   // ==========================================================================
   // End of frame classification
   // ==========================================================================
-  // Evaluated in the cycle after the end, while every frame register still
-  // holds its final value.
+  // Every frame flag but the CRC is final in the frame's end cycle. They are
+  // sorted into classes there, and the CRC flag completes the class in the
+  // cycle of the STATUS word.
+  logic       class_rx_er;
+  logic       class_runt;
+  logic       class_oversize;
+  logic       class_checked;
+  logic       class_whole;
+  logic       class_truncated;
   logic [6:0] error_bits;
 
+  always_ff @(posedge clk) begin
+    class_rx_er     <= error_seen;
+    class_runt      <= !error_seen && !reached_min;
+    class_oversize  <= !error_seen && reached_min && over_max;
+    class_checked   <= !error_seen && reached_min && !over_max;
+    class_whole     <= !error_seen && reached_min && !over_max && !truncated;
+    class_truncated <= !error_seen && reached_min && !over_max && truncated;
+  end
+
   always_comb begin
-    error_bits = '0;
-    if (error_seen)
-      error_bits[ST_RX_ER] = 1'b1;
-    else if (!reached_min)
-      error_bits[ST_RUNT] = 1'b1;
-    else if (over_max)
-      error_bits[ST_OVERSIZE] = 1'b1;
-    else if (crc != CRC_RESIDUE)
-      error_bits[ST_FCS] = 1'b1;
-    else if (truncated)
-      error_bits[ST_TRUNCATED] = 1'b1;
-    else
-      error_bits[ST_OK] = 1'b1;
+    error_bits               = '0;
+    error_bits[ST_RX_ER]     = class_rx_er;
+    error_bits[ST_RUNT]      = class_runt;
+    error_bits[ST_OVERSIZE]  = class_oversize;
+    error_bits[ST_FCS]       = class_checked && !crc_match;
+    error_bits[ST_TRUNCATED] = class_truncated && crc_match;
+    error_bits[ST_OK]        = class_whole && crc_match;
   end
 
   // ==========================================================================
   // Frame state machine
   // ==========================================================================
+  // accepting: in a frame that still takes bytes (not dropped, truncated or
+  //            at the length limit)
+  // counted: in a frame that has bytes
+  // frame_open: counted and not dropped
+  // A held word always has fill zero, so fill need not be checked with it.
   logic frame_end;
   logic store_byte;
   logic flush_held;
+  logic frame_start;
 
-  assign frame_end  = state == S_FRAME && !rx_dv && counted && !dropped;
-  assign flush_held = state == S_FRAME && rx_dv && held_valid && fill == 2'd0
-                   && !truncated && !at_max;
-  assign store_byte = state == S_FRAME && rx_dv && !dropped && !at_max
-                   && !truncated && !(flush_held && !room_for_data);
+  assign frame_start = in_dv && in_sfd_low && in_sfd_high
+                    && (state == S_IDLE || state == S_PREAMBLE);
+  assign frame_end   = frame_open && !in_dv;
+  assign flush_held  = accepting && in_dv && held_valid;
+  assign store_byte  = accepting && in_dv && !(held_valid && !room_for_data);
 
   always_ff @(posedge clk) begin
-    event_runt     <= 1'b0;
-    event_overflow <= 1'b0;
-    write_valid    <= 1'b0;
+    runt_seen      <= 1'b0;
+    overflow_seen  <= 1'b0;
 
     if (reset) begin
       state          <= S_WAIT_IDLE;
       status_pending <= 1'b0;
-      held_valid     <= 1'b0;
-      fill           <= '0;
       truncated      <= 1'b0;
       dropped        <= 1'b0;
-      error_seen     <= 1'b0;
-      byte_count     <= '0;
       counted        <= 1'b0;
+      accepting      <= 1'b0;
+      frame_open     <= 1'b0;
+      error_seen     <= 1'b0;
       preamble_count <= '0;
+      preamble_last  <= 1'b0;
       reached_min    <= 1'b0;
-      at_max         <= 1'b0;
       over_max       <= 1'b0;
     end else begin
       status_pending <= 1'b0;
 
+      if (frame_start) begin
+        dropped   <= !room_for_frame;
+        accepting <= room_for_frame;
+      end
+
       case (state)
         S_WAIT_IDLE: begin
-          if (!rx_dv)
+          if (!in_dv)
             state <= S_IDLE;
         end
 
         S_IDLE: begin
-          error_seen     <= rx_er;
+          error_seen     <= in_er;
           preamble_count <= 3'd1;
-          if (rx_dv)
+          preamble_last  <= 1'b0;
+          if (in_dv)
             state <= S_PREAMBLE;
-          if (rx_dv && rx_byte == SFD) begin
-            state   <= S_FRAME;
-            dropped <= !room_for_frame;
-          end
-          crc         <= '1;
-          byte_count  <= '0;
+          if (frame_start)
+            state <= S_FRAME;
           counted     <= 1'b0;
           reached_min <= 1'b0;
-          at_max      <= 1'b0;
           over_max    <= 1'b0;
-          fill       <= '0;
-          held_valid <= 1'b0;
-          truncated  <= 1'b0;
+          truncated   <= 1'b0;
         end
 
         S_PREAMBLE: begin
-          error_seen     <= error_seen || rx_er;
+          error_seen     <= error_seen || in_er;
           preamble_count <= preamble_count + 3'd1;
-          if (!rx_dv) begin
-            event_runt <= 1'b1;
-            state      <= S_IDLE;
-          end else if (rx_byte == SFD) begin
-            state   <= S_FRAME;
-            dropped <= !room_for_frame;
-          end else if (preamble_count == 3'd7) begin
-            event_runt <= 1'b1;
-            state      <= S_WAIT_IDLE;
+          preamble_last  <= preamble_count == 3'd6;
+          if (!in_dv) begin
+            runt_seen <= 1'b1;
+            state     <= S_IDLE;
+          end else if (frame_start) begin
+            state <= S_FRAME;
+          end else if (preamble_last) begin
+            runt_seen <= 1'b1;
+            state     <= S_WAIT_IDLE;
           end
         end
 
         S_FRAME: begin
-          if (rx_dv) begin
-            error_seen <= error_seen || rx_er;
-            crc        <= crc_next;
-            if (byte_count != '1)
-              byte_count <= byte_count + 16'd1;
-            counted <= 1'b1;
-            if (byte_count == 16'(MIN_BYTES - 1))
+          if (in_dv) begin
+            error_seen <= error_seen || in_er;
+            counted    <= 1'b1;
+            frame_open <= !dropped;
+            if (byte_is_min)
               reached_min <= 1'b1;
-            if (byte_count == 16'(MAX_BYTES - 1))
-              at_max <= 1'b1;
-            if (byte_count == 16'(MAX_BYTES))
+            if (byte_is_limit)
+              accepting <= 1'b0;
+            if (byte_is_over)
               over_max <= 1'b1;
           end else begin
-            state <= S_IDLE;
+            state      <= S_IDLE;
+            accepting  <= 1'b0;
+            frame_open <= 1'b0;
             if (!counted)
-              event_runt <= 1'b1;
+              runt_seen <= 1'b1;
             else if (dropped)
-              event_overflow <= 1'b1;
+              overflow_seen <= 1'b1;
             else
               status_pending <= 1'b1;
           end
 
-          // Word packing, one full word held back until the frame goes on
-          if (flush_held) begin
-            if (room_for_data) begin
-              write_valid           <= 1'b1;
-              write_word.kind       <= KIND_DATA;
-              write_word.last_bytes <= 2'd3;
-              write_word.data       <= held;
-              held_valid            <= 1'b0;
-            end else
-              truncated <= 1'b1;
-          end
-
-          if (store_byte) begin
-            fill <= fill + 2'd1;
-            case (fill)
-              2'd0: partial[7:0]   <= rx_byte;
-              2'd1: partial[15:8]  <= rx_byte;
-              2'd2: partial[23:16] <= rx_byte;
-              default: begin
-                held       <= {rx_byte, partial};
-                held_valid <= 1'b1;
-              end
-            endcase
-          end
-
-          if (frame_end) begin
-            write_valid           <= 1'b1;
-            write_word.kind       <= KIND_LAST;
-            write_word.last_bytes <= (fill == 2'd0) ? 2'd3 : fill - 2'd1;
-            write_word.data       <= (fill == 2'd0) ? held : {8'h00, partial};
-            held_valid            <= 1'b0;
+          if (flush_held && !room_for_data) begin
+            truncated <= 1'b1;
+            accepting <= 1'b0;
           end
         end
 
         default: state <= S_IDLE;
       endcase
-
-      if (status_pending) begin
-        write_valid           <= 1'b1;
-        write_word.kind       <= KIND_STATUS;
-        write_word.last_bytes <= 2'd0;
-        write_word.data       <= {byte_count, 9'd0, error_bits};
-        event_runt            <= error_bits[ST_RUNT];
-        event_overflow        <= error_bits[ST_TRUNCATED];
-      end
     end
   end
 
-  // The status events have one source each, kept out of the state machine
-  // so that their flip-flops take no share of its reset and strobe logic.
+  // CRC and byte count
+  // Both are loaded in the idle state before every frame, so they need no
+  // reset. The count stops at its largest value.
+  always_ff @(posedge clk) begin
+    if (state == S_IDLE) begin
+      crc        <= '1;
+      byte_count <= '0;
+      count_full <= 1'b0;
+    end else if (state == S_FRAME && in_dv) begin
+      crc <= crc_next;
+      if (!count_full)
+        byte_count <= byte_count + 16'd1;
+      if (byte_count == 16'hFFFE)
+        count_full <= 1'b1;
+    end
+  end
+
+  // Word packing
+  // One full word is held back until the frame goes on. Fill and the held
+  // flag clear when RX_DV falls, which ends every frame.
+  always_ff @(posedge clk) begin
+    if (reset || !in_dv) begin
+      fill       <= '0;
+      held_valid <= 1'b0;
+    end else if (accepting) begin
+      if (held_valid)
+        held_valid <= !room_for_data;
+      else if (fill == 2'd3)
+        held_valid <= 1'b1;
+      if (store_byte)
+        fill <= fill + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_byte) begin
+      case (fill)
+        2'd0:    partial[7:0]   <= in_byte;
+        2'd1:    partial[15:8]  <= in_byte;
+        2'd2:    partial[23:16] <= in_byte;
+        default: held           <= {in_byte, partial};
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // FIFO write
+  // ==========================================================================
+  // The word is loaded in every cycle and qualified by write_valid alone, so
+  // the strobe logic stays out of the data path. Once a frame has stored a
+  // byte, a held word means fill is zero and the reverse, so held_valid
+  // selects the DATA and LAST contents and fill less one is the LAST count.
+  always_ff @(posedge clk) begin
+    write_valid <= !reset
+                && (status_pending || frame_end || (flush_held && room_for_data));
+
+    if (status_pending) begin
+      write_word.kind       <= KIND_STATUS;
+      write_word.last_bytes <= 2'd0;
+      write_word.data       <= {byte_count, 9'd0, error_bits};
+    end else begin
+      write_word.kind       <= frame_end ? KIND_LAST : KIND_DATA;
+      write_word.last_bytes <= fill - 2'd1;
+      write_word.data       <= held_valid ? held : {8'h00, partial};
+    end
+  end
+
+  // ==========================================================================
+  // Events
+  // ==========================================================================
+  // Each event has one flip-flop of its own, outside the state machine's
+  // reset and strobe logic. A runt or overflow found by the state machine
+  // leaves a cycle after it is found, in step with the STATUS word's events,
+  // so the two never fall in the same cycle.
   always_ff @(posedge clk) begin
     event_good     <= !reset && status_pending && error_bits[ST_OK];
     event_fcs      <= !reset && status_pending && error_bits[ST_FCS];
     event_oversize <= !reset && status_pending && error_bits[ST_OVERSIZE];
     event_rx_er    <= !reset && status_pending && error_bits[ST_RX_ER];
+    event_runt     <= runt_seen
+                   || (!reset && status_pending && error_bits[ST_RUNT]);
+    event_overflow <= overflow_seen
+                   || (!reset && status_pending && error_bits[ST_TRUNCATED]);
   end
 
 endmodule

@@ -371,6 +371,28 @@ module tb_rgmii_port;
     check(count_runt[NET] == 2, "no SFD: runt event");
 
     // ------------------------------------------------------------------------
+    // Length flags after a one-cycle gap
+    // ------------------------------------------------------------------------
+    // Each second frame starts at its SFD after a single idle cycle, while
+    // the count of the frame before (62 or 1,998 bytes) is still held.
+    begin
+      byte unsigned long_frame[$];
+      make_frame(frame, 62, 1, 9);
+      make_frame(frame2, 10, 1, 10);
+      make_frame(long_frame, 1998, 1, 11);
+      make_frame(frame3, 100, 1, 12);
+      u_phy_net.send(frame);
+      u_phy_net.send(frame2, -1, 0, 0);
+      u_phy_net.send(long_frame);
+      u_phy_net.send(frame3, -1, 0, 0);
+      wait_frames(NET, 4);
+      check_rx(NET, frame, ST_RUNT, "runt 62");
+      check_rx(NET, frame2, ST_RUNT, "runt 10 one cycle after runt 62");
+      check_rx(NET, long_frame, ST_OK, "good 1998");
+      check_rx(NET, frame3, ST_OK, "good 100 one cycle after good 1998");
+    end
+
+    // ------------------------------------------------------------------------
     // Event counts with RX_DV toggling every few cycles
     // ------------------------------------------------------------------------
     // A runt frame's status and a one-byte preamble right behind it give
