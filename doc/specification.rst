@@ -492,24 +492,37 @@ cycle without a take follows it.
 
 Every decode that a taken word would otherwise drive is registered a cycle
 ahead in two versions, one for the current position and one for the position
-after a full word, and the word only selects between them. This covers the
-capture byte enables, the inner checkpoint marks, the inner byte count and
-the flags that end the output words. The state's part of ``rx_ready`` is
-also registered a cycle ahead, so a take is two LUTs deep, and a discarded
-frame loses one cycle when its discard starts. The replay of the words taken
-before the verdict counts down from registers loaded during admission, and
-the byte count of the output STATUS word adds registered word sizes.
-Simulation checks compare each of these registers with its direct decode in
-every cycle that uses it.
+after a full word. This covers the capture byte enables, the inner
+checkpoint marks, the inner byte count and the flags that end the output
+words. Each of these tables loads its stepped version on a take and its
+current version only in the cycle after a reset, a realigner load or a
+bypass verdict. No word is taken in that cycle, so the take drives only the
+clock enables of the tables. The realigner registers (word index, aligned
+word, position, remaining count and byte count) load their stepped value on
+a take and their start value at the tunnel checkpoint, and these never fall
+in the same cycle, so the take drives only their clock enables as well. The
+offered word's kind is decoded beside ``rx_ready``, which joins it last, so
+a data take is two LUTs deep. The state's part of ``rx_ready`` is also
+registered a cycle ahead, and a discarded frame loses one cycle when its
+discard starts. The replay of the words taken before the verdict counts
+down from registers loaded during admission, and the byte count of the
+output STATUS word adds registered word sizes. Simulation checks compare
+each table with its direct decode in every cycle that uses it, and the
+realigner registers with a copy built from their plain priority decode.
+They also flag any take in a realigner load or table refresh cycle.
 
 The parser's figures are given in the following table, on the RTL of this
-change.
+change. LUT levels are counted in the mapped netlist of the parser alone,
+with a carry chain as one level.
 
 =======================================  ================  =================================
 Figure                                   Value             Run
 =======================================  ================  =================================
-Fmax alone, target 133 MHz               152.7 MHz         ``make ooc``, default seed
-Logic cells and flip-flops alone         2,814 and 1,378   ``make ooc``
+Fmax alone, target 133 MHz               159.2 MHz         ``make ooc``, default seed
+Logic cells and flip-flops alone         2,857 and 1,375   ``make ooc``
+LUT levels before a flip-flop, most      6 (19 FF)         parser ``make depth``
+Flip-flops behind more than 4 levels     115 of 1,375      parser ``make depth``
+LUT levels after ``rx_ready``, most      4 (10 FF)         parser ``make depth``
 Cycles for each minimum frame            95.3 of 107       parser smoke test, no stalls
 Last key byte taken to request valid     4 cycles          parser smoke test
 Verdict to first output word             6 cycles          parser smoke test, admission in 2
@@ -844,16 +857,17 @@ output cells                                             10
 total, against the required 1,500                        1,060
 =======================================================  ======
 
-The testbench measured 1,137.8 ns for Geneve over IPv6 with 252 option bytes
-and 1,139.8 ns for VXLAN over IPv4, from the receive clock edge of the first
+The testbench measured 1,201.8 ns for Geneve over IPv6 with 252 option bytes
+and 1,203.8 ns for VXLAN over IPv4, from the receive clock edge of the first
 inner byte to the transmit clock edge of the first byte after the SFD
-(testbench test ``latency``, on the RTL of this change). Commits 29a7982
-and c88f7b3 gave 1,114.5 and 1,108.5 ns, and only the parser differs
-between c88f7b3 and this change, so the rise comes from its three-cycle
-checkpoints and realigner load (section 7.2). Commit 29a7982 brought two more
-pin registers in each direction, stream stages before and after the parser
-and the registered lookup grant. The commit that brought the 21-cycle lookup gave 1,050.5 and
-1,045.1 ns, and the 16-cycle lookup before it 979 and 981 ns.
+(testbench test ``latency``, on the RTL of this change). The parser's
+clock-enable form of the take (section 7.2) adds no cycle to this path.
+Commits 29a7982 and c88f7b3 gave 1,114.5 and 1,108.5 ns, and the parser's
+three-cycle checkpoints and realigner load (section 7.2) came after them.
+Commit 29a7982 brought two more pin registers in each direction, stream
+stages before and after the parser and the registered lookup grant. The
+commit that brought the 21-cycle lookup gave 1,050.5 and 1,045.1 ns, and the
+16-cycle lookup before it 979 and 981 ns.
 
 9.3 Host queue bandwidth and bursts
 -----------------------------------

@@ -180,9 +180,16 @@ module decap_parser
   logic [15:0] half_low;
   logic [15:0] half_high;
 
+  // The offered kind is decoded beside rx_ready, which joins it last.
+  logic data_offered;
+  logic status_offered;
+
+  assign data_offered   = rx_valid && rx_word.kind != KIND_STATUS;
+  assign status_offered = rx_valid && rx_word.kind == KIND_STATUS;
+
   assign take        = rx_valid && rx_ready;
-  assign take_status = take && rx_word.kind == KIND_STATUS;
-  assign take_data   = take && rx_word.kind != KIND_STATUS;
+  assign take_status = status_offered && rx_ready;
+  assign take_data   = data_offered && rx_ready;
   assign take_last   = take && rx_word.kind == KIND_LAST;
   assign top_lane    = rx_word.kind == KIND_LAST ? rx_word.last_bytes : 2'd3;
 
@@ -384,6 +391,11 @@ module decap_parser
 
   localparam logic [6:0] INNER_MARKS [6] = '{7'd14, 7'd20, 7'd28, 7'd30, 7'd32, 7'd38};
 
+  // The tables ahead of a take load the stepped row on a take. They load the
+  // row for the same position only in the cycle after a reset, a realigner
+  // load or a bypass verdict, which never has a take, so the take drives
+  // clock enables alone.
+  logic               realign_refresh;
   logic [6:0]         avail_choice [4];
   logic               inner_crossing;
   logic signed [10:0] position_next;
@@ -399,10 +411,19 @@ module decap_parser
     return bytes[10] ? 7'd0 : |bytes[9:6] ? 7'd127 : {1'b0, bytes[5:0]};
   endfunction
 
+  logic [6:0] avail_stay [4];
+  logic [6:0] avail_step [4];
+
+  always_comb
+    for (int t = 0; t < 4; t++) begin
+      avail_stay[t] = avail_held(position + 11'(t + 1));
+      avail_step[t] = avail_held(position + 11'(t + 5));
+    end
+
   always_ff @(posedge clk)
-    for (int t = 0; t < 4; t++)
-      avail_choice[t] <= take_data ? avail_held(position + 11'(t + 5))
-                                   : avail_held(position + 11'(t + 1));
+    if (take_data || realign_refresh)
+      for (int t = 0; t < 4; t++)
+        avail_choice[t] <= realign_refresh ? avail_stay[t] : avail_step[t];
 
   // Inner checkpoints at the ends of the inner fields. A word of top_lane + 1
   // bytes reaches mark T when avail lies in [T - 1 - top_lane, T - 1]. The
@@ -423,11 +444,18 @@ module decap_parser
   localparam logic [511:0] CROSSING_NEXT = crossing_rom(4);
 
   logic [3:0] crossing;
+  logic [3:0] crossing_stay;
+  logic [3:0] crossing_step;
+
+  always_comb
+    for (int t = 0; t < 4; t++) begin
+      crossing_stay[t] = past_start && CROSSING_NOW[128*t + 32'(avail)];
+      crossing_step[t] = past_start && CROSSING_NEXT[128*t + 32'(avail)];
+    end
 
   always_ff @(posedge clk)
-    for (int t = 0; t < 4; t++)
-      crossing[t] <= past_start && (take_data ? CROSSING_NEXT[128*t + 32'(avail)]
-                                              : CROSSING_NOW[128*t + 32'(avail)]);
+    if (take_data || realign_refresh)
+      crossing <= realign_refresh ? crossing_stay : crossing_step;
 
   assign inner_crossing = crossing[top_lane];
 
@@ -444,18 +472,23 @@ module decap_parser
 
   // Word and lane selects are decoded a cycle ahead, for the same position
   // and for the position after a take, so the taken word only gates them.
-  // A realigner load without a take is followed by a cycle without a take.
   logic [15:0] capture_select [4];
+  logic [15:0] select_stay [4];
+  logic [15:0] select_step [4];
+
+  always_comb
+    for (int k = 0; k < 16; k++)
+      for (int q = 0; q < 4; q++) begin
+        select_step[q][k] = remaining_ahead > $signed(5'((q + 32'(shift)) % 4))
+                         && (upper_lane[q] ? base == 8'(k - 1) : base == 8'(k));
+        select_stay[q][k] = remaining_near > $signed(5'((q + 32'(shift)) % 4))
+                         && (upper_lane[q] ? base == 8'(k) : base_prev == 8'(k));
+      end
 
   always_ff @(posedge clk)
-    for (int k = 0; k < 16; k++)
+    if (take_data || realign_refresh)
       for (int q = 0; q < 4; q++)
-        if (take_data)
-          capture_select[q][k] <= remaining_ahead > $signed(5'((q + 32'(shift)) % 4))
-                               && (upper_lane[q] ? base == 8'(k - 1) : base == 8'(k));
-        else
-          capture_select[q][k] <= remaining_near > $signed(5'((q + 32'(shift)) % 4))
-                               && (upper_lane[q] ? base == 8'(k) : base_prev == 8'(k));
+        capture_select[q] <= realign_refresh ? select_stay[q] : select_step[q];
 
   always_comb
     for (int k = 0; k < 16; k++)
@@ -647,8 +680,9 @@ module decap_parser
     end
 
   always_ff @(posedge clk)
-    for (int row = 0; row < 5; row++)
-      live_table[row] <= take_data ? live_step[row] : live_stay[row];
+    if (take_data || realign_refresh)
+      for (int row = 0; row < 5; row++)
+        live_table[row] <= realign_refresh ? live_stay[row] : live_step[row];
 
   assign live           = rx_word.kind == KIND_LAST ? live_table[{1'b0, top_lane}] : live_table[4];
   assign live_has       = live.has;
@@ -903,6 +937,75 @@ module decap_parser
   end
 
   // ==========================================================================
+  // Realigner step
+  // ==========================================================================
+  // Every register that a taken word moves has its stepped value and its
+  // load value decoded from registers. A take never meets a load, and a
+  // reset overrides it, so the take drives clock enables alone.
+  logic               tunnel_load;
+  logic               bypass_load;
+  logic               realign_clear;
+  logic [4:0]         word_index_stepped;
+  logic signed [7:0]  base_stepped;
+  logic signed [7:0]  base_prev_stepped;
+  logic signed [10:0] position_stepped;
+  logic               past_start_stepped;
+  logic               at_start_stepped;
+  logic signed [17:0] remaining_stepped;
+
+  assign tunnel_load   = state == S_PARSE && check != CHECK_NONE && check_wait == 2'd0
+                      && !eval_bypass_q && !eval_drop_q && eval_tunnel_q;
+  assign bypass_load   = state == S_PARSE && check != CHECK_NONE && check_wait == 2'd0
+                      && eval_bypass_q;
+  assign realign_clear = reset_q || frame_reset;
+
+  assign word_index_stepped = word_index == 5'd31 ? word_index : word_index + 5'd1;
+  assign base_stepped       = base == 8'sd64 ? base : base + 8'sd1;
+  assign base_prev_stepped  = base == 8'sd64 ? base_prev : base;
+  assign remaining_stepped  = remaining - 18'sd4;
+
+  // bit tests for position below 256, in [-4, -1] and in [-7, -5]
+  assign position_stepped   = position[10] || position[9:8] == 2'd0 ? position_next : position;
+  assign past_start_stepped = past_start || at_start || !position[10] || &position[10:2];
+  assign at_start_stepped   = !past_start && !at_start && &position[10:3] && !position[2]
+                           && position[1:0] != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (realign_clear)
+      word_index <= 5'd0;
+    else if (take_data)
+      word_index <= word_index_stepped;
+
+    if (realign_clear || tunnel_load)
+      avail <= 7'd0;
+    else if (take_data)
+      avail <= avail_choice[top_lane];
+
+    if (realign_clear) begin
+      base            <= 8'sd0;
+      base_prev       <= -8'sd1;
+      remaining       <= 18'(MAX_INNER_BYTES);
+      remaining_near  <= 5'sd7;
+      remaining_ahead <= 5'sd7;
+      position        <= 11'sd0;
+      past_start      <= 1'b1;
+      at_start        <= 1'b0;
+    end else if (take_data || tunnel_load) begin
+      base            <= tunnel_load ? base_load : base_stepped;
+      base_prev       <= tunnel_load ? base_load - 8'sd1 : base_prev_stepped;
+      remaining       <= tunnel_load ? remaining_load : remaining_stepped;
+      remaining_near  <= tunnel_load ? 5'sd7 : remaining_ahead;
+      remaining_ahead <= tunnel_load ? 5'sd7 : remaining_step;
+      position        <= tunnel_load ? position_load : position_stepped;
+      past_start      <= !tunnel_load && past_start_stepped;
+      at_start        <= tunnel_load ? at_start_load : at_start_stepped;
+    end
+  end
+
+  always_ff @(posedge clk)
+    realign_refresh <= realign_clear || tunnel_load || bypass_load;
+
+  // ==========================================================================
   // Frame control
   // ==========================================================================
   assign frame_reset = state == S_REPORT && report_ready;
@@ -931,17 +1034,7 @@ module decap_parser
       inner_fail     <= 1'b0;
       inner_reason   <= REASON_INNER_TYPE;
       admit_result   <= REASON_PASS;
-      word_index     <= 5'd0;
       shift          <= 2'd0;
-      base           <= 8'sd0;
-      base_prev      <= -8'sd1;
-      remaining      <= 18'(MAX_INNER_BYTES);
-      remaining_near <= 5'sd7;
-      remaining_ahead <= 5'sd7;
-      position       <= 11'sd0;
-      past_start     <= 1'b1;
-      at_start       <= 1'b0;
-      avail          <= 7'd0;
       replaying      <= 1'b0;
       output_ended   <= 1'b0;
       pend_flush     <= 1'b0;
@@ -954,22 +1047,6 @@ module decap_parser
 
       // position of every taken word
       if (take_data) begin
-        if (word_index != 5'd31)
-          word_index <= word_index + 5'd1;
-        if (base != 8'sd64) begin
-          base      <= base + 8'sd1;
-          base_prev <= base;
-        end
-        // bit tests for position below 256, in [-4, -1] and in [-7, -5]
-        if (position[10] || position[9:8] == 2'd0)
-          position <= position_next;
-        past_start <= past_start || at_start || !position[10] || &position[10:2];
-        at_start   <= !past_start && !at_start && &position[10:3] && !position[2]
-                   && position[1:0] != 2'd0;
-        remaining <= remaining - 18'sd4;
-        remaining_near  <= remaining_ahead;
-        remaining_ahead <= remaining_step;
-        avail <= avail_choice[top_lane];
         if (take_last)
           in_ended <= 1'b1;
         if (word_index == 5'd7 && !is_v6 || word_index == 5'd9 && is_v6)
@@ -1039,15 +1116,6 @@ module decap_parser
               settle          <= 1'b1;
               inner_length    <= inner_length_load;
               shift           <= inner_start[1:0];
-              base            <= base_load;
-              base_prev       <= base_load - 8'sd1;
-              remaining       <= remaining_load;
-              remaining_near  <= 5'sd7;
-              remaining_ahead <= 5'sd7;
-              position        <= position_load;
-              past_start      <= 1'b0;
-              at_start        <= at_start_load;
-              avail           <= 7'd0;
             end else if (eval_request_q) begin
               inner_fail   <= inner_fail_q;
               inner_reason <= inner_reason_q;
@@ -1296,6 +1364,63 @@ module decap_parser
     replay_index = replay_next - 4'd1;
   end
 
+  // realigner registers by their plain priority decode
+  logic               shadow_valid;
+  logic [4:0]         word_index_direct;
+  logic signed [7:0]  base_direct;
+  logic signed [7:0]  base_prev_direct;
+  logic signed [17:0] remaining_direct;
+  logic signed [4:0]  remaining_near_direct;
+  logic signed [4:0]  remaining_ahead_direct;
+  logic signed [10:0] position_direct;
+  logic               past_start_direct;
+  logic               at_start_direct;
+  logic [6:0]         avail_next_direct;
+
+  always_ff @(posedge clk) begin
+    if (reset_q || frame_reset) begin
+      shadow_valid           <= 1'b1;
+      word_index_direct      <= 5'd0;
+      base_direct            <= 8'sd0;
+      base_prev_direct       <= -8'sd1;
+      remaining_direct       <= 18'(MAX_INNER_BYTES);
+      remaining_near_direct  <= 5'sd7;
+      remaining_ahead_direct <= 5'sd7;
+      position_direct        <= 11'sd0;
+      past_start_direct      <= 1'b1;
+      at_start_direct        <= 1'b0;
+      avail_next_direct      <= 7'd0;
+    end else if (take_data) begin
+      if (word_index != 5'd31)
+        word_index_direct <= word_index + 5'd1;
+      if (base != 8'sd64) begin
+        base_direct      <= base + 8'sd1;
+        base_prev_direct <= base;
+      end
+      if (position < 11'sd256)
+        position_direct <= position + 11'sd4;
+      past_start_direct      <= past_start || at_start || position >= -11'sd4;
+      at_start_direct        <= !past_start && !at_start && position >= -11'sd7
+                             && position <= -11'sd5;
+      remaining_direct       <= remaining - 18'sd4;
+      remaining_near_direct  <= remaining_ahead;
+      remaining_ahead_direct <= remaining < 18'sd0 ? -5'sd8 : remaining > 18'sd15 ? 5'sd7
+                              : 5'(remaining - 18'sd8);
+      avail_next_direct      <= avail_direct < 8'd64 ? 7'(avail_direct) : 7'd127;
+    end else if (state == S_PARSE && check != CHECK_NONE && check_wait == 2'd0
+                 && !eval_bypass_q && !eval_drop_q && eval_tunnel_q) begin
+      base_direct            <= base_load;
+      base_prev_direct       <= base_load - 8'sd1;
+      remaining_direct       <= remaining_load;
+      remaining_near_direct  <= 5'sd7;
+      remaining_ahead_direct <= 5'sd7;
+      position_direct        <= position_load;
+      past_start_direct      <= 1'b0;
+      at_start_direct        <= at_start_load;
+      avail_next_direct      <= 7'd0;
+    end
+  end
+
   // S_DISCARD opens from its second cycle
   logic discard_open;
 
@@ -1324,6 +1449,16 @@ module decap_parser
               || replay_stop != (!in_ended && $signed({4'd0, replay_index}) + 8'sd1 >= base_prev)
               || replay_word != capture[32*replay_index +: 32]))
         $error("decap_parser %m: replay state differs from its direct decode");
+      if (shadow_valid
+          && (word_index != word_index_direct || base != base_direct
+              || base_prev != base_prev_direct || remaining != remaining_direct
+              || remaining_near != remaining_near_direct
+              || remaining_ahead != remaining_ahead_direct || position != position_direct
+              || past_start != past_start_direct || at_start != at_start_direct
+              || avail != avail_next_direct))
+        $error("decap_parser %m: realigner registers differ from their priority decode");
+      if (take && (realign_refresh || tunnel_load))
+        $error("decap_parser %m: take in a realigner load or refresh cycle");
       if (state == S_ADMIT && avail[6])
         $error("decap_parser %m: replay of more than 63 bytes");
     end

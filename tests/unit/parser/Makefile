@@ -26,3 +26,16 @@ clean:
 .PHONY: mutants
 mutants:
 	BUILD=$(BUILD) ROOT=$(ROOT) sh $(ROOT)/tests/unit/parser/mutants.sh
+
+# LUT levels in front of every flip-flop of the parser alone
+.PHONY: depth
+depth:
+	mkdir -p $(BUILD)/depth
+	yosys -q -l $(BUILD)/depth/synth.log -p " \
+	  read_slang -D SYNTHESIS -D OUT_OF_CONTEXT $(ROOT)/rtl/vtep_pkg.sv \
+	    $(ROOT)/rtl/generated/vtep_hash_pkg.sv $(ROOT)/rtl/parser/decap_parser.sv --top decap_parser; \
+	  hierarchy -top decap_parser; \
+	  proc; \
+	  setattr -set keep 1 w:* a:keep %i %ci1:+\$$dff,\$$adff[Q] c:* %i; \
+	  synth_ecp5 -top decap_parser -nowidelut -json $(BUILD)/depth/decap_parser.json"
+	python3 $(ROOT)/tests/unit/parser/lut_depth.py $(BUILD)/depth/decap_parser.json

@@ -40,6 +40,12 @@ s/near + 5'sd4 <=/near + 5'sd5 <=/
 s/checksum == 20'(k \* 65535)/checksum == 20'(k * 65534)/
 s/\&\& !eval_tunnel_q \&\& !eval_request_q;/\&\& !eval_request_q;/
 s/                  \&\& !(take_data \&\& trailer \&\& !status_sent);/                  ;/
+s/realign_clear || tunnel_load || bypass_load;/realign_clear || tunnel_load;/
+s/base_load - 8'sd1 : base_prev_stepped/base_load : base_prev_stepped/
+s/if (realign_clear || tunnel_load)$/if (realign_clear)/
+s/realign_refresh ? avail_stay\[t\] : avail_step\[t\]/avail_step[t]/
+s/settle          <= 1'b1;/settle          <= 1'b0;/
+s/realign_clear || tunnel_load || bypass_load;/realign_clear || tunnel_load || bypass_load || take_data;/
 LIST
 
 echo "$((n - missed)) passed, $missed failed"

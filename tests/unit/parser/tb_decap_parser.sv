@@ -797,6 +797,13 @@ module tb_decap_parser;
     expect_bypass(c, 1);
     submit(c);
 
+    // the first word taken after the verdict is the last one
+    b = ethernet(48'h02_00_00_00_00_01, 16'h0806);
+    repeat (4) b.push_back(8'h21);
+    c = raw_case("arp runt ending after its type", b, REASON_RX_ERROR, 0);
+    expect_bypass(c, 1);
+    submit(c);
+
     b = ethernet(48'h02_00_00_00_00_01, 16'h86dd);
     append(b, ipv6_header(SRC6, 17, 100));
     put16(b, 1000); put16(b, 53); put16(b, 108); put16(b, 0);
