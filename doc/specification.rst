@@ -310,74 +310,82 @@ region of the device grid, so that a port stays beside its bank and a parser
 beside its port on every seed. The regions are set in the placer's pre-place
 hook and bound only where a unit's cells may go, not where other cells may
 go. Grid X runs from 2 at the left edge to 124 at the right and Y from 2 at
-the top to 93 at the bottom. The EBR lie in rows 22, 46, 70 and 82, and rows
-10, 34 and 58 hold the DSP blocks, so these seven rows have no logic.
+the top to 93 at the bottom. The EBR lie in rows 22, 46, 70 and 82, 52 in
+each row, and rows 10, 34 and 58 hold the DSP blocks, so these seven rows
+have no logic.
 
 The regions are given in the following table, with the cells that each holds
 and the sites inside it. Logic cells are LUT4 and the halves of CCU2C and of
 distributed RAM. The figures are the hook's own count on the packed netlist
-of commit 912be53.
+with the reworked lookup (netlist B of the run record Floorplan Trials).
 
 ==============  =================  ==========  ==========  =================  =================  ==========
 Region          Cells              X           Y           Logic cells        FF                 EBR
 ==============  =================  ==========  ==========  =================  =================  ==========
-net_port1       network port 1     2 to 15     6 to 25     901 of 2,016       875 of 2,016       2 of 6
-net_port0       network port 0     2 to 15     30 to 46    903 of 1,680       878 of 1,680       2 of 6
-net_port2       network port 2     2 to 15     46 to 62    902 of 1,680       875 of 1,680       2 of 6
-net_port3       network port 3     2 to 15     68 to 85    894 of 1,792       875 of 1,792       2 of 12
-host_port1      host port 1        111 to 124  6 to 25     924 of 2,016       881 of 2,016       2 of 5
-host_port0      host port 0        111 to 124  30 to 46    939 of 1,680       881 of 1,680       2 of 5
-host_port2      host port 2        111 to 124  46 to 62    932 of 1,680       881 of 1,680       2 of 5
-host_port3      host port 3        111 to 124  68 to 85    935 of 1,792       883 of 1,792       2 of 10
-parser1         parser 1           16 to 45    2 to 23     2,739 of 4,800     1,638 of 4,800     0 of 13
-parser0         parser 0           16 to 45    24 to 46    2,732 of 5,040     1,637 of 5,040     0 of 13
-parser2         parser 2           16 to 45    47 to 69    2,733 of 5,280     1,638 of 5,280     0 of 0
-parser3         parser 3           16 to 45    71 to 93    2,713 of 5,280     1,638 of 5,280     0 of 13
-lookup          lookup and engine  16 to 110   12 to 93    16,846 of 57,760   14,084 of 57,760   106 of 164
-queues          host queues        80 to 110   2 to 93     6,093 of 21,080    3,427 of 21,080    24 of 56
-return1         return path 1      86 to 124   2 to 25     247 of 6,864       180 of 6,864       2 of 16
-return0         return path 0      86 to 124   26 to 46    248 of 5,928       180 of 5,928       2 of 16
-return2         return path 2      86 to 124   46 to 69    247 of 6,864       180 of 6,864       2 of 16
-return3         return path 3      86 to 124   70 to 93    247 of 6,864       180 of 6,864       2 of 32
-counters        counters and log   48 to 100   2 to 33     2,190 of 12,720    1,538 of 12,720    16 of 23
-register_bus    registers, QSPI    60 to 95    2 to 21     804 of 5,472       732 of 5,472       0 of 0
+net_port1       network port 1     2 to 24     2 to 22     1,343 of 3,496     1,434 of 3,496     4 of 10
+net_port0       network port 0     2 to 24     23 to 46    1,334 of 4,048     1,437 of 4,048     4 of 10
+net_port2       network port 2     2 to 24     46 to 69    1,337 of 4,048     1,434 of 4,048     4 of 10
+net_port3       network port 3     2 to 24     70 to 93    1,332 of 4,048     1,434 of 4,048     4 of 20
+host_port1      host port 1        100 to 124  2 to 22     1,355 of 3,800     1,437 of 3,800     4 of 10
+host_port0      host port 0        100 to 124  23 to 46    1,357 of 4,400     1,437 of 4,400     4 of 10
+host_port2      host port 2        100 to 124  46 to 69    1,355 of 4,400     1,437 of 4,400     4 of 10
+host_port3      host port 3        100 to 124  70 to 93    1,354 of 4,400     1,439 of 4,400     4 of 20
+parser1         parser 1           20 to 55    2 to 23     2,920 of 5,760     1,807 of 5,760     0 of 16
+parser0         parser 0           20 to 55    24 to 46    2,930 of 6,048     1,808 of 6,048     0 of 16
+parser2         parser 2           20 to 55    47 to 69    2,956 of 6,336     1,807 of 6,336     0 of 0
+parser3         parser 3           20 to 55    71 to 93    2,931 of 6,336     1,807 of 6,336     0 of 16
+lookup          lookup and engine  16 to 110   35 to 93    16,525 of 41,800   14,137 of 41,800   106 of 123
+queues          host queues        78 to 110   2 to 93     6,881 of 22,440    3,302 of 22,440    24 of 60
+return1         return path 1      86 to 124   2 to 25     267 of 6,864       157 of 6,864       2 of 16
+return0         return path 0      86 to 124   26 to 46    274 of 5,928       157 of 5,928       2 of 16
+return2         return path 2      86 to 124   46 to 69    267 of 6,864       157 of 6,864       2 of 16
+return3         return path 3      86 to 124   70 to 93    268 of 6,864       157 of 6,864       2 of 32
+counters        counters and log   48 to 100   2 to 33     2,241 of 12,720    1,258 of 12,720    16 of 23
+register_bus    registers, QSPI    60 to 95    2 to 21     778 of 5,472       732 of 5,472       0 of 0
 ==============  =================  ==========  ==========  =================  =================  ==========
 
 The reasons for the regions are as follows.
 
-- A port region covers its pins' rows and the nearest EBR row, so the DDR
-  registers, both MACs and both FIFO blocks of a port lie within about 20
-  tiles of each other and of the pads.
+- A port region is 23 or 25 columns wide at its edge and reaches from its
+  pins' rows to the nearest EBR row. A port has 1,440 FF, so it needs at
+  least 2,060 sites, or 258 tiles, to stay under 70%, and its 4 EBR need 5
+  sites.
+- The network ports 0 and 2 share row 46 at the left edge, which has 10 EBR
+  between X 2 and 24, and the host ports 0 and 2 share its 10 EBR between
+  X 100 and 124. Each pair uses 8 of them.
 - A parser region lies between its network port and the lookup, on the rows
   of the port, because the receive stream stage and the request to the
   lookup are the parser's widest boundaries.
-- The lookup region takes the middle of the device below row 12, because its
-  106 EBR need columns in all four EBR rows. It overlaps the parser and queue
-  regions so that the placer can interleave them.
+- The lookup region takes the middle of the device from row 35 down, so its
+  106 EBR lie in rows 46, 70 and 82. It overlaps the parser and queue
+  regions so that the placer can interleave them, and it stays out of the
+  counter region.
 - The host queue region lies between the lookup and the host ports, so a
   queue's read side is near its port's transmit FIFO.
 - A return path's input stage and buffer lie on the rows of their host port.
   Its output stage is left free, so it settles between the host side and the
   network port that it feeds.
 - The counter and register regions lie under the top bank, near the QSPI
-  pins, and overlap the lookup, whose tables the registers write.
+  pins.
 
-No region fills more than 58% of its logic sites or 70% of its EBR. The
-regions to the right of the network ports overlap, and together they hold
-41,569 of 73,976 logic cells (56%) and 162 of 184 EBR (88%). The network
-ports 0 and 2 share the 6 EBR of row 46 at the left edge and use 4 of them.
-A flip-flop, carry chain or distributed RAM that the packer may tie to a
-cell of another region is left without a region, 653 cells in all, because
-a cluster is placed at one position and cannot meet two regions.
+The design takes 186 of the 208 EBR (89.4%), so the regions must together
+reach every EBR of the device to stay under the 90% limit. They do, and
+because they overlap they form one group, which holds 50,005 of 83,640
+logic cells (60%), 38,775 flip-flops (46%) and 186 of 208 EBR. A flip-flop,
+carry chain or distributed RAM that the packer may tie to a cell of another
+region is left without a region, together with the cell that drives it,
+1,357 cells in all, because a cluster is placed at one position and cannot
+meet two regions.
 
-The hook is used only when the full-size run names it (``FLOORPLAN``),
-because nextpnr's static placer did not finish its strict legalisation with
-the regions. On the netlist of 912be53, two seeds with every region stayed
-in that step for more than 30 minutes (seed 1 for more than 50), and two
-seeds with the port regions alone for more than 35 minutes. Without regions, seed 1 of full-size attempt
-7 ran for 2,510 s, of which 434 s were annealing and 1,740 s routing, so
-packing and static placement took under 6 minutes. No routed figures exist with the floorplan, so its effect on the
-seed spread is not known.
+The hook is used only when the full-size run names it (``FLOORPLAN``), and
+``FLOORPLAN_REGIONS`` (a pattern on the region names, such as ``_port``)
+keeps only some of the regions. Neither placer finishes reliably with the
+regions. With every region, neither the analytic placer (``--placer
+heap``) nor the static placer progressed in its first legalisation for 15
+minutes. With the port regions alone, the analytic placer stopped because it
+found no site for a port cell, and the static placer legalised on two of
+five seeds. The trials and their routed figures are given in the run record
+Floorplan Trials.
 
 7 Units
 =======
