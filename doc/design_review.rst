@@ -59,7 +59,7 @@ R12    S    a fixed linear hash on dense address plans has rank below    a nonli
 R13    S    the controller's CLEAR_SLOT for a reported parity error      CLEAR_SLOT re-reads the slot and clears it only while its   Murphi table_commands
             erased a good binding that a move had placed in the slot     parity is wrong, as one operation, else NOT_CLEARED         (BugClearNoReread); scenario
             after the scrub cleared it                                                                                               parity
-R14    M    the customer's 88 EBR for the lookup cannot hold the         104 EBR kept, 170 for the device (specification 2)          utilisation of the full-size
+R14    M    the customer's 88 EBR for the lookup cannot hold the         104 EBR kept, 186 for the device (specification 2)          utilisation of the full-size
             required capacities below the cuckoo load limit                                                                          run
 R15    M    128-byte queue cells round a 60-byte frame up to 128         ring allocation in 64-bit words in admission order          queue smoke test
             bytes and halve the frames a queue holds
@@ -78,10 +78,10 @@ R20    S    a soft reset that cut a frame in the host queue left it      the por
 R21    S    a parity clear met in the middle of an INSERT's search       the INSERT restarts at step 1 after such a clear            Murphi table_moves
             could put one bucket on the path twice, losing a key and                                                                 (BugNoRestart); lookup smoke
             writing back a stale copy                                                                                                restart case
-R22    M    the shared resets fan out from one register to all eight     each port synchronizes its own copies of the transmit and   kept-cell count in synthesis;
-            ports, and synthesis merged every unit's reset copy and      core resets, and every reset copy and synchronizer stage    full-size attempts 3 and 4
-            every synchronizer with the same input into one flip-flop    carries keep, which synthesis honours (124 kept cells)
-            that drove the whole device (tx_clk 87.8 MHz routed)
+R22    M    the shared resets fan out from one register to all eight     each port synchronizes its own copies of the transmit and   check_kept in make full (fails:
+            ports, and synthesis merged every unit's reset copy and      core resets, and every reset copy and synchronizer stage    the ports' local tx_clk and
+            every synchronizer with the same input into one flip-flop    carries keep, which synthesis honours for every copy but    core_clk reset synchronizers
+            that drove the whole device (tx_clk 87.8 MHz routed)         the ports' local reset synchronizers (923 kept cells)       still merge); full-size runs
 R23    S    the lookup's 106 EBR read 36-bit words whole, and each       words stored as two 18-bit halves, read and written in      runs lookup-harness (routes
             output fed compare, parity and extraction, so the wiring     two cycles, with the EBR output register on                 alone), full-size attempt 2
             along the EBR rows did not route
@@ -94,4 +94,10 @@ R25    S    the lookup's round-robin grant was combinational from four   the gra
 R26    M    the frame reports (4 x 712 bits) and lookup requests (4 x    the log takes one registered row of 128 bits at a time;     router2 heatmap, full-size
             330 bits) were the most congested net groups after the       requests cross in two 176-bit halves                        attempt 3
             lookup's own
+R27    S    a soft reset that cut a host frame on the return path        the return path discards the rest of a frame cut by a       tb soft_reset_return_frame,
+            sent its tail as a new frame with a bad FCS                  core reset; the network port ends the cut part with TX_ER   soft_reset_return
+R28    M    a PHY toggling RX_DV every few cycles lost port events,      each event kind is counted in its own clock and the count   tb rx_dv_storm_counters; port
+            because each event kind crossed by one toggle                crosses in Gray code                                        unit test
+R29    M    TIMESTAMP_HI read undefined data before the first            the kept half is cleared by the global reset                unit regbus_corners
+            TIMESTAMP_LO read
 =====  ===  ===========================================================  ==========================================================  ===================================
