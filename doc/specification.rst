@@ -273,8 +273,8 @@ its pins when it is released is ignored whole and counted nowhere. The pin
 registers are not reset and delay the receive data by four cycles, so a
 frame whose preamble starts up to two receive cycles before the release is
 still received. The figures for the soft reset are those of testbench test
-``reset_soft`` on the RTL of this change: the core reset released 177 ns
-after qspi_cs_n rose on the write, and STATUS read ready 10.26 µs later,
+``reset_soft`` on commit 803886a: the core reset released 187 ns after
+qspi_cs_n rose on the write, and STATUS read ready 10.26 µs later,
 because the counters take longer to clear than the tables.
 
 5 Pins and Banks
@@ -422,7 +422,7 @@ frame's last byte enters it. A runt or overflow that has no STATUS word (a
 preamble without SFD, an SFD without bytes, a frame dropped at its start)
 leaves the MAC one cycle after it is found, which keeps it out of the cycle
 of any STATUS word's event. In the out-of-context synthesis of the port
-(synth_ecp5 with -nowidelut, on the RTL of this change), every path from the
+(synth_ecp5 with -nowidelut, on commit 506266a), every path from the
 pin registers into the MAC has at most one LUT level, and every path into
 the FIFO write and the event outputs has at most two.
 
@@ -519,8 +519,7 @@ each table with its direct decode in every cycle that uses it, and the
 realigner registers with a copy built from their plain priority decode.
 They also flag any take in a realigner load or table refresh cycle.
 
-The parser's figures are given in the following table, on the RTL of this
-change. LUT levels are counted in the mapped netlist of the parser alone,
+The parser's figures are given in the following table, on commit 6b316a1. LUT levels are counted in the mapped netlist of the parser alone,
 with a carry chain as one level.
 
 =======================================  ================  =================================
@@ -865,17 +864,27 @@ output cells                                             10
 total, against the required 1,500                        1,060
 =======================================================  ======
 
-The testbench measured 1,201.8 ns for Geneve over IPv6 with 252 option bytes
-and 1,203.8 ns for VXLAN over IPv4, from the receive clock edge of the first
-inner byte to the transmit clock edge of the first byte after the SFD
-(testbench test ``latency``, on the RTL of this change). The parser's
-clock-enable form of the take (section 7.2) adds no cycle to this path.
-Commits 29a7982 and c88f7b3 gave 1,114.5 and 1,108.5 ns, and the parser's
-three-cycle checkpoints and realigner load (section 7.2) came after them.
-Commit 29a7982 brought two more pin registers in each direction, stream
-stages before and after the parser and the registered lookup grant. The
-commit that brought the 21-cycle lookup gave 1,050.5 and 1,045.1 ns, and the
-16-cycle lookup before it 979 and 981 ns.
+The testbench measured 1,210.5 ns for Geneve over IPv6 with 252 option bytes
+and 1,205.1 ns for VXLAN over IPv4 on commit 803886a, from the receive clock
+edge of the first inner byte to the transmit clock edge of the first byte
+after the SFD (testbench test ``latency``). The estimate above predates the
+registers added for timing closure, which the measurements of the following
+table account for. Each change was measured alone on top of commit c88f7b3,
+and the commit that brought it to the main line is named.
+
+==============================================================  ================  ==================
+Change                                                          Commit            VXLAN / Geneve ns
+==============================================================  ================  ==================
+none (c88f7b3; 29a7982 gave the same)                           c88f7b3           1,108.5 / 1,114.5
+port FIFO read queues and transmit byte stage                   d4bd4cb           1,164.5 / 1,170.5
+parser checkpoints in three cycles                              92535a8           1,139.8 / 1,137.8
+registered row grant and admission pick in the host queues      4ab0062           1,124.5 / 1,123.2
+all of these together, on the main line                         a47ebd2           1,203.8 / 1,201.8
+and the receive MAC input register, on the main line            803886a           1,205.1 / 1,210.5
+==============================================================  ================  ==================
+
+The commit that brought the 21-cycle lookup gave 1,050.5 and 1,045.1 ns, and
+the 16-cycle lookup before it 979 and 981 ns.
 
 9.3 Host queue bandwidth and bursts
 -----------------------------------
