@@ -110,3 +110,27 @@ Not checked: the full device was not placed and routed with this change alone,
 so the routing between a port's FIFO EBR and its MAC that missed tx_clk in
 `runs/full-size-06.md` is not yet measured, and no routed crossing delays
 were reported.
+
+## Reruns during timing closure
+
+Each unit below was reworked on its own on top of commit c88f7b3 and run
+alone with `OOC_ONLY="<unit>" make ooc` before and after (the lookup in its
+harness, `tests/unit/lookup/pnr.sh`). The figures are routed Fmax in MHz on
+the flow's default seed unless seeds are listed, and the commit is the one
+that brought the change to the main line.
+
+| Unit | Before, c88f7b3 | After | Target | Commit | Worst path after |
+|---|---|---|---|---|---|
+| rgmii_port, rx / tx / core | 183.9 / 163.6 / 161.5 | 191.5 / 199.7 / 197.5 | 166 | d4bd4cb | transmit MAC's ready into the FIFO queue enables |
+| rgmii_port, rx / tx / core | 200.3 / 208.3 / 192.1 | 226.2 / 210.7 / 184.6 | 166 | 506266a | receive byte count into its limit flags (4 LUTs) |
+| decap_parser | 130.5 | 152.7 | 133 | 92535a8 | `base` into a capture select (6.55 ns) |
+| decap_parser | 152.7 | 159.2 | 133 | 6b316a1 | `base_prev` carry compare into a capture select (6.28 ns) |
+| host_queues (four) | 106.0 | 146.1; 131.2 and 141.2 on seeds 2 and 3 | 133 | 4ab0062 | admission grant into the free-row adder (6.84 ns); seed 2 inside a writer's spare row (7.62 ns) |
+| stats | 141.2 | 155.7 | 133 | 34b0bf7 | report kind into the tenant sum adder (6.42 ns) |
+| return_path | 135.6 | 153.3 | 133 | 34b0bf7 | a count flag through admission into the fill-count adder (6.52 ns) |
+| lookup_top in its harness, seeds 1 / 2 / 3 | 106.7 / 108.6 / - | 116.1 / 125.3 / 116.6 | 133 | a47ebd2 | engine state through six LUTs into the clean mask or job request |
+
+The second port row starts from the port of 760a7a8, whose own run gave
+the before figures. The lookup and, on one of three seeds, the host queues
+stay below their targets (README, known issue 4). The register bus and the
+QSPI slave were not rerun; their last figures are those of 56df31f above.
