@@ -83,3 +83,18 @@ its table read, which comes at least 640 ns later, once the inner source
 address has arrived. Only one seed was run, and the
 rest of the long set was not run with this test. The shortened variant is
 not part of any set, because its table load alone takes about 100 s.
+
+## Rerun on 803886a
+
+The release-candidate run ran the whole long set (`make -C tb long`) on
+commit 803886a from a clean clone, and `table_churn` passed again with the
+same seed: 5,000 commands in 100.00 ms, 25,000 inserts and 25,000 deletes a
+second, 373,189 frames delivered and none lost, 269 moves of bindings in
+use (232 along cuckoo paths, 37 out of the stash) and 1,394 lookups that
+met a moving binding, in 1,280 s. The lookup count differs by two from the
+first run because the receive MAC's extra register moves the frames' first
+bytes against the commands.
+
+    table_churn: 373189 frames delivered, 0 valid frames lost
+    table_churn: 1394 lookups met a moving binding, in 239 of 269 moves
+    PASS table_churn
