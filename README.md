@@ -54,7 +54,7 @@ Outside CI:
 | `make full` | full-size place and route on four seeds, crossing report, hold check and I/O figures on seed 1, timing report, bitstream |
 | `make ooc` | each unit alone, out of context, a third above its clock |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
-| `make -C tb long` | the long testbench runs: line rate, full dense tables |
+| `make -C tb long` | the long testbench runs: line rate, full dense tables, table churn under line-rate traffic |
 | `make -C tb COVERAGE=1 test coverage` | line coverage of the testbench |
 
 Point `build/` at a folder under `/var/cache` to keep results between
@@ -62,102 +62,116 @@ sessions. A stage reruns when the content of its inputs changes.
 
 ## Status
 
-Each figure names the commit and the run that made it.
+Each figure names the commit and the run that made it. The release-candidate
+run of commit 803886a (`runs/release-candidate.md`) ran every target below
+from a clean clone with an empty build folder; the commits after it change
+documents and run records only.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Specification, interface, pin plan, review table | written | 26 findings in the review table, each naming its test or run | |
+| Specification, interface, pin plan, review table | written | 29 findings in the review table, each naming its test or run; R22's check fails (known issue 3) | |
 | Pin plan frozen | met | 113 of 259 pins, checked against the package database | `make pins`, every CI run |
 | Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught, 3 min 55 s | `make model` on commit c6e8206, `runs/model-check.md` |
 | Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test`, every CI run |
-| RTL at full size | written | 43,810 LUT4 (38,288 LUT4 and 2,761 CCU2C), 34,749 FF, 170 of 208 EBR after synthesis | commit 912be53, `runs/full-size-06.md` |
-| Top-level testbench, CI set | met | 35 of 35 tests pass | `make -C tb test`, commit 29a7982 |
-| Line coverage of the testbench | met | 92.0% (2,816 of 3,034 lines) | `make -C tb COVERAGE=1 test coverage`, commit 30900e0 |
-| First-byte latency, host port idle | met | 1,164.5 ns VXLAN/IPv4, 1,170.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, on the RTL of this change (1,108.5 and 1,114.5 ns on commit 29a7982) |
-| Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink; 0.9328 Mpps out of each of 4 host ports, 1.244 Mpps out of each of 3, no loss | tb long `line_rate_four`, `line_rate_three`, commit 29a7982 |
-| Long scenarios, minimum and mixed sizes | met | 10,000 and 6,000 frames compared | tb long `long_line_rate_min3`, `long_line_rate_mix4`, commit 29a7982 |
-| Full dense tables through the pins | met | 8,192 IPv4 bindings, none in the model's stash | tb long `dense_tables`, commit 29a7982 |
-| Insert rate under traffic | met | worst insert 65.8 µs (6,584 cycles), 15,190 a second against 10,000 | lookup smoke test, commit 3566446 |
-| Units alone at a third above their clock | not met | return path, counters, register bus met; port met (rx 191.5, tx 199.7, core 197.5 against 166 MHz, on the RTL of this change); parser 130.5, queues 106.0, lookup 97.1 (in a harness) against 133 MHz | commit 56df31f, `runs/ooc-units.md`, `runs/lookup-harness.md` |
-| Full-size place and route | met | routes on all four seeds with router1, 2,352 to 2,795 s a seed (eight runs side by side) | `make full` from a clean clone of 912be53, `runs/full-size-06.md`; also 56df31f, 3566446 and 29a7982 (`runs/full-size-04.md` to `-06.md`) |
-| Timing at 100 MHz core and 125 MHz port clocks | not met | 912be53: core_clk 85.0, 66.1, 81.5 and 91.4 MHz on seeds 1 to 4; seed 3 meets every port clock; no seed of any run meets core_clk | `runs/full-size-06.md`; see known issues 1 and 2 |
-| Four-state run and smoke test on the netlist | met | 44 and 13 checks | `make netlist` on commit 2d58fd3, `runs/netlist-checks.md` |
+| CI (`make test`), empty HOME | met | 11 of 11 stages, 582 s | release-candidate run, 803886a |
+| RTL at full size | written | 48,610 LUT (LUT4 and two per CCU2C), 40,047 FF, 186 of 208 EBR after synthesis | release-candidate run, 803886a |
+| Top-level testbench, CI set | met | 45 of 45 tests pass, the seven reset tests and two fault tests included | `make test`, 803886a |
+| Line coverage of the testbench | met | 93.0% (3,200 of 3,431 points); every unreached line read and listed by cause | `make -C tb COVERAGE=1 test coverage`, 803886a, `runs/line-coverage.md` |
+| First-byte latency, host port idle | met | 1,205.1 ns VXLAN/IPv4, 1,210.5 ns Geneve/IPv6 with 252 option bytes, against 1,500 | tb `latency`, 803886a |
+| Line rate, four uplinks, minimum frames | met | 0.9328 Mpps per uplink; 0.9328 Mpps out of each of 4 host ports, 1.244 Mpps out of each of 3, no loss | tb long `line_rate_four`, `line_rate_three`, 803886a |
+| Long scenarios, minimum and mixed sizes | met | 10,000 and 6,000 frames compared | tb long `long_line_rate_min3`, `long_line_rate_mix4`, 803886a |
+| Full dense tables through the pins | met | 8,192 IPv4 bindings | tb long `dense_tables`, 803886a |
+| Table churn under line-rate traffic | met | 100 ms of minimum frames on four uplinks with full dense tables; 25,000 inserts and 25,000 deletes a second; 269 moves of bindings in use, 1,394 lookups met a moving binding, no frame lost | tb long `table_churn`, 803886a, `runs/table-churn.md` |
+| Insert rate under traffic | met | worst insert 65.8 µs (6,584 cycles), 15,200 a second against 10,000 | lookup smoke test, a47ebd2 |
+| Each reset alone, first access after release | met | 7 tests: reset_n, PLL lock loss, soft reset, port clock lost, link down, flush, QSPI framing | tb CI set, 803886a, `tb/README.rst` section 4 |
+| Units alone at a third above their clock | not met | met: port (rx 226.2, tx 210.7, core 184.6 against 166 MHz, 506266a), parser 159.2 (6b316a1), counters 155.7 and return path 153.3 (34b0bf7), register bus 184.6 (56df31f); host queues 146.1, 131.2 and 141.2 on three seeds (4ab0062); lookup 116.1, 125.3 and 116.6 MHz in its harness (a47ebd2), against 133 | `runs/ooc-units.md`, `runs/lookup-harness.md` |
+| Full-size place and route | met | routes on all four seeds with router1 | release-candidate run, 803886a; attempts 8 to 10 in `runs/full-size-07.md` |
+| Timing at 100 MHz core and 125 MHz port clocks | not met | TIMING_FIGURE | TIMING_RUN |
+| Routed crossing report and hold check, committed seed | CHECKS_STATE | CHECKS_FIGURE | `make full`, release-candidate run |
+| Four-state run and smoke test on the netlist | met | 44 and 13 checks, 1,103 s | `make netlist`, 803886a |
 | Planted faults caught by CI | met | 3 of 3 | `make mutation`, every CI run |
 
 ## Known issues
 
-Missed targets, failing tests and unbuilt parts, each with its reason.
+Missed targets, failing checks and unbuilt parts, each with its reason.
 
-1. **core_clk misses 100 MHz.** The best routed figure is 91.4 MHz (seed 4
-   of `make full` on 912be53, `runs/full-size-06.md`); that run's seeds give
-   85.0, 66.1, 81.5 and 91.4 MHz, and the committed seed 1 85.0 MHz. The
-   worst core paths now lie inside the parsers (bypass flag to pushed-byte
-   count, 11.8 to 12.3 ns), and on seed 2 in a receive stream stage placed
-   far from its parser (15.1 ns). The engine's next-state logic, the worst
-   path of every seed on 56df31f, was answered by registering its inputs
-   (3566446) and no longer leads, but the lookup alone still reaches only
-   106.7 MHz in its harness, inside the engine. Seven full-size attempts
-   and three lookup structures are recorded (`runs/full-size-01.md` to
-   `-06.md`, `runs/lookup-harness.md`). Not done: the engine deciding in one
-   cycle and loading its wide registers in the next, a registered row grant
-   in the host queues, the parser's capture and counts split across two
-   stages, placement regions.
-2. **Port clocks depend on the seed.** On 912be53 seed 3 meets every port
-   clock, seeds 1, 2 and 4 miss tx_clk (114.6, 120.4 and 121.3 MHz): a
-   transmit MAC's CRC, byte step or pointer synchronizer with 5.6 to 6.4 ns
-   of routing inside one port, whose cells the placer spreads (on seed 2 of
-   attempt 4 a transmit FIFO's EBR and its MAC lay 8 ns apart). The
-   release check, which asks the committed seed and one other to meet every
-   clock, fails.
-3. **Units alone miss a third above their clock:** host_queues 106.0 MHz
-   (the row handshake between writers and queues is a combinational round
-   trip), decap_parser 130.5 MHz, the lookup 97.1 MHz in its harness,
-   against 133 MHz (`runs/ooc-units.md`).
-4. **LUT estimates exceeded:** the lookup and engine take 17,112 logic cells
-   against an estimate of 8,000 LUT4, the parsers with their report rows,
-   request halves and stream stages 10,789 against 12,800 for the parsers
-   alone. The device total, 43,605 LUT4, is within the 50,400 estimate.
-5. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
+1. **core_clk misses 100 MHz.** KI_CORE
+2. **The committed seed and one other do not both meet every clock**, so
+   the release check of `make full` fails. KI_PORTS
+3. **The ports' local reset synchronizers merge in synthesis.** Each port
+   synchronizes its own copies of the tx_clk and core_clk resets, and they
+   carry keep, but the eight copies still leave synthesis as one flip-flop
+   chain each, so one reset net crosses the die to every port (6.42 ns of
+   routing on seed 1 of attempt 10). The keep marking now finds flip-flops
+   of every kind (923 kept cells against 136), which did not help these
+   copies, and the cause in synthesis was not found. `scripts/check_kept.py`
+   fails on it in `make full`, and review finding R22's check fails.
+4. **Units alone miss a third above their clock:** the lookup reaches
+   116.1, 125.3 and 116.6 MHz in its harness on three seeds (a47ebd2,
+   against 133), limited by the update engine's 42-state sequencer, whose
+   state and job fields drive six or seven LUT levels with 5 to 7 ns of
+   routing (`runs/lookup-harness.md`); the host queues reach 146.1 and
+   141.2 MHz on two seeds but 131.2 MHz on the third, inside a writer's
+   spare-row logic (4ab0062).
+5. **Placement regions do not work with this design.** With the regions of
+   `flow/floorplan.py` the static placer's legalisation stalled on three of
+   five seeds (ports only) and on every run (all regions), and the analytic
+   placer found no legal place for some cells, so the floorplan is off by
+   default (`runs/floorplan-trials.md`). The one seed routed with port
+   regions met every port clock.
+6. **LUT estimates exceeded:** the lookup and engine take about 17,000
+   logic cells against an estimate of 8,000 LUT4, and the ports 1,520 each
+   after their FIFO read queues and event counts. The device total, 48,610
+   LUT on 803886a, is within the 50,400 estimate.
+7. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
    analysis and gives every primary clock net 0 ns, so `scripts/hold_check.py`
    takes 0.8 of the SDF's minimum delays and an assumed clock skew of
-   100 ps. On seed 1 of 912be53 the worst hold slack is 37 ps, which
-   tolerates 137 ps of skew (`runs/timing-checks.md`).
-6. **Receive sampling point not compensated.** DELAYG is set to 0 taps, the
-   PHY's RGMII-ID delay alone places the sample (assumed), and nextpnr does
-   not time the RGMII input path. The RXC insertion delay is not measured.
-7. **EBR output registers unused outside the lookup and the port FIFOs.**
-   Yosys maps DP16KD without its output register, so 5.05 ns of EBR
-   clock-to-output opens paths of the return path and the queues.
-8. **The netlist checks run outside CI.** The four-state run and the
-   smoke test need their own synthesis and took 1,068 s together on commit
-   2d58fd3 (`make netlist`). Their PLL, DDR and block RAM models are stand-ins,
-   checked only by these runs.
-9. **Timing-dependent outcomes are not predicted by the model:** the scrub,
-   QUEUE_FULL, log entries lost while the log is busy, NOT_READY counts
-   after a soft reset. The testbench checks these by hand-written rules
-   (`tb/README.rst`).
-10. **Lines the testbench does not reach** (8.0% of the RTL's lines on
-    commit 30900e0; they were read one by one on commit 704f0df, at 7.8%):
-    engine branches for parity errors that an earlier read of the same
-    command always clears, default arms, a register-read time-out, the
-    network port's padding states, an unknown QSPI command byte and a
-    receive frame without an SFD, which the pin drivers never send. The
-    unreached lines added since 704f0df have not been read one by one.
-11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
+   100 ps (`runs/timing-checks.md`).
+8. **Receive sampling point not compensated.** DELAYG is set to 0 taps, the
+   PHY's RGMII-ID delay alone places the sample (assumed). The routed
+   design gives +0.61 ns setup and +0.55 ns hold margin at the IDDR, but
+   nextpnr's clock-network insertion of RXC is a fixed figure, so the real
+   insertion is not in the budget (interface document, section 3.4).
+9. **EBR output registers unused in the lookup engine's command and result
+   RAMs**, which no worst path passed through; every other block RAM uses
+   it.
+10. **The netlist checks run outside CI.** The four-state run and the smoke
+    test need their own synthesis and took 1,103 s on 803886a
+    (`make netlist`). Their PLL, DDR and block RAM models are stand-ins,
+    checked only by these runs.
+11. **Timing-dependent outcomes are not predicted by the model:** the scrub,
+    QUEUE_FULL, log entries lost while the log is busy, NOT_READY counts and
+    counters of frames in flight across a soft reset. The testbench checks
+    these by hand-written rules (`tb/README.rst`).
+12. **Lines the testbench does not reach:** 7.0% of the coverage points on
+    803886a, all read and listed by cause in `runs/line-coverage.md`. Six
+    groups are test gaps: an ARP inner frame over 1,514 bytes, a host port
+    going down while a frame leaves it (reached only by the queue unit
+    test), the carry into TIMESTAMP_HI, a receive frame of 65,535 bytes, an
+    INSERT undoing a move after a parity error, and a parser replay case
+    that may be unreachable.
+13. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained endpoint-then-binding lookup,
     the QSPI crossing and soft reset are not modelled, rules 3 and 5 hold by
     construction, and starvation of the engine by lookups is excluded only
     by the lookup rate (`runs/model-check.md`).
-12. **An outer VLAN tag**, named for a later release, needs the parser's
+14. **An outer VLAN tag**, named for a later release, needs the parser's
     fixed word positions reworked.
-13. **QSPI figures are assumed:** the controller samples half a cycle late at
-    50 MHz, and the pad, trace and setup figures of the interface budget
-    must be confirmed on the board.
-14. **router2 does not finish this design.** It stalled at 11,000 to 20,000
+15. **QSPI figures are assumed:** the routed sck-to-io delay is 7.10 ns, so
+    the controller must sample half a cycle late at 50 MHz (margin -1.1 ns
+    on the next rising edge, +8.9 ns half a cycle late), and the pad, trace
+    and setup figures of the interface budget must be confirmed on the
+    board.
+16. **router2 does not finish this design.** It stalled at 11,000 to 20,000
     overused wires on every netlist it was run on (`runs/full-size-02.md`,
     `runs/full-size-03.md`), so the flow routes with router1.
-15. **The lookup unit test's directed lookups drop valid in the grant
-    cycle.** Its task deasserts valid at the edge where it sees ready, which
-    with the registered grant is the grant cycle itself; the lookup serves
-    the request anyway, and the test measures the 21-cycle answer from the
-    grant. The parsers hold valid through the grant cycle.
+17. **Behaviours documented rather than changed:** RESULT0-8 read the last
+    popped result when no result is held; the QSPI read-ahead takes the
+    tenant-counter and timestamp snapshots of the address after a read;
+    frames in a host queue whose port goes down are discarded but stay
+    counted as passed; a port counter read that meets its update returns
+    the value after it; a read under way keeps driving qspi_io through a
+    global reset (interface document, section 10).
+18. **Reset tests cover a lock loss with running clocks only:** the PLL
+    stand-in keeps its clocks running when the test drops its lock, and the
+    tx_clk and osc_clk domains have no reset of their own to test alone.

@@ -92,7 +92,9 @@ core_clk.
 The crossing report and the hold check ran on seed 1 of attempt 8: 1,551
 crossing paths, every one within its bound (worst 7.52 of 10 ns, register
 write/read), Gray skew 0.76 ns, and a worst hold slack of 161 ps with the
-stated derate and skew.
+stated derate and skew. On seed 1 of attempt 10 both pass again: 1,551
+crossing paths within their bounds and a worst hold slack of 161 ps on
+every clock, which tolerates 261 ps of skew.
 
 ## Not checked
 
