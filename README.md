@@ -63,9 +63,12 @@ sessions. A stage reruns when the content of its inputs changes.
 ## Status
 
 Each figure names the commit and the run that made it. The release-candidate
-run of commit 803886a (`runs/release-candidate.md`) ran every target below
-from a clean clone with an empty build folder; the commits after it change
-documents and run records only.
+run of commit 803886a (`runs/release-candidate.md`) ran every release target
+from a clean clone with an empty build folder; its full-size seeds were
+still routing when this README was written, so the timing figures below are
+those of attempt 10 (760a7a8), the last complete full-size run. The commits
+after 803886a change documents and run records only. Timing is not closed,
+so this is not release 1.0.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
@@ -85,9 +88,9 @@ documents and run records only.
 | Insert rate under traffic | met | worst insert 65.8 µs (6,584 cycles), 15,200 a second against 10,000 | lookup smoke test, a47ebd2 |
 | Each reset alone, first access after release | met | 7 tests: reset_n, PLL lock loss, soft reset, port clock lost, link down, flush, QSPI framing | tb CI set, 803886a, `tb/README.rst` section 4 |
 | Units alone at a third above their clock | not met | met: port (rx 226.2, tx 210.7, core 184.6 against 166 MHz, 506266a), parser 159.2 (6b316a1), counters 155.7 and return path 153.3 (34b0bf7), register bus 184.6 (56df31f); host queues 146.1, 131.2 and 141.2 on three seeds (4ab0062); lookup 116.1, 125.3 and 116.6 MHz in its harness (a47ebd2), against 133 | `runs/ooc-units.md`, `runs/lookup-harness.md` |
-| Full-size place and route | met | routes on all four seeds with router1 | release-candidate run, 803886a; attempts 8 to 10 in `runs/full-size-07.md` |
-| Timing at 100 MHz core and 125 MHz port clocks | not met | TIMING_FIGURE | TIMING_RUN |
-| Routed crossing report and hold check, committed seed | CHECKS_STATE | CHECKS_FIGURE | `make full`, release-candidate run |
+| Full-size place and route | met | routes on all four seeds with router1, 3,218 to 6,688 s a seed beside other runs | `make full`, attempt 10 (760a7a8), `runs/full-size-07.md` |
+| Timing at 100 MHz core and 125 MHz port clocks | not met | 760a7a8: every seed meets tx_clk, the eight receive clocks and qspi_sck; core_clk 94.6, 97.8, 90.5 and 97.2 MHz on seeds 1 to 4 | `make full`, attempt 10, `runs/full-size-07.md`; 803886a in `runs/release-candidate.md` |
+| Routed crossing report and hold check, committed seed | met | 1,551 crossing paths within their bounds, Gray skew 0.95 ns; worst hold slack 161 ps (derate and skew assumed, known issue 7) | `make full` seed 1, 760a7a8, `runs/full-size-07.md` |
 | Four-state run and smoke test on the netlist | met | 44 and 13 checks, 1,103 s | `make netlist`, 803886a |
 | Planted faults caught by CI | met | 3 of 3 | `make mutation`, every CI run |
 
@@ -95,9 +98,20 @@ documents and run records only.
 
 Missed targets, failing checks and unbuilt parts, each with its reason.
 
-1. **core_clk misses 100 MHz.** KI_CORE
+1. **core_clk misses 100 MHz.** The best routed figure is 97.8 MHz (seed 2
+   of attempt 10 on 760a7a8); that run's seeds give 94.6, 97.8, 90.5 and
+   97.2 MHz, the committed seed 1 94.6 MHz (`runs/full-size-07.md`). The
+   worst core paths are the update engine's state, bank and job-row
+   registers through six to eight LUTs into its clean-mask and job-slot
+   enables, with 7.5 to 9.8 ns of routing, and single paths in the counter
+   block's report hand-off and a parser's receive stage. Ten full-size
+   attempts and four lookup structures are recorded (`runs/full-size-01.md`
+   to `-07.md`, `runs/lookup-harness.md`). Not done: a registered job
+   request and a one-hot state built as a next-state function in the
+   engine, working placement regions.
 2. **The committed seed and one other do not both meet every clock**, so
-   the release check of `make full` fails. KI_PORTS
+   the release check of `make full` fails, because of core_clk alone: on
+   760a7a8 every seed meets tx_clk, the eight receive clocks and qspi_sck.
 3. **The ports' local reset synchronizers merge in synthesis.** Each port
    synchronizes its own copies of the tx_clk and core_clk resets, and they
    carry keep, but the eight copies still leave synthesis as one flip-flop
