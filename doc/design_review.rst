@@ -78,10 +78,10 @@ R20    S    a soft reset that cut a frame in the host queue left it      the por
 R21    S    a parity clear met in the middle of an INSERT's search       the INSERT restarts at step 1 after such a clear            Murphi table_moves
             could put one bucket on the path twice, losing a key and                                                                 (BugNoRestart); lookup smoke
             writing back a stale copy                                                                                                restart case
-R22    M    the shared resets fan out from one register to all eight     each port synchronizes its own copies of the transmit and   check_kept in make full (fails:
-            ports, and synthesis merged every unit's reset copy and      core resets, and every reset copy and synchronizer stage    the ports' local tx_clk and
-            every synchronizer with the same input into one flip-flop    carries keep, which synthesis honours for every copy but    core_clk reset synchronizers
-            that drove the whole device (tx_clk 87.8 MHz routed)         the ports' local reset synchronizers (923 kept cells)       still merge); full-size runs
+R22    M    the shared resets fan out from one register to all eight     each port synchronizes its own copies of the transmit and   check_kept on the synthesized
+            ports, and synthesis merged every unit's reset copy and      core resets, and every flip-flop on a kept net, of any      netlist (803886a: 911 kept
+            every synchronizer with the same input into one flip-flop    kind, is marked keep before synthesis (923 cells)           nets, none merged); full-size
+            that drove the whole device (tx_clk 87.8 MHz routed)                                                                     attempt 10, release-candidate run
 R23    S    the lookup's 106 EBR read 36-bit words whole, and each       words stored as two 18-bit halves, read and written in      runs lookup-harness (routes
             output fed compare, parity and extraction, so the wiring     two cycles, with the EBR output register on                 alone), full-size attempt 2
             along the EBR rows did not route

@@ -72,7 +72,7 @@ so this is not release 1.0.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Specification, interface, pin plan, review table | written | 29 findings in the review table, each naming its test or run; R22's check fails (known issue 3) | |
+| Specification, interface, pin plan, review table | written | 29 findings in the review table, each naming its test or run | |
 | Pin plan frozen | met | 113 of 259 pins, checked against the package database | `make pins`, every CI run |
 | Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught, 3 min 55 s | `make model` on commit c6e8206, `runs/model-check.md` |
 | Reference model and generator | met | 277 unit checks, 15 scenarios agree with the generator | `make model-test`, every CI run |
@@ -89,8 +89,8 @@ so this is not release 1.0.
 | Each reset alone, first access after release | met | 7 tests: reset_n, PLL lock loss, soft reset, port clock lost, link down, flush, QSPI framing | tb CI set, 803886a, `tb/README.rst` section 4 |
 | Units alone at a third above their clock | not met | met: port (rx 226.2, tx 210.7, core 184.6 against 166 MHz, 506266a), parser 159.2 (6b316a1), counters 155.7 and return path 153.3 (34b0bf7), register bus 184.6 (56df31f); host queues 146.1, 131.2 and 141.2 on three seeds (4ab0062); lookup 116.1, 125.3 and 116.6 MHz in its harness (a47ebd2), against 133 | `runs/ooc-units.md`, `runs/lookup-harness.md` |
 | Full-size place and route | met | routes on all four seeds with router1, 3,218 to 6,688 s a seed beside other runs | `make full`, attempt 10 (760a7a8), `runs/full-size-07.md` |
-| Timing at 100 MHz core and 125 MHz port clocks | not met | 760a7a8: every seed meets tx_clk, the eight receive clocks and qspi_sck; core_clk 94.6, 97.8, 90.5 and 97.2 MHz on seeds 1 to 4 | `make full`, attempt 10, `runs/full-size-07.md`; 803886a in `runs/release-candidate.md` |
-| Routed crossing report and hold check, committed seed | met | 1,551 crossing paths within their bounds, Gray skew 0.95 ns; worst hold slack 161 ps (derate and skew assumed, known issue 7) | `make full` seed 1, 760a7a8, `runs/full-size-07.md` |
+| Timing at 100 MHz core and 125 MHz port clocks | not met | 803886a: seed 4 meets every clock (core_clk 100.88, tx_clk 165.4 MHz), seeds 1 to 3 unfinished; 760a7a8: every seed meets tx_clk, the eight receive clocks and qspi_sck, core_clk 94.6, 97.8, 90.5 and 97.2 MHz | `make full`, attempt 10, `runs/full-size-07.md`; 803886a in `runs/release-candidate.md` |
+| Routed crossing report and hold check, committed seed | met | 1,551 crossing paths within their bounds, Gray skew 0.95 ns; worst hold slack 161 ps (derate and skew assumed, known issue 6) | `make full` seed 1, 760a7a8, `runs/full-size-07.md` |
 | Four-state run and smoke test on the netlist | met | 44 and 13 checks, 1,103 s | `make netlist`, 803886a |
 | Planted faults caught by CI | met | 3 of 3 | `make mutation`, every CI run |
 
@@ -98,94 +98,89 @@ so this is not release 1.0.
 
 Missed targets, failing checks and unbuilt parts, each with its reason.
 
-1. **core_clk misses 100 MHz.** The best routed figure is 97.8 MHz (seed 2
-   of attempt 10 on 760a7a8); that run's seeds give 94.6, 97.8, 90.5 and
-   97.2 MHz, the committed seed 1 94.6 MHz (`runs/full-size-07.md`). The
-   worst core paths are the update engine's state, bank and job-row
-   registers through six to eight LUTs into its clean-mask and job-slot
-   enables, with 7.5 to 9.8 ns of routing, and single paths in the counter
-   block's report hand-off and a parser's receive stage. Ten full-size
-   attempts and four lookup structures are recorded (`runs/full-size-01.md`
-   to `-07.md`, `runs/lookup-harness.md`). Not done: a registered job
-   request and a one-hot state built as a next-state function in the
-   engine, working placement regions.
-2. **The committed seed and one other do not both meet every clock**, so
-   the release check of `make full` fails, because of core_clk alone: on
-   760a7a8 every seed meets tx_clk, the eight receive clocks and qspi_sck.
-3. **The ports' local reset synchronizers merge in synthesis.** Each port
-   synchronizes its own copies of the tx_clk and core_clk resets, and they
-   carry keep, but the eight copies still leave synthesis as one flip-flop
-   chain each, so one reset net crosses the die to every port (6.42 ns of
-   routing on seed 1 of attempt 10). The keep marking now finds flip-flops
-   of every kind (923 kept cells against 136), which did not help these
-   copies, and the cause in synthesis was not found. `scripts/check_kept.py`
-   fails on it in `make full`, and review finding R22's check fails.
-4. **Units alone miss a third above their clock:** the lookup reaches
+1. **core_clk is met on one seed only.** Seed 4 of the release-candidate
+   run on 803886a meets every clock, core_clk at 100.88 MHz
+   (`runs/release-candidate.md`); its seeds 1 to 3 were still routing when
+   this README was written. The last complete run, attempt 10 on 760a7a8,
+   gives 94.6, 97.8, 90.5 and 97.2 MHz (`runs/full-size-07.md`). Its worst
+   core paths are the update engine's state, bank and job-row registers
+   through six to eight LUTs into its clean-mask and job-slot enables, with
+   7.5 to 9.8 ns of routing, and single paths in the counter block's report
+   hand-off and a parser's receive stage; seed 4 of 803886a is limited by a
+   parser's slot count into a capture enable (9.91 ns, 8.20 ns routing).
+   Not done: a registered job request and a one-hot state built as a
+   next-state function in the engine, working placement regions.
+2. **The release check of `make full` is not passed**: it asks the
+   committed seed 1 and one other seed of one run to meet every clock. On
+   760a7a8 every seed meets tx_clk, the eight receive clocks and qspi_sck
+   but none meets core_clk; on 803886a seed 4 meets every clock and seed 1
+   had not finished routing.
+3. **Units alone miss a third above their clock:** the lookup reaches
    116.1, 125.3 and 116.6 MHz in its harness on three seeds (a47ebd2,
    against 133), limited by the update engine's 42-state sequencer, whose
    state and job fields drive six or seven LUT levels with 5 to 7 ns of
    routing (`runs/lookup-harness.md`); the host queues reach 146.1 and
    141.2 MHz on two seeds but 131.2 MHz on the third, inside a writer's
    spare-row logic (4ab0062).
-5. **Placement regions do not work with this design.** With the regions of
+4. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled on three of
    five seeds (ports only) and on every run (all regions), and the analytic
    placer found no legal place for some cells, so the floorplan is off by
    default (`runs/floorplan-trials.md`). The one seed routed with port
    regions met every port clock.
-6. **LUT estimates exceeded:** the lookup and engine take about 17,000
+5. **LUT estimates exceeded:** the lookup and engine take about 17,000
    logic cells against an estimate of 8,000 LUT4, and the ports 1,520 each
    after their FIFO read queues and event counts. The device total, 48,610
    LUT on 803886a, is within the 50,400 estimate.
-7. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
+6. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
    analysis and gives every primary clock net 0 ns, so `scripts/hold_check.py`
    takes 0.8 of the SDF's minimum delays and an assumed clock skew of
    100 ps (`runs/timing-checks.md`).
-8. **Receive sampling point not compensated.** DELAYG is set to 0 taps, the
+7. **Receive sampling point not compensated.** DELAYG is set to 0 taps, the
    PHY's RGMII-ID delay alone places the sample (assumed). The routed
    design gives +0.61 ns setup and +0.55 ns hold margin at the IDDR, but
    nextpnr's clock-network insertion of RXC is a fixed figure, so the real
    insertion is not in the budget (interface document, section 3.4).
-9. **EBR output registers unused in the lookup engine's command and result
+8. **EBR output registers unused in the lookup engine's command and result
    RAMs**, which no worst path passed through; every other block RAM uses
    it.
-10. **The netlist checks run outside CI.** The four-state run and the smoke
+9. **The netlist checks run outside CI.** The four-state run and the smoke
     test need their own synthesis and took 1,103 s on 803886a
     (`make netlist`). Their PLL, DDR and block RAM models are stand-ins,
     checked only by these runs.
-11. **Timing-dependent outcomes are not predicted by the model:** the scrub,
+10. **Timing-dependent outcomes are not predicted by the model:** the scrub,
     QUEUE_FULL, log entries lost while the log is busy, NOT_READY counts and
     counters of frames in flight across a soft reset. The testbench checks
     these by hand-written rules (`tb/README.rst`).
-12. **Lines the testbench does not reach:** 7.0% of the coverage points on
+11. **Lines the testbench does not reach:** 7.0% of the coverage points on
     803886a, all read and listed by cause in `runs/line-coverage.md`. Six
     groups are test gaps: an ARP inner frame over 1,514 bytes, a host port
     going down while a frame leaves it (reached only by the queue unit
     test), the carry into TIMESTAMP_HI, a receive frame of 65,535 bytes, an
     INSERT undoing a move after a parity error, and a parser replay case
     that may be unreachable.
-13. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
+12. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained endpoint-then-binding lookup,
     the QSPI crossing and soft reset are not modelled, rules 3 and 5 hold by
     construction, and starvation of the engine by lookups is excluded only
     by the lookup rate (`runs/model-check.md`).
-14. **An outer VLAN tag**, named for a later release, needs the parser's
+13. **An outer VLAN tag**, named for a later release, needs the parser's
     fixed word positions reworked.
-15. **QSPI figures are assumed:** the routed sck-to-io delay is 7.10 ns, so
+14. **QSPI figures are assumed:** the routed sck-to-io delay is 7.10 ns, so
     the controller must sample half a cycle late at 50 MHz (margin -1.1 ns
     on the next rising edge, +8.9 ns half a cycle late), and the pad, trace
     and setup figures of the interface budget must be confirmed on the
     board.
-16. **router2 does not finish this design.** It stalled at 11,000 to 20,000
+15. **router2 does not finish this design.** It stalled at 11,000 to 20,000
     overused wires on every netlist it was run on (`runs/full-size-02.md`,
     `runs/full-size-03.md`), so the flow routes with router1.
-17. **Behaviours documented rather than changed:** RESULT0-8 read the last
+16. **Behaviours documented rather than changed:** RESULT0-8 read the last
     popped result when no result is held; the QSPI read-ahead takes the
     tenant-counter and timestamp snapshots of the address after a read;
     frames in a host queue whose port goes down are discarded but stay
     counted as passed; a port counter read that meets its update returns
     the value after it; a read under way keeps driving qspi_io through a
     global reset (interface document, section 10).
-18. **Reset tests cover a lock loss with running clocks only:** the PLL
+17. **Reset tests cover a lock loss with running clocks only:** the PLL
     stand-in keeps its clocks running when the test drops its lock, and the
     tx_clk and osc_clk domains have no reset of their own to test alone.

@@ -25,7 +25,7 @@ one commit, met or not.
 | committed seed and one other meet every clock | | committed seed 1 not finished | not shown |
 | crossings within their bounds | R19 | 1,551 paths within bounds, Gray skew 0.82 ns, on seed 4 | on seed 4; seed 1 not finished |
 | hold slack | ≥ 0 | +161 ps on every clock of seed 4 (derate and skew assumed) | on seed 4; seed 1 not finished |
-| kept copies apart after synthesis | R22 | eight ports' local tx_clk and core_clk reset synchronizers merged | no |
+| kept copies apart after synthesis | R22 | 911 kept nets, none sharing a bit (`scripts/check_kept.py` by hand) | yes |
 | LUT, FF, EBR after synthesis | within the device | 48,610 LUT, 40,047 FF, 186 of 208 EBR | yes |
 | first-byte latency | ≤ 1,500 ns | 1,205.1 ns VXLAN/IPv4, 1,210.5 ns Geneve/IPv6 | yes |
 | line rate, four uplinks, minimum frames | no loss | 0.9328 Mpps in and out, no loss | yes |
@@ -76,5 +76,7 @@ keep marking of every flip-flop kind.
 
 The committed seed and seeds 2 and 3 of this run. `scripts/check_kept.py`
 runs only after the seeds in `make full`; run by hand on this run's netlist
-it fails, because the ports' local reset synchronizers merge (README, known
-issue 3). The Murphi models were not rerun; they do not depend on the RTL.
+it passes (911 kept nets, no bit shared), where the netlists of attempts 8
+to 10 share 6 bits: the keep marking by Q port that 803886a carries keeps
+the eight ports' local reset synchronizers apart. The Murphi models were
+not rerun; they do not depend on the RTL.
