@@ -89,7 +89,7 @@ so this is not release 1.0.
 | Each reset alone, first access after release | met | 7 tests: reset_n, PLL lock loss, soft reset, port clock lost, link down, flush, QSPI framing | tb CI set, 803886a, `tb/README.rst` section 4 |
 | Units alone at a third above their clock | not met | met: port (rx 226.2, tx 210.7, core 184.6 against 166 MHz, 506266a), parser 159.2 (6b316a1), counters 155.7 and return path 153.3 (34b0bf7), register bus 184.6 (56df31f); host queues 146.1, 131.2 and 141.2 on three seeds (4ab0062); lookup 116.1, 125.3 and 116.6 MHz in its harness (a47ebd2), against 133 | `runs/ooc-units.md`, `runs/lookup-harness.md` |
 | Full-size place and route | met | routes on all four seeds with router1, 3,218 to 6,688 s a seed beside other runs | `make full`, attempt 10 (760a7a8), `runs/full-size-07.md` |
-| Timing at 100 MHz core and 125 MHz port clocks | not met | 803886a: seed 4 meets every clock (core_clk 100.88, tx_clk 165.4 MHz), seeds 1 to 3 unfinished; 760a7a8: every seed meets tx_clk, the eight receive clocks and qspi_sck, core_clk 94.6, 97.8, 90.5 and 97.2 MHz | `make full`, attempt 10, `runs/full-size-07.md`; 803886a in `runs/release-candidate.md` |
+| Timing at 100 MHz core and 125 MHz port clocks | not met | 803886a: seeds 3 and 4 meet every clock (core_clk 101.85 and 100.88 MHz), seeds 1 and 2 unfinished; 760a7a8: every seed meets tx_clk, the eight receive clocks and qspi_sck, core_clk 94.6, 97.8, 90.5 and 97.2 MHz | `make full`, attempt 10, `runs/full-size-07.md`; 803886a in `runs/release-candidate.md` |
 | Routed crossing report and hold check, committed seed | met | 1,551 crossing paths within their bounds, Gray skew 0.95 ns; worst hold slack 161 ps (derate and skew assumed, known issue 6) | `make full` seed 1, 760a7a8, `runs/full-size-07.md` |
 | Four-state run and smoke test on the netlist | met | 44 and 13 checks, 1,103 s | `make netlist`, 803886a |
 | Planted faults caught by CI | met | 3 of 3 | `make mutation`, every CI run |
@@ -98,10 +98,10 @@ so this is not release 1.0.
 
 Missed targets, failing checks and unbuilt parts, each with its reason.
 
-1. **core_clk is met on one seed only.** Seed 4 of the release-candidate
-   run on 803886a meets every clock, core_clk at 100.88 MHz
-   (`runs/release-candidate.md`); its seeds 1 to 3 were still routing when
-   this README was written. The last complete run, attempt 10 on 760a7a8,
+1. **core_clk is not shown met on the committed seed.** Seeds 3 and 4 of
+   the release-candidate run on 803886a meet every clock, core_clk at
+   101.85 and 100.88 MHz (`runs/release-candidate.md`); its seeds 1 and 2
+   were still routing when this README was written. The last complete run, attempt 10 on 760a7a8,
    gives 94.6, 97.8, 90.5 and 97.2 MHz (`runs/full-size-07.md`). Its worst
    core paths are the update engine's state, bank and job-row registers
    through six to eight LUTs into its clean-mask and job-slot enables, with
@@ -113,8 +113,8 @@ Missed targets, failing checks and unbuilt parts, each with its reason.
 2. **The release check of `make full` is not passed**: it asks the
    committed seed 1 and one other seed of one run to meet every clock. On
    760a7a8 every seed meets tx_clk, the eight receive clocks and qspi_sck
-   but none meets core_clk; on 803886a seed 4 meets every clock and seed 1
-   had not finished routing.
+   but none meets core_clk; on 803886a seeds 3 and 4 meet every clock and
+   the committed seed 1 had not finished routing.
 3. **Units alone miss a third above their clock:** the lookup reaches
    116.1, 125.3 and 116.6 MHz in its harness on three seeds (a47ebd2,
    against 133), limited by the update engine's 42-state sequencer, whose

@@ -13,15 +13,15 @@ one commit, met or not.
 | Long runs | `make -C tb long` | 6 of 6 pass: long_line_rate_min3, long_line_rate_mix4, dense_tables, line_rate_four, line_rate_three, table_churn | 1,766 |
 | Netlist checks | `make netlist` | four-state run 44 of 44, smoke test 13 of 13 | 1,103 |
 | Line coverage | `make -C tb COVERAGE=1 test coverage` | 93.00% (3,200 of 3,431 points), 45 of 45 tests | 498 |
-| Full size | `make full` | seed 4 routed and meets every clock; seeds 1 to 3 still routing when this record was written | 4,905 (seed 4) |
+| Full size | `make full` | seeds 3 and 4 routed and meet every clock; seeds 1 and 2 still routing when this record was written | 5,433 and 4,905 |
 
 ## Figures against the targets
 
 | Target | Required | 803886a | Met |
 |---|---|---|---|
-| core_clk | 100 MHz | 100.88 MHz on seed 4; seeds 1 to 3 not finished | seed 4 only |
-| tx_clk and eight receive clocks | 125 MHz | seed 4: tx_clk 165.4, receive clocks 159.7 to 224.7 MHz | seed 4 |
-| qspi_sck | 50 MHz | 102.8 MHz on seed 4 | yes |
+| core_clk | 100 MHz | 101.85 and 100.88 MHz on seeds 3 and 4; seeds 1 and 2 not finished | seeds 3 and 4 |
+| tx_clk and eight receive clocks | 125 MHz | seed 3: tx_clk 158.6, receive clocks 131.2 to 227.8 MHz; seed 4: tx_clk 165.4, receive clocks 159.7 to 224.7 MHz | seeds 3 and 4 |
+| qspi_sck | 50 MHz | 124.2 and 102.8 MHz on seeds 3 and 4 | yes |
 | committed seed and one other meet every clock | | committed seed 1 not finished | not shown |
 | crossings within their bounds | R19 | 1,551 paths within bounds, Gray skew 0.82 ns, on seed 4 | on seed 4; seed 1 not finished |
 | hold slack | ≥ 0 | +161 ps on every clock of seed 4 (derate and skew assumed) | on seed 4; seed 1 not finished |
@@ -39,32 +39,32 @@ one commit, met or not.
 
 ![placement by unit](release-candidate-placement.png)
 
-The picture shows seed 4, coloured as in attempt 4. Seed 4 routed in
-4,905 s and is the first seed of any run to meet every clock. Its figures,
-from nextpnr's log, are given in the following table.
+The picture shows seed 4, coloured as in attempt 4. Seeds 3 and 4 routed in
+5,433 and 4,905 s and are the first seeds of any run to meet every clock.
+Their figures, from nextpnr's log, are given in the following table.
 
-| Clock | Target MHz | Seed 4 MHz |
-|---|---|---|
-| core_clk | 100 | 100.88 |
-| tx_clk | 125 | 165.37 |
-| net_rxc[0] to [3] | 125 | 201.53, 178.13, 224.72, 159.74 |
-| host_rxc[0] to [3] | 125 | 207.94, 190.29, 206.53, 216.59 |
-| qspi_sck | 50 | 102.80 |
+| Clock | Target MHz | Seed 3 MHz | Seed 4 MHz |
+|---|---|---|---|
+| core_clk | 100 | 101.85 | 100.88 |
+| tx_clk | 125 | 158.60 | 165.37 |
+| net_rxc[0] to [3] | 125 | 205.09, 192.01, 227.79, 183.82 | 201.53, 178.13, 224.72, 159.74 |
+| host_rxc[0] to [3] | 125 | 131.18, 215.19, 215.42, 215.80 | 207.94, 190.29, 206.53, 216.59 |
+| qspi_sck | 50 | 124.22 | 102.80 |
 
     Info: Max frequency for clock '$glbnet$core_clk': 100.88 MHz (PASS at 100.00 MHz)
     Info: Max frequency for clock '$glbnet$tx_clk': 165.37 MHz (PASS at 125.00 MHz)
 
-Its worst core_clk path is a parser's slot count into a capture enable,
-9.91 ns with 8.20 ns of routing, and its worst receive path a receive
-FIFO's Gray decode, 6.26 ns. Seed 4 used 53,012 of 83,640 logic cells,
+The worst core_clk path of seed 4 is a parser's slot count into a capture
+enable, 9.91 ns with 8.20 ns of routing, and of seed 3 a return path's
+input stage into its fill count, 9.82 ns with 7.28 ns of routing. Seed 4 used 53,012 of 83,640 logic cells,
 40,047 flip-flops and 186 of 208 EBR. The crossing report and the hold
 check, which `make full` runs on seed 1, were run by hand with the same
 commands on seed 4: every one of 1,551 crossing paths is within its bound,
 the worst Gray pointer skew is 0.82 ns, and the worst hold slack is
 +161 ps on every clock.
 
-Seeds 1 to 3 were still routing with router1 when this record was written
-(22,500, 38,800 and 4,000 arcs left after 69 to 73 minutes of routing), so
+Seeds 1 and 2 were still routing with router1 when this record was written
+(17,800 and 33,100 arcs left after about 75 minutes of routing), so
 the release check of `make full`, which asks the committed seed 1 and one
 other seed to meet every clock, has no result, and no bitstream was packed
 from seed 1. Attempt 10 (760a7a8, `runs/full-size-07.md`) met every port
@@ -74,7 +74,7 @@ keep marking of every flip-flop kind.
 
 ## Not checked
 
-The committed seed and seeds 2 and 3 of this run. `scripts/check_kept.py`
+The committed seed 1 and seed 2 of this run; the crossing report and hold check on seed 3. `scripts/check_kept.py`
 runs only after the seeds in `make full`; run by hand on this run's netlist
 it passes (911 kept nets, no bit shared), where the netlists of attempts 8
 to 10 share 6 bits: the keep marking by Q port that 803886a carries keeps
