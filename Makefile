@@ -63,22 +63,27 @@ pack: synth
 	sh flow/pack.sh $(BUILD)/synth
 
 # full-size place and route on four seeds, outside CI; the crossing report,
-# hold check and I/O figures are taken on the committed seed
-SEED1 := $(BUILD)/pnr/seed1
+# hold check, I/O figures, placement picture and bitstream are taken on the
+# committed seed, which is listed first.  Seed 3 is committed because it met
+# every clock in the release-candidate run of 803886a, where seeds 1 and 2 had
+# not finished routing (runs/release-candidate.md).
+COMMITTED_SEED := 3
+SEEDS := $(COMMITTED_SEED) 1 2 4
+SEED_DIR := $(BUILD)/pnr/seed$(COMMITTED_SEED)
 
 full: synth
 	$(PYTHON) scripts/stage.py $(BUILD)/pnr/.stamp $(BUILD)/synth/vtep_top.json \
-	  constraints/vtep.lpf flow/pnr.sh flow/floorplan.py -- sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr
-	$(PYTHON) scripts/run_record.py $(BUILD)/pnr > $(BUILD)/pnr/record.md
-	$(PYTHON) scripts/placement_png.py $(BUILD)/pnr/seed1/routed.json $(BUILD)/pnr/placement.png
+	  constraints/vtep.lpf flow/pnr.sh flow/floorplan.py -- sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr $(SEEDS)
+	$(PYTHON) scripts/run_record.py $(BUILD)/pnr --seed $(COMMITTED_SEED) > $(BUILD)/pnr/record.md
+	$(PYTHON) scripts/placement_png.py $(SEED_DIR)/routed.json $(BUILD)/pnr/placement.png
 	status=0; \
 	$(PYTHON) scripts/check_kept.py $(BUILD)/synth/vtep_top.json || status=1; \
-	$(PYTHON) scripts/crossing_report.py $(SEED1)/routed.json $(SEED1)/vtep_top.sdf \
-	  --report $(SEED1)/crossings.txt || status=1; \
-	$(PYTHON) scripts/hold_check.py $(SEED1)/vtep_top.sdf --report $(SEED1)/hold.txt || status=1; \
-	$(PYTHON) scripts/hold_check.py $(SEED1)/vtep_top.sdf --io $(SEED1)/routed.json \
-	  --report $(SEED1)/io_figures.txt || status=1; \
-	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr || status=1; \
+	$(PYTHON) scripts/crossing_report.py $(SEED_DIR)/routed.json $(SEED_DIR)/vtep_top.sdf \
+	  --report $(SEED_DIR)/crossings.txt || status=1; \
+	$(PYTHON) scripts/hold_check.py $(SEED_DIR)/vtep_top.sdf --report $(SEED_DIR)/hold.txt || status=1; \
+	$(PYTHON) scripts/hold_check.py $(SEED_DIR)/vtep_top.sdf --io $(SEED_DIR)/routed.json \
+	  --report $(SEED_DIR)/io_figures.txt || status=1; \
+	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr --committed-seed $(COMMITTED_SEED) || status=1; \
 	exit $$status
 
 ooc:

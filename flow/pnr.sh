@@ -2,9 +2,11 @@
 # ----------------------------------------------------------------------------
 # pnr.sh : full-size place and route on four seeds, then pack
 # ----------------------------------------------------------------------------
-# usage: pnr.sh SYNTHDIR OUTDIR
-# Seed 1 is the committed seed.  nextpnr places on one core, so the four
-# seeds run side by side.  router1 is used because router2 stalled on this
+# usage: pnr.sh SYNTHDIR OUTDIR SEED...
+# The first seed is the committed seed: the bitstream is packed from it.
+# nextpnr places on one core, so the seeds run side by side.  A seed that has
+# not finished in four hours is stopped (exit 124 from timeout) and counts as
+# a seed without a report.  router1 is used because router2 stalled on this
 # design with 11,000 to 20,000 overused wires where router1 finished.
 # FLOORPLAN=flow/floorplan.py adds the placement regions.  They are left out
 # by default because with them the static placer's strict legalisation ran
@@ -13,15 +15,18 @@
 set -eu
 synth=$1
 out=$2
-seeds="${SEEDS:-1 2 3 4}"
+shift 2
+[ $# -gt 0 ] || { echo "pnr.sh: no seeds given" >&2; exit 2; }
+seeds="$*"
 hook="${FLOORPLAN:+--pre-place $FLOORPLAN}"
 mkdir -p "$out"
 
 for seed in $seeds; do
+  rm -rf "$out/seed$seed"
   mkdir -p "$out/seed$seed"
   ( start=$(date +%s)
     status=0
-    nextpnr-ecp5 --85k --speed 7 --package CABGA554 \
+    timeout 14400 nextpnr-ecp5 --85k --speed 7 --package CABGA554 \
       --json "$synth/vtep_top.json" --lpf constraints/vtep.lpf \
       $hook --placer static --router router1 --seed "$seed" \
       --report "$out/seed$seed/report.json" --detailed-timing-report \

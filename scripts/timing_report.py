@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------------
 # usage: timing_report.py PNRDIR [--committed-seed N]
 # Passes when the committed seed meets every clock and at least one other
-# seed does too.  A seed without a report, or a report without a clock, fails.
+# seed does too, and every seed finished with a report of every clock.  A seed
+# without a report or with a non-zero nextpnr exit (a crash, or 124 when the
+# flow's time limit stopped it) fails the check, whatever the other seeds did.
 import argparse
 import glob
 import json
@@ -34,6 +36,7 @@ def main():
         sys.exit("timing_report: no seed folders in %s" % args.pnr)
 
     met = {}
+    unfinished = []
     for seed_dir in seeds:
         seed = int(seed_dir.rsplit("seed", 1)[1])
         report = load(seed_dir)
@@ -42,6 +45,8 @@ def main():
         seconds = open(os.path.join(seed_dir, "seconds")).read().strip() if os.path.exists(
             os.path.join(seed_dir, "seconds")) else "?"
         print("seed %d: nextpnr exit %s, %s s" % (seed, status, seconds))
+        if report is None or status != "0":
+            unfinished.append(seed)
         if report is None:
             print("  no report")
             met[seed] = False
@@ -62,7 +67,9 @@ def main():
     print("committed seed %d %s; other seeds meeting timing: %s"
           % (args.committed_seed, "meets timing" if committed else "MISSES timing",
              ", ".join(map(str, others)) or "none"))
-    sys.exit(0 if committed and others else 1)
+    if unfinished:
+        print("FAIL: seeds without a finished run: %s" % ", ".join(map(str, unfinished)))
+    sys.exit(0 if committed and others and not unfinished else 1)
 
 
 if __name__ == "__main__":

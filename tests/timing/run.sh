@@ -1,6 +1,6 @@
 #!/bin/sh
 # ----------------------------------------------------------------------------
-# run.sh : self-tests of the crossing report and hold check
+# run.sh : self-tests of the crossing report, hold check and timing report
 # ----------------------------------------------------------------------------
 # usage: run.sh BUILD [PYTHON]
 set -u
@@ -73,6 +73,22 @@ expect io_figures           0 "TXD, TX_CTL minus TXC at the pins         -7     
   $python scripts/hold_check.py "$cases/io_cells.sdf" --io "$cases/io_cells.json"
 expect io_figures_no_type   1 "pad qspi_sck\$tr_io has no IO_TYPE" \
   $python scripts/hold_check.py "$cases/io_cells.sdf" --io "$cases/io_cells_no_type.json"
+
+# Timing report over the seeds
+$python tests/timing/pnr_cases.py "$build/pnr_cases"
+report() {
+  $python scripts/timing_report.py "$build/pnr_cases/$1" --committed-seed 3
+}
+expect timing_pass          0 "committed seed 3 meets timing; other seeds meeting timing: 4" \
+  report pnr_pass
+expect timing_committed_miss 1 "committed seed 3 MISSES timing" \
+  report pnr_committed_miss
+expect timing_alone         1 "other seeds meeting timing: none" \
+  report pnr_alone
+expect timing_unfinished    1 "FAIL: seeds without a finished run: 2" \
+  report pnr_unfinished
+expect timing_clock_missing 1 "only 10 clocks reported, 11 expected" \
+  report pnr_clock_missing
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]

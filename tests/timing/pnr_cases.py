@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# pnr_cases.py : write small place-and-route folders for timing_report.py
+# ----------------------------------------------------------------------------
+# usage: pnr_cases.py OUTDIR
+# Each case is a folder of seed folders holding what flow/pnr.sh leaves:
+# report.json (only its fmax section), exit and seconds.
+import json
+import os
+import sys
+
+CLOCKS = {"$glbnet$core_clk": 100.0, "$glbnet$tx_clk": 125.0,
+          "$glbnet$qspi_sck$TRELLIS_IO_IN": 50.0}
+CLOCKS.update({"$glbnet$net_rxc[%d]$TRELLIS_IO_IN" % i: 125.0 for i in range(4)})
+CLOCKS.update({"$glbnet$host_rxc[%d]$TRELLIS_IO_IN" % i: 125.0 for i in range(4)})
+
+
+def seed(case, number, core=101.0, exit_code=0, report=True, drop=None):
+    d = os.path.join(case, "seed%d" % number)
+    os.makedirs(d, exist_ok=True)
+    with open(os.path.join(d, "exit"), "w") as f:
+        f.write("%d\n" % exit_code)
+    with open(os.path.join(d, "seconds"), "w") as f:
+        f.write("4000\n")
+    if report:
+        fmax = {}
+        for clock, target in CLOCKS.items():
+            if clock == drop:
+                continue
+            achieved = core if clock == "$glbnet$core_clk" else target * 1.3
+            fmax[clock] = {"achieved": achieved, "constraint": target}
+        with open(os.path.join(d, "report.json"), "w") as f:
+            json.dump({"fmax": fmax}, f)
+
+
+def main():
+    out = sys.argv[1]
+    # committed seed 3 and seed 4 meet; seeds 1 and 2 finish and miss
+    seed(os.path.join(out, "pnr_pass"), 3, 101.9)
+    seed(os.path.join(out, "pnr_pass"), 1, 97.0)
+    seed(os.path.join(out, "pnr_pass"), 2, 95.0)
+    seed(os.path.join(out, "pnr_pass"), 4, 100.9)
+    # the committed seed misses core_clk
+    seed(os.path.join(out, "pnr_committed_miss"), 3, 99.5)
+    seed(os.path.join(out, "pnr_committed_miss"), 1, 101.0)
+    seed(os.path.join(out, "pnr_committed_miss"), 2, 95.0)
+    seed(os.path.join(out, "pnr_committed_miss"), 4, 100.9)
+    # only the committed seed meets
+    seed(os.path.join(out, "pnr_alone"), 3, 101.9)
+    for n in (1, 2, 4):
+        seed(os.path.join(out, "pnr_alone"), n, 98.0)
+    # seed 2 stopped by the time limit without a report
+    seed(os.path.join(out, "pnr_unfinished"), 3, 101.9)
+    seed(os.path.join(out, "pnr_unfinished"), 1, 97.0)
+    seed(os.path.join(out, "pnr_unfinished"), 2, exit_code=124, report=False)
+    seed(os.path.join(out, "pnr_unfinished"), 4, 100.9)
+    # seed 4's report lacks a receive clock
+    seed(os.path.join(out, "pnr_clock_missing"), 3, 101.9)
+    seed(os.path.join(out, "pnr_clock_missing"), 1, 97.0)
+    seed(os.path.join(out, "pnr_clock_missing"), 2, 95.0)
+    seed(os.path.join(out, "pnr_clock_missing"), 4, 100.9, drop="$glbnet$net_rxc[2]$TRELLIS_IO_IN")
+
+
+if __name__ == "__main__":
+    main()

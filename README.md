@@ -51,7 +51,7 @@ Outside CI:
 
 | Command | Runs |
 |---|---|
-| `make full` | full-size place and route on four seeds, crossing report, hold check and I/O figures on seed 1, timing report, bitstream |
+| `make full` | full-size place and route on four seeds, crossing report, hold check and I/O figures on the committed seed (seed 3), timing report, bitstream from the committed seed |
 | `make ooc` | each unit alone, out of context, a third above its clock |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
 | `make -C tb long` | the long testbench runs: line rate, full dense tables, table churn under line-rate traffic |
