@@ -9,14 +9,17 @@ Design Review Findings
 1 Findings
 ==========
 
-The plan was reviewed before design work by working concrete cases through
-it and recomputing its budgets, and rows R20 to R26 were found later, by the
-testbench, the Murphi models and the full-size and harness runs. Each finding below shows a failing case. The
-plan was corrected for each, and no requirement was eased. The test or run
-that would fail if the fault came back is named in the last column. Test names are those of the
-top-level testbench (tb), its scenarios in ``tests/cases/``, the model's unit
-tests, the units' smoke tests and the Murphi models. Severity is S (serious, a
-requirement is broken) or M (minor, a figure or a corner case).
+Rows R1 to R19 were found in the plan before design work, by working
+concrete cases through it and recomputing its budgets. Rows R20 to R29 were
+found later, by the testbench, the units' smoke tests, the Murphi models and
+the full-size and harness runs. Each finding below shows a failing case. The
+plan was corrected for each, and no requirement was eased. The last column
+names the test or run that would fail if the fault came back, or says that
+the row rests on a figure of a document or a reading of a run record. Test
+names are those of the top-level testbench (tb), its scenarios in
+``tests/cases/``, the model's unit tests, the units' smoke tests and the
+Murphi models. Severity is S (serious, a requirement is broken) or M (minor,
+a figure or a corner case).
 
 The findings are given in the following table.
 
@@ -38,29 +41,34 @@ R4     S    a 60-byte inner frame cut through and ended with a good      the par
 R5     S    a cuckoo move rewrote a corrupted binding with fresh         parity checked on every word the engine reads, a bad slot   scenarios directed_r5_parity,
             parity, so a frame from the wrong endpoint was admitted      is never copied but cleared and reported; CLEAR_SLOT and    parity; tb scrub_repair; Murphi
                                                                          a scrub added                                               table_moves (BugNoParity)
-R6     S    QSPI read data launched on the falling edge at 50 MHz had    the controller samples half a cycle late at 50 MHz, and     interface 8.2; every testbench
-            −0.1 to +0.9 ns of margin at the pins                        on the rising edge at 33 MHz or below (assumed)             read checks stability from
-                                                                                                                                     launch + 6.1 ns to the sample
-R7     M    counters and log needed 20 EBR, not 16                       log of 64 entries in 4 EBR; tenant counters in 11 EBR as    utilisation of the full-size
-                                                                         one row per tenant, port counters in 1                      run
+R6     S    QSPI read data launched on the falling edge at 50 MHz had    the controller samples half a cycle late at 50 MHz, and     interface 8.2 (a document figure,
+            −0.1 to +0.9 ns of margin at the pins                        on the rising edge at 33 MHz or below (assumed)             not a check); the testbench fails
+                                                                                                                                     every QSPI read whose data changes
+                                                                                                                                     later than launch + 6.1 ns
+R7     M    counters and log needed 20 EBR, not 16                       log of 64 entries in 4 EBR; tenant counters in 11 EBR as    a reading of the unit table of
+                                                                         one row per tenant, port counters in 1                      full-size attempt 4 (16 EBR), not a
+                                                                                                                                     check
 R8     M    three host ports were called not oversubscribed, but         oversubscription defined by wire time beyond the buffer;    tb long line_rate_three,
             1,514-byte frames load them to 129%                          mixed sizes only on four host ports                         line_rate_four,
                                                                                                                                      long_line_rate_mix4
 R9     M    an inner frame with an 802.1Q tag never issued a lookup,     every tunnel frame issues at least the endpoint half, and   scenarios inner_formats,
             so its drop was charged to the port                          inner-format drops go to the tenant                         directed_inner_types
-R10    M    the drop-log read rate was stated as 1 million entries a     about 176,000 entries a second                              specification 9.6
-            second
+R10    M    the drop-log read rate was stated as 1 million entries a     about 176,000 entries a second                              a figure of specification 9.6, not
+            second                                                                                                                   a check
 R11    S    with the bypass bit set, a tunnel frame made unparseable     bypass only untagged ARP and IPv4 or IPv6 packets that      scenario bypass; model test
             (IPv4 fragments, options, an outer VLAN tag) went            pass the outer header checks and are not UDP to 4789 or     bypass
             unchecked to a host whose own stack decapsulated it          6081; every other non-tunnel frame is dropped
-R12    S    a fixed linear hash on dense address plans has rank below    a nonlinear mix (two rounds) before the fold of the MAC     model test capacity; lookup
-            9 with about 12% probability, so a bank reaches 256          and address and of the endpoint key; full-rank tenant       smoke dense fill; tb long
-            buckets and over 500 of 8,192 inserts fail                   matrices                                                    dense_tables
+R12    S    a fixed linear hash on dense address plans has rank below 9  a nonlinear mix (two rounds) before the fold of the MAC     model test capacity; lookup
+            with about 12% probability, so a bank reaches 256 buckets    and address and of the endpoint key; full-rank tenant       smoke dense fill; tb long
+            and over 500 of 8,192 inserts fail (a calculation, given     matrices                                                    dense_tables
+            below the table)
 R13    S    the controller's CLEAR_SLOT for a reported parity error      CLEAR_SLOT re-reads the slot and clears it only while its   Murphi table_commands
             erased a good binding that a move had placed in the slot     parity is wrong, as one operation, else NOT_CLEARED         (BugClearNoReread); scenario
             after the scrub cleared it                                                                                               parity
-R14    M    the customer's 88 EBR for the lookup cannot hold the         104 EBR kept, 186 for the device (specification 2)          utilisation of the full-size
-            required capacities below the cuckoo load limit                                                                          run
+R14    M    the customer's 88 EBR for the lookup cannot hold the         104 EBR kept, 186 for the device (specification 2)          model test capacity and tb long
+            required capacities below the cuckoo load limit                                                                          dense_tables (required
+                                                                                                                                     capacities); the EBR count is a
+                                                                                                                                     reading of synthesis, not a check
 R15    M    128-byte queue cells round a 60-byte frame up to 128         ring allocation in 64-bit words in admission order          queue smoke test
             bytes and halve the frames a queue holds
 R16    M    the log takes 32 cycles an entry, but drops can come every   the log is a sample; lost entries are counted in            scenario traffic_basic (240
@@ -69,35 +77,45 @@ R17    M    a bypassed frame's length is unknown when the host queue     a bypas
             must reserve room
 R18    M    a background stash move at an arbitrary time makes command   stash entries move after each DELETE or clear, before the   model test stash_and_full;
             results and placement unpredictable                          next command                                                scenario table_churn
-R19    M    the two PLL outputs are related clocks, so the timing run    the crossing is an asynchronous FIFO, which nextpnr         crossing report in make full,
-            would time the Gray pointers against a 2 ns edge distance    reports but never checks, and the crossing report           run record timing checks
-                                                                         bounds the routed delay of every crossing instead           (912be53 seed 1), CI timing-checks
+R19    M    the two PLL outputs are related clocks, so the timing run    the crossing is an asynchronous FIFO, which nextpnr         crossing report and hold check in
+            would time the Gray pointers against a 2 ns edge distance    reports but never checks, and the crossing report           make full on the committed seed, CI
+                                                                         bounds the routed delay of every crossing instead           timing-checks
 R20    S    a soft reset that cut a frame in the host queue left it      the port writes an aborted STATUS word while its writer     tb soft_reset_odd,
             open in the transmit FIFO, and the MAC then took the next    is in reset with a frame open                               soft_reset_even
             frame for its rest and discarded it
 R21    S    a parity clear met in the middle of an INSERT's search       the INSERT restarts at step 1 after such a clear            Murphi table_moves
             could put one bucket on the path twice, losing a key and                                                                 (BugNoRestart); lookup smoke
             writing back a stale copy                                                                                                restart case
-R22    M    the shared resets fan out from one register to all eight     each port synchronizes its own copies of the transmit and   check_kept on the synthesized
-            ports, and synthesis merged every unit's reset copy and      core resets, and every flip-flop on a kept net, of any      netlist (803886a: 911 kept
-            every synchronizer with the same input into one flip-flop    kind, is marked keep before synthesis (923 cells)           nets, none merged); full-size
-            that drove the whole device (tx_clk 87.8 MHz routed)                                                                     attempt 10, release-candidate run
+R22    M    the shared resets fan out from one register to all eight     each port synchronizes its own copies of the transmit and   check_kept in make full; 911 kept
+            ports, and synthesis merged every unit's reset copy and      core resets, and every flip-flop on a kept net, of any      nets, no bit shared, on the netlist
+            every synchronizer with the same input into one flip-flop    kind, is marked keep before synthesis (923 cells on         of the release-candidate run
+            that drove the whole device (tx_clk 87.8 MHz, run a-nwl of   62636cc)                                                    (803886a)
+            full-size attempt 3)
 R23    S    the lookup's 106 EBR read 36-bit words whole, and each       words stored as two 18-bit halves, read and written in      runs lookup-harness (routes
             output fed compare, parity and extraction, so the wiring     two cycles, with the EBR output register on                 alone), full-size attempt 2
             along the EBR rows did not route
-R24    S    the placer puts a port's FIFO EBR and MACs near the core     three registers between the DDR cells and each MAC;         full-size attempt 4 (port
-            logic they serve, up to 90 columns from the port's pins,     registered stream stages on the streams that cross the      clocks met on seed 1)
-            and the return path crosses the device in one cycle          device
+R24    S    the placer puts a port's FIFO EBR and MACs near the core     three registers between the DDR cells and each MAC;         timing report of make full;
+            logic they serve, up to 90 columns from the port's pins,     registered stream stages on the streams that cross the      full-size attempt 10 met every port
+            and the return path crosses the device in one cycle          device                                                      clock on all four seeds
 R25    S    the lookup's round-robin grant was combinational from four   the grant is chosen in the free cycle after each grant and  full-size attempt 3, run a-nwl;
             parsers' valid flags into the ready flags, the request       registered                                                  lookup smoke latency
             multiplexer and the engine's state (14.9 ns routed)
-R26    M    the frame reports (4 x 712 bits) and lookup requests (4 x    the log takes one registered row of 128 bits at a time;     router2 heatmap, full-size
-            330 bits) were the most congested net groups after the       requests cross in two 176-bit halves                        attempt 3
-            lookup's own
+R26    M    the frame reports (4 x 712 bits) and lookup requests (4 x    the log takes one registered row of 128 bits at a time;     a reading of the router2 heatmap of
+            330 bits) were the most congested net groups after the       requests cross in two 176-bit halves                        full-size attempt 3, not a check
+            lookup's own                                                                                                             (the flow now uses router1)
 R27    S    a soft reset that cut a host frame on the return path        the return path discards the rest of a frame cut by a       tb soft_reset_return_frame,
             sent its tail as a new frame with a bad FCS                  core reset; the network port ends the cut part with TX_ER   soft_reset_return
-R28    M    a PHY toggling RX_DV every few cycles lost port events,      each event kind is counted in its own clock and the count   tb rx_dv_storm_counters; port
-            because each event kind crossed by one toggle                crosses in Gray code                                        unit test
+R28    M    a PHY toggling RX_DV every few cycles lost port events,      each event kind is counted in its own clock and the count   tb rx_dv_storm_counters; mac unit
+            because each event kind crossed by one toggle                crosses in Gray code                                        smoke test, RX_DV toggling case
 R29    M    TIMESTAMP_HI read undefined data before the first            the kept half is cleared by the global reset                unit regbus_corners
             TIMESTAMP_LO read
 =====  ===  ===========================================================  ==========================================================  ===================================
+
+The figures of R12 are a calculation, not a run. A dense plan of 32
+tenants, each with 256 consecutive addresses whose MACs follow the address,
+varies 13 bits of the key: 8 address bits, which the MAC repeats, and 5
+tenant bits. A linear hash gives each bank's index as the product of a fixed
+random 9 by 13 matrix over GF(2) with those bits. Such a matrix has rank
+below 9 with a probability of 6.1%, or 11.8% for either of two banks. A bank
+of rank 8 reaches 256 of its 512 buckets, so the IPv4 table holds 7,680
+slots and 4 stash entries, and 508 of 8,192 inserts fail.

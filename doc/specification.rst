@@ -110,14 +110,18 @@ The design has twelve clocks, given in the following table.
 ===============  ==================  ==================================  ==========================================
 Clock            Frequency           Source                              Logic
 ===============  ==================  ==================================  ==========================================
-rx_clk[0:3]      125 MHz ±100 ppm    network PHY RXC on a PCLKT pin      IDDR, receive MAC, receive FIFO write side
-rx_clk[4:7]      125 MHz ±100 ppm    host PHY RXC on a PCLKT pin         the same for the host ports
+net_rxc[0:3]     125 MHz ±100 ppm    network PHY RXC on a PCLKT pin      IDDR, receive MAC, receive FIFO write side
+host_rxc[0:3]    125 MHz ±100 ppm    host PHY RXC on a PCLKT pin         the same for the host ports
 tx_clk           125 MHz             PLL CLKOP, VCO 500 MHz / 4          eight transmit MACs, ODDR cells
 core_clk         100 MHz             PLL CLKOS, VCO 500 MHz / 5          parsers, lookup, engine, queues, return
                                                                          path, counters, registers
 qspi_sck         up to 50 MHz        controller, PCLKT1_0                QSPI shift registers
 osc_clk          25 MHz              oscillator, ULC_GPLL1T_IN           PLL reference only
 ===============  ==================  ==================================  ==========================================
+
+The later tables call the receive clock of port n rx_clk[n]. Ports 0 to 3
+are the network ports, clocked by net_rxc[0] to net_rxc[3], and ports 4 to 7
+are the host ports, clocked by host_rxc[0] to host_rxc[3].
 
 One EHXPLLL makes tx_clk and core_clk with CLKI_DIV 1, CLKFB_DIV 5 and
 feedback from CLKOP. Although both come from one VCO, the crossing between
@@ -232,10 +236,9 @@ During a soft reset CONTROL bit 0 reads 1 and STATUS bit 0 reads 0, other
 registers read zero, and writes other than to CONTROL are discarded and
 counted in DISCARDED. A frame whose first word reaches its parser before
 the clearing ends is dropped as NOT_READY. A frame that a host queue was
-sending is ended with a transmit error. The return path ends the frame it
-was sending with a transmit error too, but then forwards the rest of that
-frame as a new one with the original status, which leaves the network port
-without a transmit error and with a bad FCS (a known fault).
+sending is ended with a transmit error. A frame that the return path was
+sending is ended with a transmit error too, and the rest of it, which still
+arrives from the host port, is discarded without a drop count (section 7.6).
 
 The global reset clears every domain at once and also takes every port
 down, so each port comes up only after its own 1 ms of good clock and link.
@@ -304,6 +307,13 @@ moved pin.
 
 6 Floorplan
 ===========
+
+The release image is placed without regions. With them, neither of
+nextpnr's placers legalised the full-size netlist reliably, as described at
+the end of this section, while without them seeds 3 and 4 of the
+release-candidate run on 803886a met every clock. The full-size flow
+therefore applies the regions only when ``FLOORPLAN`` names the hook, and
+they are described here for such trials.
 
 The floorplan places each unit of the full-size image inside a rectangular
 region of the device grid, so that a port stays beside its bank and a parser
@@ -377,15 +387,13 @@ region is left without a region, together with the cell that drives it,
 1,357 cells in all, because a cluster is placed at one position and cannot
 meet two regions.
 
-The hook is used only when the full-size run names it (``FLOORPLAN``), and
 ``FLOORPLAN_REGIONS`` (a pattern on the region names, such as ``_port``)
-keeps only some of the regions. Neither placer finishes reliably with the
-regions. With every region, neither the analytic placer (``--placer
-heap``) nor the static placer progressed in its first legalisation for 15
-minutes. With the port regions alone, the analytic placer stopped because it
-found no site for a port cell, and the static placer legalised on two of
-five seeds. The trials and their routed figures are given in the run record
-Floorplan Trials.
+keeps only some of the regions. With every region, neither the analytic
+placer (``--placer heap``) nor the static placer progressed in its first
+legalisation for 15 minutes, and each run was stopped then. With the port
+regions alone, the analytic placer stopped because it found no site for a
+port cell, and the static placer legalised on two of five seeds. The trials
+and their routed figures are given in the run record Floorplan Trials.
 
 7 Units
 =======
@@ -633,7 +641,8 @@ lookup and INJECT_ERROR on its bucket            the lookup sees the parity befo
 two parsers' requests in one cycle               served in round-robin order, order free
 CLEAR_SLOT and a stash move or scrub             CLEAR_SLOT's read and clear are one operation
 two commands                                     executed in the order written
-CMD_OP while the command FIFO is full            the command is discarded and counted
+CMD_OP while the command FIFO is full            queued if the engine takes a command within 8
+                                                 core cycles, else discarded and counted
 two parsers asking one host queue for room       served in round-robin order, order of
                                                  admission is the order of grant
 two reports to the counters in one cycle         both counted, order free
@@ -918,12 +927,12 @@ An INSERT reads at most 2 + 2S + 2S\ :sup:`2` buckets for S slots a bucket,
 222 for the IPv4 table. Each read is a job of about 13 cycles through the
 lookup pipeline, and the worst insert seen in the lookup smoke test, a full
 search ending in ``FULL`` with lookups from four requesters in every cycle,
-took 6,584 cycles (65.8 µs), or 15,200 inserts a second (lookup smoke test
-on commit a47ebd2). Dense tables fill with a worst insert of 111
-cycles for endpoints and 184 for IPv4 bindings.
-Over QSPI at 50 MHz an insert is 70 clocks to write and about 36 to read its
-result and pop it, 2.1 µs. Both are far above the required 10,000 inserts a
-second under line-rate traffic.
+took 6,584 cycles (65.8 µs), or 15,200 inserts a second. Dense tables fill
+with a worst insert of 111 cycles for endpoints and 184 for IPv4 bindings.
+These figures are from the lookup smoke test on commit a47ebd2. Over QSPI
+at 50 MHz an insert is 70 clocks to write and about 36 to read its result
+and pop it, 2.1 µs. Both are far above the required 10,000 inserts a second
+under line-rate traffic.
 
 9.6 Drop-log read rate
 ----------------------

@@ -9,9 +9,10 @@
 # a seed without a report.  router1 is used because router2 stalled on this
 # design with 11,000 to 20,000 overused wires where router1 finished.
 # FLOORPLAN=flow/floorplan.py adds the placement regions.  They are left out
-# by default because with them the static placer's strict legalisation ran
-# for over 30 minutes without finishing, where packing and the whole static
-# placement take under 6 minutes without them.
+# by default because with them the static placer's strict legalisation
+# stalled on most trials and was stopped after 15 minutes without progress,
+# where packing and the whole static placement take under 6 minutes without
+# them.
 set -eu
 synth=$1
 out=$2

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # run_record.py : report excerpts of a place-and-route run
 # ----------------------------------------------------------------------------
-# usage: run_record.py PNRDIR [--seed N]
+# usage: run_record.py PNRDIR --seed N
 # Prints, in Markdown, the clocks of every seed, the utilisation, the cells
 # of each unit and each placement region in the routed netlist and the worst
 # paths of one seed.  Exits 1 when a cell that the floorplan hook constrained
@@ -144,7 +144,7 @@ def paths(seed, count):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("pnr")
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--paths", type=int, default=12)
     args = parser.parse_args()
     seed = os.path.join(args.pnr, "seed%d" % args.seed)

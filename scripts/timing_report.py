@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # timing_report.py : per-seed Fmax against every clock's constraint
 # ----------------------------------------------------------------------------
-# usage: timing_report.py PNRDIR [--committed-seed N]
+# usage: timing_report.py PNRDIR --committed-seed N
 # Passes when the committed seed meets every clock and at least one other
 # seed does too, and every seed finished with a report of every clock.  A seed
 # without a report or with a non-zero nextpnr exit (a crash, or 124 when the
@@ -27,7 +27,7 @@ def load(seed_dir):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("pnr")
-    parser.add_argument("--committed-seed", type=int, default=1)
+    parser.add_argument("--committed-seed", type=int, required=True)
     args = parser.parse_args()
 
     seeds = sorted(glob.glob(os.path.join(args.pnr, "seed*")),
