@@ -211,14 +211,24 @@ that decides ends the classification, except that receive errors and the
 length check are applied at the end of the frame and override a lookup
 outcome, as stated in step 8.
 
-Offsets in this section are byte offsets into the received frame. A frame
-has *N* bytes, FCS included, so its data ends at *N* − 4.
+A frame has *N* bytes, FCS included, so its data ends at *N* − 4. A network
+frame may carry one IEEE 802.1Q tag of four bytes after the outer source MAC,
+and tagged and untagged frames are accepted on every network port in any
+order. The tag's PCP, DEI and VID are neither checked nor part of any key.
+Offsets in this section and in section 4.2 are byte offsets into the received
+frame with its tag removed, so byte *k* of a step is received byte *k* + 4 of
+a tagged frame for every *k* of 12 or more. *E*, *S* and *L* are therefore
+the same for a frame with and without its tag.
 
 1. **Not ready.** While the tables are being cleared after a reset, every
    frame is dropped with ``NOT_READY``.
-2. **Outer Ethernet.** The EtherType at bytes 12 and 13 selects the next
-   step: 0x0800 IPv4 (step 3), 0x86DD IPv6 (step 4), 0x0806 ARP (step 6).
-   Any other value, 0x8100 included, gives ``NOT_TUNNEL``.
+2. **Outer Ethernet.** A frame whose received bytes 12 and 13 hold 0x8100
+   is *tagged*. Its tag is received bytes 12 to 15, and its EtherType is
+   received bytes 16 and 17. The EtherType of an untagged frame is bytes 12
+   and 13. The EtherType selects the next step: 0x0800 IPv4 (step 3),
+   0x86DD IPv6 (step 4), 0x0806 ARP (step 6). Any other value gives
+   ``NOT_TUNNEL``. This includes a frame that starts with TPID 0x88A8 or
+   0x9100 and a tagged frame whose EtherType is 0x8100 again (a second tag).
 3. **Outer IPv4** at byte 14. The version must be 4, the header length 5
    words, the more-fragments flag and the fragment offset zero, the total
    length *TL* at least 20, and the header checksum correct. Otherwise the
@@ -249,14 +259,17 @@ has *N* bytes, FCS included, so its data ends at *N* − 4.
    pass this step is a *tunnel frame*, and its inner length is *L* = *E* − *S*.
 6. **Bypass.** A non-tunnel frame is eligible for bypass when it is ARP
    (step 2), or an IPv4 or IPv6 packet that passed step 3 or 4 and is not UDP
-   to port 4789 or 6081. An eligible frame is bypassed when the port's bypass
-   bit is set, and dropped with ``NOT_TUNNEL`` otherwise.
+   to port 4789 or 6081, tagged or not. An eligible frame is bypassed when the
+   port's bypass bit is set, and dropped with ``NOT_TUNNEL`` otherwise. A
+   frame that step 2 sends to ``NOT_TUNNEL`` is never eligible, whatever its
+   bypass bit.
 7. **Lookup.** A tunnel frame is looked up as in section 4.3 and gets a
    lookup outcome.
 8. **End of frame.** When the frame's last byte and its receive status are
    known, a bad receive status gives ``RX_ERROR`` and, for a tunnel frame,
-   *N* ≠ *E* + 4 gives ``OUTER_LENGTH``, in that order of precedence and in
-   place of any outcome of steps 2 to 7. A frame that ends before a field
+   *N* ≠ *E* + 4 (untagged) or *N* ≠ *E* + 8 (tagged) gives
+   ``OUTER_LENGTH``, in that order of precedence and in place of any
+   outcome of steps 2 to 7. A frame that ends before a field
    that a step reads is decided by this step alone: ``RX_ERROR`` when its
    status is bad, ``OUTER_LENGTH`` when it is a tunnel frame, and
    ``OUTER_HEADER`` otherwise.
@@ -264,10 +277,12 @@ has *N* bytes, FCS included, so its data ends at *N* − 4.
 4.2 Inner frame
 ---------------
 
-The inner frame is bytes *S* to *E* − 1. Its EtherType at inner bytes 12
-and 13 selects the binding table and the source address, as shown in the
-following table. Inner bytes that lie beyond *E* but inside the frame are
-still read for the key, because the frame then fails the length check.
+The inner frame is bytes *S* to *E* − 1, which are received bytes *S* + 4
+to *E* + 3 of a tagged frame. Its EtherType at inner bytes 12 and 13 selects
+the binding table and the source address, as shown in the following table.
+A tag in the inner frame is not parsed. Inner bytes that lie beyond *E* but
+inside the frame are still read for the key, because the frame then fails
+the length check.
 
 =======  ==========  ==============  =================  ===================
 Type     EtherType   Minimum *L*     Source address     Binding table
@@ -341,15 +356,15 @@ on timing.
 -------------------
 
 A bypassed frame leaves host port *n* as it was received without its FCS,
-padded and with a new FCS. A bypassed frame counts only in the port counter
-``BYPASSED``, is never logged, and reserves 1,514 bytes in the host queue.
-One longer than 1,514 bytes without FCS is still counted as bypassed, and its
-output is ended with a transmit error. When host port *n* is down or its
-queue lacks the room, the frame is dropped, counted only in
-``BYPASS_DROPPED`` and not logged. A bypass-eligible frame whose receive
-status turns out bad is an ``RX_ERROR`` drop of its port by step 8, logged
-and not counted as bypassed, and its output, if started, is ended with a
-transmit error.
+padded and with a new FCS. A tagged frame keeps its tag. A bypassed frame
+counts only in the port counter ``BYPASSED``, is never logged, and reserves
+1,514 bytes in the host queue. One longer than 1,514 bytes without FCS, tag
+included, is still counted as bypassed, and its output is ended with a
+transmit error. When host port *n* is down or its queue lacks the room, the
+frame is dropped, counted only in ``BYPASS_DROPPED`` and not logged. A
+bypass-eligible frame whose receive status turns out bad is an ``RX_ERROR``
+drop of its port by step 8, logged and not counted as bypassed, and its
+output, if started, is ended with a transmit error.
 
 4.5 Drop reasons
 ----------------
@@ -393,7 +408,8 @@ arrived on host port *n*.
 ---------------
 
 A frame received on host port *n* is sent out of network port *n* with all
-its bytes, FCS included. Its transmission starts once 64 bytes are buffered
+its bytes, FCS included. Host frames are not parsed, so a tag is neither
+checked nor removed. Its transmission starts once 64 bytes are buffered
 or the frame has ended. A frame with a bad receive status is ended with a
 transmit error. A frame that arrives while network port *n* is down, or while
 the return buffer of 4,096 bytes holds less than 2,000 free bytes, is dropped
@@ -402,19 +418,29 @@ and counted in ``RETURN_DROPPED`` of host port *n*.
 4.8 Rates and latency
 ---------------------
 
-Each network port takes frames back to back at line rate, down to the
-smallest tunnel frame of 114 bytes, and no frame that would be delivered is
-lost while its host port is not oversubscribed. A host port is
-oversubscribed when, over some interval, the wire time of the frames sent to
-it (inner frame padded to 60 bytes, FCS, preamble and gap) exceeds the
-interval by more than the time its full host queue (section 4.3) takes to
-drain at line rate.
+Each network port takes frames back to back at line rate, down to VXLAN
+frames over IPv4 with an inner frame of 60 bytes, and no frame that would
+be delivered is lost while its host port is not oversubscribed. The sizes
+and rates of these smallest frames and of the largest tunnel frames (Geneve
+over IPv6 with 252 option bytes and an inner frame of 1,514 bytes) are given
+in the following table. A frame takes 20 more bytes on the wire for its
+preamble, SFD and gap.
+
+============================================  ============  ============
+Figure                                        Untagged      Tagged
+============================================  ============  ============
+smallest tunnel frame, FCS included           114 bytes     118 bytes
+smallest tunnel frame on the wire             134 bytes     138 bytes
+smallest frames a second at line rate         0.933 M       0.906 M
+largest tunnel frame, FCS included            1,840 bytes   1,844 bytes
+offset of the first inner byte                50-322        54-326
+============================================  ============  ============
 
 When its host port is idle, the first byte of an inner frame leaves within
-1.5 µs of its arrival. The time is taken from the receive clock edge that
-carries the first inner byte to the transmit clock edge that carries the
-first byte after the SFD. The engine completes at least 10,000 INSERT
-commands a second while all four network ports receive at line rate.
+1.5 µs of its arrival, tagged or not. The time is taken from the receive
+clock edge that carries the first inner byte to the transmit clock edge that
+carries the first byte after the SFD. The engine completes at least 10,000
+INSERT commands a second while all four network ports receive at line rate.
 
 5 Tables
 ========
@@ -697,18 +723,26 @@ Word     Bits      Field
 2-5      [31:0]    outer source, word 2 holding bits [31:0]
 6        [15:0]    *L* when the inner frame was found, else *N*
 7-8      [31:0]    timestamp, core clock cycles, word 7 the low half
-9-15     -         zero
+9        [11:0]    VID of the outer tag
+9        [16]      outer tag present
+10-15    -         zero
 16-31    [31:0]    first 64 bytes, byte 4k+j in bits [8j+7:8j] of word 16+k
 =======  ========  ======================================================
 
 The captured bytes are the inner frame's when a tunnel frame was found, and
-otherwise the received frame's, FCS included. Bytes beyond *L*, or beyond *N*,
-are zero. The endpoint is valid when the endpoint entry was hit without a
-parity error. The outer source is valid when the outer IPv4 or IPv6 header
-passed step 3 or 4 of section 4.1, whatever it carries, and the VNI is valid
-for a tunnel frame. A field that is not valid reads zero. A drop whose tenant
-is known, ``RX_ERROR`` and ``OUTER_LENGTH`` included, has the tenant and
-endpoint valid.
+otherwise the received frame's, tag and FCS included. Bytes beyond *L*, or
+beyond *N*, are zero. The endpoint is valid when the endpoint entry was hit
+without a parity error. The outer source is valid when the outer IPv4 or
+IPv6 header passed step 3 or 4 of section 4.1, whatever it carries, and the
+VNI is valid for a tunnel frame. A field that is not valid reads zero. A
+drop whose tenant is known, ``RX_ERROR`` and ``OUTER_LENGTH`` included, has
+the tenant and endpoint valid.
+
+The outer tag is present when received bytes 12 and 13 hold 0x8100 and the
+frame holds all four tag bytes, whatever its outcome. The VID is received
+bytes 14 and 15 with PCP and DEI masked off. Word 9 reads zero for an
+untagged frame, for a frame that ends inside its tag, for TPID 0x88A8 and
+0x9100, and for ``NOT_READY``, which is decided before the tag is read.
 
 The timestamp is the value of the free-running counter read at
 ``TIMESTAMP_LO`` when the copy of the entry starts, after the frame has
