@@ -180,6 +180,8 @@ package vtep_pkg;
     logic         source_valid;
     logic [127:0] source;
     logic         inner_found;
+    logic         outer_tag;   // outer 802.1Q tag present
+    logic [11:0]  outer_vid;   // its VID, zero when untagged
     logic [15:0]  length;      // inner bytes, or received bytes with FCS
     logic [511:0] capture;     // first 64 bytes, lanes as in stream words
   } frame_report_t;

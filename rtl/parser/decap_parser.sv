@@ -42,6 +42,7 @@ module decap_parser
   // ==========================================================================
   localparam logic [15:0] PORT_VXLAN   = 16'd4789;
   localparam logic [15:0] PORT_GENEVE  = 16'd6081;
+  localparam logic [15:0] TPID_VLAN    = 16'h8100;
   localparam logic [10:0] BYPASS_BYTES = 11'(MAX_INNER_BYTES);
   localparam logic [15:0] BYPASS_N_MAX = 16'(MAX_INNER_BYTES + 4);
 
@@ -105,6 +106,11 @@ module decap_parser
   logic               tunnel;
   logic               bypassed;
   reason_t            outer_reason;
+
+  // outer tag
+  logic               outer_tag;
+  logic               tag_found;
+  logic [11:0]        outer_vid;
 
   // lookup and admission
   logic               requested;
@@ -200,6 +206,11 @@ module decap_parser
   assign half_low  = {in_byte[0], in_byte[1]};
   assign half_high = {in_byte[2], in_byte[3]};
 
+  // A first 0x8100 in word 3, all four tag bytes present, is the outer tag.
+  logic tag_word;
+
+  assign tag_word = !outer_tag && half_low == TPID_VLAN && top_lane == 2'd3;
+
   // ==========================================================================
   // Outer field picking
   // ==========================================================================
@@ -218,19 +229,28 @@ module decap_parser
     if (take_data) begin
       case (word_index)
         5'd3: begin
-          case (half_low)
-            16'h0800: family <= FAMILY_IPV4;
-            16'h86dd: family <= FAMILY_IPV6;
-            16'h0806: family <= FAMILY_ARP;
-            default:  family <= FAMILY_OTHER;
-          endcase
-          version_byte <= in_byte[2];
-          checksum     <= {4'd0, half_high};
+          tag_found <= tag_word;
+          if (!outer_tag)
+            outer_vid <= half_high[11:0];
+
+          // The tag word's lanes 2 and 3 hold the TCI, not IP bytes 0 and 1,
+          // so it must not load a header field or a checksum term.
+          if (!tag_word) begin
+            case (half_low)
+              16'h0800: family <= FAMILY_IPV4;
+              16'h86dd: family <= FAMILY_IPV6;
+              16'h0806: family <= FAMILY_ARP;
+              default:  family <= FAMILY_OTHER;
+            endcase
+            version_byte <= in_byte[2];
+            checksum     <= {4'd0, half_high};
+          end
         end
         5'd4: begin
           total_length_ok <= half_low >= 16'd20;
           ip_end          <= is_v6 ? 17'd54 + 17'(half_high) : 17'd14 + 17'(half_low);
-          frame_end       <= is_v6 ? 17'd58 + 17'(half_high) : 17'd18 + 17'(half_low);
+          frame_end       <= (is_v6 ? 17'd58 + 17'(half_high) : 17'd18 + 17'(half_low))
+                           + 17'({outer_tag, 2'b00});
           checksum        <= checksum + 20'(half_low) + 20'(half_high);
         end
         5'd5: begin
@@ -403,12 +423,15 @@ module decap_parser
   assign position_next = position + 11'sd4;
 
   // After a word of top_lane + 1 bytes at position p, avail is p + top_lane
-  // + 1, held at 0 below and at 127 from 64 up. This also covers the word
+  // + 1, held at 0 below and at 127 from 65 up. This also covers the word
   // holding the inner start, whose inner bytes are in lanes shift to 3, since
   // p is then -shift. The four outcomes are registered a cycle ahead, like
-  // the capture selects. No mark, and no replay, needs a count above 63.
+  // the capture selects. The longest replay is a tagged IPv6 frame bypassed
+  // at its UDP port word, 64 bytes, and no mark needs more.
   function automatic logic [6:0] avail_held(input logic signed [10:0] bytes);
-    return bytes[10] ? 7'd0 : |bytes[9:6] ? 7'd127 : {1'b0, bytes[5:0]};
+    return bytes[10] ? 7'd0
+         : |bytes[9:7] || bytes[6] && |bytes[5:0] ? 7'd127
+         : bytes[6:0];
   endfunction
 
   logic [6:0] avail_stay [4];
@@ -790,13 +813,15 @@ module decap_parser
   // ==========================================================================
   // Receive handshake
   // ==========================================================================
-  // The state's own terms of rx_ready are registered a cycle ahead in two
-  // flip-flops, each low outside its states, so the take is two LUTs deep:
-  // plain_go is check_idle && !clear_pending && !settle in S_PARSE and
-  // !frame_done in S_DISCARD, and stream_go is the S_STREAM product without
-  // the output stage. A discarded frame loses one cycle on entry.
+  // The terms of rx_ready are registered a cycle ahead in two flip-flops,
+  // each low outside its states, so the take is two LUTs deep: plain_go is
+  // check_idle && !clear_pending && !settle in S_PARSE and !frame_done in
+  // S_DISCARD, and stream_take is the S_STREAM product (stream_go) with room
+  // for a word in the output stage. A discarded frame loses one cycle on
+  // entry.
   logic plain_go;
   logic stream_go;
+  logic stream_take;
   logic parse_go_next;
   logic discard_go_next;
   logic stream_go_next;
@@ -805,7 +830,7 @@ module decap_parser
   assign checkpoint_now = tunnel_ok ? (tunnel || confirm_armed) && inner_crossing
                                     : check_next != CHECK_NONE;
 
-  assign rx_ready = plain_go || stream_go && (!stage_valid || room);
+  assign rx_ready = plain_go || stream_take;
 
   // ==========================================================================
   // Checkpoint evaluation
@@ -816,6 +841,7 @@ module decap_parser
   reason_t eval_reason;
   logic    eval_tunnel;
   logic    eval_request;
+  logic    eval_tag;
   logic    eligible;
 
   always_comb begin
@@ -825,17 +851,21 @@ module decap_parser
     eval_reason  = REASON_OUTER_HEADER;
     eval_tunnel  = 1'b0;
     eval_request = 1'b0;
+    eval_tag     = 1'b0;
     case (check)
       CHECK_ETHER: begin
-        case (family)
-          FAMILY_ARP:   eligible  = 1'b1;
-          FAMILY_OTHER: begin
-            eval_drop   = 1'b1;
-            eval_reason = REASON_NOT_TUNNEL;
-          end
-          FAMILY_IPV6:  eval_drop = version_byte[7:4] != 4'd6;
-          default: ;
-        endcase
+        if (tag_found)
+          eval_tag = 1'b1;
+        else
+          case (family)
+            FAMILY_ARP:   eligible  = 1'b1;
+            FAMILY_OTHER: begin
+              eval_drop   = 1'b1;
+              eval_reason = REASON_NOT_TUNNEL;
+            end
+            FAMILY_IPV6:  eval_drop = version_byte[7:4] != 4'd6;
+            default: ;
+          endcase
       end
       CHECK_NEXT: begin
         eval_drop  = next_is_extension;
@@ -875,8 +905,10 @@ module decap_parser
   reason_t eval_reason_q;
   logic    eval_tunnel_q;
   logic    eval_request_q;
+  logic    eval_tag_q;
 
   always_ff @(posedge clk) begin
+    eval_tag_q     <= eval_tag;
     eval_ip_ok_q   <= eval_ip_ok;
     eval_bypass_q  <= eval_bypass;
     eval_drop_q    <= eval_drop;
@@ -944,6 +976,7 @@ module decap_parser
   // reset overrides it, so the take drives clock enables alone.
   logic               tunnel_load;
   logic               bypass_load;
+  logic               tag_load;
   logic               realign_clear;
   logic [4:0]         word_index_stepped;
   logic signed [7:0]  base_stepped;
@@ -957,6 +990,8 @@ module decap_parser
                       && !eval_bypass_q && !eval_drop_q && eval_tunnel_q;
   assign bypass_load   = state == S_PARSE && check != CHECK_NONE && check_wait == 2'd0
                       && eval_bypass_q;
+  assign tag_load      = state == S_PARSE && check != CHECK_NONE && check_wait == 2'd0
+                      && eval_tag_q;
   assign realign_clear = reset_q || frame_reset;
 
   assign word_index_stepped = word_index == 5'd31 ? word_index : word_index + 5'd1;
@@ -971,8 +1006,13 @@ module decap_parser
                            && position[1:0] != 2'd0;
 
   always_ff @(posedge clk) begin
+    // The word after the tag is taken as word 3 again, so every later field
+    // keeps its word. Only the word index is held, and the capture position
+    // still counts the tag.
     if (realign_clear)
       word_index <= 5'd0;
+    else if (tag_load)
+      word_index <= 5'd3;
     else if (take_data)
       word_index <= word_index_stepped;
 
@@ -1028,6 +1068,7 @@ module decap_parser
       tunnel         <= 1'b0;
       confirm_armed  <= 1'b0;
       bypassed       <= 1'b0;
+      outer_tag      <= 1'b0;
       outer_reason   <= REASON_OUTER_HEADER;
       requested      <= 1'b0;
       response_seen  <= 1'b0;
@@ -1104,6 +1145,8 @@ module decap_parser
             check_idle <= 1'b1;
             if (eval_ip_ok_q)
               ip_ok <= 1'b1;
+            if (eval_tag_q)
+              outer_tag <= 1'b1;
             if (eval_bypass_q) begin
               bypassed <= 1'b1;
               state    <= S_ADMIT;
@@ -1224,6 +1267,21 @@ module decap_parser
   // ==========================================================================
   // Datapath registers
   // ==========================================================================
+  // The output stage and buffer are registered for the next cycle too, so
+  // the slot count never reaches the capture enables. It lies near the
+  // host queues in the full device.
+  logic       stage_valid_next;
+  logic [1:0] slot_count_next;
+
+  assign stage_valid_next = stage_load || stage_valid && !(state == S_STREAM && room);
+
+  always_ff @(posedge clk) begin
+    if (reset_q || frame_reset)
+      stream_take <= 1'b0;
+    else
+      stream_take <= stream_go_next && (!stage_valid_next || !slot_count_next[1]);
+  end
+
   always_ff @(posedge clk) begin
     if (take_data)
       hold <= rotated;
@@ -1248,11 +1306,13 @@ module decap_parser
   assign out_valid = slot_count != 2'd0;
   assign out_word  = slot[0];
 
+  assign slot_count_next = slot_count + 2'(push) - 2'(pop);
+
   always_ff @(posedge clk) begin
     if (reset_q)
       slot_count <= 2'd0;
     else
-      slot_count <= slot_count + 2'(push) - 2'(pop);
+      slot_count <= slot_count_next;
 
     if (pop)
       slot[0] <= slot[1];
@@ -1325,6 +1385,8 @@ module decap_parser
   assign report.source_valid   = ip_ok && source_done;
   assign report.source         = ip_ok && source_done ? source : 128'd0;
   assign report.inner_found    = tunnel;
+  assign report.outer_tag      = outer_tag;
+  assign report.outer_vid      = outer_tag ? outer_vid : 12'd0;
   assign report.length         = tunnel ? inner_length[15:0] : rx_status[31:16];
   assign report.capture        = capture;
 
@@ -1390,6 +1452,8 @@ module decap_parser
       past_start_direct      <= 1'b1;
       at_start_direct        <= 1'b0;
       avail_next_direct      <= 7'd0;
+    end else if (tag_load) begin
+      word_index_direct      <= 5'd3;
     end else if (take_data) begin
       if (word_index != 5'd31)
         word_index_direct <= word_index + 5'd1;
@@ -1406,7 +1470,7 @@ module decap_parser
       remaining_near_direct  <= remaining_ahead;
       remaining_ahead_direct <= remaining < 18'sd0 ? -5'sd8 : remaining > 18'sd15 ? 5'sd7
                               : 5'(remaining - 18'sd8);
-      avail_next_direct      <= avail_direct < 8'd64 ? 7'(avail_direct) : 7'd127;
+      avail_next_direct      <= avail_direct <= 8'd64 ? 7'(avail_direct) : 7'd127;
     end else if (state == S_PARSE && check != CHECK_NONE && check_wait == 2'd0
                  && !eval_bypass_q && !eval_drop_q && eval_tunnel_q) begin
       base_direct            <= base_load;
@@ -1435,11 +1499,13 @@ module decap_parser
       if (stream_go != (state == S_STREAM && !frame_done && !replaying && !pend_flush
                         && !pend_status))
         $error("decap_parser %m: stream_go differs from its terms");
+      if (stream_take != (stream_go && (!stage_valid || room)))
+        $error("decap_parser %m: stream_take differs from its terms");
       if (capture_write != write_direct)
         $error("decap_parser %m: capture enables differ from their direct decode");
       if (take_data && inner_crossing != crossing_direct)
         $error("decap_parser %m: inner checkpoint differs from its direct decode");
-      if (take_data && avail_choice[top_lane] != (avail_direct < 8'd64 ? 7'(avail_direct) : 7'd127))
+      if (take_data && avail_choice[top_lane] != (avail_direct <= 8'd64 ? 7'(avail_direct) : 7'd127))
         $error("decap_parser %m: byte count differs from its direct sum");
       if (take_data && live != live_flags(remaining_near, rx_word.kind == KIND_LAST, top_lane,
                                           bypassed, shift))
@@ -1457,10 +1523,10 @@ module decap_parser
               || past_start != past_start_direct || at_start != at_start_direct
               || avail != avail_next_direct))
         $error("decap_parser %m: realigner registers differ from their priority decode");
-      if (take && (realign_refresh || tunnel_load))
+      if (take && (realign_refresh || tunnel_load || tag_load))
         $error("decap_parser %m: take in a realigner load or refresh cycle");
-      if (state == S_ADMIT && avail[6])
-        $error("decap_parser %m: replay of more than 63 bytes");
+      if (state == S_ADMIT && avail > 7'd64)
+        $error("decap_parser %m: replay of more than 64 bytes");
     end
   end
 `endif

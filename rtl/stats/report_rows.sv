@@ -44,17 +44,19 @@ module report_rows
                      length:       report.length};
   end
 
-  logic [31:0] word0, word1, word6;
+  logic [31:0] word0, word1, word6, word9;
 
   assign word0 = {1'b0, report.inner_found, report.endpoint_valid, report.endpoint,
                   report.tenant_valid, report.tenant, report.reason, 2'b00, report.port};
   assign word1 = {6'd0, report.source_valid, report.vni_valid, report.vni};
   assign word6 = {16'd0, report.length};
+  assign word9 = {15'd0, report.outer_tag, 4'd0, report.outer_vid};
 
   always_ff @(posedge clk) begin
     unique case (row)
       3'd0:    words <= {report.source[63:0], word1, word0};
       3'd1:    words <= {32'd0, word6, report.source[127:64]};
+      3'd2:    words <= {64'd0, word9, 32'd0};
       3'd4:    words <= report.capture[127:0];
       3'd5:    words <= report.capture[255:128];
       3'd6:    words <= report.capture[383:256];
