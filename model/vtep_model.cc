@@ -418,7 +418,18 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
     return verdict;
   }
 
-  const std::vector<uint8_t>& b = frame.bytes;
+  // One 802.1Q tag is parsed away, so every later offset and the length check
+  // work on the frame without it. Bypass and the log keep the received bytes.
+  const std::vector<uint8_t>& received = frame.bytes;
+  const int received_n = int(received.size());
+  bool tagged = received_n >= 16 && (received[12] << 8 | received[13]) == 0x8100;
+  uint32_t tci = tagged ? uint32_t(received[14] << 8 | received[15]) : 0;
+  std::vector<uint8_t> untagged;
+  if (tagged) {
+    untagged = received;
+    untagged.erase(untagged.begin() + 12, untagged.begin() + 16);
+  }
+  const std::vector<uint8_t>& b = tagged ? untagged : received;
   const int n = int(b.size());
   RxStatus status = receive_status(frame);
   count_receive(s.port_counters[port], status);
@@ -516,7 +527,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
   }
 
   // inner frame and lookup
-  int length = tunnel ? ip_end - inner : n;
+  int length = tunnel ? ip_end - inner : received_n;
   int inner_reason = kPass;
   bool looked_up = false;
   int host_port = 0;
@@ -634,7 +645,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
       ++s.port_counters[port][kBypassDropped];
       return verdict;
     }
-    TxFrame out{port, host, host_bytes(b, 0, n - 4), n - 4 > 1514};
+    TxFrame out{port, host, host_bytes(received, 0, received_n - 4), received_n - 4 > 1514};
     ++s.port_counters[port][kBypassed];
     ++s.port_counters[host][out.tx_error ? kTxErrors : kTxFrames];
     verdict.out_port = host;
@@ -648,7 +659,9 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
     int host = bypass ? 4 + port : 4 + host_port;
     if (!bypass || (s.up(host) && s.room[port])) {
       bool error = final_reason != kPass;
-      TxFrame out{port, host, bypass ? host_bytes(b, 0, n - 4) : host_bytes(b, inner, length), error};
+      TxFrame out{port, host,
+                  bypass ? host_bytes(received, 0, received_n - 4) : host_bytes(b, inner, length),
+                  error};
       ++s.port_counters[host][error ? kTxErrors : kTxFrames];
       verdict.out_port = host;
       verdict.tx_error = error;
@@ -682,10 +695,12 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
   if (source_valid)
     for (int k = 0; k < 16; ++k) entry[2 + (15 - k) / 4] |= uint32_t(source[k]) << (8 * ((15 - k) % 4));
   entry[6] = uint32_t(length) & 0xFFFF;
+  entry[9] = tagged ? (tci & 0xFFF) | 1u << 16 : 0;
+  const std::vector<uint8_t>& captured = tunnel ? b : received;
   int start = tunnel ? inner : 0;
   int limit = std::min(64, length);
-  for (int i = 0; i < limit && start + i < n; ++i)
-    entry[16 + i / 4] |= uint32_t(b[start + i]) << (8 * (i % 4));
+  for (int i = 0; i < limit && start + i < int(captured.size()); ++i)
+    entry[16 + i / 4] |= uint32_t(captured[start + i]) << (8 * (i % 4));
   s.log.push_back(entry);
   return verdict;
 }

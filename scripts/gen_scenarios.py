@@ -28,8 +28,13 @@ def mac_bytes(mac):
     return mac.to_bytes(6, "big")
 
 
-def ethernet(destination, source, ether_type):
-    return mac_bytes(destination) + mac_bytes(source) + struct.pack(">H", ether_type)
+def ethernet(destination, source, ether_type, tags=()):
+    stack = b"".join(struct.pack(">HH", tpid, tci) for tpid, tci in tags)
+    return mac_bytes(destination) + mac_bytes(source) + stack + struct.pack(">H", ether_type)
+
+
+def dot1q(tci):
+    return [(0x8100, tci)]
 
 
 def ip_checksum(header):
@@ -91,7 +96,7 @@ OUTER_DESTINATION6 = 0x20010DB8FFFF << 80 | 1
 
 def tunnel(source, vni, inner, ipv6=False, geneve=False, options=0, trailer=0, cut=0,
            bad_fcs=False, flags=0x08, geneve_first=None, geneve_second=0, protocol=0x6558,
-           udp_port=None, ip_flags=0, ihl=5, next_header=17, ip_extra=0):
+           udp_port=None, ip_flags=0, ihl=5, next_header=17, ip_extra=0, tags=()):
     if geneve:
         first = options if geneve_first is None else geneve_first
         header = struct.pack(">BBH", first, geneve_second, protocol) + struct.pack(">I", vni << 8)
@@ -103,10 +108,10 @@ def tunnel(source, vni, inner, ipv6=False, geneve=False, options=0, trailer=0, c
     udp = struct.pack(">HHHH", 49152 + (vni & 0xFFF), port, payload, 0)
     if ipv6:
         ip = ipv6_header(source, OUTER_DESTINATION6, payload + ip_extra, next_header)
-        outer = ethernet(0x02AA00000001, 0x02BB00000002, 0x86DD) + ip
+        outer = ethernet(0x02AA00000001, 0x02BB00000002, 0x86DD, tags) + ip
     else:
         ip = ipv4_header(source, OUTER_DESTINATION4, payload + ip_extra, flags=ip_flags, ihl=ihl)
-        outer = ethernet(0x02AA00000001, 0x02BB00000002, 0x0800) + ip
+        outer = ethernet(0x02AA00000001, 0x02BB00000002, 0x0800, tags) + ip
     data = outer + udp + header + inner + bytes([0xEE]) * trailer
     if cut:
         data = data[:-cut]
@@ -116,8 +121,8 @@ def tunnel(source, vni, inner, ipv6=False, geneve=False, options=0, trailer=0, c
     return bytes(frame)
 
 
-def plain(ether_type, length=60, source=0x02CC00000003, body=b""):
-    data = ethernet(0x02AA00000001, source, ether_type) + body
+def plain(ether_type, length=60, source=0x02CC00000003, body=b"", tags=()):
+    data = ethernet(0x02AA00000001, source, ether_type, tags) + body
     return fcs(data + fill(max(length - len(data), 0), ether_type & 0xFF))
 
 
@@ -467,10 +472,13 @@ def scenario_bypass():
                     fill(24, seed))
         udp6 = tunnel(0xFF02 << 112 | 5, 5, inner, ipv6=True, udp_port=4790)
         big = fcs(ethernet(2, 3, 0x0800) + ipv4_header(0x0A000001, 0x0A000002, 1480, protocol=6) + fill(1480, seed))
-        return [arp, udp_other, tcp, icmp6, udp6, big]
+        vlan = fcs(ethernet(2, 3, 0x0800, dot1q(5)) + ipv4_header(1, 2, 26) + fill(26, 1))
+        return [arp, udp_other, tcp, icmp6, udp6, big, vlan]
 
     def refused():
-        vlan = fcs(ethernet(2, 3, 0x8100) + b"\x00\x05\x08\x00" + ipv4_header(1, 2, 26) + fill(26, 1))
+        service = fcs(ethernet(2, 3, 0x0800, [(0x88A8, 5)]) + ipv4_header(1, 2, 26) + fill(26, 1))
+        legacy = fcs(ethernet(2, 3, 0x0800, [(0x9100, 5)]) + ipv4_header(1, 2, 26) + fill(26, 1))
+        double = fcs(ethernet(2, 3, 0x0800, dot1q(5) + dot1q(6)) + ipv4_header(1, 2, 26) + fill(26, 1))
         other = plain(0x88B5, 64)
         fragment = tunnel(source4, v4.vni, inner, ip_flags=0x2000)
         offset = tunnel(source4, v4.vni, inner, ip_flags=0x0010)
@@ -483,7 +491,7 @@ def scenario_bypass():
         mapped_source = tunnel(mapped(source4), v4.vni, inner, ipv6=True)
         multicast = tunnel(0xFF0E << 112 | 7, v4.vni, inner, ipv6=True, geneve=True)
         short_ip = tunnel(source4, v4.vni, inner, ip_extra=-len(inner) + 13)
-        return [(vlan, "NOT_TUNNEL"), (other, "NOT_TUNNEL")] + [(f, "OUTER_HEADER") for f in (
+        return [(f, "NOT_TUNNEL") for f in (service, legacy, double, other)] + [(f, "OUTER_HEADER") for f in (
             fragment, offset, options, extension, routing, no_i_flag, geneve_oam, geneve_type,
             mapped_source, multicast, short_ip)]
 
@@ -880,6 +888,248 @@ def scenario_links():
 
 
 # ============================================================================
+# Outer tag scenarios
+# ============================================================================
+TCIS = (0x0000, 0x0064, 0xFFFF)
+
+
+def scenario_tagged_traffic():
+    s = Scenario("tagged_traffic.scn", 109, "outer 802.1Q tags on every format, forged sources and churn")
+    world = World(s, 8)
+    s.comment("tables")
+    world.install()
+    rng = s.rng
+
+    def tag():
+        return dot1q(rng.choice(TCIS))
+
+    s.comment("every Geneve option length and VXLAN, both outer families, untagged and tagged")
+    for family in (False, True):
+        users = [w for w in world.workloads if w.endpoint.ipv6 == family]
+        for options in range(64):
+            workload = users[options % len(users)]
+            inner = inner_ipv6(workload.mac, workload.address6) if options % 3 == 0 else \
+                inner_ipv4(workload.mac, workload.address4, 60 + options)
+            tci = TCIS[(options + family) % 3]
+            s.net(options % 4, world.frame(workload, inner, geneve=True, options=options), "PASS")
+            s.net((options + 1) % 4, world.frame(workload, inner, geneve=True, options=options,
+                                                 tags=dot1q(tci)), "PASS")
+        for index, tci in enumerate(TCIS):
+            for kind in ("ipv4", "ipv6", "arp"):
+                workload = users[(3 * index + len(kind)) % len(users)]
+                inner = random_inner(rng, workload, kind)
+                s.net(index, world.frame(workload, inner), "PASS")
+                s.net(index + 1, world.frame(workload, inner, tags=dot1q(tci)), "PASS")
+    s.sync()
+
+    # a sync after each tenant keeps the drops of one window within the log
+    s.comment("forged sources from every tenant, tagged")
+    for tenant in sorted({w.tenant for w in world.workloads}):
+        for workload in [w for w in world.workloads if w.tenant == tenant]:
+            victim = rng.choice([w for w in world.workloads if w.tenant != workload.tenant])
+            port = rng.randrange(4)
+            geneve = rng.random() < 0.5
+            options = rng.randrange(64) if geneve else 0
+            s.net(port, world.frame(workload, inner_ipv4(victim.mac, victim.address4), geneve=geneve,
+                                    options=options, tags=tag()), "BINDING_MISS")
+            s.net(port, world.frame(workload, inner_ipv6(victim.mac, victim.address6), tags=tag()),
+                  "BINDING_MISS")
+            s.net(port, world.frame(workload, inner_arp(victim.mac, victim.address4), tags=tag()),
+                  "BINDING_MISS")
+            same = [e for e in world.endpoints if e.tenant == workload.tenant and e is not workload.endpoint]
+            s.net(rng.randrange(4), world.frame(workload, inner_ipv4(workload.mac, workload.address4),
+                                                endpoint=same[0], tags=tag()), "ENDPOINT_MISMATCH")
+            s.net(rng.randrange(4), world.frame(workload, inner_ipv4(workload.mac, workload.address4),
+                                                geneve=geneve, options=options, tags=tag()), "PASS")
+        s.sync()
+
+    traffic = list(world.workloads)
+
+    def burst(count=1):
+        for _ in range(count):
+            workload = rng.choice(traffic)
+            tags = tag() if rng.random() < 0.7 else ()
+            geneve = rng.random() < 0.5
+            s.net(rng.randrange(4), world.frame(workload, random_inner(rng, workload), geneve=geneve,
+                                                options=rng.randrange(64) if geneve else 0, tags=tags), "PASS")
+
+    s.comment("IPv4 binding churn on the buckets of bindings in use")
+    churn = []
+    for workload in world.workloads[::4]:
+        value = bind4_value(workload.tenant, workload.mac, workload.address4, workload.endpoint.ident)
+        row = bucket("bind4", 0, value)
+        added = 0
+        while added < 11:
+            candidate = bind4_value(workload.tenant, 0x02F400000000 | rng.getrandbits(32), rng.getrandbits(32), 1000)
+            if bucket("bind4", 0, candidate) == row:
+                churn.append(("bind4", candidate))
+                s.cmd("insert", "bind4", candidate)
+                added += 1
+                burst()
+
+    s.comment("IPv6 binding churn")
+    for workload in world.workloads[1::4]:
+        value = bind6_value(workload.tenant, workload.mac, workload.address6, workload.endpoint.ident)
+        for bank in (0, 1):
+            row = bucket("bind6", bank, value)
+            added = 0
+            while added < 2:
+                candidate = bind6_value(workload.tenant, 0x02F500000000 | rng.getrandbits(32),
+                                        0x20010DB8 << 96 | rng.getrandbits(64), 1000)
+                if bucket("bind6", bank, candidate) == row:
+                    churn.append(("bind6", candidate))
+                    s.cmd("insert", "bind6", candidate)
+                    added += 1
+                    burst()
+    burst(10)
+
+    s.comment("deletes and finds of churn keys")
+    rng.shuffle(churn)
+    for table, value in churn[: len(churn) // 2]:
+        s.cmd("delete", table, value)
+        burst()
+    for table, value in churn[len(churn) // 2: len(churn) // 2 + 10]:
+        s.cmd("find", table, value)
+        burst()
+    s.sync()
+
+    s.comment("a binding moved to another endpoint, away from its frames")
+    workload = world.workloads[2]
+    other = [e for e in world.endpoints if e.tenant == workload.tenant and e is not workload.endpoint][0]
+    s.cmd("insert", "bind4", bind4_value(workload.tenant, workload.mac, workload.address4, other.ident))
+    s.sync()
+    for tci in TCIS:
+        s.net(0, world.frame(workload, inner_ipv4(workload.mac, workload.address4), tags=dot1q(tci)),
+              "ENDPOINT_MISMATCH")
+        s.net(1, world.frame(workload, inner_ipv4(workload.mac, workload.address4), endpoint=other,
+                             tags=dot1q(tci)), "PASS")
+    s.sync()
+    s.cmd("insert", "bind4", bind4_value(workload.tenant, workload.mac, workload.address4,
+                                         workload.endpoint.ident))
+    s.sync()
+    burst(30)
+    s.sync()
+    return s
+
+
+def scenario_tagged_cases():
+    s = Scenario("tagged_cases.scn", 110, "outer 802.1Q tag: refused tags, lengths, bypass and the log")
+    world = World(s, 2, workloads_per_endpoint=1)
+    world.install()
+    v4, v6 = world.endpoints[0], world.endpoints[1]
+    user4 = [w for w in world.workloads if w.endpoint is v4][0]
+    user6 = [w for w in world.workloads if w.endpoint is v6][0]
+    inner = inner_ipv4(user4.mac, user4.address4)
+    source4 = v4.source & 0xFFFFFFFF
+
+    s.comment("other tag protocol identifiers and a second tag")
+    for port, tags in enumerate(([(0x88A8, 100)], [(0x9100, 100)], dot1q(100) + dot1q(200),
+                                 dot1q(100) + [(0x88A8, 200)])):
+        s.net(port, world.frame(user4, inner, tags=tags), "NOT_TUNNEL")
+        s.net(port, world.frame(user6, inner_ipv6(user6.mac, user6.address6), geneve=True, options=2,
+                                tags=tags), "NOT_TUNNEL")
+    s.sync()
+
+    # 14 and 15 bytes end inside the tag, 16 bytes right after it; the last
+    # frame has its FCS right after the tag
+    s.comment("frames that end inside the tag and right after it")
+    whole = world.frame(user4, inner, tags=dot1q(0x0ABC))
+    for port, length in enumerate((14, 15, 16)):
+        s.net(port, whole[:length], "RX_ERROR")
+    s.net(3, fcs(whole[:16]), "RX_ERROR")
+    s.net(3, fcs(whole[:18]), "RX_ERROR")
+    s.sync()
+
+    s.comment("tagged inner frame")
+    s.net(0, world.frame(user4, inner_tagged(user4.mac, user4.address4), tags=dot1q(0x0064)), "INNER_TYPE")
+    s.net(1, world.frame(user6, inner_tagged(user6.mac, user6.address4), geneve=True, options=63,
+                         tags=dot1q(0xFFFF)), "INNER_TYPE")
+    s.sync()
+
+    s.comment("length check with the tag")
+    for port, tci in enumerate(TCIS):
+        tags = dot1q(tci)
+        s.net(port, world.frame(user4, inner, tags=tags), "PASS")
+        s.net(port, world.frame(user4, inner, trailer=1, tags=tags), "OUTER_LENGTH")
+        s.net(port, world.frame(user4, inner, trailer=4, tags=tags), "OUTER_LENGTH")
+        s.net(port, world.frame(user4, inner, trailer=1000, tags=tags), "OUTER_LENGTH")
+        s.net(port, world.frame(user4, inner, trailer=1, bad_fcs=True, tags=tags), "RX_ERROR")
+        s.net(port, world.frame(user4, inner, cut=1, tags=tags), "OUTER_LENGTH")
+        s.net(port, world.frame(user4, inner, cut=20, tags=tags), "OUTER_LENGTH")
+        s.net(port, world.frame(user4, inner, cut=50, tags=tags), "OUTER_LENGTH")
+        s.net(port, world.frame(user4, inner, tags=tags), "RX_ERROR", rx_er=15)
+    s.net(3, world.frame(user4, inner, trailer=4), "OUTER_LENGTH")
+    s.sync()
+
+    s.comment("longest legal tagged frame, 1844 bytes, and one byte more")
+    longest = world.frame(user6, inner_ipv4(user6.mac, user6.address4, 1514), geneve=True, options=63,
+                          tags=dot1q(0x0FFF))
+    assert len(longest) == 1844
+    s.net(0, longest, "PASS")
+    s.net(1, world.frame(user6, inner_ipv6(user6.mac, user6.address6, 1514), geneve=True, options=63,
+                         tags=dot1q(0xF001)), "PASS")
+    s.net(2, world.frame(user6, inner_ipv4(user6.mac, user6.address4, 1515), geneve=True, options=63,
+                         tags=dot1q(0x0FFF)), "INNER_LENGTH")
+    s.sync()
+
+    def non_tunnel(tci, seed):
+        tags = dot1q(tci)
+        arp = plain(0x0806, 64, body=fill(28, seed), tags=tags)
+        tcp = fcs(ethernet(2, 3, 0x0800, tags) + ipv4_header(0x0A000001, 0x0A000002, 40, protocol=6) +
+                  fill(40, seed))
+        icmp6 = fcs(ethernet(2, 3, 0x86DD, tags) + ipv6_header(0xFF02 << 112 | 1, 0x20010DB8 << 96 | 2, 24, 58) +
+                    fill(24, seed))
+        dns = tunnel(source4, 5, inner, udp_port=53, tags=tags)
+        return [arp, tcp, icmp6, dns]
+
+    def refused(tci):
+        tags = dot1q(tci)
+        return [(tunnel(source4, v4.vni, inner, ip_flags=0x2000, tags=tags), "OUTER_HEADER"),
+                (tunnel(source4, v4.vni, inner, flags=0, tags=tags), "OUTER_HEADER"),
+                (tunnel(v6.source, v6.vni, inner, ipv6=True, next_header=43, tags=tags), "OUTER_HEADER"),
+                (plain(0x0806, 64, tags=[(0x88A8, tci)]), "NOT_TUNNEL"),
+                (plain(0x0806, 64, tags=tags + dot1q(tci ^ 1)), "NOT_TUNNEL"),
+                (plain(0x88B5, 64, tags=tags), "NOT_TUNNEL")]
+
+    s.comment("tagged non-tunnel frames, bypass off")
+    for port in range(4):
+        for frame in non_tunnel(TCIS[port % 3], port):
+            s.net(port, frame, "NOT_TUNNEL")
+        for frame, reason in refused(TCIS[port % 3]):
+            s.net(port, frame, reason)
+        s.sync()
+    s.comment("bypass on: tagged frames leave with their tag")
+    s.write(0x0001, 0xF0)
+    s.sync()
+    for port in range(4):
+        for frame in non_tunnel(TCIS[(port + 1) % 3], port + 4):
+            s.net(port, frame, "PASS")
+        for frame, reason in refused(TCIS[(port + 1) % 3]):
+            s.net(port, frame, reason)
+        s.net(port, world.frame(user4, inner, tags=dot1q(7)), "PASS")
+        s.net(port, non_tunnel(7, 9)[0], "RX_ERROR", rx_er=40)
+        s.sync()
+    s.comment("bypassed tagged frames of 1514 and 1518 bytes without FCS")
+    payload = 1514 - 18 - 20
+    s.net(1, fcs(ethernet(2, 3, 0x0800, dot1q(9)) + ipv4_header(0x0A000001, 0x0A000002, payload, protocol=6) +
+                 fill(payload, 3)), "PASS")
+    s.net(1, fcs(ethernet(2, 3, 0x0800, dot1q(9)) + ipv4_header(0x0A000001, 0x0A000002, payload + 4, protocol=6) +
+                 fill(payload + 4, 3)), "PASS")
+    s.sync()
+    s.write(0x0001, 0x00)
+    s.sync()
+
+    s.comment("tagged host traffic leaves unchanged")
+    for port in range(4):
+        s.host(port, fcs(ethernet(0x02BB00000002, 0x02E000000010 | port, 0x0800, dot1q(TCIS[port % 3])) +
+                         fill(100, port)))
+        s.host(port, fcs(ethernet(0x02BB00000002, 0x02E000000020 | port, 0x86DD, [(0x88A8, 3)] + dot1q(4)) +
+                         fill(80, port)))
+    s.sync()
+    return s
+
+
+# ============================================================================
 # Long scenarios
 # ============================================================================
 def scenario_line_rate(name, seed, hosts, phases):
@@ -907,7 +1157,7 @@ def scenario_line_rate(name, seed, hosts, phases):
 # Main
 # ============================================================================
 CI = (scenario_traffic, scenario_geneve, scenario_inner, scenario_errors, scenario_bypass,
-      scenario_churn, scenario_parity, scenario_links)
+      scenario_churn, scenario_parity, scenario_links, scenario_tagged_traffic, scenario_tagged_cases)
 
 
 def main():

@@ -145,6 +145,17 @@ inline vtep::RxFrame rx(const Bytes& bytes, int rx_er = -1) {
   return frame;
 }
 
+// the same frame with a tag inserted after the source MAC and a new FCS
+inline Bytes tagged(const Bytes& frame, int tci, int tpid = 0x8100) {
+  Bytes b(frame.begin(), frame.end() - 4);
+  Bytes tag;
+  put16(tag, tpid);
+  put16(tag, tci);
+  b.insert(b.begin() + 12, tag.begin(), tag.end());
+  vtep::append_fcs(b);
+  return b;
+}
+
 // plain frame with a good FCS
 inline Bytes plain(Bytes b) {
   vtep::append_fcs(b);

@@ -273,10 +273,9 @@ static void test_outer_headers() {
   CHECK_EQ(send(m, patched(42, 0x00, false)).reason, kOuterHeader);     // VXLAN I flag
   CHECK_EQ(send(m, patched(42, 0x08 | 0x80, false)).reason, kPass);     // other flags ignored
 
-  // not IP, VLAN outer
-  Bytes vlan(frame.begin(), frame.end() - 4);
-  vlan.insert(vlan.begin() + 12, {0x81, 0x00, 0x00, 0x01});
-  CHECK_EQ(send(m, frames::plain(vlan)).reason, kNotTunnel);
+  // outer tag accepted, a service tag is not IP
+  CHECK_EQ(send(m, frames::tagged(frame, 1)).reason, kPass);
+  CHECK_EQ(send(m, frames::tagged(frame, 1, 0x88A8)).reason, kNotTunnel);
 
   // IPv6 sources and extension header
   frames::Outer six;
@@ -438,6 +437,138 @@ static void test_return_path() {
   m.host_frame(5, frames::rx(frame));
   CHECK_EQ(m.port_counter(5, kReturnDropped), 1);
   CHECK_EQ(m.port_counter(5, kRxGood), 2);
+}
+
+// ============================================================================
+// Outer VLAN tag
+// ============================================================================
+// log word, or a marker that no check expects when the entry is missing
+static uint32_t log_word(Model& m, size_t entry, int word) {
+  return entry < m.log().size() ? m.log()[entry][size_t(word)] : 0xDEADDEADu;
+}
+
+static void test_outer_tag() {
+  Model m;
+  bind_default(m);
+  Address16 source6 = ipv6(0x2001, 0x61);
+  run(m, kInsert, kEndpoint, endpoint_entry(source6, kVni, kTenant, kEndpointId + 1, kHost));
+  run(m, kInsert, kBind4, bind4_entry(kTenant, kMac + 2, kAddress + 2, kEndpointId + 1));
+
+  // TCI 0, a VID and all ones, over both families, VXLAN and Geneve
+  frames::Outer geneve6;
+  geneve6.ipv6 = true;
+  geneve6.source6 = source6;
+  geneve6.geneve = true;
+  geneve6.option_words = 63;
+  Bytes inner6 = frames::inner_ipv4(kMac + 2, kAddress + 2);
+  int sent = 0;
+  for (int tci : {0x0000, 0x0064, 0xFFFF}) {
+    Verdict v = send(m, frames::tagged(good_frame(), tci), 1);
+    CHECK(v.reason == kPass && v.out_port == 4 + kHost && v.length == 60);
+    v = send(m, frames::tagged(frames::tunnel(geneve6, inner6), tci), 2);
+    CHECK(v.reason == kPass && v.endpoint == kEndpointId + 1 && v.length == 60);
+    sent += 2;
+  }
+  Bytes padded = frames::inner_ipv4(kMac, kAddress);
+  append_fcs(padded);
+  CHECK(!m.expected(1, 4 + kHost).empty() && m.expected(1, 4 + kHost).back().bytes == padded);
+  CHECK_EQ(m.tenant_passed_frames(kTenant), sent);
+  CHECK_EQ(m.tenant_passed_bytes(kTenant), 60 * sent);
+  CHECK(m.log().empty());
+
+  // the length check counts the tag: N = E + 8
+  frames::Outer trailer;
+  trailer.trailer = 4;
+  CHECK_EQ(send(m, good_frame(trailer)).reason, kOuterLength);
+  trailer.trailer = 1;
+  Verdict v = send(m, frames::tagged(good_frame(trailer), 0x0064));
+  CHECK(v.reason == kOuterLength && v.tx_error && v.tenant_valid);
+  frames::Outer cut;
+  cut.cut = 1;
+  CHECK_EQ(send(m, frames::tagged(good_frame(cut), 0x0064)).reason, kOuterLength);
+
+  // longest legal tagged frame, and one inner byte more
+  frames::Outer longest = geneve6;
+  Bytes full = frames::tagged(frames::tunnel(longest, frames::inner_ipv4(kMac + 2, kAddress + 2, 1514)), 5);
+  CHECK_EQ(full.size(), 1844u);
+  CHECK_EQ(send(m, full).reason, kPass);
+  Bytes over = frames::tagged(frames::tunnel(longest, frames::inner_ipv4(kMac + 2, kAddress + 2, 1515)), 5);
+  CHECK_EQ(send(m, over).reason, kInnerLength);
+
+  // a tag in the inner frame is an unsupported type, charged to the tenant
+  Bytes inner_tag = frames::tagged(frames::plain(frames::inner_ipv4(kMac, kAddress, 64)), 5);
+  inner_tag.resize(inner_tag.size() - 4);
+  uint64_t dropped = m.tenant_dropped(kTenant);
+  v = send(m, frames::tunnel({}, inner_tag));
+  CHECK(v.reason == kInnerType && v.tenant_valid);
+  CHECK_EQ(m.tenant_dropped(kTenant), dropped + 1);
+
+  // log of a tagged tunnel drop: VID and flag, inner bytes, L
+  m.log().clear();
+  Bytes stranger = frames::inner_ipv4(kMac + 9, kAddress, 100);
+  send(m, frames::tagged(frames::tunnel({}, stranger), 0xE123), 3);
+  CHECK_EQ(m.log().size(), 1u);
+  CHECK_EQ(log_word(m, 0, 0) >> 4 & 15, kBindingMiss);
+  CHECK_EQ(log_word(m, 0, 6), 100u);
+  CHECK_EQ(log_word(m, 0, 9), 0x123u | 1u << 16);
+  CHECK_EQ(log_word(m, 0, 16), uint32_t(stranger[0] | stranger[1] << 8 | stranger[2] << 16 |
+                                        uint32_t(stranger[3]) << 24));
+  for (int word = 10; word < 16; ++word) CHECK_EQ(log_word(m, 0, word), 0u);
+
+  // other TPIDs and a second tag are NOT_TUNNEL, bypass or not
+  Bytes arp;
+  frames::ethernet(arp, 0xFFFFFFFFFFFFULL, 0x020000000009ULL, 0x0806);
+  arp.resize(60, 0x33);
+  arp = frames::plain(arp);
+  Bytes udp = good_frame();
+  udp.resize(udp.size() - 4);
+  udp[36] = 0x00; udp[37] = 53;
+  udp = frames::plain(udp);
+  for (int bypass : {0, 1}) {
+    m.write_register(kRegControl, uint32_t(bypass) << 4);
+    m.log().clear();
+    CHECK_EQ(send(m, frames::tagged(arp, 7, 0x88A8)).reason, kNotTunnel);
+    CHECK_EQ(send(m, frames::tagged(udp, 7, 0x9100)).reason, kNotTunnel);
+    CHECK_EQ(send(m, frames::tagged(frames::tagged(arp, 8), 9)).reason, kNotTunnel);
+    CHECK_EQ(send(m, frames::tagged(frames::tagged(good_frame(), 8), 9)).reason, kNotTunnel);
+    CHECK_EQ(m.log().size(), 4u);
+    CHECK_EQ(log_word(m, 0, 9) | log_word(m, 1, 9), 0u);
+    CHECK_EQ(log_word(m, 2, 9), 9u | 1u << 16);
+    CHECK_EQ(log_word(m, 2, 6), 72u);
+    CHECK_EQ(log_word(m, 2, 16), 0xFFFFFFFFu);
+    CHECK_EQ(log_word(m, 2, 19), 0x09000081u);
+
+    // tagged ARP and tagged non-tunnel IP follow the bypass bit and keep the tag
+    Verdict a = send(m, frames::tagged(arp, 0x0FFF));
+    Verdict b = send(m, frames::tagged(udp, 0x2001));
+    CHECK_EQ(a.reason, bypass ? kPass : kNotTunnel);
+    CHECK_EQ(b.reason, bypass ? kPass : kNotTunnel);
+    CHECK(a.bypassed == bool(bypass) && b.bypassed == bool(bypass));
+    if (bypass) {
+      Bytes kept = frames::tagged(arp, 0x0FFF);
+      kept.resize(kept.size() - 4);
+      append_fcs(kept);
+      CHECK(m.expected(0, 4).size() >= 2 && m.expected(0, 4)[m.expected(0, 4).size() - 2].bytes == kept);
+    } else {
+      CHECK_EQ(log_word(m, m.log().size() - 1, 9), 0x001u | 1u << 16);
+      CHECK_EQ(log_word(m, m.log().size() - 1, 6), uint32_t(udp.size() + 4));
+    }
+  }
+  CHECK_EQ(m.port_counter(0, kBypassed), 2);
+  m.write_register(kRegControl, 0);
+
+  // frames that end inside the tag and right after it are runts
+  m.log().clear();
+  Bytes head = frames::tagged(good_frame(), 0x0ABC);
+  for (int length : {14, 15, 16}) {
+    v = send(m, Bytes(head.begin(), head.begin() + length));
+    CHECK(v.reason == kRxError && !v.inner_found);
+  }
+  CHECK_EQ(m.log().size(), 3u);
+  CHECK_EQ(log_word(m, 0, 9) | log_word(m, 1, 9), 0u);
+  CHECK_EQ(log_word(m, 2, 9), 0xABCu | 1u << 16);
+  CHECK_EQ(log_word(m, 2, 6), 16u);
+  CHECK_EQ(log_word(m, 2, 19), 0xBC0A0081u);
 }
 
 // ============================================================================
@@ -915,6 +1046,7 @@ int main() {
       {"bypass", test_bypass},
       {"length_and_errors", test_length_and_errors},
       {"return_path", test_return_path},
+      {"outer_tag", test_outer_tag},
       {"log_layout", test_log_layout},
       {"registers", test_registers},
       {"insert_order", test_insert_order},
