@@ -89,15 +89,16 @@ scenarios: $(OUT)/selftest/vtep_tb
 # Test sets
 # ============================================================================
 # Scenarios named long_* and the tests in LONG_TESTS run only in the long set.
-# The directed scenarios are listed, so a missing file is a failure.
+# The directed and tagged scenarios are listed, so a missing file is a failure.
 DIRECTED    := directed_r4_trailer directed_r5_parity directed_host_down \
                directed_backpressure directed_inner_types
-SCENARIOS   = $(sort $(DIRECTED) $(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.scn))))
+TAGGED      := tagged_traffic tagged_cases
+SCENARIOS   = $(sort $(DIRECTED) $(TAGGED) $(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.scn))))
 CI_SCN      = $(filter-out long_%,$(SCENARIOS))
 LONG_SCN    = $(filter long_%,$(SCENARIOS))
 CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
               ports_up_after_reset port_slow_clock port_clock_stop port_link_down host_link_down_sending \
-              soft_reset_odd soft_reset_even global_reset_traffic latency \
+              soft_reset_odd soft_reset_even global_reset_traffic latency latency_tagged \
               backpressure_overflow scrub_repair selftest_loopback selftest_qspi \
               table_commands table_commands_scrub register_map command_queue_full \
               bypass_oversize reset_global reset_pll_lock reset_soft reset_port_clock \
@@ -105,7 +106,8 @@ CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
               rx_dv_storm_counters
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi
-LONG_TESTS  := dense_tables line_rate_four line_rate_three table_churn
+LONG_TESTS  := dense_tables line_rate_four line_rate_three line_rate_tagged_four \
+               line_rate_tagged_three line_rate_mixed_tags_four line_rate_mixed_tags_three table_churn
 
 RESULTS     = $(OUT)/results
 

@@ -158,6 +158,15 @@ int inner_offset(const Endpoint& endpoint, int option_words) {
   return 14 + (endpoint.outer_v6 ? 40 : 20) + 8 + 8 + (option_words > 0 ? 4 * option_words : 0);
 }
 
+Bytes with_tag(const Bytes& frame, uint16_t tci, uint16_t tpid) {
+  Bytes out(frame.begin(), frame.end() - 4);
+  Bytes tag;
+  put16(tag, tpid);
+  put16(tag, tci);
+  out.insert(out.begin() + 12, tag.begin(), tag.end());
+  return with_fcs(out);
+}
+
 // ============================================================================
 // Scenario events
 // ============================================================================

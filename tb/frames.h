@@ -60,6 +60,9 @@ Bytes tunnel_frame(const Endpoint& endpoint, const Bytes& inner, int option_word
 // offset of the inner frame in a tunnel frame
 int inner_offset(const Endpoint& endpoint, int option_words = -1);
 
+// the frame with a tag after its source MAC and a new FCS
+Bytes with_tag(const Bytes& frame, uint16_t tci, uint16_t tpid = 0x8100);
+
 // ============================================================================
 // Scenario events
 // ============================================================================

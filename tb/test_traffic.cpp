@@ -147,8 +147,11 @@ TB_TEST(dense_tables) {
 // Line rate
 // ============================================================================
 // Minimum frames back to back on all four uplinks, spread evenly over the
-// host ports, so no valid frame may be lost.
-static void line_rate(Bench& bench, TestContext& context, int hosts) {
+// host ports, so no valid frame may be lost. Tagged frames are 4 bytes longer
+// on the wire, and the mixed runs draw the tag per frame.
+enum class Tags { kNone, kAll, kMixed };
+
+static void line_rate(Bench& bench, TestContext& context, int hosts, Tags tags = Tags::kNone) {
   bench.power_up();
   EventList list;
   std::vector<Endpoint> endpoints;
@@ -171,11 +174,19 @@ static void line_rate(Bench& bench, TestContext& context, int hosts) {
   list.sync();
 
   const int per_port = 2000;
+  std::array<uint64_t, 4> wire_bytes{};
+  int tagged = 0;
   for (int n = 0; n < per_port; n++)
     for (int port = 0; port < 4; port++) {
       int h = (n + port) % hosts;
       Bytes frame = tunnel_frame(endpoints[size_t(h)],
                                  inner_frame(workloads[size_t(h)], 60, uint8_t(n + 64 * port)));
+      bool tag = tags == Tags::kAll || (tags == Tags::kMixed && bench.random() % 2 == 0);
+      if (tag) {
+        frame = with_tag(frame, uint16_t(bench.random()));
+        tagged++;
+      }
+      if (n < per_port - 1) wire_bytes[size_t(port)] += frame.size() + 20;
       list.net(port, frame, 12);
     }
   ScenarioRun run(bench);
@@ -186,14 +197,26 @@ static void line_rate(Bench& bench, TestContext& context, int hosts) {
   }
   run.run(list.events);
   merge(context, run, "line rate");
+  if (tags != Tags::kNone)
+    context.note(std::to_string(tagged) + " of " + std::to_string(4 * per_port) + " frames tagged");
 
+  // The uplinks must have run back to back, or the run would not be at line
+  // rate. Each receive clock is within 100 ppm of 125 MHz.
   for (int port = 0; port < 4; port++) {
     auto& sent = bench.sources[port]->sent();
-    size_t first = start[port] + 0;
+    size_t first = start[port];
     size_t count = sent.size() - first;
-    if (count < 2) continue;
+    if (count < 2) {
+      context.check(false, port_name(port) + " sent fewer than two frames");
+      continue;
+    }
     double span = double(sent.back().first_byte_time - sent[first].first_byte_time) * 1e-12;
-    context.note(port_name(port) + " in: " + figure("%.4f Mpps", double(count - 1) / span / 1e6));
+    double line = double(count - 1) / (double(wire_bytes[size_t(port)]) * 8e-9);
+    double rate = double(count - 1) / span;
+    context.note(port_name(port) + " in: " + figure("%.4f Mpps", rate / 1e6) + " against " +
+                 figure("%.4f Mpps at line rate", line / 1e6));
+    context.check(rate >= 0.999 * line, port_name(port) + " in: " + figure("%.4f Mpps", rate / 1e6) +
+                                            " is below line rate");
   }
   for (int port = 4; port < 4 + hosts; port++) {
     auto& seen = bench.sinks[port]->frames();
@@ -208,3 +231,59 @@ static void line_rate(Bench& bench, TestContext& context, int hosts) {
 
 TB_TEST(line_rate_four) { line_rate(bench, context, 4); }
 TB_TEST(line_rate_three) { line_rate(bench, context, 3); }
+TB_TEST(line_rate_tagged_four) { line_rate(bench, context, 4, Tags::kAll); }
+TB_TEST(line_rate_tagged_three) { line_rate(bench, context, 3, Tags::kAll); }
+TB_TEST(line_rate_mixed_tags_four) { line_rate(bench, context, 4, Tags::kMixed); }
+TB_TEST(line_rate_mixed_tags_three) { line_rate(bench, context, 3, Tags::kMixed); }
+
+// ============================================================================
+// Latency of tagged frames
+// ============================================================================
+// The tag precedes the inner frame, so the first inner byte arrives 4 byte
+// times later than untagged and the bound is unchanged.
+TB_TEST(latency_tagged) {
+  bench.power_up();
+  World world;
+  EventList list;
+  world.install(list);
+  ScenarioRun run(bench);
+  run.run(list.events);
+
+  struct Case {
+    const char* name;
+    int index;
+    int options;
+  };
+  const uint16_t tcis[] = {0x0000, 0x0064, 0xFFFF};
+  const uint64_t limit = 1500 * kNs;
+  for (const Case& item : {Case{"tagged VXLAN over IPv4", 2, -1},
+                           Case{"tagged Geneve over IPv6, 252 option bytes", 5, 63}}) {
+    uint64_t worst = 0;
+    int port = 1 + item.index % 3;
+    int host = 4 + world.endpoints[size_t(item.index)].host_port;
+    for (int n = 0; n < 3; n++) {
+      EventList one;
+      one.net(port, with_tag(world.frame(item.index, 64 + 20 * n, item.options, uint8_t(n)), tcis[n]));
+      size_t seen = bench.sinks[host]->frames().size();
+      size_t sent = bench.sources[port]->sent().size();
+      run.apply(one.events[0]);
+      run.sync();
+      if (bench.sinks[host]->frames().size() <= seen ||
+          bench.sources[port]->sent().size() <= sent) {
+        context.check(false, std::string(item.name) + ": frame not delivered");
+        continue;
+      }
+      int offset = inner_offset(world.endpoints[size_t(item.index)], item.options) + 4;
+      uint64_t arrival = bench.sources[port]->sent()[sent].first_byte_time +
+                         uint64_t(offset) * bench.period_ps(port);
+      uint64_t leave = bench.sinks[host]->frames()[seen].first_byte_time;
+      worst = std::max(worst, leave - arrival);
+    }
+    char text[160];
+    snprintf(text, sizeof text, "latency %s: %.1f ns against 1500 ns", item.name,
+             double(worst) / 1000.0);
+    context.note(text);
+    context.check(worst <= limit, text);
+  }
+  merge(context, run, "tagged latency frames");
+}
