@@ -46,6 +46,13 @@ s/if (realign_clear || tunnel_load)$/if (realign_clear)/
 s/realign_refresh ? avail_stay\[t\] : avail_step\[t\]/avail_step[t]/
 s/settle          <= 1'b1;/settle          <= 1'b0;/
 s/realign_clear || tunnel_load || bypass_load;/realign_clear || tunnel_load || bypass_load || take_data;/
+s/    else if (tag_load)$/    else if (1'b0)/
+s/+ 17'({outer_tag, 2'b00});/+ 17'd0;/
+s/|bytes\[9:7\] || bytes\[6\] \&\& |bytes\[5:0\]/|bytes[9:6]/
+s/assign tag_word = !outer_tag \&\& /assign tag_word = /
+s/ \&\& top_lane == 2'd3;/;/
+s/            if (eval_tag_q)$/            if (1'b0)/
+s/(!stage_valid_next || !slot_count_next\[1\])/(!stage_valid_next || !slot_count[1])/
 LIST
 
 echo "$((n - missed)) passed, $missed failed"

@@ -28,6 +28,8 @@ module tb_decap_parser;
     bit           source_valid = 0;
     logic [127:0] source       = '0;
     bit           inner_found  = 0;
+    bit           outer_tag    = 0;
+    logic [11:0]  outer_vid    = '0;
     int           length       = 0;
     bytes_t       capture;
     bit           delivered    = 0;
@@ -347,6 +349,29 @@ module tb_decap_parser;
     return c;
   endfunction
 
+  // An outer tag moves every byte from 12 on by four. The inner frame of a
+  // tunnel case keeps its bytes, and a case without one is taken again.
+  function automatic void tag_bytes(ref bytes_t b, input int tpid, input int tci);
+    b.insert(12, 8'(tci));
+    b.insert(12, 8'(tci >> 8));
+    b.insert(12, 8'(tpid));
+    b.insert(12, 8'(tpid >> 8));
+  endfunction
+
+  function automatic void add_tag(frame_case c, input int tci);
+    bytes_t b = c.frame;
+    tag_bytes(b, 16'h8100, tci);
+    c.frame     = b;
+    c.outer_tag = 1;
+    c.outer_vid = 12'(tci);
+    if (c.key_word >= 0)
+      c.key_word++;
+    if (!c.inner_found) begin
+      c.length  = b.size();
+      c.capture = capture_of(b, 0, b.size());
+    end
+  endfunction
+
   function automatic void expect_bypass(frame_case c, input bit admitted);
     int n = c.frame.size();
     c.bypass_bit = 1;
@@ -591,6 +616,8 @@ module tb_decap_parser;
         check(report.source_valid == c.source_valid && (!c.source_valid || report.source == c.source),
               $sformatf("%s: source %0d %h", c.name, report.source_valid, report.source));
         check(report.inner_found == c.inner_found, {c.name, ": inner found"});
+        check(report.outer_tag == c.outer_tag && report.outer_vid == (c.outer_tag ? c.outer_vid : 12'd0),
+              $sformatf("%s: outer tag %0d VID %0d", c.name, report.outer_tag, report.outer_vid));
         check(int'(report.length) == c.length, $sformatf("%s: length %0d, expected %0d", c.name,
               report.length, c.length));
         check(capture_ok, {c.name, ": capture"});
@@ -766,7 +793,8 @@ module tb_decap_parser;
 
     b = ethernet(48'h02_00_00_00_00_01, 16'h8100);
     repeat (60) b.push_back(8'h33);
-    c = raw_case("vlan outer", b, REASON_NOT_TUNNEL);
+    c = raw_case("vlan outer, unknown type", b, REASON_NOT_TUNNEL);
+    c.outer_tag = 1; c.outer_vid = 12'h333;
     submit(c);
 
     b = ethernet(48'h02_00_00_00_00_01, 16'h0800);
@@ -843,6 +871,160 @@ module tb_decap_parser;
     wait_idle();
   endtask
 
+  // outer 802.1Q tag
+  function automatic frame_case tagged_raw(input string name, input bytes_t b, input int tpid,
+                                           input int tci, input reason_t reason, input bit good = 1);
+    frame_case c;
+    tag_bytes(b, tpid, tci);
+    c = raw_case(name, b, reason, good);
+    c.outer_tag = tpid == 16'h8100 && b.size() >= 16;
+    c.outer_vid = 12'(tci);
+    return c;
+  endfunction
+
+  task automatic tagged_cases();
+    frame_case c;
+    bytes_t    b;
+    int        tci_set [3] = '{16'h0000, 16'h0064, 16'hffff};
+
+    // both families, VXLAN and Geneve, option lengths up to the last inner offset
+    foreach (tci_set[t]) begin
+      int tci = tci_set[t];
+      c = tunnel_case($sformatf("tag %h vxlan4 min", tci), 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A,
+                      60, REASON_PASS, 1, 17);
+      add_tag(c, tci); c.delivered = 1; submit(c);
+      c = tunnel_case($sformatf("tag %h geneve4 options 5", tci), 0, 1, 5, SRC4, 24'h100, 4, MAC_A,
+                      IP4_A, 61, REASON_PASS, 1, 17);
+      add_tag(c, tci); c.delivered = 1; submit(c);
+      c = tunnel_case($sformatf("tag %h vxlan6", tci), 1, 0, 0, SRC6, 24'h200, 6, MAC_A, IP6_A,
+                      54, REASON_PASS, 1, 18);
+      add_tag(c, tci); c.delivered = 1; submit(c);
+      c = tunnel_case($sformatf("tag %h geneve6 options 63", tci), 1, 1, 63, SRC6, 24'h200, 6, MAC_A,
+                      IP6_A, 163, REASON_PASS, 1, 18);
+      add_tag(c, tci); c.delivered = 1; submit(c);
+      c = tunnel_case($sformatf("tag %h geneve6 ipv4 inner", tci), 1, 1, 1, SRC6, 24'h200, 4, MAC_A,
+                      IP4_A, 64, REASON_PASS, 1, 18);
+      add_tag(c, tci); c.delivered = 1; submit(c);
+      c = tunnel_case($sformatf("tag %h vxlan4 1514", tci), 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A,
+                      1514, REASON_PASS, 1, 17);
+      add_tag(c, tci); c.delivered = 1; submit(c);
+    end
+
+    // length check counts the tag
+    c = tunnel_case("tag trailer 1", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                    REASON_OUTER_LENGTH, 1, 17, 1);
+    add_tag(c, 100); c.delivered = 1; submit(c);
+    c = tunnel_case("tag trailer 4", 1, 1, 2, SRC6, 24'h200, 6, MAC_A, IP6_A, 60,
+                    REASON_OUTER_LENGTH, 1, 18, 4);
+    add_tag(c, 100); c.delivered = 1; submit(c);
+    c = tunnel_case("tag short 1", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                    REASON_OUTER_LENGTH, 1, 17, 0, 1);
+    add_tag(c, 100); c.delivered = 1; submit(c);
+    c = tunnel_case("tag bad fcs", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_RX_ERROR, 1, 17,
+                    0, 0, 0);
+    add_tag(c, 100); c.delivered = 1; submit(c);
+
+    // lookup and inner outcomes behind a tag
+    c = tunnel_case("tag endpoint miss", 0, 0, 0, SRC4, 24'h101, 4, MAC_A, IP4_A, 60,
+                    REASON_ENDPOINT_MISS, 0, 0);
+    add_tag(c, 4095); submit(c);
+    c = tunnel_case("tag binding miss", 1, 0, 0, SRC6, 24'h200, 6, MAC_B, IP6_A, 60,
+                    REASON_BINDING_MISS, 1, 18);
+    add_tag(c, 1); submit(c);
+    c = tunnel_case("tag inner vlan", 0, 1, 3, SRC4, 24'h100, 16'h8100, MAC_A, IP4_A, 60,
+                    REASON_INNER_TYPE, 1, 17);
+    add_tag(c, 100); submit(c);
+
+    // outer header failures behind a tag
+    c = tunnel_case("tag bad checksum", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                    REASON_OUTER_HEADER, 0, 0);
+    c.vni_valid = 0; c.inner_found = 0; c.source_valid = 0;
+    add_tag(c, 100);
+    c.frame[29] ^= 8'h01;
+    c.capture = capture_of(c.frame, 0, c.frame.size());
+    submit(c);
+    c = tunnel_case("tag vxlan no I flag", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                    REASON_OUTER_HEADER, 0, 0);
+    c.vni_valid = 0; c.inner_found = 0;
+    add_tag(c, 16'hffff);
+    c.frame[46] = 8'h00;
+    c.capture = capture_of(c.frame, 0, c.frame.size());
+    submit(c);
+    c = tunnel_case("tag mapped v6 source", 1, 0, 0, {80'd0, 16'hffff, 32'h0a000001}, 24'h200, 6,
+                    MAC_A, IP6_A, 60, REASON_OUTER_HEADER, 0, 0);
+    c.vni_valid = 0; c.inner_found = 0;
+    add_tag(c, 100);
+    submit(c);
+
+    // other TPIDs, a second tag, and frames that end in the tag
+    c = tunnel_case("tpid 88a8", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_PASS, 1, 17);
+    c = tagged_raw("tpid 88a8", c.frame, 16'h88a8, 100, REASON_NOT_TUNNEL);
+    submit(c);
+    c = tunnel_case("tpid 9100", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_PASS, 1, 17);
+    c = tagged_raw("tpid 9100", c.frame, 16'h9100, 100, REASON_NOT_TUNNEL);
+    submit(c);
+    c = tunnel_case("second tag", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_PASS, 1, 17);
+    b = c.frame;
+    tag_bytes(b, 16'h8100, 200);
+    c = tagged_raw("second tag", b, 16'h8100, 100, REASON_NOT_TUNNEL);
+    submit(c);
+    for (int n = 13; n <= 17; n++) begin
+      b = ethernet(48'h02_00_00_00_00_01, 16'h8100);
+      b.push_back(8'h01); b.push_back(8'h23); b.push_back(8'h08); b.push_back(8'h00);
+      while (b.size() > n) void'(b.pop_back());
+      c = raw_case($sformatf("tag runt %0d", n), b, REASON_RX_ERROR, 0);
+      c.outer_tag = n >= 16; c.outer_vid = 12'h123;
+      submit(c);
+    end
+    c = tunnel_case("tag not ready", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_NOT_READY, 0, 0);
+    c.ready_low = 1; c.vni_valid = 0; c.inner_found = 0; c.source_valid = 0;
+    add_tag(c, 100);
+    c.outer_tag = 0;
+    submit(c);
+
+    // non-tunnel frames keep their tag, bypassed or dropped
+    b = ethernet(48'h02_00_00_00_00_01, 16'h0800);
+    append(b, ipv4_header(SRC4[31:0], 6, 40));
+    repeat (44) b.push_back(8'h44);
+    c = tagged_raw("tag tcp not bypassed", b, 16'h8100, 100, REASON_NOT_TUNNEL);
+    c.source_valid = 1; c.source = {80'd0, 16'hffff, SRC4[31:0]};
+    submit(c);
+    c = tagged_raw("tag tcp bypassed", b, 16'h8100, 100, REASON_PASS);
+    c.source_valid = 1; c.source = {80'd0, 16'hffff, SRC4[31:0]};
+    expect_bypass(c, 1);
+    submit(c);
+
+    b = ethernet(48'h02_00_00_00_00_01, 16'h0806);
+    repeat (46) b.push_back(8'h21);
+    c = tagged_raw("tag arp bypassed", b, 16'h8100, 16'hffff, REASON_PASS);
+    expect_bypass(c, 1);
+    submit(c);
+
+    // The UDP port of a tagged IPv6 frame is in its sixteenth word, so the
+    // bypass replays 64 bytes, the whole capture.
+    for (int n = 64; n <= 72; n += 4) begin
+      b = ethernet(48'h02_00_00_00_00_01, 16'h86dd);
+      append(b, ipv6_header(SRC6, 17, 100));
+      put16(b, 1000); put16(b, 53); put16(b, 108); put16(b, 0);
+      while (b.size() > n - 4) void'(b.pop_back());
+      while (b.size() < n - 4) b.push_back(8'h55);
+      c = tagged_raw($sformatf("tag udp6 bypassed %0d", n), b, 16'h8100, 100, REASON_PASS);
+      c.source_valid = 1; c.source = SRC6;
+      expect_bypass(c, 1);
+      submit(c);
+    end
+
+    for (int extra = 0; extra < 2; extra++) begin
+      b = ethernet(48'h02_00_00_00_00_01, 16'h0806);
+      while (b.size() < 1514 + extra) b.push_back(8'(b.size()));
+      c = tagged_raw($sformatf("tag bypass %0d bytes", 1518 + extra), b, 16'h8100, 100, REASON_PASS);
+      expect_bypass(c, 1);
+      submit(c);
+    end
+
+    wait_idle();
+  endtask
+
   // every end alignment, with trailers and cuts
   task automatic sweep_cases();
     frame_case c;
@@ -867,11 +1049,24 @@ module tb_decap_parser;
       expect_bypass(c, 1);
       submit(c);
     end
+    foreach (option_set[o])
+      for (int length = 54; length < 58; length++)
+        for (int variant = -6; variant <= 4; variant++) begin
+          int      trailer = variant > 0 ? variant : 0;
+          int      cut     = variant < 0 ? -variant : 0;
+          reason_t reason  = variant == 0 ? REASON_PASS : REASON_OUTER_LENGTH;
+          c = tunnel_case($sformatf("sweep tag o%0d L%0d v%0d", option_set[o], length, variant), 1, 1,
+                          option_set[o], SRC6, 24'h200, 6, MAC_A, IP6_A, length, reason, 1, 18,
+                          trailer, cut);
+          add_tag(c, 16'h0fff & (length * 97 + variant));
+          c.delivered = 1;
+          submit(c);
+        end
     wait_idle();
   endtask
 
   // back-to-back minimum frames, no stalls
-  task automatic throughput_run(input int frames);
+  task automatic throughput_run(input int frames, input bit tag, input int budget);
     frame_case c;
     longint    start;
     int        per_frame_x10;
@@ -882,15 +1077,18 @@ module tb_decap_parser;
     lookup_delay_span = 1;
     for (int i = 0; i < frames; i++) begin
       c = tunnel_case("rate", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_PASS, 1, 17);
+      if (tag)
+        add_tag(c, 100);
       c.delivered = 1;
       submit(c);
     end
     start = cycle;
     wait_idle();
     per_frame_x10 = int'((last_report_cycle - start) * 10 / frames);
-    $display("throughput: %0d minimum frames, %0d.%0d cycles per frame (budget 107)",
-             frames, per_frame_x10 / 10, per_frame_x10 % 10);
-    check(per_frame_x10 < 1070, "minimum frames within 107 cycles each");
+    $display("throughput: %0d minimum frames, %s, %0d.%0d cycles per frame (budget %0d)",
+             frames, tag ? "tagged" : "untagged", per_frame_x10 / 10, per_frame_x10 % 10, budget);
+    check(per_frame_x10 < 10 * budget,
+          $sformatf("minimum %s frames within %0d cycles each", tag ? "tagged" : "untagged", budget));
   endtask
 
   initial begin
@@ -904,10 +1102,12 @@ module tb_decap_parser;
     repeat (5) @(posedge clk);
 
     functional_cases();
+    tagged_cases();
     sweep_cases();
     key_latency_max     = 0;
     verdict_latency_max = 0;
-    throughput_run(100);
+    throughput_run(100, 0, 107);
+    throughput_run(100, 1, 110);
     $display("latency: word with the last key byte taken to request valid %0d cycles",
              key_latency_max);
     $display("latency: verdict pulse to first output word valid %0d cycles, with the admission stub answering in 2",
