@@ -894,7 +894,7 @@ TCIS = (0x0000, 0x0064, 0xFFFF)
 
 
 def scenario_tagged_traffic():
-    s = Scenario("tagged_traffic.scn", 109, "outer 802.1Q tags on every format, forged sources and churn")
+    s = Scenario("tagged_traffic.scn", 109, "outer 802.1Q tags on every format, with forged sources and churn")
     world = World(s, 8)
     s.comment("tables")
     world.install()
@@ -1013,7 +1013,7 @@ def scenario_tagged_traffic():
 
 
 def scenario_tagged_cases():
-    s = Scenario("tagged_cases.scn", 110, "outer 802.1Q tag: refused tags, lengths, bypass and the log")
+    s = Scenario("tagged_cases.scn", 110, "refused tags, lengths, bypass and the log with an outer tag")
     world = World(s, 2, workloads_per_endpoint=1)
     world.install()
     v4, v6 = world.endpoints[0], world.endpoints[1]
