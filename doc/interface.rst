@@ -227,8 +227,8 @@ the same for a frame with and without its tag.
    received bytes 16 and 17. The EtherType of an untagged frame is bytes 12
    and 13. The EtherType selects the next step: 0x0800 IPv4 (step 3),
    0x86DD IPv6 (step 4), 0x0806 ARP (step 6). Any other value gives
-   ``NOT_TUNNEL``. This includes a frame that starts with TPID 0x88A8 or
-   0x9100 and a tagged frame whose EtherType is 0x8100 again (a second tag).
+   ``NOT_TUNNEL``. This includes 0x88A8 or 0x9100 at received bytes 12 and
+   13 and a tagged frame whose EtherType is 0x8100 again (a second tag).
 3. **Outer IPv4** at byte 14. The version must be 4, the header length 5
    words, the more-fragments flag and the fragment offset zero, the total
    length *TL* at least 20, and the header checksum correct. Otherwise the
