@@ -27,6 +27,10 @@ if [ -n "${OOC_ONLY:-}" ]; then
   units=$(echo "$units" | grep -E "^($(echo "$OOC_ONLY" | tr ' ' '|')) ")
 fi
 
+# OOC_SEEDS places and routes each unit once per seed, side by side;
+# "default" is nextpnr's own seed
+seeds=${OOC_SEEDS:-default}
+
 echo "$units" | {
 while read -r unit mhz top; do
   [ -n "$unit" ] || continue
@@ -43,13 +47,24 @@ while read -r unit mhz top; do
       tee -q -o $dir/stat.txt stat
       write_json $dir/$unit.json
     " > /dev/null 2>&1 || status=$?
-    if [ $status = 0 ]; then
-      timeout "${OOC_TIMEOUT:-2400}" nextpnr-ecp5 --85k --speed 7 --package CABGA554 --out-of-context \
-        --json "$dir/$unit.json" --freq "$mhz" --placer static \
-        --report "$dir/report.json" --log "$dir/nextpnr.log" -q \
-        > /dev/null 2>&1 || status=$?
-    fi
-    echo $status > "$dir/exit"
+    for seed in $seeds; do
+      (
+        tail=
+        seed_option=
+        if [ "$seed" != default ]; then
+          tail=-seed$seed
+          seed_option="--seed $seed"
+        fi
+        if [ $status = 0 ]; then
+          timeout "${OOC_TIMEOUT:-2400}" nextpnr-ecp5 --85k --speed 7 --package CABGA554 --out-of-context \
+            --json "$dir/$unit.json" --freq "$mhz" --placer static $seed_option \
+            --report "$dir/report$tail.json" --log "$dir/nextpnr$tail.log" -q \
+            > /dev/null 2>&1 || status=$?
+        fi
+        echo $status > "$dir/exit$tail"
+      ) &
+    done
+    wait
   ) &
 done
 wait
@@ -57,8 +72,12 @@ wait
 
 for dir in "$out"/*/; do
   unit=$(basename "$dir")
-  printf '%-14s exit %s  ' "$unit" "$(cat "$dir/exit")"
-  grep -h "Max frequency for clock" "$dir/nextpnr.log" 2>/dev/null | tail -n 3 | \
-    sed 's/Info: Max frequency for clock//' | tr '\n' ' '
-  echo
+  for seed in $seeds; do
+    tail=
+    [ "$seed" = default ] || tail=-seed$seed
+    printf '%-22s exit %s  ' "$unit$tail" "$(cat "$dir/exit$tail" 2>/dev/null || echo none)"
+    grep -h "Max frequency for clock" "$dir/nextpnr$tail.log" 2>/dev/null | tail -n 3 | \
+      sed 's/Info: Max frequency for clock//' | tr '\n' ' '
+    echo
+  done
 done
