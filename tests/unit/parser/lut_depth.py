@@ -24,7 +24,7 @@ def main():
     parser.add_argument("--top", default="decap_parser")
     parser.add_argument("--limit", type=int, default=4)
     parser.add_argument("--show", type=int, default=12)
-    parser.add_argument("--after", default="rx_ready")
+    parser.add_argument("--after", default="take")
     parser.add_argument("--after-limit", type=int, default=3)
     args = parser.parse_args()
 
@@ -170,6 +170,8 @@ def main():
             late[max(levels)] += 1
             if max(levels) > args.after_limit:
                 late_flops.append((max(levels), names.get(cell["connections"]["Q"][0], name)))
+    if not late:
+        sys.exit(f"lut_depth: no flip-flop is reached from {args.after}")
     print(f"{sum(late.values())} flip-flops after {args.after}, LUT levels from it:")
     for level in sorted(late):
         print(f"  {level:2d} levels  {late[level]:5d}")
