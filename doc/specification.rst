@@ -56,7 +56,9 @@ STATUS     1000    bit 0 good, bits 1 to 7 fcs, rx_er, runt, oversize,
 =========  ======  =========================================================
 
 Every frame is DATA words, one LAST word and exactly one STATUS word. A
-frame can be a STATUS word alone. On every stream that ends at a transmit
+frame can be a STATUS word alone. A network frame may carry one 802.1Q tag
+after its source MAC. The tag is four bytes long and starts at byte 12, so
+it fills word 3 exactly and every later byte keeps its lane. On every stream that ends at a transmit
 MAC, a LAST word is offered only when its STATUS word can follow in the next
 cycle, because the MAC decides between the new FCS and a transmit error from
 the status and cannot pause inside a frame. This is the FCS hold.
@@ -492,10 +494,10 @@ section 4, and issues one lookup request for every tunnel frame as soon as
 the inner source address is complete, the inner frame is found
 unsupported, or the frame ends. It stops reading the FIFO while the verdict
 is pending, so no byte leaves before a pass. The realigner discards whole
-words while a counter runs down the inner offset (50 to 322 bytes) and then
-shifts by the offset modulo 4 with a 4-to-1 byte multiplexer, so no wide
-shifter is built. The inner length comes from the outer IP length, so the
-host queue can reserve room before the first byte. A trailer is detected
+words while a counter runs down the inner offset (50 to 326 bytes into the
+received frame) and then shifts by the offset modulo 4 with a 4-to-1 byte
+multiplexer, so no wide shifter is built. The inner length comes from the
+outer IP length, so the host queue can reserve room before the first byte. A trailer is detected
 when its first byte arrives and a short frame when it ends, so the STATUS
 word that follows the inner frame is bad before any new FCS could be sent.
 
@@ -507,6 +509,27 @@ the second, and the decision is acted on in the third, so no compare drives
 the state directly. The tunnel checkpoint loads the realigner, and one more
 cycle without a take follows it.
 
+An outer tag is found at the EtherType checkpoint. Word 3 is a tag word when
+its lanes 0 and 1 hold 0x8100, all four lanes are present and no tag has been
+seen in the frame. A tag word loads only the VID, from lanes 2 and 3. Every
+other field, check and checksum term of word 3 is disabled for it, because
+its TCI would otherwise be read as IPv4 bytes 0 and 1. The checkpoint then
+sets the tag flag and loads the word index back to 3, so the next word is
+parsed as word 3 again, with the real EtherType in the same lanes. The word
+index, every later checkpoint, the inner offset and the realigner's word
+count therefore count the frame without its tag, and the inner offset stays
+within 50 to 322 bytes in these terms. Only the end-of-frame check adds
+4 bytes for a tagged frame (*N* = *E* + 8). The capture position counts every
+received word, so the replay of a bypassed frame and the log's copy of a
+received frame keep the tag. A second 0x8100 in word 3 is an unknown
+EtherType and gives ``NOT_TUNNEL``. The tag and its VID go to the frame
+report and to word 9 of the drop-log entry.
+
+A tag costs one word and one checkpoint, four cycles in all. A tagged IPv6
+frame that is bypassed at its UDP port reaches the checkpoint with its
+sixteenth word, so the replay can take the whole 64-byte capture. The byte
+count of the realigner holds exact values up to 64 for this reason.
+
 Every decode that a taken word would otherwise drive is registered a cycle
 ahead in two versions, one for the current position and one for the position
 after a full word. This covers the capture byte enables, the inner
@@ -516,33 +539,46 @@ current version only in the cycle after a reset, a realigner load or a
 bypass verdict. No word is taken in that cycle, so the take drives only the
 clock enables of the tables. The realigner registers (word index, aligned
 word, position, remaining count and byte count) load their stepped value on
-a take and their start value at the tunnel checkpoint, and these never fall
-in the same cycle, so the take drives only their clock enables as well. The
+a take and their start value at the tunnel checkpoint, and the word index
+loads 3 at a tag checkpoint. A load never falls in the cycle of a take, so
+the take drives only their clock enables as well. The
 offered word's kind is decoded beside ``rx_ready``, which joins it last, so
-a data take is two LUTs deep. The state's part of ``rx_ready`` is also
-registered a cycle ahead, and a discarded frame loses one cycle when its
+a data take is two LUTs deep. Both terms of ``rx_ready`` are registered a
+cycle ahead: the state's part, and the room in the output stage and its
+two-entry buffer, which is taken from their next values. The buffer's slot
+count, which is placed near the host queues in the full device, therefore
+drives no capture enable. A discarded frame loses one cycle when its
 discard starts. The replay of the words taken before the verdict counts
 down from registers loaded during admission, and the byte count of the
 output STATUS word adds registered word sizes. Simulation checks compare
-each table with its direct decode in every cycle that uses it, and the
-realigner registers with a copy built from their plain priority decode.
-They also flag any take in a realigner load or table refresh cycle.
+each table with its direct decode in every cycle that uses it, the
+realigner registers with a copy built from their plain priority decode, and
+the registered ``rx_ready`` terms with their direct product. They also flag
+any take in a realigner load, tag or table refresh cycle.
 
-The parser's figures are given in the following table, on commit 6b316a1. LUT levels are counted in the mapped netlist of the parser alone,
-with a carry chain as one level.
+The parser's figures are given in the following table, for the RTL of commit
+c3e5235. LUT levels are counted in the mapped netlist of the parser alone,
+with a carry chain as one level. The smallest frame arrives every 107 core
+cycles at line rate, or every 110 with a tag.
 
-=======================================  ================  =================================
-Figure                                   Value             Run
-=======================================  ================  =================================
-Fmax alone, target 133 MHz               159.2 MHz         ``make ooc``, default seed
-Logic cells and flip-flops alone         2,857 and 1,375   ``make ooc``
-LUT levels before a flip-flop, most      6 (19 FF)         parser ``make depth``
-Flip-flops behind more than 4 levels     115 of 1,375      parser ``make depth``
-LUT levels after ``rx_ready``, most      4 (10 FF)         parser ``make depth``
-Cycles for each minimum frame            95.3 of 107       parser smoke test, no stalls
-Last key byte taken to request valid     4 cycles          parser smoke test
-Verdict to first output word             6 cycles          parser smoke test, admission in 2
-=======================================  ================  =================================
+=========================================  =====================  ========================================
+Figure                                     Value                  Run
+=========================================  =====================  ========================================
+Fmax alone, target 133 MHz                 152.98 to 156.18 MHz   ``make ooc``, nextpnr's seed and seeds 1-4
+Logic cells and flip-flops alone           2,909 and 1,390        ``make ooc``
+LUT levels before a flip-flop, most        6 (10 FF)              parser ``make depth``
+Flip-flops behind more than 4 levels       356 of 1,390           parser ``make depth``
+LUT levels after the take, most            4 (141 FF)             parser ``make depth``
+Cycles for each minimum frame, untagged    95.2 of 107            parser smoke test, no stalls
+Cycles for each minimum frame, tagged      99.2 of 110            parser smoke test, no stalls
+Last key byte taken to request valid       4 cycles               parser smoke test
+Verdict to first output word               6 cycles               parser smoke test, admission in 2
+=========================================  =====================  ========================================
+
+The worst paths alone run from the take into a capture byte enable, from
+the byte count into the replay's last-word flag, from the word index into
+the receive handshake, and from the checkpoint wait into the realigner
+refresh. Each is 6.40 to 6.54 ns, with 3.90 to 5.04 ns of routing.
 
 7.3 Chained Lookup
 ------------------
