@@ -1132,8 +1132,9 @@ def scenario_tagged_cases():
 # ============================================================================
 # Long scenarios
 # ============================================================================
-def scenario_line_rate(name, seed, hosts, phases):
-    s = Scenario(name, seed, "line rate on four uplinks over %d host ports" % hosts)
+def scenario_line_rate(name, seed, hosts, phases, tagged=False):
+    title = "line rate on four uplinks over %d host ports" % hosts
+    s = Scenario(name, seed, title + (", half the frames tagged" if tagged else ""))
     world = World(s, 16, workloads_per_endpoint=2, hosts=hosts)
     world.install()
     rng = s.rng
@@ -1148,7 +1149,9 @@ def scenario_line_rate(name, seed, hosts, phases):
             length = rng.choice(sizes) if mixed else 60
             for port in range(4):
                 workload = rng.choice(by_host[(port + index) % hosts])
-                s.net(port, world.frame(workload, inner_ipv4(workload.mac, workload.address4, length)), "PASS")
+                tags = dot1q(rng.getrandbits(16)) if tagged and rng.random() < 0.5 else ()
+                s.net(port, world.frame(workload, inner_ipv4(workload.mac, workload.address4, length),
+                                        tags=tags), "PASS")
         s.sync()
     return s
 
@@ -1175,7 +1178,9 @@ def main():
     print("%-24s %6d frames" % ("CI total", total))
     if not args.no_long:
         for scenario in (scenario_line_rate("long_line_rate_min3.scn", 201, 3, [(False, 2500)]),
-                         scenario_line_rate("long_line_rate_mix4.scn", 202, 4, [(False, 1000), (True, 500)])):
+                         scenario_line_rate("long_line_rate_mix4.scn", 202, 4, [(False, 1000), (True, 500)]),
+                         scenario_line_rate("long_line_rate_tagged_mix4.scn", 203, 4, [(False, 1000), (True, 500)],
+                                            tagged=True)):
             scenario.save(args.out)
             print("%-24s %6d frames" % (scenario.name, scenario.frames))
 
