@@ -816,11 +816,9 @@ module decap_parser
   // The terms of rx_ready are registered a cycle ahead in two flip-flops,
   // each low outside its states, so the take is two LUTs deep: plain_go is
   // check_idle && !clear_pending && !settle in S_PARSE and !frame_done in
-  // S_DISCARD, and stream_take is the S_STREAM product (stream_go) with room
-  // for a word in the output stage. A discarded frame loses one cycle on
-  // entry.
+  // S_DISCARD, and stream_take is the S_STREAM product with room for a word
+  // in the output stage. A discarded frame loses one cycle on entry.
   logic plain_go;
-  logic stream_go;
   logic stream_take;
   logic parse_go_next;
   logic discard_go_next;
@@ -944,13 +942,10 @@ module decap_parser
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q || frame_reset) begin
-      plain_go  <= 1'b0;
-      stream_go <= 1'b0;
-    end else begin
-      plain_go  <= parse_go_next || discard_go_next;
-      stream_go <= stream_go_next;
-    end
+    if (reset_q || frame_reset)
+      plain_go <= 1'b0;
+    else
+      plain_go <= parse_go_next || discard_go_next;
   end
 
   // realigner start for a tunnel checkpoint, ready before it is acted on
@@ -1267,9 +1262,9 @@ module decap_parser
   // ==========================================================================
   // Datapath registers
   // ==========================================================================
-  // The output stage and buffer are registered for the next cycle too, so
-  // the slot count never reaches the capture enables. It lies near the
-  // host queues in the full device.
+  // stream_take takes the room from the next values of the stage and the
+  // slot count, so the slot count, which lies near the host queues in the
+  // full device, reaches no capture enable.
   logic       stage_valid_next;
   logic [1:0] slot_count_next;
 
@@ -1496,10 +1491,8 @@ module decap_parser
       if (plain_go != (state == S_PARSE && check_idle && !clear_pending && !settle
                        || state == S_DISCARD && !frame_done && discard_open))
         $error("decap_parser %m: plain_go differs from its terms");
-      if (stream_go != (state == S_STREAM && !frame_done && !replaying && !pend_flush
-                        && !pend_status))
-        $error("decap_parser %m: stream_go differs from its terms");
-      if (stream_take != (stream_go && (!stage_valid || room)))
+      if (stream_take != (state == S_STREAM && !frame_done && !replaying && !pend_flush
+                          && !pend_status && (!stage_valid || room)))
         $error("decap_parser %m: stream_take differs from its terms");
       if (capture_write != write_direct)
         $error("decap_parser %m: capture enables differ from their direct decode");
