@@ -557,28 +557,31 @@ the registered ``rx_ready`` terms with their direct product. They also flag
 any take in a realigner load, tag or table refresh cycle.
 
 The parser's figures are given in the following table, for the RTL of commit
-c3e5235. LUT levels are counted in the mapped netlist of the parser alone,
+a76bbbf. LUT levels are counted in the mapped netlist of the parser alone,
 with a carry chain as one level. The smallest frame arrives every 107 core
 cycles at line rate, or every 110 with a tag.
 
 =========================================  =====================  ========================================
 Figure                                     Value                  Run
 =========================================  =====================  ========================================
-Fmax alone, target 133 MHz                 152.98 to 156.18 MHz   ``make ooc``, nextpnr's seed and seeds 1-4
-Logic cells and flip-flops alone           2,909 and 1,390        ``make ooc``
-LUT levels before a flip-flop, most        6 (10 FF)              parser ``make depth``
-Flip-flops behind more than 4 levels       356 of 1,390           parser ``make depth``
-LUT levels after the take, most            4 (141 FF)             parser ``make depth``
+Fmax alone, target 133 MHz                 148.46 to 156.15 MHz   ``make ooc``, nextpnr's seed and seeds 1-4
+Logic cells and flip-flops alone           2,919 and 1,390        ``make ooc``
+LUT levels before a flip-flop, most        6 (1 FF)               parser ``make depth``
+Flip-flops behind more than 4 levels       498 of 1,390           parser ``make depth``
+LUT levels after the take, most            4 (267 FF)             parser ``make depth``
 Cycles for each minimum frame, untagged    95.2 of 107            parser smoke test, no stalls
 Cycles for each minimum frame, tagged      99.2 of 110            parser smoke test, no stalls
 Last key byte taken to request valid       4 cycles               parser smoke test
 Verdict to first output word               6 cycles               parser smoke test, admission in 2
 =========================================  =====================  ========================================
 
-The worst paths alone run from the take into a capture byte enable, from
-the byte count into the replay's last-word flag, from the word index into
-the receive handshake, and from the checkpoint wait into the realigner
-refresh. Each is 6.40 to 6.54 ns, with 3.90 to 5.04 ns of routing.
+The worst path of each seed runs into a capture select, from the tunnel
+flag or the aligned word, or from the byte count into the replay's
+last-word flag. Each is 6.40 to 6.74 ns, with 3.77 to 4.60 ns of routing.
+These figures move by several percent between netlists that differ only in
+a flip-flop that synthesis removes. Commit c3e5235, which still held such a
+flip-flop, gave 152.98 to 156.18 MHz on the same seeds and 356 flip-flops
+behind more than 4 levels.
 
 7.3 Chained Lookup
 ------------------
