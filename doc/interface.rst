@@ -52,7 +52,7 @@ net_rxd            in     16      RXD of network port *n* in bits [4n+3:4n]
 net_txc            out    4       forwarded transmit clock
 net_tx_ctl         out    4       TX_CTL
 net_txd            out    16      TXD, bits [4n+3:4n]
-net_phy_rst_n      out    4       PHY reset, low in the global reset and 7 tx_clk edges after
+net_phy_rst_n      out    4       PHY reset, low in the global reset and 10 ms after (section 9.3)
 host_*             -      -       the same eleven signals for host port *n*
 =================  =====  ======  =================================================
 
@@ -117,7 +117,8 @@ ahead of the four TX_ER byte times.
 --------------
 
 A port is up when its receive clock and its in-band status have both passed
-for a continuous 1 ms and its flush bit is clear. The receive clock passes
+for a continuous 1 ms, its flush bit is clear, its PHY reset is high
+(section 9.3) and its receive delay is not changing (section 8.3). The receive clock passes
 when it toggles within every 320 ns and completes between 1,256 and 1,304
 cycles in every 10.24 µs window. The in-band status passes when it reports
 link up at 1000 Mb/s full duplex. A port that fails either test, or whose
@@ -135,12 +136,14 @@ Every transition is shown in ``STATUS`` and raises the port interrupt.
 
 RXC reaches the IDDRX1F cells through its input buffer, the PCLKT path to a
 DCCA and the primary clock network. Each data pin reaches its IDDRX1F cell
-through its input buffer and a DELAYG cell set to 0 taps. The PHY runs in
-RGMII-ID mode, so its internal delay places RXC inside the data eye at the
-pins. The budget at the IDDRX1F input is given in the following table. The
-figures marked *assumed* are the PHY's and the board's and must be confirmed
-on the board. The routed figures are those of the I/O report of seed 3 of the
-release run on commit 537a881.
+through its input buffer and a DELAYF cell, whose tap count is set by the
+port's ``RX_DELAY`` register (section 8.3) and is 0 after the global reset.
+The PHY runs in RGMII-ID mode, so its internal delay places RXC inside the
+data eye at the pins. The budget at the IDDRX1F input at 0 taps is given in
+the following table. The figures marked *assumed* are the PHY's and the
+board's and must be confirmed on the board. The routed figures are those of
+the I/O report of seed 3 of the release run on commit 537a881, which had a
+DELAYG cell at 0 taps in the place of each DELAYF.
 
 =============================================  ================  ====================
 Item                                           Value             Source
@@ -162,13 +165,33 @@ earliest clock and the latest data, and the hold margin 1.0 − 0.05 − 1.190 +
 The routed figures hold the database's LVCMOS25 input buffer (0.857 to
 0.940 ns) on both pins and, for the rest, fixed figures of nextpnr: 0.25 ns
 from the clock pin to its DCCA, 0 ns on the primary clock network, 0.05 ns
-into the I/O logic and 0.10 ns through the delay cell. The insertion delay
-*T* of the primary clock network is therefore missing. It adds to the setup
-margin and takes from the hold margin one for one, so 0 taps hold only while
-*T* stays below 0.55 ns. The sample is centred by (*T* + 0.03 ns) / *t* taps,
-where *t* is the DELAYG step (25 ps, assumed). With the routed figures that
-is one tap, within one step of the setting, and an insertion of 1 ns would
-need 41 taps. The setting stays at 0 taps until *T* is measured.
+into the I/O logic and 0.10 ns through the delay cell at any tap count. The
+insertion delay *T* of the primary clock network is therefore missing. It
+adds to the setup margin and takes from the hold margin one for one, so
+0 taps hold only while *T* stays below 0.55 ns.
+
+Each tap delays RXD and RX_CTL of the port by the step *t*, which moves the
+sampling point earlier in the data eye. The delay settings are given in the
+following table.
+
+=============================================  ========================  ====================
+Item                                           Value                     Source
+=============================================  ========================  ====================
+tap step *t*                                   25 ps                     device, assumed
+tap count *n*                                  0–127                     ``RX_DELAY`` [6:0]
+delay added to RXD and RX_CTL                  0–3.175 ns
+setup margin                                   0.61 + *T* − *nt* ns
+hold margin                                    0.55 − *T* + *nt* ns
+count for a centred sample                     (*T* + 0.03 ns) / *t*
+count after the global reset                   0                         design
+=============================================  ========================  ====================
+
+The 128 counts cover sampling points from 0 to 3.175 ns ahead of the 0-tap
+point, 79 % of the 4 ns bit time, and centre the sample for any *T* up to
+3.145 ns. With the routed figures alone the centred count is one tap, within
+one step of the reset value, and an insertion of 1 ns needs 41 taps. The
+count stays at 0 until *T* is measured on the board, and the controller then
+writes the centred count into ``RX_DELAY`` of every port.
 
 3.5 Transmit timing budget
 --------------------------
@@ -871,6 +894,9 @@ Address        Name               Access  Reset  Content
 0x0040         ``LOG_STATUS``     RO      G S    [6:0] entries held
 0x0041         ``LOG_POP``        WO      -      any value removes the head entry
 0x0042         ``LOG_OVERFLOW``   RO      G S    entries lost to a full or busy log
+0x0050-0x0057  ``RX_DELAY0-7``    RW      G      [6:0] input delay taps of receive port *p*
+                                                 (0-3 network, 4-7 host) on its RXD and
+                                                 RX_CTL, section 3.4
 0x0080-0x009F  ``LOG_ENTRY0-31``  RO      G S    head log entry
 0x0100-0x017F  port counters      RO      G S    port *p* counter *k* at 0x0100 + 16p + k
 0x0200-0x023F  port drops         RO      G S    network port *p* reason *r* at
@@ -914,6 +940,16 @@ to ``CONTROL`` sets the bypass and flush bits, and its bit 0 starts a soft
 reset only when none is under way. A write to any other address is discarded
 and counted in ``DISCARDED``. The register bus itself takes only the global
 reset.
+
+A write to ``RX_DELAY``\ *p* takes effect only while the flush bit of port
+*p* in ``CONTROL`` is set. A write while that bit is clear is ignored, and
+the register keeps the count in use, which a read returns. After a write
+that takes effect, the port's DELAYF cells step one tap at a time from the
+old count to the new one, which takes at most 16 µs, and the port is held
+down until the new count is reached, even when the flush bit is cleared
+sooner. No frame is therefore received while the delay moves. The soft
+reset does not change ``RX_DELAY``, and the global reset returns it and the
+cells to 0 taps.
 
 A lookup reports at most one parity error, the first of endpoint bank 0,
 endpoint bank 1, binding bank 0 and binding bank 1 in which it finds one,
@@ -974,19 +1010,24 @@ board holds it high until then (assumed board feature).
 
 The resets are given in the following table.
 
-===============  ================================  ===========================
-Reset            Asserted by                       Effect
-===============  ================================  ===========================
-Global           ``reset_n`` low, PLL not locked   every domain
-Core             soft reset bit                    parsers, lookup, engine,
-                                                   queues, return path,
-                                                   counters and log; tables
-                                                   cleared, frames dropped as
-                                                   ``NOT_READY`` until done
-Receive port     port down (section 3.3)           that port's receive MAC
-                                                   and FIFO
-QSPI framing     ``qspi_cs_n`` high                bit counter and phase only
-===============  ================================  ===========================
+===============  ==================================  ===========================
+Reset            Asserted by                         Effect
+===============  ==================================  ===========================
+Global           ``reset_n`` low for four osc_clk    every domain, and the PHY
+                 periods, fall of the PLL lock       resets (section 9.3)
+PHY              global reset                        every PHY reset pin, held
+                                                     low for 10 ms after the
+                                                     global reset ends, ports
+                                                     held down meanwhile
+Core             soft reset bit                      parsers, lookup, engine,
+                                                     queues, return path,
+                                                     counters and log; tables
+                                                     cleared, frames dropped as
+                                                     ``NOT_READY`` until done
+Receive port     port down (section 3.3)             that port's receive MAC
+                                                     and FIFO
+QSPI framing     ``qspi_cs_n`` high                  bit counter and phase only
+===============  ==================================  ===========================
 
 No port accepts a transfer while the logic behind it is in reset. A frame
 that is being transmitted when its source is reset is ended with a transmit
@@ -1046,47 +1087,74 @@ common to TXC and the transmit data, which leave on the same tx_clk edge
 
 A fall of the lock output at any later time asserts the global reset. It
 clears the tables, counters and log like a reset_n pulse, the controller
-must write the tables again, and the PHY resets are pulsed for no minimum
-width (section 9.3). The controller can recognize such a reset by
+must write the tables again, and the PHY resets are held low for their full
+width after the lock output rises (section 9.3). The controller can recognize such a reset by
 ``IRQ_ENABLE`` reading zero after it was written.
 
 9.2 Global reset
 ----------------
 
-reset_n is an asynchronous, active-low input. It is combined with the PLL
-lock output in one gate, and the result sets every reset synchronizer of the
-engine without a clock, directly or through a further synchronizer. The pin
-has no filter in the design or in the constraint file. Each synchronizer
-releases its domain at the third edge of its own clock after the *release*,
-which is the later of the rise of reset_n and the rise of the lock output.
-At power-up the release can come up to 15 ms (assumed) after configuration,
-even when reset_n is already high.
+reset_n is an asynchronous, active-low input. It is sampled on osc_clk by a
+two-register synchronizer and then by a filter that holds the last four
+samples. The filter asserts the global reset when all four samples are low
+and releases it when all four are high. A low pulse of up to three osc_clk
+periods (120 ns) is therefore ignored, and one of four periods (160 ns) or
+longer resets the engine. A pulse between the two lengths may or may not
+act. The filter output is a register on osc_clk, which a fall of the PLL
+lock output also clears asynchronously. This register sets every reset
+synchronizer of the engine at once and without a clock, directly or through
+a further synchronizer, so a pulse that acts resets every domain. After a
+fall of the lock output the register is set again at the third osc_clk edge
+after the lock output rises, provided that the filter holds four high
+samples. Each synchronizer releases its domain at the third edge of its own
+clock after the *release*, which is the rise of that register.
 
-The engine itself needs only a low pulse that sets all its synchronizers,
-and each synchronizer stretches it to three edges of its clock. Because the
-PHY resets follow reset_n without a minimum width of their own (section
-9.3), reset_n must be held low for at least the PHY's reset pulse width of
-10 ms (assumed), at power-up and at every later assertion. A glitch can
-reset some domains and not others, and it pulses the PHY resets for far less
-than they need. The driver of reset_n must therefore be free of glitches, as
-a supply supervisor is (assumed board feature).
+osc_clk runs from the end of configuration, before the PLL locks. The
+synchronizer, filter and global reset registers on osc_clk leave
+configuration cleared, which is their asserted state, so the engine is held
+in global reset until reset_n has given four high samples and the lock
+output has risen. At power-up the release can come up to 15 ms (assumed)
+after configuration, even when reset_n is already high.
+
+The timing of the global reset at the pins is given in the following table.
+The times assume a 25 MHz osc_clk.
+
+=============================================  ==========================  ===========
+Item                                           Value                       Source
+=============================================  ==========================  ===========
+reset_n low that is always ignored             3 osc_clk periods, 120 ns   design
+reset_n low that always resets the engine      4 osc_clk periods, 160 ns   design
+reset_n fall to the global reset               7th osc_clk edge, 240 ns    design
+reset_n rise to the release                    7th osc_clk edge, 240 ns    design
+lock output fall to the global reset           no clock needed             design
+lock output rise to the release                3rd osc_clk edge, 80 ns     design
+=============================================  ==========================  ===========
+
+The times count from the first osc_clk edge that samples the new level of
+the pin, and the pin's change can precede that edge by up to one period.
+Both pulse limits hold to within the setup and hold time of the first
+synchronizer register.
+reset_n needs no width beyond the filter's, because the engine itself holds
+the PHY resets for their full width after the release (section 9.3).
 
 The times from the release to the first transfer that each part of the
 engine accepts are given in the following table. The cycle counts are those
-of the design, and the times are the latest at the nominal clock rates. An
-edge that falls within the recovery time of the release can add one cycle to
-each count.
+of the design, and the times are the latest at the nominal clock rates and
+the default ``PHY_RESET_CYCLES``. An edge that falls within the recovery
+time of the release can add one cycle to each count.
 
-=====================================  =========================  ===========
-Event                                  Edges after the release    Time
-=====================================  =========================  ===========
-transmit MACs released                 6 of tx_clk                48 ns
-PHY resets released                    7 of tx_clk                56 ns
-core global reset released             3 of core_clk              30 ns
-tables cleared                         517 of core_clk            5.17 µs
-counters and log cleared, ready        1,029 of core_clk          10.29 µs
-earliest port up                       101,031 of core_clk        1.0103 ms
-=====================================  =========================  ===========
+=====================================  ===============================  ============
+Event                                  Edges after the release          Time
+=====================================  ===============================  ============
+transmit MACs released                 6 of tx_clk                      48 ns
+core global reset released             3 of core_clk                    30 ns
+tables cleared                         517 of core_clk                  5.17 µs
+counters and log cleared, ready        1,029 of core_clk                10.29 µs
+PHY resets released                    ``PHY_RESET_CYCLES`` + 1          10.00004 ms
+                                       of osc_clk
+earliest port up                       100,003 of core_clk after the    11.00007 ms
+                                       PHY resets rise
+=====================================  ===============================  ============
 
 The first QSPI transaction may begin in the core_clk cycle after the core
 global reset is released, and it may read and write ``CONTROL`` and read
@@ -1096,17 +1164,19 @@ the tables are cleared in 512 cycles and the counters and log in 1,024, as
 after a soft reset. Both clears start together as the core reset ends, and
 the longer one sets the ready time.
 
-A port comes up only after a full clock-check window of 1,024 cycles and
-then 1 ms (100,000 cycles) of good clock and link, which start a few cycles
-after the core global reset is released. The earliest port-up time in the
-table holds only when RXC and the in-band status are already good, as in the
-testbench. The tables are ready long before that, and no frame is dropped as
-``NOT_READY`` after a global reset. Because a global reset also resets the
-PHYs, on the board a port comes up 1 ms and at most two check windows
-(20.48 µs) after its PHY reports a 1000 Mb/s link with RXC running. That
-follows the PHY's own wait after reset and its auto-negotiation (section
-9.3). The first frame taken is one whose preamble starts after the port's
-receive reset is released, three RXC edges after the port comes up.
+A port is held down until its PHY reset rises (section 9.3). It comes up
+after 1 ms (100,000 cycles) of good clock and link, counted from the
+core_clk edge that sees the PHY reset high through a two-register
+synchronizer. The clock check runs while the PHY reset is low, so the
+earliest port-up time holds when RXC and the in-band status are already good
+as the pin rises, as in the testbench, and the clock check has finished its
+first window of 1,024 cycles. On the board a PHY starts RXC and
+auto-negotiation only after its own wait after reset, and its port comes up
+1 ms and at most two check windows (20.48 µs) after it reports a 1000 Mb/s
+link with RXC running. The tables are ready long before that, and no frame
+is dropped as ``NOT_READY`` after a global reset. The first frame taken is
+one whose preamble starts after the port's receive reset is released, three
+RXC edges after the port comes up.
 
 While the global reset is asserted the core answers no read, and a read
 returns the data of an earlier read. The controller therefore waits the
@@ -1116,32 +1186,43 @@ through the reset.
 9.3 PHY resets
 --------------
 
-Each port drives the reset of its PHY from a register on tx_clk. The register
-is cleared asynchronously by the port's copy of the transmit reset and set at
-the first tx_clk edge after that copy is released. The pins are LVCMOS25
-push-pull outputs in the port's bank. The timing is given in the following
-table.
+Each port drives the reset of its PHY from a register on osc_clk. The global
+reset clears the register asynchronously. After the release, a counter on
+osc_clk shared by all ports counts ``PHY_RESET_CYCLES`` edges, and the
+registers of all eight ports are set at the edge after. Every PHY reset is
+therefore low for at least ``PHY_RESET_CYCLES`` + 1 osc_clk periods after
+every release, whatever asserted the global reset: a long reset_n pulse, a
+pulse of only four osc_clk periods, or a fall of the PLL lock. A new global
+reset during the count clears the counter, and the count starts again at
+the next release. The pins are LVCMOS25 push-pull outputs in the port's
+bank.
 
-=============================================  ====================  ====================
-Item                                           Value                 Source
-=============================================  ====================  ====================
-assertion after the global reset               no clock needed       design
-rise after the release (section 9.2)           48–56 ns              design
-low time                                       reset time + 48 ns    design
-state before configuration ends                held low by board     assumed
-PHY reset pulse width                          10 ms at least        PHY, assumed
-PHY wait after reset before management         50 ms                 PHY, assumed
-=============================================  ====================  ====================
+``PHY_RESET_CYCLES`` is a parameter of vtep_top. The image uses the default
+of 250,000. A testbench may shorten it to keep its runs short, and every
+figure in this section that depends on it is given for the default.
 
-The PHY resets rise at the seventh tx_clk edge after the release, which
-counts three edges for the shared transmit synchronizer, three for the
-port's own and one for the output register. The engine adds no minimum
-width, and the PHY's reset pulse width is therefore a requirement on reset_n
-(section 9.2). At power-up the PHY resets are also held while the PLL locks,
-but the lock time is a maximum and gives no minimum. A loss of PLL lock
-pulses the PHY resets for as long as the lock output is low plus 48 ns,
-which can be much shorter than the PHY accepts. The controller must then
-pulse reset_n for the full width.
+While its PHY reset is low, a port is held down as if its flush bit were set
+(section 3.3). No frame is received from a PHY in reset, and frames routed
+to its port are dropped as for any port that is down. The timing is given in
+the following table.
+
+=============================================  ======================  ====================
+Item                                           Value                   Source
+=============================================  ======================  ====================
+assertion after the global reset               no clock needed         design
+low time after the release                     250,001 osc_clk         design
+                                               periods, 10.00004 ms
+low time after the release, osc_clk +100 ppm   9.99904 ms              design
+PHY reset pulse width                          10 ms at least          PHY, assumed
+state before configuration ends                held low by board       assumed
+PHY wait after reset before management         50 ms                   PHY, assumed
+=============================================  ======================  ====================
+
+With osc_clk at the fast end of its tolerance the low time after the release
+is 0.96 µs short of the PHY's assumed 10 ms. The global reset itself adds
+at least four osc_clk periods ahead of it, which does not close that gap.
+The low time is otherwise independent of how long reset_n or the lock
+output stayed low.
 
 The pins are not driven before configuration ends, and each PHY reset needs
 a pull-down on the board to keep the PHY in reset until then (assumed board
