@@ -21,9 +21,11 @@ TB_CPP    := $(wildcard $(ROOT)/tb/*.cpp)
 TB_H      := $(wildcard $(ROOT)/tb/*.h)
 MODEL_LIB := $(BUILD)/model/libvtep_model.a
 
-PORT_UP_CYCLES := 2000
-SCRUB_EXACT    := 2000000000
-SCRUB_FAST     := 16
+PORT_UP_CYCLES   := 2000
+SCRUB_EXACT      := 2000000000
+SCRUB_FAST       := 16
+PHY_RESET_SHORT  := 1000
+PHY_RESET_FULL   := 250000
 
 TB_VLT    := $(ROOT)/tb/observe.vlt
 
@@ -33,6 +35,8 @@ VFLAGS := --cc --exe --build --timing --vpi --pins-inout-enables --top-module vt
           -GPORT_UP_CYCLES=$(PORT_UP_CYCLES) \
           -CFLAGS "$(OPT) -std=c++17 -I$(ROOT)/model -I$(ROOT)/tb" \
           -LDFLAGS "$(MODEL_LIB)" --build-jobs $(JOBS) $(TB_VLT)
+# the testbench takes the PHY reset width from the same count as the RTL
+reset_flags = -GPHY_RESET_CYCLES=$(1) -CFLAGS -DPHY_RESET_CYCLES=$(1)
 # line coverage builds live apart, and every run writes its own data file
 ifeq ($(COVERAGE),1)
 VFLAGS   += --coverage-line
@@ -43,10 +47,11 @@ OUT      := $(BUILD)
 COVER_ARG =
 endif
 
-.PHONY: all build model selftest scenarios test long coverage clean clean-results list run-ci run-long
+.PHONY: all build build-long model selftest scenarios test long coverage clean clean-results list run-ci run-long
 
 all: build
 build: $(OUT)/exact/vtep_tb $(OUT)/scrub/vtep_tb
+build-long: build $(OUT)/phy_reset/vtep_tb
 
 model: $(MODEL_LIB)
 
@@ -59,21 +64,32 @@ $(MODEL_LIB): $(wildcard $(ROOT)/model/*.cc $(ROOT)/model/*.h $(ROOT)/model/gene
 # exact: the scrub never runs, so every table read is predictable
 $(OUT)/exact/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 	@mkdir -p $(OUT)/exact
-	$(VERILATOR) $(VFLAGS) -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/exact/obj \
+	$(VERILATOR) $(VFLAGS) $(call reset_flags,$(PHY_RESET_SHORT)) \
+	  -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/exact/obj \
 	  -o ../vtep_tb $(RTL) $(TB_CPP) > $(OUT)/exact/verilator.log 2>&1 \
 	  || { tail -40 $(OUT)/exact/verilator.log; exit 1; }
 
 # scrub: every row is scrubbed within a few tens of microseconds
 $(OUT)/scrub/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 	@mkdir -p $(OUT)/scrub
-	$(VERILATOR) $(VFLAGS) -GSCRUB_ROW_CYCLES=$(SCRUB_FAST) -Mdir $(OUT)/scrub/obj \
+	$(VERILATOR) $(VFLAGS) $(call reset_flags,$(PHY_RESET_SHORT)) \
+	  -GSCRUB_ROW_CYCLES=$(SCRUB_FAST) -Mdir $(OUT)/scrub/obj \
 	  -o ../vtep_tb $(RTL) $(TB_CPP) > $(OUT)/scrub/verilator.log 2>&1 \
 	  || { tail -40 $(OUT)/scrub/verilator.log; exit 1; }
+
+# phy_reset: the PHY resets keep their full width of 10 ms
+$(OUT)/phy_reset/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
+	@mkdir -p $(OUT)/phy_reset
+	$(VERILATOR) $(VFLAGS) $(call reset_flags,$(PHY_RESET_FULL)) \
+	  -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/phy_reset/obj \
+	  -o ../vtep_tb $(RTL) $(TB_CPP) > $(OUT)/phy_reset/verilator.log 2>&1 \
+	  || { tail -40 $(OUT)/phy_reset/verilator.log; exit 1; }
 
 # selftest: loopback stand-ins for the design units
 $(OUT)/selftest/vtep_tb: $(STUB_RTL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 	@mkdir -p $(OUT)/selftest
-	$(VERILATOR) $(VFLAGS) -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/selftest/obj \
+	$(VERILATOR) $(VFLAGS) $(call reset_flags,$(PHY_RESET_SHORT)) \
+	  -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/selftest/obj \
 	  -o ../vtep_tb $(STUB_RTL) $(TB_CPP) > $(OUT)/selftest/verilator.log 2>&1 \
 	  || { tail -40 $(OUT)/selftest/verilator.log; exit 1; }
 
@@ -102,10 +118,13 @@ CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
               table_commands table_commands_scrub register_map command_queue_full \
               bypass_oversize reset_global reset_pll_lock reset_soft reset_port_clock \
               reset_port_link reset_port_flush reset_qspi_framing soft_reset_return_frame soft_reset_return \
-              rx_dv_storm_counters
+              rx_dv_storm_counters reset_pll_lock_stopped reset_pll_lock_short reset_pll_lock_stretched \
+              reset_pll_lock_offset reset_pin_three_cycles reset_pin_four_cycles \
+              rx_delay_flushed rx_delay_not_flushed
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi
-LONG_TESTS  := dense_tables line_rate_four line_rate_three table_churn
+PHY_TESTS   := phy_reset_full_width
+LONG_TESTS  := dense_tables line_rate_four line_rate_three table_churn $(PHY_TESTS)
 
 RESULTS     = $(OUT)/results
 
@@ -117,7 +136,7 @@ define run_test
 	  grep -v -E '^(PASS|FAIL) ' $(RESULTS)/$(2).log | head -20; cat $(RESULTS)/$(2).result
 endef
 
-binary_for = $(OUT)/$(if $(filter $(1),$(SCRUB_TESTS)),scrub,$(if $(filter $(1),$(SELF_TESTS)),selftest,exact))/vtep_tb
+binary_for = $(OUT)/$(if $(filter $(1),$(SCRUB_TESTS)),scrub,$(if $(filter $(1),$(SELF_TESTS)),selftest,$(if $(filter $(1),$(PHY_TESTS)),phy_reset,exact)))/vtep_tb
 
 LIMITS = --limit-us $(if $(filter long run-long,$(MAKECMDGOALS)),2000000,30000) \
          --wall-s $(if $(filter long run-long,$(MAKECMDGOALS)),10000,900)
@@ -127,6 +146,8 @@ $(RESULTS)/scn_%.result: build
 
 $(RESULTS)/test_%.result: build $(OUT)/selftest/vtep_tb
 	$(call run_test,$(call binary_for,$*) $(LIMITS) $(call COVER_ARG,test_$*) test $*,test_$*)
+
+$(PHY_TESTS:%=$(RESULTS)/test_%.result): $(OUT)/phy_reset/vtep_tb
 
 # the committed directed scenarios must equal what the writer gives now
 $(RESULTS)/written.result: $(OUT)/selftest/vtep_tb
@@ -160,7 +181,7 @@ run-ci: $(CI_RESULTS)
 	$(call summary,$(CI_RESULTS),ci)
 
 long: clean-results
-	@$(MAKE) -f $(lastword $(MAKEFILE_LIST)) build \
+	@$(MAKE) -f $(lastword $(MAKEFILE_LIST)) build-long \
 	  || { echo "FAIL build: model or Verilator build failed"; echo "0 passed, 1 failed"; exit 1; }
 	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) run-long
 

@@ -2,7 +2,9 @@
 // test_resets.cpp : each reset alone, first access after its release
 // ----------------------------------------------------------------------------
 #include <algorithm>
+#include <array>
 #include <cstdio>
+#include <map>
 #include <memory>
 
 #include "fixture.h"
@@ -12,7 +14,18 @@
 
 namespace {
 
+#ifndef PHY_RESET_CYCLES
+#error "PHY_RESET_CYCLES must come from the build, as it does for the RTL"
+#endif
+
 constexpr uint64_t kCorePeriod = 10 * kNs;
+constexpr uint64_t kOscPeriod  = 40 * kNs;
+constexpr uint64_t kPhyResetCycles = PHY_RESET_CYCLES;
+constexpr uint64_t kPhyResetTime   = kPhyResetCycles * kOscPeriod;
+// The filter releases the global reset at the seventh osc_clk edge after
+// reset_n rises or the third after the lock rises, and the PHY resets rise
+// one edge after the count, so they are due within nine periods of the count.
+constexpr uint64_t kPhyResetLate   = 9 * kOscPeriod;
 // edge times are kept in femtoseconds and reported in picoseconds
 constexpr uint64_t kRounding = 12;
 
@@ -154,18 +167,207 @@ void wait_all(Bench& bench, const std::function<bool()>& done, uint64_t timeout,
   if (!bench.sim.run_until(done, timeout)) bench.sim.fail(what);
 }
 
+// osc_clk periods from one time to a later or earlier one
+std::string cycles(uint64_t from, uint64_t to) {
+  char text[32];
+  snprintf(text, sizeof text, "%.1f", (double(to) - double(from)) / double(kOscPeriod));
+  return text;
+}
+
+// ============================================================================
+// PLL stand-in
+// ============================================================================
+enum class Unlocked { kRun = 0, kStop = 1, kShort = 2, kStretch = 3, kOffset = 4 };
+
+class Pll {
+ public:
+  explicit Pll(Sim& sim)
+      : locked_(sim, "u_clock_reset.u_pll.locked"),
+        mode_(sim, "u_clock_reset.u_pll.unlocked_mode"),
+        edges_125_(sim, "u_clock_reset.u_pll.edges_125"),
+        edges_100_(sim, "u_clock_reset.u_pll.edges_100") {}
+
+  bool locked() const { return locked_.read() == 1; }
+  void lose_lock(Unlocked mode) {
+    mode_.write(uint32_t(mode));
+    locked_.write(0);
+  }
+
+  // Raises the lock after checking that both outputs made the edges that
+  // the mode gives over the unlocked time.
+  void lock(TestContext& context, uint64_t unlocked) {
+    const char* names[] = {"run", "stop", "short", "stretch", "offset"};
+    uint32_t mode = mode_.read();
+    for (auto [probe, half] : {std::pair<Probe*, double>{&edges_125_, 4.0}, {&edges_100_, 5.0}}) {
+      double mean = half;
+      if (mode == uint32_t(Unlocked::kShort)) mean = (6 * 0.6 + 10 * half) / 16;
+      if (mode == uint32_t(Unlocked::kStretch)) mean = (6 * 3.0 * half + 10 * half) / 16;
+      if (mode == uint32_t(Unlocked::kOffset)) mean = 0.8 * half;
+      double expected = mode == uint32_t(Unlocked::kStop) ? 0.0 : double(unlocked) / kNs / mean;
+      double seen = probe->read();
+      context.check(seen >= expected * 0.97 - 2 && seen <= expected * 1.03 + 2,
+                    std::string("PLL stand-in made ") + std::to_string(int(seen)) + " edges of " +
+                        (half == 4.0 ? "tx_clk" : "core_clk") + " unlocked in mode " +
+                        names[mode % 5] + ", expected about " + std::to_string(int(expected)));
+    }
+    locked_.write(1);
+    mode_.write(uint32_t(Unlocked::kRun));
+  }
+
+ private:
+  Probe locked_;
+  Probe mode_;
+  Probe edges_125_;
+  Probe edges_100_;
+};
+
+// ============================================================================
+// PHY resets
+// ============================================================================
+// Records every edge of the eight PHY reset pins.
+class PhyResetPins : public Monitor {
+ public:
+  explicit PhyResetPins(Sim& sim) : sim_(sim), last_(level()), initial_(last_) {
+    sim.add_monitor(this);
+  }
+  ~PhyResetPins() override { sim_.remove_monitor(this); }
+
+  uint8_t level() const {
+    return uint8_t(sim_.top().net_phy_rst_n | sim_.top().host_phy_rst_n << 4);
+  }
+
+  void after_eval(uint64_t now) override {
+    uint8_t pins = level();
+    for (int port = 0; port < kPorts; port++)
+      if ((pins ^ last_) >> port & 1) {
+        if (pins >> port & 1) rises_[size_t(port)].push_back(now);
+        else falls_[size_t(port)].push_back(now);
+      }
+    last_ = pins;
+  }
+
+  bool low_from_start(int port) const { return !(initial_ >> port & 1) && rises_[size_t(port)].empty(); }
+
+  // edges of one port from the given time on
+  std::vector<uint64_t> rises(int port, uint64_t from) const { return after(rises_[size_t(port)], from); }
+  std::vector<uint64_t> falls(int port, uint64_t from) const { return after(falls_[size_t(port)], from); }
+
+ private:
+  static std::vector<uint64_t> after(const std::vector<uint64_t>& times, uint64_t from) {
+    std::vector<uint64_t> kept;
+    for (uint64_t time : times)
+      if (time >= from) kept.push_back(time);
+    return kept;
+  }
+
+  Sim&    sim_;
+  uint8_t last_;
+  uint8_t initial_;
+  std::array<std::vector<uint64_t>, kPorts> rises_;
+  std::array<std::vector<uint64_t>, kPorts> falls_;
+};
+
+// Frames that a PHY sends while its reset is low, and which no port may take.
+Bytes idle_frame(const World& world, int port, int serial) {
+  if (port < 4) return world.frame(port + 4 * (serial % 2), 100 + 10 * (serial % 5), -1, 0xE0);
+  return return_frame(port & 3, 90 + 10 * (serial % 5), 0xE1);
+}
+
+// The global reset began at asserted and its cause ended at release. Until
+// every PHY reset has risen, and for at least the PHY reset time after the
+// release, the sources keep sending frames with their clocks and link status
+// good, STATUS must show no port up and every receive port reset must stay
+// asserted. Each PHY reset must fall by asserted plus one microsecond and
+// rise once, no earlier than the PHY reset time after the release. The frames
+// sent are not in the model, so any that a port took shows up later as a
+// counter or output that the model lacks.
+void phy_reset_window(Bench& bench, TestContext& context, const PhyResetPins& pins,
+                      const World& world, uint64_t asserted, uint64_t release,
+                      const std::string& name) {
+  Probe core_reset(bench.sim, "u_clock_reset.core_rst_global");
+  std::vector<std::unique_ptr<Probe>> port_resets;
+  for (int port = 0; port < kPorts; port++)
+    port_resets.push_back(std::make_unique<Probe>(bench.sim, rx_reset(port)));
+
+  uint64_t window_end = release + kPhyResetTime;
+  uint64_t limit = window_end + kPhyResetLate;
+  uint64_t step = std::max<uint64_t>(1 * kUs, kPhyResetTime / 400);
+  uint8_t seen_up = 0, seen_released = 0;
+  int serial = 0;
+  auto all_risen = [&] {
+    for (int port = 0; port < kPorts; port++)
+      if (pins.rises(port, asserted).empty()) return false;
+    return true;
+  };
+  while (bench.sim.now() < window_end || !all_risen()) {
+    if (bench.sim.now() > limit) break;
+    uint8_t low = uint8_t(~pins.level());
+    for (int port = 0; port < kPorts; port++) {
+      bool held = bench.sim.now() < window_end || (low >> port & 1);
+      if (!held) continue;
+      if (port_resets[size_t(port)]->read() != 1) seen_released |= uint8_t(1 << port);
+      if (bench.sim.now() + step + 5 * kUs < window_end && bench.sources[size_t(port)]->idle())
+        bench.send(port, idle_frame(world, port, serial++));
+    }
+    uint8_t up = core_reset.read() ? 0 : bench.ports_up();
+    uint8_t held_now = bench.sim.now() < window_end ? 0xFF : uint8_t(~pins.level());
+    seen_up |= uint8_t(up & held_now);
+    bench.sim.advance(step);
+  }
+
+  uint64_t shortest = kNever, longest = 0;
+  for (int port = 0; port < kPorts; port++) {
+    std::string which = name + ": " + port_name(port) + " PHY reset";
+    auto falls = pins.falls(port, asserted);
+    auto rises = pins.rises(port, asserted);
+    bool low_at_start = falls.empty() ? pins.low_from_start(port)
+                                      : falls.front() <= asserted + 1 * kUs;
+    context.check(low_at_start, which + " not asserted within 1 us of the global reset");
+    if (rises.empty()) {
+      context.check(false, which + " still low " + ns(bench.sim.now() - release) +
+                               " after the release");
+      continue;
+    }
+    context.check(rises.front() <= limit,
+                  which + " rose " + cycles(release, rises.front()) +
+                      " osc_clk cycles after the release, later than " + cycles(release, limit));
+    context.check(rises.front() >= window_end,
+                  which + " rose at " + ns(rises.front()) + ", " + cycles(release, rises.front()) +
+                      " osc_clk cycles after the release at " + ns(release) + ", needs " +
+                      std::to_string(kPhyResetCycles));
+    context.check(rises.size() == 1 && falls.size() <= 1,
+                  which + " changed " + std::to_string(rises.size() + falls.size()) +
+                      " times after the global reset, expected one fall and one rise");
+    shortest = std::min(shortest, rises.front());
+    longest = std::max(longest, rises.front());
+  }
+  if (longest > 0)
+    context.note(name + ": PHY resets rose " + cycles(release, shortest) + " to " +
+                 cycles(release, longest) + " osc_clk cycles after the release");
+  char text[80];
+  snprintf(text, sizeof text, ": ports up %02x and receive resets released %02x during the PHY resets",
+           seen_up, seen_released);
+  context.check(seen_up == 0 && seen_released == 0, name + text);
+  if (!bench.wait_sources_idle(50 * kUs)) bench.sim.fail(name + ": sources stuck after the PHY resets");
+}
+
 }  // namespace
 
 // ============================================================================
 // Global reset and PLL lock
 // ============================================================================
-// The engine is reset in mid-traffic on every port, and the PHYs stop with
-// their resets. The first transaction's first sck edge falls in the first
+// The engine is reset in mid-traffic on every port, by reset_n held low for
+// 1 us or by a loss of PLL lock for 3 us, during which the PLL stand-in may
+// stop or disturb its clocks. The PHY resets must stay low for their full
+// time after the release while the PHYs keep sending, and no port may come
+// up meanwhile. The first transaction's first sck edge falls in the first
 // core cycle after the core's global reset releases. Each port takes a frame
 // whose first byte is sampled at the first receive clock edge after its
-// receive reset releases, which follows its port-up time. Everything after
-// the release is compared with the model from its reset state.
-static void global_reset_test(Bench& bench, TestContext& context, bool pll) {
+// receive reset releases. Everything after the release is compared with the
+// model from its reset state.
+enum class GlobalCause { kPin, kLock, kLockStopped, kLockShort, kLockStretched, kLockOffset };
+
+static void global_reset_test(Bench& bench, TestContext& context, GlobalCause cause) {
   bench.power_up();
   World world;
   {
@@ -182,16 +384,23 @@ static void global_reset_test(Bench& bench, TestContext& context, bool pll) {
     }
   bench.sim.advance(5 * kUs);
 
-  std::unique_ptr<Probe> locked;
-  if (pll) {
-    locked = std::make_unique<Probe>(bench.sim, "u_clock_reset.u_pll.locked");
-    context.check(locked->read() == 1, "PLL stand-in not locked before the test");
-    locked->write(0);
-  } else {
+  // reset in mid-traffic
+  PhyResetPins pins(bench.sim);
+  std::unique_ptr<Pll> pll;
+  uint64_t asserted = bench.sim.now();
+  if (cause == GlobalCause::kPin) {
     bench.set_reset(true);
+  } else {
+    static const std::map<GlobalCause, Unlocked> modes = {
+        {GlobalCause::kLock, Unlocked::kRun},         {GlobalCause::kLockStopped, Unlocked::kStop},
+        {GlobalCause::kLockShort, Unlocked::kShort},  {GlobalCause::kLockStretched, Unlocked::kStretch},
+        {GlobalCause::kLockOffset, Unlocked::kOffset}};
+    pll = std::make_unique<Pll>(bench.sim);
+    context.check(pll->locked(), "PLL stand-in not locked before the test");
+    pll->lose_lock(modes.at(cause));
   }
   for (auto& source : bench.sources) source->reset_phy();
-  bench.sim.advance(1 * kUs);
+  bench.sim.advance(cause == GlobalCause::kPin ? 1 * kUs : 3 * kUs);
   auto& top = bench.sim.top();
   context.check(top.net_phy_rst_n == 0 && top.host_phy_rst_n == 0,
                 "PHY resets not asserted during the reset");
@@ -199,7 +408,8 @@ static void global_reset_test(Bench& bench, TestContext& context, bool pll) {
   // core release, then the first transaction at once
   ReleaseWatch core(bench.sim, "u_clock_reset.core_rst_global", 1);
   context.check(core.seen_asserted(), "core global reset not asserted");
-  if (pll) locked->write(1);
+  uint64_t release = bench.sim.now();
+  if (pll) pll->lock(context, release - asserted);
   else bench.set_reset(false);
   wait_all(bench, [&] { return core.released(); }, 10 * kUs, "core reset not released");
   bench.qspi.cs_setup = 2 * kNs;
@@ -209,14 +419,9 @@ static void global_reset_test(Bench& bench, TestContext& context, bool pll) {
   context.check(control[0] == 0xA0, "CONTROL after the first write is " + hex32(control[0]));
   context.check((control[1] >> 8) == 0, "ports up right after the reset: " + hex32(control[1]));
   bench.write(reg::kControl, 0);
-  context.check(top.net_phy_rst_n == 0xF && top.host_phy_rst_n == 0xF,
-                "PHY resets still asserted after the release");
-
-  // frames while every port is still down leave no trace
-  for (int port = 0; port < kPorts; port++)
-    bench.send(port, port < 4 ? world.frame(port, 100) : return_frame(port & 3, 100, 0x5A));
   for (auto& sink : bench.sinks) sink->clear_errors();
 
+  // first frames wait for the receive resets, which follow the PHY resets
   ScenarioRun run(bench);
   std::vector<std::unique_ptr<FirstFrame>> first;
   for (int port = 0; port < kPorts; port++) {
@@ -226,6 +431,8 @@ static void global_reset_test(Bench& bench, TestContext& context, bool pll) {
     first.push_back(
         std::make_unique<FirstFrame>(bench, port, rx_reset(port), 1, frame_of(event)));
   }
+  phy_reset_window(bench, context, pins, world, asserted, release, "global reset");
+
   wait_all(bench, [&] {
     return std::all_of(first.begin(), first.end(), [](const auto& f) { return f->done(); });
   }, 400 * kUs, "not every port released its receive reset");
@@ -248,8 +455,213 @@ static void global_reset_test(Bench& bench, TestContext& context, bool pll) {
   merge(context, run, "after the reset");
 }
 
-TB_TEST(reset_global) { global_reset_test(bench, context, false); }
-TB_TEST(reset_pll_lock) { global_reset_test(bench, context, true); }
+TB_TEST(reset_global) { global_reset_test(bench, context, GlobalCause::kPin); }
+TB_TEST(reset_pll_lock) { global_reset_test(bench, context, GlobalCause::kLock); }
+TB_TEST(reset_pll_lock_stopped) { global_reset_test(bench, context, GlobalCause::kLockStopped); }
+TB_TEST(reset_pll_lock_short) { global_reset_test(bench, context, GlobalCause::kLockShort); }
+TB_TEST(reset_pll_lock_stretched) { global_reset_test(bench, context, GlobalCause::kLockStretched); }
+TB_TEST(reset_pll_lock_offset) { global_reset_test(bench, context, GlobalCause::kLockOffset); }
+
+// ============================================================================
+// reset_n filter
+// ============================================================================
+// Moves to offset after the next rising edge of osc_clk.
+static void after_osc_edge(Bench& bench, uint64_t offset) {
+  auto& top = bench.sim.top();
+  wait_all(bench, [&] { return top.osc_clk == 0; }, kOscPeriod, "osc_clk stopped");
+  wait_all(bench, [&] { return top.osc_clk == 1; }, kOscPeriod, "osc_clk stopped");
+  bench.sim.advance(offset);
+}
+
+static void pulse_reset(Bench& bench, uint64_t width) {
+  bench.set_reset(true);
+  bench.sim.advance(width);
+  bench.set_reset(false);
+}
+
+static std::vector<std::unique_ptr<ReleaseWatch>> domain_watches(Bench& bench) {
+  std::vector<std::unique_ptr<ReleaseWatch>> watches;
+  watches.push_back(std::make_unique<ReleaseWatch>(bench.sim, "u_clock_reset.core_rst_global", 1));
+  for (int port = 0; port < kPorts; port++)
+    watches.push_back(std::make_unique<ReleaseWatch>(bench.sim, rx_reset(port), 1));
+  return watches;
+}
+
+static void pin_test_traffic(EventList& traffic, const World& world, int round) {
+  for (int n = 0; n < 4; n++) {
+    for (size_t i = 0; i < world.endpoints.size(); i++)
+      traffic.net(int(i % 4), world.frame(int(i), 180 + 90 * n + 7 * round, -1, uint8_t(n + round)));
+    for (int port = 0; port < 4; port++)
+      traffic.host(port, return_frame(port, 200 + 60 * n + round, uint8_t(n)));
+  }
+}
+
+// reset_n goes low for exactly three osc_clk periods at five phases against
+// the osc_clk edges, and once for 5 ns, while every port carries traffic.
+// No domain may enter reset, the PHY resets must stay high, CMD_DATA3 keeps
+// its value, every port stays up and the traffic must match the model.
+TB_TEST(reset_pin_three_cycles) {
+  const uint32_t marker = 0x5EC0DE03;
+  bench.power_up();
+  World world;
+  ScenarioRun run(bench);
+  {
+    EventList setup;
+    world.install(setup);
+    setup.write(uint16_t(reg::kCmdData0 + 3), marker);
+    run.run(setup.events);
+    merge(context, run, "setup");
+  }
+
+  EventList traffic;
+  pin_test_traffic(traffic, world, 0);
+  for (const auto& event : traffic.events) run.apply(event);
+  bench.sim.advance(2 * kUs);
+  PhyResetPins pins(bench.sim);
+  auto watches = domain_watches(bench);
+
+  for (uint64_t offset : {1 * kNs, 9 * kNs, 20 * kNs, 31 * kNs, 39 * kNs}) {
+    after_osc_edge(bench, offset);
+    pulse_reset(bench, 3 * kOscPeriod);
+    bench.sim.advance(1500 * kNs);
+  }
+  after_osc_edge(bench, 18 * kNs);
+  pulse_reset(bench, 5 * kNs);
+  bench.sim.advance(2 * kUs);
+
+  for (const auto& watch : watches)
+    context.check(!watch->seen_asserted(), watch->probe().path() + " asserted by a short pulse");
+  for (int port = 0; port < kPorts; port++)
+    context.check(pins.falls(port, 0).empty(),
+                  port_name(port) + " PHY reset fell at " +
+                      (pins.falls(port, 0).empty() ? std::string("-") : ns(pins.falls(port, 0)[0])) +
+                      " on a short pulse");
+  uint32_t kept = bench.read(uint16_t(reg::kCmdData0 + 3));
+  context.check(kept == marker, "CMD_DATA3 reads " + hex32(kept) + " after the short pulses");
+  context.check(bench.ports_up() == 0xFF, "a port went down on a short pulse");
+  run.sync();
+  merge(context, run, "traffic across the pulses");
+
+  EventList after;
+  pin_test_traffic(after, world, 1);
+  run.run(after.events);
+  merge(context, run, "after the pulses");
+}
+
+// reset_n goes low for exactly four osc_clk periods, once 1 ns after an
+// osc_clk edge and once 1 ns before one, in mid-traffic. The core and every
+// receive port must enter reset, the PHY resets must stay low for their full
+// time after the pulse while no port comes up, and the engine must then
+// match the model from its reset state. The second time, another pulse
+// halfway through the PHY reset time must start that time again.
+TB_TEST(reset_pin_four_cycles) {
+  const uint32_t marker = 0x5EC0DE04;
+  bench.power_up();
+  World world;
+  {
+    ScenarioRun run(bench);
+    EventList setup;
+    world.install(setup);
+    run.run(setup.events);
+    merge(context, run, "setup");
+  }
+  for (uint64_t offset : {1 * kNs, 39 * kNs}) {
+    bool restart = offset == 39 * kNs;
+    std::string name = "pulse " + ns(offset) + " after the osc_clk edge";
+    bench.write(uint16_t(reg::kCmdData0 + 3), marker);
+    EventList traffic;
+  pin_test_traffic(traffic, world, 2);
+    for (const auto& event : traffic.events) bench.send(event.port, event.frame.bytes);
+    bench.sim.advance(3 * kUs);
+
+    PhyResetPins pins(bench.sim);
+    auto watches = domain_watches(bench);
+    after_osc_edge(bench, offset);
+    uint64_t asserted = bench.sim.now();
+    for (auto& source : bench.sources) source->reset_phy();
+    pulse_reset(bench, 4 * kOscPeriod);
+    uint64_t release = bench.sim.now();
+    bench.sim.advance(1 * kUs);
+    for (const auto& watch : watches)
+      context.check(watch->seen_asserted(), name + ": " + watch->probe().path() + " not asserted");
+    auto& top = bench.sim.top();
+    context.check(top.net_phy_rst_n == 0 && top.host_phy_rst_n == 0,
+                  name + ": PHY resets not asserted 1 us after the pulse");
+    for (auto& sink : bench.sinks) sink->clear_errors();
+
+    // a second pulse halfway through the PHY reset time starts it again
+    if (restart) {
+      bench.sim.advance(kPhyResetTime / 2);
+      after_osc_edge(bench, offset);
+      pulse_reset(bench, 4 * kOscPeriod);
+      release = bench.sim.now();
+      name += ", again halfway";
+    }
+
+    phy_reset_window(bench, context, pins, world, asserted, release, name);
+    if (!bench.wait_ports(0xFF, 400 * kUs)) bench.sim.fail(name + ": ports not up after the pulse");
+    uint32_t cleared = bench.read(uint16_t(reg::kCmdData0 + 3));
+    context.check(cleared == 0, name + ": CMD_DATA3 reads " + hex32(cleared) + " after the reset");
+
+    // counters hold nothing of the PHY reset time, then the model from reset
+    ScenarioRun run(bench);
+    EventList after;
+    world.install(after);
+    pin_test_traffic(after, world, 3);
+    run.run(after.events);
+    merge(context, run, name + ", after the reset");
+  }
+}
+
+// ============================================================================
+// PHY reset at full width
+// ============================================================================
+// Built with the PHY reset count of the device. The PHY resets are checked
+// after reset_n is held low at power-up and after a loss of lock with the
+// clocks stopped, each time with the PHYs sending while their resets are low.
+TB_TEST(phy_reset_full_width) {
+  context.check(kPhyResetCycles == 250000,
+                "built with a PHY reset count of " + std::to_string(kPhyResetCycles) +
+                    ", not the 250,000 of the device");
+  World world;
+  bench.set_reset(true);
+  PhyResetPins pins(bench.sim);
+  uint64_t asserted = bench.sim.now();
+  bench.sim.advance(1 * kUs);
+  uint64_t release = bench.sim.now();
+  bench.set_reset(false);
+  phy_reset_window(bench, context, pins, world, asserted, release, "power-up");
+  if (!bench.wait_ports(0xFF, 400 * kUs)) bench.sim.fail("ports not up after power-up");
+  {
+    ScenarioRun run(bench);
+    EventList traffic;
+    world.install(traffic);
+    pin_test_traffic(traffic, world, 4);
+    run.run(traffic.events);
+    merge(context, run, "after power-up");
+  }
+
+  EventList traffic;
+  pin_test_traffic(traffic, world, 5);
+  for (const auto& event : traffic.events) bench.send(event.port, event.frame.bytes);
+  bench.sim.advance(3 * kUs);
+  Pll pll(bench.sim);
+  asserted = bench.sim.now();
+  pll.lose_lock(Unlocked::kStop);
+  for (auto& source : bench.sources) source->reset_phy();
+  bench.sim.advance(3 * kUs);
+  release = bench.sim.now();
+  pll.lock(context, release - asserted);
+  for (auto& sink : bench.sinks) sink->clear_errors();
+  phy_reset_window(bench, context, pins, world, asserted, release, "lock loss");
+  if (!bench.wait_ports(0xFF, 400 * kUs)) bench.sim.fail("ports not up after the lock loss");
+  ScenarioRun again(bench);
+  EventList after;
+  world.install(after);
+  pin_test_traffic(after, world, 6);
+  again.run(after.events);
+  merge(context, again, "after the lock loss");
+}
 
 // ============================================================================
 // Core soft reset

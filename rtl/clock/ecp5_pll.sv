@@ -65,18 +65,81 @@ module ecp5_pll (
 
 `else
 
+  // ==========================================================================
   // Behavioural model
+  // ==========================================================================
+  // The testbench lowers locked through VPI and sets unlocked_mode to choose
+  // what the outputs do until it raises locked again, as a PLL that has lost
+  // lock may stop its outputs, send runt or stretched cycles, or run off
+  // frequency.
+  localparam int UNLOCKED_RUN     = 0;
+  localparam int UNLOCKED_STOP    = 1;
+  localparam int UNLOCKED_SHORT   = 2;
+  localparam int UNLOCKED_STRETCH = 3;
+  localparam int UNLOCKED_OFFSET  = 4;
+
+  int   unlocked_mode /* verilator public_flat_rw */;
+  logic running;
+  int   edges_125     /* verilator public_flat_rd */;
+  int   edges_100     /* verilator public_flat_rd */;
+
+  // Each burst of six edges in every sixteen is disturbed, so a short
+  // unlocked time still sees it. The offset runs both outputs 25 % fast.
+  function automatic real unlocked_half(real nominal, int edges);
+    case (unlocked_mode)
+      UNLOCKED_SHORT:   return edges % 16 < 6 ? 0.6 : nominal;
+      UNLOCKED_STRETCH: return edges % 16 < 6 ? 3.0 * nominal : nominal;
+      UNLOCKED_OFFSET:  return 0.8 * nominal;
+      default:          return nominal;
+    endcase
+  endfunction
+
   initial begin
-    clk_125 = 1'b0;
-    clk_100 = 1'b0;
-    locked  = 1'b0;
+    unlocked_mode = UNLOCKED_RUN;
+    running       = 1'b0;
+    locked        = 1'b0;
     repeat (4) @(posedge reference_clk);
-    fork
-      forever #4.0 clk_125 = !clk_125;
-      forever #5.0 clk_100 = !clk_100;
-    join_none
+    running = 1'b1;
     repeat (4) @(posedge reference_clk);
     locked = 1'b1;
+  end
+
+  // tx_clk
+  initial begin
+    clk_125   = 1'b0;
+    edges_125 = 0;
+    wait (running);
+    forever begin
+      if (!locked && unlocked_mode == UNLOCKED_STOP)
+        wait (locked || unlocked_mode != UNLOCKED_STOP);
+      if (locked) begin
+        edges_125 = 0;
+        #4.0;
+      end else begin
+        #(unlocked_half(4.0, edges_125));
+        edges_125++;
+      end
+      clk_125 = !clk_125;
+    end
+  end
+
+  // core_clk
+  initial begin
+    clk_100   = 1'b0;
+    edges_100 = 0;
+    wait (running);
+    forever begin
+      if (!locked && unlocked_mode == UNLOCKED_STOP)
+        wait (locked || unlocked_mode != UNLOCKED_STOP);
+      if (locked) begin
+        edges_100 = 0;
+        #5.0;
+      end else begin
+        #(unlocked_half(5.0, edges_100));
+        edges_100++;
+      end
+      clk_100 = !clk_100;
+    end
   end
 
 `endif
