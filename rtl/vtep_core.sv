@@ -32,6 +32,7 @@ module vtep_core
   input  logic [7:0]   port_up,
   input  port_events_t port_events  [8],
   output logic [7:0]   port_flush,
+  output logic [6:0]   rx_delay     [8],
 
   // register bus core side
   input  logic         bus_request,
@@ -322,6 +323,7 @@ module vtep_core
     .soft_reset            (soft_reset),
     .bypass                (bypass),
     .port_flush            (port_flush),
+    .rx_delay              (rx_delay),
     .port_up               (port_up),
     .command               (command),
     .command_valid         (command_valid),

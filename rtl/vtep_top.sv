@@ -6,6 +6,7 @@ module vtep_top
   import vtep_pkg::*;
 #(
   parameter int PORT_UP_CYCLES = 100_000,     // 1 ms of good clock and link
+  parameter int PHY_RESET_CYCLES = 250_000,   // 10 ms of osc_clk
   parameter int SCRUB_ROW_CYCLES = 65_536     // cycles between scrubbed rows
 )
 (
@@ -40,18 +41,22 @@ module vtep_top
   logic tx_clk;
   logic core_clk;
   logic rst_async_n;
+  logic phy_release;
   logic tx_rst;
   logic core_rst_global;
   logic core_rst;
   logic soft_reset;
 
-  clock_reset u_clock_reset (
+  clock_reset #(
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
+  ) u_clock_reset (
     .osc_clk          (osc_clk),
     .reset_n          (reset_n),
     .soft_reset       (soft_reset),
     .tx_clk           (tx_clk),
     .core_clk         (core_clk),
     .rst_async_n      (rst_async_n),
+    .phy_release      (phy_release),
     .tx_rst           (tx_rst),
     .core_rst_global  (core_rst_global),
     .core_rst         (core_rst)
@@ -76,6 +81,7 @@ module vtep_top
   logic [7:0]   tx_ready;
   logic [7:0]   port_up;
   logic [7:0]   port_flush;
+  logic [6:0]   rx_delay [8];
   port_events_t port_events [8];
 
   assign rxc    = {host_rxc, net_rxc};
@@ -98,7 +104,9 @@ module vtep_top
       .tx_ctl       (tx_ctl[p]),
       .txd          (txd[4*p +: 4]),
       .phy_rst_n    (phy_rst_n[p]),
+      .osc_clk      (osc_clk),
       .rst_async_n  (rst_async_n),
+      .phy_release  (phy_release),
       .tx_clk       (tx_clk),
       .tx_rst       (tx_rst),
       .core_clk     (core_clk),
@@ -111,6 +119,7 @@ module vtep_top
       .tx_ready     (tx_ready[p]),
       .tx_source_rst(core_rst),
       .flush        (port_flush[p]),
+      .rx_delay     (rx_delay[p]),
       .port_up      (port_up[p]),
       .events       (port_events[p])
     );
@@ -175,6 +184,7 @@ module vtep_top
     .port_up         (port_up),
     .port_events     (port_events),
     .port_flush      (port_flush),
+    .rx_delay        (rx_delay),
     .bus_request     (bus_request),
     .bus_write       (bus_write),
     .bus_address     (bus_address),

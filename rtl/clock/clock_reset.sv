@@ -1,9 +1,11 @@
 // ----------------------------------------------------------------------------
-// clock_reset.sv : PLL, global reset and domain reset synchronizers
+// clock_reset.sv : PLL, reset filter, global and PHY resets
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
-module clock_reset (
+module clock_reset #(
+  parameter int PHY_RESET_CYCLES = 250_000
+) (
   input  logic osc_clk,
   input  logic reset_n,
   input  logic soft_reset,
@@ -11,10 +13,17 @@ module clock_reset (
   output logic tx_clk,
   output logic core_clk,
   output logic rst_async_n,
+  output logic phy_release,
   output logic tx_rst,
   output logic core_rst_global,
   output logic core_rst
 );
+
+  localparam int PHY_COUNT_BITS = $clog2(PHY_RESET_CYCLES + 1);
+
+  if (PHY_RESET_CYCLES < 1) begin : g_check
+    $error("PHY_RESET_CYCLES must be at least 1");
+  end
 
   logic locked;
   logic soft_reset_q;
@@ -26,7 +35,56 @@ module clock_reset (
     .locked         (locked)
   );
 
-  assign rst_async_n = reset_n && locked;
+  // ==========================================================================
+  // Reset pin filter
+  // ==========================================================================
+  // Every osc_clk register here powers up cleared, which is the asserted
+  // state, so this domain needs no reset of its own after configuration.
+  (* async_reg = "true", keep *) logic [1:0] reset_pin_sync;
+  logic [3:0] reset_samples;
+
+  always_ff @(posedge osc_clk) begin
+    reset_pin_sync <= {reset_pin_sync[0], reset_n};
+    reset_samples  <= {reset_samples[2:0], reset_pin_sync[1]};
+  end
+
+  // ==========================================================================
+  // Global reset
+  // ==========================================================================
+  // A fall of the lock output clears the global reset register without a
+  // clock, because the PLL outputs may stop or run short cycles unlocked.
+  (* async_reg = "true", keep *) logic [1:0] lock_sync;
+  (* keep *) logic global_run;
+
+  always_ff @(posedge osc_clk or negedge locked) begin
+    if (!locked) begin
+      lock_sync  <= '0;
+      global_run <= 1'b0;
+    end else begin
+      lock_sync <= {lock_sync[0], 1'b1};
+      if (!lock_sync[1] || reset_samples == 4'b0000)
+        global_run <= 1'b0;
+      else if (reset_samples == 4'b1111)
+        global_run <= 1'b1;
+    end
+  end
+
+  assign rst_async_n = global_run;
+
+  // ==========================================================================
+  // PHY reset width
+  // ==========================================================================
+  logic [PHY_COUNT_BITS-1:0] phy_count;
+
+  always_ff @(posedge osc_clk or negedge global_run) begin
+    if (!global_run) begin
+      phy_count   <= '0;
+      phy_release <= 1'b0;
+    end else if (!phy_release) begin
+      phy_count   <= phy_count + 1'b1;
+      phy_release <= phy_count == PHY_COUNT_BITS'(PHY_RESET_CYCLES - 1);
+    end
+  end
 
   // ==========================================================================
   // Domain resets

@@ -87,12 +87,16 @@ module ODDRX1F #(
 endmodule
 
 (* blackbox *)
-module DELAYG #(
+module DELAYF #(
   parameter     DEL_MODE  = "USER_DEFINED",
   parameter int DEL_VALUE = 0
 ) (
   input  logic A,
-  output logic Z
+  input  logic LOADN,
+  input  logic MOVE,
+  input  logic DIRECTION,
+  output logic Z,
+  output logic CFLAG
 );
 endmodule
 

@@ -1,13 +1,15 @@
 // ----------------------------------------------------------------------------
-// ecp5_delay.sv : DELAYG fixed input delay
+// ecp5_delay.sv : DELAYF input delay, stepped by the fabric
 // ----------------------------------------------------------------------------
 `timescale 1ns/1ps
 
 module ecp5_delay #(
-  parameter     MODE  = "USER_DEFINED",
   parameter int VALUE = 0
 ) (
   input  logic d,
+  input  logic load_n,
+  input  logic move,
+  input  logic direction,
   output logic q
 );
 
@@ -17,18 +19,34 @@ module ecp5_delay #(
 
 `elsif SYNTHESIS
 
-  DELAYG #(
-    .DEL_MODE   (MODE),
+  DELAYF #(
+    .DEL_MODE   ("USER_DEFINED"),
     .DEL_VALUE  (VALUE)
   ) u_delay (
-    .A  (d),
-    .Z  (q)
+    .A          (d),
+    .LOADN      (load_n),
+    .MOVE       (move),
+    .DIRECTION  (direction),
+    .Z          (q),
+    .CFLAG      ()
   );
 
 `else
 
-  // The model has no delay; the testbench places data around the clock edge.
+  // The model passes data without delay. taps is the count the cell would
+  // hold, readable by the testbench as <port>.g_rx_pin[i].u_delay.taps.
+  logic [6:0] taps /* verilator public_flat_rd */;
+
   assign q = d;
+
+  always_ff @(negedge move or negedge load_n) begin
+    if (!load_n)
+      taps <= 7'(VALUE);
+    else if (direction)
+      taps <= taps - 7'(taps != 7'd0);
+    else
+      taps <= taps + 7'(taps != 7'd127);
+  end
 
 `endif
 

@@ -17,7 +17,9 @@ module rgmii_port
   output logic [3:0]   txd,
   output logic         phy_rst_n,
 
+  input  logic         osc_clk,
   input  logic         rst_async_n,
+  input  logic         phy_release,
   input  logic         tx_clk,
   input  logic         tx_rst,
   input  logic         core_clk,
@@ -32,6 +34,7 @@ module rgmii_port
   input  logic         tx_source_rst,
 
   input  logic         flush,
+  input  logic [6:0]   rx_delay,
   output logic         port_up,
   output port_events_t events
 );
@@ -68,22 +71,93 @@ module rgmii_port
   localparam int PIN_STAGES    = 3;
 
   // ==========================================================================
+  // Receive delay control
+  // ==========================================================================
+  // The DELAYF cells have no clock, so each tap is one MOVE pulse with
+  // DIRECTION held steady for a whole phase before, during and after it.
+  // LOADN returns the cells to RX_DELAY_TAPS in the global reset.
+  localparam int DELAY_PHASE_CYCLES = 4;
+
+  typedef enum logic [1:0] {
+    DELAY_IDLE,
+    DELAY_SETUP,
+    DELAY_PULSE,
+    DELAY_HOLD
+  } delay_state_t;
+
+  delay_state_t delay_state;
+  logic [1:0]   delay_wait;
+  logic [6:0]   delay_taps;
+  logic         delay_load_n;
+  logic         delay_move;
+  logic         delay_direction;
+  logic         delay_moving;
+
+  assign delay_moving = delay_state != DELAY_IDLE || delay_taps != rx_delay;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_local) begin
+      delay_state     <= DELAY_IDLE;
+      delay_wait      <= '0;
+      delay_taps      <= 7'(RX_DELAY_TAPS);
+      delay_load_n    <= 1'b0;
+      delay_move      <= 1'b0;
+      delay_direction <= 1'b0;
+    end else begin
+      delay_load_n <= 1'b1;
+      delay_wait   <= delay_wait - 2'd1;
+
+      unique case (delay_state)
+        DELAY_IDLE:
+          if (delay_taps != rx_delay) begin
+            delay_state     <= DELAY_SETUP;
+            delay_wait      <= 2'(DELAY_PHASE_CYCLES - 1);
+            delay_direction <= rx_delay < delay_taps;
+          end
+        DELAY_SETUP:
+          if (delay_wait == '0) begin
+            delay_state <= DELAY_PULSE;
+            delay_wait  <= 2'(DELAY_PHASE_CYCLES - 1);
+            delay_move  <= 1'b1;
+          end
+        DELAY_PULSE:
+          if (delay_wait == '0) begin
+            delay_state <= DELAY_HOLD;
+            delay_wait  <= 2'(DELAY_PHASE_CYCLES - 1);
+            delay_move  <= 1'b0;
+            delay_taps  <= delay_direction ? delay_taps - 7'd1 : delay_taps + 7'd1;
+          end
+        DELAY_HOLD:
+          if (delay_wait == '0) begin
+            delay_state     <= delay_taps != rx_delay ? DELAY_SETUP : DELAY_IDLE;
+            delay_wait      <= 2'(DELAY_PHASE_CYCLES - 1);
+            delay_direction <= delay_taps != rx_delay ? rx_delay < delay_taps
+                                                      : delay_direction;
+          end
+        default:
+          delay_state <= DELAY_IDLE;
+      endcase
+    end
+  end
+
+  // ==========================================================================
   // Receive pins
   // ==========================================================================
-  // The PHY's internal delay centres RXC in the data eye, so no delay taps
-  // are added. The DELAYG cells stay so that the sampling point can be
-  // trimmed by DEL_VALUE alone; the open flow ignores DEL_MODE presets.
+  // The PHY's internal delay centres RXC in the data eye, so the delay
+  // starts at RX_DELAY_TAPS until the board's clock insertion is known.
   logic [4:0] pin_delayed;
   logic [4:0] pin_rise;
   logic [4:0] pin_fall;
 
   for (genvar i = 0; i < 5; i++) begin : g_rx_pin
     ecp5_delay #(
-      .MODE   ("USER_DEFINED"),
       .VALUE  (RX_DELAY_TAPS)
     ) u_delay (
-      .d  (i < 4 ? rxd[i % 4] : rx_ctl),
-      .q  (pin_delayed[i])
+      .d          (i < 4 ? rxd[i % 4] : rx_ctl),
+      .load_n     (delay_load_n),
+      .move       (delay_move),
+      .direction  (delay_direction),
+      .q          (pin_delayed[i])
     );
 
     ecp5_iddr u_iddr (
@@ -133,7 +207,24 @@ module rgmii_port
   // ==========================================================================
   // Port state
   // ==========================================================================
+  // The port is held down while its PHY is in reset or its delay moves.
   logic link_down;
+  logic phy_ready;
+  logic hold_down;
+
+  sync_bit u_phy_ready (
+    .clk  (core_clk),
+    .rst  (core_rst_local),
+    .d    (phy_rst_n),
+    .q    (phy_ready)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_local)
+      hold_down <= 1'b1;
+    else
+      hold_down <= flush || !phy_ready || delay_moving;
+  end
 
   port_monitor #(
     .PORT_UP_CYCLES (PORT_UP_CYCLES)
@@ -145,7 +236,7 @@ module rgmii_port
     .rx_er      (rx_er),
     .core_clk   (core_clk),
     .core_rst         (core_rst_local),
-    .flush      (flush),
+    .flush      (hold_down),
     .port_up    (port_up),
     .link_down  (link_down)
   );
@@ -378,11 +469,14 @@ module rgmii_port
     .q       (txc)
   );
 
-  always_ff @(posedge tx_clk or posedge tx_rst_local) begin
-    if (tx_rst_local)
+  // ==========================================================================
+  // PHY reset
+  // ==========================================================================
+  always_ff @(posedge osc_clk or negedge rst_async_n) begin
+    if (!rst_async_n)
       phy_rst_n <= 1'b0;
     else
-      phy_rst_n <= 1'b1;
+      phy_rst_n <= phy_release;
   end
 
   // ==========================================================================

@@ -20,6 +20,7 @@ module registers
   output logic           soft_reset,
   output logic [3:0]     bypass,
   output logic [7:0]     port_flush,
+  output logic [6:0]     rx_delay [8],
   input  logic [7:0]     port_up,
 
   output command_t       command,
@@ -64,6 +65,8 @@ module registers
   localparam logic [15:0] ADDR_PARITY_INFO  = 16'h0030;
   localparam logic [15:0] ADDR_PARITY_COUNT = 16'h0031;
 
+  localparam logic [6:0] RX_DELAY_RESET    = 7'd0;
+
   localparam int SOFT_RESET_CYCLES = 16;
   localparam int COMMAND_TIMEOUT   = 8;
   localparam int STATS_TIMEOUT     = 4;
@@ -80,6 +83,7 @@ module registers
   logic       is_cmd_data;
   logic       is_result;
   logic       is_stats;
+  logic       is_rx_delay;
   logic       accessible;
   logic       soft_active;
   logic       take_write;
@@ -88,7 +92,8 @@ module registers
 
   assign is_cmd_data = bus_address >= 16'h0010 && bus_address <= 16'h0016;
   assign is_result   = bus_address >= 16'h0020 && bus_address <= 16'h0028;
-  assign is_stats    = (bus_address >= 16'h0040 && bus_address <= 16'h03FF)
+  assign is_rx_delay = bus_address >= 16'h0050 && bus_address <= 16'h0057;
+  assign is_stats    = (bus_address >= 16'h0040 && bus_address <= 16'h03FF && !is_rx_delay)
                     || (bus_address >= 16'h4000 && bus_address <= 16'h5FFF);
 
   // Everything behind the bus is closed from the soft reset write until the
@@ -196,6 +201,16 @@ module registers
     end else if (take_write && bus_address == ADDR_CONTROL) begin
       bypass     <= bus_write_data[7:4];
       port_flush <= bus_write_data[23:16];
+    end
+  end
+
+  // A delay write while the port's flush bit is clear is ignored.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      for (int p = 0; p < 8; p++)
+        rx_delay[p] <= RX_DELAY_RESET;
+    end else if (take_write && is_rx_delay && port_flush[bus_address[2:0]]) begin
+      rx_delay[bus_address[2:0]] <= bus_write_data[6:0];
     end
   end
 
@@ -350,6 +365,8 @@ module registers
         ADDR_PARITY_COUNT[5:0]: read_value = parity_count;
         default:                read_value = '0;
       endcase
+    end else if (is_rx_delay) begin
+      read_value = {25'h0, rx_delay[bus_address[2:0]]};
     end
   end
 

@@ -106,7 +106,8 @@ def rtl_registers(root):
     if not singles:
         raise CheckError("%s: no register addresses" % path)
     ranges = {}
-    for flag, name in (("is_cmd_data", "CMD_DATA0-6"), ("is_result", "RESULT0-8")):
+    for flag, name in (("is_cmd_data", "CMD_DATA0-6"), ("is_result", "RESULT0-8"),
+                       ("is_rx_delay", "RX_DELAY0-7")):
         m = re.search(r"assign\s+%s\s*=\s*bus_address\s*>=\s*([\w']+)\s*&&\s*"
                       r"bus_address\s*<=\s*([\w']+)\s*;" % flag, text)
         if not m:

@@ -6,13 +6,16 @@
 
 `timescale 1ns/1ps
 
-module clock_reset (
+module clock_reset #(
+  parameter int PHY_RESET_CYCLES = 250_000
+) (
   input  logic osc_clk,
   input  logic reset_n,
   input  logic soft_reset,
   output logic tx_clk,
   output logic core_clk,
   output logic rst_async_n,
+  output logic phy_release,
   output logic tx_rst,
   output logic core_rst_global,
   output logic core_rst
@@ -23,6 +26,7 @@ module clock_reset (
   always #5 core_clk = !core_clk;
 
   assign rst_async_n = reset_n;
+  assign phy_release = reset_n;
   always_ff @(posedge tx_clk or negedge reset_n)
     if (!reset_n) tx_rst <= 1; else tx_rst <= 0;
   always_ff @(posedge core_clk or negedge reset_n)
@@ -43,7 +47,9 @@ module rgmii_port
   output logic         tx_ctl,
   output logic [3:0]   txd,
   output logic         phy_rst_n,
+  input  logic         osc_clk,
   input  logic         rst_async_n,
+  input  logic         phy_release,
   input  logic         tx_clk,
   input  logic         tx_rst,
   input  logic         core_clk,
@@ -56,6 +62,7 @@ module rgmii_port
   output logic         tx_ready,
   input  logic         tx_source_rst,
   input  logic         flush,
+  input  logic [6:0]   rx_delay,
   output logic         port_up,
   output port_events_t events
 );
@@ -164,6 +171,7 @@ module vtep_core
   input  logic [7:0]   port_up,
   input  port_events_t port_events  [8],
   output logic [7:0]   port_flush,
+  output logic [6:0]   rx_delay     [8],
   input  logic         bus_request,
   input  logic         bus_write,
   input  logic [15:0]  bus_address,
@@ -182,6 +190,9 @@ module vtep_core
     assign host_tx_word[i] = '0;
   end
   assign port_flush    = '0;
+  for (genvar i = 0; i < 8; i++) begin : g_delay
+    assign rx_delay[i] = '0;
+  end
   assign bus_done      = 0;
   assign bus_read_data = 0;
   assign soft_reset    = 0;

@@ -6,7 +6,9 @@
 module tb_rgmii_port;
   import vtep_pkg::*;
 
-  localparam int PORT_UP_CYCLES = 64;
+  localparam int PORT_UP_CYCLES   = 64;
+  localparam int PHY_RESET_CYCLES = 300;
+  localparam int STEP_CYCLES      = 12;
   localparam int NET  = 0;
   localparam int HOST = 1;
 
@@ -28,17 +30,20 @@ module tb_rgmii_port;
   logic osc_clk = 1'b0;
   logic reset_n = 1'b0;
   logic soft_reset = 1'b0;
-  logic tx_clk, core_clk, rst_async_n, tx_rst, core_rst_global, core_rst;
+  logic tx_clk, core_clk, rst_async_n, phy_release, tx_rst, core_rst_global, core_rst;
 
   always #20 osc_clk = !osc_clk;
 
-  clock_reset u_clock_reset (
+  clock_reset #(
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
+  ) u_clock_reset (
     .osc_clk          (osc_clk),
     .reset_n          (reset_n),
     .soft_reset       (soft_reset),
     .tx_clk           (tx_clk),
     .core_clk         (core_clk),
     .rst_async_n      (rst_async_n),
+    .phy_release      (phy_release),
     .tx_rst           (tx_rst),
     .core_rst_global  (core_rst_global),
     .core_rst         (core_rst)
@@ -61,6 +66,7 @@ module tb_rgmii_port;
   logic [1:0]   tx_valid;
   logic [1:0]   tx_ready;
   logic [1:0]   flush;
+  logic [6:0]   rx_delay [2];
   logic [1:0]   port_up;
   port_events_t events [2];
 
@@ -81,7 +87,9 @@ module tb_rgmii_port;
       .tx_ctl       (tx_ctl[p]),
       .txd          (txd[p]),
       .phy_rst_n    (phy_rst_n[p]),
+      .osc_clk      (osc_clk),
       .rst_async_n  (rst_async_n),
+      .phy_release  (phy_release),
       .tx_clk       (tx_clk),
       .tx_rst       (tx_rst),
       .core_clk     (core_clk),
@@ -94,9 +102,52 @@ module tb_rgmii_port;
       .tx_source_rst(1'b0),
       .tx_ready     (tx_ready[p]),
       .flush        (flush[p]),
+      .rx_delay     (rx_delay[p]),
       .port_up      (port_up[p]),
       .events       (events[p])
     );
+  end
+
+  // ==========================================================================
+  // Reset and delay watches
+  // ==========================================================================
+  logic [6:0] taps [2][5];
+  int         global_resets = 0;
+  int         tx_resets = 0;
+  int         core_resets = 0;
+  int         up_while_phy_low = 0;
+  int         up_while_moving = 0;
+  time        global_fall_time;
+  time        global_rise_time;
+  time        phy_rise_time [2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_taps
+    for (genvar i = 0; i < 5; i++) begin : g_pin
+      assign taps[p][i] = g_port[p].u_port.g_rx_pin[i].u_delay.taps;
+    end
+  end
+
+  always @(rst_async_n) begin
+    if (rst_async_n)
+      global_rise_time = $time;
+    else begin
+      global_resets++;
+      global_fall_time = $time;
+    end
+  end
+  always @(posedge tx_rst) tx_resets++;
+  always @(posedge core_rst_global) core_resets++;
+  always @(posedge phy_rst_n[0]) phy_rise_time[0] = $time;
+  always @(posedge phy_rst_n[1]) phy_rise_time[1] = $time;
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (port_up[p] && rst_async_n && !phy_rst_n[p])
+        up_while_phy_low++;
+      for (int i = 0; i < 5; i++)
+        if (port_up[p] && taps[p][i] != rx_delay[p])
+          up_while_moving++;
+    end
   end
 
   // ==========================================================================
@@ -192,6 +243,52 @@ module tb_rgmii_port;
 
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic bit taps_are(input int p, input logic [6:0] value);
+    for (int i = 0; i < 5; i++)
+      if (taps[p][i] != value)
+        return 0;
+    return 1;
+  endfunction
+
+  // Steps the delay of port p while it is flushed, then clears the flush
+  // bit at once, and returns the cycles until the cells hold the count.
+  task automatic move_delay(input int p, input logic [6:0] value, output int cycles);
+    @(posedge core_clk);
+    #1 flush[p] = 1'b1;
+    core_cycles(3);
+    #1 rx_delay[p] = value;
+    flush[p] = 1'b0;
+    cycles = 0;
+    while (!taps_are(p, value) && cycles < 2000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+  endtask
+
+  // Waits for both ports up again after a global reset and checks the PHY
+  // reset width against the last release.
+  task automatic check_phy_width(input string name);
+    int   cycles;
+    time  up_time;
+    wait (phy_rst_n == 2'b11);
+    #1;
+    for (int p = 0; p < 2; p++)
+      check(phy_rise_time[p] - global_rise_time == (PHY_RESET_CYCLES + 1) * 40,
+            $sformatf("%s: PHY reset %0d low %0d ns after the release", name, p,
+                      phy_rise_time[p] - global_rise_time));
+    cycles = 0;
+    while (port_up != 2'b11 && cycles < 4 * PORT_UP_CYCLES) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    up_time = $time;
+    $display("  %s: PHY resets low %0d ns after the release, ports up %0d ns after them",
+             name, phy_rise_time[0] - global_rise_time, up_time - phy_rise_time[0]);
+    check(port_up == 2'b11 && up_time - phy_rise_time[0] >= PORT_UP_CYCLES * 10
+          && up_time - phy_rise_time[0] <= (PORT_UP_CYCLES + 5) * 10,
+          $sformatf("%s: ports up %0d ns after the PHY resets", name, up_time - phy_rise_time[0]));
   endtask
 
   task automatic wait_frames(input int p, input int count, input int limit = 40000);
@@ -296,6 +393,7 @@ module tb_rgmii_port;
     full_rate = '{0, 0};
     tx_word[0] = '0;
     tx_word[1] = '0;
+    rx_delay   = '{7'd0, 7'd0};
 
     // Reset and port up
     #200;
@@ -758,6 +856,116 @@ module tb_rgmii_port;
     core_cycles(100);
     check(received[NET].size() == 0 && received[HOST].size() == 0, "no stray frames");
     check(u_phy_net.frames.size() == 0 && u_phy_host.frames.size() == 0, "no stray line_bytes frames");
+
+    // ------------------------------------------------------------------------
+    // Receive delay
+    // ------------------------------------------------------------------------
+    check(taps_are(NET, 0) && taps_are(HOST, 0), "delay: 0 taps after reset");
+    begin
+      int cycles;
+      move_delay(NET, 7'd5, cycles);
+      check(taps_are(NET, 5) && cycles <= 5 * STEP_CYCLES + 2,
+            $sformatf("delay: up to 5 taps in %0d cycles", cycles));
+      check(!port_up[NET], "delay: port down while the delay moves");
+      core_cycles(PORT_UP_CYCLES + 8);
+      check(port_up[NET], "delay: port up after the move");
+      make_frame(frame, 64, 1, 40);
+      u_phy_net.send(frame);
+      wait_frames(NET, 1);
+      check_rx(NET, frame, ST_OK, "delay: good frame at 5 taps");
+
+      move_delay(NET, 7'd2, cycles);
+      check(taps_are(NET, 2) && cycles <= 3 * STEP_CYCLES + 2,
+            $sformatf("delay: down to 2 taps in %0d cycles", cycles));
+      move_delay(HOST, 7'd127, cycles);
+      $display("  delay: 0 to 127 taps in %0d core cycles", cycles);
+      check(taps_are(HOST, 127) && cycles <= 1600,
+            $sformatf("delay: full range in %0d cycles", cycles));
+      check(taps_are(NET, 2), "delay: other port unchanged");
+      move_delay(HOST, 7'd0, cycles);
+      check(taps_are(HOST, 0), "delay: back to 0 taps");
+      move_delay(NET, 7'd9, cycles);
+      core_cycles(PORT_UP_CYCLES + 8);
+      check(port_up == 2'b11, "delay: both ports up");
+    end
+
+    // ------------------------------------------------------------------------
+    // Reset filter, lock loss and PHY reset width
+    // ------------------------------------------------------------------------
+    begin
+      int resets_before;
+      resets_before = global_resets;
+      for (int phase = 0; phase < 40; phase += 7) begin
+        @(posedge osc_clk);
+        #(phase);
+        reset_n = 1'b0;
+        #119;
+        reset_n = 1'b1;
+        repeat (12) @(posedge osc_clk);
+      end
+      check(global_resets == resets_before && tx_resets == 1 && core_resets == 1
+            && phy_rst_n == 2'b11 && port_up == 2'b11,
+            "filter: pulses of three osc_clk periods do nothing");
+
+      @(posedge osc_clk);
+      #13;
+      reset_n = 1'b0;
+      start_time = $time;
+      #161;
+      reset_n = 1'b1;
+      wait (!rst_async_n);
+      #1;
+      check(global_resets == resets_before + 1 && global_fall_time - start_time >= 240
+            && global_fall_time - start_time < 280,
+            $sformatf("filter: four periods reset, %0d ns after the fall",
+                      global_fall_time - start_time));
+      check(phy_rst_n == 2'b00, "filter: PHY resets low at once");
+      wait (rst_async_n);
+      #1;
+      check(global_rise_time - (start_time + 161) >= 240 && global_rise_time - (start_time + 161) < 280,
+            $sformatf("filter: released %0d ns after the rise",
+                      global_rise_time - (start_time + 161)));
+      @(posedge core_clk);
+      #1 check(tx_resets == 2 && core_resets == 2 && port_up == 2'b00
+               && taps_are(NET, 0) && taps_are(HOST, 0),
+               "filter: every domain reset and the delays reloaded");
+      rx_delay = '{7'd0, 7'd0};
+      check_phy_width("four-period pulse");
+
+      // a second pulse in the middle of the PHY count starts it again
+      repeat (PHY_RESET_CYCLES / 2) @(posedge osc_clk);
+      reset_n = 1'b0;
+      repeat (6) @(posedge osc_clk);
+      reset_n = 1'b1;
+      wait (!rst_async_n);
+      wait (rst_async_n);
+      check(phy_rst_n == 2'b00, "filter: PHY resets still low");
+      repeat (PHY_RESET_CYCLES / 2) @(posedge osc_clk);
+      reset_n = 1'b0;
+      repeat (6) @(posedge osc_clk);
+      reset_n = 1'b1;
+      wait (!rst_async_n);
+      wait (rst_async_n);
+      check_phy_width("pulse during the PHY count");
+
+      // a 5 ns fall of the lock output
+      @(posedge osc_clk);
+      #7;
+      u_clock_reset.u_pll.locked = 1'b0;
+      #1 check(!rst_async_n && phy_rst_n == 2'b00, "lock loss: global and PHY resets at once");
+      #4;
+      u_clock_reset.u_pll.locked = 1'b1;
+      start_time = $time;
+      wait (rst_async_n);
+      #1;
+      check(global_rise_time - start_time >= 80 && global_rise_time - start_time < 120,
+            $sformatf("lock loss: released %0d ns after the lock", global_rise_time - start_time));
+      check_phy_width("lock loss");
+      check(tx_resets == 5 && core_resets == 5, "every domain reset once per global reset");
+    end
+
+    check(up_while_phy_low == 0, $sformatf("no port up with its PHY in reset (%0d)", up_while_phy_low));
+    check(up_while_moving == 0, $sformatf("no port up while its delay moves (%0d)", up_while_moving));
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -66,6 +66,8 @@ module tb_regbus;
   logic        tables_ready;
   logic [3:0]  bypass;
   logic [7:0]  port_flush;
+  logic [6:0]  rx_delay [8];
+  int          stats_rx_delay = 0;
   logic [7:0]  port_up = 8'h0F;
   command_t    command;
   logic        command_valid;
@@ -126,6 +128,7 @@ module tb_regbus;
     .soft_reset        (soft_reset),
     .bypass            (bypass),
     .port_flush        (port_flush),
+    .rx_delay          (rx_delay),
     .port_up           (port_up),
     .command           (command),
     .command_valid     (command_valid),
@@ -191,6 +194,10 @@ module tb_regbus;
   );
 
   assign ready = tables_ready && stats_ready;
+
+  always @(posedge clk)
+    if (stats_request && stats_address >= 16'h0050 && stats_address <= 16'h0057)
+      stats_rx_delay++;
 
   // ==========================================================================
   // Lookup stub
@@ -687,7 +694,35 @@ module tb_regbus;
     read_register(16'h0004, value);
     check(value == 32'hA, "ignored command writes nothing");
 
-    // ----- table command words, cs_n right after the last edge
+    // ----- receive delays, written only while their port is flushed
+    transaction(8'h0B, 16'h0050, 8, 1'b1);
+    value = 0;
+    for (int p = 0; p < 8; p++)
+      if (read_words[p] != 32'h0 || rx_delay[p] != 7'd0)
+        value++;
+    check(value == 0, "RX_DELAY0-7 reset to 0 taps");
+    read_register(16'h0005, other);
+    write_register(16'h0053, 32'h0000_0055);
+    read_register(16'h0053, value);
+    check(value == 32'h0 && rx_delay[3] == 7'd0, "RX_DELAY3 write ignored while not flushed");
+    read_register(16'h0005, value);
+    check(value == other, "ignored RX_DELAY write not counted as discarded");
+    write_register(16'h0001, 32'h0008_0000);
+    for (int p = 0; p < 8; p++)
+      write_words[p] = 32'hFFFF_FF80 | 32'(p * 9 + 1);
+    transaction(8'h02, 16'h0050, 8, 1'b0);
+    transaction(8'h0B, 16'h0050, 8, 1'b1);
+    value = 0;
+    for (int p = 0; p < 8; p++)
+      if (read_words[p] != (p == 3 ? 32'd28 : 32'd0) || rx_delay[p] != (p == 3 ? 7'd28 : 7'd0))
+        value++;
+    check(value == 0, "burst write changes only the flushed port, bits [6:0]");
+    write_register(16'h0001, 32'h0000_0000);
+    write_register(16'h0053, 32'h0000_0001);
+    read_register(16'h0053, value);
+    check(value == 32'd28, "RX_DELAY3 kept after the flush bit clears");
+    check(stats_rx_delay == 0, "RX_DELAY never reaches the counter block");
+
     early_cs = 1'b1;
     for (int n = 0; n < 3; n++) begin
       for (int i = 0; i < 7; i++)
@@ -1081,6 +1116,17 @@ module tb_regbus;
       check(read_last && read_first, "log entries copied at the last and first count of the wrap");
       check(errors == 0, "log timestamps agree with the counter across the wrap");
     end
+
+    // ----- the soft reset keeps the receive delays and the global reset clears them
+    read_register(16'h0053, value);
+    check(value == 32'd28, "RX_DELAY3 kept across soft resets");
+    rst_global = 1'b1;
+    wait_cycles(4);
+    rst_global = 1'b0;
+    wait (ready == 1'b1);
+    wait_cycles(5);
+    read_register(16'h0053, value);
+    check(value == 32'd0 && rx_delay[3] == 7'd0, "RX_DELAY3 back to 0 taps after the global reset");
 
     $display("  worst bus answer %0d cycles (budget %0d), worst stats answer %0d cycles",
              worst_bus, BUS_BUDGET, worst_stats);
