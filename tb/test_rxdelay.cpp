@@ -109,11 +109,11 @@ void flush_port(Bench& bench, ScenarioRun& run, int port, bool flushed) {
 // Write while flushed
 // ============================================================================
 // Every RX_DELAYp and every delay cell holds 0 taps after reset. Each port in
-// turn is flushed, given its own count and released once its cells hold it,
-// so a write that reached another port's cells is seen at once. host3 goes
-// to the top count of 127 with every reserved bit of the write set. net1
-// then steps down with its flush bit cleared right after the write, and must
-// stay down until its cells arrive. A soft reset keeps every count, traffic
+// turn is flushed, given its own count with every reserved bit of the write
+// set, and released once its cells hold it, so a write that reached another
+// port's cells is seen at once. host3 goes to the top count of 127. net1
+// then steps down from 125 to 2 with its flush bit cleared right after the
+// write, and must stay down until its cells arrive. A soft reset keeps every count, traffic
 // on all ports must match the model, and a global reset returns the
 // registers and cells to 0.
 TB_TEST(rx_delay_flushed) {
@@ -134,7 +134,7 @@ TB_TEST(rx_delay_flushed) {
 
   // each port on its own, cells settled while flushed
   for (int port = 0; port < kPorts; port++) {
-    uint32_t value = port == 7 ? 127 : uint32_t(3 + 5 * port);
+    uint32_t value = port == 7 ? 127 : port == 1 ? 125 : uint32_t(3 + 5 * port);
     std::string when = "write of RX_DELAY" + std::to_string(port);
     flush_port(bench, run, port, true);
     bench.write(uint16_t(kRxDelay0 + port), 0xFFFFFF80u | value);
