@@ -17,6 +17,7 @@ test:
 	yosys -q -l $(BUILD)/levels.log -p "read_slang -D SYNTHESIS -D OUT_OF_CONTEXT $(RTL) --top rgmii_port; \
 	  synth_ecp5 -top rgmii_port -nowidelut -json $(BUILD)/rgmii_port_levels.json" > /dev/null
 	python3 lut_levels.py $(BUILD)/rgmii_port_levels.json
+	sh delay_pnr.sh $(BUILD)/delay
 	verilator $(VFLAGS) --Mdir $(BUILD)/obj_tb $(RTL) $(TB) > $(BUILD)/verilate.log 2>&1 \
 	  || (cat $(BUILD)/verilate.log; exit 1)
 	$(BUILD)/obj_tb/Vtb_rgmii_port
