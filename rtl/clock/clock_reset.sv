@@ -36,13 +36,30 @@ module clock_reset #(
   );
 
   // ==========================================================================
-  // Reset pin filter
+  // Power-up state
   // ==========================================================================
-  // Every osc_clk register here powers up cleared, which is the asserted
-  // state, so this domain needs no reset of its own after configuration.
+  // Every osc_clk register powers up in its asserted state, the global
+  // reset set and the rest cleared, so this domain needs no reset of its
+  // own after configuration. The initial values give simulation the same
+  // start, and the rise of global_reset sets every synchronizer at once.
   (* async_reg = "true", keep *) logic [1:0] reset_pin_sync;
   logic [3:0] reset_samples;
+  (* async_reg = "true", keep *) logic [1:0] lock_sync;
+  (* keep *) logic global_reset;
+  logic [PHY_COUNT_BITS-1:0] phy_count;
 
+  initial begin
+    reset_pin_sync = '0;
+    reset_samples  = '0;
+    lock_sync      = '0;
+    global_reset   = 1'b1;
+    phy_count      = '0;
+    phy_release    = 1'b0;
+  end
+
+  // ==========================================================================
+  // Reset pin filter
+  // ==========================================================================
   always_ff @(posedge osc_clk) begin
     reset_pin_sync <= {reset_pin_sync[0], reset_n};
     reset_samples  <= {reset_samples[2:0], reset_pin_sync[1]};
@@ -51,33 +68,28 @@ module clock_reset #(
   // ==========================================================================
   // Global reset
   // ==========================================================================
-  // A fall of the lock output clears the global reset register without a
+  // A fall of the lock output sets the global reset register without a
   // clock, because the PLL outputs may stop or run short cycles unlocked.
-  (* async_reg = "true", keep *) logic [1:0] lock_sync;
-  (* keep *) logic global_run;
-
   always_ff @(posedge osc_clk or negedge locked) begin
     if (!locked) begin
-      lock_sync  <= '0;
-      global_run <= 1'b0;
+      lock_sync    <= '0;
+      global_reset <= 1'b1;
     end else begin
       lock_sync <= {lock_sync[0], 1'b1};
       if (!lock_sync[1] || reset_samples == 4'b0000)
-        global_run <= 1'b0;
+        global_reset <= 1'b1;
       else if (reset_samples == 4'b1111)
-        global_run <= 1'b1;
+        global_reset <= 1'b0;
     end
   end
 
-  assign rst_async_n = global_run;
+  assign rst_async_n = !global_reset;
 
   // ==========================================================================
   // PHY reset width
   // ==========================================================================
-  logic [PHY_COUNT_BITS-1:0] phy_count;
-
-  always_ff @(posedge osc_clk or negedge global_run) begin
-    if (!global_run) begin
+  always_ff @(posedge osc_clk or posedge global_reset) begin
+    if (global_reset) begin
       phy_count   <= '0;
       phy_release <= 1'b0;
     end else if (!phy_release) begin

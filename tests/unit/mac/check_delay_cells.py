@@ -72,18 +72,25 @@ def main():
         print("%-15s %-5s %-18s %s" % (pin, io["attributes"]["LOC"], iol["attributes"]["NEXTPNR_BEL"],
                                       net(iol, "MOVE")))
 
-    # Power-up state of the osc_clk registers
+    # Power-up state of the osc_clk registers: the global reset set, the
+    # rest cleared
     osc = [c for c in cells.values() if c["type"] == "TRELLIS_FF"
            and (net(c, "CLK") or "").startswith("$glbnet$osc_clk")]
     checked += 1
     if len(osc) < 8:
         failures.append("only %d registers on osc_clk" % len(osc))
+    setting = 0
     for cell in osc:
         checked += 1
-        if cell["parameters"].get("REGSET") != "RESET":
-            failures.append("osc_clk register %s does not power up cleared" % net(cell, "Q"))
-    print("%d registers on osc_clk, all power up cleared" % len(osc)
-          if not any("power up" in f for f in failures) else "osc_clk registers checked")
+        expected = "SET" if net(cell, "Q") == "u_clock_reset.global_reset" else "RESET"
+        setting += expected == "SET"
+        if cell["parameters"].get("REGSET") != expected:
+            failures.append("osc_clk register %s does not power up %s"
+                            % (net(cell, "Q"), "set" if expected == "SET" else "cleared"))
+    checked += 1
+    if setting != 1:
+        failures.append("global reset register found %d times on osc_clk" % setting)
+    print("%d registers on osc_clk, %d of them set at power-up" % (len(osc), setting))
 
     for failure in failures:
         print("FAIL " + failure)
