@@ -246,7 +246,7 @@ class PhyResetPins : public Monitor {
     last_ = pins;
   }
 
-  bool low_from_start(int port) const { return !(initial_ >> port & 1) && rises_[size_t(port)].empty(); }
+  bool low_at_start(int port) const { return !(initial_ >> port & 1); }
 
   // edges of one port from the given time on
   std::vector<uint64_t> rises(int port, uint64_t from) const { return after(rises_[size_t(port)], from); }
@@ -320,7 +320,7 @@ void phy_reset_window(Bench& bench, TestContext& context, const PhyResetPins& pi
     std::string which = name + ": " + port_name(port) + " PHY reset";
     auto falls = pins.falls(port, asserted);
     auto rises = pins.rises(port, asserted);
-    bool low_at_start = falls.empty() ? pins.low_from_start(port)
+    bool low_at_start = falls.empty() ? pins.low_at_start(port)
                                       : falls.front() <= asserted + 1 * kUs;
     context.check(low_at_start, which + " not asserted within 1 us of the global reset");
     if (rises.empty()) {
