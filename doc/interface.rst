@@ -1100,18 +1100,18 @@ samples. The filter asserts the global reset when all four samples are low
 and releases it when all four are high. A low pulse of up to three osc_clk
 periods (120 ns) is therefore ignored, and one of four periods (160 ns) or
 longer resets the engine. A pulse between the two lengths may or may not
-act. The filter output is a register on osc_clk, which a fall of the PLL
-lock output also clears asynchronously. This register sets every reset
-synchronizer of the engine at once and without a clock, directly or through
-a further synchronizer, so a pulse that acts resets every domain. After a
-fall of the lock output the register is set again at the third osc_clk edge
-after the lock output rises, provided that the filter holds four high
-samples. Each synchronizer releases its domain at the third edge of its own
+act. The filter output is the global reset register on osc_clk, which a
+fall of the PLL lock output also asserts without a clock. This register sets
+every reset synchronizer of the engine at once and without a clock, directly
+or through a further synchronizer, so a pulse that acts resets every domain.
+After a fall of the lock output the register is released at the third
+osc_clk edge after the lock output rises, provided that the filter holds
+four high samples. Each synchronizer releases its domain at the third edge of its own
 clock after the *release*, which is the rise of that register.
 
 osc_clk runs from the end of configuration, before the PLL locks. The
 synchronizer, filter and global reset registers on osc_clk leave
-configuration cleared, which is their asserted state, so the engine is held
+configuration in their asserted state, so the engine is held
 in global reset until reset_n has given four high samples and the lock
 output has risen. At power-up the release can come up to 15 ms (assumed)
 after configuration, even when reset_n is already high.

@@ -116,7 +116,8 @@ tx_clk           125 MHz             PLL CLKOP, VCO 500 MHz / 4          eight t
 core_clk         100 MHz             PLL CLKOS, VCO 500 MHz / 5          parsers, lookup, engine, queues, return
                                                                          path, counters, registers
 qspi_sck         up to 50 MHz        controller, PCLKT1_0                QSPI shift registers
-osc_clk          25 MHz              oscillator, ULC_GPLL1T_IN           PLL reference only
+osc_clk          25 MHz              oscillator, ULC_GPLL1T_IN           PLL reference, reset_n filter, global
+                                                                         reset, PHY reset counter and pins
 ===============  ==================  ==================================  ==========================================
 
 The later tables call the receive clock of port n rx_clk[n]. Ports 0 to 3
@@ -126,6 +127,14 @@ are the host ports, clocked by host_rxc[0] to host_rxc[3].
 One EHXPLLL makes tx_clk and core_clk with CLKI_DIV 1, CLKFB_DIV 5 and
 feedback from CLKOP. Although both come from one VCO, the crossing between
 them is an asynchronous FIFO, so it does not depend on their phase.
+
+osc_clk also clocks the few registers that must run before the PLL locks
+and while it is unlocked: the reset_n synchronizer and filter, the lock
+synchronizer, the global reset register, the PHY reset counter and the PHY
+reset register of each port. nextpnr places osc_clk on a primary clock
+network through a DCCA, and the constraint file times it at
+25 MHz. The delay control of each receive port runs on core_clk, because the
+DELAYF cells have no clock input of their own (section 4.4).
 
 nextpnr-ecp5 times a path against a period only when it is launched and
 captured by the same clock net. It relates two clock nets only when both are
@@ -166,7 +175,11 @@ whole device. The resets are given in the following table.
 =================  =================================  ===================================================
 Reset              Asserted by                        Effect
 =================  =================================  ===================================================
-Global             reset_n pin, PLL lock lost          every domain, and the PHY resets
+Global             reset_n low for four osc_clk        every domain, and the PHY resets
+                   samples, PLL lock lost
+PHY                global reset                       every PHY reset pin, low until PHY_RESET_CYCLES + 1
+                                                      osc_clk periods after the global reset ends, and
+                                                      every port held down until then
 Core               soft reset bit                     parsers, lookup, engine, queues, return path and
                                                       counters; the tables are cleared in 512 cycles and
                                                       the counters and log in 1,024, and frames are
@@ -211,8 +224,7 @@ rx_clk[n]        port down: clock lost,    receive MAC and the write side    pin
                                            open towards the core is closed   global reset; the port's transmit
                                            with an aborted STATUS word       side; every other port
 tx_clk           none                      transmit MACs, read sides of the  nothing in this domain
-                                           transmit FIFOs, TX_CTL low, PHY
-                                           resets asserted
+                                           transmit FIFOs, TX_CTL low
 core_clk         soft reset bit, held 16   parsers, lookup, update engine,   register bus with both halves of
                  cycles                    host queues, return paths and     its crossings, CONTROL, receive
                                            counters, then the tables and     FIFO read sides and their stream
@@ -221,8 +233,10 @@ core_clk         soft reset bit, held 16   parsers, lookup, update engine,   reg
 qspi_sck         qspi_cs_n high            bit counter, phase and read       request toggle and holding
                                            flag, io released                 registers, which take only the
                                                                              global reset
-osc_clk          none                      nothing, the PLL has no reset     the PLL; a loss of lock asserts
-                                           input in use                      the global reset of every domain
+osc_clk          none                      PHY reset counter and the PHY     the PLL, the reset_n filter and
+                                           reset registers, held while the   the lock synchronizer; a loss of
+                                           global reset is asserted          lock asserts the global reset of
+                                                                             every domain
 ===============  ========================  ================================  ==================================
 
 While a receive port is down, frames routed to it as a host port are
@@ -241,8 +255,8 @@ sending is ended with a transmit error too, and the rest of it, which still
 arrives from the host port, is discarded without a drop count (section 7.6).
 
 The global reset clears every domain at once and also takes every port
-down, so each port comes up only after its own 1 ms of good clock and link.
-The PHY resets are asserted until the transmit domain is released.
+down, so each port comes up only after its PHY reset has risen and then its
+own 1 ms of good clock and link (section 4.3).
 
 4.2 Release and First Transfer
 ------------------------------
@@ -268,7 +282,9 @@ global           global reset, one more in each unit     lies in the next core c
                                                          the other registers from STATUS ready
 qspi_sck         qspi_cs_n falling, after at least       the first rising sck edge, after the
                  40 ns and two core periods high         controller's CS-to-SCK setup (assumed)
-osc_clk          not applicable                          not applicable
+osc_clk          seventh osc_clk edge after reset_n      the PHY resets rise PHY_RESET_CYCLES + 1
+                 rises, third after the lock output      osc_clk edges after the release
+                 rises
 ===============  ======================================  ==========================================
 
 A receive MAC leaves reset waiting for an idle byte, so a frame already on
@@ -279,6 +295,65 @@ still received. The figures for the soft reset are those of testbench test
 ``reset_soft`` on commit 803886a: the core reset released 187 ns after
 qspi_cs_n rose on the write, and STATUS read ready 10.26 µs later,
 because the counters take longer to clear than the tables.
+
+4.3 Global Reset and PHY Resets
+-------------------------------
+
+reset_n passes a two-register synchronizer on osc_clk and a four-sample
+shift register. The global reset register is set when all four samples are
+low and cleared when all four are high, so a low pulse must span four
+osc_clk edges to act (160 ns), and a pulse of three periods or less is
+ignored. The register is also set asynchronously by a fall of the PLL lock
+output, and it is cleared only after the lock output has been seen high at
+two osc_clk edges. Its output, inverted, is rst_async_n, which sets every
+reset synchronizer of the design without a clock. Because one register
+drives them all, every pulse that acts reaches every domain, and no pulse
+can reset some domains and leave others running.
+
+The osc_clk registers need no reset of their own. On the device each
+flip-flop powers up at its REGSET value, which is SET for the global reset
+register and RESET for every other osc_clk register, so the design leaves
+configuration in global reset with the filter reading reset_n low. The
+reset synchronizers of the other domains also power up set. Simulation
+starts every variable at zero, so clock_reset gives the osc_clk registers
+initial values, and the rise of the global reset at time 0 sets every
+synchronizer before the first clock edge. The placed harness of the port
+unit test checks the REGSET values.
+
+A counter on osc_clk is cleared while the global reset is asserted and
+counts PHY_RESET_CYCLES edges after the release, and the PHY reset register
+of each port, cleared asynchronously by the global reset, then loads 1 at
+the next edge. Every PHY reset therefore stays low for PHY_RESET_CYCLES + 1
+osc_clk periods after every release, whatever asserted the global reset, and
+a new global reset during the count starts it again. PHY_RESET_CYCLES is a
+parameter of vtep_top, 250,000 (10 ms at 25 MHz) in the image, and the
+width and its margin are derived in the Tunnel Egress Engine Interface,
+section 9.3. Each port synchronizes its own PHY reset
+pin into core_clk with a two-register synchronizer, and its port monitor
+treats the PHY reset like the flush bit, so the port is down while the pin
+is low and comes up 1 ms after the pin rises.
+
+4.4 Receive Delay Changes
+-------------------------
+
+Each receive data pin and RX_CTL pass a DELAYF cell, which nextpnr packs
+into the I/O logic of the pin together with its IDDRX1F. The cell starts at
+DEL_VALUE, which is 0, returns to it while LOADN is low, and moves one tap
+in the direction given by DIRECTION (0 adds delay) for each MOVE pulse.
+This behaviour is assumed from the vendor's description of the cell, which
+was not at hand to confirm it, and nextpnr models only the cell's
+connections and DEL_VALUE. Each port steps its five cells together from a
+small controller on core_clk. LOADN is held low during the global reset.
+When the count in RX_DELAY differs from the count of the cells, the
+controller sets DIRECTION, waits four cycles, raises MOVE for four cycles,
+lowers it and waits four more before the next step, so DIRECTION is steady
+for 40 ns on each side of every MOVE edge. A step takes 12 core cycles, and
+the full range of 127 taps takes 1,524 cycles (15.24 µs). The port is held
+down while the counts differ, so the data is never sampled while the delay
+moves. The register block takes a write to RX_DELAY only while the port's
+flush bit is set, and the count of the cells is not readable. The
+behavioural model of the cell in simulation counts the taps in a signal
+``taps``, which the testbench reads.
 
 5 Pins and Banks
 ================
@@ -824,7 +899,11 @@ transmit events (x8)        tx_clk             core_clk               Gray count
 port down to receive (x8)   core_clk           rx_clk[n]              level reset, asynchronous assert            8 ns
 register write/read         qspi_sck           core_clk               toggle handshake, data held                 10 ns
 register read data          core_clk           qspi_sck               toggle handshake, data held                 20 ns
-global reset                osc_clk, reset_n   every domain           asynchronous assert, synchronous release    n/a
+global reset                osc_clk            every domain           asynchronous assert, synchronous release    n/a
+reset_n pin                 reset_n            osc_clk                level, two registers, four-sample filter    n/a
+PLL lock                    PLL lock output    osc_clk                asynchronous set, two registers to release  n/a
+PHY reset to port (x8)      osc_clk            core_clk               level, two registers                        10 ns
+receive delay control (x8)  core_clk           DELAYF, no clock       level, held 40 ns around each MOVE edge     assumed
 qspi_cs_n framing           qspi_cs_n          qspi_sck               asynchronous clear, bounded by CS setup     assumed
 ==========================  =================  =====================  ==========================================  ============
 
@@ -838,8 +917,11 @@ report fails on a path over its bound, on a row without a path in every
 instance it names, on a FIFO crossing in only one direction, on a path that
 fits no row, on a synchronizer fed through logic and on any input it cannot
 parse. The global reset is listed
-without a bound, and qspi_cs_n launches from a pin, not a register, so no
-routed path belongs to its row.
+without a bound. reset_n, the PLL lock output and qspi_cs_n launch from a
+pin or a cell output, not a register, so no routed path belongs to their
+rows. The DELAYF control inputs have no capturing clock, and their row is
+bounded by the 40 ns that DIRECTION is held around each MOVE edge, against
+routed delays of a few nanoseconds.
 
 9 Budgets
 =========
