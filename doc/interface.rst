@@ -1106,14 +1106,15 @@ every reset synchronizer of the engine at once and without a clock, directly
 or through a further synchronizer, so a pulse that acts resets every domain.
 After a fall of the lock output the register is released at the third
 osc_clk edge after the lock output rises, provided that the filter holds
-four high samples. Each synchronizer releases its domain at the third edge of its own
-clock after the *release*, which is the rise of that register.
+four high samples. Each synchronizer releases its domain at the third edge
+of its own clock after the *release*, the osc_clk edge at which that
+register ends the global reset.
 
 osc_clk runs from the end of configuration, before the PLL locks. The
 synchronizer, filter and global reset registers on osc_clk leave
-configuration in their asserted state, so the engine is held
-in global reset until reset_n has given four high samples and the lock
-output has risen. At power-up the release can come up to 15 ms (assumed)
+configuration in their asserted state, so the engine is held in global
+reset until reset_n has given four high samples and the lock output has
+risen. At power-up the release can come up to 15 ms (assumed)
 after configuration, even when reset_n is already high.
 
 The timing of the global reset at the pins is given in the following table.
@@ -1133,9 +1134,9 @@ lock output rise to the release                3rd osc_clk edge, 80 ns     desig
 The times count from the first osc_clk edge that samples the new level of
 the pin, and the pin's change can precede that edge by up to one period.
 Both pulse limits hold to within the setup and hold time of the first
-synchronizer register.
-reset_n needs no width beyond the filter's, because the engine itself holds
-the PHY resets for their full width after the release (section 9.3).
+synchronizer register. reset_n needs no width beyond the filter's, because
+the engine itself holds the PHY resets for their full width after the
+release (section 9.3).
 
 The times from the release to the first transfer that each part of the
 engine accepts are given in the following table. The cycle counts are those
