@@ -14,3 +14,6 @@ lint_off -rule SYNCASYNCNET
 
 // unused outputs of shared FIFOs are left open on purpose
 lint_off -rule PINCONNECTEMPTY
+
+// PLL stand-in periods are computed at run time and never zero
+lint_off -rule ZERODLY -file "*rtl/clock/ecp5_pll.sv"
