@@ -1185,9 +1185,9 @@ transmit MACs released                 6 of tx_clk                      48 ns
 core global reset released             3 of core_clk                    30 ns
 tables cleared                         517 of core_clk                  5.17 µs
 counters and log cleared, ready        1,029 of core_clk                10.29 µs
-PHY resets released                    ``PHY_RESET_CYCLES`` + 1          10.00004 ms
+PHY resets released                    ``PHY_RESET_CYCLES`` + 1          10.00104 ms
                                        of osc_clk
-earliest port up                       100,003 of core_clk after the    11.00007 ms
+earliest port up                       100,003 of core_clk after the    11.00107 ms
                                        PHY resets rise
 =====================================  ===============================  ============
 
@@ -1233,7 +1233,8 @@ the next release. The pins are LVCMOS25 push-pull outputs in the port's
 bank.
 
 ``PHY_RESET_CYCLES`` is a parameter of vtep_top. The image uses the default
-of 250,000. A testbench may shorten it to keep its runs short, and every
+of 250,025, which keeps the low time at 10 ms or more with osc_clk at the
+fast end of its 100 ppm tolerance. A testbench may shorten it to keep its runs short, and every
 figure in this section that depends on it is given for the default.
 
 While its PHY reset is low, a port is held down as if its flush bit were set
@@ -1245,19 +1246,16 @@ the following table.
 Item                                           Value                   Source
 =============================================  ======================  ====================
 assertion after the global reset               no clock needed         design
-low time after the release                     250,001 osc_clk         design
-                                               periods, 10.00004 ms
-low time after the release, osc_clk +100 ppm   9.99904 ms              design
+low time after the release                     250,026 osc_clk         design
+                                               periods, 10.00104 ms
+low time after the release, osc_clk +100 ppm   10.00004 ms             design
 PHY reset pulse width                          10 ms at least          PHY, assumed
 state before configuration ends                held low by board       assumed
 PHY wait after reset before management         50 ms                   PHY, assumed
 =============================================  ======================  ====================
 
-With osc_clk at the fast end of its tolerance the low time after the release
-is 0.96 µs short of the PHY's assumed 10 ms. The global reset itself adds
-at least four osc_clk periods ahead of it, which does not close that gap.
-The low time is otherwise independent of how long reset_n or the lock
-output stayed low.
+The low time is independent of how long reset_n or the lock output stayed
+low.
 
 The pins are not driven before configuration ends, and each PHY reset needs
 a pull-down on the board to keep the PHY in reset until then (assumed board

@@ -328,7 +328,7 @@ of each port, cleared asynchronously by the global reset, then loads 1 at
 the next edge. Every PHY reset therefore stays low for PHY_RESET_CYCLES + 1
 osc_clk periods after every release, whatever asserted the global reset, and
 a new global reset during the count starts it again. PHY_RESET_CYCLES is a
-parameter of vtep_top, 250,000 (10 ms at 25 MHz) in the image, and the
+parameter of vtep_top, 250,025 in the image (10 ms with osc_clk 100 ppm fast), and the
 width and its margin are derived in the Tunnel Egress Engine Interface,
 section 9.3. Each port synchronizes its own PHY reset
 pin into core_clk with a two-register synchronizer, and its port monitor

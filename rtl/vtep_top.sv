@@ -6,7 +6,7 @@ module vtep_top
   import vtep_pkg::*;
 #(
   parameter int PORT_UP_CYCLES = 100_000,     // 1 ms of good clock and link
-  parameter int PHY_RESET_CYCLES = 250_000,   // 10 ms of osc_clk
+  parameter int PHY_RESET_CYCLES = 250_025,   // 10 ms of osc_clk at +100 ppm
   parameter int SCRUB_ROW_CYCLES = 65_536     // cycles between scrubbed rows
 )
 (

@@ -25,7 +25,7 @@ PORT_UP_CYCLES   := 2000
 SCRUB_EXACT      := 2000000000
 SCRUB_FAST       := 16
 PHY_RESET_SHORT  := 1000
-PHY_RESET_FULL   := 250000
+PHY_RESET_FULL   := 250025
 
 TB_VLT    := $(ROOT)/tb/observe.vlt
 

@@ -620,9 +620,9 @@ TB_TEST(reset_pin_four_cycles) {
 // after reset_n is held low at power-up and after a loss of lock with the
 // clocks stopped, each time with the PHYs sending while their resets are low.
 TB_TEST(phy_reset_full_width) {
-  context.check(kPhyResetCycles == 250000,
+  context.check(kPhyResetCycles == 250025,
                 "built with a PHY reset count of " + std::to_string(kPhyResetCycles) +
-                    ", not the 250,000 of the device");
+                    ", not the 250,025 of the device");
   World world;
   bench.set_reset(true);
   PhyResetPins pins(bench.sim);

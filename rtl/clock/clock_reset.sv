@@ -4,7 +4,7 @@
 `timescale 1ns/1ps
 
 module clock_reset #(
-  parameter int PHY_RESET_CYCLES = 250_000
+  parameter int PHY_RESET_CYCLES = 250_025
 ) (
   input  logic osc_clk,
   input  logic reset_n,
