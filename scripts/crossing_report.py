@@ -16,23 +16,29 @@ SPEC = Path(__file__).resolve().parent.parent / "doc" / "specification.rst"
 
 # Each row of the specification's crossing table, recognised by the source
 # file of its launching register and of its capturing register.
-#   launch     source file of the launching register, None for any
+#   launch     source file of the launching register, or a tuple of them,
+#              None for any
 #   capture    sync (sync_bit first stage), reset (reset_sync LSR), held
-#              (held data), any (sync or held), async (asynchronous reset
-#              pin) or none (launched from a pin)
+#              (held data), any (sync or held), async (asynchronous set or
+#              reset pin, reset_sync LSR included) or none (launched from a
+#              pin or a cell without a clock)
 #   leaf       sync_bit instance name where two rows share both files
 RULES = {
-    "receive FIFO":         ("cdc_fifo.sv",     "sync",  None),
-    "transmit FIFO":        ("cdc_fifo.sv",     "sync",  None),
-    "port clock monitor":   ("port_monitor.sv", "sync",  "u_heartbeat"),
-    "link status":          ("port_monitor.sv", "sync",  "u_link"),
-    "receive events":       ("pulse_sync.sv",   "sync",  None),
-    "transmit events":      ("pulse_sync.sv",   "sync",  None),
-    "port down to receive": (None,              "reset", None),
-    "register write/read":  ("qspi_slave.sv",   "any",   None),
-    "register read data":   ("qspi_slave.sv",   "held",  None),
-    "global reset":         (None,              "async", None),
-    "qspi_cs_n framing":    (None,              "none",  None),
+    "receive FIFO":          ("cdc_fifo.sv",     "sync",  None),
+    "transmit FIFO":         ("cdc_fifo.sv",     "sync",  None),
+    "port clock monitor":    ("port_monitor.sv", "sync",  "u_heartbeat"),
+    "link status":           ("port_monitor.sv", "sync",  "u_link"),
+    "receive events":        ("pulse_sync.sv",   "sync",  None),
+    "transmit events":       ("pulse_sync.sv",   "sync",  None),
+    "port down to receive":  (None,              "reset", None),
+    "register write/read":   ("qspi_slave.sv",   "any",   None),
+    "register read data":    ("qspi_slave.sv",   "held",  None),
+    "global reset":          (("clock_reset.sv", "reset_sync.sv"), "async", None),
+    "reset_n pin":           (None,              "none",  None),
+    "PLL lock":              (None,              "none",  None),
+    "PHY reset to port":     ("rgmii_port.sv",   "sync",  "u_phy_ready"),
+    "receive delay control": (None,              "none",  None),
+    "qspi_cs_n framing":     (None,              "none",  None),
 }
 
 
@@ -156,10 +162,16 @@ def matches(row, path):
             return False
     elif pair != (row["from"], row["to"]):
         return False
-    if launch_file and path["launch_file"] != launch_file:
+    if isinstance(launch_file, tuple):
+        if path["launch_file"] not in launch_file:
+            return False
+    elif launch_file and path["launch_file"] != launch_file:
         return False
     if capture_kind == "any":
         if path["kind"] not in ("sync", "held"):
+            return False
+    elif capture_kind == "async":
+        if path["kind"] not in ("async", "reset"):
             return False
     elif path["kind"] != capture_kind:
         return False
