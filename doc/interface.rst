@@ -125,7 +125,8 @@ flush bit is set, goes down at once. While a port is down, its receive FIFO
 is flushed, a frame being received is ended as aborted, and frames routed to
 it are dropped. A host port that goes down also discards every frame waiting
 in its host queue and ends the frame it is sending with a transmit error.
-These frames stay counted as passed or bypassed. A port comes back up on its
+These frames stay counted as passed or bypassed and are counted in
+``DISCARDED`` of the host port (section 7.2). A port comes back up on its
 own when both tests pass again for 1 ms, without any reset. A frame already
 on the pins when the port comes up is ignored whole and counted nowhere.
 Every transition is shown in ``STATUS`` and raises the port interrupt.
@@ -642,6 +643,14 @@ Each of 1,024 tenants has three 64-bit counters: passed frames, passed bytes
 reset and wrap at 2\ :sup:`64`. A report updates all three counters of its
 tenant at once.
 
+A frame is reported once, at its end, with its final outcome by step 8 of
+section 4.1. A delivered frame whose outer FCS or length check then fails
+therefore counts as one dropped frame (``RX_ERROR`` or ``OUTER_LENGTH``) and
+adds nothing to the passed counters, whether or not its transmission has
+started. A frame that is admitted to a host queue and later discarded there
+keeps its passed count, and its host port counts it in ``DISCARDED``
+(section 7.2).
+
 7.2 Port counters
 -----------------
 
@@ -665,9 +674,71 @@ Index   Name                 Counts
 9       ``BYPASSED``         frames bypassed (network ports)
 10      ``BYPASS_DROPPED``   bypass-eligible frames dropped (network ports)
 11      ``RETURN_DROPPED``   frames dropped by the return path (host ports)
+12      ``DISCARDED``        passed or bypassed frames that did not leave
+                             whole (host ports)
+13      ``DISCARDED_BYTES``  bytes of the frames counted in ``DISCARDED``
+                             (host ports)
 ======  ===================  =============================================
 
-7.3 Drop log
+Indexes 12 and 13 read zero on the network ports, and indexes 14 and 15 read
+zero on every port.
+
+A frame counted as passed by its tenant or as bypassed by its network port
+is counted in ``DISCARDED`` of its host port when it does not leave that
+port whole. This happens in three ways:
+
+* The host port goes down, or its flush bit is set, while the frame waits
+  in the host queue. The frame is discarded without leaving the queue.
+* The host port goes down while the frame is being sent. The frame is ended
+  with a transmit error and also counts in ``TX_ERRORS``.
+* A bypassed frame is longer than 1,514 bytes without FCS. Its output is
+  ended with a transmit error, or it is discarded in the queue when its end
+  is known before its transmission starts.
+
+``DISCARDED_BYTES`` adds *L* for a delivered frame, the measure of the
+tenant's passed bytes, and 1,514 for a bypassed frame whatever its size,
+which is the room it reserves in the host queue. A frame ended with a
+transmit error adds its whole length, however much of it was sent.
+
+Every other frame that fails to leave a host port whole was never counted as
+passed or bypassed, and is not counted in ``DISCARDED``. A frame whose outer
+FCS or length check fails after its verdict is a tenant drop (section 7.1).
+It is ended with a transmit error when its transmission has started and is
+discarded in the queue otherwise. A frame refused for lack of room is a
+``QUEUE_FULL`` drop, and one sent to a host port that is down a
+``HOST_DOWN`` drop. Both count as dropped frames of the tenant, or in
+``BYPASS_DROPPED`` for a bypass-eligible frame, and never enter the queue.
+
+7.3 Reconciliation
+------------------
+
+After traffic has drained, the tenant, port and host-port counters satisfy
+the two equations below, in which *t* runs over every tenant, *n* over the
+network ports 0 to 3 and *h* over the host ports 4 to 7. Both sides are taken
+modulo 2\ :sup:`32`.
+
+::
+
+   Σt PASSED_FRAMES(t) + Σn BYPASSED(n)          = Σh ( TX_FRAMES(h) + DISCARDED(h) )
+   Σt PASSED_BYTES(t)  + 1,514 × Σn BYPASSED(n)  = Σh ( W(h) + DISCARDED_BYTES(h) )
+
+W(h) is the sum, over the frames that left host port *h* without a
+transmit error, of *L* for a delivered frame and 1,514 for a bypassed frame.
+Padding and the FCS are not counted. Traffic has drained when no frame is
+being received on a network port, waiting in a host queue or being sent on a
+host port, and the counters are read after that (the testbench reads them
+5 µs after the last byte of every port).
+
+The equations hold from the global reset, or from a soft reset that no
+frame crossed. A frame in flight when a soft reset starts can be counted in
+``TX_FRAMES`` or ``TX_ERRORS`` of its host port after the clearing, while
+its passed count was cleared with the other counters, and the frames waiting
+in the host queues are lost without a count (section 10). A testbench
+therefore checks the equations only when no frame was received, queued or
+sent on a host port while the last soft reset was under way.
+
+
+7.4 Drop log
 ------------
 
 Every dropped frame of a network port is offered to a log of 64 entries.
@@ -881,8 +952,8 @@ Address        Name               Access  Reset  Content
 =============  =================  ======  =====  ===========================================
 
 Reads of an unmapped address or a write-only register return zero, and so do
-port counter indexes 12 to 15, port drop reasons 0 and 15 and words +6 and +7
-of each tenant. Writes to a read-only or unmapped address are ignored. Only two
+port counter indexes 12 and 13 of the network ports, indexes 14 and 15 of
+every port, port drop reasons 0 and 15 and words +6 and +7 of each tenant. Writes to a read-only or unmapped address are ignored. Only two
 kinds of read have a side effect: a read of ``TIMESTAMP_LO`` and a read of the
 low word of a tenant counter. ``STATUS`` bit 1 is set while a command is
 queued or running and while the engine moves stash entries or scrubs a row.
