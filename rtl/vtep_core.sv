@@ -110,6 +110,8 @@ module vtep_core
   logic              log_not_empty;
   logic              stats_ready;
   logic [3:0]        return_drop;
+  logic [3:0]        queue_discard;
+  logic [10:0]       queue_discard_bytes   [4];
   logic [63:0]       timestamp;
 
   assign ready = tables_ready && stats_ready;
@@ -232,7 +234,9 @@ module vtep_core
     .in_ready              (queue_ready),
     .tx_word               (host_tx_word),
     .tx_valid              (host_tx_valid),
-    .tx_ready              (host_tx_ready)
+    .tx_ready              (host_tx_ready),
+    .discard               (queue_discard),
+    .discard_bytes         (queue_discard_bytes)
   );
 
   // ==========================================================================
@@ -294,6 +298,8 @@ module vtep_core
     .log_words             (report_words),
     .port_events           (port_events),
     .return_drop           (return_drop),
+    .queue_discard         (queue_discard),
+    .queue_discard_bytes   (queue_discard_bytes),
     .timestamp             (timestamp),
     .request               (stats_request),
     .write                 (stats_write),

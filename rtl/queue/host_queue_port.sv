@@ -17,6 +17,7 @@ module host_queue_port
   // admission
   input  logic                    admit,
   input  logic [7:0]              admit_rows,
+  input  logic [2:0]              admit_tail,
   output logic [INDEX_BITS-1:0]   tail_index,
   output logic [ADDRESS_BITS-1:0] alloc_address,
   output logic [ADDRESS_BITS-1:0] free_rows,
@@ -38,7 +39,11 @@ module host_queue_port
   // transmit FIFO
   output stream_word_t            tx_word,
   output logic                    tx_valid,
-  input  logic                    tx_ready
+  input  logic                    tx_ready,
+
+  // good frames that did not leave whole
+  output logic                    discard,
+  output logic [10:0]             discard_bytes
 );
 
   localparam int DESCRIPTORS = 1 << INDEX_BITS;
@@ -55,6 +60,7 @@ module host_queue_port
   // one write port each. Completion is not stored, because a frame is
   // complete once no writer holds its index.
   (* ram_style = "distributed" *) logic [7:0] descriptor_rows [DESCRIPTORS];
+  (* ram_style = "distributed" *) logic [2:0] descriptor_tail [DESCRIPTORS];
   (* ram_style = "distributed" *) logic       descriptor_ok   [DESCRIPTORS];
 
   logic [INDEX_BITS:0]     tail;
@@ -70,8 +76,10 @@ module host_queue_port
   logic                    status_value_q;
 
   always_ff @(posedge clk) begin
-    if (admit)
+    if (admit) begin
       descriptor_rows[tail[INDEX_BITS-1:0]] <= admit_rows;
+      descriptor_tail[tail[INDEX_BITS-1:0]] <= admit_tail;
+    end
     if (status_write_q)
       descriptor_ok[status_index_q] <= status_value_q;
   end
@@ -256,6 +264,7 @@ module host_queue_port
   logic [7:0] look_written [4];
   logic       look_ok;
   logic [7:0] look_rows;
+  logic [2:0] look_tail;
   logic       look_drop;
   logic [7:0] head_written;
   logic       release_q;
@@ -264,6 +273,7 @@ module host_queue_port
   logic       snap_known;
   logic       snap_ok;
   logic [7:0] snap_rows;
+  logic [2:0] snap_tail;
   logic [7:0] snap_limit;
   logic       snap_any;
   logic       drop_head;
@@ -293,6 +303,7 @@ module host_queue_port
     end
     look_ok   <= descriptor_ok[head[INDEX_BITS-1:0]];
     look_rows <= descriptor_rows[head[INDEX_BITS-1:0]];
+    look_tail <= descriptor_tail[head[INDEX_BITS-1:0]];
     look_drop <= !up_q || (flush_active && head != flush_mark);
   end
 
@@ -308,6 +319,7 @@ module host_queue_port
     snap_known   <= !(|look_match);
     snap_ok      <= look_ok;
     snap_rows    <= look_rows;
+    snap_tail    <= look_tail;
     snap_limit   <= (|look_match) ? head_written : look_rows;
     snap_any     <= (|look_match) ? head_written != '0 : look_rows != '0;
     release_q    <= release_frame || rst_q;
@@ -524,6 +536,24 @@ module host_queue_port
       tx_word.data       <= '0;
     end else if (take)
       tx_word <= current;
+  end
+
+  // ==========================================================================
+  // Discard count
+  // ==========================================================================
+  // A frame with a good status counts when it is released without having
+  // been sent with that status. Frames with a bad status are never counted
+  // here, because their tenant or port did not count them as passed.
+  logic sent_good;
+
+  assign sent_good = frame_end && snap_ok && !forced_bad && up_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      discard <= 1'b0;
+    else
+      discard <= release_frame && snap_ok && !sent_good;
+    discard_bytes <= {snap_rows - 8'd1, 3'b000} + ((snap_tail == 3'd0) ? 11'd8 : 11'(snap_tail));
   end
 
 `ifndef SYNTHESIS

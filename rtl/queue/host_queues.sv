@@ -24,7 +24,11 @@ module host_queues
   // host transmit FIFOs
   output stream_word_t   tx_word       [4],
   output logic [3:0]     tx_valid,
-  input  logic [3:0]     tx_ready
+  input  logic [3:0]     tx_ready,
+
+  // good frames that did not leave whole
+  output logic [3:0]     discard,
+  output logic [10:0]    discard_bytes [4]
 );
 
   localparam int BUFFER_ROWS  = 1536;
@@ -97,6 +101,7 @@ module host_queues
   logic [1:0]    select_parser;
   logic [1:0]    select_queue;
   logic [7:0]    select_rows;
+  logic [2:0]    select_tail;
   logic          select_fit;
   logic          select_room;
   logic          select_up;
@@ -160,6 +165,7 @@ module host_queues
     select_parser <= picked_parser;
     select_queue  <= request_queue[picked_parser];
     select_rows   <= request_rows[picked_parser];
+    select_tail   <= request_length[picked_parser][2:0];
     select_fit    <= fit[picked_parser];
     select_room   <= !descriptors_full[request_queue[picked_parser]];
     select_up     <= up_q[request_queue[picked_parser]];
@@ -247,6 +253,7 @@ module host_queues
       .host_up          (host_up[q]),
       .admit            (queue_admit[q]),
       .admit_rows       (need_rows),
+      .admit_tail       (select_tail),
       .tail_index       (tail_index[q]),
       .alloc_address    (alloc_address[q]),
       .free_rows        (free_rows[q]),
@@ -264,7 +271,9 @@ module host_queues
       .status_taken     (taken_status[q]),
       .tx_word          (tx_word[q]),
       .tx_valid         (tx_valid[q]),
-      .tx_ready         (tx_ready[q])
+      .tx_ready         (tx_ready[q]),
+      .discard          (discard[q]),
+      .discard_bytes    (discard_bytes[q])
     );
   end
 

@@ -16,6 +16,8 @@ module stats
 
   input  port_events_t  port_events   [8],
   input  logic [3:0]    return_drop,
+  input  logic [3:0]    queue_discard,
+  input  logic [10:0]   queue_discard_bytes [4],
   input  logic [63:0]   timestamp,
 
   input  logic          request,
@@ -284,6 +286,46 @@ module stats
       op_kind   <= granted_kind;
       op_index  <= granted_index;
       op_amount <= granted_kind == COUNT_PASS ? granted_length : 16'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Discard counters
+  // ==========================================================================
+  // Kept in registers, because a flush can discard a frame in every host
+  // queue at once while bypass reports arrive. A bypassed frame longer than
+  // its reservation never leaves whole, so its report counts it here, and
+  // the queue leaves it out because its status is bad.
+  localparam logic [15:0] BYPASS_N_MAX = 16'(MAX_INNER_BYTES + 4);
+
+  logic [3:0]  bypass_discard;
+  logic [3:0]  queue_discard_q;
+  logic [10:0] queue_discard_bytes_q [4];
+  logic [1:0]  frame_step            [4];
+  logic [11:0] byte_step             [4];
+  logic [31:0] discarded_frames      [4];
+  logic [31:0] discarded_bytes       [4];
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 4; h++) begin
+      if (rst_q) begin
+        bypass_discard[h]   <= 1'b0;
+        queue_discard_q[h]  <= 1'b0;
+        frame_step[h]       <= '0;
+        byte_step[h]        <= '0;
+        discarded_frames[h] <= '0;
+        discarded_bytes[h]  <= '0;
+      end else begin
+        bypass_discard[h]   <= taken && grant_port == 2'(h) && granted_bypassed && granted_pass
+                               && granted_length > BYPASS_N_MAX;
+        queue_discard_q[h]  <= queue_discard[h];
+        frame_step[h]       <= 2'(bypass_discard[h]) + 2'(queue_discard_q[h]);
+        byte_step[h]        <= (bypass_discard[h]  ? 12'(MAX_INNER_BYTES)          : 12'd0)
+                             + (queue_discard_q[h] ? 12'(queue_discard_bytes_q[h]) : 12'd0);
+        discarded_frames[h] <= discarded_frames[h] + 32'(frame_step[h]);
+        discarded_bytes[h]  <= discarded_bytes[h] + 32'(byte_step[h]);
+      end
+      queue_discard_bytes_q[h] <= queue_discard_bytes[h];
     end
   end
 
@@ -698,6 +740,7 @@ module stats
   logic         forward_q;
   logic [31:0]  forward_port;
   logic [2:0]   word_index;
+  logic         discard_read;
   logic [5:0]   select_tenant;
   logic         select_snapshot;
   logic         select_port;
@@ -719,6 +762,7 @@ module stats
   end
 
   assign word_index = read_address_q[2:0];
+  assign discard_read = !read_address_q[9] && read_address_q[6] && read_address_q[3:1] == 3'b110;
 
   // The source of the word is chosen one-hot in the cycle before the RAM
   // data arrives, so the EBR outputs pass only an AND-OR into read_data.
@@ -739,7 +783,10 @@ module stats
           else
             select_tenant[word_index] <= 1'b1;
         READ_PORT:
-          if (forward_q)
+          if (discard_read)
+            status_word <= read_address_q[0] ? discarded_bytes[read_address_q[5:4]]
+                                             : discarded_frames[read_address_q[5:4]];
+          else if (forward_q)
             select_forward <= 1'b1;
           else
             select_port <= 1'b1;

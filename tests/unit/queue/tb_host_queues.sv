@@ -20,6 +20,8 @@ module tb_host_queues;
   stream_word_t   tx_word       [4];
   logic [3:0]     tx_valid;
   logic [3:0]     tx_ready = '0;
+  logic [3:0]     discard;
+  logic [10:0]    discard_bytes [4];
 
   always #5 clk = !clk;
 
@@ -100,6 +102,26 @@ module tb_host_queues;
         row_writes[n]++;
     end
   end
+
+  // discard counts
+  int discards      [4];
+  int discard_total [4];
+
+  always @(posedge clk) begin
+    for (int q = 0; q < 4; q++)
+      if (!rst && discard[q]) begin
+        discards[q]++;
+        discard_total[q] += int'(discard_bytes[q]);
+      end
+  end
+
+  task automatic check_discards(int q, int frames, int bytes, string phase);
+    check(discards[q] == frames && discard_total[q] == bytes,
+          $sformatf("%s: queue %0d discarded %0d frames of %0d bytes, expected %0d of %0d",
+                    phase, q, discards[q], discard_total[q], frames, bytes));
+    discards[q]      = 0;
+    discard_total[q] = 0;
+  endtask
 
   task automatic clear_counts();
     for (int n = 0; n < 4; n++) begin
@@ -439,6 +461,8 @@ module tb_host_queues;
       first_tx_cycle[q] = -1;
       in_frame[q]       = 1'b0;
       last_pending[q]   = 1'b0;
+      discards[q]       = 0;
+      discard_total[q]  = 0;
     end
     for (int p = 0; p < 4; p++) begin
       admit_request[p] = '0;
@@ -596,6 +620,8 @@ module tb_host_queues;
     check(!b.delivered && b.sent_bytes == 0, "bad frame not started is discarded, no word sent");
     check(c.delivered && !c.delivered_ok, "bad frame already started ends with a bad status word");
     check_empty("bad status");
+    for (int q = 0; q < 4; q++)
+      check_discards(q, 0, 0, "good and bad frames delivered or ended");
 
     // A frame that runs past its reservation, and one without a LAST word
     a = make_frame(3, 0, 200, 1'b1);
@@ -611,6 +637,7 @@ module tb_host_queues;
           "frame longer than its reservation cut at 64 bytes and ended bad");
     check(b.delivered && !b.delivered_ok, "frame without a LAST word ended bad");
     check_empty("malformed");
+    check_discards(0, 0, 0, "malformed");
 
     // ------------------------------------------------------------------------
     // Host port down with frames queued
@@ -649,6 +676,32 @@ module tb_host_queues;
     wait_idle(20000);
     check(a.delivered && a.delivered_ok, "port back up: frames delivered again");
     check_empty("port down");
+    check_discards(2, 3, 600 + 300 + 1000, "port down");
+
+    // ------------------------------------------------------------------------
+    // Flush with a bad frame queued, odd lengths
+    // ------------------------------------------------------------------------
+    ready_mode[3] = 0;
+    a = make_frame(0, 3, 203, 1'b1);                  // started, stalled
+    b = make_frame(1, 3, 300, 1'b0);                  // bad, queued
+    c = make_frame(2, 3, 101, 1'b1);                  // good, queued
+    a.may_drop = 1'b1;
+    b.may_drop = 1'b1;
+    c.may_drop = 1'b1;
+    send(a);
+    send(b);
+    send(c);
+    repeat (20) @(posedge clk);
+    host_up[3] <= 1'b0;
+    repeat (4) @(posedge clk);
+    ready_mode[3] = 1;
+    wait_idle(20000);
+    check(a.delivered && !a.delivered_ok, "flush: frame in transmission ended bad");
+    check(!b.delivered && !c.delivered, "flush: queued frames dropped");
+    host_up[3] <= 1'b1;
+    repeat (8) @(posedge clk);
+    check_empty("flush");
+    check_discards(3, 2, 203 + 101, "flush, bad frame not counted");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)

@@ -92,6 +92,8 @@ module tb_regbus;
   logic [3:0]    report_ready;
   port_events_t  port_events   [8];
   logic [3:0]    return_drop = '0;
+  logic [3:0]    queue_discard = '0;
+  logic [10:0]   queue_discard_bytes [4];
 
   always @(io_out)
     io_seen <= #(PAD_DELAY) io_out;
@@ -179,6 +181,8 @@ module tb_regbus;
     .log_words      (report_words),
     .port_events    (port_events),
     .return_drop    (return_drop),
+    .queue_discard  (queue_discard),
+    .queue_discard_bytes (queue_discard_bytes),
     .timestamp      (timestamp),
     .request        (stats_request),
     .write          (stats_write),
@@ -459,6 +463,10 @@ module tb_regbus;
 
   function automatic void account(frame_report_t f);
     bit pass = f.reason == REASON_PASS;
+    if (f.bypassed && pass && f.length > 1518) begin
+      expect_port[16*(4 + f.port) + 12]++;
+      expect_port[16*(4 + f.port) + 13] += 1514;
+    end
     if (f.bypassed)
       expect_port[16*f.port + (pass ? 9 : 10)]++;
     else if (f.tenant_valid) begin
@@ -651,8 +659,10 @@ module tb_regbus;
 
     for (int p = 0; p < 8; p++)
       port_events[p] = '0;
-    for (int p = 0; p < 4; p++)
-      report[p] = '0;
+    for (int p = 0; p < 4; p++) begin
+      report[p]              = '0;
+      queue_discard_bytes[p] = '0;
+    end
     for (int i = 0; i < 1024; i++) begin
       expect_frames[i] = 0;
       expect_bytes[i]  = 0;
@@ -807,7 +817,8 @@ module tb_regbus;
       else if (kind < 9)
         f = make_report(port, reason_t'($urandom_range(1, 5)), 1'b0, 1'b0, 0, 100);
       else
-        f = make_report(port, $urandom_range(0, 1) ? REASON_PASS : REASON_HOST_DOWN, 1'b1, 1'b0, 0, 200);
+        f = make_report(port, $urandom_range(0, 1) ? REASON_PASS : REASON_HOST_DOWN, 1'b1, 1'b0, 0,
+                        $urandom_range(0, 1) ? 200 : $urandom_range(1518, 2000));
       push_report(f);
     end
 
@@ -832,16 +843,50 @@ module tb_regbus;
         if (pulse)
           expect_port[16*(4 + n2) + 11]++;
       end
+
+      // discards, every cycle on all four queues for a while as in a flush
+      for (int q = 0; q < 4; q++) begin
+        logic [10:0] length;
+        pulse  = n >= 100 && n < 164 || $urandom_range(0, 7) == 0;
+        length = 11'($urandom_range(34, 1520));
+        queue_discard[q]       <= pulse;
+        queue_discard_bytes[q] <= length;
+        if (pulse) begin
+          expect_port[16*(4 + q) + 12]++;
+          expect_port[16*(4 + q) + 13] += length;
+        end
+      end
     end
     @(posedge clk);
     for (int p = 0; p < 8; p++)
       port_events[p] <= '0;
-    return_drop <= '0;
+    return_drop   <= '0;
+    queue_discard <= '0;
     drain_reports();
     for (int t = 0; t < 4; t++)
       check_tenant(t, $sformatf("tenant %0d", t));
     check_tenant(7, "tenant 7 back-to-back");
     check_ports("port counters and port drops");
+
+    // ----- a flush on every host queue while long bypassed frames are reported
+    for (int n = 0; n < 16; n++)
+      for (int p = 0; p < 4; p++)
+        push_report(make_report(p, REASON_PASS, 1'b1, 1'b0, 0, 1519 + 30 * n));
+    for (int n = 0; n < 300; n++) begin
+      @(posedge clk);
+      for (int q = 0; q < 4; q++) begin
+        logic [10:0] length;
+        length = 11'($urandom_range(34, 1520));
+        queue_discard[q]       <= 1'b1;
+        queue_discard_bytes[q] <= length;
+        expect_port[16*(4 + q) + 12]++;
+        expect_port[16*(4 + q) + 13] += length;
+      end
+    end
+    @(posedge clk);
+    queue_discard <= '0;
+    drain_reports();
+    check_ports("port counters after a flush beside long bypassed frames");
 
     // ----- register reads at every offset from a counter write of their row
     for (int offset = 0; offset < 24; offset++) begin

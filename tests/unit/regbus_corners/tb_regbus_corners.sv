@@ -162,6 +162,8 @@ module tb_regbus_corners;
     .log_words      (report_words),
     .port_events    (port_events),
     .return_drop    (4'b0000),
+    .queue_discard  (4'b0000),
+    .queue_discard_bytes ('{default: 11'd0}),
     .timestamp      (timestamp),
     .request        (stats_request),
     .write          (stats_write),
