@@ -214,6 +214,27 @@ bool Model::port_up(int port) const { return state_->up(port); }
 
 void Model::set_queue_room(int host_port, bool room) { state_->room[host_port & 3] = room; }
 
+void Model::discard_expected(int in_port, int out_port, size_t index, bool ended) {
+  State& s = *state_;
+  std::deque<TxFrame>& queue = s.out[in_port][out_port];
+  if (index >= queue.size()) throw std::out_of_range("discard_expected: no such frame");
+  TxFrame frame = queue[index];
+  queue.erase(queue.begin() + long(index));
+  uint32_t* counters = s.port_counters[out_port];
+
+  // A bypassed frame over 1,514 bytes is already in DISCARDED and TX_ERRORS.
+  if (frame.tx_error) {
+    if (!ended) --counters[kTxErrors];
+    return;
+  }
+  --counters[kTxFrames];
+  if (ended) ++counters[kTxErrors];
+  if (frame.counted) {
+    ++counters[kDiscarded];
+    counters[kDiscardedBytes] += uint32_t(frame.length);
+  }
+}
+
 std::deque<TxFrame>& Model::expected(int in_port, int out_port) {
   return state_->out[in_port][out_port];
 }
@@ -293,7 +314,7 @@ uint32_t Model::read_register(uint16_t address) {
     return s.log.empty() ? 0 : s.log.front()[address - kRegLogEntry0];
   if (address >= kRegPortCounter && address < kRegPortCounter + 0x80) {
     int k = (address - kRegPortCounter) & 15;
-    return k < 12 ? s.port_counters[(address - kRegPortCounter) >> 4][k] : 0;
+    return k <= kDiscardedBytes ? s.port_counters[(address - kRegPortCounter) >> 4][k] : 0;
   }
   if (address >= kRegPortDrop && address < kRegPortDrop + 0x40) {
     int r = (address - kRegPortDrop) & 15;
@@ -634,9 +655,13 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
       ++s.port_counters[port][kBypassDropped];
       return verdict;
     }
-    TxFrame out{port, host, host_bytes(b, 0, n - 4), n - 4 > 1514};
+    TxFrame out{port, host, host_bytes(b, 0, n - 4), n - 4 > 1514, true, kBypassBytes};
     ++s.port_counters[port][kBypassed];
     ++s.port_counters[host][out.tx_error ? kTxErrors : kTxFrames];
+    if (out.tx_error) {
+      ++s.port_counters[host][kDiscarded];
+      s.port_counters[host][kDiscardedBytes] += kBypassBytes;
+    }
     verdict.out_port = host;
     verdict.tx_error = out.tx_error;
     s.out[port][host].push_back(std::move(out));
@@ -648,7 +673,8 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
     int host = bypass ? 4 + port : 4 + host_port;
     if (!bypass || (s.up(host) && s.room[port])) {
       bool error = final_reason != kPass;
-      TxFrame out{port, host, bypass ? host_bytes(b, 0, n - 4) : host_bytes(b, inner, length), error};
+      TxFrame out{port, host, bypass ? host_bytes(b, 0, n - 4) : host_bytes(b, inner, length), error,
+                  !error, bypass ? kBypassBytes : length};
       ++s.port_counters[host][error ? kTxErrors : kTxFrames];
       verdict.out_port = host;
       verdict.tx_error = error;

@@ -58,19 +58,23 @@ enum Status {
 
 // port counter index, section 7.2 of the interface
 enum PortCounter {
-  kRxGood        = 0,
-  kRxFcs         = 1,
-  kRxRunt        = 2,
-  kRxOversize    = 3,
-  kRxEr          = 4,
-  kRxOverflow    = 5,
-  kTxFrames      = 6,
-  kTxErrors      = 7,
-  kLinkDown      = 8,
-  kBypassed      = 9,
-  kBypassDropped = 10,
-  kReturnDropped = 11,
+  kRxGood         = 0,
+  kRxFcs          = 1,
+  kRxRunt         = 2,
+  kRxOversize     = 3,
+  kRxEr           = 4,
+  kRxOverflow     = 5,
+  kTxFrames       = 6,
+  kTxErrors       = 7,
+  kLinkDown       = 8,
+  kBypassed       = 9,
+  kBypassDropped  = 10,
+  kReturnDropped  = 11,
+  kDiscarded      = 12,
+  kDiscardedBytes = 13,
 };
+
+constexpr int kBypassBytes = 1514;   // DISCARDED_BYTES of a bypassed frame
 
 // register addresses
 constexpr uint16_t kRegId          = 0x0000;
@@ -122,6 +126,8 @@ struct TxFrame {
   int out_port = 0;
   std::vector<uint8_t> bytes;   // after the SFD as sent, FCS included
   bool tx_error = false;
+  bool counted  = false;        // counted as passed or bypassed
+  int  length   = 0;            // L, or kBypassBytes for a bypassed frame
 };
 
 struct Verdict {
@@ -200,6 +206,12 @@ class Model {
 
   // host queue room, assumed present unless cleared here (QUEUE_FULL)
   void set_queue_room(int host_port, bool room);
+
+  // The engine lost frame index of expected(in_port, out_port) in its host
+  // queue when the port went down, which the model does not predict. The
+  // frame is removed and its count moves from TX_FRAMES to DISCARDED, and to
+  // TX_ERRORS as well when it was ended with a transmit error (ended).
+  void discard_expected(int in_port, int out_port, size_t index, bool ended);
 
   // expected output per pair of ports, oldest first; the caller pops
   std::deque<TxFrame>& expected(int in_port, int out_port);

@@ -425,6 +425,102 @@ static void test_length_and_errors() {
   CHECK_EQ(m.port_counter(3, kRxGood), 0);
 }
 
+// Both equations of the reconciliation, over everything still expected
+static void check_reconciled(Model& m) {
+  uint64_t frames_in = 0, bytes_in = 0, frames_out = 0, bytes_out = 0;
+  for (int tenant : m.touched_tenants()) {
+    frames_in += m.tenant_passed_frames(tenant);
+    bytes_in += m.tenant_passed_bytes(tenant);
+  }
+  for (int n = 0; n < 4; ++n) {
+    frames_in += m.port_counter(n, kBypassed);
+    bytes_in += uint64_t(kBypassBytes) * m.port_counter(n, kBypassed);
+  }
+  for (int h = 4; h < 8; ++h) {
+    frames_out += m.port_counter(h, kTxFrames) + m.port_counter(h, kDiscarded);
+    bytes_out += m.port_counter(h, kDiscardedBytes);
+    for (int n = 0; n < 4; ++n)
+      for (const TxFrame& frame : m.expected(n, h))
+        if (!frame.tx_error) bytes_out += uint64_t(frame.length);
+  }
+  CHECK_EQ(uint32_t(frames_in), uint32_t(frames_out));
+  CHECK_EQ(uint32_t(bytes_in), uint32_t(bytes_out));
+}
+
+static void test_discards() {
+  Model m;
+  bind_default(m);
+  const int host = 4 + kHost;
+
+  // delivered frames, then a late outer FCS failure: a tenant drop only
+  for (int k = 0; k < 3; ++k) CHECK_EQ(send(m, good_frame()).reason, kPass);
+  frames::Outer outer;
+  outer.bad_fcs = 1;
+  Verdict v = send(m, good_frame(outer));
+  CHECK(v.reason == kRxError && v.tx_error && v.tenant_valid);
+  CHECK_EQ(m.tenant_passed_frames(kTenant), 3);
+  CHECK_EQ(m.tenant_dropped(kTenant), 1);
+  CHECK_EQ(m.port_counter(host, kTxFrames), 3);
+  CHECK_EQ(m.port_counter(host, kTxErrors), 1);
+  CHECK_EQ(m.port_counter(host, kDiscarded), 0);
+  CHECK(m.expected(0, host).front().counted && m.expected(0, host).front().length == 60);
+  CHECK(!m.expected(0, host).back().counted);
+  check_reconciled(m);
+
+  // host port lost while sending the first, the second still queued
+  m.discard_expected(0, host, 0, true);
+  m.discard_expected(0, host, 0, false);
+  CHECK_EQ(m.port_counter(host, kTxFrames), 1);
+  CHECK_EQ(m.port_counter(host, kTxErrors), 2);
+  CHECK_EQ(m.port_counter(host, kDiscarded), 2);
+  CHECK_EQ(m.port_counter(host, kDiscardedBytes), 120);
+  CHECK_EQ(m.tenant_passed_frames(kTenant), 3);
+
+  // the failed frame discarded before its start: no discard count
+  m.discard_expected(0, host, 1, false);
+  CHECK_EQ(m.port_counter(host, kTxErrors), 1);
+  CHECK_EQ(m.port_counter(host, kDiscarded), 2);
+  check_reconciled(m);
+
+  // bypassed frames, one over 1,514 bytes
+  Bytes arp;
+  frames::ethernet(arp, 0xFFFFFFFFFFFFULL, 0x020000000009ULL, 0x0806);
+  arp.resize(60, 0x33);
+  Bytes big = arp;
+  big.resize(1600, 0x44);
+  m.write_register(kRegControl, 1u << (4 + 1));
+  CHECK_EQ(send(m, frames::plain(arp), 1).reason, kPass);
+  v = send(m, frames::plain(big), 1);
+  CHECK(v.reason == kPass && v.bypassed && v.tx_error);
+  CHECK_EQ(m.port_counter(5, kBypassed), 0);
+  CHECK_EQ(m.port_counter(1, kBypassed), 2);
+  CHECK_EQ(m.port_counter(5, kDiscarded), 1);
+  CHECK_EQ(m.port_counter(5, kDiscardedBytes), kBypassBytes);
+  check_reconciled(m);
+
+  // the long one then lost as well: still one discard
+  m.discard_expected(1, 5, 1, false);
+  CHECK_EQ(m.port_counter(5, kDiscarded), 1);
+  CHECK_EQ(m.port_counter(5, kTxErrors), 0);
+  m.discard_expected(1, 5, 0, false);
+  CHECK_EQ(m.port_counter(5, kDiscarded), 2);
+  CHECK_EQ(m.port_counter(5, kDiscardedBytes), 2 * kBypassBytes);
+  check_reconciled(m);
+
+  // registers: host ports only, indexes 14 and 15 zero
+  CHECK_EQ(m.read_register(kRegPortCounter + 16 * host + kDiscarded), 2u);
+  CHECK_EQ(m.read_register(kRegPortCounter + 16 * host + kDiscardedBytes), 120u);
+  CHECK_EQ(m.read_register(kRegPortCounter + 16 * 5 + kDiscardedBytes), uint32_t(2 * kBypassBytes));
+  CHECK_EQ(m.read_register(kRegPortCounter + 16 * 1 + kDiscarded), 0u);
+  CHECK_EQ(m.read_register(kRegPortCounter + 16 * host + 14), 0u);
+  CHECK_EQ(m.read_register(kRegPortCounter + 16 * host + 15), 0u);
+
+  // a soft reset clears them
+  m.write_register(kRegControl, 1);
+  CHECK_EQ(m.read_register(kRegPortCounter + 16 * host + kDiscarded), 0u);
+  CHECK_EQ(m.read_register(kRegPortCounter + 16 * 5 + kDiscardedBytes), 0u);
+}
+
 static void test_return_path() {
   Model m;
   Bytes frame = frames::plain(Bytes(80, 0x42));
@@ -914,6 +1010,7 @@ int main() {
       {"outer_headers", test_outer_headers},
       {"bypass", test_bypass},
       {"length_and_errors", test_length_and_errors},
+      {"discards", test_discards},
       {"return_path", test_return_path},
       {"log_layout", test_log_layout},
       {"registers", test_registers},
