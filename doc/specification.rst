@@ -712,6 +712,18 @@ written and never sees a frame complete before its status. Both rules are
 checked by simulation assertions in the queue, and every grant is checked
 to meet a pending request in the writer.
 
+Each descriptor also keeps the low three bits of the admitted length, so the
+queue knows a frame's length *L* as 8 × (rows − 1) plus those bits, or plus
+8 when they are zero. A bypassed frame is admitted at 1,514 bytes, and that
+is its length here. When a frame with a good status is released without
+having been sent with that status, the queue raises a discard event with the
+length for the counter block. This covers a frame dropped from the queue
+while the port is down and a frame cut short when the port goes down during
+its transmission. A frame with a bad status never raises the event, because
+its report did not count it as passed. A released frame frees its head
+snapshot for two cycles, so one queue raises at most one event in three
+cycles, for example while a flush empties a full queue of 256 frames.
+
 7.6 Return-Path Forwarder
 -------------------------
 
@@ -787,6 +799,24 @@ cross the device in full: 4 x 128 wires reach the log instead of 4 x 712.
 The same unit registers the counted fields and a copy of the report's valid
 flag, which rises a cycle after the parser's and falls with the handshake,
 so the counter block's grant is decided from registers.
+
+A parser makes its report only after it has taken the frame's STATUS word,
+so the tenant counters always take the final outcome. A delivered frame
+whose outer FCS or length check fails after the verdict is reported as a
+drop, even when its transmission has started.
+
+The ``DISCARDED`` and ``DISCARDED_BYTES`` counters of the four host ports
+are eight 32-bit registers beside the port counter RAM, because a flush of
+every host port raises up to four discard events in one cycle while reports
+arrive, and the RAM pipeline takes one operation a cycle. The sources of a
+host port are its queue's discard event (*L* bytes) and the report of a
+bypassed frame longer than 1,518 bytes with FCS from the network port with
+the same number (1,514 bytes). Such a frame always has a bad status in the
+queue, so it is never counted twice. The events of a cycle are summed in one
+registered step and added to the counters in the next. A register read of
+index 12 or 13 of a host port takes the register in the cycle in which the
+read data source is chosen. Every other port row comes from the RAM, where
+indexes 12 to 15 are written only by the clearing and read zero.
 
 7.8 Register Bus
 ----------------
