@@ -327,9 +327,10 @@ void ScenarioRun::compare_frames() {
 // ============================================================================
 // Counters
 // ============================================================================
-static const char* kCounterNames[12] = {
+static const char* kCounterNames[16] = {
     "RX_GOOD",    "RX_FCS",   "RX_RUNT",   "RX_OVERSIZE", "RX_ER",          "RX_OVERFLOW",
-    "TX_FRAMES",  "TX_ERRORS", "LINK_DOWN", "BYPASSED",   "BYPASS_DROPPED", "RETURN_DROPPED"};
+    "TX_FRAMES",  "TX_ERRORS", "LINK_DOWN", "BYPASSED",   "BYPASS_DROPPED", "RETURN_DROPPED",
+    "DISCARDED",  "DISCARDED_BYTES", "index 14", "index 15"};
 
 static bool within(const std::map<std::pair<int, int>, int64_t>& slack, int port, int index,
                    uint32_t got, uint32_t want) {
@@ -339,9 +340,9 @@ static bool within(const std::map<std::pair<int, int>, int64_t>& slack, int port
 
 void ScenarioRun::compare_counters() {
   for (int port = 0; port < kPorts; port++) {
-    Words words = bench_.read(uint16_t(reg::kPortCounter + 16 * port), 12);
-    for (int k = 0; k < 12; k++) {
-      uint32_t want = model.port_counter(port, k);
+    Words words = bench_.read(uint16_t(reg::kPortCounter + 16 * port), 16);
+    for (int k = 0; k < 16; k++) {
+      uint32_t want = k <= vtep::kDiscardedBytes ? model.port_counter(port, k) : 0;
       if (k == vtep::kTxErrors) want -= absent_errors_[port];
       auto adjust = counter_adjust.find({port, k});
       if (adjust != counter_adjust.end()) want += uint32_t(adjust->second);
@@ -386,8 +387,8 @@ void ScenarioRun::compare_counters() {
 
 void ScenarioRun::baseline_counters() {
   for (int port = 0; port < kPorts; port++) {
-    Words words = bench_.read(uint16_t(reg::kPortCounter + 16 * port), 12);
-    for (int k = 0; k < 12; k++)
+    Words words = bench_.read(uint16_t(reg::kPortCounter + 16 * port), 16);
+    for (int k = 0; k <= vtep::kDiscardedBytes; k++)
       counter_adjust[{port, k}] = int64_t(words[k]) - int64_t(model.port_counter(port, k));
   }
   for (int port = 0; port < 4; port++) {

@@ -298,9 +298,9 @@ TB_TEST(port_link_down) {
 
 // host1 loses its in-band link while a 1,500-byte inner frame leaves it and
 // six short frames wait behind it. The model holds no queue, so the test
-// takes those seven frames out of its expectations, checks the pins itself
-// and moves them from TX_FRAMES to one TX_ERRORS. They stay counted as
-// passed for their tenants.
+// takes those seven frames out of its expectations and checks the pins
+// itself. They stay counted as passed for their tenants, and host1 counts
+// them in DISCARDED with their L and the leaving one in TX_ERRORS.
 TB_TEST(host_link_down_sending) {
   const int host = 5;
   bench.power_up();
@@ -332,11 +332,11 @@ TB_TEST(host_link_down_sending) {
 
   if (run.model.expected(0, host).empty()) bench.sim.fail("model sends no long frame to host1");
   const vtep::TxFrame leaving = run.model.expected(0, host).front();
-  run.model.expected(0, host).pop_front();
+  run.model.discard_expected(0, host, 0, true);
   std::vector<Bytes> queued;
   for (int in = 0; in < 4; in++) {
     for (const auto& frame : run.model.expected(in, host)) queued.push_back(frame.bytes);
-    run.model.expected(in, host).clear();
+    while (!run.model.expected(in, host).empty()) run.model.discard_expected(in, host, 0, false);
   }
   context.check(queued.size() == 6, "model queued " + std::to_string(queued.size()) +
                                         " short frames for host1, expected 6");
@@ -397,8 +397,6 @@ TB_TEST(host_link_down_sending) {
   context.check(ended == 1,
                 "host1 ended " + std::to_string(ended) + " frames with TX_ER, expected 1");
   frames.erase(frames.begin() + long(seen), frames.end());
-  run.counter_adjust[{host, vtep::kTxFrames}] -= 1 + int64_t(queued.size());
-  run.counter_adjust[{host, vtep::kTxErrors}] += 1;
   run.sync();
   merge(context, run, "link down");
   run.failures.clear();
