@@ -5,6 +5,10 @@
 
 #include <functional>
 #include <stdexcept>
+#include <unordered_map>
+
+#include "scenario.h"
+#include "verilated_vpi.h"
 
 // ============================================================================
 // Event lists
@@ -411,4 +415,319 @@ std::vector<ScenarioWriter>& scenario_writers() {
       {"directed_inner_types", "inner frame drops charged to the tenant", write_inner_types},
   };
   return writers;
+}
+
+// ============================================================================
+// Counter reconciliation
+// ============================================================================
+namespace {
+
+// A frame waits in a host queue for at most a full queue's wire time:
+// 12,288 bytes and 256 frames of 20 bytes of preamble and gap, 139.3 us.
+constexpr uint64_t kQueueWait = 150 * kUs;
+
+void* find_signal(const std::string& path) {
+  std::string full = "top.vtep_top." + path;
+  return vpi_handle_by_name(const_cast<PLI_BYTE8*>(full.c_str()), nullptr);
+}
+
+uint32_t read_signal(void* handle) {
+  s_vpi_value value;
+  value.format = vpiIntVal;
+  vpi_get_value(static_cast<vpiHandle>(handle), &value);
+  return uint32_t(value.value.integer);
+}
+
+std::string number(uint64_t value) { return std::to_string(value); }
+
+uint16_t field16(const Bytes& frame, size_t at) {
+  return uint16_t(frame[at] << 8 | frame[at + 1]);
+}
+
+// S and E of a tunnel frame, from its data without the FCS. Checks that only
+// choose a drop reason are left out.
+bool inner_bounds(const Bytes& data, size_t& start, size_t& end) {
+  size_t size = data.size();
+  if (size < 18) return false;
+  size_t ip = 14;
+  uint16_t type = field16(data, 12);
+  if (type == 0x8100) {
+    ip = 18;
+    type = field16(data, 16);
+  }
+  size_t udp_at;
+  if (type == 0x0800) {
+    if (size < ip + 28 || data[ip] != 0x45 || data[ip + 9] != 17) return false;
+    end = ip + field16(data, ip + 2);
+    udp_at = ip + 20;
+  } else if (type == 0x86DD) {
+    if (size < ip + 48 || data[ip] >> 4 != 6 || data[ip + 6] != 17) return false;
+    end = ip + 40 + field16(data, ip + 4);
+    udp_at = ip + 40;
+  } else {
+    return false;
+  }
+  size_t header = udp_at + 8;
+  if (size < header + 8) return false;
+  uint16_t port = field16(data, udp_at + 2);
+  if (port == 4789)
+    start = header + 8;
+  else if (port == 6081)
+    start = header + 8 + 4 * size_t(data[header] & 0x3F);
+  else
+    return false;
+  return start + 14 <= end && end <= size && end - start <= 1514;
+}
+
+std::string padded_key(const Bytes& data, size_t from, size_t to) {
+  std::string key(data.begin() + long(from), data.begin() + long(to));
+  if (key.size() < 60) key.resize(60, '\0');
+  return key;
+}
+
+// Two received frames that give the same output with different measures
+// leave the measure undecided (-1).
+using Measures = std::unordered_map<std::string, int>;
+
+void add_candidate(Measures& measures, std::string key, int bytes) {
+  auto [it, fresh] = measures.emplace(std::move(key), bytes);
+  if (!fresh && it->second != bytes) it->second = -1;
+}
+
+}  // namespace
+
+std::vector<std::string> reconcile(const CounterSums& sums) {
+  std::vector<std::string> failures;
+  uint32_t frames_in = sums.passed_frames + sums.bypassed;
+  uint32_t bytes_in = sums.passed_bytes + uint32_t(vtep::kBypassBytes) * sums.bypassed;
+  uint32_t frames_out = 0, bytes_out = 0;
+  for (int h = 0; h < 4; h++) {
+    frames_out += sums.tx_frames[h] + sums.discarded[h];
+    bytes_out += sums.left_bytes[h] + sums.discarded_bytes[h];
+    if (sums.left_frames[h] != sums.tx_frames[h])
+      failures.push_back(port_name(4 + h) + " TX_FRAMES is " + number(sums.tx_frames[h]) +
+                         ", but " + number(sums.left_frames[h]) + " frames left its pins whole");
+  }
+  if (frames_in != frames_out)
+    failures.push_back("frames: " + number(sums.passed_frames) + " passed and " +
+                       number(sums.bypassed) + " bypassed, but TX_FRAMES plus DISCARDED of "
+                       "the host ports is " + number(frames_out));
+  if (bytes_in != bytes_out)
+    failures.push_back("bytes: " + number(sums.passed_bytes) + " passed and " +
+                       number(sums.bypassed) + " bypassed give " + number(bytes_in) +
+                       ", but W plus DISCARDED_BYTES of the host ports is " + number(bytes_out));
+  return failures;
+}
+
+Reconciliation::Reconciliation(Bench& bench, bool stand_in) : bench_(bench) {
+  core_rst_ = find_signal("u_clock_reset.core_rst");
+  core_rst_global_ = find_signal("u_clock_reset.core_rst_global");
+  if (!stand_in) accessible_ = find_signal("u_core.u_registers.accessible");
+  if (!core_rst_) missing_ = "u_clock_reset.core_rst";
+  else if (!core_rst_global_) missing_ = "u_clock_reset.core_rst_global";
+  else if (!stand_in && !accessible_) missing_ = "u_core.u_registers.accessible";
+  if (missing_.empty()) bench.sim.add_monitor(this);
+}
+
+Reconciliation::~Reconciliation() { bench_.sim.remove_monitor(this); }
+
+// Only master nibbles are taken, on rising sck edges of write transactions.
+void Reconciliation::before_eval(uint64_t) {
+  auto& top = bench_.sim.top();
+  bool sck = top.qspi_sck;
+  if (top.qspi_cs_n) nibbles_ = 0;
+  else if (sck && !last_sck_) take_nibble(uint8_t(top.qspi_io & 0xF));
+  last_sck_ = sck;
+}
+
+void Reconciliation::take_nibble(uint8_t nibble) {
+  int index = nibbles_++;
+  if (index < 2) {
+    command_ = uint8_t(command_ << 4 | nibble);
+    return;
+  }
+  if (index < 6) {
+    address_ = uint16_t(address_ << 4 | nibble);
+    return;
+  }
+  if (command_ != 0x02) return;
+  word_ = word_ << 4 | nibble;
+  if ((index - 6) % 8 != 7) return;
+
+  uint16_t address = uint16_t(address_ + (index - 6) / 8);
+  if (address >= reg::kCmdData0 && address < reg::kCmdOp) command_data_[address - reg::kCmdData0] = word_;
+  bool insert = (word_ & 0xF) == vtep::kInsert && (word_ >> 4 & 3) == vtep::kEndpoint;
+  if (address == reg::kCmdOp && insert)
+    tenants_.insert(int(command_data_[4] >> 24 | (command_data_[5] & 3) << 8));
+}
+
+// A soft reset is under way from the core reset until STATUS reads ready.
+void Reconciliation::after_eval(uint64_t now) {
+  bool asserted = read_signal(core_rst_) != 0;
+  if (asserted && !in_reset_) {
+    in_reset_ = true;
+    reset_start_ = now;
+    global_ = false;
+    waiting_ready_ = false;
+  }
+  if (asserted && !global_ && read_signal(core_rst_global_)) global_ = true;
+  if (!asserted && in_reset_) {
+    in_reset_ = false;
+    released_ = true;
+    reset_end_ = now;
+    waiting_ready_ = accessible_ != nullptr;
+  }
+  if (waiting_ready_ && read_signal(accessible_)) {
+    waiting_ready_ = false;
+    reset_end_ = now;
+  }
+}
+
+bool Reconciliation::crossed_soft_reset(std::string& why) const {
+  uint64_t from = reset_start_ > kQueueWait ? reset_start_ - kQueueWait : 0;
+  for (int port = 0; port < 4; port++) {
+    uint64_t byte_time = bench_.period_ps(port);
+    for (const auto& frame : bench_.sources[port]->sent()) {
+      uint64_t end = frame.first_byte_time + frame.bytes.size() * byte_time;
+      if (end >= from && frame.first_byte_time <= reset_end_) {
+        why = port_name(port) + " received a frame from " + number(frame.first_byte_time / kNs) +
+              " ns";
+        return true;
+      }
+    }
+  }
+  for (int port = 4; port < kPorts; port++)
+    for (const auto& frame : bench_.sinks[port]->frames())
+      if (frame.end_time >= reset_start_ && frame.first_byte_time <= reset_end_) {
+        why = port_name(port) + " sent a frame from " + number(frame.first_byte_time / kNs) +
+              " ns";
+        return true;
+      }
+  return false;
+}
+
+// Each frame that left a host port whole is traced to the frame it came
+// from. A delivered frame measures L = E - S of that frame, because padding
+// hides L below 60 bytes, and a bypassed one 1,514 bytes.
+void Reconciliation::measure_pins(CounterSums& sums, std::vector<std::string>& failures) const {
+  Measures delivered;
+  std::array<Measures, 4> bypassed;
+  for (int port = 0; port < 4; port++) {
+    for (const auto& frame : bench_.sources[port]->sent()) {
+      if (frame.aborted || frame.rx_er_byte >= 0) continue;
+      size_t first = 0;
+      if (frame.raw) {
+        while (first < frame.bytes.size() && first < 8 && frame.bytes[first] != 0xD5) first++;
+        if (first >= frame.bytes.size() || frame.bytes[first] != 0xD5) continue;
+        first++;
+      }
+      Bytes received(frame.bytes.begin() + long(first), frame.bytes.end());
+      if (received.size() < 64 || !vtep::fcs_good(received)) continue;
+      received.resize(received.size() - 4);
+      if (received.size() <= size_t(vtep::kBypassBytes))
+        add_candidate(bypassed[port], padded_key(received, 0, received.size()),
+                      vtep::kBypassBytes);
+      size_t start = 0, end = 0;
+      if (inner_bounds(received, start, end))
+        add_candidate(delivered, padded_key(received, start, end), int(end - start));
+    }
+  }
+
+  for (int h = 0; h < 4; h++) {
+    for (const auto& frame : bench_.sinks[4 + h]->frames()) {
+      if (frame.first_byte_time < reset_start_ || frame.tx_error) continue;
+      std::string at = port_name(4 + h) + " frame at " + number(frame.first_byte_time / kNs) +
+                       " ns";
+      if (frame.bytes.size() < 64 || !vtep::fcs_good(frame.bytes)) {
+        failures.push_back(at + " left without TX_ER and with a bad FCS");
+        continue;
+      }
+      std::string key(frame.bytes.begin(), frame.bytes.end() - 4);
+      auto as_bypass = bypassed[h].find(key);
+      auto as_inner = delivered.find(key);
+      bool is_bypass = as_bypass != bypassed[h].end();
+      bool is_inner = as_inner != delivered.end();
+      if (is_bypass == is_inner || (is_inner && as_inner->second < 0)) {
+        failures.push_back(at + (is_bypass || is_inner ? " has no single measure"
+                                                       : " comes from no frame received") +
+                           ": " + hex(frame.bytes, 40));
+        continue;
+      }
+      sums.left_frames[h]++;
+      sums.left_bytes[h] += uint32_t(is_bypass ? as_bypass->second : as_inner->second);
+    }
+  }
+}
+
+CounterSums Reconciliation::read_sums(std::vector<std::string>& failures) {
+  CounterSums sums;
+  for (int port = 0; port < kPorts; port++) {
+    Words words = bench_.read(uint16_t(reg::kPortCounter + 16 * port), 16);
+    if (words[14] || words[15] || (port < 4 && (words[12] || words[13])))
+      failures.push_back(port_name(port) + " counters 12 to 15 read " + number(words[12]) + ", " +
+                         number(words[13]) + ", " + number(words[14]) + ", " +
+                         number(words[15]));
+    if (port < 4) {
+      sums.bypassed += words[vtep::kBypassed];
+    } else {
+      sums.tx_frames[port - 4] = words[vtep::kTxFrames];
+      sums.discarded[port - 4] = words[vtep::kDiscarded];
+      sums.discarded_bytes[port - 4] = words[vtep::kDiscardedBytes];
+    }
+  }
+
+  // Only a tenant that an endpoint entry names can count a passed frame.
+  // The equations hold modulo 2^32, so the low words suffice.
+  if (tenants_.size() > 64) {
+    Words words = bench_.read(reg::kTenant, 8 * vtep::kTenants);
+    for (int tenant : tenants_) {
+      sums.passed_frames += words[size_t(8 * tenant)];
+      sums.passed_bytes += words[size_t(8 * tenant + 2)];
+    }
+  } else {
+    for (int tenant : tenants_) {
+      Words words = bench_.read(uint16_t(reg::kTenant + 8 * tenant), 3);
+      sums.passed_frames += words[0];
+      sums.passed_bytes += words[2];
+    }
+  }
+  measure_pins(sums, failures);
+  return sums;
+}
+
+void Reconciliation::check(TestContext& context) {
+  if (!missing_.empty()) {
+    context.check(false, "reconciliation: no public signal " + missing_ + " in this build");
+    return;
+  }
+  if (!released_) {
+    context.check(false, "reconciliation: the core never left reset");
+    return;
+  }
+  bool drained = bench_.wait_sources_idle(2000 * kUs) && bench_.wait_quiet(3 * kUs, 2000 * kUs);
+  bench_.sim.advance(5 * kUs);
+  drained = drained && bench_.sim.run_until([this] { return !in_reset_ && !waiting_ready_; },
+                                            4000 * kUs);
+  if (!drained) {
+    context.check(false, "reconciliation: traffic did not drain");
+    return;
+  }
+  std::string why;
+  if (!global_ && crossed_soft_reset(why)) {
+    context.note("counters not reconciled, because frames crossed the soft reset at " +
+                 number(reset_start_ / kNs) + " ns (" + why + ")");
+    return;
+  }
+
+  std::vector<std::string> failures;
+  CounterSums sums = read_sums(failures);
+  for (const auto& text : reconcile(sums)) failures.push_back(text);
+  for (const auto& text : failures) context.check(false, "reconciliation: " + text);
+  uint32_t left = 0;
+  for (int h = 0; h < 4; h++) left += sums.left_frames[h];
+  context.note("reconciled since " + number(reset_start_ / kNs) + " ns: " +
+               number(sums.passed_frames) + " passed, " + number(sums.bypassed) + " bypassed, " +
+               number(left) + " left whole, " +
+               number(sums.discarded[0] + sums.discarded[1] + sums.discarded[2] +
+                      sums.discarded[3]) + " discarded");
 }

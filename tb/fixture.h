@@ -3,10 +3,14 @@
 // ----------------------------------------------------------------------------
 #pragma once
 
+#include <array>
+#include <set>
 #include <string>
 #include <vector>
 
+#include "bench.h"
 #include "frames.h"
+#include "tests.h"
 #include "vtep_model.h"
 
 class EventList {
@@ -49,3 +53,66 @@ struct ScenarioWriter {
   void (*write)(EventList&);
 };
 std::vector<ScenarioWriter>& scenario_writers();
+
+// ============================================================================
+// Counter reconciliation
+// ============================================================================
+// Sums of both reconciliation equations, each modulo 2^32. left_bytes is
+// W(h) and left_frames the frames that left host port h whole, both found
+// at the pins.
+struct CounterSums {
+  uint32_t passed_frames = 0;
+  uint32_t passed_bytes  = 0;
+  uint32_t bypassed      = 0;
+  std::array<uint32_t, 4> tx_frames{};
+  std::array<uint32_t, 4> discarded{};
+  std::array<uint32_t, 4> discarded_bytes{};
+  std::array<uint32_t, 4> left_frames{};
+  std::array<uint32_t, 4> left_bytes{};
+};
+
+std::vector<std::string> reconcile(const CounterSums& sums);
+
+// Watches the core reset from the start of a test. At the end, once traffic
+// has drained, it reads the counters and the pins since the last reset and
+// adds a failure for every equation that does not hold.
+class Reconciliation : public Monitor {
+ public:
+  // The stand-in units have no register block, so there a soft reset ends
+  // with the core reset.
+  Reconciliation(Bench& bench, bool stand_in = false);
+  ~Reconciliation() override;
+
+  void before_eval(uint64_t now) override;
+  void after_eval(uint64_t now) override;
+
+  void check(TestContext& context);
+  CounterSums read_sums(std::vector<std::string>& failures);
+
+ private:
+  bool crossed_soft_reset(std::string& why) const;
+  void measure_pins(CounterSums& sums, std::vector<std::string>& failures) const;
+  void take_nibble(uint8_t nibble);
+
+  Bench&   bench_;
+
+  // tenants of every endpoint INSERT written at the QSPI pins
+  std::set<int> tenants_;
+  bool     last_sck_ = false;
+  int      nibbles_ = 0;
+  uint8_t  command_ = 0;
+  uint16_t address_ = 0;
+  uint32_t word_ = 0;
+  std::array<uint32_t, 7> command_data_{};
+
+  void*    core_rst_ = nullptr;
+  void*    core_rst_global_ = nullptr;
+  void*    accessible_ = nullptr;
+  std::string missing_;
+  bool     in_reset_ = false;
+  bool     released_ = false;
+  bool     waiting_ready_ = false;
+  bool     global_ = false;
+  uint64_t reset_start_ = 0;
+  uint64_t reset_end_ = 0;
+};

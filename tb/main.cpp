@@ -116,9 +116,12 @@ int main(int argc, char** argv) {
   TestContext context;
   context.name = g_name;
   std::unique_ptr<Bench> keep;
+  std::unique_ptr<Reconciliation> counters;
   try {
     keep = std::make_unique<Bench>(g_name, seed);
     Bench& bench = *keep;
+    bool stand_in = g_name.rfind("selftest_", 0) == 0;
+    if (!stand_in) counters = std::make_unique<Reconciliation>(bench);
     bench.sim.set_deadline(limit_us * kUs);
     if (mode == "scenario") {
       auto events = vtep::read_scenario(target);
@@ -134,6 +137,8 @@ int main(int argc, char** argv) {
     } else {
       usage();
     }
+    if (counters) counters->check(context);
+    else context.note("counters not reconciled with stand-in units");
     double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count();
     char text[64];
     snprintf(text, sizeof text, "%.1f s", wall);

@@ -3,8 +3,10 @@
 // ----------------------------------------------------------------------------
 // These run only in the selftest build, whose stand-in ports loop RXD to TXD
 // and whose stand-in QSPI slave is a plain register file.
+#include <algorithm>
 #include <cstdio>
 
+#include "fixture.h"
 #include "tests.h"
 
 static void stub_bring_up(Bench& bench) {
@@ -74,4 +76,93 @@ TB_TEST(selftest_qspi) {
     caught = true;
   }
   context.check(caught, "late-data check did not fire with a zero budget");
+}
+
+// The stand-in register file takes the counters that the check reads, and
+// the loopback ports give it the frames that a host port sent. One
+// consistent set must pass, and each wrong value must fail.
+TB_TEST(selftest_reconcile) {
+  Reconciliation counters(bench, true);
+  stub_bring_up(bench);
+  World world;
+
+  // endpoints of tenants 10 and 11, as INSERT commands at the pins
+  for (int index : {0, 1}) {
+    vtep::EntryWords entry = world.endpoints[size_t(index)].entry();
+    Words words(entry.begin(), entry.end());
+    words.push_back(uint32_t(vtep::kInsert | vtep::kEndpoint << 4 | (index + 1) << 16));
+    bench.qspi.write(reg::kCmdData0, words);
+  }
+  bench.qspi.write(reg::kPortCounter, Words(16 * kPorts, 0));
+  bench.qspi.write(uint16_t(reg::kTenant + 8 * 10), Words(16, 0));
+
+  // two delivered frames to host0, one padded, a bypass to host1, an error
+  const int lengths[2] = {100, 40};
+  for (int n = 0; n < 2; n++) {
+    bench.send(0, world.frame(0, lengths[n], -1, uint8_t(n)));
+    Bytes inner = inner_frame(world.workloads[0], lengths[n], uint8_t(n));
+    inner.resize(std::max<size_t>(inner.size(), 60), 0);
+    bench.send(4, with_fcs(inner));
+  }
+  Bytes plain = with_fcs(ethernet(0x02AA00000001ULL, 0x02CC00000001ULL, 0x0800,
+                                  ipv4(0xC0000201u, 0xC0000202u, 6, Bytes(166, 0x5C))));
+  bench.send(1, plain);
+  bench.send(5, plain);
+  bench.send(6, with_fcs(Bytes(80, 0x66)), 12, 40);
+  bench.wait_sources_idle(100 * kUs);
+  bench.wait_quiet(1 * kUs, 50 * kUs);
+
+  auto set = [&](uint16_t address, uint32_t value) { bench.write(address, value); };
+  auto port = [](int number, int index) { return uint16_t(reg::kPortCounter + 16 * number + index); };
+  auto tenant = [](int number, int word) { return uint16_t(reg::kTenant + 8 * number + word); };
+  set(tenant(10, 0), 2);
+  set(tenant(10, 2), 140);
+  set(tenant(11, 0), 1);
+  set(tenant(11, 2), 300);
+  set(port(1, vtep::kBypassed), 1);
+  set(port(4, vtep::kTxFrames), 2);
+  set(port(5, vtep::kTxFrames), 1);
+  set(port(6, vtep::kDiscarded), 1);
+  set(port(6, vtep::kDiscardedBytes), 300);
+
+  auto failures = [&]() {
+    TestContext scratch;
+    counters.check(scratch);
+    return scratch.failures;
+  };
+  auto expect_fail = [&](const std::string& what) {
+    std::vector<std::string> found = failures();
+    context.check(!found.empty(), "reconciliation passed " + what);
+    if (!found.empty()) context.note(what + ": " + found.front());
+  };
+
+  std::vector<std::string> clean = failures();
+  context.check(clean.empty(), "consistent counters failed: " + (clean.empty() ? "" : clean[0]));
+  std::vector<std::string> none;
+  CounterSums sums = counters.read_sums(none);
+  context.check(sums.left_frames[0] == 2 && sums.left_bytes[0] == 140,
+                "host0 W is " + std::to_string(sums.left_bytes[0]) + ", expected 140");
+  context.check(sums.left_frames[1] == 1 && sums.left_bytes[1] == 1514,
+                "host1 W is " + std::to_string(sums.left_bytes[1]) + ", expected 1514");
+
+  // Sums are taken modulo 2^32, so a high word changes nothing.
+  set(tenant(10, 3), 7);
+  clean = failures();
+  context.check(clean.empty(), "high word of passed bytes failed the check");
+
+  set(port(6, vtep::kDiscardedBytes), 299);
+  expect_fail("with DISCARDED_BYTES one low");
+  set(port(6, vtep::kDiscardedBytes), 300);
+
+  set(port(4, vtep::kTxFrames), 3);
+  expect_fail("with TX_FRAMES one high");
+  set(port(4, vtep::kTxFrames), 2);
+
+  set(port(7, 14), 1);
+  expect_fail("with index 14 set");
+  set(port(7, 14), 0);
+
+  bench.send(7, with_fcs(Bytes(80, 0x77)));
+  bench.wait_sources_idle(100 * kUs);
+  expect_fail("with a frame from nowhere");
 }
