@@ -103,7 +103,9 @@ CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
               bypass_oversize reset_global reset_pll_lock reset_soft reset_port_clock \
               reset_port_link reset_port_flush reset_qspi_framing soft_reset_return_frame soft_reset_return \
               rx_dv_storm_counters
-CI_TESTS   += selftest_reconcile
+CI_TESTS   += discard_flush_queued discard_link_down_queued discard_clock_lost_sending \
+              outer_fcs_before_start outer_fcs_after_start discard_bypass_oversize \
+              queue_full_host_down selftest_reconcile
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi selftest_reconcile
 LONG_TESTS  := dense_tables line_rate_four line_rate_three table_churn
