@@ -572,15 +572,17 @@ TB_TEST(queue_full_host_down) {
   std::array<std::array<uint32_t, 3>, 2> tenants_before = {tenant_counters(bench, 11),
                                                           tenant_counters(bench, 15)};
   size_t first = bench.sinks[5]->frames().size();
+  // Bypassed frames are decided at their outer headers, so net1 starts each
+  // one 200 byte times late to meet a queue that the others have filled.
   for (int n = 0; n < 6; n++) {
     for (int port = 0; port < 4; port++) {
-      Bytes frame = port == 1 && n % 2 ? plain_frame(1000, uint8_t(0xC0 + n))
-                                       : world.frame(port % 2 ? 5 : 1, 1400 + 10 * n, -1,
-                                                     uint8_t(0xD0 + 8 * n + port));
+      Bytes frame = port == 1 ? plain_frame(1000, uint8_t(0xC0 + n))
+                              : world.frame(port == 3 ? 5 : 1, 1400 + 10 * n, -1,
+                                            uint8_t(0xD0 + 8 * n + port));
       vtep::RxFrame rx;
       rx.bytes = frame;
       model.net_frame(port, rx);
-      bench.send(port, frame, 12);
+      bench.send(port, frame, port == 1 ? 200 : 12);
     }
   }
   drain(bench);
@@ -609,7 +611,7 @@ TB_TEST(queue_full_host_down) {
   uint32_t delivered = 0, bypassed = 0, bypass_refused = 0;
   for (int in = 0; in < 4; in++) {
     const auto& queue = model.expected(in, 5);
-    size_t slot = in % 2 ? 1 : 0;
+    size_t slot = in == 3 ? 1 : 0;
     for (size_t j = 0; j < queue.size(); j++) {
       bool whole = seen[size_t(in)][j];
       delivered += whole;
@@ -626,7 +628,8 @@ TB_TEST(queue_full_host_down) {
   context.note(std::to_string(delivered) + " delivered, " +
                std::to_string(refused[0] + refused[1]) + " QUEUE_FULL, " +
                std::to_string(bypass_refused) + " bypassed frames refused");
-  context.check(refused[0] + refused[1] > 0, "the burst did not overflow host1");
+  context.check(refused[0] + refused[1] > 0 && bypass_refused > 0,
+                "the burst refused no tunnel frame or no bypassed frame at host1");
 
   Words host1_after = port_counters(bench, 5);
   Words net1_after = port_counters(bench, 1);
