@@ -527,9 +527,13 @@ Reconciliation::Reconciliation(Bench& bench, bool stand_in) : bench_(bench) {
   else if (!core_rst_global_) missing_ = "u_clock_reset.core_rst_global";
   else if (!stand_in && !accessible_) missing_ = "u_core.u_registers.accessible";
   if (missing_.empty()) bench.sim.add_monitor(this);
+  active() = this;
 }
 
-Reconciliation::~Reconciliation() { bench_.sim.remove_monitor(this); }
+Reconciliation::~Reconciliation() {
+  bench_.sim.remove_monitor(this);
+  if (active() == this) active() = nullptr;
+}
 
 // Only master nibbles are taken, on rising sck edges of write transactions.
 void Reconciliation::before_eval(uint64_t) {
@@ -567,6 +571,10 @@ void Reconciliation::after_eval(uint64_t now) {
   if (asserted && !in_reset_) {
     in_reset_ = true;
     reset_start_ = now;
+    since_ = now;
+    rebased_ = false;
+    base_ = CounterSums{};
+    tenant_base_.clear();
     global_ = false;
     waiting_ready_ = false;
   }
@@ -635,7 +643,7 @@ void Reconciliation::measure_pins(CounterSums& sums, std::vector<std::string>& f
 
   for (int h = 0; h < 4; h++) {
     for (const auto& frame : bench_.sinks[4 + h]->frames()) {
-      if (frame.first_byte_time < reset_start_ || frame.tx_error) continue;
+      if (frame.first_byte_time < since_ || frame.tx_error) continue;
       std::string at = port_name(4 + h) + " frame at " + number(frame.first_byte_time / kNs) +
                        " ns";
       if (frame.bytes.size() < 64 || !vtep::fcs_good(frame.bytes)) {
@@ -660,6 +668,12 @@ void Reconciliation::measure_pins(CounterSums& sums, std::vector<std::string>& f
 }
 
 CounterSums Reconciliation::read_sums(std::vector<std::string>& failures) {
+  CounterSums sums = read_counters(failures);
+  measure_pins(sums, failures);
+  return sums;
+}
+
+CounterSums Reconciliation::read_counters(std::vector<std::string>& failures) {
   CounterSums sums;
   for (int port = 0; port < kPorts; port++) {
     Words words = bench_.read(uint16_t(reg::kPortCounter + 16 * port), 16);
@@ -678,21 +692,47 @@ CounterSums Reconciliation::read_sums(std::vector<std::string>& failures) {
 
   // Only a tenant that an endpoint entry names can count a passed frame.
   // The equations hold modulo 2^32, so the low words suffice.
+  tenant_now_.clear();
   if (tenants_.size() > 64) {
     Words words = bench_.read(reg::kTenant, 8 * vtep::kTenants);
-    for (int tenant : tenants_) {
-      sums.passed_frames += words[size_t(8 * tenant)];
-      sums.passed_bytes += words[size_t(8 * tenant + 2)];
-    }
+    for (int tenant : tenants_)
+      tenant_now_[tenant] = {words[size_t(8 * tenant)], words[size_t(8 * tenant + 2)]};
   } else {
     for (int tenant : tenants_) {
       Words words = bench_.read(uint16_t(reg::kTenant + 8 * tenant), 3);
-      sums.passed_frames += words[0];
-      sums.passed_bytes += words[2];
+      tenant_now_[tenant] = {words[0], words[2]};
     }
   }
-  measure_pins(sums, failures);
+  for (const auto& [tenant, counts] : tenant_now_) {
+    auto base = tenant_base_.find(tenant);
+    bool known = base != tenant_base_.end();
+    sums.passed_frames += counts[0] - (known ? base->second[0] : 0);
+    sums.passed_bytes += counts[1] - (known ? base->second[1] : 0);
+  }
+  sums.bypassed -= base_.bypassed;
+  for (int h = 0; h < 4; h++) {
+    sums.tx_frames[h] -= base_.tx_frames[h];
+    sums.discarded[h] -= base_.discarded[h];
+    sums.discarded_bytes[h] -= base_.discarded_bytes[h];
+  }
   return sums;
+}
+
+// Counters and frames from here on form the check, in place of those since
+// the last reset.
+void Reconciliation::rebase() {
+  base_ = CounterSums{};
+  tenant_base_.clear();
+  std::vector<std::string> failures;
+  base_ = read_counters(failures);
+  tenant_base_ = tenant_now_;
+  since_ = bench_.sim.now();
+  rebased_ = true;
+}
+
+Reconciliation*& Reconciliation::active() {
+  static Reconciliation* current = nullptr;
+  return current;
 }
 
 void Reconciliation::check(TestContext& context) {
@@ -713,7 +753,7 @@ void Reconciliation::check(TestContext& context) {
     return;
   }
   std::string why;
-  if (!global_ && crossed_soft_reset(why)) {
+  if (!global_ && !rebased_ && crossed_soft_reset(why)) {
     context.note("counters not reconciled, because frames crossed the soft reset at " +
                  number(reset_start_ / kNs) + " ns (" + why + ")");
     return;
@@ -725,7 +765,7 @@ void Reconciliation::check(TestContext& context) {
   for (const auto& text : failures) context.check(false, "reconciliation: " + text);
   uint32_t left = 0;
   for (int h = 0; h < 4; h++) left += sums.left_frames[h];
-  context.note("reconciled since " + number(reset_start_ / kNs) + " ns: " +
+  context.note("reconciled since " + number(since_ / kNs) + " ns: " +
                number(sums.passed_frames) + " passed, " + number(sums.bypassed) + " bypassed, " +
                number(left) + " left whole, " +
                number(sums.discarded[0] + sums.discarded[1] + sums.discarded[2] +

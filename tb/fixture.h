@@ -4,6 +4,7 @@
 #pragma once
 
 #include <array>
+#include <map>
 #include <set>
 #include <string>
 #include <vector>
@@ -89,7 +90,13 @@ class Reconciliation : public Monitor {
   void check(TestContext& context);
   CounterSums read_sums(std::vector<std::string>& failures);
 
+  // For a test that has drained its traffic after a soft reset that frames
+  // crossed: the check then covers only what follows.
+  void rebase();
+  static Reconciliation*& active();
+
  private:
+  CounterSums read_counters(std::vector<std::string>& failures);
   bool crossed_soft_reset(std::string& why) const;
   void measure_pins(CounterSums& sums, std::vector<std::string>& failures) const;
   void take_nibble(uint8_t nibble);
@@ -113,6 +120,11 @@ class Reconciliation : public Monitor {
   bool     released_ = false;
   bool     waiting_ready_ = false;
   bool     global_ = false;
+  bool     rebased_ = false;
   uint64_t reset_start_ = 0;
   uint64_t reset_end_ = 0;
+  uint64_t since_ = 0;
+  CounterSums base_;
+  std::map<int, std::array<uint32_t, 2>> tenant_base_;
+  std::map<int, std::array<uint32_t, 2>> tenant_now_;
 };

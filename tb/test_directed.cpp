@@ -503,6 +503,9 @@ static void soft_reset_test(Bench& bench, TestContext& context, int parity) {
                         std::to_string(frames[i].end_time / kNs) + " ns");
   }
 
+  // Traffic has drained, so the reconciliation can start again here.
+  if (Reconciliation* counters = Reconciliation::active()) counters->rebase();
+
   // tables are empty: frames miss, then the world is installed again
   EventList after;
   after.net(0, world.frame(0, 80));

@@ -165,4 +165,13 @@ TB_TEST(selftest_reconcile) {
   bench.send(7, with_fcs(Bytes(80, 0x77)));
   bench.wait_sources_idle(100 * kUs);
   expect_fail("with a frame from nowhere");
+
+  // after a rebase only later counts and frames take part
+  set(port(6, vtep::kDiscarded), 5);
+  counters.rebase();
+  clean = failures();
+  context.check(clean.empty(), "counters before the rebase failed the check: " +
+                                   (clean.empty() ? "" : clean[0]));
+  set(port(6, vtep::kDiscarded), 6);
+  expect_fail("with DISCARDED raised after the rebase");
 }
