@@ -559,7 +559,10 @@ void Reconciliation::take_nibble(uint8_t nibble) {
   if ((index - 6) % 8 != 7) return;
 
   uint16_t address = uint16_t(address_ + (index - 6) / 8);
-  if (address >= reg::kCmdData0 && address < reg::kCmdOp) command_data_[address - reg::kCmdData0] = word_;
+  if (address >= reg::kCmdData0 && address < reg::kCmdOp)
+    command_data_[address - reg::kCmdData0] = word_;
+
+  // tenant, entry bits 152 to 161
   bool insert = (word_ & 0xF) == vtep::kInsert && (word_ >> 4 & 3) == vtep::kEndpoint;
   if (address == reg::kCmdOp && insert)
     tenants_.insert(int(command_data_[4] >> 24 | (command_data_[5] & 3) << 8));

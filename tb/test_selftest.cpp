@@ -113,7 +113,9 @@ TB_TEST(selftest_reconcile) {
   bench.wait_quiet(1 * kUs, 50 * kUs);
 
   auto set = [&](uint16_t address, uint32_t value) { bench.write(address, value); };
-  auto port = [](int number, int index) { return uint16_t(reg::kPortCounter + 16 * number + index); };
+  auto port = [](int number, int index) {
+    return uint16_t(reg::kPortCounter + 16 * number + index);
+  };
   auto tenant = [](int number, int word) { return uint16_t(reg::kTenant + 8 * number + word); };
   set(tenant(10, 0), 2);
   set(tenant(10, 2), 140);
