@@ -4,6 +4,7 @@
 #pragma once
 
 #include <cstdint>
+#include <deque>
 #include <string>
 #include <vector>
 
@@ -16,10 +17,31 @@ class QspiMaster : public Monitor {
   // ==========================================================================
   // Timing
   // ==========================================================================
-  uint64_t half_period   = 10 * kNs;     // 50 MHz
+  uint64_t high_time     = 11 * kNs;     // 50 MHz at 45/55 duty
+  uint64_t low_time      = 9 * kNs;
   uint64_t cs_setup      = 10 * kNs;     // cs_n low to first rising edge
   uint64_t cs_high       = 40 * kNs;     // minimum between transactions
-  uint64_t output_delay  = 6100;         // modelled sck-to-io delay, ps
+  uint64_t cs_after_fall = 5 * kNs;      // last falling edge to cs_n high, 0 for the same slot
+
+  // ==========================================================================
+  // Read sampling
+  // ==========================================================================
+  // The output delays are the routed figures of the release 1.0 run on
+  // seed 3 (Interface, section 8.2): the enable of the first nibble for the
+  // latest and the data for the earliest. The rest are the budget's assumed
+  // board and controller figures.
+  uint64_t output_delay_max = 8350;      // ps, sck pin to io pin
+  uint64_t output_delay_min = 5750;
+  uint64_t trace            = 1000;      // each way
+  uint64_t sample_setup     = 2000;
+  uint64_t sample_hold      = 1000;
+
+  enum class Sample { kBudget, kNextRising, kHalfCycleLate };
+  Sample sample = Sample::kBudget;
+
+  // The budget samples on the next rising edge when the low time covers the
+  // latest output delay, both traces and the setup, else half a cycle late.
+  bool samples_late() const;
 
   // ==========================================================================
   // Transactions
@@ -38,6 +60,23 @@ class QspiMaster : public Monitor {
   // nibbles are 0xA, and a read leaves io released after its address.
   void cut(bool read, uint16_t address, int clocks);
 
+  // Read whose samples are recorded without the drive and stability
+  // checks, for reads that a reset cuts. The contention checks stay on.
+  struct Nibble {
+    uint64_t time;
+    uint8_t  enable;
+    uint8_t  value;
+    bool     stable;
+  };
+  std::vector<Nibble> read_nibbles(uint16_t address, int nibbles);
+
+  // Keeps io driven through the read data, only to see the contention
+  // check fire.
+  bool drive_in_reads = false;
+
+  // Ends a transaction that a failed check left open.
+  void abandon();
+
   void after_eval(uint64_t now) override;
 
   uint64_t transactions() const { return transactions_; }
@@ -46,13 +85,27 @@ class QspiMaster : public Monitor {
   uint64_t words() const { return words_; }
 
  private:
+  struct Drive {
+    uint64_t time;
+    uint8_t  enable;
+    uint8_t  value;
+  };
+
   void begin();
-  void end(uint64_t early_cs);
-  void send(const std::vector<uint8_t>& nibbles, uint64_t early_cs);
+  void send(const std::vector<uint8_t>& nibbles);
+  void finish(uint64_t early_cs);
+  void turn_around();
+  void clock(bool last);
+  void last_fall();
   void set_pins(bool sck, bool cs_n);
   void drive(bool enable, uint8_t value);
   void dummy_clocks();
-  uint8_t clock_in();
+  Nibble clock_in(bool last);
+  void read_data(int nibbles, std::vector<Nibble>* samples);
+
+  const Drive& engine_at(uint64_t time) const;
+  bool engine_changed(uint64_t after, uint64_t until) const;
+  bool engine_enabled(uint64_t after, uint64_t until) const;
 
   Sim&     sim_;
   bool     driving_ = false;
@@ -60,9 +113,9 @@ class QspiMaster : public Monitor {
   uint64_t cs_rise_ = 0;
   uint64_t start_ = 0;
   uint64_t last_fall_ = 0;
-  uint8_t  engine_value_ = 0;
-  uint8_t  engine_enable_ = 0;
-  uint64_t engine_change_ = 0;
+  std::deque<Drive> history_;
+  std::vector<uint8_t> read_nibbles_;
+  std::string changed_;
   uint64_t transactions_ = 0;
   uint64_t words_ = 0;
 };
