@@ -13,6 +13,16 @@ DERATE   = 0.8
 SKEW     = 100.0
 CLOCK_PINS = {"CLK", "CLKA", "CLKB", "WCK"}
 
+# QSPI budget at 50 MHz and 45/55 duty in ps, with assumed controller and
+# board figures
+QSPI_PERIOD      = 20000.0
+QSPI_SHORT_PHASE = 9000.0
+CONTROLLER_DELAY = (0.0, 3000.0)     # io after sck falls
+CONTROLLER_SETUP = 2000.0
+CONTROLLER_HOLD  = 1000.0
+TRACE            = 1000.0            # each way
+CS_AFTER_FALL    = 0.0               # last falling edge to cs_n high, least
+
 
 class CheckError(Exception):
     pass
@@ -57,6 +67,7 @@ class Design:
         self.loads = {}         # (instance, pin) -> [(instance, pin)]
         self.clock_of = {}      # (instance, clock_pin) -> (clock, min, max)
         self.placeholders = set()
+        self.iologic = {}       # instance -> {side: database mode}
 
 
 def read_sdf(path):
@@ -159,13 +170,37 @@ def database_path(cells, key, from_pin, to_pin):
     return None
 
 
-def iologic_mode(design, instance):
-    if any((instance, pin) in design.loads for pin in ("RXDATA0", "RXDATA1")) \
-            or (instance, "DI") in design.driver:
-        return "IDDRX1F"
+IOLOGIC_TYPES = ("IOLOGIC", "SIOLOGIC")
+SIDE_OF_PIN = {"DI": "input", "RXDATA0": "input", "RXDATA1": "input", "INFF": "input",
+               "TXDATA0": "output", "TXDATA1": "output", "IOLDO": "output",
+               "TSDATA0": "tristate", "IOLTO": "tristate"}
+OUTPUTS_OF_MODE = {"IDDRX1F": ("RXDATA0", "RXDATA1"), "IREG": ("INFF",), "ODDRX1F": ("IOLDO",),
+                   "OREG": ("IOLDO",), "TSREG": ("IOLTO",)}
+
+
+def iologic_modes(design, instance, routed=None):
+    """Database mode of each side of an I/O logic cell. The routed design's
+    MODE parameter, when given, tells an output register from an ODDRX1F,
+    which the SDF alone cannot."""
+    family = routed.get("MODE") if routed else None
+    if family not in (None, "IREG_OREG", "IDDRX1_ODDRX1"):
+        raise CheckError(f"{instance} has I/O logic mode {family}")
+    modes = {}
+    if any((instance, pin) in design.loads for pin in ("RXDATA0", "RXDATA1")):
+        modes["input"] = "IDDRX1F"
+    elif (instance, "INFF") in design.loads:
+        modes["input"] = "IREG"
+    elif (instance, "DI") in design.driver:
+        modes["input"] = "IREG" if family == "IREG_OREG" else "IDDRX1F"
     if any((instance, pin) in design.driver for pin in ("TXDATA0", "TXDATA1")):
-        return "ODDRX1F"
-    return None
+        modes["output"] = "OREG" if family == "IREG_OREG" else "ODDRX1F"
+    if (instance, "TSDATA0") in design.driver:
+        modes["tristate"] = "TSREG"
+    registers = {"IDDRX1F": "IDDRX1_ODDRX1", "ODDRX1F": "IDDRX1_ODDRX1"}
+    for mode in modes.values():
+        if family and registers.get(mode, "IREG_OREG") != family:
+            raise CheckError(f"{instance} is routed as {family} but its pins need {mode}")
+    return modes
 
 
 SLICE_PINS = {"M": ("M0", "M1"), "DI": ("DI0", "DI1"), "CE": ("CE",), "LSR": ("LSR",)}
@@ -182,10 +217,11 @@ def slice_hold(cells, cell_type, pin):
     return max(figures) if figures else None
 
 
-def apply_database(design, cells):
+def apply_database(design, cells, routed=None):
     """Replace the SDF's I/O register figures, which nextpnr writes as
     fixed placeholders, by the speed 7 database figures, and raise any slice
-    or block RAM hold time that is below the database's. Returns notes."""
+    or block RAM hold time that is below the database's. routed maps I/O
+    logic cells to their parameters in the routed design. Returns notes."""
     notes = []
     raised = 0
     for (instance, pin), entries in design.checks.items():
@@ -202,43 +238,45 @@ def apply_database(design, cells):
     for instance, pin in design.checks:
         pins_of.setdefault(instance, []).append(pin)
     for instance, cell_type in design.cell_type.items():
-        if cell_type != "IOLOGIC":
+        if cell_type not in IOLOGIC_TYPES:
             continue
-        mode = iologic_mode(design, instance)
-        if mode is None:
+        modes = iologic_modes(design, instance, (routed or {}).get(instance))
+        if not modes:
             continue
-        key = f"IOLOGIC:MODE={mode}"
-        if key not in cells:
-            raise CheckError(f"timing database has no {key}")
-        if mode == "ODDRX1F":
-            figure = database_path(cells, key, "CLK", "IOLDO")
-            if figure is None:
-                raise CheckError(f"timing database has no {key} CLK to IOLDO")
-            design.iopaths[(instance, "IOLDO")] = [("CLK", figure[0], figure[1])]
-        if mode == "IDDRX1F":
-            # nextpnr writes CLK to INDD as a clocked path, but INDD is the
-            # delayed pad input, which the interface budget covers.
-            design.iopaths.pop((instance, "INDD"), None)
-            for pin in ("RXDATA0", "RXDATA1"):
+        design.iologic[instance] = modes
+        for mode in modes.values():
+            key = f"IOLOGIC:MODE={mode}"
+            if key not in cells:
+                raise CheckError(f"timing database has no {key}")
+            if mode in ("IDDRX1F", "IREG"):
+                # nextpnr writes CLK to INDD as a clocked path, but INDD is
+                # the delayed pad input, which the interface budget covers.
+                design.iopaths.pop((instance, "INDD"), None)
+            for pin in OUTPUTS_OF_MODE[mode]:
                 figure = database_path(cells, key, "CLK", pin)
                 if figure is None:
                     raise CheckError(f"timing database has no {key} CLK to {pin}")
                 design.iopaths[(instance, pin)] = [("CLK", figure[0], figure[1])]
         for pin in pins_of.get(instance, []):
-            entries = design.checks[(instance, pin)]
-            hold = database_hold(cells, key, pin)
-            if hold is None and mode == "ODDRX1F" and pin.startswith("TXDATA"):
-                # No ODDRX1F input figure exists, so the output register's
-                # TXDATA0 figure stands in for both data inputs.
-                hold = database_hold(cells, "IOLOGIC:MODE=OREG", "TXDATA0")
-                note = f"{mode} {pin} hold from OREG TXDATA0"
-                if note not in notes:
-                    notes.append(note)
-            if hold is None:
+            side = SIDE_OF_PIN.get(pin)
+            sides = [side] if side else sorted(modes)
+            holds = []
+            for name in sides:
+                mode = modes.get(name)
+                hold = database_hold(cells, f"IOLOGIC:MODE={mode}", pin) if mode else None
+                if hold is None and mode == "ODDRX1F" and pin.startswith("TXDATA"):
+                    # No ODDRX1F input figure exists, so the output register's
+                    # TXDATA0 figure stands in for both data inputs.
+                    hold = database_hold(cells, "IOLOGIC:MODE=OREG", "TXDATA0")
+                    note = f"{mode} {pin} hold from OREG TXDATA0"
+                    if note not in notes:
+                        notes.append(note)
+                holds.append(hold)
+            if None in holds:
                 design.placeholders.add((instance, pin))
                 continue
-            design.checks[(instance, pin)] = [(clock_pin, edge, hold)
-                                              for clock_pin, edge, _ in entries]
+            design.checks[(instance, pin)] = [(clock_pin, edge, max(holds))
+                                              for clock_pin, edge, _ in design.checks[(instance, pin)]]
     return notes
 
 
@@ -334,7 +372,7 @@ def missing_figures(design):
     for instance, pin in design.loads:
         cell_type = design.cell_type.get(instance)
         clocked = cell_type in ("TRELLIS_FF", "DP16KD") or \
-            (cell_type == "IOLOGIC" and pin.startswith("RXDATA"))
+            (cell_type in IOLOGIC_TYPES and (pin.startswith("RXDATA") or pin == "INFF"))
         if clocked and (instance, pin) not in design.iopaths:
             missing.append(f"{instance}/{pin}")
     return missing
@@ -374,7 +412,8 @@ def hold_paths(design, derate, skew):
 # I/O figures
 # ============================================================================
 def read_pads(path):
-    """I/O standard and input delay taps of each pad."""
+    """I/O standard and input delay taps of each pad, and the parameters of
+    the I/O logic cell beside it."""
     try:
         design = json.loads(Path(path).read_text())
         cells = design["modules"]["top"]["cells"]
@@ -386,12 +425,48 @@ def read_pads(path):
             io_type = cell.get("attributes", {}).get("IO_TYPE")
             if not io_type:
                 raise CheckError(f"pad {name} has no IO_TYPE")
-            pads[name] = {"type": io_type, "taps": None}
+            pads[name] = {"type": io_type, "taps": None, "iologic": None}
     for name, cell in cells.items():
-        if cell.get("type") == "IOLOGIC" and name.endswith("$IOL") and name[:-4] in pads:
-            value = cell.get("parameters", {}).get("DELAY.DEL_VALUE", "0")
-            pads[name[:-4]]["taps"] = int(value, 2)
+        if cell.get("type") in IOLOGIC_TYPES and name.endswith("$IOL") and name[:-4] in pads:
+            parameters = cell.get("parameters", {})
+            pads[name[:-4]]["taps"] = int(parameters.get("DELAY.DEL_VALUE", "0"), 2)
+            pads[name[:-4]]["iologic"] = parameters
     return pads
+
+
+def routed_iologic(pads):
+    return {f"{pad}$IOL": info["iologic"] for pad, info in pads.items() if info["iologic"]}
+
+
+def iologic_edges(pads, instance, pin):
+    """Capturing or launching edges of an I/O logic pin, from the clock
+    multiplexers of the routed design. nextpnr writes every I/O logic timing
+    check against the rising edge, whatever the multiplexer selects."""
+    parameters = pads.get(instance[:-4], {}).get("iologic") if instance.endswith("$IOL") else None
+    if parameters is None:
+        raise CheckError(f"no routed parameters for {instance}")
+
+    def edge(mux):
+        value = parameters.get(mux)
+        if value not in ("CLK", "INV"):
+            raise CheckError(f"{instance} has {mux} {value}")
+        return "negedge" if value == "INV" else "posedge"
+
+    side = SIDE_OF_PIN.get(pin)
+    if side == "input":
+        return [edge("CLKIMUX")]
+    if side in ("output", "tristate"):
+        return [edge("CLKOMUX")]
+    edges = []
+    for clock_mux, reset_mux in (("CLKIMUX", "LSRIMUX"), ("CLKOMUX", "LSROMUX")):
+        if parameters.get(clock_mux, "0") == "0":
+            continue
+        if pin == "LSR" and parameters.get(reset_mux, "0") == "0":
+            continue
+        edges.append(edge(clock_mux))
+    if not edges:
+        raise CheckError(f"{instance}/{pin} drives no register side")
+    return sorted(set(edges))
 
 
 def pad_figure(cells, io_type, from_pin, to_pin):
@@ -476,31 +551,130 @@ def io_figures(design, cells, pads, derate=DERATE):
     rows.append(("tx_clk to TXC pin", span([span(k["clock"]) for k in ports.values()])))
     rows.append(("TXD, TX_CTL minus TXC at the pins", span(skews)))
 
-    # QSPI clock pin to data pins
+    qspi_rows, failures = qspi_figures(design, cells, pads, derate)
+    rows.extend(qspi_rows)
+    return rows, failures
+
+
+def launch_edges(design, pads, start, edge):
+    instance, _, pin = start.rpartition("/")
+    if design.cell_type.get(instance) in IOLOGIC_TYPES:
+        return iologic_edges(pads, instance, pin)
+    return [edge]
+
+
+def qspi_figures(design, cells, pads, derate):
+    """Read, write and chip-select figures of the QSPI pins, and their
+    margins in the budget. Returns the rows and the failures."""
+    arrivals = Arrivals(design)
+    rows, failures = [], []
     sck = pads.get("qspi_sck$tr_io")
     if sck is None:
         raise CheckError("no qspi_sck pad")
     sck_in = pad_figure(cells, sck["type"], "PAD", "PADDI")
     sck_wire = wire(design, ("$gbuf$qspi_sck$TRELLIS_IO_IN", "CLKI"))
-    if not any(pad.startswith("qspi_io[") for pad in pads):
+    names = [pad for pad in sorted(pads) if re.fullmatch(r"qspi_io\[\d+\]\$tr_io", pad)]
+    if not names:
         raise CheckError("no qspi_io pad")
-    outputs = {"I": ("PADDO", []), "T": ("PADDT", [])}
-    for pad, info in sorted(pads.items()):
-        if not pad.startswith("qspi_io["):
-            continue
-        for pin, (buffer_pin, found) in outputs.items():
-            arrival = arrivals.pin((pad, pin))
-            if "qspi_sck" not in {clock for clock, _ in arrival}:
+
+    # Read data and enable, sck pin to io pins
+    delays = {"data": [], "enable": []}
+    worst = {}
+    for pad in names:
+        for kind, pins, buffer_pin in (("data", ("IOLDO", "I"), "PADDO"),
+                                       ("enable", ("IOLTO", "T"), "PADDT")):
+            pin = next((name for name in pins if (pad, name) in design.driver), None)
+            if pin is None:
+                raise CheckError(f"{pad} has no {kind} driver")
+            arrival = {tag: value for tag, value in arrivals.pin((pad, pin)).items()
+                       if tag[0] == "qspi_sck"}
+            if not arrival:
                 raise CheckError(f"{pad}/{pin} is not launched by qspi_sck")
-            out = pad_figure(cells, info["type"], buffer_pin, "PAD")
-            for (clock, _), (early, late, _, _) in arrival.items():
-                if clock == "qspi_sck":
-                    found.append((sck_in[0] + sck_wire[0] + early + out[0],
-                                  sck_in[1] + sck_wire[1] + late + out[1]))
-    rows.append(("qspi_sck to qspi_io pins, data", span(outputs["I"][1])))
-    rows.append(("qspi_sck to qspi_io pins, enable", span(outputs["T"][1])))
-    rows.extend(qspi_inputs(design, cells, pads, sck_in, sck_wire, derate))
-    return rows
+            out = pad_figure(cells, pads[pad]["type"], buffer_pin, "PAD")
+            for (_, edge), (early, late, early_start, late_start) in arrival.items():
+                for start in sorted({early_start, late_start}):
+                    if launch_edges(design, pads, start, edge) != ["negedge"]:
+                        failures.append(f"{pad} {kind} is launched on the rising sck edge by {start}")
+                figure = (sck_in[0] + sck_wire[0] + early + out[0],
+                          sck_in[1] + sck_wire[1] + late + out[1])
+                delays[kind].append(figure)
+                if kind not in worst or figure[1] > worst[kind][0]:
+                    worst[kind] = (figure[1], f"{late_start} -> {pad}")
+    data, enable = span(delays["data"]), span(delays["enable"])
+    rows.append(("qspi_sck to qspi_io pins, data", data))
+    rows.append(("qspi_sck to qspi_io pins, enable", enable))
+    rows.append((f"  worst data path {worst['data'][1]}", None))
+    rows.append((f"  worst enable path {worst['enable'][1]}", None))
+
+    # The controller samples on the next rising edge or half a cycle late,
+    # on the falling edge that launches the next nibble.
+    latest = max(data[1], enable[1])
+    next_rising = QSPI_SHORT_PHASE - 2 * TRACE - CONTROLLER_SETUP - latest
+    half_late = QSPI_PERIOD - 2 * TRACE - CONTROLLER_SETUP - latest
+    late_hold = data[0] - CONTROLLER_HOLD
+    rows.append(("read setup margin, next rising edge", (next_rising,) * 2))
+    rows.append(("read setup margin, half a cycle late", (half_late,) * 2))
+    rows.append(("read hold margin, half a cycle late", (late_hold,) * 2))
+    if next_rising >= 0:
+        rows.append(("  read data sampled on the next rising edge", None))
+    elif half_late >= 0 and late_hold >= 0:
+        rows.append(("  read data sampled half a cycle late", None))
+    else:
+        failures.append("read data meets neither sample point")
+
+    # Write data at the input registers in the I/O cells
+    setups, holds, taps = [], [], set()
+    for pad in names:
+        logic = f"{pad}$IOL"
+        if (logic, "DI") not in design.checks or design.iologic.get(logic, {}).get("input") != "IREG":
+            failures.append(f"{pad} is not captured by an input register in its I/O cell")
+            continue
+        if iologic_edges(pads, logic, "DI") != ["posedge"]:
+            failures.append(f"{pad} is captured on the falling sck edge in its I/O cell")
+        clock = design.clock_of.get((logic, "CLK"))
+        if clock is None or clock[0] != "qspi_sck":
+            raise CheckError(f"{logic} is not clocked by qspi_sck")
+        if (logic, "DI") in design.placeholders:
+            raise CheckError(f"no database hold figure for {logic}/DI")
+        buffer = pad_figure(cells, pads[pad]["type"], "PAD", "PADDI")
+        into = wire(design, (logic, "PADDI"))
+        delayed = wire(design, (logic, "DI"))
+        setup = input_setup(design, cells, logic, "DI", "CLK", "posedge")
+        hold = max(entry[2] for entry in design.checks[(logic, "DI")])
+        clock_early = sck_in[0] + sck_wire[0] + clock[1]
+        clock_late = sck_in[1] + sck_wire[1] + clock[2]
+        setups.append((buffer[1] + into[1] + delayed[1] + setup - clock_early, pad))
+        holds.append((clock_late - derate * (buffer[0] + into[0] + delayed[0]) + hold, pad))
+        taps.add(pads[pad]["taps"])
+    if setups:
+        setup_pins, hold_pins = max(setups)[0], max(holds)[0]
+        # sck and io both run from the controller, so their traces cancel
+        setup_margin = QSPI_SHORT_PHASE - CONTROLLER_DELAY[1] - setup_pins
+        hold_margin = QSPI_SHORT_PHASE + CONTROLLER_DELAY[0] - hold_pins
+        rows.append(("qspi_io setup at the I/O cell registers", (setup_pins,) * 2))
+        rows.append(("qspi_io hold at the I/O cell registers", (hold_pins,) * 2))
+        rows.append((f"  worst setup pad {max(setups)[1]}, worst hold pad {max(holds)[1]}", None))
+        rows.append(("qspi_io DELAY taps", (min(taps), max(taps))))
+        rows.append(("write setup margin", (setup_margin,) * 2))
+        rows.append(("write hold margin", (hold_margin,) * 2))
+        if taps != {0}:
+            failures.append("qspi_io input delay taps are set, and the figures leave them out")
+        if setup_margin < 0:
+            failures.append(f"write setup margin {setup_margin:.0f} ps")
+        if hold_margin < 0:
+            failures.append(f"write hold margin {hold_margin:.0f} ps")
+
+    # Every input endpoint, and cs_n high after the last falling edge
+    inputs = qspi_inputs(design, cells, pads, sck_in, sck_wire, derate)
+    rows.extend(inputs)
+    recovery = [figure for name, figure in inputs if name == "qspi_cs_n hold after sck falling"]
+    if not recovery:
+        raise CheckError("qspi_cs_n reaches no register on the falling sck edge")
+    recovery_margin = CS_AFTER_FALL - recovery[0][1]
+    rows.append(("cs_n recovery margin after the last fall", (recovery_margin,) * 2))
+    if recovery_margin < 0:
+        failures.append(f"cs_n recovery margin {recovery_margin:.0f} ps")
+    return rows, failures
 
 
 def input_setup(design, cells, instance, pin, clock_pin, edge):
@@ -512,9 +686,18 @@ def input_setup(design, cells, instance, pin, clock_pin, edge):
         database = [database_setup(cells, "SLOGICB", name) for name in names]
     elif cell_type == "DP16KD":
         database = [database_setup(cells, key, pin) for key in cells if key.startswith("DP16KD:")]
+    elif cell_type in IOLOGIC_TYPES:
+        modes = design.iologic.get(instance, {})
+        side = SIDE_OF_PIN.get(pin)
+        names = [modes.get(side)] if side else list(modes.values())
+        database = [database_setup(cells, f"IOLOGIC:MODE={mode}", pin) if mode else None
+                    for mode in names]
+        if not database or None in database:
+            raise CheckError(f"no database setup figure for {instance}/{pin}")
+        # nextpnr's figure for an I/O register is a placeholder
+        return max(database)
     else:
-        mode = iologic_mode(design, instance) if cell_type == "IOLOGIC" else None
-        database = [database_setup(cells, f"IOLOGIC:MODE={mode}", pin)] if mode else []
+        database = []
     database = [value for value in database if value is not None]
     if not database:
         raise CheckError(f"no database setup figure for {instance}/{pin}")
@@ -572,20 +755,31 @@ def qspi_inputs(design, cells, pads, sck_in, sck_wire, derate):
         for pad in names:
             buffer = pad_figure(cells, pads[pad]["type"], "PAD", "PADDI")
             reached = forward_arrivals(design, (pad, "O"))
+            # The pad reaches its own input register through the I/O cell's
+            # delay, which the SDF gives as two wires and no cell path.
+            logic = f"{pad}$IOL"
+            if (logic, "DI") in design.checks and (logic, "PADDI") in design.driver:
+                into, delayed = wire(design, (logic, "PADDI")), wire(design, (logic, "DI"))
+                reached[(logic, "DI")] = (into[0] + delayed[0], into[1] + delayed[1])
             captured = 0
             for (instance, pin), (early, late) in reached.items():
-                for clock_pin, edge, hold in design.checks[(instance, pin)]:
+                if (instance, pin) in design.placeholders:
+                    raise CheckError(f"no database hold figure for {instance}/{pin}")
+                routed = design.cell_type.get(instance) in IOLOGIC_TYPES
+                for clock_pin, sdf_edge, hold in design.checks[(instance, pin)]:
                     clock = design.clock_of.get((instance, clock_pin))
                     if clock is None or clock[0] != "qspi_sck":
                         continue
                     captured += 1
                     clock_early = sck_in[0] + sck_wire[0] + clock[1]
                     clock_late = sck_in[1] + sck_wire[1] + clock[2]
-                    setup = input_setup(design, cells, instance, pin, clock_pin, edge)
+                    setup = input_setup(design, cells, instance, pin, clock_pin, sdf_edge)
                     setup_figure = buffer[1] + late + setup - clock_early
                     hold_figure = clock_late - derate * (buffer[0] + early) + hold
-                    setups.setdefault(edge, []).append((setup_figure, f"{pad} -> {instance}/{pin}"))
-                    holds.setdefault(edge, []).append((hold_figure, f"{pad} -> {instance}/{pin}"))
+                    edges = iologic_edges(pads, instance, pin) if routed else [sdf_edge]
+                    for edge in edges:
+                        setups.setdefault(edge, []).append((setup_figure, f"{pad} -> {instance}/{pin}"))
+                        holds.setdefault(edge, []).append((hold_figure, f"{pad} -> {instance}/{pin}"))
             if not captured:
                 raise CheckError(f"{pad} reaches no register clocked by qspi_sck")
         for edge in sorted(setups):
@@ -614,8 +808,9 @@ def main():
         try:
             design = read_sdf(args.sdf)
             cells = read_database(args.database)
-            apply_database(design, cells)
-            rows = io_figures(design, cells, read_pads(args.io), args.derate)
+            pads = read_pads(args.io)
+            apply_database(design, cells, routed_iologic(pads))
+            rows, failures = io_figures(design, cells, pads, args.derate)
         except (CheckError, OSError) as error:
             print(f"hold_check: FAIL: {error}", file=sys.stderr)
             return 1
@@ -625,12 +820,17 @@ def main():
                 lines.append(name)
                 continue
             low, high = figure
-            lines.append(f"{name:<36} {low:>7.0f} {high:>7.0f}")
+            lines.append(f"{name:<40} {low:>7.0f} {high:>7.0f}")
+        lines.append("")
+        for failure in failures:
+            lines.append(f"FAIL: {failure}")
+        if not failures:
+            lines.append("PASS: the QSPI budget closes")
         text = "\n".join(lines) + "\n"
         if args.report:
             Path(args.report).write_text(text)
         sys.stdout.write(text)
-        return 0
+        return 1 if failures else 0
 
     try:
         design = read_sdf(args.sdf)

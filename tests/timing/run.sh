@@ -65,35 +65,128 @@ expect hold_unparsed        1 "line 26 not parsed" \
 expect hold_no_database    1 "no database hold figure for net_txd[0]\$tr_io\$IOL/LSR" \
   holds hold_no_database_figure.sdf
 
-expect hold_io_cells        0 "PASS: worst hold slack 873 ps" \
+expect hold_io_cells        0 "PASS: worst hold slack 286 ps" \
   holds io_cells.sdf
+
+# Database copies without one I/O register mode or one of its paths
+trimmed() {
+  $python - "$build/$1" "$2" "$3" <<'EOF'
+import json
+import sys
+from pathlib import Path
+
+sys.path.insert(0, "scripts")
+import hold_check
+
+cells = json.loads((hold_check.DATABASE / "cells.json").read_text())
+folder, key, pin = Path(sys.argv[1]), sys.argv[2], sys.argv[3]
+if pin == "-":
+    del cells[key]
+else:
+    cells[key] = [entry for entry in cells[key] if entry.get("to_pin") != pin]
+folder.mkdir(parents=True, exist_ok=True)
+(folder / "cells.json").write_text(json.dumps(cells))
+EOF
+}
+trimmed no_ireg IOLOGIC:MODE=IREG -
+trimmed no_iolto IOLOGIC:MODE=TSREG IOLTO
+expect hold_no_ireg         1 "timing database has no IOLOGIC:MODE=IREG" \
+  $python scripts/hold_check.py "$cases/io_cells.sdf" --database "$build/no_ireg"
 
 # I/O figures
 figures() {
   $python scripts/hold_check.py "$cases/$1" --io "$cases/$2"
 }
-expect io_figures           0 "TXD, TX_CTL minus TXC at the pins         -7       7" \
+expect io_figures           0 "TXD, TX_CTL minus TXC at the pins             -7       7" \
   figures io_cells.sdf io_cells.json
 expect io_figures_no_type   1 "pad qspi_sck\$tr_io has no IO_TYPE" \
   figures io_cells.sdf io_cells_no_type.json
+expect io_unparsed          1 "line 26 not parsed" \
+  figures unparsed.sdf io_cells.json
+expect io_pass              0 "PASS: the QSPI budget closes" \
+  figures io_cells.sdf io_cells.json
 
-# QSPI inputs at the pins
-expect io_qspi_io_setup     0 "qspi_io setup to sck rising             2074    2074" \
+# QSPI read data and enable at the pins
+expect io_read_data         0 "qspi_sck to qspi_io pins, data              4309    5016" \
   figures io_cells.sdf io_cells.json
-expect io_qspi_io_path      0 "worst setup path qspi_io[0]\$tr_io -> u_qspi.shift_TRELLIS_FF_Q/DI" \
+expect io_read_enable       0 "qspi_sck to qspi_io pins, enable            4333    5135" \
   figures io_cells.sdf io_cells.json
-expect io_qspi_io_hold      0 "qspi_io hold after sck rising            476     476" \
+expect io_read_worst_pad    0 "worst enable path qspi_io[3]\$tr_io\$IOL/IOLTO -> qspi_io[3]\$tr_io" \
   figures io_cells.sdf io_cells.json
-expect io_cs_n_setup        0 "qspi_cs_n setup to sck rising           2519    2519" \
+expect io_read_margin       0 "read setup margin, next rising edge         -135    -135" \
+  figures io_cells.sdf io_cells.json
+expect io_read_late         0 "read data sampled half a cycle late" \
+  figures io_cells.sdf io_cells.json
+expect io_read_next         0 "read data sampled on the next rising edge" \
+  figures io_cells_fast_read.sdf io_cells.json
+expect io_read_slow         1 "FAIL: read data meets neither sample point" \
+  figures io_cells_slow_read.sdf io_cells.json
+expect io_read_rising       1 "qspi_io[0]\$tr_io enable is launched on the rising sck edge" \
+  figures io_cells.sdf io_cells_rising_launch.json
+expect io_read_other_clock  1 "qspi_io[0]\$tr_io/IOLDO is not launched by qspi_sck" \
+  figures io_cells_other_clock.sdf io_cells.json
+expect io_no_iolto          1 "timing database has no IOLOGIC:MODE=TSREG CLK to IOLTO" \
+  $python scripts/hold_check.py "$cases/io_cells.sdf" --io "$cases/io_cells.json" \
+  --database "$build/no_iolto"
+
+# QSPI write data at the input registers in the I/O cells
+expect io_write_setup       0 "qspi_io setup at the I/O cell registers      466     466" \
+  figures io_cells.sdf io_cells.json
+expect io_write_hold        0 "qspi_io hold at the I/O cell registers       714     714" \
+  figures io_cells.sdf io_cells.json
+expect io_write_pads        0 "worst setup pad qspi_io[2]\$tr_io, worst hold pad qspi_io[0]\$tr_io" \
+  figures io_cells.sdf io_cells.json
+expect io_write_margin      0 "write setup margin                          5534    5534" \
+  figures io_cells.sdf io_cells.json
+expect io_write_slow        1 "FAIL: write setup margin -286 ps" \
+  figures io_cells_slow_write.sdf io_cells.json
+expect io_write_slow_pad    1 "worst setup pad qspi_io[1]\$tr_io" \
+  figures io_cells_slow_write.sdf io_cells.json
+expect io_write_late_clock  1 "FAIL: write hold margin -714 ps" \
+  figures io_cells_late_clock.sdf io_cells.json
+expect io_write_falling     1 "qspi_io[1]\$tr_io is captured on the falling sck edge in its I/O cell" \
+  figures io_cells.sdf io_cells_falling_input.json
+expect io_write_fabric      1 "qspi_io[0]\$tr_io is not captured by an input register in its I/O cell" \
+  figures io_cells_fabric.sdf io_cells_fabric.json
+expect io_write_no_wire     1 "no routed delay into qspi_io[2]\$tr_io\$IOL/DI" \
+  figures io_cells_no_delay_wire.sdf io_cells.json
+expect io_write_taps        1 "qspi_io input delay taps are set" \
+  figures io_cells.sdf io_cells_taps.json
+expect io_no_ireg           1 "timing database has no IOLOGIC:MODE=IREG" \
+  $python scripts/hold_check.py "$cases/io_cells.sdf" --io "$cases/io_cells.json" \
+  --database "$build/no_ireg"
+
+# Every QSPI input endpoint, in the fabric and in the I/O cells
+expect io_qspi_io_rising    0 "worst setup path qspi_io[2]\$tr_io -> qspi_io[2]\$tr_io\$IOL/DI" \
+  figures io_cells.sdf io_cells.json
+expect io_qspi_io_falling   0 "qspi_io setup to sck falling                1493    1493" \
+  figures io_cells.sdf io_cells.json
+expect io_qspi_io_fall_path 0 "worst setup path qspi_io[3]\$tr_io -> u_qspi.turn_TRELLIS_FF_Q/M" \
+  figures io_cells.sdf io_cells.json
+expect io_qspi_io_fall_cell 1 "qspi_io hold after sck falling               682     682" \
+  figures io_cells.sdf io_cells_falling_input.json
+expect io_fabric_setup      1 "qspi_io setup to sck rising                 2074    2074" \
+  figures io_cells_fabric.sdf io_cells_fabric.json
+expect io_fabric_path       1 "worst setup path qspi_io[0]\$tr_io -> u_qspi.shift_TRELLIS_FF_Q/DI" \
+  figures io_cells_fabric.sdf io_cells_fabric.json
+expect io_cs_n_setup        0 "qspi_cs_n setup to sck rising               2519    2519" \
   figures io_cells.sdf io_cells.json
 expect io_cs_n_path         0 "worst setup path qspi_cs_n\$tr_io -> u_qspi.nibble_TRELLIS_FF_Q/LSR" \
   figures io_cells.sdf io_cells.json
-expect io_cs_n_hold         0 "qspi_cs_n hold after sck rising         -939    -939" \
+expect io_cs_n_hold         0 "qspi_cs_n hold after sck rising             -939    -939" \
   figures io_cells.sdf io_cells.json
-expect io_qspi_other_clock  1 "qspi_io[0]\$tr_io reaches no register clocked by qspi_sck" \
-  figures io_cells_other_clock.sdf io_cells.json
 expect io_no_cs_n           1 "no qspi_cs_n pad" \
   figures io_cells.sdf io_cells_no_cs_n.json
+
+# cs_n high after the last falling edge
+expect io_recovery          0 "cs_n recovery margin after the last fall     651     651" \
+  figures io_cells.sdf io_cells.json
+expect io_recovery_path     0 "worst setup path qspi_cs_n\$tr_io -> qspi_io[3]\$tr_io\$IOL/LSR" \
+  figures io_cells.sdf io_cells.json
+expect io_recovery_fast     1 "FAIL: cs_n recovery margin -469 ps" \
+  figures io_cells_fast_cs_n.sdf io_cells.json
+expect io_recovery_missing  1 "qspi_cs_n reaches no register on the falling sck edge" \
+  figures io_cells_no_recovery.sdf io_cells.json
 
 # Timing report over the seeds
 $python tests/timing/pnr_cases.py "$build/pnr_cases"
