@@ -428,7 +428,10 @@ def read_pads(path):
             pads[name] = {"type": io_type, "taps": None, "iologic": None}
     for name, cell in cells.items():
         if cell.get("type") in IOLOGIC_TYPES and name.endswith("$IOL") and name[:-4] in pads:
-            parameters = cell.get("parameters", {})
+            # nextpnr pads a string parameter that looks like a number with
+            # a space, as in LSRIMUX "0 "
+            parameters = {key: str(value).strip()
+                          for key, value in cell.get("parameters", {}).items()}
             pads[name[:-4]]["taps"] = int(parameters.get("DELAY.DEL_VALUE", "0"), 2)
             pads[name[:-4]]["iologic"] = parameters
     return pads
