@@ -134,3 +134,54 @@ host_rxc[2]).
 - Paths between opposite edges of qspi_sck get no half-period credit, which
   only adds pessimism.
 - The other three seeds of the run.
+
+## QSPI budget rows, added after 537a881
+
+The I/O report now checks the QSPI pins against the budget at 50 MHz and
+45/55 duty, with the assumed controller and board figures (output delay 0
+to 3.0 ns, setup 2.0 ns, hold 1.0 ns, trace 1.0 ns each way, cs_n high no
+earlier than the last falling edge). It gives the read setup margin on the
+next rising edge and half a cycle late, the write setup and hold at the
+input registers in the I/O cells, and the cs_n recovery after the last
+falling edge. A missing figure, pad or section stops the report, and a
+negative margin, a qspi_io pin captured outside its I/O cell or on the
+falling edge, or read data launched on the rising edge fails it.
+
+nextpnr writes every I/O logic timing check against the rising edge with
+placeholder figures (0.1 ns setup, 0 ns hold, 0.5 ns clock to output), as
+the IDDRX1F checks of the release run show. The report therefore takes the
+edge of an I/O register from CLKIMUX or CLKOMUX in the routed design and its
+figures from the IREG, OREG and TSREG entries of the speed 7 database.
+nextpnr pads a parameter that looks like a number with a space (LSRIMUX
+"0 "), which the report strips.
+
+The report was run on the SDF and routed design of seed 3 of the release
+run of 537a881, whose QSPI registers are all in the fabric. The figures
+before and after this change are given below, in ns.
+
+| Row | Before | After |
+|---|---|---|
+| sck pin to io pins, data | 5.754 to 7.227 | 5.754 to 7.227 |
+| sck pin to io pins, enable | 6.264 to 8.349 | 6.264 to 8.349 |
+| read setup margin, next rising edge | not reported | −3.349 |
+| read setup margin, half a cycle late | not reported | +7.651 |
+| read hold margin, half a cycle late | not reported | +4.754 |
+| qspi_io setup to sck rising, any register | 6.064 | 6.064 |
+| write margins at the I/O cell registers | not reported | none, no I/O cell register |
+| cs_n recovery margin after the last fall | not reported | +1.415 |
+| verdict | none, exit 0 | FAIL, exit 1 |
+
+    FAIL: qspi_io[0]$tr_io is not captured by an input register in its I/O cell
+
+The self-tests hold four qspi_io pads, each with its own wires, a qspi_io
+endpoint on the falling edge in the fabric, and a failing case for each new
+row. The falling-edge endpoint and the several pads were the gap in these
+self-tests that the README listed.
+
+Not checked: no routed design with the QSPI registers in the I/O cells
+existed when the rows were written, so the SIOLOGIC cells of the top banks
+are modelled in the test designs from nextpnr's source and have not been
+seen in a routed SDF. The recovery row covers the hold of the cs_n clear at
+registers clocked on the falling edge, and not paths that leave an
+asynchronously cleared register through its output, for which the SDF has
+no figure.
