@@ -123,11 +123,14 @@ void QspiMaster::send(const std::vector<uint8_t>& nibbles) {
   }
 }
 
-// With cs_after_fall zero, sck falls and cs_n rises in one evaluation.
+// With cs_after_fall zero, sck falls and cs_n rises in one time slot, in
+// one evaluation or in two of either order.
 void QspiMaster::last_fall() {
   last_fall_ = sim_.now();
   drive(false, 0xF);
   if (cs_after_fall == 0) {
+    if (last_fall_order == Order::kCsFirst) set_pins(true, true);
+    if (last_fall_order == Order::kSckFirst) set_pins(false, false);
     set_pins(false, true);
   } else {
     set_pins(false, false);

@@ -23,6 +23,10 @@ class QspiMaster : public Monitor {
   uint64_t cs_high       = 40 * kNs;     // minimum between transactions
   uint64_t cs_after_fall = 5 * kNs;      // last falling edge to cs_n high, 0 for the same slot
 
+  // Order of the last falling edge and the rise of cs_n within one slot
+  enum class Order { kTogether, kCsFirst, kSckFirst };
+  Order last_fall_order = Order::kTogether;
+
   // ==========================================================================
   // Read sampling
   // ==========================================================================

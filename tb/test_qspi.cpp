@@ -173,14 +173,21 @@ TB_TEST(qspi_read_release) {
 // ============================================================================
 // cs_n rises in the slot of the last falling edge of a transaction that
 // ends with a table command word, written alone or after its data words.
-// Each command must run exactly once with the model's result.
+// Both edges come in one evaluation, or cs_n first, or sck first, because
+// a zero-delay simulation shows a race between them only through their
+// order. Each command must run exactly once with the model's result.
 TB_TEST(qspi_command_last_fall) {
   bench.power_up();
   vtep::Model model;
   model.reset();
   World world;
+  using Order = QspiMaster::Order;
+  const std::pair<Order, const char*> orders[] = {
+      {Order::kTogether, "together"}, {Order::kCsFirst, "cs_n first"}, {Order::kSckFirst, "sck first"}};
   int tag = 1;
-  for (int variant = 0; variant < 8; variant++) {
+  for (int variant = 0; variant < 12; variant++) {
+    auto [order, order_name] = orders[variant / 4];
+    bench.qspi.last_fall_order = order;
     const Endpoint& endpoint = world.endpoints[size_t(variant) % world.endpoints.size()];
     vtep::EntryWords entry = endpoint.entry();
     int opcode = variant % 4 < 2 ? vtep::kInsert : vtep::kFind;
@@ -200,11 +207,12 @@ TB_TEST(qspi_command_last_fall) {
     model.write_register(vtep::kRegResultPop, 0);
     one_result(bench, context, want,
                std::string(opcode == vtep::kInsert ? "INSERT" : "FIND") +
-                   (alone ? " word alone" : " after its data words"));
+                   (alone ? " word alone, " : " after its data words, ") + order_name);
   }
 
   // plain register words end the same way
-  for (int n = 0; n < 8; n++) {
+  for (int n = 0; n < 9; n++) {
+    bench.qspi.last_fall_order = orders[n % 3].first;
     uint16_t address = uint16_t(reg::kCmdData0 + n % 7);
     uint32_t value = uint32_t(bench.random());
     bench.qspi.cs_after_fall = 0;
@@ -212,8 +220,10 @@ TB_TEST(qspi_command_last_fall) {
     bench.qspi.cs_after_fall = 5 * kNs;
     uint32_t back = bench.read(address);
     context.check(back == value, "CMD_DATA" + std::to_string(n % 7) + " written with cs_n on "
-                                 "the last fall reads " + hex32(back) + ", wrote " + hex32(value));
+                                 "the last fall, " + orders[n % 3].second + ", reads " +
+                                 hex32(back) + ", wrote " + hex32(value));
   }
+  bench.qspi.last_fall_order = Order::kTogether;
   context.check(bench.read(reg::kCmdDropped) == 0, "CMD_DROPPED not zero");
 }
 
