@@ -419,13 +419,22 @@ def read_pads(path):
         cells = design["modules"]["top"]["cells"]
     except (OSError, ValueError, KeyError) as error:
         raise CheckError(f"cannot read routed design {path}: {error}")
+    bits = {}
+    for port, info in design["modules"]["top"].get("ports", {}).items():
+        for index, bit in enumerate(info.get("bits", [])):
+            bits[bit] = port if len(info["bits"]) == 1 else f"{port}[{index}]"
     pads = {}
     for name, cell in cells.items():
         if cell.get("type") == "TRELLIS_IO":
             io_type = cell.get("attributes", {}).get("IO_TYPE")
             if not io_type:
                 raise CheckError(f"pad {name} has no IO_TYPE")
-            pads[name] = {"type": io_type, "taps": None, "iologic": None}
+            # A pad instantiated in the RTL keeps its instance name, so the
+            # port is found through the pad net where the design gives it.
+            pad_bits = cell.get("connections", {}).get("B", [])
+            port = bits.get(pad_bits[0]) if len(pad_bits) == 1 else None
+            pads[name] = {"type": io_type, "taps": None, "iologic": None,
+                          "port": port or name.replace("$tr_io", "")}
     for name, cell in cells.items():
         if cell.get("type") in IOLOGIC_TYPES and name.endswith("$IOL") and name[:-4] in pads:
             # nextpnr pads a string parameter that looks like a number with
@@ -435,6 +444,10 @@ def read_pads(path):
             pads[name[:-4]]["taps"] = int(parameters.get("DELAY.DEL_VALUE", "0"), 2)
             pads[name[:-4]]["iologic"] = parameters
     return pads
+
+
+def pads_of(pads, pattern):
+    return [pad for pad in sorted(pads) if re.fullmatch(pattern, pads[pad]["port"])]
 
 
 def routed_iologic(pads):
@@ -559,6 +572,25 @@ def io_figures(design, cells, pads, derate=DERATE):
     return rows, failures
 
 
+def input_register(design, cells, pad):
+    """The input register in a pad's I/O cell: its instance, the routed
+    delay from the pad's input to it and its database setup and hold. The
+    SDF gives an IREG no timing check and no path inside the cell, so the
+    wire into PADDI, and into DI where it is routed, is the whole delay."""
+    logic = f"{pad}$IOL"
+    if design.iologic.get(logic, {}).get("input") != "IREG":
+        return None
+    into = wire(design, (logic, "PADDI"))
+    if (logic, "DI") in design.driver:
+        delayed = wire(design, (logic, "DI"))
+        into = (into[0] + delayed[0], into[1] + delayed[1])
+    key = "IOLOGIC:MODE=IREG"
+    setup, hold = database_setup(cells, key, "DI"), database_hold(cells, key, "DI")
+    if setup is None or hold is None:
+        raise CheckError(f"timing database has no {key} DI setup and hold")
+    return logic, into, setup, hold
+
+
 def launch_edges(design, pads, start, edge):
     instance, _, pin = start.rpartition("/")
     if design.cell_type.get(instance) in IOLOGIC_TYPES:
@@ -571,12 +603,16 @@ def qspi_figures(design, cells, pads, derate):
     margins in the budget. Returns the rows and the failures."""
     arrivals = Arrivals(design)
     rows, failures = [], []
-    sck = pads.get("qspi_sck$tr_io")
-    if sck is None:
+    sck = pads_of(pads, r"qspi_sck")
+    if len(sck) != 1:
         raise CheckError("no qspi_sck pad")
-    sck_in = pad_figure(cells, sck["type"], "PAD", "PADDI")
-    sck_wire = wire(design, ("$gbuf$qspi_sck$TRELLIS_IO_IN", "CLKI"))
-    names = [pad for pad in sorted(pads) if re.fullmatch(r"qspi_io\[\d+\]\$tr_io", pad)]
+    buffers = [key for key in design.loads.get((sck[0], "O"), [])
+               if design.cell_type.get(key[0]) == "DCCA"]
+    if len(buffers) != 1:
+        raise CheckError(f"{sck[0]} drives no single global buffer")
+    sck_in = pad_figure(cells, pads[sck[0]]["type"], "PAD", "PADDI")
+    sck_wire = wire(design, buffers[0])
+    names = pads_of(pads, r"qspi_io\[\d+\]")
     if not names:
         raise CheckError("no qspi_io pad")
 
@@ -625,29 +661,31 @@ def qspi_figures(design, cells, pads, derate):
     else:
         failures.append("read data meets neither sample point")
 
-    # Write data at the input registers in the I/O cells
+    # Write data at the input registers in the I/O cells. The last nibble
+    # of a word is loaded from the input register on the falling edge that
+    # may come with the rise of cs_n, so the register must not take the
+    # cell's clear when cs_n drives it.
+    cs_n = pads_of(pads, r"qspi_cs_n")
+    cleared = set(forward_arrivals(design, (cs_n[0], "O"))) if len(cs_n) == 1 else set()
     setups, holds, taps = [], [], set()
     for pad in names:
-        logic = f"{pad}$IOL"
-        if (logic, "DI") not in design.checks or design.iologic.get(logic, {}).get("input") != "IREG":
+        register = input_register(design, cells, pad)
+        if register is None:
             failures.append(f"{pad} is not captured by an input register in its I/O cell")
             continue
+        logic, (early, late), setup, hold = register
+        if (logic, "LSR") in cleared and pads[pad]["iologic"].get("LSRIMUX", "0") != "0":
+            failures.append(f"{pad} input register is cleared by qspi_cs_n")
         if iologic_edges(pads, logic, "DI") != ["posedge"]:
             failures.append(f"{pad} is captured on the falling sck edge in its I/O cell")
         clock = design.clock_of.get((logic, "CLK"))
         if clock is None or clock[0] != "qspi_sck":
             raise CheckError(f"{logic} is not clocked by qspi_sck")
-        if (logic, "DI") in design.placeholders:
-            raise CheckError(f"no database hold figure for {logic}/DI")
         buffer = pad_figure(cells, pads[pad]["type"], "PAD", "PADDI")
-        into = wire(design, (logic, "PADDI"))
-        delayed = wire(design, (logic, "DI"))
-        setup = input_setup(design, cells, logic, "DI", "CLK", "posedge")
-        hold = max(entry[2] for entry in design.checks[(logic, "DI")])
         clock_early = sck_in[0] + sck_wire[0] + clock[1]
         clock_late = sck_in[1] + sck_wire[1] + clock[2]
-        setups.append((buffer[1] + into[1] + delayed[1] + setup - clock_early, pad))
-        holds.append((clock_late - derate * (buffer[0] + into[0] + delayed[0]) + hold, pad))
+        setups.append((buffer[1] + late + setup - clock_early, pad))
+        holds.append((clock_late - derate * (buffer[0] + early) + hold, pad))
         taps.add(pads[pad]["taps"])
     if setups:
         setup_pins, hold_pins = max(setups)[0], max(holds)[0]
@@ -750,21 +788,26 @@ def qspi_inputs(design, cells, pads, sck_in, sck_wire, derate):
     setup time, and the latest clock path less the derated earliest data
     path plus the hold time, per capturing edge."""
     rows = []
-    for group, pattern in (("qspi_io", r"qspi_io\[\d+\]\$tr_io"), ("qspi_cs_n", r"qspi_cs_n\$tr_io")):
+    for group, pattern in (("qspi_io", r"qspi_io\[\d+\]"), ("qspi_cs_n", r"qspi_cs_n")):
         setups, holds = {}, {}
-        names = [pad for pad in sorted(pads) if re.fullmatch(pattern, pad)]
+        names = pads_of(pads, pattern)
         if not names:
             raise CheckError(f"no {group} pad")
         for pad in names:
             buffer = pad_figure(cells, pads[pad]["type"], "PAD", "PADDI")
             reached = forward_arrivals(design, (pad, "O"))
-            # The pad reaches its own input register through the I/O cell's
-            # delay, which the SDF gives as two wires and no cell path.
-            logic = f"{pad}$IOL"
-            if (logic, "DI") in design.checks and (logic, "PADDI") in design.driver:
-                into, delayed = wire(design, (logic, "PADDI")), wire(design, (logic, "DI"))
-                reached[(logic, "DI")] = (into[0] + delayed[0], into[1] + delayed[1])
             captured = 0
+            register = input_register(design, cells, pad)
+            if register is not None:
+                logic, (early, late), setup, hold = register
+                clock = design.clock_of.get((logic, "CLK"))
+                if clock is not None and clock[0] == "qspi_sck":
+                    captured += 1
+                    setup_figure = buffer[1] + late + setup - (sck_in[0] + sck_wire[0] + clock[1])
+                    hold_figure = sck_in[1] + sck_wire[1] + clock[2] - derate * (buffer[0] + early) + hold
+                    for edge in iologic_edges(pads, logic, "DI"):
+                        setups.setdefault(edge, []).append((setup_figure, f"{pad} -> {logic}/DI"))
+                        holds.setdefault(edge, []).append((hold_figure, f"{pad} -> {logic}/DI"))
             for (instance, pin), (early, late) in reached.items():
                 if (instance, pin) in design.placeholders:
                     raise CheckError(f"no database hold figure for {instance}/{pin}")
@@ -790,6 +833,7 @@ def qspi_inputs(design, cells, pads, sck_in, sck_wire, derate):
             rows.append((f"{group} setup to sck {word}", (max(setups[edge])[0],) * 2))
             rows.append((f"{group} hold after sck {word}", (max(holds[edge])[0],) * 2))
             rows.append((f"  worst setup path {max(setups[edge])[1]}", None))
+            rows.append((f"  worst hold path {max(holds[edge])[1]}", None))
     return rows
 
 

@@ -130,26 +130,32 @@ expect io_no_iolto          1 "timing database has no IOLOGIC:MODE=TSREG CLK to 
   --database "$build/no_iolto"
 
 # QSPI write data at the input registers in the I/O cells
-expect io_write_setup       0 "qspi_io setup at the I/O cell registers      466     466" \
+expect io_write_setup       0 "qspi_io setup at the I/O cell registers      366     366" \
   figures io_cells.sdf io_cells.json
-expect io_write_hold        0 "qspi_io hold at the I/O cell registers       714     714" \
+expect io_write_hold        0 "qspi_io hold at the I/O cell registers       794     794" \
   figures io_cells.sdf io_cells.json
 expect io_write_pads        0 "worst setup pad qspi_io[2]\$tr_io, worst hold pad qspi_io[0]\$tr_io" \
   figures io_cells.sdf io_cells.json
-expect io_write_margin      0 "write setup margin                          5534    5534" \
+expect io_named_pads        0 "worst setup pad u_pins.g[2].pad, worst hold pad u_pins.g[0].pad" \
+  figures io_cells_named.sdf io_cells_named.json
+expect io_named_setup       0 "qspi_io setup at the I/O cell registers      366     366" \
+  figures io_cells_named.sdf io_cells_named.json
+expect io_write_margin      0 "write setup margin                          5634    5634" \
   figures io_cells.sdf io_cells.json
-expect io_write_slow        1 "FAIL: write setup margin -286 ps" \
+expect io_write_slow        1 "FAIL: write setup margin -236 ps" \
   figures io_cells_slow_write.sdf io_cells.json
 expect io_write_slow_pad    1 "worst setup pad qspi_io[1]\$tr_io" \
   figures io_cells_slow_write.sdf io_cells.json
-expect io_write_late_clock  1 "FAIL: write hold margin -714 ps" \
+expect io_write_late_clock  1 "FAIL: write hold margin -794 ps" \
   figures io_cells_late_clock.sdf io_cells.json
 expect io_write_falling     1 "qspi_io[1]\$tr_io is captured on the falling sck edge in its I/O cell" \
   figures io_cells.sdf io_cells_falling_input.json
 expect io_write_fabric      1 "qspi_io[0]\$tr_io is not captured by an input register in its I/O cell" \
   figures io_cells_fabric.sdf io_cells_fabric.json
-expect io_write_no_wire     1 "no routed delay into qspi_io[2]\$tr_io\$IOL/DI" \
-  figures io_cells_no_delay_wire.sdf io_cells.json
+expect io_write_no_wire     1 "no routed delay into qspi_io[2]\$tr_io\$IOL/PADDI" \
+  figures io_cells_no_paddi_wire.sdf io_cells.json
+expect io_write_cleared     1 "qspi_io[2]\$tr_io input register is cleared by qspi_cs_n" \
+  figures io_cells.sdf io_cells_cleared_input.json
 expect io_write_taps        1 "qspi_io input delay taps are set" \
   figures io_cells.sdf io_cells_taps.json
 expect io_no_ireg           1 "timing database has no IOLOGIC:MODE=IREG" \
@@ -163,7 +169,7 @@ expect io_qspi_io_falling   0 "qspi_io setup to sck falling                1493 
   figures io_cells.sdf io_cells.json
 expect io_qspi_io_fall_path 0 "worst setup path qspi_io[3]\$tr_io -> u_qspi.turn_TRELLIS_FF_Q/M" \
   figures io_cells.sdf io_cells.json
-expect io_qspi_io_fall_cell 1 "qspi_io hold after sck falling               682     682" \
+expect io_qspi_io_fall_cell 1 "qspi_io hold after sck falling               762     762" \
   figures io_cells.sdf io_cells_falling_input.json
 expect io_fabric_setup      1 "qspi_io setup to sck rising                 2074    2074" \
   figures io_cells_fabric.sdf io_cells_fabric.json
@@ -181,7 +187,7 @@ expect io_no_cs_n           1 "no qspi_cs_n pad" \
 # cs_n high after the last falling edge
 expect io_recovery          0 "cs_n recovery margin after the last fall     651     651" \
   figures io_cells.sdf io_cells.json
-expect io_recovery_path     0 "worst setup path qspi_cs_n\$tr_io -> qspi_io[3]\$tr_io\$IOL/LSR" \
+expect io_recovery_path     0 "worst hold path qspi_cs_n\$tr_io -> qspi_io[0]\$tr_io\$IOL/LSR" \
   figures io_cells.sdf io_cells.json
 expect io_recovery_fast     1 "FAIL: cs_n recovery margin -469 ps" \
   figures io_cells_fast_cs_n.sdf io_cells.json

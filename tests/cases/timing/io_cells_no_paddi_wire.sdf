@@ -25,7 +25,7 @@
         (INTERCONNECT qspi_sck\$tr_io/O \$gbuf\$qspi_sck\$TRELLIS_IO_IN/CLKI (241:250:259) (241:250:259))
         (INTERCONNECT \$gbuf\$qspi_sck\$TRELLIS_IO_IN/CLKO qspi_io\[0\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
         (INTERCONNECT qspi_io\[0\]\$tr_io/O qspi_io\[0\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
-        (INTERCONNECT qspi_io\[0\]\$tr_io\$IOL/INDD qspi_io\[0\]\$tr_io\$IOL/DI (100:100:100) (100:100:100))
+        (INTERCONNECT \$PACKER_VCC/F qspi_io\[0\]\$tr_io\$IOL/CE (285:312:339) (285:312:339))
         (INTERCONNECT qspi_io\[0\]\$tr_io\$IOL/INFF u_qspi.shift_TRELLIS_FF_Q/M (612:658:704) (612:658:704))
         (INTERCONNECT \$gbuf\$qspi_sck\$TRELLIS_IO_IN/CLKO u_qspi.shift_TRELLIS_FF_Q/CLK (118:131:144) (118:131:144))
         (INTERCONNECT u_qspi.out_word_TRELLIS_FF_Q/Q qspi_io\[0\]\$tr_io\$IOL/TXDATA0 (800:880:960) (800:880:960))
@@ -34,8 +34,8 @@
         (INTERCONNECT qspi_io\[0\]\$tr_io\$IOL/IOLTO qspi_io\[0\]\$tr_io/IOLTO (100:100:100) (100:100:100))
         (INTERCONNECT qspi_cs_n\$tr_io/O qspi_io\[0\]\$tr_io\$IOL/LSR (1500:1620:1740) (1500:1620:1740))
         (INTERCONNECT \$gbuf\$qspi_sck\$TRELLIS_IO_IN/CLKO qspi_io\[1\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT qspi_io\[1\]\$tr_io/O qspi_io\[1\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
-        (INTERCONNECT qspi_io\[1\]\$tr_io\$IOL/INDD qspi_io\[1\]\$tr_io\$IOL/DI (140:140:140) (140:140:140))
+        (INTERCONNECT qspi_io\[1\]\$tr_io/O qspi_io\[1\]\$tr_io\$IOL/PADDI (90:90:90) (90:90:90))
+        (INTERCONNECT \$PACKER_VCC/F qspi_io\[1\]\$tr_io\$IOL/CE (285:312:339) (285:312:339))
         (INTERCONNECT qspi_io\[1\]\$tr_io\$IOL/INFF u_qspi.shift_TRELLIS_FF_Q_1/M (652:698:744) (652:698:744))
         (INTERCONNECT \$gbuf\$qspi_sck\$TRELLIS_IO_IN/CLKO u_qspi.shift_TRELLIS_FF_Q_1/CLK (118:131:144) (118:131:144))
         (INTERCONNECT u_qspi.out_word_TRELLIS_FF_Q/Q qspi_io\[1\]\$tr_io\$IOL/TXDATA0 (860:940:1020) (860:940:1020))
@@ -44,7 +44,7 @@
         (INTERCONNECT qspi_io\[1\]\$tr_io\$IOL/IOLTO qspi_io\[1\]\$tr_io/IOLTO (90:90:90) (90:90:90))
         (INTERCONNECT qspi_cs_n\$tr_io/O qspi_io\[1\]\$tr_io\$IOL/LSR (1580:1700:1820) (1580:1700:1820))
         (INTERCONNECT \$gbuf\$qspi_sck\$TRELLIS_IO_IN/CLKO qspi_io\[2\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT qspi_io\[2\]\$tr_io/O qspi_io\[2\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
+        (INTERCONNECT \$PACKER_VCC/F qspi_io\[2\]\$tr_io\$IOL/CE (285:312:339) (285:312:339))
         (INTERCONNECT qspi_io\[2\]\$tr_io\$IOL/INFF u_qspi.shift_TRELLIS_FF_Q_2/M (692:738:784) (692:738:784))
         (INTERCONNECT \$gbuf\$qspi_sck\$TRELLIS_IO_IN/CLKO u_qspi.shift_TRELLIS_FF_Q_2/CLK (118:131:144) (118:131:144))
         (INTERCONNECT u_qspi.out_word_TRELLIS_FF_Q/Q qspi_io\[2\]\$tr_io\$IOL/TXDATA0 (920:1000:1080) (920:1000:1080))
@@ -53,8 +53,8 @@
         (INTERCONNECT qspi_io\[2\]\$tr_io\$IOL/IOLTO qspi_io\[2\]\$tr_io/IOLTO (80:80:80) (80:80:80))
         (INTERCONNECT qspi_cs_n\$tr_io/O qspi_io\[2\]\$tr_io\$IOL/LSR (1660:1780:1900) (1660:1780:1900))
         (INTERCONNECT \$gbuf\$qspi_sck\$TRELLIS_IO_IN/CLKO qspi_io\[3\]\$tr_io\$IOL/CLK (0:0:0) (0:0:0))
-        (INTERCONNECT qspi_io\[3\]\$tr_io/O qspi_io\[3\]\$tr_io\$IOL/PADDI (50:50:50) (50:50:50))
-        (INTERCONNECT qspi_io\[3\]\$tr_io\$IOL/INDD qspi_io\[3\]\$tr_io\$IOL/DI (120:120:120) (120:120:120))
+        (INTERCONNECT qspi_io\[3\]\$tr_io/O qspi_io\[3\]\$tr_io\$IOL/PADDI (70:70:70) (70:70:70))
+        (INTERCONNECT \$PACKER_VCC/F qspi_io\[3\]\$tr_io\$IOL/CE (285:312:339) (285:312:339))
         (INTERCONNECT qspi_io\[3\]\$tr_io\$IOL/INFF u_qspi.shift_TRELLIS_FF_Q_3/M (732:778:824) (732:778:824))
         (INTERCONNECT \$gbuf\$qspi_sck\$TRELLIS_IO_IN/CLKO u_qspi.shift_TRELLIS_FF_Q_3/CLK (118:131:144) (118:131:144))
         (INTERCONNECT u_qspi.out_word_TRELLIS_FF_Q/Q qspi_io\[3\]\$tr_io\$IOL/TXDATA0 (980:1060:1140) (980:1060:1140))
@@ -174,14 +174,14 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge DI) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge DI) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge TSDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge TSDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (posedge CE) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge CE) (posedge CLK) (100:100:100) (0:0:0))
     )
     )
   (CELL
@@ -193,14 +193,14 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge DI) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge DI) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge TSDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge TSDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (posedge CE) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge CE) (posedge CLK) (100:100:100) (0:0:0))
     )
     )
   (CELL
@@ -212,14 +212,14 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge DI) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge DI) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge TSDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge TSDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (posedge CE) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge CE) (posedge CLK) (100:100:100) (0:0:0))
     )
     )
   (CELL
@@ -231,14 +231,14 @@
       )
     )
     (TIMINGCHECK
-      (SETUPHOLD (posedge DI) (posedge CLK) (100:100:100) (0:0:0))
-      (SETUPHOLD (negedge DI) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge TXDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge TSDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge TSDATA0) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (posedge LSR) (posedge CLK) (100:100:100) (0:0:0))
       (SETUPHOLD (negedge LSR) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (posedge CE) (posedge CLK) (100:100:100) (0:0:0))
+      (SETUPHOLD (negedge CE) (posedge CLK) (100:100:100) (0:0:0))
     )
     )
   (CELL

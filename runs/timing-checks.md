@@ -152,8 +152,19 @@ placeholder figures (0.1 ns setup, 0 ns hold, 0.5 ns clock to output), as
 the IDDRX1F checks of the release run show. The report therefore takes the
 edge of an I/O register from CLKIMUX or CLKOMUX in the routed design and its
 figures from the IREG, OREG and TSREG entries of the speed 7 database.
-nextpnr pads a parameter that looks like a number with a space (LSRIMUX
-"0 "), which the report strips.
+
+How the top banks appear was read from a probe design of a few registers on
+the frozen QSPI pins, routed with nextpnr-ecp5 0.11.1 and not kept. Its I/O
+cells are SIOLOGIC in mode IREG_OREG. A negative-edge output register with
+``syn_useioff`` gets CLKOMUX "INV". The input register has no timing check
+and no path inside the cell in the SDF, only the 0.05 ns wire from the pad
+into PADDI, so the report adds the database's IREG setup and hold to that
+wire. A pad instantiated as a BB keeps its instance name, so the report
+finds the QSPI pads through the port on their pad net. nextpnr pads a
+parameter that looks like a number with a space (LSRIMUX "0 "), which the
+report strips. nextpnr also gives the input and output sides of a cell one
+LSR, so a report on a design whose input register takes the cs_n clear
+fails, because that clear could meet the load of a word's last nibble.
 
 The report was run on the SDF and routed design of seed 3 of the release
 run of 537a881, whose QSPI registers are all in the fabric. The figures
@@ -178,10 +189,15 @@ endpoint on the falling edge in the fabric, and a failing case for each new
 row. The falling-edge endpoint and the several pads were the gap in these
 self-tests that the README listed.
 
-Not checked: no routed design with the QSPI registers in the I/O cells
-existed when the rows were written, so the SIOLOGIC cells of the top banks
-are modelled in the test designs from nextpnr's source and have not been
-seen in a routed SDF. The recovery row covers the hold of the cs_n clear at
-registers clocked on the falling edge, and not paths that leave an
-asynchronously cleared register through its output, for which the SDF has
-no figure.
+In the probe, whose output registers take the cs_n clear, the recovery
+row needed cs_n to rise 0.11 ns after the last falling edge, because the
+clear reaches the I/O cells in 0.54 ns against a sck insertion of 1.31 ns.
+With cs_n allowed to rise with that edge, such a design fails the row by
+0.11 ns.
+
+Not checked: no routed design of the engine with its QSPI registers in the
+I/O cells existed when the rows were written. The path inside the I/O cell
+from PADDI to the input register has no figure. The recovery row covers the
+hold of the cs_n clear at registers clocked on the falling edge, and not
+paths that leave an asynchronously cleared register through its output,
+for which the SDF has no figure.
