@@ -249,7 +249,7 @@ void QspiMaster::read_data(int nibbles, std::vector<Nibble>* samples) {
     }
     if (!nibble.stable) sim_.fail(changed_);
     if (nibble.enable != 0xF) sim_.fail("QSPI read data not driven at the sample point");
-    read_nibbles_.push_back(nibble.value);
+    sampled_.push_back(nibble.value);
   }
 }
 
@@ -283,12 +283,12 @@ std::vector<uint32_t> QspiMaster::read(uint16_t address, int count) {
   send(header(kRead, address));
   turn_around();
   dummy_clocks();
-  read_nibbles_.clear();
+  sampled_.clear();
   read_data(8 * count, nullptr);
   std::vector<uint32_t> words;
   for (int w = 0; w < count; w++) {
     uint32_t word = 0;
-    for (int i = 0; i < 8; i++) word = (word << 4) | read_nibbles_[size_t(8 * w + i)];
+    for (int i = 0; i < 8; i++) word = (word << 4) | sampled_[size_t(8 * w + i)];
     words.push_back(word);
   }
   words_ += uint64_t(count);
@@ -300,7 +300,7 @@ void QspiMaster::read_partial(uint16_t address, int nibbles) {
   send(header(kRead, address));
   turn_around();
   dummy_clocks();
-  read_nibbles_.clear();
+  sampled_.clear();
   read_data(nibbles, nullptr);
 }
 

@@ -118,7 +118,7 @@ class QspiMaster : public Monitor {
   uint64_t start_ = 0;
   uint64_t last_fall_ = 0;
   std::deque<Drive> history_;
-  std::vector<uint8_t> read_nibbles_;
+  std::vector<uint8_t> sampled_;
   std::string changed_;
   uint64_t transactions_ = 0;
   uint64_t words_ = 0;
