@@ -736,23 +736,46 @@ Dummy      8       reads only, the engine drives nothing
 Data       8 each  32-bit words, the address incremented after each word
 =========  ======  ===========================================================
 
-The controller drives qspi_io on the falling edge and the engine samples on
-the rising edge. In a read, the engine drives qspi_io from the falling edge
-after the last dummy clock and releases it when ``qspi_cs_n`` rises. A write
-word takes effect only when all 32 bits have arrived. A transaction may end
-after any whole word, and ``qspi_cs_n`` may rise right after the last rising
-edge. ``qspi_cs_n`` must stay high for at least 2 core clock periods and at
-least 40 ns between transactions.
+The controller drives qspi_io on the falling edge of qspi_sck. The engine
+samples it on the rising edge in an input register of each I/O cell, which
+holds the newest nibble of the shift register, and decodes the command at
+the first rising edge of the address. In a read, the engine drives qspi_io
+from output registers in the I/O cells, which are loaded on the falling
+edge. Its drivers turn on at the falling edge after the last dummy clock,
+together with the first nibble, and each further nibble follows on the next
+falling edge. The output enables are cleared asynchronously while
+``qspi_cs_n`` is high, so the drivers turn off as ``qspi_cs_n`` rises, also
+after a falling edge that has already started the next word.
+
+A write word takes effect only when all 32 bits have arrived. The rising
+edge that samples its last nibble sets a load-pending flag, and the word is
+passed to the core at the falling edge that follows. ``qspi_cs_n`` does not
+clear the flag, the sampled nibbles or the address, so ``qspi_cs_n`` may
+rise together with that last falling edge or at any time after it. It must
+not rise before the last falling edge, because mode 0 ends with qspi_sck
+low. A transaction may end after any whole word. ``qspi_cs_n`` must stay
+high for at least 2 core clock periods and at least 40 ns between
+transactions.
 
 The address is incremented across register blocks and unmapped addresses
 alike, and wraps from 0xFFFF to 0x0000. A read fetches each word one word
-ahead, the first at the end of the address phase and each further one at the
+ahead. The first fetch is passed to the core at the falling edge after the
+last address clock, and each further one at the falling edge after the
 first rising edge of the word before it. A read transaction therefore also
-reads the address after the last word whose first rising edge arrived, which
-matters only for the reads with a side effect (section 8.3). When
+reads the address after the last word whose first rising edge arrived,
+which matters only for the reads with a side effect (section 8.3). When
 ``qspi_cs_n`` rises inside a word or before the data phase, the reads
 already fetched and the whole words already written keep their effect, and
 nothing else happens.
+
+The read crossing needs at most 8 core clock periods (80 ns) from the
+falling edge that passes a fetch to the core until its data is held for the
+output registers. Up to 3 periods are taken by the two-register
+synchronizer, up to 4 by the register blocks and 1 by the load of the data.
+Because a fetch is passed on a falling edge, half a period after the rising
+edge that decides it, the 8 dummy clocks give the first word 8 sck periods
+from its fetch to its first nibble, and every later word gets 7. At 50 MHz
+that is 140 ns, which leaves 60 ns of margin.
 
 8.2 Timing budget
 -----------------
@@ -827,8 +850,8 @@ clock or a duty closer to 50/50. The hold margin is the high time of 9 ns,
 which comes before the controller changes the data, plus 0.93 ns, less the
 trace mismatch. The chip-select figures are the recovery and removal of the
 asynchronous clear of the framing registers and of the registers that
-launch read data on the falling edge. ``qspi_cs_n`` may rise at the last
-rising edge, and must stay high between transactions as section 8.1 gives.
+launch read data on the falling edge. ``qspi_cs_n`` may rise with the last
+falling edge, and must stay high between transactions as section 8.1 gives.
 
 nextpnr gives the primary clock network 0 ns, so its insertion delay is not
 in these figures. It adds to both read delays, so the read margins shrink by
@@ -985,17 +1008,32 @@ Core             soft reset bit                    parsers, lookup, engine,
                                                    ``NOT_READY`` until done
 Receive port     port down (section 3.3)           that port's receive MAC
                                                    and FIFO
-QSPI framing     ``qspi_cs_n`` high                bit counter and phase only
+QSPI framing     ``qspi_cs_n`` high                bit counter, phase and output
+                                                   enables only
 ===============  ================================  ===========================
 
 No port accepts a transfer while the logic behind it is in reset. A frame
 that is being transmitted when its source is reset is ended with a transmit
 error.
 
-The QSPI framing is cleared only by ``qspi_cs_n``, so a read that is under
-way when the global reset is asserted keeps driving qspi_io until
-``qspi_cs_n`` rises. Words that complete while the global reset is asserted
-are lost, and read data fetched in that time is undefined.
+The QSPI framing is cleared only by ``qspi_cs_n``. A blanking flag in the
+register bus is set by the global reset and cleared at the first core_clk
+edge after the release at which the synchronized ``qspi_cs_n`` is high,
+which is at most 3 core_clk periods after ``qspi_cs_n`` rises. While the flag is
+set, the output enables are held off and the request toggle does not
+change, so no read data is driven and no word is taken while the logic
+behind the bus is in reset. A read that is under way when the global reset
+is asserted stops driving qspi_io at once. A transaction cut by the global
+reset is not served after the release, neither its words nor its reads,
+and the flag clears after ``qspi_cs_n`` rises at its end. When
+``qspi_cs_n`` is high through the release, the flag clears at the first
+core_clk edge after it, and the first transaction after the release is
+served, also one that begins in the core_clk cycle after the release. A
+transaction that no reset cuts sees one value of the flag throughout,
+because the flag clears no later than 3 core_clk periods (30 ns) after
+``qspi_cs_n`` was high, and the first word of a transaction is passed to the
+core no earlier than 5.5 sck periods (110 ns at 50 MHz) after
+``qspi_cs_n`` falls.
 
 9.1 Reference clock
 -------------------
