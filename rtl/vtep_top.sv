@@ -125,16 +125,12 @@ module vtep_top
   logic [31:0] bus_write_data;
   logic        bus_done;
   logic [31:0] bus_read_data;
-  logic [3:0]  qspi_out;
-  logic [3:0]  qspi_oe;
   logic        irq;
 
   qspi_slave u_qspi (
     .sck             (qspi_sck),
     .cs_n            (qspi_cs_n),
-    .io_in           (qspi_io),
-    .io_out          (qspi_out),
-    .io_oe           (qspi_oe),
+    .io              (qspi_io),
     .clk             (core_clk),
     .rst             (core_rst_global),
     .bus_request     (bus_request),
@@ -144,10 +140,6 @@ module vtep_top
     .bus_done        (bus_done),
     .bus_read_data   (bus_read_data)
   );
-
-  for (genvar i = 0; i < 4; i++) begin : g_qspi_io
-    assign qspi_io[i] = qspi_oe[i] ? qspi_out[i] : 1'bz;
-  end
 
   assign irq_n = !irq;
 

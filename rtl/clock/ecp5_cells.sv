@@ -127,4 +127,31 @@ module DP16KD #(
 );
 endmodule
 
+(* blackbox *)
+module TRELLIS_FF #(
+  parameter GSR    = "ENABLED",
+  parameter CEMUX  = "1",
+  parameter CLKMUX = "CLK",
+  parameter LSRMUX = "LSR",
+  parameter REGSET = "RESET",
+  parameter SRMODE = "LSR_OVER_CE"
+) (
+  input  logic CLK,
+  input  logic LSR,
+  input  logic CE,
+  input  logic DI,
+  input  logic M,
+  output logic Q
+);
+endmodule
+
+(* blackbox *)
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+endmodule
+
 `endif

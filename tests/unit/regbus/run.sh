@@ -12,7 +12,7 @@ verilator --binary --timing -j 0 -O2 -Wno-fatal --timescale 1ns/1ps \
   --top-module tb_regbus -Mdir "$build/obj" -o tb_regbus \
   "$root/rtl/vtep_pkg.sv" "$root/rtl/generated/vtep_hash_pkg.sv" \
   "$root/rtl/common/sdp_ram.sv" "$root/rtl/common/ebr_ram.sv" "$root/rtl/common/sync_bit.sv" \
-  "$root/rtl/regbus/qspi_slave.sv" "$root/rtl/regbus/registers.sv" \
+  "$root/rtl/clock/ecp5_io_cell.sv" "$root/rtl/regbus/qspi_slave.sv" "$root/rtl/regbus/registers.sv" \
   "$root/rtl/stats/report_rows.sv" "$root/rtl/stats/stats.sv" "$root/tests/unit/regbus/tb_regbus.sv" \
   > "$build/build.log" 2>&1 || { tail -n 40 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
 

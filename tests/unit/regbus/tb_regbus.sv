@@ -51,9 +51,10 @@ module tb_regbus;
   logic        sck = 1'b0;
   logic        cs_n = 1'b1;
   logic [3:0]  io_drive = '0;
-  logic [3:0]  io_out;
-  logic [3:0]  io_oe;
+  logic        master_drive = 1'b0;
+  wire  [3:0]  io;
   logic [3:0]  io_seen;
+  logic [3:0]  engine_drive;
 
   logic        bus_request;
   logic        bus_write;
@@ -93,15 +94,19 @@ module tb_regbus;
   port_events_t  port_events   [8];
   logic [3:0]    return_drop = '0;
 
-  always @(io_out)
-    io_seen <= #(PAD_DELAY) io_out;
+  assign io = master_drive ? io_drive : 4'bzzzz;
+
+  for (genvar i = 0; i < 4; i++) begin : g_drive
+    assign engine_drive[i] = u_qspi.g_io[i].u_cell.enable_q;
+  end
+
+  always @(io)
+    io_seen <= #(PAD_DELAY) io;
 
   qspi_slave u_qspi (
     .sck             (sck),
     .cs_n            (cs_n),
-    .io_in           (io_drive),
-    .io_out          (io_out),
-    .io_oe           (io_oe),
+    .io              (io),
     .clk             (clk),
     .rst             (rst_global),
     .bus_request     (bus_request),
@@ -264,6 +269,10 @@ module tb_regbus;
   logic accessible_seen = 1'b0;
 
   always @(posedge clk) begin
+    if (rst_global) begin
+      requests_open = 1'b0;
+      stats_open    = 1'b0;
+    end
     if (requests_open) begin
       request_age++;
       if (bus_done) begin
@@ -272,8 +281,10 @@ module tb_regbus;
           worst_bus = request_age;
         check(request_age <= BUS_BUDGET, "bus answer within budget");
       end
-    end else if (bus_done)
+    end else if (bus_done) begin
       check(1'b0, "bus_done without a request");
+      $display("  bus_done at cycle %0d, reset %0d", cycle, rst_global);
+    end
     if (bus_request) begin
       check(!requests_open, "no request while one is open");
       requests_open = 1'b1;
@@ -312,6 +323,38 @@ module tb_regbus;
   end
 
   // ==========================================================================
+  // Pin monitors
+  // ==========================================================================
+  // Sampled a quarter nanosecond off every edge time of the master, so that
+  // an asynchronous clear has settled. The request toggle must only change on
+  // a falling sck edge or with the global reset.
+  int drive_deselected = 0;
+  int drive_conflict   = 0;
+  int drive_in_reset   = 0;
+  int toggle_on_rising = 0;
+  int drive_blanked    = 0;
+  bit blank_expected   = 1'b0;
+
+  initial begin
+    #0.25;
+    forever begin
+      #0.5;
+      if (cs_n && engine_drive != '0)
+        drive_deselected++;
+      if (master_drive && engine_drive != '0)
+        drive_conflict++;
+      if (rst_global && engine_drive != '0)
+        drive_in_reset++;
+      if (blank_expected && engine_drive != '0)
+        drive_blanked++;
+    end
+  end
+
+  always @(u_qspi.request_toggle)
+    if (!rst_global && sck)
+      toggle_on_rising++;
+
+  // ==========================================================================
   // Report monitor
   // ==========================================================================
   // A parser holds its report until it is taken, so the wait must stay below
@@ -334,12 +377,16 @@ module tb_regbus;
   // QSPI master
   // ==========================================================================
   // Read data is sampled on the falling edge one period after its launch,
-  // that is half a cycle late, with the pad and board delay applied.
+  // that is half a cycle late, with the pad and board delay applied. The
+  // master stops driving qspi_io after the last dummy nibble. last_fall
+  // raises cs_n low_time after the last falling edge (0) or in the same time
+  // step, before it (1) or after it (2).
   real high_time  = 10.0;
   real low_time   = 10.0;
   real cs_setup   = 10.0;
   real cs_hold    = 40.0;
-  bit  early_cs   = 1'b0;
+  int  last_fall  = 0;
+  bit  expect_drive = 1'b1;
 
   logic [31:0] write_words [64];
   logic [31:0] read_words  [64];
@@ -362,38 +409,42 @@ module tb_regbus;
       for (int i = 7; i >= 0; i--)
         nibbles.push_back(is_read ? 4'h0 : write_words[w][4*i +: 4]);
 
-    edges   = nibbles.size();
-    sampled = 0;
-    word    = '0;
-    cs_n     = 1'b0;
-    io_drive = nibbles[0];
+    edges        = nibbles.size();
+    sampled      = 0;
+    word         = '0;
+    cs_n         = 1'b0;
+    master_drive = 1'b1;
+    io_drive     = nibbles[0];
     #(cs_setup);
     for (int e = 1; e <= edges; e++) begin
       sck = 1'b1;
-      if (e == edges && early_cs && !is_read) begin
-        #2.0;
-        cs_n = 1'b1;
-        #(high_time - 2.0);
-        sck = 1'b0;
-        break;
-      end
       #(high_time);
       if (is_read && e >= 15) begin
-        check(io_oe == 4'hF, "io driven in data phase");
+        if (expect_drive)
+          check(engine_drive == 4'hF, "io driven in data phase");
         word = {word[27:0], io_seen};
         sampled++;
         if (sampled % 8 == 0)
           read_words[sampled/8 - 1] = word;
       end
+      if (e == edges && last_fall == 1)
+        cs_n = 1'b1;
       sck = 1'b0;
+      if (e == edges && last_fall == 2)
+        cs_n = 1'b1;
+      if (is_read && e == 14)
+        master_drive = 1'b0;
       if (e < edges)
         io_drive = nibbles[e];
+      if (e == edges && last_fall != 0)
+        break;
       #(low_time);
     end
-    cs_n = 1'b1;
-    #1;
-    check(io_oe == 4'h0, "io released with cs_n");
-    #(cs_hold - 1.0);
+    cs_n         = 1'b1;
+    master_drive = 1'b0;
+    #0.1;
+    check(engine_drive == 4'h0, "io released with cs_n");
+    #(cs_hold - 0.1);
   endtask
 
   task automatic write_register(input logic [15:0] address, input logic [31:0] value);
@@ -687,24 +738,38 @@ module tb_regbus;
     read_register(16'h0004, value);
     check(value == 32'hA, "ignored command writes nothing");
 
-    // ----- table command words, cs_n right after the last edge
-    early_cs = 1'b1;
-    for (int n = 0; n < 3; n++) begin
+    // ----- table command words, cs_n with the last falling edge
+    for (int n = 0; n < 4; n++) begin
       for (int i = 0; i < 7; i++)
         write_words[i] = 32'h1000_0000 * (n + 1) + i;
       write_words[7] = 32'h0001_0000 * (n + 1) + 1;
-      transaction(8'h02, 16'h0010, 8, 1'b0);
+      last_fall = 1 + n % 2;
+      if (n < 2)
+        transaction(8'h02, 16'h0010, 8, 1'b0);
+      else begin
+        transaction(8'h02, 16'h0010, 7, 1'b0);
+        write_words[0] = write_words[7];
+        transaction(8'h02, 16'h0017, 1, 1'b0);
+      end
     end
-    early_cs = 1'b0;
+    last_fall = 0;
     wait_cycles(20);
-    check(commands.size() == 3, "three commands, each once");
-    for (int n = 0; n < 3 && n < commands.size(); n++) begin
+    check(commands.size() == 4, "four commands, each once");
+    for (int n = 0; n < 4 && n < commands.size(); n++) begin
       check(commands[n].op_word == 32'h0001_0000 * (n + 1) + 1, "command word");
       check(commands[n].data[32*6 +: 32] == 32'h1000_0000 * (n + 1) + 6, "command data word 6");
       check(commands[n].data[31:0] == 32'h1000_0000 * (n + 1), "command data word 0");
     end
     transaction(8'h0B, 16'h0010, 7, 1'b1);
-    check(read_words[0] == 32'h3000_0000 && read_words[6] == 32'h3000_0006, "burst read");
+    check(read_words[0] == 32'h4000_0000 && read_words[6] == 32'h4000_0006, "burst read");
+
+    // ----- reads ending with cs_n at the last falling edge
+    for (int n = 0; n < 4; n++) begin
+      last_fall = 1 + n % 2;
+      transaction(8'h0B, 16'h0011, n < 2 ? 1 : 3, 1'b1);
+      check(read_words[0] == 32'h4000_0001, "read ended with the last falling edge");
+    end
+    last_fall = 0;
 
     engine_full = 1'b1;
     write_register(16'h0017, 32'h0000_0001);
@@ -749,7 +814,7 @@ module tb_regbus;
     high_time = 9.0;
     low_time  = 11.0;
     transaction(8'h0B, 16'h0010, 7, 1'b1);
-    check(read_words[3] == 32'h3000_0003, "burst read at 45/55 duty");
+    check(read_words[3] == 32'h4000_0003, "burst read at 45/55 duty");
     high_time = 10.0;
     low_time  = 10.0;
 
@@ -1081,6 +1146,81 @@ module tb_regbus;
       check(read_last && read_first, "log entries copied at the last and first count of the wrap");
       check(errors == 0, "log timestamps agree with the counter across the wrap");
     end
+
+    // ----- global reset with cs_n high, an access in the next cycle
+    write_register(16'h0001, 32'h0000_00A0);
+    read_register(16'h0001, value);
+    check(value == 32'hA0, "CONTROL bypass bits before the reset");
+    for (int n = 0; n < 2; n++) begin
+      @(posedge clk);
+      #1;
+      rst_global = 1'b1;
+      wait_cycles(6);
+      #1;
+      rst_global = 1'b0;
+      start = request_count;
+      @(posedge clk);
+      #1;
+      if (n == 0) begin
+        read_register(16'h0001, value);
+        check(value == 32'h0 && request_count == start + 2,
+              "first read after the global reset served");
+      end else begin
+        write_register(16'h0001, 32'h0000_0050);
+        check(request_count == start + 1, "first write after the global reset served");
+        read_register(16'h0001, value);
+        check(value == 32'h50, "first write after the global reset took effect");
+      end
+    end
+
+    // ----- global reset inside a read and at the end of a write
+    for (int n = 0; n < 2; n++) begin
+      int released_count;
+      expect_drive = 1'b0;
+      fork
+        if (n == 0)
+          transaction(8'h0B, 16'h0010, 7, 1'b1);
+        else
+          write_register(16'h0001, 32'h0000_00C0);
+        begin
+          #(10 + 20 * (n == 0 ? 20 : 12));
+          rst_global     = 1'b1;
+          blank_expected = 1'b1;
+          if (n == 0) begin
+            wait_cycles(6);
+            #1;
+            rst_global = 1'b0;
+          end
+          released_count = request_count;
+        end
+      join
+      check(request_count == released_count, "no word of a cut transaction taken");
+      if (n == 1) begin
+        wait_cycles(6);
+        #1;
+        rst_global = 1'b0;
+      end
+      blank_expected = 1'b0;
+      expect_drive   = 1'b1;
+      wait_cycles(2);
+      read_register(16'h0001, value);
+      check(value == 32'h0, "the cut transaction changed nothing, the next one served");
+    end
+    wait (ready == 1'b1);
+    wait_cycles(5);
+    write_register(16'h0004, 32'h0000_0003);
+    read_register(16'h0004, value);
+    check(value == 32'h3, "transactions served after the reset tests");
+
+    $display("  qspi_io driven %0d times with cs_n high, %0d against the master, %0d in reset,",
+             drive_deselected, drive_conflict, drive_in_reset);
+    $display("  %0d in a cut transaction, and the toggle changed %0d times on a rising edge",
+             drive_blanked, toggle_on_rising);
+    check(drive_deselected == 0, "qspi_io released while cs_n is high");
+    check(drive_conflict == 0, "qspi_io never driven by both sides");
+    check(drive_in_reset == 0, "qspi_io released in the global reset");
+    check(drive_blanked == 0, "qspi_io released through a cut transaction");
+    check(toggle_on_rising == 0, "words passed on falling edges only");
 
     $display("  worst bus answer %0d cycles (budget %0d), worst stats answer %0d cycles",
              worst_bus, BUS_BUDGET, worst_stats);

@@ -43,6 +43,7 @@ module tb_regbus_corners;
   logic [3:0]  io_drive = '0;
   logic [3:0]  io_out;
   logic [3:0]  io_oe;
+  wire  [3:0]  io;
 
   logic        bus_request;
   logic        bus_write;
@@ -84,9 +85,7 @@ module tb_regbus_corners;
   qspi_slave u_qspi (
     .sck             (sck),
     .cs_n            (cs_n),
-    .io_in           (io_drive),
-    .io_out          (io_out),
-    .io_oe           (io_oe),
+    .io              (io),
     .clk             (clk),
     .rst             (rst_global),
     .bus_request     (bus_request),
@@ -96,6 +95,14 @@ module tb_regbus_corners;
     .bus_done        (bus_done),
     .bus_read_data   (bus_read_data)
   );
+
+  // The master drives qspi_io whenever the engine does not
+  for (genvar i = 0; i < 4; i++) begin : g_drive
+    assign io_oe[i] = u_qspi.g_io[i].u_cell.enable_q;
+  end
+
+  assign io     = io_oe == '0 ? io_drive : 4'bzzzz;
+  assign io_out = io;
 
   registers u_registers (
     .clk               (clk),

@@ -1,0 +1,115 @@
+// ----------------------------------------------------------------------------
+// ecp5_io_cell.sv : bidirectional pin with its I/O-cell registers
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module ecp5_io_cell (
+  inout  wire  pin,
+  input  logic clk,
+  input  logic clear,
+  output logic in_q,
+  input  logic out_d,
+  input  logic enable_d
+);
+
+`ifdef OUT_OF_CONTEXT
+
+  // Out-of-context timing has no pins, so fabric registers stand in
+  logic out_q;
+  logic enable_q;
+
+  always_ff @(posedge clk) in_q <= pin;
+
+  always_ff @(negedge clk) begin
+    out_q    <= out_d;
+    enable_q <= enable_d;
+  end
+
+  assign pin = enable_q ? out_q : 1'bz;
+
+`elsif SYNTHESIS
+
+  // nextpnr packs the tristate register only when it drives T of the pad
+  // directly, so the pad is instantiated here and the register holds the
+  // inverted enable. The I/O cell has one LSR net, used by the output side
+  // for clear. The input register has its LSR left as x, because nextpnr
+  // counts a tied 0 as a second LSR net and fails to pack.
+  logic pin_in;
+  logic out_q;
+  logic tristate_q;
+
+  BB u_pad (
+    .B  (pin),
+    .I  (out_q),
+    .T  (tristate_q),
+    .O  (pin_in)
+  );
+
+  (* syn_useioff, ioff_dir = "input" *)
+  TRELLIS_FF #(
+    .GSR     ("DISABLED"),
+    .CEMUX   ("1"),
+    .CLKMUX  ("CLK"),
+    .LSRMUX  ("LSR"),
+    .REGSET  ("RESET"),
+    .SRMODE  ("ASYNC")
+  ) u_input (
+    .CLK  (clk),
+    .LSR  (1'bx),
+    .DI   (pin_in),
+    .Q    (in_q)
+  );
+
+  (* syn_useioff, ioff_dir = "output" *)
+  TRELLIS_FF #(
+    .GSR     ("DISABLED"),
+    .CEMUX   ("1"),
+    .CLKMUX  ("INV"),
+    .LSRMUX  ("LSR"),
+    .REGSET  ("RESET"),
+    .SRMODE  ("ASYNC")
+  ) u_output (
+    .CLK  (clk),
+    .LSR  (clear),
+    .DI   (out_d),
+    .Q    (out_q)
+  );
+
+  (* syn_useioff, ioff_dir = "output" *)
+  TRELLIS_FF #(
+    .GSR     ("DISABLED"),
+    .CEMUX   ("1"),
+    .CLKMUX  ("INV"),
+    .LSRMUX  ("LSR"),
+    .REGSET  ("SET"),
+    .SRMODE  ("ASYNC")
+  ) u_tristate (
+    .CLK  (clk),
+    .LSR  (clear),
+    .DI   (!enable_d),
+    .Q    (tristate_q)
+  );
+
+`else
+
+  // Behavioural model
+  logic out_q;
+  logic enable_q;
+
+  always_ff @(posedge clk) in_q <= pin;
+
+  always_ff @(negedge clk or posedge clear) begin
+    if (clear) begin
+      out_q    <= 1'b0;
+      enable_q <= 1'b0;
+    end else begin
+      out_q    <= out_d;
+      enable_q <= enable_d;
+    end
+  end
+
+  assign pin = enable_q ? out_q : 1'bz;
+
+`endif
+
+endmodule
