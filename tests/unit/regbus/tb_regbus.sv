@@ -379,8 +379,8 @@ module tb_regbus;
   // Read data is sampled on the falling edge one period after its launch,
   // that is half a cycle late, with the pad and board delay applied. The
   // master stops driving qspi_io after the last dummy nibble. last_fall
-  // raises cs_n low_time after the last falling edge (0) or in the same time
-  // step, before it (1) or after it (2).
+  // raises cs_n low_time after the last falling edge (0), 0.1 ns before it
+  // (1), 0.1 ns after it (2) or in the same time step (3).
   real high_time  = 10.0;
   real low_time   = 10.0;
   real cs_setup   = 10.0;
@@ -427,19 +427,25 @@ module tb_regbus;
         if (sampled % 8 == 0)
           read_words[sampled/8 - 1] = word;
       end
-      if (e == edges && last_fall == 1)
-        cs_n = 1'b1;
+      if (e == edges && last_fall != 0)
+        break;
       sck = 1'b0;
-      if (e == edges && last_fall == 2)
-        cs_n = 1'b1;
       if (is_read && e == 14)
         master_drive = 1'b0;
       if (e < edges)
         io_drive = nibbles[e];
-      if (e == edges && last_fall != 0)
-        break;
       #(low_time);
     end
+    if (last_fall == 1)
+      cs_n = 1'b1;
+    if (last_fall != 0)
+      sck <= #(last_fall == 1 ? 0.1 : 0.0) 1'b0;
+    if (last_fall == 2)
+      cs_n <= #0.1 1'b1;
+    if (last_fall == 3)
+      cs_n = 1'b1;
+    if (last_fall != 0)
+      #0.2;
     cs_n         = 1'b1;
     master_drive = 1'b0;
     #0.1;
@@ -743,7 +749,7 @@ module tb_regbus;
       for (int i = 0; i < 7; i++)
         write_words[i] = 32'h1000_0000 * (n + 1) + i;
       write_words[7] = 32'h0001_0000 * (n + 1) + 1;
-      last_fall = 1 + n % 2;
+      last_fall = 1 + n % 3;
       if (n < 2)
         transaction(8'h02, 16'h0010, 8, 1'b0);
       else begin
@@ -765,7 +771,7 @@ module tb_regbus;
 
     // ----- reads ending with cs_n at the last falling edge
     for (int n = 0; n < 4; n++) begin
-      last_fall = 1 + n % 2;
+      last_fall = 1 + n % 3;
       transaction(8'h0B, 16'h0011, n < 2 ? 1 : 3, 1'b1);
       check(read_words[0] == 32'h4000_0001, "read ended with the last falling edge");
     end
