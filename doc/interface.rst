@@ -780,84 +780,91 @@ that is 140 ns, which leaves 60 ns of margin.
 8.2 Timing budget
 -----------------
 
-The read data is launched on the falling edge of qspi_sck. The first nibble
-of a read also turns the output drivers on, and its delay is that of the
-enable. The write data, the command and the address are sampled on the
-rising edge. The figures marked *assumed* are the controller's and the
-board's and must be confirmed on the board. The routed figures are those of
-the I/O report of seed 3 of the release run on commit 537a881. The write and
-chip-select setup at the pins is the latest data path less the earliest
-clock path plus the register's setup time, and the hold is the latest clock
-path less 0.8 of the earliest data path plus the register's hold time. The
-release run's report does not hold these two rows, which were added to the
-report after that commit and taken from the same routed SDF.
+Read data and its output enable leave from registers in the I/O cells on
+the falling edge of qspi_sck, and the first nibble of a read also turns the
+output drivers on, so its delay is that of the enable. The write data, the
+command and the address are sampled on the rising edge by the input
+registers in the I/O cells. The figures marked *assumed* are the
+controller's and the board's and must be confirmed on the board. The
+figures marked *harness* are the routed figures of the register bus placed
+alone on its pins by the harness of the register-bus unit test (seed 1),
+because the full-device run of the committed seed has not yet been made
+with these registers. Its I/O report replaces them. The setup at the pins
+is the latest data path less the earliest clock path plus the register's
+setup time, and the hold is the latest clock path less 0.8 of the earliest
+data path plus the register's hold time.
 
-The read budget is given in the following table.
+The read budget at 50 MHz and 45/55 duty is given in the following table.
 
 =============================================  ==============  ====================
 Item                                           Value           Source
 =============================================  ==============  ====================
-qspi_sck period at 50 MHz                      20 ns
-low time at 45/55 duty                         9 ns
-output delay, sck pin to io pin, data          5.75–7.23 ns    routed
-output delay, sck pin to io pin, enable        6.26–8.35 ns    routed
-board trace, sck out and io back               0–1.0 ns        assumed
+qspi_sck period                                20 ns
+low time                                       9 ns
+output delay, sck pin to io pin, data          4.32–4.95 ns    harness
+output delay, sck pin to io pin, enable        4.31–5.04 ns    harness
+board trace, sck out and io back               0–1.0 ns each   assumed
 controller setup                               2.0 ns          assumed
 controller hold                                1.0 ns          assumed
-setup margin, next rising edge                 −2.4 ns
-setup margin, sampled half a cycle later       +8.6 ns         controller assumed
-hold margin, sampled half a cycle later        +4.7 ns         controller assumed
-setup margin at 33 MHz, next rising edge       +2.3 ns
+setup margin, next rising edge                 −0.04 ns
+setup margin, sampled half a cycle late        +10.96 ns       controller assumed
+hold margin, sampled half a cycle late         +3.31 ns        controller assumed
 =============================================  ==============  ====================
 
-The setup margin on the next rising edge is 9 − 8.35 − 1.0 − 2.0 ns. At
-50 MHz the controller must therefore sample read data half a cycle late, on
+A controller that samples on the next rising edge has 9 − 1.0 − 1.0 − 2.0 =
+5.0 ns from the sck pin to the io pin. The data meets this by 0.05 ns, but
+the enable of the first nibble misses it by 0.04 ns. At 50 MHz and 45/55
+duty the controller must therefore sample read data half a cycle late, on
 the falling edge after the rising edge, which is an assumed feature of the
-controller. It then has 20 − 8.35 − 1.0 − 2.0 ns of setup, and the next
-nibble, launched on that falling edge, changes no earlier than 5.75 ns after
-it. At 33 MHz or below the controller samples on the rising edge, with a low
-time of 13.6 ns at 45/55 duty. The testbench master checks that the read
-data is stable from 6.1 ns after the launching edge to the sample, which
-holds in simulation because the RTL launches on the edge.
+controller. It then has 20 − 5.04 − 2.0 − 2.0 ns of setup, and the next
+nibble, launched on that falling edge, changes no earlier than 4.31 ns
+after it. Sampling on the next rising edge needs a low time of at least
+9.04 ns, which 50 MHz at 50/50 duty gives (+0.96 ns), and so does any clock
+up to 49.7 MHz at 45/55 duty. nextpnr gives the primary clock network 0 ns,
+and its insertion delay adds to both output delays, so on the device the
+next rising edge closes only with a low time longer by that delay. The
+testbench master checks that the read data is stable from the latest
+output delay after the launching edge to the sample, which holds in
+simulation because the RTL launches on the edge.
 
 The write and chip-select budget is given in the following table. The
 controller drives qspi_io on the falling edge, and qspi_sck and qspi_io
-both run from the controller to the engine, so only their trace mismatch
-counts.
+both run from the controller to the engine over traces of 1.0 ns
+(assumed), so the traces cancel.
 
 =============================================  ==============  ====================
 Item                                           Value           Source
 =============================================  ==============  ====================
 controller output delay after sck falls        0–3.0 ns        assumed
-sck to io trace mismatch                       ±0.05 ns        board, assumed
-io setup to sck at the engine pins             6.06 ns         routed
-io hold after sck at the engine pins           −0.93 ns        routed
-setup margin at 50 MHz, 45/55 duty             −0.1 ns
-setup margin at 50 MHz, 50/50 duty             +0.9 ns
-setup margin at 33 MHz, 45/55 duty             +4.5 ns
-hold margin                                    +9.9 ns
-qspi_cs_n fall to the first rising sck edge    3.17 ns         routed
-qspi_cs_n rise after the last rising sck edge  0 ns            routed, −1.24 ns
-qspi_cs_n fall to the first falling sck edge   3.17 ns         routed
-qspi_cs_n rise after the last falling edge     0 ns            routed, −1.42 ns
+io setup to sck at the engine pins             0.28 ns         harness
+io hold after sck at the engine pins           0.79 ns         harness
+setup margin                                   +5.72 ns
+hold margin                                    +8.21 ns
+qspi_cs_n fall to the first rising sck edge    1.36 ns         harness
+qspi_cs_n rise after the last rising sck edge  0 ns            harness, −0.23 ns
+qspi_cs_n fall to the first falling sck edge   1.88 ns         harness
+last falling sck edge to qspi_cs_n rise        0 ns at least   controller assumed
+qspi_cs_n rise after the last falling edge     0 ns            harness, −0.46 ns
+recovery margin after the last falling edge    +0.46 ns
 =============================================  ==============  ====================
 
-The write setup margin is 9 − 3.0 − 0.05 − 6.06 ns. The worst input path
-runs from qspi_io[1] through the address incrementer into the next address
-register (7.27 ns from the pin). A controller whose output delay is at most
-2.89 ns meets 50 MHz at 45/55 duty, and a slower one must run at a lower
-clock or a duty closer to 50/50. The hold margin is the high time of 9 ns,
-which comes before the controller changes the data, plus 0.93 ns, less the
-trace mismatch. The chip-select figures are the recovery and removal of the
-asynchronous clear of the framing registers and of the registers that
-launch read data on the falling edge. ``qspi_cs_n`` may rise with the last
-falling edge, and must stay high between transactions as section 8.1 gives.
+The write setup margin is 9 − 3.0 − 0.28 ns, and the hold margin is the
+high time of 9 ns, which comes before the controller changes the data,
+less 0.79 ns. The worst path behind the input registers is the half-period
+path from an input register through the address incrementer into the next
+address register on the falling edge, 4.67 ns against the 9 ns high time in
+the harness. The chip-select figures are the recovery and removal of the
+asynchronous clears of the framing registers (rising edge) and of the
+output and enable registers (falling edge). The controller may raise
+``qspi_cs_n`` with the last falling edge, which is taken as 0 ns in the
+table. The load-pending flag, the holding registers and the input
+registers take no clear from ``qspi_cs_n``, so the last word does not
+depend on this figure, and only the release of the output drivers does.
 
-nextpnr gives the primary clock network 0 ns, so its insertion delay is not
-in these figures. It adds to both read delays, so the read margins shrink by
-it, and it moves the write setup requirement earlier and the hold
-requirement later by the same amount, so the write setup margin grows by it
-and the write hold margin, at +9.9 ns, takes it.
+The insertion delay of the primary clock network, which nextpnr leaves out,
+moves the write setup requirement earlier and the hold requirement later by
+the same amount, so the write setup margin grows by it and the hold margin,
+at +8.21 ns, takes it.
 
 8.3 Register map
 ----------------

@@ -792,11 +792,47 @@ so the counter block's grant is decided from registers.
 ----------------
 
 The QSPI slave runs mode 0 with command, address and data on four lines.
+Each qspi_io pin has three registers in its I/O cell: an input register on
+the rising edge of qspi_sck, and an output register and an enable register
+on the falling edge. The input registers hold the newest nibble of the
+shift register, so the command is decoded one edge after its last nibble
+and a word is complete when its last nibble is in them. The I/O cell
+wrapper instantiates the pad, because nextpnr packs the enable register only
+when the register drives the pad's tristate input directly, and the enable
+register therefore holds the inverted enable.
+
+``qspi_cs_n`` is a framing signal that clears the bit counter and phase
+asynchronously in both directions, because no sck edge exists to
+synchronize to. Its bound is the controller's CS-to-SCK setup (assumed
+figure), listed as a timing exception in section 8. The rising edge that
+samples the last nibble of the address or of a word sets a load-pending
+flag, which ``qspi_cs_n`` does not clear. The holding register, the next
+address and the request toggle load from the flag, the input registers and
+the shift register on the following falling edge. A word therefore never
+races the clear of the bit counter, also when ``qspi_cs_n`` rises with the
+last falling edge. The path from a rising-edge register to a falling-edge
+register is a half-period path, and the harness of the register-bus unit
+test times it at 55.6 MHz, which gives the 9 ns phase of 50 MHz at 45/55
+duty.
+
 Each word crosses to the core by a toggle handshake with its data held until
-it is acknowledged. ``qspi_cs_n`` is a framing signal that clears the bit
-counter and phase asynchronously in both directions, because no sck edge
-exists to synchronize to. Its bound is the controller's CS-to-SCK setup
-(assumed figure), listed as a timing exception in section 8.
+it is acknowledged. The core side clears its copy of the toggle together
+with the toggle, so no request is seen in the first cycle of a global
+reset. Read data comes back in a core register that the falling-edge logic
+takes without a synchronizer. The fetch is passed at least 7 sck periods
+before the data is needed, and the core needs at most 8 core_clk periods
+(Interface, section 8.1).
+
+The output and enable registers share the I/O cell's clear, which is
+``qspi_cs_n`` or the blanking flag, so the drivers turn off as ``qspi_cs_n``
+rises and at once when the global reset is asserted. The input registers
+take no clear. The blanking flag is a core_clk register set asynchronously
+by the global reset. A two-register synchronizer on ``qspi_cs_n``, kept out
+of the reset, clears it at the first core_clk edge after the release at
+which it shows ``qspi_cs_n`` high, so a transaction that starts in the
+cycle after the release is served. While the flag is set the request toggle
+does not change. The flag is set only by the reset and cleared only while
+``qspi_cs_n`` is high, so the sck logic uses it as a held level.
 
 8 Clock Crossings
 =================
@@ -823,7 +859,7 @@ receive events (x8)         rx_clk[n]          core_clk               Gray count
 transmit events (x8)        tx_clk             core_clk               Gray count per event kind, two registers    8 ns
 port down to receive (x8)   core_clk           rx_clk[n]              level reset, asynchronous assert            8 ns
 register write/read         qspi_sck           core_clk               toggle handshake, data held                 10 ns
-register read data          core_clk           qspi_sck               toggle handshake, data held                 20 ns
+register read data          core_clk           qspi_sck               read data and blanking flag held            20 ns
 global reset                osc_clk, reset_n   every domain           asynchronous assert, synchronous release    n/a
 qspi_cs_n framing           qspi_cs_n          qspi_sck               asynchronous clear, bounded by CS setup     assumed
 ==========================  =================  =====================  ==========================================  ============
@@ -839,7 +875,10 @@ instance it names, on a FIFO crossing in only one direction, on a path that
 fits no row, on a synchronizer fed through logic and on any input it cannot
 parse. The global reset is listed
 without a bound, and qspi_cs_n launches from a pin, not a register, so no
-routed path belongs to its row.
+routed path belongs to its row. The blanking flag reaches the request
+toggle as held data, counted in the register read data row, and the clear
+of the QSPI I/O cells as an asynchronous assert, counted with the global
+reset.
 
 9 Budgets
 =========
