@@ -30,12 +30,12 @@ class QspiMaster : public Monitor {
   // ==========================================================================
   // Read sampling
   // ==========================================================================
-  // The output delays are the routed figures of the release 1.0 run on
-  // seed 3 (Interface, section 8.2): the enable of the first nibble for the
-  // latest and the data for the earliest. The rest are the budget's assumed
-  // board and controller figures.
-  uint64_t output_delay_max = 8350;      // ps, sck pin to io pin
-  uint64_t output_delay_min = 5750;
+  // The output delays are the harness figures of the Interface, section
+  // 8.2 (the register bus routed alone on its pins), the enable of the first
+  // nibble for both, until the full-device I/O report replaces them. The rest
+  // are the budget's assumed board and controller figures.
+  uint64_t output_delay_max = 5040;      // ps, sck pin to io pin
+  uint64_t output_delay_min = 4310;
   uint64_t trace            = 1000;      // each way
   uint64_t sample_setup     = 2000;
   uint64_t sample_hold      = 1000;
