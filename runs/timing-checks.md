@@ -189,6 +189,22 @@ endpoint on the falling edge in the fabric, and a failing case for each new
 row. The falling-edge endpoint and the several pads were the gap in these
 self-tests that the README listed.
 
+The register bus of 4520c86 routed alone on its pins (`tests/unit/regbus/pack.sh`,
+seed 1) has every qspi_io register in its SIOLOGIC cell, and the report
+passes on it. Its QSPI rows are given below, in ns.
+
+| Row | Harness of 4520c86 |
+|---|---|
+| sck pin to io pins, data | 4.318 to 4.947 |
+| sck pin to io pins, enable | 4.312 to 5.036 |
+| read setup margin, next rising edge | −0.036 |
+| read setup margin, half a cycle late | +10.964 |
+| read hold margin, half a cycle late | +3.318 |
+| qspi_io setup and hold at the I/O cell registers | 0.277 and 0.785 |
+| write setup and hold margins | +5.723 and +8.215 |
+| cs_n recovery margin after the last fall | +0.464 |
+| verdict | PASS, read sampled half a cycle late |
+
 In the probe, whose output registers take the cs_n clear, the recovery
 row needed cs_n to rise 0.11 ns after the last falling edge, because the
 clear reaches the I/O cells in 0.54 ns against a sck insertion of 1.31 ns.
