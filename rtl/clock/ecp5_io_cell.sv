@@ -32,8 +32,8 @@ module ecp5_io_cell (
   // nextpnr packs the tristate register only when it drives T of the pad
   // directly, so the pad is instantiated here and the register holds the
   // inverted enable. The I/O cell has one LSR net, used by the output side
-  // for clear. The input register has its LSR left as x, because nextpnr
-  // counts a tied 0 as a second LSR net and fails to pack.
+  // for clear. Unused pins are tied to x, because nextpnr counts a tied 0 on
+  // the input register's LSR as a second LSR net and fails to pack.
   logic pin_in;
   logic out_q;
   logic tristate_q;
@@ -56,7 +56,9 @@ module ecp5_io_cell (
   ) u_input (
     .CLK  (clk),
     .LSR  (1'bx),
+    .CE   (1'bx),
     .DI   (pin_in),
+    .M    (1'bx),
     .Q    (in_q)
   );
 
@@ -71,7 +73,9 @@ module ecp5_io_cell (
   ) u_output (
     .CLK  (clk),
     .LSR  (clear),
+    .CE   (1'bx),
     .DI   (out_d),
+    .M    (1'bx),
     .Q    (out_q)
   );
 
@@ -86,7 +90,9 @@ module ecp5_io_cell (
   ) u_tristate (
     .CLK  (clk),
     .LSR  (clear),
+    .CE   (1'bx),
     .DI   (!enable_d),
+    .M    (1'bx),
     .Q    (tristate_q)
   );
 
