@@ -2,6 +2,7 @@
 // bench.cpp : pins, clocks and register access of the whole engine
 // ----------------------------------------------------------------------------
 #include "bench.h"
+#include "probe.h"
 
 #include <cstdio>
 
@@ -25,9 +26,21 @@ Bench::Bench(const std::string& name, uint64_t seed)
 // ============================================================================
 // Reset and bring-up
 // ============================================================================
+// The engine serves no transaction that starts before the core's global
+// reset is released, so the register access after a release of reset_n
+// waits for it.
 void Bench::set_reset(bool asserted) {
+  if (!asserted && !sim.top().reset_n)
+    core_release_ = std::make_unique<ReleaseWatch>(sim, "u_clock_reset.core_rst_global", 1);
   sim.top().reset_n = !asserted;
   sim.eval_now();
+}
+
+void Bench::await_release() {
+  if (!core_release_) return;
+  if (!sim.run_until([&] { return core_release_->released(); }, 100 * kUs))
+    sim.fail("core global reset not released");
+  core_release_.reset();
 }
 
 void Bench::power_up() {

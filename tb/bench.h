@@ -10,6 +10,7 @@
 #include <string>
 #include <vector>
 
+#include "probe.h"
 #include "qspi.h"
 #include "rgmii.h"
 #include "sim.h"
@@ -93,9 +94,9 @@ class Bench {
   uint8_t ports_up();
 
   // register access
-  uint32_t read(uint16_t address) { return qspi.read(address, 1)[0]; }
-  Words read(uint16_t address, int count) { return qspi.read(address, count); }
-  void write(uint16_t address, uint32_t value) { qspi.write(address, {value}); }
+  uint32_t read(uint16_t address) { await_release(); return qspi.read(address, 1)[0]; }
+  Words read(uint16_t address, int count) { await_release(); return qspi.read(address, count); }
+  void write(uint16_t address, uint32_t value) { await_release(); qspi.write(address, {value}); }
 
   // table command through the pins; returns RESULT0-8
   std::array<uint32_t, 9> command(const std::array<uint32_t, 7>& data, uint32_t op_word);
@@ -109,4 +110,9 @@ class Bench {
   std::vector<std::string> pin_errors() const;
 
   uint64_t period_ps(int port) const { return sources[port]->period_fs() / 1000; }
+
+ private:
+  void await_release();
+
+  std::unique_ptr<ReleaseWatch> core_release_;
 };

@@ -74,9 +74,7 @@ endmodule
 module qspi_slave (
   input  logic        sck,
   input  logic        cs_n,
-  input  logic [3:0]  io_in,
-  output logic [3:0]  io_out,
-  output logic [3:0]  io_oe,
+  inout  wire  [3:0]  io,
   input  logic        clk,
   input  logic        rst,
   output logic        bus_request,
@@ -86,6 +84,9 @@ module qspi_slave (
   input  logic        bus_done,
   input  logic [31:0] bus_read_data
 );
+  logic [3:0]  io_in;
+  logic [3:0]  io_out;
+  logic [3:0]  io_oe;
   logic [31:0] registers [65536];
   logic [7:0]  command;
   logic [15:0] address;
@@ -134,6 +135,12 @@ module qspi_slave (
   logic [3:0] io_late;
   assign #8 io_late = io_now;
   assign io_out = registers[16'hfff0][0] ? io_late : io_now;
+
+  for (genvar i = 0; i < 4; i++) begin : g_io
+    assign io[i] = io_oe[i] ? io_out[i] : 1'bz;
+  end
+
+  assign io_in = io;
 
   assign bus_request    = 0;
   assign bus_write      = 0;
