@@ -83,19 +83,6 @@ void wait_release(Bench& bench, ReleaseWatch& watch) {
     bench.sim.fail("core global reset not released");
 }
 
-// Power-up whose first transaction waits for the core's global reset to
-// release. A transaction that the reset cuts is not served, and the master
-// fails an undriven read.
-void bring_up(Bench& bench) {
-  bench.set_reset(true);
-  bench.sim.advance(500 * kNs);
-  ReleaseWatch core(bench.sim, "u_clock_reset.core_rst_global", 1);
-  bench.set_reset(false);
-  wait_release(bench, core);
-  if (!bench.wait_ready(400 * kUs)) bench.sim.fail("engine not ready after reset");
-  if (!bench.wait_ports(0xFF, 400 * kUs)) bench.sim.fail("ports not up after reset");
-}
-
 void check_spacing(Bench& bench, TestContext& context, uint64_t previous_end,
                    const std::string& name) {
   context.check(bench.qspi.last_start() == previous_end + bench.qspi.cs_high,
@@ -139,7 +126,7 @@ void one_result(Bench& bench, TestContext& context, const vtep::Result& want,
 // drives qspi_io when cs_n is high, or within the latest output delay
 // before the master drives the next command.
 TB_TEST(qspi_read_release) {
-  bring_up(bench);
+  bench.power_up();
   vtep::Model model;
   model.reset();
   Words data;
@@ -190,7 +177,7 @@ TB_TEST(qspi_read_release) {
 // a zero-delay simulation shows a race between them only through their
 // order. Each command must run exactly once with the model's result.
 TB_TEST(qspi_command_last_fall) {
-  bring_up(bench);
+  bench.power_up();
   vtep::Model model;
   model.reset();
   World world;
@@ -250,7 +237,7 @@ TB_TEST(qspi_command_last_fall) {
 // ends in the reset and the next one starts in the slot of the core's
 // release. Its read of CONTROL must give the model's value after reset.
 TB_TEST(qspi_reset_cut) {
-  bring_up(bench);
+  bench.power_up();
   vtep::Model model;
   model.reset();
   Words data;
@@ -327,7 +314,7 @@ TB_TEST(qspi_reset_cut) {
 // equal to the model's value after reset. A write and reads follow at the
 // minimum cs_n high time.
 static void first_read_test(Bench& bench, TestContext& context, bool pll) {
-  bring_up(bench);
+  bench.power_up();
   vtep::Model model;
   model.reset();
   bench.write(reg::kControl, 0xA0);
@@ -386,7 +373,7 @@ TB_TEST(qspi_first_read_pll) { first_read_test(bench, context, true); }
 // driving through the read data, and one that starts the next transaction
 // within the output delay of the engine's release.
 TB_TEST(qspi_master_checks) {
-  bring_up(bench);
+  bench.power_up();
   struct Case {
     const char* name;
     const char* message;
