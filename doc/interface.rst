@@ -864,105 +864,135 @@ Dummy      8       reads only, the engine drives nothing
 Data       8 each  32-bit words, the address incremented after each word
 =========  ======  ===========================================================
 
-The controller drives qspi_io on the falling edge and the engine samples on
-the rising edge. In a read, the engine drives qspi_io from the falling edge
-after the last dummy clock and releases it when ``qspi_cs_n`` rises. A write
-word takes effect only when all 32 bits have arrived. A transaction may end
-after any whole word, and ``qspi_cs_n`` may rise right after the last rising
-edge. ``qspi_cs_n`` must stay high for at least 2 core clock periods and at
-least 40 ns between transactions.
+The controller drives qspi_io on the falling edge of qspi_sck. The engine
+samples it on the rising edge in an input register of each I/O cell, which
+holds the newest nibble of the shift register, and decodes the command at
+the first rising edge of the address. In a read, the engine drives qspi_io
+from output registers in the I/O cells, which are loaded on the falling
+edge. Its drivers turn on at the falling edge after the last dummy clock,
+together with the first nibble, and each further nibble follows on the next
+falling edge. The output enables are cleared asynchronously while
+``qspi_cs_n`` is high, so the drivers turn off as ``qspi_cs_n`` rises, also
+after a falling edge that has already started the next word.
+
+A write word takes effect only when all 32 bits have arrived. The rising
+edge that samples its last nibble sets a load-pending flag, and the word is
+passed to the core at the falling edge that follows. ``qspi_cs_n`` does not
+clear the flag, the sampled nibbles or the address, so ``qspi_cs_n`` may
+rise together with that last falling edge or at any time after it. It must
+not rise before the last falling edge, because mode 0 ends with qspi_sck
+low. A transaction may end after any whole word. ``qspi_cs_n`` must stay
+high for at least 2 core clock periods and at least 40 ns between
+transactions.
 
 The address is incremented across register blocks and unmapped addresses
 alike, and wraps from 0xFFFF to 0x0000. A read fetches each word one word
-ahead, the first at the end of the address phase and each further one at the
+ahead. The first fetch is passed to the core at the falling edge after the
+last address clock, and each further one at the falling edge after the
 first rising edge of the word before it. A read transaction therefore also
-reads the address after the last word whose first rising edge arrived, which
-matters only for the reads with a side effect (section 8.3). When
+reads the address after the last word whose first rising edge arrived,
+which matters only for the reads with a side effect (section 8.3). When
 ``qspi_cs_n`` rises inside a word or before the data phase, the reads
 already fetched and the whole words already written keep their effect, and
 nothing else happens.
 
+The read crossing needs at most 8 core clock periods (80 ns) from the
+falling edge that passes a fetch to the core until its data is held for the
+output registers. Up to 3 periods are taken by the two-register
+synchronizer, up to 4 by the register blocks and 1 by the load of the data.
+Because a fetch is passed on a falling edge, half a period after the rising
+edge that decides it, the 8 dummy clocks give the first word 8 sck periods
+from its fetch to its first nibble, and every later word gets 7. At 50 MHz
+that is 140 ns, which leaves 60 ns of margin.
+
 8.2 Timing budget
 -----------------
 
-The read data is launched on the falling edge of qspi_sck. The first nibble
-of a read also turns the output drivers on, and its delay is that of the
-enable. The write data, the command and the address are sampled on the
-rising edge. The figures marked *assumed* are the controller's and the
-board's and must be confirmed on the board. The routed figures are those of
-the I/O report of seed 3 of the release run on commit 537a881. The write and
-chip-select setup at the pins is the latest data path less the earliest
-clock path plus the register's setup time, and the hold is the latest clock
-path less 0.8 of the earliest data path plus the register's hold time. The
-release run's report does not hold these two rows, which were added to the
-report after that commit and taken from the same routed SDF.
+Read data and its output enable leave from registers in the I/O cells on
+the falling edge of qspi_sck, and the first nibble of a read also turns the
+output drivers on, so its delay is that of the enable. The write data, the
+command and the address are sampled on the rising edge by the input
+registers in the I/O cells. The figures marked *assumed* are the
+controller's and the board's and must be confirmed on the board. The
+figures marked *harness* are the routed figures of the register bus placed
+alone on its pins by the harness of the register-bus unit test (seed 1),
+because the full-device run of the committed seed has not yet been made
+with these registers. Its I/O report replaces them. The setup at the pins
+is the latest data path less the earliest clock path plus the register's
+setup time, and the hold is the latest clock path less 0.8 of the earliest
+data path plus the register's hold time.
 
-The read budget is given in the following table.
+The read budget at 50 MHz and 45/55 duty is given in the following table.
 
 =============================================  ==============  ====================
 Item                                           Value           Source
 =============================================  ==============  ====================
-qspi_sck period at 50 MHz                      20 ns
-low time at 45/55 duty                         9 ns
-output delay, sck pin to io pin, data          5.75–7.23 ns    routed
-output delay, sck pin to io pin, enable        6.26–8.35 ns    routed
-board trace, sck out and io back               0–1.0 ns        assumed
+qspi_sck period                                20 ns
+low time                                       9 ns
+output delay, sck pin to io pin, data          4.32–4.95 ns    harness
+output delay, sck pin to io pin, enable        4.31–5.04 ns    harness
+board trace, sck out and io back               0–1.0 ns each   assumed
 controller setup                               2.0 ns          assumed
 controller hold                                1.0 ns          assumed
-setup margin, next rising edge                 −2.4 ns
-setup margin, sampled half a cycle later       +8.6 ns         controller assumed
-hold margin, sampled half a cycle later        +4.7 ns         controller assumed
-setup margin at 33 MHz, next rising edge       +2.3 ns
+setup margin, next rising edge                 −0.04 ns
+setup margin, sampled half a cycle late        +10.96 ns       controller assumed
+hold margin, sampled half a cycle late         +3.31 ns        controller assumed
 =============================================  ==============  ====================
 
-The setup margin on the next rising edge is 9 − 8.35 − 1.0 − 2.0 ns. At
-50 MHz the controller must therefore sample read data half a cycle late, on
+A controller that samples on the next rising edge has 9 − 1.0 − 1.0 − 2.0 =
+5.0 ns from the sck pin to the io pin. The data meets this by 0.05 ns, but
+the enable of the first nibble misses it by 0.04 ns. At 50 MHz and 45/55
+duty the controller must therefore sample read data half a cycle late, on
 the falling edge after the rising edge, which is an assumed feature of the
-controller. It then has 20 − 8.35 − 1.0 − 2.0 ns of setup, and the next
-nibble, launched on that falling edge, changes no earlier than 5.75 ns after
-it. At 33 MHz or below the controller samples on the rising edge, with a low
-time of 13.6 ns at 45/55 duty. The testbench master checks that the read
-data is stable from 6.1 ns after the launching edge to the sample, which
-holds in simulation because the RTL launches on the edge.
+controller. It then has 20 − 5.04 − 2.0 − 2.0 ns of setup, and the next
+nibble, launched on that falling edge, changes no earlier than 4.31 ns
+after it. Sampling on the next rising edge needs a low time of at least
+9.04 ns, which 50 MHz at 50/50 duty gives (+0.96 ns), and so does any clock
+up to 49.7 MHz at 45/55 duty. nextpnr gives the primary clock network 0 ns,
+and its insertion delay adds to both output delays, so on the device the
+next rising edge closes only with a low time longer by that delay. The
+testbench master checks that the read data is stable from the latest
+output delay after the launching edge to the sample, which holds in
+simulation because the RTL launches on the edge.
 
 The write and chip-select budget is given in the following table. The
 controller drives qspi_io on the falling edge, and qspi_sck and qspi_io
-both run from the controller to the engine, so only their trace mismatch
-counts.
+both run from the controller to the engine over traces of 1.0 ns
+(assumed), so the traces cancel.
 
 =============================================  ==============  ====================
 Item                                           Value           Source
 =============================================  ==============  ====================
 controller output delay after sck falls        0–3.0 ns        assumed
-sck to io trace mismatch                       ±0.05 ns        board, assumed
-io setup to sck at the engine pins             6.06 ns         routed
-io hold after sck at the engine pins           −0.93 ns        routed
-setup margin at 50 MHz, 45/55 duty             −0.1 ns
-setup margin at 50 MHz, 50/50 duty             +0.9 ns
-setup margin at 33 MHz, 45/55 duty             +4.5 ns
-hold margin                                    +9.9 ns
-qspi_cs_n fall to the first rising sck edge    3.17 ns         routed
-qspi_cs_n rise after the last rising sck edge  0 ns            routed, −1.24 ns
-qspi_cs_n fall to the first falling sck edge   3.17 ns         routed
-qspi_cs_n rise after the last falling edge     0 ns            routed, −1.42 ns
+io setup to sck at the engine pins             0.28 ns         harness
+io hold after sck at the engine pins           0.79 ns         harness
+setup margin                                   +5.72 ns
+hold margin                                    +8.21 ns
+qspi_cs_n fall to the first rising sck edge    1.36 ns         harness
+qspi_cs_n rise after the last rising sck edge  0 ns            harness, −0.23 ns
+qspi_cs_n fall to the first falling sck edge   1.88 ns         harness
+last falling sck edge to qspi_cs_n rise        0 ns at least   controller assumed
+qspi_cs_n rise after the last falling edge     0 ns            harness, −0.46 ns
+recovery margin after the last falling edge    +0.46 ns
 =============================================  ==============  ====================
 
-The write setup margin is 9 − 3.0 − 0.05 − 6.06 ns. The worst input path
-runs from qspi_io[1] through the address incrementer into the next address
-register (7.27 ns from the pin). A controller whose output delay is at most
-2.89 ns meets 50 MHz at 45/55 duty, and a slower one must run at a lower
-clock or a duty closer to 50/50. The hold margin is the high time of 9 ns,
-which comes before the controller changes the data, plus 0.93 ns, less the
-trace mismatch. The chip-select figures are the recovery and removal of the
-asynchronous clear of the framing registers and of the registers that
-launch read data on the falling edge. ``qspi_cs_n`` may rise at the last
-rising edge, and must stay high between transactions as section 8.1 gives.
+The write setup margin is 9 − 3.0 − 0.28 ns, and the hold margin is the
+high time of 9 ns, which comes before the controller changes the data,
+less 0.79 ns. The worst path behind the input registers is the half-period
+path from an input register through the address incrementer into the next
+address register on the falling edge, 4.67 ns against the 9 ns high time in
+the harness. The chip-select figures are the recovery and removal of the
+asynchronous clears of the framing registers (rising edge) and of the
+output and enable registers (falling edge). The controller may raise
+``qspi_cs_n`` with the last falling edge, which is taken as 0 ns in the
+table. The load-pending flag, the holding registers and the input
+registers take no clear from ``qspi_cs_n``, so the last word does not
+depend on this figure, and only the release of the output drivers does.
 
-nextpnr gives the primary clock network 0 ns, so its insertion delay is not
-in these figures. It adds to both read delays, so the read margins shrink by
-it, and it moves the write setup requirement earlier and the hold
-requirement later by the same amount, so the write setup margin grows by it
-and the write hold margin, at +9.9 ns, takes it.
+The insertion delay of the primary clock network, which nextpnr leaves out,
+moves the write setup requirement earlier and the hold requirement later by
+the same amount, so the write setup margin grows by it and the hold margin,
+at +8.21 ns, takes it.
 
 8.3 Register map
 ----------------
@@ -1131,17 +1161,32 @@ Core             soft reset bit                      parsers, lookup, engine,
                                                      ``NOT_READY`` until done
 Receive port     port down (section 3.3)             that port's receive MAC
                                                      and FIFO
-QSPI framing     ``qspi_cs_n`` high                  bit counter and phase only
+QSPI framing     ``qspi_cs_n`` high                  bit counter, phase and
+                                                     output enables only
 ===============  ==================================  ===========================
 
 No port accepts a transfer while the logic behind it is in reset. A frame
 that is being transmitted when its source is reset is ended with a transmit
 error.
 
-The QSPI framing is cleared only by ``qspi_cs_n``, so a read that is under
-way when the global reset is asserted keeps driving qspi_io until
-``qspi_cs_n`` rises. Words that complete while the global reset is asserted
-are lost, and read data fetched in that time is undefined.
+The QSPI framing is cleared only by ``qspi_cs_n``. A blanking flag in the
+register bus is set by the global reset and cleared at the first core_clk
+edge after the release at which the synchronized ``qspi_cs_n`` is high,
+which is at most 3 core_clk periods after ``qspi_cs_n`` rises. While the flag is
+set, the output enables are held off and the request toggle does not
+change, so no read data is driven and no word is taken while the logic
+behind the bus is in reset. A read that is under way when the global reset
+is asserted stops driving qspi_io at once. A transaction cut by the global
+reset is not served after the release, neither its words nor its reads,
+and the flag clears after ``qspi_cs_n`` rises at its end. When
+``qspi_cs_n`` is high through the release, the flag clears at the first
+core_clk edge after it, and the first transaction after the release is
+served, also one that begins in the core_clk cycle after the release. A
+transaction that no reset cuts sees one value of the flag throughout,
+because the flag clears no later than 3 core_clk periods (30 ns) after
+``qspi_cs_n`` was high, and the first word of a transaction is passed to the
+core no earlier than 5.5 sck periods (110 ns at 50 MHz) after
+``qspi_cs_n`` falls.
 
 9.1 Reference clock
 -------------------

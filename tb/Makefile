@@ -125,6 +125,8 @@ CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
 CI_TESTS   += discard_flush_queued discard_link_down_queued discard_clock_lost_sending \
               outer_fcs_before_start outer_fcs_after_start discard_bypass_oversize \
               queue_full_host_down selftest_reconcile
+CI_TESTS   += qspi_read_release qspi_command_last_fall qspi_reset_cut \
+              qspi_first_read_reset qspi_first_read_pll qspi_master_checks
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi selftest_reconcile
 PHY_TESTS   := phy_reset_full_width
