@@ -951,9 +951,9 @@ after it. Sampling on the next rising edge needs a low time of at least
 up to 49.7 MHz at 45/55 duty. nextpnr gives the primary clock network 0 ns,
 and its insertion delay adds to both output delays, so on the device the
 next rising edge closes only with a low time longer by that delay. The
-testbench master checks that the read data is stable from the latest
-output delay after the launching edge to the sample, which holds in
-simulation because the RTL launches on the edge.
+testbench master checks that the read data and enables at the engine pins
+hold one value over the sample window less the traces, the setup and the
+hold, 10.96 to 16.69 ns after the launching edge with the figures above.
 
 The write and chip-select budget is given in the following table. The
 controller drives qspi_io on the falling edge, and qspi_sck and qspi_io
@@ -1329,9 +1329,11 @@ is dropped as ``NOT_READY`` after a global reset. The first frame taken is
 one whose preamble starts after the port's receive reset is released, three
 RXC edges after the port comes up.
 
-While the global reset is asserted the core answers no read, and a read
-returns the data of an earlier read. The controller therefore waits the
-times above after it releases reset_n, rather than polling ``STATUS``
+While the global reset is asserted, and until ``qspi_cs_n`` has been seen
+high after the release, the engine does not drive qspi_io and takes no word
+(section 9). A read in that time returns whatever the board's pull-ups
+give, which can look like a ready ``STATUS``. The controller therefore waits
+the times above after it releases reset_n, rather than polling ``STATUS``
 through the reset.
 
 9.3 PHY resets

@@ -67,7 +67,7 @@ TB_TEST(selftest_qspi) {
   context.check(bench.read(0x2000) == 0x11112222, "word before a cut word");
   context.check(bench.read(0x2001) == 0x33334444, "word with early cs_n");
 
-  // the sample-point check catches data that changes 8 ns after launch
+  // the sample-point check catches data that changes 12 ns after launch, inside the sample window
   bench.write(0xFFF0, 1);
   bool caught = false;
   try {

@@ -140,7 +140,7 @@ module qspi_slave (
 
   // register 0xfff0 bit 0 delays read data past the output-delay budget
   logic [3:0] io_late;
-  assign #8 io_late = io_now;
+  assign #12 io_late = io_now;
   assign io_out = registers[16'hfff0][0] ? io_late : io_now;
 
   for (genvar i = 0; i < 4; i++) begin : g_io
