@@ -135,7 +135,9 @@ and while it is unlocked: the reset_n synchronizer and filter, the lock
 synchronizer, the global reset register, the PHY reset counter and the PHY
 reset register of each port. nextpnr places osc_clk on a primary clock
 network through a DCCA, and the constraint file times it at
-25 MHz. The delay control of each receive port runs on core_clk, because the
+25 MHz. qspi_sck is timed at 55.6 MHz, because at 50 MHz with 45/55 duty
+its shorter half period is 9 ns, and paths from one edge to the other must
+fit in it. The delay control of each receive port runs on core_clk, because the
 DELAYF cells have no clock input of their own (section 4.4).
 
 nextpnr-ecp5 times a path against a period only when it is launched and

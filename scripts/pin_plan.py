@@ -86,7 +86,9 @@ def write_lpf(rows, path):
         "# Clocks",
         "# " + "=" * 76,
         'FREQUENCY PORT "osc_clk"      25.0 MHZ;',
-        'FREQUENCY PORT "qspi_sck"     50.0 MHZ;',
+        "# qspi_sck runs at 50 MHz with 45/55 duty, so its shorter half period",
+        "# of 9 ns is timed as half of a 55.6 MHz period.",
+        'FREQUENCY PORT "qspi_sck"     55.6 MHZ;',
     ]
     for side in ("net", "host"):
         for i in range(4):

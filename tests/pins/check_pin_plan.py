@@ -10,7 +10,7 @@ import sys
 
 DEFAULT_DB = "/usr/local/share/trellis/database"
 RGMII_BANKS = {2, 3, 6, 7}
-CLOCK_PORTS = {"osc_clk": 25.0, "qspi_sck": 50.0}
+CLOCK_PORTS = {"osc_clk": 25.0, "qspi_sck": 55.6}   # 50 MHz at 45/55 duty: a 9 ns half period
 CLOCK_PORTS.update({"%s_rxc[%d]" % (s, i): 125.0 for s in ("net", "host") for i in range(4)})
 
 
