@@ -12,7 +12,10 @@ Design Review Findings
 Rows R1 to R19 were found in the plan before design work, by working
 concrete cases through it and recomputing its budgets. Rows R20 to R29 were
 found later, by the testbench, the units' smoke tests, the Murphi models and
-the full-size and harness runs. Each finding below shows a failing case. The
+the full-size and harness runs. Rows V1 to V7 were found in the same way in
+the plan of the outer VLAN tag, the QSPI I/O cell registers, the reset
+filter, the counters that reconcile and the timing margin, before that work.
+Each finding below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The last column
 names the test or run that would fail if the fault came back, or says that
 the row rests on a figure of a document or a reading of a run record. Test
@@ -55,9 +58,10 @@ R9     M    an inner frame with an 802.1Q tag never issued a lookup,     every t
             so its drop was charged to the port                          inner-format drops go to the tenant                         directed_inner_types
 R10    M    the drop-log read rate was stated as 1 million entries a     about 176,000 entries a second                              a figure of specification 9.6, not
             second                                                                                                                   a check
-R11    S    with the bypass bit set, a tunnel frame made unparseable     bypass only untagged ARP and IPv4 or IPv6 packets that      scenario bypass; model test
-            (IPv4 fragments, options, an outer VLAN tag) went            pass the outer header checks and are not UDP to 4789 or     bypass
-            unchecked to a host whose own stack decapsulated it          6081; every other non-tunnel frame is dropped
+R11    S    with the bypass bit set, a tunnel frame made unparseable     bypass only ARP and IPv4 or IPv6 packets, untagged or with  scenario bypass, tagged_cases;
+            (IPv4 fragments, options, an outer VLAN tag) went            one 802.1Q tag, that pass the outer header checks and are   model test bypass
+            unchecked to a host whose own stack decapsulated it          not UDP to 4789 or 6081; every other non-tunnel frame, a
+                                                                         second tag and other TPIDs included, is dropped
 R12    S    a fixed linear hash on dense address plans has rank below 9  a nonlinear mix (two rounds) before the fold of the MAC     model test capacity; lookup
             with about 12% probability, so a bank reaches 256 buckets    and address and of the endpoint key; full-rank tenant       smoke dense fill; tb long
             and over 500 of 8,192 inserts fail (a calculation, given     matrices                                                    dense_tables
@@ -109,6 +113,36 @@ R28    M    a PHY toggling RX_DV every few cycles lost port events,      each ev
             because each event kind crossed by one toggle                crosses in Gray code                                        smoke test, RX_DV toggling case
 R29    M    TIMESTAMP_HI read undefined data before the first            the kept half is cleared by the global reset                unit regbus_corners
             TIMESTAMP_LO read
+V1     S    a tagged frame with VID 100 has 0x0064 in lanes 2 and 3 of   on the tag word the parser captures the TCI and disables    scenarios tagged_traffic (TCI
+            word 3, which the parser took as IPv4 bytes 0 and 1, so the  every other capture, check and checksum term of word 3      0x0000, 0x0064, 0xFFFF, both
+            version check failed and the checksum gained 0x0064; only                                                                families), tagged_cases; model
+            TCI 0 passed                                                                                                             test outer_tag; parser smoke tag
+                                                                                                                                     cases
+V2     S    a registered output enable loads 1 at the last falling edge  the output enable registers in the I/O cells are cleared     tb qspi_read_release,
+            of a one-word read, and with no further sck edge the         asynchronously while cs_n is high                           qspi_master_checks; unit regbus
+            engine drives qspi_io into the next command                                                                              "qspi_io released while cs_n is
+                                                                                                                                     high"
+V3     S    a holding-register load on the falling edge depends on the   the completing rising edge sets a load-pending flag that    tb qspi_command_last_fall; unit
+            bit counter that cs_n clears, so cs_n rising with the last   cs_n does not clear, and the falling edge loads from it;    regbus "four commands, each
+            falling edge loses the command word or toggles over a        the controller's time from the last falling edge to cs_n    once"; recovery row of the I/O
+            partly loaded register                                       high is an assumed budget figure                            report in make full
+V4     S    output enables held off until cs_n rises blank the first     a blanking flag, set by the global reset and cleared while  tb qspi_first_read_reset,
+            read after a reset during which cs_n stayed high             cs_n is high after the release, holds the enables off and   qspi_first_read_pll,
+                                                                         ignores the request toggles                                 qspi_reset_cut
+V5     S    a passed frame that fails its outer FCS before sending, or   the tenant counters take the final outcome at frame end;    tb discard_flush_queued,
+            is discarded in a queue, changes neither a host port's       DISCARDED and DISCARDED_BYTES per host port; the            discard_link_down_queued,
+            delivered nor its discarded count while its tenant's passed  reconciliation equations of the interface, section 7.3      discard_clock_lost_sending,
+            count holds it                                                                                                           outer_fcs_before_start,
+                                                                                                                                     outer_fcs_after_start,
+                                                                                                                                     discard_bypass_oversize,
+                                                                                                                                     queue_full_host_down,
+                                                                                                                                     selftest_reconcile; the
+                                                                                                                                     equations at the end of every
+                                                                                                                                     tb test
+V6     M    32 ns were added to the latency for the tag, which precedes  no allowance; the tagged latency is measured                tb latency_tagged
+            the first inner byte from which latency is measured
+V7     M    register stages on the binding outputs make the verdict      the verdict time is a figure of the specification,          tb latency, latency_tagged;
+            longer than the plan's 16 cycles                             section 7.3, and the latency is measured again              lookup smoke test
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32
