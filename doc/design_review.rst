@@ -118,7 +118,7 @@ V1     S    a tagged frame with VID 100 has 0x0064 in lanes 2 and 3 of   on the 
             version check failed and the checksum gained 0x0064; only                                                                families), tagged_cases; model
             TCI 0 passed                                                                                                             test outer_tag; parser smoke tag
                                                                                                                                      cases
-V2     S    a registered output enable loads 1 at the last falling edge  the output enable registers in the I/O cells are cleared     tb qspi_read_release,
+V2     S    a registered output enable loads 1 at the last falling edge  the output enable registers in the I/O cells are cleared    tb qspi_read_release,
             of a one-word read, and with no further sck edge the         asynchronously while cs_n is high                           qspi_master_checks; unit regbus
             engine drives qspi_io into the next command                                                                              "qspi_io released while cs_n is
                                                                                                                                      high"
