@@ -39,6 +39,28 @@ module return_path
   end
 
   // ==========================================================================
+  // Input stage beside the buffer
+  // ==========================================================================
+  // The host stream arrives from a stage at the host port, across the
+  // device, so it is registered once more here before it reaches the write
+  // enable and the fill count. Like the far stage, this one takes only the
+  // global reset, so a core reset never drops a word of the host stream.
+  stream_word_t near_word;
+  logic         near_valid;
+  logic         near_ready;
+
+  stream_slice #(.WIDTH($bits(stream_word_t))) u_near_slice (
+    .clk       (clk),
+    .rst       (rst_global),
+    .in_data   (rx_word),
+    .in_valid  (rx_valid),
+    .in_ready  (rx_ready),
+    .out_data  (near_word),
+    .out_valid (near_valid),
+    .out_ready (near_ready)
+  );
+
+  // ==========================================================================
   // Buffer
   // ==========================================================================
   logic               write_enable;
@@ -64,7 +86,7 @@ module return_path
       .write_clk     (clk),
       .write_enable  (write_enable),
       .write_address (write_pointer),
-      .write_data    (rx_word[18*half +: 18]),
+      .write_data    (near_word[18*half +: 18]),
       .read_clk      (clk),
       .read_enable   (read_enable),
       .read_address  (read_pointer),
@@ -134,13 +156,13 @@ module return_path
   logic      admit;
   logic      host_open;
 
-  assign rx_ready = !rst_q && (in_state != IN_PASS || !full);
-  assign accept   = rx_valid && rx_ready;
-  assign first    = accept && in_state == IN_IDLE && rx_word.kind != KIND_STATUS;
+  assign near_ready = !rst_q && (in_state != IN_PASS || !full);
+  assign accept     = near_valid && near_ready;
+  assign first      = accept && in_state == IN_IDLE && near_word.kind != KIND_STATUS;
   assign admit    = first && up_q && room;
 
   assign write_enable   = accept && (in_state == IN_PASS || admit);
-  assign status_written = write_enable && rx_word.kind == KIND_STATUS;
+  assign status_written = write_enable && near_word.kind == KIND_STATUS;
 
   // The host stream and its input stage keep running through a core reset,
   // so a frame cut by one continues after it. host_open follows the stream
@@ -151,7 +173,7 @@ module return_path
     if (rst_global_q)
       host_open <= 1'b0;
     else if (accept)
-      host_open <= rx_word.kind != KIND_STATUS;
+      host_open <= near_word.kind != KIND_STATUS;
   end
 
   always_ff @(posedge clk) begin
@@ -162,7 +184,7 @@ module return_path
       drop <= first && !admit;
       if (first)
         in_state <= admit ? IN_PASS : IN_DISCARD;
-      else if (accept && rx_word.kind == KIND_STATUS)
+      else if (accept && near_word.kind == KIND_STATUS)
         in_state <= IN_IDLE;
     end
   end

@@ -9,6 +9,7 @@ SEED    ?= 1
 ROOT_RTL ?= $(ROOT)/rtl/queue
 RTL     := $(ROOT)/rtl/vtep_pkg.sv $(ROOT)/rtl/generated/vtep_hash_pkg.sv \
            $(ROOT)/rtl/common/sdp_ram.sv $(ROOT)/rtl/common/ebr_ram.sv \
+           $(ROOT)/rtl/common/stream_slice.sv \
            $(sort $(wildcard $(ROOT_RTL)/*.sv))
 # Verilator 5.046 splits the long initial block of the host queue bench
 # across C++ functions and loses a fork's join counter, so functions are
