@@ -99,7 +99,13 @@ module registers
 
   always_ff @(posedge clk) core_in_reset_q <= core_in_reset;
 
-  assign accessible = !core_in_reset_q && ready && !soft_active;
+  // The ready flag comes from the lookup in the middle of the device, so it
+  // is registered here, beside the write enables it reaches.
+  (* keep *) logic ready_q;
+
+  always_ff @(posedge clk) ready_q <= ready;
+
+  assign accessible = !core_in_reset_q && ready_q && !soft_active;
   assign take_write = bus_request && bus_write
                    && (accessible || bus_address == ADDR_CONTROL);
   assign take_read  = bus_request && !bus_write;
@@ -171,7 +177,7 @@ module registers
         end
         SOFT_WAIT: begin
           soft_seen <= soft_seen || core_in_reset_q;
-          if (soft_seen && !core_in_reset_q && ready)
+          if (soft_seen && !core_in_reset_q && ready_q)
             soft_state <= SOFT_IDLE;
         end
         default:
