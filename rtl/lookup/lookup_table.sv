@@ -7,7 +7,8 @@ module lookup_table #(
   parameter int WORDS    = 5,
   parameter int WIDTH    = 175,
   parameter int KEY_BITS = 152,
-  parameter int PAY_BITS = 22
+  parameter int PAY_BITS = 22,
+  parameter bit RAM_STAGE = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -37,7 +38,8 @@ module lookup_table #(
   input  logic [WIDTH-1:0]         write_data,
   input  logic [WORDS-1:0]         write_flip,
 
-  // results, registered, at stage R+6, which is T+7
+  // results, registered, at stage R+6, which is T+7, or a cycle later with
+  // RAM_STAGE
   output logic [1:0][SLOTS-1:0]    slot_valid,
   output logic [1:0][SLOTS-1:0]    slot_match,
   output logic [1:0][SLOTS-1:0]    slot_parity,
@@ -60,6 +62,7 @@ module lookup_table #(
   localparam int PLACES     = 2 * SLOTS;
   localparam int GROUPS     = (PLACES + 3) / 4;
   localparam int GROUP_BITS = GROUPS > 1 ? $clog2(GROUPS) : 1;
+  localparam int LATE       = RAM_STAGE ? 1 : 0;
 
   typedef logic [35:0] word_t;
   typedef logic [17:0] half_t;
@@ -101,13 +104,17 @@ module lookup_table #(
   // writing constant zero. A read takes the low half at R and the high half
   // at R+1 through port B. Only 18 data inputs and 18 data outputs of every
   // RAM reach the fabric.
-  logic  read_first, read_second;
-  half_t ram_out [PLACES][WORDS];
+  logic  read_first, read_second, read_third, read_low;
+  half_t ram_out  [PLACES][WORDS];
+  half_t ram_data [PLACES][WORDS];
 
   always_ff @(posedge clk) begin
     read_first  <= read_enable;
     read_second <= read_first;
+    read_third  <= read_second;
   end
+
+  assign read_low = RAM_STAGE ? read_third : read_second;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -148,6 +155,19 @@ module lookup_table #(
   end
 
   // ==========================================================================
+  // RAM output stage
+  // ==========================================================================
+  // With RAM_STAGE the RAM halves pass a fabric register before the compare,
+  // parity and extraction logic, which lets that logic sit away from the
+  // EBR row. Every stage below then lies one cycle later than its name.
+  if (RAM_STAGE) begin : g_ram_stage
+    always_ff @(posedge clk)
+      ram_data <= ram_out;
+  end else begin : g_ram_direct
+    assign ram_data = ram_out;
+  end
+
+  // ==========================================================================
   // Stash, compared at stage R
   // ==========================================================================
   // A lookup compares the stash in the cycle of its first RAM read, and the
@@ -170,15 +190,15 @@ module lookup_table #(
   // RAM results.
   localparam int TERMS = (KEY_BITS + 6) / 7;
 
-  logic [KEY_BITS-1:0] key_0, key_1, key_2;
+  logic [KEY_BITS-1:0] key_delay [4];
   logic [TERMS-1:0]    stash_terms [4];
   logic [3:0]          stash_live;
-  logic [3:0]          stash_hit [2:5];
+  logic [3:0]          stash_hit [2:5+LATE];
   logic [PAY_BITS-1:0] stash_payload_1 [4];
   logic [PAY_BITS-1:0] stash_payload_2 [4];
   logic [PAY_BITS-1:0] stash_payload_c;
-  logic [PAY_BITS-1:0] stash_payload_d [3:5];
-  logic [1:0][8:0]     rows_d [0:5];
+  logic [PAY_BITS-1:0] stash_payload_d [3:5+LATE];
+  logic [1:0][8:0]     rows_d [0:5+LATE];
 
   always_comb begin
     stash_payload_c = '0;
@@ -190,7 +210,7 @@ module lookup_table #(
   always_ff @(posedge clk) begin
     for (int e = 0; e < 4; e++) begin
       automatic logic [7*TERMS-1:0] stored = (7*TERMS)'(stash_entry[e][KEY_BITS-1:0]);
-      automatic logic [7*TERMS-1:0] wanted = (7*TERMS)'(key_0);
+      automatic logic [7*TERMS-1:0] wanted = (7*TERMS)'(key_delay[0]);
       for (int t = 0; t < TERMS; t++)
         stash_terms[e][t] <= stored[7*t +: 7] == wanted[7*t +: 7];
       stash_live[e]         <= stash_valid[e];
@@ -199,15 +219,15 @@ module lookup_table #(
     end
     stash_payload_2    <= stash_payload_1;
     stash_payload_d[3] <= stash_payload_c;
-    for (int d = 3; d <= 5; d++)
+    for (int d = 3; d <= 5 + LATE; d++)
       stash_hit[d] <= stash_hit[d-1];
-    for (int d = 4; d <= 5; d++)
+    for (int d = 4; d <= 5 + LATE; d++)
       stash_payload_d[d] <= stash_payload_d[d-1];
-    key_0     <= key;
-    key_1     <= key_0;
-    key_2     <= key_1;
+    key_delay[0] <= key;
+    for (int d = 1; d < 4; d++)
+      key_delay[d] <= key_delay[d-1];
     rows_d[0] <= read_row;
-    for (int d = 1; d <= 5; d++)
+    for (int d = 1; d <= 5 + LATE; d++)
       rows_d[d] <= rows_d[d-1];
   end
 
@@ -225,12 +245,12 @@ module lookup_table #(
   half_t               last_low [PLACES];
 
   assign key_mask      = SPAN'({KEY_BITS{1'b1}});
-  assign key_span_low  = SPAN'(key_1);
-  assign key_span_high = SPAN'(key_2);
+  assign key_span_low  = SPAN'(key_delay[1 + LATE]);
+  assign key_span_high = SPAN'(key_delay[2 + LATE]);
 
   always_ff @(posedge clk) begin
     for (int w = 0; w < WORDS; w++) begin
-      if (read_second) begin
+      if (read_low) begin
         key_half[w]  <= key_span_low[35*w +: 18];
         mask_half[w] <= key_mask[35*w +: 18];
       end else begin
@@ -244,12 +264,12 @@ module lookup_table #(
     for (int p = 0; p < PLACES; p++) begin
       for (int w = 0; w < WORDS; w++) begin
         for (int g = 0; g < 3; g++)
-          equal_2[p][w][g] <= ((ram_out[p][w][6*g +: 6] ^ key_half[w][6*g +: 6])
+          equal_2[p][w][g] <= ((ram_data[p][w][6*g +: 6] ^ key_half[w][6*g +: 6])
                                & mask_half[w][6*g +: 6]) == '0;
         for (int k = 0; k < 2; k++)
-          parity_2[p][w][k] <= ^ram_out[p][w][9*k +: 9];
+          parity_2[p][w][k] <= ^ram_data[p][w][9*k +: 9];
       end
-      last_low[p] <= ram_out[p][WORDS-1];
+      last_low[p] <= ram_data[p][WORDS-1];
     end
   end
 
@@ -263,7 +283,7 @@ module lookup_table #(
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PLACES; p++) begin
-      automatic logic [35:0] last_word = {ram_out[p][WORDS-1], last_low[p]};
+      automatic logic [35:0] last_word = {ram_data[p][WORDS-1], last_low[p]};
       automatic logic        equal     = 1'b1;
       for (int w = 0; w < WORDS; w++) begin
         equal            = equal & (&equal_2[p][w]);
@@ -304,7 +324,7 @@ module lookup_table #(
   logic [PAY_BITS-1:0] payload_c;
 
   always_comb begin
-    payload_c = stash_payload_d[5];
+    payload_c = stash_payload_d[5+LATE];
     for (int p = 0; p < PLACES; p++)
       if (match_3[p])
         payload_c = payload_c | payload_3[p];
@@ -314,11 +334,11 @@ module lookup_table #(
     slot_valid  <= valid_3;
     slot_match  <= match_3;
     slot_parity <= parity_3;
-    stash_match <= stash_hit[5];
-    hit         <= |match_3 || |stash_hit[5];
+    stash_match <= stash_hit[5+LATE];
+    hit         <= |match_3 || |stash_hit[5+LATE];
     payload     <= payload_c;
     bank_parity <= {|parity_3[PLACES-1:SLOTS], |parity_3[SLOTS-1:0]};
-    rows        <= rows_d[5];
+    rows        <= rows_d[5+LATE];
   end
 
   // ==========================================================================
@@ -359,7 +379,7 @@ module lookup_table #(
     for (int g = 0; g < GROUPS; g++)
       for (int i = 0; i < 4; i++)
         for (int w = 0; w < WORDS; w++)
-          ram_group[g][i][w] = 4 * g + i < PLACES ? ram_out[(4*g+i) % PLACES][w] : '0;
+          ram_group[g][i][w] = 4 * g + i < PLACES ? ram_data[(4*g+i) % PLACES][w] : '0;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic [1:0] select_near;

@@ -215,7 +215,7 @@ module lookup_top
   // ==========================================================================
   // Stage 1, request
   // ==========================================================================
-  localparam int LAST = 19;
+  localparam int LAST = 20;
 
   logic [LAST:1]  stage_valid;
   logic [LAST:1]  stage_engine;
@@ -532,7 +532,7 @@ module lookup_top
   end
 
   // ==========================================================================
-  // Binding tables, read at stage 12, results at stage 19
+  // Binding tables, read at stage 12, results at stage 20 behind a RAM stage
   // ==========================================================================
   logic [1:0][9:0]  b4_valid, b4_match, b4_parity;
   logic [1:0][1:0]  b6_valid, b6_match, b6_parity;
@@ -548,7 +548,7 @@ module lookup_top
 
   lookup_table #(
     .SLOTS (B4_SLOTS), .WORDS (B4_WORDS), .WIDTH (B4_DATA_BITS),
-    .KEY_BITS (90), .PAY_BITS (10)
+    .KEY_BITS (90), .PAY_BITS (10), .RAM_STAGE (1'b1)
   ) u_bind4 (
     .clk             (clk),
     .rst             (rst_q),
@@ -583,7 +583,7 @@ module lookup_top
 
   lookup_table #(
     .SLOTS (B6_SLOTS), .WORDS (B6_WORDS), .WIDTH (B6_DATA_BITS),
-    .KEY_BITS (186), .PAY_BITS (10)
+    .KEY_BITS (186), .PAY_BITS (10), .RAM_STAGE (1'b1)
   ) u_bind6 (
     .clk             (clk),
     .rst             (rst_q),
@@ -619,7 +619,7 @@ module lookup_top
   // ==========================================================================
   // Engine probe capture
   // ==========================================================================
-  // An endpoint job ends at stage 11 and a binding job at stage 19. Only one
+  // An endpoint job ends at stage 11 and a binding job at stage 20. Only one
   // engine job is in flight, and the tail of an endpoint job that has ended
   // does nothing in the later stages.
   logic ep_done, bind_done;
@@ -673,7 +673,7 @@ module lookup_top
   assign stash_valid = job_table == TABLE_ENDPOINT ? ep_stash_q :
                        job_table == TABLE_BIND4    ? b4_stash_q : b6_stash_q;
 
-  // The engine report leaves at stage 19 for every table, where no lookup
+  // The engine report leaves at stage 20 for every table, where no lookup
   // can meet it, so its fields are taken at stage 11 while the job is current.
   logic           report_r      [12:LAST];
   parity_report_t report_data_r [12:LAST];
@@ -689,7 +689,7 @@ module lookup_top
   end
 
   // ==========================================================================
-  // Stage 19, verdict terms
+  // Stage 20, verdict terms
   // ==========================================================================
   logic            lookup_done, engine_report;
   logic [1:0]      done_port;
@@ -728,7 +728,7 @@ module lookup_top
   end
 
   // ==========================================================================
-  // Stage 20, response and parity report
+  // Stage 21, response and parity report
   // ==========================================================================
   always_ff @(posedge clk) begin
     response_valid <= '0;
