@@ -256,7 +256,16 @@ module lookup_engine
     S_RESULT, S_COMMIT
   } state_t;
 
-  state_t       state, after, clean_return;
+  localparam int STATES = int'(S_COMMIT) + 1;
+
+  function automatic logic [STATES-1:0] hot(input state_t code);
+    hot = STATES'(1) << code;
+  endfunction
+
+  // The state is one-hot, and so are the states to return to, so every
+  // state decode is a register of its own.
+  (* keep *) logic [STATES-1:0] state;
+  logic [STATES-1:0] after, clean_return;
 
   // command
   logic [223:0] command_data;
@@ -271,6 +280,7 @@ module lookup_engine
   logic         location_bank;
   logic         location_stash;
   logic [3:0]   location_word;
+  logic         command_bad, op_insert, op_find, op_clear;
 
   assign opcode         = op_word[3:0];
   assign table_code     = op_word[5:4];
@@ -320,6 +330,16 @@ module lookup_engine
     last_slot   <= slots_of(job_table) - 4'd1;
   end
 
+  // Search limits, registered. S_SEARCH_CHECK is entered only through
+  // S_SEARCH_OTHER and S_CLEAN, at least two cycles after the slot, head or
+  // child count last changed.
+  logic slot_last, head_last;
+
+  always_ff @(posedge clk) begin
+    slot_last <= search_slot == last_slot;
+    head_last <= head_index == child_count + 5'd1 + 5'(!head_deep);
+  end
+
   // result record
   logic [3:0]      result_status;
   logic [15:0]     result_location;
@@ -331,10 +351,10 @@ module lookup_engine
   logic [1:0]      scrub_table;
   logic            start_reinsert, start_command, start_scrub;
 
-  assign job_request   = state == S_ISSUE;
-  assign command_read  = state == S_FETCH && fetch_index < 4'd8;
+  assign job_request   = state[S_ISSUE];
+  assign command_read  = state[S_FETCH] && fetch_index < 4'd8;
   assign command_read_address = {command_head, fetch_index[2:0]};
-  assign command_taken = state == S_FETCH && fetch_index == 4'd8;
+  assign command_taken = state[S_FETCH] && fetch_index == 4'd8;
   // Command and result occupancy, registered for the start decision. The
   // engine takes a command only in S_FETCH, long before it returns to
   // S_IDLE, and a result commit is counted from S_COMMIT on, so neither
@@ -343,14 +363,14 @@ module lookup_engine
 
   always_ff @(posedge clk) begin
     command_waiting <= command_count != '0;
-    result_room     <= result_count + 6'(result_commit) + 6'(state == S_COMMIT) < 6'd32;
+    result_room     <= result_count + 6'(result_commit) + 6'(state[S_COMMIT]) < 6'd32;
   end
 
   assign start_reinsert = ready && reinsert != '0;
   assign start_command  = ready && !start_reinsert && command_waiting && result_room;
   assign start_scrub    = ready && !start_reinsert && !start_command && scrub_due;
-  assign scrub_taken    = state == S_IDLE && start_scrub;
-  assign busy          = command_count != '0 || hold_valid || state != S_IDLE || reinsert != '0;
+  assign scrub_taken    = state[S_IDLE] && start_scrub;
+  assign busy          = command_count != '0 || hold_valid || !state[S_IDLE] || reinsert != '0;
 
   // The probe results, registered by the lookup at a job's done, are
   // registered once more here, beside the logic that reads them. The engine
@@ -410,8 +430,8 @@ module lookup_engine
   logic [1:0][9:0] pick_mask;
 
   always_ff @(posedge clk)
-    capturing <= state == S_SETTLE && (after == S_INSERT_CAPTURE || after == S_FIND_CAPTURE
-                                       || after == S_SEARCH_OTHER || after == S_SCRUB_CAPTURE);
+    capturing <= state[S_SETTLE] && (after[S_INSERT_CAPTURE] || after[S_FIND_CAPTURE]
+                                     || after[S_SEARCH_OTHER] || after[S_SCRUB_CAPTURE]);
 
   assign pick_mask = capturing ? probe_parity : clean_mask;
 
@@ -472,44 +492,56 @@ module lookup_engine
   endfunction
 
   always_ff @(posedge clk) begin
+    automatic logic [STATES-1:0] next_state = '0;
+
     result_write  <= 1'b0;
     result_commit <= 1'b0;
     load_entry    <= '0;
     load_result   <= '0;
     load_mover    <= '0;
 
-    case (state)
+    unique case (1'b1)
       // ----------------------------------------------------------------------
-      S_IDLE: begin
+      state[S_IDLE]: begin
         job_report <= 1'b0;
         if (!ready) begin
-          state <= S_IDLE;
+          next_state = hot(S_IDLE);
         end else if (start_reinsert) begin
           job_table   <= reinsert[0] ? TABLE_ENDPOINT : reinsert[1] ? TABLE_BIND4 : TABLE_BIND6;
           stash_index <= '0;
           stash_again <= 1'b0;
-          state       <= S_STASH_LOOK;
+          next_state = hot(S_STASH_LOOK);
         end else if (start_command) begin
           fetch_index <= '0;
-          state       <= S_FETCH;
+          next_state = hot(S_FETCH);
         end else if (start_scrub) begin
           scrub_table <= '0;
-          state       <= S_SCRUB_NEXT;
+          next_state = hot(S_SCRUB_NEXT);
+        end else begin
+          next_state = hot(S_IDLE);
         end
       end
 
-      S_FETCH: begin
+      // The command is checked and its opcode decoded in the cycle after the
+      // last word, so that S_DECODE acts on registered flags.
+      state[S_FETCH]: begin
         fetch_index <= fetch_index + 4'd1;
         if (fetch_index == 4'd8)
           op_word <= command_word;
-        else if (fetch_index != 4'd0)
+        else if (fetch_index != 4'd0 && fetch_index < 4'd8)
           command_data <= {command_word, command_data[223:32]};
-        if (fetch_index == 4'd8)
-          state <= S_DECODE;
+        command_bad <= opcode < OP_INSERT || opcode > OP_INJECT || table_code == 2'd3
+                       || ((opcode == OP_READ_SLOT || opcode == OP_CLEAR_SLOT || opcode == OP_INJECT)
+                           && (location_stash || location_slot >= slots_of(table_code)))
+                       || (opcode == OP_INJECT && location_word >= words_of(table_code));
+        op_insert <= opcode == OP_INSERT;
+        op_find   <= opcode == OP_DELETE || opcode == OP_FIND;
+        op_clear  <= opcode == OP_CLEAR;
+        next_state = fetch_index == 4'd9 ? hot(S_DECODE) : hot(S_FETCH);
       end
 
       // ----------------------------------------------------------------------
-      S_DECODE: begin
+      state[S_DECODE]: begin
         result_status   <= RESULT_OK;
         result_location <= '0;
         result_moves    <= '0;
@@ -525,59 +557,47 @@ module lookup_engine
         job_bank        <= location_bank;
         job_row         <= location_row;
         job_slot        <= location_slot;
-        if (opcode < OP_INSERT || opcode > OP_INJECT || table_code == 2'd3 ||
-            ((opcode == OP_READ_SLOT || opcode == OP_CLEAR_SLOT || opcode == OP_INJECT) &&
-             (location_stash || location_slot >= slots_of(table_code))) ||
-            (opcode == OP_INJECT && location_word >= words_of(table_code))) begin
+        if (command_bad) begin
           result_status <= RESULT_BAD_COMMAND;
-          state         <= S_RESULT;
+          next_state = hot(S_RESULT);
+        end else if (op_insert) begin
+          job_kind <= JOB_HASH;
+          after    <= hot(S_INSERT_CAPTURE);
+          next_state = hot(S_ISSUE);
+        end else if (op_find) begin
+          job_kind <= JOB_HASH;
+          after    <= hot(S_FIND_CAPTURE);
+          next_state = hot(S_ISSUE);
+        end else if (op_clear) begin
+          job_kind   <= JOB_CLEAR_ROW;
+          load_entry <= LOAD_CLEAR;
+          job_row    <= '0;
+          after      <= hot(S_CLEAR_ROW);
+          next_state = hot(S_ISSUE);
         end else begin
-          case (opcode)
-            OP_INSERT: begin
-              job_kind <= JOB_HASH;
-              after    <= S_INSERT_CAPTURE;
-              state    <= S_ISSUE;
-            end
-            OP_DELETE, OP_FIND: begin
-              job_kind <= JOB_HASH;
-              after    <= S_FIND_CAPTURE;
-              state    <= S_ISSUE;
-            end
-            OP_CLEAR: begin
-              job_kind  <= JOB_CLEAR_ROW;
-              load_entry <= LOAD_CLEAR;
-              job_row   <= '0;
-              after    <= S_CLEAR_ROW;
-              state    <= S_ISSUE;
-            end
-            default: begin
-              result_location <= location_of(location_bank, location_row, location_slot, 1'b0);
-              job_kind        <= JOB_DIRECT;
-              after           <= S_SLOT_READ;
-              state           <= S_ISSUE;
-            end
-          endcase
+          result_location <= location_of(location_bank, location_row, location_slot, 1'b0);
+          job_kind        <= JOB_DIRECT;
+          after           <= hot(S_SLOT_READ);
+          next_state = hot(S_ISSUE);
         end
       end
 
       // ----------------------------------------------------------------------
-      S_ISSUE:
-        if (job_grant)
-          state <= S_WAIT;
+      state[S_ISSUE]:
+        next_state = job_grant ? hot(S_WAIT) : hot(S_ISSUE);
 
-      S_WAIT:
-        if (job_done)
-          state <= S_SETTLE;
+      state[S_WAIT]:
+        next_state = job_done ? hot(S_SETTLE) : hot(S_WAIT);
 
-      S_SETTLE:
-        state <= after;
+      state[S_SETTLE]:
+        next_state = after;
 
       // the clean pick is registered from this cycle's mask
-      S_CLEAN_LOOK:
-        state <= S_CLEAN;
+      state[S_CLEAN_LOOK]:
+        next_state = hot(S_CLEAN);
 
       // Clear every flagged slot, bank 0 first, and treat it as free.
-      S_CLEAN: begin
+      state[S_CLEAN]: begin
         job_report <= 1'b0;
         if (clean_any) begin
           job_kind          <= JOB_WRITE;
@@ -593,32 +613,32 @@ module lookup_engine
           bucket_valid[clean_bank][clean_pick] <= 1'b0;
           bucket_match[clean_bank][clean_pick] <= 1'b0;
           cleared           <= 1'b1;
-          after             <= S_CLEAN;
-          state             <= S_ISSUE;
+          after             <= hot(S_CLEAN);
+          next_state = hot(S_ISSUE);
         end else begin
-          state <= clean_return;
+          next_state = clean_return;
         end
       end
 
       // ======================================================================
       // INSERT
       // ======================================================================
-      S_INSERT_CAPTURE: begin
+      state[S_INSERT_CAPTURE]: begin
         bucket_valid <= probe_valid;
         bucket_match <= probe_match & ~probe_parity;
         clean_mask   <= probe_parity;
         bucket_row   <= probe_rows;
         stash_hit    <= probe_stash_match;
-        clean_return <= S_INSERT_DECIDE;
-        state        <= S_CLEAN;
+        clean_return <= hot(S_INSERT_DECIDE);
+        next_state = hot(S_CLEAN);
       end
 
-      S_INSERT_DECIDE: begin
+      state[S_INSERT_DECIDE]: begin
         load_entry <= LOAD_WORK;
         job_flip  <= '0;
         job_kind  <= JOB_WRITE;
-        after     <= S_RESULT;
-        state     <= S_ISSUE;
+        after     <= hot(S_RESULT);
+        next_state = hot(S_ISSUE);
         if (pick0[4] || pick1[4]) begin
           job_bank        <= !pick0[4];
           job_row         <= pick0[4] ? bucket_row[0] : bucket_row[1];
@@ -644,14 +664,14 @@ module lookup_engine
           root_row        <= bucket_row;
           child_count     <= '0;
           head_index      <= '0;
-          state           <= S_SEARCH_HEAD;
+          next_state = hot(S_SEARCH_HEAD);
         end
       end
 
       // Breadth-first search over buckets. A hash job reads the occupant's own
       // bucket again, which is the head bucket, so it also extracts the next
       // occupant and saves a read per slot.
-      S_SEARCH_HEAD: begin
+      state[S_SEARCH_HEAD]: begin
         search_slot <= '0;
         if (head_index < 5'd2) begin
           head_bank <= head_index[0];
@@ -664,58 +684,58 @@ module lookup_engine
           head_parent_slot <= child_slot[head_index - 5'd2];
           head_deep        <= 1'b1;
         end
-        state <= S_SEARCH_EXTRACT;
+        next_state = hot(S_SEARCH_EXTRACT);
       end
 
-      S_SEARCH_EXTRACT: begin
+      state[S_SEARCH_EXTRACT]: begin
         job_kind  <= JOB_DIRECT;
         job_bank  <= head_bank;
         job_row   <= head_row;
         job_slot  <= search_slot;
         job_stash <= 1'b0;
-        after     <= S_SEARCH_OCCUPANT;
-        state     <= S_ISSUE;
+        after     <= hot(S_SEARCH_OCCUPANT);
+        next_state = hot(S_ISSUE);
       end
 
-      S_SEARCH_OCCUPANT: begin
+      state[S_SEARCH_OCCUPANT]: begin
         load_mover <= LOAD_EXTRACT;
         bucket_row <= probe_rows;
         if (probe_parity[head_bank] != '0) begin
           clean_mask            <= '0;
           clean_mask[head_bank] <= probe_parity[head_bank];
-          clean_return          <= S_INSERT_RESTART;
-          state                 <= S_CLEAN_LOOK;
+          clean_return          <= hot(S_INSERT_RESTART);
+          next_state = hot(S_CLEAN_LOOK);
         end else begin
-          state <= S_SEARCH_HASH;
+          next_state = hot(S_SEARCH_HASH);
         end
       end
 
-      S_SEARCH_HASH: begin
+      state[S_SEARCH_HASH]: begin
         job_kind  <= JOB_HASH;
         load_entry <= LOAD_MOVER;
         job_bank  <= head_bank;
         job_slot  <= search_slot + 4'd1;
-        after     <= S_SEARCH_OTHER;
-        state     <= S_ISSUE;
+        after     <= hot(S_SEARCH_OTHER);
+        next_state = hot(S_ISSUE);
       end
 
-      S_SEARCH_OTHER: begin
+      state[S_SEARCH_OTHER]: begin
         bucket_valid <= probe_valid;
         bucket_row   <= probe_rows;
         next_entry   <= raw_entry(probe_extract);
         next_ok      <= probe_rows[head_bank] == head_row;
         clean_mask   <= probe_parity;
-        clean_return <= parity_flagged != '0 ? S_INSERT_RESTART : S_SEARCH_CHECK;
-        state        <= S_CLEAN;
+        clean_return <= parity_flagged != '0 ? hot(S_INSERT_RESTART) : hot(S_SEARCH_CHECK);
+        next_state = hot(S_CLEAN);
       end
 
-      S_SEARCH_CHECK: begin
+      state[S_SEARCH_CHECK]: begin
         automatic logic [4:0] free = head_bank ? free0 : free1;
         if (free[4]) begin
           free_bank <= !head_bank;
           free_row  <= bucket_row[!head_bank];
           free_slot <= free[3:0];
-          state     <= S_MOVE_FIRST;
+          next_state = hot(S_MOVE_FIRST);
         end else begin
           if (!head_deep) begin
             child_row[child_count]    <= bucket_row[!head_bank];
@@ -723,22 +743,22 @@ module lookup_engine
             child_slot[child_count]   <= search_slot;
             child_count               <= child_count + 5'd1;
           end
-          if (search_slot != last_slot) begin
+          if (!slot_last) begin
             search_slot <= search_slot + 4'd1;
             load_mover  <= LOAD_NEXT;
-            state       <= next_ok ? S_SEARCH_HASH : S_SEARCH_EXTRACT;
-          end else if (head_index == child_count + 5'd1 + 5'(!head_deep)) begin
-            state <= S_INSERT_STASH;
+            next_state = next_ok ? hot(S_SEARCH_HASH) : hot(S_SEARCH_EXTRACT);
+          end else if (head_last) begin
+            next_state = hot(S_INSERT_STASH);
           end else begin
             head_index <= head_index + 5'd1;
-            state      <= S_SEARCH_HEAD;
+            next_state = hot(S_SEARCH_HEAD);
           end
         end
       end
 
       // Moves run from the free end backwards, each entry written to its new
       // slot before its old slot is overwritten.
-      S_MOVE_FIRST: begin
+      state[S_MOVE_FIRST]: begin
         job_kind     <= JOB_WRITE;
         load_entry   <= LOAD_MOVER;
         job_flip     <= '0;
@@ -746,29 +766,29 @@ module lookup_engine
         job_row      <= free_row;
         job_slot     <= free_slot;
         result_moves <= 8'd1;
-        after        <= head_deep ? S_MOVE_PARENT : S_MOVE_NEW;
-        state        <= S_ISSUE;
+        after        <= head_deep ? hot(S_MOVE_PARENT) : hot(S_MOVE_NEW);
+        next_state = hot(S_ISSUE);
       end
 
-      S_MOVE_PARENT: begin
+      state[S_MOVE_PARENT]: begin
         job_kind <= JOB_DIRECT;
         job_bank <= head_parent;
         job_row  <= root_row[head_parent];
         job_slot <= head_parent_slot;
-        after    <= S_MOVE_SECOND;
-        state    <= S_ISSUE;
+        after    <= hot(S_MOVE_SECOND);
+        next_state = hot(S_ISSUE);
       end
 
       // A parent slot that now fails parity is never copied. It is cleared,
       // the first move is undone by clearing the old copy, and the INSERT
       // starts again.
-      S_MOVE_SECOND: begin
+      state[S_MOVE_SECOND]: begin
         bucket_row <= probe_rows;
         if (probe_parity[head_parent] != '0) begin
           clean_mask              <= '0;
           clean_mask[head_parent] <= probe_parity[head_parent];
-          clean_return            <= S_MOVE_UNDO;
-          state                   <= S_CLEAN_LOOK;
+          clean_return            <= hot(S_MOVE_UNDO);
+          next_state = hot(S_CLEAN_LOOK);
         end else begin
           job_kind     <= JOB_WRITE;
           load_entry   <= LOAD_EXTRACT;
@@ -779,12 +799,12 @@ module lookup_engine
           head_bank    <= head_parent;
           head_row     <= root_row[head_parent];
           search_slot  <= head_parent_slot;
-          after        <= S_MOVE_NEW;
-          state        <= S_ISSUE;
+          after        <= hot(S_MOVE_NEW);
+          next_state = hot(S_ISSUE);
         end
       end
 
-      S_MOVE_UNDO: begin
+      state[S_MOVE_UNDO]: begin
         job_kind   <= JOB_WRITE;
         load_entry <= LOAD_CLEAR;
         job_flip   <= '0;
@@ -792,11 +812,11 @@ module lookup_engine
         job_bank   <= head_bank;
         job_row    <= head_row;
         job_slot   <= search_slot;
-        after      <= S_INSERT_RESTART;
-        state      <= S_ISSUE;
+        after      <= hot(S_INSERT_RESTART);
+        next_state = hot(S_ISSUE);
       end
 
-      S_MOVE_NEW: begin
+      state[S_MOVE_NEW]: begin
         job_kind        <= JOB_WRITE;
         load_entry      <= LOAD_WORK;
         job_bank        <= head_bank;
@@ -804,23 +824,23 @@ module lookup_engine
         job_slot        <= search_slot;
         result_location <= location_of(head_bank, head_row, search_slot, 1'b0);
         load_result     <= LOAD_WORK;
-        after           <= S_RESULT;
-        state           <= S_ISSUE;
+        after           <= hot(S_RESULT);
+        next_state = hot(S_ISSUE);
       end
 
       // A slot cleared during the search may lie on the path already taken,
       // so the INSERT begins again from its first read.
-      S_INSERT_RESTART: begin
+      state[S_INSERT_RESTART]: begin
         job_kind     <= JOB_HASH;
         load_entry   <= LOAD_WORK;
         job_stash    <= 1'b0;
         job_report   <= 1'b0;
         result_moves <= '0;
-        after        <= S_INSERT_CAPTURE;
-        state        <= S_ISSUE;
+        after        <= hot(S_INSERT_CAPTURE);
+        next_state = hot(S_ISSUE);
       end
 
-      S_INSERT_STASH: begin
+      state[S_INSERT_STASH]: begin
         automatic logic [4:0] free = stash_free;
         if (free[4]) begin
           job_kind        <= JOB_STASH;
@@ -829,30 +849,30 @@ module lookup_engine
           result_status   <= RESULT_STASHED;
           result_location <= location_of(1'b0, '0, free[3:0], 1'b1);
           load_result     <= LOAD_WORK;
-          after           <= S_RESULT;
-          state           <= S_ISSUE;
+          after           <= hot(S_RESULT);
+          next_state = hot(S_ISSUE);
         end else begin
           result_status <= RESULT_FULL;
-          state         <= S_RESULT;
+          next_state = hot(S_RESULT);
         end
       end
 
       // ======================================================================
       // FIND and DELETE
       // ======================================================================
-      S_FIND_CAPTURE: begin
+      state[S_FIND_CAPTURE]: begin
         bucket_valid <= probe_valid;
         bucket_match <= probe_match & ~probe_parity;
         clean_mask   <= probe_parity;
         bucket_row   <= probe_rows;
         stash_hit    <= probe_stash_match;
-        clean_return <= S_FIND_DECIDE;
-        state        <= S_CLEAN;
+        clean_return <= hot(S_FIND_DECIDE);
+        next_state = hot(S_CLEAN);
       end
 
-      S_FIND_DECIDE: begin
+      state[S_FIND_DECIDE]: begin
         job_kind <= JOB_DIRECT;
-        after    <= S_FIND_EXTRACT;
+        after    <= hot(S_FIND_EXTRACT);
         if (pick0[4] || pick1[4]) begin
           job_bank        <= !pick0[4];
           job_row         <= pick0[4] ? bucket_row[0] : bucket_row[1];
@@ -860,36 +880,36 @@ module lookup_engine
           job_stash       <= 1'b0;
           result_location <= location_of(!pick0[4], pick0[4] ? bucket_row[0] : bucket_row[1],
                                          pick0[4] ? pick0[3:0] : pick1[3:0], 1'b0);
-          state           <= S_ISSUE;
+          next_state = hot(S_ISSUE);
         end else if (pick_stash[4]) begin
           job_slot        <= pick_stash[3:0];
           job_stash       <= 1'b1;
           result_location <= location_of(1'b0, '0, pick_stash[3:0], 1'b1);
-          state           <= S_ISSUE;
+          next_state = hot(S_ISSUE);
         end else begin
           result_status <= RESULT_NOT_FOUND;
-          state         <= S_RESULT;
+          next_state = hot(S_RESULT);
         end
       end
 
-      S_FIND_EXTRACT: begin
+      state[S_FIND_EXTRACT]: begin
         load_result  <= LOAD_EXTRACT;
-        state        <= opcode == OP_DELETE ? S_FIND_REMOVE : S_RESULT;
+        next_state = opcode == OP_DELETE ? hot(S_FIND_REMOVE) : hot(S_RESULT);
       end
 
-      S_FIND_REMOVE: begin
+      state[S_FIND_REMOVE]: begin
         job_kind  <= job_stash ? JOB_STASH : JOB_WRITE;
         load_entry <= LOAD_CLEAR;
         job_flip  <= '0;
-        after     <= S_RESULT;
-        state     <= S_ISSUE;
+        after     <= hot(S_RESULT);
+        next_state = hot(S_ISSUE);
       end
 
       // ======================================================================
       // READ_SLOT, CLEAR_SLOT and INJECT_ERROR
       // ======================================================================
-      S_SLOT_READ: begin
-        state <= S_RESULT;
+      state[S_SLOT_READ]: begin
+        next_state = hot(S_RESULT);
         case (opcode)
           OP_READ_SLOT: begin
             load_result   <= LOAD_RAW;
@@ -901,8 +921,8 @@ module lookup_engine
               load_entry <= LOAD_CLEAR;
               job_flip  <= '0;
               cleared   <= 1'b1;
-              after     <= S_RESULT;
-              state     <= S_ISSUE;
+              after     <= hot(S_RESULT);
+              next_state = hot(S_ISSUE);
             end else begin
               result_status <= RESULT_NOT_CLEARED;
             end
@@ -912,8 +932,8 @@ module lookup_engine
             job_kind  <= JOB_WRITE;
             load_entry <= LOAD_EXTRACT;
             job_flip  <= probe_extract_bad ^ 6'(1 << location_word);
-            after     <= S_RESULT;
-            state     <= S_ISSUE;
+            after     <= hot(S_RESULT);
+            next_state = hot(S_ISSUE);
           end
         endcase
       end
@@ -921,25 +941,25 @@ module lookup_engine
       // ======================================================================
       // CLEAR
       // ======================================================================
-      S_CLEAR_ROW: begin
+      state[S_CLEAR_ROW]: begin
         if (job_row == 9'd511) begin
           job_kind  <= JOB_STASH;
           load_entry <= LOAD_CLEAR;
           job_slot  <= '0;
-          after     <= S_CLEAR_STASH;
-          state     <= S_ISSUE;
+          after     <= hot(S_CLEAR_STASH);
+          next_state = hot(S_ISSUE);
         end else begin
           job_row <= job_row + 9'd1;
-          state   <= S_ISSUE;
+          next_state = hot(S_ISSUE);
         end
       end
 
-      S_CLEAR_STASH: begin
+      state[S_CLEAR_STASH]: begin
         if (job_slot == 4'd3) begin
-          state <= S_RESULT;
+          next_state = hot(S_RESULT);
         end else begin
           job_slot <= job_slot + 4'd1;
-          state    <= S_ISSUE;
+          next_state = hot(S_ISSUE);
         end
       end
 
@@ -947,25 +967,25 @@ module lookup_engine
       // Stash re-insertion, lowest entry first, repeated while slots clear
       // ======================================================================
       // stash_here is registered from the table and index of this state
-      S_STASH_LOOK:
-        state <= S_STASH_NEXT;
+      state[S_STASH_LOOK]:
+        next_state = hot(S_STASH_NEXT);
 
-      S_STASH_NEXT: begin
+      state[S_STASH_NEXT]: begin
         job_report   <= 1'b0;
         clean_source <= 2'd1;
         if (stash_here) begin
           job_kind  <= JOB_DIRECT;
           job_stash <= 1'b1;
           job_slot  <= 4'(stash_index);
-          after     <= S_STASH_ENTRY;
-          state     <= S_ISSUE;
+          after     <= hot(S_STASH_ENTRY);
+          next_state = hot(S_ISSUE);
         end else begin
-          state <= S_STASH_ADVANCE;
+          next_state = hot(S_STASH_ADVANCE);
         end
       end
 
-      S_STASH_ADVANCE: begin
-        state <= S_STASH_LOOK;
+      state[S_STASH_ADVANCE]: begin
+        next_state = hot(S_STASH_LOOK);
         if (stash_index != 2'd3) begin
           stash_index <= stash_index + 2'd1;
         end else if (stash_again) begin
@@ -973,30 +993,30 @@ module lookup_engine
           stash_again <= 1'b0;
         end else begin
           reinsert[job_table] <= 1'b0;
-          state               <= S_IDLE;
+          next_state = hot(S_IDLE);
         end
       end
 
-      S_STASH_ENTRY: begin
+      state[S_STASH_ENTRY]: begin
         load_mover <= LOAD_EXTRACT;
         load_entry <= LOAD_EXTRACT;
         job_stash <= 1'b0;
         job_kind  <= JOB_HASH;
-        after     <= S_STASH_PROBE;
-        state     <= S_ISSUE;
+        after     <= hot(S_STASH_PROBE);
+        next_state = hot(S_ISSUE);
       end
 
-      S_STASH_PROBE: begin
+      state[S_STASH_PROBE]: begin
         bucket_valid    <= probe_valid;
         bucket_row      <= probe_rows;
         clean_mask      <= '0;
         clean_mask[0]   <= probe_parity[0];
         cleared         <= 1'b0;
-        clean_return    <= S_STASH_BANK0;
-        state           <= S_CLEAN_LOOK;
+        clean_return    <= hot(S_STASH_BANK0);
+        next_state = hot(S_CLEAN_LOOK);
       end
 
-      S_STASH_BANK0: begin
+      state[S_STASH_BANK0]: begin
         automatic logic [4:0] free = free0;
         if (cleared)
           stash_again <= 1'b1;
@@ -1007,17 +1027,17 @@ module lookup_engine
           job_bank  <= 1'b0;
           job_row   <= bucket_row[0];
           job_slot  <= free[3:0];
-          after     <= S_STASH_FREE;
-          state     <= S_ISSUE;
+          after     <= hot(S_STASH_FREE);
+          next_state = hot(S_ISSUE);
         end else begin
           clean_mask[1] <= probe_parity[1];
           cleared       <= 1'b0;
-          clean_return  <= S_STASH_BANK1;
-          state         <= S_CLEAN_LOOK;
+          clean_return  <= hot(S_STASH_BANK1);
+          next_state = hot(S_CLEAN_LOOK);
         end
       end
 
-      S_STASH_BANK1: begin
+      state[S_STASH_BANK1]: begin
         automatic logic [4:0] free = free1;
         if (cleared)
           stash_again <= 1'b1;
@@ -1028,30 +1048,30 @@ module lookup_engine
           job_bank  <= 1'b1;
           job_row   <= bucket_row[1];
           job_slot  <= free[3:0];
-          after     <= S_STASH_FREE;
-          state     <= S_ISSUE;
+          after     <= hot(S_STASH_FREE);
+          next_state = hot(S_ISSUE);
         end else begin
-          state <= S_STASH_ADVANCE;
+          next_state = hot(S_STASH_ADVANCE);
         end
       end
 
       // the entry now sits in its slot, so the stash copy can go
-      S_STASH_FREE: begin
+      state[S_STASH_FREE]: begin
         job_kind  <= JOB_STASH;
         load_entry <= LOAD_CLEAR;
         job_slot  <= 4'(stash_index);
-        after     <= S_STASH_ADVANCE;
-        state     <= S_ISSUE;
+        after     <= hot(S_STASH_ADVANCE);
+        next_state = hot(S_ISSUE);
       end
 
       // ======================================================================
       // Scrub, one row of every table
       // ======================================================================
-      S_SCRUB_NEXT: begin
+      state[S_SCRUB_NEXT]: begin
         job_report <= 1'b0;
         if (scrub_table == 2'd3) begin
           scrub_row <= scrub_row + 9'd1;
-          state     <= S_IDLE;
+          next_state = hot(S_IDLE);
         end else begin
           job_table    <= scrub_table;
           job_kind     <= JOB_DIRECT;
@@ -1061,18 +1081,18 @@ module lookup_engine
           job_stash    <= 1'b0;
           clean_source <= 2'd2;
           cleared      <= 1'b0;
-          after        <= S_SCRUB_CAPTURE;
-          state        <= S_ISSUE;
+          after        <= hot(S_SCRUB_CAPTURE);
+          next_state = hot(S_ISSUE);
         end
       end
 
-      S_SCRUB_CAPTURE: begin
+      state[S_SCRUB_CAPTURE]: begin
         bucket_valid <= probe_valid;
         bucket_row   <= probe_rows;
         clean_mask   <= probe_parity;
         scrub_table  <= scrub_table + 2'd1;
-        clean_return <= S_SCRUB_NEXT;
-        state        <= S_CLEAN;
+        clean_return <= hot(S_SCRUB_NEXT);
+        next_state = hot(S_CLEAN);
         if (parity_flagged != '0)
           reinsert[job_table] <= 1'b1;
       end
@@ -1080,27 +1100,28 @@ module lookup_engine
       // ======================================================================
       // Result record
       // ======================================================================
-      S_RESULT: begin
+      state[S_RESULT]: begin
         job_report  <= 1'b0;
         result_word <= '0;
-        state       <= S_COMMIT;
+        next_state = hot(S_COMMIT);
         if (((opcode == OP_DELETE || opcode == OP_CLEAR_SLOT) && result_status != RESULT_BAD_COMMAND)
             || cleared)
           reinsert[job_table] <= 1'b1;
       end
 
-      S_COMMIT: begin
+      state[S_COMMIT]: begin
         result_write <= 1'b1;
         result_word  <= result_write ? result_word + 4'd1 : result_word;
         if (result_write && result_word == 4'd8) begin
           result_write  <= 1'b0;
           result_commit <= 1'b1;
-          state         <= S_IDLE;
+          next_state = hot(S_IDLE);
+        end else begin
+          next_state = hot(S_COMMIT);
         end
       end
 
-      default:
-        state <= S_IDLE;
+      default: ;
     endcase
 
     if (rst_q) begin
@@ -1108,13 +1129,15 @@ module lookup_engine
       load_result   <= '0;
       load_mover    <= '0;
       job_flip      <= '0;
-      state         <= S_IDLE;
       reinsert      <= '0;
       scrub_row     <= '0;
       job_report    <= 1'b0;
       result_write  <= 1'b0;
       result_commit <= 1'b0;
+      next_state = hot(S_IDLE);
     end
+
+    state <= next_state;
   end
 
 `ifndef SYNTHESIS
@@ -1123,28 +1146,37 @@ module lookup_engine
   assign mask_first0 = lowest(clean_mask[0]);
   assign mask_first1 = lowest(clean_mask[1]);
 
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst_q && state != S_SETTLE
+    reset_seen <= reset_seen || rst_q;
+    if (reset_seen && !rst_q && !$onehot(state))
+      $error("engine: the state is not one-hot (%b)", state);
+    if (!rst_q && !state[S_SETTLE]
         && (probe_valid != probe_valid_in || probe_match != probe_match_in
             || probe_parity != probe_parity_in || probe_stash_match != probe_stash_match_in
             || probe_rows != probe_rows_in || probe_extract != probe_extract_in
             || probe_extract_bad != probe_extract_bad_in
             || parity_flagged != {probe_parity_in[1] != '0, probe_parity_in[0] != '0}))
       $error("engine: a probe copy is stale outside S_SETTLE");
-    if (!rst_q && state == S_STASH_NEXT && stash_here != stash_valid[stash_index])
+    if (!rst_q && state[S_STASH_NEXT] && stash_here != stash_valid[stash_index])
       $error("engine: stash_here is stale in S_STASH_NEXT");
-    if (!rst_q && state == S_INSERT_STASH && stash_free != lowest({6'b0, ~stash_valid}))
+    if (!rst_q && state[S_SEARCH_CHECK]
+        && (slot_last != (search_slot == last_slot)
+            || head_last != (head_index == child_count + 5'd1 + 5'(!head_deep))))
+      $error("engine: a search limit is stale in S_SEARCH_CHECK");
+    if (!rst_q && state[S_INSERT_STASH] && stash_free != lowest({6'b0, ~stash_valid}))
       $error("engine: stash_free is stale in S_INSERT_STASH");
-    if (!rst_q && state == S_IDLE && start_command
+    if (!rst_q && state[S_IDLE] && start_command
         && (command_count == '0 || result_count + 6'(result_commit) >= 6'd32))
       $error("engine: a command starts without a command or without result room");
     if (!rst_q && job_grant && load_entry != '0)
       $error("engine: the job entry is still to be loaded at its grant");
     if (!rst_q && (load_entry & LOAD_MOVER) != '0 && load_mover != '0)
       $error("engine: the job entry takes the mover while the mover is loaded");
-    if (!rst_q && state == S_COMMIT && load_result != '0)
+    if (!rst_q && state[S_COMMIT] && load_result != '0)
       $error("engine: the result entry is still to be loaded in S_COMMIT");
-    if (!rst_q && state == S_CLEAN
+    if (!rst_q && state[S_CLEAN]
         && {clean_any, clean_bank, clean_pick} != {mask_first0[4] || mask_first1[4], !mask_first0[4],
                                                    mask_first0[4] ? mask_first0[3:0] : mask_first1[3:0]})
       $error("engine: the clean pick is stale in S_CLEAN");
