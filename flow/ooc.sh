@@ -22,7 +22,8 @@ registers         133          registers
 qspi_slave        133          qspi_slave
 "
 
-# OOC_ONLY names a subset of the units, separated by spaces
+# OOC_ONLY names a subset of the units, separated by spaces, and OOC_SEED
+# the placer's seed
 if [ -n "${OOC_ONLY:-}" ]; then
   units=$(echo "$units" | grep -E "^($(echo "$OOC_ONLY" | tr ' ' '|')) ")
 fi
@@ -45,7 +46,8 @@ while read -r unit mhz top; do
     " > /dev/null 2>&1 || status=$?
     if [ $status = 0 ]; then
       timeout "${OOC_TIMEOUT:-2400}" nextpnr-ecp5 --85k --speed 7 --package CABGA554 --out-of-context \
-        --json "$dir/$unit.json" --freq "$mhz" --placer static \
+        --json "$dir/$unit.json" --freq "$mhz" --placer static ${OOC_SEED:+--seed "$OOC_SEED"} \
+        --detailed-timing-report \
         --report "$dir/report.json" --log "$dir/nextpnr.log" -q \
         > /dev/null 2>&1 || status=$?
     fi
