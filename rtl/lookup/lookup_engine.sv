@@ -43,7 +43,7 @@ module lookup_engine
   input  logic [1:0][8:0]   probe_rows_in,
   input  logic [215:0]      probe_extract_in,
   input  logic [5:0]        probe_extract_bad_in,
-  input  logic [3:0]        stash_valid
+  input  logic [2:0][3:0]   stash_valid    // by table code
 );
 
   localparam logic [2:0] JOB_HASH      = 3'd0;
@@ -366,7 +366,10 @@ module lookup_engine
     result_room     <= result_count + 6'(result_commit) + 6'(state[S_COMMIT]) < 6'd32;
   end
 
-  assign start_reinsert = ready && reinsert != '0;
+  // reinsert_waiting is registered from the next value of reinsert
+  logic reinsert_waiting;
+
+  assign start_reinsert = ready && reinsert_waiting;
   assign start_command  = ready && !start_reinsert && command_waiting && result_room;
   assign start_scrub    = ready && !start_reinsert && !start_command && scrub_due;
   assign scrub_taken    = state[S_IDLE] && start_scrub;
@@ -376,47 +379,44 @@ module lookup_engine
   // registered once more here, beside the logic that reads them. The engine
   // passes S_SETTLE after every job's done, so the copies are current in the
   // state that follows; a check at the end asserts it.
-  logic [1:0][9:0] probe_valid, probe_match, probe_parity;
+  logic [1:0][9:0] probe_valid, probe_match, probe_parity, probe_usable;
   logic [3:0]      probe_stash_match;
   logic [1:0][8:0] probe_rows;
   logic [215:0]    probe_extract;
   logic [5:0]      probe_extract_bad;
   logic [1:0]      parity_flagged;
+  logic            extract_flagged;
 
   always_ff @(posedge clk) begin
     parity_flagged[0] <= probe_parity_in[0] != '0;
     parity_flagged[1] <= probe_parity_in[1] != '0;
+    extract_flagged   <= probe_extract_bad_in != '0;
     probe_valid       <= probe_valid_in;
     probe_match       <= probe_match_in;
     probe_parity      <= probe_parity_in;
+    probe_usable      <= probe_match_in & ~probe_parity_in;
     probe_stash_match <= probe_stash_match_in;
     probe_rows        <= probe_rows_in;
     probe_extract     <= probe_extract_in;
     probe_extract_bad <= probe_extract_bad_in;
   end
 
-  // The stash occupancy is read through the table multiplexer and its
-  // lowest free entry is found a cycle ahead of use: stash_here serves
-  // S_STASH_NEXT, which is entered only from S_STASH_LOOK with the same
-  // table and index, and stash_free serves S_INSERT_STASH, entered between
-  // jobs from S_SEARCH_CHECK, while the stash does not change.
+  // The stash occupancy of the job's table is selected here, beside the
+  // job_table register, and its lowest free entry is found a cycle ahead of
+  // use: stash_here serves S_STASH_NEXT, which is entered only from
+  // S_STASH_LOOK with the same table and index, and stash_free serves
+  // S_INSERT_STASH, entered between jobs from S_SEARCH_CHECK, while the
+  // stash does not change.
+  logic [3:0] stash_table;
   logic       stash_here;
   logic [4:0] stash_free;
 
-  always_ff @(posedge clk) begin
-    stash_here <= stash_valid[stash_index];
-    stash_free <= lowest({6'b0, ~stash_valid});
-  end
+  assign stash_table = job_table == TABLE_ENDPOINT ? stash_valid[0] :
+                       job_table == TABLE_BIND4    ? stash_valid[1] : stash_valid[2];
 
-  // lowest candidates of the captured buckets
-  // Lowest picks of the captured buckets, registered. Every state that reads
-  // them is entered at least two cycles after the bucket registers change.
   always_ff @(posedge clk) begin
-    pick0      <= lowest(bucket_match[0]);
-    pick1      <= lowest(bucket_match[1]);
-    pick_stash <= lowest({6'b0, stash_hit});
-    free0      <= lowest(~bucket_valid[0] & table_slots);
-    free1      <= lowest(~bucket_valid[1] & table_slots);
+    stash_here <= stash_table[stash_index];
+    stash_free <= lowest({6'b0, ~stash_table});
   end
 
   // The lowest flagged slot, bank 0 first, is registered. A capture that
@@ -442,6 +442,67 @@ module lookup_engine
     clean_bank <= !first0[4];
     clean_pick <= first0[4] ? first0[3:0] : first1[3:0];
   end
+
+  // Lowest picks of the captured buckets, registered. In the cycle of a
+  // capture they are taken from the probe results, so that the placement
+  // below is current when S_INSERT_DECIDE or S_FIND_DECIDE follows S_CLEAN
+  // at once. Every other reader is entered at least two cycles after the
+  // bucket registers change.
+  logic            capturing_match;
+  logic [1:0][9:0] match_source, valid_source;
+  logic [3:0]      stash_source;
+
+  always_ff @(posedge clk)
+    capturing_match <= state[S_SETTLE] && (after[S_INSERT_CAPTURE] || after[S_FIND_CAPTURE]);
+
+  assign match_source = capturing_match ? probe_usable : bucket_match;
+  assign stash_source = capturing_match ? probe_stash_match : stash_hit;
+  assign valid_source = capturing ? probe_valid : bucket_valid;
+
+  always_ff @(posedge clk) begin
+    pick0      <= lowest(match_source[0]);
+    pick1      <= lowest(match_source[1]);
+    pick_stash <= lowest({6'b0, stash_source});
+    free0      <= lowest(~valid_source[0] & table_slots);
+    free1      <= lowest(~valid_source[1] & table_slots);
+  end
+
+  // Placement of an INSERT or a FIND, registered from the picks: a matching
+  // slot first, then a matching stash entry, then a free slot.
+  typedef struct packed {
+    logic       match;
+    logic       stash;
+    logic       free;
+    logic       bank;
+    logic [8:0] row;
+    logic [3:0] slot;
+  } place_t;
+
+  function automatic place_t place_of(input logic [4:0] match0, input logic [4:0] match1,
+                                      input logic [4:0] stash, input logic [4:0] empty0,
+                                      input logic [4:0] empty1, input logic [1:0][8:0] rows);
+    place_of.match = match0[4] || match1[4];
+    place_of.stash = stash[4];
+    place_of.free  = empty0[4] || empty1[4];
+    if (match0[4] || match1[4]) begin
+      place_of.bank = !match0[4];
+      place_of.row  = match0[4] ? rows[0] : rows[1];
+      place_of.slot = match0[4] ? match0[3:0] : match1[3:0];
+    end else if (stash[4]) begin
+      place_of.bank = 1'b0;
+      place_of.row  = '0;
+      place_of.slot = stash[3:0];
+    end else begin
+      place_of.bank = !empty0[4];
+      place_of.row  = empty0[4] ? rows[0] : rows[1];
+      place_of.slot = empty0[4] ? empty0[3:0] : empty1[3:0];
+    end
+  endfunction
+
+  place_t place;
+
+  always_ff @(posedge clk)
+    place <= place_of(pick0, pick1, pick_stash, free0, free1, bucket_row);
 
   // ==========================================================================
   // Wide loads
@@ -493,6 +554,7 @@ module lookup_engine
 
   always_ff @(posedge clk) begin
     automatic logic [STATES-1:0] next_state = '0;
+    automatic logic [2:0]        reinsert_next = reinsert;
 
     result_write  <= 1'b0;
     result_commit <= 1'b0;
@@ -555,7 +617,7 @@ module lookup_engine
         work            <= entry_mask(table_code, command_data);
         load_entry      <= LOAD_WORK;
         job_bank        <= location_bank;
-        job_row         <= location_row;
+        job_row         <= location_row & {9{!op_clear}};   // CLEAR sweeps from row 0
         job_slot        <= location_slot;
         if (command_bad) begin
           result_status <= RESULT_BAD_COMMAND;
@@ -571,7 +633,6 @@ module lookup_engine
         end else if (op_clear) begin
           job_kind   <= JOB_CLEAR_ROW;
           load_entry <= LOAD_CLEAR;
-          job_row    <= '0;
           after      <= hot(S_CLEAR_ROW);
           next_state = hot(S_ISSUE);
         end else begin
@@ -625,7 +686,7 @@ module lookup_engine
       // ======================================================================
       state[S_INSERT_CAPTURE]: begin
         bucket_valid <= probe_valid;
-        bucket_match <= probe_match & ~probe_parity;
+        bucket_match <= probe_usable;
         clean_mask   <= probe_parity;
         bucket_row   <= probe_rows;
         stash_hit    <= probe_stash_match;
@@ -639,26 +700,24 @@ module lookup_engine
         job_kind  <= JOB_WRITE;
         after     <= hot(S_RESULT);
         next_state = hot(S_ISSUE);
-        if (pick0[4] || pick1[4]) begin
-          job_bank        <= !pick0[4];
-          job_row         <= pick0[4] ? bucket_row[0] : bucket_row[1];
-          job_slot        <= pick0[4] ? pick0[3:0] : pick1[3:0];
+        if (place.match) begin
+          job_bank        <= place.bank;
+          job_row         <= place.row;
+          job_slot        <= place.slot;
           result_status   <= RESULT_REPLACED;
-          result_location <= location_of(!pick0[4], pick0[4] ? bucket_row[0] : bucket_row[1],
-                                         pick0[4] ? pick0[3:0] : pick1[3:0], 1'b0);
+          result_location <= location_of(place.bank, place.row, place.slot, 1'b0);
           load_result     <= LOAD_WORK;
-        end else if (pick_stash[4]) begin
+        end else if (place.stash) begin
           job_kind        <= JOB_STASH;
-          job_slot        <= pick_stash[3:0];
+          job_slot        <= place.slot;
           result_status   <= RESULT_REPLACED;
-          result_location <= location_of(1'b0, '0, pick_stash[3:0], 1'b1);
+          result_location <= location_of(1'b0, '0, place.slot, 1'b1);
           load_result     <= LOAD_WORK;
-        end else if (free0[4] || free1[4]) begin
-          job_bank        <= !free0[4];
-          job_row         <= free0[4] ? bucket_row[0] : bucket_row[1];
-          job_slot        <= free0[4] ? free0[3:0] : free1[3:0];
-          result_location <= location_of(!free0[4], free0[4] ? bucket_row[0] : bucket_row[1],
-                                         free0[4] ? free0[3:0] : free1[3:0], 1'b0);
+        end else if (place.free) begin
+          job_bank        <= place.bank;
+          job_row         <= place.row;
+          job_slot        <= place.slot;
+          result_location <= location_of(place.bank, place.row, place.slot, 1'b0);
           load_result     <= LOAD_WORK;
         end else begin
           root_row        <= bucket_row;
@@ -700,7 +759,7 @@ module lookup_engine
       state[S_SEARCH_OCCUPANT]: begin
         load_mover <= LOAD_EXTRACT;
         bucket_row <= probe_rows;
-        if (probe_parity[head_bank] != '0) begin
+        if (parity_flagged[head_bank]) begin
           clean_mask            <= '0;
           clean_mask[head_bank] <= probe_parity[head_bank];
           clean_return          <= hot(S_INSERT_RESTART);
@@ -784,7 +843,7 @@ module lookup_engine
       // starts again.
       state[S_MOVE_SECOND]: begin
         bucket_row <= probe_rows;
-        if (probe_parity[head_parent] != '0) begin
+        if (parity_flagged[head_parent]) begin
           clean_mask              <= '0;
           clean_mask[head_parent] <= probe_parity[head_parent];
           clean_return            <= hot(S_MOVE_UNDO);
@@ -862,7 +921,7 @@ module lookup_engine
       // ======================================================================
       state[S_FIND_CAPTURE]: begin
         bucket_valid <= probe_valid;
-        bucket_match <= probe_match & ~probe_parity;
+        bucket_match <= probe_usable;
         clean_mask   <= probe_parity;
         bucket_row   <= probe_rows;
         stash_hit    <= probe_stash_match;
@@ -873,18 +932,17 @@ module lookup_engine
       state[S_FIND_DECIDE]: begin
         job_kind <= JOB_DIRECT;
         after    <= hot(S_FIND_EXTRACT);
-        if (pick0[4] || pick1[4]) begin
-          job_bank        <= !pick0[4];
-          job_row         <= pick0[4] ? bucket_row[0] : bucket_row[1];
-          job_slot        <= pick0[4] ? pick0[3:0] : pick1[3:0];
+        if (place.match) begin
+          job_bank        <= place.bank;
+          job_row         <= place.row;
+          job_slot        <= place.slot;
           job_stash       <= 1'b0;
-          result_location <= location_of(!pick0[4], pick0[4] ? bucket_row[0] : bucket_row[1],
-                                         pick0[4] ? pick0[3:0] : pick1[3:0], 1'b0);
+          result_location <= location_of(place.bank, place.row, place.slot, 1'b0);
           next_state = hot(S_ISSUE);
-        end else if (pick_stash[4]) begin
-          job_slot        <= pick_stash[3:0];
+        end else if (place.stash) begin
+          job_slot        <= place.slot;
           job_stash       <= 1'b1;
-          result_location <= location_of(1'b0, '0, pick_stash[3:0], 1'b1);
+          result_location <= location_of(1'b0, '0, place.slot, 1'b1);
           next_state = hot(S_ISSUE);
         end else begin
           result_status <= RESULT_NOT_FOUND;
@@ -913,10 +971,10 @@ module lookup_engine
         case (opcode)
           OP_READ_SLOT: begin
             load_result   <= LOAD_RAW;
-            result_status <= probe_extract_bad != '0 ? RESULT_PARITY : RESULT_OK;
+            result_status <= extract_flagged ? RESULT_PARITY : RESULT_OK;
           end
           OP_CLEAR_SLOT: begin
-            if (probe_extract_bad != '0) begin
+            if (extract_flagged) begin
               job_kind  <= JOB_WRITE;
               load_entry <= LOAD_CLEAR;
               job_flip  <= '0;
@@ -941,12 +999,15 @@ module lookup_engine
       // ======================================================================
       // CLEAR
       // ======================================================================
+      // The stash is cleared from entry 3 down, and the 3 is taken from the
+      // last row rather than written as a constant, which keeps a
+      // synchronous reset and its enable logic off job_slot.
       state[S_CLEAR_ROW]: begin
         if (job_row == 9'd511) begin
-          job_kind  <= JOB_STASH;
+          job_kind   <= JOB_STASH;
           load_entry <= LOAD_CLEAR;
-          job_slot  <= '0;
-          after     <= hot(S_CLEAR_STASH);
+          job_slot   <= {2'b00, job_row[1:0]};
+          after      <= hot(S_CLEAR_STASH);
           next_state = hot(S_ISSUE);
         end else begin
           job_row <= job_row + 9'd1;
@@ -955,10 +1016,10 @@ module lookup_engine
       end
 
       state[S_CLEAR_STASH]: begin
-        if (job_slot == 4'd3) begin
+        if (job_slot == 4'd0) begin
           next_state = hot(S_RESULT);
         end else begin
-          job_slot <= job_slot + 4'd1;
+          job_slot <= job_slot - 4'd1;
           next_state = hot(S_ISSUE);
         end
       end
@@ -992,7 +1053,7 @@ module lookup_engine
           stash_index <= '0;
           stash_again <= 1'b0;
         end else begin
-          reinsert[job_table] <= 1'b0;
+          reinsert_next[job_table] = 1'b0;
           next_state = hot(S_IDLE);
         end
       end
@@ -1076,8 +1137,6 @@ module lookup_engine
           job_table    <= scrub_table;
           job_kind     <= JOB_DIRECT;
           job_row      <= scrub_row;
-          job_bank     <= 1'b0;
-          job_slot     <= '0;
           job_stash    <= 1'b0;
           clean_source <= 2'd2;
           cleared      <= 1'b0;
@@ -1094,7 +1153,7 @@ module lookup_engine
         clean_return <= hot(S_SCRUB_NEXT);
         next_state = hot(S_CLEAN);
         if (parity_flagged != '0)
-          reinsert[job_table] <= 1'b1;
+          reinsert_next[job_table] = 1'b1;
       end
 
       // ======================================================================
@@ -1106,7 +1165,7 @@ module lookup_engine
         next_state = hot(S_COMMIT);
         if (((opcode == OP_DELETE || opcode == OP_CLEAR_SLOT) && result_status != RESULT_BAD_COMMAND)
             || cleared)
-          reinsert[job_table] <= 1'b1;
+          reinsert_next[job_table] = 1'b1;
       end
 
       state[S_COMMIT]: begin
@@ -1129,15 +1188,17 @@ module lookup_engine
       load_result   <= '0;
       load_mover    <= '0;
       job_flip      <= '0;
-      reinsert      <= '0;
       scrub_row     <= '0;
       job_report    <= 1'b0;
       result_write  <= 1'b0;
       result_commit <= 1'b0;
-      next_state = hot(S_IDLE);
+      next_state    = hot(S_IDLE);
+      reinsert_next = '0;
     end
 
-    state <= next_state;
+    state            <= next_state;
+    reinsert         <= reinsert_next;
+    reinsert_waiting <= reinsert_next != '0;
   end
 
 `ifndef SYNTHESIS
@@ -1146,7 +1207,9 @@ module lookup_engine
   assign mask_first0 = lowest(clean_mask[0]);
   assign mask_first1 = lowest(clean_mask[1]);
 
-  logic reset_seen = 1'b0;
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     reset_seen <= reset_seen || rst_q;
@@ -1155,18 +1218,31 @@ module lookup_engine
     if (!rst_q && !state[S_SETTLE]
         && (probe_valid != probe_valid_in || probe_match != probe_match_in
             || probe_parity != probe_parity_in || probe_stash_match != probe_stash_match_in
+            || probe_usable != (probe_match_in & ~probe_parity_in)
             || probe_rows != probe_rows_in || probe_extract != probe_extract_in
             || probe_extract_bad != probe_extract_bad_in
-            || parity_flagged != {probe_parity_in[1] != '0, probe_parity_in[0] != '0}))
+            || parity_flagged != {probe_parity_in[1] != '0, probe_parity_in[0] != '0}
+            || extract_flagged != (probe_extract_bad_in != '0)))
       $error("engine: a probe copy is stale outside S_SETTLE");
-    if (!rst_q && state[S_STASH_NEXT] && stash_here != stash_valid[stash_index])
+    if (!rst_q && state[S_STASH_NEXT] && stash_here != stash_table[stash_index])
       $error("engine: stash_here is stale in S_STASH_NEXT");
     if (!rst_q && state[S_SEARCH_CHECK]
         && (slot_last != (search_slot == last_slot)
             || head_last != (head_index == child_count + 5'd1 + 5'(!head_deep))))
       $error("engine: a search limit is stale in S_SEARCH_CHECK");
-    if (!rst_q && state[S_INSERT_STASH] && stash_free != lowest({6'b0, ~stash_valid}))
+    if (!rst_q && (state[S_INSERT_DECIDE] || state[S_FIND_DECIDE])
+        && place != place_of(lowest(bucket_match[0]), lowest(bucket_match[1]),
+                             lowest({6'b0, stash_hit}), lowest(~bucket_valid[0] & table_slots),
+                             lowest(~bucket_valid[1] & table_slots), bucket_row))
+      $error("engine: the placement is stale in a decide state");
+    if (!rst_q && (state[S_SEARCH_CHECK] || state[S_STASH_BANK0] || state[S_STASH_BANK1])
+        && {free0, free1} != {lowest(~bucket_valid[0] & table_slots),
+                              lowest(~bucket_valid[1] & table_slots)})
+      $error("engine: a free pick is stale where it is read");
+    if (!rst_q && state[S_INSERT_STASH] && stash_free != lowest({6'b0, ~stash_table}))
       $error("engine: stash_free is stale in S_INSERT_STASH");
+    if (!rst_q && reinsert_waiting != (reinsert != '0))
+      $error("engine: reinsert_waiting differs from the reinsert flags");
     if (!rst_q && state[S_IDLE] && start_command
         && (command_count == '0 || result_count + 6'(result_commit) >= 6'd32))
       $error("engine: a command starts without a command or without result room");
