@@ -91,7 +91,7 @@ module lookup_top
   logic [1:0][8:0]       probe_rows;
   logic [215:0]          probe_extract;
   logic [5:0]            probe_extract_bad;
-  logic [3:0]            stash_valid;
+  logic [2:0][3:0]       stash_valid;
 
   lookup_engine #(
     .SCRUB_ROW_CYCLES (SCRUB_ROW_CYCLES)
@@ -176,6 +176,7 @@ module lookup_top
   logic [4:0] grant;        // registered, the requester served in this cycle
   logic       granting;     // registered, |grant, for the arbiter alone
   logic [4:0] after_last;   // requesters after the last grant, in turn
+  logic [1:0] grant_port;   // registered, index of grant[3:0], for the request multiplexer
   logic [4:0] masked;
 
   function automatic logic [4:0] first_of(input logic [4:0] vector);
@@ -190,8 +191,8 @@ module lookup_top
   // the ready flags, the engine's grant and the request multiplexer's select
   // all come from registers. A requester holds its valid flag until it is
   // served, so the one chosen is still waiting when its grant arrives. The
-  // grant register drives the wide request multiplexer, so the arbiter
-  // keeps its own copy of whether a grant is out.
+  // wide request multiplexer takes a registered index of the grant, and the
+  // arbiter keeps its own copy of whether a grant is out.
   assign candidates = ready && !granting ? {job_request, request_valid} : 5'b0;
   assign masked     = candidates & after_last;
   assign choice     = masked != '0 ? first_of(masked) : first_of(candidates);
@@ -203,10 +204,12 @@ module lookup_top
     if (rst_q) begin
       grant      <= '0;
       granting   <= 1'b0;
+      grant_port <= '0;
       after_last <= 5'b11111;
     end else begin
-      grant    <= choice;
-      granting <= choice != '0;
+      grant      <= choice;
+      granting   <= choice != '0;
+      grant_port <= {choice[3] || choice[2], choice[3] || choice[1]};
       if (choice != '0)
         after_last <= {|choice[3:0], |choice[2:0], |choice[1:0], choice[0], 1'b0};
     end
@@ -231,7 +234,7 @@ module lookup_top
   /* verilator lint_on UNUSEDSIGNAL */
   request_tail_t tail;
 
-  assign stage_port_next = {grant[3] || grant[2], grant[3] || grant[1]};
+  assign stage_port_next = grant_port;
   assign head            = request_head_t'(request[stage_port_next]);
   assign tail            = request_tail_t'(request[stage_port[1]]);
 
@@ -380,7 +383,8 @@ module lookup_top
   // ==========================================================================
   // The binding terms and key wait seven cycles for the tenant. The pipeline
   // never stalls, so they are written to a 16-entry distributed RAM at stage
-  // 4 and read back seven writes later, which saves a register chain.
+  // 4, which saves a register chain. They are read six writes later into a
+  // register for stage 11, so no RAM read lies in front of the tenant fold.
   typedef struct packed {
     logic [1:0][8:0] b4_term;
     logic [1:0][8:0] b6_term;
@@ -405,15 +409,15 @@ module lookup_top
 
   always_ff @(posedge clk) begin
     carry_ring[carry_write] <= carry_4;
+    carry_11    <= carry_ring[carry_read];
     carry_write <= carry_write + 4'd1;
     carry_read  <= carry_read + 4'd1;
     if (rst_q) begin
       carry_write <= 4'd0;
-      carry_read  <= 4'd9;
+      carry_read  <= 4'd10;
     end
   end
 
-  assign carry_11 = carry_ring[carry_read];
 
   // ==========================================================================
   // Stage control pipeline
@@ -621,12 +625,21 @@ module lookup_top
   // ==========================================================================
   // An endpoint job ends at stage 11 and a binding job at stage 20. Only one
   // engine job is in flight, and the tail of an endpoint job that has ended
-  // does nothing in the later stages.
-  logic ep_done, bind_done;
+  // does nothing in the later stages. The done flags steer the 216-bit probe
+  // registers, so they are decoded a stage early and registered, with the
+  // reset that clears the stage valid flags.
+  logic ep_done, b4_done, b6_done, bind_done;
 
-  assign ep_done   = stage_valid[11] && stage_engine[11] && stage_kind[11] == LOOKUP_ENDPOINT_ONLY;
-  assign bind_done = stage_valid[LAST] && stage_engine[LAST] &&
-                     stage_kind[LAST] != LOOKUP_ENDPOINT_ONLY;
+  always_ff @(posedge clk) begin
+    ep_done <= !rst_q && stage_valid[10] && stage_engine[10]
+               && stage_kind[10] == LOOKUP_ENDPOINT_ONLY;
+    b4_done <= !rst_q && stage_valid[LAST-1] && stage_engine[LAST-1]
+               && stage_kind[LAST-1] == LOOKUP_BIND4;
+    b6_done <= !rst_q && stage_valid[LAST-1] && stage_engine[LAST-1]
+               && stage_kind[LAST-1] != LOOKUP_ENDPOINT_ONLY && stage_kind[LAST-1] != LOOKUP_BIND4;
+  end
+
+  assign bind_done = b4_done || b6_done;
   assign job_done  = ep_done || bind_done;
 
   always_ff @(posedge clk) begin
@@ -638,7 +651,7 @@ module lookup_top
       probe_rows        <= ep_rows;
       probe_extract     <= 216'(ep_extract);
       probe_extract_bad <= 6'(ep_extract_bad);
-    end else if (bind_done && stage_kind[LAST] == LOOKUP_BIND4) begin
+    end else if (b4_done) begin
       probe_valid       <= b4_valid;
       probe_match       <= b4_match;
       probe_parity      <= b4_parity;
@@ -646,7 +659,7 @@ module lookup_top
       probe_rows        <= b4_rows;
       probe_extract     <= 216'(b4_extract);
       probe_extract_bad <= 6'(b4_extract_bad);
-    end else if (bind_done) begin
+    end else if (b6_done) begin
       probe_valid       <= {8'b0, b6_valid[1], 8'b0, b6_valid[0]};
       probe_match       <= {8'b0, b6_match[1], 8'b0, b6_match[0]};
       probe_parity      <= {8'b0, b6_parity[1], 8'b0, b6_parity[0]};
@@ -670,8 +683,8 @@ module lookup_top
     b6_stash_q <= b6_stash_valid;
   end
 
-  assign stash_valid = job_table == TABLE_ENDPOINT ? ep_stash_q :
-                       job_table == TABLE_BIND4    ? b4_stash_q : b6_stash_q;
+  // the engine selects its table's copy itself
+  assign stash_valid = {b6_stash_q, b4_stash_q, ep_stash_q};
 
   // The engine report leaves at stage 20 for every table, where no lookup
   // can meet it, so its fields are taken at stage 11 while the job is current.
@@ -806,6 +819,14 @@ module lookup_top
             || ep_data != job_entry[EP_DATA_BITS-1:0] || b4_data != job_entry[B4_DATA_BITS-1:0]
             || b6_data != job_entry[B6_DATA_BITS-1:0]))
       $error("lookup: a table's copy of the engine job differs from the engine's job");
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q && {ep_done, b4_done, b6_done} != {
+          stage_valid[11] && stage_engine[11] && stage_kind[11] == LOOKUP_ENDPOINT_ONLY,
+          stage_valid[LAST] && stage_engine[LAST] && stage_kind[LAST] == LOOKUP_BIND4,
+          stage_valid[LAST] && stage_engine[LAST] && stage_kind[LAST] == LOOKUP_BIND6})
+      $error("lookup: a registered done flag differs from its stage");
   end
 
   // A requester holds its valid flag until its grant, because the grant is
