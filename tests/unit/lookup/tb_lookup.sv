@@ -643,6 +643,26 @@ module tb_lookup;
     check(status() == RESULT_OK, "clear endpoint table");
     run(OP_CLEAR, TABLE_BIND4, '0);
     check(status() == RESULT_OK, "clear binding table");
+
+    // the clear empties the stash as well as the RAM
+    begin
+      automatic int left = 0;
+      automatic int refilled = 0;
+      for (int i = 0; i < 90 && refilled == 0; i++) begin
+        run(OP_INSERT, TABLE_BIND4, bind4_entry(crowd[i][47:0], crowd[i][79:48], 10'd7, 10'd22));
+        if (status() == RESULT_STASHED)
+          refilled++;
+      end
+      check(refilled == 1, "crowd inserted again up to a stashed entry");
+      run(OP_CLEAR, TABLE_BIND4, '0);
+      check(status() == RESULT_OK, "clear binding table with a stash entry");
+      foreach (crowd[i]) begin
+        run(OP_FIND, TABLE_BIND4, bind4_entry(crowd[i][47:0], crowd[i][79:48], 10'd7, 10'd0));
+        if (status() != RESULT_NOT_FOUND)
+          left++;
+      end
+      check(left == 0, $sformatf("clear leaves no crowded key, stash included (%0d left)", left));
+    end
     endpoint_map.delete();
     bind4_map.delete();
     worst_cycles = 0;
