@@ -555,8 +555,12 @@ in two cycles and a slot is written in two. Port B serves lookups and the
 update engine's reads, port A the engine's writes, and a row clear writes
 zeros through port B in one cycle. Halving the data width halves the nets
 at every RAM, which the router needed: with 36-bit words read in one cycle
-the wiring along the EBR rows did not route. Each table also has a
-four-entry stash in registers, compared in parallel with the RAM.
+the wiring along the EBR rows did not route. In the two binding tables the
+RAM halves pass one more register in the fabric before the compare, parity
+and extraction logic, so that this logic can be placed away from the EBR
+rows. Without it a binding EBR output reached its compare register over
+8.2 ns of routing in the release run. Each table also has a four-entry
+stash in registers, compared in parallel with the RAM.
 
 The binding index is the fold of the mixed MAC and address XOR the fold of
 the tenant. The first term is computed while the endpoint read is in flight,
@@ -564,16 +568,36 @@ so only the 10-input tenant fold and an XOR lie between the endpoint result
 and the registered binding RAM address.
 
 The pipeline takes one request every two cycles from a round-robin arbiter
-over the four parsers and the engine, and answers in 21 cycles. The grant is
-registered from the requests of the cycle before, so a requester must hold
-its valid flag until the end of its grant cycle, which a simulation check
-asserts. Each parser sends its request over a 176-bit word in two halves:
+over the four parsers and the engine. The grant is registered from the
+requests of the cycle before, so a requester must hold its valid flag until
+the end of its grant cycle, which a simulation check asserts. The request
+multiplexer is steered by a registered index of the grant, not by the grant
+itself. Each parser sends its request over a 176-bit word in two halves:
 the outer source, VNI and kind while it waits for the grant, and the inner
 MAC and address, held from the grant, in the next cycle. The binding key is
 therefore mixed one stage after the endpoint key, which the carry to the
 binding stage absorbs. Both banks and the stash of a table are read
 together, each slot is compared and its parity checked next to its RAM, and
 the results are then reduced.
+
+The verdict time is 22 cycles from the grant to the response, which the
+lookup smoke test measures. Its parts are given in the following table, in
+core cycles.
+
+=======================================================  ======
+Step                                                     Cycles
+=======================================================  ======
+grant to the endpoint RAM read (stage 4)                 4
+endpoint read to its result (stage 11)                   7
+endpoint result to the binding RAM read (stage 12)       1
+binding read to its result, with the RAM stage (20)      8
+binding result to the registered response                2
+grant to response, the verdict time                      22
+=======================================================  ======
+
+The lookup's ready flag, which leaves the table sweep after a reset, is
+registered once more beside the register block, because the release run
+routed it across the device into the write enables of the register file.
 
 7.4 Table Update Engine
 -----------------------
@@ -583,8 +607,42 @@ FIFO in one EBR and writes results to a result FIFO in another. It reads
 the lookup's probe results and the tables' stash occupancy from registers of
 its own: a settle state follows each job's done and a wait state precedes
 each stash read, so those copies are current where they are read, which
-simulation checks assert. Each table likewise takes a registered copy of
-the engine's job fields.
+simulation checks assert. The engine selects the stash occupancy of its
+job's table itself, beside its table register. Each table likewise takes a
+registered copy of the engine's job fields, and the lookup registers the
+done flags of engine jobs a stage early because they steer the 216-bit
+probe registers.
+
+The sequencer's 42 states are one-hot, and so are the states it returns to
+after a job and after a clean, so every state decode is a register and the
+job request is the ``S_ISSUE`` bit itself. The decisions that follow a
+state are registered in the same way, each from inputs that are stable for
+a known number of cycles before it is read. These decisions are given in
+the following table.
+
+====================================  ==============================================
+Decision                              Registered from, and when it is current
+====================================  ==============================================
+command check and opcode flags        the fetched command, in a cycle added after its
+                                      last word, ahead of ``S_DECODE``
+placement of an INSERT or a FIND      the lowest picks, which in the cycle of a capture
+                                      come from the probe results, so it is current
+                                      when the decide state follows ``S_CLEAN`` at once
+search limits (last slot, last head)  the search counters, two cycles or more before
+                                      ``S_SEARCH_CHECK``
+reinsert pending                      the next value of the reinsert flags
+parity flag of each bank and of the   the lookup's probe results, with the engine's
+extracted slot                        copies of them
+====================================  ==============================================
+
+Simulation checks assert that the state stays one-hot and that every
+decision equals its source in each state that reads it. The slot and row of
+a job are never loaded from a constant, because synthesis turned such a
+load into a synchronous reset of ``job_slot`` whose logic carried the
+register's whole enable, and that reset was the worst path of the lookup
+on two seeds. A CLEAR therefore clears the stash from entry 3 down, taking
+the 3 from its last row, and a scrub leaves the bank and slot of its job
+as they were, since it reads whole buckets.
 
 The sequencer decides in one cycle and loads its wide registers in the
 next. A state that sets the job entry, the result entry or the entry being
@@ -722,6 +780,12 @@ has room for a 2,000-byte frame and its STATUS word (501 words).
 Transmission starts after 64 bytes, or earlier once the frame's STATUS word
 is in the buffer.
 
+The host stream reaches the buffer through two registered stages with a
+skid word each, one beside the host port and one beside the buffer. With
+the first stage alone, the route across the device (3.40 ns from column 101
+to column 37 in the release run) lay in front of the write enable and the
+fill count, and it was the worst core_clk path of the committed seed.
+
 The buffer is read through the EBR output register, so a word reaches the
 logic two cycles after its read. It goes into a prefetch FIFO of four words,
 from which every output decision is made, and a read is issued only when
@@ -736,8 +800,8 @@ the room for the next frame is missing, so the buffer absorbs about 84 ms of
 back-to-back traffic before a frame is dropped. This is a limit of the
 Ethernet clock tolerance.
 
-The host port's receive FIFO and the stream stage in front of the return
-path take only the global reset, so the rest of a frame cut by a core reset
+The host port's receive FIFO and both stream stages in front of the buffer
+take only the global reset, so the rest of a frame cut by a core reset
 still arrives after it. The return path follows the framing of the host
 stream under the global reset alone and discards that rest without counting
 a drop. The part already sent has been ended with a transmit error by the
@@ -868,21 +932,22 @@ Step                                                     ns
 inner bytes 0 to 37 arrive                               304
 pin registers, receive MAC, packing and FIFO crossing    106
 stream stage, parser, key to request, arbitration        110
-lookup pipeline, 21 cycles                               210
+lookup pipeline, 22 cycles                               220
 admission (4 cycles), stream stage, queue write          140
 transmit FIFO crossing and start threshold               100
 pin registers, preamble and SFD                          80
 output cells                                             10
-total, against the required 1,500                        1,060
+total, against the required 1,500                        1,070
 =======================================================  ======
 
-The testbench measured 1,210.5 ns for Geneve over IPv6 with 252 option bytes
-and 1,205.1 ns for VXLAN over IPv4 on commit 803886a, and the same in the
-release run on 537a881, from the receive clock
-edge of the first inner byte to the transmit clock edge of the first byte
-after the SFD (testbench test ``latency``). The estimate above predates the
-registers added for timing closure, which the measurements of the following
-table account for. Each change was measured alone on top of commit c88f7b3,
+The testbench measures the latency from the receive clock edge of the first
+inner byte to the transmit clock edge of the first byte after the SFD (test
+``latency``). With the register stages added for core_clk margin (sections
+7.3, 7.4 and 7.6) it measured 1,218.5 ns for Geneve over IPv6 with 252
+option bytes and 1,221.1 ns for VXLAN over IPv4 on commit 2632546, against
+1,210.5 and 1,205.1 ns in the release run on 537a881. The estimate above
+predates the registers added for timing closure, which the measurements of
+the following table account for. Each change was measured alone on top of commit c88f7b3,
 and the commit that brought it to the main line is named.
 
 ==============================================================  ================  ==================
@@ -894,6 +959,7 @@ parser checkpoints in three cycles                              92535a8         
 registered row grant and admission pick in the host queues      4ab0062           1,124.5 / 1,123.2
 all of these together, on the main line                         a47ebd2           1,203.8 / 1,201.8
 and the receive MAC input register, on the main line            803886a           1,205.1 / 1,210.5
+and the stages for core_clk margin (22-cycle lookup)            2632546           1,221.1 / 1,218.5
 ==============================================================  ================  ==================
 
 The commit that brought the 21-cycle lookup gave 1,050.5 and 1,045.1 ns, and
