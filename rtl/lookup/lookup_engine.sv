@@ -263,7 +263,9 @@ module lookup_engine
   endfunction
 
   // The state is one-hot, and so are the states to return to, so every
-  // state decode is a register of its own.
+  // state decode is a register of its own. The state is kept because
+  // without the attribute synthesis folded the clears of its bits into a
+  // synchronous reset seven LUT levels deep, against five with it.
   (* keep *) logic [STATES-1:0] state;
   logic [STATES-1:0] after, clean_return;
 
