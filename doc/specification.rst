@@ -595,9 +595,9 @@ binding result to the registered response                2
 grant to response, the verdict time                      22
 =======================================================  ======
 
-The lookup's ready flag, which leaves the table sweep after a reset, is
-registered once more beside the register block, because the release run
-routed it across the device into the write enables of the register file.
+The lookup's ready flag, raised when the table sweep after a reset ends, is
+registered once more beside the register block, because in the release run
+it reached the write enables of the register file over 8.3 ns of routing.
 
 7.4 Table Update Engine
 -----------------------
@@ -631,18 +631,18 @@ placement of an INSERT or a FIND      the lowest picks, which in the cycle of a 
 search limits (last slot, last head)  the search counters, two cycles or more before
                                       ``S_SEARCH_CHECK``
 reinsert pending                      the next value of the reinsert flags
-parity flag of each bank and of the   the lookup's probe results, with the engine's
-extracted slot                        copies of them
+parity flag of each bank and of the   the lookup's probe results, at the same edge as
+extracted slot                        the engine's copies of them
 ====================================  ==============================================
 
 Simulation checks assert that the state stays one-hot and that every
 decision equals its source in each state that reads it. The slot and row of
-a job are never loaded from a constant, because synthesis turned such a
-load into a synchronous reset of ``job_slot`` whose logic carried the
-register's whole enable, and that reset was the worst path of the lookup
-on two seeds. A CLEAR therefore clears the stash from entry 3 down, taking
-the 3 from its last row, and a scrub leaves the bank and slot of its job
-as they were, since it reads whole buckets.
+a job are never loaded from a constant, because synthesis turned such a load
+into a synchronous reset of ``job_slot`` whose logic carried the register's
+whole enable, and that reset was the worst path of the lookup on each of
+three seeds. A CLEAR therefore clears the stash from entry 3 down, taking
+the 3 from its last row, and a scrub leaves the bank and slot of its job as
+they were, since it reads whole buckets.
 
 The sequencer decides in one cycle and loads its wide registers in the
 next. A state that sets the job entry, the result entry or the entry being
