@@ -58,6 +58,7 @@ while read -r unit mhz top; do
         if [ $status = 0 ]; then
           timeout "${OOC_TIMEOUT:-2400}" nextpnr-ecp5 --85k --speed 7 --package CABGA554 --out-of-context \
             --json "$dir/$unit.json" --freq "$mhz" --placer static $seed_option \
+            --detailed-timing-report \
             --report "$dir/report$tail.json" --log "$dir/nextpnr$tail.log" -q \
             > /dev/null 2>&1 || status=$?
         fi
