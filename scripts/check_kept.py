@@ -2,13 +2,15 @@
 # ----------------------------------------------------------------------------
 # check_kept.py : kept registers stay apart after synthesis
 # ----------------------------------------------------------------------------
-# usage: check_kept.py NETLIST_JSON
-# Every net that carries keep in the RTL (reset copies, synchronizer stages)
-# must keep bits of its own.  Two such nets sharing a bit means synthesis
-# merged copies that were meant to be placed apart.
+# usage: check_kept.py NETLIST_JSON [--constants LIST]
+import argparse
 import collections
 import json
+import os
+import re
 import sys
+
+DEFAULT_LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "kept_constants.txt")
 
 
 def is_set(value):
@@ -18,37 +20,119 @@ def is_set(value):
     return bool(value)
 
 
-def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_kept.py NETLIST_JSON")
+def fail(text):
+    sys.exit("check_kept: " + text)
+
+
+# ============================================================================
+# List of kept nets allowed to be constant
+# ============================================================================
+def read_list(path):
+    """Entries of MODULE PATTERN REASON, where * in PATTERN matches any text."""
+    entries = []
     try:
-        with open(sys.argv[1]) as f:
-            design = json.load(f)
-        modules = design["modules"].values()
-        top = [m for m in modules if is_set(m.get("attributes", {}).get("top", "0"))]
-        if len(top) != 1:
-            sys.exit("check_kept: no single top module in %s" % sys.argv[1])
-        netnames = top[0]["netnames"].items()
-    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
-        sys.exit("check_kept: cannot read %s: %s" % (sys.argv[1], error))
-
-    owners = collections.defaultdict(set)
-    kept = 0
-    for name, net in netnames:
-        if not is_set(net.get("attributes", {}).get("keep", "0")):
+        with open(path) as f:
+            lines = f.readlines()
+    except OSError as error:
+        fail("cannot read %s: %s" % (path, error))
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
             continue
-        kept += 1
-        for bit in net["bits"]:
-            if isinstance(bit, int):
-                owners[bit].add(name)
-    if kept == 0:
-        sys.exit("check_kept: no kept nets found")
+        fields = text.split(None, 2)
+        if len(fields) < 3 or len(fields[2].split()) < 3:
+            fail("%s line %d: module, net and a reason of three words or more needed"
+                 % (path, number))
+        module, pattern, reason = fields
+        regex = re.compile("".join(".*" if c == "*" else re.escape(c) for c in pattern) + r"\Z")
+        entries.append({"line": number, "module": module, "pattern": pattern,
+                        "regex": regex, "reason": reason, "used": 0})
+    return entries
 
-    shared = {bit: names for bit, names in owners.items() if len(names) > 1}
-    for bit, names in sorted(shared.items()):
-        print("FAIL bit %d shared by %d kept nets: %s" % (bit, len(names), ", ".join(sorted(names)[:4])))
-    print("kept nets %d, bits shared %d" % (kept, len(shared)))
-    sys.exit(1 if shared else 0)
+
+# ============================================================================
+# Netlist
+# ============================================================================
+def read_netlist(path):
+    try:
+        with open(path) as f:
+            design = json.load(f)
+        modules = design["modules"]
+        tops = [name for name, module in modules.items()
+                if is_set(module.get("attributes", {}).get("top", "0"))]
+        if len(tops) != 1:
+            fail("no single top module in %s" % path)
+        kept = {}
+        for name, module in modules.items():
+            if is_set(module.get("attributes", {}).get("blackbox", "0")):
+                continue
+            nets = [(net_name, net["bits"]) for net_name, net in module["netnames"].items()
+                    if is_set(net.get("attributes", {}).get("keep", "0"))]
+            cells = sum(1 for cell in module.get("cells", {}).values()
+                        if is_set(cell.get("attributes", {}).get("keep", "0")))
+            if nets or cells:
+                kept[name] = (nets, cells)
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        fail("cannot read %s: %s" % (path, error))
+    return kept
+
+
+def main():
+    parser = argparse.ArgumentParser(description="kept registers stay apart after synthesis")
+    parser.add_argument("netlist")
+    parser.add_argument("--constants", default=DEFAULT_LIST)
+    args = parser.parse_args()
+
+    entries = read_list(args.constants)
+    kept = read_netlist(args.netlist)
+    if not any(nets for nets, _ in kept.values()):
+        fail("no kept nets found")
+
+    failures = []
+    total = shared_count = constant_count = 0
+    for module, (nets, cells) in sorted(kept.items()):
+        if cells and not nets:
+            failures.append("module %s holds %d kept cells and no kept net" % (module, cells))
+
+        # bits owned by two kept nets
+        owners = collections.defaultdict(set)
+        for name, bits in nets:
+            for bit in bits:
+                if isinstance(bit, int):
+                    owners[bit].add(name)
+        for bit, names in sorted(owners.items()):
+            if len(names) > 1:
+                shared_count += 1
+                failures.append("bit %d of module %s shared by %d kept nets: %s"
+                                % (bit, module, len(names), ", ".join(sorted(names)[:4])))
+
+        # kept nets tied to a constant
+        for name, bits in sorted(nets):
+            constant = [bit for bit in bits if not isinstance(bit, int)]
+            if not constant:
+                continue
+            constant_count += 1
+            match = [e for e in entries if e["module"] == module and e["regex"].match(name)]
+            if match:
+                match[0]["used"] += 1
+            else:
+                failures.append("kept net %s %s is constant (bits %s) and not listed"
+                                % (module, name, " ".join(str(b) for b in bits)))
+        total += len(nets)
+
+    for entry in entries:
+        if entry["used"]:
+            print("constant %d x %s %s: %s"
+                  % (entry["used"], entry["module"], entry["pattern"], entry["reason"]))
+        else:
+            failures.append("list line %d (%s %s) names no constant kept net"
+                            % (entry["line"], entry["module"], entry["pattern"]))
+
+    for text in failures:
+        print("FAIL " + text)
+    print("kept nets %d, modules %d, bits shared %d, constant nets %d"
+          % (total, len(kept), shared_count, constant_count))
+    sys.exit(1 if failures else 0)
 
 
 if __name__ == "__main__":

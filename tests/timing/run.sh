@@ -115,9 +115,9 @@ expect timing_clock_missing 1 "only 10 clocks reported, 11 expected" \
 
 # Kept copies after synthesis
 kept() {
-  $python scripts/check_kept.py "tests/cases/kept/$1"
+  $python scripts/check_kept.py "tests/cases/kept/$1" --constants "tests/cases/kept/${2:-constants_none.txt}"
 }
-expect kept_distinct        0 "kept nets 3, bits shared 0" \
+expect kept_distinct        0 "kept nets 3, modules 1, bits shared 0, constant nets 0" \
   kept kept_distinct.json
 expect kept_shared_first    1 "g_port[0].u_port.core_reset" \
   kept kept_shared.json
@@ -131,6 +131,26 @@ expect kept_no_top          1 "top module" \
   kept kept_no_top.json
 expect kept_truncated       1 "cannot read" \
   kept kept_truncated.json
+expect kept_constant_named  0 "constant 2 x vtep_top g_port[*].u_port.u_rx_fifo.g_mark_gray[*].u_sync.stages" \
+  kept kept_constant.json constants_marks.txt
+expect kept_constant_unnamed 1 "kept net vtep_top g_port[1].u_port.u_rx_fifo.g_mark_gray[3].u_sync.stages is constant" \
+  kept kept_constant.json constants_one_mark.txt
+expect kept_constant_no_list 1 "g_port[0].u_port.u_rx_fifo.g_mark_gray[0].u_sync.stages is constant" \
+  kept kept_constant.json
+expect kept_stale_name      1 "list line 3 (vtep_top g_port[*].u_port.u_tx_fifo.g_mark_gray[*].u_sync.stages) names no constant kept net" \
+  kept kept_constant.json constants_stale.txt
+expect kept_no_reason       1 "line 2: module, net and a reason" \
+  kept kept_constant.json constants_no_reason.txt
+expect kept_missing_list    1 "cannot read tests/cases/kept/constants_absent.txt" \
+  kept kept_constant.json constants_absent.txt
+expect kept_submodule_named 0 "constant 1 x lookup_engine spare_sync.stages" \
+  kept kept_submodule.json constants_submodule.txt
+expect kept_submodule_shared 1 "bit 4 of module lookup_engine shared by 2 kept nets: rst_copy, rst_q" \
+  kept kept_submodule_shared.json constants_submodule.txt
+expect kept_submodule_constant 1 "kept net lookup_engine spare_sync.stages is constant" \
+  kept kept_submodule.json
+expect kept_cells_only      1 "module lookup_engine holds 1 kept cells and no kept net" \
+  kept kept_cells_only.json
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
