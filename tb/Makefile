@@ -102,7 +102,7 @@ CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
               table_commands table_commands_scrub register_map command_queue_full \
               bypass_oversize reset_global reset_pll_lock reset_soft reset_port_clock \
               reset_port_link reset_port_flush reset_qspi_framing soft_reset_return_frame soft_reset_return \
-              rx_dv_storm_counters
+              rx_dv_storm_counters insert_upset
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi
 LONG_TESTS  := dense_tables line_rate_four line_rate_three table_churn

@@ -7,8 +7,10 @@
 #include <stdexcept>
 
 #include "fixture.h"
+#include "probe.h"
 #include "scenario.h"
 #include "tests.h"
+#include "verilated_vpi.h"
 
 namespace {
 
@@ -548,4 +550,186 @@ TB_TEST(bypass_oversize) {
   context.check(run.model.port_counter(4, vtep::kTxErrors) == 1 &&
                     run.model.port_counter(0, vtep::kBypassed) == 2,
                 "model does not predict the long bypass as intended");
+}
+
+// ============================================================================
+// Upsets inside an INSERT
+// ============================================================================
+namespace {
+
+// engine states in declaration order
+constexpr uint32_t kStateSearchHead = 10;
+constexpr uint32_t kStateMoveParent = 17;
+
+// INJECT_ERROR runs only between commands, so an error in a row that the
+// INSERT has already read clean is made by flipping a stored bit through
+// VPI when the engine enters the given state.
+class Upset : public Monitor {
+ public:
+  Upset(Bench& bench, uint32_t state, int bank, int row, int slot)
+      : bench_(bench), state_(bench.sim, "u_core.u_lookup.u_engine.state"), trigger_(state) {
+    std::string path = "top.vtep_top.u_core.u_lookup.u_bind6.g_bank[" + std::to_string(bank) +
+                       "].g_slot[" + std::to_string(slot) + "].g_word[0].u_ram.memory";
+    memory_ = vpi_handle_by_name(const_cast<PLI_BYTE8*>(path.c_str()), nullptr);
+    if (!memory_) bench.sim.fail("no public signal " + path + " in this build");
+    word_ = vpi_handle_by_index(memory_, 2 * row);
+    if (!word_) bench.sim.fail("no row " + std::to_string(row) + " in " + path);
+    bench.sim.add_monitor(this);
+  }
+  ~Upset() override { bench_.sim.remove_monitor(this); }
+
+  // the low half of word 0, entry bit 0
+  void after_eval(uint64_t) override {
+    if (flipped_ || state_.read() != trigger_) return;
+    s_vpi_value value;
+    value.format = vpiIntVal;
+    vpi_get_value(word_, &value);
+    value.value.integer ^= 1;
+    vpi_put_value(word_, &value, nullptr, vpiNoDelay);
+    flipped_ = true;
+  }
+
+  bool flipped() const { return flipped_; }
+
+ private:
+  Bench&    bench_;
+  Probe     state_;
+  uint32_t  trigger_;
+  vpiHandle memory_ = nullptr;
+  vpiHandle word_ = nullptr;
+  bool      flipped_ = false;
+};
+
+class CommandPort {
+ public:
+  CommandPort(Bench& bench, TestContext& context) : bench_(bench), context_(context) {}
+
+  Words issue(int opcode, const vtep::EntryWords& data) {
+    uint32_t op_word = uint32_t(opcode) | uint32_t(vtep::kBind6) << 4 | uint32_t(tag_++) << 16;
+    Words words(data.begin(), data.end());
+    words.push_back(op_word);
+    bench_.qspi.write(reg::kCmdData0, words);
+    if (!bench_.sim.run_until([&] { return bench_.read(reg::kStatus) & reg::kStatusResult; },
+                              200 * kUs))
+      bench_.sim.fail("no result for command word " + hex32(op_word));
+    Words result = bench_.read(reg::kResult0, 9);
+    bench_.write(reg::kResultPop, 0);
+    return result;
+  }
+
+  // command on the pins and the model, which must agree
+  void expect_model(vtep::Model& model, int opcode, const vtep::EntryWords& data) {
+    uint32_t op_word = uint32_t(opcode) | uint32_t(vtep::kBind6) << 4 | uint32_t(tag_) << 16;
+    vtep::Result want = model.command(data, op_word);
+    model.write_register(vtep::kRegResultPop, 0);
+    Words got = issue(opcode, data);
+    for (int i = 0; i < 9; i++)
+      if (got[size_t(i)] != want[size_t(i)]) {
+        context_.check(false, "command " + hex32(op_word) + ": result word " + std::to_string(i) +
+                                  " is " + hex32(got[size_t(i)]) + ", model " + hex32(want[size_t(i)]));
+        break;
+      }
+  }
+
+  // status and location word of a command whose outcome is known here
+  void expect(const std::string& what, int opcode, const vtep::EntryWords& data, int status,
+              uint32_t location) {
+    Words got = issue(opcode, data);
+    uint32_t status_got = (got[0] >> 16) & 15;
+    context_.check(status_got == uint32_t(status) && got[1] == location,
+                   what + ": status " + std::to_string(status_got) + ", location " +
+                       hex32(got[1]) + ", expected " + std::to_string(status) + ", " +
+                       hex32(location));
+  }
+
+ private:
+  Bench&       bench_;
+  TestContext& context_;
+  int          tag_ = 0x600;
+};
+
+uint32_t placed(int bank, int row, int slot, int moves = 0) {
+  return vtep::location_word(slot, row, bank, false) | 1u << 15 | uint32_t(moves) << 16;
+}
+
+// Bank 0 bucket A0 holds X1 and X2, whose bank 1 bucket B is full with Z1
+// and Z2. Bank 1 bucket A1 holds Y1 and Y2, whose bank 0 bucket G is full.
+// Z1's own bank 0 bucket D has one free slot, so the INSERT of K on A0 and
+// A1 finds the path Z1 to D, X1 to B, K to A0 at depth 1.
+void insert_upset(Bench& bench, TestContext& context, CommandPort& port, uint32_t trigger,
+                  int base) {
+  const int table = vtep::kBind6;
+  const int a0 = base, a1 = base + 1, b = base + 2, d = base + 3, g = base + 4, h = base + 5;
+  uint32_t n = 700000 + uint32_t(base) * 1000;
+  auto key = [&](int row0, int row1) { return binding_pair(table, row0, row1, n); };
+  vtep::EntryWords f1 = key(d, b), f2 = key(d, b), z1 = key(d, b), z2 = key(d, b);
+  vtep::EntryWords x1 = key(a0, b), x2 = key(a0, b);
+  vtep::EntryWords g1 = key(g, h), g2 = key(g, h), y1 = key(g, a1), y2 = key(g, a1);
+  vtep::EntryWords k = key(a0, a1);
+  std::string name = trigger == kStateMoveParent ? "parent row" : "head row";
+
+  // placement through the model
+  vtep::Model model;
+  model.reset();
+  port.expect_model(model, vtep::kClear, {});
+  for (const auto& entry : {f1, f2, z1, z2, x1, x2, g1, g2, y1, y2})
+    port.expect_model(model, vtep::kInsert, entry);
+  port.expect_model(model, vtep::kDelete, f1);
+  context.check(model.locate(table, z1) == int32_t(placed(1, b, 0)) &&
+                    model.locate(table, x1) == int32_t(placed(0, a0, 0)) &&
+                    model.locate(table, y1) == int32_t(placed(1, a1, 0)),
+                name + ": keys not placed as planned");
+
+  // the same INSERT without an upset moves two entries
+  vtep::Model trial;
+  trial.reset();
+  auto apply = [&](int opcode, const vtep::EntryWords& entry) {
+    vtep::Result result = trial.command(entry, uint32_t(opcode | table << 4));
+    trial.write_register(vtep::kRegResultPop, 0);
+    return result;
+  };
+  for (const auto& entry : {f1, f2, z1, z2, x1, x2, g1, g2, y1, y2}) apply(vtep::kInsert, entry);
+  apply(vtep::kDelete, f1);
+  context.check(apply(vtep::kInsert, k)[1] == placed(0, a0, 0, 2),
+                name + ": INSERT of K does not take the two-move path");
+
+  // X1 fails parity after the INSERT read it clean
+  uint32_t count = bench.read(reg::kParityCount);
+  {
+    Upset upset(bench, trigger, 0, a0, 0);
+    port.expect(name + ", INSERT K", vtep::kInsert, k, vtep::kOk, placed(0, a0, 0));
+    context.check(upset.flipped(), name + ": engine never entered the state of the upset");
+  }
+  context.check(bench.read(reg::kParityCount) == count + 1,
+                name + ": PARITY_COUNT not advanced by one");
+  uint32_t info = uint32_t(table) | uint32_t(a0) << 3 | 1u << 12;
+  uint32_t info_got = bench.read(reg::kParityInfo);
+  context.check(info_got == info,
+                name + ": PARITY_INFO is " + hex32(info_got) + ", expected " + hex32(info));
+
+  // X1 was cleared, not copied, and Z1 moved only when the path had begun
+  port.expect(name + ", FIND X1", vtep::kFind, x1, vtep::kNotFound, 0);
+  port.expect(name + ", FIND X2", vtep::kFind, x2, vtep::kOk, placed(0, a0, 1));
+  port.expect(name + ", FIND K", vtep::kFind, k, vtep::kOk, placed(0, a0, 0));
+  bool moved = trigger == kStateMoveParent;
+  port.expect(name + ", FIND Z1", vtep::kFind, z1, vtep::kOk,
+              moved ? placed(0, d, 0) : placed(1, b, 0));
+  port.expect(name + ", FIND Z2", vtep::kFind, z2, vtep::kOk, placed(1, b, 1));
+  int32_t left = int32_t(vtep::location_word(0, moved ? b : d, moved ? 1 : 0, false));
+  Words empty = port.issue(vtep::kReadSlot, location_data(left));
+  bool clear = ((empty[0] >> 16) & 15) == vtep::kOk;
+  for (int i = 2; i < 9; i++) clear &= empty[size_t(i)] == 0;
+  context.check(clear, name + ": slot left by the undone path is not empty");
+}
+
+}  // namespace
+
+// An upset in the head row before its occupant is read restarts the
+// INSERT. One in the parent row after the first move undoes that move by
+// clearing Z1's old copy, and the INSERT starts again.
+TB_TEST(insert_upset) {
+  bench.power_up();
+  CommandPort port(bench, context);
+  insert_upset(bench, context, port, kStateSearchHead, 40);
+  insert_upset(bench, context, port, kStateMoveParent, 140);
 }
