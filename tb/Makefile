@@ -105,7 +105,7 @@ CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
               rx_dv_storm_counters insert_upset
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi
-LONG_TESTS  := dense_tables line_rate_four line_rate_three table_churn
+LONG_TESTS  := dense_tables line_rate_four line_rate_three table_churn table_churn_seed2
 
 RESULTS     = $(OUT)/results
 

@@ -42,9 +42,19 @@ struct Group {
 
 struct Step {
   int opcode = 0;
-  int key = -1;
+  int table = vtep::kBind4;
+  int key = -1;                     // binding key, or tenant in the endpoint table
   int score = 0;
-  std::vector<int> moves;           // traffic keys the shadow tables move
+  std::vector<int> moves;           // traffic keys whose binding or endpoint moves
+};
+
+// the endpoint table holds one entry per tenant, replaced under churn
+struct TenantEndpoint {
+  Endpoint endpoint;
+  vtep::EntryWords entry{};
+  vtep::Bits key;
+  int rows[2] = {0, 0};
+  bool present = false;
 };
 
 class Planner {
@@ -57,19 +67,38 @@ class Planner {
   uint64_t stash_interval = 4 * kMs;
   uint64_t stash_settle = 300 * kUs;
 
+  std::vector<TenantEndpoint> endpoints;
+  std::vector<int> traffic_uses;    // traffic keys made per tenant
+  std::set<int> quarantined;        // traffic keys kept from frames
+
   int random_key(int table, int host, Role role);
   int key_with_rows(int table, int row0, int row1, Role role);
   int key_beside(int table, int bank, int row);
   int add(const Binding& binding);
   vtep::CommandOutcome commit(int opcode, int key);
+  vtep::CommandOutcome commit_endpoint(int opcode, int tenant);
+  void refresh(int key);
   void activate(int key, uint64_t now);
 
   Step plan_insert(int table, uint64_t now);
   Step plan_delete(int table, uint64_t now);
+  Step plan_endpoint_insert(int tenant);
+  Step plan_endpoint_delete();
+  Step plan_clearing_insert(int table, int victim);
+  void set_endpoint(int tenant, const Endpoint& endpoint);
+  std::vector<int> traffic_tenants() const;
 
-  vtep::CuckooTable& shadow(int table) { return table == vtep::kBind4 ? shadow4_ : shadow6_; }
+  vtep::CuckooTable& shadow(int table) {
+    return table == vtep::kBind4 ? shadow4_ : table == vtep::kBind6 ? shadow6_ : shadow_ep_;
+  }
   vtep::Location where(int key) { return locate(shadow(keys[size_t(key)].table), key); }
+  vtep::Location where_endpoint(int tenant) {
+    const TenantEndpoint& held = endpoints[size_t(tenant)];
+    return find_in(shadow_ep_, vtep::kEndpoint, held.key, held.rows);
+  }
   vtep::Location locate(const vtep::CuckooTable& table, int key) const;
+  vtep::Location find_in(const vtep::CuckooTable& table, int code, const vtep::Bits& key,
+                         const int rows[2]) const;
   vtep::Bits bits(int key) const { return vtep::Bits::from_words(keys[size_t(key)].entry); }
   bool bucket_full(int table, int bank, int row);
   int present(int table) const { return present_[table]; }
@@ -80,11 +109,14 @@ class Planner {
   Workload random_workload(int table);
   void rows_of(int table, const Workload& workload, int tenant, int rows[2]) const;
   std::vector<int> traffic_moves(int table, vtep::CuckooTable& trial);
+  std::vector<int> endpoint_moves(vtep::CuckooTable& trial);
   std::vector<int> table_traffic(int table) const;
+  bool usable(int tenant) const { return endpoints[size_t(tenant)].present; }
 
   std::mt19937_64 random_;
   vtep::CuckooTable shadow4_{vtep::kBind4};
   vtep::CuckooTable shadow6_{vtep::kBind6};
+  vtep::CuckooTable shadow_ep_{vtep::kEndpoint};
   std::vector<int> image_[3];
   std::vector<int> tenants_[3][2][vtep::kRows];   // tenant term of one bank
   std::vector<int> deletable_[3];
@@ -95,10 +127,13 @@ class Planner {
 
 const vtep::CuckooTable::Reporter kQuiet = [](int, int) {};
 
+Endpoint endpoint_of(int tenant);
+
 // The tenant enters each bucket index through its own linear term, so a key
 // of any MAC and address is moved onto a wanted bucket pair by its tenant
 // whenever the difference lies in the image of the tenant matrices.
-Planner::Planner(uint64_t seed) : random_(seed) {
+Planner::Planner(uint64_t seed)
+    : endpoints(vtep::kTenants), traffic_uses(vtep::kTenants, 0), random_(seed) {
   for (int table : {vtep::kBind4, vtep::kBind6}) {
     image_[table].assign(1 << 18, -1);
     Workload reference = random_workload(table);
@@ -150,6 +185,7 @@ int Planner::add(const Binding& binding) {
   added.key.keep_low(vtep::geometry(added.table).key_bits);
   added.rows[0] = vtep::bucket_index(added.table, 0, added.entry);
   added.rows[1] = vtep::bucket_index(added.table, 1, added.entry);
+  if (added.role == Role::kTraffic) traffic_uses[size_t(added.tenant)]++;
   return int(keys.size()) - 1;
 }
 
@@ -157,10 +193,15 @@ int Planner::add(const Binding& binding) {
 // the main cost of a trial.
 vtep::Location Planner::locate(const vtep::CuckooTable& table, int key) const {
   const Binding& binding = keys[size_t(key)];
-  const vtep::Geometry& geometry = vtep::geometry(binding.table);
+  return find_in(table, binding.table, binding.key, binding.rows);
+}
+
+vtep::Location Planner::find_in(const vtep::CuckooTable& table, int code, const vtep::Bits& key,
+                                const int rows[2]) const {
+  const vtep::Geometry& geometry = vtep::geometry(code);
   for (int bank = 0; bank < 2; bank++)
     for (int s = 0; s < geometry.slots; s++) {
-      const vtep::Slot& slot = table.slot_at(bank, binding.rows[bank], s);
+      const vtep::Slot& slot = table.slot_at(bank, rows[bank], s);
       if (!slot.data.bit(geometry.data_bits - 1)) continue;
       bool same = true;
       for (int limb = 0; limb < 4 && same; limb++) {
@@ -168,16 +209,19 @@ vtep::Location Planner::locate(const vtep::CuckooTable& table, int key) const {
         uint64_t mask = geometry.key_bits >= low + 64 ? ~0ULL
                         : geometry.key_bits <= low    ? 0
                                                       : (1ULL << (geometry.key_bits - low)) - 1;
-        same = ((slot.data.limb[size_t(limb)] ^ binding.key.limb[size_t(limb)]) & mask) == 0;
+        same = ((slot.data.limb[size_t(limb)] ^ key.limb[size_t(limb)]) & mask) == 0;
       }
-      if (same) return vtep::Location{true, false, bank, binding.rows[bank], s};
+      if (same) return vtep::Location{true, false, bank, rows[bank], s};
     }
-  return table.locate(vtep::Bits::from_words(binding.entry));
+  return table.locate(key);
 }
 
 int Planner::random_key(int table, int host, Role role) {
-  int tenant = int(random_() % vtep::kTenants);
-  if (host >= 0) tenant = (tenant & ~3) | host;
+  int tenant;
+  do {
+    tenant = int(random_() % vtep::kTenants);
+    if (host >= 0) tenant = (tenant & ~3) | host;
+  } while (role == Role::kTraffic && !usable(tenant));
   return add(make(table, random_workload(table), tenant, role));
 }
 
@@ -187,7 +231,8 @@ int Planner::key_with_rows(int table, int row0, int row1, Role role) {
     int base[2];
     rows_of(table, workload, 0, base);
     int tenant = image_[table][size_t((row0 ^ base[0]) | (row1 ^ base[1]) << 9)];
-    if (tenant >= 0) return add(make(table, workload, tenant, role));
+    if (tenant >= 0 && (role != Role::kTraffic || usable(tenant)))
+      return add(make(table, workload, tenant, role));
     macs_.erase(workload.mac);
   }
 }
@@ -240,6 +285,34 @@ vtep::CommandOutcome Planner::commit(int opcode, int key) {
   return outcome;
 }
 
+vtep::CommandOutcome Planner::commit_endpoint(int opcode, int tenant) {
+  TenantEndpoint& held = endpoints[size_t(tenant)];
+  vtep::Bits bits = vtep::Bits::from_words(held.entry);
+  vtep::CommandOutcome outcome = opcode == vtep::kInsert ? shadow_ep_.insert(bits, kQuiet)
+                                                         : shadow_ep_.remove(bits, kQuiet);
+  held.present = opcode == vtep::kInsert ? outcome.status != vtep::kFull
+                                         : held.present && outcome.status != vtep::kOk;
+  return outcome;
+}
+
+// presence after a command that may have cleared a bad slot
+void Planner::refresh(int key) {
+  Binding& binding = keys[size_t(key)];
+  bool now_present = where(key).valid;
+  if (now_present != binding.present) present_[binding.table] += now_present ? 1 : -1;
+  binding.present = now_present;
+}
+
+void Planner::set_endpoint(int tenant, const Endpoint& endpoint) {
+  TenantEndpoint& held = endpoints[size_t(tenant)];
+  held.endpoint = endpoint;
+  held.entry = endpoint.entry();
+  held.key = vtep::Bits::from_words(held.entry);
+  held.key.keep_low(vtep::geometry(vtep::kEndpoint).key_bits);
+  held.rows[0] = vtep::bucket_index(vtep::kEndpoint, 0, held.entry);
+  held.rows[1] = vtep::bucket_index(vtep::kEndpoint, 1, held.entry);
+}
+
 void Planner::activate(int key, uint64_t now) {
   keys[size_t(key)].active_from = now;
   traffic.push_back(key);
@@ -248,8 +321,34 @@ void Planner::activate(int key, uint64_t now) {
 std::vector<int> Planner::table_traffic(int table) const {
   std::vector<int> out;
   for (int key : traffic)
-    if (keys[size_t(key)].table == table) out.push_back(key);
+    if (keys[size_t(key)].table == table && !quarantined.count(key)) out.push_back(key);
   return out;
+}
+
+// tenants whose endpoint carries frames, each with its first traffic key
+std::vector<int> Planner::traffic_tenants() const {
+  std::vector<int> first(vtep::kTenants, -1), out;
+  for (int key : traffic) {
+    int tenant = keys[size_t(key)].tenant;
+    if (first[size_t(tenant)] < 0) {
+      first[size_t(tenant)] = key;
+      out.push_back(tenant);
+    }
+  }
+  return out;
+}
+
+std::vector<int> Planner::endpoint_moves(vtep::CuckooTable& trial) {
+  std::vector<int> moved;
+  std::set<int> blocked;
+  for (int key : quarantined) blocked.insert(keys[size_t(key)].tenant);
+  for (int tenant : traffic_tenants()) {
+    if (blocked.count(tenant)) continue;
+    const TenantEndpoint& held = endpoints[size_t(tenant)];
+    if (find_in(trial, vtep::kEndpoint, held.key, held.rows).word() != where_endpoint(tenant).word())
+      moved.push_back(tenant);
+  }
+  return moved;
 }
 
 std::vector<int> Planner::traffic_moves(int table, vtep::CuckooTable& trial) {
@@ -392,6 +491,132 @@ Step Planner::plan_delete(int table, uint64_t now) {
 }
 
 // ============================================================================
+// Endpoint choice
+// ============================================================================
+// An endpoint without traffic is deleted and its tenant comes back under a
+// new outer source and VNI. Variants are hashed until one whose buckets are
+// both full meets the bucket of an endpoint in use, and such variants are
+// tried on a copy of the table. A move of an endpoint in use scores highest.
+Step Planner::plan_endpoint_insert(int tenant) {
+  Step best;
+  best.opcode = vtep::kInsert;
+  best.table = vtep::kEndpoint;
+  best.key = tenant;
+  best.score = -100;
+
+  std::set<std::pair<int, int>> busy;
+  for (int user : traffic_tenants()) {
+    vtep::Location at = where_endpoint(user);
+    if (at.valid && !at.stash) busy.insert({at.bank, at.row});
+  }
+  Endpoint chosen = endpoint_of(tenant);
+  int trials = 0;
+  for (int tries = 0; tries < 4000 && best.score < 3; tries++) {
+    Endpoint variant = endpoint_of(tenant);
+    variant.source4 = 0xC6130000u | uint32_t(random_() & 0xFFFF);       // 198.19.x.y
+    variant.vni = 0x100000u | uint32_t(random_() & 0xFFFFF);
+    vtep::EntryWords entry = variant.entry();
+    int rows[2] = {vtep::bucket_index(vtep::kEndpoint, 0, entry),
+                   vtep::bucket_index(vtep::kEndpoint, 1, entry)};
+    bool near = busy.count({0, rows[0]}) || busy.count({1, rows[1]});
+    bool blocked = bucket_full(vtep::kEndpoint, 0, rows[0]) && bucket_full(vtep::kEndpoint, 1, rows[1]);
+    if (best.score >= 0 && !(near && blocked)) continue;
+    if (near && blocked && ++trials > 24) break;
+
+    vtep::CuckooTable trial = shadow_ep_;
+    vtep::CommandOutcome outcome = trial.insert(vtep::Bits::from_words(entry), kQuiet);
+    std::vector<int> moved = endpoint_moves(trial);
+    int score = outcome.status == vtep::kOk ? (moved.empty() ? 0 : 3)
+                : outcome.status == vtep::kStashed ? -1 : -10;
+    if (score > best.score) {
+      best.score = score;
+      best.moves = moved;
+      chosen = variant;
+    }
+  }
+  set_endpoint(tenant, chosen);
+  for (int& moved : best.moves)
+    for (int key : traffic)
+      if (keys[size_t(key)].tenant == moved && !quarantined.count(key)) {
+        moved = key;
+        break;
+      }
+  return best;
+}
+
+// The endpoint deleted is one without traffic, taken from the other bucket
+// of an endpoint in use whose move is blocked, and never from a bucket that
+// holds an endpoint in use.
+Step Planner::plan_endpoint_delete() {
+  Step best;
+  best.opcode = vtep::kDelete;
+  best.table = vtep::kEndpoint;
+  best.score = -100;
+  std::set<std::pair<int, int>> keep, wanted;
+  for (int user : traffic_tenants()) {
+    vtep::Location at = where_endpoint(user);
+    if (!at.valid || at.stash) continue;
+    keep.insert({at.bank, at.row});
+    int other_row = endpoints[size_t(user)].rows[1 - at.bank];
+    if (bucket_full(vtep::kEndpoint, 1 - at.bank, other_row)) wanted.insert({1 - at.bank, other_row});
+  }
+  for (int tries = 0; tries < 64; tries++) {
+    int tenant = int(random_() % vtep::kTenants);
+    if (traffic_uses[size_t(tenant)] > 0 || !endpoints[size_t(tenant)].present) continue;
+    vtep::Location at = where_endpoint(tenant);
+    std::pair<int, int> bucket{at.bank, at.row};
+    int score = at.stash ? 0 : keep.count(bucket) ? -1 : wanted.count(bucket) ? 1 : 0;
+    if (score > best.score) {
+      best.key = tenant;
+      best.score = score;
+    }
+  }
+  return best;
+}
+
+// An INSERT whose own bucket or cuckoo search reads the bad slot of a
+// quarantined key, so that the engine must clear that slot rather than
+// move it. A key placed beside an occupant whose other bucket holds the
+// bad slot makes the search read it, and scores above one whose own bucket
+// holds it.
+Step Planner::plan_clearing_insert(int table, int victim) {
+  Step best;
+  best.opcode = vtep::kInsert;
+  best.table = table;
+  best.score = -100;
+  vtep::Location bad = where(victim);
+  if (!bad.valid || bad.stash) return best;
+  const vtep::Geometry& geometry = vtep::geometry(table);
+
+  std::vector<std::pair<int, int>> near;          // bucket of an occupant reaching the bad bucket
+  for (int row = 0; row < vtep::kRows && near.size() < 8; row++)
+    for (int s = 0; s < geometry.slots; s++) {
+      const vtep::Slot& slot = shadow(table).slot_at(1 - bad.bank, row, s);
+      if (slot.data.bit(geometry.data_bits - 1) && slot.bucket[bad.bank] == bad.row) {
+        near.push_back({1 - bad.bank, row});
+        break;
+      }
+    }
+
+  auto consider = [&](int key, int score_if_cleared) {
+    if (key < 0) return;
+    vtep::CuckooTable trial = shadow(table);
+    vtep::CommandOutcome outcome = trial.insert(bits(key), kQuiet);
+    if (outcome.status == vtep::kFull || locate(trial, victim).valid) return;
+    if (score_if_cleared > best.score) {
+      best.key = key;
+      best.score = score_if_cleared;
+      best.moves = traffic_moves(table, trial);
+    }
+  };
+  for (size_t i = 0; i < near.size() && best.score < 2; i++)
+    consider(key_beside(table, near[i].first, near[i].second), 2);
+  for (int tries = 0; tries < 4 && best.score < 1; tries++)
+    consider(key_beside(table, bad.bank, bad.row), 1);
+  return best;
+}
+
+// ============================================================================
 // Endpoints and commands
 // ============================================================================
 // One endpoint per tenant, so a binding of any tenant can carry traffic.
@@ -423,14 +648,35 @@ struct Settings {
   int bind4, bind6;              // bindings loaded
   int traffic4, traffic6;        // traffic keys loaded
   int groups4, groups6;
+  uint64_t error_interval;       // one parity error injected per interval
+  int exposed_frames;            // frames sent to a bad slot
 };
 
-// a command and the traffic keys it moved
+// a command and the traffic keys whose binding or endpoint it moved
 struct Window {
   uint64_t start = 0;            // first QSPI word
   uint64_t end = 0;              // result read
   std::vector<int> moved;
   std::vector<bool> from_stash;
+  std::vector<int> moved_endpoints;   // tenants
+  std::vector<bool> endpoint_from_stash;
+};
+
+// One injected parity error: the frames that read the bad bucket are held
+// back until frames already queued have been looked up, the error is
+// injected, a few frames are sent that must drop as PARITY, and after a
+// second wait the slot is repaired and its key inserted again.
+struct Episode {
+  enum Phase { kIdle, kBefore, kExposed, kAfter };
+  Phase phase = kIdle;
+  int table = vtep::kBind4;
+  int key = -1;                  // binding key, or tenant in the endpoint table
+  vtep::Location bad;
+  std::vector<int> held;         // traffic keys that read the bad bucket
+  int port = 0;
+  int frames_left = 0;
+  size_t next_held = 0;
+  uint64_t due = 0;
 };
 
 class ChurnRun {
@@ -441,9 +687,18 @@ class ChurnRun {
  private:
   vtep::Result issue(int opcode, int table, const vtep::EntryWords& data, Window* window);
   vtep::CommandOutcome command(int opcode, int key, Window* window);
+  vtep::CommandOutcome command_endpoint(int opcode, int tenant, Window* window);
+  void check_shadow(const vtep::Result& result, const vtep::CommandOutcome& outcome);
   void load();
   void churn();
   void execute(const Step& step);
+  void track_moves(Window& window);
+  void step_episode();
+  void start_episode();
+  void inject();
+  void repair();
+  void release();
+  void compare_log();
   void top_up();
   void queue_frame(int port);
   int pick(int host);
@@ -452,6 +707,7 @@ class ChurnRun {
   void compare_counters();
   void check_line_rate();
   void report_lookups();
+  void report_errors();
 
   Bench& bench_;
   TestContext& context_;
@@ -470,11 +726,29 @@ class ChurnRun {
   std::array<std::vector<int>, 4> frame_keys_;
   std::array<size_t, 4> first_sent_{};
   std::array<size_t, kPorts> observed_{};
+  std::map<int, uint64_t> last_queued_;
   uint64_t delivered_ = 0;
   uint64_t missing_ = 0;
 
+  // parity errors
+  Episode episode_;
+  uint64_t next_episode_ = 0;
+  int episodes_ = 0;
+  int errors_[3] = {0, 0, 0};
+  int parity_frames_ = 0;
+  int repaired_clear_slot_ = 0;
+  int repaired_insert_ = 0;
+  int repaired_find_ = 0;
+  int repaired_churn_ = 0;
+  int not_found_after_ = 0;
+  int log_entries_ = 0;
+
   // churn figures
   std::map<int, int32_t> last_location_;
+  std::map<int, int32_t> last_endpoint_;
+  int endpoint_inserts_ = 0;
+  int endpoint_deletes_ = 0;
+  int absent_tenant_ = -1;
   std::vector<Window> windows_;
   uint64_t churn_start_ = 0;
   uint64_t churn_end_ = 0;
@@ -529,11 +803,22 @@ vtep::CommandOutcome ChurnRun::command(int opcode, int key, Window* window) {
   const Binding& binding = plan_.keys[size_t(key)];
   vtep::Result result = issue(opcode, binding.table, binding.entry, window);
   vtep::CommandOutcome outcome = plan_.commit(opcode, key);
+  check_shadow(result, outcome);
+  return outcome;
+}
+
+vtep::CommandOutcome ChurnRun::command_endpoint(int opcode, int tenant, Window* window) {
+  vtep::Result result = issue(opcode, vtep::kEndpoint, plan_.endpoints[size_t(tenant)].entry, window);
+  vtep::CommandOutcome outcome = plan_.commit_endpoint(opcode, tenant);
+  check_shadow(result, outcome);
+  return outcome;
+}
+
+void ChurnRun::check_shadow(const vtep::Result& result, const vtep::CommandOutcome& outcome) {
   uint32_t location = outcome.location.word() | uint32_t(outcome.moves) << 16;
   if (int((result[0] >> 16) & 15) != outcome.status || result[1] != location)
     context_.check(false, "shadow table out of step with the model at tag " +
                               std::to_string(result[0] & 0xFFFF));
-  return outcome;
 }
 
 // ============================================================================
@@ -541,6 +826,16 @@ vtep::CommandOutcome ChurnRun::command(int opcode, int key, Window* window) {
 // ============================================================================
 void ChurnRun::activate(int key) {
   plan_.activate(key, bench_.sim.now());
+  if (episode_.phase != Episode::kIdle) {
+    const Binding& user = plan_.keys[size_t(key)];
+    const int* rows = episode_.table == vtep::kEndpoint ? plan_.endpoints[size_t(user.tenant)].rows
+                                                        : user.rows;
+    if ((episode_.table == vtep::kEndpoint || user.table == episode_.table) &&
+        rows[episode_.bad.bank] == episode_.bad.row) {
+      episode_.held.push_back(key);
+      plan_.quarantined.insert(key);
+    }
+  }
   host_keys_[size_t(plan_.keys[size_t(key)].tenant % 4)].push_back(key);
   last_location_[key] = model_.locate(plan_.keys[size_t(key)].table, plan_.keys[size_t(key)].entry);
 }
@@ -548,31 +843,46 @@ void ChurnRun::activate(int key) {
 // Every second frame to a host port uses the key that the next command is
 // planned to move, so that lookups meet the move.
 int ChurnRun::pick(int host) {
-  uint64_t turn = host_turn_[size_t(host)]++;
-  if (focus_[size_t(host)] >= 0 && turn % 2 == 0) return focus_[size_t(host)];
   const auto& keys = host_keys_[size_t(host)];
-  return keys[(turn / 2) % keys.size()];
+  for (size_t tries = 0; tries <= 2 * keys.size(); tries++) {
+    uint64_t turn = host_turn_[size_t(host)]++;
+    int key = focus_[size_t(host)] >= 0 && turn % 2 == 0 ? focus_[size_t(host)]
+                                                         : keys[(turn / 2) % keys.size()];
+    if (!plan_.quarantined.count(key)) return key;
+  }
+  bench_.sim.fail("every traffic key of host" + std::to_string(host) + " held back");
 }
 
 void ChurnRun::queue_frame(int port) {
   uint32_t number = frames_sent_[size_t(port)]++;
   int host = int((number + uint32_t(port)) % 4);
-  int key = pick(host);
+  bool exposed = episode_.phase == Episode::kExposed && port == episode_.port &&
+                 episode_.frames_left > 0;
+  int key = exposed ? episode_.held[episode_.next_held++ % episode_.held.size()] : pick(host);
   const Binding& binding = plan_.keys[size_t(key)];
+  last_queued_[key] = bench_.sim.now();
 
   // port and sequence number make every frame unique
   Bytes inner = inner_frame(binding.workload, 60);
   size_t at = binding.workload.v6 ? 54 : 34;
   inner[at] = uint8_t(port);
   for (int i = 0; i < 4; i++) inner[at + 1 + size_t(i)] = uint8_t(number >> (24 - 8 * i));
-  Bytes frame = tunnel_frame(endpoint_of(binding.tenant), inner);
+  Bytes frame = tunnel_frame(plan_.endpoints[size_t(binding.tenant)].endpoint, inner);
 
   vtep::RxFrame received;
   received.bytes = frame;
   vtep::Verdict verdict = model_.net_frame(port, received);
-  if (verdict.reason != vtep::kPass || verdict.out_port != 4 + host)
+  if (exposed) {
+    episode_.frames_left--;
+    parity_frames_++;
+    if (verdict.reason != vtep::kParity)
+      context_.check(false, "model gives " + std::string(vtep::reason_name(verdict.reason)) +
+                                " for a frame that reads a bad slot, tenant " +
+                                std::to_string(binding.tenant));
+  } else if (verdict.reason != vtep::kPass || verdict.out_port != 4 + binding.tenant % 4) {
     context_.check(false, "model gives " + std::string(vtep::reason_name(verdict.reason)) +
                               " for a traffic frame of tenant " + std::to_string(binding.tenant));
+  }
   bench_.send(port, frame, 12);
   frame_keys_[size_t(port)].push_back(key);
 }
@@ -628,8 +938,9 @@ void ChurnRun::compare_frames() {
 // on them lands in the stash. Random keys then fill each table to size.
 void ChurnRun::load() {
   for (int tenant = 0; tenant < vtep::kTenants; tenant++) {
-    vtep::Result result = issue(vtep::kInsert, vtep::kEndpoint, endpoint_of(tenant).entry(), nullptr);
-    context_.check(((result[0] >> 16) & 15) == vtep::kOk,
+    plan_.set_endpoint(tenant, endpoint_of(tenant));
+    vtep::CommandOutcome outcome = command_endpoint(vtep::kInsert, tenant, nullptr);
+    context_.check(outcome.status == vtep::kOk,
                    "endpoint of tenant " + std::to_string(tenant) + " not stored");
   }
 
@@ -674,6 +985,8 @@ void ChurnRun::load() {
 
   for (size_t key = 0; key < plan_.keys.size(); key++)
     if (plan_.keys[key].role == Role::kTraffic && plan_.keys[key].present) activate(int(key));
+  for (int tenant : plan_.traffic_tenants())
+    last_endpoint_[tenant] = model_.locate(vtep::kEndpoint, plan_.endpoints[size_t(tenant)].entry);
 }
 
 // ============================================================================
@@ -683,9 +996,10 @@ void ChurnRun::load() {
 // changed. A traffic key missing from the model is a planner fault, because
 // frames that use it are already queued.
 void ChurnRun::execute(const Step& step) {
-  const Binding& binding = plan_.keys[size_t(step.key)];
   Window window;
-  vtep::CommandOutcome outcome = command(step.opcode, step.key, &window);
+  bool endpoint = step.table == vtep::kEndpoint;
+  vtep::CommandOutcome outcome = endpoint ? command_endpoint(step.opcode, step.key, &window)
+                                          : command(step.opcode, step.key, &window);
   if (step.opcode == vtep::kInsert) {
     inserts_++;
     insert_status_[outcome.status]++;
@@ -693,8 +1007,23 @@ void ChurnRun::execute(const Step& step) {
   } else {
     deletes_++;
   }
+  if (endpoint) (step.opcode == vtep::kInsert ? endpoint_inserts_ : endpoint_deletes_)++;
+  track_moves(window);
+  windows_.push_back(window);
 
+  if (!endpoint && plan_.keys[size_t(step.key)].role == Role::kTraffic &&
+      step.opcode == vtep::kInsert && outcome.status != vtep::kFull) {
+    activate(step.key);
+    added_traffic_++;
+  }
+}
+
+// Keys held back for a parity error may be cleared and are left out.
+void ChurnRun::track_moves(Window& window) {
+  std::set<int> held_tenants;
+  for (int key : plan_.quarantined) held_tenants.insert(plan_.keys[size_t(key)].tenant);
   for (int key : plan_.traffic) {
+    if (plan_.quarantined.count(key)) continue;
     const Binding& user = plan_.keys[size_t(key)];
     int32_t at = model_.locate(user.table, user.entry);
     if (at < 0) {
@@ -708,13 +1037,208 @@ void ChurnRun::execute(const Step& step) {
     window.from_stash.push_back((before >> 14) & 1);
     before = at;
   }
-  windows_.push_back(window);
-
-  if (binding.role == Role::kTraffic && step.opcode == vtep::kInsert &&
-      outcome.status != vtep::kFull) {
-    activate(step.key);
-    added_traffic_++;
+  for (int tenant : plan_.traffic_tenants()) {
+    if (held_tenants.count(tenant)) continue;
+    int32_t at = model_.locate(vtep::kEndpoint, plan_.endpoints[size_t(tenant)].entry);
+    if (at < 0) {
+      context_.check(false, "endpoint of traffic tenant " + std::to_string(tenant) +
+                                " absent in the model after tag " + std::to_string(tag_ - 1));
+      continue;
+    }
+    auto known = last_endpoint_.find(tenant);
+    if (known == last_endpoint_.end()) {
+      last_endpoint_[tenant] = at;
+      continue;
+    }
+    if (at == known->second) continue;
+    window.moved_endpoints.push_back(tenant);
+    window.endpoint_from_stash.push_back((known->second >> 14) & 1);
+    known->second = at;
   }
+}
+
+// ============================================================================
+// Parity errors during the churn
+// ============================================================================
+// Frames queued before a key was held back reach the lookup within the
+// source backlog and one frame time.
+constexpr uint64_t kHeldDrain = 30 * kUs;
+
+void ChurnRun::step_episode() {
+  uint64_t now = bench_.sim.now();
+  switch (episode_.phase) {
+    case Episode::kIdle:
+      if (now >= next_episode_ && now + kMs < churn_start_ + settings_.duration) start_episode();
+      break;
+    case Episode::kBefore:
+      if (now >= episode_.due) inject();
+      break;
+    case Episode::kExposed:
+      if (episode_.frames_left == 0) {
+        episode_.phase = Episode::kAfter;
+        episode_.due = now + kHeldDrain;
+      }
+      break;
+    case Episode::kAfter:
+      if (now >= episode_.due) {
+        repair();
+        release();
+      }
+      break;
+  }
+}
+
+// IPv4 binding, IPv6 binding and endpoint in turn. Every traffic key that
+// reads the bad bucket is held back, not only the key in the bad slot.
+void ChurnRun::start_episode() {
+  int table = episodes_ % 3 == 0 ? vtep::kBind4 : episodes_ % 3 == 1 ? vtep::kBind6 : vtep::kEndpoint;
+  std::vector<int> targets;
+  if (table == vtep::kEndpoint) {
+    for (int tenant : plan_.traffic_tenants())
+      if (!plan_.where_endpoint(tenant).stash) targets.push_back(tenant);
+  } else {
+    for (int key : plan_.traffic)
+      if (plan_.keys[size_t(key)].table == table && !plan_.where(key).stash) targets.push_back(key);
+  }
+  if (targets.empty()) {
+    next_episode_ = bench_.sim.now() + settings_.period;
+    return;
+  }
+  episode_ = Episode();
+  episode_.table = table;
+  episode_.key = targets[plan_.random()() % targets.size()];
+  episode_.bad = table == vtep::kEndpoint ? plan_.where_endpoint(episode_.key) : plan_.where(episode_.key);
+  for (int key : plan_.traffic) {
+    const Binding& user = plan_.keys[size_t(key)];
+    const int* rows = table == vtep::kEndpoint ? plan_.endpoints[size_t(user.tenant)].rows : user.rows;
+    if ((table == vtep::kEndpoint || user.table == table) && rows[episode_.bad.bank] == episode_.bad.row)
+      episode_.held.push_back(key);
+  }
+  uint64_t due = bench_.sim.now();
+  for (int key : episode_.held) {
+    plan_.quarantined.insert(key);
+    due = std::max(due, last_queued_[key]);
+  }
+  episode_.due = due + kHeldDrain;
+  episode_.phase = Episode::kBefore;
+}
+
+void ChurnRun::inject() {
+  // a held key may have been moved while its frames drained
+  vtep::Location at = episode_.table == vtep::kEndpoint ? plan_.where_endpoint(episode_.key)
+                                                        : plan_.where(episode_.key);
+  if (at.word() != episode_.bad.word()) {
+    for (int key : episode_.held) plan_.quarantined.erase(key);
+    episode_.phase = Episode::kIdle;
+    start_episode();
+    return;
+  }
+  const vtep::Location& bad = episode_.bad;
+  int word = int(plan_.random()() % uint64_t(vtep::geometry(episode_.table).words));
+  vtep::EntryWords data{};
+  data[0] = vtep::location_word(bad.slot, bad.row, bad.bank, false) | uint32_t(word) << 16;
+  vtep::Result result = issue(vtep::kInject, episode_.table, data, nullptr);
+  plan_.shadow(episode_.table).inject(bad.bank, bad.row, bad.slot, word);
+  context_.check(((result[0] >> 16) & 15) == vtep::kOk, "INJECT_ERROR refused by the model");
+  errors_[episode_.table]++;
+
+  episode_.phase = Episode::kExposed;
+  episode_.port = episodes_ % 4;
+  episode_.frames_left = settings_.exposed_frames;
+}
+
+// The slot is repaired by CLEAR_SLOT, by an INSERT that reads it or by a
+// FIND, unless a churn command has already cleared it. The bad entry must
+// then be absent, so it was never copied, and the slot must read clean.
+void ChurnRun::repair() {
+  const int table = episode_.table;
+  const vtep::Location& bad = episode_.bad;
+  const bool endpoint = table == vtep::kEndpoint;
+  const vtep::EntryWords& entry = endpoint ? plan_.endpoints[size_t(episode_.key)].entry
+                                           : plan_.keys[size_t(episode_.key)].entry;
+  vtep::Bits bits = vtep::Bits::from_words(entry);
+  auto present = [&] {
+    return (endpoint ? plan_.where_endpoint(episode_.key) : plan_.where(episode_.key)).valid;
+  };
+  vtep::EntryWords slot_data{};
+  slot_data[0] = vtep::location_word(bad.slot, bad.row, bad.bank, false);
+
+  if (!present()) {
+    repaired_churn_++;
+  } else {
+    bool done = false;
+    if (!endpoint && (episodes_ / 3) % 2 == 0) {
+      Step step = plan_.plan_clearing_insert(table, episode_.key);
+      if (step.key >= 0) {
+        execute(step);
+        plan_.refresh(episode_.key);
+        repaired_insert_++;
+        done = true;
+      }
+    } else if (endpoint && (episodes_ / 3) % 2 == 0) {
+      issue(vtep::kFind, table, entry, nullptr);
+      plan_.shadow(table).find(bits, kQuiet);
+      repaired_find_++;
+      done = true;
+    }
+    if (!done) {
+      vtep::Result result = issue(vtep::kClearSlot, table, slot_data, nullptr);
+      plan_.shadow(table).clear_slot(bad.bank, bad.row, bad.slot, kQuiet);
+      context_.check(((result[0] >> 16) & 15) == vtep::kOk, "CLEAR_SLOT left a bad slot");
+      repaired_clear_slot_++;
+    }
+    if (!endpoint) plan_.refresh(episode_.key);
+  }
+
+  vtep::Result slot = issue(vtep::kReadSlot, table, slot_data, nullptr);
+  context_.check(((slot[0] >> 16) & 15) != vtep::kParityBad, "repaired slot still fails parity");
+  vtep::Result found = issue(vtep::kFind, table, entry, nullptr);
+  plan_.shadow(table).find(bits, kQuiet);
+  if (((found[0] >> 16) & 15) == vtep::kNotFound)
+    not_found_after_++;
+  else
+    context_.check(false, "bad entry found again after its repair, tag " +
+                              std::to_string(found[0] & 0xFFFF));
+  compare_log();
+
+  // back in the table
+  vtep::CommandOutcome outcome = endpoint ? command_endpoint(vtep::kInsert, episode_.key, nullptr)
+                                          : command(vtep::kInsert, episode_.key, nullptr);
+  context_.check(outcome.status != vtep::kFull, "repaired key could not be inserted again");
+}
+
+void ChurnRun::release() {
+  for (int key : episode_.held) {
+    plan_.quarantined.erase(key);
+    const Binding& user = plan_.keys[size_t(key)];
+    last_location_[key] = model_.locate(user.table, user.entry);
+    last_endpoint_[user.tenant] = model_.locate(vtep::kEndpoint, plan_.endpoints[size_t(user.tenant)].entry);
+  }
+  episode_.phase = Episode::kIdle;
+  episodes_++;
+  next_episode_ = bench_.sim.now() + settings_.error_interval;
+}
+
+// Every frame sent to a bad slot left one entry, all from one port, in order.
+void ChurnRun::compare_log() {
+  auto& offered = model_.log();
+  uint32_t held = bench_.read(reg::kLogStatus) & 0x7F;
+  if (held != offered.size())
+    context_.check(false, "drop log holds " + std::to_string(held) + " entries, model " +
+                              std::to_string(offered.size()));
+  for (uint32_t i = 0; i < held && i < offered.size(); i++) {
+    Words words = bench_.read(reg::kLogEntry0, 32);
+    bench_.write(reg::kLogPop, 0);
+    top_up();
+    for (int w = 0; w < 32; w++)
+      if (w != 7 && w != 8 && words[size_t(w)] != offered[i][size_t(w)]) {
+        context_.check(false, "log entry word " + std::to_string(w) + " is " +
+                                  word_text(words[size_t(w)]) + ", model " + word_text(offered[i][size_t(w)]));
+        break;
+      }
+    log_entries_++;
+  }
+  offered.clear();
 }
 
 void ChurnRun::churn() {
@@ -726,13 +1250,24 @@ void ChurnRun::churn() {
   top_up();
   churn_start_ = bench_.sim.now();
 
-  // insert and delete in turn, IPv4 then IPv6
+  // insert and delete in turn: IPv4, IPv6, then an endpoint deleted and
+  // its tenant inserted again under a new key
+  next_episode_ = churn_start_ + settings_.error_interval / 2;
   for (uint64_t k = 0;; k++) {
     uint64_t start = churn_start_ + k * settings_.period;
     if (start >= churn_start_ + settings_.duration) break;
-    int table = (k / 2) % 2 ? vtep::kBind6 : vtep::kBind4;
-    Step step = k % 2 == 0 ? plan_.plan_insert(table, bench_.sim.now())
-                           : plan_.plan_delete(table, bench_.sim.now());
+    uint64_t now = bench_.sim.now();
+    Step step;
+    switch (k % 6) {
+      case 0: step = plan_.plan_insert(vtep::kBind4, now); break;
+      case 1: step = plan_.plan_delete(vtep::kBind4, now); break;
+      case 2: step = plan_.plan_insert(vtep::kBind6, now); break;
+      case 3: step = plan_.plan_delete(vtep::kBind6, now); break;
+      case 4: step = plan_.plan_endpoint_delete(); break;
+      default:
+        if (absent_tenant_ >= 0) step = plan_.plan_endpoint_insert(absent_tenant_);
+        break;
+    }
     focus_.fill(-1);
     for (int key : step.moves) focus_[size_t(plan_.keys[size_t(key)].tenant % 4)] = key;
 
@@ -740,7 +1275,12 @@ void ChurnRun::churn() {
       top_up();
       bench_.sim.advance(std::min<uint64_t>(kUs, start - bench_.sim.now()));
     }
-    if (step.key >= 0) execute(step);
+    if (step.key >= 0) {
+      execute(step);
+      if (step.table == vtep::kEndpoint)
+        absent_tenant_ = step.opcode == vtep::kDelete ? step.key : -1;
+    }
+    step_episode();
     compare_frames();
   }
   while (bench_.sim.now() < churn_start_ + settings_.duration) {
@@ -874,6 +1414,53 @@ void ChurnRun::report_lookups() {
   context_.check(cuckoo[1] + cuckoo[2] > 0, "no cuckoo move of a key in use");
   context_.check(stash[1] + stash[2] > 0, "no stash move of a key in use");
   context_.check(lookups > 0, "no lookup met a moving binding");
+
+  // endpoints, by the tenant of each frame
+  std::map<int, std::vector<uint64_t>> by_tenant;
+  for (auto& [key, times] : arrivals) {
+    auto& list = by_tenant[plan_.keys[size_t(key)].tenant];
+    list.insert(list.end(), times.begin(), times.end());
+  }
+  for (auto& [tenant, times] : by_tenant) std::sort(times.begin(), times.end());
+  int endpoint_cuckoo = 0, endpoint_stash = 0, endpoint_met = 0;
+  uint64_t endpoint_lookups = 0;
+  for (const auto& window : windows_)
+    for (size_t m = 0; m < window.moved_endpoints.size(); m++) {
+      (window.endpoint_from_stash[m] ? endpoint_stash : endpoint_cuckoo)++;
+      const auto& times = by_tenant[window.moved_endpoints[m]];
+      auto low = std::lower_bound(times.begin(), times.end(), window.start);
+      auto high = std::upper_bound(times.begin(), times.end(), window.end);
+      endpoint_lookups += uint64_t(high - low);
+      if (high > low) endpoint_met++;
+    }
+  context_.note("moves of endpoints in use: " + std::to_string(endpoint_cuckoo) + " cuckoo moves, " +
+                std::to_string(endpoint_stash) + " out of the stash");
+  context_.note(std::to_string(endpoint_lookups) + " lookups met a moving endpoint, in " +
+                std::to_string(endpoint_met) + " of " +
+                std::to_string(endpoint_cuckoo + endpoint_stash) + " moves");
+  context_.check(endpoint_cuckoo + endpoint_stash > 0, "no move of an endpoint in use");
+  context_.check(endpoint_lookups > 0, "no lookup met a moving endpoint");
+}
+
+void ChurnRun::report_errors() {
+  context_.note("parity errors injected: " + std::to_string(errors_[vtep::kBind4]) + " IPv4, " +
+                std::to_string(errors_[vtep::kBind6]) + " IPv6 bindings, " +
+                std::to_string(errors_[vtep::kEndpoint]) + " endpoints; " +
+                std::to_string(parity_frames_) + " frames sent to a bad slot, " +
+                std::to_string(log_entries_) + " log entries compared");
+  context_.note("repaired by CLEAR_SLOT " + std::to_string(repaired_clear_slot_) +
+                ", by an INSERT reading the slot " + std::to_string(repaired_insert_) +
+                ", by FIND " + std::to_string(repaired_find_) + ", by a churn command " +
+                std::to_string(repaired_churn_) + "; bad entry absent after " +
+                std::to_string(not_found_after_) + " repairs");
+  int injected = errors_[0] + errors_[1] + errors_[2];
+  context_.check(errors_[0] > 0 && errors_[1] > 0 && errors_[2] > 0,
+                 "no parity error injected in one of the tables");
+  context_.check(parity_frames_ == injected * settings_.exposed_frames,
+                 "frames sent to bad slots: " + std::to_string(parity_frames_));
+  context_.check(log_entries_ == parity_frames_, "log entries compared: " + std::to_string(log_entries_));
+  context_.check(repaired_clear_slot_ > 0 && repaired_insert_ > 0 && repaired_find_ > 0,
+                 "a repair path was never taken");
 }
 
 void ChurnRun::run() {
@@ -902,6 +1489,9 @@ void ChurnRun::run() {
                 std::to_string(entries_moved_) + " entries moved on cuckoo paths");
   context_.note(std::to_string(plan_.traffic.size()) + " traffic keys, " +
                 std::to_string(added_traffic_) + " of them added into the stash under traffic");
+  context_.note("endpoint commands: " + std::to_string(endpoint_inserts_) + " inserts and " +
+                std::to_string(endpoint_deletes_) + " deletes, " +
+                figure("%.0f", endpoint_inserts_ / seconds) + " inserts a second");
   context_.check(churn_end_ - churn_start_ >= settings_.duration, "churn ended early");
   context_.check(inserts_ / seconds >= 10000.0, "fewer than 10,000 inserts a second");
 
@@ -910,6 +1500,7 @@ void ChurnRun::run() {
                 " valid frames lost");
   compare_counters();
   report_lookups();
+  report_errors();
 }
 
 }  // namespace
@@ -918,9 +1509,18 @@ void ChurnRun::run() {
 // Tests
 // ============================================================================
 // Full dense tables loaded through the pins, then 100 ms of minimum frames
-// at line rate on all four uplinks while bindings are deleted and inserted.
+// at line rate on all four uplinks while bindings and endpoints are deleted
+// and inserted and parity errors are injected. The second test differs
+// only in its name, which gives it another seed.
+const Settings kChurnSettings{100 * kMs, 20 * kUs, 8192, 1024, 8, 4, 8, 16, 2 * kMs, 4};
+
 TB_TEST(table_churn) {
-  Settings settings{100 * kMs, 20 * kUs, 8192, 1024, 8, 4, 8, 16};
-  ChurnRun run(bench, context, settings);
+  ChurnRun run(bench, context, kChurnSettings);
   run.run();
 }
+
+TB_TEST(table_churn_seed2) {
+  ChurnRun run(bench, context, kChurnSettings);
+  run.run();
+}
+
