@@ -693,6 +693,7 @@ class ChurnRun {
   void churn();
   void execute(const Step& step);
   void track_moves(Window& window);
+  bool clears_bad(const Step& step);
   void step_episode();
   void start_episode();
   void inject();
@@ -742,6 +743,7 @@ class ChurnRun {
   int repaired_churn_ = 0;
   int not_found_after_ = 0;
   int log_entries_ = 0;
+  int deferred_ = 0;
 
   // churn figures
   std::map<int, int32_t> last_location_;
@@ -1064,6 +1066,25 @@ void ChurnRun::track_moves(Window& window) {
 // source backlog and one frame time.
 constexpr uint64_t kHeldDrain = 30 * kUs;
 
+// While frames sent to the bad slot may still be in flight, a churn command
+// that would clear the slot is left out. The model takes those frames when
+// they are queued, so a clear behind them in the model could come ahead of
+// them at the lookup and turn their PARITY into BINDING_MISS.
+bool ChurnRun::clears_bad(const Step& step) {
+  if (episode_.phase != Episode::kExposed && episode_.phase != Episode::kAfter) return false;
+  if (step.key < 0 || step.table != episode_.table) return false;
+  vtep::CuckooTable trial = plan_.shadow(step.table);
+  vtep::Bits bits = step.table == vtep::kEndpoint
+                        ? vtep::Bits::from_words(plan_.endpoints[size_t(step.key)].entry)
+                        : plan_.bits(step.key);
+  if (step.opcode == vtep::kInsert)
+    trial.insert(bits, kQuiet);
+  else
+    trial.remove(bits, kQuiet);
+  const vtep::Location& bad = episode_.bad;
+  return !trial.corrupted(trial.slot_at(bad.bank, bad.row, bad.slot));
+}
+
 void ChurnRun::step_episode() {
   uint64_t now = bench_.sim.now();
   switch (episode_.phase) {
@@ -1263,10 +1284,18 @@ void ChurnRun::churn() {
       case 1: step = plan_.plan_delete(vtep::kBind4, now); break;
       case 2: step = plan_.plan_insert(vtep::kBind6, now); break;
       case 3: step = plan_.plan_delete(vtep::kBind6, now); break;
-      case 4: step = plan_.plan_endpoint_delete(); break;
+      case 4:
+        step = absent_tenant_ >= 0 ? plan_.plan_endpoint_insert(absent_tenant_)
+                                   : plan_.plan_endpoint_delete();
+        break;
       default:
         if (absent_tenant_ >= 0) step = plan_.plan_endpoint_insert(absent_tenant_);
         break;
+    }
+    for (int tries = 0; clears_bad(step); tries++) {
+      deferred_++;
+      bool again = tries < 8 && step.table == vtep::kEndpoint && step.opcode == vtep::kInsert;
+      step = again ? plan_.plan_endpoint_insert(absent_tenant_) : Step();
     }
     focus_.fill(-1);
     for (int key : step.moves) focus_[size_t(plan_.keys[size_t(key)].tenant % 4)] = key;
@@ -1452,7 +1481,8 @@ void ChurnRun::report_errors() {
                 ", by an INSERT reading the slot " + std::to_string(repaired_insert_) +
                 ", by FIND " + std::to_string(repaired_find_) + ", by a churn command " +
                 std::to_string(repaired_churn_) + "; bad entry absent after " +
-                std::to_string(not_found_after_) + " repairs");
+                std::to_string(not_found_after_) + " repairs; " + std::to_string(deferred_) +
+                " churn commands left out while frames met the bad slot");
   int injected = errors_[0] + errors_[1] + errors_[2];
   context_.check(errors_[0] > 0 && errors_[1] > 0 && errors_[2] > 0,
                  "no parity error injected in one of the tables");
