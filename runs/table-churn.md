@@ -98,3 +98,85 @@ bytes against the commands.
     table_churn: 373189 frames delivered, 0 valid frames lost
     table_churn: 1394 lookups met a moving binding, in 239 of 269 moves
     PASS table_churn
+
+## Endpoint Churn, Parity Errors and a Second Seed
+
+The test was widened to close three gaps of section 4: endpoints are now
+churned, parity errors are injected under traffic, and a second test,
+`table_churn_seed2`, runs it on another seed (Top-Level Testbench,
+section 6). Every sixth command deletes an endpoint without traffic and the
+next inserts its tenant again under a new key, and every 2 ms an
+INJECT_ERROR corrupts the slot of a binding or endpoint in use. Both tests
+were run with the limits of the long set, first on commit 9c86373 and then
+on commit 1d314a3:
+
+    vtep_tb --limit-us 2000000 --wall-s 10000 test table_churn
+    vtep_tb --limit-us 2000000 --wall-s 10000 test table_churn_seed2
+
+On 9c86373 `table_churn` passed and `table_churn_seed2` failed. Eight
+frames sent to bad IPv6 binding slots, four in each of two errors, were
+logged as `BINDING_MISS` where the model gave `PARITY`, and
+`PARITY_COUNT` read 202 against the model's higher count. In the error at
+119.1 ms a churn command cleared the bad slot while the four frames were
+still in the source backlog. The model takes a frame when it is queued, so
+it judged them before the clear, while the engine looked them up after
+it. Commit 1d314a3 tries every churn command of that table on a copy of
+the table while such frames may be in flight and leaves out one that would
+clear the slot. The rerun on 1d314a3 left out one command with seed 1 and
+three with seed 2, and the error at 119.1 ms now passes.
+
+The other failing error is not explained. It was injected at 80.1 ms into
+word 2 of bank 0, row 331, slot 0 of the IPv6 table (tenant 695), and its
+four frames are logged as `BINDING_MISS` on both commits:
+
+    table_churn_seed2: log entry word 0 is 75beb7b1, model 75beb771
+    table_churn_seed2: PARITY_COUNT is 205
+    FAIL table_churn_seed2: log entry word 0 is 75beb7b1, model 75beb771
+
+No churn command of the IPv6 table was left out in that window, and every
+result word before and after it equals the model's. A directed sweep that
+injected every word of every slot of a full bank 0 and bank 1 bucket in
+both binding tables, each followed by one frame, agreed with the model
+(uncommitted test). Whether a race of the test or a fault of the engine
+causes it was not settled, and the test stays in the long set and fails.
+
+The figures of the runs on 1d314a3 are given in the following table, with
+the rerun on 803886a for comparison.
+
+| Figure | 803886a, seed 1 | 1d314a3, seed 1 | 1d314a3, seed 2 |
+|---|---|---|---|
+| Verdict | pass | pass | **fail** (4 log entries, PARITY_COUNT) |
+| Commands in 100 ms | 5,000 | 5,014 | 5,012 |
+| Inserts and deletes a second | 25,000 and 25,000 | 25,137 and 24,997 | 25,130 and 24,990 |
+| Endpoint inserts and deletes | none | 833 and 833 | 833 and 833 |
+| Binding moves in use, cuckoo and stash | 232 and 37 | 156 and 48 | 140 and 17 |
+| Lookups that met a moving binding | 1,394 | 1,010, in 175 of 204 moves | 734, in 149 of 157 moves |
+| Endpoint moves in use | none | 361 | 168 |
+| Lookups that met a moving endpoint | none | 993, in 350 of 361 moves | 489, in 162 of 168 moves |
+| Parity errors (IPv4, IPv6, endpoint) | none | 16, 15, 15 | 16, 15, 15 |
+| Frames sent to bad slots, log entries compared | none | 184 and 184 | 184 and 184 |
+| Repairs: CLEAR_SLOT, INSERT, FIND, churn | none | 20, 15, 8, 3 | 21, 15, 8, 2 |
+| Bad entry absent after its repair | | 46 of 46 | 46 of 46 |
+| Frames delivered, valid frames lost | 373,189 and 0 | 373,054 and 0 | 373,013 and 0 |
+| Wall time | 1,280 s | 1,682 s | 1,682 s |
+
+Each new check was seen to fail once on a planted fault, in an uncommitted
+copy of the test with 1,024 IPv4 and 256 IPv6 bindings, 4 ms of traffic and
+an error every 400 µs, whose unchanged run passed. The faults and the
+checks that failed are given in the following table.
+
+| Fault | Check that failed |
+|---|---|
+| INJECT_ERROR sent to the pins one row away from the model's | unexpected frame on a host port, log entries, counters |
+| no repair command | repaired slot still fails parity |
+| key inserted again before the repair | bad entry found again after its repair, CLEAR_SLOT left a bad slot |
+| one log entry popped unread | log entry word against the model |
+| endpoint inserts chosen without trials | no move of an endpoint in use, no lookup met a moving endpoint |
+| frames to bad slots taken from keys not held back | model gives PASS for a frame that reads a bad slot |
+| keys that read the bad bucket not held back | model gives PARITY for a traffic frame, valid frames lost |
+
+The scrub never runs in the exact variant, so only CLEAR_SLOT and commands
+repair a slot here. No frame races INJECT_ERROR or a repair on its own
+bucket, so the old-or-new outcome of such a race is not checked, and all
+frames of one error come from one uplink. The rest of the long set was not
+run on these commits.
