@@ -133,8 +133,11 @@ four frames are logged as `BINDING_MISS` on both commits:
     table_churn_seed2: PARITY_COUNT is 205
     FAIL table_churn_seed2: log entry word 0 is 75beb7b1, model 75beb771
 
-No churn command of the IPv6 table was left out in that window, and every
-result word before and after it equals the model's. A directed sweep that
+Every result word before and after it equals the model's. Note that two
+or three repairs a run are still counted as made by a churn command,
+although such commands are now left out while the slot is bad, so the
+guard of 1d314a3 may miss a way in which the slot is cleared. That was
+not traced. A directed sweep that
 injected every word of every slot of a full bank 0 and bank 1 bucket in
 both binding tables, each followed by one frame, agreed with the model
 (uncommitted test). Whether a race of the test or a fault of the engine
