@@ -121,7 +121,7 @@ CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
               reset_port_link reset_port_flush reset_qspi_framing soft_reset_return_frame soft_reset_return \
               rx_dv_storm_counters reset_pll_lock_stopped reset_pll_lock_short reset_pll_lock_stretched \
               reset_pll_lock_offset reset_pin_three_cycles reset_pin_four_cycles \
-              rx_delay_flushed rx_delay_not_flushed
+              rx_delay_flushed rx_delay_not_flushed insert_upset
 CI_TESTS   += discard_flush_queued discard_link_down_queued discard_clock_lost_sending \
               outer_fcs_before_start outer_fcs_after_start discard_bypass_oversize \
               queue_full_host_down selftest_reconcile
@@ -132,6 +132,7 @@ SELF_TESTS  := selftest_loopback selftest_qspi selftest_reconcile
 PHY_TESTS   := phy_reset_full_width
 LONG_TESTS  := dense_tables line_rate_four line_rate_three line_rate_tagged_four \
                line_rate_tagged_three line_rate_mixed_tags_four line_rate_mixed_tags_three table_churn \
+               table_churn_seed2 \
                $(PHY_TESTS)
 
 RESULTS     = $(OUT)/results

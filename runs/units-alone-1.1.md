@@ -3,7 +3,7 @@
 The lookup was placed and routed in its harness
 (`tests/unit/lookup/pnr.sh`, 133 MHz, `--placer static --router router1`)
 and the host queues and return path out of context with `flow/ooc.sh`
-(133 MHz, `--placer static`), each on seeds 1, 2 and 3 with `OOC_SEED` for
+(133 MHz, `--placer static`), each on seeds 1, 2 and 3 with `OOC_SEEDS` for
 the units. Tools: yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`),
 nextpnr-ecp5 0.11.1. The before figures are those of commit 13699b7, whose
 lookup, queue and return-path RTL is that of the release 1.0 commit
