@@ -38,6 +38,14 @@ void Bench::set_reset(bool asserted) {
 
 void Bench::await_release() {
   if (!core_release_) return;
+
+  // reset_n is filtered, so a pulse of three osc_clk periods never reaches
+  // the core, and a longer one reaches it up to eight periods after its fall
+  if (!core_release_->seen_asserted() &&
+      !sim.run_until([&] { return core_release_->seen_asserted(); }, 400 * kNs)) {
+    core_release_.reset();
+    return;
+  }
   if (!sim.run_until([&] { return core_release_->released(); }, 100 * kUs))
     sim.fail("core global reset not released");
   core_release_.reset();

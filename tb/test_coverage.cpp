@@ -557,7 +557,8 @@ TB_TEST(bypass_oversize) {
 // ============================================================================
 namespace {
 
-// engine states in declaration order
+// bits of the engine's one-hot state, in declaration order; both lie in the
+// low 32 bits that the probe reads
 constexpr uint32_t kStateSearchHead = 10;
 constexpr uint32_t kStateMoveParent = 17;
 
@@ -580,7 +581,7 @@ class Upset : public Monitor {
 
   // the low half of word 0, entry bit 0
   void after_eval(uint64_t) override {
-    if (flipped_ || state_.read() != trigger_) return;
+    if (flipped_ || state_.read() != 1u << trigger_) return;
     s_vpi_value value;
     value.format = vpiIntVal;
     vpi_get_value(word_, &value);

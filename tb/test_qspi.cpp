@@ -252,6 +252,7 @@ TB_TEST(qspi_reset_cut) {
     context.check(bench.read(reg::kControl) == 0xA0, "CONTROL before the reset");
     bench.sim.advance(1 * kUs);
     ResetDrive watch(bench.sim);
+    ReleaseWatch core(bench.sim, "u_clock_reset.core_rst_global", 1);
     uint64_t start = bench.sim.now();
     uint64_t assert_at = start + bench.qspi.cs_setup + (6 + 8 + 20) * period + 4 * kNs;
     bench.sim.at(assert_at, [&] { bench.sim.top().reset_n = 0; });
@@ -267,6 +268,8 @@ TB_TEST(qspi_reset_cut) {
     context.note("read cut by reset_n: " + std::to_string(driven) + " of " +
                  std::to_string(nibbles.size()) + " nibbles driven after the reset");
 
+    // the filtered reset_n releases the core a few osc_clk periods after the pin
+    wait_release(bench, core);
     model.reset();
     Words control = bench.read(reg::kControl, 1);
     compare(context, control, model, reg::kControl, "first read after the cut read");

@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$root/build/unit/regbus}
 mkdir -p "$build"
 
-verilator --binary --timing -j 0 -O2 -Wno-fatal --timescale 1ns/1ps --output-split 0 \
+verilator --binary --timing -j 0 -O2 -Wno-fatal --timescale 1ns/1ps \
   --top-module tb_regbus -Mdir "$build/obj" -o tb_regbus \
   "$root/rtl/vtep_pkg.sv" "$root/rtl/generated/vtep_hash_pkg.sv" \
   "$root/rtl/common/sdp_ram.sv" "$root/rtl/common/ebr_ram.sv" "$root/rtl/common/sync_bit.sv" \

@@ -706,6 +706,112 @@ module tb_regbus;
   endfunction
 
   // ==========================================================================
+  // Parts run from the sequence
+  // ==========================================================================
+  // These parts run in an initial block of their own, started and awaited by
+  // the sequence. Verilator 5.046 splits a long initial block into several
+  // functions and lost the sync variable of a fork that way, and tasks do not
+  // help because it inlines them.
+  typedef enum int {PART_NONE, PART_RX_DELAY_WRITES, PART_RX_DELAY_RESETS, PART_RESET_CUT} part_t;
+
+  part_t part_request = PART_NONE;
+  bit    part_done    = 1'b0;
+
+  task automatic run_part(input part_t part);
+    part_done    = 1'b0;
+    part_request = part;
+    wait (part_done);
+    part_request = PART_NONE;
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    logic [31:0] other;
+
+    forever begin
+      wait (part_request != PART_NONE && !part_done);
+      case (part_request)
+        PART_RX_DELAY_WRITES: begin
+        transaction(8'h0B, 16'h0050, 8, 1'b1);
+        value = 0;
+        for (int p = 0; p < 8; p++)
+          if (read_words[p] != 32'h0 || rx_delay[p] != 7'd0)
+            value++;
+        check(value == 0, "RX_DELAY0-7 reset to 0 taps");
+        read_register(16'h0005, other);
+        write_register(16'h0053, 32'h0000_0055);
+        read_register(16'h0053, value);
+        check(value == 32'h0 && rx_delay[3] == 7'd0, "RX_DELAY3 write ignored while not flushed");
+        read_register(16'h0005, value);
+        check(value == other, "ignored RX_DELAY write not counted as discarded");
+        write_register(16'h0001, 32'h0008_0000);
+        for (int p = 0; p < 8; p++)
+          write_words[p] = 32'hFFFF_FF80 | 32'(p * 9 + 1);
+        transaction(8'h02, 16'h0050, 8, 1'b0);
+        transaction(8'h0B, 16'h0050, 8, 1'b1);
+        value = 0;
+        for (int p = 0; p < 8; p++)
+          if (read_words[p] != (p == 3 ? 32'd28 : 32'd0) || rx_delay[p] != (p == 3 ? 7'd28 : 7'd0))
+            value++;
+        check(value == 0, "burst write changes only the flushed port, bits [6:0]");
+        write_register(16'h0001, 32'h0000_0000);
+        write_register(16'h0053, 32'h0000_0001);
+        read_register(16'h0053, value);
+        check(value == 32'd28, "RX_DELAY3 kept after the flush bit clears");
+        check(stats_rx_delay == 0, "RX_DELAY never reaches the counter block");
+        end
+        PART_RX_DELAY_RESETS: begin
+        read_register(16'h0053, value);
+        check(value == 32'd28, "RX_DELAY3 kept across soft resets");
+        rst_global = 1'b1;
+        wait_cycles(4);
+        rst_global = 1'b0;
+        wait (ready == 1'b1);
+        wait_cycles(5);
+        read_register(16'h0053, value);
+        check(value == 32'd0 && rx_delay[3] == 7'd0, "RX_DELAY3 back to 0 taps after the global reset");
+        end
+        PART_RESET_CUT: begin
+        for (int n = 0; n < 2; n++) begin
+          int released_count;
+          expect_drive = 1'b0;
+          fork
+            if (n == 0)
+              transaction(8'h0B, 16'h0010, 7, 1'b1);
+            else
+              write_register(16'h0001, 32'h0000_00C0);
+            begin
+              #(10 + 20 * (n == 0 ? 20 : 12));
+              rst_global     = 1'b1;
+              blank_expected = 1'b1;
+              if (n == 0) begin
+                wait_cycles(6);
+                #1;
+                rst_global = 1'b0;
+              end
+              released_count = request_count;
+            end
+          join
+          check(request_count == released_count, "no word of a cut transaction taken");
+          if (n == 1) begin
+            wait_cycles(6);
+            #1;
+            rst_global = 1'b0;
+          end
+          blank_expected = 1'b0;
+          expect_drive   = 1'b1;
+          wait_cycles(2);
+          read_register(16'h0001, value);
+          check(value == 32'h0, "the cut transaction changed nothing, the next one served");
+        end
+        end
+        default: ;
+      endcase
+      part_done = 1'b1;
+    end
+  end
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -762,33 +868,7 @@ module tb_regbus;
     check(value == 32'hA, "ignored command writes nothing");
 
     // ----- receive delays, written only while their port is flushed
-    transaction(8'h0B, 16'h0050, 8, 1'b1);
-    value = 0;
-    for (int p = 0; p < 8; p++)
-      if (read_words[p] != 32'h0 || rx_delay[p] != 7'd0)
-        value++;
-    check(value == 0, "RX_DELAY0-7 reset to 0 taps");
-    read_register(16'h0005, other);
-    write_register(16'h0053, 32'h0000_0055);
-    read_register(16'h0053, value);
-    check(value == 32'h0 && rx_delay[3] == 7'd0, "RX_DELAY3 write ignored while not flushed");
-    read_register(16'h0005, value);
-    check(value == other, "ignored RX_DELAY write not counted as discarded");
-    write_register(16'h0001, 32'h0008_0000);
-    for (int p = 0; p < 8; p++)
-      write_words[p] = 32'hFFFF_FF80 | 32'(p * 9 + 1);
-    transaction(8'h02, 16'h0050, 8, 1'b0);
-    transaction(8'h0B, 16'h0050, 8, 1'b1);
-    value = 0;
-    for (int p = 0; p < 8; p++)
-      if (read_words[p] != (p == 3 ? 32'd28 : 32'd0) || rx_delay[p] != (p == 3 ? 7'd28 : 7'd0))
-        value++;
-    check(value == 0, "burst write changes only the flushed port, bits [6:0]");
-    write_register(16'h0001, 32'h0000_0000);
-    write_register(16'h0053, 32'h0000_0001);
-    read_register(16'h0053, value);
-    check(value == 32'd28, "RX_DELAY3 kept after the flush bit clears");
-    check(stats_rx_delay == 0, "RX_DELAY never reaches the counter block");
+    run_part(PART_RX_DELAY_WRITES);
 
 
     // ----- table command words, cs_n with the last falling edge
@@ -1236,15 +1316,7 @@ module tb_regbus;
     end
 
     // ----- the soft reset keeps the receive delays and the global reset clears them
-    read_register(16'h0053, value);
-    check(value == 32'd28, "RX_DELAY3 kept across soft resets");
-    rst_global = 1'b1;
-    wait_cycles(4);
-    rst_global = 1'b0;
-    wait (ready == 1'b1);
-    wait_cycles(5);
-    read_register(16'h0053, value);
-    check(value == 32'd0 && rx_delay[3] == 7'd0, "RX_DELAY3 back to 0 taps after the global reset");
+    run_part(PART_RX_DELAY_RESETS);
 
     // ----- global reset with cs_n high, an access in the next cycle
     write_register(16'h0001, 32'h0000_00A0);
@@ -1273,38 +1345,7 @@ module tb_regbus;
     end
 
     // ----- global reset inside a read and at the end of a write
-    for (int n = 0; n < 2; n++) begin
-      int released_count;
-      expect_drive = 1'b0;
-      fork
-        if (n == 0)
-          transaction(8'h0B, 16'h0010, 7, 1'b1);
-        else
-          write_register(16'h0001, 32'h0000_00C0);
-        begin
-          #(10 + 20 * (n == 0 ? 20 : 12));
-          rst_global     = 1'b1;
-          blank_expected = 1'b1;
-          if (n == 0) begin
-            wait_cycles(6);
-            #1;
-            rst_global = 1'b0;
-          end
-          released_count = request_count;
-        end
-      join
-      check(request_count == released_count, "no word of a cut transaction taken");
-      if (n == 1) begin
-        wait_cycles(6);
-        #1;
-        rst_global = 1'b0;
-      end
-      blank_expected = 1'b0;
-      expect_drive   = 1'b1;
-      wait_cycles(2);
-      read_register(16'h0001, value);
-      check(value == 32'h0, "the cut transaction changed nothing, the next one served");
-    end
+    run_part(PART_RESET_CUT);
     wait (ready == 1'b1);
     wait_cycles(5);
     write_register(16'h0004, 32'h0000_0003);

@@ -63,17 +63,40 @@ sessions. A stage reruns when the content of its inputs changes.
 
 ## Status
 
-This is release 1.0, commit 537a881. Each figure names the commit and the
-run that made it. The release run (run record *Release Run 1.0 on 537a881*)
-ran every release target on that commit from a clean clone with an empty
-build folder and an empty HOME. A first release run on b01db26 failed only
-at the end of `make full`, whose timing report took a seed that had missed
-core_clk for an unfinished one; 537a881 corrects the report and changes no
-RTL. A second run on 537a881 stopped with its machine, and the recorded run
-is the third. The commits after 537a881 add tests for four coverage gaps,
-run the kept-copies check in CI, add the QSPI input setup and hold to the
-I/O report and change documents and run records. They change no RTL,
-constraint or flow file.
+Release 1.0 stands on commit 537a881, recorded in the run record *Release
+Run 1.0 on 537a881*, which ran every release target on that commit from a
+clean clone with an empty build folder and an empty HOME.
+
+The commits after it hold the work of release 1.1, which is not yet
+released: the outer VLAN tag in the parsers, the QSPI pins in the I/O
+cells, the reset_n filter and the 10 ms PHY reset width, the receive input
+delay set over QSPI, counters that reconcile, wider table churn, the
+register stages for core_clk margin and the report-check gaps. Their
+figures are given in the first table, each with the commit and run that
+made it. The full-size run of the integrated RTL is run record
+*Full-Size Run 1.1-A on fde3720*. The commit after it (bf3b13b) drops one
+update-engine state that no transition entered, which synthesis had
+already reduced to a constant, and has not been routed. No release 1.1
+run has been made.
+
+| Item | State | Figure | Run |
+|---|---|---|---|
+| Outer VLAN tag (one 802.1Q tag, mixed with untagged frames) | met in simulation | model and RTL agree bit for bit on 18 scenarios, tagged ones over every Geneve option length, both families, TCI 0x0000, 0x0064 and 0xFFFF; refused TPIDs, double tags and every directed case of the interface | `make model-test`, tb `tagged_traffic`, `tagged_cases`, fde3720 |
+| Tagged line rate, no loss | met | 0.906 Mpps per uplink over four and three host ports, and a random mix of tagged and untagged frames | tb long `line_rate_tagged_*`, `line_rate_mixed_tags_*`, a76bbbf |
+| First-byte latency, tagged Geneve over IPv6 with 252 option bytes | met | 1,204.7 ns against 1,500 (a76bbbf, before the margin stages); 1,221.1 ns VXLAN/IPv4 and 1,218.5 ns Geneve/IPv6 untagged with the 22-cycle verdict (2632546) | tb `latency`, `latency_tagged` |
+| Parser alone, a third above core_clk | met | 148.46 to 156.15 MHz on five seeds against 133; 95.2 cycles per smallest untagged frame and 99.2 tagged, against 107 and 110 | `make ooc` on a76bbbf, parser smoke test |
+| QSPI pins in the I/O cells | met in a harness | every qspi_io input, output and enable register in a SIOLOGIC cell; writes +5.72 ns setup and +8.21 ns hold at 50 MHz and 45/55 duty; reads need a half-cycle-late sample (−0.04 ns on the next rising edge) | `tests/unit/regbus/pack.sh` on 4520c86; full-device figures in *Full-Size Run 1.1-A on fde3720* |
+| QSPI tests of the release 1.1 review | met | back-to-back after reads of one and several words, cs_n with the last falling edge, a transaction cut by reset, the first read after a global reset and after a lock loss, drive conflicts flagged | tb `qspi_*`, fde3720 |
+| reset_n filter and PHY reset width | met | three osc_clk cycles ignored, four reset every domain; PHY resets low 250,026 osc_clk periods after every release (10 ms with osc_clk 100 ppm fast), ports held down | tb `reset_pin_*`, `reset_pll_lock*`, long `phy_reset_full_width` on 3e8829f with 250,000 cycles |
+| Receive input delay over QSPI | met in simulation | RX_DELAY0-7 step the port's DELAYF cells while it is flushed; 40 DELAYF placed in their pins' I/O logic | tb `rx_delay_flushed`, `rx_delay_not_flushed`; mac unit harness |
+| Counters that reconcile | met | DISCARDED and DISCARDED_BYTES per host port; the reconciliation equations checked at the end of every testbench test | tb `discard_*`, `outer_fcs_*`, `queue_full_host_down`, `selftest_reconcile`, fde3720 |
+| Table churn widened | not met | endpoint churn, 46 parity errors injected, two seeds; seed 1 passes, seed 2 fails on one injected error (known issue 17) | tb long `table_churn`, `table_churn_seed2` on 1d314a3 |
+| Lookup and host queues alone at 133 MHz | met | lookup 133.07, 133.14 and 134.55 MHz in its harness on seeds 1 to 3 (9797f4c); host queues 141.52, 137.16 and 141.16 MHz | run record *Units Alone for Release 1.1* |
+| CI (`make test`) | CI_STATE | CI_FIGURE | CI_RUN |
+| RTL at full size | met | 50,233 LUT, 43,207 FF, 186 of 208 EBR after synthesis | *Full-Size Run 1.1-A on fde3720* |
+| Timing on the full device | FULL_STATE | FULL_FIGURE | *Full-Size Run 1.1-A on fde3720* |
+
+The figures of release 1.0 on 537a881 are given in the following table.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
@@ -105,122 +128,110 @@ constraint or flow file.
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **core_clk closes with little margin, on two seeds of four.** The
-   committed seed 3 reaches 101.85 MHz and seed 4 100.88 MHz (release run,
-   537a881), under 2% above the target. Seeds 1 and 2 route but miss it,
-   at 96.24 and 97.20 MHz, on the lookup's ready flag into the register
-   block and on a binding table's EBR output, each with over 8 ns of
-   routing. The worst paths of seeds 3 and 4 are long routes too: a return
-   path's input stage into its buffer's fill count (7.28 ns of 9.82 ns is
-   routing) and a parser's slot count into a capture enable. Seed 3 was
-   committed because it met every clock on the same netlist in the
-   release-candidate run of 803886a, so any change to the RTL or the flow
-   must be routed on every seed again. The host_rxc[0] clock of seed 3 is
-   131.18 MHz, 5% above its target.
-2. **Units alone miss a third above their clock:** the lookup reaches
-   116.1, 125.3 and 116.6 MHz in its harness on three seeds (a47ebd2,
-   against 133), limited by the update engine's 42-state sequencer, whose
-   state and job fields drive six or seven LUT levels with 5 to 7 ns of
-   routing (run record *Lookup Alone, in a Harness*); the host queues reach
-   146.1 and 141.2 MHz on two seeds but 131.2 MHz on the third, inside a
-   writer's spare-row logic (4ab0062). The full device meets its clocks
-   without that margin.
+1. **core_clk margin of the release 1.1 RTL is not yet shown on the full
+   device.** Release 1.0 met core_clk on seeds 3 and 4 with under 2% to
+   spare, and seeds 1 and 2 missed it on long routes (the lookup's ready
+   flag, a binding table's EBR output, a return path's input stage and a
+   parser's slot count). Each of those paths now has a register stage.
+   FULL_ISSUE
+2. **Units alone have little margin.** The lookup reaches 133.07, 133.14
+   and 134.55 MHz in its harness (9797f4c), against 133, so two seeds pass
+   by under 0.1 MHz. The next limit is the table sweep flag that fans out
+   to every stash clear (run record *Units Alone for Release 1.1*). The
+   return path alone fell from 156.79 to 150.24 MHz with its new stage, on
+   one seed.
 3. **Placement regions do not work with this design.** With the regions of
-   `flow/floorplan.py` the static placer's legalisation stalled on three of
-   five seeds (ports only) and on every run (all regions), and the analytic
-   placer found no legal place for some cells, so the floorplan is off by
-   default (run record *Floorplan Trials*). The one seed routed with port
-   regions met every port clock.
+   `flow/floorplan.py` the static placer's legalisation stalled, so the
+   floorplan is off by default (run record *Floorplan Trials*).
 4. **LUT estimates exceeded:** the lookup and engine take about 17,000
-   logic cells against an estimate of 8,000 LUT4, and the ports 1,520 each
-   after their FIFO read queues and event counts. The device total, 48,610
-   LUT on 537a881, is within the 50,400 estimate.
+   logic cells against an estimate of 8,000 LUT4, and the ports 1,520 each.
+   The device total, 50,233 LUT on fde3720, is within the 50,400 estimate.
 5. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
    analysis and gives every primary clock net 0 ns, so `scripts/hold_check.py`
    takes 0.8 of the SDF's minimum delays and an assumed clock skew of
    100 ps (run record *Timing Checks: Crossings, Hold and I/O Figures on
-   912be53*). The ODDRX1F data inputs, which have no figure in the
-   database, take the output register's hold time (0 ps), and paths from a
-   LUT RAM's write to its read output have no SDF figure and are not
-   checked.
-6. **Receive sampling point not compensated.** DELAYG is set to 0 taps, the
-   PHY's RGMII-ID delay alone places the sample (assumed). The routed
-   design gives +0.61 ns setup and +0.55 ns hold margin at the IDDR, but
-   nextpnr's clock-network insertion of RXC is a fixed figure, so the real
-   insertion is not in the budget (interface document, section 3.4).
+   912be53*). The ODDRX1F data inputs take the output register's hold time
+   (0 ps), and paths from a LUT RAM's write to its read output have no SDF
+   figure and are not checked.
+6. **Receive sampling point not yet centred.** The input delay is now a
+   DELAYF set through RX_DELAY0-7, 0 taps after reset, because nextpnr's
+   clock-network insertion of RXC is a fixed figure and the real insertion
+   is not in the budget (interface document, section 3.4). The DELAYF
+   behaviour (LOADN reloads the set value, one tap per MOVE pulse,
+   DIRECTION 0 adds delay, 40 ns around each MOVE edge) and the 25 ps tap
+   step are assumed, because nextpnr models only the cell's connections.
 7. **EBR output registers unused in the lookup engine's command and result
    RAMs**, which no worst path passed through; every other block RAM uses
    it.
-8. **The netlist checks run outside CI** and are short. The four-state run
-   and the smoke test need their own synthesis and took 845 s on 537a881
-   (`make netlist`). They cover 5 µs of idle after reset and one frame, and
-   their PLL, DDR and block RAM models are stand-ins, checked only by these
-   runs.
+8. **The netlist checks run outside CI** and are short (`make netlist`).
+   They cover 5 µs of idle after reset and one frame, and their PLL, DDR
+   and block RAM models are stand-ins. They were run on the QSPI branch
+   (44 and 13 checks) but not on the integrated RTL.
 9. **Timing-dependent outcomes are not predicted by the model:** the scrub,
-    QUEUE_FULL, log entries lost while the log is busy, NOT_READY counts and
-    counters of frames in flight across a soft reset. The testbench checks
+    QUEUE_FULL, log entries lost while the log is busy, NOT_READY counts,
+    counters of frames in flight across a soft reset and frames discarded
+    from a host queue (`Model::discard_expected`). The testbench checks
     these by hand-written rules (`tb/README.rst`).
-10. **Lines the testbench does not reach:** 7.0% of the coverage points on
-    537a881, all read and listed by cause on 803886a, whose RTL is the same
-    (run record *Line Coverage of the Top-Level Testbench*). Seven groups
-    were test gaps. Tests were added after the release run for four of them
-    (commit 11b3b57): ARP inner frames of 1,515 bytes (scenario
-    `inner_formats`), a host port going down while a frame leaves it
-    (`host_link_down_sending`), the carry into TIMESTAMP_HI (regbus unit
-    test) and receive frames of 65,535 bytes and more (mac unit test).
-    Measured again on 2d32a8d, the coverage is 93.00% (3,203 of 3,431
-    points), and the first two gaps are reached. The other two are reached
-    by unit tests, whose coverage is not merged. Three stay open: an
-    INSERT undoing a move after a parity error, a parser replay case that
+10. **Line coverage not measured on the release 1.1 RTL.** On 537a881 it
+    was 93.00%, every unreached line listed by cause (run record *Line
+    Coverage of the Top-Level Testbench*). `insert_upset` now reaches the
+    gap of an INSERT undoing a move after a parity error (lookup_engine
+    lines 684-687, 768-771 and 787-796 on 9c86373, by an annotated coverage
+    run of that test alone). Two gaps stay open: a parser replay case that
     may be unreachable, and a parser check arm for a tunnel frame that ends
     in the word of its inner start.
 11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
-    stash, 3 or 4 keys, one table; the chained endpoint-then-binding lookup,
-    the QSPI crossing and soft reset are not modelled, rules 3 and 5 hold by
-    construction, and starvation of the engine by lookups is excluded only
-    by the lookup rate (run record *Model Check of the Table Update
-    Protocol*).
-12. **An outer VLAN tag**, named for a later release, needs the parser's
-    fixed word positions reworked.
-13. **QSPI at 50 MHz rests on the controller.** The routed sck-to-io delay
-    is up to 8.35 ns (enable of the first read nibble), so the controller
-    must sample read data half a cycle late (margin −2.4 ns on the next
-    rising edge, +8.6 ns half a cycle late). The write data needs 6.06 ns
-    of setup at the pins, through the address incrementer, so a controller
-    with an output delay over 2.89 ns misses 50 MHz at 45/55 duty (−0.1 ns
-    with an assumed 3.0 ns). Registering qspi_io before the incrementer
-    would remove this and was not done after the release run. The write
-    figures come from rows of the I/O report that were added after 537a881
-    and run on the SDF of the release run's seed 3. The pad, trace and
-    controller figures of the interface budget are assumed (interface
-    document, section 8.2).
-14. **router2 does not finish this design.** It stalled at 11,000 to 20,000
-    overused wires on every netlist it was run on (run records *Full-Size
-    Attempt 2* and *Full-Size Attempt 3: First Routes*), so the flow routes
-    with router1, and a seed that has not routed in four hours is stopped.
+    stash, 3 or 4 keys, one table; the chained lookup, the QSPI crossing
+    and soft reset are not modelled (run record *Model Check of the Table
+    Update Protocol*). The update engine's sequencer was re-encoded one-hot
+    with registered decisions after the models were run, and `make model`
+    was not run again, because the protocol did not change.
+12. **Worst insert slower.** With the binding RAM stage the worst insert in
+    the lookup smoke test rose from 6,584 to 8,176 cycles (81.8 µs), about
+    12,200 inserts a second against the 10,000 required. The cause was not
+    traced.
+13. **QSPI reads at 50 MHz and 45/55 duty are sampled half a cycle late.**
+    The first nibble's enable leaves the io pin 5.04 ns after the sck pin
+    in the harness, 0.04 ns over a next-rising-edge sample, and the clock
+    insertion delay that nextpnr omits adds to it. The controller and
+    board figures of the budget are assumed (interface document, section
+    8.2). QSPI_ISSUE
+14. **router2 does not finish this design,** so the flow routes with
+    router1, and a seed that has not routed in four hours is stopped.
 15. **Behaviours documented rather than changed:** RESULT0-8 read the last
     popped result when no result is held; the QSPI read-ahead takes the
-    tenant-counter and timestamp snapshots of the address after a read;
-    frames in a host queue whose port goes down are discarded but stay
-    counted as passed; a port counter read that meets its update returns
-    the value after it; a read under way keeps driving qspi_io through a
-    global reset and returns the data of an earlier read; a loss of PLL lock
-    resets the whole engine and pulses the PHY resets for no minimum width
-    (interface document, sections 9 to 10).
-16. **Reset tests cover a lock loss with running clocks only:** the PLL
-    stand-in keeps its clocks running when the test drops its lock, and the
-    tx_clk and osc_clk domains have no reset of their own to test alone.
-17. **Table churn is one case.** The long run churns bindings only, on one
-    seed, with no endpoint churn and no parity error injected during the
-    churn.
-18. **Device and board figures are assumed.** The PLL input, jitter and
-    lock-time figures of the interface document, section 9.1, were not
-    read from the device data sheet, and the PHY, controller and board
-    figures of sections 3, 8 and 9 were not measured. Nothing was run on a
-    board.
-19. **Gaps in the report scripts' checks.** `scripts/check_kept.py` passes
-    kept nets that synthesis reduced to constants (32 in the release
-    netlist, the frame-mark synchronizers of the receive FIFOs, which take
-    no marks) and reads only the flattened top module. The self-tests
-    of the QSPI input rows of the I/O report hold no falling-edge qspi_io
-    endpoint and one qspi_io pad only.
+    tenant-counter and timestamp snapshots of the address after a read; a
+    port counter read that meets its update returns the value after it;
+    DISCARDED_BYTES counts 1,514 for every bypassed frame, whatever its
+    length, because the host queue never sees a bypassed frame's size;
+    a tagged bypassed frame of 1,518 bytes without FCS counts as bypassed
+    and leaves with a transmit error, because the bypass limit of 1,514
+    bytes counts the tag (interface document, sections 4 and 7).
+16. **Reset tests:** the tx_clk domain's reset is not observed directly in
+    `reset_pin_four_cycles`; reset_n pulses between three and four osc_clk
+    cycles are not tested, because their outcome is free; `reset_soft`
+    does not check the counter reconciliation, because frames cross its
+    soft reset; and the receive delay's hold-down is not shown apart from
+    the port-up time, which is longer than the longest delay move in the
+    CI builds.
+17. **Table churn fails on its second seed.** `table_churn_seed2` logs four
+    frames of one injected IPv6 parity error (bank 0, row 331, slot 0,
+    tenant 695, at 80.1 ms) as `BINDING_MISS` where the model gives
+    `PARITY` (1d314a3). Every command result matches the model, and a sweep
+    over every word of a full bucket agreed with it. Whether a repair not
+    accounted for by the test or an engine fault clears the slot was not
+    settled (run record *Table Churn under Line-Rate Traffic*). The churn
+    carries no tagged frames, and the scrub never runs in it.
+18. **Device and board figures are assumed.** The PLL, PHY, controller and
+    board figures of the interface document were not measured, and nothing
+    was run on a board.
+19. **Report checks rest on synthesis names.** `scripts/check_kept.py` now
+    fails on a constant kept net that is not named with its reason and
+    reads every module, but yosys flattens the design, so its non-top path
+    is exercised only by self-tests, and its list matches by wildcard. The
+    I/O report's QSPI rows have been run on a harness only, and the pad to
+    input-register delay inside the I/O cell has no SDF figure.
+20. **Release 1.1 not run.** No release run of `make test`, `make full`,
+    `make -C tb long`, `make netlist` and the coverage run has been made on
+    one commit of the release 1.1 work from a clean clone, and `make -C tb
+    long` was run only in parts on the branches before they were merged.
