@@ -1074,7 +1074,7 @@ global reset                osc_clk            every domain           asynchrono
 reset_n pin                 reset_n            osc_clk                level, two registers, four-sample filter    n/a
 PLL lock                    PLL lock output    osc_clk                asynchronous set, two registers to release  n/a
 PHY reset to port (x8)      osc_clk            core_clk               level, two registers                        10 ns
-receive delay control (x8)  core_clk           DELAYF, no clock       level, held 40 ns around each MOVE edge     assumed
+receive delay control (x8)  core_clk           rx_clk[n]              level, held 40 ns around each MOVE edge     40 ns
 qspi_cs_n framing           qspi_cs_n          qspi_sck               asynchronous clear, bounded by CS setup     assumed
 ==========================  =================  =====================  ==========================================  ============
 
@@ -1090,9 +1090,10 @@ fits no row, on a synchronizer fed through logic and on any input it cannot
 parse. The global reset is listed
 without a bound. reset_n, the PLL lock output and qspi_cs_n launch from a
 pin or a cell output, not a register, so no routed path belongs to their
-rows. The DELAYF control inputs have no capturing clock, and their row is
-bounded by the 40 ns that DIRECTION is held around each MOVE edge, against
-routed delays of a few nanoseconds. The blanking flag reaches the request
+rows. The DELAYF control inputs are checked in the SDF against the receive
+clock of their I/O logic, although the cell samples them on no clock, so
+their row is bounded by the 40 ns that DIRECTION is held around each MOVE
+edge. The blanking flag reaches the request
 toggle as held data, counted in the register read data row, and the clear
 of the QSPI I/O cells as an asynchronous assert, counted with the global
 reset.

@@ -33,11 +33,11 @@ RULES = {
     "port down to receive":  (None,              "reset", None),
     "register write/read":   ("qspi_slave.sv",   "any",   None),
     "register read data":    ("qspi_slave.sv",   "held",  None),
-    "global reset":          (("clock_reset.sv", "reset_sync.sv"), "async", None),
+    "global reset":          (("clock_reset.sv", "reset_sync.sv", "qspi_slave.sv"), "async", None),
     "reset_n pin":           (None,              "none",  None),
     "PLL lock":              (None,              "none",  None),
     "PHY reset to port":     ("rgmii_port.sv",   "sync",  "u_phy_ready"),
-    "receive delay control": (None,              "none",  None),
+    "receive delay control": ("rgmii_port.sv",   "held",  None),
     "qspi_cs_n framing":     (None,              "none",  None),
 }
 

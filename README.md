@@ -92,7 +92,7 @@ run has been made.
 | Counters that reconcile | met | DISCARDED and DISCARDED_BYTES per host port; the reconciliation equations checked at the end of every testbench test | tb `discard_*`, `outer_fcs_*`, `queue_full_host_down`, `selftest_reconcile`, fde3720 |
 | Table churn widened | not met | endpoint churn, 46 parity errors injected, two seeds; seed 1 passes, seed 2 fails on one injected error (known issue 17) | tb long `table_churn`, `table_churn_seed2` on 1d314a3 |
 | Lookup and host queues alone at 133 MHz | met | lookup 133.07, 133.14 and 134.55 MHz in its harness on seeds 1 to 3 (9797f4c); host queues 141.52, 137.16 and 141.16 MHz | run record *Units Alone for Release 1.1* |
-| CI (`make test`) | CI_STATE | CI_FIGURE | CI_RUN |
+| CI (`make test`), empty HOME | met | 12 of 12 stages in 1,018 s beside a four-seed `make full`: 77,886 unit checks, 389 model checks, 72 testbench tests, 3 planted faults caught, 80 timing-check self-tests, kept copies apart | `.ci/run` from a fresh clone of c2e863c |
 | RTL at full size | met | 50,233 LUT, 43,207 FF, 186 of 208 EBR after synthesis | *Full-Size Run 1.1-A on fde3720* |
 | Timing on the full device | FULL_STATE | FULL_FIGURE | *Full-Size Run 1.1-A on fde3720* |
 
