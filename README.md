@@ -74,9 +74,10 @@ delay set over QSPI, counters that reconcile, wider table churn, the
 register stages for core_clk margin and the report-check gaps. Their
 figures are given in the first table, each with the commit and run that
 made it. The full-size run of the integrated RTL is run record
-*Full-Size Run 1.1-A on fde3720*. The commit after it (bf3b13b) drops one
-update-engine state that no transition entered, which synthesis had
-already reduced to a constant, and has not been routed. No release 1.1
+*Full-Size Run 1.1-A on fde3720*. Of the commits after it, bf3b13b drops
+one update-engine state that no transition entered, which synthesis had
+already reduced to a constant, and has not been routed, and the others
+change the testbench, the report scripts and the documents. No release 1.1
 run has been made.
 
 | Item | State | Figure | Run |
@@ -94,7 +95,7 @@ run has been made.
 | Lookup and host queues alone at 133 MHz | met | lookup 133.07, 133.14 and 134.55 MHz in its harness on seeds 1 to 3 (9797f4c); host queues 141.52, 137.16 and 141.16 MHz | run record *Units Alone for Release 1.1* |
 | CI (`make test`), empty HOME | met | 12 of 12 stages in 1,018 s beside a four-seed `make full`: 77,886 unit checks, 389 model checks, 72 testbench tests, 3 planted faults caught, 80 timing-check self-tests, kept copies apart | `.ci/run` from a fresh clone of c2e863c |
 | RTL at full size | met | 50,233 LUT, 43,207 FF, 186 of 208 EBR after synthesis | *Full-Size Run 1.1-A on fde3720* |
-| Timing on the full device | FULL_STATE | FULL_FIGURE | *Full-Size Run 1.1-A on fde3720* |
+| Timing on the full device | met on fde3720 | committed seed 3: core_clk 101.11, tx_clk 143.33, receive clocks 188.11 to 219.54, qspi_sck 114.60 (55.6 constrained), osc_clk 266.88 MHz; seeds 2 and 4 meet every clock (core_clk 100.94 and 105.49 MHz); seed 1 misses core_clk at 98.07 MHz; crossing report (1,850 paths), hold check (+161 ps) and I/O figures pass on seed 3 with the report rules of 7795047; bitstream packs | *Full-Size Run 1.1-A on fde3720* |
 
 The figures of release 1.0 on 537a881 are given in the following table.
 
@@ -133,7 +134,15 @@ reason.
    spare, and seeds 1 and 2 missed it on long routes (the lookup's ready
    flag, a binding table's EBR output, a return path's input stage and a
    parser's slot count). Each of those paths now has a register stage.
-   FULL_ISSUE
+   On fde3720 the committed seed 3 reaches 101.11 MHz, seed 2 100.94 and
+   seed 4 105.49, and seed 1 misses at 98.07 MHz (run record *Full-Size Run
+   1.1-A on fde3720*). The margin is still small: seeds 1 and 4 end on the
+   tables' ready flag into a parser's admission logic, seed 2 on the
+   engine's result word into its RAM, and seed 3 on a parser's slot count
+   into a capture enable, each with over 7.5 ns of routing. bf3b13b, which
+   drops an engine state that synthesis had already removed, has not been
+   routed, and the kept-copies and crossing checks passed on that run only
+   after the fixes of bf3b13b and 7795047, run by hand.
 2. **Units alone have little margin.** The lookup reaches 133.07, 133.14
    and 134.55 MHz in its harness (9797f4c), against 133, so two seeds pass
    by under 0.1 MHz. The next limit is the table sweep flag that fans out
@@ -195,7 +204,8 @@ reason.
     in the harness, 0.04 ns over a next-rising-edge sample, and the clock
     insertion delay that nextpnr omits adds to it. The controller and
     board figures of the budget are assumed (interface document, section
-    8.2). QSPI_ISSUE
+    8.2). The full-device figures of seed 3 on fde3720 equal the harness's,
+    because every register of the path sits in its pin's I/O cell.
 14. **router2 does not finish this design,** so the flow routes with
     router1, and a seed that has not routed in four hours is stopped.
 15. **Behaviours documented rather than changed:** RESULT0-8 read the last
