@@ -134,10 +134,20 @@ module vtep_core
       .out_ready               (parser_ready[p])
     );
 
+    // The tables' ready flag comes from the lookup in the middle of the
+    // device and reaches the parser through a register of its own, kept apart
+    // from the other parsers' copies. The flag rises once after the table
+    // sweep and falls only in reset, so a frame that starts in the one cycle
+    // of delay is dropped as NOT_READY, as during the sweep.
+    (* keep *) logic parser_ready_q;
+
+    always_ff @(posedge clk)
+      parser_ready_q <= ready;
+
     decap_parser #(.PORT(p)) u_parser (
       .clk                     (clk),
       .rst                     (rst),
-      .ready                   (ready),
+      .ready                   (parser_ready_q),
       .bypass                  (bypass[p]),
       .rx_word                 (parser_word[p]),
       .rx_valid                (parser_valid[p]),

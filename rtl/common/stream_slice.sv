@@ -25,26 +25,48 @@ module stream_slice #(
 
   (* keep *) logic  rst_q;
   logic             skid_valid;
+  logic             skid_valid_next;
   logic [WIDTH-1:0] skid_data;
   logic             main_free;
 
   always_ff @(posedge clk)
     rst_q <= rst;
 
-  assign in_ready  = !skid_valid && !rst_q;
   assign main_free = !out_valid || out_ready;
 
-  always_ff @(posedge clk) begin
-    if (rst_q) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (main_free) begin
-      out_valid  <= skid_valid || in_valid;
-      skid_valid <= 1'b0;
-    end else if (in_valid && !skid_valid) begin
-      skid_valid <= 1'b1;
-    end
+  always_comb begin
+    if (rst_q || main_free)
+      skid_valid_next = 1'b0;
+    else
+      skid_valid_next = skid_valid || in_valid;
   end
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      out_valid <= 1'b0;
+    else if (main_free)
+      out_valid <= skid_valid || in_valid;
+    skid_valid <= skid_valid_next;
+  end
+
+  // in_ready is a register of its own, equal in every cycle to
+  // !skid_valid && !rst_q, so that a sender's handshake logic takes one
+  // flip-flop output from the far side of the device and no gate placed
+  // there (checked below in simulation).
+  always_ff @(posedge clk)
+    in_ready <= !skid_valid_next && !rst;
+
+`ifndef SYNTHESIS
+  // after the first edge both sides come from the same registered inputs
+  logic primed;
+  initial primed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    primed <= 1'b1;
+    if (primed && in_ready != (!skid_valid && !rst_q))
+      $error("stream_slice %m: in_ready differs from !skid_valid && !rst_q");
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (main_free)

@@ -199,13 +199,26 @@ module lookup_engine
     end
   end
 
-  // The head slot is read only while it holds a result, so it never meets
-  // the slot being written.
+  // The block RAM lies away from the engine, so its write is registered: a
+  // word reaches the RAM one cycle after S_COMMIT chose it. The last word is
+  // written in the cycle result_commit is high, one edge before the count
+  // makes the slot readable. The head slot is read only while it holds a
+  // result, so it never meets the slot being written.
+  logic         result_ram_write;
+  logic [8:0]   result_ram_address;
+  logic [31:0]  result_ram_data;
+
+  always_ff @(posedge clk) begin
+    result_ram_write   <= result_write && !rst_q;
+    result_ram_address <= {result_tail, result_word};
+    result_ram_data    <= result_write_data;
+  end
+
   sdp_ram #(.WIDTH(32), .DEPTH(512)) u_result_ram (
     .clk           (clk),
-    .write_enable  (result_write),
-    .write_address ({result_tail, result_word}),
-    .write_data    (result_write_data),
+    .write_enable  (result_ram_write),
+    .write_address (result_ram_address),
+    .write_data    (result_ram_data),
     .read_enable   (result_available),
     .read_address  ({result_head, result_address}),
     .read_data     (result_read)
