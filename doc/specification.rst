@@ -560,7 +560,11 @@ order and, while its output is ready, the spacing of the words, so the FCS
 hold survives it. A stage that extends a receive FIFO takes only the global
 reset, as the FIFO's core side does, so a soft reset never drops a word from
 the middle of a stream; the others take the core reset with the units on
-both their sides.
+both their sides. The stage's input ready is a register of its own, equal
+in every cycle to "no skid word held and not in reset" (a simulation check
+asserts it). As a gate of the two, it was placed with the stage on the far
+side of the device and took the sender's output count there and back within
+one cycle.
 
 7.2 Parser and Realigner
 ------------------------
@@ -714,20 +718,25 @@ grant to response, the verdict time                      22
 The lookup's ready flag, raised when the table sweep after a reset ends, is
 registered once more beside the register block, because in the release run
 it reached the write enables of the register file over 8.3 ns of routing.
+Each parser takes the flag through a register of its own for the same
+reason. The flag falls only in reset, so the one cycle of delay adds one
+cycle to the sweep, in which a frame is dropped as ``NOT_READY``.
 
 7.4 Table Update Engine
 -----------------------
 
 The engine executes the commands of the Interface, section 6, from a command
-FIFO in one EBR and writes results to a result FIFO in another. It reads
-the lookup's probe results and the tables' stash occupancy from registers of
-its own: a settle state follows each job's done and a wait state precedes
-each stash read, so those copies are current where they are read, which
-simulation checks assert. The engine selects the stash occupancy of its
-job's table itself, beside its table register. Each table likewise takes a
-registered copy of the engine's job fields, and the lookup registers the
-done flags of engine jobs a stage early because they steer the 216-bit
-probe registers.
+FIFO in one EBR and writes results to a result FIFO in another. The result
+FIFO's write is registered, because its EBR lies away from the engine, and
+the last word of a result reaches the EBR one edge before the result count
+makes it readable. It reads the lookup's probe results and the tables' stash
+occupancy from registers of its own: a settle state follows each job's done
+and a wait state precedes each stash read, so those copies are current where
+they are read, which simulation checks assert. The engine selects the stash
+occupancy of its job's table itself, beside its table register. Each table
+likewise takes a registered copy of the engine's job fields, and the lookup
+registers the done flags of engine jobs a stage early because they steer the
+216-bit probe registers.
 
 The sequencer's 42 states are one-hot, and so are the states it returns to
 after a job and after a clean, so every state decode is a register and the
