@@ -10,18 +10,33 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from hold_check import Arrivals, CheckError, is_start, read_sdf  # noqa: E402
+from hold_check import IOLOGIC_TYPES, Arrivals, CheckError, is_start, read_sdf  # noqa: E402
 
 SPEC = Path(__file__).resolve().parent.parent / "doc" / "specification.rst"
+
+# The global reset row spans three launches, so each launching file has its
+# own clocks and capture kinds (None for any). The osc_clk register enters
+# every domain through its reset synchronizer only, a synchronized reset
+# clears the sck side of the register bus, and the blanking flag clears the
+# QSPI I/O cells from core_clk.
+#   file              launch      capture   kinds
+GLOBAL_RESET = {
+    "clock_reset.sv": ("osc_clk", None,     ("reset",)),
+    "reset_sync.sv":  (None,      None,     ("async", "reset")),
+    "qspi_slave.sv":  ("core",    "qspi",   ("async",)),
+}
+
+DELAY_PINS = ("LOADN", "MOVE", "DIRECTION")
 
 # Each row of the specification's crossing table, recognised by the source
 # file of its launching register and of its capturing register.
 #   launch     source file of the launching register, or a tuple of them,
 #              None for any
 #   capture    sync (sync_bit first stage), reset (reset_sync LSR), held
-#              (held data), any (sync or held), async (asynchronous set or
-#              reset pin, reset_sync LSR included) or none (launched from a
-#              pin or a cell without a clock)
+#              (held data), delay (DELAYF control pin of an I/O logic cell),
+#              any (sync or held), async (asynchronous set or reset pin,
+#              reset_sync LSR included, clocks as in GLOBAL_RESET) or none
+#              (launched from a pin or a cell without a clock)
 #   leaf       sync_bit instance name where two rows share both files
 RULES = {
     "receive FIFO":          ("cdc_fifo.sv",     "sync",  None),
@@ -33,11 +48,11 @@ RULES = {
     "port down to receive":  (None,              "reset", None),
     "register write/read":   ("qspi_slave.sv",   "any",   None),
     "register read data":    ("qspi_slave.sv",   "held",  None),
-    "global reset":          (("clock_reset.sv", "reset_sync.sv", "qspi_slave.sv"), "async", None),
+    "global reset":          (tuple(GLOBAL_RESET), "async", None),
     "reset_n pin":           (None,              "none",  None),
     "PLL lock":              (None,              "none",  None),
     "PHY reset to port":     ("rgmii_port.sv",   "sync",  "u_phy_ready"),
-    "receive delay control": ("rgmii_port.sv",   "held",  None),
+    "receive delay control": ("rgmii_port.sv",   "delay", None),
     "qspi_cs_n framing":     (None,              "none",  None),
 }
 
@@ -140,6 +155,8 @@ def crossing_paths(design, source, keep, asynchronous):
                 kind = "reset"
             elif pin == "LSR" and instance in asynchronous:
                 kind = "async"
+            elif pin in DELAY_PINS and design.cell_type.get(instance) in IOLOGIC_TYPES:
+                kind = "delay"
             else:
                 kind = "held"
             driver = design.driver.get((instance, pin), ((None, None),))[0]
@@ -156,8 +173,12 @@ def matches(row, path):
         return False
     pair = (clock_class(path["launch_clock"]), clock_class(path["capture_clock"]))
     if capture_kind == "async":
-        pass
-    elif "both pointers" in row["kind"]:
+        if path["launch_file"] not in GLOBAL_RESET:
+            return False
+        launch_clock, capture_clock, kinds = GLOBAL_RESET[path["launch_file"]]
+        return path["kind"] in kinds and launch_clock in (None, pair[0]) \
+            and capture_clock in (None, pair[1])
+    if "both pointers" in row["kind"]:
         if set(pair) != {row["from"], row["to"]}:
             return False
     elif pair != (row["from"], row["to"]):
@@ -169,9 +190,6 @@ def matches(row, path):
         return False
     if capture_kind == "any":
         if path["kind"] not in ("sync", "held"):
-            return False
-    elif capture_kind == "async":
-        if path["kind"] not in ("async", "reset"):
             return False
     elif path["kind"] != capture_kind:
         return False

@@ -53,6 +53,35 @@ expect crossing_no_keep     1 "has no keep and async_reg" \
 expect crossing_unparsed    1 "line 26 not parsed" \
   crossings two_clocks.json unparsed.sdf
 
+# Global reset, blanking clear and receive delay rows
+$python tests/timing/reset_cases.py "$build/reset_cases"
+resets() {
+  $python scripts/crossing_report.py "$build/reset_cases/resets.json" \
+    "$build/reset_cases/$1.sdf" --spec "$build/reset_cases/crossings.rst"
+}
+expect resets_pass          0 "PASS: 3 crossing paths" \
+  resets resets
+expect resets_global        0 "global reset                2      2      6.40       n/a  u_clock_reset.global_reset_TRELLIS_FF_Q -> u_clock_reset.u_tx_reset.stages_TRELLIS_FF_Q/LSR" \
+  resets resets
+expect resets_delay         0 "receive delay control       1      1      8.01     40.00  g_port[0].u_port.delay_move_TRELLIS_FF_Q -> net_rxd[0]\$tr_io\$IOL/MOVE" \
+  resets resets
+expect reset_no_sync        1 "unlisted crossing osc_clk -> core_clk: u_clock_reset.global_reset_TRELLIS_FF_Q -> u_core.u_stats.sweep_TRELLIS_FF_Q/LSR" \
+  resets reset_no_sync
+expect reset_other_register 1 "unlisted crossing osc_clk -> tx_clk: g_port[0].u_port.phy_rst_n_TRELLIS_FF_Q" \
+  resets reset_other_register
+expect reset_core_launch    1 "unlisted crossing core_clk -> tx_clk: u_clock_reset.core_rst_TRELLIS_FF_Q" \
+  resets reset_core_launch
+expect blanking_wrong_domain 1 "unlisted crossing core_clk -> tx_clk: u_qspi.select_idle_TRELLIS_FF_CE" \
+  resets blanking_wrong_domain
+expect blanking_sck_launch  1 "unlisted crossing qspi_sck -> core_clk: u_qspi.request_toggle_TRELLIS_FF_Q" \
+  resets blanking_sck_launch
+expect delay_over_bound     1 "41.36 ns over 40.00 ns" \
+  resets delay_over_bound
+expect delay_wrong_domain   1 "unlisted crossing core_clk -> tx_clk: g_port[0].u_port.delay_move_TRELLIS_FF_Q -> net_txd[0]\$tr_io\$IOL/MOVE" \
+  resets delay_wrong_domain
+expect delay_fabric         1 "unlisted crossing core_clk -> net_rxc[0]: g_port[0].u_port.delay_taps_TRELLIS_FF_Q" \
+  resets delay_fabric
+
 # Hold check
 expect hold_pass            0 "PASS: worst hold slack 162 ps" \
   holds two_clocks.sdf
