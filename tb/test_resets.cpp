@@ -55,6 +55,10 @@ std::string rx_reset(int port) {
   return "g_port[" + std::to_string(port) + "].u_port.rx_port_rst";
 }
 
+std::string tx_reset(int port) {
+  return "g_port[" + std::to_string(port) + "].u_port.tx_rst_local";
+}
+
 RxFrame frame_of(const vtep::Event& event) {
   RxFrame frame;
   frame.bytes = event.frame.bytes;
@@ -482,8 +486,11 @@ static void pulse_reset(Bench& bench, uint64_t width) {
 static std::vector<std::unique_ptr<ReleaseWatch>> domain_watches(Bench& bench) {
   std::vector<std::unique_ptr<ReleaseWatch>> watches;
   watches.push_back(std::make_unique<ReleaseWatch>(bench.sim, "u_clock_reset.core_rst_global", 1));
-  for (int port = 0; port < kPorts; port++)
+  watches.push_back(std::make_unique<ReleaseWatch>(bench.sim, "u_clock_reset.tx_rst", 1));
+  for (int port = 0; port < kPorts; port++) {
     watches.push_back(std::make_unique<ReleaseWatch>(bench.sim, rx_reset(port), 1));
+    watches.push_back(std::make_unique<ReleaseWatch>(bench.sim, tx_reset(port), 1));
+  }
   return watches;
 }
 
@@ -549,11 +556,12 @@ TB_TEST(reset_pin_three_cycles) {
 }
 
 // reset_n goes low for exactly four osc_clk periods, once 1 ns after an
-// osc_clk edge and once 1 ns before one, in mid-traffic. The core and every
-// receive port must enter reset, the PHY resets must stay low for their full
-// time after the pulse while no port comes up, and the engine must then
-// match the model from its reset state. The second time, another pulse
-// halfway through the PHY reset time must start that time again.
+// osc_clk edge and once 1 ns before one, in mid-traffic. The core, tx_clk
+// with each port's copy and every receive port must enter reset, the PHY
+// resets must stay low for their full time after the pulse while no port
+// comes up, and the engine must then match the model from its reset state.
+// The second time, another pulse halfway through the PHY reset time must
+// start that time again.
 TB_TEST(reset_pin_four_cycles) {
   const uint32_t marker = 0x5EC0DE04;
   bench.power_up();
@@ -769,6 +777,12 @@ TB_TEST(reset_soft) {
   run.log_lost_slack = 3 * in_flight;
   run.sync();
   merge(context, run, "first accesses");
+
+  // The frames that crossed the reset have drained, so the counters are
+  // reconciled over what follows.
+  Reconciliation* counters = Reconciliation::active();
+  context.check(counters != nullptr, "no counter reconciliation to restart");
+  if (counters) counters->rebase();
 
   run.baseline_counters();
   run.counter_slack.clear();
