@@ -1092,20 +1092,24 @@ stage is a flip-flop of ``sync_bit`` whose output net carries keep and
 async_reg, and a crossing is any path whose launching and capturing registers
 are on different clock nets. Each path is assigned to a row of the table by
 the source file of its launching register, the kind of its capturing
-register (synchronizer, reset synchronizer or held data) and its clocks. The
-report fails on a path over its bound, on a row without a path in every
-instance it names, on a FIFO crossing in only one direction, on a path that
-fits no row, on a synchronizer fed through logic and on any input it cannot
-parse. The global reset is listed
-without a bound. reset_n, the PLL lock output and qspi_cs_n launch from a
-pin or a cell output, not a register, so no routed path belongs to their
-rows. The DELAYF control inputs are checked in the SDF against the receive
-clock of their I/O logic, although the cell samples them on no clock, so
-their row is bounded by the 40 ns that DIRECTION is held around each MOVE
-edge. The blanking flag reaches the request
-toggle as held data, counted in the register read data row, and the clear
-of the QSPI I/O cells as an asynchronous assert, counted with the global
-reset.
+register (synchronizer, reset synchronizer, asynchronous pin, DELAYF control
+pin or held data) and its clocks. The report fails on a path over its bound,
+on a row without a path in every instance it names, on a FIFO crossing in
+only one direction, on a path that fits no row, on a synchronizer fed
+through logic and on any input it cannot parse.
+
+The global reset is listed without a bound, and its row takes three
+launches. The osc_clk reset register enters each domain only at a reset
+synchronizer, a synchronized reset may clear asynchronous pins in another
+domain, and the blanking flag clears the QSPI I/O cells from core_clk into
+qspi_sck. reset_n, the PLL lock output and qspi_cs_n launch from a pin or a
+cell output, not a register, so no routed path belongs to their rows. The
+DELAYF control inputs (LOADN, MOVE and DIRECTION of the receive pins' I/O
+logic) are checked in the SDF against the receive clock of their I/O logic,
+although the cell samples them on no clock, so their row is bounded by the
+40 ns that DIRECTION is held around each MOVE edge. The blanking flag
+reaches the request toggle as held data, counted in the register read data
+row.
 
 9 Budgets
 =========
