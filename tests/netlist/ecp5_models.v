@@ -245,6 +245,37 @@ module DELAYG (
 endmodule
 
 // ============================================================================
+// DELAYF
+// ============================================================================
+// No delay, as in the RTL model. The tap count follows LOADN and the falling
+// edge of MOVE, and CFLAG is high at either end of the range.
+module DELAYF (
+  input      A,
+  input      LOADN,
+  input      MOVE,
+  input      DIRECTION,
+  output     Z,
+  output     CFLAG
+);
+  parameter DEL_MODE  = "USER_DEFINED";
+  parameter DEL_VALUE = 0;
+
+  reg [6:0] taps;
+
+  assign Z     = A;
+  assign CFLAG = taps == 7'd0 || taps == 7'd127;
+
+  always @(negedge MOVE or negedge LOADN) begin
+    if (!LOADN)
+      taps <= DEL_VALUE;
+    else if (DIRECTION)
+      taps <= taps - (taps != 7'd0);
+    else
+      taps <= taps + (taps != 7'd127);
+  end
+endmodule
+
+// ============================================================================
 // DP16KD
 // ============================================================================
 // Widths 1 to 18 on each port, or 36 as a pseudo dual port that writes
