@@ -13,9 +13,10 @@ override BUILD   := $(abspath $(BUILD))
 override RTL_DIR := $(abspath $(RTL_DIR))
 
 # The port-up qualification time is cut from 1 ms to 1 us of good clock and
-# link, so the ports come up within the smoke run. No other parameter
-# differs from the production image.
-PORT_UP_CYCLES ?= 100
+# link, and the PHY reset width from 10 ms to 400 ns, so the ports come up
+# within the smoke run. No other parameter differs from the production image.
+PORT_UP_CYCLES   ?= 100
+PHY_RESET_CYCLES ?= 10
 
 RTL_PKGS := $(RTL_DIR)/vtep_pkg.sv $(RTL_DIR)/generated/vtep_hash_pkg.sv
 RTL      := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(shell find $(RTL_DIR) -name '*.sv')))
@@ -54,7 +55,8 @@ netlist: $(NETLIST)
 # ============================================================================
 # The script is rewritten only when its text changes, so a new or removed
 # RTL file or another parameter also starts a new synthesis.
-SYNTH_SCRIPT := read_slang -D SYNTHESIS -G PORT_UP_CYCLES=$(PORT_UP_CYCLES) $(RTL) --top vtep_top; \
+SYNTH_SCRIPT := read_slang -D SYNTHESIS -G PORT_UP_CYCLES=$(PORT_UP_CYCLES) \
+                -G PHY_RESET_CYCLES=$(PHY_RESET_CYCLES) $(RTL) --top vtep_top; \
                 synth_ecp5 -top vtep_top; \
                 tee -q -o $(BUILD)/stat.txt stat; \
                 write_verilog -noattr $(NETLIST).tmp
