@@ -198,10 +198,24 @@ run-long: $(LONG_RESULTS)
 	$(call summary,$(LONG_RESULTS),long)
 
 # merged line coverage of the last run, RTL files only
+# The self-tests run on stand-in units, so their data is left out. The tool
+# rounds its total down to a whole percent, so the figure is printed again
+# from the line counts.
+COVER_DATA = $(filter-out $(RESULTS)/merged.dat $(SELF_TESTS:%=$(RESULTS)/test_%.dat), \
+               $(wildcard $(RESULTS)/*.dat))
+
 coverage:
-	verilator_coverage --write $(RESULTS)/merged.dat $(RESULTS)/*.dat
+	@test -n "$(strip $(COVER_DATA))" || { echo "FAIL coverage: no data in $(RESULTS)"; exit 1; }
+	@echo "merging $(words $(COVER_DATA)) data files into $(RESULTS)/merged.dat"
+	@verilator_coverage --write $(RESULTS)/merged.dat $(COVER_DATA)
+	rm -rf $(RESULTS)/annotated
 	verilator_coverage --annotate $(RESULTS)/annotated --annotate-min 1 $(RESULTS)/merged.dat \
-	  | tail -3
+	  > $(RESULTS)/coverage.txt
+	@tail -2 $(RESULTS)/coverage.txt
+	@awk -F'[(/)]' '/^Total coverage/ { found = 1; \
+	  printf "%d of %d RTL lines reached, %.2f%%\n", $$2, $$3, 100 * $$2 / $$3 } \
+	  END { exit !found }' $(RESULTS)/coverage.txt \
+	  || { echo "FAIL coverage: no total in $(RESULTS)/coverage.txt"; exit 1; }
 
 list:
 	@for f in $(CI_SCN); do echo "ci   scenario $$(basename $$f .scn)"; done
