@@ -15,8 +15,8 @@ rule of c05745e, which leaves out the self-tests and prints the exact
 figure (section 1.2).
 
 The merged result is 3,411 of 3,639 RTL lines reached, 93.73%, against the
-required 90%. The release 1.0 run on 537a881 gave 3,200 of 3,431 lines,
-93.27%, which the tool printed as 93.00% (section 6).
+required 90%. The release 1.0 run gave 3,200 of 3,431 lines on the RTL of
+803886a and 537a881, 93.27%, which the tool printed as 93.00% (section 6).
 
 The tool counts a source line as reached only when every coverage point on
 it was reached at least once in every parameterized copy of its module.
@@ -139,7 +139,7 @@ sources.
 | `lookup_top.sv`        | (736), (756-757), (765-768), (771-772), (780-789) | Parity verdicts and reports, the pass of an endpoint-only request and ENDPOINT_MISMATCH, in the scrub build | not driven | `parity`, `directed_r5_parity`, `inner_formats`, `traffic_basic` (exact build) |
 | `rgmii_port.sv`        | (128) | Receive delay stepped down on a host port. Only net1 steps down | not driven | `rx_delay_flushed` on net1 |
 | `rgmii_port.sv`        | 137-138 | `default` arm of `delay_state`, whose four codes are all states | design | none |
-| `rgmii_port.sv`        | (328) | STATUS of an aborted frame waiting for the parser | not driven | none found |
+| `rgmii_port.sv`        | (328) | STATUS of an aborted frame waiting for its consumer (parser or return path) | not driven | none found |
 | `rx_mac.sv`            | (252), 253, (258), 259-260, (298) | Receive FIFO full, frame dropped at its start or truncated | not driven | mac unit test (FIFO overflow case) |
 | `rx_mac.sv`            | 264 | `default` arm of `state`, whose four codes are all states | design | none |
 | `rx_mac.sv`            | (279), (281), 282 | Byte count saturates, on a frame of 65,535 bytes or more | not driven | mac unit test (giant frames) |
@@ -158,7 +158,7 @@ sources.
 | `host_queue_port.sv`   | (506) | Host transmit FIFO refuses a word, on host2 | not driven | `backpressure_overflow`, `queue_full_host_down` on the other ports |
 | `host_queue_port.sv`   | (516) | Frame read that starts at the last buffer row (1,535), on host0, host1 and host3 | not driven | `table_churn` on host2 |
 | `host_queue_writer.sv` | (103), (164), 165-166, (173), 174-175 | Frame longer than its reservation, or a STATUS word without a LAST word. The parser ends its output at the admitted length and always with a LAST word | design | queue unit test |
-| `return_path.sv`       | (261) | Network transmit stage full during a return frame | not driven | none found |
+| `return_path.sv`       | (261) | Network transmit FIFO full during a return frame | not driven | none found |
 | `qspi_slave.sv`        | (91), 92 | Unknown command byte, never sent by the QSPI driver | not driven | regbus unit test |
 | `registers.sv`         | (136), 137 | TIMESTAMP_HI carry, after 2^32 core cycles (42.9 s) | not driven | regbus unit test |
 | `registers.sv`         | 188-189 | `default` arm of `soft_state`, unused encoding only | design | none |
@@ -188,9 +188,11 @@ The number of lines per cause is given in the following table.
 By kind, 99 lines are unreachable by design, 106 are reachable but not
 driven, 13 are simulation-only and 10 are reached but not counted. The 66
 lines of the exact build belong to the lookup, whose scrub build runs only
-`scrub_repair` and `table_commands_scrub`. Those two tests use only frames
-and commands whose outcome a scrub cannot change, because a scrub repairs
-an injected error before a frame or command can read it.
+`scrub_repair` and `table_commands_scrub`. `scrub_repair` injects one error
+for the scrub to find, and `table_commands_scrub` uses only commands whose
+outcome a scrub cannot change. Parity outcomes are tested in the exact
+build, where no scrub repairs an injected error before a frame or command
+reads it.
 
 ## 3 Test Gaps
 
@@ -212,8 +214,8 @@ with it.
 * Per-port arms. The parser arms of `decap_parser.sv` 377, 1089, 1120-1122,
   1204, 1207 and 1238-1241, the host queue arms of `host_queue_port.sv` 506
   and 516, and the host-port step down of `rgmii_port.sv` 128 are reached
-  on some ports only. The tests that reach them drive one port, and the
-  same case on each port would close them.
+  on some ports only. The tests that reach them drive the case on one or
+  two ports, and the same case on every port would close them.
 * The FIFO overflow and giant frames of `rx_mac.sv`, the underrun of
   `tx_mac.sv`, the port collision of `stats.sv`, the unknown command of
   `qspi_slave.sv` and the TIMESTAMP_HI carry are reached only by the unit
@@ -230,9 +232,8 @@ length check by `inner_formats`. The parser check arm at 803886a line 1360,
 now 1417, is reached on net1 and net3 by `reset_pin_four_cycles`.
 
 The parser replay arm (803886a lines 786 and 1175-1177, now 809 and
-1213-1215) stays open. The
-`default` arm of the one-hot engine sequencer is empty and carries no
-point. The only engine line missed in both builds is the defensive arm at
+1213-1215) stays open. The `default` arm of the one-hot engine sequencer
+is empty and carries no point. The only engine line missed in both builds is the defensive arm at
 823, which was line 729 at 803886a.
 
 ## 5 Not Checked
