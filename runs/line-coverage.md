@@ -12,7 +12,9 @@ Verilator 5.046 built the exact, scrub and self-test variants, and all 72
 CI checks passed (15 scenarios, 56 testbench tests and the check of the
 written scenarios). The data of that run was merged again with the coverage
 rule of c05745e, which leaves out the self-tests and prints the exact
-figure (section 1.2).
+figure (section 1.2). The same command was then run again on 78d0fed, which
+differs from 9e85796 only in that rule and this record. Its 72 checks passed
+again, and it gave the same total and the same 228 unreached lines.
 
 The merged result is 3,411 of 3,639 RTL lines reached, 93.73%, against the
 required 90%. The release 1.0 run gave 3,200 of 3,431 lines on the RTL of
