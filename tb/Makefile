@@ -200,22 +200,25 @@ run-long: $(LONG_RESULTS)
 # merged line coverage of the last run, RTL files only
 # The self-tests run on stand-in units, so their data is left out. The tool
 # rounds its total down to a whole percent, so the figure is printed again
-# from the line counts.
-COVER_DATA = $(filter-out $(RESULTS)/merged.dat $(SELF_TESTS:%=$(RESULTS)/test_%.dat), \
-               $(wildcard $(RESULTS)/*.dat))
+# from the line counts, and a figure under the 90% target fails.
+SELF_DATA = $(SELF_TESTS:%=$(RESULTS)/test_%.dat)
 
 coverage:
-	@test -n "$(strip $(COVER_DATA))" || { echo "FAIL coverage: no data in $(RESULTS)"; exit 1; }
-	@echo "merging $(words $(COVER_DATA)) data files into $(RESULTS)/merged.dat"
-	@verilator_coverage --write $(RESULTS)/merged.dat $(COVER_DATA)
+	@data=$$(for f in $(RESULTS)/*.dat; do \
+	  case " $(RESULTS)/merged.dat $(SELF_DATA) " in *" $$f "*) ;; *) test -f "$$f" && echo "$$f";; esac; \
+	  done); \
+	  test -n "$$data" || { echo "FAIL coverage: no data in $(RESULTS)"; exit 1; }; \
+	  echo "merging $$(echo $$data | wc -w) data files into $(RESULTS)/merged.dat"; \
+	  verilator_coverage --write $(RESULTS)/merged.dat $$data
 	rm -rf $(RESULTS)/annotated
 	verilator_coverage --annotate $(RESULTS)/annotated --annotate-min 1 $(RESULTS)/merged.dat \
 	  > $(RESULTS)/coverage.txt
 	@tail -2 $(RESULTS)/coverage.txt
-	@awk -F'[(/)]' '/^Total coverage/ { found = 1; \
-	  printf "%d of %d RTL lines reached, %.2f%%\n", $$2, $$3, 100 * $$2 / $$3 } \
-	  END { exit !found }' $(RESULTS)/coverage.txt \
-	  || { echo "FAIL coverage: no total in $(RESULTS)/coverage.txt"; exit 1; }
+	@awk -F'[(/)]' '/^Total coverage/ { found = 1; reached = 100 * $$2 / $$3; \
+	  printf "%d of %d RTL lines reached, %.2f%%\n", $$2, $$3, reached } \
+	  END { if (!found) { print "FAIL coverage: no total"; exit 1 } \
+	        if (reached < 90) { print "FAIL coverage: under the 90% target"; exit 1 } }' \
+	  $(RESULTS)/coverage.txt
 
 list:
 	@for f in $(CI_SCN); do echo "ci   scenario $$(basename $$f .scn)"; done
