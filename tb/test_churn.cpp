@@ -642,6 +642,14 @@ std::string figure(const char* format, double value) {
   return text;
 }
 
+// smallest tunnel frame on the wire, in bytes
+constexpr uint64_t kWireBytes       = 134;
+constexpr uint64_t kWireBytesTagged = 138;
+
+bool outer_tagged(const Bytes& frame) {
+  return frame.size() >= 16 && frame[12] == 0x81 && frame[13] == 0x00;
+}
+
 struct Settings {
   uint64_t duration;
   uint64_t period;               // one command started per period
@@ -702,11 +710,13 @@ class ChurnRun {
   void compare_log();
   void top_up();
   void queue_frame(int port);
+  int outer_tci();
   int pick(int host);
   void activate(int key);
   void compare_frames();
   void compare_counters();
   void check_line_rate();
+  void report_tags();
   void report_lookups();
   void report_errors();
 
@@ -714,6 +724,7 @@ class ChurnRun {
   TestContext& context_;
   Settings settings_;
   Planner plan_;
+  std::mt19937_64 outer_tags_;
   vtep::Model model_;
   int tag_ = 1;
 
@@ -730,6 +741,7 @@ class ChurnRun {
   std::map<int, uint64_t> last_queued_;
   uint64_t delivered_ = 0;
   uint64_t missing_ = 0;
+  int tagged_exposed_ = 0;
 
   // parity errors
   Episode episode_;
@@ -762,7 +774,11 @@ class ChurnRun {
 };
 
 ChurnRun::ChurnRun(Bench& bench, TestContext& context, const Settings& settings)
-    : bench_(bench), context_(context), settings_(settings), plan_(bench.random()) {
+    : bench_(bench),
+      context_(context),
+      settings_(settings),
+      plan_(bench.random()),
+      outer_tags_(bench.random()) {
   model_.reset();
 }
 
@@ -855,6 +871,20 @@ int ChurnRun::pick(int host) {
   bench_.sim.fail("every traffic key of host" + std::to_string(host) + " held back");
 }
 
+// Three frames in eight carry an outer tag, a third of them each with TCI
+// 0x0000, 0xFFFF or a random PCP and DEI over a VID of 1 to 4,094. The tags
+// have their own stream, drawn after the planner's seed, so the command and
+// error draws are those of an untagged run.
+int ChurnRun::outer_tci() {
+  if (outer_tags_() % 8 >= 3) return -1;
+  uint64_t draw = outer_tags_();
+  switch (draw % 3) {
+    case 0:  return 0x0000;
+    case 1:  return 0xFFFF;
+    default: return int(((draw >> 8) & 0xF000) | (1 + (draw >> 24) % 4094));
+  }
+}
+
 void ChurnRun::queue_frame(int port) {
   uint32_t number = frames_sent_[size_t(port)]++;
   int host = int((number + uint32_t(port)) % 4);
@@ -870,6 +900,8 @@ void ChurnRun::queue_frame(int port) {
   inner[at] = uint8_t(port);
   for (int i = 0; i < 4; i++) inner[at + 1 + size_t(i)] = uint8_t(number >> (24 - 8 * i));
   Bytes frame = tunnel_frame(plan_.endpoints[size_t(binding.tenant)].endpoint, inner);
+  int tci = outer_tci();
+  if (tci >= 0) frame = with_tag(frame, uint16_t(tci));
 
   vtep::RxFrame received;
   received.bytes = frame;
@@ -877,6 +909,7 @@ void ChurnRun::queue_frame(int port) {
   if (exposed) {
     episode_.frames_left--;
     parity_frames_++;
+    if (tci >= 0) tagged_exposed_++;
     if (verdict.reason != vtep::kParity)
       context_.check(false, "model gives " + std::string(vtep::reason_name(verdict.reason)) +
                                 " for a frame that reads a bad slot, tenant " +
@@ -1385,7 +1418,13 @@ void ChurnRun::compare_counters() {
   context_.check(dropped == 0, "CMD_DROPPED is " + std::to_string(dropped));
 }
 
-// line rate on every uplink
+// ============================================================================
+// Line rate and tags
+// ============================================================================
+// A frame must start within one byte time of the wire length of the frame
+// before it (134 bytes, or 138 when tagged), and each uplink must reach
+// 0.999 of the rate that its mix of tagged and untagged frames gives back
+// to back.
 void ChurnRun::check_line_rate() {
   for (int port = 0; port < 4; port++) {
     const auto& sent = bench_.sources[size_t(port)]->sent();
@@ -1395,17 +1434,69 @@ void ChurnRun::check_line_rate() {
       context_.check(false, port_name(port) + " sent no traffic");
       continue;
     }
-    uint64_t widest = 0;
-    for (size_t j = first + 1; j < sent.size(); j++)
-      widest = std::max(widest, sent[j].first_byte_time - sent[j - 1].first_byte_time);
+    uint64_t wire_bytes = 0;
+    uint64_t latest = 0;
+    for (size_t j = first + 1; j < sent.size(); j++) {
+      uint64_t length = outer_tagged(sent[j - 1].bytes) ? kWireBytesTagged : kWireBytes;
+      uint64_t spacing = sent[j].first_byte_time - sent[j - 1].first_byte_time;
+      wire_bytes += length;
+      if (spacing > length * byte_time) latest = std::max(latest, spacing - length * byte_time);
+    }
+
     size_t count = sent.size() - first;
     double span = double(sent.back().first_byte_time - sent[first].first_byte_time) * 1e-12;
+    double rate = double(count - 1) / span;
+    double line = double(count - 1) / (double(wire_bytes) * 8e-9);
     context_.note(port_name(port) + " in: " + std::to_string(count) + " frames, " +
-                  figure("%.4f Mpps", double(count - 1) / span / 1e6));
-    context_.check(widest <= 135 * byte_time,
-                   port_name(port) + ": gap of " + std::to_string(widest / kNs) +
-                       " ns between frames, line rate not held");
+                  figure("%.4f Mpps", rate / 1e6) +
+                  figure(" against %.4f Mpps back to back", line / 1e6));
+    context_.check(latest <= byte_time,
+                   port_name(port) + ": gap of " + std::to_string(latest / kNs) +
+                       " ns beyond a frame's wire time, line rate not held");
+    context_.check(rate >= 0.999 * line,
+                   port_name(port) + " in: " + figure("%.4f Mpps", rate / 1e6) +
+                       " is below line rate");
   }
+}
+
+// Shares are counted from the frames on the pins, by binding family and by
+// kind of TCI.
+void ChurnRun::report_tags() {
+  static const char* kKinds[3] = {"0x0000", "a nonzero VID", "0xFFFF"};
+  for (int port = 0; port < 4; port++) {
+    const auto& sent = bench_.sources[size_t(port)]->sent();
+    const auto& keys = frame_keys_[size_t(port)];
+    size_t first = first_sent_[size_t(port)];
+    size_t count = std::min(keys.size(), sent.size() - first);
+    uint32_t kinds[2][3] = {};
+    uint32_t tagged = 0;
+    for (size_t j = 0; j < count; j++) {
+      const Bytes& bytes = sent[first + j].bytes;
+      if (!outer_tagged(bytes)) continue;
+      tagged++;
+      uint32_t tci = uint32_t(bytes[14]) << 8 | bytes[15];
+      uint32_t vid = tci & 0xFFF;
+      int kind = tci == 0 ? 0 : tci == 0xFFFF ? 2 : vid != 0 && vid != 0xFFF ? 1 : -1;
+      if (kind >= 0) kinds[plan_.keys[size_t(keys[j])].workload.v6][kind]++;
+    }
+    double share = count ? double(tagged) / double(count) : 0.0;
+    context_.note(port_name(port) + " tagged: " + std::to_string(tagged) + " of " +
+                  std::to_string(count) + " frames" + figure(" (%.1f %%), ", 100.0 * share) +
+                  "IPv4 " + std::to_string(kinds[0][0]) + ", " + std::to_string(kinds[0][1]) +
+                  ", " + std::to_string(kinds[0][2]) + " and IPv6 " + std::to_string(kinds[1][0]) +
+                  ", " + std::to_string(kinds[1][1]) + ", " + std::to_string(kinds[1][2]) +
+                  " with TCI 0x0000, a nonzero VID and 0xFFFF");
+    context_.check(share >= 0.25 && share <= 0.5,
+                   port_name(port) + figure(": %.1f %% of frames tagged", 100.0 * share));
+    for (int family = 0; family < 2; family++)
+      for (int kind = 0; kind < 3; kind++)
+        context_.check(kinds[family][kind] > 0, port_name(port) + ": no " +
+                                                    (family ? "IPv6" : "IPv4") +
+                                                    " frame tagged with " + kKinds[kind]);
+  }
+  context_.note(std::to_string(tagged_exposed_) + " of " + std::to_string(parity_frames_) +
+                " frames sent to a bad slot tagged");
+  context_.check(tagged_exposed_ > 0, "no tagged frame sent to a bad slot");
 }
 
 // A lookup met a moving binding when its frame's first byte entered the
@@ -1526,6 +1617,7 @@ void ChurnRun::run() {
   context_.check(inserts_ / seconds >= 10000.0, "fewer than 10,000 inserts a second");
 
   check_line_rate();
+  report_tags();
   context_.note(std::to_string(delivered_) + " frames delivered, " + std::to_string(missing_) +
                 " valid frames lost");
   compare_counters();
@@ -1539,9 +1631,10 @@ void ChurnRun::run() {
 // Tests
 // ============================================================================
 // Full dense tables loaded through the pins, then 100 ms of minimum frames
-// at line rate on all four uplinks while bindings and endpoints are deleted
-// and inserted and parity errors are injected. The second test differs
-// only in its name, which gives it another seed.
+// at line rate on all four uplinks, three in eight of them tagged, while
+// bindings and endpoints are deleted and inserted and parity errors are
+// injected. The second test differs only in its name, which gives it
+// another seed.
 const Settings kChurnSettings{100 * kMs, 20 * kUs, 8192, 1024, 8, 4, 8, 16, 2 * kMs, 4};
 
 TB_TEST(table_churn) {
