@@ -183,3 +183,93 @@ repair a slot here. No frame races INJECT_ERROR or a repair on its own
 bucket, so the old-or-new outcome of such a race is not checked, and all
 frames of one error come from one uplink. The rest of the long set was not
 run on these commits.
+
+## Tagged Frames in the Churn Traffic
+
+From commit 43082d9 on, three frames in eight of the churn traffic carry an
+outer 802.1Q tag, on every uplink and for IPv4 and IPv6 bindings alike
+(Top-Level Testbench, section 6). The TCI is 0x0000, 0xFFFF or a random
+PCP and DEI over a VID of 1 to 4,094. The tags are drawn from a random
+stream of their own, seeded from the test's seed after the planner's
+stream, so the commands and parity errors are drawn as before. The frames
+sent to bad slots are tagged in the same way, so their log entries are
+compared with the tag flag and VID of word 9.
+
+A tagged minimum frame takes 138 byte times on the wire against 134, so
+the old check of 135 byte times between first bytes fails on every uplink
+of the mixed traffic, as the planted faults below show. The check now allows
+one byte time beyond the wire length of the frame before (134 or 138
+bytes, as the Interface gives them in section 4.8), and each uplink must
+also reach 0.999 of the rate that its own mix gives back to back. At a
+share of three in eight the mean wire length is 135.5 bytes, which gives
+0.9225 Mpps against 0.9328 Mpps untagged. A new check requires a tagged
+share between a quarter and a half on every uplink, frames of both
+binding families with each of the three kinds of TCI, and at least one
+tagged frame among those sent to bad slots.
+
+Both tests were run on commit 43082d9, and `table_churn` on its parent
+9e85796 as the untagged reference, all in the exact variant with the
+limits of the long set:
+
+    vtep_tb --limit-us 2000000 --wall-s 10000 test table_churn
+    vtep_tb --limit-us 2000000 --wall-s 10000 test table_churn_seed2
+
+All three runs fail in the way that the section on the second seed above
+describes. Three log entries of frames sent to a bad binding slot hold
+`BINDING_MISS` where the model gives `PARITY`, and `PARITY_COUNT`
+differs from the model's. With seed 1 they are frames of tenant 300 on
+net1, on the untagged parent and on the tagged run alike, so this failure
+is not caused by the tags. Seed 1 passed on 1d314a3, and the RTL changes
+between 1d314a3 and 9e85796 were not traced against it. Every other check passes
+on all three runs, the new tag and line-rate checks included.
+
+    table_churn: net0 in: 92285 frames, 0.9225 Mpps against 0.9225 Mpps back to back
+    table_churn: net0 tagged: 34520 of 92285 frames (37.4 %), IPv4 8433, 8750, 8692 and IPv6 2867, 2871, 2907 with TCI 0x0000, a nonzero VID and 0xFFFF
+    table_churn: 72 of 184 frames sent to a bad slot tagged
+    table_churn: 368939 frames delivered, 0 valid frames lost
+    table_churn: log entry word 0 is 69652cb1, model 69652c71
+    table_churn: PARITY_COUNT is 204
+    FAIL table_churn: log entry word 0 is 69652cb1, model 69652c71
+
+The figures of the three runs are given in the following table. Seed 1
+gives the same command, move, error and repair figures with and without
+tags, and only the frame counts and the lookups that met a move differ.
+
+| Figure | 9e85796, seed 1, untagged | 43082d9, seed 1 | 43082d9, seed 2 |
+|---|---|---|---|
+| Verdict | **fail** (3 log entries, PARITY_COUNT 204) | **fail** (the same) | **fail** (3 log entries, PARITY_COUNT 205) |
+| Frames sent per uplink | 93,313 to 93,319 | 92,274 to 92,285 | 92,263 to 92,278 |
+| Frames tagged per uplink | none | 34,520 to 34,830 (37.4 to 37.7 %) | 34,411 to 34,698 (37.3 to 37.6 %) |
+| Uplink rate, and rate back to back | 0.9328 to 0.9329 Mpps | 0.9224 to 0.9225 Mpps, the same | 0.9225 to 0.9226 Mpps, the same |
+| Tagged frames of IPv4 and IPv6 bindings, least of one kind on one uplink | none | 8,319 and 2,867 | 5,616 and 5,670 |
+| Tagged frames sent to a bad slot | none | 72 of 184 | 74 of 184 |
+| Commands in 100 ms | 5,014 | 5,014 | 5,012 |
+| Insert results | 2,482 OK, 32 STASHED, 2,570 moved | the same | 2,503 OK, 10 STASHED, 2,037 moved |
+| Binding moves in use, cuckoo and stash | 157 and 43 | 157 and 43 | 140 and 17 |
+| Lookups that met a moving binding | 1,083, in 166 of 200 moves | 1,055, in 160 of 200 moves | 723, in 143 of 157 moves |
+| Endpoint moves in use | 518 | 518 | 168 |
+| Lookups that met a moving endpoint | 1,403, in 489 of 518 moves | 1,339, in 486 of 518 moves | 468, in 158 of 168 moves |
+| Parity errors (IPv4, IPv6, endpoint) | 16, 15, 15 | 16, 15, 15 | 16, 15, 15 |
+| Repairs: CLEAR_SLOT, INSERT, FIND, churn | 22, 15, 8, 1 | 22, 15, 8, 1 | 21, 15, 8, 2 |
+| Frames delivered, valid frames lost | 373,077 and 0 | 368,939 and 0 | 368,889 and 0 |
+| Wall time, on a loaded machine | 2,864 s | 2,833 s | 2,845 s |
+
+Each new check was seen to fail once on a planted fault, in an uncommitted
+copy of the test with 1,024 IPv4 and 256 IPv6 bindings, 4 ms of traffic, a
+command every 10 µs and an error every 400 µs, whose unchanged run passed
+with 37.3 to 38.2 % of frames tagged. The faults and the checks that
+failed are given in the following table.
+
+| Fault | Check that failed |
+|---|---|
+| one frame in eight tagged | tagged share of 12.1 to 12.9 % on every uplink |
+| TCI 0x0064 drawn in place of 0xFFFF | no frame tagged with 0xFFFF, on every uplink and for both families |
+| frames sent to bad slots left untagged | no tagged frame sent to a bad slot |
+| frame given to the model without its tag | log entry word 9 against the model, on all 13 tagged entries |
+| 13-byte gap after every tagged frame | gap of 8 ns beyond a frame's wire time, and rate below 0.999 of back to back (0.9196 to 0.9204 against 0.9222 to 0.9229 Mpps), on every uplink |
+| one 14-byte gap after a tagged frame on net2 | gap of 16 ns beyond a frame's wire time |
+| the old check of 135 byte times, traffic unchanged | gap of 1,103 to 1,104 ns on every uplink |
+
+The rest of the long set was not run on 43082d9. The CI set
+(`make -C tb test`) passed on it with 72 of 72 results. The cause of the
+three log entries was not traced.
