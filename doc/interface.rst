@@ -908,19 +908,20 @@ that is 140 ns, which leaves 60 ns of margin.
 8.2 Timing budget
 -----------------
 
-Read data and its output enable leave from registers in the I/O cells on
-the falling edge of qspi_sck, and the first nibble of a read also turns the
+Read data and its output enable leave from registers in the I/O cells on the
+falling edge of qspi_sck, and the first nibble of a read also turns the
 output drivers on, so its delay is that of the enable. The write data, the
 command and the address are sampled on the rising edge by the input
 registers in the I/O cells. The figures marked *assumed* are the
-controller's and the board's and must be confirmed on the board. The
-figures marked *harness* are the routed figures of the register bus placed
-alone on its pins by the harness of the register-bus unit test (seed 1),
-because the full-device run of the committed seed has not yet been made
-with these registers. Its I/O report replaces them. The setup at the pins
-is the latest data path less the earliest clock path plus the register's
-setup time, and the hold is the latest clock path less 0.8 of the earliest
-data path plus the register's hold time.
+controller's and the board's and must be confirmed on the board. The figures
+marked *device* are the routed figures of the committed seed in the run
+record *Full-Size Run 1.1-B on 9e85796*, taken by its I/O report. The
+register bus placed alone on its pins by the harness of the register-bus
+unit test gave the same io figures, because every register of these paths
+sits in its pin's I/O cell, and chip-select figures within 0.3 ns. The setup
+at the pins is the latest data path less the earliest clock path plus the
+register's setup time, and the hold is the latest clock path less 0.8 of the
+earliest data path plus the register's hold time.
 
 The read budget at 50 MHz and 45/55 duty is given in the following table.
 
@@ -929,8 +930,8 @@ Item                                           Value           Source
 =============================================  ==============  ====================
 qspi_sck period                                20 ns
 low time                                       9 ns
-output delay, sck pin to io pin, data          4.32–4.95 ns    harness
-output delay, sck pin to io pin, enable        4.31–5.04 ns    harness
+output delay, sck pin to io pin, data          4.32–4.95 ns    device
+output delay, sck pin to io pin, enable        4.31–5.04 ns    device
 board trace, sck out and io back               0–1.0 ns each   assumed
 controller setup                               2.0 ns          assumed
 controller hold                                1.0 ns          assumed
@@ -964,16 +965,16 @@ both run from the controller to the engine over traces of 1.0 ns
 Item                                           Value           Source
 =============================================  ==============  ====================
 controller output delay after sck falls        0–3.0 ns        assumed
-io setup to sck at the engine pins             0.28 ns         harness
-io hold after sck at the engine pins           0.79 ns         harness
+io setup to sck at the engine pins             0.28 ns         device
+io hold after sck at the engine pins           0.79 ns         device
 setup margin                                   +5.72 ns
-hold margin                                    +8.21 ns
-qspi_cs_n fall to the first rising sck edge    1.36 ns         harness
-qspi_cs_n rise after the last rising sck edge  0 ns            harness, −0.23 ns
-qspi_cs_n fall to the first falling sck edge   1.88 ns         harness
+hold margin                                    +8.22 ns
+qspi_cs_n fall to the first rising sck edge    1.49 ns         device
+qspi_cs_n rise after the last rising sck edge  0 ns            device, −0.12 ns
+qspi_cs_n fall to the first falling sck edge   2.06 ns         device
 last falling sck edge to qspi_cs_n rise        0 ns at least   controller assumed
-qspi_cs_n rise after the last falling edge     0 ns            harness, −0.46 ns
-recovery margin after the last falling edge    +0.46 ns
+qspi_cs_n rise after the last falling edge     0 ns            device, −0.74 ns
+recovery margin after the last falling edge    +0.74 ns
 =============================================  ==============  ====================
 
 The write setup margin is 9 − 3.0 − 0.28 ns, and the hold margin is the
@@ -992,7 +993,7 @@ depend on this figure, and only the release of the output drivers does.
 The insertion delay of the primary clock network, which nextpnr leaves out,
 moves the write setup requirement earlier and the hold requirement later by
 the same amount, so the write setup margin grows by it and the hold margin,
-at +8.21 ns, takes it.
+at +8.22 ns, takes it.
 
 8.3 Register map
 ----------------

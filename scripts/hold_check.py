@@ -539,7 +539,7 @@ def io_figures(design, cells, pads, derate=DERATE):
         raise CheckError("no RGMII receive pins found")
     rows.append(("RXC pin to IDDR clock", span(clocks)))
     rows.append(("RXD, RX_CTL pin to IDDR input", span(data)))
-    rows.append(("DELAYG taps", (min(taps), max(taps))))
+    rows.append(("receive delay taps at start", (min(taps), max(taps))))
 
     # Transmit clock to TXD, TX_CTL and forwarded TXC pins
     ports = {}
