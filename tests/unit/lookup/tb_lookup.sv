@@ -113,8 +113,59 @@ module tb_lookup;
       last_parity <= parity_report;
     end
 
+  // Cycles of a command by where they are spent
+  //
+  // The window is that of command_cycles, and each of its cycles is counted
+  // once. A job's grant cycle counts as arbiter time and its done cycle as
+  // pipeline time.
+  typedef struct {
+    int          queue;
+    int          arbiter;
+    int          pipeline;
+    int          sequencer;
+    int          jobs [5];     // by job kind
+    int          waits [16];   // jobs by arbiter cycles
+    int          restarts;
+    entry_t      key;
+    logic [31:0] words [2];    // result words 0 and 1
+  } breakdown_t;
+
+  breakdown_t spent, worst_spent;
+  bit         spent_fetched, spent_flight, spent_key_seen;
+  int         spent_wait;
+
+  task automatic tally();
+    if (!spent_fetched) begin
+      spent.queue++;
+      spent_fetched = dut.u_engine.command_taken;
+      return;
+    end
+    if (dut.job_request) begin
+      spent.arbiter++;
+      spent_wait++;
+    end else if (spent_flight) begin
+      spent.pipeline++;
+      spent_flight = !dut.job_done;
+    end else begin
+      spent.sequencer++;
+    end
+    if (dut.job_grant) begin
+      spent.jobs[dut.job_kind]++;
+      spent.waits[spent_wait > 15 ? 15 : spent_wait]++;
+      spent_wait   = 0;
+      spent_flight = 1'b1;
+      if (dut.job_kind == 3'd0 && spent_key_seen && dut.job_entry == spent.key)
+        spent.restarts++;
+      if (dut.job_kind == 3'd0 && !spent_key_seen) begin
+        spent.key      = dut.job_entry;
+        spent_key_seen = 1'b1;
+      end
+    end
+  endtask
+
   task automatic run(input opcode_t op, input table_t code, input entry_t data);
     longint start;
+    bit     worst;
     @(posedge clk);
     command.data    <= data;
     command.op_word <= {16'(cycle), 10'b0, code, op};
@@ -122,18 +173,51 @@ module tb_lookup;
     do @(posedge clk); while (!command_ready);
     command_valid <= 1'b0;
     start = cycle;
-    do @(posedge clk); while (!result_available);
+    spent         = '{default: 0, key: '0, words: '{default: '0}};
+    spent_fetched = 1'b0;
+    spent_flight  = 1'b0;
+    spent_key_seen   = 1'b0;
+    spent_wait    = 0;
+    do begin
+      @(posedge clk);
+      tally();
+    end while (!result_available);
     command_cycles = int'(cycle - start);
-    if (command_cycles > worst_cycles && op == OP_INSERT)
+    worst = command_cycles > worst_cycles && op == OP_INSERT;
+    if (worst)
       worst_cycles = command_cycles;
     for (int w = 0; w < 9; w++) begin
       result_address <= 4'(w);
       repeat (3) @(posedge clk);
       result[w] = result_data;
     end
+    if (worst) begin
+      spent.words = '{result[0], result[1]};
+      worst_spent = spent;
+    end
     result_pop <= 1'b1;
     @(posedge clk);
     result_pop <= 1'b0;
+  endtask
+
+  task automatic show_worst();
+    result_status_t outcome = result_status_t'(worst_spent.words[0][19:16]);
+    string          waits   = "";
+    foreach (worst_spent.waits[w])
+      if (worst_spent.waits[w] != 0) begin
+        if (waits.len() != 0)
+          waits = {waits, ", "};
+        waits = {waits, $sformatf("%0d x %0d", w, worst_spent.waits[w])};
+      end
+    $display("worst crowded insert: key %h, %s, %0d moves, %0d restarts",
+             worst_spent.key[89:0], outcome.name(), worst_spent.words[1][23:16],
+             worst_spent.restarts);
+    $display("  jobs: %0d key reads, %0d row reads, %0d slot writes, %0d stash writes",
+             worst_spent.jobs[0], worst_spent.jobs[1], worst_spent.jobs[2], worst_spent.jobs[3]);
+    $display("  cycles: %0d to the fetch, %0d arbiter, %0d pipeline, %0d sequencer, %0d in all",
+             worst_spent.queue, worst_spent.arbiter, worst_spent.pipeline, worst_spent.sequencer,
+             worst_spent.queue + worst_spent.arbiter + worst_spent.pipeline + worst_spent.sequencer);
+    $display("  arbiter cycles of a job (cycles x jobs): %s", waits);
   endtask
 
   function automatic result_status_t status();
@@ -545,6 +629,7 @@ module tb_lookup;
     repeat (20) @(posedge clk);
     $display("crowded inserts: %0d moved (%0d moves), %0d stashed, %0d full, worst %0d cycles",
              moved_inserts, moves, stashed, full, worst_cycles);
+    show_worst();
     check(moved_inserts > 0 && stashed == 4 && full > 0, "moves, stash and full seen");
     check(worst_cycles < 10_000, "worst insert under 100 us at 100 MHz");
     check(lookups_checked > 10000 && lookup_misses == 0, $sformatf(
