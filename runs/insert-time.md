@@ -9,7 +9,7 @@ f9698fc, which prints where the worst crowded insert spends its cycles:
 
 The release 1.0 RTL of 537a881 was run with the same testbench from a
 scratch clone outside the repository. Both runs used Verilator 5.046 and
-pass 452 checks. The testbench's `$urandom` calls are shared with its
+passed 452 checks. The testbench's `$urandom` calls are shared with its
 lookup traffic, whose timing differs between the two RTLs, so some of the
 300 random bindings differ between the runs. The crowded keys are fixed,
 and the worst insert has the same key, outcome and search in both runs.
@@ -112,7 +112,8 @@ The worst insert takes 8,635 cycles (86.4 µs at 100 MHz), or 11,580
 inserts a second against the 10,000 required. One that ends in the stash
 takes 96 cycles less and one that ends `FULL` 127 less. The measured 8,176
 cycles lie 459 below the bound, because the smoke test's jobs wait 9 cycles
-or less and its insert ends in the stash. A scrub row in progress when the
+or less and its insert ends in the stash, although they include 38 cycles
+of a scrub row that the bound leaves out. A scrub row in progress when the
 command arrives adds up to 94 cycles to that insert, but never to a stream
 of commands, because a waiting command starts before a scrub. Each slot
 cleared for a parity error adds a write of up to 32 cycles, and a clear
@@ -137,10 +138,28 @@ with each. Its figures are given in the following table.
 | change B | 6,840 | 709 | 6,906 |
 | changes A and B | 6,442 | 531 | 6,686 |
 
+The lookup harness was placed and routed for the two changes alone
+(`tests/unit/lookup/pnr.sh`, 133 MHz, router1), next to 9e85796 itself.
+Its figures are given in the following table. No worst path passes
+through the changed logic, and change B's seed 1 ends on the table sweep
+flag into the endpoint stash enables, the limit named in the run record
+*Units Alone for Release 1.1*.
+
+| RTL | Seed | Routed | Worst path | Logic / routing |
+|---|---|---|---|---|
+| 9e85796 | 1 | 137.84 MHz | engine state to the `after` register reset | 2.06 / 5.19 ns |
+| change A | 1 | 137.59 MHz | sweep flag to an endpoint stash enable | 0.88 / 6.39 ns |
+| change B | 1 | 130.09 MHz | sweep flag to an endpoint stash enable | 0.88 / 6.81 ns |
+| change B | 2 | 137.38 MHz | job table to the stash free pick | 1.50 / 5.78 ns |
+
+    9e85796,  seed 1: Info: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 137.84 MHz (PASS at 133.01 MHz)
+    change B, seed 1: ERROR: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 130.09 MHz (FAIL at 133.01 MHz)
+
 ## 6 Not Run
 
-The changes of section 5 were not committed, because this work does not
-change the RTL. Neither was run through the top-level testbench. The bound
+The changes of section 5 are not in the RTL, and neither was run through
+the top-level testbench. Each was routed on one or two seeds only, and
+changes A and B together were not routed. The bound
 of section 4 was derived by counting states, and that count reproduces the
 6,584 and 8,176 cycles of the two runs exactly, but no simulation produced
 a two-move path at the last key read with 10 arbiter cycles in every job.
