@@ -129,7 +129,7 @@ on to `S_SEARCH_CHECK`. Change B grants the engine ahead of the ports and
 leaves the ports' turn unchanged by an engine grant, so a job waits at most
 3 arbiter cycles. A port still waits for at most four other grants, since
 the engine cannot ask twice in 8 cycles. The smoke test passes 452 checks
-with each. Its figures are given in the following table.
+with each. Its figures with each change are given in the following table.
 
 | RTL | Worst crowded insert | Arbiter | Bound |
 |---|---|---|---|
@@ -159,9 +159,9 @@ flag into the endpoint stash enables, the limit named in the run record
 
 The changes of section 5 are not in the RTL, and neither was run through
 the top-level testbench. Each was routed on one or two seeds only, and
-changes A and B together were not routed. The bound
-of section 4 was derived by counting states, and that count reproduces the
-6,584 and 8,176 cycles of the two runs exactly, but no simulation produced
-a two-move path at the last key read with 10 arbiter cycles in every job.
-The parsers' real rate, one request per 26.8 cycles between them, was not
-simulated, and it would give shorter waits than the smoke test.
+changes A and B together were not routed. The bound of section 4 was
+derived by counting states, and that count reproduces the 6,584 and 8,176
+cycles of the two runs exactly, but no simulation produced a two-move path
+at the last key read with 10 arbiter cycles in every job. The parsers'
+real rate, one request per 26.8 cycles between them, was not simulated,
+and it would give shorter waits than the smoke test.
