@@ -1199,16 +1199,47 @@ command FIFO         64       one INSERT, up to about 10 µs                    
 9.5 Insert rate
 ---------------
 
-An INSERT reads at most 2 + 2S + 2S\ :sup:`2` buckets for S slots a bucket,
-222 for the IPv4 table. Each read is a job of about 13 cycles through the
-lookup pipeline, and the worst insert seen in the lookup smoke test, a full
-search ending in ``FULL`` with lookups from four requesters in every cycle,
-took 6,584 cycles (65.8 µs), or 15,200 inserts a second. Dense tables fill
-with a worst insert of 111 cycles for endpoints and 184 for IPv4 bindings.
-These figures are from the lookup smoke test on commit a47ebd2. Over QSPI
-at 50 MHz an insert is 70 clocks to write and about 36 to read its result
-and pop it, 2.1 µs. Both are far above the required 10,000 inserts a second
-under line-rate traffic.
+An INSERT is a sequence of jobs through the lookup pipeline. For each job
+the engine waits 2 to 10 cycles in ``S_ISSUE``, because the arbiter grants
+every other cycle and serves the engine after at most the four parsers. The
+job then takes 20 cycles up to its done in a binding table, or 11 in the
+endpoint table, and a few states of the sequencer. The longest INSERT
+without a parity error searches the IPv4 binding table (S = 10 slots, 22
+search buckets) to its last occupant in the order of the Interface, section
+6.1, and then moves two entries. Its steps are given in the following table
+in core cycles, with 10 cycles in ``S_ISSUE`` for every job.
+
+=====================================  ====  ===========  ======
+Step                                   Jobs  Cycles each  Cycles
+=====================================  ====  ===========  ======
+command fetch and decode                     12           12
+first read of both buckets             1     34           34
+row read of a search bucket            22    34           748
+key read of an occupant's buckets      220   35           7,700
+two moves and the new entry            4     32           128
+result record                                13           13
+worst INSERT                           247                8,635
+=====================================  ====  ===========  ======
+
+The worst INSERT therefore takes 86.4 µs, or 11,580 inserts a second
+against the 10,000 required, and about 5.5 more cycles a job would break
+the requirement. The same count gives 811 cycles for the IPv6 binding table
+and 604 for the endpoint table. A scrub row under way when a command
+arrives delays that command by up to 94 cycles, but never a stream of
+commands, because a waiting command starts before a scrub. Each slot
+cleared for a parity error adds a write of up to 32 cycles, and a clear
+during the search restarts the INSERT, which can add the time of one more
+INSERT.
+
+The lookup smoke test measures 8,176 cycles (81.8 µs) for its worst INSERT,
+a full search ending in the stash with four requesters asking in every
+cycle. The engine is then served only after the grant of requester 3, so
+its turns come 8 cycles apart, and a key read takes 34 cycles, 9 of them in
+``S_ISSUE``, because its own 25 cycles make it ask one cycle after its
+turn. Dense tables fill with a worst insert of 138 cycles for endpoints and
+152 for IPv4 bindings. Over QSPI at 50 MHz an insert is 70 clocks to write
+and about 36 to read its result and pop it, 2.1 µs. The figures are from
+the run record *Insert Time of the Update Engine*.
 
 9.6 Drop-log read rate
 ----------------------
