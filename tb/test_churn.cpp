@@ -368,6 +368,7 @@ std::vector<int> Planner::traffic_moves(int table, vtep::CuckooTable& trial) {
 Step Planner::plan_insert(int table, uint64_t now) {
   Step best;
   best.opcode = vtep::kInsert;
+  best.table = table;
   best.score = -100;
   auto consider = [&](int key, int score_if_stashed, int fill_bank, int fill_row) {
     vtep::CuckooTable trial = shadow(table);
@@ -446,6 +447,7 @@ Step Planner::plan_insert(int table, uint64_t now) {
 Step Planner::plan_delete(int table, uint64_t now) {
   Step best;
   best.opcode = vtep::kDelete;
+  best.table = table;
   best.score = -100;
   std::vector<int> mine = table_traffic(table);
 
@@ -694,6 +696,7 @@ class ChurnRun {
   void execute(const Step& step);
   void track_moves(Window& window);
   bool clears_bad(const Step& step);
+  bool slot_bad();
   void step_episode();
   void start_episode();
   void inject();
@@ -1069,7 +1072,8 @@ constexpr uint64_t kHeldDrain = 30 * kUs;
 // While frames sent to the bad slot may still be in flight, a churn command
 // that would clear the slot is left out. The model takes those frames when
 // they are queued, so a clear behind them in the model could come ahead of
-// them at the lookup and turn their PARITY into BINDING_MISS.
+// them at the lookup and turn their PARITY into BINDING_MISS. The trial
+// runs on the step's own table, so every planner must set it.
 bool ChurnRun::clears_bad(const Step& step) {
   if (episode_.phase != Episode::kExposed && episode_.phase != Episode::kAfter) return false;
   if (step.key < 0 || step.table != episode_.table) return false;
@@ -1083,6 +1087,12 @@ bool ChurnRun::clears_bad(const Step& step) {
     trial.remove(bits, kQuiet);
   const vtep::Location& bad = episode_.bad;
   return !trial.corrupted(trial.slot_at(bad.bank, bad.row, bad.slot));
+}
+
+bool ChurnRun::slot_bad() {
+  vtep::CuckooTable& shadow = plan_.shadow(episode_.table);
+  const vtep::Location& bad = episode_.bad;
+  return shadow.corrupted(shadow.slot_at(bad.bank, bad.row, bad.slot));
 }
 
 void ChurnRun::step_episode() {
@@ -1305,7 +1315,13 @@ void ChurnRun::churn() {
       bench_.sim.advance(std::min<uint64_t>(kUs, start - bench_.sim.now()));
     }
     if (step.key >= 0) {
+      // A clear that the trial missed is caught here by its tag, because the
+      // drop log would show it only as BINDING_MISS in place of PARITY.
+      bool exposed = episode_.phase == Episode::kExposed || episode_.phase == Episode::kAfter;
       execute(step);
+      if (exposed && !slot_bad())
+        context_.check(false, "churn command tag " + std::to_string(tag_ - 1) +
+                                  " cleared a bad slot while its frames were in flight");
       if (step.table == vtep::kEndpoint)
         absent_tenant_ = step.opcode == vtep::kDelete ? step.key : -1;
     }
