@@ -1317,9 +1317,10 @@ void ChurnRun::churn() {
     if (step.key >= 0) {
       // A clear that the trial missed is caught here by its tag, because the
       // drop log would show it only as BINDING_MISS in place of PARITY.
-      bool exposed = episode_.phase == Episode::kExposed || episode_.phase == Episode::kAfter;
+      bool error_open = episode_.phase == Episode::kExposed || episode_.phase == Episode::kAfter;
+      bool bad_before = error_open && slot_bad();
       execute(step);
-      if (exposed && !slot_bad())
+      if (bad_before && !slot_bad())
         context_.check(false, "churn command tag " + std::to_string(tag_ - 1) +
                                   " cleared a bad slot while its frames were in flight");
       if (step.table == vtep::kEndpoint)
