@@ -273,3 +273,55 @@ failed are given in the following table.
 The rest of the long set was not run on 43082d9. The CI set
 (`make -C tb test`) passed on it with 72 of 72 results. The cause of the
 three log entries was not traced.
+
+## Cause of the Failures with Parity Errors
+
+The failures above, on seed 2 from 1d314a3 on and on both seeds from
+9e85796 on, were a fault of the test. Its planner never set the table of a
+binding step, so every INSERT and DELETE of the churn was marked as an IPv4
+command. While a parity error in the IPv6 table was open, the guard that
+leaves out a command which would clear the bad slot therefore never tried
+an IPv6 command. On seed 2 an IPv6 INSERT (tag 11767) read the bad bucket
+and cleared the slot for parity, as the Interface allows in section 6.3,
+and a cuckoo move filled it again. The four frames sent to the error had
+been judged by the model when they were queued, as `PARITY`, and reached
+the lookup 15.4 µs later, 2.7 µs after the clear, so they were dropped as
+`BINDING_MISS`. The engine and the lookup behaved as specified.
+
+The cause was found with temporary traces of the lookup's binding reads
+and the test's steps, in a copy that was not committed. These are the lines
+of the failing episode, times in ns (the RTL lines in ps):
+
+    TRACE 80208098 ISSUE tag 11766 opcode 7 table 2 ...           INJECT_ERROR, bank 0 row 331 slot 0 word 2
+    TRACE 80214094..80217094 EXPOSED port 1 key 8195 tenant 695 reason 7 backlog_ns 15006
+    TRACE 80223142 ISSUE tag 11767 opcode 1 table 2 phase 2 ...   IPv6 churn INSERT, one move
+    TRACE 80231986 CHURN step_table 1 opcode 1 key_table 2 phase 2 bad_still 0
+    TRACE 80226784000 WRITE6 ... bank 0 slot 0 valid 0 ... report 1
+    TRACE 80229534000..80232754000 LOOK6 engine 0 port 1 bank_parity 00 hit 0
+
+The planners now set the step's table (fc38ff2), and a new check compares
+the bad slot before and after each churn command between an error and its
+repair and names the command that cleared it (568b62c). With the planners'
+table lines removed again, the check fails with "churn command tag 11767
+cleared a bad slot while its frames were in flight". Both seeds were run
+to the end in the exact variant with the limits of the long set, without
+the tagged traffic, as given in the following table.
+
+| Run | Verdict | Repairs by churn | Commands left out | Wall time, s |
+|---|---|---|---|---|
+| 9e85796 with traces, seed 2 | fail, 4 log words, PARITY_COUNT 205 | 2 | 3 | 2,492 |
+| 568b62c, seed 2 | pass | 0 | 5 | 2,227 |
+| 568b62c, seed 1 | pass | 0 | 11 | 2,268 |
+| 568b62c with the planners' table lines removed, seed 2 | fail, tags 11767 and 12105 named | 2 | 3 | 2,037 |
+
+On 568b62c seed 2 ran 25,110 inserts and 24,990 deletes a second and
+delivered 373,013 frames with none lost, and seed 1 25,054 and 24,984 a
+second with 373,098 frames delivered. Each compared 184 log entries of
+frames sent to bad slots, repaired by 22 CLEAR_SLOT, 16 INSERT and 8 FIND.
+
+The guard still reads the test's shadow table, not the model's, and it
+rests on the 30 µs drain covering a source backlog of up to 16 µs (15.4 µs
+measured). The check also flags a clear made after the frames were looked
+up (tag 12105), so the race between a clear and a frame is avoided rather
+than checked. The tagged traffic and this fix were first run together in
+the release run.
