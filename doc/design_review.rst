@@ -15,7 +15,8 @@ found later, by the testbench, the units' smoke tests, the Murphi models and
 the full-size and harness runs. Rows V1 to V7 were found in the same way in
 the plan of the outer VLAN tag, the QSPI I/O cell registers, the reset
 filter, the counters that reconcile and the timing margin, before that work.
-Each finding below shows a failing case. The
+Row R30 was found by the first full-size run of that work. Each finding
+below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The last column
 names the test or run that would fail if the fault came back, or says that
 the row rests on a figure of a document or a reading of a run record. Test
@@ -143,6 +144,12 @@ V6     M    32 ns were added to the latency for the tag, which precedes  no allo
             the first inner byte from which latency is measured
 V7     M    register stages on the binding outputs make the verdict      the verdict time is a figure of the specification,          tb latency, latency_tagged;
             longer than the plan's 16 cycles                             section 7.3, and the latency is measured again              lookup smoke test
+R30    M    the worst core_clk paths of the first full-size run of the   in_ready is a register equal in every cycle to the gate     stream_slice check in every
+            release 1.1 RTL each crossed the device twice in one cycle:  (simulation check); each parser takes the ready flag        simulation; tb CI set; full-size
+            a stream slice's in_ready gate, placed with the slice, took  through a kept register; the result EBR write is            run 1.1-B
+            the parser's slot count to the host queues and back; one     registered one edge before the commit makes it readable
+            gate of the ready flags fed all four parsers; the engine's
+            result multiplexer drove the result EBR on the far side
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32
