@@ -80,9 +80,8 @@ The checks of `make full` ran on the committed seed and passed, and
 
 The crossing report of this run is that of 9e85796. The stricter global
 reset and delay-control rules that followed it, with their self-tests,
-were run on the four routed seeds of run 1.1-A, where they gave the same
-1,850 paths, and they run in the release run on its own routes of this
-netlist. The picture shows the placement of seed 3: network ports orange, host
+were run by hand on the four routed seeds of this run and of run 1.1-A,
+and each passes with the same 1,850 paths. The picture shows the placement of seed 3: network ports orange, host
 ports magenta, parsers blue, lookup red, host queues green, return path
 olive, counters purple, register bus black.
 
