@@ -323,5 +323,19 @@ The guard still reads the test's shadow table, not the model's, and it
 rests on the 30 µs drain covering a source backlog of up to 16 µs (15.4 µs
 measured). The check also flags a clear made after the frames were looked
 up (tag 12105), so the race between a clear and a frame is avoided rather
-than checked. The tagged traffic and this fix were first run together in
-the release run.
+than checked.
+
+The tagged traffic and this fix were first run together on 9ef2fc4, whose
+testbench is that of the release commit 7045cd2, in the exact variant with
+the limits of the long set. Both seeds pass, as given in the following
+table.
+
+| Figure | 9ef2fc4, seed 1 | 9ef2fc4, seed 2 |
+|---|---|---|
+| Commands in 100 ms | 5,005: 25,054 inserts and 24,984 deletes a second | 5,010: 25,110 inserts and 24,990 deletes a second |
+| Uplink rate, three frames in eight tagged | 0.9225 Mpps against 0.9224 to 0.9225 back to back | 0.9225 to 0.9226 Mpps against 0.9225 back to back |
+| Frames sent to bad slots, tagged | 184, 66 tagged | 184, 76 tagged |
+| Repairs: CLEAR_SLOT, INSERT, FIND, churn | 22, 16, 8, 0 | 22, 16, 8, 0 |
+| Churn commands left out | 11 | 5 |
+| Frames delivered, valid frames lost | 368,960 and 0 | 368,890 and 0 |
+| Wall time, s | 2,451 | 2,550 |
