@@ -124,3 +124,33 @@ to move the paths that limited seeds 1 to 4 of the release run, and the
 committed seed is not confirmed. Only the worst path of each run was
 read. The long testbench runs, the coverage run and the netlist checks
 were not run. The parser's slot-count stage is not part of these figures.
+
+## Release RTL on 7045cd2
+
+The lookup harness and the host queues were run again on the release
+commit 7045cd2, with the same scripts and seeds, while the release run's
+`make full` routed beside them. Its lookup differs from step 4 by the
+dropped engine state and the registered result RAM write of step 5, which
+the full device needed (run record *Full-Size Run 1.1-B on 9e85796*), and
+the host queues by the discard counters. The results are given in the
+following table in MHz, against 133.
+
+| Unit | Seed 1 | Seed 2 | Seed 3 | Time s |
+|---|---|---|---|---|
+| lookup in its harness (16,129 LUT4, 18,805 FF) | 137.84 | **132.40** | **130.58** | 794 to 832 |
+| host queues | 140.41 | 143.60 | 142.59 | 253 for all three |
+
+The host queues meet 133 MHz on every seed. The lookup misses it on seeds
+2 and 3, by 0.5% and 1.8%. Both end on the engine's job table register,
+which is placed by the engine and read by the address logic of the tables
+20 to 36 columns away, and on its way back into the stash selection:
+
+    seed 2  job_table (30,25)->(66,31) -> address_k -> (30,26) stash_again -> reinsert_waiting   1.50 ns logic, 6.05 ns routing
+    seed 3  job_table (26,36)->(46,53) -> stash_free (35,50) -> stash_free LSR                  1.65 ns logic, 6.01 ns routing
+    seed 1  engine state -> ... (worst path, meets)                                            2.06 ns logic, 5.19 ns routing
+
+The engine's stash selection takes the job table from the register that
+also feeds the tables, so a copy of it kept beside the stash logic would
+remove the crossing. That change was not made, because the release RTL had
+already been closed on the full device and a new full-size run would not
+have ended before the release landed.
