@@ -768,10 +768,11 @@ decision equals its source in each state that reads it. The job kind is
 loaded from a sum of terms, one for each state and condition that sets it,
 rather than through the sequencer's case statement, whose priority form put
 six LUT levels in front of the register; a simulation check asserts that it
-equals the value the case statement gives. The engine keeps its own copy
-of the job's table, and the arbiter and each table their own copies of the
-ready and sweep flags, so that no register is pulled between distant
-loads. The slot and row of
+equals the value the case statement gives. The RTL gives the engine its
+own copy of the job's table, and the arbiter and each table their own
+copies of the ready and sweep flags, but synthesis merges each of these
+copies with its original, so in the netlist they are single registers (see
+the README's known issues). The slot and row of
 a job are never loaded from a constant, because synthesis turned such a load
 into a synchronous reset of ``job_slot`` whose logic carried the register's
 whole enable, and that reset was the worst path of the lookup on each of

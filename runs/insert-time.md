@@ -155,7 +155,26 @@ flag into the endpoint stash enables, the limit named in the run record
     9e85796,  seed 1: Info: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 137.84 MHz (PASS at 133.01 MHz)
     change B, seed 1: ERROR: Max frequency for clock '$glbnet$clk$TRELLIS_IO_IN': 130.09 MHz (FAIL at 133.01 MHz)
 
-## 6 Not Run
+## 6 Command RAM Output Register
+
+Commit 2282d82 reads the engine's command RAM through the block's output
+register, so the fetch of a command takes one cycle more, and it changes
+the sequencer's timing in no other way. The lookup smoke test on 2282d82
+gives:
+
+    crowded inserts: 6 moved (7 moves), 4 stashed, 6 full, worst 8176 cycles
+      cycles: 48 to the fetch, 2038 arbiter, 4880 pipeline, 1210 sequencer, 8176 in all
+    endpoint fill: 1024 inserts, 0 stashed, 0 failed, worst 156 cycles
+    binding fill: 8192 inserts, 4 with moves, 0 stashed, 0 failed, worst 153 cycles
+
+The worst crowded insert keeps its 8,176 cycles: the added fetch cycle
+moves the engine's requests by one cycle against the arbiter's turns, and
+one arbiter cycle fewer is spent (2,038 against 2,039). The worst dense
+fill of the endpoint table rose from 138 to 156 cycles for the same reason,
+and that of the IPv4 bindings from 152 to 153. The bound of section 4
+becomes 8,636 cycles (86.4 µs, 11,579 inserts a second).
+
+## 7 Not Run
 
 The changes of section 5 are not in the RTL, and neither was run through
 the top-level testbench. Each was routed on one or two seeds only, and
