@@ -15,9 +15,7 @@ found later, by the testbench, the units' smoke tests, the Murphi models and
 the full-size and harness runs. Rows V1 to V7 were found in the same way in
 the plan of the outer VLAN tag, the QSPI I/O cell registers, the reset
 filter, the counters that reconcile and the timing margin, before that work.
-Row R30 was found by the first full-size run of that work, row R31 by
-the second, by the lookup harness and by reading the engine, and row R32
-by the full-size run of the R31 changes. Each finding
+Row R30 was found by the first full-size run of that work. Each finding
 below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The last column
 names the test or run that would fail if the fault came back, or says that
@@ -152,17 +150,6 @@ R30    M    the worst core_clk paths of the first full-size run of the   in_read
             the parser's slot count to the host queues and back; one     registered one edge before the commit makes it readable
             gate of the ready flags fed all four parsers; the engine's
             result multiplexer drove the result EBR on the far side
-R31    M    STATUS showed the engine idle for one cycle at the end of a  busy is a register one cycle behind its terms, which        engine checks in every simulation
-            command before its result was counted, and the busy gate     clears in the cycle the result is counted; the command RAM  (busy, job kind, last row), each
-            lay 47 rows from the read multiplexer (seed 1 of full-size   reads through the block's output register; the sequencer    seen to fail on a planted fault;
-            run 1.1-B); in the lookup harness the command RAM's 5 ns     reads registered opcode and last-row flags; the job kind    lookup harness on three seeds
-            output crossed the engine, the sequencer decoded op_word,    is a sum of one-hot terms (the kept copies of the job
-            placed by the RAMs, and a 9-bit row compare, and the job     table, ready and sweep flags added with them are merged by
-            kind had six LUT levels                                      synthesis)
-R32    M    on the full device, host port 6's port_up register, placed   each port's receive gating and abort take port_up through   tb CI set (port down, flush and
-            by the core, reached the receive FIFO's read side at the     a kept register beside the FIFO, one cycle late, falling    reset tests); release run 1.2
-            port in one cycle (5.7 to 6.2 ns on one net; seeds 3 and 4   with port_up in a reset
-            of 2282d82 at 96.81 and 97.97 MHz)
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32

@@ -71,8 +71,12 @@ release 1.0 the outer VLAN tag in the parsers, the QSPI pins in the I/O
 cells, the reset_n filter and the 10 ms PHY reset width, the receive input
 delay set over QSPI, counters that reconcile, wider table churn, the
 register stages for core_clk margin and the report-check gaps. The commits
-after 7045cd2 change only the documents and run records. Release 1.0
-stands on 537a881 (run record *Release Run 1.0 on 537a881*).
+after 7045cd2 change only the documents and run records, except 2282d82
+and 4f7bb63, whose RTL was set back to that of 7045cd2 after their
+full-size runs missed core_clk on the committed seed (run records
+*Full-Size Run 1.2-A on 2282d82* and *Full-Size Run 1.2-B on 4f7bb63*), so
+the RTL on the main line is that of release 1.1. Release 1.0 stands on
+537a881 (run record *Release Run 1.0 on 537a881*).
 
 The figures of release 1.1 are given in the following table, each with the
 run that made it, on 7045cd2 unless the row names another commit. The run
@@ -93,7 +97,7 @@ alone reaches 133 MHz on one seed of three (known issue 2).
 | Counters that reconcile | met | DISCARDED and DISCARDED_BYTES per host port; the reconciliation equations checked at the end of every testbench test | tb `discard_*`, `outer_fcs_*`, `queue_full_host_down`, `selftest_reconcile`, release run |
 | Table churn widened | met | endpoint churn, 46 parity errors injected with every lookup of a bad slot dropped as `PARITY`, three frames in eight tagged, two seeds; 25,054 inserts and 24,984 deletes a second on seed 1, no valid frame lost on either seed | tb long `table_churn`, `table_churn_seed2`, release run; run record *Table Churn under Line-Rate Traffic* |
 | Insert rate under traffic | met | worst insert 8,176 cycles in the lookup smoke test, 8,635 by the specification's count (86.4 µs, 11,580 a second) against 10,000 a second | lookup smoke test, 9e85796; run record *Insert Time of the Update Engine* |
-| Lookup and host queues alone at 133 MHz on three seeds | not met | release RTL: lookup 137.84, 132.40 and 130.58 MHz in its harness on seeds 1 to 3, host queues 140.41, 143.60 and 142.59 MHz; met on 9797f4c before the registered result write (lookup 133.07, 133.14, 134.55) | run record *Units Alone for Release 1.1*, 7045cd2 |
+| Lookup and host queues alone at 133 MHz on three seeds | not met | release RTL: lookup 137.84, 132.40 and 130.58 MHz in its harness on seeds 1 to 3, host queues 140.41, 143.60 and 142.59 MHz; met on 9797f4c before the registered result write (lookup 133.07, 133.14, 134.55) and on 2282d82 (146.11, 139.28, 143.06), whose RTL missed core_clk at full size and was set back | run records *Units Alone for Release 1.1*, 7045cd2, and *Lookup Alone after Release 1.1* |
 | CI (`make test`), empty HOME | met | 12 of 12 stages in 1,350 s beside the other release targets: 77,886 unit checks, 389 model checks, 72 testbench tests, 3 planted faults caught, 91 timing-check self-tests, kept copies apart | release run; `.ci/run` |
 | RTL at full size | met | 50,253 LUT, 43,273 FF, 186 of 208 EBR after synthesis | release run |
 | Timing on the full device | met | committed seed 3: core_clk 105.32, tx_clk 163.67, receive clocks 193.31 to 229.83, qspi_sck 107.11 (55.6 constrained), osc_clk 224.92 MHz; seeds 2 and 4 meet every clock (core_clk 107.93 and 100.68 MHz); seed 1 misses core_clk at 92.09 MHz; crossing report (1,850 paths), hold check (+161 ps) and I/O figures pass; bitstream packs | *Full-Size Run 1.1-B on 9e85796*; release run |
@@ -111,24 +115,32 @@ reason.
    seed 4 100.68, and seed 1 misses at 92.09 MHz (run record *Full-Size
    Run 1.1-B on 9e85796*). Seed 1 ends on the update engine's busy flag,
    whose gate lies 47 rows from the register block's read multiplexer
-   (9.15 ns of routing). A registered busy flag would remove it, but was
-   not made, so that the release run repeats the placements of that run.
+   (9.15 ns of routing). A registered busy flag removes it, and was made
+   in 2282d82, but that RTL missed on the committed seed and was set back
+   (known issue 2).
    Seed 4's worst path runs through a return path's write enable and
    prefetch count (7.39 ns of routing), seed 3's through parser 0's tag
    decode, whose logic spreads over 37 columns.
 2. **The lookup alone misses 133 MHz on two seeds of the release RTL.** In
    its harness it reaches 137.84, 132.40 and 130.58 MHz on seeds 1 to 3 of
-   7045cd2, against 133. Seeds 2 and 3 end on the engine's job table
-   register, which feeds both the tables' address logic 20 to 36 columns
-   away and the engine's own stash selection (about 6 ns of routing). A
-   copy of the register beside the stash logic is the next change. It was
-   not made, because the full device already met its clocks with this RTL
-   and a new full-size run would not have ended before the release. On
-   9797f4c, before the registered result RAM write, the lookup met 133 MHz
-   on all three seeds by under 1.6 MHz (run record *Units Alone for
-   Release 1.1*). The host queues reach 140.41 MHz or more. The return
-   path alone fell from 156.79 to 150.24 MHz with its new stage, on one
-   seed.
+   7045cd2, against 133. Seven changes, each led by the worst paths of the
+   one before, brought it to 146.11, 139.28 and 143.06 MHz on 2282d82: a
+   registered busy flag, the command RAM read through its output register,
+   registered opcode and last-row flags and the job kind loaded from a sum
+   of one-hot terms (run record *Lookup Alone after Release 1.1*). With
+   that RTL the full device missed core_clk on the committed seed, twice:
+   96.81 MHz on 2282d82 on host port 6's `port_up` net into its receive
+   FIFO, and after a kept copy for that gating 91.78 MHz on 4f7bb63, on
+   network port 3's `port_up` into the interrupt status, with seeds 2 and
+   4 meeting every clock (run records *Full-Size Run 1.2-A on 2282d82* and
+   *Full-Size Run 1.2-B on 4f7bb63*). The RTL was therefore set back to
+   that of release 1.1. What limits it is the device, not the lookup: each
+   RTL change moves the placement, and single nets that cross the device
+   from a register placed by one group of loads to another take 6 to 7 ns.
+   The next change is to register the port state beside each group of its
+   readers and the return path's take flag beside its buffer, and to route
+   again. The host queues reach 140.41 MHz or more. The return path alone
+   fell from 156.79 to 150.24 MHz with its new stage, on one seed.
 3. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled, so the
    floorplan is off by default (run record *Floorplan Trials*).
@@ -230,3 +242,22 @@ reason.
     port-down row any launching file, with no self-test for either. Several
     self-tests expect the report's exact column spacing. The pad to
     input-register delay inside the I/O cell has no SDF figure.
+    `check_kept.py` finds a bit shared by two kept nets, but not a
+    register without keep that synthesis folds into a kept register with
+    the same inputs, nor equal bits of one kept register written by one
+    process, which become one flip-flop. Both were seen on 2282d82, whose
+    new copies of the job table, ready and sweep flags were merged (run
+    record *Lookup Alone after Release 1.1*); on the release RTL the
+    first kind folds the parity report's row and bank register into the
+    binding table's kept placement copy. A stricter check (a `copy_of`
+    attribute naming the copied net, and a repeated bit) was written and
+    tried but not committed.
+20. **STATUS can show the engine idle one cycle before its result.** The
+    busy bit is a gate of the engine's state, and the result count takes a
+    command's result one cycle after the engine returns to idle, so a
+    STATUS read in that cycle shows neither busy nor result available. A
+    controller that polls busy and then reads the result can see no
+    result. Found by reading the engine; 2282d82 registers busy so that it
+    clears with the result count, with a simulation check seen to fail on
+    the old gate, but that RTL was set back (known issue 2). Until then a
+    controller polls the result-available bit rather than busy.

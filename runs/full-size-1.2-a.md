@@ -41,7 +41,8 @@ port's receive FIFO, whose read side gates on it:
     seed 4  port 6 port_up (118,32) -> (72,92) -> rx_fifo output_free -> queue[2] CE     1.29 ns logic, 8.91 ns routing (5.69 on the one net)
 
 Commit 4f7bb63 gives each port's receive gating a kept register of its
-own, loaded from `port_up`, beside the FIFO (review table R32).
+own, loaded from `port_up`, beside the FIFO (run record *Full-Size Run
+1.2-B on 4f7bb63*, which also misses on the committed seed).
 
 The picture shows the placement of seed 3: network ports orange, host
 ports magenta, parsers blue, lookup red, host queues green, return path

@@ -93,5 +93,8 @@ sharing a bit with the net it copies, since it fails on the netlist of
 The host queues' RTL is that of 7045cd2, so their figures of that commit
 stand (140.41, 143.60 and 142.59 MHz) and they were not run again. The
 lookup RTL of 4f7bb63 is that of 2282d82, so step G's figures stand for
-it. Only the worst path of each run was read. The full device's run of
-2282d82 is in the run record *Full-Size Run 1.2-A on 2282d82*.
+it. Only the worst path of each run was read. The full device missed
+core_clk on the committed seed with this RTL, on paths outside the lookup
+(run records *Full-Size Run 1.2-A on 2282d82* and *Full-Size Run 1.2-B on
+4f7bb63*), so the main line was set back to the RTL of release 1.1, on
+which the lookup alone misses 133 MHz on two seeds.
