@@ -15,7 +15,8 @@ found later, by the testbench, the units' smoke tests, the Murphi models and
 the full-size and harness runs. Rows V1 to V7 were found in the same way in
 the plan of the outer VLAN tag, the QSPI I/O cell registers, the reset
 filter, the counters that reconcile and the timing margin, before that work.
-Row R30 was found by the first full-size run of that work. Each finding
+Row R30 was found by the first full-size run of that work, and row R31 by
+the second, by the lookup harness and by reading the engine. Each finding
 below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The last column
 names the test or run that would fail if the fault came back, or says that
@@ -150,6 +151,15 @@ R30    M    the worst core_clk paths of the first full-size run of the   in_read
             the parser's slot count to the host queues and back; one     registered one edge before the commit makes it readable
             gate of the ready flags fed all four parsers; the engine's
             result multiplexer drove the result EBR on the far side
+R31    M    STATUS showed the engine idle for one cycle at the end of a  busy is a register one cycle behind its terms, which        engine and lookup checks in every
+            command before its result was counted, and the busy gate     clears in the cycle the result is counted; the engine       simulation (busy, table copy, job
+            lay 47 rows from the read multiplexer (seed 1 of full-size   keeps a copy of job_table; the command RAM reads through    kind, last row, sweep and ready
+            run 1.1-B); in the lookup harness the job table register     the block's output register; the sequencer reads            copies), each seen to fail on a
+            fed both the tables' address logic and the stash selection,  registered opcode and last-row flags; each table takes the  planted fault; lookup harness on
+            the command RAM's 5 ns output crossed the engine, one sweep  sweep flag, and the arbiter the ready flag, from a kept     three seeds
+            gate reached the stash logic of all three tables, the ready  register of its own; the job kind is a sum of one-hot
+            output pulled the arbiter's flag away, and the job kind had  terms
+            six LUT levels
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32

@@ -1048,9 +1048,9 @@ every port, port drop reasons 0 and 15 and words +6 and +7 of each tenant. Write
 kinds of read have a side effect: a read of ``TIMESTAMP_LO`` and a read of the
 low word of a tenant counter. ``STATUS`` bit 1 is set while a command is
 queued or running and while the engine moves stash entries or scrubs a row.
-It clears one core clock cycle before bit 2 is set for the last command's
-result, so a read in that cycle shows neither; the controller waits for
-bit 2, not for bit 1 to clear.
+It is a register that follows the engine by one core clock cycle. When it
+clears at the end of a command, the command's result is already counted in
+bit 2, so a read never shows the engine idle with a result still to come.
 The command and result queues are cleared by both resets. ``DISCARDED``,
 ``CMD_DROPPED``, ``PARITY_COUNT`` and ``LOG_OVERFLOW`` are 32-bit counters
 that wrap.

@@ -758,10 +758,20 @@ search limits (last slot, last head)  the search counters, two cycles or more be
 reinsert pending                      the next value of the reinsert flags
 parity flag of each bank and of the   the lookup's probe results, at the same edge as
 extracted slot                        the engine's copies of them
+last row of a CLEAR                   the job row, which changes only in ``S_DECODE``
+                                      and ``S_CLEAR_ROW``, three cycles or more before
+                                      ``S_CLEAR_ROW``
 ====================================  ==============================================
 
 Simulation checks assert that the state stays one-hot and that every
-decision equals its source in each state that reads it. The slot and row of
+decision equals its source in each state that reads it. The job kind is
+loaded from a sum of terms, one for each state and condition that sets it,
+rather than through the sequencer's case statement, whose priority form put
+six LUT levels in front of the register; a simulation check asserts that it
+equals the value the case statement gives. The engine keeps its own copy
+of the job's table, and the arbiter and each table their own copies of the
+ready and sweep flags, so that no register is pulled between distant
+loads. The slot and row of
 a job are never loaded from a constant, because synthesis turned such a load
 into a synchronous reset of ``job_slot`` whose logic carried the register's
 whole enable, and that reset was the worst path of the lookup on each of
@@ -1212,19 +1222,21 @@ in core cycles, with 10 cycles in ``S_ISSUE`` for every job.
 =====================================  ====  ===========  ======
 Step                                   Jobs  Cycles each  Cycles
 =====================================  ====  ===========  ======
-command fetch and decode                     12           12
+command fetch and decode                     13           13
 first read of both buckets             1     34           34
 row read of a search bucket            22    34           748
 key read of an occupant's buckets      220   35           7,700
 two moves and the new entry            4     32           128
 result record                                13           13
-worst INSERT                           247                8,635
+worst INSERT                           247                8,636
 =====================================  ====  ===========  ======
 
-The worst INSERT therefore takes 86.4 µs, or 11,580 inserts a second
+The worst INSERT therefore takes 86.4 µs, or 11,579 inserts a second
 against the 10,000 required, and about 5.5 more cycles a job would break
-the requirement. The same count gives 811 cycles for the IPv6 binding table
-and 604 for the endpoint table. A scrub row under way when a command
+the requirement. The same count gives 812 cycles for the IPv6 binding table
+and 605 for the endpoint table. The fetch reads the command RAM through the
+block's output register, so its last word arrives two cycles after its
+read. A scrub row under way when a command
 arrives delays that command by up to 94 cycles, but never a stream of
 commands, because a waiting command starts before a scrub. Each slot
 cleared for a parity error adds a write of up to 32 cycles, and a clear
@@ -1236,8 +1248,8 @@ a full search ending in the stash with four requesters asking in every
 cycle. The engine is then served only after the grant of requester 3, so
 its turns come 8 cycles apart, and a key read takes 34 cycles, 9 of them in
 ``S_ISSUE``, because its own 25 cycles make it ask one cycle after its
-turn. Dense tables fill with a worst insert of 138 cycles for endpoints and
-152 for IPv4 bindings. Over QSPI at 50 MHz an insert is 70 clocks to write
+turn. Dense tables fill with a worst insert of 156 cycles for endpoints and
+153 for IPv4 bindings. Over QSPI at 50 MHz an insert is 70 clocks to write
 and about 36 to read its result and pop it, 2.1 µs. The figures are from
 the run record *Insert Time of the Update Engine*.
 

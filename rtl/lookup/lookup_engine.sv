@@ -159,13 +159,18 @@ module lookup_engine
     end
   end
 
-  sdp_ram #(.WIDTH(32), .DEPTH(512)) u_command_ram (
-    .clk           (clk),
+  // The command RAM reads through the block's output register, so a word
+  // read in one cycle is in command_word two cycles later, and the RAM can
+  // lie away from the engine.
+  ebr_ram #(.WIDTH(32), .DEPTH(512)) u_command_ram (
+    .write_clk     (clk),
     .write_enable  (hold_valid),
     .write_address ({command_tail, hold_word}),
     .write_data    (hold[32*hold_word +: 32]),
+    .read_clk      (clk),
     .read_enable   (command_read),
     .read_address  (command_read_address),
+    .output_enable (1'b1),
     .read_data     (command_word)
   );
 
@@ -296,6 +301,9 @@ module lookup_engine
   logic         location_stash;
   logic [3:0]   location_word;
   logic         command_bad, op_insert, op_find, op_clear;
+  // Opcode flags read after S_DECODE. op_word lies by the command and result
+  // RAMs, so the sequencer reads only these registered flags.
+  logic         op_delete, op_read_slot, op_clear_slot;
 
   assign opcode         = op_word[3:0];
   assign table_code     = op_word[5:4];
@@ -317,6 +325,12 @@ module lookup_engine
   logic            cleared;
   logic [2:0]      reinsert;
   logic [9:0]      table_slots;
+  // The engine's own copy of job_table, loaded with it. job_table drives the
+  // tables' address logic in lookup_top, and the copy drives the engine's
+  // table shape, stash selection and reinsert flags, so that neither load
+  // pulls the register away from the other. A check at the end asserts
+  // that the two are equal.
+  (* keep *) logic [1:0] engine_table;
   logic [4:0]      pick0, pick1, pick_stash, free0, free1;
 
   // breadth-first queue: two roots, then the depth-1 buckets
@@ -341,8 +355,8 @@ module lookup_engine
   // Table shape, registered. The engine sets its table at least two cycles
   // before a state that reads these.
   always_ff @(posedge clk) begin
-    table_slots <= slot_mask(job_table);
-    last_slot   <= slots_of(job_table) - 4'd1;
+    table_slots <= slot_mask(engine_table);
+    last_slot   <= slots_of(engine_table) - 4'd1;
   end
 
   // Search limits, registered. S_SEARCH_CHECK is entered only through
@@ -388,7 +402,14 @@ module lookup_engine
   assign start_command  = ready && !start_reinsert && command_waiting && result_room;
   assign start_scrub    = ready && !start_reinsert && !start_command && scrub_due;
   assign scrub_taken    = state[S_IDLE] && start_scrub;
-  assign busy          = command_count != '0 || hold_valid || !state[S_IDLE] || reinsert != '0;
+  // busy is registered, so that STATUS reads it from a register beside the
+  // engine. It follows its terms by one cycle: it rises one cycle after a
+  // command word is held, and falls one cycle after the engine returns to
+  // S_IDLE, which is the cycle in which the result count takes the committed
+  // result. A check at the end asserts that busy never reads low while a
+  // result is on its way.
+  always_ff @(posedge clk)
+    busy <= !rst_q && (command_count != '0 || hold_valid || !state[S_IDLE] || reinsert != '0);
 
   // The probe results, registered by the lookup at a job's done, are
   // registered once more here, beside the logic that reads them. The engine
@@ -416,8 +437,8 @@ module lookup_engine
     probe_extract_bad <= probe_extract_bad_in;
   end
 
-  // The stash occupancy of the job's table is selected here, beside the
-  // job_table register, and its lowest free entry is found a cycle ahead of
+  // The stash occupancy of the job's table is selected here, from the
+  // engine_table copy, and its lowest free entry is found a cycle ahead of
   // use: stash_here serves S_STASH_NEXT, which is entered only from
   // S_STASH_LOOK with the same table and index, and stash_free serves
   // S_INSERT_STASH, entered between jobs from S_SEARCH_CHECK, while the
@@ -426,8 +447,8 @@ module lookup_engine
   logic       stash_here;
   logic [4:0] stash_free;
 
-  assign stash_table = job_table == TABLE_ENDPOINT ? stash_valid[0] :
-                       job_table == TABLE_BIND4    ? stash_valid[1] : stash_valid[2];
+  assign stash_table = engine_table == TABLE_ENDPOINT ? stash_valid[0] :
+                       engine_table == TABLE_BIND4    ? stash_valid[1] : stash_valid[2];
 
   always_ff @(posedge clk) begin
     stash_here <= stash_table[stash_index];
@@ -567,6 +588,83 @@ module lookup_engine
     location_of = {1'b1, stash, bank, row, slot};
   endfunction
 
+  // job_kind is loaded from a sum of one-hot terms, one for each state and
+  // condition in which the sequencer sets it, rather than through the
+  // sequencer's case statement, whose form put six LUT levels in front of
+  // the register. The lookup reads it from the grant until the job's done.
+  // The sequencer still computes the same value in its own form, as
+  // job_kind_ref, which synthesis drops; a check at the end asserts that
+  // the two are equal in every cycle.
+  logic [2:0] job_kind_ref;
+  logic       kind_load;
+  logic [2:0] kind_value;
+
+  // The last row of a CLEAR, registered. job_row changes only in S_DECODE
+  // and S_CLEAR_ROW, and S_CLEAR_ROW is entered through a job of at least
+  // three cycles, so the flag is current there; a check at the end asserts
+  // it.
+  logic clear_row_last;
+
+  always_ff @(posedge clk)
+    clear_row_last <= job_row == 9'd511;
+
+  always_comb begin
+    automatic logic [21:0] term;
+    automatic logic [2:0]  value [22];
+    term[0]  = state[S_DECODE] && !command_bad;
+    value[0] = op_insert || op_find ? JOB_HASH : op_clear ? JOB_CLEAR_ROW : JOB_DIRECT;
+    term[1]  = state[S_CLEAN] && clean_any;
+    value[1] = JOB_WRITE;
+    term[2]  = state[S_INSERT_DECIDE];
+    value[2] = !place.match && place.stash ? JOB_STASH : JOB_WRITE;
+    term[3]  = state[S_SEARCH_EXTRACT];
+    value[3] = JOB_DIRECT;
+    term[4]  = state[S_SEARCH_HASH];
+    value[4] = JOB_HASH;
+    term[5]  = state[S_MOVE_FIRST];
+    value[5] = JOB_WRITE;
+    term[6]  = state[S_MOVE_PARENT];
+    value[6] = JOB_DIRECT;
+    term[7]  = state[S_MOVE_SECOND] && !parity_flagged[head_parent];
+    value[7] = JOB_WRITE;
+    term[8]  = state[S_MOVE_UNDO];
+    value[8] = JOB_WRITE;
+    term[9]  = state[S_MOVE_NEW];
+    value[9] = JOB_WRITE;
+    term[10]  = state[S_INSERT_RESTART];
+    value[10] = JOB_HASH;
+    term[11]  = state[S_INSERT_STASH] && stash_free[4];
+    value[11] = JOB_STASH;
+    term[12]  = state[S_FIND_DECIDE];
+    value[12] = JOB_DIRECT;
+    term[13]  = state[S_FIND_REMOVE];
+    value[13] = job_stash ? JOB_STASH : JOB_WRITE;
+    term[14]  = state[S_SLOT_READ] && !op_read_slot && (!op_clear_slot || extract_flagged);
+    value[14] = JOB_WRITE;
+    term[15]  = state[S_CLEAR_ROW] && clear_row_last;
+    value[15] = JOB_STASH;
+    term[16]  = state[S_STASH_NEXT] && stash_here;
+    value[16] = JOB_DIRECT;
+    term[17]  = state[S_STASH_ENTRY];
+    value[17] = JOB_HASH;
+    term[18]  = state[S_STASH_BANK0] && free0[4];
+    value[18] = JOB_WRITE;
+    term[19]  = state[S_STASH_BANK1] && free1[4];
+    value[19] = JOB_WRITE;
+    term[20]  = state[S_STASH_FREE];
+    value[20] = JOB_STASH;
+    term[21]  = state[S_SCRUB_NEXT] && scrub_table != 2'd3;
+    value[21] = JOB_DIRECT;
+    kind_load  = term != '0;
+    kind_value = '0;
+    for (int t = 0; t < 22; t++)
+      kind_value = kind_value | (value[t] & {3{term[t]}});
+  end
+
+  always_ff @(posedge clk)
+    if (kind_load)
+      job_kind <= kind_value;
+
   always_ff @(posedge clk) begin
     automatic logic [STATES-1:0] next_state = '0;
     automatic logic [2:0]        reinsert_next = reinsert;
@@ -584,7 +682,8 @@ module lookup_engine
         if (!ready) begin
           next_state = hot(S_IDLE);
         end else if (start_reinsert) begin
-          job_table   <= reinsert[0] ? TABLE_ENDPOINT : reinsert[1] ? TABLE_BIND4 : TABLE_BIND6;
+          job_table    <= reinsert[0] ? TABLE_ENDPOINT : reinsert[1] ? TABLE_BIND4 : TABLE_BIND6;
+          engine_table <= reinsert[0] ? TABLE_ENDPOINT : reinsert[1] ? TABLE_BIND4 : TABLE_BIND6;
           stash_index <= '0;
           stash_again <= 1'b0;
           next_state = hot(S_STASH_LOOK);
@@ -603,9 +702,9 @@ module lookup_engine
       // last word, so that S_DECODE acts on registered flags.
       state[S_FETCH]: begin
         fetch_index <= fetch_index + 4'd1;
-        if (fetch_index == 4'd8)
+        if (fetch_index == 4'd9)
           op_word <= command_word;
-        else if (fetch_index != 4'd0 && fetch_index < 4'd8)
+        else if (fetch_index >= 4'd2 && fetch_index < 4'd9)
           command_data <= {command_word, command_data[223:32]};
         command_bad <= opcode < OP_INSERT || opcode > OP_INJECT || table_code == 2'd3
                        || ((opcode == OP_READ_SLOT || opcode == OP_CLEAR_SLOT || opcode == OP_INJECT)
@@ -614,7 +713,10 @@ module lookup_engine
         op_insert <= opcode == OP_INSERT;
         op_find   <= opcode == OP_DELETE || opcode == OP_FIND;
         op_clear  <= opcode == OP_CLEAR;
-        next_state = fetch_index == 4'd9 ? hot(S_DECODE) : hot(S_FETCH);
+        op_delete     <= opcode == OP_DELETE;
+        op_read_slot  <= opcode == OP_READ_SLOT;
+        op_clear_slot <= opcode == OP_CLEAR_SLOT;
+        next_state = fetch_index == 4'd10 ? hot(S_DECODE) : hot(S_FETCH);
       end
 
       // ----------------------------------------------------------------------
@@ -626,6 +728,7 @@ module lookup_engine
         cleared         <= 1'b0;
         clean_source    <= 2'd1;
         job_table       <= table_code;
+        engine_table    <= table_code;
         job_report      <= 1'b0;
         job_flip        <= '0;
         job_stash       <= 1'b0;
@@ -638,21 +741,21 @@ module lookup_engine
           result_status <= RESULT_BAD_COMMAND;
           next_state = hot(S_RESULT);
         end else if (op_insert) begin
-          job_kind <= JOB_HASH;
+          job_kind_ref <= JOB_HASH;
           after    <= hot(S_INSERT_CAPTURE);
           next_state = hot(S_ISSUE);
         end else if (op_find) begin
-          job_kind <= JOB_HASH;
+          job_kind_ref <= JOB_HASH;
           after    <= hot(S_FIND_CAPTURE);
           next_state = hot(S_ISSUE);
         end else if (op_clear) begin
-          job_kind   <= JOB_CLEAR_ROW;
+          job_kind_ref <= JOB_CLEAR_ROW;
           load_entry <= LOAD_CLEAR;
           after      <= hot(S_CLEAR_ROW);
           next_state = hot(S_ISSUE);
         end else begin
           result_location <= location_of(location_bank, location_row, location_slot, 1'b0);
-          job_kind        <= JOB_DIRECT;
+          job_kind_ref    <= JOB_DIRECT;
           after           <= hot(S_SLOT_READ);
           next_state = hot(S_ISSUE);
         end
@@ -676,7 +779,7 @@ module lookup_engine
       state[S_CLEAN]: begin
         job_report <= 1'b0;
         if (clean_any) begin
-          job_kind          <= JOB_WRITE;
+          job_kind_ref      <= JOB_WRITE;
           load_entry        <= LOAD_CLEAR;
           job_flip          <= '0;
           job_stash         <= 1'b0;
@@ -712,7 +815,7 @@ module lookup_engine
       state[S_INSERT_DECIDE]: begin
         load_entry <= LOAD_WORK;
         job_flip  <= '0;
-        job_kind  <= JOB_WRITE;
+        job_kind_ref <= JOB_WRITE;
         after     <= hot(S_RESULT);
         next_state = hot(S_ISSUE);
         if (place.match) begin
@@ -723,7 +826,7 @@ module lookup_engine
           result_location <= location_of(place.bank, place.row, place.slot, 1'b0);
           load_result     <= LOAD_WORK;
         end else if (place.stash) begin
-          job_kind        <= JOB_STASH;
+          job_kind_ref    <= JOB_STASH;
           job_slot        <= place.slot;
           result_status   <= RESULT_REPLACED;
           result_location <= location_of(1'b0, '0, place.slot, 1'b1);
@@ -762,7 +865,7 @@ module lookup_engine
       end
 
       state[S_SEARCH_EXTRACT]: begin
-        job_kind  <= JOB_DIRECT;
+        job_kind_ref <= JOB_DIRECT;
         job_bank  <= head_bank;
         job_row   <= head_row;
         job_slot  <= search_slot;
@@ -785,7 +888,7 @@ module lookup_engine
       end
 
       state[S_SEARCH_HASH]: begin
-        job_kind  <= JOB_HASH;
+        job_kind_ref <= JOB_HASH;
         load_entry <= LOAD_MOVER;
         job_bank  <= head_bank;
         job_slot  <= search_slot + 4'd1;
@@ -833,7 +936,7 @@ module lookup_engine
       // Moves run from the free end backwards, each entry written to its new
       // slot before its old slot is overwritten.
       state[S_MOVE_FIRST]: begin
-        job_kind     <= JOB_WRITE;
+        job_kind_ref <= JOB_WRITE;
         load_entry   <= LOAD_MOVER;
         job_flip     <= '0;
         job_bank     <= free_bank;
@@ -845,7 +948,7 @@ module lookup_engine
       end
 
       state[S_MOVE_PARENT]: begin
-        job_kind <= JOB_DIRECT;
+        job_kind_ref <= JOB_DIRECT;
         job_bank <= head_parent;
         job_row  <= root_row[head_parent];
         job_slot <= head_parent_slot;
@@ -864,7 +967,7 @@ module lookup_engine
           clean_return            <= hot(S_MOVE_UNDO);
           next_state = hot(S_CLEAN_LOOK);
         end else begin
-          job_kind     <= JOB_WRITE;
+          job_kind_ref <= JOB_WRITE;
           load_entry   <= LOAD_EXTRACT;
           job_bank     <= head_bank;
           job_row      <= head_row;
@@ -879,7 +982,7 @@ module lookup_engine
       end
 
       state[S_MOVE_UNDO]: begin
-        job_kind   <= JOB_WRITE;
+        job_kind_ref <= JOB_WRITE;
         load_entry <= LOAD_CLEAR;
         job_flip   <= '0;
         job_report <= 1'b0;
@@ -891,7 +994,7 @@ module lookup_engine
       end
 
       state[S_MOVE_NEW]: begin
-        job_kind        <= JOB_WRITE;
+        job_kind_ref    <= JOB_WRITE;
         load_entry      <= LOAD_WORK;
         job_bank        <= head_bank;
         job_row         <= head_row;
@@ -905,7 +1008,7 @@ module lookup_engine
       // A slot cleared during the search may lie on the path already taken,
       // so the INSERT begins again from its first read.
       state[S_INSERT_RESTART]: begin
-        job_kind     <= JOB_HASH;
+        job_kind_ref <= JOB_HASH;
         load_entry   <= LOAD_WORK;
         job_stash    <= 1'b0;
         job_report   <= 1'b0;
@@ -917,7 +1020,7 @@ module lookup_engine
       state[S_INSERT_STASH]: begin
         automatic logic [4:0] free = stash_free;
         if (free[4]) begin
-          job_kind        <= JOB_STASH;
+          job_kind_ref    <= JOB_STASH;
           load_entry      <= LOAD_WORK;
           job_slot        <= free[3:0];
           result_status   <= RESULT_STASHED;
@@ -945,7 +1048,7 @@ module lookup_engine
       end
 
       state[S_FIND_DECIDE]: begin
-        job_kind <= JOB_DIRECT;
+        job_kind_ref <= JOB_DIRECT;
         after    <= hot(S_FIND_EXTRACT);
         if (place.match) begin
           job_bank        <= place.bank;
@@ -967,11 +1070,11 @@ module lookup_engine
 
       state[S_FIND_EXTRACT]: begin
         load_result  <= LOAD_EXTRACT;
-        next_state = opcode == OP_DELETE ? hot(S_FIND_REMOVE) : hot(S_RESULT);
+        next_state = op_delete ? hot(S_FIND_REMOVE) : hot(S_RESULT);
       end
 
       state[S_FIND_REMOVE]: begin
-        job_kind  <= job_stash ? JOB_STASH : JOB_WRITE;
+        job_kind_ref <= job_stash ? JOB_STASH : JOB_WRITE;
         load_entry <= LOAD_CLEAR;
         job_flip  <= '0;
         after     <= hot(S_RESULT);
@@ -983,32 +1086,29 @@ module lookup_engine
       // ======================================================================
       state[S_SLOT_READ]: begin
         next_state = hot(S_RESULT);
-        case (opcode)
-          OP_READ_SLOT: begin
-            load_result   <= LOAD_RAW;
-            result_status <= extract_flagged ? RESULT_PARITY : RESULT_OK;
-          end
-          OP_CLEAR_SLOT: begin
-            if (extract_flagged) begin
-              job_kind  <= JOB_WRITE;
-              load_entry <= LOAD_CLEAR;
-              job_flip  <= '0;
-              cleared   <= 1'b1;
-              after     <= hot(S_RESULT);
-              next_state = hot(S_ISSUE);
-            end else begin
-              result_status <= RESULT_NOT_CLEARED;
-            end
-          end
-          default: begin
-            // rewrite every word as read, with one parity bit inverted
-            job_kind  <= JOB_WRITE;
-            load_entry <= LOAD_EXTRACT;
-            job_flip  <= probe_extract_bad ^ 6'(1 << location_word);
+        if (op_read_slot) begin
+          load_result   <= LOAD_RAW;
+          result_status <= extract_flagged ? RESULT_PARITY : RESULT_OK;
+        end else if (op_clear_slot) begin
+          if (extract_flagged) begin
+            job_kind_ref <= JOB_WRITE;
+            load_entry <= LOAD_CLEAR;
+            job_flip  <= '0;
+            cleared   <= 1'b1;
             after     <= hot(S_RESULT);
             next_state = hot(S_ISSUE);
+          end else begin
+            result_status <= RESULT_NOT_CLEARED;
           end
-        endcase
+        end else begin
+          // INJECT_ERROR: rewrite every word as read, with one parity bit
+          // inverted
+          job_kind_ref <= JOB_WRITE;
+          load_entry <= LOAD_EXTRACT;
+          job_flip  <= probe_extract_bad ^ 6'(1 << location_word);
+          after     <= hot(S_RESULT);
+          next_state = hot(S_ISSUE);
+        end
       end
 
       // ======================================================================
@@ -1018,8 +1118,8 @@ module lookup_engine
       // last row rather than written as a constant, which keeps a
       // synchronous reset and its enable logic off job_slot.
       state[S_CLEAR_ROW]: begin
-        if (job_row == 9'd511) begin
-          job_kind   <= JOB_STASH;
+        if (clear_row_last) begin
+          job_kind_ref <= JOB_STASH;
           load_entry <= LOAD_CLEAR;
           job_slot   <= {2'b00, job_row[1:0]};
           after      <= hot(S_CLEAR_STASH);
@@ -1050,7 +1150,7 @@ module lookup_engine
         job_report   <= 1'b0;
         clean_source <= 2'd1;
         if (stash_here) begin
-          job_kind  <= JOB_DIRECT;
+          job_kind_ref <= JOB_DIRECT;
           job_stash <= 1'b1;
           job_slot  <= 4'(stash_index);
           after     <= hot(S_STASH_ENTRY);
@@ -1068,7 +1168,7 @@ module lookup_engine
           stash_index <= '0;
           stash_again <= 1'b0;
         end else begin
-          reinsert_next[job_table] = 1'b0;
+          reinsert_next[engine_table] = 1'b0;
           next_state = hot(S_IDLE);
         end
       end
@@ -1077,7 +1177,7 @@ module lookup_engine
         load_mover <= LOAD_EXTRACT;
         load_entry <= LOAD_EXTRACT;
         job_stash <= 1'b0;
-        job_kind  <= JOB_HASH;
+        job_kind_ref <= JOB_HASH;
         after     <= hot(S_STASH_PROBE);
         next_state = hot(S_ISSUE);
       end
@@ -1097,7 +1197,7 @@ module lookup_engine
         if (cleared)
           stash_again <= 1'b1;
         if (free[4]) begin
-          job_kind  <= JOB_WRITE;
+          job_kind_ref <= JOB_WRITE;
           load_entry <= LOAD_MOVER;
           job_flip  <= '0;
           job_bank  <= 1'b0;
@@ -1118,7 +1218,7 @@ module lookup_engine
         if (cleared)
           stash_again <= 1'b1;
         if (free[4]) begin
-          job_kind  <= JOB_WRITE;
+          job_kind_ref <= JOB_WRITE;
           load_entry <= LOAD_MOVER;
           job_flip  <= '0;
           job_bank  <= 1'b1;
@@ -1133,7 +1233,7 @@ module lookup_engine
 
       // the entry now sits in its slot, so the stash copy can go
       state[S_STASH_FREE]: begin
-        job_kind  <= JOB_STASH;
+        job_kind_ref <= JOB_STASH;
         load_entry <= LOAD_CLEAR;
         job_slot  <= 4'(stash_index);
         after     <= hot(S_STASH_ADVANCE);
@@ -1150,7 +1250,8 @@ module lookup_engine
           next_state = hot(S_IDLE);
         end else begin
           job_table    <= scrub_table;
-          job_kind     <= JOB_DIRECT;
+          engine_table <= scrub_table;
+          job_kind_ref <= JOB_DIRECT;
           job_row      <= scrub_row;
           job_stash    <= 1'b0;
           clean_source <= 2'd2;
@@ -1168,7 +1269,7 @@ module lookup_engine
         clean_return <= hot(S_SCRUB_NEXT);
         next_state = hot(S_CLEAN);
         if (parity_flagged != '0)
-          reinsert_next[job_table] = 1'b1;
+          reinsert_next[engine_table] = 1'b1;
       end
 
       // ======================================================================
@@ -1178,9 +1279,9 @@ module lookup_engine
         job_report  <= 1'b0;
         result_word <= '0;
         next_state = hot(S_COMMIT);
-        if (((opcode == OP_DELETE || opcode == OP_CLEAR_SLOT) && result_status != RESULT_BAD_COMMAND)
+        if (((op_delete || op_clear_slot) && result_status != RESULT_BAD_COMMAND)
             || cleared)
-          reinsert_next[job_table] = 1'b1;
+          reinsert_next[engine_table] = 1'b1;
       end
 
       state[S_COMMIT]: begin
@@ -1222,9 +1323,10 @@ module lookup_engine
   assign mask_first0 = lowest(clean_mask[0]);
   assign mask_first1 = lowest(clean_mask[1]);
 
-  logic reset_seen;
+  logic reset_seen, kind_started;
 
   initial reset_seen = 1'b0;
+  initial kind_started = 1'b0;
 
   always_ff @(posedge clk) begin
     reset_seen <= reset_seen || rst_q;
@@ -1256,6 +1358,15 @@ module lookup_engine
       $error("engine: a free pick is stale where it is read");
     if (!rst_q && state[S_INSERT_STASH] && stash_free != lowest({6'b0, ~stash_table}))
       $error("engine: stash_free is stale in S_INSERT_STASH");
+    kind_started <= kind_started || kind_load;
+    if (!rst_q && state[S_CLEAR_ROW] && clear_row_last != (job_row == 9'd511))
+      $error("engine: clear_row_last is stale in S_CLEAR_ROW");
+    if ((kind_started || state[S_ISSUE]) && job_kind !== job_kind_ref)
+      $error("engine: job_kind differs from the sequencer's job_kind_ref");
+    if (engine_table !== job_table)
+      $error("engine: engine_table differs from job_table");
+    if (!rst_q && !busy && (result_commit || (command_waiting && command_count != '0)))
+      $error("engine: busy is low while a command or its result is on its way");
     if (!rst_q && reinsert_waiting != (reinsert != '0))
       $error("engine: reinsert_waiting differs from the reinsert flags");
     if (!rst_q && state[S_IDLE] && start_command

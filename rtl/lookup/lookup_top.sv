@@ -45,18 +45,25 @@ module lookup_top
   (* keep *) logic       rst_q;
   logic       sweep;
   logic [8:0] sweep_row;
+  // The arbiter takes the ready flag from a kept copy of its own, loaded
+  // with ready, so that the output, which the parsers, the engine and the
+  // register block read, does not pull the register away from the
+  // arbiter. A check below asserts that the two are equal.
+  (* keep *) logic ready_arbiter;
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
     if (rst_q) begin
-      sweep     <= 1'b1;
-      sweep_row <= '0;
-      ready     <= 1'b0;
+      sweep         <= 1'b1;
+      sweep_row     <= '0;
+      ready         <= 1'b0;
+      ready_arbiter <= 1'b0;
     end else if (sweep) begin
       sweep_row <= sweep_row + 9'd1;
       if (sweep_row == 9'd511) begin
-        sweep <= 1'b0;
-        ready <= 1'b1;
+        sweep         <= 1'b0;
+        ready         <= 1'b1;
+        ready_arbiter <= 1'b1;
       end
     end
   end
@@ -66,6 +73,29 @@ module lookup_top
   logic sweep_write;
 
   assign sweep_write = sweep && !rst_q;
+
+  // Each table takes the sweep flag from a kept register of its own, equal
+  // in every cycle to sweep_write, so that the flag is not one gate spread
+  // over the three tables' write and stash logic. A check below asserts
+  // the equality.
+  (* keep *) logic [2:0] sweep_table;
+
+  always_ff @(posedge clk)
+    sweep_table <= {3{!rst && (rst_q || (sweep && sweep_row != 9'd511))}};
+
+`ifndef SYNTHESIS
+  logic sweep_reset_seen;
+
+  initial sweep_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    sweep_reset_seen <= sweep_reset_seen || rst_q;
+    if (sweep_reset_seen && sweep_table != {3{sweep_write}})
+      $error("lookup: a table's sweep flag differs from sweep_write");
+    if (sweep_reset_seen && ready_arbiter !== ready)
+      $error("lookup: the arbiter's ready flag differs from ready");
+  end
+`endif
 
   // ==========================================================================
   // Engine
@@ -193,7 +223,7 @@ module lookup_top
   // served, so the one chosen is still waiting when its grant arrives. The
   // wide request multiplexer takes a registered index of the grant, and the
   // arbiter keeps its own copy of whether a grant is out.
-  assign candidates = ready && !granting ? {job_request, request_valid} : 5'b0;
+  assign candidates = ready_arbiter && !granting ? {job_request, request_valid} : 5'b0;
   assign masked     = candidates & after_last;
   assign choice     = masked != '0 ? first_of(masked) : first_of(candidates);
 
@@ -452,7 +482,7 @@ module lookup_top
   ) u_endpoint (
     .clk             (clk),
     .rst             (rst_q),
-    .sweep           (sweep_write),
+    .sweep           (sweep_table[0]),
     .sweep_row       (sweep_row),
     .read_enable     (ep_read_4),
     .read_row        (ep_row_4),
@@ -556,7 +586,7 @@ module lookup_top
   ) u_bind4 (
     .clk             (clk),
     .rst             (rst_q),
-    .sweep           (sweep_write),
+    .sweep           (sweep_table[1]),
     .sweep_row       (sweep_row),
     .read_enable     (b4_read_12),
     .read_row        (b4_row_12),
@@ -591,7 +621,7 @@ module lookup_top
   ) u_bind6 (
     .clk             (clk),
     .rst             (rst_q),
-    .sweep           (sweep_write),
+    .sweep           (sweep_table[2]),
     .sweep_row       (sweep_row),
     .read_enable     (b6_read_12),
     .read_row        (b6_row_12),

@@ -306,8 +306,18 @@ module rgmii_port
 
   always_ff @(posedge core_clk) core_reset <= core_rst_local;
 
-  assign rx_valid      = abort_pending || (rx_fifo_valid && port_up);
-  assign rx_fifo_ready = rx_ready && !abort_pending && port_up;
+  // The receive gating takes the port state through a kept register of its
+  // own beside the FIFO's read side, because port_up also goes to the
+  // register block, the host queues and the return path across the device.
+  // The gating follows port_up one cycle late, so a frame may deliver one
+  // more word before it is closed with ABORTED, as if the port had gone
+  // down one cycle later. It falls at the same edge as port_up in a reset.
+  (* keep *) logic port_up_rx;
+
+  always_ff @(posedge core_clk) port_up_rx <= port_up && !core_rst_local;
+
+  assign rx_valid      = abort_pending || (rx_fifo_valid && port_up_rx);
+  assign rx_fifo_ready = rx_ready && !abort_pending && port_up_rx;
 
   always_comb begin
     rx_word = rx_fifo_word;
@@ -331,7 +341,7 @@ module rgmii_port
         delivered     <= '0;
         abort_event   <= 1'b1;
       end
-    end else if (!port_up) begin
+    end else if (!port_up_rx) begin
       abort_pending <= frame_open;
     end else if (rx_valid && rx_ready) begin
       frame_open <= rx_word.kind != KIND_STATUS;

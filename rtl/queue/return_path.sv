@@ -74,6 +74,8 @@ module return_path
   logic               status_sent;
   logic               room;
   logic               full;
+  logic               take_q;   // take and status_sent one cycle late
+  logic               sent_q;
 
   // The buffer is two 18-bit halves of one tile each. As one memory of two
   // 36-bit tiles, which differ only in their row, the static placer kept
@@ -107,7 +109,7 @@ module return_path
       if (read_enable)
         read_pointer <= read_pointer + 1'b1;
       used     <= used + (POINTER+1)'(write_enable) - (POINTER+1)'(read_enable);
-      complete <= complete + (POINTER+1)'(status_written) - (POINTER+1)'(status_sent);
+      complete <= complete + (POINTER+1)'(status_written) - (POINTER+1)'(sent_q);
     end
   end
 
@@ -222,8 +224,17 @@ module return_path
   assign head_last   = prefetch_last[prefetch_head];
   assign output_free = !tx_valid || tx_ready;
 
+  // held and complete lie beside the buffer's write side, far from the
+  // output logic, so they take the output's take and status flags one
+  // cycle late, from registers between the two. In that cycle each is one
+  // above the true count, and the start rule subtracts the late flag, so it
+  // starts a frame in the same cycle as with the true counts. take and
+  // status_sent are zero in OUT_IDLE, so only the first cycle of OUT_IDLE
+  // sees a late flag.
   assign start = out_state == OUT_IDLE
-                 && (held >= (POINTER+1)'(START_WORDS) || complete != '0);
+                 && (held >= (POINTER+1)'(START_WORDS + 1)
+                     || (held == (POINTER+1)'(START_WORDS) && !take_q)
+                     || complete != (POINTER+1)'(sent_q));
 
   // FCS hold: a LAST word leaves only with its status word right behind it,
   // held or arriving from the EBR in this cycle
@@ -242,6 +253,8 @@ module return_path
       claimed        <= '0;
       in_flight      <= '0;
       held           <= '0;
+      take_q         <= 1'b0;
+      sent_q         <= 1'b0;
       tx_valid       <= 1'b0;
     end else begin
       if (start)
@@ -256,7 +269,9 @@ module return_path
         prefetch_head <= prefetch_head + 1'b1;
       prefetch_count <= prefetch_count + 3'(in_flight[1]) - 3'(take);
       claimed        <= claimed + 3'(read_enable) - 3'(take);
-      held           <= held + (POINTER+1)'(write_enable) - (POINTER+1)'(take);
+      take_q         <= take;
+      sent_q         <= status_sent;
+      held           <= held + (POINTER+1)'(write_enable) - (POINTER+1)'(take_q);
 
       if (output_free)
         tx_valid <= take;
@@ -271,5 +286,28 @@ module return_path
     if (take)
       tx_word <= prefetch[prefetch_head];
   end
+
+`ifndef SYNTHESIS
+  // the true counts, taking take and status_sent in their own cycle
+  logic [POINTER:0] held_ref;
+  logic [POINTER:0] complete_ref;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      held_ref     <= '0;
+      complete_ref <= '0;
+    end else begin
+      held_ref     <= held_ref + (POINTER+1)'(write_enable) - (POINTER+1)'(take);
+      complete_ref <= complete_ref + (POINTER+1)'(status_written)
+                      - (POINTER+1)'(status_sent);
+    end
+    if (!rst_q && (held - (POINTER+1)'(take_q) != held_ref
+                   || complete - (POINTER+1)'(sent_q) != complete_ref))
+      $error("return_path %m: a late count differs from its true count");
+    if (!rst_q && start != (out_state == OUT_IDLE
+                            && (held_ref >= (POINTER+1)'(START_WORDS) || complete_ref != '0)))
+      $error("return_path %m: start differs from the rule on the true counts");
+  end
+`endif
 
 endmodule

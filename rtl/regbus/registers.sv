@@ -300,6 +300,19 @@ module registers
   logic [3:0] irq_enable;
   logic       result_seen;
   logic [7:0] port_up_seen;
+
+  // The port states come from registers in the eight ports around the
+  // device, which the host queues, the return paths and the receive gating
+  // read too. The interrupt and STATUS logic read them through a kept
+  // register of their own, so that no port's register is pulled between
+  // distant loads and no net crosses the device into this logic. STATUS
+  // and the interrupt follow each port one cycle later. The reset keeps
+  // this register apart in synthesis from the other copies of port_up,
+  // which take it with no reset or with another one.
+  (* keep *) logic [7:0] port_up_q;
+
+  always_ff @(posedge clk) port_up_q <= rst_q ? '0 : port_up;
+
   logic [2:0] pop_delay;
   logic       result_event;
   logic       irq_write;
@@ -318,7 +331,7 @@ module registers
       irq          <= 1'b0;
     end else begin
       result_seen  <= result_available;
-      port_up_seen <= port_up;
+      port_up_seen <= port_up_q;
       if (result_pop)
         pop_delay <= 3'd4;
       else if (pop_delay != '0)
@@ -328,7 +341,7 @@ module registers
       irq_status[1] <= log_not_empty;
       irq_status[2] <= (irq_status[2] && !(irq_write && bus_write_data[2])) || parity_valid;
       irq_status[3] <= (irq_status[3] && !(irq_write && bus_write_data[3]))
-                    || port_up != port_up_seen;
+                    || port_up_q != port_up_seen;
 
       if (take_write && bus_address == ADDR_IRQ_ENABLE)
         irq_enable <= bus_write_data[3:0];
@@ -357,7 +370,7 @@ module registers
       unique case (bus_address[5:0])
         ADDR_ID[5:0]:           read_value = ID_VALUE;
         ADDR_CONTROL[5:0]:      read_value = {8'h00, port_flush, 8'h00, bypass, 3'b000, soft_active};
-        ADDR_STATUS[5:0]:       read_value = {16'h0000, port_up, 4'h0, log_not_empty,
+        ADDR_STATUS[5:0]:       read_value = {16'h0000, port_up_q, 4'h0, log_not_empty,
                                               result_available, engine_busy, accessible};
         ADDR_IRQ_STATUS[5:0]:   read_value = {28'h0, irq_status};
         ADDR_IRQ_ENABLE[5:0]:   read_value = {28'h0, irq_enable};

@@ -11,7 +11,7 @@ mkdir -p "$build"
 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_lookup -Mdir "$build/obj" -o tb_lookup \
   "$root/rtl/vtep_pkg.sv" "$root/rtl/generated/vtep_hash_pkg.sv" \
-  "$root/rtl/common/sdp_ram.sv" "$root"/rtl/lookup/*.sv \
+  "$root/rtl/common/sdp_ram.sv" "$root/rtl/common/ebr_ram.sv" "$root"/rtl/lookup/*.sv \
   "$root/tests/unit/lookup/tb_lookup.sv" > "$build/build.log" 2>&1 \
   || { tail -30 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
 

@@ -346,6 +346,26 @@ module tb_return_path;
     check(b.delivered && b.accepted_at_first_tx == b.words.size(),
           "short frame starts once its status word is in");
 
+    // the start rule in the first idle cycle after a frame: 15 words of the
+    // next frame held and the status word just sent do not start it
+    ready_mode = 0;
+    a = make_frame(40, 1'b1);
+    a.gap = 0;
+    send(a);
+    d = make_frame(60, 1'b1);
+    d.gap = 0;
+    d.status_delay = 40;
+    fork
+      send(d);
+    join_none
+    while (d.accepted < d.words.size() - 1) @(posedge clk);
+    repeat (4) @(posedge clk);
+    ready_mode = 1;
+    wait_idle();
+    check(a.delivered && d.delivered && d.accepted_at_first_tx == d.words.size(),
+          $sformatf("15 words held behind a frame wait for their status word (%0d words in)",
+                    d.accepted_at_first_tx));
+
     // FCS hold, status word 200 cycles behind the LAST word
     c = make_frame(1000, 1'b0);
     c.status_delay = 200;
