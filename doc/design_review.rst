@@ -15,8 +15,9 @@ found later, by the testbench, the units' smoke tests, the Murphi models and
 the full-size and harness runs. Rows V1 to V7 were found in the same way in
 the plan of the outer VLAN tag, the QSPI I/O cell registers, the reset
 filter, the counters that reconcile and the timing margin, before that work.
-Row R30 was found by the first full-size run of that work, and row R31 by
-the second, by the lookup harness and by reading the engine. Each finding
+Row R30 was found by the first full-size run of that work, row R31 by
+the second, by the lookup harness and by reading the engine, and row R32
+by the full-size runs of the R31 changes. Each finding
 below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The last column
 names the test or run that would fail if the fault came back, or says that
@@ -160,6 +161,13 @@ R31    M    STATUS showed the engine idle for one cycle at the end of a  busy is
             gate reached the stash logic of all three tables, the ready  register of its own; the job kind is a sum of one-hot
             output pulled the arbiter's flag away, and the job kind had  terms
             six LUT levels
+R32    M    the worst core_clk paths of the full device with the R31     the receive gating takes port_up through a kept register    return path checks in every
+            changes were single nets that crossed the device: a port's   in the port, the interrupt and STATUS through a kept        simulation (late counts, start),
+            port_up register, placed by its receive gating, fed the      register in the register block with its reset; the held     each seen to fail on a planted
+            interrupt status 6.83 ns away (seed 3 of run 1.2-B) and the  and complete counts take the take and status flags one      fault; return path smoke test (15
+            FIFO read side (run 1.2-A); a return path's take flag drove  cycle late and the start rule subtracts them                words held behind a frame); full-
+            its held count beside the buffer 4.25 ns away (seed 1 of                                                                 size run 1.3-A
+            run 1.2-B)
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32

@@ -941,6 +941,16 @@ its word has a place there. Words leave at one a cycle, 400 MB/s against the
 held in the prefetch FIFO or arrives there in the same cycle, which keeps
 the FCS hold of section 1.1.
 
+The counts of held words and of complete frames lie beside the buffer's
+write side, far from the output logic, and take the output's take and
+STATUS flags one cycle late through registers of their own. A take flag
+driving those counts directly crossed the device in one cycle (4.25 ns on
+one net, seed 1 of the run record *Full-Size Run 1.2-B on 4f7bb63*). In the cycle after a take each
+count is one above the true count, and the start rule subtracts the late
+flag, so a frame starts in the same cycle as with the true counts. A
+simulation check asserts that the late counts less the late flags equal
+the true counts and that the start equals the rule on the true counts.
+
 A host clock 200 ppm fast at full load gains one byte in 5,000, or
 25,000 bytes a second. The backlog can reach 523 words (2,092 bytes) before
 the room for the next frame is missing, so the buffer absorbs about 84 ms of
@@ -1062,6 +1072,16 @@ which it shows ``qspi_cs_n`` high, so a transaction that starts in the
 cycle after the release is served. While the flag is set the request toggle
 does not change. The flag is set only by the reset and cleared only while
 ``qspi_cs_n`` is high, so the sck logic uses it as a held level.
+
+The port states come from a register in each of the eight ports, which the
+receive gating, the host queues and the return paths read too. The
+interrupt and the STATUS port bits read them through a kept register of
+their own in the register block, so no port's register is pulled between
+distant loads. The net from network port 3 into the interrupt status took
+6.83 ns on seed 3 of the run record *Full-Size Run 1.2-B on 4f7bb63*. STATUS and the port interrupt therefore
+follow a port one core cycle later than the other readers. The copy takes
+the register block's reset, so synthesis cannot merge it with the other
+copies.
 
 8 Clock Crossings
 =================

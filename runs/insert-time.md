@@ -174,7 +174,8 @@ fill of the endpoint table rose from 138 to 156 cycles for the same reason,
 and that of the IPv4 bindings from 152 to 153. The bound of section 4
 becomes 8,636 cycles (86.4 µs, 11,579 inserts a second). This RTL was
 later set back to that of release 1.1 (run record *Full-Size Run 1.2-B on
-4f7bb63*), so the specification keeps 8,635 cycles.
+4f7bb63*), and brought back in 9608254 with the specification's 8,636
+cycles.
 
 ## 7 Not Run
 
