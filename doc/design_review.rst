@@ -165,9 +165,11 @@ R32    M    the worst core_clk paths of the full device with the R31     the rec
             changes were single nets that crossed the device: a port's   in the port, the interrupt and STATUS through a kept        simulation (late counts, start),
             port_up register, placed by its receive gating, fed the      register in the register block with its reset; the held     each seen to fail on a planted
             interrupt status 6.83 ns away (seed 3 of run 1.2-B) and the  and complete counts take the take and status flags one      fault; return path smoke test (15
-            FIFO read side (run 1.2-A); a return path's take flag drove  cycle late and the start rule subtracts them                words held behind a frame); full-
-            its held count beside the buffer 4.25 ns away (seed 1 of                                                                 size run 1.3-A
-            run 1.2-B)
+            FIFO read side (run 1.2-A); a return path's take flag drove  cycle late and the start rule subtracts them; a second      words held behind a frame); tb CI
+            its held count beside the buffer 4.25 ns away (seed 1 of     stream stage beside each parser                             set and latency; full-size runs
+            run 1.2-B); a parser's input stage, placed beside the                                                                    1.3-A and 1.3-B
+            receive FIFO, fed the parser's field decode about 5 ns away
+            (seed 4 of run 1.3-A)
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32
