@@ -16,8 +16,8 @@ the full-size and harness runs. Rows V1 to V7 were found in the same way in
 the plan of the outer VLAN tag, the QSPI I/O cell registers, the reset
 filter, the counters that reconcile and the timing margin, before that work.
 Row R30 was found by the first full-size run of that work, row R31 by
-the second, by the lookup harness and by reading the engine, and row R32
-by the full-size runs of the R31 changes. Each finding
+the second, by the lookup harness and by reading the engine, and rows R32
+and R33 by the full-size runs of the R31 changes. Each finding
 below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The last column
 names the test or run that would fail if the fault came back, or says that
@@ -165,11 +165,15 @@ R32    M    the worst core_clk paths of the full device with the R31     the rec
             changes were single nets that crossed the device: a port's   in the port, the interrupt and STATUS through a kept        simulation (late counts, start),
             port_up register, placed by its receive gating, fed the      register in the register block with its reset; the held     each seen to fail on a planted
             interrupt status 6.83 ns away (seed 3 of run 1.2-B) and the  and complete counts take the take and status flags one      fault; return path smoke test (15
-            FIFO read side (run 1.2-A); a return path's take flag drove  cycle late and the start rule subtracts them; a second      words held behind a frame); tb CI
-            its held count beside the buffer 4.25 ns away (seed 1 of     stream stage beside each parser                             set and latency; full-size runs
-            run 1.2-B); a parser's input stage, placed beside the                                                                    1.3-A and 1.3-B
-            receive FIFO, fed the parser's field decode about 5 ns away
-            (seed 4 of run 1.3-A)
+            FIFO read side (run 1.2-A); a return path's take flag drove  cycle late and the start rule subtracts them                words held behind a frame); release
+            its held count beside the buffer 4.25 ns away (seed 1 of                                                                 run 1.2
+            run 1.2-B)
+R33    M    a parser spreads over 30 to 70 columns between its port,     none: a second stream stage beside each parser was routed   release run 1.2; full-size run
+            the lookup and the host queues, and its stream stage's       in full-size run 1.3-B, where the committed seed missed on  1.3-B
+            valid and data reach the field decode and the capture        the same family from the new stage, and was taken out; the
+            enables across that span in front of five LUT levels (seeds  parser's capture enables would need a register stage of
+            1 and 4 of release run 1.2 miss core_clk at 96.13 and 94.09  their own (README, known issues)
+            MHz)
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32

@@ -566,15 +566,6 @@ asserts it). As a gate of the two, it was placed with the stage on the far
 side of the device and took the sender's output count there and back within
 one cycle.
 
-The stream from a receive FIFO into its parser passes two such stages, one
-beside the port and one beside the parser, as the host stream into a return
-path does. The placer often puts a parser across the device from its port,
-between the lookup and the host queues. With one stage, placed beside the
-FIFO, the route from it into the parser's field decode took about 5 ns in
-front of five LUT levels, the worst core_clk path of seed 4 in the run
-record *Full-Size Run 1.3-A on 9608254* (10.63 ns). The second stage adds
-one core cycle to the first-byte latency (section 9.2).
-
 7.2 Parser and Realigner
 ------------------------
 

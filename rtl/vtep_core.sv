@@ -121,33 +121,14 @@ module vtep_core
   // Parsers
   // ==========================================================================
   for (genvar p = 0; p < 4; p++) begin : g_parser
-    // The receive FIFO's words reach the parser through two registered
-    // stages, one beside the port and one beside the parser, which often
-    // lies across the device from its port. With the first stage alone, the
-    // route from it into the parser's field decode took 5 ns in front of
-    // five LUT levels. Both stages extend the FIFO and so take only the
-    // global reset.
-    stream_word_t parser_far_word;
-    logic         parser_far_valid;
-    logic         parser_far_ready;
-
+    // The receive FIFO's words reach the parser through a registered stage,
+    // which extends the FIFO and so takes only the global reset.
     stream_slice #(.WIDTH($bits(stream_word_t))) u_rx_slice (
       .clk                     (clk),
       .rst                     (rst_global),
       .in_data                 (net_rx_word[p]),
       .in_valid                (net_rx_valid[p]),
       .in_ready                (net_rx_ready[p]),
-      .out_data                (parser_far_word),
-      .out_valid               (parser_far_valid),
-      .out_ready               (parser_far_ready)
-    );
-
-    stream_slice #(.WIDTH($bits(stream_word_t))) u_near_slice (
-      .clk                     (clk),
-      .rst                     (rst_global),
-      .in_data                 (parser_far_word),
-      .in_valid                (parser_far_valid),
-      .in_ready                (parser_far_ready),
       .out_data                (parser_word[p]),
       .out_valid               (parser_valid[p]),
       .out_ready               (parser_ready[p])
