@@ -64,25 +64,26 @@ sessions. A stage reruns when the content of its inputs changes.
 
 ## Status
 
-Release 1.1 stands on commit 7045cd2, recorded in the run record *Release
-Run 1.1 on 7045cd2*, which ran every release target on that commit from a
+Release 1.2 stands on commit 9608254, recorded in the run record *Release
+Run 1.2 on 9608254*, which ran every release target on that commit from a
 clean clone with an empty build folder and an empty HOME. It adds to
-release 1.0 the outer VLAN tag in the parsers, the QSPI pins in the I/O
-cells, the reset_n filter and the 10 ms PHY reset width, the receive input
-delay set over QSPI, counters that reconcile, wider table churn, the
-register stages for core_clk margin and the report-check gaps. The commits
-after 7045cd2 change only the documents and run records, except 2282d82
-and 4f7bb63, whose RTL was set back to that of 7045cd2 after their
-full-size runs missed core_clk on the committed seed (run records
-*Full-Size Run 1.2-A on 2282d82* and *Full-Size Run 1.2-B on 4f7bb63*), so
-the RTL on the main line is that of release 1.1. Release 1.0 stands on
-537a881 (run record *Release Run 1.0 on 537a881*).
+release 1.1 a registered engine busy flag, so that STATUS never shows the
+engine idle with a result still to come, the lookup's local registers that
+bring the lookup alone above 133 MHz (run record *Lookup Alone after
+Release 1.1*), kept copies of the port state for each port's receive gating
+and for the register block, and late held and complete counts in the
+return paths. The commits after 9608254 change only the documents and run
+records, except 63035ae, whose second parser stage was taken out again
+after its full-size run missed core_clk on the committed seed (run record
+*Full-Size Run 1.3-B on 63035ae*). Release 1.1 stands on 7045cd2 (run
+record *Release Run 1.1 on 7045cd2*) and release 1.0 on 537a881 (run
+record *Release Run 1.0 on 537a881*).
 
-The figures of release 1.1 are given in the following table, each with the
-run that made it, on 7045cd2 unless the row names another commit. The run
-record of the release compares every target of both releases on 537a881
-and on 7045cd2. One target of the release work is not met: the lookup
-alone reaches 133 MHz on one seed of three (known issue 2).
+The figures of release 1.2 are given in the following table, each with the
+run that made it, on 9608254 unless the row names another commit. One
+target of the release work is not met: on the full device the committed
+seed and one other meet every clock, where the release work asks for two
+others (known issue 1). The requirements ask for one other, which is met.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
@@ -90,18 +91,18 @@ alone reaches 133 MHz on one seed of three (known issue 2).
 | Tagged line rate, no loss | met | 0.906 Mpps per uplink over four and three host ports, and a random mix of tagged and untagged frames | tb long `line_rate_tagged_*`, `line_rate_mixed_tags_*`, release run |
 | First-byte latency, tagged Geneve over IPv6 with 252 option bytes | met | 1,219.9 ns against 1,500; tagged VXLAN over IPv4 1,213.9 ns, untagged 1,220.5 ns (VXLAN over IPv4) and 1,218.3 ns (Geneve over IPv6) | tb `latency_tagged`, release run |
 | Parser alone, a third above core_clk | met | 148.46 to 156.15 MHz on five seeds against 133; 95.2 cycles per smallest untagged frame and 99.2 tagged, against 107 and 110 | `make ooc` on a76bbbf, parser smoke test |
-| QSPI pins in the I/O cells | met | every qspi_io input, output and enable register in a SIOLOGIC cell; writes +5.72 ns setup and +8.22 ns hold at 50 MHz and 45/55 duty; reads need a half-cycle-late sample (−0.04 ns on the next rising edge); cs_n recovery +0.74 ns | I/O report of the committed seed, *Full-Size Run 1.1-B on 9e85796* and release run |
+| QSPI pins in the I/O cells | met | every qspi_io input, output and enable register in a SIOLOGIC cell; writes +5.72 ns setup and +8.22 ns hold at 50 MHz and 45/55 duty; reads need a half-cycle-late sample (−0.04 ns on the next rising edge); cs_n recovery +0.62 ns | I/O report of the committed seed, release run |
 | QSPI tests of the release 1.1 review | met | back-to-back after reads of one and several words, cs_n with the last falling edge, a transaction cut by reset, the first read after a global reset and after a lock loss, drive conflicts flagged | tb `qspi_*`, release run |
 | reset_n filter and PHY reset width | met | three osc_clk cycles ignored, four reset every domain, the tx_clk resets observed; PHY resets low 250,026 osc_clk periods after every release (10 ms with osc_clk 100 ppm fast), ports held down | tb `reset_pin_*`, `reset_pll_lock*`, long `phy_reset_full_width`, release run |
 | Receive input delay over QSPI | met in simulation | RX_DELAY0-7 step the port's DELAYF cells while it is flushed; 40 DELAYF placed in their pins' I/O logic | tb `rx_delay_flushed`, `rx_delay_not_flushed`; `make full` |
 | Counters that reconcile | met | DISCARDED and DISCARDED_BYTES per host port; the reconciliation equations checked at the end of every testbench test | tb `discard_*`, `outer_fcs_*`, `queue_full_host_down`, `selftest_reconcile`, release run |
 | Table churn widened | met | endpoint churn, 46 parity errors injected with every lookup of a bad slot dropped as `PARITY`, three frames in eight tagged, two seeds; 25,054 inserts and 24,984 deletes a second on seed 1, no valid frame lost on either seed | tb long `table_churn`, `table_churn_seed2`, release run; run record *Table Churn under Line-Rate Traffic* |
-| Insert rate under traffic | met | worst insert 8,176 cycles in the lookup smoke test, 8,635 by the specification's count (86.4 µs, 11,580 a second) against 10,000 a second | lookup smoke test, 9e85796; run record *Insert Time of the Update Engine* |
-| Lookup and host queues alone at 133 MHz on three seeds | not met | release RTL: lookup 137.84, 132.40 and 130.58 MHz in its harness on seeds 1 to 3, host queues 140.41, 143.60 and 142.59 MHz; met on 9797f4c before the registered result write (lookup 133.07, 133.14, 134.55) and on 2282d82 (146.11, 139.28, 143.06), whose RTL missed core_clk at full size and was set back | run records *Units Alone for Release 1.1*, 7045cd2, and *Lookup Alone after Release 1.1* |
-| CI (`make test`), empty HOME | met | 12 of 12 stages in 1,350 s beside the other release targets: 77,886 unit checks, 389 model checks, 72 testbench tests, 3 planted faults caught, 91 timing-check self-tests, kept copies apart | release run; `.ci/run` |
-| RTL at full size | met | 50,253 LUT, 43,273 FF, 186 of 208 EBR after synthesis | release run |
-| Timing on the full device | met | committed seed 3: core_clk 105.32, tx_clk 163.67, receive clocks 193.31 to 229.83, qspi_sck 107.11 (55.6 constrained), osc_clk 224.92 MHz; seeds 2 and 4 meet every clock (core_clk 107.93 and 100.68 MHz); seed 1 misses core_clk at 92.09 MHz; crossing report (1,850 paths), hold check (+161 ps) and I/O figures pass; bitstream packs | *Full-Size Run 1.1-B on 9e85796*; release run |
-| Line coverage of the testbench | met | 3,411 of 3,639 RTL lines, 93.73%, every unreached line listed by cause; release 1.0 3,200 of 3,431 (93.27%, printed 93.00%) | release run; run record *Line Coverage of the Top-Level Testbench* |
+| Insert rate under traffic | met | worst insert 8,176 cycles in the lookup smoke test, 8,636 by the specification's count (86.4 µs, 11,579 a second) against 10,000 a second | lookup smoke test, 2282d82; run record *Insert Time of the Update Engine* |
+| Lookup and host queues alone at 133 MHz on three seeds | met | lookup 146.11, 139.28 and 143.06 MHz in its harness on seeds 1 to 3 of 2282d82, whose lookup RTL and harness 9608254 has byte for byte (not routed again); host queues 140.41, 143.60 and 142.59 MHz on 7045cd2, unchanged since (not routed again); release 1.1 reached 137.84, 132.40 and 130.58 MHz | run records *Lookup Alone after Release 1.1* and *Units Alone for Release 1.1* |
+| CI (`make test`), empty HOME | met | 12 of 12 stages in 1,011 s beside the other release targets: 77,891 unit checks, 389 model checks, 72 testbench tests, 3 planted faults caught, 91 timing-check self-tests, kept copies apart | release run; `.ci/run` |
+| RTL at full size | met | 50,324 LUT, 43,301 FF, 186 of 208 EBR after synthesis | release run |
+| Timing on the full device | met for the requirements, not for the release work | committed seed 3: core_clk 105.76, tx_clk 131.37, receive clocks 153.85 to 229.25, qspi_sck 109.48 (55.6 constrained), osc_clk 267.24 MHz; seed 2 meets every clock (core_clk 109.03 MHz); seeds 1 and 4 miss core_clk at 96.13 and 94.09 MHz; crossing report (1,850 paths), hold check (+161 ps) and I/O figures pass; bitstream packs | release run |
+| Line coverage of the testbench | met | 3,504 of 3,733 RTL lines, 93.87% (printed 93.00%); the unreached lines were listed by cause on 7045cd2 (228 lines), and the 229 of 9608254 were not read again | release run; run record *Line Coverage of the Top-Level Testbench* |
 | Four-state run and smoke test on the netlist | met | 44 and 13 checks | `make netlist`, release run |
 | Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught | `make model`, release run |
 
@@ -110,43 +111,41 @@ alone reaches 133 MHz on one seed of three (known issue 2).
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **core_clk closes on three seeds of four, with little margin on one.**
-   On 9e85796 the committed seed 3 reaches 105.32 MHz, seed 2 107.93 and
-   seed 4 100.68, and seed 1 misses at 92.09 MHz (run record *Full-Size
-   Run 1.1-B on 9e85796*). Seed 1 ends on the update engine's busy flag,
-   whose gate lies 47 rows from the register block's read multiplexer
-   (9.15 ns of routing). A registered busy flag removes it, and was made
-   in 2282d82, but that RTL missed on the committed seed and was set back
-   (known issue 2).
-   Seed 4's worst path runs through a return path's write enable and
-   prefetch count (7.39 ns of routing), seed 3's through parser 0's tag
-   decode, whose logic spreads over 37 columns.
-2. **The lookup alone misses 133 MHz on two seeds of the release RTL.** In
-   its harness it reaches 137.84, 132.40 and 130.58 MHz on seeds 1 to 3 of
-   7045cd2, against 133. Seven changes, each led by the worst paths of the
-   one before, brought it to 146.11, 139.28 and 143.06 MHz on 2282d82: a
-   registered busy flag, the command RAM read through its output register,
-   registered opcode and last-row flags and the job kind loaded from a sum
-   of one-hot terms (run record *Lookup Alone after Release 1.1*). With
-   that RTL the full device missed core_clk on the committed seed, twice:
-   96.81 MHz on 2282d82 on host port 6's `port_up` net into its receive
-   FIFO, and after a kept copy for that gating 91.78 MHz on 4f7bb63, on
-   network port 3's `port_up` into the interrupt status, with seeds 2 and
-   4 meeting every clock (run records *Full-Size Run 1.2-A on 2282d82* and
-   *Full-Size Run 1.2-B on 4f7bb63*). The RTL was therefore set back to
-   that of release 1.1. What limits it is the device, not the lookup: each
-   RTL change moves the placement, and single nets that cross the device
-   from a register placed by one group of loads to another take 6 to 7 ns.
-   The next change is to register the port state beside each group of its
-   readers and the return path's take flag beside its buffer, and to route
-   again. The host queues reach 140.41 MHz or more. The return path alone
-   fell from 156.79 to 150.24 MHz with its new stage, on one seed.
+1. **core_clk meets on two seeds of four, where the release work asks
+   for three.** On 9608254 the committed seed 3 reaches 105.76 MHz and seed
+   2 109.03; seeds 1 and 4 miss at 96.13 and 94.09 MHz (run record *Release
+   Run 1.2 on 9608254*). The requirements ask for the committed seed and
+   one other, which is met; the release work asks for two others. Four
+   runs with the lookup changes were made, each led by the worst paths of
+   the one before: 2282d82 (committed seed 96.81 MHz, on a port's
+   `port_up` into its receive FIFO), 4f7bb63 (committed seed 91.78 MHz, on
+   `port_up` into the interrupt status; seed 1 on a return path's take
+   flag), 9608254 (these figures) and 63035ae with a second stream stage
+   beside each parser (committed seed 97.13 MHz, seed 2 only meeting; run
+   records *Full-Size Run 1.2-A on 2282d82*, *Full-Size Run 1.2-B on
+   4f7bb63* and *Full-Size Run 1.3-B on 63035ae*). What limits it is the
+   parsers: each spreads over 30 to 70 columns between its port, the
+   lookup and the host queues, and its input valid and data reach the
+   field decode and the capture enables across that span in front of five
+   LUT levels (10.40 and 10.63 ns on seeds 1 and 4; review row R33). A
+   register stage on the parser's decode outputs and capture enables is
+   the next change, not made. Release 1.1 (7045cd2) met on three seeds but
+   not the lookup alone (known issue 2).
+2. **The lookup alone meets 133 MHz only by identity with 2282d82.** The
+   lookup RTL and its harness on 9608254 are byte for byte those of
+   2282d82, which reached 146.11, 139.28 and 143.06 MHz on seeds 1 to 3
+   (run record *Lookup Alone after Release 1.1*); the harness was not run
+   again on 9608254. The host queues reach 140.41 MHz or more on 7045cd2,
+   and their RTL has not changed since. Alone with `make ooc` on the RTL of
+   9608254, the return path with its late counts reaches 157.51, 157.75
+   and 146.78 MHz on seeds 1 to 3, and the register block with its
+   port-state copy 182.62, 183.39 and 161.55 MHz.
 3. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled, so the
    floorplan is off by default (run record *Floorplan Trials*).
 4. **LUT estimates exceeded:** the lookup and engine take about 16,600
    logic cells against an estimate of 8,000 LUT4, and the ports about 1,400
-   each. The device total, 50,253 LUT on 9e85796, is within the 50,400
+   each. The device total, 50,324 LUT on 9608254, is within the 50,400
    estimate.
 5. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
    analysis and gives every primary clock net 0 ns, so `scripts/hold_check.py`
@@ -163,9 +162,9 @@ reason.
    DIRECTION 0 adds delay, 40 ns around each MOVE edge) and the 25 ps tap
    step are assumed, because nextpnr models only the cell's connections.
    The netlist checks model the cell without delay.
-7. **EBR output registers unused in the lookup engine's command and result
-   RAMs**, which no worst path passed through; every other block RAM uses
-   it.
+7. **EBR output register unused in the lookup engine's result RAM**,
+   which no worst path passed through; every other block RAM uses it, the
+   engine's command RAM since 2282d82.
 8. **The netlist checks run outside CI** and are short (`make netlist`).
    They cover 5 µs of idle after reset and one frame, with the PHY reset
    cut to 10 osc_clk periods and the port-up time to 100 cycles, and their
@@ -175,9 +174,10 @@ reason.
     counters of frames in flight across a soft reset and frames discarded
     from a host queue (`Model::discard_expected`). The testbench checks
     these by hand-written rules (`tb/README.rst`).
-10. **Coverage gaps.** Line coverage is 93.73% on 7045cd2, every unreached line
-    listed by cause (run record *Line Coverage of the Top-Level
-    Testbench*). Reached by no CI test: an aborted frame's STATUS waiting
+10. **Coverage gaps.** Line coverage is 93.87% on 9608254 (3,504 of 3,733
+    lines). The unreached lines were listed by cause on 7045cd2 (93.73%,
+    run record *Line Coverage of the Top-Level Testbench*) and not read
+    again on 9608254, which has one unreached line more. Reached by no CI test: an aborted frame's STATUS waiting
     for its consumer (`rgmii_port`), a network transmit FIFO full during a
     return frame (`return_path`), two parser arms and the register block's
     stats time-out. Some parser and host queue arms are reached on some
@@ -191,7 +191,7 @@ reason.
     and soft reset are not modelled (run record *Model Check of the Table
     Update Protocol*).
 12. **Insert time depends on the arbiter's phase.** The worst insert is
-    8,635 cycles by the specification's count (11,580 a second, 14% above
+    8,636 cycles by the specification's count (11,579 a second, 14% above
     the 10,000 required), and the lookup smoke test measures 8,176. Of the
     1,592 cycles added since release 1.0, 244 come from the binding RAM
     stage and 1,347 from arbiter waits, because each key read now asks one
@@ -245,19 +245,14 @@ reason.
     `check_kept.py` finds a bit shared by two kept nets, but not a
     register without keep that synthesis folds into a kept register with
     the same inputs, nor equal bits of one kept register written by one
-    process, which become one flip-flop. Both were seen on 2282d82, whose
-    new copies of the job table, ready and sweep flags were merged (run
-    record *Lookup Alone after Release 1.1*); on the release RTL the
-    first kind folds the parity report's row and bank register into the
-    binding table's kept placement copy. A stricter check (a `copy_of`
-    attribute naming the copied net, and a repeated bit) was written and
-    tried but not committed.
-20. **STATUS can show the engine idle one cycle before its result.** The
-    busy bit is a gate of the engine's state, and the result count takes a
-    command's result one cycle after the engine returns to idle, so a
-    STATUS read in that cycle shows neither busy nor result available. A
-    controller that polls busy and then reads the result can see no
-    result. Found by reading the engine; 2282d82 registers busy so that it
-    clears with the result count, with a simulation check seen to fail on
-    the old gate, but that RTL was set back (known issue 2). Until then a
-    controller polls the result-available bit rather than busy.
+    process, which become one flip-flop. Both are in the release RTL: the
+    engine's copies of the job table, ready and sweep flags, brought in by
+    2282d82, are merged (run record *Lookup Alone after Release 1.1*), and
+    the first kind folds the parity report's row and bank register into the
+    binding table's kept placement copy. The new port-state copy of the
+    register block takes its reset so that it stays apart, and the
+    synthesis of 9608254 shows it as eight flip-flops of its own. A
+    stricter check (a `copy_of` attribute naming the copied net, and a
+    repeated bit) and an RTL keeping every copy apart were tried on a
+    branch, and the lookup alone then fell to 131.63 MHz on seed 3, so
+    neither was committed.
