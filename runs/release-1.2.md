@@ -62,6 +62,17 @@ packs, 1,645,917 bytes, not committed. Synthesis: 50,324 LUT, 43,301 FF,
 | PHY reset width | ≥ 10 ms | PHY resets rose 250,032.5 osc_clk cycles after the power-up release and 250,028.7 after a lock loss | yes |
 | line coverage | ≥ 90% | 93.87% | yes |
 
+## Units alone
+
+The two units whose RTL changed were routed alone afterwards with
+`OOC_ONLY="return_path registers" OOC_SEEDS="1 2 3" make ooc` on the RTL
+of 9608254, at 133 MHz:
+
+| Unit | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| return path | 157.51 | 157.75 | 146.78 |
+| register block | 182.62 | 183.39 | 161.55 |
+
 ## Worst paths
 
 The two paths of run 1.2-B are gone. The failing seeds end in a parser:
