@@ -21,7 +21,7 @@ namespace {
 const char* const kReasonNames[15] = {
     "PASS",          "NOT_READY",  "RX_ERROR",     "NOT_TUNNEL",   "OUTER_HEADER",
     "OUTER_LENGTH",  "ENDPOINT_MISS", "PARITY",    "INNER_TYPE",   "INNER_LENGTH",
-    "ARP_SENDER",    "BINDING_MISS", "ENDPOINT_MISMATCH", "HOST_DOWN", "QUEUE_FULL"};
+    "LLADDR",    "BINDING_MISS", "ENDPOINT_MISMATCH", "HOST_DOWN", "QUEUE_FULL"};
 
 uint32_t crc_table_entry(uint32_t index) {
   uint32_t crc = index;

@@ -30,6 +30,7 @@ package vtep_pkg;
   localparam int ST_TRUNCATED = 5;
   localparam int ST_ABORTED   = 6;
   localparam int ST_LENGTH    = 7;
+  localparam int ST_LATE      = 8;   // a late check of the inner frame failed
   // bits [31:16] hold the frame's byte count, FCS included
 
   // ==========================================================================
@@ -46,11 +47,12 @@ package vtep_pkg;
     REASON_PARITY            = 4'd7,
     REASON_INNER_TYPE        = 4'd8,
     REASON_INNER_LENGTH      = 4'd9,
-    REASON_ARP_SENDER        = 4'd10,
+    REASON_LLADDR            = 4'd10,
     REASON_BINDING_MISS      = 4'd11,
     REASON_ENDPOINT_MISMATCH = 4'd12,
     REASON_HOST_DOWN         = 4'd13,
-    REASON_QUEUE_FULL        = 4'd14
+    REASON_QUEUE_FULL        = 4'd14,
+    REASON_ND_TARGET         = 4'd15
   } reason_t;
 
   // ==========================================================================
@@ -112,7 +114,8 @@ package vtep_pkg;
   typedef enum logic [1:0] {
     LOOKUP_ENDPOINT_ONLY = 2'd0,
     LOOKUP_BIND4         = 2'd1,
-    LOOKUP_BIND6         = 2'd2
+    LOOKUP_BIND6         = 2'd2,
+    LOOKUP_TARGET6       = 2'd3    // binding only, tenant and endpoint given
   } lookup_kind_t;
 
   typedef struct packed {
@@ -121,12 +124,16 @@ package vtep_pkg;
     logic [23:0]  vni;
     logic [47:0]  mac;         // inner source MAC
     logic [127:0] address;     // inner source address, IPv4 in [31:0]
+    logic [9:0]   tenant;      // LOOKUP_TARGET6 only
+    logic [9:0]   endpoint;    // LOOKUP_TARGET6 only
   } lookup_request_t;
 
   // A request crosses to the lookup in two halves on one 176-bit word: the
   // head while it waits for the grant, and the tail in the next cycle.
   typedef struct packed {
-    logic [21:0]  spare;       // zero
+    logic [1:0]   spare;       // zero
+    logic [9:0]   endpoint;    // zero unless LOOKUP_TARGET6
+    logic [9:0]   tenant;      // zero unless LOOKUP_TARGET6
     lookup_kind_t kind;
     logic [23:0]  vni;
     logic [127:0] source;

@@ -386,7 +386,7 @@ def scenario_inner():
         s.net(port, world.frame(workload, inner_ipv6(workload.mac, workload.address6, 54)), "PASS")
         s.net(port, world.frame(workload, inner_arp(workload.mac, workload.address4)), "PASS")
         s.net(port, world.frame(workload, inner_arp(workload.mac, workload.address4, sender=workload.mac ^ 1)),
-              "ARP_SENDER")
+              "LLADDR")
         s.net(port, world.frame(workload, inner_arp(workload.mac, workload.address4, hardware=6)), "INNER_TYPE")
         s.net(port, world.frame(workload, inner_arp(workload.mac, workload.address4, lengths=(6, 16))),
               "INNER_TYPE")

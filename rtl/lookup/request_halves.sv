@@ -26,9 +26,11 @@ module request_halves
   end
 
   assign word = second ? request_word_t'(tail)
-                       : request_word_t'(request_head_t'{spare:  '0,
-                                                         kind:   request.kind,
-                                                         vni:    request.vni,
-                                                         source: request.source});
+                       : request_word_t'(request_head_t'{spare:    '0,
+                                                         endpoint: request.endpoint,
+                                                         tenant:   request.tenant,
+                                                         kind:     request.kind,
+                                                         vni:      request.vni,
+                                                         source:   request.source});
 
 endmodule

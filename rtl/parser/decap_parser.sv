@@ -614,7 +614,7 @@ module decap_parser
           inner_reason_now = REASON_INNER_LENGTH;
         end else if (avail_at[2] && !arp_sender_ok) begin
           inner_fail_now   = 1'b1;
-          inner_reason_now = REASON_ARP_SENDER;
+          inner_reason_now = REASON_LLADDR;
         end
       end
       key_done = type_ipv4 ? avail_at[3] : type_ipv6 ? avail_at[5] : avail_at[4];
@@ -1326,6 +1326,8 @@ module decap_parser
   assign lookup_request.kind    = request_kind;
   assign lookup_request.source  = source;
   assign lookup_request.vni     = vni;
+  assign lookup_request.tenant   = '0;
+  assign lookup_request.endpoint = '0;
   assign lookup_request.mac     = byte_swap48(capture[8*6 +: 48]);
   assign lookup_request.address = inner_ipv6 ? byte_swap128(capture[8*22 +: 128])
                                 : {96'd0, byte_swap32(inner_arp ? capture[8*28 +: 32] : capture[8*26 +: 32])};

@@ -699,7 +699,7 @@ module tb_decap_parser;
     c = tunnel_case("arp inner", 0, 0, 0, SRC4, 24'h100, 1, MAC_B, 128'h0a00_0007, 60, REASON_PASS, 1, 17);
     c.delivered = 1; submit(c);
     c = tunnel_case("arp sender", 0, 0, 0, SRC4, 24'h100, 1, MAC_B, 128'h0a00_0007, 60,
-                    REASON_ARP_SENDER, 1, 17, 0, 0, 1, 48'h02_00_00_00_00_77);
+                    REASON_LLADDR, 1, 17, 0, 0, 1, 48'h02_00_00_00_00_77);
     submit(c);
     c = tunnel_case("arp short", 0, 0, 0, SRC4, 24'h100, 1, MAC_B, 128'h0a00_0007, 41,
                     REASON_INNER_TYPE, 1, 17);
