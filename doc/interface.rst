@@ -14,7 +14,9 @@ RGMII. A frame received on network port *n* is a VXLAN or Geneve tunnel
 frame. Its outer headers are removed and its inner frame is sent to one of
 the four host ports, but only when the outer source and VNI hit the endpoint
 table and the tenant, inner source MAC and inner source address hit a binding
-that names the same endpoint. Every other frame received on a network port
+that names the same endpoint. The target of an IPv6 Neighbor Advertisement or
+Redirect must be bound in the same way, so that a tenant cannot claim another
+workload's address in a neighbor cache. Every other frame received on a network port
 is dropped, counted and offered to the drop log. A frame received on host
 port *n* is sent unchanged out of network port *n*.
 
@@ -288,12 +290,13 @@ the same for a frame with and without its tag.
    frame that step 2 sends to ``NOT_TUNNEL`` is never eligible, whatever its
    bypass bit.
 7. **Lookup.** A tunnel frame is looked up as in section 4.3 and gets a
-   lookup outcome.
+   lookup outcome, its *first verdict*. An inner IPv6 frame that the first
+   verdict delivers is checked again by the late checks of section 4.9.
 8. **End of frame.** When the frame's last byte and its receive status are
    known, a bad receive status gives ``RX_ERROR`` and, for a tunnel frame,
    *N* ≠ *E* + 4 (untagged) or *N* ≠ *E* + 8 (tagged) gives
    ``OUTER_LENGTH``, in that order of precedence and in place of any
-   outcome of steps 2 to 7. A frame that ends before a field
+   outcome of steps 2 to 7 and of any late outcome. A frame that ends before a field
    that a step reads is decided by this step alone: ``RX_ERROR`` when its
    status is bad, ``OUTER_LENGTH`` when it is a tunnel frame, and
    ``OUTER_HEADER`` otherwise.
@@ -316,6 +319,11 @@ IPv6     0x86DD      54              inner bytes 22-37  IPv6
 ARP      0x0806      42              inner bytes 28-31  IPv4
 =======  ==========  ==============  =================  ===================
 
+An ARP request (operation 1 at inner bytes 20 and 21) whose sender protocol
+address is 0.0.0.0 is an *ARP probe*. Its source address is its target
+protocol address, inner bytes 38 to 41, in place of the sender address.
+Every other source address of 0.0.0.0 is looked up as it stands.
+
 The inner source MAC is inner bytes 6 to 11. An ARP frame must also have
 hardware type 1, protocol type 0x0800, lengths 6 and 4 (inner bytes 14 to
 19), and its sender hardware address (inner bytes 22 to 27) must equal the
@@ -328,7 +336,7 @@ Reason             Condition
 ``INNER_TYPE``     another EtherType (a tagged inner frame included), *L* below
                    the minimum, or an ARP header with other types or lengths
 ``INNER_LENGTH``   *L* > 1,514
-``ARP_SENDER``     the ARP sender hardware address differs from the source MAC
+``LLADDR``         the ARP sender hardware address differs from the source MAC
 =================  ===========================================================
 
 4.3 Lookup outcome
@@ -358,6 +366,11 @@ takes its length rounded up to a multiple of 8 bytes until it has been read
 out to its port, so a bypassed frame (section 4.4) takes 1,520 bytes.
 Condition 8 holds when the frame does not fit in the free bytes or the queue
 already holds 256 frames.
+
+An inner IPv6 frame whose source address is the unspecified address ::
+skips conditions 4 to 6, because only a Neighbor Solicitation may come from
+::, and its ICMPv6 type can lie behind an extension-header chain. Its late
+checks (section 4.9) decide whether it passes.
 
 A tunnel frame that ends before its inner source address is complete still
 looks up its endpoint, so its drop (``RX_ERROR`` or ``OUTER_LENGTH``) is
@@ -410,11 +423,14 @@ Code   Name                     Meaning
 7      ``PARITY``               parity error in a table word read
 8      ``INNER_TYPE``           unsupported inner frame
 9      ``INNER_LENGTH``         inner frame longer than 1,514 bytes
-10     ``ARP_SENDER``           ARP sender address differs from source MAC
+10     ``LLADDR``               ARP sender or ND link-layer address differs
+                                from the source MAC
 11     ``BINDING_MISS``         tenant, MAC and address not bound
 12     ``ENDPOINT_MISMATCH``    binding names another endpoint
 13     ``HOST_DOWN``            destination host port is down
 14     ``QUEUE_FULL``           destination host queue lacks room
+15     ``ND_TARGET``            ND target not bound to the tenant, MAC and
+                                endpoint
 =====  =======================  ==========================================
 
 4.6 Ordering
@@ -444,10 +460,12 @@ and counted in ``RETURN_DROPPED`` of host port *n*.
 
 Each network port takes frames back to back at line rate, down to VXLAN
 frames over IPv4 with an inner frame of 60 bytes, and no frame that would
-be delivered is lost while its host port is not oversubscribed. The sizes
-and rates of these smallest frames and of the largest tunnel frames (Geneve
-over IPv6 with 252 option bytes and an inner frame of 1,514 bytes) are given
-in the following table. A frame takes 20 more bytes on the wire for its
+be delivered is lost while its host port is not oversubscribed. This
+includes the smallest frames with a target probe (section 4.9), VXLAN over
+IPv4 carrying a Neighbor Advertisement of 78 inner bytes without options.
+The sizes and rates of these smallest frames and of the largest tunnel
+frames (Geneve over IPv6 with 252 option bytes and an inner frame of 1,514
+bytes) are given in the following table. A frame takes 20 more bytes on the wire for its
 preamble, SFD and gap.
 
 ============================================  ============  ============
@@ -456,6 +474,8 @@ Figure                                        Untagged      Tagged
 smallest tunnel frame, FCS included           114 bytes     118 bytes
 smallest tunnel frame on the wire             134 bytes     138 bytes
 smallest frames a second at line rate         0.933 M       0.906 M
+smallest advertisement, FCS included          132 bytes     136 bytes
+smallest advertisements a second              0.822 M       0.801 M
 largest tunnel frame, FCS included            1,840 bytes   1,844 bytes
 offset of the first inner byte                50-322        54-326
 ============================================  ============  ============
@@ -463,8 +483,106 @@ offset of the first inner byte                50-322        54-326
 When its host port is idle, the first byte of an inner frame leaves within
 1.5 µs of its arrival, tagged or not. The time is taken from the receive
 clock edge that carries the first inner byte to the transmit clock edge that
-carries the first byte after the SFD. The engine completes at least 10,000
-INSERT commands a second while all four network ports receive at line rate.
+carries the first byte after the SFD. The late checks of section 4.9 do
+not delay the first byte. The engine completes at least 10,000 INSERT
+commands a second while all four network ports receive at line rate.
+
+4.9 Late checks
+---------------
+
+An inner IPv6 frame that its first verdict delivers is checked again on the
+bytes that follow its source address. The late checks walk its
+extension-header chain and inspect Neighbor Discovery messages, ICMPv6
+types 133 to 137. They end in a *late outcome*: delivered, or dropped with
+a reason. A frame that its first verdict drops keeps that reason and has no
+late outcome, and step 8 of section 4.1 overrides a late outcome.
+
+The checks use two ends. *P* = 54 + the IPv6 payload length (inner bytes 18
+and 19) is the end of the IPv6 payload, and *Q* is the smaller of *P* and
+*L*.
+
+**Chain.** The next header field is inner byte 20, and the first extension
+header starts at inner byte 54. The headers that are followed, and their
+lengths, are given in the following table. Every header has its next header
+field at its byte 0. Any other next header ends the chain, and so does a
+fragment header whose fragment offset (bits 15 to 3 of its bytes 2 and 3) is
+not zero. The chain *ends inside the payload* when every header followed ends
+at or before *Q*. The *upper layer* is the next header that ends the chain,
+at offset *U*, the end of the last header followed (54 without extension
+headers). A chain ended by a nonzero fragment offset has no upper layer.
+
+==========================================  ======================================
+Next header                                 Length in bytes, *n* at header byte 1
+==========================================  ======================================
+0, 43, 60, 135, 139, 140, 253, 254          8 × (*n* + 1)
+44 (fragment)                               8
+51 (authentication header)                  4 × (*n* + 2)
+==========================================  ======================================
+
+A frame is a *first fragment* when its chain holds a fragment header whose
+offset is zero, whatever its more-fragments flag.
+
+**Neighbor Discovery.** When the upper layer is ICMPv6 (58) and *U* < *Q*,
+the ICMPv6 type is inner byte *U*. A frame whose type is 133 to 137 and that
+is not a first fragment is an *ND message*. Its fixed part has *F* bytes
+from *U*, and the target of types 135 to 137 is inner bytes *U* + 8 to
+*U* + 23, as given in the following table. Its options run from *U* + *F* to
+*P*, not to *L*, so bytes after the IPv6 payload are never read as options.
+Each option has its type at byte 0 and its length *m*, in units of 8 bytes,
+at byte 1.
+
+=====  =======================  ========  ===========
+Type   Message                  *F*       Target
+=====  =======================  ========  ===========
+133    Router Solicitation      8         none
+134    Router Advertisement     16        none
+135    Neighbor Solicitation    24        *U* + 8
+136    Neighbor Advertisement   24        *U* + 8
+137    Redirect                 40        *U* + 8
+=====  =======================  ========  ===========
+
+**Target probe.** An advertisement (136) or redirect (137) whose target
+differs from its source address, and a solicitation (135) from ::, are
+looked up a second time. The target probe reads only the IPv6 binding
+table, with the tenant of the first verdict, the inner source MAC and the
+target. It hits when a valid binding with that key names the endpoint of
+the first verdict. An advertisement or redirect whose target equals its
+source needs no probe, and neither does a solicitation from a bound source.
+
+**Outcome.** The late outcome is the first line of the following table that
+applies.
+
+=====  =====================================================================  ================
+Order  Condition                                                              Late outcome
+=====  =====================================================================  ================
+1      the chain does not end inside the payload                              ``INNER_TYPE``
+2      a first fragment whose upper layer is ICMPv6, with *U* ≥ *Q* or with   ``INNER_TYPE``
+       a type of 133 to 137
+3      an ND message with *U* + *F* > *Q*, or with *P* > *L*                  ``INNER_TYPE``
+4      an ND message with an option of length zero, or one that ends after    ``INNER_TYPE``
+       *P*
+5      an ND message with an option of type 1 or 2 (source or target          ``LLADDR``
+       link-layer address) whose bytes 2 to 7 differ from the inner source
+       MAC
+6      a source of :: in a frame that is not a Neighbor Solicitation          ``BINDING_MISS``
+7      a parity error in any word that the target probe reads                 ``PARITY``
+8      a target probe that does not hit                                       ``ND_TARGET``
+9      otherwise                                                              delivered
+=====  =====================================================================  ================
+
+Other ICMPv6 types, later fragments and every other upper layer are checked
+on their source alone, by the first verdict. The hop limit and the ICMPv6
+checksum are not checked.
+
+**Effect.** A frame that is dropped by its late outcome is counted once, at
+its end, as a dropped frame of the tenant of its first verdict, never as
+passed, and it is logged with words 10 to 14 of its entry filled (section
+7.4). Its output is ended with a transmit error, or it is discarded in the
+host queue and leaves nothing at the pins when its late outcome is known
+before its transmission starts, so such a frame is either ended with a
+transmit error or missing, depending on timing. Like a failed step 8, it is
+not counted in ``DISCARDED``. Frames keep their order at every host port
+whatever their late outcomes.
 
 5 Tables
 ========
@@ -681,6 +799,14 @@ or after the change. CLEAR empties the table one row of buckets at a time and
 then the stash, so a lookup during CLEAR can still find a key that is not yet
 cleared.
 
+A frame with a target probe (section 4.9) is looked up twice. Each lookup
+follows the rules above alone, and the target probe can see the tables after
+more of the engine's steps than the first verdict did. A command that falls
+between the two can therefore pass a frame whose source was bound before it
+and whose target is bound after it. The target probe carries the tenant and
+endpoint of the first verdict and reads no endpoint entry, so a replaced
+endpoint entry never changes them.
+
 7 Counters and Drop Log
 =======================
 
@@ -706,7 +832,7 @@ keeps its passed count, and its host port counts it in ``DISCARDED``
 Ports 0 to 3 are network ports 0 to 3, and ports 4 to 7 are host ports 0 to
 3. Each port has the 32-bit counters given in the following table, which
 wrap. Drops of unknown tenant are counted per network port and reason in a
-further 32-bit counter for each reason code 1 to 14.
+further 32-bit counter for each reason code 1 to 15.
 
 ======  ===================  =============================================
 Index   Name                 Counts
@@ -819,7 +945,12 @@ Word     Bits      Field
 7-8      [31:0]    timestamp, core clock cycles, word 7 the low half
 9        [11:0]    VID of the outer tag
 9        [16]      outer tag present
-10-15    -         zero
+10       [7:0]     ICMPv6 type
+10       [8]       ICMPv6 type valid
+10       [9]       target valid
+10       [10]      reason given by the late checks
+11-14    [31:0]    ND target, word 11 holding bits [31:0]
+15       -         zero
 16-31    [31:0]    first 64 bytes, byte 4k+j in bits [8j+7:8j] of word 16+k
 =======  ========  ======================================================
 
@@ -831,6 +962,12 @@ IPv6 header passed step 3 or 4 of section 4.1, whatever it carries, and the
 VNI is valid for a tunnel frame. A field that is not valid reads zero. A
 drop whose tenant is known, ``RX_ERROR`` and ``OUTER_LENGTH`` included, has
 the tenant and endpoint valid.
+
+Words 10 to 14 are filled only for a frame dropped by its late outcome
+(section 4.9), and read zero for every other drop. The ICMPv6 type is valid
+when the upper layer is ICMPv6 and *U* < *Q*. The target is valid for an
+ND message of type 135 to 137 with *U* + 24 ≤ *Q*, and is held as an integer
+in network order, like the outer source.
 
 The outer tag is present when received bytes 12 and 13 hold 0x8100 and the
 frame holds all four tag bytes, whatever its outcome. The VID is received
@@ -1044,7 +1181,7 @@ Address        Name               Access  Reset  Content
 
 Reads of an unmapped address or a write-only register return zero, and so do
 port counter indexes 12 and 13 of the network ports, indexes 14 and 15 of
-every port, port drop reasons 0 and 15 and words +6 and +7 of each tenant. Writes to a read-only or unmapped address are ignored. Only two
+every port, port drop reason 0 and words +6 and +7 of each tenant. Writes to a read-only or unmapped address are ignored. Only two
 kinds of read have a side effect: a read of ``TIMESTAMP_LO`` and a read of the
 low word of a tenant counter. ``STATUS`` bit 1 is set while a command is
 queued or running and while the engine moves stash entries or scrubs a row.
@@ -1474,6 +1611,8 @@ write transaction that starts a soft reset     register bus    the words after `
                                                                and counted in ``DISCARDED``
 register write as the clearing ends            register bus    taken or discarded, so the controller waits
                                                                for ``STATUS`` bit 0
+table command between the two lookups of a     tables          the target probe may see the command while
+frame with a target probe                                      the first verdict did not (section 6.3)
 frame received across a soft reset             counters, log   may be counted after the clearing, once in
                                                                ``RX_GOOD`` of its port, as one drop
                                                                (``NOT_READY``, ``RX_ERROR`` or
