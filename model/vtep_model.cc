@@ -18,10 +18,11 @@ namespace vtep {
 // ============================================================================
 namespace {
 
-const char* const kReasonNames[15] = {
-    "PASS",          "NOT_READY",  "RX_ERROR",     "NOT_TUNNEL",   "OUTER_HEADER",
-    "OUTER_LENGTH",  "ENDPOINT_MISS", "PARITY",    "INNER_TYPE",   "INNER_LENGTH",
-    "LLADDR",    "BINDING_MISS", "ENDPOINT_MISMATCH", "HOST_DOWN", "QUEUE_FULL"};
+const char* const kReasonNames[kReasons] = {
+    "PASS",          "NOT_READY",     "RX_ERROR",     "NOT_TUNNEL",        "OUTER_HEADER",
+    "OUTER_LENGTH",  "ENDPOINT_MISS", "PARITY",       "INNER_TYPE",        "INNER_LENGTH",
+    "LLADDR",        "BINDING_MISS",  "ENDPOINT_MISMATCH", "HOST_DOWN",    "QUEUE_FULL",
+    "ND_TARGET"};
 
 uint32_t crc_table_entry(uint32_t index) {
   uint32_t crc = index;
@@ -32,13 +33,13 @@ uint32_t crc_table_entry(uint32_t index) {
 }  // namespace
 
 const char* reason_name(int reason) {
-  return reason >= 0 && reason < 15 ? kReasonNames[reason] : "UNKNOWN";
+  return reason >= 0 && reason < kReasons ? kReasonNames[reason] : "UNKNOWN";
 }
 
 int reason_code(const std::string& name) {
   std::string upper;
   for (char c : name) upper += char(std::toupper(static_cast<unsigned char>(c)));
-  for (int r = 0; r < 15; ++r)
+  for (int r = 0; r < kReasons; ++r)
     if (upper == kReasonNames[r]) return r;
   return -1;
 }
@@ -318,7 +319,7 @@ uint32_t Model::read_register(uint16_t address) {
   }
   if (address >= kRegPortDrop && address < kRegPortDrop + 0x40) {
     int r = (address - kRegPortDrop) & 15;
-    return r >= 1 && r <= 14 ? s.port_drops[(address - kRegPortDrop) >> 4][r] : 0;
+    return r >= 1 ? s.port_drops[(address - kRegPortDrop) >> 4][r] : 0;
   }
   if (address >= kRegTenant && address < kRegTenant + 0x2000) {
     int tenant = (address - kRegTenant) >> 3;
@@ -418,6 +419,121 @@ bool is_extension_header(int next) {
   return std::find(std::begin(kHeaders), std::end(kHeaders), next) != std::end(kHeaders);
 }
 
+// 128-bit address in four log words, the first holding bits [31:0]
+void put_address(LogEntry& entry, int first, const Address16& address) {
+  for (int k = 0; k < 16; ++k)
+    entry[size_t(first + (15 - k) / 4)] |= uint32_t(address[k]) << (8 * ((15 - k) % 4));
+}
+
+// ============================================================================
+// Late checks
+// ============================================================================
+struct LateFacts {
+  int reason = kPass;        // outcome rows 1 to 6, PASS when none applies
+  bool type_valid = false;
+  int type = 0;
+  bool target_valid = false;
+  Address16 target{};
+  bool probe = false;        // a target probe is made
+};
+
+bool followed_header(int next) {
+  static const int kHeaders[] = {0, 43, 44, 51, 60, 135, 139, 140, 253, 254};
+  return std::find(std::begin(kHeaders), std::end(kHeaders), next) != std::end(kHeaders);
+}
+
+// Every byte read lies below L, so a frame that ends before one of them fails
+// its length check, which overrides the outcome. The walk then stops where it
+// stands, and only the probe already decided has an effect.
+LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length) {
+  LateFacts facts;
+  const uint8_t* x = b.data() + inner;
+  const int received = int(b.size()) - inner;
+  auto u16 = [x](int at) { return int(x[at]) << 8 | x[at + 1]; };
+  const int payload_end = 54 + u16(18);
+  const int end = std::min(payload_end, length);
+
+  // extension chain
+  int next = x[20], offset = 54;
+  bool first_fragment = false, has_upper = true;
+  while (followed_header(next)) {
+    if (offset + 8 > end) {
+      facts.reason = kInnerType;
+      return facts;
+    }
+    if (offset + 4 > received) return facts;
+    int size = next == 44 ? 8 : next == 51 ? 4 * (x[offset + 1] + 2) : 8 * (x[offset + 1] + 1);
+    if (offset + size > end) {
+      facts.reason = kInnerType;
+      return facts;
+    }
+    bool later_fragment = next == 44 && (u16(offset + 2) >> 3) != 0;
+    first_fragment |= next == 44 && !later_fragment;
+    next = x[offset];
+    offset += size;
+    if (later_fragment) {
+      has_upper = false;
+      break;
+    }
+  }
+  const int upper = offset;
+
+  // ICMPv6 type and target
+  bool icmp = has_upper && next == 58;
+  if (icmp && upper < end) {
+    if (upper + 1 > received) return facts;
+    facts.type_valid = true;
+    facts.type = x[upper];
+  }
+  bool nd_type = facts.type_valid && facts.type >= 133 && facts.type <= 137;
+  bool nd = nd_type && !first_fragment;
+  static const int kFixed[] = {8, 16, 24, 24, 40};
+  int fixed = nd ? kFixed[facts.type - 133] : 0;
+  if (nd && facts.type >= 135 && upper + 24 <= end) {
+    if (upper + 24 > received) return facts;
+    facts.target_valid = true;
+    std::copy(x + upper + 8, x + upper + 24, facts.target.begin());
+  }
+  bool unspecified = std::all_of(x + 22, x + 38, [](uint8_t v) { return v == 0; });
+  bool same = std::equal(x + 22, x + 38, facts.target.begin());
+  facts.probe = facts.target_valid && (facts.type == 135 ? unspecified : !same);
+
+  // fragments and fixed part
+  if (first_fragment && icmp && (upper >= end || nd_type)) {
+    facts.reason = kInnerType;
+    return facts;
+  }
+  if (nd && (upper + fixed > end || payload_end > length)) {
+    facts.reason = kInnerType;
+    return facts;
+  }
+
+  // options, up to P only
+  bool lladdr = false;
+  for (int at = upper + fixed; nd && at < payload_end;) {
+    if (at + 2 > payload_end) {
+      facts.reason = kInnerType;
+      return facts;
+    }
+    if (at + 2 > received) return facts;
+    int units = x[at + 1];
+    if (units == 0 || at + 8 * units > payload_end) {
+      facts.reason = kInnerType;
+      return facts;
+    }
+    if (x[at] == 1 || x[at] == 2) {
+      if (at + 8 > received) return facts;
+      lladdr |= !std::equal(x + at + 2, x + at + 8, x + 6);
+    }
+    at += 8 * units;
+  }
+  if (lladdr)
+    facts.reason = kLladdr;
+  else if (unspecified && !(nd && facts.type == 135))
+    facts.reason = kBindingMiss;
+  return facts;
+}
+
 std::vector<uint8_t> host_bytes(const std::vector<uint8_t>& bytes, size_t start, size_t length) {
   std::vector<uint8_t> out;
   for (size_t i = 0; i < length; ++i)
@@ -430,11 +546,17 @@ std::vector<uint8_t> host_bytes(const std::vector<uint8_t>& bytes, size_t start,
 }  // namespace
 
 Verdict Model::net_frame(int port, const RxFrame& frame) {
+  return net_frame(port, frame, std::function<void()>());
+}
+
+Verdict Model::net_frame(int port, const RxFrame& frame,
+                         const std::function<void()>& between_probes) {
   State& s = *state_;
   Verdict verdict;
 
   // port down: never received
   if (!s.up(port)) {
+    if (between_probes) between_probes();
     verdict.reason = -1;
     return verdict;
   }
@@ -547,13 +669,24 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
     }
   }
 
+  // one binding read with its parity report, the same for both lookups
+  auto read_binding = [&s](int table, const Bits& key) {
+    CuckooTable::Lookup found = s.tables[table]->lookup(key);
+    for (int bank = 0; bank < 2; ++bank)
+      if (found.parity_error[bank]) {
+        s.report_parity(table, bank, hash_index(table, bank, key), 0);
+        break;
+      }
+    return found;
+  };
+
   // inner frame and lookup
   int length = tunnel ? ip_end - inner : received_n;
   int inner_reason = kPass;
   bool looked_up = false;
   int host_port = 0;
+  int type = -1;   // binding table, or -1 for unsupported
   if (tunnel) {
-    int type = -1;   // table, or -1 for unsupported
     int needed = inner + 14;
     if (!have(needed)) {
       early = true;
@@ -573,9 +706,16 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
         else if (length > 1514)
           inner_reason = kInnerLength;
         else if (arp && !std::equal(b.begin() + inner + 6, b.begin() + inner + 12, b.begin() + inner + 22))
-          inner_reason = kArpSender;
+          inner_reason = kLladdr;
       }
     }
+
+    // An ARP probe is keyed on its target address, which ends at inner byte 41.
+    bool arp_probe = type == kBind4 && !early && inner_reason == kPass &&
+                     u16(inner + 12) == 0x0806 && u16(inner + 20) == 1 &&
+                     std::all_of(b.begin() + inner + 28, b.begin() + inner + 32,
+                                 [](uint8_t v) { return v == 0; });
+    if (arp_probe && !have(inner + 42)) early = true;
 
     // Every tunnel frame looks up its endpoint, even one that ends before its
     // inner key, so that its drop is charged to the tenant.
@@ -606,38 +746,65 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
         if (inner_reason != kPass) {
           reason = inner_reason;
         } else if (!early) {
-          // binding
+          // binding, skipped for a source of :: until the late checks
           int table = type;
           const Geometry& g = geometry(table);
-          Bits bind;
-          for (int k = 0; k < 6; ++k) bind.set_field(8 * (5 - k), 8, b[inner + 6 + k]);
-          if (table == kBind6) {
-            for (int k = 0; k < 16; ++k) bind.set_field(48 + 8 * (15 - k), 8, b[inner + 22 + k]);
-          } else {
-            int at = u16(inner + 12) == 0x0806 ? inner + 28 : inner + 26;
-            for (int k = 0; k < 4; ++k) bind.set_field(48 + 8 * (3 - k), 8, b[at + k]);
-          }
-          bind.set_field(g.tenant_low, 10, verdict.tenant);
-          CuckooTable::Lookup binding = s.tables[table]->lookup(bind);
-          int binding_bucket[2] = {hash_index(table, 0, bind), hash_index(table, 1, bind)};
-          for (int bank = 0; bank < 2; ++bank)
-            if (binding.parity_error[bank]) {
-              s.report_parity(table, bank, binding_bucket[bank], 0);
-              break;
+          bool unspecified = table == kBind6 &&
+                             std::all_of(b.begin() + inner + 22, b.begin() + inner + 38,
+                                         [](uint8_t v) { return v == 0; });
+          if (!unspecified) {
+            Bits bind;
+            for (int k = 0; k < 6; ++k) bind.set_field(8 * (5 - k), 8, b[inner + 6 + k]);
+            if (table == kBind6) {
+              for (int k = 0; k < 16; ++k) bind.set_field(48 + 8 * (15 - k), 8, b[inner + 22 + k]);
+            } else {
+              int at = arp_probe ? inner + 38 : u16(inner + 12) == 0x0806 ? inner + 28 : inner + 26;
+              for (int k = 0; k < 4; ++k) bind.set_field(48 + 8 * (3 - k), 8, b[at + k]);
             }
-          if (binding.parity_error[0] || binding.parity_error[1])
-            reason = kParity;
-          else if (!binding.hit)
-            reason = kBindingMiss;
-          else if (int(binding.data.field(g.tenant_low + 10, 10)) != verdict.endpoint)
-            reason = kEndpointMismatch;
-          else if (!s.up(4 + host_port))
+            bind.set_field(g.tenant_low, 10, verdict.tenant);
+            CuckooTable::Lookup binding = read_binding(table, bind);
+            if (binding.parity_error[0] || binding.parity_error[1])
+              reason = kParity;
+            else if (!binding.hit)
+              reason = kBindingMiss;
+            else if (int(binding.data.field(g.tenant_low + 10, 10)) != verdict.endpoint)
+              reason = kEndpointMismatch;
+          }
+          if (reason == kPass && !s.up(4 + host_port))
             reason = kHostDown;
-          else if (!s.room[host_port])
+          else if (reason == kPass && !s.room[host_port])
             reason = kQueueFull;
         }
       }
     }
+  }
+
+  if (between_probes) between_probes();
+
+  // late checks and target probe of a delivered inner IPv6 frame
+  bool delivered = tunnel && looked_up && !early && reason == kPass;
+  LateFacts late;
+  if (delivered && type == kBind6) {
+    late = late_checks(b, inner, length);
+    int late_reason = late.reason;
+    if (late.probe) {
+      const Geometry& g = geometry(kBind6);
+      Bits key;
+      for (int k = 0; k < 6; ++k) key.set_field(8 * (5 - k), 8, b[inner + 6 + k]);
+      for (int k = 0; k < 16; ++k) key.set_field(48 + 8 * (15 - k), 8, late.target[k]);
+      key.set_field(g.tenant_low, 10, verdict.tenant);
+      CuckooTable::Lookup found = read_binding(kBind6, key);
+      bool hit = found.hit && int(found.data.field(g.tenant_low + 10, 10)) == verdict.endpoint;
+      if (late_reason == kPass)
+        late_reason = found.parity_error[0] || found.parity_error[1] ? kParity
+                      : hit                                          ? kPass
+                                                                     : kNdTarget;
+      verdict.probed = true;
+      verdict.probe_mac = key.field(0, 48);
+      verdict.probe_target = late.target;
+    }
+    verdict.late_reason = late_reason;
+    reason = late_reason;
   }
 
   // bypass decision, step 6
@@ -645,7 +812,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
   if (!tunnel && !early && reason == kPass && !bypass) reason = kNotTunnel;
 
   // end of frame, step 8
-  bool sent = (tunnel && looked_up && !early && reason == kPass) || bypass;
+  bool sent = delivered || bypass;
   int final_reason = reason;
   if (early)
     final_reason = status != kRxOk ? kRxError : tunnel ? kOuterLength : kOuterHeader;
@@ -653,6 +820,8 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
     final_reason = kRxError;
   else if (tunnel && n != ip_end + 4)
     final_reason = kOuterLength;
+  else
+    verdict.late = verdict.late_reason > kPass;
 
   verdict.inner_found = tunnel;
   verdict.length = length;
@@ -718,10 +887,14 @@ Verdict Model::net_frame(int port, const RxFrame& frame) {
              (verdict.endpoint_valid ? uint32_t(verdict.endpoint) << 19 | 1u << 29 : 0) |
              uint32_t(tunnel) << 30;
   entry[1] = (vni_valid ? vni | 1u << 24 : 0) | uint32_t(source_valid) << 25;
-  if (source_valid)
-    for (int k = 0; k < 16; ++k) entry[2 + (15 - k) / 4] |= uint32_t(source[k]) << (8 * ((15 - k) % 4));
+  if (source_valid) put_address(entry, 2, source);
   entry[6] = uint32_t(length) & 0xFFFF;
   entry[9] = tagged ? (tci & 0xFFF) | 1u << 16 : 0;
+  if (verdict.late) {
+    entry[10] = (late.type_valid ? uint32_t(late.type) | 1u << 8 : 0) |
+                uint32_t(late.target_valid) << 9 | 1u << 10;
+    if (late.target_valid) put_address(entry, 11, late.target);
+  }
   const std::vector<uint8_t>& captured = tunnel ? b : received;
   int start = tunnel ? inner : 0;
   int limit = std::min(64, length);

@@ -7,6 +7,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <string>
 #include <vector>
 
@@ -26,12 +27,15 @@ enum Reason {
   kParity           = 7,
   kInnerType        = 8,
   kInnerLength      = 9,
-  kArpSender        = 10,
+  kLladdr           = 10,
   kBindingMiss      = 11,
   kEndpointMismatch = 12,
   kHostDown         = 13,
   kQueueFull        = 14,
+  kNdTarget         = 15,
 };
+
+constexpr int kReasons = 16;
 
 enum Table { kEndpoint = 0, kBind4 = 1, kBind6 = 2 };
 
@@ -112,6 +116,8 @@ int reason_code(const std::string& name);  // -1 when unknown
 // ============================================================================
 // Frames
 // ============================================================================
+using Address16 = std::array<uint8_t, 16>;   // network order
+
 struct RxFrame {
   std::vector<uint8_t> bytes;   // every byte after the SFD, FCS included
   int rx_er_index = -1;         // byte with RX_ER asserted, -1 for none
@@ -141,6 +147,13 @@ struct Verdict {
   int  length         = 0;      // L for a tunnel frame, else N
   int  out_port       = -1;     // 4-7 when a frame is sent to a host port
   bool tx_error       = false;  // the frame sent is ended with a transmit error
+
+  // late checks of an inner IPv6 frame that its first verdict delivers
+  int       late_reason  = -1;     // late outcome, -1 when not checked
+  bool      late         = false;  // reason given by the late outcome
+  bool      probed       = false;  // target probe made, with the tenant above
+  uint64_t  probe_mac    = 0;
+  Address16 probe_target{};
 };
 
 // CRC-32 of IEEE 802.3, reflected, as appended to a frame (low byte first)
@@ -154,7 +167,6 @@ void append_fcs(std::vector<uint8_t>& frame);                 // 4 bytes, low fi
 // ============================================================================
 // Entry data words D0-D6 as in a command, bit 0 of D0 is entry bit 0.
 using EntryWords = std::array<uint32_t, 7>;
-using Address16  = std::array<uint8_t, 16>;   // network order
 
 Address16 mapped_ipv4(uint32_t address);      // ::ffff:a.b.c.d
 EntryWords endpoint_entry(const Address16& source, uint32_t vni, int tenant,
@@ -196,6 +208,11 @@ class Model {
 
   // a frame received on network port 0-3; reason -1 when the port is down
   Verdict net_frame(int port, const RxFrame& frame);
+
+  // The same, with between_probes run once for every frame, after its first
+  // verdict and before its target probe, so that a testbench can apply a
+  // table command that races the two lookups of one frame.
+  Verdict net_frame(int port, const RxFrame& frame, const std::function<void()>& between_probes);
 
   // a frame received on host port 4-7 (port number 4-7)
   void host_frame(int port, const RxFrame& frame);

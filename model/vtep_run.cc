@@ -15,7 +15,7 @@ static int run(const std::string& path, bool verbose) {
   std::map<int, int> reasons;
   int pending[4] = {-1, -1, -1, -1};
   int pending_line[4] = {0, 0, 0, 0};
-  int frames = 0, errors = 0, commands = 0, bypassed = 0;
+  int frames = 0, errors = 0, commands = 0, bypassed = 0, probes = 0, late = 0;
   std::map<int, int> statuses;
 
   for (const Event& event : events) {
@@ -37,9 +37,12 @@ static int run(const std::string& path, bool verbose) {
     ++frames;
     ++reasons[verdict.reason];
     bypassed += verdict.bypassed && verdict.reason == kPass;
+    probes += verdict.probed;
+    late += verdict.late;
     if (verbose)
-      std::printf("%s:%d: %s%s\n", path.c_str(), event.line, reason_name(verdict.reason),
-                  verdict.bypassed ? " bypassed" : "");
+      std::printf("%s:%d: %s%s%s%s\n", path.c_str(), event.line, reason_name(verdict.reason),
+                  verdict.bypassed ? " bypassed" : "", verdict.probed ? " probed" : "",
+                  verdict.late ? " late" : "");
     int& expect = pending[event.port];
     if (expect >= 0 && expect != verdict.reason) {
       std::printf("%s:%d: expected %s (line %d), model gives %s\n", path.c_str(), event.line,
@@ -54,8 +57,8 @@ static int run(const std::string& path, bool verbose) {
       ++errors;
     }
 
-  std::printf("%s: %d frames, %d commands, %d bypassed, log %zu,", path.c_str(), frames, commands,
-              bypassed, model.log().size());
+  std::printf("%s: %d frames, %d commands, %d bypassed, %d probed, %d late, log %zu,", path.c_str(),
+              frames, commands, bypassed, probes, late, model.log().size());
   for (const auto& item : reasons) std::printf(" %s=%d", reason_name(item.first), item.second);
   std::printf(", results");
   for (const auto& item : statuses) std::printf(" %d=%d", item.first, item.second);

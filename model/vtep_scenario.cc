@@ -112,7 +112,7 @@ Event parse_line(const std::vector<std::string>& words) {
     event.kind = kEventExpectReason;
     event.port = int(number(words[1], 3));
     int code = reason_code(words[2]);
-    event.reason = code >= 0 ? code : int(number(words[2], 14));
+    event.reason = code >= 0 ? code : int(number(words[2], kReasons - 1));
   } else {
     throw LineError("unknown event '" + verb + "'");
   }

@@ -385,7 +385,7 @@ void write_inner_types(EventList& list) {
   for (int i = 5; i >= 0; i--) arp.push_back(uint8_t((workload.mac ^ 1) >> (8 * i)));
   for (int i = 3; i >= 0; i--) arp.push_back(uint8_t(workload.address4 >> (8 * i)));
   arp.resize(60, 0);
-  list.expect(0, vtep::kArpSender);
+  list.expect(0, vtep::kLladdr);
   list.net(0, tunnel_frame(endpoint, arp));
   list.comment("the bound workload passes, another address of it does not");
   list.expect(0, vtep::kPass);

@@ -228,7 +228,7 @@ static void test_inner_types() {
 
   // ARP
   CHECK_EQ(send(m, frames::tunnel({}, frames::inner_arp(kMac, kMac, kAddress))).reason, kPass);
-  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_arp(kMac, kMac + 1, kAddress))).reason, kArpSender);
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_arp(kMac, kMac + 1, kAddress))).reason, kLladdr);
   Bytes arp = frames::inner_arp(kMac, kMac, kAddress);
   arp[19] = 16;
   CHECK_EQ(send(m, frames::tunnel({}, arp)).reason, kInnerType);
@@ -1092,6 +1092,523 @@ static void test_capacity() {
 }
 
 // ============================================================================
+// Late checks
+// ============================================================================
+static const Address16 kSourceA = ipv6(0x2001, 0xA);
+static const Address16 kTargetB = ipv6(0x2001, 0xB);   // bound to the frame's endpoint
+static const Address16 kTargetC = ipv6(0x2001, 0xC);   // bound to another endpoint
+static const Address16 kTargetD = ipv6(0x2001, 0xD);   // not bound
+static const Address16 kUnspecified{};
+
+static void bind_nd(Model& m) {
+  bind_default(m);
+  run(m, kInsert, kBind6, bind6_entry(kTenant, kMac, kSourceA, kEndpointId));
+  run(m, kInsert, kBind6, bind6_entry(kTenant, kMac, kTargetB, kEndpointId));
+  run(m, kInsert, kBind6, bind6_entry(kTenant, kMac, kTargetC, kEndpointId + 1));
+}
+
+static Bytes join(std::initializer_list<Bytes> parts) {
+  Bytes out;
+  for (const Bytes& part : parts) out.insert(out.end(), part.begin(), part.end());
+  return out;
+}
+
+// inner IPv6 frame; the payload length is that of rest unless given
+static Bytes inner6(const Address16& source, int next, const Bytes& rest, int payload = -1,
+                    uint64_t mac = kMac) {
+  Bytes b;
+  frames::ethernet(b, 0x333300000001ULL, mac, 0x86DD);
+  b.insert(b.end(), {0x60, 0, 0, 0});
+  frames::put16(b, payload >= 0 ? payload : int(rest.size()));
+  b.push_back(uint8_t(next));
+  b.push_back(255);
+  b.insert(b.end(), source.begin(), source.end());
+  Address16 all_nodes{};
+  all_nodes[0] = 0xFF;
+  all_nodes[1] = 0x02;
+  all_nodes[15] = 1;
+  b.insert(b.end(), all_nodes.begin(), all_nodes.end());
+  b.insert(b.end(), rest.begin(), rest.end());
+  return b;
+}
+
+static Bytes nd_message(int type, const Address16& target = {}, const Bytes& options = {}) {
+  Bytes b{uint8_t(type), 0, 0x12, 0x34, 0, 0, 0, 0};
+  if (type == 134) b.resize(16, 0);
+  if (type >= 135) b.insert(b.end(), target.begin(), target.end());
+  if (type == 137) b.insert(b.end(), kTargetD.begin(), kTargetD.end());
+  b.insert(b.end(), options.begin(), options.end());
+  return b;
+}
+
+static Bytes link_option(int type, uint64_t mac) {
+  Bytes b{uint8_t(type), 1};
+  frames::put_mac(b, mac);
+  return b;
+}
+
+static Bytes extension(int next, int n) {
+  Bytes b(size_t(8 * (n + 1)), 0);
+  b[0] = uint8_t(next);
+  b[1] = uint8_t(n);
+  return b;
+}
+
+static Bytes authentication(int next, int n) {
+  Bytes b(size_t(4 * (n + 2)), 0);
+  b[0] = uint8_t(next);
+  b[1] = uint8_t(n);
+  return b;
+}
+
+static Bytes fragment(int next, int offset, bool more) {
+  Bytes b(8, 0);
+  b[0] = uint8_t(next);
+  b[2] = uint8_t(offset >> 5);
+  b[3] = uint8_t((offset << 3) | more);
+  return b;
+}
+
+static Verdict send_inner(Model& m, const Bytes& inner, int port = 0) {
+  return send(m, frames::tunnel({}, inner), port);
+}
+
+static Bytes advertisement(const Address16& target, const Bytes& options = {}) {
+  return inner6(kSourceA, 58, nd_message(136, target, options));
+}
+
+static void test_late_delivered() {
+  Model m;
+  bind_nd(m);
+  const int host = 4 + kHost;
+
+  // bound target, target equal to the source, solicitation from a bound source
+  Verdict v = send_inner(m, advertisement(kTargetB));
+  CHECK(v.reason == kPass && v.late_reason == kPass && !v.late && v.probed);
+  CHECK(v.probe_target == kTargetB && v.probe_mac == kMac && v.tenant == kTenant);
+  CHECK_EQ(v.out_port, host);
+  v = send_inner(m, advertisement(kSourceA));
+  CHECK(v.reason == kPass && !v.probed);
+  v = send_inner(m, inner6(kSourceA, 58, nd_message(135, kTargetD)));
+  CHECK(v.reason == kPass && !v.probed);
+  v = send_inner(m, inner6(kSourceA, 58, nd_message(137, kTargetB)));
+  CHECK(v.reason == kPass && v.probed);
+
+  // smallest advertisement: 78 inner bytes, 132 in all
+  Bytes smallest = frames::tunnel({}, advertisement(kTargetB));
+  CHECK_EQ(smallest.size(), 132u);
+
+  // other ICMPv6 types and upper layers are checked on the source alone
+  v = send_inner(m, inner6(kSourceA, 58, Bytes{128, 0, 0, 0, 0, 1, 0, 1}));
+  CHECK(v.reason == kPass && !v.probed && v.late_reason == kPass);
+  v = send_inner(m, inner6(kSourceA, 17, Bytes(16, 0x11)));
+  CHECK(v.reason == kPass && !v.probed);
+  CHECK_EQ(m.tenant_passed_frames(kTenant), 6);
+  CHECK(m.log().empty());
+
+  // IPv4 inner frames have no late checks
+  v = send(m, good_frame());
+  CHECK(v.reason == kPass && v.late_reason == -1);
+}
+
+// outcome row 1, and a chain that ends inside the payload
+static void test_late_chain() {
+  Model m;
+  bind_nd(m);
+  Bytes udp(16, 0x11);
+
+  // three-header chain, a routing header of 8 segments, an AH, ESP and 59
+  Bytes chain = join({extension(60, 0), extension(43, 1), extension(17, 0), udp});
+  CHECK_EQ(send_inner(m, inner6(kSourceA, 0, chain)).reason, kPass);
+  Bytes srv6 = join({extension(17, 16), udp});
+  CHECK_EQ(srv6.size(), 152u);
+  CHECK_EQ(send_inner(m, inner6(kSourceA, 43, srv6)).reason, kPass);
+  CHECK_EQ(send_inner(m, inner6(kSourceA, 50, Bytes(24, 0))).reason, kPass);
+  CHECK_EQ(send_inner(m, inner6(kSourceA, 59, Bytes(8, 0x3A))).reason, kPass);
+  for (int header : {135, 139, 140, 253, 254})
+    CHECK_EQ(send_inner(m, inner6(kSourceA, header, join({extension(17, 0), udp}))).reason, kPass);
+
+  // an AH counts 4-byte units, so the type lies at 54 + 16 with n = 2
+  Verdict v = send_inner(m, inner6(kSourceA, 51, join({authentication(58, 2), nd_message(136, kTargetD)})));
+  CHECK(v.reason == kNdTarget && v.probed && v.probe_target == kTargetD);
+
+  // a header that ends after Q: past L, past P with L longer
+  Bytes past_l = inner6(kSourceA, 0, extension(17, 3), 32);
+  past_l.resize(54 + 24);
+  v = send_inner(m, past_l);
+  CHECK(v.reason == kInnerType && v.late && v.tx_error && !v.probed);
+  Bytes past_p = inner6(kSourceA, 60, join({extension(17, 1), udp}), 8);
+  v = send_inner(m, past_p);
+  CHECK(v.reason == kInnerType && v.late);
+
+  // a header that ends exactly at Q, and a header with no room at all
+  CHECK_EQ(send_inner(m, inner6(kSourceA, 60, extension(59, 1))).reason, kPass);
+  Bytes empty = inner6(kSourceA, 0, Bytes(8, 0), 0);
+  CHECK_EQ(send_inner(m, empty).reason, kInnerType);
+  CHECK_EQ(send_inner(m, inner6(kSourceA, 51, authentication(17, 4), 20)).reason, kInnerType);
+
+  // the chain is walked past an ICMPv6 type behind 128 bytes of headers
+  Bytes long_chain = join({extension(60, 7), extension(58, 7), nd_message(136, kTargetD)});
+  v = send_inner(m, inner6(kSourceA, 0, long_chain));
+  CHECK(v.reason == kNdTarget && v.probed);
+  CHECK_EQ(log_word(m, m.log().size() - 1, 10), 136u | 1u << 8 | 1u << 9 | 1u << 10);
+}
+
+// outcome row 2, and later fragments
+static void test_late_fragments() {
+  Model m;
+  bind_nd(m);
+
+  // first fragments: ND type, type beyond Q, other ICMPv6, UDP
+  Verdict v = send_inner(m, inner6(kSourceA, 44, join({fragment(58, 0, true), nd_message(136, kTargetB)})));
+  CHECK(v.reason == kInnerType && v.late && !v.probed);
+  CHECK_EQ(log_word(m, 0, 10), 136u | 1u << 8 | 1u << 10);
+  CHECK_EQ(log_word(m, 0, 11) | log_word(m, 0, 14), 0u);
+  v = send_inner(m, inner6(kSourceA, 44, join({fragment(58, 0, false), nd_message(135, kTargetB)})));
+  CHECK_EQ(v.reason, kInnerType);
+  Bytes beyond = inner6(kSourceA, 44, join({fragment(58, 0, true), Bytes(8, 0x88)}), 8);
+  v = send_inner(m, beyond);
+  CHECK(v.reason == kInnerType && v.late);
+  CHECK_EQ(log_word(m, 2, 10), 1u << 10);
+  v = send_inner(m, inner6(kSourceA, 44, join({fragment(58, 0, true), Bytes{128, 0, 0, 0, 0, 0, 0, 0}})));
+  CHECK_EQ(v.reason, kPass);
+  v = send_inner(m, inner6(kSourceA, 44, join({fragment(17, 0, true), Bytes(16, 0x11)})));
+  CHECK_EQ(v.reason, kPass);
+
+  // a fragment header inside the chain still marks a first fragment
+  v = send_inner(m, inner6(kSourceA, 0, join({extension(44, 0), fragment(58, 0, true),
+                                               nd_message(133)})));
+  CHECK_EQ(v.reason, kInnerType);
+
+  // later fragments end the chain without an upper layer
+  v = send_inner(m, inner6(kSourceA, 44, join({fragment(58, 185, true), nd_message(136, kTargetD)})));
+  CHECK(v.reason == kPass && !v.probed);
+  v = send_inner(m, inner6(kSourceA, 44, join({fragment(58, 1, false), nd_message(136, kTargetD)})));
+  CHECK(v.reason == kPass && !v.probed);
+  CHECK_EQ(m.log().size(), 4u);
+}
+
+// outcome rows 3 and 4
+static void test_late_truncated() {
+  Model m;
+  bind_nd(m);
+
+  // fixed part past L, past P, and P past L
+  Bytes short_l = advertisement(kTargetB);
+  short_l.resize(62);
+  Verdict v = send_inner(m, short_l);
+  CHECK(v.reason == kInnerType && v.late && !v.probed);
+  CHECK_EQ(log_word(m, 0, 10), 136u | 1u << 8 | 1u << 10);
+  for (int type : {133, 134, 135, 136, 137}) {
+    Bytes message = nd_message(type, kTargetB);
+    for (size_t cut = 1; cut < message.size(); cut += 7)
+      CHECK_EQ(send_inner(m, inner6(kSourceA, 58, Bytes(message.begin(), message.end() - long(cut)))).reason,
+               kInnerType);
+  }
+  Bytes short_p = inner6(kSourceA, 58, join({nd_message(136, kTargetB), Bytes(8, 0)}), 20);
+  CHECK_EQ(send_inner(m, short_p).reason, kInnerType);
+  Bytes long_p = inner6(kSourceA, 58, nd_message(136, kTargetB), 32);
+  CHECK_EQ(send_inner(m, long_p).reason, kInnerType);
+
+  // a redirect whose target fits and whose destination does not: probed, row 3
+  Bytes redirect = inner6(kSourceA, 58, nd_message(137, kTargetD));
+  redirect.resize(54 + 30);
+  v = send_inner(m, redirect);
+  CHECK(v.reason == kInnerType && v.probed);
+  CHECK_EQ(log_word(m, m.log().size() - 1, 10), 137u | 1u << 8 | 1u << 9 | 1u << 10);
+
+  // options of length zero, past P, and one byte short
+  Bytes zero{1, 0, 0, 0, 0, 0, 0, 0};
+  CHECK_EQ(send_inner(m, advertisement(kTargetB, zero)).reason, kInnerType);
+  Bytes past = advertisement(kTargetB, Bytes{3, 2, 0, 0, 0, 0, 0, 0});
+  CHECK_EQ(send_inner(m, past).reason, kInnerType);
+  Bytes one_byte = inner6(kSourceA, 58, join({nd_message(136, kTargetB), Bytes{1, 1}}), 25);
+  CHECK_EQ(send_inner(m, one_byte).reason, kInnerType);
+
+  // a bad option after a bad link-layer address is still INNER_TYPE
+  Bytes both = advertisement(kTargetB, join({link_option(2, kMac + 1), zero}));
+  CHECK_EQ(send_inner(m, both).reason, kInnerType);
+
+  // bytes after P are never read as options
+  Bytes trailer = inner6(kSourceA, 58, join({nd_message(136, kTargetB), zero}), 24);
+  v = send_inner(m, trailer);
+  CHECK(v.reason == kPass && v.length == 86);
+  Bytes trailer_option = inner6(kSourceA, 58, join({nd_message(135, kTargetD), link_option(1, kMac + 1)}), 24);
+  CHECK_EQ(send_inner(m, trailer_option).reason, kPass);
+}
+
+// outcome rows 5 and 6
+static void test_late_lladdr_unspecified() {
+  Model m;
+  bind_nd(m);
+
+  // link-layer options of each ND type
+  CHECK_EQ(send_inner(m, advertisement(kTargetB, link_option(2, kMac))).reason, kPass);
+  CHECK_EQ(send_inner(m, advertisement(kTargetB, link_option(2, kMac + 1))).reason, kLladdr);
+  for (int type : {133, 134, 135, 137}) {
+    Bytes good = inner6(kSourceA, 58, nd_message(type, kTargetB, link_option(1, kMac)));
+    Bytes forged = inner6(kSourceA, 58, nd_message(type, kTargetB, link_option(1, kMac + 0x100)));
+    CHECK_EQ(send_inner(m, good).reason, kPass);
+    CHECK_EQ(send_inner(m, forged).reason, kLladdr);
+  }
+  Bytes second = join({link_option(1, kMac), Bytes{5, 1, 0, 0, 0, 0, 5, 0xDC}, link_option(2, 7)});
+  CHECK_EQ(send_inner(m, advertisement(kTargetB, second)).reason, kLladdr);
+  Bytes prefix(32, 0x77);
+  prefix[0] = 3;
+  prefix[1] = 4;
+  CHECK_EQ(send_inner(m, advertisement(kTargetB, prefix)).reason, kPass);
+
+  // LLADDR comes before ND_TARGET, the probe is made all the same
+  uint32_t count = m.parity_count();
+  Verdict v = send_inner(m, advertisement(kTargetD, link_option(2, kMac + 1)));
+  CHECK(v.reason == kLladdr && v.late && v.probed);
+  CHECK_EQ(m.parity_count(), count);
+
+  // from :: only a solicitation with a bound target passes
+  Bytes udp = inner6(kUnspecified, 17, Bytes(16, 0x11));
+  v = send_inner(m, udp);
+  CHECK(v.reason == kBindingMiss && v.late && v.tenant_valid && !v.probed && v.tx_error);
+  CHECK_EQ(log_word(m, m.log().size() - 1, 10), 1u << 10);
+  v = send_inner(m, inner6(kUnspecified, 58, nd_message(136, kTargetB)));
+  CHECK(v.reason == kBindingMiss && v.probed);
+  CHECK_EQ(send_inner(m, inner6(kUnspecified, 58, nd_message(136, kUnspecified))).reason, kBindingMiss);
+  CHECK_EQ(send_inner(m, inner6(kUnspecified, 58, nd_message(133))).reason, kBindingMiss);
+  v = send_inner(m, inner6(kUnspecified, 58, nd_message(135, kTargetB)));
+  CHECK(v.reason == kPass && v.probed && v.probe_target == kTargetB);
+  v = send_inner(m, inner6(kUnspecified, 58, nd_message(135, kTargetD)));
+  CHECK(v.reason == kNdTarget && v.probed);
+  v = send_inner(m, inner6(kUnspecified, 58, nd_message(135, kTargetC)));
+  CHECK_EQ(v.reason, kNdTarget);
+  v = send_inner(m, inner6(kUnspecified, 44, join({fragment(58, 3, false), nd_message(135, kTargetB)})));
+  CHECK(v.reason == kBindingMiss && !v.probed);
+  v = send_inner(m, inner6(kUnspecified, 58, nd_message(135, kTargetB, link_option(1, kMac + 1))));
+  CHECK_EQ(v.reason, kLladdr);
+
+  // a frame from :: reads no binding bucket for its first verdict
+  EntryWords unspecified = bind6_entry(kTenant, kMac, kUnspecified, kEndpointId);
+  int row = bucket_index(kBind6, 0, unspecified);
+  CHECK_EQ(status_of(m.command({location_word(1, row, 0, false)}, kInject | kBind6 << 4)), kOk);
+  count = m.parity_count();
+  CHECK_EQ(send_inner(m, udp).reason, kBindingMiss);
+  CHECK_EQ(m.parity_count(), count);
+
+  // the host port is decided before the late checks
+  m.set_port_up(4 + kHost, false);
+  v = send_inner(m, inner6(kUnspecified, 58, nd_message(135, kTargetB)));
+  CHECK(v.reason == kHostDown && !v.probed && v.late_reason == -1);
+}
+
+// outcome rows 7 and 8, and the effect of a late drop
+static void test_late_target() {
+  Model m;
+  bind_nd(m);
+  const int host = 4 + kHost;
+
+  // targets unbound, bound to another endpoint, to another MAC, to another tenant
+  run(m, kInsert, kBind6, bind6_entry(kTenant, kMac + 1, kTargetD, kEndpointId));
+  run(m, kInsert, kBind6, bind6_entry(kTenant + 1, kMac, kTargetD, kEndpointId));
+  Verdict v = send_inner(m, advertisement(kTargetD));
+  CHECK(v.reason == kNdTarget && v.late && v.probed && v.tenant == kTenant && v.endpoint == kEndpointId);
+  CHECK(v.tx_error && v.out_port == host);
+  CHECK_EQ(send_inner(m, advertisement(kTargetC)).reason, kNdTarget);
+  CHECK_EQ(send_inner(m, inner6(kSourceA, 58, nd_message(137, kTargetD))).reason, kNdTarget);
+  CHECK_EQ(send_inner(m, inner6(kSourceA, 58, nd_message(137, kTargetB))).reason, kPass);
+
+  // counters: drops of the tenant, transmit errors, no discards
+  CHECK_EQ(m.tenant_dropped(kTenant), 3);
+  CHECK_EQ(m.tenant_passed_frames(kTenant), 1);
+  CHECK_EQ(m.tenant_passed_bytes(kTenant), 94);
+  CHECK_EQ(m.port_counter(host, kTxErrors), 3);
+  CHECK_EQ(m.port_counter(host, kTxFrames), 1);
+  CHECK_EQ(m.port_counter(host, kDiscarded), 0);
+  CHECK_EQ(m.port_drops(0, kNdTarget), 0);
+  CHECK_EQ(m.expected(0, host).size(), 4u);
+  CHECK(m.expected(0, host).front().tx_error && !m.expected(0, host).front().counted);
+  check_reconciled(m);
+  m.discard_expected(0, host, 0, false);
+  CHECK_EQ(m.port_counter(host, kDiscarded), 0);
+  check_reconciled(m);
+
+  // log: words 0 and 10 to 14
+  CHECK_EQ(m.log().size(), 3u);
+  CHECK_EQ(log_word(m, 0, 0), 0u | kNdTarget << 4 | kTenant << 8 | 1u << 18 |
+                                  uint32_t(kEndpointId) << 19 | 1u << 29 | 1u << 30);
+  CHECK_EQ(log_word(m, 0, 6), 78u);
+  CHECK_EQ(log_word(m, 0, 10), 136u | 1u << 8 | 1u << 9 | 1u << 10);
+  CHECK_EQ(log_word(m, 0, 11), 0x0000000Du);
+  CHECK_EQ(log_word(m, 0, 12), 0u);
+  CHECK_EQ(log_word(m, 0, 13), 0u);
+  CHECK_EQ(log_word(m, 0, 14), 0x20010DB8u);
+  CHECK_EQ(log_word(m, 0, 15), 0u);
+  CHECK_EQ(m.read_register(kRegLogEntry0 + 10), 136u | 1u << 8 | 1u << 9 | 1u << 10);
+  CHECK_EQ(m.read_register(kRegLogEntry0 + 14), 0x20010DB8u);
+
+  // parity in the target's bucket, whether the target is bound or not
+  EntryWords target = bind6_entry(kTenant, kMac, kTargetB, kEndpointId);
+  int row = bucket_index(kBind6, 1, target);
+  uint32_t slot = location_word(1, row, 1, false);
+  m.command({slot | 5u << 16}, kInject | kBind6 << 4);
+  uint32_t count = m.parity_count();
+  v = send_inner(m, advertisement(kTargetB));
+  CHECK(v.reason == kParity && v.late && v.tenant_valid);
+  CHECK_EQ(m.parity_count(), count + 1);
+  CHECK_EQ(m.parity_info(), uint32_t(kBind6 | 1 << 2 | row << 3));
+  CHECK_EQ(log_word(m, m.log().size() - 1, 0) >> 4 & 0xF, uint32_t(kParity));
+  CHECK_EQ(log_word(m, m.log().size() - 1, 11), 0x0000000Bu);
+
+  // a later row wins over parity, and a probe still reports it
+  v = send_inner(m, advertisement(kTargetB, link_option(2, kMac + 1)));
+  CHECK_EQ(v.reason, kLladdr);
+  CHECK_EQ(m.parity_count(), count + 2);
+  m.command({slot}, kClearSlot | kBind6 << 4);
+  CHECK_EQ(send_inner(m, advertisement(kTargetB)).reason, kPass);
+
+  // step 8 overrides a late outcome, which then leaves words 10 to 14 zero
+  frames::Outer bad_fcs;
+  bad_fcs.bad_fcs = true;
+  v = send(m, frames::tunnel(bad_fcs, advertisement(kTargetD)));
+  CHECK(v.reason == kRxError && !v.late && v.late_reason == kNdTarget && v.probed && v.tx_error);
+  CHECK_EQ(log_word(m, m.log().size() - 1, 10), 0u);
+  frames::Outer trailer;
+  trailer.trailer = 2;
+  v = send(m, frames::tunnel(trailer, advertisement(kTargetD)));
+  CHECK(v.reason == kOuterLength && !v.late);
+  CHECK_EQ(log_word(m, m.log().size() - 1, 14), 0u);
+
+  // a first-verdict drop keeps its reason and makes no probe
+  v = send_inner(m, inner6(ipv6(0x2001, 0xE), 58, nd_message(136, kTargetD)));
+  CHECK(v.reason == kBindingMiss && !v.late && !v.probed && v.late_reason == -1);
+  m.set_queue_room(kHost, false);
+  v = send_inner(m, advertisement(kTargetD));
+  CHECK(v.reason == kQueueFull && !v.probed);
+  m.set_queue_room(kHost, true);
+
+  // tagged outer frame, Geneve with options
+  frames::Outer geneve;
+  geneve.geneve = true;
+  geneve.option_words = 63;
+  v = send(m, frames::tagged(frames::tunnel(geneve, advertisement(kTargetD)), 0x0123));
+  CHECK(v.reason == kNdTarget && v.late);
+  CHECK_EQ(log_word(m, m.log().size() - 1, 9), 0x123u | 1u << 16);
+  CHECK_EQ(log_word(m, m.log().size() - 1, 11), 0x0000000Du);
+
+  // reason 15 by name and number, and its port drop register
+  CHECK(std::strcmp(reason_name(kNdTarget), "ND_TARGET") == 0);
+  CHECK_EQ(reason_code("nd_target"), kNdTarget);
+  CHECK_EQ(reason_code("LLADDR"), kLladdr);
+  CHECK_EQ(m.read_register(kRegPortDrop + 16 * 0 + 15), 0u);
+  auto events = parse_scenario("expect_reason 1 ND_TARGET\nexpect_reason 2 15\n");
+  CHECK(events.size() == 2 && events[0].reason == kNdTarget && events[1].reason == kNdTarget);
+}
+
+// ARP probe keyed on its target protocol address
+static Bytes arp_frame(int operation, uint32_t sender, uint32_t target) {
+  Bytes b = frames::inner_arp(kMac, kMac, sender);
+  b[20] = uint8_t(operation >> 8);
+  b[21] = uint8_t(operation);
+  for (int k = 0; k < 4; ++k) b[38 + k] = uint8_t(target >> (24 - 8 * k));
+  return b;
+}
+
+static void test_arp_probe() {
+  Model m;
+  bind_default(m);
+  run(m, kInsert, kBind4, bind4_entry(kTenant, kMac, kAddress + 1, kEndpointId + 1));
+
+  CHECK_EQ(send_inner(m, arp_frame(1, 0, kAddress)).reason, kPass);
+  CHECK_EQ(send_inner(m, arp_frame(1, 0, kAddress + 2)).reason, kBindingMiss);
+  CHECK_EQ(send_inner(m, arp_frame(1, 0, kAddress + 1)).reason, kEndpointMismatch);
+  CHECK_EQ(send_inner(m, arp_frame(1, kAddress, 0x0A0000FF)).reason, kPass);
+  CHECK_EQ(send_inner(m, arp_frame(2, 0, kAddress)).reason, kBindingMiss);
+  CHECK_EQ(send_inner(m, arp_frame(3, 0, kAddress)).reason, kBindingMiss);
+  CHECK_EQ(send_inner(m, arp_frame(0x101, 0, kAddress)).reason, kBindingMiss);
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_ipv4(kMac, 0))).reason, kBindingMiss);
+
+  // 0.0.0.0 bound does not help a probe, which is keyed on its target
+  run(m, kInsert, kBind4, bind4_entry(kTenant, kMac, 0, kEndpointId));
+  CHECK_EQ(send_inner(m, arp_frame(1, 0, kAddress + 2)).reason, kBindingMiss);
+  CHECK_EQ(send_inner(m, arp_frame(2, 0, kAddress + 2)).reason, kPass);
+  CHECK_EQ(send(m, frames::tunnel({}, frames::inner_ipv4(kMac, 0))).reason, kPass);
+
+  // the sender hardware check still applies
+  Bytes forged = arp_frame(1, 0, kAddress);
+  forged[27] ^= 1;
+  CHECK_EQ(send_inner(m, forged).reason, kLladdr);
+
+  // A probe that ends inside its target is decided by step 8 alone, so it
+  // is never sent. A request with a sender address needs only byte 31.
+  frames::Outer cut;
+  cut.cut = 6;
+  Verdict v = send(m, frames::tunnel(cut, arp_frame(1, 0, kAddress)));
+  CHECK(v.reason == kOuterLength && v.tenant_valid && v.out_port < 0);
+  v = send(m, frames::tunnel(cut, arp_frame(1, kAddress, 0)));
+  CHECK(v.reason == kOuterLength && v.out_port == 4 + kHost && v.tx_error);
+  CHECK_EQ(m.tenant_dropped(kTenant), 10);
+  CHECK_EQ(m.tenant_passed_frames(kTenant), 4);
+}
+
+// table commands between the two lookups of one frame
+static void test_between_probes() {
+  Model m;
+  bind_nd(m);
+  int calls = 0;
+
+  // every frame runs the callback once
+  auto count = [&calls] { ++calls; };
+  m.net_frame(0, frames::rx(frames::tunnel({}, advertisement(kTargetB))), count);
+  m.net_frame(0, frames::rx(good_frame()), count);
+  m.net_frame(0, frames::rx(frames::plain(Bytes(60, 0x42))), count);
+  m.set_port_up(3, false);
+  m.net_frame(3, frames::rx(good_frame()), count);
+  CHECK_EQ(calls, 4);
+
+  // target deleted, then inserted, between the probes
+  EntryWords target = bind6_entry(kTenant, kMac, kTargetB, kEndpointId);
+  auto remove = [&] { CHECK_EQ(status_of(run(m, kDelete, kBind6, target)), kOk); };
+  auto insert = [&] { CHECK_EQ(status_of(run(m, kInsert, kBind6, target)), kOk); };
+  Verdict v = m.net_frame(0, frames::rx(frames::tunnel({}, advertisement(kTargetB))), remove);
+  CHECK(v.reason == kNdTarget && v.probed);
+  v = m.net_frame(0, frames::rx(frames::tunnel({}, advertisement(kTargetB))), insert);
+  CHECK(v.reason == kPass && v.probed);
+
+  // the source binding seen by the first verdict is not looked up again
+  EntryWords source = bind6_entry(kTenant, kMac, kSourceA, kEndpointId);
+  auto drop_source = [&] { run(m, kDelete, kBind6, source); };
+  v = m.net_frame(0, frames::rx(frames::tunnel({}, advertisement(kTargetB))), drop_source);
+  CHECK_EQ(v.reason, kPass);
+  auto add_source = [&] { run(m, kInsert, kBind6, source); };
+  v = m.net_frame(0, frames::rx(frames::tunnel({}, advertisement(kTargetB))), add_source);
+  CHECK(v.reason == kBindingMiss && !v.probed);
+  CHECK_EQ(send_inner(m, advertisement(kTargetB)).reason, kPass);
+
+  // Endpoint (S, V) is tenant 5, endpoint 7, and is replaced between the
+  // probes by tenant 9, endpoint 7. The probe keeps tenant 5.
+  Model r;
+  frames::Outer outer;
+  outer.source4 = 0xC0000211;
+  Address16 source_s = mapped_ipv4(outer.source4);
+  run(r, kInsert, kEndpoint, endpoint_entry(source_s, kVni, 5, 7, kHost));
+  run(r, kInsert, kBind6, bind6_entry(5, kMac, kSourceA, 7));
+  run(r, kInsert, kBind6, bind6_entry(9, kMac, kTargetB, 7));
+  auto replace = [&] {
+    CHECK_EQ(status_of(run(r, kInsert, kEndpoint, endpoint_entry(source_s, kVni, 9, 7, kHost))), kReplaced);
+  };
+  v = r.net_frame(1, frames::rx(frames::tunnel(outer, advertisement(kTargetB))), replace);
+  CHECK(v.reason == kNdTarget && v.tenant == 5 && v.endpoint == 7 && v.probed);
+  CHECK_EQ(r.tenant_dropped(5), 1);
+  CHECK_EQ(r.tenant_dropped(9), 0);
+
+  // an endpoint moved to another endpoint number: the probe keeps endpoint 7
+  run(r, kInsert, kEndpoint, endpoint_entry(source_s, kVni, 5, 7, kHost));
+  run(r, kInsert, kBind6, bind6_entry(5, kMac, kTargetB, 7));
+  auto renumber = [&] { run(r, kInsert, kEndpoint, endpoint_entry(source_s, kVni, 5, 8, kHost)); };
+  v = r.net_frame(1, frames::rx(frames::tunnel(outer, advertisement(kTargetB))), renumber);
+  CHECK(v.reason == kPass && v.endpoint == 7);
+  CHECK_EQ(r.tenant_passed_frames(5), 1);
+  CHECK_EQ(send(r, frames::tunnel(outer, advertisement(kTargetB)), 1).reason, kEndpointMismatch);
+}
+
+// ============================================================================
 // Scenario parser
 // ============================================================================
 static void test_parser() {
@@ -1154,6 +1671,14 @@ int main() {
       {"parity", test_parity},
       {"capacity", test_capacity},
       {"parser", test_parser},
+      {"late_delivered", test_late_delivered},
+      {"late_chain", test_late_chain},
+      {"late_fragments", test_late_fragments},
+      {"late_truncated", test_late_truncated},
+      {"late_lladdr", test_late_lladdr_unspecified},
+      {"late_target", test_late_target},
+      {"arp_probe", test_arp_probe},
+      {"between_probes", test_between_probes},
   };
   for (const auto& test : tests) {
     g_test = test.first;
