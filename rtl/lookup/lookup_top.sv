@@ -189,13 +189,20 @@ module lookup_top
   assign job_place = '{bank: job_bank, row: job_row, slot: job_slot, stash: job_stash,
                        flip: job_flip};
 
+  // The pipeline takes the job's table from a copy of its own, which leaves
+  // the engine's register beside the engine's stash logic. The engine sets
+  // the table at least a cycle before the grant, so the copy is current from
+  // the grant to the job's done.
+  (* keep *) logic [1:0] pipe_table;
+
   always_ff @(posedge clk) begin
-    ep_place <= job_place;
-    b4_place <= job_place;
-    b6_place <= job_place;
-    ep_data  <= job_entry[EP_DATA_BITS-1:0];
-    b4_data  <= job_entry[B4_DATA_BITS-1:0];
-    b6_data  <= job_entry[B6_DATA_BITS-1:0];
+    pipe_table <= job_table;
+    ep_place   <= job_place;
+    b4_place   <= job_place;
+    b6_place   <= job_place;
+    ep_data    <= job_entry[EP_DATA_BITS-1:0];
+    b4_data    <= job_entry[B4_DATA_BITS-1:0];
+    b6_data    <= job_entry[B6_DATA_BITS-1:0];
   end
 
   // ==========================================================================
@@ -257,6 +264,7 @@ module lookup_top
 
   logic [127:0]   source_1;
   logic [23:0]    vni_1;
+  logic [9:0]     tenant_1, endpoint_1;
 
   logic [1:0]    stage_port_next;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -276,9 +284,11 @@ module lookup_top
     end
     stage_engine[1] <= grant[4];
     stage_port[1]   <= stage_port_next;
-    stage_kind[1]   <= grant[4] ? lookup_kind_t'(job_table) : head.kind;
+    stage_kind[1]   <= grant[4] ? lookup_kind_t'(pipe_table) : head.kind;
     source_1        <= head.source;
     vni_1           <= head.vni;
+    tenant_1        <= head.tenant;
+    endpoint_1      <= head.endpoint;
   end
 
   // The engine key joins at stage 2 rather than in the request multiplexer,
@@ -297,14 +307,14 @@ module lookup_top
       source_k  = job_entry[127:0];
       vni_k     = job_entry[151:128];
       mac_k     = job_entry[47:0];
-      address_k = job_table == TABLE_BIND4 ? {96'b0, job_entry[79:48]} : job_entry[175:48];
-      tenant_k  = job_table == TABLE_BIND4 ? job_entry[89:80] : job_entry[185:176];
+      address_k = pipe_table == TABLE_BIND4 ? {96'b0, job_entry[79:48]} : job_entry[175:48];
+      tenant_k  = pipe_table == TABLE_BIND4 ? job_entry[89:80] : job_entry[185:176];
     end else begin
       source_k  = source_1;
       vni_k     = vni_1;
       mac_k     = tail.mac;
       address_k = tail.address;
-      tenant_k  = '0;
+      tenant_k  = tenant_1;
     end
   end
 
@@ -315,7 +325,7 @@ module lookup_top
   logic [127:0]   source_2, address_2;
   logic [23:0]    vni_2;
   logic [47:0]    mac_2;
-  logic [9:0]     tenant_2;
+  logic [9:0]     tenant_2, endpoint_2;
 
   always_ff @(posedge clk) begin
     ep_mixed_2 <= ep_mix({vni_k, source_k});
@@ -324,6 +334,7 @@ module lookup_top
     mac_2      <= mac_k;
     address_2  <= address_k;
     tenant_2   <= tenant_k;
+    endpoint_2 <= endpoint_1;
   end
 
   // ==========================================================================
@@ -350,7 +361,7 @@ module lookup_top
   logic [127:0]         source_3, address_3;
   logic [23:0]          vni_3;
   logic [47:0]          mac_3;
-  logic [9:0]           tenant_3;
+  logic [9:0]           tenant_3, endpoint_3;
   logic [79:0]          b4_mixed_3;
   logic [175:0]         b6_mixed_3;
 
@@ -360,18 +371,19 @@ module lookup_top
         ep_part_3[b][q] <= ep_fold(1'(b), ep_quarter(ep_mixed_2, q));
     b4_mixed_3 <= b4_mix({address_2[31:0], mac_2});
     b6_mixed_3 <= b6_mix({address_2, mac_2});
-    source_3  <= source_2;
-    vni_3     <= vni_2;
-    mac_3     <= mac_2;
-    address_3 <= address_2;
-    tenant_3  <= tenant_2;
+    source_3   <= source_2;
+    vni_3      <= vni_2;
+    mac_3      <= mac_2;
+    address_3  <= address_2;
+    tenant_3   <= tenant_2;
+    endpoint_3 <= endpoint_2;
   end
 
   // binding folds, one stage behind the endpoint's
   logic [1:0][3:0][8:0] b4_part_4, b6_part_4;
   logic [127:0]         address_4;
   logic [47:0]          mac_4;
-  logic [9:0]           tenant_4;
+  logic [9:0]           tenant_4, endpoint_4;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++)
@@ -379,9 +391,10 @@ module lookup_top
         b4_part_4[b][q] <= b4_fold(1'(b), b4_quarter(b4_mixed_3, q));
         b6_part_4[b][q] <= b6_fold(1'(b), b6_quarter(b6_mixed_3, q));
       end
-    mac_4     <= mac_3;
-    address_4 <= address_3;
-    tenant_4  <= tenant_3;
+    mac_4      <= mac_3;
+    address_4  <= address_3;
+    tenant_4   <= tenant_3;
+    endpoint_4 <= endpoint_3;
   end
 
   // ==========================================================================
@@ -392,7 +405,7 @@ module lookup_top
   logic            ep_read_4, ep_write_4, ep_stash_4, ep_clear_4;
 
   logic stage3_engine_ep;
-  assign stage3_engine_ep = stage_valid[3] && stage_engine[3] && job_table == TABLE_ENDPOINT;
+  assign stage3_engine_ep = stage_valid[3] && stage_engine[3] && pipe_table == TABLE_ENDPOINT;
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
@@ -402,7 +415,8 @@ module lookup_top
     end
     ep_key_4 <= {vni_3, source_3};
 
-    ep_read_4  <= stage_valid[3] && (!stage_engine[3] || (stage3_engine_ep && job_probe));
+    ep_read_4  <= stage_valid[3] && (stage_engine[3] ? stage3_engine_ep && job_probe
+                                                    : stage_kind[3] != LOOKUP_TARGET6);
     ep_write_4 <= stage3_engine_ep && job_kind == JOB_WRITE;
     ep_stash_4 <= stage3_engine_ep && job_kind == JOB_STASH;
     ep_clear_4 <= stage3_engine_ep && job_kind == JOB_CLEAR_ROW;
@@ -415,12 +429,14 @@ module lookup_top
   // never stalls, so they are written to a 16-entry distributed RAM at stage
   // 4, which saves a register chain. They are read six writes later into a
   // register for stage 11, so no RAM read lies in front of the tenant fold.
+  // The tenant and endpoint of a binding-only request travel with them.
   typedef struct packed {
     logic [1:0][8:0] b4_term;
     logic [1:0][8:0] b6_term;
     logic [127:0]    address;
     logic [47:0]     mac;
     logic [9:0]      tenant;
+    logic [9:0]      endpoint;
   } carry_t;
 
   carry_t     carry_4, carry_11;
@@ -428,9 +444,10 @@ module lookup_top
   logic [3:0] carry_write, carry_read;
 
   always_comb begin
-    carry_4.address = address_4;
-    carry_4.mac     = mac_4;
-    carry_4.tenant  = tenant_4;
+    carry_4.address  = address_4;
+    carry_4.mac      = mac_4;
+    carry_4.tenant   = tenant_4;
+    carry_4.endpoint = endpoint_4;
     for (int b = 0; b < 2; b++) begin
       carry_4.b4_term[b] = b4_part_4[b][0] ^ b4_part_4[b][1] ^ b4_part_4[b][2] ^ b4_part_4[b][3];
       carry_4.b6_term[b] = b6_part_4[b][0] ^ b6_part_4[b][1] ^ b6_part_4[b][2] ^ b6_part_4[b][3];
@@ -515,7 +532,11 @@ module lookup_top
   // Stage 11, binding address
   // ==========================================================================
   // The tenant fold and one XOR are all that lie between the endpoint result
-  // and the registered binding address.
+  // and the registered binding address. An engine job and a binding-only
+  // request (LOOKUP_TARGET6) take the tenant from the carry instead, and that
+  // select is decoded at stage 10 into a register, so that it adds no logic
+  // to this path.
+  logic             carried_tenant_11, target_11;
   logic [9:0]       lookup_tenant;
   logic [1:0][8:0]  b4_row_12, b6_row_12;
   logic [89:0]      b4_key_12;
@@ -524,7 +545,12 @@ module lookup_top
   logic             b6_read_12, b6_write_12, b6_stash_12, b6_clear_12;
   logic             stage11_engine, stage11_direct;
 
-  assign lookup_tenant  = stage_engine[11] ? carry_11.tenant : ep_payload[9:0];
+  always_ff @(posedge clk) begin
+    carried_tenant_11 <= stage_engine[10] || stage_kind[10] == LOOKUP_TARGET6;
+    target_11         <= !stage_engine[10] && stage_kind[10] == LOOKUP_TARGET6;
+  end
+
+  assign lookup_tenant  = carried_tenant_11 ? carry_11.tenant : ep_payload[9:0];
   assign stage11_engine = stage_valid[11] && stage_engine[11];
   assign stage11_direct = stage_engine[11] && job_kind == JOB_DIRECT;
 
@@ -537,7 +563,8 @@ module lookup_top
     b6_key_12 <= {lookup_tenant, carry_11.address, carry_11.mac};
 
     b4_read_12  <= stage_valid[11] && stage_kind[11] == LOOKUP_BIND4 && (!stage_engine[11] || job_probe);
-    b6_read_12  <= stage_valid[11] && stage_kind[11] == LOOKUP_BIND6 && (!stage_engine[11] || job_probe);
+    b6_read_12  <= stage_valid[11] && stage_kind[11] inside {LOOKUP_BIND6, LOOKUP_TARGET6}
+                   && (!stage_engine[11] || job_probe);
     b4_write_12 <= stage11_engine && stage_kind[11] == LOOKUP_BIND4 && job_kind == JOB_WRITE;
     b4_stash_12 <= stage11_engine && stage_kind[11] == LOOKUP_BIND4 && job_kind == JOB_STASH;
     b4_clear_12 <= stage11_engine && stage_kind[11] == LOOKUP_BIND4 && job_kind == JOB_CLEAR_ROW;
@@ -546,16 +573,18 @@ module lookup_top
     b6_clear_12 <= stage11_engine && stage_kind[11] == LOOKUP_BIND6 && job_kind == JOB_CLEAR_ROW;
   end
 
-  // endpoint result, carried to the response
+  // Endpoint result, carried to the response. A binding-only request has
+  // not read the endpoint table, whose outputs then hold an older lookup's
+  // result, so its own tenant and endpoint are loaded as a clean hit.
   logic [21:0]     ep_payload_r [12:LAST];
   logic            ep_hit_r     [12:LAST];
   logic [1:0]      ep_bank_r    [12:LAST];
   logic [1:0][8:0] ep_rows_r    [12:LAST];
 
   always_ff @(posedge clk) begin
-    ep_payload_r[12] <= ep_payload;
-    ep_hit_r[12]     <= ep_hit;
-    ep_bank_r[12]    <= ep_bank_parity;
+    ep_payload_r[12] <= target_11 ? {2'b00, carry_11.endpoint, carry_11.tenant} : ep_payload;
+    ep_hit_r[12]     <= target_11 || ep_hit;
+    ep_bank_r[12]    <= target_11 ? 2'b00 : ep_bank_parity;
     ep_rows_r[12]    <= ep_rows;
     for (int s = 13; s <= LAST; s++) begin
       ep_payload_r[s] <= ep_payload_r[s-1];
@@ -723,7 +752,7 @@ module lookup_top
 
   always_ff @(posedge clk) begin
     report_r[12]      <= stage_engine[11] && job_report;
-    report_data_r[12] <= '{table_id: table_t'(job_table), bank: job_bank, row: job_row,
+    report_data_r[12] <= '{table_id: table_t'(pipe_table), bank: job_bank, row: job_row,
                           source: job_report_source};
     for (int s = 13; s <= LAST; s++) begin
       report_r[s]      <= report_r[s-1];
@@ -745,7 +774,7 @@ module lookup_top
   parity_report_t  engine_data;
 
   always_ff @(posedge clk) begin
-    automatic logic bind6 = stage_kind[LAST] == LOOKUP_BIND6;
+    automatic logic bind6 = stage_kind[LAST] inside {LOOKUP_BIND6, LOOKUP_TARGET6};
 
     lookup_done      <= stage_valid[LAST] && !stage_engine[LAST] && !rst_q;
     engine_report    <= stage_valid[LAST] && stage_engine[LAST] && report_r[LAST] && !rst_q;
@@ -849,6 +878,8 @@ module lookup_top
             || ep_data != job_entry[EP_DATA_BITS-1:0] || b4_data != job_entry[B4_DATA_BITS-1:0]
             || b6_data != job_entry[B6_DATA_BITS-1:0]))
       $error("lookup: a table's copy of the engine job differs from the engine's job");
+    if (!rst_q && (job_grant || job_in_flight || job_done) && pipe_table != job_table)
+      $error("lookup: the pipeline's copy of the job table differs from the engine's");
   end
 
   always_ff @(posedge clk) begin
@@ -858,6 +889,12 @@ module lookup_top
           stage_valid[LAST] && stage_engine[LAST] && stage_kind[LAST] == LOOKUP_BIND6})
       $error("lookup: a registered done flag differs from its stage");
   end
+
+  // The decodes of stage_kind take kind 3 for a binding-only request, so an
+  // engine job must never carry it.
+  always_ff @(posedge clk)
+    if (!rst_q && stage_valid[1] && stage_engine[1] && stage_kind[1] == LOOKUP_TARGET6)
+      $error("lookup: an engine job carries the binding-only request kind");
 
   // A requester holds its valid flag until its grant, because the grant is
   // registered from the request of the cycle before.

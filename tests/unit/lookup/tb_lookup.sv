@@ -70,6 +70,8 @@ module tb_lookup;
 
   logic [21:0] endpoint_map [logic [151:0]];   // {host port, endpoint, tenant}
   logic [9:0]  bind4_map    [logic [89:0]];    // endpoint
+  logic [9:0]  bind6_map    [logic [185:0]];   // endpoint
+  logic [9:0]  bind6_known  [logic [185:0]];   // last endpoint written, kept after a delete
 
   function automatic entry_t endpoint_entry(input logic [127:0] source, input logic [23:0] vni,
                                             input logic [9:0] tenant, input logic [9:0] endpoint,
@@ -96,6 +98,14 @@ module tb_lookup;
 
   function automatic logic [8:0] bind4_index(input logic bank, input logic [89:0] key);
     bind4_index = b4_fold(bank, b4_mix(key[79:0])) ^ b4_tenant_fold(bank, key[89:80]);
+  endfunction
+
+  function automatic logic [8:0] bind6_index(input logic bank, input logic [185:0] key);
+    bind6_index = b6_fold(bank, b6_mix(key[175:0])) ^ b6_tenant_fold(bank, key[185:176]);
+  endfunction
+
+  function automatic logic [8:0] endpoint_index(input logic bank, input logic [151:0] key);
+    endpoint_index = ep_fold(bank, ep_mix(key));
   endfunction
 
   // ==========================================================================
@@ -243,79 +253,288 @@ module tb_lookup;
       bind4_map[entry[89:0]] = entry[99:90];
   endtask
 
+  // The epoch of the key steps before and after the command, so a TARGET6
+  // probe that overlaps the command may see the old or the new binding.
+  task automatic insert_bind6(input entry_t entry);
+    step_epoch(entry[185:0]);
+    run(OP_INSERT, TABLE_BIND6, entry);
+    if (status() inside {RESULT_OK, RESULT_REPLACED, RESULT_STASHED}) begin
+      bind6_map[entry[185:0]]   = entry[195:186];
+      bind6_known[entry[185:0]] = entry[195:186];
+    end
+    step_epoch(entry[185:0]);
+  endtask
+
+  task automatic delete_bind6(input entry_t entry);
+    step_epoch(entry[185:0]);
+    run(OP_DELETE, TABLE_BIND6, entry);
+    if (status() == RESULT_OK)
+      bind6_map.delete(entry[185:0]);
+    step_epoch(entry[185:0]);
+  endtask
+
   // ==========================================================================
   // Lookup traffic, four requesters
   // ==========================================================================
-  typedef struct packed {
+  // LOAD_ADVERTISEMENT sends each port's requests in pairs, a BIND4 probe
+  // and then a TARGET6 probe with the same outer source and VNI.
+  typedef enum {LOAD_BIND4, LOAD_ADVERTISEMENT, LOAD_MIXED, LOAD_TARGET} load_t;
+
+  typedef struct {
     lookup_kind_t kind;
     logic [151:0] endpoint_key;
-    logic [89:0]  bind_key;
+    logic [185:0] bind_key;     // {tenant, address, mac}, an IPv4 key in [89:0]
+    logic [9:0]   endpoint;     // LOOKUP_TARGET6 only
+    int           epoch;        // of bind_key when granted
+    longint       granted_at;
   } pending_t;
 
   pending_t          pending [4][$];
   pending_t          next_lookup [4];
   bit                traffic = 1'b0;
+  load_t             load = LOAD_BIND4;
+  // Fill these queues with push_back. Verilator 5.046 with --timing keeps
+  // the bits above a part-select in a queue assignment pattern ('{x[151:0]}),
+  // and the keys then miss in the mirrors.
   logic [151:0]      traffic_endpoints [$];
   logic [89:0]       traffic_bindings [$];
+  logic [185:0]      traffic_targets [$];
   int                lookups_checked = 0;
   int                lookup_misses = 0;
+  int                lookups_by_kind [4];
+  int                lookups_in_flux = 0;
+  int                stray_responses = 0;
+  longint            latency_low [4];
+  longint            latency_high [4];
+  bit [3:0]          second_probe = '0;
 
-  function automatic pending_t pick_lookup();
-    pending_t choice;
-    logic [89:0]  bind_key;
-    bind_key                = traffic_bindings[$urandom_range(traffic_bindings.size() - 1)];
-    choice.kind             = LOOKUP_BIND4;
-    choice.bind_key         = bind_key;
-    choice.endpoint_key     = '0;
+  // An IPv6 key whose binding a command is changing has an odd epoch. A
+  // TARGET6 probe whose key was odd at its grant, or changed before its
+  // response, may see the binding either present or absent.
+  int                key_epoch [logic [185:0]];
+
+  function automatic int epoch_of(input logic [185:0] key);
+    return key_epoch.exists(key) ? key_epoch[key] : 0;
+  endfunction
+
+  function automatic void step_epoch(input logic [185:0] key);
+    key_epoch[key] = epoch_of(key) + 1;
+  endfunction
+
+  function automatic void clear_traffic_counts();
+    lookups_checked = 0;
+    lookup_misses   = 0;
+    lookups_in_flux = 0;
+    stray_responses = 0;
+    foreach (lookups_by_kind[k]) begin
+      lookups_by_kind[k] = 0;
+      latency_low[k]     = 1_000_000;
+      latency_high[k]    = 0;
+    end
+  endfunction
+
+  function automatic pending_t blank_lookup(input lookup_kind_t kind);
+    return '{kind: kind, endpoint_key: '0, bind_key: '0, endpoint: '0, epoch: 0, granted_at: 0};
+  endfunction
+
+  function automatic logic [151:0] endpoint_of_tenant(input logic [9:0] tenant);
+    endpoint_of_tenant = '0;
     foreach (traffic_endpoints[i])
-      if (endpoint_map[traffic_endpoints[i]][9:0] == bind_key[89:80])
-        choice.endpoint_key = traffic_endpoints[i];
+      if (endpoint_map.exists(traffic_endpoints[i]) &&
+          endpoint_map[traffic_endpoints[i]][9:0] == tenant)
+        endpoint_of_tenant = traffic_endpoints[i];
+  endfunction
+
+  function automatic pending_t pick_bind4();
+    pending_t choice = blank_lookup(LOOKUP_BIND4);
+    choice.bind_key     = 186'(traffic_bindings[$urandom_range(traffic_bindings.size() - 1)]);
+    choice.endpoint_key = endpoint_of_tenant(choice.bind_key[89:80]);
+    return choice;
+  endfunction
+
+  function automatic pending_t pick_target(input logic [151:0] endpoint_key);
+    pending_t choice = blank_lookup(LOOKUP_TARGET6);
+    choice.bind_key     = traffic_targets[$urandom_range(traffic_targets.size() - 1)];
+    choice.endpoint     = bind6_known[choice.bind_key];
+    choice.endpoint_key = endpoint_key;
+    return choice;
+  endfunction
+
+  function automatic pending_t pick_lookup(input int p);
+    pending_t choice;
+    case (load)
+      LOAD_BIND4:
+        choice = pick_bind4();
+
+      LOAD_ADVERTISEMENT:
+        if (second_probe[p])
+          choice = pick_target(next_lookup[p].endpoint_key);
+        else
+          choice = pick_bind4();
+
+      LOAD_TARGET: begin
+        choice = pick_target('0);
+        if ($urandom_range(7) == 0)
+          choice.endpoint = choice.endpoint + 10'd1;
+      end
+
+      default:
+        case ($urandom_range(3))
+          0: begin
+            int           pick = $urandom_range(traffic_endpoints.size() - 1);
+            logic [151:0] endpoint_key = traffic_endpoints[pick];
+            if ($urandom_range(3) == 0)
+              endpoint_key = endpoint_key ^ {24'hFFFFFF, 128'b0};
+            choice = blank_lookup(LOOKUP_ENDPOINT_ONLY);
+            choice.endpoint_key = endpoint_key;
+          end
+          1:
+            choice = pick_bind4();
+          2: begin
+            choice = blank_lookup(LOOKUP_BIND6);
+            choice.bind_key     = traffic_targets[$urandom_range(traffic_targets.size() - 1)];
+            choice.endpoint_key = endpoint_of_tenant(choice.bind_key[185:176]);
+          end
+          default: begin
+            choice = pick_target(traffic_endpoints[$urandom_range(traffic_endpoints.size() - 1)]);
+            if ($urandom_range(3) == 0)
+              choice.endpoint = 10'($urandom());
+            if ($urandom_range(3) == 0)
+              choice.bind_key[185:176] = 10'($urandom());
+          end
+        endcase
+    endcase
     return choice;
   endfunction
 
   function automatic lookup_request_t as_request(input pending_t lookup);
     lookup_request_t value;
-    value.kind    = lookup.kind;
-    value.source  = lookup.endpoint_key[127:0];
-    value.vni     = lookup.endpoint_key[151:128];
-    value.mac     = lookup.bind_key[47:0];
-    value.address = {96'b0, lookup.bind_key[79:48]};
+    value.kind     = lookup.kind;
+    value.source   = lookup.endpoint_key[127:0];
+    value.vni      = lookup.endpoint_key[151:128];
+    value.mac      = lookup.bind_key[47:0];
+    value.address  = lookup.kind == LOOKUP_BIND4 ? {96'b0, lookup.bind_key[79:48]}
+                                                 : lookup.bind_key[175:48];
+    value.tenant   = lookup.kind == LOOKUP_TARGET6 ? lookup.bind_key[185:176] : '0;
+    value.endpoint = lookup.kind == LOOKUP_TARGET6 ? lookup.endpoint : '0;
     return value;
+  endfunction
+
+  // outcome of an IPv6 binding probe against the mirror
+  function automatic reason_t bind6_reason(input logic [185:0] key, input logic [9:0] endpoint);
+    if (!bind6_map.exists(key))
+      return REASON_BINDING_MISS;
+    return bind6_map[key] == endpoint ? REASON_PASS : REASON_ENDPOINT_MISMATCH;
+  endfunction
+
+  function automatic bit lookup_good(input pending_t lookup, input lookup_response_t answer);
+    logic [21:0]  found;
+    logic [185:0] key;
+    reason_t      expected;
+    bit           in_flux;
+
+    if (lookup.kind == LOOKUP_TARGET6) begin
+      key     = lookup.bind_key;
+      in_flux = lookup.epoch[0] || epoch_of(key) != lookup.epoch;
+      if (!answer.tenant_valid || answer.tenant != key[185:176] ||
+          answer.endpoint != lookup.endpoint || answer.host_port != 2'd0)
+        return 1'b0;
+      if (in_flux)
+        return answer.reason == REASON_BINDING_MISS ||
+               answer.reason == (bind6_known[key] == lookup.endpoint ? REASON_PASS
+                                                                     : REASON_ENDPOINT_MISMATCH);
+      return answer.reason == bind6_reason(key, lookup.endpoint);
+    end
+
+    if (!endpoint_map.exists(lookup.endpoint_key))
+      return answer.reason == REASON_ENDPOINT_MISS && !answer.tenant_valid;
+    found = endpoint_map[lookup.endpoint_key];
+
+    case (lookup.kind)
+      LOOKUP_ENDPOINT_ONLY:
+        expected = REASON_PASS;
+      LOOKUP_BIND4: begin
+        key = 186'({found[9:0], lookup.bind_key[79:0]});
+        if (!bind4_map.exists(key[89:0]))
+          expected = REASON_BINDING_MISS;
+        else
+          expected = bind4_map[key[89:0]] == found[19:10] ? REASON_PASS
+                                                          : REASON_ENDPOINT_MISMATCH;
+      end
+      default:
+        expected = bind6_reason({found[9:0], lookup.bind_key[175:0]}, found[19:10]);
+    endcase
+
+    if (answer.reason != expected || !answer.tenant_valid || answer.tenant != found[9:0])
+      return 1'b0;
+    return expected != REASON_PASS ||
+           (answer.endpoint == found[19:10] && answer.host_port == found[21:20]);
   endfunction
 
   bit [3:0] traffic_port = '0;
 
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (request_valid[p] && request_ready[p] && traffic_port[p])
-        pending[p].push_back(next_lookup[p]);
-      if (traffic && traffic_bindings.size() != 0 &&
-          (!request_valid[p] || request_ready[p])) begin
-        automatic pending_t choice = pick_lookup();
+      if (request_valid[p] && request_ready[p] && traffic_port[p]) begin
+        automatic pending_t taken = next_lookup[p];
+        taken.epoch      = epoch_of(taken.bind_key);
+        taken.granted_at = cycle;
+        pending[p].push_back(taken);
+      end
+      if (traffic && (!request_valid[p] || request_ready[p])) begin
+        automatic pending_t choice = pick_lookup(p);
         next_lookup[p]   <= choice;
         request[p]       <= as_request(choice);
         request_valid[p] <= 1'b1;
         traffic_port[p]  <= 1'b1;
+        second_probe[p]  <= load == LOAD_ADVERTISEMENT && !second_probe[p];
       end else if (!traffic && traffic_port[p] && (!request_valid[p] || request_ready[p])) begin
         request_valid[p] <= 1'b0;
         traffic_port[p]  <= 1'b0;
+        second_probe[p]  <= 1'b0;
       end
 
+      if (response_valid[p] && pending[p].size() == 0 && traffic_port[p])
+        stray_responses++;
       if (response_valid[p] && pending[p].size() != 0) begin
         automatic pending_t expect_lookup = pending[p].pop_front();
-        automatic bit       good;
-        good = response.reason == REASON_PASS && response.tenant_valid &&
-               response.endpoint == bind4_map[expect_lookup.bind_key];
+        automatic longint   took          = cycle - expect_lookup.granted_at;
         lookups_checked++;
-        if (!good) begin
+        lookups_by_kind[expect_lookup.kind]++;
+        if (expect_lookup.kind == LOOKUP_TARGET6 &&
+            (expect_lookup.epoch[0] || epoch_of(expect_lookup.bind_key) != expect_lookup.epoch))
+          lookups_in_flux++;
+        if (took < latency_low[expect_lookup.kind])
+          latency_low[expect_lookup.kind] = took;
+        if (took > latency_high[expect_lookup.kind])
+          latency_high[expect_lookup.kind] = took;
+        if (!lookup_good(expect_lookup, response)) begin
           lookup_misses++;
           if (lookup_misses < 10)
-            $display("lookup miss: port %0d reason %0d key %h", p, response.reason,
+            $display("lookup miss: port %0d kind %0d reason %0d tenant %0d endpoint %0d key %h",
+                     p, expect_lookup.kind, response.reason, response.tenant, response.endpoint,
                      expect_lookup.bind_key);
         end
       end
     end
   end
+
+  // Traffic stops once every port's last request has its response.
+  task automatic stop_traffic();
+    int waited = 0;
+    traffic = 1'b0;
+    repeat (2) @(posedge clk);
+    while (waited < 200 && (pending[0].size() + pending[1].size() + pending[2].size() +
+                            pending[3].size() != 0 || request_valid != '0)) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (4) @(posedge clk);
+    check(pending[0].size() + pending[1].size() + pending[2].size() + pending[3].size() == 0 &&
+          stray_responses == 0, $sformatf("one response per request (%0d unanswered, %0d stray)",
+          pending[0].size() + pending[1].size() + pending[2].size() + pending[3].size(),
+          stray_responses));
+  endtask
 
   // single directed lookup on port 0, traffic off
   lookup_response_t single;
@@ -341,12 +560,7 @@ module tb_lookup;
     request_valid[0] <= 1'b0;
   endtask
 
-  task automatic lookup_once(input lookup_kind_t kind, input logic [151:0] endpoint_key,
-                             input logic [89:0] bind_key);
-    pending_t lookup;
-    lookup.kind         = kind;
-    lookup.endpoint_key = endpoint_key;
-    lookup.bind_key     = bind_key;
+  task automatic issue_once(input pending_t lookup);
     @(posedge clk);
     request[0]       <= as_request(lookup);
     request_valid[0] <= 1'b1;
@@ -355,18 +569,35 @@ module tb_lookup;
     single = response;
   endtask
 
-  task automatic lookup6_once(input logic [151:0] endpoint_key, input logic [185:0] bind_key);
-    @(posedge clk);
-    request[0].kind    <= LOOKUP_BIND6;
-    request[0].source  <= endpoint_key[127:0];
-    request[0].vni     <= endpoint_key[151:128];
-    request[0].mac     <= bind_key[47:0];
-    request[0].address <= bind_key[175:48];
-    request_valid[0]   <= 1'b1;
-    await_grant();
-    do @(posedge clk); while (!response_valid[0]);
-    single = response;
+  task automatic lookup_once(input lookup_kind_t kind, input logic [151:0] endpoint_key,
+                             input logic [89:0] bind_key);
+    pending_t lookup = blank_lookup(kind);
+    lookup.endpoint_key = endpoint_key;
+    lookup.bind_key     = 186'(bind_key);
+    issue_once(lookup);
   endtask
+
+  task automatic lookup6_once(input logic [151:0] endpoint_key, input logic [185:0] bind_key);
+    pending_t lookup = blank_lookup(LOOKUP_BIND6);
+    lookup.endpoint_key = endpoint_key;
+    lookup.bind_key     = bind_key;
+    issue_once(lookup);
+  endtask
+
+  task automatic target6_once(input logic [151:0] endpoint_key, input logic [185:0] bind_key,
+                              input logic [9:0] endpoint);
+    pending_t lookup = blank_lookup(LOOKUP_TARGET6);
+    lookup.endpoint_key = endpoint_key;
+    lookup.bind_key     = bind_key;
+    lookup.endpoint     = endpoint;
+    issue_once(lookup);
+  endtask
+
+  // the fields that every TARGET6 response echoes
+  function automatic bit target_fields(input logic [9:0] tenant, input logic [9:0] endpoint);
+    return single.tenant_valid && single.tenant == tenant && single.endpoint == endpoint &&
+           single.host_port == 2'd0;
+  endfunction
 
   // raw words of a slot against an entry, parity included
   function automatic bit raw_matches(input entry_t raw, input entry_t data, input int words);
@@ -404,6 +635,54 @@ module tb_lookup;
   logic [15:0]    location_six;
   logic [89:0]    late_key;
   logic [8:0]     victim_row;
+  entry_t         random_entries [$];
+  int             crowd_worst;
+  logic [151:0]   target_ep;
+  entry_t         target_bind, race_ep, race_own, race_peer, six_ep;
+  logic [15:0]    target_location, race_location;
+  logic [185:0]   key6, churn_target;
+  logic [185:0]   churn [$];
+  logic [185:0]   neighbours [$];
+  int             next_neighbour;
+  int             bind6_latency;
+
+  // where the churn target sits, and how often others moved it
+  bit             target_places [logic [15:0]];
+  logic [15:0]    target_last;
+  int             target_moves, target_stashed;
+
+  task automatic place_target(input bit own);
+    run(OP_FIND, TABLE_BIND6, 224'(churn_target));
+    check(status() == RESULT_OK, "churn target present");
+    if (!own && result[1][15:0] != target_last)
+      target_moves++;
+    if (result[1][14])
+      target_stashed++;
+    target_places[result[1][15:0]] = 1'b1;
+    target_last = result[1][15:0];
+  endtask
+
+  // the ninety crowded keys under traffic, then traffic off
+  task automatic insert_crowd();
+    moves         = 0;
+    moved_inserts = 0;
+    stashed       = 0;
+    full          = 0;
+    worst_cycles  = 0;
+    for (int i = 0; i < 90; i++) begin
+      entry = bind4_entry(crowd[i][47:0], crowd[i][79:48], 10'd7, 10'd22);
+      insert_bind4(entry);
+      if (status() == RESULT_STASHED) stashed++;
+      if (status() == RESULT_FULL) full++;
+      if (result[1][23:16] != 8'd0) moved_inserts++;
+      moves += int'(result[1][23:16]);
+      if (status() != RESULT_FULL)
+        traffic_bindings.push_back(entry[89:0]);
+    end
+    repeat (40) @(posedge clk);
+    stop_traffic();
+  endtask
+
   int             reports_before;
 
   initial begin
@@ -590,17 +869,261 @@ module tb_lookup;
     endpoint_map.delete(ep_six[151:0]);
 
     // ------------------------------------------------------------------------
+    // Binding-only probe (TARGET6)
+    // ------------------------------------------------------------------------
+    // hit with no endpoint entry for the outer source
+    target_ep   = {24'd700, 128'h20010db800ff00000000000000000001};
+    target_bind = bind6_entry(48'h02600000A001, 128'h20010db8000200000000000000000b01,
+                              10'd3, 10'd40);
+    insert_bind6(target_bind);
+    target_location = result[1][15:0];
+    check(status() == RESULT_OK && bind6_index(target_location[13], target_bind[185:0]) ==
+          target_location[12:4], "IPv6 binding index agrees with the table");
+    run(OP_FIND, TABLE_ENDPOINT, 224'(target_ep));
+    check(status() == RESULT_NOT_FOUND, "no endpoint entry for the probe's outer source");
+    target6_once(target_ep, target_bind[185:0], 10'd40);
+    check(single.reason == REASON_PASS && target_fields(10'd3, 10'd40), "target probe hit");
+
+    // misses on address and MAC
+    key6 = target_bind[185:0];
+    key6[48] = !key6[48];
+    target6_once(target_ep, key6, 10'd40);
+    check(single.reason == REASON_BINDING_MISS && target_fields(10'd3, 10'd40),
+          "target probe with another address misses");
+    key6 = target_bind[185:0];
+    key6[0] = !key6[0];
+    target6_once(target_ep, key6, 10'd40);
+    check(single.reason == REASON_BINDING_MISS && target_fields(10'd3, 10'd40),
+          "target probe with another MAC misses");
+
+    // endpoint mismatch
+    entry = bind6_entry(48'h02600000A001, 128'h20010db8000200000000000000000b02, 10'd3, 10'd41);
+    insert_bind6(entry);
+    target6_once(target_ep, entry[185:0], 10'd40);
+    check(single.reason == REASON_ENDPOINT_MISMATCH && target_fields(10'd3, 10'd40),
+          "target probe of a binding to another endpoint");
+    target6_once(target_ep, entry[185:0], 10'd41);
+    check(single.reason == REASON_PASS && target_fields(10'd3, 10'd41),
+          "target probe of that binding with its own endpoint");
+
+    // The endpoint table gives (S, V) to tenant 9, while the frame's first
+    // probe found tenant 5. The second probe must keep tenant 5.
+    race_ep   = endpoint_entry(128'h20010db800ff00000000000000000002, 24'd701, 10'd9, 10'd7, 2'd3);
+    race_own  = bind6_entry(48'h02600000A005, 128'h20010db8000500000000000000000a01, 10'd5, 10'd7);
+    race_peer = bind6_entry(48'h02600000A005, 128'h20010db8000500000000000000000b01, 10'd9, 10'd7);
+    insert_endpoint(race_ep);
+    race_location = result[1][15:0];
+    check(status() == RESULT_OK && endpoint_index(race_location[13], race_ep[151:0]) ==
+          race_location[12:4], "endpoint index agrees with the table");
+    insert_bind6(race_own);
+    insert_bind6(race_peer);
+    lookup6_once(race_ep[151:0], race_peer[185:0]);
+    check(single.reason == REASON_PASS && single.tenant == 10'd9 && single.host_port == 2'd3,
+          "full probe of the peer binding passes through the endpoint table");
+    key6 = race_peer[185:0];
+    key6[185:176] = 10'd5;
+    target6_once(race_ep[151:0], key6, 10'd7);
+    check(single.reason == REASON_BINDING_MISS && target_fields(10'd5, 10'd7),
+          "target probe keeps its own tenant, not the endpoint table's");
+    target6_once(race_ep[151:0], race_own[185:0], 10'd7);
+    check(single.reason == REASON_PASS && target_fields(10'd5, 10'd7),
+          "endpoint entry of another tenant has no effect on a hit");
+    target6_once(race_ep[151:0], race_peer[185:0], 10'd7);
+    check(single.reason == REASON_PASS && target_fields(10'd9, 10'd7),
+          "target probe gives host port 0, not the endpoint entry's");
+
+    // endpoint parity is not the probe's concern
+    run(OP_INJECT, TABLE_ENDPOINT, 224'({16'd1, 2'b00, !race_location[13],
+        endpoint_index(!race_location[13], race_ep[151:0]), 4'd1}));
+    check(status() == RESULT_OK, "inject into the endpoint bucket of (S, V)");
+    reports_before = parity_seen[0];
+    target6_once(race_ep[151:0], race_own[185:0], 10'd7);
+    repeat (4) @(posedge clk);
+    check(single.reason == REASON_PASS && target_fields(10'd5, 10'd7) &&
+          parity_seen[0] == reports_before, "endpoint parity error ignored by a target hit");
+    target6_once(race_ep[151:0], key6, 10'd7);
+    repeat (4) @(posedge clk);
+    check(single.reason == REASON_BINDING_MISS && parity_seen[0] == reports_before,
+          "endpoint parity error ignored by a target miss");
+    reports_before = parity_seen[0];
+    lookup_once(LOOKUP_ENDPOINT_ONLY, race_ep[151:0], '0);
+    repeat (4) @(posedge clk);
+    check(single.reason == REASON_PARITY && parity_seen[0] == reports_before + 1 &&
+          last_parity.table_id == TABLE_ENDPOINT && last_parity.bank == !race_location[13],
+          "the same endpoint error stops an endpoint probe");
+    run(OP_CLEAR_SLOT, TABLE_ENDPOINT, 224'({2'b00, !race_location[13],
+        endpoint_index(!race_location[13], race_ep[151:0]), 4'd1}));
+    check(status() == RESULT_OK, "clear the endpoint error");
+
+    // binding parity in the other bucket, then in the binding's own slot
+    begin
+      automatic logic       bank = !target_location[13];
+      automatic logic [8:0] row  = bind6_index(bank, target_bind[185:0]);
+      run(OP_READ_SLOT, TABLE_BIND6, 224'({2'b00, bank, row, 4'd0}));
+      check(status() == RESULT_OK && result_entry() == '0, "other bucket's slot 0 is empty");
+      run(OP_INJECT, TABLE_BIND6, 224'({16'd2, 2'b00, bank, row, 4'd0}));
+      reports_before = parity_seen[0];
+      target6_once(target_ep, target_bind[185:0], 10'd40);
+      repeat (4) @(posedge clk);
+      check(single.reason == REASON_PARITY && target_fields(10'd3, 10'd40) &&
+            parity_seen[0] == reports_before + 1 && last_parity.table_id == TABLE_BIND6 &&
+            last_parity.bank == bank && last_parity.row == row,
+            "parity error in the other bucket stops a target hit and is reported");
+      target6_once(target_ep, target_bind[185:0], 10'd41);
+      repeat (4) @(posedge clk);
+      check(single.reason == REASON_PARITY && target_fields(10'd3, 10'd41) &&
+            parity_seen[0] == reports_before + 2, "parity ahead of a mismatch");
+      run(OP_CLEAR_SLOT, TABLE_BIND6, 224'({2'b00, bank, row, 4'd0}));
+      check(status() == RESULT_OK, "clear the other bucket's error");
+    end
+    run(OP_INJECT, TABLE_BIND6, 224'({16'd5, target_location}));
+    reports_before = parity_seen[0];
+    target6_once(target_ep, target_bind[185:0], 10'd40);
+    repeat (4) @(posedge clk);
+    check(single.reason == REASON_PARITY && target_fields(10'd3, 10'd40) &&
+          parity_seen[0] == reports_before + 1 && last_parity.table_id == TABLE_BIND6 &&
+          last_parity.bank == target_location[13] && last_parity.row == target_location[12:4],
+          "parity error in the binding's own slot stops a target hit and is reported");
+    run(OP_CLEAR_SLOT, TABLE_BIND6, 224'(target_location));
+    check(status() == RESULT_OK, "clear the binding's error");
+    bind6_map.delete(target_bind[185:0]);
+    target6_once(target_ep, target_bind[185:0], 10'd40);
+    check(single.reason == REASON_BINDING_MISS, "target probe of a cleared binding misses");
+    insert_bind6(target_bind);
+    target6_once(target_ep, target_bind[185:0], 10'd40);
+    check(single.reason == REASON_PASS, "target probe hits after the binding is written again");
+
+    // latency beside BIND6
+    lookup6_once(race_ep[151:0], race_peer[185:0]);
+    @(posedge clk);
+    bind6_latency = latency;
+    target6_once(race_ep[151:0], race_peer[185:0], 10'd7);
+    @(posedge clk);
+    $display("BIND6 response %0d cycles after acceptance, TARGET6 %0d", bind6_latency, latency);
+    check(latency == bind6_latency, "TARGET6 latency equals BIND6");
+
+    // every kind from every port, each kind's outcomes mixed
+    six_ep = endpoint_entry(128'h20010db800ff00000000000000000003, 24'd702, 10'd3, 10'd40, 2'd1);
+    insert_endpoint(six_ep);
+    traffic_endpoints.delete();
+    traffic_endpoints.push_back(ep_one[151:0]);
+    traffic_endpoints.push_back(race_ep[151:0]);
+    traffic_endpoints.push_back(six_ep[151:0]);
+    traffic_bindings.delete();
+    traffic_bindings.push_back(bind_one[89:0]);
+    traffic_targets.delete();
+    foreach (bind6_map[k])
+      traffic_targets.push_back(k);
+    clear_traffic_counts();
+    load    = LOAD_MIXED;
+    traffic = 1'b1;
+    repeat (8000) @(posedge clk);
+    stop_traffic();
+    $display("mixed lookups: %0d endpoint, %0d BIND4, %0d BIND6, %0d TARGET6, %0d bad",
+             lookups_by_kind[0], lookups_by_kind[1], lookups_by_kind[2], lookups_by_kind[3],
+             lookup_misses);
+    $display("  grant to response: BIND6 %0d to %0d cycles, TARGET6 %0d to %0d cycles",
+             latency_low[2], latency_high[2], latency_low[3], latency_high[3]);
+    check(lookup_misses == 0 && lookups_by_kind[0] > 500 && lookups_by_kind[1] > 500 &&
+          lookups_by_kind[2] > 500 && lookups_by_kind[3] > 500,
+          $sformatf("%0d mixed lookups in request order, %0d bad", lookups_checked, lookup_misses));
+    check(latency_low[3] == latency_high[3] && latency_low[3] == latency_low[2] &&
+          latency_high[2] == latency_low[2], "TARGET6 latency equals BIND6 under mixed traffic");
+
+    // The target shares rows 0 and 1 of both banks with sixteen other keys.
+    // It and six or seven of them are kept in those eight slots, so most
+    // inserts need a cuckoo path, and overfilling the rows sends the
+    // target's own insert to the stash.
+    for (int candidate = 0; churn.size() < 17; candidate++) begin
+      key6 = {10'd12, 128'h20010db8000c00000000000000000000 | 128'(candidate), 48'h02600000C001};
+      if (bind6_index(1'b0, key6) < 9'd2 && bind6_index(1'b1, key6) < 9'd2)
+        churn.push_back(key6);
+    end
+    churn_target = churn[0];
+    traffic_targets.delete();
+    foreach (churn[i]) begin
+      traffic_targets.push_back(churn[i]);
+      bind6_known[churn[i]] = 10'd50;
+    end
+    clear_traffic_counts();
+    load    = LOAD_TARGET;
+    traffic = 1'b1;
+    repeat (40) @(posedge clk);
+
+    target_places.delete();
+    target_moves   = 0;
+    target_stashed = 0;
+    insert_bind6(bind6_entry(churn_target[47:0], churn_target[175:48], 10'd12, 10'd50));
+    check(status() == RESULT_OK, "churn target insert");
+    place_target(1'b1);
+    for (int i = 1; i < 7; i++) begin
+      insert_bind6(bind6_entry(churn[i][47:0], churn[i][175:48], 10'd12, 10'd50));
+      neighbours.push_back(churn[i]);
+      place_target(1'b0);
+    end
+
+    // insert the next neighbour, delete the oldest
+    next_neighbour = 7;
+    for (int round = 0; round < 24; round++) begin
+      key6 = churn[next_neighbour];
+      next_neighbour = next_neighbour == 16 ? 1 : next_neighbour + 1;
+      insert_bind6(bind6_entry(key6[47:0], key6[175:48], 10'd12, 10'd50));
+      if (status() != RESULT_FULL)
+        neighbours.push_back(key6);
+      place_target(1'b0);
+      key6 = neighbours.pop_front();
+      delete_bind6(bind6_entry(key6[47:0], key6[175:48], 10'd12, 10'd50));
+      place_target(1'b0);
+    end
+
+    // the target through the stash and back
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 3; i++) begin
+        key6 = churn[next_neighbour];
+        next_neighbour = next_neighbour == 16 ? 1 : next_neighbour + 1;
+        insert_bind6(bind6_entry(key6[47:0], key6[175:48], 10'd12, 10'd50));
+        if (status() != RESULT_FULL)
+          neighbours.push_back(key6);
+      end
+      place_target(1'b0);
+      delete_bind6(bind6_entry(churn_target[47:0], churn_target[175:48], 10'd12, 10'd50));
+      check(status() == RESULT_OK, "churn target delete");
+      repeat (100) @(posedge clk);
+      insert_bind6(bind6_entry(churn_target[47:0], churn_target[175:48], 10'd12, 10'd50));
+      check(status() inside {RESULT_OK, RESULT_STASHED}, "churn target insert again");
+      place_target(1'b1);
+      for (int i = 0; i < 3; i++) begin
+        key6 = neighbours.pop_front();
+        delete_bind6(bind6_entry(key6[47:0], key6[175:48], 10'd12, 10'd50));
+      end
+      repeat (300) @(posedge clk);
+      place_target(1'b0);
+    end
+    stop_traffic();
+    $display("target churn: %0d TARGET6 probes, %0d across a change of their key, %0d bad",
+             lookups_by_kind[3], lookups_in_flux, lookup_misses);
+    $display("  target seen at %0d places, moved %0d times by others, %0d times in the stash",
+             target_places.num(), target_moves, target_stashed);
+    check(target_moves >= 3 && target_stashed > 0 && target_places.num() >= 3,
+          "target moved between buckets and through the stash");
+    check(lookup_misses == 0 && lookups_by_kind[3] > 5000,
+          $sformatf("%0d target probes during moves, %0d bad", lookups_by_kind[3], lookup_misses));
+
+    // ------------------------------------------------------------------------
     // Random inserts under four-port lookup traffic
     // ------------------------------------------------------------------------
-    traffic_endpoints.push_back(ep_one[151:0]);
+    traffic_bindings.delete();
     traffic_bindings.push_back(bind_one[89:0]);
+    traffic_endpoints.delete();
+    traffic_endpoints.push_back(ep_one[151:0]);
+    clear_traffic_counts();
+    load    = LOAD_BIND4;
     traffic = 1'b1;
-    moves = 0;
-    moved_inserts = 0;
     for (int i = 0; i < 300; i++) begin
       entry = bind4_entry({16'h0200, $urandom()}, $urandom(), 10'd7, 10'd22);
       insert_bind4(entry);
       check(status() == RESULT_OK, "random insert");
+      random_entries.push_back(entry);
       traffic_bindings.push_back(entry[89:0]);
     end
 
@@ -611,25 +1134,11 @@ module tb_lookup;
       if (bind4_index(1'b0, key) < 9'd4 && bind4_index(1'b1, key) < 9'd4)
         crowd.push_back(key);
     end
-    stashed = 0;
-    full = 0;
-    worst_cycles = 0;
-    for (int i = 0; i < 90; i++) begin
-      entry = bind4_entry(crowd[i][47:0], crowd[i][79:48], 10'd7, 10'd22);
-      insert_bind4(entry);
-      if (status() == RESULT_STASHED) stashed++;
-      if (status() == RESULT_FULL) full++;
-      if (result[1][23:16] != 8'd0) moved_inserts++;
-      moves += int'(result[1][23:16]);
-      if (status() != RESULT_FULL)
-        traffic_bindings.push_back(entry[89:0]);
-    end
-    repeat (40) @(posedge clk);
-    traffic = 1'b0;
-    repeat (20) @(posedge clk);
+    insert_crowd();
     $display("crowded inserts: %0d moved (%0d moves), %0d stashed, %0d full, worst %0d cycles",
              moved_inserts, moves, stashed, full, worst_cycles);
     show_worst();
+    crowd_worst = worst_cycles;
     check(moved_inserts > 0 && stashed == 4 && full > 0, "moves, stash and full seen");
     check(worst_cycles < 10_000, "worst insert under 100 us at 100 MHz");
     check(lookups_checked > 10000 && lookup_misses == 0, $sformatf(
@@ -722,6 +1231,52 @@ module tb_lookup;
     end
 
     // ------------------------------------------------------------------------
+    // Crowded inserts again, under the advertisement load
+    // ------------------------------------------------------------------------
+    // The table is built as for the first crowd, and every port now sends a
+    // BIND4 probe and a TARGET6 probe in turn.
+    run(OP_CLEAR, TABLE_BIND4, '0);
+    check(status() == RESULT_OK, "clear binding table for the second crowd");
+    bind4_map.delete();
+    insert_bind4(bind_one);
+    traffic_targets.delete();
+    foreach (bind6_map[k])
+      traffic_targets.push_back(k);
+
+    // the scrub test may have cleared one of them
+    foreach (traffic_targets[i]) begin
+      entry = '0;
+      entry[196:0] = {1'b1, bind6_map[traffic_targets[i]], traffic_targets[i]};
+      insert_bind6(entry);
+    end
+
+    traffic_endpoints.delete();
+    traffic_endpoints.push_back(ep_one[151:0]);
+    traffic_bindings.delete();
+    traffic_bindings.push_back(bind_one[89:0]);
+    clear_traffic_counts();
+    load    = LOAD_ADVERTISEMENT;
+    traffic = 1'b1;
+    foreach (random_entries[i]) begin
+      insert_bind4(random_entries[i]);
+      check(status() == RESULT_OK, "random insert under the advertisement load");
+      traffic_bindings.push_back(random_entries[i][89:0]);
+    end
+    insert_crowd();
+    $write("crowded inserts, advertisement load: %0d moved (%0d moves), %0d stashed, ",
+           moved_inserts, moves, stashed);
+    $display("%0d full, worst %0d cycles (%0d under BIND4 alone)", full, worst_cycles, crowd_worst);
+    show_worst();
+    $display("  lookups: %0d BIND4, %0d TARGET6, %0d bad", lookups_by_kind[1], lookups_by_kind[3],
+             lookup_misses);
+    check(stashed == 4 && full > 0, "stash and full seen again");
+    check(worst_cycles < 10_000, "worst insert with advertisements under 100 us at 100 MHz");
+    check(lookup_misses == 0 && lookups_by_kind[3] > 5000 &&
+          lookups_by_kind[3] - lookups_by_kind[1] inside {[-4:4]},
+          $sformatf("%0d BIND4 and %0d TARGET6 lookups during moves, %0d bad",
+                    lookups_by_kind[1], lookups_by_kind[3], lookup_misses));
+
+    // ------------------------------------------------------------------------
     // Dense fill
     // ------------------------------------------------------------------------
     run(OP_CLEAR, TABLE_ENDPOINT, '0);
@@ -789,12 +1344,11 @@ module tb_lookup;
       traffic_endpoints.push_back({24'd5000, mapped(32'h0A800000 + 32'(t))});
     foreach (bind4_map[k])
       traffic_bindings.push_back(k);
-    lookups_checked = 0;
-    lookup_misses = 0;
+    clear_traffic_counts();
+    load    = LOAD_BIND4;
     traffic = 1'b1;
     repeat (20000) @(posedge clk);
-    traffic = 1'b0;
-    repeat (20) @(posedge clk);
+    stop_traffic();
     check(lookups_checked > 9500 && lookup_misses == 0, $sformatf(
           "%0d dense lookups, %0d misses", lookups_checked, lookup_misses));
 
