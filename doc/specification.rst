@@ -582,13 +582,23 @@ outer IP length, so the host queue can reserve room before the first byte. A tra
 when its first byte arrives and a short frame when it ends, so the STATUS
 word that follows the inner frame is bad before any new FCS could be sent.
 
-Fields are checked at checkpoints, the words that complete a group of them
-(EtherType, IPv6 next header, IPv4 header, UDP port, tunnel header and the
-ends of the inner fields). A checkpoint takes three cycles in which no word
-is taken. The field compares are registered in the first, the decision in
-the second, and the decision is acted on in the third, so no compare drives
-the state directly. The tunnel checkpoint loads the realigner, and one more
-cycle without a take follows it.
+Every taken word enters a pick stage, from which the fields and the capture
+load one cycle later. Fields are checked at checkpoints, the words that
+complete a group of them (EtherType, IPv6 next header, IPv4 header, UDP
+port, tunnel header and the ends of the inner fields). A checkpoint takes
+four cycles in which no word is taken. The fields load from the pick stage
+in the first, the field compares are registered in the second, the decision
+in the third, and the decision is acted on in the fourth, so no compare
+drives the state directly. The tunnel checkpoint loads the realigner, and
+one more cycle without a take follows it.
+
+The inner checkpoints are the word that completes inner byte 14, which ends
+the EtherType, and the word that completes the key of the inner type, inner
+byte 30 for IPv4, 38 for IPv6 and 32 for ARP. An unsupported type is decided
+at byte 14. The ARP header and sender checks are both made at byte 32. An ARP
+frame that ends before byte 32 has passed byte 14 with *L* of 42 or more, so
+step 8 of the classification (Interface, section 4.1) gives it
+``OUTER_LENGTH`` whatever its ARP header holds.
 
 An outer tag is found at the EtherType checkpoint. Word 3 is a tag word when
 its lanes 0 and 1 hold 0x8100, all four lanes are present and no tag has been
@@ -606,10 +616,23 @@ received frame keep the tag. A second 0x8100 in word 3 is an unknown
 EtherType and gives ``NOT_TUNNEL``. The tag and its VID go to the frame
 report and to word 9 of the drop-log entry.
 
-A tag costs one word and one checkpoint, four cycles in all. A tagged IPv6
+A tag costs one word and one checkpoint, five cycles in all. A tagged IPv6
 frame that is bypassed at its UDP port reaches the checkpoint with its
 sixteenth word, so the replay can take the whole 64-byte capture. The byte
 count of the realigner holds exact values up to 64 for this reason.
+
+The pick stage holds the taken word's raw lanes, its lanes rotated for the
+capture, its word index, its last lane and the 64 capture byte enables.
+Every outer field register, the tag decode and the capture bytes load from
+it one cycle after the take, so the taken word reaches no field decode and
+no capture enable across the parser. The take drives only the pick stage,
+the realigner registers and their tables, the checkpoint and state control
+and the output stage of the stream phase, which stays on the live word for
+cut-through at line rate. The STATUS word's receive status and length check
+are loaded at its take. The capture clear after a tunnel confirm falls
+in the cycle in which the confirming word is written, and the written bytes
+win over it. The clear after a reset or at a frame's end wins over any
+write.
 
 Every decode that a taken word would otherwise drive is registered a cycle
 ahead in two versions, one for the current position and one for the position
@@ -618,11 +641,15 @@ checkpoint marks, the inner byte count and the flags that end the output
 words. Each of these tables loads its stepped version on a take and its
 current version only in the cycle after a reset, a realigner load or a
 bypass verdict. No word is taken in that cycle, so the take drives only the
-clock enables of the tables. The realigner registers (word index, aligned
-word, position, remaining count and byte count) load their stepped value on
-a take and their start value at the tunnel checkpoint, and the word index
-loads 3 at a tag checkpoint. A load never falls in the cycle of a take, so
-the take drives only their clock enables as well. The
+clock enables of the tables. The mark table is loaded with the mark of the
+type that the type registers hold. The word after the type word ends before
+inner byte 22, short of every type's mark, and the table for any later word
+is loaded after the type registers hold the captured type, so the table
+needs no reload when the type becomes known. The realigner registers (word
+index, aligned word, position, remaining count and byte count) load their
+stepped value on a take and their start value at the tunnel checkpoint, and
+the word index loads 3 at a tag checkpoint. A load never falls in the cycle
+of a take, so the take drives only their clock enables as well. The
 offered word's kind is decoded beside ``rx_ready``, which joins it last, so
 a data take is two LUTs deep. Both terms of ``rx_ready`` are registered a
 cycle ahead: the state's part, and the room in the output stage and its
@@ -632,37 +659,45 @@ drives no capture enable. A discarded frame loses one cycle when its
 discard starts. The replay of the words taken before the verdict counts
 down from registers loaded during admission, and the byte count of the
 output STATUS word adds registered word sizes. Simulation checks compare
-each table with its direct decode in every cycle that uses it, the
-realigner registers with a copy built from their plain priority decode, and
-the registered ``rx_ready`` terms with their direct product. They also flag
-any take in a realigner load, tag or table refresh cycle.
+each table with its direct decode in every cycle that uses it, the capture
+enables of the pick stage with the direct decode of the cycle before, the
+inner marks with the marks of the type held in the capture, the realigner
+registers with a copy built from their plain priority decode, and the
+registered ``rx_ready`` terms with their direct product. They also flag any
+take in a realigner load, tag or table refresh cycle, and any capture write
+in the clear at a frame's end.
 
-The parser's figures are given in the following table, for the RTL of commit
-a76bbbf. LUT levels are counted in the mapped netlist of the parser alone,
-with a carry chain as one level. The smallest frame arrives every 107 core
-cycles at line rate, or every 110 with a tag.
+The parser's figures are given in the following table, from ``make ooc``
+and the parser tests on the working tree of the register stage. LUT levels
+are counted in the mapped netlist of the parser alone, with a carry chain as
+one level. The smallest frame arrives every 107 core cycles at line rate, or
+every 110 with a tag.
 
 =========================================  =====================  ========================================
 Figure                                     Value                  Run
 =========================================  =====================  ========================================
-Fmax alone, target 133 MHz                 148.46 to 156.15 MHz   ``make ooc``, nextpnr's seed and seeds 1-4
-Logic cells and flip-flops alone           2,919 and 1,390        ``make ooc``
-LUT levels before a flip-flop, most        6 (1 FF)               parser ``make depth``
-Flip-flops behind more than 4 levels       498 of 1,390           parser ``make depth``
-LUT levels after the take, most            4 (267 FF)             parser ``make depth``
-Cycles for each minimum frame, untagged    95.2 of 107            parser smoke test, no stalls
-Cycles for each minimum frame, tagged      99.2 of 110            parser smoke test, no stalls
-Last key byte taken to request valid       4 cycles               parser smoke test
+Fmax alone, target 133 MHz                 147.62 to 158.13 MHz   ``make ooc``, seeds 1-3
+Logic cells and flip-flops alone           3,013 and 1,522        ``make ooc``
+LUT levels before a flip-flop, most        7 (1 FF)               parser ``make depth``
+Flip-flops behind more than 4 levels       256 of 1,522           parser ``make depth``
+LUT levels after the take, most            5 (4 FF)               parser ``make depth``
+Cycles for each minimum frame, untagged    98.3 of 107            parser smoke test, no stalls
+Cycles for each minimum frame, tagged      103.2 of 110           parser smoke test, no stalls
+Last key byte taken to request valid       5 cycles               parser smoke test
 Verdict to first output word               6 cycles               parser smoke test, admission in 2
 =========================================  =====================  ========================================
 
-The worst path of each seed runs into a capture select, from the tunnel
-flag or the aligned word, or from the byte count into the replay's
-last-word flag. Each is 6.40 to 6.74 ns, with 3.77 to 4.60 ns of routing.
-These figures move by several percent between netlists that differ only in
-a flip-flop that synthesis removes. Commit c3e5235, which still held such a
-flip-flop, gave 152.98 to 156.18 MHz on the same seeds and 356 flip-flops
-behind more than 4 levels.
+The worst path of each seed lies inside the realigner's tables, from the
+position into the byte count (seeds 1 and 3) or from the clamped remaining
+count into a capture select (seed 2). Each is 6.32 to 6.77 ns, with 4.15 to
+5.07 ns of routing. The 16 flip-flops more than 3 levels after the take are
+the state, the checkpoint and ``rx_ready`` control, the lookup request kind
+and the output stage. The capture enables of the pick stage are at most 3
+levels after it. The parser of commit aada1da, without the pick stage, gave
+152.16 to 159.18 MHz on the same seeds and had 276 flip-flops more than 3
+levels after the take. These figures move by several percent between
+netlists that differ only in the form of one decode: the same stage without
+the kept lane decode of the capture enables gave 151.70 to 161.13 MHz.
 
 7.3 Chained Lookup
 ------------------
@@ -700,6 +735,23 @@ binding stage absorbs. Both banks and the stash of a table are read
 together, each slot is compared and its parity checked next to its RAM, and
 the results are then reduced.
 
+The second probe of a frame is a binding-only request (``LOOKUP_TARGET6``),
+whose head also carries the tenant and endpoint of the frame's first probe.
+It never reads the endpoint table, so an endpoint entry, an endpoint miss or
+an endpoint parity error has no effect on it. Its tenant and endpoint travel
+with the binding key to stage 11, where the tenant takes the place of the
+endpoint result in the binding index and key, and both are loaded into the
+endpoint result as a clean hit. The select is decoded at stage 10 into a
+register, so the path from the endpoint result to the binding RAM address
+gains no logic. The request reads the IPv6 binding table at the same stage
+as a ``LOOKUP_BIND6`` request, which keeps every rule of the update
+protocol, and has the same verdict time. Its response carries the requested
+tenant and endpoint with ``tenant_valid`` set and host port 0. The reason is
+``PARITY`` if any word read for the binding has a parity error, which is
+also reported for the IPv6 binding table, then ``BINDING_MISS`` if no valid
+entry has the key, then ``ENDPOINT_MISMATCH`` if the entry names another
+endpoint, and ``PASS`` otherwise.
+
 The verdict time is 22 cycles from the grant to the response, which the
 lookup smoke test measures. Its parts are given in the following table, in
 core cycles.
@@ -721,6 +773,31 @@ it reached the write enables of the register file over 8.3 ns of routing.
 Each parser takes the flag through a register of its own for the same
 reason. The flag falls only in reset, so the one cycle of delay adds one
 cycle to the sweep, in which a frame is dropped as ``NOT_READY``.
+
+The pipeline takes the engine's job table through a register of its own.
+The engine's table register also drives the engine's stash pick, and
+without the copy its route to both was the worst path of the lookup alone.
+It gave 121.73 MHz on seed 3 with the pipeline of release 1.2 and the wider
+request of this release, and 132.52 MHz on seed 2 once the binding-only
+request was added. The copy is loaded in every cycle, and the engine sets
+the table at least a cycle before its grant, so the copy is current from
+the grant to the job's done, which a simulation check asserts.
+
+The lookup's figures alone are given in the following table. They come from
+the lookup placed and routed in its harness (``tests/unit/lookup/pnr.sh``),
+whose own shift registers are included in the counts.
+
+=========================================  =====================  ========================
+Figure                                     Value                  Run
+=========================================  =====================  ========================
+Fmax alone, target 133 MHz                 141.04 to 147.80 MHz   ``pnr.sh``, seeds 1-3
+LUT4 and flip-flops with the harness       16,253 and 18,953      ``pnr.sh``, synthesis
+EBR and distributed-RAM cells              106 and 68             ``pnr.sh``, synthesis
+=========================================  =====================  ========================
+
+The worst path on seeds 1 and 3 still runs from the engine's table register
+to its stash pick, with 1.65 ns of logic and 5.12 to 5.44 ns of routing. On
+seed 2 it runs from the engine state to the reset of a state register.
 
 7.4 Table Update Engine
 -----------------------

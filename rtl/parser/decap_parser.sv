@@ -182,9 +182,6 @@ module decap_parser
   logic        take_status;
   logic        take_last;
   logic [1:0]  top_lane;
-  logic [7:0]  in_byte [4];
-  logic [15:0] half_low;
-  logic [15:0] half_high;
 
   // The offered kind is decoded beside rx_ready, which joins it last.
   logic data_offered;
@@ -199,17 +196,37 @@ module decap_parser
   assign take_last   = take && rx_word.kind == KIND_LAST;
   assign top_lane    = rx_word.kind == KIND_LAST ? rx_word.last_bytes : 2'd3;
 
-  for (genvar l = 0; l < 4; l++) begin : g_in_byte
-    assign in_byte[l] = rx_word.data[8*l +: 8];
+  // ==========================================================================
+  // Pick stage
+  // ==========================================================================
+  // Every outer field loads from these registers in the cycle after the take,
+  // so the taken word drives no field decode across the parser.
+  logic        pick_valid;
+  logic [4:0]  pick_index;
+  logic [1:0]  pick_top;
+  logic [31:0] pick_raw;
+  logic [7:0]  pick_byte [4];
+  logic [15:0] pick_low;
+  logic [15:0] pick_high;
+
+  always_ff @(posedge clk) begin
+    pick_valid <= take_data;
+    pick_index <= word_index;
+    pick_top   <= top_lane;
+    pick_raw   <= rx_word.data;
   end
 
-  assign half_low  = {in_byte[0], in_byte[1]};
-  assign half_high = {in_byte[2], in_byte[3]};
+  for (genvar l = 0; l < 4; l++) begin : g_pick_byte
+    assign pick_byte[l] = pick_raw[8*l +: 8];
+  end
+
+  assign pick_low  = {pick_byte[0], pick_byte[1]};
+  assign pick_high = {pick_byte[2], pick_byte[3]};
 
   // A first 0x8100 in word 3, all four tag bytes present, is the outer tag.
   logic tag_word;
 
-  assign tag_word = !outer_tag && half_low == TPID_VLAN && top_lane == 2'd3;
+  assign tag_word = !outer_tag && pick_low == TPID_VLAN && pick_top == 2'd3;
 
   // ==========================================================================
   // Outer field picking
@@ -226,97 +243,97 @@ module decap_parser
     is_geneve <= udp_port == PORT_GENEVE;
 
   always_ff @(posedge clk) begin
-    if (take_data) begin
-      case (word_index)
+    if (pick_valid) begin
+      case (pick_index)
         5'd3: begin
           tag_found <= tag_word;
           if (!outer_tag)
-            outer_vid <= half_high[11:0];
+            outer_vid <= pick_high[11:0];
 
           // The tag word's lanes 2 and 3 hold the TCI, not IP bytes 0 and 1,
           // so it must not load a header field or a checksum term.
           if (!tag_word) begin
-            case (half_low)
+            case (pick_low)
               16'h0800: family <= FAMILY_IPV4;
               16'h86dd: family <= FAMILY_IPV6;
               16'h0806: family <= FAMILY_ARP;
               default:  family <= FAMILY_OTHER;
             endcase
-            version_byte <= in_byte[2];
-            checksum     <= {4'd0, half_high};
+            version_byte <= pick_byte[2];
+            checksum     <= {4'd0, pick_high};
           end
         end
         5'd4: begin
-          total_length_ok <= half_low >= 16'd20;
-          ip_end          <= is_v6 ? 17'd54 + 17'(half_high) : 17'd14 + 17'(half_low);
-          frame_end       <= (is_v6 ? 17'd58 + 17'(half_high) : 17'd18 + 17'(half_low))
+          total_length_ok <= pick_low >= 16'd20;
+          ip_end          <= is_v6 ? 17'd54 + 17'(pick_high) : 17'd14 + 17'(pick_low);
+          frame_end       <= (is_v6 ? 17'd58 + 17'(pick_high) : 17'd18 + 17'(pick_low))
                            + 17'({outer_tag, 2'b00});
-          checksum        <= checksum + 20'(half_low) + 20'(half_high);
+          checksum        <= checksum + 20'(pick_low) + 20'(pick_high);
         end
         5'd5: begin
-          fragment_ok <= in_byte[0][5:0] == 6'd0 && in_byte[1] == 8'd0;
-          protocol    <= is_v6 ? in_byte[0] : in_byte[3];
-          checksum    <= checksum + 20'(half_low) + 20'(half_high);
+          fragment_ok <= pick_byte[0][5:0] == 6'd0 && pick_byte[1] == 8'd0;
+          protocol    <= is_v6 ? pick_byte[0] : pick_byte[3];
+          checksum    <= checksum + 20'(pick_low) + 20'(pick_high);
           if (is_v6)
-            source[127:112] <= half_high;
+            source[127:112] <= pick_high;
         end
         5'd6: begin
-          checksum <= checksum + 20'(half_low) + 20'(half_high);
+          checksum <= checksum + 20'(pick_low) + 20'(pick_high);
           if (is_v6)
-            source[111:80] <= {half_low, half_high};
+            source[111:80] <= {pick_low, pick_high};
           else begin
             source[127:32] <= {80'd0, 16'hffff};
-            source[31:16]  <= half_high;
+            source[31:16]  <= pick_high;
           end
         end
         5'd7: begin
-          checksum <= checksum + 20'(half_low) + 20'(half_high);
+          checksum <= checksum + 20'(pick_low) + 20'(pick_high);
           if (is_v6)
-            source[79:48] <= {half_low, half_high};
+            source[79:48] <= {pick_low, pick_high};
           else
-            source[15:0] <= half_low;
+            source[15:0] <= pick_low;
         end
         5'd8: begin
-          checksum <= checksum + 20'(half_low);
+          checksum <= checksum + 20'(pick_low);
           if (is_v6)
-            source[47:16] <= {half_low, half_high};
+            source[47:16] <= {pick_low, pick_high};
         end
         5'd9: begin
           if (is_v6)
-            source[15:0] <= half_low;
+            source[15:0] <= pick_low;
           else
-            udp_port <= half_low;
+            udp_port <= pick_low;
         end
         5'd14: begin
           if (is_v6)
-            udp_port <= half_low;
+            udp_port <= pick_low;
         end
         default: ;
       endcase
 
       // tunnel header, U in lane 2 of the first tunnel word
-      if (word_index == tunnel_word) begin
-        vxlan_flag        <= in_byte[2][3];
-        geneve_version    <= in_byte[2][7:6];
-        geneve_critical   <= in_byte[3][7:6];
+      if (pick_index == tunnel_word) begin
+        vxlan_flag        <= pick_byte[2][3];
+        geneve_version    <= pick_byte[2][7:6];
+        geneve_critical   <= pick_byte[3][7:6];
         inner_start       <= (is_v6 ? 9'd70 : 9'd50)
-                           + (is_geneve ? {1'b0, in_byte[2][5:0], 2'b00} : 9'd0);
+                           + (is_geneve ? {1'b0, pick_byte[2][5:0], 2'b00} : 9'd0);
       end
-      if (word_index == tunnel_word + 5'd1) begin
-        protocol_type_ok <= half_low == 16'h6558;
+      if (pick_index == tunnel_word + 5'd1) begin
+        protocol_type_ok <= pick_low == 16'h6558;
         tunnel_length_ok <= ip_end >= 17'(inner_start) + 17'd14;
-        vni[23:8]        <= half_high;
+        vni[23:8]        <= pick_high;
       end
-      if (word_index == tunnel_word + 5'd2)
-        vni[7:0] <= in_byte[0];
+      if (pick_index == tunnel_word + 5'd2)
+        vni[7:0] <= pick_byte[0];
     end
   end
 
   // ==========================================================================
   // Outer checks
   // ==========================================================================
-  // Every field is final one cycle after its checkpoint word, so the checks
-  // are registered then and read by the evaluation in the cycle after.
+  // Every field is loaded in the cycle after its word is taken, so the checks
+  // are registered in the cycle after that and read by the evaluation next.
   logic        checksum_ok;
   logic        header_fields_ok;
   logic        next_is_extension;
@@ -409,7 +426,10 @@ module decap_parser
       merged[8*q +: 8] = upper_lane[q] ? hold[8*q +: 8] : rotated[8*q +: 8];
   end
 
-  localparam logic [6:0] INNER_MARKS [6] = '{7'd14, 7'd20, 7'd28, 7'd30, 7'd32, 7'd38};
+  localparam int MARK_TYPE = 14;
+  localparam int MARK_IPV4 = 30;
+  localparam int MARK_IPV6 = 38;
+  localparam int MARK_ARP  = 32;
 
   // The tables ahead of a take load the stepped row on a take. They load the
   // row for the same position only in the cycle after a reset, a realigner
@@ -453,27 +473,42 @@ module decap_parser
   // word holding the inner start brings at most four bytes, below every mark.
   // Both outcomes for the next word are tabulated from avail, one for this
   // avail and one for avail after a full word, and registered a cycle ahead.
-  function automatic logic [511:0] crossing_rom(input int lead);
+  function automatic logic [511:0] crossing_rom(input int lead, input int mark);
     for (int t = 0; t < 4; t++)
-      for (int a = 0; a < 128; a++) begin
-        crossing_rom[128*t + a] = 1'b0;
-        foreach (INNER_MARKS[i])
-          if (a + lead <= int'(INNER_MARKS[i]) - 1 && a + lead >= int'(INNER_MARKS[i]) - 1 - t)
-            crossing_rom[128*t + a] = 1'b1;
-      end
+      for (int a = 0; a < 128; a++)
+        crossing_rom[128*t + a] = a + lead <= mark - 1 && a + lead >= mark - 1 - t;
   endfunction
 
-  localparam logic [511:0] CROSSING_NOW  = crossing_rom(0);
-  localparam logic [511:0] CROSSING_NEXT = crossing_rom(4);
+  localparam logic [511:0] TYPE_NOW  = crossing_rom(0, MARK_TYPE);
+  localparam logic [511:0] TYPE_NEXT = crossing_rom(4, MARK_TYPE);
+  localparam logic [511:0] IPV4_NOW  = crossing_rom(0, MARK_IPV4);
+  localparam logic [511:0] IPV4_NEXT = crossing_rom(4, MARK_IPV4);
+  localparam logic [511:0] IPV6_NOW  = crossing_rom(0, MARK_IPV6);
+  localparam logic [511:0] IPV6_NEXT = crossing_rom(4, MARK_IPV6);
+  localparam logic [511:0] ARP_NOW   = crossing_rom(0, MARK_ARP);
+  localparam logic [511:0] ARP_NEXT  = crossing_rom(4, MARK_ARP);
 
+  // After the type mark only the mark of the inner type is a checkpoint, and
+  // the type registers select it when a table is loaded. The word after the
+  // type word ends below 22 bytes, short of every type's mark, and the table
+  // for any later word is loaded after the type registers hold the type.
+  logic       type_ipv4;
+  logic       type_ipv6;
+  logic       type_arp;
   logic [3:0] crossing;
   logic [3:0] crossing_stay;
   logic [3:0] crossing_step;
 
   always_comb
     for (int t = 0; t < 4; t++) begin
-      crossing_stay[t] = past_start && CROSSING_NOW[128*t + 32'(avail)];
-      crossing_step[t] = past_start && CROSSING_NEXT[128*t + 32'(avail)];
+      crossing_stay[t] = past_start && (TYPE_NOW[128*t + 32'(avail)]
+                                        || type_ipv4 && IPV4_NOW[128*t + 32'(avail)]
+                                        || type_ipv6 && IPV6_NOW[128*t + 32'(avail)]
+                                        || type_arp  && ARP_NOW[128*t + 32'(avail)]);
+      crossing_step[t] = past_start && (TYPE_NEXT[128*t + 32'(avail)]
+                                        || type_ipv4 && IPV4_NEXT[128*t + 32'(avail)]
+                                        || type_ipv6 && IPV6_NEXT[128*t + 32'(avail)]
+                                        || type_arp  && ARP_NEXT[128*t + 32'(avail)]);
     end
 
   always_ff @(posedge clk)
@@ -489,7 +524,6 @@ module decap_parser
   logic        tunnel_confirm;
   logic [15:0] capture_write [4];
   logic        clear_pending;
-  logic [3:0]  clear_keep;
 
   assign tunnel_confirm = take_data && confirm_armed;
 
@@ -513,34 +547,46 @@ module decap_parser
       for (int q = 0; q < 4; q++)
         capture_select[q] <= realign_refresh ? select_stay[q] : select_step[q];
 
+  // The lanes of an offered data word are decoded apart from the take, which
+  // then joins each enable in its last LUT.
+  (* keep *) logic [3:0] lane_data;
+
+  for (genvar q = 0; q < 4; q++) begin : g_lane_data
+    assign lane_data[q] = rx_word.kind != KIND_STATUS && lane_present[q];
+  end
+
   always_comb
     for (int k = 0; k < 16; k++)
       for (int q = 0; q < 4; q++)
-        capture_write[q][k] = take_data && lane_present[q] && capture_select[q][k];
+        capture_write[q][k] = take && lane_data[q] && capture_select[q][k];
 
-  // The clear runs one cycle late, in a cycle without a take, so it needs no
-  // priority against a write. Bytes that the confirming word wrote into word 0
-  // are kept. The lanes are registered in every cycle and used only after a
-  // confirm.
-  logic       keep_confirmed;
-  logic [3:0] keep_lanes;
+  // The taken word's bytes and byte enables wait in the pick stage and are
+  // written one cycle later.
+  logic [31:0] pick_rotated;
+  logic [15:0] pick_write [4];
 
   always_ff @(posedge clk) begin
-    clear_pending  <= frame_reset || reset_q || tunnel_confirm;
-    keep_confirmed <= tunnel_confirm && !frame_reset && !reset_q;
-    for (int q = 0; q < 4; q++)
-      keep_lanes[q] <= lane_present[q] && capture_select[q][0];
+    pick_rotated <= rotated;
+    pick_write   <= capture_write;
   end
 
-  assign clear_keep = keep_confirmed ? keep_lanes : 4'd0;
+  // The clear runs one cycle after a reset, a frame's end or a tunnel
+  // confirm. The confirming word is written in that same cycle, and its
+  // bytes win against the clear.
+  logic clear_frame;
+
+  always_ff @(posedge clk) begin
+    clear_pending <= frame_reset || reset_q || tunnel_confirm;
+    clear_frame   <= frame_reset || reset_q;
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 16; k++)
       for (int q = 0; q < 4; q++) begin
-        if (clear_pending && !(k == 0 && clear_keep[q]))
+        if (pick_write[q][k] && !clear_frame)
+          capture[32*k + 8*q +: 8] <= pick_rotated[8*q +: 8];
+        else if (clear_pending)
           capture[32*k + 8*q +: 8] <= 8'd0;
-        else if (capture_write[q][k])
-          capture[32*k + 8*q +: 8] <= rotated[8*q +: 8];
       end
   end
 
@@ -565,10 +611,7 @@ module decap_parser
   assign inner_arp  = inner_type == 16'h0806;
 
   // Like the outer checks, the capture compares are registered in the
-  // cycle after the checkpoint word and combined in the cycle after that.
-  logic type_ipv4;
-  logic type_ipv6;
-  logic type_arp;
+  // cycle after the capture is written and combined in the cycle after that.
   logic [5:0] avail_at;
 
   always_ff @(posedge clk) begin
@@ -894,9 +937,9 @@ module decap_parser
     eval_bypass = eligible && bypass;
   end
 
-  // Every checkpoint takes three cycles without a take: the field checks are
-  // registered first, then the decision, which is acted on in the third
-  // cycle, to keep the field compares off the state.
+  // Every checkpoint takes four cycles without a take: the fields load from
+  // the pick stage, the field checks are registered, then the decision, which
+  // is acted on in the fourth cycle, to keep the field compares off the state.
   logic    eval_ip_ok_q;
   logic    eval_bypass_q;
   logic    eval_drop_q;
@@ -1085,9 +1128,6 @@ module decap_parser
       if (take_data) begin
         if (take_last)
           in_ended <= 1'b1;
-        if (word_index == 5'd7 && !is_v6 || word_index == 5'd9 && is_v6)
-          if (ether_present)
-            source_done <= 1'b1;
         if (tunnel_confirm) begin
           tunnel        <= 1'b1;
           confirm_armed <= 1'b0;
@@ -1095,6 +1135,9 @@ module decap_parser
       end
       if (take)
         started <= 1'b1;
+      if (pick_valid && (pick_index == 5'd7 && !is_v6 || pick_index == 5'd9 && is_v6)
+          && pick_top >= 2'd1)
+        source_done <= 1'b1;
       if (take_status) begin
         frame_done  <= 1'b1;
         rx_status   <= rx_word.data;
@@ -1128,7 +1171,7 @@ module decap_parser
             else
               check <= check_next;
             check_idle <= !checkpoint_now;
-            check_wait <= 2'd2;
+            check_wait <= 2'd3;
           end
 
           // evaluation cycle, no word is taken
@@ -1398,6 +1441,10 @@ module decap_parser
   logic [7:0]  avail_direct;
   logic [3:0]  replay_index;
   logic [15:0] write_direct [4];
+  logic [15:0] write_direct_q [4];
+  int          direct_marks [2];
+  logic        frame_reset_q;
+  logic        pick_any;
 
   always_comb begin
     for (int q = 0; q < 4; q++)
@@ -1408,9 +1455,18 @@ module decap_parser
         write_direct[q][k] = take_data && lane_direct[q]
                           && (upper_lane[q] ? base == 8'(k) : base_prev == 8'(k));
 
+    pick_any = 1'b0;
+    for (int q = 0; q < 4; q++)
+      pick_any = pick_any || |pick_write[q];
+
+    // marks of the type now in the capture
+    direct_marks[0] = MARK_TYPE;
+    direct_marks[1] = inner_ipv4 ? MARK_IPV4 : inner_ipv6 ? MARK_IPV6
+                    : inner_arp  ? MARK_ARP  : MARK_TYPE;
     crossing_direct = 1'b0;
-    foreach (INNER_MARKS[i])
-      if (past_start && avail <= INNER_MARKS[i] - 7'd1 && avail >= INNER_MARKS[i] - 7'(top_lane) - 7'd1)
+    foreach (direct_marks[i])
+      if (past_start && int'(avail) <= direct_marks[i] - 1
+          && int'(avail) >= direct_marks[i] - int'(top_lane) - 1)
         crossing_direct = 1'b1;
 
     if (past_start)
@@ -1485,8 +1541,11 @@ module decap_parser
   // S_DISCARD opens from its second cycle
   logic discard_open;
 
-  always_ff @(posedge clk)
-    discard_open <= state == S_DISCARD;
+  always_ff @(posedge clk) begin
+    discard_open   <= state == S_DISCARD;
+    write_direct_q <= write_direct;
+    frame_reset_q  <= frame_reset;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -1496,7 +1555,9 @@ module decap_parser
       if (stream_take != (state == S_STREAM && !frame_done && !replaying && !pend_flush
                           && !pend_status && (!stage_valid || room)))
         $error("decap_parser %m: stream_take differs from its terms");
-      if (capture_write != write_direct)
+      if (frame_reset_q && pick_any)
+        $error("decap_parser %m: capture write meets the clear at a frame's end");
+      if (pick_write != write_direct_q)
         $error("decap_parser %m: capture enables differ from their direct decode");
       if (take_data && inner_crossing != crossing_direct)
         $error("decap_parser %m: inner checkpoint differs from its direct decode");

@@ -50,9 +50,12 @@ s/    else if (tag_load)$/    else if (1'b0)/
 s/+ 17'({outer_tag, 2'b00});/+ 17'd0;/
 s/|bytes\[9:7\] || bytes\[6\] \&\& |bytes\[5:0\]/|bytes[9:6]/
 s/assign tag_word = !outer_tag \&\& /assign tag_word = /
-s/ \&\& top_lane == 2'd3;/;/
+s/ \&\& pick_top == 2'd3;/;/
 s/            if (eval_tag_q)$/            if (1'b0)/
 s/(!stage_valid_next || !slot_count_next\[1\])/(!stage_valid_next || !slot_count[1])/
+s/if (pick_write\[q\]\[k\] \&\& !clear_frame)/if (pick_write[q][k] \&\& !clear_pending)/
+s/|| type_ipv4 \&\& IPV4_NEXT/|| type_ipv6 \&\& IPV4_NEXT/
+s/check_wait <= 2'd3;/check_wait <= 2'd2;/
 LIST
 
 echo "$((n - missed)) passed, $missed failed"
