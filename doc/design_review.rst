@@ -17,7 +17,9 @@ the plan of the outer VLAN tag, the QSPI I/O cell registers, the reset
 filter, the counters that reconcile and the timing margin, before that work.
 Row R30 was found by the first full-size run of that work, row R31 by
 the second, by the lookup harness and by reading the engine, and rows R32
-and R33 by the full-size runs of the R31 changes. Each finding
+and R33 by the full-size runs of the R31 changes. Rows W1 to W6 were found
+in the plan of Neighbor Discovery inspection and ARP probes before that
+work, by working concrete cases through it. Each finding
 below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The last column
 names the test or run that would fail if the fault came back, or says that
@@ -174,6 +176,31 @@ R33    M    a parser spreads over 30 to 70 columns between its port,     none: a
             enables across that span in front of five LUT levels (seeds  parser's capture enables would need a register stage of
             1 and 4 of release run 1.2 miss core_clk at 96.13 and 94.09  their own (README, known issues)
             MHz)
+W1     S    holding a frame's STATUS word in the parser until its        the pending STATUS word and the frame report wait in        tb line_rate_nd_four,
+            target probe answers costs about 125.7 cycles for the        registers of their own while the parser goes on with the    line_rate_nd_three,
+            smallest advertisement, against one every 121.6 at line      next frame, which cannot send a word before its own         line_rate_nd_mixed_four,
+            rate, so the receive FIFO overflows after about 455 frames   verdict; the parser's cycles per smallest advertisement     line_rate_nd_mixed_three; parser
+                                                                         under four-port contention are a figure of the              smoke test (cycles per smallest
+                                                                         specification                                               advertisement)
+W2     S    a solicitation from :: behind a hop-by-hop and a             every frame from :: gets its first verdict from the         tb nd_latency; nd_cases (UDP and
+            destination-options header has its ICMPv6 type at inner      endpoint alone, and a late outcome drops it with            advertisement from ::)
+            byte 78, so waiting for it breaks the 1.5 µs latency, and    ``BINDING_MISS`` unless it is a solicitation whose target
+            admitting every frame from :: delivers unbound traffic       probe hits
+W3     S    a second probe that repeats the endpoint lookup can see a    the target probe carries the first verdict's tenant and     tb nd_probe_race; lookup smoke
+            replaced endpoint entry and pass a frame for a tenant        endpoint and reads only the binding table; the interface    test (binding-only request);
+            that no table state allows                                   states that the two lookups can see different engine steps  model test between_probes
+W4     S    a limit on the extension chain drops bound TCP and UDP       the chain is walked to its end at stream rate; only a       late-checks smoke test; nd_traffic
+            frames behind long routing headers, and passes a first       chain that does not end inside the payload is               and nd_cases (SRv6 header of 136
+            fragment whose ICMPv6 header lies in the next fragment       ``INNER_TYPE``, and a first fragment that ends at ICMPv6    bytes, three-header chains, first
+                                                                         with an ND type or a type beyond the frame is dropped       fragments)
+W5     S    a redirect whose target is another tenant's address, with    the target of a redirect is probed as for an                nd_cases and nd_traffic (redirect
+            a target link-layer option of the sender's MAC, poisons      advertisement, with ``ND_TARGET``                           to another tenant's address
+            the victim's cache                                                                                                       dropped, one bound to the sender
+                                                                                                                                     passed)
+W6     M    an advertisement with *L* = 62 has its target past the       an ND message whose fixed part does not end inside *L*      late-checks smoke test; nd_cases
+            frame; it got ``OUTER_LENGTH`` for a correct outer length,   and the IPv6 payload is dropped with ``INNER_TYPE`` at      and nd_traffic (truncated
+            and a parser waiting for the target would hold its STATUS    the frame's end                                             messages of every length)
+            word for ever
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32
