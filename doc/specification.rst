@@ -1232,6 +1232,16 @@ cycles, 13 in 26.8, against one needed, and each request reads each table
 once, so lookups occupy at most 7.5% of any table's read cycles and the rest
 serve the engine.
 
+A frame with a target probe makes two requests. The smallest such frame is
+an untagged VXLAN over IPv4 advertisement without options, 132 bytes or 152
+on the wire, so a port brings 0.822 million a second and four bring 3.29
+million frames and 6.58 million requests. That is 13.2% of the pipeline's
+50 million requests a second, and 121.6 core cycles per frame on each port.
+The worst insert of section 9.5 already assumes that all four parsers
+request at every grant, so the second probes do not lengthen it, which the
+lookup smoke test shows with half its requests binding-only (8,176 cycles
+either way).
+
 9.2 First-byte latency
 ----------------------
 
