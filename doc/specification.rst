@@ -571,10 +571,12 @@ one cycle.
 
 The parser picks header fields from the receive FIFO's words as they pass,
 without a frame buffer. It follows the classification of the Interface,
-section 4, and issues one lookup request for every tunnel frame as soon as
-the inner source address is complete, the inner frame is found
+section 4, and issues a first lookup request for every tunnel frame as soon
+as the inner source address is complete, the inner frame is found
 unsupported, or the frame ends. It stops reading the FIFO while the verdict
-is pending, so no byte leaves before a pass. The realigner discards whole
+is pending, so no byte leaves before a pass. An inner IPv6 frame that it
+admits is checked again on its later bytes (section 7.2.1), which can add a
+second request, the target probe. The realigner discards whole
 words while a counter runs down the inner offset (50 to 326 bytes into the
 received frame) and then shifts by the offset modulo 4 with a 4-to-1 byte
 multiplexer, so no wide shifter is built. The inner length comes from the
@@ -599,6 +601,15 @@ at byte 14. The ARP header and sender checks are both made at byte 32. An ARP
 frame that ends before byte 32 has passed byte 14 with *L* of 42 or more, so
 step 8 of the classification (Interface, section 4.1) gives it
 ``OUTER_LENGTH`` whatever its ARP header holds.
+
+An ARP request whose sender address is 0.0.0.0 is an ARP probe and is keyed
+on its target address, so ARP has a second checkpoint at inner byte 42. The
+probe flag (operation 1 and a zero sender address) is registered from the
+capture with the other ARP compares, and a probe's request carries inner
+bytes 38 to 41. An inner IPv6 source of :: is found at the IPv6 key by four
+32-bit zero compares, registered in the check stage and combined in the
+decision. Such a frame's first request is endpoint-only, and a pass admits
+it like a binding pass, so that its late checks decide it.
 
 An outer tag is found at the EtherType checkpoint. Word 3 is a tag word when
 its lanes 0 and 1 hold 0x8100, all four lanes are present and no tag has been
@@ -668,7 +679,7 @@ take in a realigner load, tag or table refresh cycle, and any capture write
 in the clear at a frame's end.
 
 The parser's figures are given in the following table, from ``make ooc``
-and the parser tests on the working tree of the register stage. LUT levels
+and the parser tests on the working tree with the late checks. LUT levels
 are counted in the mapped netlist of the parser alone, with a carry chain as
 one level. The smallest frame arrives every 107 core cycles at line rate, or
 every 110 with a tag.
@@ -676,28 +687,139 @@ every 110 with a tag.
 =========================================  =====================  ========================================
 Figure                                     Value                  Run
 =========================================  =====================  ========================================
-Fmax alone, target 133 MHz                 147.62 to 158.13 MHz   ``make ooc``, seeds 1-3
-Logic cells and flip-flops alone           3,013 and 1,522        ``make ooc``
-LUT levels before a flip-flop, most        7 (1 FF)               parser ``make depth``
-Flip-flops behind more than 4 levels       256 of 1,522           parser ``make depth``
+Fmax alone, target 133 MHz                 145.35 to 153.75 MHz   ``make ooc``, seeds 1-3
+Logic cells and flip-flops alone           3,682 and 2,828        ``make ooc``
+LUT levels before a flip-flop, most        7 (8 FF)               parser ``make depth``
+Flip-flops behind more than 4 levels       375 of 2,828           parser ``make depth``
 LUT levels after the take, most            5 (4 FF)               parser ``make depth``
-Cycles for each minimum frame, untagged    98.3 of 107            parser smoke test, no stalls
+Cycles for each minimum frame, untagged    98.2 of 107            parser smoke test, no stalls
 Cycles for each minimum frame, tagged      103.2 of 110           parser smoke test, no stalls
 Last key byte taken to request valid       5 cycles               parser smoke test
 Verdict to first output word               6 cycles               parser smoke test, admission in 2
 =========================================  =====================  ========================================
 
-The worst path of each seed lies inside the realigner's tables, from the
-position into the byte count (seeds 1 and 3) or from the clamped remaining
-count into a capture select (seed 2). Each is 6.32 to 6.77 ns, with 4.15 to
-5.07 ns of routing. The 16 flip-flops more than 3 levels after the take are
-the state, the checkpoint and ``rx_ready`` control, the lookup request kind
-and the output stage. The capture enables of the pick stage are at most 3
-levels after it. The parser of commit aada1da, without the pick stage, gave
-152.16 to 159.18 MHz on the same seeds and had 276 flip-flops more than 3
-levels after the take. These figures move by several percent between
-netlists that differ only in the form of one decode: the same stage without
-the kept lane decode of the capture enables gave 151.70 to 161.13 MHz.
+The worst path of seed 1 lies inside the late-check unit, from its input
+word through the link-layer option compare to its ``LLADDR`` flag. On seed 2
+it runs from the checkpoint decode to the state, and on seed 3 from the pick
+stage through the outer IPv4 checksum adder. Each is 6.50 to 6.88 ns, with
+4.11 to 5.17 ns of routing. The 9 flip-flops more than 3 levels after the
+take are the state, the checkpoint and ``rx_ready`` control and the flush of
+the output stage. The capture enables of the pick stage are at most 3 levels
+after it. Before the late checks the parser gave 147.62 to 158.13 MHz on the
+same seeds, with 3,013 logic cells and 1,522 flip-flops, and the parser of
+commit aada1da, without the pick stage, gave 152.16 to 159.18 MHz and had
+276 flip-flops more than 3 levels after the take. These figures move by
+several percent between netlists that differ only in the form of one
+decode: the pick stage without the kept lane decode of the capture enables
+gave 151.70 to 161.13 MHz.
+
+7.2.1 Late Checks
+~~~~~~~~~~~~~~~~~
+
+Each parser contains a late-check unit (``late_checks``) that decides rows 1
+to 6 of the late outcome (Interface, section 4.9) and whether a target probe
+is needed. It walks the inner frame as the parser sends it to its host
+queue, at one word per cycle, so an admitted frame is never held back for its
+extension chain or its options. The unit starts in the first cycle of the
+stream phase of an inner IPv6 frame that its first verdict admits, and takes
+each pushed data word one cycle after the push, so no word meets its start.
+A frame that its first verdict drops and a bypassed frame never start it.
+Its frame inputs (*L*, the inner source MAC and address and the flag for ::)
+are capture and frame registers, which hold until the frame's report is
+loaded. The unit is done at most 4 cycles after the last word reaches it.
+
+The last word is marked when the count of pushed bytes equals *L*. A frame
+that ends before *L* closes its output with a shorter last word, and step 8
+drops it anyway. That word is passed as a data word, or withheld when it
+holds a single byte, because its second lane would otherwise be read as the
+last target byte. The unit is then never done, so the parser waits 7 cycles
+after that word for a probe that the word may still raise. A probe is
+therefore made exactly when the frame holds the whole target, as the model
+makes it.
+
+When the unit raises its probe flag, the parser requests a
+``LOOKUP_TARGET6`` lookup with the tenant and endpoint of the first verdict,
+the inner source MAC and the target, and holds the request until its grant.
+The probe is made whenever the flag rises, also when rows 1 to 6 fail or
+step 8 drops the frame, so that a parity error it meets is counted and
+reported. Rows 1 to 6 win over its result. The MAC is copied into a
+register of its own when the probe is raised, because the frame may end and
+its capture be cleared before the grant, and the next frame's first lookup
+is not offered until the probe is granted. Responses to a port come in
+request order, so the first response after the probe's grant is the probe's
+own. It is kept in a register of its own and never in the first verdict's
+response, which the report and the probe's own fields still use.
+
+A good STATUS word is not pushed before the late outcome is final, that is
+until the unit is done and rows 1 to 6 have failed, no probe is needed or
+the probe's response is in. A failed late outcome clears ``ST_OK`` and sets
+``ST_LATE``, which is set only when the late outcome alone makes the word
+bad. When only the probe's response is missing, the STATUS word moves to
+the held register, and the parser ends the frame and goes on with the next
+one. The held word is pushed in the cycle after the response arrives, or
+as soon as the output has room, with ``ST_OK`` and ``ST_LATE`` set from it. The next frame is not admitted while
+a word is held, so no word of it can be pushed first. A STATUS word that is
+bad anyway (receive error or length check) is never held.
+
+The frame report goes through a report register of 860 flip-flops
+(``frame_report_t`` with the 64-byte capture and the late fields), which is
+the only source of the report. It is loaded in one cycle from a registered
+load enable, which is armed in the last cycle of the stream phase or in
+``S_REPORT`` once the register is empty, the unit is done and any probe has
+been raised. The parser then resets for the next frame, and waits for the
+counter block's handshake only while the register is still full. A frame
+that waits for its probe response is loaded with its valid flag low, and
+its reason and late fields are written when the response arrives, from the
+unit's outputs, which hold until the next frame is admitted. The reason is
+decided and registered in the cycle that arms the load, because its inputs
+are final then, and the enable and the mask of the 139 late flip-flops are
+registered a cycle ahead too. The late outcome replaces only a reason that
+would otherwise be ``PASS``. The late fields are zero unless the late checks
+gave the reason, and ``report_rows`` places them in words 10 to 14 of the
+drop-log entry.
+
+The registers that the late checks add to each parser, beside the unit
+itself, are given in the following table.
+
+=====================  ====  ==========================================================
+Register               Bits  Contents
+=====================  ====  ==========================================================
+late word stage        36    pushed data word, its last flag and last lane
+held STATUS word       33    valid flag and the word, byte count and status bits
+target probe           56    MAC, wait, grant and response flags, result, probe edge
+report register        860   frame report with the capture and the late fields
+=====================  ====  ==========================================================
+
+The smallest advertisement takes 152 bytes on the wire, 1,216 ns or 121.6
+core cycles at line rate. The parser's figures for the late checks are
+given in the following table, from the parser smoke test with its lookup
+stub granting each request after 8 cycles, as behind three other ports and
+the engine, and answering 22 cycles after the grant.
+
+=========================================  ==============  ==========================================
+Figure                                     Value           Condition
+=========================================  ==============  ==========================================
+Cycles per smallest advertisement          113.2 of 121.6  back to back, target probe made and passed
+Cycles per minimum frame, untagged         101.9 of 107    back to back, the same lookup stub
+=========================================  ==============  ==========================================
+
+A good STATUS word follows its frame's last data word by up to 6 cycles
+instead of 1: one to reach the unit, up to 4 to its done, and one to
+register the outcome. A copy of the smoke test that changed one condition at
+a time split the 113.2 cycles as follows: 104.3 for a 132-byte frame without
+late checks under the default stub, 5.1 for the wait for the late outcome,
+0.1 for the target probe and 3.7 for the contention for the lookup. The held
+STATUS word hides the probe's 30 cycles from request to response, and the
+parser has 8.4 cycles (6.9%) to spare. While the probe took its MAC from
+the capture, so that the frame could end only after the probe's grant, the
+advertisement took 120.2 cycles.
+
+Simulation checks flag a word of another frame pushed while a STATUS word is
+held, a good STATUS word pushed before its late outcome, a lookup response
+without a request, a request changed or withdrawn before its grant, a
+second target probe while one is outstanding, the unit started while the
+last frame still waits, a report load into a full register, and a late
+outcome applied to a reason other than ``PASS``.
 
 7.3 Chained Lookup
 ------------------
@@ -1027,6 +1149,18 @@ count is one above the true count, and the start rule subtracts the late
 flag, so a frame starts in the same cycle as with the true counts. A
 simulation check asserts that the late counts less the late flags equal
 the true counts and that the start equals the rule on the true counts.
+
+The buffer's read enable and the load of the outgoing word are driven from
+registers only. The EBR takes its read enable from a kept register of its
+own and the counts take a second copy. Both are loaded with the value that
+the read rule (a word in the buffer and fewer than four claimed) gives in
+the next cycle. The outgoing word passes a registered stage with a skid
+word before the network port, which adds one core_clk cycle to the return
+path and keeps the FCS hold. The combinational forms were placed beside the
+far EBR and output register and came back across the device in the same
+cycle (11.63 and 10.64 ns, seeds 2 and 4 of the run record *Full-Size Run
+1.3-C on 94f5117*). A simulation check asserts that both read enables equal
+the read rule on the counts of their own cycle.
 
 A host clock 200 ppm fast at full load gains one byte in 5,000, or
 25,000 bytes a second. The backlog can reach 523 words (2,092 bytes) before

@@ -71,14 +71,20 @@ done
 wait
 }
 
+# a unit that misses its target, or whose run failed or left no exit
+# status, fails the target
+result=0
 for dir in "$out"/*/; do
   unit=$(basename "$dir")
   for seed in $seeds; do
     tail=
     [ "$seed" = default ] || tail=-seed$seed
-    printf '%-22s exit %s  ' "$unit$tail" "$(cat "$dir/exit$tail" 2>/dev/null || echo none)"
+    code=$(cat "$dir/exit$tail" 2>/dev/null || echo none)
+    [ "$code" = 0 ] || result=1
+    printf '%-22s exit %s  ' "$unit$tail" "$code"
     grep -h "Max frequency for clock" "$dir/nextpnr$tail.log" 2>/dev/null | tail -n 3 | \
       sed 's/Info: Max frequency for clock//' | tr '\n' ' '
     echo
   done
 done
+exit $result

@@ -190,6 +190,12 @@ package vtep_pkg;
     logic         outer_tag;   // outer 802.1Q tag present
     logic [11:0]  outer_vid;   // its VID, zero when untagged
     logic [15:0]  length;      // inner bytes, or received bytes with FCS
+    // The late fields are zero unless the late checks gave the reason.
+    logic         late;
+    logic         icmp_type_valid;
+    logic [7:0]   icmp_type;
+    logic         target_valid;
+    logic [127:0] target;      // ND target, network order as an integer
     logic [511:0] capture;     // first 64 bytes, lanes as in stream words
   } frame_report_t;
 

@@ -73,10 +73,11 @@ def inner_ipv6(mac, address, length=78):
     return (head + fill(max(length - len(head), 0), address & 0xFF))[:length]
 
 
-def inner_arp(mac, address, sender=None, hardware=1, protocol=0x0800, lengths=(6, 4), length=42):
+def inner_arp(mac, address, sender=None, hardware=1, protocol=0x0800, lengths=(6, 4), length=42,
+              operation=1, target=0x0A0000FE):
     sender = mac if sender is None else sender
-    body = struct.pack(">HHBBH", hardware, protocol, lengths[0], lengths[1], 1) + \
-        mac_bytes(sender) + address.to_bytes(4, "big") + bytes(6) + (0x0A0000FE).to_bytes(4, "big")
+    body = struct.pack(">HHBBH", hardware, protocol, lengths[0], lengths[1], operation) + \
+        mac_bytes(sender) + address.to_bytes(4, "big") + bytes(6) + target.to_bytes(4, "big")
     return ethernet(0xFFFFFFFFFFFF, mac, 0x0806) + body + bytes(max(length - 42, 0))
 
 
@@ -1130,6 +1131,643 @@ def scenario_tagged_cases():
 
 
 # ============================================================================
+# Neighbor Discovery frames
+# ============================================================================
+ALL_NODES = 0xFF02 << 112 | 1
+ALL_ROUTERS = 0xFF02 << 112 | 2
+UNSPECIFIED = 0
+OPTION_SOURCE, OPTION_TARGET = 1, 2
+
+
+def link_local(mac):
+    interface = ((mac >> 24) ^ 0x020000) << 40 | 0xFFFE << 24 | (mac & 0xFFFFFF)
+    return 0xFE80 << 112 | interface
+
+
+def solicited_node(address):
+    return 0xFF02 << 112 | 1 << 32 | 0xFF << 24 | (address & 0xFFFFFF)
+
+
+def checksum16(data):
+    if len(data) % 2:
+        data += b"\x00"
+    total = sum(struct.unpack(">%dH" % (len(data) // 2), data))
+    while total >> 16:
+        total = (total & 0xFFFF) + (total >> 16)
+    return (~total) & 0xFFFF
+
+
+def nd_message(kind, target=0, destination=0, options=b"", flags=0x60000000, code=0):
+    if kind == 133:
+        fixed = struct.pack(">BBHI", kind, code, 0, 0)
+    elif kind == 134:
+        fixed = struct.pack(">BBHBBHII", kind, code, 0, 64, 0, 1800, 0, 0)
+    elif kind == 137:
+        fixed = struct.pack(">BBHI", kind, code, 0, 0) + target.to_bytes(16, "big") + destination.to_bytes(16, "big")
+    else:
+        fixed = struct.pack(">BBHI", kind, code, 0, flags if kind == 136 else 0) + target.to_bytes(16, "big")
+    return fixed + options
+
+
+def echo_request(size=16):
+    return struct.pack(">BBHHH", 128, 0, 0, 0x0BAD, 1) + fill(size - 8, 0x31)
+
+
+def lladdr_option(kind, mac, units=1):
+    return bytes([kind, units]) + mac_bytes(mac) + bytes(8 * units - 8)
+
+
+def nd_option(kind, units, size=None):
+    body = bytes([kind, units]) + bytes(max(8 * units, 8) - 2)
+    return body if size is None else (body + bytes(size))[:size]
+
+
+def prefix_option(prefix):
+    return struct.pack(">BBBBIII", 3, 4, 64, 0xC0, 86400, 14400, 0) + prefix.to_bytes(16, "big")
+
+
+def udp_body(size=32):
+    return struct.pack(">HHHH", 546, 547, size, 0) + fill(size - 8, 0x55)
+
+
+def tcp_body():
+    return struct.pack(">HHIIBBHHH", 49152, 80, 1, 0, 0x50, 0x02, 8192, 0, 0)
+
+
+# ----------------------------------------------------------------------------
+# Extension headers, each a pair of its code and a builder of its bytes
+# ----------------------------------------------------------------------------
+def padded(code, size=8):
+    return code, lambda following: bytes([following, size // 8 - 1, 1, size - 4]) + bytes(size - 4)
+
+
+def srv6(segments):
+    def build(following):
+        head = struct.pack(">BBBBBBH", following, 2 * segments, 4, segments - 1, segments - 1, 0, 0)
+        return head + b"".join((0x20010DB8 << 96 | 0x5E << 64 | k).to_bytes(16, "big")
+                               for k in range(1, segments + 1))
+    return 43, build
+
+
+def fragment(offset=0, more=True):
+    return 44, lambda following: struct.pack(">BBHI", following, 0, offset << 3 | int(more), 0x00C0FFEE)
+
+
+def authentication(units=4):
+    return 51, lambda following: struct.pack(">BBHII", following, units, 0, 0x1000, 1) + bytes(4 * (units + 2) - 12)
+
+
+HOP_BY_HOP = padded(0)
+DESTINATION = padded(60, 16)
+THREE_HEADERS = (HOP_BY_HOP, DESTINATION, srv6(2))
+
+
+def inner_ip6(mac, source, upper, body, headers=(), destination=ALL_NODES, payload=None, length=None,
+              hop_limit=255, checksum_error=0):
+    codes = [code for code, _ in headers] + [upper]
+    chain = b"".join(build(codes[k + 1]) for k, (_, build) in enumerate(headers))
+    if upper == 58 and len(body) >= 4:
+        message = bytearray(body)
+        pseudo = source.to_bytes(16, "big") + destination.to_bytes(16, "big") + struct.pack(">II", len(body), 58)
+        struct.pack_into(">H", message, 2, checksum16(pseudo + bytes(message)) ^ checksum_error)
+        body = bytes(message)
+    data = chain + body
+    group = destination >> 120 == 0xFF
+    destination_mac = 0x333300000000 | (destination & 0xFFFFFFFF) if group else 0x020000000001
+    frame = ethernet(destination_mac, mac, 0x86DD) + \
+        struct.pack(">IHBB", 0x60000000, len(data) if payload is None else payload, codes[0], hop_limit) + \
+        source.to_bytes(16, "big") + destination.to_bytes(16, "big") + data
+    return frame if length is None else (frame + bytes(length))[:length]
+
+
+def advertisement(workload, target, options=b"", source=None, code=0, **extra):
+    source = workload.address6 if source is None else source
+    return inner_ip6(workload.mac, source, 58, nd_message(136, target, options=options, code=code), **extra)
+
+
+def solicitation(workload, source, target, options=b"", **extra):
+    return inner_ip6(workload.mac, source, 58, nd_message(135, target, options=options),
+                     destination=solicited_node(target), **extra)
+
+
+def redirect(workload, target, options=b"", destination=None, receiver=None, **extra):
+    destination = target if destination is None else destination
+    receiver = workload.address6 ^ 0x77 if receiver is None else receiver
+    return inner_ip6(workload.mac, link_local(workload.mac), 58,
+                     nd_message(137, target, destination, options=options), destination=receiver, **extra)
+
+
+def router_message(workload, kind, options=b"", source=None, **extra):
+    source = link_local(workload.mac) if source is None else source
+    return inner_ip6(workload.mac, source, 58, nd_message(kind, options=options),
+                     destination=ALL_ROUTERS if kind == 133 else ALL_NODES, **extra)
+
+
+def truncated(inner, size, whole_payload=False):
+    """The inner IPv6 frame cut after size payload bytes."""
+    cut = inner[:54 + size]
+    return cut if whole_payload else cut[:18] + struct.pack(">H", size) + cut[20:]
+
+
+def arp_probe(workload, target, **extra):
+    return inner_arp(workload.mac, 0, target=target, **extra)
+
+
+# ----------------------------------------------------------------------------
+# Addresses around a workload
+# ----------------------------------------------------------------------------
+def unbound6(workload):
+    return workload.address6 ^ 0xBEEF << 32
+
+
+def elsewhere6(workload):
+    return workload.address6 | 5 << 32
+
+
+def elsewhere4(workload):
+    return 0x0A500000 | workload.tenant << 8 | (workload.address4 & 0xFF)
+
+
+def sibling(world, workload):
+    return [w for w in world.workloads if w.endpoint is workload.endpoint and w is not workload][0]
+
+
+def partner(world, workload):
+    return [e for e in world.endpoints if e.tenant == workload.tenant and e is not workload.endpoint][0]
+
+
+def install_nd(world):
+    """Link-local bindings, and bindings that name the tenant's other endpoint."""
+    s = world.s
+    for workload in world.workloads:
+        other = partner(world, workload).ident
+        s.cmd("insert", "bind6", bind6_value(workload.tenant, workload.mac, link_local(workload.mac),
+                                             workload.endpoint.ident))
+        s.cmd("insert", "bind6", bind6_value(workload.tenant, workload.mac, elsewhere6(workload), other))
+        s.cmd("insert", "bind4", bind4_value(workload.tenant, workload.mac, elsewhere4(workload), other))
+    s.sync()
+
+
+class Sender:
+    """Network frames over Geneve option lengths and outer tags in turn.
+
+    Every outer family goes through VXLAN and Geneve with 0 to 63 option
+    words in its first 65 frames, and through the four tag choices in turn.
+    """
+
+    def __init__(self, scenario, world, window=48, frames=16):
+        self.s, self.world, self.window, self.frames = scenario, world, window, frames
+        self.turns = [0, 0]
+        self.drops = 0
+        self.sent = 0
+
+    def send(self, workload, inner, expect, endpoint=None, **extra):
+        endpoint = endpoint or workload.endpoint
+        turn = self.turns[endpoint.ipv6]
+        self.turns[endpoint.ipv6] += 1
+        words = turn % 65 - 1
+        tags = ((), dot1q(0x0000), dot1q(0x0064), dot1q(0xFFFF))[turn % 4]
+        frame = self.world.frame(workload, inner, endpoint=endpoint, geneve=words >= 0,
+                                 options=max(words, 0), tags=tags, **extra)
+        self.s.net(self.s.rng.randrange(4), frame, expect)
+
+        # Sync before the drop log can overflow, and often enough that the
+        # testbench's pairing of frames ended with a transmit error, which
+        # may be missing or cut, stays within its search bound.
+        self.sent += 1
+        if expect != "PASS":
+            self.drops += 1
+        if self.drops >= self.window or self.sent >= self.frames:
+            self.sync()
+
+    def sync(self):
+        self.s.sync()
+        self.drops = 0
+        self.sent = 0
+
+
+# ============================================================================
+# Neighbor Discovery scenarios
+# ============================================================================
+FIXED_PART = {133: 8, 134: 16, 135: 24, 136: 24, 137: 40}
+
+
+def tenant_cases(world):
+    """Frames every tenant sends, as builders of the inner frame from the
+    sending workload and another tenant's workload, with their reasons."""
+    def own(w):
+        return link_local(w.mac)
+
+    return [
+        # advertisements
+        (lambda w, v: advertisement(w, w.address6), "PASS"),
+        (lambda w, v: advertisement(w, own(w)), "PASS"),
+        (lambda w, v: advertisement(w, own(w), source=own(w), options=lladdr_option(OPTION_TARGET, w.mac)), "PASS"),
+        (lambda w, v: advertisement(w, unbound6(w)), "ND_TARGET"),
+        (lambda w, v: advertisement(w, sibling(world, w).address6), "ND_TARGET"),
+        (lambda w, v: advertisement(w, v.address6, options=lladdr_option(OPTION_TARGET, w.mac)),
+         "ND_TARGET"),
+        (lambda w, v: advertisement(w, elsewhere6(w)), "ND_TARGET"),
+        (lambda w, v: advertisement(v, v.address6), "BINDING_MISS"),
+
+        # redirects
+        (lambda w, v: redirect(w, w.address6), "PASS"),
+        (lambda w, v: redirect(w, own(w)), "PASS"),
+        (lambda w, v: redirect(w, own(w), options=nd_option(4, 2), destination=unbound6(w)), "PASS"),
+        (lambda w, v: redirect(w, v.address6, options=lladdr_option(OPTION_TARGET, w.mac)), "ND_TARGET"),
+        (lambda w, v: redirect(w, unbound6(w)), "ND_TARGET"),
+        (lambda w, v: redirect(w, sibling(world, w).address6), "ND_TARGET"),
+        (lambda w, v: redirect(w, elsewhere6(w)), "ND_TARGET"),
+        (lambda w, v: redirect(w, own(w), options=lladdr_option(OPTION_TARGET, v.mac)), "LLADDR"),
+
+        # solicitations from :: and from bound sources
+        (lambda w, v: solicitation(w, UNSPECIFIED, w.address6), "PASS"),
+        (lambda w, v: solicitation(w, UNSPECIFIED, own(w), options=nd_option(14, 1)), "PASS"),
+        (lambda w, v: solicitation(w, UNSPECIFIED, unbound6(w)), "ND_TARGET"),
+        (lambda w, v: solicitation(w, UNSPECIFIED, v.address6), "ND_TARGET"),
+        (lambda w, v: solicitation(w, UNSPECIFIED, sibling(world, w).address6), "ND_TARGET"),
+        (lambda w, v: solicitation(w, UNSPECIFIED, elsewhere6(w)), "ND_TARGET"),
+        (lambda w, v: solicitation(w, w.address6, v.address6,
+                                   options=lladdr_option(OPTION_SOURCE, w.mac)), "PASS"),
+
+        # other frames from ::
+        (lambda w, v: inner_ip6(w.mac, UNSPECIFIED, 17, udp_body(), destination=ALL_ROUTERS), "BINDING_MISS"),
+        (lambda w, v: inner_ip6(w.mac, UNSPECIFIED, 6, tcp_body(), destination=w.address6 ^ 0x77), "BINDING_MISS"),
+        (lambda w, v: advertisement(w, w.address6, source=UNSPECIFIED), "BINDING_MISS"),
+        (lambda w, v: router_message(w, 133, source=UNSPECIFIED), "BINDING_MISS"),
+        (lambda w, v: inner_ip6(w.mac, UNSPECIFIED, 58, echo_request()), "BINDING_MISS"),
+
+        # link-layer and other options
+        (lambda w, v: router_message(w, 133, lladdr_option(OPTION_SOURCE, w.mac)), "PASS"),
+        (lambda w, v: router_message(w, 134, lladdr_option(OPTION_SOURCE, w.mac) + nd_option(5, 1) +
+                                     prefix_option(w.address6 >> 64 << 64)), "PASS"),
+        (lambda w, v: router_message(w, 134, nd_option(200, 3) + lladdr_option(OPTION_SOURCE, w.mac, 2)), "PASS"),
+        (lambda w, v: router_message(w, 134, lladdr_option(OPTION_SOURCE, v.mac, 2)), "LLADDR"),
+        (lambda w, v: solicitation(w, w.address6, own(w), lladdr_option(OPTION_SOURCE, w.mac ^ 1)), "LLADDR"),
+        (lambda w, v: advertisement(w, w.address6, lladdr_option(OPTION_TARGET, w.mac) * 2), "PASS"),
+        (lambda w, v: advertisement(w, w.address6, lladdr_option(OPTION_TARGET, w.mac) +
+                                    lladdr_option(OPTION_SOURCE, v.mac)), "LLADDR"),
+        (lambda w, v: solicitation(w, w.address6, own(w), lladdr_option(OPTION_SOURCE, w.mac) + nd_option(14, 0)),
+         "INNER_TYPE"),
+        (lambda w, v: advertisement(w, w.address6, nd_option(OPTION_TARGET, 2, size=8)), "INNER_TYPE"),
+        (lambda w, v: advertisement(w, w.address6, lladdr_option(OPTION_TARGET, w.mac) + nd_option(5, 1, size=4)),
+         "INNER_TYPE"),
+        (lambda w, v: advertisement(w, w.address6, lladdr_option(OPTION_TARGET, v.mac) + nd_option(1, 0)),
+         "INNER_TYPE"),
+        (lambda w, v: advertisement(w, own(w), length=94), "PASS"),
+        (lambda w, v: advertisement(w, own(w), lladdr_option(OPTION_TARGET, v.mac), payload=24), "PASS"),
+        (lambda w, v: inner_ip6(w.mac, w.address6, 58, nd_message(132, options=lladdr_option(1, v.mac))),
+         "PASS"),
+        (lambda w, v: inner_ip6(w.mac, w.address6, 58, echo_request() + nd_option(0, 0)), "PASS"),
+
+        # ARP probes and sources of 0.0.0.0
+        (lambda w, v: arp_probe(w, w.address4), "PASS"),
+        (lambda w, v: inner_arp(w.mac, w.address4, target=w.address4), "PASS"),
+        (lambda w, v: arp_probe(w, w.address4 ^ 0xFF00), "BINDING_MISS"),
+        (lambda w, v: arp_probe(w, sibling(world, w).address4), "BINDING_MISS"),
+        (lambda w, v: arp_probe(w, v.address4), "BINDING_MISS"),
+        (lambda w, v: arp_probe(w, elsewhere4(w)), "ENDPOINT_MISMATCH"),
+        (lambda w, v: arp_probe(w, w.address4, sender=v.mac), "LLADDR"),
+        (lambda w, v: inner_arp(w.mac, 0, operation=2, target=w.address4), "BINDING_MISS"),
+        (lambda w, v: inner_ipv4(w.mac, 0), "BINDING_MISS"),
+    ]
+
+
+def scenario_nd_traffic():
+    s = Scenario("nd_traffic.scn", 111, "Neighbor Discovery and ARP probes from every tenant, every encapsulation")
+    world = World(s, 8)
+    s.comment("tables")
+    world.install()
+    install_nd(world)
+    rng = s.rng
+    sender = Sender(s, world)
+    send = sender.send
+
+    def victim(workload):
+        return rng.choice([w for w in world.workloads if w.tenant != workload.tenant])
+
+    s.comment("every tenant: advertisements, redirects, solicitations, options and ARP probes")
+    for tenant in sorted({w.tenant for w in world.workloads}):
+        crew = [w for w in world.workloads if w.tenant == tenant]
+        for index, (build, reason) in enumerate(tenant_cases(world)):
+            workload = crew[(index + tenant) % len(crew)]
+            send(workload, build(workload, victim(workload)), reason)
+    sender.sync()
+
+    # Each message is cut at every length short of its fixed part, once with
+    # its payload length cut too (P = L) and once with it whole (P > L). With
+    # no ICMPv6 byte left there is no type, so that frame is not ND and passes.
+    s.comment("truncated RS, RA, NS, NA and Redirect")
+    turn = 0
+    for kind, fixed in sorted(FIXED_PART.items()):
+        for size in range(fixed):
+            for whole_payload in (False, True):
+                workload = world.workloads[turn % len(world.workloads)]
+                turn += 1
+                target = link_local(workload.mac)
+                if kind in (133, 134):
+                    full = router_message(workload, kind)
+                elif kind == 135:
+                    full = solicitation(workload, workload.address6, target)
+                elif kind == 136:
+                    full = advertisement(workload, target)
+                else:
+                    full = redirect(workload, target)
+                send(workload, truncated(full, size, whole_payload), "PASS" if size == 0 else "INNER_TYPE")
+    sender.sync()
+
+    s.comment("every followed extension header ahead of ICMPv6, UDP and TCP")
+    for index, header in enumerate((HOP_BY_HOP, srv6(1), authentication(), authentication(1), DESTINATION,
+                                    padded(135), padded(139, 24), padded(140), padded(253), padded(254, 16))):
+        workload = world.workloads[(5 * index) % len(world.workloads)]
+        send(workload, advertisement(workload, link_local(workload.mac), headers=[header]), "PASS")
+        send(workload, advertisement(workload, unbound6(workload), headers=[header]), "ND_TARGET")
+        send(workload, solicitation(workload, UNSPECIFIED, workload.address6, headers=[header]), "PASS")
+        send(workload, inner_ip6(workload.mac, workload.address6, 17, udp_body(), headers=[header]), "PASS")
+        send(workload, inner_ip6(workload.mac, workload.address6, 6, tcp_body(), headers=[header]), "PASS")
+
+    s.comment("SRv6 routing headers of 8 segments and three-header chains")
+    for index, chain in enumerate(([srv6(8)], list(THREE_HEADERS), [HOP_BY_HOP, DESTINATION, srv6(8)],
+                                   [HOP_BY_HOP, srv6(8), authentication(), padded(60, 64)])):
+        workload = world.workloads[(7 * index + 3) % len(world.workloads)]
+        send(workload, inner_ip6(workload.mac, workload.address6, 6, tcp_body(), headers=chain), "PASS")
+        send(workload, inner_ip6(workload.mac, workload.address6, 17, udp_body(), headers=chain), "PASS")
+        send(workload, advertisement(workload, link_local(workload.mac), headers=chain), "PASS")
+        send(workload, solicitation(workload, UNSPECIFIED, link_local(workload.mac), headers=chain), "PASS")
+        send(workload, solicitation(workload, UNSPECIFIED, unbound6(workload), headers=chain), "ND_TARGET")
+        send(workload, router_message(workload, 134, lladdr_option(OPTION_SOURCE, workload.mac ^ 0x100),
+                                      headers=chain), "LLADDR")
+        send(workload, inner_ip6(workload.mac, UNSPECIFIED, 17, udp_body(), headers=chain), "BINDING_MISS")
+        send(workload, inner_ip6(workload.mac ^ 0xF000000000, workload.address6, 6,
+                                 tcp_body(), headers=chain), "BINDING_MISS")
+
+    s.comment("chains that end at other upper layers, exactly at the payload end, or past it")
+    workload = world.workloads[9]
+    send(workload, inner_ip6(workload.mac, workload.address6, 17, b"", headers=list(THREE_HEADERS)), "PASS")
+    send(workload, inner_ip6(workload.mac, workload.address6, 59, b"", headers=[HOP_BY_HOP]), "PASS")
+    send(workload, inner_ip6(workload.mac, workload.address6, 50, fill(40, 3), headers=[DESTINATION]), "PASS")
+    send(workload, inner_ip6(workload.mac, UNSPECIFIED, 50, fill(40, 3)), "BINDING_MISS")
+    send(workload, inner_ip6(workload.mac, workload.address6, 17, udp_body(), headers=[srv6(8)], payload=100),
+         "INNER_TYPE")
+    send(workload, inner_ip6(workload.mac, workload.address6, 6, tcp_body(), headers=list(THREE_HEADERS),
+                             length=54 + 8 + 16 + 20), "INNER_TYPE")
+    send(workload, inner_ip6(workload.mac, workload.address6, 0, b"", headers=[HOP_BY_HOP]), "INNER_TYPE")
+    send(workload, inner_ip6(workload.mac, UNSPECIFIED, 17, udp_body(), headers=[DESTINATION], payload=12),
+         "INNER_TYPE")
+    sender.sync()
+
+    s.comment("first and later fragments")
+    for index in range(4):
+        workload = world.workloads[8 * index + 1]
+        target = link_local(workload.mac)
+        send(workload, inner_ip6(workload.mac, workload.address6, 17, udp_body(), headers=[fragment()]), "PASS")
+        send(workload, inner_ip6(workload.mac, workload.address6, 58, echo_request(), headers=[fragment()]), "PASS")
+        send(workload, advertisement(workload, target, headers=[fragment()]), "INNER_TYPE")
+        send(workload, advertisement(workload, unbound6(workload), headers=[fragment(more=False)]), "INNER_TYPE")
+        send(workload, solicitation(workload, UNSPECIFIED, target, headers=[DESTINATION, fragment()]), "INNER_TYPE")
+        send(workload, router_message(workload, 133, headers=[HOP_BY_HOP, fragment()]), "INNER_TYPE")
+        send(workload, inner_ip6(workload.mac, workload.address6, 58, b"", headers=[HOP_BY_HOP, fragment()]),
+             "INNER_TYPE")
+        send(workload, inner_ip6(workload.mac, workload.address6, 58, echo_request(), headers=[fragment()],
+                                 length=54 + 8), "INNER_TYPE")
+        send(workload, inner_ip6(workload.mac, workload.address6, 17, udp_body(), headers=[fragment()],
+                                 length=54 + 8), "PASS")
+        send(workload, advertisement(workload, unbound6(workload), lladdr_option(OPTION_TARGET, 0x02EE00000001),
+                                     headers=[fragment(185)]), "PASS")
+        send(workload, router_message(workload, 133, nd_option(1, 0), headers=[DESTINATION, fragment(1, False)]),
+             "PASS")
+        send(workload, inner_ip6(workload.mac, UNSPECIFIED, 17, udp_body(), headers=[fragment(7)]), "BINDING_MISS")
+    s.sync()
+    return s
+
+
+def scenario_nd_cases():
+    s = Scenario("nd_cases.scn", 112, "late outcomes, target probes and ARP probes, one frame a case")
+    world = World(s, 2)
+    s.comment("tables")
+    world.install()
+    install_nd(world)
+    near, far, peer = world.workloads[0], world.workloads[2], world.workloads[1]
+    stranger = world.workloads[4]
+    own = link_local(near.mac)
+
+    def case(port, inner, reason, workload=near, **extra):
+        s.net(port, world.frame(workload, inner, **extra), reason)
+
+    s.comment("late outcome rows in order")
+    case(0, inner_ip6(near.mac, near.address6, 17, udp_body(), headers=[HOP_BY_HOP], payload=4), "INNER_TYPE")
+    case(1, inner_ip6(near.mac, near.address6, 58, b"", headers=[fragment()]), "INNER_TYPE")
+    case(2, advertisement(near, own, headers=[fragment()]), "INNER_TYPE")
+    case(3, truncated(advertisement(near, own), 16), "INNER_TYPE")
+    case(0, advertisement(near, own, lladdr_option(OPTION_TARGET, near.mac), length=78), "INNER_TYPE")
+    case(1, solicitation(near, near.address6, own, nd_option(14, 0)), "INNER_TYPE")
+    case(2, advertisement(near, own, nd_option(OPTION_TARGET, 2, size=8)), "INNER_TYPE")
+    case(3, advertisement(near, own, nd_option(OPTION_TARGET, 1, size=1)), "INNER_TYPE")
+    case(0, advertisement(near, own, lladdr_option(OPTION_TARGET, near.mac)[:7]), "INNER_TYPE")
+    case(3, advertisement(near, own, lladdr_option(OPTION_TARGET, stranger.mac)), "LLADDR")
+    case(0, inner_ip6(near.mac, UNSPECIFIED, 17, udp_body()), "BINDING_MISS")
+    case(1, advertisement(near, unbound6(near)), "ND_TARGET")
+    case(2, advertisement(near, own), "PASS")
+    case(3, advertisement(near, near.address6), "PASS")
+    s.sync()
+
+    s.comment("earlier rows take precedence")
+    case(0, inner_ip6(near.mac, UNSPECIFIED, 17, udp_body(), headers=[DESTINATION], payload=8), "INNER_TYPE")
+    case(1, solicitation(near, UNSPECIFIED, own, headers=[fragment()]), "INNER_TYPE")
+    case(2, truncated(advertisement(near, own, source=UNSPECIFIED), 20), "INNER_TYPE")
+    case(3, advertisement(near, unbound6(near), lladdr_option(OPTION_TARGET, near.mac), length=78), "INNER_TYPE")
+    case(0, advertisement(near, own, lladdr_option(OPTION_TARGET, stranger.mac) + nd_option(1, 0)), "INNER_TYPE")
+    case(1, advertisement(near, own, lladdr_option(OPTION_TARGET, stranger.mac), source=UNSPECIFIED), "LLADDR")
+    case(2, advertisement(near, unbound6(near), lladdr_option(OPTION_TARGET, stranger.mac)), "LLADDR")
+    case(3, solicitation(near, UNSPECIFIED, unbound6(near), lladdr_option(OPTION_SOURCE, peer.mac)), "LLADDR")
+    case(0, truncated(solicitation(near, UNSPECIFIED, own), 0), "BINDING_MISS")
+    case(1, inner_ip6(near.mac, near.address6, 17, udp_body(), headers=[fragment(9)], payload=4), "INNER_TYPE")
+    s.sync()
+
+    s.comment("code, hop limit, checksum and source option of a probe are not checked")
+    case(0, advertisement(near, unbound6(near), code=5), "ND_TARGET")
+    case(1, advertisement(near, own, code=5, hop_limit=64), "PASS")
+    case(2, advertisement(near, own, checksum_error=0x5A5A), "PASS")
+    case(3, solicitation(near, UNSPECIFIED, near.address6, lladdr_option(OPTION_SOURCE, near.mac)), "PASS")
+    s.sync()
+
+    s.comment("a first verdict that drops keeps its reason")
+    unknown = Endpoint(0, 0, near.endpoint.source + 0x100, near.endpoint.vni, 0, False)
+    case(0, advertisement(stranger, unbound6(stranger)), "BINDING_MISS")
+    case(1, advertisement(near, unbound6(near)), "ENDPOINT_MISMATCH", endpoint=partner(world, near))
+    case(2, advertisement(near, unbound6(near)), "ENDPOINT_MISS", endpoint=unknown)
+    case(3, truncated(advertisement(near, own), 8, True), "ENDPOINT_MISS", endpoint=unknown)
+    case(0, advertisement(near, unbound6(near), length=1515), "INNER_LENGTH")
+    s.sync()
+
+    s.comment("the end-of-frame checks override a late outcome")
+    case(0, advertisement(near, unbound6(near)), "OUTER_LENGTH", trailer=1)
+    case(1, advertisement(near, unbound6(near)), "RX_ERROR", bad_fcs=True)
+    s.net(2, world.frame(near, advertisement(near, unbound6(near))), "RX_ERROR", rx_er=100)
+    case(3, advertisement(near, own), "OUTER_LENGTH", trailer=4)
+    case(0, advertisement(near, own), "OUTER_LENGTH", cut=20)
+    case(1, truncated(advertisement(near, own), 8, True), "OUTER_LENGTH", trailer=16)
+    s.sync()
+
+    # The target's bank 0 bucket differs from the source's, so only the
+    # target probe reads the word with the inverted parity bit.
+    s.comment("parity error read by the target probe alone")
+    source_row = bucket("bind6", 0, bind6_value(near.tenant, near.mac, near.address6, 0))
+    candidates = (0x20010DB8 << 96 | 0x7A << 64 | k for k in range(1, 100000))
+    target = next(a for a in candidates
+                  if bucket("bind6", 0, bind6_value(near.tenant, near.mac, a, 0)) != source_row)
+    row = bucket("bind6", 0, bind6_value(near.tenant, near.mac, target, 0))
+    missing = next(a for a in candidates if bucket("bind6", 0, bind6_value(near.tenant, near.mac, a, 0)) == row)
+    s.cmd("insert", "bind6", bind6_value(near.tenant, near.mac, target, near.endpoint.ident))
+    s.sync()
+    case(0, advertisement(near, target), "PASS")
+    s.sync()
+    spot = location(1, row, 0) | 3 << 16
+    s.cmd("inject", "bind6", spot)
+    s.sync()
+    case(0, advertisement(near, target), "PARITY")
+    case(1, solicitation(near, UNSPECIFIED, target), "PARITY")
+    case(2, advertisement(near, missing), "PARITY")
+    case(3, advertisement(near, near.address6), "PASS")
+    s.sync()
+    s.cmd("inject", "bind6", spot)
+    s.cmd("clear_slot", "bind6", location(1, row, 0))
+    s.sync()
+    case(0, advertisement(near, target), "PASS")
+    case(1, advertisement(near, missing), "ND_TARGET")
+    s.sync()
+
+    s.comment("a source of :: skips the binding conditions of its first verdict")
+    other = partner(world, near)
+    case(0, solicitation(near, UNSPECIFIED, near.address6), "ND_TARGET", endpoint=other)
+    case(1, solicitation(near, UNSPECIFIED, elsewhere6(near)), "PASS", endpoint=other)
+    case(2, solicitation(near, UNSPECIFIED, elsewhere6(near)), "ND_TARGET")
+    s.sync()
+    unspecified = bind6_value(near.tenant, near.mac, UNSPECIFIED, near.endpoint.ident)
+    s.cmd("insert", "bind6", unspecified)
+    s.sync()
+    case(0, inner_ip6(near.mac, UNSPECIFIED, 17, udp_body()), "BINDING_MISS")
+    case(1, advertisement(near, near.address6, source=UNSPECIFIED), "BINDING_MISS")
+    case(2, solicitation(near, UNSPECIFIED, UNSPECIFIED), "PASS")
+    s.sync()
+    s.cmd("delete", "bind6", unspecified)
+    s.sync()
+    case(3, solicitation(near, UNSPECIFIED, UNSPECIFIED), "ND_TARGET")
+    s.sync()
+    empty_row = bucket("bind6", 0, unspecified)
+    assert bucket("bind6", 0, bind6_value(near.tenant, near.mac, near.address6, 0)) != empty_row
+    spot = location(0, empty_row, 0) | 2 << 16
+    s.cmd("inject", "bind6", spot)
+    s.sync()
+    case(0, solicitation(near, UNSPECIFIED, near.address6), "PASS")
+    s.sync()
+    s.cmd("inject", "bind6", spot)
+    s.sync()
+    s.link(4 + near.endpoint.host, False)
+    s.sync()
+    case(1, solicitation(near, UNSPECIFIED, near.address6), "HOST_DOWN")
+    case(2, advertisement(near, own), "HOST_DOWN")
+    s.sync()
+    s.link(4 + near.endpoint.host, True)
+    s.sync()
+
+    s.comment("ARP probes keyed on their target")
+    case(0, arp_probe(near, near.address4), "PASS")
+    # a trailer of its own, so that padding does not make it the 42-byte probe
+    case(1, arp_probe(near, near.address4) + fill(18, 0x5A), "PASS")
+    case(2, arp_probe(near, near.address4 ^ 0xFF00), "BINDING_MISS")
+    case(3, arp_probe(near, elsewhere4(near)), "ENDPOINT_MISMATCH")
+    case(0, arp_probe(near, stranger.address4), "BINDING_MISS")
+    case(1, arp_probe(near, near.address4, sender=peer.mac), "LLADDR")
+    case(2, arp_probe(near, near.address4, hardware=6), "INNER_TYPE")
+    case(3, arp_probe(near, near.address4), "OUTER_LENGTH", cut=2)
+    case(0, inner_arp(near.mac, near.address4, target=near.address4), "PASS")
+    case(1, inner_arp(near.mac, 0, operation=2, target=near.address4), "BINDING_MISS")
+    case(2, inner_arp(near.mac, 0, operation=3, target=near.address4), "BINDING_MISS")
+    case(3, inner_ipv4(near.mac, 0), "BINDING_MISS")
+    case(0, arp_probe(far, far.address4), "PASS", workload=far)
+    s.sync()
+    zero = bind4_value(near.tenant, near.mac, 0, near.endpoint.ident)
+    s.cmd("insert", "bind4", zero)
+    s.sync()
+    case(0, arp_probe(near, near.address4 ^ 0xFF00), "BINDING_MISS")
+    case(1, arp_probe(near, 0), "PASS")
+    case(2, inner_arp(near.mac, 0, operation=2, target=near.address4 ^ 0xFF00), "PASS")
+    case(3, inner_ipv4(near.mac, 0), "PASS")
+    s.sync()
+    s.cmd("delete", "bind4", zero)
+    s.sync()
+
+    s.comment("solicitations from :: behind extension chains, and other frames from ::")
+    chain24 = [HOP_BY_HOP, DESTINATION]
+    chain128 = [HOP_BY_HOP, padded(60, 120)]
+    inner = solicitation(near, UNSPECIFIED, near.address6, headers=chain24)
+    assert inner[78] == 135
+    case(0, inner, "PASS")
+    case(1, solicitation(near, UNSPECIFIED, unbound6(near), headers=chain24), "ND_TARGET")
+    case(2, solicitation(far, UNSPECIFIED, far.address6, headers=chain128), "PASS", workload=far)
+    case(3, solicitation(far, UNSPECIFIED, far.address6, headers=chain128), "PASS", workload=far,
+         geneve=True, options=63, tags=dot1q(0x0064))
+    case(0, inner_ip6(near.mac, UNSPECIFIED, 17, udp_body()), "BINDING_MISS")
+    case(1, inner_ip6(near.mac, UNSPECIFIED, 17, udp_body(), headers=chain24), "BINDING_MISS")
+    case(2, advertisement(near, near.address6, source=UNSPECIFIED), "BINDING_MISS")
+    s.sync()
+
+    s.comment("bound TCP and UDP behind long chains, and fragmented ND")
+    segments = [srv6(8)]
+    assert len(srv6(8)[1](6)) == 136
+    case(0, inner_ip6(near.mac, near.address6, 6, tcp_body(), headers=segments), "PASS")
+    case(1, inner_ip6(near.mac, near.address6, 17, udp_body(), headers=segments), "PASS")
+    case(2, inner_ip6(far.mac, far.address6, 6, tcp_body(), headers=segments), "PASS", workload=far,
+         geneve=True, options=63)
+    case(3, inner_ip6(near.mac, near.address6, 6, tcp_body(), headers=list(THREE_HEADERS)), "PASS")
+    case(0, inner_ip6(near.mac, near.address6, 17, udp_body(), headers=list(THREE_HEADERS)), "PASS")
+    case(1, inner_ip6(near.mac, near.address6, 58, b"", headers=[fragment()]), "INNER_TYPE")
+    case(2, inner_ip6(near.mac, near.address6, 58, echo_request(), headers=[fragment()], length=62),
+         "INNER_TYPE")
+    case(3, advertisement(near, own, headers=[fragment()]), "INNER_TYPE")
+    case(0, inner_ip6(near.mac, near.address6, 6, tcp_body(), headers=segments, payload=120), "INNER_TYPE")
+    case(1, inner_ip6(stranger.mac, near.address6, 6, tcp_body(), headers=segments), "BINDING_MISS")
+    s.sync()
+
+    s.comment("redirect of another tenant's address by a router workload")
+    victim_address = near.address6
+    case(0, redirect(peer, stranger.address6, lladdr_option(OPTION_TARGET, peer.mac), receiver=victim_address),
+         "ND_TARGET", workload=peer)
+    case(1, redirect(peer, peer.address6, lladdr_option(OPTION_TARGET, peer.mac), receiver=victim_address),
+         "PASS", workload=peer)
+    case(2, redirect(peer, link_local(peer.mac), receiver=victim_address, destination=stranger.address6),
+         "PASS", workload=peer)
+    s.sync()
+
+    s.comment("ND messages that end before their fixed part")
+    for port, (build, kind) in enumerate(((lambda: advertisement(near, own), 136),
+                                          (lambda: solicitation(near, near.address6, own), 135),
+                                          (lambda: redirect(near, own), 137))):
+        inner = truncated(build(), 8, True)
+        assert len(inner) == 62 and inner[54] == kind
+        case(port, inner, "INNER_TYPE")
+    case(3, truncated(advertisement(near, own), 23, True), "INNER_TYPE")
+    case(0, truncated(redirect(near, own), 39, True), "INNER_TYPE")
+    case(1, truncated(advertisement(near, own), 8), "INNER_TYPE")
+    case(2, truncated(advertisement(far, link_local(far.mac)), 8, True), "INNER_TYPE", workload=far,
+         geneve=True, options=63, tags=dot1q(0xFFFF))
+    case(3, truncated(advertisement(near, own), 8, True), "OUTER_LENGTH", trailer=1)
+    s.sync()
+
+    s.comment("smallest advertisements")
+    smallest = world.frame(near, advertisement(near, own))
+    assert len(smallest) == 132
+    s.net(0, smallest, "PASS")
+    s.net(1, world.frame(near, advertisement(near, unbound6(near))), "ND_TARGET")
+    tagged = world.frame(near, advertisement(near, own), tags=dot1q(0x0064))
+    assert len(tagged) == 136
+    s.net(2, tagged, "PASS")
+    s.sync()
+    return s
+
+
+# ============================================================================
 # Long scenarios
 # ============================================================================
 def scenario_line_rate(name, seed, hosts, phases, tagged=False):
@@ -1160,7 +1798,8 @@ def scenario_line_rate(name, seed, hosts, phases, tagged=False):
 # Main
 # ============================================================================
 CI = (scenario_traffic, scenario_geneve, scenario_inner, scenario_errors, scenario_bypass,
-      scenario_churn, scenario_parity, scenario_links, scenario_tagged_traffic, scenario_tagged_cases)
+      scenario_churn, scenario_parity, scenario_links, scenario_tagged_traffic, scenario_tagged_cases,
+      scenario_nd_traffic, scenario_nd_cases)
 
 
 def main():

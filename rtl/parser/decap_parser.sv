@@ -115,8 +115,10 @@ module decap_parser
   // lookup and admission
   logic               requested;
   logic               lookup_pending;
+  logic               main_response;
   logic               response_seen;
   lookup_kind_t       request_kind;
+  logic               request_admits;
   lookup_response_t   response;
   logic               inner_fail;
   reason_t            inner_reason;
@@ -173,6 +175,37 @@ module decap_parser
   logic [16:0]        inner_length;
 
   logic [511:0]       capture;
+
+  // late checks
+  logic               late_active;
+  logic               late_start;
+  logic               late_done;
+  logic               late_fail;
+  reason_t            late_reason;
+  logic               late_probe;
+  logic [127:0]       late_target;
+  logic [7:0]         late_icmp_type;
+  logic               late_type_valid;
+  logic               late_target_valid;
+  logic               late_final;
+  logic               late_dropped;
+  logic               late_wait;
+
+  // target probe and held STATUS word
+  logic               target_wait;
+  logic               target_out;
+  logic               target_seen;
+  logic               target_pass;
+  logic [47:0]        target_mac;
+  reason_t            target_result;
+  logic               status_held;
+  logic [31:0]        held_data;
+
+  // report register
+  logic               report_load;
+  logic               report_full;
+  logic               report_waiting;
+  logic               report_resolve;
 
   // ==========================================================================
   // Input word
@@ -426,10 +459,11 @@ module decap_parser
       merged[8*q +: 8] = upper_lane[q] ? hold[8*q +: 8] : rotated[8*q +: 8];
   end
 
-  localparam int MARK_TYPE = 14;
-  localparam int MARK_IPV4 = 30;
-  localparam int MARK_IPV6 = 38;
-  localparam int MARK_ARP  = 32;
+  localparam int MARK_TYPE  = 14;
+  localparam int MARK_IPV4  = 30;
+  localparam int MARK_IPV6  = 38;
+  localparam int MARK_ARP   = 32;
+  localparam int MARK_PROBE = 42;
 
   // The tables ahead of a take load the stepped row on a take. They load the
   // row for the same position only in the cycle after a reset, a realigner
@@ -485,13 +519,15 @@ module decap_parser
   localparam logic [511:0] IPV4_NEXT = crossing_rom(4, MARK_IPV4);
   localparam logic [511:0] IPV6_NOW  = crossing_rom(0, MARK_IPV6);
   localparam logic [511:0] IPV6_NEXT = crossing_rom(4, MARK_IPV6);
-  localparam logic [511:0] ARP_NOW   = crossing_rom(0, MARK_ARP);
-  localparam logic [511:0] ARP_NEXT  = crossing_rom(4, MARK_ARP);
+  localparam logic [511:0] ARP_NOW   = crossing_rom(0, MARK_ARP) | crossing_rom(0, MARK_PROBE);
+  localparam logic [511:0] ARP_NEXT  = crossing_rom(4, MARK_ARP) | crossing_rom(4, MARK_PROBE);
 
-  // After the type mark only the mark of the inner type is a checkpoint, and
-  // the type registers select it when a table is loaded. The word after the
-  // type word ends below 22 bytes, short of every type's mark, and the table
-  // for any later word is loaded after the type registers hold the type.
+  // After the type mark only the marks of the inner type are checkpoints,
+  // and the type registers select them when a table is loaded. ARP has a
+  // second mark at byte 42, where the key of an ARP probe ends. The word
+  // after the type word ends below 22 bytes, short of every type's mark, and
+  // the table for any later word is loaded after the type registers hold the
+  // type.
   logic       type_ipv4;
   logic       type_ipv6;
   logic       type_arp;
@@ -604,6 +640,9 @@ module decap_parser
   logic        inner_fail_now;
   reason_t     inner_reason_now;
   logic        key_done;
+  logic        arp_probe;
+  logic [3:0]  source_zero;
+  logic        source_unspecified;
 
   assign inner_type = {capture[8*12 +: 8], capture[8*13 +: 8]};
   assign inner_ipv4 = inner_type == 16'h0800;
@@ -612,7 +651,7 @@ module decap_parser
 
   // Like the outer checks, the capture compares are registered in the
   // cycle after the capture is written and combined in the cycle after that.
-  logic [5:0] avail_at;
+  logic [6:0] avail_at;
 
   always_ff @(posedge clk) begin
     type_ipv4     <= inner_ipv4;
@@ -620,9 +659,15 @@ module decap_parser
     type_arp      <= inner_arp;
     arp_header_ok <= capture[8*14 +: 48] == 48'h0406_0008_0100;
     arp_sender_ok <= capture[8*22 +: 48] == capture[8*6 +: 48];
-    avail_at      <= {avail >= 7'd38, avail >= 7'd32, avail >= 7'd30,
+    arp_probe     <= capture[8*20 +: 16] == 16'h0100 && capture[8*28 +: 32] == 32'd0;
+    avail_at      <= {avail >= 7'd42, avail >= 7'd38, avail >= 7'd32, avail >= 7'd30,
                       avail >= 7'd28, avail >= 7'd20, avail >= 7'd14};
   end
+
+  // source of ::, in four parts
+  always_ff @(posedge clk)
+    for (int i = 0; i < 4; i++)
+      source_zero[i] <= capture[8*22 + 32*i +: 32] == 32'd0;
 
   logic below_ipv4;
   logic below_ipv6;
@@ -660,7 +705,9 @@ module decap_parser
           inner_reason_now = REASON_LLADDR;
         end
       end
-      key_done = type_ipv4 ? avail_at[3] : type_ipv6 ? avail_at[5] : avail_at[4];
+      key_done = type_ipv4 ? avail_at[3]
+               : type_ipv6 ? avail_at[5]
+               :             avail_at[4] && (!arp_probe || avail_at[6]);
     end
   end
 
@@ -669,9 +716,10 @@ module decap_parser
   logic    inner_ipv6_q;
 
   always_ff @(posedge clk) begin
-    inner_fail_q   <= inner_fail_now;
-    inner_reason_q <= inner_reason_now;
-    inner_ipv6_q   <= type_ipv6;
+    inner_fail_q       <= inner_fail_now;
+    inner_reason_q     <= inner_reason_now;
+    inner_ipv6_q       <= type_ipv6;
+    source_unspecified <= &source_zero;
   end
 
   // ==========================================================================
@@ -794,6 +842,14 @@ module decap_parser
 
   // status word
   logic [31:0] status_data;
+  logic        status_good;
+  logic        status_go;
+  logic        status_defer;
+  logic [31:0] held_word;
+
+  assign status_good  = frame_done && rx_status[ST_OK] && !length_fail;
+  assign status_go    = !status_good || late_final;
+  assign status_defer = status_good && late_wait;
 
   always_comb begin
     status_data            = '0;
@@ -802,8 +858,16 @@ module decap_parser
     if (frame_done) begin
       status_data[ST_LENGTH]          = length_fail;
       status_data[ST_ABORTED:ST_FCS]  = rx_status[ST_ABORTED:ST_FCS];
-      status_data[ST_OK]              = rx_status[ST_OK] && !length_fail;
+      status_data[ST_OK]              = status_good && !late_dropped;
+      status_data[ST_LATE]            = status_good && late_dropped;
     end
+  end
+
+  // The held word was good when it was deferred, so the probe decides it.
+  always_comb begin
+    held_word          = held_data;
+    held_word[ST_OK]   = held_data[ST_OK] && target_pass;
+    held_word[ST_LATE] = !target_pass;
   end
 
   logic         push;
@@ -829,7 +893,7 @@ module decap_parser
         push      = room;
         push_word = '{kind: KIND_LAST, last_bytes: flush_top, data: hold};
       end else if (pend_status) begin
-        push      = room;
+        push      = room && status_go;
         push_word = '{kind: KIND_STATUS, last_bytes: 2'd0, data: status_data};
       end else if (replaying) begin
         push      = room;
@@ -837,6 +901,9 @@ module decap_parser
                       last_bytes: replay_last ? replay_top : 2'd0,
                       data:       replay_word};
       end
+    end else if (status_held && target_seen) begin
+      push      = room;
+      push_word = '{kind: KIND_STATUS, last_bytes: 2'd0, data: held_word};
     end
   end
 
@@ -1086,7 +1153,14 @@ module decap_parser
   // ==========================================================================
   // Frame control
   // ==========================================================================
-  assign frame_reset = state == S_REPORT && report_ready;
+  assign frame_reset = report_load;
+
+  // The end of the stream phase arms the report load, so a delivered frame
+  // spends one cycle in S_REPORT.
+  logic stream_done;
+
+  assign stream_done = state == S_STREAM && frame_done && status_sent && !pend_flush
+                    && !pend_status && !stage_valid;
 
   always_ff @(posedge clk) begin
     if (reset_q || frame_reset) begin
@@ -1109,7 +1183,9 @@ module decap_parser
       outer_tag      <= 1'b0;
       outer_reason   <= REASON_OUTER_HEADER;
       requested      <= 1'b0;
+      request_admits <= 1'b0;
       response_seen  <= 1'b0;
+      late_active    <= 1'b0;
       inner_fail     <= 1'b0;
       inner_reason   <= REASON_INNER_TYPE;
       admit_result   <= REASON_PASS;
@@ -1146,7 +1222,7 @@ module decap_parser
       end
 
       // lookup response, any state
-      if (lookup_response_valid && lookup_pending) begin
+      if (main_response) begin
         lookup_pending <= 1'b0;
         response_seen  <= 1'b1;
       end
@@ -1161,8 +1237,9 @@ module decap_parser
             state        <= take_status ? S_REPORT : S_DISCARD;
           end else if (take_status) begin
             if (tunnel && !requested) begin
-              request_kind <= LOOKUP_ENDPOINT_ONLY;
-              state        <= S_REQUEST;
+              request_kind   <= LOOKUP_ENDPOINT_ONLY;
+              request_admits <= 1'b0;
+              state          <= S_REQUEST;
             end else
               state <= S_REPORT;
           end else if (take_data) begin
@@ -1198,28 +1275,32 @@ module decap_parser
               inner_length    <= inner_length_load;
               shift           <= inner_start[1:0];
             end else if (eval_request_q) begin
-              inner_fail   <= inner_fail_q;
-              inner_reason <= inner_reason_q;
-              request_kind <= inner_fail_q ? LOOKUP_ENDPOINT_ONLY
-                            : inner_ipv6_q ? LOOKUP_BIND6
-                            :                LOOKUP_BIND4;
-              state        <= S_REQUEST;
+              // A source of :: is admitted on its endpoint alone, and its
+              // late checks decide it.
+              inner_fail     <= inner_fail_q;
+              inner_reason   <= inner_reason_q;
+              request_kind   <= inner_fail_q       ? LOOKUP_ENDPOINT_ONLY
+                              : !inner_ipv6_q      ? LOOKUP_BIND4
+                              : source_unspecified ? LOOKUP_ENDPOINT_ONLY
+                              :                      LOOKUP_BIND6;
+              request_admits <= !inner_fail_q;
+              state          <= S_REQUEST;
             end
           end
         end
 
         // --------------------------------------------------------------------
         S_REQUEST: begin
-          if (lookup_request_ready) begin
+          if (lookup_request_ready && !target_wait) begin
             requested      <= 1'b1;
             lookup_pending <= 1'b1;
-            state          <= request_kind == LOOKUP_ENDPOINT_ONLY ? S_DISCARD : S_WAIT;
+            state          <= request_admits ? S_WAIT : S_DISCARD;
           end
         end
 
         // --------------------------------------------------------------------
         S_WAIT: begin
-          if (lookup_response_valid && lookup_pending)
+          if (main_response)
             state <= lookup_response.reason == REASON_PASS ? S_ADMIT : S_DISCARD;
         end
 
@@ -1228,6 +1309,7 @@ module decap_parser
           if (admit_done) begin
             if (admit_granted) begin
               replaying    <= 1'b1;
+              late_active  <= !bypassed && type_ipv6;
               state        <= S_STREAM;
             end else begin
               admit_result <= admit_reason;
@@ -1247,7 +1329,7 @@ module decap_parser
             if (room)
               pend_flush <= 1'b0;
           end else if (pend_status) begin
-            if (room) begin
+            if (room && status_go || status_defer) begin
               pend_status <= 1'b0;
               status_sent <= 1'b1;
             end
@@ -1287,7 +1369,7 @@ module decap_parser
               pend_status <= 1'b1;
           end
 
-          if (frame_done && status_sent && !pend_flush && !pend_status && !stage_valid)
+          if (stream_done)
             state <= S_REPORT;
         end
 
@@ -1327,7 +1409,7 @@ module decap_parser
       stage_word  <= live_word;
       stage_bytes <= live_last ? 3'(live_top) + 3'd1 : 3'd4;
     end
-    if (lookup_response_valid && lookup_pending)
+    if (main_response)
       response <= lookup_response;
   end
 
@@ -1363,19 +1445,169 @@ module decap_parser
   end
 
   // ==========================================================================
+  // Late checks
+  // ==========================================================================
+  // The unit starts in the first cycle of the stream phase of an admitted
+  // inner IPv6 frame and takes every pushed data word a cycle later, so no
+  // word meets the start. Its frame inputs are capture and frame registers,
+  // which hold until the report is loaded.
+  logic        late_valid;
+  logic        late_last;
+  logic [1:0]  late_top;
+  logic [31:0] late_data;
+  logic        late_at_end;
+  logic        late_cut;
+  logic [2:0]  late_cut_age;
+  logic        late_quiet;
+
+  always_ff @(posedge clk) begin
+    late_start <= !reset_q && state == S_ADMIT && admit_done && admit_granted
+               && !bypassed && type_ipv6;
+    late_valid <= !reset_q && late_active && state == S_STREAM && push
+               && push_word.kind != KIND_STATUS;
+    late_last  <= push_word.kind == KIND_LAST;
+    late_top   <= push_word.last_bytes;
+    late_data  <= push_word.data;
+  end
+
+  // A frame that ends before L closes its output early. Its last word is
+  // passed as a data word, and dropped when it holds one byte, because its
+  // second lane would be read as the last target byte. The outcome is then
+  // step 8's, and only a probe already decided counts. Such a frame is not
+  // done, so the report waits 7 cycles for a probe that its last word may
+  // still raise, which the unit does within 4.
+  assign late_at_end = out_bytes == inner_length[15:0];
+  assign late_cut    = late_valid && late_last && !late_at_end;
+
+  always_ff @(posedge clk) begin
+    if (reset_q || late_start)
+      late_cut_age <= 3'd0;
+    else if (late_cut || late_cut_age != 3'd0 && late_cut_age != 3'd7)
+      late_cut_age <= late_cut_age + 3'd1;
+  end
+
+  assign late_quiet = !late_active || late_done || late_cut_age == 3'd7;
+
+  late_checks u_late (
+    .clk          (clk),
+    .rst          (reset_q),
+    .start        (late_start),
+    .length       (inner_length[10:0]),
+    .source_mac   (byte_swap48(capture[8*6 +: 48])),
+    .source       (byte_swap128(capture[8*22 +: 128])),
+    .unspecified  (source_unspecified),
+    .word         (late_data),
+    .word_valid   (late_valid && (late_at_end || !late_last || late_top != 2'd0)),
+    .word_last    (late_last && late_at_end),
+    .word_top     (late_top),
+    .done         (late_done),
+    .fail         (late_fail),
+    .reason       (late_reason),
+    .probe        (late_probe),
+    .target       (late_target),
+    .icmp_type    (late_icmp_type),
+    .type_valid   (late_type_valid),
+    .target_valid (late_target_valid)
+  );
+
+  // The outputs still hold the last frame's result in the start cycle, so
+  // they count from the cycle after it.
+  logic late_decided;
+
+  assign late_decided = late_active && !late_start && late_done;
+
+  always_ff @(posedge clk) begin
+    late_final   <= !late_active || late_decided && (late_fail || !late_probe || target_seen);
+    late_dropped <= late_decided && (late_fail || late_probe && target_seen && !target_pass);
+    late_wait    <= late_decided && !late_fail && late_probe && !target_seen;
+  end
+
+  // ==========================================================================
+  // Target probe
+  // ==========================================================================
+  // Responses to a port come in request order. The target probe is granted
+  // after its frame's first verdict has returned, and the next frame's first
+  // lookup is held back until the probe is granted, so the first response
+  // after the probe's grant is its own. The probe keeps its own copy of the
+  // MAC, because the frame may end and clear the capture before the grant.
+  logic late_probe_q;
+  logic target_raise;
+
+  assign target_raise  = late_active && late_probe && !late_probe_q;
+  assign main_response = lookup_response_valid && lookup_pending && !target_out;
+  assign target_pass   = target_result == REASON_PASS;
+
+  always_ff @(posedge clk) begin
+    late_probe_q <= late_probe;
+    if (reset_q) begin
+      target_wait <= 1'b0;
+      target_out  <= 1'b0;
+      target_seen <= 1'b0;
+    end else begin
+      if (target_raise)
+        target_wait <= 1'b1;
+      if (target_wait && lookup_request_ready) begin
+        target_wait <= 1'b0;
+        target_out  <= 1'b1;
+      end
+      if (lookup_response_valid && target_out) begin
+        target_out  <= 1'b0;
+        target_seen <= 1'b1;
+      end else if (late_start)
+        target_seen <= 1'b0;
+    end
+    if (lookup_response_valid && target_out)
+      target_result <= lookup_response.reason;
+    if (target_raise)
+      target_mac <= byte_swap48(capture[8*6 +: 48]);
+  end
+
+  // ==========================================================================
+  // Held STATUS word
+  // ==========================================================================
+  // A good STATUS word whose frame waits only for its target probe is held
+  // here, and the parser goes on with the next frame, whose admission waits
+  // until the word has left. No other word can be pushed meanwhile.
+  logic status_deferred;
+  logic held_push;
+
+  assign status_deferred = state == S_STREAM && !stage_valid && !pend_flush && pend_status
+                        && status_defer;
+  assign held_push       = state != S_STREAM && status_held && target_seen && room;
+
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      status_held <= 1'b0;
+    else if (status_deferred)
+      status_held <= 1'b1;
+    else if (held_push)
+      status_held <= 1'b0;
+    if (status_deferred)
+      held_data <= status_data;
+  end
+
+  // ==========================================================================
   // Lookup request and admission
   // ==========================================================================
-  assign lookup_request_valid   = state == S_REQUEST;
-  assign lookup_request.kind    = request_kind;
-  assign lookup_request.source  = source;
-  assign lookup_request.vni     = vni;
-  assign lookup_request.tenant   = '0;
-  assign lookup_request.endpoint = '0;
-  assign lookup_request.mac     = byte_swap48(capture[8*6 +: 48]);
-  assign lookup_request.address = inner_ipv6 ? byte_swap128(capture[8*22 +: 128])
-                                : {96'd0, byte_swap32(inner_arp ? capture[8*28 +: 32] : capture[8*26 +: 32])};
+  logic [127:0] key_address;
+  logic [31:0]  key_ipv4;
 
-  assign admit_valid             = state == S_ADMIT;
+  assign key_ipv4    = !inner_arp ? capture[8*26 +: 32]
+                     : arp_probe  ? capture[8*38 +: 32]
+                     :              capture[8*28 +: 32];
+  assign key_address = inner_ipv6 ? byte_swap128(capture[8*22 +: 128])
+                                  : {96'd0, byte_swap32(key_ipv4)};
+
+  assign lookup_request_valid    = state == S_REQUEST || target_wait;
+  assign lookup_request.kind     = target_wait ? LOOKUP_TARGET6 : request_kind;
+  assign lookup_request.source   = source;
+  assign lookup_request.vni      = vni;
+  assign lookup_request.tenant   = target_wait ? response.tenant : 10'd0;
+  assign lookup_request.endpoint = target_wait ? response.endpoint : 10'd0;
+  assign lookup_request.mac      = target_wait ? target_mac : byte_swap48(capture[8*6 +: 48]);
+  assign lookup_request.address  = target_wait ? late_target : key_address;
+
+  assign admit_valid             = state == S_ADMIT && !status_held && !report_waiting;
   assign admit_request.host_port = bypassed ? 2'(PORT) : response.host_port;
   assign admit_request.length    = bypassed ? BYPASS_BYTES : inner_length[10:0];
 
@@ -1410,25 +1642,148 @@ module decap_parser
       final_reason = outer_reason;
   end
 
-  assign report_valid          = state == S_REPORT;
-  assign report.port           = 2'(PORT);
-  assign report.reason         = final_reason;
+  // late outcome of a delivered frame, rows 1 to 6 before the probe
+  logic    late_applies;
+  logic    load_wait;
+  reason_t load_reason;
+  reason_t target_reason;
+
+  assign target_reason = target_result == REASON_PARITY ? REASON_PARITY
+                       : target_pass                   ? REASON_PASS
+                       :                                 REASON_ND_TARGET;
+  assign late_applies  = late_active && final_reason == REASON_PASS;
+
+  // Every input of the decision is final in the cycle that arms the load,
+  // so the decision is registered there and the load takes it a cycle
+  // later. A probe response in between is taken by the resolve step.
+  logic load_bypassed;
+
+  always_ff @(posedge clk) begin
+    load_wait     <= late_applies && !late_fail && late_probe && !target_seen;
+    load_reason   <= !late_applies             ? final_reason
+                   : late_fail                 ? late_reason
+                   : late_probe && target_seen ? target_reason
+                   :                             REASON_PASS;
+    load_bypassed <= bypassed && final_reason != REASON_RX_ERROR;
+  end
+
+  // The register is loaded in one cycle, once the late checks are done and
+  // any target probe has been raised. A frame that waits for its probe
+  // response is offered when the response is in.
+  logic load_next;
+  logic resolve_next;
+
+  assign load_next    = !reset_q && (stream_done || state == S_REPORT && !report_load)
+                     && !report_full && late_quiet && !target_raise;
+  assign resolve_next = !reset_q && report_waiting && target_seen && !report_resolve;
+
+  always_ff @(posedge clk) begin
+    report_load    <= load_next;
+    report_resolve <= resolve_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      report_full    <= 1'b0;
+      report_valid   <= 1'b0;
+      report_waiting <= 1'b0;
+    end else if (report_load) begin
+      report_full    <= 1'b1;
+      report_valid   <= !load_wait;
+      report_waiting <= load_wait;
+    end else if (report_resolve) begin
+      report_valid   <= 1'b1;
+      report_waiting <= 1'b0;
+    end else if (report_valid && report_ready) begin
+      report_full    <= 1'b0;
+      report_valid   <= 1'b0;
+    end
+  end
+
+  logic         report_bypassed;
+  logic         report_tenant_valid;
+  logic [9:0]   report_tenant;
+  logic [9:0]   report_endpoint;
+  logic         report_tunnel;
+  logic [23:0]  report_vni;
+  logic         report_source_valid;
+  logic [127:0] report_source;
+  logic         report_tag;
+  logic [11:0]  report_vid;
+  logic [15:0]  report_length;
+  logic [511:0] report_capture;
+  reason_t      report_reason;
+  logic         report_late;
+  logic         report_type_valid;
+  logic [7:0]   report_type;
+  logic         report_target_valid;
+  logic [127:0] report_target;
+
   // A bypassed frame with a bad receive status is an RX_ERROR drop of the
   // port, logged, and not a bypass count.
-  assign report.bypassed       = bypassed && final_reason != REASON_RX_ERROR;
-  assign report.tenant_valid   = tenant_known;
-  assign report.tenant         = tenant_known ? response.tenant : 10'd0;
-  assign report.endpoint_valid = tenant_known;
-  assign report.endpoint       = tenant_known ? response.endpoint : 10'd0;
-  assign report.vni_valid      = tunnel;
-  assign report.vni            = tunnel ? vni : 24'd0;
-  assign report.source_valid   = ip_ok && source_done;
-  assign report.source         = ip_ok && source_done ? source : 128'd0;
-  assign report.inner_found    = tunnel;
-  assign report.outer_tag      = outer_tag;
-  assign report.outer_vid      = outer_tag ? outer_vid : 12'd0;
-  assign report.length         = tunnel ? inner_length[15:0] : rx_status[31:16];
-  assign report.capture        = capture;
+  always_ff @(posedge clk) begin
+    if (report_load) begin
+      report_bypassed     <= load_bypassed;
+      report_tenant_valid <= tenant_known;
+      report_tenant       <= tenant_known ? response.tenant : 10'd0;
+      report_endpoint     <= tenant_known ? response.endpoint : 10'd0;
+      report_tunnel       <= tunnel;
+      report_vni          <= tunnel ? vni : 24'd0;
+      report_source_valid <= ip_ok && source_done;
+      report_source       <= ip_ok && source_done ? source : 128'd0;
+      report_tag          <= outer_tag;
+      report_vid          <= outer_tag ? outer_vid : 12'd0;
+      report_length       <= tunnel ? inner_length[15:0] : rx_status[31:16];
+      report_capture      <= capture;
+    end
+  end
+
+  // The late fields load with the report, and again when a waiting frame's
+  // probe response arrives. The late checks hold their outputs until then,
+  // because the next frame is not admitted before. Their write enable and
+  // the flag that keeps them are registered a cycle ahead, since each
+  // drives 139 flip-flops.
+  logic late_write;
+  logic late_given;
+
+  always_ff @(posedge clk) begin
+    late_write <= load_next || resolve_next;
+    late_given <= load_next ? late_applies && (late_fail || late_probe && target_seen && !target_pass)
+                            : !target_pass;
+  end
+
+  always_ff @(posedge clk) begin
+    if (late_write) begin
+      report_reason       <= report_load ? load_reason : target_reason;
+      report_late         <= late_given;
+      report_type_valid   <= late_given && late_type_valid;
+      report_type         <= late_given && late_type_valid ? late_icmp_type : 8'd0;
+      report_target_valid <= late_given && late_target_valid;
+      report_target       <= late_given && late_target_valid ? late_target : 128'd0;
+    end
+  end
+
+  assign report = '{port:            2'(PORT),
+                    reason:          report_reason,
+                    bypassed:        report_bypassed,
+                    tenant_valid:    report_tenant_valid,
+                    tenant:          report_tenant,
+                    endpoint_valid:  report_tenant_valid,
+                    endpoint:        report_endpoint,
+                    vni_valid:       report_tunnel,
+                    vni:             report_vni,
+                    source_valid:    report_source_valid,
+                    source:          report_source,
+                    inner_found:     report_tunnel,
+                    outer_tag:       report_tag,
+                    outer_vid:       report_vid,
+                    length:          report_length,
+                    late:            report_late,
+                    icmp_type_valid: report_type_valid,
+                    icmp_type:       report_type,
+                    target_valid:    report_target_valid,
+                    target:          report_target,
+                    capture:         report_capture};
 
 `ifndef SYNTHESIS
   // ==========================================================================
@@ -1442,7 +1797,7 @@ module decap_parser
   logic [3:0]  replay_index;
   logic [15:0] write_direct [4];
   logic [15:0] write_direct_q [4];
-  int          direct_marks [2];
+  int          direct_marks [3];
   logic        frame_reset_q;
   logic        pick_any;
 
@@ -1463,6 +1818,7 @@ module decap_parser
     direct_marks[0] = MARK_TYPE;
     direct_marks[1] = inner_ipv4 ? MARK_IPV4 : inner_ipv6 ? MARK_IPV6
                     : inner_arp  ? MARK_ARP  : MARK_TYPE;
+    direct_marks[2] = inner_arp  ? MARK_PROBE : MARK_TYPE;
     crossing_direct = 1'b0;
     foreach (direct_marks[i])
       if (past_start && int'(avail) <= direct_marks[i] - 1
@@ -1583,6 +1939,43 @@ module decap_parser
         $error("decap_parser %m: take in a realigner load or refresh cycle");
       if (state == S_ADMIT && avail > 7'd64)
         $error("decap_parser %m: replay of more than 64 bytes");
+    end
+  end
+
+  // late checks, target probe and report register
+  logic            request_open;
+  lookup_request_t request_q;
+  reason_t         base_q;
+  logic            report_load_q;
+
+  always_ff @(posedge clk) begin
+    request_open  <= lookup_request_valid && !lookup_request_ready;
+    request_q     <= lookup_request;
+    base_q        <= final_reason;
+    report_load_q <= report_load;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      if (status_held && push && state == S_STREAM)
+        $error("decap_parser %m: word of another frame pushed while a STATUS word is held");
+      if (lookup_response_valid && !target_out && !lookup_pending)
+        $error("decap_parser %m: lookup response without a request");
+      if (report_load && report_full)
+        $error("decap_parser %m: report register loaded while full");
+      if (request_open && !(lookup_request_valid && lookup_request == request_q))
+        $error("decap_parser %m: lookup request changed or dropped before its grant");
+      if (report_load_q && base_q != REASON_PASS && report_reason != base_q)
+        $error("decap_parser %m: late outcome applied to a dropped frame");
+      if (target_raise && (target_wait || target_out))
+        $error("decap_parser %m: second target probe while one is outstanding");
+      if (late_start && (target_wait || target_out || status_held || report_waiting))
+        $error("decap_parser %m: late checks started while the last frame waits");
+      if (late_active && late_start && late_probe && !late_probe_q)
+        $error("decap_parser %m: probe rose in the start cycle");
+      if (state == S_STREAM && push && push_word.kind == KIND_STATUS && push_word.data[ST_OK]
+          && late_active && !(late_decided && !late_fail && (!late_probe || target_seen && target_pass)))
+        $error("decap_parser %m: good STATUS word pushed before the late outcome");
     end
   end
 `endif

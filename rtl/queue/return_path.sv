@@ -65,7 +65,8 @@ module return_path
   // ==========================================================================
   logic               write_enable;
   logic [POINTER-1:0] write_pointer;
-  logic               read_enable;
+  (* keep *) logic    read_enable;
+  (* keep *) logic    ram_read_enable;
   logic [POINTER-1:0] read_pointer;
   stream_word_t       read_data;
   logic [POINTER:0]   used;
@@ -90,7 +91,7 @@ module return_path
       .write_address (write_pointer),
       .write_data    (near_word[18*half +: 18]),
       .read_clk      (clk),
-      .read_enable   (read_enable),
+      .read_enable   (ram_read_enable),
       .read_address  (read_pointer),
       .output_enable (1'b1),
       .read_data     (read_data[18*half +: 18])
@@ -214,15 +215,22 @@ module return_path
   logic [1:0]       prefetch_tail;
   logic [2:0]       prefetch_count;
   logic [2:0]       claimed;
+  logic [2:0]       claimed_next;
+  logic             used_many;
+  logic             used_one;
+  logic             reading_next;
   logic [1:0]       in_flight;
   logic [POINTER:0] held;
   logic             head_last;
   logic             output_free;
   logic             start;
   logic             take;
+  stream_word_t     send_word;
+  logic             send_valid;
+  logic             send_ready;
 
   assign head_last   = prefetch_last[prefetch_head];
-  assign output_free = !tx_valid || tx_ready;
+  assign output_free = !send_valid || send_ready;
 
   // held and complete lie beside the buffer's write side, far from the
   // output logic, so they take the output's take and status flags one
@@ -241,7 +249,6 @@ module return_path
   assign take  = out_state == OUT_SEND && output_free && prefetch_count != '0
                  && (!head_last || prefetch_count >= 3'd2 || in_flight[1]);
 
-  assign read_enable = used != '0 && !claimed[2];
   assign status_sent = take && prefetch[prefetch_head].kind == KIND_STATUS;
 
   always_ff @(posedge clk) begin
@@ -255,7 +262,7 @@ module return_path
       held           <= '0;
       take_q         <= 1'b0;
       sent_q         <= 1'b0;
-      tx_valid       <= 1'b0;
+      send_valid     <= 1'b0;
     end else begin
       if (start)
         out_state <= OUT_SEND;
@@ -268,13 +275,13 @@ module return_path
       if (take)
         prefetch_head <= prefetch_head + 1'b1;
       prefetch_count <= prefetch_count + 3'(in_flight[1]) - 3'(take);
-      claimed        <= claimed + 3'(read_enable) - 3'(take);
+      claimed        <= claimed_next;
       take_q         <= take;
       sent_q         <= status_sent;
       held           <= held + (POINTER+1)'(write_enable) - (POINTER+1)'(take_q);
 
       if (output_free)
-        tx_valid <= take;
+        send_valid <= take;
     end
   end
 
@@ -284,8 +291,50 @@ module return_path
       prefetch_last[prefetch_tail] <= read_data.kind == KIND_LAST;
     end
     if (take)
-      tx_word <= prefetch[prefetch_head];
+      send_word <= prefetch[prefetch_head];
   end
+
+  // ==========================================================================
+  // Read enable
+  // ==========================================================================
+  // The read enable comes from two registers, one beside the EBR and one
+  // for the counters here, because the EBR may be placed across the device
+  // and a gate of the read decision placed beside it fed the counters back
+  // in the same cycle. Both load the value that used != 0 && !claimed[2]
+  // takes in the next cycle, found from the changes of the two counts.
+  assign used_many    = used[POINTER:1] != '0;
+  assign used_one     = used == (POINTER+1)'(1);
+  assign claimed_next = claimed + 3'(read_enable) - 3'(take);
+  assign reading_next = (write_enable || used_many || (used_one && !read_enable))
+                        && !claimed_next[2];
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      read_enable     <= 1'b0;
+      ram_read_enable <= 1'b0;
+    end else begin
+      read_enable     <= reading_next;
+      ram_read_enable <= reading_next;
+    end
+  end
+
+  // ==========================================================================
+  // Output stage
+  // ==========================================================================
+  // The network port lies across the device, so take loads only the local
+  // send registers, and a stage that loads from registers alone, with a
+  // registered in_ready, sits between them and the port. When the port
+  // takes a LAST word, its STATUS word is still offered in the next cycle.
+  stream_slice #(.WIDTH($bits(stream_word_t))) u_out_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .in_data   (send_word),
+    .in_valid  (send_valid),
+    .in_ready  (send_ready),
+    .out_data  (tx_word),
+    .out_valid (tx_valid),
+    .out_ready (tx_ready)
+  );
 
 `ifndef SYNTHESIS
   // the true counts, taking take and status_sent in their own cycle
@@ -307,6 +356,18 @@ module return_path
     if (!rst_q && start != (out_state == OUT_IDLE
                             && (held_ref >= (POINTER+1)'(START_WORDS) || complete_ref != '0)))
       $error("return_path %m: start differs from the rule on the true counts");
+  end
+
+  // both read enables against the rule on the counts of their own cycle
+  logic primed;
+  initial primed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    primed <= 1'b1;
+    if (primed && ram_read_enable != read_enable)
+      $error("return_path %m: the EBR read enable differs from its local copy");
+    if (primed && !rst_q && read_enable != (used != '0 && !claimed[2]))
+      $error("return_path %m: read_enable differs from used != 0 && !claimed[2]");
   end
 `endif
 

@@ -44,24 +44,26 @@ module report_rows
                      length:       report.length};
   end
 
-  logic [31:0] word0, word1, word6, word9;
+  logic [31:0] word0, word1, word6, word9, word10;
 
-  assign word0 = {1'b0, report.inner_found, report.endpoint_valid, report.endpoint,
-                  report.tenant_valid, report.tenant, report.reason, 2'b00, report.port};
-  assign word1 = {6'd0, report.source_valid, report.vni_valid, report.vni};
-  assign word6 = {16'd0, report.length};
-  assign word9 = {15'd0, report.outer_tag, 4'd0, report.outer_vid};
+  assign word0  = {1'b0, report.inner_found, report.endpoint_valid, report.endpoint,
+                   report.tenant_valid, report.tenant, report.reason, 2'b00, report.port};
+  assign word1  = {6'd0, report.source_valid, report.vni_valid, report.vni};
+  assign word6  = {16'd0, report.length};
+  assign word9  = {15'd0, report.outer_tag, 4'd0, report.outer_vid};
+  assign word10 = {21'd0, report.late, report.target_valid, report.icmp_type_valid,
+                   report.icmp_type};
 
   always_ff @(posedge clk) begin
     unique case (row)
       3'd0:    words <= {report.source[63:0], word1, word0};
       3'd1:    words <= {32'd0, word6, report.source[127:64]};
-      3'd2:    words <= {64'd0, word9, 32'd0};
+      3'd2:    words <= {report.target[31:0], word10, word9, 32'd0};
+      3'd3:    words <= {32'd0, report.target[127:32]};
       3'd4:    words <= report.capture[127:0];
       3'd5:    words <= report.capture[255:128];
       3'd6:    words <= report.capture[383:256];
       3'd7:    words <= report.capture[511:384];
-      default: words <= '0;
     endcase
   end
 

@@ -6,6 +6,7 @@ BUILD ?= /var/cache/memmingen-vtep/build/parser/tb
 
 SOURCES := $(ROOT)/rtl/vtep_pkg.sv \
            $(ROOT)/rtl/generated/vtep_hash_pkg.sv \
+           $(ROOT)/rtl/parser/late_checks.sv \
            $(ROOT)/rtl/parser/decap_parser.sv \
            $(ROOT)/tests/unit/parser/tb_decap_parser.sv
 
@@ -33,7 +34,8 @@ depth:
 	mkdir -p $(BUILD)/depth
 	yosys -q -l $(BUILD)/depth/synth.log -p " \
 	  read_slang -D SYNTHESIS -D OUT_OF_CONTEXT $(ROOT)/rtl/vtep_pkg.sv \
-	    $(ROOT)/rtl/generated/vtep_hash_pkg.sv $(ROOT)/rtl/parser/decap_parser.sv --top decap_parser; \
+	    $(ROOT)/rtl/generated/vtep_hash_pkg.sv $(ROOT)/rtl/parser/late_checks.sv \
+	    $(ROOT)/rtl/parser/decap_parser.sv --top decap_parser; \
 	  hierarchy -top decap_parser; \
 	  proc; \
 	  setattr -set keep 1 w:* a:keep %i %ci1:+\$$dff,\$$adff[Q] c:* %i; \

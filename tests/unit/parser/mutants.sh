@@ -21,7 +21,8 @@ while IFS= read -r pattern; do
   if ! verilator --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
          --top-module tb_decap_parser --Mdir "$dir/obj" -o "$dir/tb" \
          "$ROOT/rtl/vtep_pkg.sv" "$ROOT/rtl/generated/vtep_hash_pkg.sv" \
-         "$dir/decap_parser.sv" "$ROOT/tests/unit/parser/tb_decap_parser.sv" \
+         "$ROOT/rtl/parser/late_checks.sv" "$dir/decap_parser.sv" \
+         "$ROOT/tests/unit/parser/tb_decap_parser.sv" \
          > "$dir/build.log" 2>&1; then
     echo "mutant $n: does not build"
     missed=$((missed + 1))
@@ -56,6 +57,17 @@ s/(!stage_valid_next || !slot_count_next\[1\])/(!stage_valid_next || !slot_count
 s/if (pick_write\[q\]\[k\] \&\& !clear_frame)/if (pick_write[q][k] \&\& !clear_pending)/
 s/|| type_ipv4 \&\& IPV4_NEXT/|| type_ipv6 \&\& IPV4_NEXT/
 s/check_wait <= 2'd3;/check_wait <= 2'd2;/
+s/  assign status_go    = !status_good || late_final;/  assign status_go    = 1'b1;/
+s/lookup_response_valid \&\& lookup_pending \&\& !target_out;/lookup_response_valid \&\& lookup_pending;/
+s/: arp_probe  ? capture\[8\*38 +: 32\]/: arp_probe  ? capture[8*28 +: 32]/
+s/: source_unspecified ? LOOKUP_ENDPOINT_ONLY/: 1'b0 ? LOOKUP_ENDPOINT_ONLY/
+s/\.word_last    (late_last \&\& late_at_end),/.word_last    (late_last),/
+s/(late_at_end || !late_last || late_top != 2'd0)/(1'b1)/
+s/  assign lookup_request.mac      = target_wait ? target_mac : /  assign lookup_request.mac      = /
+s/status_data\[ST_OK\]              = status_good \&\& !late_dropped;/status_data[ST_OK]              = status_good;/
+s/      report_valid   <= !load_wait;/      report_valid   <= 1'b1;/
+s/avail_at\[4\] \&\& (!arp_probe || avail_at\[6\])/avail_at[4]/
+s/late_cut_age == 3'd7;/late_cut_age != 3'd0;/
 LIST
 
 echo "$((n - missed)) passed, $missed failed"

@@ -38,6 +38,12 @@ module tb_decap_parser;
     bit           out_length   = 0;
     int           key_word     = -1;
     bit           early_status = 0;
+    bit           out_late     = 0;
+    bit           late         = 0;
+    int           icmp_type    = -1;
+    bit           target_valid = 0;
+    logic [127:0] target       = '0;
+    bit           probe        = 0;
   endclass
 
   // ==========================================================================
@@ -184,8 +190,11 @@ module tb_decap_parser;
         put_bytes(b, 32'h0a01_0203, 4);
       end
       6: begin
+        // payload to L and no next header, which the late checks pass
         b = ethernet(mac, 16'h86dd);
-        b.push_back(8'h60); repeat (7) b.push_back(0);
+        b.push_back(8'h60); repeat (3) b.push_back(0);
+        put16(b, total > 54 ? total - 54 : 0);
+        b.push_back(8'd59); b.push_back(8'd64);
         put_bytes(b, address, 16);
         put_bytes(b, 128'hfd00_0000_0000_0000_0000_0000_0000_0002, 16);
       end
@@ -239,6 +248,40 @@ module tb_decap_parser;
     ip_end = b.size();
     repeat (trailer) b.push_back(8'hee);
     put_bytes(b, 32'hdead_beef, 4);
+    return b;
+  endfunction
+
+  // IPv6 inner frame with its payload, to the all-nodes address
+  function automatic bytes_t ipv6_inner(input logic [47:0] mac, input logic [127:0] source,
+                                        input int next_header, input bytes_t payload);
+    bytes_t b;
+    b = ethernet(mac, 16'h86dd);
+    b.push_back(8'h60); repeat (3) b.push_back(0);
+    put16(b, payload.size());
+    b.push_back(8'(next_header)); b.push_back(8'd255);
+    put_bytes(b, source, 16);
+    put_bytes(b, 128'hff02_0000_0000_0000_0000_0000_0000_0001, 16);
+    append(b, payload);
+    return b;
+  endfunction
+
+  // Neighbor Discovery message of type 135 to 137 with its options
+  function automatic bytes_t nd_message(input int icmp_type, input logic [127:0] target,
+                                        input bytes_t options);
+    bytes_t b;
+    b.push_back(8'(icmp_type)); b.push_back(8'd0); put16(b, 16'h5a5a);
+    repeat (4) b.push_back(8'd0);
+    put_bytes(b, target, 16);
+    if (icmp_type == 137)
+      put_bytes(b, 128'hfd00_0000_0000_0000_0000_0000_0000_0099, 16);
+    append(b, options);
+    return b;
+  endfunction
+
+  function automatic bytes_t lladdr_option(input int kind, input logic [47:0] mac);
+    bytes_t b;
+    b.push_back(8'(kind)); b.push_back(8'd1);
+    put_bytes(b, mac, 6);
     return b;
   endfunction
 
@@ -298,6 +341,8 @@ module tb_decap_parser;
     add_words(c.frame, c.rx_good, c.ready_low, c.bypass_bit, c.key_word,
               c.delivered && c.early_status);
     report_queue.push_back(c);
+    if (c.probe)
+      probe_expect.push_back(c.target);
     if (c.delivered)
       output_queue.push_back(c);
   endfunction
@@ -346,6 +391,45 @@ module tb_decap_parser;
     c.reason  = reason;
     c.length  = frame.size();
     c.capture = capture_of(frame, 0, frame.size());
+    return c;
+  endfunction
+
+  // Inner IPv6 frame over untagged VXLAN and IPv4, delivered on its first
+  // verdict. A late outcome is given only when step 8 passes.
+  function automatic frame_case nd_case(input string name, input bytes_t inner,
+                                        input reason_t reason, input int icmp_type,
+                                        input bit target_valid, input logic [127:0] target,
+                                        input bit probe, input int trailer = 0,
+                                        input int cut = 0, input bit good = 1);
+    frame_case c = new;
+    int        s, e, n;
+    c.name  = name;
+    c.frame = tunnel_frame(0, 0, 0, SRC4, 24'h100, inner, trailer, s, e);
+    repeat (cut) void'(c.frame.pop_back());
+    n = c.frame.size();
+    c.rx_good      = good;
+    c.reason       = reason;
+    c.tenant_valid = 1;
+    c.tenant       = 17;
+    c.vni_valid    = 1;
+    c.vni          = 24'h100;
+    c.source_valid = 1;
+    c.source       = {80'd0, 16'hffff, SRC4[31:0]};
+    c.inner_found  = 1;
+    c.length       = e - s;
+    c.capture      = capture_of(c.frame, s, e);
+    c.delivered    = 1;
+    c.out_bytes    = slice(c.frame, s, e);
+    c.out_length   = n != e + 4;
+    c.early_status = n > e + 4;
+    c.late         = good && n == e + 4 && reason != REASON_PASS;
+    c.out_late     = c.late;
+    c.out_ok       = good && n == e + 4 && !c.late;
+    c.key_word     = (s + 37) / 4;
+    c.icmp_type    = icmp_type;
+    c.target_valid = target_valid;
+    c.target       = target;
+    c.probe        = probe;
     return c;
   endfunction
 
@@ -449,8 +533,23 @@ module tb_decap_parser;
   // ==========================================================================
   // Lookup stub
   // ==========================================================================
-  lookup_response_t pending_response;
-  int               response_countdown = -1;
+  // Responses leave in request order. By default a request is granted in
+  // three cycles of four and answered after a random delay. With
+  // grant_wait set, every request waits that many cycles for its grant, as
+  // behind three other ports and the engine, and its answer is seen
+  // response_delay cycles after the grant.
+  typedef struct {
+    longint           due;
+    bit               target;
+    lookup_response_t response;
+  } answer_t;
+
+  answer_t          answers [$];
+  int               grant_wait     = -1;
+  int               response_delay = 22;
+  int               waited         = 0;
+  logic [127:0]     parity_target [$];
+  logic [127:0]     probe_expect  [$];
 
   function automatic lookup_response_t answer(input lookup_request_t q);
     lookup_response_t r;
@@ -458,6 +557,26 @@ module tb_decap_parser;
     logic [185:0]     binding_key;
     r = '0;
     r.reason = REASON_PASS;
+
+    // The target probe reads only the IPv6 bindings, with the tenant and
+    // endpoint it carries.
+    if (q.kind == LOOKUP_TARGET6) begin
+      r.tenant_valid = 1;
+      r.tenant       = q.tenant;
+      r.endpoint     = q.endpoint;
+      binding_key    = {LOOKUP_BIND6, q.tenant, q.mac, q.address};
+      if (!binding_table.exists(binding_key))
+        r.reason = REASON_BINDING_MISS;
+      else if (binding_table[binding_key] != q.endpoint)
+        r.reason = REASON_ENDPOINT_MISMATCH;
+
+      // a queue of 128-bit values is searched by hand, since inside misses here
+      foreach (parity_target[i])
+        if (q.address == parity_target[i])
+          r.reason = REASON_PARITY;
+      return r;
+    end
+
     if (q.vni inside {parity_vni}) begin
       r.reason = REASON_PARITY;
       return r;
@@ -490,30 +609,46 @@ module tb_decap_parser;
   always @(posedge clk) begin
     lookup_response_valid <= 1'b0;
     if (rst)
-      response_countdown = -1;
-    else if (response_countdown > 0)
-      response_countdown--;
-    else if (response_countdown == 0) begin
-      lookup_response       <= pending_response;
+      answers.delete();
+    else if (answers.size() != 0 && answers[0].due <= cycle) begin
+      lookup_response       <= answers[0].response;
       lookup_response_valid <= 1'b1;
-      verdict_cycle          = cycle;
-      first_output_pending   = pending_response.reason == REASON_PASS;
-      response_countdown     = -1;
+      if (!answers[0].target) begin
+        verdict_cycle        = cycle;
+        first_output_pending = answers[0].response.reason == REASON_PASS;
+      end
+      void'(answers.pop_front());
     end
     if (lookup_request_valid && lookup_request_ready) begin
-      check(response_countdown < 0, "one lookup outstanding");
-      pending_response   = answer(lookup_request);
-      last_request       = lookup_request;
-      response_countdown = lookup_delay_min + $urandom_range(lookup_delay_span - 1);
+      answer_t a;
+      check(answers.size() < 2, "at most a target probe and a first lookup outstanding");
+      a.response = answer(lookup_request);
+      a.target   = lookup_request.kind == LOOKUP_TARGET6;
+      a.due      = cycle + (grant_wait < 0 ? 1 + lookup_delay_min + $urandom_range(lookup_delay_span - 1)
+                                           : response_delay - 1);
+      answers.push_back(a);
+      last_request = lookup_request;
+      if (a.target) begin
+        if (probe_expect.size() == 0)
+          check(0, $sformatf("unexpected target probe of %h", lookup_request.address));
+        else
+          check(lookup_request.address == probe_expect.pop_front(),
+                $sformatf("target probe of %h", lookup_request.address));
+      end
     end
-    if (lookup_request_valid && !request_seen) begin
+    if (lookup_request_valid && !request_seen && lookup_request.kind != LOOKUP_TARGET6) begin
       if (key_cycle >= 0 && lookup_request.kind != LOOKUP_ENDPOINT_ONLY
           && int'(cycle - key_cycle) > key_latency_max)
         key_latency_max = int'(cycle - key_cycle);
       key_cycle = -1;
     end
     request_seen = lookup_request_valid && !(lookup_request_valid && lookup_request_ready);
-    lookup_request_ready <= $urandom_range(3) != 0;
+    if (grant_wait < 0)
+      lookup_request_ready <= $urandom_range(3) != 0;
+    else begin
+      waited = lookup_request_valid && !lookup_request_ready ? waited + 1 : 0;
+      lookup_request_ready <= lookup_request_valid && !lookup_request_ready && waited >= grant_wait;
+    end
   end
 
   // ==========================================================================
@@ -561,6 +696,7 @@ module tb_decap_parser;
                 c.name, out_index, c.out_bytes.size()));
           check(out_word.data[ST_OK] == c.out_ok, $sformatf("%s: status ok %0d", c.name, out_word.data[ST_OK]));
           check(out_word.data[ST_LENGTH] == c.out_length, {c.name, ": status length flag"});
+          check(out_word.data[ST_LATE] == c.out_late, {c.name, ": status late flag"});
           if (c.early_status)
             early_seen = 1;
           void'(output_queue.pop_front());
@@ -621,6 +757,14 @@ module tb_decap_parser;
         check(int'(report.length) == c.length, $sformatf("%s: length %0d, expected %0d", c.name,
               report.length, c.length));
         check(capture_ok, {c.name, ": capture"});
+        check(report.late == c.late
+              && report.icmp_type_valid == (c.late && c.icmp_type >= 0)
+              && report.icmp_type == (c.late && c.icmp_type >= 0 ? 8'(c.icmp_type) : 8'd0)
+              && report.target_valid == (c.late && c.target_valid)
+              && report.target == (c.late && c.target_valid ? c.target : 128'd0),
+              $sformatf("%s: late %0d type %0d/%0d target %0d %h", c.name, report.late,
+                        report.icmp_type_valid, report.icmp_type, report.target_valid,
+                        report.target));
       end
     end
   end
@@ -1065,6 +1209,150 @@ module tb_decap_parser;
     wait_idle();
   endtask
 
+  // late checks, target probes and ARP probes
+  localparam logic [127:0] ND_S = 128'hfd00_0000_0000_0000_0000_0000_0010_0001;
+  localparam logic [127:0] ND_T = 128'hfd00_0000_0000_0000_0000_0000_0010_0002;
+  localparam logic [127:0] ND_U = 128'hfd00_0000_0000_0000_0000_0000_0010_0003;
+  localparam logic [127:0] ND_M = 128'hfd00_0000_0000_0000_0000_0000_0010_0004;
+  localparam logic [127:0] ND_P = 128'hfd00_0000_0000_0000_0000_0000_0010_0005;
+
+  function automatic bytes_t advert(input logic [127:0] target, input bytes_t options = {});
+    return ipv6_inner(MAC_A, ND_S, 58, nd_message(136, target, options));
+  endfunction
+
+  task automatic late_cases();
+    frame_case c;
+    bytes_t    b;
+    bytes_t    none;
+    bytes_t    own    = lladdr_option(2, MAC_A);
+    bytes_t    foreign = lladdr_option(2, MAC_B);
+
+    bind_source(LOOKUP_BIND6, 17, MAC_A, ND_S, 40);
+    bind_source(LOOKUP_BIND6, 17, MAC_A, ND_T, 40);
+    bind_source(LOOKUP_BIND6, 17, MAC_A, ND_M, 99);
+    bind_source(LOOKUP_BIND4, 17, MAC_B, 128'h0a00_00fe, 40);
+    parity_target.push_back(ND_P);
+
+    // advertisements and redirects
+    submit(nd_case("nd advert", advert(ND_T), REASON_PASS, 136, 1, ND_T, 1));
+    submit(nd_case("nd advert unbound target", advert(ND_U), REASON_ND_TARGET, 136, 1, ND_U, 1));
+    submit(nd_case("nd advert target of another endpoint", advert(ND_M), REASON_ND_TARGET, 136, 1,
+                   ND_M, 1));
+    submit(nd_case("nd advert target parity", advert(ND_P), REASON_PARITY, 136, 1, ND_P, 1));
+    submit(nd_case("nd advert of its source", advert(ND_S), REASON_PASS, 136, 1, ND_S, 0));
+    submit(nd_case("nd advert own option", advert(ND_T, own), REASON_PASS, 136, 1, ND_T, 1));
+    submit(nd_case("nd redirect", ipv6_inner(MAC_A, ND_S, 58, nd_message(137, ND_T, none)),
+                   REASON_PASS, 137, 1, ND_T, 1));
+    submit(nd_case("nd redirect unbound target",
+                   ipv6_inner(MAC_A, ND_S, 58, nd_message(137, ND_U, none)),
+                   REASON_ND_TARGET, 137, 1, ND_U, 1));
+
+    // The probe is made when rows 1 to 6 fail too, and they win.
+    submit(nd_case("nd advert foreign option", advert(ND_U, foreign), REASON_LLADDR, 136, 1, ND_U, 1));
+
+    // solicitations and the unspecified source
+    submit(nd_case("nd solicitation", ipv6_inner(MAC_A, ND_S, 58, nd_message(135, ND_U, none)),
+                   REASON_PASS, 135, 1, ND_U, 0));
+    submit(nd_case("nd solicitation from ::", ipv6_inner(MAC_A, '0, 58, nd_message(135, ND_T, none)),
+                   REASON_PASS, 135, 1, ND_T, 1));
+    submit(nd_case("nd solicitation from :: unbound",
+                   ipv6_inner(MAC_A, '0, 58, nd_message(135, ND_U, none)),
+                   REASON_ND_TARGET, 135, 1, ND_U, 1));
+    b.delete();
+    repeat (20) b.push_back(8'h5b);
+    submit(nd_case("udp from ::", ipv6_inner(MAC_A, '0, 17, b), REASON_BINDING_MISS, -1, 0, '0, 0));
+
+    // chain overrun and a first fragment
+    b.delete();
+    b.push_back(8'd58); b.push_back(8'd5); repeat (6) b.push_back(8'd0);
+    append(b, nd_message(136, ND_T, none));
+    submit(nd_case("nd chain overrun", ipv6_inner(MAC_A, ND_S, 0, b), REASON_INNER_TYPE, -1, 0,
+                   '0, 0));
+    b.delete();
+    b.push_back(8'd58); b.push_back(8'd0); put16(b, 16'h0001); put16(b, 16'h1234); put16(b, 0);
+    append(b, nd_message(136, ND_U, none));
+    submit(nd_case("nd first fragment", ipv6_inner(MAC_A, ND_S, 44, b), REASON_INNER_TYPE, 136, 0,
+                   '0, 0));
+
+    // Step 8 keeps its reason, and a probe with the whole target still counts.
+    submit(nd_case("nd advert bad fcs", advert(ND_U), REASON_RX_ERROR, 136, 1, ND_U, 1, 0, 0, 0));
+    submit(nd_case("nd advert trailer", advert(ND_U), REASON_OUTER_LENGTH, 136, 1, ND_U, 1, 2));
+    submit(nd_case("nd advert ends at E", advert(ND_U), REASON_OUTER_LENGTH, 136, 1, ND_U, 1, 0, 4));
+    submit(nd_case("nd advert ends in its target", advert(ND_U), REASON_OUTER_LENGTH, 136, 1, ND_U,
+                   0, 0, 5));
+    submit(nd_case("nd advert ends after its target", advert(ND_U, own), REASON_OUTER_LENGTH, 136,
+                   1, ND_U, 1, 0, 12));
+    submit(nd_case("nd advert ends one byte after its target", advert(ND_U, own),
+                   REASON_OUTER_LENGTH, 136, 1, ND_U, 1, 0, 11));
+
+    // ARP probes are keyed on their target address
+    c = tunnel_case("arp probe", 0, 0, 0, SRC4, 24'h100, 1, MAC_B, '0, 60, REASON_PASS, 1, 17);
+    c.key_word = (50 + 41) / 4;
+    c.delivered = 1; submit(c);
+    c = tunnel_case("arp probe unbound", 0, 0, 0, SRC4, 24'h100, 1, MAC_A, '0, 60,
+                    REASON_BINDING_MISS, 1, 17);
+    c.key_word = (50 + 41) / 4;
+    submit(c);
+    c = tunnel_case("arp probe short", 0, 0, 0, SRC4, 24'h100, 1, MAC_B, '0, 60,
+                    REASON_OUTER_LENGTH, 1, 17, 0, 28);
+    c.key_word = -1;
+    submit(c);
+
+    // A slow probe answer, so that the next frame's first lookup is granted
+    // before it comes back, and the two answers must not be swapped.
+    wait_idle();
+    lookup_delay_min  = 60;
+    lookup_delay_span = 1;
+    submit(nd_case("nd advert slow probe", advert(ND_U), REASON_ND_TARGET, 136, 1, ND_U, 1));
+    c = tunnel_case("ends in its inner header", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                    REASON_OUTER_LENGTH, 1, 17, 0, 56);
+    c.key_word = -1;
+    submit(c);
+    submit(nd_case("nd advert after a slow probe", advert(ND_T), REASON_PASS, 136, 1, ND_T, 1));
+    c = tunnel_case("vxlan4 after a slow probe", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                    REASON_PASS, 1, 17);
+    c.delivered = 1; submit(c);
+    wait_idle();
+    lookup_delay_min  = 16;
+    lookup_delay_span = 9;
+    check(probe_expect.size() == 0, $sformatf("%0d target probes not made", probe_expect.size()));
+  endtask
+
+  // back-to-back smallest advertisements with four ports contending
+  task automatic advert_run(input int frames);
+    frame_case c;
+    longint    start;
+    int        per_frame_x10;
+    rx_gap_percent    = 0;
+    out_stall_percent = 0;
+    report_stall_pct  = 0;
+    grant_wait        = 8;
+    response_delay    = 22;
+    for (int i = 0; i < frames; i++)
+      submit(nd_case("advert rate", advert(ND_T), REASON_PASS, 136, 1, ND_T, 1));
+    start = cycle;
+    wait_idle();
+    per_frame_x10 = int'((last_report_cycle - start) * 10 / frames);
+    $display("throughput: %0d smallest advertisements, untagged, %0d.%0d cycles per frame (budget 121.6), grant after 8 and answer 22 cycles later",
+             frames, per_frame_x10 / 10, per_frame_x10 % 10);
+    check(per_frame_x10 < 1216, "smallest advertisements within 121.6 cycles each");
+    check(probe_expect.size() == 0, "every advertisement made its target probe");
+
+    // minimum frames behind the same lookup
+    for (int i = 0; i < frames; i++) begin
+      c = tunnel_case("rate", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_PASS, 1, 17);
+      c.delivered = 1;
+      submit(c);
+    end
+    start = cycle;
+    wait_idle();
+    per_frame_x10 = int'((last_report_cycle - start) * 10 / frames);
+    $display("throughput: %0d minimum frames, untagged, %0d.%0d cycles per frame (budget 107), grant after 8 and answer 22 cycles later",
+             frames, per_frame_x10 / 10, per_frame_x10 % 10);
+    check(per_frame_x10 < 1070, "minimum frames within 107 cycles each behind a contended lookup");
+    grant_wait = -1;
+  endtask
+
   // back-to-back minimum frames, no stalls
   task automatic throughput_run(input int frames, input bit tag, input int budget);
     frame_case c;
@@ -1104,6 +1392,7 @@ module tb_decap_parser;
     functional_cases();
     tagged_cases();
     sweep_cases();
+    late_cases();
     key_latency_max     = 0;
     verdict_latency_max = 0;
     throughput_run(100, 0, 107);
@@ -1112,6 +1401,7 @@ module tb_decap_parser;
              key_latency_max);
     $display("latency: verdict pulse to first output word valid %0d cycles, with the admission stub answering in 2",
              verdict_latency_max);
+    advert_run(100);
 
     check(reports_seen > 0, "reports seen");
     $display("%0d passed, %0d failed", passed, failed);
