@@ -17,7 +17,8 @@ the plan of the outer VLAN tag, the QSPI I/O cell registers, the reset
 filter, the counters that reconcile and the timing margin, before that work.
 Row R30 was found by the first full-size run of that work, row R31 by
 the second, by the lookup harness and by reading the engine, and rows R32
-and R33 by the full-size runs of the R31 changes. Rows W1 to W6 were found
+and R33 by the full-size runs of the R31 changes, and row R34 by the
+full-size run of the parser's pick stage. Rows W1 to W6 were found
 in the plan of Neighbor Discovery inspection and ARP probes before that
 work, by working concrete cases through it. Each finding
 below shows a failing case. The
@@ -175,6 +176,13 @@ R33    M    a parser spreads over 30 to 70 columns between its port,     none: a
             valid and data reach the field decode and the capture        the same family from the new stage, and was taken out; the
             enables across that span in front of five LUT levels (seeds  parser's capture enables would need a register stage of
             1 and 4 of release run 1.2 miss core_clk at 96.13 and 94.09  their own (README, known issues)
+            MHz)
+R34    M    with the parser's pick stage, three seeds of four ended in   the buffer's read enable comes from a kept register loaded  return path smoke test and the
+            a return path, whose logic is placed by its host port and    with its next value, beside a local copy, and the output    checks in every simulation (read
+            its buffer and output register by its network port: the      register loads from a stream stage whose input is loaded    enable copies equal, rule held),
+            combinational read enable and output load enable were        from registers only                                         each seen to fail on a planted
+            placed beside the far registers and came back across the                                                                 fault; check_kept (both copies
+            die (seeds 2 and 4 of full-size run 1.3-C, 86.0 and 93.95                                                                kept); full-size run 1.3-D
             MHz)
 W1     S    holding a frame's STATUS word in the parser until its        the pending STATUS word and the frame report wait in        tb line_rate_nd_four,
             target probe answers costs about 125.7 cycles for the        registers of their own while the parser goes on with the    line_rate_nd_three,
