@@ -127,12 +127,15 @@ CI_TESTS   += discard_flush_queued discard_link_down_queued discard_clock_lost_s
               queue_full_host_down selftest_reconcile
 CI_TESTS   += qspi_read_release qspi_command_last_fall qspi_reset_cut \
               qspi_first_read_reset qspi_first_read_pll qspi_master_checks
+CI_TESTS   += nd_latency nd_late_before_start nd_late_after_start nd_probe_race \
+              nd_pending_flush nd_pending_clock nd_pending_soft_reset
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi selftest_reconcile
 PHY_TESTS   := phy_reset_full_width
 LONG_TESTS  := dense_tables line_rate_four line_rate_three line_rate_tagged_four \
                line_rate_tagged_three line_rate_mixed_tags_four line_rate_mixed_tags_three table_churn \
-               table_churn_seed2 \
+               table_churn_seed2 line_rate_nd_four line_rate_nd_three line_rate_nd_mixed_four \
+               line_rate_nd_mixed_three \
                $(PHY_TESTS)
 
 RESULTS     = $(OUT)/results

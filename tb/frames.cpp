@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 #include "frames.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace {
@@ -165,6 +166,117 @@ Bytes with_tag(const Bytes& frame, uint16_t tci, uint16_t tpid) {
   put16(tag, tci);
   out.insert(out.begin() + 12, tag.begin(), tag.end());
   return with_fcs(out);
+}
+
+// ============================================================================
+// Neighbor Discovery
+// ============================================================================
+namespace {
+
+Bytes extension(const Extension& header, uint8_t next) {
+  Bytes out(size_t(header.length), 0);
+  out[0] = next;
+  if (header.code == 51) out[1] = uint8_t(header.length / 4 - 2);
+  else if (header.code != 44) out[1] = uint8_t(header.length / 8 - 1);
+  if (header.code != 0 && header.code != 60) return out;
+
+  // PadN options fill the rest
+  for (size_t at = 2; at < out.size();) {
+    size_t room = out.size() - at;
+    if (room == 1) break;
+    size_t data = std::min<size_t>(room - 2, 255);
+    out[at] = 1;
+    out[at + 1] = uint8_t(data);
+    at += 2 + data;
+  }
+  return out;
+}
+
+uint16_t icmpv6_checksum(const vtep::Address16& source, const vtep::Address16& destination,
+                         const Bytes& message) {
+  uint32_t sum = 0;
+  auto add = [&sum](const uint8_t* data, size_t size) {
+    for (size_t i = 0; i < size; i += 2)
+      sum += uint32_t(data[i] << 8 | (i + 1 < size ? data[i + 1] : 0));
+  };
+  add(source.data(), 16);
+  add(destination.data(), 16);
+  sum += uint32_t(message.size() >> 16) + uint32_t(message.size() & 0xFFFF) + 58;
+  add(message.data(), message.size());
+  while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
+  return uint16_t(~sum);
+}
+
+// multicast MAC of an IPv6 group
+uint64_t group_mac(const vtep::Address16& group) {
+  uint64_t mac = 0x3333;
+  for (int i = 12; i < 16; i++) mac = mac << 8 | group[size_t(i)];
+  return mac;
+}
+
+}  // namespace
+
+Bytes nd_message(int type, const vtep::Address16& target, const Bytes& options) {
+  static const int kFixed[] = {8, 16, 24, 24, 40};
+  Bytes out(size_t(kFixed[type - 133]), 0);
+  out[0] = uint8_t(type);
+  if (type == 136) out[4] = 0x60;   // solicited, override
+  if (type >= 135) std::copy(target.begin(), target.end(), out.begin() + 8);
+  out.insert(out.end(), options.begin(), options.end());
+  return out;
+}
+
+Bytes lladdr_option(int type, uint64_t mac) {
+  Bytes out = {uint8_t(type), 1};
+  put_mac(out, mac);
+  return out;
+}
+
+Bytes filler_option(int type, int length) {
+  Bytes out(size_t(length), 0);
+  out[0] = uint8_t(type);
+  out[1] = uint8_t(length / 8);
+  return out;
+}
+
+Bytes ipv6_inner(uint64_t mac, const vtep::Address16& source, const vtep::Address16& destination,
+                 const std::vector<Extension>& chain, uint8_t upper, const Bytes& payload,
+                 uint32_t flow) {
+  Bytes body = payload;
+  if (upper == 58 && body.size() >= 4) {
+    body[2] = body[3] = 0;
+    uint16_t sum = icmpv6_checksum(source, destination, body);
+    body[2] = uint8_t(sum >> 8);
+    body[3] = uint8_t(sum);
+  }
+  Bytes headers;
+  for (size_t i = 0; i < chain.size(); i++) {
+    uint8_t next = i + 1 < chain.size() ? chain[i + 1].code : upper;
+    Bytes header = extension(chain[i], next);
+    headers.insert(headers.end(), header.begin(), header.end());
+  }
+  headers.insert(headers.end(), body.begin(), body.end());
+  Bytes packet = ipv6(source, destination, chain.empty() ? upper : chain[0].code, headers);
+  packet[0] = uint8_t(0x60 | (flow >> 24 & 0xF));
+  packet[1] = uint8_t(flow >> 16);
+  packet[2] = uint8_t(flow >> 8);
+  packet[3] = uint8_t(flow);
+  packet[7] = 255;
+  bool multicast = destination[0] == 0xFF;
+  return ethernet(multicast ? group_mac(destination) : 0x020000000001ULL, mac, 0x86DD, packet);
+}
+
+Bytes advertisement(const Workload& source, const vtep::Address16& target, const Bytes& options,
+                    uint32_t flow, const std::vector<Extension>& chain) {
+  return ipv6_inner(source.mac, source.address6, ipv6_address(0xff02000000000000ULL, 1), chain, 58,
+                    nd_message(136, target, options), flow);
+}
+
+Bytes dad_solicitation(uint64_t mac, const vtep::Address16& target,
+                       const std::vector<Extension>& chain, uint32_t flow) {
+  vtep::Address16 group = ipv6_address(0xff02000000000000ULL, 0x00000001ff000000ULL);
+  std::copy(target.begin() + 13, target.end(), group.begin() + 13);
+  return ipv6_inner(mac, vtep::Address16{}, group, chain, 58, nd_message(135, target), flow);
 }
 
 // ============================================================================

@@ -64,6 +64,43 @@ int inner_offset(const Endpoint& endpoint, int option_words = -1);
 Bytes with_tag(const Bytes& frame, uint16_t tci, uint16_t tpid = 0x8100);
 
 // ============================================================================
+// Neighbor Discovery
+// ============================================================================
+// Extension header of an inner IPv6 packet by its next header code and its
+// length in bytes. Hop-by-hop and destination options are padded with PadN.
+struct Extension {
+  uint8_t code = 0;
+  int     length = 8;
+};
+
+// ICMPv6 message of type 133 to 137, fixed part then options. Types 135 to
+// 137 carry the target at bytes 8 to 23.
+Bytes nd_message(int type, const vtep::Address16& target, const Bytes& options = {});
+
+// source (1) or target (2) link-layer address option
+Bytes lladdr_option(int type, uint64_t mac);
+
+// option of any other type, length bytes in units of 8
+Bytes filler_option(int type, int length);
+
+// Inner IPv6 frame with the chain in order, then the upper layer. An ICMPv6
+// checksum is filled in. flow is the traffic class and flow label (28 bits),
+// which tells otherwise equal frames apart.
+Bytes ipv6_inner(uint64_t mac, const vtep::Address16& source, const vtep::Address16& destination,
+                 const std::vector<Extension>& chain, uint8_t upper, const Bytes& payload,
+                 uint32_t flow = 0);
+
+// Neighbor Advertisement of a workload to all nodes, 78 inner bytes without
+// options or chain
+Bytes advertisement(const Workload& source, const vtep::Address16& target,
+                    const Bytes& options = {}, uint32_t flow = 0,
+                    const std::vector<Extension>& chain = {});
+
+// Neighbor Solicitation from :: to the target's solicited-node group
+Bytes dad_solicitation(uint64_t mac, const vtep::Address16& target,
+                       const std::vector<Extension>& chain = {}, uint32_t flow = 0);
+
+// ============================================================================
 // Scenario events
 // ============================================================================
 vtep::Event net_event(int port, const Bytes& frame, int gap = 12, int rx_er = -1);

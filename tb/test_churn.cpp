@@ -4,6 +4,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <map>
+#include <memory>
 #include <random>
 #include <set>
 
@@ -31,6 +32,7 @@ struct Binding {
   bool     present = false;
   int      pool_index = -1;
   uint64_t active_from = kNever;
+  int      partner = -1;            // traffic key of the same tenant and MAC
 };
 
 // keys that share both buckets, so the bucket pair stays full
@@ -74,6 +76,7 @@ class Planner {
   int random_key(int table, int host, Role role);
   int key_with_rows(int table, int row0, int row1, Role role);
   int key_beside(int table, int bank, int row);
+  int partner_key(int key);
   int add(const Binding& binding);
   vtep::CommandOutcome commit(int opcode, int key);
   vtep::CommandOutcome commit_endpoint(int opcode, int tenant);
@@ -235,6 +238,16 @@ int Planner::key_with_rows(int table, int row0, int row1, Role role) {
       return add(make(table, workload, tenant, role));
     macs_.erase(workload.mac);
   }
+}
+
+// Another address of an IPv6 traffic key's tenant and MAC, so that each of
+// the two can advertise the other as its target.
+int Planner::partner_key(int key) {
+  Workload workload = keys[size_t(key)].workload;
+  int tenant = keys[size_t(key)].tenant;
+  workload.address6 = ipv6_address(0xfd00000000000000ULL | (random_() & 0xFFFFFFFFFFFFULL),
+                                    random_());
+  return add(make(vtep::kBind6, workload, tenant, Role::kTraffic));
 }
 
 // A key on one bucket of a traffic key whose other bucket is full, so that
@@ -644,10 +657,6 @@ std::string figure(const char* format, double value) {
   return text;
 }
 
-// smallest tunnel frame on the wire, in bytes
-constexpr uint64_t kWireBytes       = 134;
-constexpr uint64_t kWireBytesTagged = 138;
-
 bool outer_tagged(const Bytes& frame) {
   return frame.size() >= 16 && frame[12] == 0x81 && frame[13] == 0x00;
 }
@@ -728,6 +737,7 @@ class ChurnRun {
   Settings settings_;
   Planner plan_;
   std::mt19937_64 outer_tags_;
+  std::mt19937_64 adverts_;
   vtep::Model model_;
   int tag_ = 1;
 
@@ -739,6 +749,10 @@ class ChurnRun {
   std::array<uint64_t, 4> host_turn_{};
   std::array<uint32_t, 4> frames_sent_{};
   std::array<std::vector<int>, 4> frame_keys_;
+  std::array<std::vector<bool>, 4> frame_adverts_;
+  uint64_t adverts_sent_ = 0;
+  std::array<uint64_t, 4> requests_{};
+  std::unique_ptr<GrantCounter> grants_;
   std::array<size_t, 4> first_sent_{};
   std::array<size_t, kPorts> observed_{};
   std::map<int, uint64_t> last_queued_;
@@ -781,7 +795,8 @@ ChurnRun::ChurnRun(Bench& bench, TestContext& context, const Settings& settings)
       context_(context),
       settings_(settings),
       plan_(bench.random()),
-      outer_tags_(bench.random()) {
+      outer_tags_(bench.random()),
+      adverts_(bench.random()) {
   model_.reset();
 }
 
@@ -888,6 +903,10 @@ int ChurnRun::outer_tci() {
   }
 }
 
+// Half the frames of a key that has a partner are advertisements from the
+// partner with the key as their target, so the target probe reads the key
+// while the churn moves it. Frames sent to a bad slot stay plain. The draw
+// has its own stream, like the tags.
 void ChurnRun::queue_frame(int port) {
   uint32_t number = frames_sent_[size_t(port)]++;
   int host = int((number + uint32_t(port)) % 4);
@@ -895,13 +914,23 @@ void ChurnRun::queue_frame(int port) {
                  episode_.frames_left > 0;
   int key = exposed ? episode_.held[episode_.next_held++ % episode_.held.size()] : pick(host);
   const Binding& binding = plan_.keys[size_t(key)];
+  int partner = binding.partner;
+  bool advert = !exposed && partner >= 0 && !plan_.quarantined.count(partner) && adverts_() % 2 == 0;
   last_queued_[key] = bench_.sim.now();
+  if (advert) last_queued_[partner] = bench_.sim.now();
 
   // port and sequence number make every frame unique
-  Bytes inner = inner_frame(binding.workload, 60);
-  size_t at = binding.workload.v6 ? 54 : 34;
-  inner[at] = uint8_t(port);
-  for (int i = 0; i < 4; i++) inner[at + 1 + size_t(i)] = uint8_t(number >> (24 - 8 * i));
+  Bytes inner;
+  if (advert) {
+    inner = advertisement(plan_.keys[size_t(partner)].workload, binding.workload.address6, {},
+                          uint32_t(port) << 24 | (number & 0xFFFFFF));
+    adverts_sent_++;
+  } else {
+    inner = inner_frame(binding.workload, 60);
+    size_t at = binding.workload.v6 ? 54 : 34;
+    inner[at] = uint8_t(port);
+    for (int i = 0; i < 4; i++) inner[at + 1 + size_t(i)] = uint8_t(number >> (24 - 8 * i));
+  }
   Bytes frame = tunnel_frame(plan_.endpoints[size_t(binding.tenant)].endpoint, inner);
   int tci = outer_tci();
   if (tci >= 0) frame = with_tag(frame, uint16_t(tci));
@@ -917,12 +946,17 @@ void ChurnRun::queue_frame(int port) {
       context_.check(false, "model gives " + std::string(vtep::reason_name(verdict.reason)) +
                                 " for a frame that reads a bad slot, tenant " +
                                 std::to_string(binding.tenant));
-  } else if (verdict.reason != vtep::kPass || verdict.out_port != 4 + binding.tenant % 4) {
+  } else if (verdict.reason != vtep::kPass || verdict.out_port != 4 + binding.tenant % 4 ||
+             verdict.probed != advert) {
     context_.check(false, "model gives " + std::string(vtep::reason_name(verdict.reason)) +
-                              " for a traffic frame of tenant " + std::to_string(binding.tenant));
+                              (verdict.probed ? " with" : " without") + " a target probe for " +
+                              (advert ? "an advertisement" : "a traffic frame") + " of tenant " +
+                              std::to_string(binding.tenant));
   }
   bench_.send(port, frame, 12);
   frame_keys_[size_t(port)].push_back(key);
+  frame_adverts_[size_t(port)].push_back(advert);
+  requests_[size_t(port)] += advert ? 2 : 1;
 }
 
 void ChurnRun::top_up() {
@@ -988,6 +1022,7 @@ void ChurnRun::load() {
     int group_count = table == vtep::kBind4 ? settings_.groups4 : settings_.groups6;
     std::set<int> used[2];
 
+    std::vector<int> made;
     for (int n = 0; n < traffic; n++) {
       int key;
       do {
@@ -995,6 +1030,21 @@ void ChurnRun::load() {
       } while (used[0].count(plan_.keys[size_t(key)].rows[0]) ||
                used[1].count(plan_.keys[size_t(key)].rows[1]));
       for (int bank = 0; bank < 2; bank++) used[bank].insert(plan_.keys[size_t(key)].rows[bank]);
+      command(vtep::kInsert, key, nullptr);
+      made.push_back(key);
+    }
+
+    // a partner for every IPv6 traffic key, for advertisements
+    for (size_t n = 0; table == vtep::kBind6 && n < made.size(); n++) {
+      int owner = made[n];
+      int key;
+      do {
+        key = plan_.partner_key(owner);
+      } while (used[0].count(plan_.keys[size_t(key)].rows[0]) ||
+               used[1].count(plan_.keys[size_t(key)].rows[1]));
+      for (int bank = 0; bank < 2; bank++) used[bank].insert(plan_.keys[size_t(key)].rows[bank]);
+      plan_.keys[size_t(key)].partner = owner;
+      plan_.keys[size_t(owner)].partner = key;
       command(vtep::kInsert, key, nullptr);
     }
 
@@ -1306,6 +1356,7 @@ void ChurnRun::compare_log() {
 }
 
 void ChurnRun::churn() {
+  grants_ = std::make_unique<GrantCounter>(bench_.sim);
   traffic_on_ = true;
   for (int port = 0; port < kPorts; port++) {
     if (port < 4) first_sent_[size_t(port)] = bench_.sources[size_t(port)]->sent().size();
@@ -1407,8 +1458,8 @@ void ChurnRun::compare_counters() {
                          ", model " + std::to_string(model_.port_counter(port, k)));
   }
   for (int port = 0; port < 4; port++) {
-    Words words = bench_.read(uint16_t(reg::kPortDrop + 16 * port), 15);
-    for (int reason = 1; reason <= 14; reason++)
+    Words words = bench_.read(uint16_t(reg::kPortDrop + 16 * port), 16);
+    for (int reason = 1; reason <= 15; reason++)
       context_.check(words[size_t(reason)] == model_.port_drops(port, reason),
                      port_name(port) + " drops " + vtep::reason_name(reason) + " is " +
                          std::to_string(words[size_t(reason)]) + ", model " +
@@ -1439,8 +1490,8 @@ void ChurnRun::compare_counters() {
 // Line rate and tags
 // ============================================================================
 // A frame must start within one byte time of the wire length of the frame
-// before it (134 bytes, or 138 when tagged), and each uplink must reach
-// 0.999 of the rate that its mix of tagged and untagged frames gives back
+// before it (134 bytes, 152 for an advertisement, 4 more when tagged), and
+// each uplink must reach 0.999 of the rate that its mix of frames gives back
 // to back.
 void ChurnRun::check_line_rate() {
   for (int port = 0; port < 4; port++) {
@@ -1454,7 +1505,7 @@ void ChurnRun::check_line_rate() {
     uint64_t wire_bytes = 0;
     uint64_t latest = 0;
     for (size_t j = first + 1; j < sent.size(); j++) {
-      uint64_t length = outer_tagged(sent[j - 1].bytes) ? kWireBytesTagged : kWireBytes;
+      uint64_t length = sent[j - 1].bytes.size() + 20;
       uint64_t spacing = sent[j].first_byte_time - sent[j - 1].first_byte_time;
       wire_bytes += length;
       if (spacing > length * byte_time) latest = std::max(latest, spacing - length * byte_time);
@@ -1518,14 +1569,17 @@ void ChurnRun::report_tags() {
 
 // A lookup met a moving binding when its frame's first byte entered the
 // network port between the first word of the command that moved the key
-// and the read of its result.
+// and the read of its result. An advertisement's first lookup is of its
+// source, and its target probe is counted apart.
 void ChurnRun::report_lookups() {
   std::map<int, std::vector<uint64_t>> arrivals;
   for (int port = 0; port < 4; port++) {
     const auto& sent = bench_.sources[size_t(port)]->sent();
     const auto& keys = frame_keys_[size_t(port)];
-    for (size_t j = 0; j < keys.size() && first_sent_[size_t(port)] + j < sent.size(); j++)
-      arrivals[keys[j]].push_back(sent[first_sent_[size_t(port)] + j].first_byte_time);
+    for (size_t j = 0; j < keys.size() && first_sent_[size_t(port)] + j < sent.size(); j++) {
+      int source = frame_adverts_[size_t(port)][j] ? plan_.keys[size_t(keys[j])].partner : keys[j];
+      arrivals[source].push_back(sent[first_sent_[size_t(port)] + j].first_byte_time);
+    }
   }
   for (auto& [key, times] : arrivals) std::sort(times.begin(), times.end());
 
@@ -1551,6 +1605,39 @@ void ChurnRun::report_lookups() {
   context_.check(cuckoo[1] + cuckoo[2] > 0, "no cuckoo move of a key in use");
   context_.check(stash[1] + stash[2] > 0, "no stash move of a key in use");
   context_.check(lookups > 0, "no lookup met a moving binding");
+
+  // target probes of advertisements, by their target
+  std::map<int, std::vector<uint64_t>> targets;
+  for (int port = 0; port < 4; port++) {
+    const auto& sent = bench_.sources[size_t(port)]->sent();
+    const auto& keys = frame_keys_[size_t(port)];
+    for (size_t j = 0; j < keys.size() && first_sent_[size_t(port)] + j < sent.size(); j++)
+      if (frame_adverts_[size_t(port)][j])
+        targets[keys[j]].push_back(sent[first_sent_[size_t(port)] + j].first_byte_time);
+  }
+  for (auto& [key, times] : targets) std::sort(times.begin(), times.end());
+  int target_moves = 0, targets_met = 0;
+  uint64_t probes = 0;
+  for (const auto& window : windows_)
+    for (int key : window.moved) {
+      if (plan_.keys[size_t(key)].partner < 0) continue;
+      target_moves++;
+      const auto& times = targets[key];
+      auto low = std::lower_bound(times.begin(), times.end(), window.start);
+      auto high = std::upper_bound(times.begin(), times.end(), window.end);
+      probes += uint64_t(high - low);
+      if (high > low) targets_met++;
+    }
+  context_.note(std::to_string(adverts_sent_) + " advertisements sent, " + std::to_string(probes) +
+                " target probes met a moving binding, in " + std::to_string(targets_met) + " of " +
+                std::to_string(target_moves) + " moves of advertised targets");
+  context_.check(adverts_sent_ > 0, "no advertisement sent");
+  for (int port = 0; port < 4; port++)
+    context_.check(grants_->counts[size_t(port)] == requests_[size_t(port)],
+                   port_name(port) + ": " + std::to_string(grants_->counts[size_t(port)]) +
+                       " lookup requests granted, expected " +
+                       std::to_string(requests_[size_t(port)]) + ", two for an advertisement");
+  context_.check(probes > 0, "no target probe met a moving binding");
 
   // endpoints, by the tenant of each frame
   std::map<int, std::vector<uint64_t>> by_tenant;

@@ -151,6 +151,37 @@ TB_TEST(dense_tables) {
 // on the wire, and the mixed runs draw the tag per frame.
 enum class Tags { kNone, kAll, kMixed };
 
+// The uplinks must have run back to back, or the run would not be at line
+// rate. Each receive clock is within 100 ppm of 125 MHz.
+static void check_rates(Bench& bench, TestContext& context, int hosts, const size_t* start,
+                        const size_t* out_start, const std::array<uint64_t, 4>& wire_bytes) {
+  for (int port = 0; port < 4; port++) {
+    auto& sent = bench.sources[port]->sent();
+    size_t first = start[port];
+    size_t count = sent.size() - first;
+    if (count < 2) {
+      context.check(false, port_name(port) + " sent fewer than two frames");
+      continue;
+    }
+    double span = double(sent.back().first_byte_time - sent[first].first_byte_time) * 1e-12;
+    double line = double(count - 1) / (double(wire_bytes[size_t(port)]) * 8e-9);
+    double rate = double(count - 1) / span;
+    context.note(port_name(port) + " in: " + figure("%.4f Mpps", rate / 1e6) + " against " +
+                 figure("%.4f Mpps at line rate", line / 1e6));
+    context.check(rate >= 0.999 * line, port_name(port) + " in: " + figure("%.4f Mpps", rate / 1e6) +
+                                            " is below line rate");
+  }
+  for (int port = 4; port < 4 + hosts; port++) {
+    auto& seen = bench.sinks[port]->frames();
+    size_t count = seen.size() - out_start[port];
+    if (count < 2) continue;
+    double span =
+        double(seen.back().first_byte_time - seen[out_start[port]].first_byte_time) * 1e-12;
+    context.note(port_name(port) + " out: " + std::to_string(count) + " frames, " +
+                 figure("%.4f Mpps", double(count - 1) / span / 1e6));
+  }
+}
+
 static void line_rate(Bench& bench, TestContext& context, int hosts, Tags tags = Tags::kNone) {
   bench.power_up();
   EventList list;
@@ -199,34 +230,7 @@ static void line_rate(Bench& bench, TestContext& context, int hosts, Tags tags =
   merge(context, run, "line rate");
   if (tags != Tags::kNone)
     context.note(std::to_string(tagged) + " of " + std::to_string(4 * per_port) + " frames tagged");
-
-  // The uplinks must have run back to back, or the run would not be at line
-  // rate. Each receive clock is within 100 ppm of 125 MHz.
-  for (int port = 0; port < 4; port++) {
-    auto& sent = bench.sources[port]->sent();
-    size_t first = start[port];
-    size_t count = sent.size() - first;
-    if (count < 2) {
-      context.check(false, port_name(port) + " sent fewer than two frames");
-      continue;
-    }
-    double span = double(sent.back().first_byte_time - sent[first].first_byte_time) * 1e-12;
-    double line = double(count - 1) / (double(wire_bytes[size_t(port)]) * 8e-9);
-    double rate = double(count - 1) / span;
-    context.note(port_name(port) + " in: " + figure("%.4f Mpps", rate / 1e6) + " against " +
-                 figure("%.4f Mpps at line rate", line / 1e6));
-    context.check(rate >= 0.999 * line, port_name(port) + " in: " + figure("%.4f Mpps", rate / 1e6) +
-                                            " is below line rate");
-  }
-  for (int port = 4; port < 4 + hosts; port++) {
-    auto& seen = bench.sinks[port]->frames();
-    size_t count = seen.size() - out_start[port];
-    if (count < 2) continue;
-    double span =
-        double(seen.back().first_byte_time - seen[out_start[port]].first_byte_time) * 1e-12;
-    context.note(port_name(port) + " out: " + std::to_string(count) + " frames, " +
-                 figure("%.4f Mpps", double(count - 1) / span / 1e6));
-  }
+  check_rates(bench, context, hosts, start, out_start, wire_bytes);
 }
 
 TB_TEST(line_rate_four) { line_rate(bench, context, 4); }
@@ -235,6 +239,99 @@ TB_TEST(line_rate_tagged_four) { line_rate(bench, context, 4, Tags::kAll); }
 TB_TEST(line_rate_tagged_three) { line_rate(bench, context, 3, Tags::kAll); }
 TB_TEST(line_rate_mixed_tags_four) { line_rate(bench, context, 4, Tags::kMixed); }
 TB_TEST(line_rate_mixed_tags_three) { line_rate(bench, context, 3, Tags::kMixed); }
+
+// ============================================================================
+// Line rate with advertisements
+// ============================================================================
+// The smallest advertisements (VXLAN over IPv4, 78 inner bytes, 152 bytes on
+// the wire), each for a bound target other than its source and so with a
+// target probe, back to back on all four uplinks. The mixed runs draw each
+// frame from these, the smallest untagged and the smallest tagged frames.
+static void line_rate_nd(Bench& bench, TestContext& context, int hosts, bool mixed) {
+  bench.power_up();
+  EventList list;
+  std::vector<Endpoint> endpoints;
+  std::vector<Workload> plain, sources, targets;
+  for (int h = 0; h < hosts; h++) {
+    Endpoint endpoint;
+    endpoint.source4 = 0xC6140000u + uint32_t(h);
+    endpoint.vni = 7100 + uint32_t(h);
+    endpoint.tenant = 60 + h;
+    endpoint.id = 90 + h;
+    endpoint.host_port = h;
+    endpoints.push_back(endpoint);
+    Workload workload;
+    workload.address4 = 0x0A030000u + uint32_t(h);
+    workload.mac = 0x020000030000ULL + uint64_t(h);
+    plain.push_back(workload);
+    Workload source;
+    source.v6 = true;
+    source.mac = 0x020000040000ULL + uint64_t(h);
+    source.address6 = ipv6_address(0xfd00000000000040ULL, 0x100 + uint64_t(h));
+    sources.push_back(source);
+    Workload target = source;
+    target.address6 = ipv6_address(0xfd00000000000040ULL, 0x200 + uint64_t(h));
+    targets.push_back(target);
+    list.command(vtep::kInsert, vtep::kEndpoint, endpoint.entry());
+    list.command(vtep::kInsert, vtep::kBind4, workload.binding(endpoint.tenant, endpoint.id));
+    list.command(vtep::kInsert, vtep::kBind6, source.binding(endpoint.tenant, endpoint.id));
+    list.command(vtep::kInsert, vtep::kBind6, target.binding(endpoint.tenant, endpoint.id));
+  }
+  list.sync();
+
+  const int per_port = 2000;
+  std::array<uint64_t, 4> wire_bytes{};
+  int kinds[3] = {0, 0, 0};
+  int unprobed = 0;
+  std::array<uint64_t, 4> requests{};
+  for (int n = 0; n < per_port; n++)
+    for (int port = 0; port < 4; port++) {
+      int h = (n + port) % hosts;
+      int kind = mixed ? int(bench.random() % 3) : 0;
+      Bytes frame;
+      if (kind == 0)
+        frame = tunnel_frame(endpoints[size_t(h)],
+                             advertisement(sources[size_t(h)], targets[size_t(h)].address6, {},
+                                           uint32_t(port) << 24 | uint32_t(n)));
+      else
+        frame = tunnel_frame(endpoints[size_t(h)],
+                             inner_frame(plain[size_t(h)], 60, uint8_t(n + 64 * port)));
+      if (kind == 2) frame = with_tag(frame, uint16_t(bench.random()));
+      kinds[kind]++;
+      requests[size_t(port)] += kind == 0 ? 2 : 1;
+      if (n < per_port - 1) wire_bytes[size_t(port)] += frame.size() + 20;
+      vtep::Verdict verdict = list.add(net_event(port, frame, 12));
+      if (kind == 0 && !(verdict.reason == vtep::kPass && verdict.probed)) unprobed++;
+    }
+  context.check(unprobed == 0, std::to_string(unprobed) +
+                                   " advertisements not passed by the model with a target probe");
+  if (mixed)
+    context.note(std::to_string(kinds[0]) + " advertisements, " + std::to_string(kinds[1]) +
+                 " untagged and " + std::to_string(kinds[2]) + " tagged smallest frames");
+
+  ScenarioRun run(bench);
+  size_t start[kPorts], out_start[kPorts];
+  for (int port = 0; port < kPorts; port++) {
+    start[port] = bench.sources[port]->sent().size();
+    out_start[port] = bench.sinks[port]->frames().size();
+  }
+  GrantCounter grants(bench.sim);
+  run.run(list.events);
+  merge(context, run, "line rate");
+  check_rates(bench, context, hosts, start, out_start, wire_bytes);
+
+  // an advertisement makes two requests, its first lookup and its probe
+  for (int port = 0; port < 4; port++)
+    context.check(grants.counts[size_t(port)] == requests[size_t(port)],
+                  port_name(port) + ": " + std::to_string(grants.counts[size_t(port)]) +
+                      " lookup requests granted, expected " +
+                      std::to_string(requests[size_t(port)]));
+}
+
+TB_TEST(line_rate_nd_four) { line_rate_nd(bench, context, 4, false); }
+TB_TEST(line_rate_nd_three) { line_rate_nd(bench, context, 3, false); }
+TB_TEST(line_rate_nd_mixed_four) { line_rate_nd(bench, context, 4, true); }
+TB_TEST(line_rate_nd_mixed_three) { line_rate_nd(bench, context, 3, true); }
 
 // ============================================================================
 // Latency of tagged frames

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// tests.h : registry of directed testbench tests
+// tests.h : test registry and a lookup request counter
 // ----------------------------------------------------------------------------
 #pragma once
 
@@ -9,6 +9,7 @@
 #include <vector>
 
 #include "bench.h"
+#include "probe.h"
 
 struct TestContext {
   std::string name;
@@ -35,3 +36,27 @@ struct RegisterTest {
   static void test_##name(Bench& bench, TestContext& context);     \
   static RegisterTest register_##name(#name, test_##name);         \
   static void test_##name(Bench& bench, TestContext& context)
+
+// Counts the lookup's grants to each network port, one for every request.
+// A grant lasts one cycle and never follows another at once.
+class GrantCounter : public Monitor {
+ public:
+  explicit GrantCounter(Sim& sim) : sim_(sim), grant_(sim, "u_core.u_lookup.grant") {
+    sim.add_monitor(this);
+  }
+  ~GrantCounter() override { sim_.remove_monitor(this); }
+
+  void after_eval(uint64_t) override {
+    uint32_t grant = grant_.read();
+    for (int p = 0; p < 4; p++)
+      if ((grant & ~last_) >> p & 1) counts[size_t(p)]++;
+    last_ = grant;
+  }
+
+  std::array<uint64_t, 4> counts{};
+
+ private:
+  Sim&     sim_;
+  Probe    grant_;
+  uint32_t last_ = 0;
+};
