@@ -105,11 +105,12 @@ scenarios: $(OUT)/selftest/vtep_tb
 # Test sets
 # ============================================================================
 # Scenarios named long_* and the tests in LONG_TESTS run only in the long set.
-# The directed and tagged scenarios are listed, so a missing file is a failure.
+# The directed, tagged and ND scenarios are listed, so a missing file is a failure.
 DIRECTED    := directed_r4_trailer directed_r5_parity directed_host_down \
                directed_backpressure directed_inner_types
 TAGGED      := tagged_traffic tagged_cases
-SCENARIOS   = $(sort $(DIRECTED) $(TAGGED) $(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.scn))))
+ND          := nd_traffic nd_cases
+SCENARIOS   = $(sort $(DIRECTED) $(TAGGED) $(ND) $(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.scn))))
 CI_SCN      = $(filter-out long_%,$(SCENARIOS))
 LONG_SCN    = $(filter long_%,$(SCENARIOS))
 CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
