@@ -53,7 +53,7 @@ clean:
 # Each mutant breaks one rule in a copy of the RTL; the smoke tests must fail.
 MUTANTS := host_queue_port.sv:'s/(!current_last || snap_known)/(1'"'"'b1)/' \
            return_path.sv:'s/(!head_last || prefetch_count >= 3'"'"'d2 || in_flight\[1\])/(1'"'"'b1)/' \
-           host_queues.sv:'s/select_fit    <= fit\[pick\]/select_fit    <= 1'"'"'b1/' \
+           host_queues.sv:'s/select_fit    <= fit\[picked_parser\]/select_fit    <= 1'"'"'b1/' \
            host_queue_port.sv:'s/release_rows  = snap_rows/release_rows  = snap_rows + 8'"'"'d1/'
 
 .PHONY: mutants
