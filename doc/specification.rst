@@ -1417,10 +1417,19 @@ registered row grant and admission pick in the host queues      4ab0062         
 all of these together, on the main line                         a47ebd2           1,203.8 / 1,201.8
 and the receive MAC input register, on the main line            803886a           1,205.1 / 1,210.5
 and the stages for core_clk margin (22-cycle lookup)            2632546           1,221.1 / 1,218.5
+and the parser's pick stage and the late checks                 1754ac3           1,211.8 / 1,218.3
 ==============================================================  ================  ==================
 
 The commit that brought the 21-cycle lookup gave 1,050.5 and 1,045.1 ns, and
 the 16-cycle lookup before it 979 and 981 ns.
+
+The pick stage adds a cycle to every checkpoint, and the inner marks that
+only ARP needed were dropped at the same time, which the key checkpoint's
+extra cycle about cancels. The late checks act after the first verdict and
+add nothing: a tagged advertisement with a target probe and a tagged
+solicitation from :: behind two extension headers, both Geneve over IPv6
+with 252 option bytes, measure 1,212.7 and 1,211.0 ns (test
+``nd_latency``).
 
 9.3 Host queue bandwidth and bursts
 -----------------------------------
