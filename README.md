@@ -64,20 +64,45 @@ sessions. A stage reruns when the content of its inputs changes.
 
 ## Status
 
+The main line carries Neighbor Discovery inspection and ARP probes, the
+work of release 1.3, which is not yet a release: its full-size closure and
+its release run are still to be made. An inner IPv6 frame that its first
+verdict delivers is walked to the end of its extension-header chain, and
+an advertisement or redirect is delivered only when its target is bound to
+the frame's tenant, MAC and endpoint, checked by a second, binding-only
+lookup (interface document, section 4.9). A frame from :: passes only as a
+solicitation whose target is bound, and an ARP probe is keyed on its
+target. The figures of this work are given in the following table, on
+1754ac3 (run record *Checks of the ND Inspection on 1754ac3*) unless the
+row names another run.
+
+| Item | State | Figure | Run |
+|---|---|---|---|
+| Late checks, target probe and ARP probes, model and RTL bit for bit | met in simulation | scenarios `nd_traffic` (778 frames: every tenant, every Geneve option length, both families, four tag choices) and `nd_cases` (104 frames, every row of the outcome table and its precedence); 880 expected reasons checked against the model | `make test` |
+| Line rate with the smallest advertisements, no valid frame lost | met | 0.8224 Mpps per uplink over four and three host ports, and mixed with the smallest untagged and tagged frames | tb long `line_rate_nd_*` |
+| Parser cycles per smallest advertisement, four ports contending | met | 113.2 of 121.6 cycles; minimum frames 98.2 and 103.2 of 107 and 110 | parser smoke test |
+| First-byte latency with the late checks | met | tagged advertisement with a target probe 1,212.7 ns, tagged solicitation from :: behind two extension headers 1,211.0 ns; untagged 1,211.8 and 1,218.3 ns, tagged 1,212.5 and 1,211.9 ns, against 1,500 | tb `nd_latency`, `latency`, `latency_tagged` |
+| Late outcomes before and after transmission starts | met | counted once as drops of the tenant, logged with words 10 to 14, reconciliation holding | tb `nd_late_before_start`, `nd_late_after_start` |
+| Table commands raced against the two lookups | met in simulation | endpoint replaced, source binding deleted, target inserted and deleted, 3 of 5 trials between the lookups in each case, bit for bit against the model | tb `nd_probe_race` |
+| Flush, lost clock and soft reset with a STATUS word pending | met in simulation | frame and the first frame after each checked against the model | tb `nd_pending_*` |
+| Table churn with advertisements whose targets move | met | 47,270 and 58,071 advertisements, 174 and 184 target probes met a moving binding, no valid frame lost; 25,125 inserts a second | tb long `table_churn`, `table_churn_seed2` |
+| Worst insert with the two-probe load | met | 8,176 cycles, unchanged | lookup smoke test |
+| Parser alone at 133 MHz on three seeds, this RTL | met | 145.35, 153.75, 147.10 MHz | `make ooc` |
+| Lookup alone at 133 MHz on three seeds, this RTL | met | 147.80, 143.82, 141.04 MHz | lookup harness |
+| CI (`make test`), empty HOME | met | 12 of 12 stages, 81 testbench tests | `.ci/run` on efc2900 (530 s) and the run record |
+| Line coverage | met | 3,889 of 4,125 lines, 94.28%; the 236 unreached lines listed by cause, none marking an untested behaviour of the late checks | run records *Checks of the ND Inspection on 1754ac3* and *Line Coverage on 1754ac3* |
+| Netlist checks | met | 44 and 13 checks | `make netlist` |
+| RTL at full size | within the device | 54,937 LUT, 49,429 FF, 186 of 208 EBR | `make test` synthesis |
+| Timing on the full device | open | see known issue 1 | run records *Full-Size Run 1.3-C on 94f5117* and *Full-Size Run 1.3-D on efc2900* |
+
 Release 1.2 stands on commit 9608254, recorded in the run record *Release
 Run 1.2 on 9608254*, which ran every release target on that commit from a
 clean clone with an empty build folder and an empty HOME. It adds to
-release 1.1 a registered engine busy flag, so that STATUS never shows the
-engine idle with a result still to come, the lookup's local registers that
-bring the lookup alone above 133 MHz (run record *Lookup Alone after
-Release 1.1*), kept copies of the port state for each port's receive gating
-and for the register block, and late held and complete counts in the
-return paths. The commits after 9608254 change only the documents and run
-records, except 63035ae, whose second parser stage was taken out again
-after its full-size run missed core_clk on the committed seed (run record
-*Full-Size Run 1.3-B on 63035ae*). Release 1.1 stands on 7045cd2 (run
-record *Release Run 1.1 on 7045cd2*) and release 1.0 on 537a881 (run
-record *Release Run 1.0 on 537a881*).
+release 1.1 a registered engine busy flag, the lookup's local registers,
+kept copies of the port state and late held and complete counts in the
+return paths. Release 1.1 stands on 7045cd2 (run record *Release Run 1.1 on
+7045cd2*) and release 1.0 on 537a881 (run record *Release Run 1.0 on
+537a881*).
 
 The figures of release 1.2 are given in the following table, each with the
 run that made it, on 9608254 unless the row names another commit. One
@@ -111,42 +136,38 @@ others (known issue 1). The requirements ask for one other, which is met.
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **core_clk meets on two seeds of four, where the release work asks
-   for three.** On 9608254 the committed seed 3 reaches 105.76 MHz and seed
-   2 109.03; seeds 1 and 4 miss at 96.13 and 94.09 MHz (run record *Release
-   Run 1.2 on 9608254*). The requirements ask for the committed seed and
-   one other, which is met; the release work asks for two others. Four
-   runs with the lookup changes were made, each led by the worst paths of
-   the one before: 2282d82 (committed seed 96.81 MHz, on a port's
-   `port_up` into its receive FIFO), 4f7bb63 (committed seed 91.78 MHz, on
-   `port_up` into the interrupt status; seed 1 on a return path's take
-   flag), 9608254 (these figures) and 63035ae with a second stream stage
-   beside each parser (committed seed 97.13 MHz, seed 2 only meeting; run
-   records *Full-Size Run 1.2-A on 2282d82*, *Full-Size Run 1.2-B on
-   4f7bb63* and *Full-Size Run 1.3-B on 63035ae*). What limits it is the
-   parsers: each spreads over 30 to 70 columns between its port, the
-   lookup and the host queues, and its input valid and data reach the
-   field decode and the capture enables across that span in front of five
-   LUT levels (10.40 and 10.63 ns on seeds 1 and 4; review row R33). A
-   register stage on the parser's decode outputs and capture enables is
-   the next change, not made. Release 1.1 (7045cd2) met on three seeds but
-   not the lookup alone (known issue 2).
-2. **The lookup alone meets 133 MHz only by identity with 2282d82.** The
-   lookup RTL and its harness on 9608254 are byte for byte those of
-   2282d82, which reached 146.11, 139.28 and 143.06 MHz on seeds 1 to 3
-   (run record *Lookup Alone after Release 1.1*); the harness was not run
-   again on 9608254. The host queues reach 140.41 MHz or more on 7045cd2,
-   and their RTL has not changed since. Alone with `make ooc` on the RTL of
-   9608254, the return path with its late counts reaches 157.51, 157.75
-   and 146.78 MHz on seeds 1 to 3, and the register block with its
-   port-state copy 182.62, 183.39 and 161.55 MHz.
+1. **core_clk on the full device: the committed seed and two others are
+   not shown for the main line.** Release 1.2 (9608254) met on the
+   committed seed 3 (105.76 MHz) and seed 2 (109.03), and missed on seeds 1
+   and 4 (96.13, 94.09 MHz), which met the requirements (committed seed and
+   one other) but not the release work's two others, after four attempts
+   (run records *Full-Size Run 1.2-A on 2282d82*, *Full-Size Run 1.2-B on
+   4f7bb63*, *Release Run 1.2 on 9608254* and *Full-Size Run 1.3-B on
+   63035ae*), limited by the parsers' spread (review row R33). The
+   parser's pick stage (94f5117) took every parser path out of the worst
+   paths: the committed seed reached 106.46 MHz and seed 1 100.66, while
+   seeds 2 and 4 missed at 86.0 and 93.95 MHz on return paths crossing the
+   die twice (run record *Full-Size Run 1.3-C on 94f5117*; review row
+   R34), which efc2900 drives from registers. The full-size run of the
+   late checks on efc2900 had not routed on any seed after 6,600 s, with
+   the router's overuse still at 24,585 to 124,865 wires, where run 1.3-C
+   routed within 2,200 s: the late checks add 4,000 LUT and 5,500 FF in
+   the parsers and 9% more arcs (run record *Full-Size Run 1.3-D on
+   efc2900*). So the main line has no routed result, and the closure of
+   the ND function on the full device and its release run are open.
+2. **The host queues alone were not routed again** since 7045cd2 (140.41
+   MHz or more), because their RTL has not changed. The return path alone
+   reaches 157.36, 165.76 and 168.58 MHz on seeds 1 to 3 of its working
+   tree for efc2900, whose return path it is.
 3. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled, so the
    floorplan is off by default (run record *Floorplan Trials*).
 4. **LUT estimates exceeded:** the lookup and engine take about 16,600
    logic cells against an estimate of 8,000 LUT4, and the ports about 1,400
-   each. The device total, 50,324 LUT on 9608254, is within the 50,400
-   estimate.
+   each. The device total, 54,937 LUT on 1754ac3, exceeds the 50,400
+   estimate by 9%, mostly through the late checks and the report register
+   of each parser (3,682 logic cells and 2,828 FF for a parser alone,
+   against 3,013 and 1,522 before them).
 5. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
    analysis and gives every primary clock net 0 ns, so `scripts/hold_check.py`
    takes 0.8 of the SDF's minimum delays and an assumed clock skew of
@@ -174,18 +195,18 @@ reason.
     counters of frames in flight across a soft reset and frames discarded
     from a host queue (`Model::discard_expected`). The testbench checks
     these by hand-written rules (`tb/README.rst`).
-10. **Coverage gaps.** Line coverage is 93.87% on 9608254 (3,504 of 3,733
-    lines). The unreached lines were listed by cause on 7045cd2 (93.73%,
-    run record *Line Coverage of the Top-Level Testbench*) and not read
-    again on 9608254, which has one unreached line more. Reached by no CI test: an aborted frame's STATUS waiting
-    for its consumer (`rgmii_port`), a network transmit FIFO full during a
-    return frame (`return_path`), two parser arms and the register block's
-    stats time-out. Some parser and host queue arms are reached on some
-    ports only, 66 lookup lines are reached in the exact build but not in
-    the scrub build, and several MAC and register cases are reached only by
-    unit tests, whose coverage is not merged. The causes of seven lines are
-    inferred, not traced, and toggle and expression coverage are not
-    measured.
+10. **Coverage gaps.** Line coverage is 94.28% on 1754ac3 (3,889 of 4,125
+    lines), and its 236 unreached lines are listed by cause in the run
+    record *Line Coverage on 1754ac3*: 97 by design, 101 not driven by the
+    CI set (68 reached only in the exact build, 15 only on another port,
+    18 events never created), 10 beyond the CI set's limits, 13
+    simulation-only and 15 that the tool does not count after a `return`.
+    Reached by no CI test: a fragment offset word arriving after a pause
+    in the word stream (`late_checks`, reached by its unit test), the
+    back-pressure arms of `rgmii_port` and `return_path` and the register
+    block's stats time-out. Two parser arms were not settled as reachable
+    or not, the causes of files unchanged since 7045cd2 were carried over,
+    and unit-test coverage is not merged.
 11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained lookup, the QSPI crossing
     and soft reset are not modelled (run record *Model Check of the Table
@@ -256,3 +277,38 @@ reason.
     repeated bit) and an RTL keeping every copy apart were tried on a
     branch, and the lookup alone then fell to 131.63 MHz on seed 3, so
     neither was committed.
+20. **ND behaviours documented rather than changed.** Every frame from ::
+    other than a Neighbor Solicitation is dropped as `BINDING_MISS`,
+    Router Solicitations from :: included, which RFC 4861 allows. A
+    redirect is delivered only when its target is bound to the sender, so
+    an on-link redirect whose target is another workload is dropped as
+    `ND_TARGET`. A solicitation from :: with the target :: is probed on
+    that key. The hop limit, the ICMPv6 code and checksum are not checked.
+    A target probe is made whenever the target lies inside the frame, also
+    for a frame that another late check or step 8 drops, so its parity
+    errors are counted (interface document, section 4.9).
+21. **Late checks at their limits and a simulator workaround.** The
+    late-check unit is done exactly 4 cycles after the last word, the
+    limit its parser relies on, with no cycle to spare. Verilator 5.046 at
+    `-O2` corrupted part-select writes of a 128-bit register in the unit's
+    first form, so the target is held in five registers of its own. The
+    unit's outcome does not depend on the lanes after the last byte in
+    two-state simulation, but an X on those lanes in a four-state run
+    could hide a failure.
+22. **Limits of the ND tests.** The model, the scenario expectations and
+    the late-check smoke test's reference were each written from the
+    interface's text, so a misreading shared by all of them would not
+    show. In `nd_pending_clock` the port goes down only after 320 ns
+    without a clock, later than the 260 ns window of the pending STATUS
+    word, so only the clock stop falls inside it. The pending tests ran on
+    one seed, and only single-write commands were raced against the two
+    lookups. A frame that ends before its IPv6 length while its late
+    checks run, and a parity error met by a target probe, are reached on
+    some ports only.
+23. **The return path's write enable is combinational** into its buffer
+    EBR and its local counts. It was not among the worst paths of run
+    1.3-C, but the placer could pull it beside the EBR as it did the read
+    enable.
+24. **The parser's `make depth` fails its own limits** (375 flip-flops
+    behind more than 4 LUT levels, 256 before the late checks; it failed
+    already before the pick stage). It does not run in CI.
