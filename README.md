@@ -74,7 +74,8 @@ lookup (interface document, section 4.9). A frame from :: passes only as a
 solicitation whose target is bound, and an ARP probe is keyed on its
 target. The figures of this work are given in the following table, on
 1754ac3 (run record *Checks of the ND Inspection on 1754ac3*) unless the
-row names another run.
+row names another run. The commits after 1754ac3 change only documents,
+run records and the pattern of one planted fault of the host queues.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
