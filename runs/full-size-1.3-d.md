@@ -36,14 +36,34 @@ in the placer's strict legalisation.
 
 The 4,000 added LUT and 5,500 added flip-flops sit in the four parsers
 (3,682 logic cells and 2,828 flip-flops each alone, against 3,013 and
-1,522) and raise the arcs by 9%. The placer's estimates fell on every seed,
-which points at longer nets around the parsers rather than at one path.
-Where the router is congested was not read, because nextpnr writes no
-placement before routing ends. The next full-size run should first find
-the congested region, for example from a placement written before routing,
-and then reduce the parsers' wiring: the report register copies the
-64-byte capture, and its rows could be taken from the capture while the
-frame waits, or the register could hold only the fields that the late
-outcome changes.
+1,522) and raise the arcs by 9%. The placement of seed 3 was written again
+with `--no-route` from the same netlist and seed, and the same for run
+1.3-C, to see where the cells went. The spread of each unit's placed cells
+(the 10th to 90th percentile of their columns and rows) is given in the
+following table.
 
-No placement picture is kept, because no placement was written.
+| Unit | 1.3-C cells | 1.3-C columns, rows | 1.3-D cells | 1.3-D columns, rows |
+|---|---|---|---|---|
+| parser 0 | 5,130 | 17-48, 18-33 | 7,380 | 58-76, 9-44 |
+| parser 1 | 5,106 | 44-67, 4-25 | 7,386 | 35-58, 6-30 |
+| parser 2 | 5,094 | 10-58, 36-47 | 7,388 | 6-36, 28-48 |
+| parser 3 | 5,080 | 68-95, 32-48 | 7,363 | 17-47, 50-69 |
+| lookup | 33,437 | 21-76, 50-87 | 33,451 | 37-100, 53-89 |
+| host queues | 11,198 | 97-118, 30-79 | 11,179 | 93-119, 20-62 |
+| counters and log | 4,520 | 42-100, 16-69 | 4,512 | 24-99, 14-65 |
+
+Each parser grew by 45% in placed cells. The four parsers and the counter
+block now fill the upper left of the die between the network ports and the
+lookup, and the lookup is pushed to the right against the host queues, so
+the nets from the parsers to the lookup and the host queues cross that
+dense region. The placer's estimates fell on every seed, which fits longer
+nets around the parsers rather than one path. The next full-size run should
+reduce the parsers' wiring and cells before anything else. The report
+register copies the 64-byte capture, 512 of its 860 flip-flops, which a
+second capture bank or rows taken from the capture while the frame waits
+could avoid.
+
+The picture shows the placement of seed 3 before routing, in the colours of
+the release run record.
+
+![Placement of seed 3](full-size-1.3-d-placement.png)
