@@ -43,6 +43,8 @@ while read -r unit mhz top; do
       hierarchy -top $top
       proc
       setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
+      opt_expr
+      techmap -map +/cmp2softlogic.v
       synth_ecp5 -top $top -nowidelut
       tee -q -o $dir/stat.txt stat
       write_json $dir/$unit.json

@@ -14,6 +14,11 @@ mkdir -p "$out"
 # copy with the same input into one flip-flop that drives the whole device.
 # read_slang gives an asynchronous set as $aldff, so the cells are found by
 # their Q port rather than by type.
+# Compares of a signal with a constant are mapped to plain logic before
+# synthesis. synth_ecp5 would otherwise build each as a carry chain of
+# CCU2C cells, two logic cells for every two bits, where a few LUT4s do;
+# the static placer aims at 70% of the logic cells and the design lies
+# close to that.
 # -nowidelut leaves multiplexers in LUT4s, so that the placer is not bound
 # to keep PFUMX and L6MUX21 clusters together.
 export TMPDIR=/tmp
@@ -23,6 +28,8 @@ yosys -q -l "$out/synth.log" -p "
   proc
   setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
   tee -q -o $out/kept.txt select -count c:* a:keep %i
+  opt_expr
+  techmap -map +/cmp2softlogic.v
   synth_ecp5 -top vtep_top -nowidelut
   tee -q -o $out/stat.txt stat -top vtep_top
   write_json $out/vtep_top.json

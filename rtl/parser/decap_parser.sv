@@ -626,6 +626,43 @@ module decap_parser
       end
   end
 
+  // The replay reads the capture's words from a copy in distributed RAM,
+  // one RAM of 16 bytes for each lane, written with the capture. A lane's
+  // select is one-hot over the words, so the copy takes its encoded index,
+  // registered beside the pick stage. The copy is never cleared: a replayed
+  // byte was always written after the last clear, and the lanes past a
+  // frame's last byte are not read downstream. The copy takes the place of
+  // a 16-to-1 multiplexer of the capture's words.
+  logic [3:0]  select_word [4];
+  logic [3:0]  copy_address [4];
+  logic [3:0]  copy_write;
+  logic [3:0]  replay_address;
+  logic [31:0] replay_read;
+
+  always_comb
+    for (int q = 0; q < 4; q++) begin
+      select_word[q] = 4'd0;
+      for (int k = 0; k < 16; k++)
+        if (capture_select[q][k])
+          select_word[q] = select_word[q] | 4'(k);
+    end
+
+  always_ff @(posedge clk)
+    for (int q = 0; q < 4; q++) begin
+      copy_address[q] <= select_word[q];
+      copy_write[q]   <= |capture_write[q];
+    end
+
+  for (genvar q = 0; q < 4; q++) begin : g_replay_copy
+    (* ram_style = "distributed" *) logic [7:0] copy_bytes [16];
+
+    always_ff @(posedge clk)
+      if (copy_write[q] && !clear_frame)
+        copy_bytes[copy_address[q]] <= pick_rotated[8*q +: 8];
+
+    assign replay_read[8*q +: 8] = copy_bytes[replay_address];
+  end
+
   // ==========================================================================
   // Inner checks
   // ==========================================================================
@@ -822,16 +859,18 @@ module decap_parser
   assign replay_step = state == S_STREAM && replaying && room
                     && !stage_valid && !pend_flush && !pend_status;
 
+  assign replay_address = state == S_ADMIT ? 4'd0 : replay_next;
+
   always_ff @(posedge clk) begin
     if (state == S_ADMIT) begin
-      replay_word <= capture[31:0];
+      replay_word <= replay_read;
       replay_next <= 4'd1;
       replay_left <= known_bytes;
       replay_gap  <= base_prev;
       replay_last <= in_ended && known_bytes <= 8'sd4;
       replay_stop <= !in_ended && base_prev <= 8'sd1;
     end else if (replay_step) begin
-      replay_word <= capture[32*replay_next +: 32];
+      replay_word <= replay_read;
       replay_next <= replay_next + 4'd1;
       replay_left <= replay_left - 8'sd4;
       replay_gap  <= replay_gap - 8'sd1;
@@ -1795,6 +1834,7 @@ module decap_parser
   logic        crossing_direct;
   logic [7:0]  avail_direct;
   logic [3:0]  replay_index;
+  logic        replay_same;
   logic [15:0] write_direct [4];
   logic [15:0] write_direct_q [4];
   int          direct_marks [3];
@@ -1833,6 +1873,13 @@ module decap_parser
       avail_direct = 8'd0;
 
     replay_index = replay_next - 4'd1;
+
+    // the bytes of the replayed word that are pushed, against the capture
+    replay_same = 1'b1;
+    for (int l = 0; l < 4; l++)
+      if ((!replay_last || 2'(l) <= replay_top)
+          && replay_word[8*l +: 8] != capture[32*replay_index + 8*l +: 8])
+        replay_same = 1'b0;
   end
 
   // realigner registers by their plain priority decode
@@ -1925,7 +1972,7 @@ module decap_parser
       if (replay_step
           && (replay_last != (in_ended && 8'({replay_index, 2'b00}) + 8'sd4 >= known_bytes)
               || replay_stop != (!in_ended && $signed({4'd0, replay_index}) + 8'sd1 >= base_prev)
-              || replay_word != capture[32*replay_index +: 32]))
+              || !replay_same))
         $error("decap_parser %m: replay state differs from its direct decode");
       if (shadow_valid
           && (word_index != word_index_direct || base != base_direct

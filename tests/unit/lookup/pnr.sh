@@ -22,6 +22,8 @@ yosys -q -l "$build/synth.log" -p "
   hierarchy -top lookup_harness
   proc
   setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
+  opt_expr
+  techmap -map +/cmp2softlogic.v
   synth_ecp5 -top lookup_harness -nowidelut -json $build/harness.json
   tee -q -o $build/stat.txt stat
 "
