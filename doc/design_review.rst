@@ -17,8 +17,9 @@ the plan of the outer VLAN tag, the QSPI I/O cell registers, the reset
 filter, the counters that reconcile and the timing margin, before that work.
 Row R30 was found by the first full-size run of that work, row R31 by
 the second, by the lookup harness and by reading the engine, and rows R32
-and R33 by the full-size runs of the R31 changes, and row R34 by the
-full-size run of the parser's pick stage. Rows W1 to W6 were found
+and R33 by the full-size runs of the R31 changes, row R34 by the
+full-size run of the parser's pick stage, and row R35 by the full-size run
+of the late checks. Rows W1 to W6 were found
 in the plan of Neighbor Discovery inspection and ARP probes before that
 work, by working concrete cases through it. Each finding
 below shows a failing case. The
@@ -184,6 +185,11 @@ R34    M    with the parser's pick stage, three seeds of four ended in   the buf
             placed beside the far registers and came back across the                                                                 fault; check_kept (both copies
             die (seeds 2 and 4 of full-size run 1.3-C, 86.0 and 93.95                                                                kept); full-size run 1.3-D
             MHz)
+R35    M    with the late checks the logic cells took 72.3% of their     synthesis maps each unsigned compare with a constant to     parser smoke test (replay check,
+            sites against the 70% that nextpnr's static placer spreads   logic rather than to a CCU2C carry chain, and the parser's  seen to fail on a planted fault in
+            to; its legalisation then grew the placed wirelength by      replay reads a distributed-RAM copy of the capture written  the copy); full-size run 1.3-E
+            about 30% over run 1.3-C, and no seed of full-size run       with it, in place of a 16-to-1 multiplexer of the
+            1.3-D had routed after 6,600 s                               capture's words: 57,306 logic cells, 68.5%
 W1     S    holding a frame's STATUS word in the parser until its        the pending STATUS word and the frame report wait in        tb line_rate_nd_four,
             target probe answers costs about 125.7 cycles for the        registers of their own while the parser goes on with the    line_rate_nd_three,
             smallest advertisement, against one every 121.6 at line      next frame, which cannot send a word before its own         line_rate_nd_mixed_four,

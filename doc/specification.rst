@@ -104,6 +104,22 @@ IPv4 table would be at 100% too. The next geometry up gives 104 EBR against
 88. With 4 EBR in each port (section 7.1) the device takes 186, with 22
 left.
 
+nextpnr's static placer spreads the logic cells, flip-flops and EBR each to
+70% of their sites, and with more cells than that its legalisation moves
+them far from their spread positions. The late checks took the logic cells
+(LUT4, the halves of CCU2C and distributed RAM) to 72.3% in the placer's own
+count, and the full-size run 1.3-D did not route (design review, row R35).
+Synthesis therefore maps each unsigned compare of a signal with a constant
+to logic before ``synth_ecp5`` runs, which would otherwise build it as a
+carry chain of one CCU2C for every two bits, and each parser replays its
+words from a distributed-RAM copy of the capture (section 7.2). The
+lookup's twelve compares keep their carry chains, because as logic they
+took the lookup alone from 147.80, 143.82 and 141.04 MHz to 136.87, 138.97
+and 130.14 MHz on seeds 1 to 3. On 68f2894, which mapped the lookup's
+compares too, the logic cells took 57,306 of 83,640 sites, 68.5% in the
+placer's count, the flip-flops 59.2% and the EBR 89.4%. The EBR lie above
+the aim, as they did in every release.
+
 3 Clocks
 ========
 
@@ -669,12 +685,22 @@ count, which is placed near the host queues in the full device, therefore
 drives no capture enable. A discarded frame loses one cycle when its
 discard starts. The replay of the words taken before the verdict counts
 down from registers loaded during admission, and the byte count of the
-output STATUS word adds registered word sizes. Simulation checks compare
+output STATUS word adds registered word sizes. The replay reads its words
+from a copy of the capture in distributed RAM, one 16-byte RAM for each
+lane, written in the same cycle and with the same enables as the capture's
+bytes. A lane's capture enables are one-hot over the 16 words, so their
+encoded index is registered beside the pick stage as the RAM's write
+address. The copy is never cleared, because every replayed byte was
+written after the last clear and the lanes past a frame's last byte are not
+read downstream. It takes the place of a 16-to-1 multiplexer of the
+capture's words, which took about 450 logic cells in each parser of run
+1.3-D. Simulation checks compare
 each table with its direct decode in every cycle that uses it, the capture
 enables of the pick stage with the direct decode of the cycle before, the
 inner marks with the marks of the type held in the capture, the realigner
 registers with a copy built from their plain priority decode, and the
-registered ``rx_ready`` terms with their direct product. They also flag any
+registered ``rx_ready`` terms with their direct product, and the pushed
+bytes of each replayed word with the capture. They also flag any
 take in a realigner load, tag or table refresh cycle, and any capture write
 in the clear at a frame's end.
 

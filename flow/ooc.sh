@@ -44,7 +44,7 @@ while read -r unit mhz top; do
       proc
       setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
       opt_expr
-      techmap -map +/cmp2softlogic.v
+      techmap -map +/cmp2softlogic.v t:\$lt t:\$le t:\$gt t:\$ge %u %u %u a:src=*/lookup/* %d
       synth_ecp5 -top $top -nowidelut
       tee -q -o $dir/stat.txt stat
       write_json $dir/$unit.json

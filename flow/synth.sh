@@ -18,7 +18,8 @@ mkdir -p "$out"
 # synthesis. synth_ecp5 would otherwise build each as a carry chain of
 # CCU2C cells, two logic cells for every two bits, where a few LUT4s do;
 # the static placer aims at 70% of the logic cells and the design lies
-# close to that.
+# close to that. The lookup keeps its carry chains: as logic its compares
+# took the lookup alone from 141.04 to 130.14 MHz on seed 3.
 # -nowidelut leaves multiplexers in LUT4s, so that the placer is not bound
 # to keep PFUMX and L6MUX21 clusters together.
 export TMPDIR=/tmp
@@ -29,7 +30,7 @@ yosys -q -l "$out/synth.log" -p "
   setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
   tee -q -o $out/kept.txt select -count c:* a:keep %i
   opt_expr
-  techmap -map +/cmp2softlogic.v
+  techmap -map +/cmp2softlogic.v t:\$lt t:\$le t:\$gt t:\$ge %u %u %u a:src=*/lookup/* %d
   synth_ecp5 -top vtep_top -nowidelut
   tee -q -o $out/stat.txt stat -top vtep_top
   write_json $out/vtep_top.json

@@ -23,7 +23,7 @@ yosys -q -l "$build/synth.log" -p "
   proc
   setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
   opt_expr
-  techmap -map +/cmp2softlogic.v
+  techmap -map +/cmp2softlogic.v t:\$lt t:\$le t:\$gt t:\$ge %u %u %u a:src=*/lookup/* %d
   synth_ecp5 -top lookup_harness -nowidelut -json $build/harness.json
   tee -q -o $build/stat.txt stat
 "

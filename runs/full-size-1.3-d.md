@@ -67,3 +67,46 @@ The picture shows the placement of seed 3 before routing, in the colours of
 the release run record.
 
 ![Placement of seed 3](full-size-1.3-d-placement.png)
+
+## Cause
+
+The cause was found afterwards in the placer's own log. nextpnr's static
+placer spreads each kind of cell to 70% of its sites, and it reported the
+logic cells of this netlist at 72.30% of theirs (66.80% in run 1.3-C):
+
+    1.3-C  group COMB pre-spacer utilisation 66.80% (target 70.00%)
+    1.3-D  group COMB pre-spacer utilisation 72.30% (target 70.00%)
+
+Above the aim the two strict legalisations move far more cells from their
+spread positions. The placed wirelength that the placer reports at its end
+rose by about 30% on every seed, against 9% more arcs:
+
+| Figure | 1.3-C seeds 1-4 | 1.3-D seeds 1-4 |
+|---|---|---|
+| wirelength before the first legalisation, seeds 1 and 3 | 323,622 and 323,285 | 369,606 and 361,270 |
+| wirelength added by the two legalisations, seed 3 | 150,488 and 131,275 | 202,995 and 199,314 |
+| final placed wirelength | 495,081 to 540,502 | 641,247 to 755,279 |
+
+In the placement of seed 3 the added wirelength lies mostly outside the
+parsers: the nets inside the eight RGMII ports grew from 77,746 to 119,189
+and those of the lookup from 188,484 to 222,441, while the parsers' own nets
+grew from 101,524 to 138,722.
+
+The following trials were run on this netlist with seed 3 (seed 1 too
+where given), placement only unless said, and none was kept:
+
+| Trial | Result |
+|---|---|
+| router2 instead of router1 (the whole flow; only seed 3 reached routing before the trial was stopped) | overuse 121,631 at the first iteration, lowest 33,446 at the sixth, rising to 49,961 at the thirteenth; stopped |
+| heap placer (seeds 1 and 3; seed 3 also with `--placer-heap-cell-placement-timeout 1`, and with that and `--placer-heap-beta 0.7`) | no legal placement on any trial (a flip-flop of the parser's capture or of the host queues) |
+| static placer with `--parallel-refine` | 641,247, the same placement |
+| the floorplan regions of `flow/floorplan.py` | the hook stopped: parser 1 needs 4,061 of the 5,760 logic sites of its region, over its 70% limit |
+| static placer without timing-driven placement | 657,053, placer estimate 54.50 MHz |
+| the 32 EBR of the ports' FIFOs held in the EBR rows beside their pins | 674,152 (seed 3) and 646,413 (seed 1) against 641,247 and 712,638; placer estimates 65.38 and 64.53 MHz |
+| the report register's capture copy left out (2,048 FF fewer, not a working design) | 723,415, placer estimate 49.88 MHz |
+| synthesis with wide-LUT multiplexers | 47,347 LUT4 against 47,389: no gain |
+
+The flip-flops are at 59% and did not decide it; the logic cells did. The
+fix, synthesis of constant compares as logic and a distributed-RAM copy of
+the capture for the parser's replay, is row R35 of the design review and
+is routed in run 1.3-E.
