@@ -73,7 +73,7 @@ SEED_DIR := $(BUILD)/pnr/seed$(COMMITTED_SEED)
 
 full: synth
 	$(PYTHON) scripts/stage.py $(BUILD)/pnr/.stamp $(BUILD)/synth/vtep_top.json \
-	  constraints/vtep.lpf flow/pnr.sh flow/floorplan.py -- sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr $(SEEDS)
+	  constraints/vtep.lpf flow/pnr.sh flow/floorplan.py flow/port_ebr.py -- sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr $(SEEDS)
 	$(PYTHON) scripts/run_record.py $(BUILD)/pnr --seed $(COMMITTED_SEED) > $(BUILD)/pnr/record.md
 	$(PYTHON) scripts/placement_png.py $(SEED_DIR)/routed.json $(BUILD)/pnr/placement.png
 	status=0; \

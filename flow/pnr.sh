@@ -8,18 +8,18 @@
 # not finished in four hours is stopped (exit 124 from timeout) and counts as
 # a seed without a report.  router1 is used because router2 stalled on this
 # design with 11,000 to 20,000 overused wires where router1 finished.
-# FLOORPLAN=flow/floorplan.py adds the placement regions.  They are left out
-# by default because with them the static placer's strict legalisation
-# stalled on most trials and was stopped after 15 minutes without progress,
-# where packing and the whole static placement take under 6 minutes without
-# them.
+# The port FIFOs' EBR are held beside their banks by flow/port_ebr.py.
+# FLOORPLAN=flow/floorplan.py puts the full placement regions in its place.
+# These are left out by default, because with them the static placer's
+# strict legalisation stalled on most trials and was stopped after 15
+# minutes without progress.
 set -eu
 synth=$1
 out=$2
 shift 2
 [ $# -gt 0 ] || { echo "pnr.sh: no seeds given" >&2; exit 2; }
 seeds="$*"
-hook="${FLOORPLAN:+--pre-place $FLOORPLAN}"
+hook="--pre-place ${FLOORPLAN:-flow/port_ebr.py}"
 mkdir -p "$out"
 
 for seed in $seeds; do

@@ -236,21 +236,27 @@ module lookup_engine
   // Scrub timer
   // ==========================================================================
   logic [SCRUB_BITS-1:0] scrub_timer;
+  logic                  scrub_tick;
   logic                  scrub_due;
   logic                  scrub_taken;
   logic [8:0]            scrub_row;
 
+  // The timer's end is registered before it sets scrub_due, so that the
+  // flag, which the sequencer clears in the cycle it starts a scrub, is
+  // placed by the sequencer rather than by the timer.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       scrub_timer <= SCRUB_BITS'(SCRUB_ROW_CYCLES - 1);
+      scrub_tick  <= 1'b0;
       scrub_due   <= 1'b0;
     end else begin
-      if (scrub_timer == '0) begin
+      scrub_tick <= scrub_timer == '0;
+      if (scrub_timer == '0)
         scrub_timer <= SCRUB_BITS'(SCRUB_ROW_CYCLES - 1);
-        scrub_due   <= 1'b1;
-      end else if (ready) begin
+      else if (ready)
         scrub_timer <= scrub_timer - 1'b1;
-      end
+      if (scrub_tick)
+        scrub_due <= 1'b1;
       if (scrub_taken)
         scrub_due <= 1'b0;
     end

@@ -193,6 +193,8 @@ module decap_parser
 
   // target probe and held STATUS word
   logic               target_wait;
+  logic               request_raised;
+  logic               request_granted;
   logic               target_out;
   logic               target_seen;
   logic               target_pass;
@@ -1330,7 +1332,7 @@ module decap_parser
 
         // --------------------------------------------------------------------
         S_REQUEST: begin
-          if (lookup_request_ready && !target_wait) begin
+          if (request_granted && !target_wait) begin
             requested      <= 1'b1;
             lookup_pending <= 1'b1;
             state          <= request_admits ? S_WAIT : S_DISCARD;
@@ -1585,7 +1587,7 @@ module decap_parser
     end else begin
       if (target_raise)
         target_wait <= 1'b1;
-      if (target_wait && lookup_request_ready) begin
+      if (target_wait && request_granted) begin
         target_wait <= 1'b0;
         target_out  <= 1'b1;
       end
@@ -1637,7 +1639,16 @@ module decap_parser
   assign key_address = inner_ipv6 ? byte_swap128(capture[8*22 +: 128])
                                   : {96'd0, byte_swap32(key_ipv4)};
 
-  assign lookup_request_valid    = state == S_REQUEST || target_wait;
+  // The request is offered from a register one cycle after the parser
+  // raises it, so the lookup's arbiter sees a flip-flop rather than the
+  // state and target decode across the device. The offer drops for a cycle
+  // after each grant, and the request itself holds until its grant.
+  assign request_raised  = state == S_REQUEST || target_wait;
+  assign request_granted = lookup_request_valid && lookup_request_ready;
+
+  always_ff @(posedge clk)
+    lookup_request_valid <= !reset_q && request_raised && !request_granted;
+
   assign lookup_request.kind     = target_wait ? LOOKUP_TARGET6 : request_kind;
   assign lookup_request.source   = source;
   assign lookup_request.vni      = vni;
