@@ -403,12 +403,31 @@ moved pin.
 6 Floorplan
 ===========
 
-The release image is placed without regions. With them, neither of
-nextpnr's placers legalised the full-size netlist reliably, as described at
-the end of this section, while without them seeds 3 and 4 met every clock,
-in the release-candidate run on 803886a and in the release run on 537a881. The full-size flow
-therefore applies the regions only when ``FLOORPLAN`` names the hook, and
-they are described here for such trials.
+The release image is placed without regions for its logic. With them,
+neither of nextpnr's placers legalised the full-size netlist reliably, as
+described at the end of this section, while without them seeds 3 and 4 met
+every clock, in the release-candidate run on 803886a and in the release run
+on 537a881. The full-size flow therefore applies the regions only when
+``FLOORPLAN`` names the hook, and they are described here for such trials.
+
+Only the 32 EBR of the ports' receive and transmit FIFOs are always held,
+by the hook ``flow/port_ebr.py``, in the EBR row beside their port's pins
+and the 19 columns nearest its edge, as given in the following table. With
+the EBR at 89% the placer set some of them across the die, and the port's
+FIFO logic followed: the transmit FIFO of network port 0 lay at column 99
+on seed 2 of run 1.3-E, and its read side missed tx_clk at 108.07 MHz. The
+hook fails when it finds other than 32 such EBR.
+
+============  =========  ==========  ======================
+Ports         X          Y           EBR sites
+============  =========  ==========  ======================
+net1          2 to 20    22          8, 4 used
+net0, net2    2 to 20    46          8, 8 used
+net3          2 to 20    70 and 82   16, 4 used
+host1         104 to 124 22          8, 4 used
+host0, host2  104 to 124 46          8, 8 used
+host3         104 to 124 70 and 82   16, 4 used
+============  =========  ==========  ======================
 
 The floorplan places each unit of the full-size image inside a rectangular
 region of the device grid, so that a port stays beside its bank and a parser
@@ -718,9 +737,9 @@ Logic cells and flip-flops alone           3,682 and 2,828        ``make ooc``
 LUT levels before a flip-flop, most        7 (8 FF)               parser ``make depth``
 Flip-flops behind more than 4 levels       375 of 2,828           parser ``make depth``
 LUT levels after the take, most            5 (4 FF)               parser ``make depth``
-Cycles for each minimum frame, untagged    98.2 of 107            parser smoke test, no stalls
-Cycles for each minimum frame, tagged      103.2 of 110           parser smoke test, no stalls
-Last key byte taken to request valid       5 cycles               parser smoke test
+Cycles for each minimum frame, untagged    99.3 of 107            parser smoke test, no stalls
+Cycles for each minimum frame, tagged      104.3 of 110           parser smoke test, no stalls
+Last key byte taken to request valid       6 cycles               parser smoke test
 Verdict to first output word               6 cycles               parser smoke test, admission in 2
 =========================================  =====================  ========================================
 
@@ -825,18 +844,20 @@ the engine, and answering 22 cycles after the grant.
 =========================================  ==============  ==========================================
 Figure                                     Value           Condition
 =========================================  ==============  ==========================================
-Cycles per smallest advertisement          113.2 of 121.6  back to back, target probe made and passed
-Cycles per minimum frame, untagged         101.9 of 107    back to back, the same lookup stub
+Cycles per smallest advertisement          114.2 of 121.6  back to back, target probe made and passed
+Cycles per minimum frame, untagged         102.9 of 107    back to back, the same lookup stub
 =========================================  ==============  ==========================================
 
 A good STATUS word follows its frame's last data word by up to 6 cycles
 instead of 1: one to reach the unit, up to 4 to its done, and one to
 register the outcome. A copy of the smoke test that changed one condition at
-a time split the 113.2 cycles as follows: 104.3 for a 132-byte frame without
-late checks under the default stub, 5.1 for the wait for the late outcome,
-0.1 for the target probe and 3.7 for the contention for the lookup. The held
-STATUS word hides the probe's 30 cycles from request to response, and the
-parser has 8.4 cycles (6.9%) to spare. While the probe took its MAC from
+a time split the 113.2 cycles that the advertisement took on 1754ac3 as
+follows: 104.3 for a 132-byte frame without late checks under the default
+stub, 5.1 for the wait for the late outcome, 0.1 for the target probe and
+3.7 for the contention for the lookup. The registered request valid flag
+(section 7.3) adds one cycle to each frame. The held STATUS word hides the
+probe's 30 cycles from request to response, and the parser has 7.4 cycles
+(6.1%) to spare. While the probe took its MAC from
 the capture, so that the frame could end only after the probe's grant, the
 advertisement took 120.2 cycles.
 
@@ -873,7 +894,12 @@ and the registered binding RAM address.
 The pipeline takes one request every two cycles from a round-robin arbiter
 over the four parsers and the engine. The grant is registered from the
 requests of the cycle before, so a requester must hold its valid flag until
-the end of its grant cycle, which a simulation check asserts. The request
+the end of its grant cycle, which a simulation check asserts. A parser's
+valid flag is a register, set one cycle after the parser raises a request
+and cleared by the grant, because its state and target-probe flags lie
+beside the parser and reached the arbiter across the die (seed 2 of the run
+record *Full-Size Run 1.3-E on 68f2894*). This costs each lookup one
+cycle. The request
 multiplexer is steered by a registered index of the grant, not by the grant
 itself. Each parser sends its request over a 176-bit word in two halves:
 the outer source, VNI and kind while it waits for the grant, and the inner
@@ -1038,7 +1064,10 @@ table and the engine keeps the rest. The engine
 checks parity on every word it reads and never copies a slot with
 a parity error, because copying would give a corrupted entry fresh parity
 and could admit a frame that was never bound. The scrub reads one row of
-each table in idle cycles and clears any slot with a parity error. A parity
+each table in idle cycles and clears any slot with a parity error. The end
+of the scrub timer is registered before it sets the scrub flag, so that the
+flag, which the sequencer clears in the cycle it starts a scrub, is placed
+by the sequencer and not by the timer. A parity
 clear during an INSERT's search restarts the INSERT, a fault that the
 Murphi model of the pipelines found in the first order of steps (the run
 record of the model check).

@@ -196,6 +196,7 @@ module decap_parser
   logic               request_raised;
   logic               request_granted;
   logic               target_out;
+  (* keep *) logic    target_out_copy;
   logic               target_seen;
   logic               target_pass;
   logic [47:0]        target_mac;
@@ -1450,8 +1451,6 @@ module decap_parser
       stage_word  <= live_word;
       stage_bytes <= live_last ? 3'(live_top) + 3'd1 : 3'd4;
     end
-    if (main_response)
-      response <= lookup_response;
   end
 
   // ==========================================================================
@@ -1597,10 +1596,26 @@ module decap_parser
       end else if (late_start)
         target_seen <= 1'b0;
     end
-    if (lookup_response_valid && target_out)
-      target_result <= lookup_response.reason;
     if (target_raise)
       target_mac <= byte_swap48(capture[8*6 +: 48]);
+  end
+
+  // The response registers are placed by the lookup's response output, so
+  // their enables take a copy of target_out that clears itself there. The
+  // original stays with the parser's own logic, whose loop it closes.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      target_out_copy <= 1'b0;
+    end else begin
+      if (target_wait && request_granted)
+        target_out_copy <= 1'b1;
+      if (lookup_response_valid && target_out_copy)
+        target_out_copy <= 1'b0;
+    end
+    if (lookup_response_valid && target_out_copy)
+      target_result <= lookup_response.reason;
+    if (lookup_response_valid && lookup_pending && !target_out_copy)
+      response <= lookup_response;
   end
 
   // ==========================================================================
@@ -2025,6 +2040,8 @@ module decap_parser
         $error("decap_parser %m: lookup request changed or dropped before its grant");
       if (report_load_q && base_q != REASON_PASS && report_reason != base_q)
         $error("decap_parser %m: late outcome applied to a dropped frame");
+      if (target_out_copy != target_out)
+        $error("decap_parser %m: copy of target_out differs from it");
       if (target_raise && (target_wait || target_out))
         $error("decap_parser %m: second target probe while one is outstanding");
       if (late_start && (target_wait || target_out || status_held || report_waiting))

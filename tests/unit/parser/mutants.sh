@@ -69,6 +69,7 @@ s/      report_valid   <= !load_wait;/      report_valid   <= 1'b1;/
 s/avail_at\[4\] \&\& (!arp_probe || avail_at\[6\])/avail_at[4]/
 s/late_cut_age == 3'd7;/late_cut_age != 3'd0;/
 s/copy_bytes\[copy_address\[q\]\] <= pick_rotated\[8\*q +: 8\];/copy_bytes[copy_address[q]] <= pick_rotated[8*q +: 8] ^ 8'(q == 3);/
+s/^      if (lookup_response_valid \&\& target_out_copy)$/      if (lookup_response_valid \&\& target_out_copy \&\& 1'b0)/
 LIST
 
 echo "$((n - missed)) passed, $missed failed"
