@@ -19,7 +19,7 @@ Row R30 was found by the first full-size run of that work, row R31 by
 the second, by the lookup harness and by reading the engine, and rows R32
 and R33 by the full-size runs of the R31 changes, row R34 by the
 full-size run of the parser's pick stage, row R35 by the full-size run
-of the late checks, and row R36 by the run after its fix. Rows W1 to W6 were found
+of the late checks, and row R36 by the runs after its fix. Rows W1 to W6 were found
 in the plan of Neighbor Discovery inspection and ARP probes before that
 work, by working concrete cases through it. Each finding
 below shows a failing case. The
@@ -191,13 +191,15 @@ R35    M    with the late checks the logic cells took 72.3% of their     synthes
             about 30% over run 1.3-C, and no seed of full-size run       with it, in place of a 16-to-1 multiplexer of the
             1.3-D had routed after 6,600 s                               capture's words: 57,306 logic cells, 68.5%
 R36    M    with the logic cells under the placer's aim, the worst       the timer's end is registered before it sets the scrub      lookup smoke test and scrub_repair,
-            paths of run 1.3-E each crossed the die because one end was  flag; each parser's request valid flag is a register, one   table_commands_scrub; parser smoke
-            placed by other loads: the engine's scrub flag by its timer  cycle later, cleared by the grant; flow/port_ebr.py holds   test (cycles per frame); full-size
-            while the sequencer clears it (seed 1, 79.76 MHz), a         the 32 port FIFO EBR in the EBR rows beside their pins      run 1.3-G
-            parser's target flag, which selects 200 request bits, into
-            the lookup's arbiter (seed 2, 91.76 MHz), and a network
-            port's transmit FIFO whose EBR lay at column 99 (seed 2,
-            tx_clk 108.07 MHz)
+            paths of runs 1.3-E and 1.3-F each crossed the die because   flag; each parser's request valid flag is a register, one   table_commands_scrub; parser smoke
+            one end was placed by other loads: the engine's scrub flag   cycle later, cleared by the grant; flow/port_ebr.py holds   test (cycles per frame, copy equal
+            by its timer while the sequencer clears it (1.3-E seed 1,    the 32 port FIFO EBR in the EBR rows beside their pins;     to its flag, seen to fail on a
+            79.76 MHz), a parser's target flag, which selects 200        the response registers take a kept copy of the probe flag   planted fault); full-size runs
+            request bits, into the lookup's arbiter (1.3-E seed 2,       that clears itself                                          1.3-G and 1.3-H
+            91.76 MHz), a network port's transmit FIFO whose EBR lay at
+            column 99 (1.3-E seed 2, tx_clk 108.07 MHz), and a parser's
+            probe-in-flight flag by the lookup's response output while
+            its clear lies beside the parser (1.3-F seed 3, 80.10 MHz)
 W1     S    holding a frame's STATUS word in the parser until its        the pending STATUS word and the frame report wait in        tb line_rate_nd_four,
             target probe answers costs about 125.7 cycles for the        registers of their own while the parser goes on with the    line_rate_nd_three,
             smallest advertisement, against one every 121.6 at line      next frame, which cannot send a word before its own         line_rate_nd_mixed_four,

@@ -418,16 +418,16 @@ FIFO logic followed: the transmit FIFO of network port 0 lay at column 99
 on seed 2 of run 1.3-E, and its read side missed tx_clk at 108.07 MHz. The
 hook fails when it finds other than 32 such EBR.
 
-============  =========  ==========  ======================
-Ports         X          Y           EBR sites
-============  =========  ==========  ======================
-net1          2 to 20    22          8, 4 used
-net0, net2    2 to 20    46          8, 8 used
-net3          2 to 20    70 and 82   16, 4 used
-host1         104 to 124 22          8, 4 used
-host0, host2  104 to 124 46          8, 8 used
-host3         104 to 124 70 and 82   16, 4 used
-============  =========  ==========  ======================
+============  ==========  ==========  ======================
+Ports         X           Y           EBR sites
+============  ==========  ==========  ======================
+net1          2 to 20     22          8, 4 used
+net0, net2    2 to 20     46          8, 8 used
+net3          2 to 20     70 and 82   16, 4 used
+host1         104 to 124  22          8, 4 used
+host0, host2  104 to 124  46          8, 8 used
+host3         104 to 124  70 and 82   16, 4 used
+============  ==========  ==========  ======================
 
 The floorplan places each unit of the full-size image inside a rectangular
 region of the device grid, so that a port stays beside its bank and a parser
@@ -793,7 +793,12 @@ its capture be cleared before the grant, and the next frame's first lookup
 is not offered until the probe is granted. Responses to a port come in
 request order, so the first response after the probe's grant is the probe's
 own. It is kept in a register of its own and never in the first verdict's
-response, which the report and the probe's own fields still use.
+response, which the report and the probe's own fields still use. The flag
+that marks the probe in flight has a kept copy that enables the response
+registers and clears itself there, because those registers lie by the
+lookup's response output and the flag's own clear logic beside the parser
+(run record *Full-Size Run 1.3-F on 3853984*). A simulation check keeps
+the two equal.
 
 A good STATUS word is not pushed before the late outcome is final, that is
 until the unit is done and rows 1 to 6 have failed, no probe is needed or
