@@ -724,7 +724,8 @@ take in a realigner load, tag or table refresh cycle, and any capture write
 in the clear at a frame's end.
 
 The parser's figures are given in the following table, from ``make ooc``
-and the parser tests on the working tree with the late checks. LUT levels
+and the parser tests on 4e449b9, except the LUT levels, which were counted
+on the working tree of the late checks. LUT levels
 are counted in the mapped netlist of the parser alone, with a carry chain as
 one level. The smallest frame arrives every 107 core cycles at line rate, or
 every 110 with a tag.
@@ -732,8 +733,8 @@ every 110 with a tag.
 =========================================  =====================  ========================================
 Figure                                     Value                  Run
 =========================================  =====================  ========================================
-Fmax alone, target 133 MHz                 145.35 to 153.75 MHz   ``make ooc``, seeds 1-3
-Logic cells and flip-flops alone           3,682 and 2,828        ``make ooc``
+Fmax alone, target 133 MHz                 150.69 to 154.46 MHz   ``make ooc``, seeds 1-3
+LUT4 and CCU2C halves, FF alone            2,938 and 2,850        ``make ooc`` synthesis
 LUT levels before a flip-flop, most        7 (8 FF)               parser ``make depth``
 Flip-flops behind more than 4 levels       375 of 2,828           parser ``make depth``
 LUT levels after the take, most            5 (4 FF)               parser ``make depth``
@@ -1478,6 +1479,7 @@ all of these together, on the main line                         a47ebd2         
 and the receive MAC input register, on the main line            803886a           1,205.1 / 1,210.5
 and the stages for core_clk margin (22-cycle lookup)            2632546           1,221.1 / 1,218.5
 and the parser's pick stage and the late checks                 1754ac3           1,211.8 / 1,218.3
+and the registered request valid flag                           4e449b9           1,220.5 / 1,226.3
 ==============================================================  ================  ==================
 
 The commit that brought the 21-cycle lookup gave 1,050.5 and 1,045.1 ns, and
@@ -1488,8 +1490,11 @@ only ARP needed were dropped at the same time, which the key checkpoint's
 extra cycle about cancels. The late checks act after the first verdict and
 add nothing: a tagged advertisement with a target probe and a tagged
 solicitation from :: behind two extension headers, both Geneve over IPv6
-with 252 option bytes, measure 1,212.7 and 1,211.0 ns (test
-``nd_latency``).
+with 252 option bytes, measured 1,212.7 and 1,211.0 ns on 1754ac3 (test
+``nd_latency``). The registered request valid flag (section 7.3) adds a
+cycle to each lookup, and 4e449b9 measures 1,220.7 and 1,221.4 ns for these
+frames and 1,228.5 and 1,227.1 ns for the tagged frames of test
+``latency_tagged``.
 
 9.3 Host queue bandwidth and bursts
 -----------------------------------

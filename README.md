@@ -64,111 +64,96 @@ sessions. A stage reruns when the content of its inputs changes.
 
 ## Status
 
-The main line carries Neighbor Discovery inspection and ARP probes, the
-work of release 1.3, which is not yet a release: its full-size closure and
-its release run are still to be made. An inner IPv6 frame that its first
-verdict delivers is walked to the end of its extension-header chain, and
-an advertisement or redirect is delivered only when its target is bound to
-the frame's tenant, MAC and endpoint, checked by a second, binding-only
-lookup (interface document, section 4.9). A frame from :: passes only as a
-solicitation whose target is bound, and an ARP probe is keyed on its
-target. The figures of this work are given in the following table, on
-1754ac3 (run record *Checks of the ND Inspection on 1754ac3*) unless the
-row names another run. The commits after 1754ac3 change only documents,
-run records and the pattern of one planted fault of the host queues.
+Release 1.2 on commit 9608254 is the last release (run record *Release Run
+1.2 on 9608254*). The main line carries the work of release 1.3, Neighbor
+Discovery inspection and ARP probes, whose release run on 4e449b9 passed
+every target except two (run record *Release Run 1.3 on 4e449b9*): the
+full device does not close (known issue 1), and the lookup alone misses
+133 MHz on two of three seeds (known issue 2). Release 1.3 is therefore not
+made. The commits after 4e449b9 add only run records and documents.
+
+An inner IPv6 frame that its first verdict delivers is walked to the end of
+its extension-header chain, and an advertisement or redirect is delivered
+only when its target is bound to the frame's tenant, MAC and endpoint,
+checked by a second, binding-only lookup (interface document, section 4.9).
+A frame from :: passes only as a solicitation whose target is bound, and an
+ARP probe is keyed on its target. The figures of the main line are given in
+the following table, on 4e449b9 from a fresh clone with an empty build
+folder and an empty HOME.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Late checks, target probe and ARP probes, model and RTL bit for bit | met in simulation | scenarios `nd_traffic` (778 frames: every tenant, every Geneve option length, both families, four tag choices) and `nd_cases` (104 frames, every row of the outcome table and its precedence); 880 expected reasons checked against the model | `make test` |
-| Line rate with the smallest advertisements, no valid frame lost | met | 0.8224 Mpps per uplink over four and three host ports, and mixed with the smallest untagged and tagged frames | tb long `line_rate_nd_*` |
-| Parser cycles per smallest advertisement, four ports contending | met | 113.2 of 121.6 cycles; minimum frames 98.2 and 103.2 of 107 and 110 | parser smoke test |
-| First-byte latency with the late checks | met | tagged advertisement with a target probe 1,212.7 ns, tagged solicitation from :: behind two extension headers 1,211.0 ns; untagged 1,211.8 and 1,218.3 ns, tagged 1,212.5 and 1,211.9 ns, against 1,500 | tb `nd_latency`, `latency`, `latency_tagged` |
-| Late outcomes before and after transmission starts | met | counted once as drops of the tenant, logged with words 10 to 14, reconciliation holding | tb `nd_late_before_start`, `nd_late_after_start` |
-| Table commands raced against the two lookups | met in simulation | endpoint replaced, source binding deleted, target inserted and deleted, 3 of 5 trials between the lookups in each case, bit for bit against the model | tb `nd_probe_race` |
-| Flush, lost clock and soft reset with a STATUS word pending | met in simulation | frame and the first frame after each checked against the model | tb `nd_pending_*` |
-| Table churn with advertisements whose targets move | met | 47,270 and 58,071 advertisements, 174 and 184 target probes met a moving binding, no valid frame lost; 25,125 inserts a second | tb long `table_churn`, `table_churn_seed2` |
-| Worst insert with the two-probe load | met | 8,176 cycles, unchanged | lookup smoke test |
-| Parser alone at 133 MHz on three seeds, this RTL | met | 145.35, 153.75, 147.10 MHz | `make ooc` |
-| Lookup alone at 133 MHz on three seeds, this RTL | met | 147.80, 143.82, 141.04 MHz | lookup harness |
-| CI (`make test`), empty HOME | met | 12 of 12 stages, 81 testbench tests | `.ci/run` on efc2900 (530 s) and the run record |
-| Line coverage | met | 3,889 of 4,125 lines, 94.28%; the 236 unreached lines listed by cause, none marking an untested behaviour of the late checks | run records *Checks of the ND Inspection on 1754ac3* and *Line Coverage on 1754ac3* |
-| Netlist checks | met | 44 and 13 checks | `make netlist` |
-| RTL at full size | within the device | 54,937 LUT, 49,429 FF, 186 of 208 EBR | `make test` synthesis |
-| Timing on the full device | open | see known issue 1 | run records *Full-Size Run 1.3-C on 94f5117* and *Full-Size Run 1.3-D on efc2900* |
+| Late checks, target probe and ARP probes, model and RTL bit for bit | met in simulation | scenarios `nd_traffic` (778 frames) and `nd_cases` (104 frames), 880 expected reasons checked against the model, and the `nd_*` tests | `make test`, release run 1.3 |
+| Line rate with the smallest advertisements, no valid frame lost | met | 0.8224 Mpps per uplink over four and three host ports, and mixed with the smallest untagged and tagged frames | tb long `line_rate_nd_*`, release run 1.3 |
+| Line rate, minimum frames | met | 0.9328 Mpps untagged, 0.9058 tagged, 0.9195 mixed, no loss | tb long, release run 1.3 |
+| Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.3 and 104.3 of 107 and 110 per minimum frame | parser smoke test |
+| First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement with a target probe 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency` |
+| Table churn with advertisements whose targets move | met | 25,140 and 25,130 inserts a second, 362,597 and 361,179 frames with none lost, 184 and 195 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` |
+| Worst insert with the two-probe load | met | 8,176 cycles | lookup smoke test |
+| Parser alone at 133 MHz on three seeds | met | 152.95, 154.46, 150.69 MHz | `make ooc`, release run 1.3 |
+| Lookup alone at 133 MHz on three seeds | **not met** | 131.73, 132.77, 145.94 MHz (147.80, 143.82, 141.04 on 3853984) | lookup harness, release run 1.3; known issue 2 |
+| CI (`make test`), empty HOME | met | 12 of 12 stages: 138,813 unit checks, 572 model checks, 81 testbench tests, 3 planted faults, 91 timing-check self-tests | release run 1.3; `.ci/run` |
+| Line coverage | met | 3,920 of 4,158 lines, 94.28%, unreached lines listed by cause | run record *Line Coverage on 4e449b9* |
+| Netlist checks | met | 44 and 13 checks | `make netlist`, release run 1.3 |
+| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model`, release run 1.3 |
+| RTL at full size | within the device | 52,469 LUT, 49,510 FF, 186 of 208 EBR; logic cells 68.5% of their sites in the placer's count | `make test` synthesis |
+| Timing on the full device | **not met** | no seed of da86875 (netlist of 4e449b9) routed before landing; best routed core_clk of this work 91.76 MHz (run 1.3-E, seed 2), committed seed 80.10 MHz (run 1.3-F) | known issue 1; run records 1.3-D to 1.3-H |
 
-Release 1.2 stands on commit 9608254, recorded in the run record *Release
-Run 1.2 on 9608254*, which ran every release target on that commit from a
-clean clone with an empty build folder and an empty HOME. It adds to
-release 1.1 a registered engine busy flag, the lookup's local registers,
-kept copies of the port state and late held and complete counts in the
-return paths. Release 1.1 stands on 7045cd2 (run record *Release Run 1.1 on
-7045cd2*) and release 1.0 on 537a881 (run record *Release Run 1.0 on
+Release 1.2 adds to release 1.1 a registered engine busy flag, the lookup's
+local registers, kept copies of the port state and late held and complete
+counts in the return paths, and met the requirements' timing target on the
+committed seed 3 (105.76 MHz) and seed 2 (109.03 MHz). Its figures are given
+in its run record. Release 1.1 stands on 7045cd2 (run record *Release Run
+1.1 on 7045cd2*) and release 1.0 on 537a881 (run record *Release Run 1.0 on
 537a881*).
-
-The figures of release 1.2 are given in the following table, each with the
-run that made it, on 9608254 unless the row names another commit. One
-target of the release work is not met: on the full device the committed
-seed and one other meet every clock, where the release work asks for two
-others (known issue 1). The requirements ask for one other, which is met.
-
-| Item | State | Figure | Run |
-|---|---|---|---|
-| Outer VLAN tag (one 802.1Q tag, mixed with untagged frames) | met in simulation | model and RTL agree bit for bit on the tagged scenarios over every Geneve option length, both families, TCI 0x0000, 0x0064 and 0xFFFF; refused TPIDs, double tags and every directed case of the interface | `make test`, release run |
-| Tagged line rate, no loss | met | 0.906 Mpps per uplink over four and three host ports, and a random mix of tagged and untagged frames | tb long `line_rate_tagged_*`, `line_rate_mixed_tags_*`, release run |
-| First-byte latency, tagged Geneve over IPv6 with 252 option bytes | met | 1,219.9 ns against 1,500; tagged VXLAN over IPv4 1,213.9 ns, untagged 1,220.5 ns (VXLAN over IPv4) and 1,218.3 ns (Geneve over IPv6) | tb `latency_tagged`, release run |
-| Parser alone, a third above core_clk | met | 148.46 to 156.15 MHz on five seeds against 133; 95.2 cycles per smallest untagged frame and 99.2 tagged, against 107 and 110 | `make ooc` on a76bbbf, parser smoke test |
-| QSPI pins in the I/O cells | met | every qspi_io input, output and enable register in a SIOLOGIC cell; writes +5.72 ns setup and +8.22 ns hold at 50 MHz and 45/55 duty; reads need a half-cycle-late sample (−0.04 ns on the next rising edge); cs_n recovery +0.62 ns | I/O report of the committed seed, release run |
-| QSPI tests of the release 1.1 review | met | back-to-back after reads of one and several words, cs_n with the last falling edge, a transaction cut by reset, the first read after a global reset and after a lock loss, drive conflicts flagged | tb `qspi_*`, release run |
-| reset_n filter and PHY reset width | met | three osc_clk cycles ignored, four reset every domain, the tx_clk resets observed; PHY resets low 250,026 osc_clk periods after every release (10 ms with osc_clk 100 ppm fast), ports held down | tb `reset_pin_*`, `reset_pll_lock*`, long `phy_reset_full_width`, release run |
-| Receive input delay over QSPI | met in simulation | RX_DELAY0-7 step the port's DELAYF cells while it is flushed; 40 DELAYF placed in their pins' I/O logic | tb `rx_delay_flushed`, `rx_delay_not_flushed`; `make full` |
-| Counters that reconcile | met | DISCARDED and DISCARDED_BYTES per host port; the reconciliation equations checked at the end of every testbench test | tb `discard_*`, `outer_fcs_*`, `queue_full_host_down`, `selftest_reconcile`, release run |
-| Table churn widened | met | endpoint churn, 46 parity errors injected with every lookup of a bad slot dropped as `PARITY`, three frames in eight tagged, two seeds; 25,054 inserts and 24,984 deletes a second on seed 1, no valid frame lost on either seed | tb long `table_churn`, `table_churn_seed2`, release run; run record *Table Churn under Line-Rate Traffic* |
-| Insert rate under traffic | met | worst insert 8,176 cycles in the lookup smoke test, 8,636 by the specification's count (86.4 µs, 11,579 a second) against 10,000 a second | lookup smoke test, 2282d82; run record *Insert Time of the Update Engine* |
-| Lookup and host queues alone at 133 MHz on three seeds | met | lookup 146.11, 139.28 and 143.06 MHz in its harness on seeds 1 to 3 of 2282d82, whose lookup RTL and harness 9608254 has byte for byte (not routed again); host queues 140.41, 143.60 and 142.59 MHz on 7045cd2, unchanged since (not routed again); release 1.1 reached 137.84, 132.40 and 130.58 MHz | run records *Lookup Alone after Release 1.1* and *Units Alone for Release 1.1* |
-| CI (`make test`), empty HOME | met | 12 of 12 stages in 1,011 s beside the other release targets: 77,891 unit checks, 389 model checks, 72 testbench tests, 3 planted faults caught, 91 timing-check self-tests, kept copies apart | release run; `.ci/run` |
-| RTL at full size | met | 50,324 LUT, 43,301 FF, 186 of 208 EBR after synthesis | release run |
-| Timing on the full device | met for the requirements, not for the release work | committed seed 3: core_clk 105.76, tx_clk 131.37, receive clocks 153.85 to 229.25, qspi_sck 109.48 (55.6 constrained), osc_clk 267.24 MHz; seed 2 meets every clock (core_clk 109.03 MHz); seeds 1 and 4 miss core_clk at 96.13 and 94.09 MHz; crossing report (1,850 paths), hold check (+161 ps) and I/O figures pass; bitstream packs | release run |
-| Line coverage of the testbench | met | 3,504 of 3,733 RTL lines, 93.87% (printed 93.00%); the unreached lines were listed by cause on 7045cd2 (228 lines), and the 229 of 9608254 were not read again | release run; run record *Line Coverage of the Top-Level Testbench* |
-| Four-state run and smoke test on the netlist | met | 44 and 13 checks | `make netlist`, release run |
-| Murphi models of the update protocol | met | 4.1 M and 465 k states, no error, 7 planted bugs caught | `make model`, release run |
 
 ## Known issues
 
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **core_clk on the full device: the committed seed and two others are
-   not shown for the main line.** Release 1.2 (9608254) met on the
-   committed seed 3 (105.76 MHz) and seed 2 (109.03), and missed on seeds 1
-   and 4 (96.13, 94.09 MHz), which met the requirements (committed seed and
-   one other) but not the release work's two others, after four attempts
-   (run records *Full-Size Run 1.2-A on 2282d82*, *Full-Size Run 1.2-B on
-   4f7bb63*, *Release Run 1.2 on 9608254* and *Full-Size Run 1.3-B on
-   63035ae*), limited by the parsers' spread (review row R33). The
-   parser's pick stage (94f5117) took every parser path out of the worst
-   paths: the committed seed reached 106.46 MHz and seed 1 100.66, while
-   seeds 2 and 4 missed at 86.0 and 93.95 MHz on return paths crossing the
-   die twice (run record *Full-Size Run 1.3-C on 94f5117*; review row
-   R34), which efc2900 drives from registers. The full-size run of the
-   late checks on efc2900 had not routed on any seed after 6,600 s, with
-   the router's overuse still at 24,585 to 124,865 wires, where run 1.3-C
-   routed within 2,200 s: the late checks add 4,000 LUT and 5,500 FF in
-   the parsers and 9% more arcs (run record *Full-Size Run 1.3-D on
-   efc2900*). So the main line has no routed result, and the closure of
-   the ND function on the full device and its release run are open.
-2. **The host queues alone were not routed again** since 7045cd2 (140.41
-   MHz or more), because their RTL has not changed. The return path alone
-   reaches 157.36, 165.76 and 168.58 MHz on seeds 1 to 3 of its working
-   tree for efc2900, whose return path it is.
+1. **core_clk on the full device is not met with the late checks.**
+   Release 1.2 (9608254) met on the committed seed 3 (105.76 MHz) and
+   seed 2 (109.03). The parser's pick stage alone (94f5117) met on seed 3
+   (106.46) and seed 1 (100.66) in run 1.3-C. With the late checks, five
+   full-size runs were made, each led by the reports of the one before,
+   and none met: run 1.3-D (efc2900) did not route in 6,600 s, because the
+   logic cells took 72.3% of their sites against the 70% that the static
+   placer spreads to (review row R35). Run 1.3-E (68f2894, 68.5%) routed
+   seeds 1 and 2 at 79.76 and 91.76 MHz (tx_clk 108.07 on seed 2), run
+   1.3-F (3853984) its committed seed at 80.10 MHz, and runs 1.3-G and
+   1.3-H (74f3fd0, da86875, the netlist of 4e449b9), with the fixes for
+   those paths (review row R36), had not routed when this work landed.
+   Every routed seed ended on one flag whose loop or loads crossed the die,
+   and the placed wirelength stayed about 30% above that of run 1.3-C in
+   every run (run records *Full-Size Run 1.3-D on efc2900* to *Full-Size
+   Run 1.3-H on da86875*). The best figure of this release is 91.76 MHz,
+   on a seed that was not the committed one, and the limit is the
+   placement of the grown parsers. Cutting the parsers' flip-flops and
+   wiring, first the report register's copy of the capture, is the next
+   change.
+2. **Units alone.** The lookup alone reaches 131.73, 132.77 and 145.94 MHz
+   on seeds 1 to 3 of 4e449b9, against 133. The scrub flag's register stage
+   of 74f3fd0 moved the engine's placement in the harness, and seed 1 ends
+   in the sequencer (7.59 ns), seed 2 in the arbiter (7.53 ns); without it,
+   on 3853984, the harness gave 147.80, 143.82 and 141.04 MHz. The host
+   queues alone were not routed again since 7045cd2 (140.41 MHz or more),
+   because their RTL has not changed, and the return path alone reached
+   157.36, 165.76 and 168.58 MHz on the working tree of efc2900, whose
+   return path is that of 4e449b9.
 3. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled, so the
-   floorplan is off by default (run record *Floorplan Trials*).
-4. **LUT estimates exceeded:** the lookup and engine take about 16,600
+   floorplan is off by default (run record *Floorplan Trials*), and a trial
+   on the netlist of 3853984 stalled the same way for 15 minutes. Only the
+   32 port FIFO EBR are held, by `flow/port_ebr.py`, whose regions are
+   fixed tile ranges checked against the device once.
+4. **LUT estimates exceeded:** the lookup and engine take about 16,700
    logic cells against an estimate of 8,000 LUT4, and the ports about 1,400
-   each. The device total, 54,937 LUT on 1754ac3, exceeds the 50,400
-   estimate by 9%, mostly through the late checks and the report register
-   of each parser (3,682 logic cells and 2,828 FF for a parser alone,
-   against 3,013 and 1,522 before them).
+   each. The device total, 52,469 LUT on 4e449b9, exceeds the 50,400
+   estimate by 4%, mostly through the late checks and the report register
+   of each parser (about 3,600 logic cells and 3,275 FF for a parser of
+   3853984 in the floorplan hook's count, against 3,111 and 2,019 in run
+   1.3-C).
 5. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
    analysis and gives every primary clock net 0 ns, so `scripts/hold_check.py`
    takes 0.8 of the SDF's minimum delays and an assumed clock skew of
@@ -196,18 +181,19 @@ reason.
     counters of frames in flight across a soft reset and frames discarded
     from a host queue (`Model::discard_expected`). The testbench checks
     these by hand-written rules (`tb/README.rst`).
-10. **Coverage gaps.** Line coverage is 94.28% on 1754ac3 (3,889 of 4,125
-    lines), and its 236 unreached lines are listed by cause in the run
-    record *Line Coverage on 1754ac3*: 97 by design, 101 not driven by the
-    CI set (68 reached only in the exact build, 15 only on another port,
-    18 events never created), 10 beyond the CI set's limits, 13
-    simulation-only and 15 that the tool does not count after a `return`.
-    Reached by no CI test: a fragment offset word arriving after a pause
-    in the word stream (`late_checks`, reached by its unit test), the
-    back-pressure arms of `rgmii_port` and `return_path` and the register
-    block's stats time-out. Two parser arms were not settled as reachable
-    or not, the causes of files unchanged since 7045cd2 were carried over,
-    and unit-test coverage is not merged.
+10. **Coverage gaps.** Line coverage is 94.28% on 4e449b9 (3,920 of 4,158
+    lines), and its 238 unreached lines are listed by cause in the run
+    record *Line Coverage on 4e449b9*: 99 by design, 111 not driven by the
+    CI set, 13 simulation-only and 15 that the tool does not count after a
+    `return`. The scrub flag's set by its registered tick is reached only
+    in the scrub build; before 74f3fd0 the exact build reached its old form
+    only at the first clock edge before reset. Reached by no CI test: a
+    fragment offset word arriving after a pause in the word stream
+    (`late_checks`, reached by its unit test), the back-pressure arms of
+    `rgmii_port` and `return_path` and the register block's stats time-out.
+    The causes of unchanged files were carried over after a mechanical
+    comparison of their data with 1754ac3, the comparison scripts are not
+    in the repository, and unit-test coverage is not merged.
 11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained lookup, the QSPI crossing
     and soft reset are not modelled (run record *Model Check of the Table
@@ -229,7 +215,9 @@ reason.
     board figures of the budget are assumed (interface document, section
     8.2).
 14. **router2 does not finish this design,** so the flow routes with
-    router1, and a seed that has not routed in four hours is stopped.
+    router1, and a seed that has not routed in four hours is stopped. On
+    the netlist of run 1.3-D router2's overuse fell to 33,446 wires and
+    then rose again.
 15. **Behaviours documented rather than changed:** RESULT0-8 read the last
     popped result when no result is held; the QSPI read-ahead takes the
     tenant-counter and timestamp snapshots of the address after a read; a
@@ -313,3 +301,10 @@ reason.
 24. **The parser's `make depth` fails its own limits** (375 flip-flops
     behind more than 4 LUT levels, 256 before the late checks; it failed
     already before the pick stage). It does not run in CI.
+25. **Invariants held by simulation checks only.** The parser's replay
+    copy of the capture is never cleared, so a replayed byte that was not
+    written since the last clear would come out stale, where the capture
+    gives zero; the check `replay_same` compares the pushed bytes in every
+    simulation. The registered request valid relies on a request being
+    held unchanged until its grant, and the probe flag's copy on being
+    updated like its original; both are checked in simulation, not proved.

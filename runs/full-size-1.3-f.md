@@ -16,13 +16,14 @@ count. The committed seed routed in 2,521 s of routing and missed core_clk.
 |---|---|---|---|---|
 | placed wirelength | 638,820 | 670,448 | 676,731 | 699,113 |
 | placer estimate, core_clk MHz | 53.08 | 42.42 | 45.11 | 60.88 |
-| core_clk, MHz (target 100) | **80.10** | see below | see below | see below |
+| core_clk, MHz (target 100) | **80.10** | stopped | stopped | stopped |
 | tx_clk, MHz (target 125) | 133.16 | | | |
 | receive clocks, MHz (target 125) | 188.29 to 226.96 | | | |
 | qspi_sck, MHz (target 55.6) | 91.86 | | | |
 
-Seeds 1, 2 and 4 had 55,025, 77,123 and 90,389 arcs still to route after
-2,237, 2,302 and 1,220 s of routing when this record was written.
+Seeds 1, 2 and 4 were stopped after 2,432, 2,488 and 1,408 s of routing,
+with 50,775, 74,431 and 84,194 arcs still to route, to give their cores to
+run 1.3-H.
 
 The other release targets passed on 3853984: `make test` 12 of 12 stages,
 `make -C tb long` 17 of 17, `make netlist` 13 of 13 in the smoke test, the
@@ -40,8 +41,8 @@ parser, while the flip-flop itself was placed by the lookup's response
 output, where it selects which registers take the response. The loop
 crosses the die twice in one cycle, as the scrub flag of run 1.3-E did. A
 kept copy of the flag for the response enables, with the original left to
-the parser's own logic, would cut it. This change was not made, because
-run 1.3-G had already started.
+the parser's own logic, cuts it. Run 1.3-G had already started without it,
+and commit da86875 adds it (run 1.3-H).
 
 The picture shows the placement of seed 3, in the colours of the release
 run record.
