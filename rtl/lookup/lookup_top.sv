@@ -229,7 +229,10 @@ module lookup_top
   // all come from registers. A requester holds its valid flag until it is
   // served, so the one chosen is still waiting when its grant arrives. The
   // wide request multiplexer takes a registered index of the grant, and the
-  // arbiter keeps its own copy of whether a grant is out.
+  // arbiter keeps its own copy of whether a grant is out. The turn moves in
+  // the free cycle, from the registered grant: no choice is made in that
+  // cycle, so the turn is the same in every cycle that reads it, and it no
+  // longer waits on the choice's own LUTs.
   assign candidates = ready_arbiter && !granting ? {job_request, request_valid} : 5'b0;
   assign masked     = candidates & after_last;
   assign choice     = masked != '0 ? first_of(masked) : first_of(candidates);
@@ -247,10 +250,25 @@ module lookup_top
       grant      <= choice;
       granting   <= choice != '0;
       grant_port <= {choice[3] || choice[2], choice[3] || choice[1]};
-      if (choice != '0)
-        after_last <= {|choice[3:0], |choice[2:0], |choice[1:0], choice[0], 1'b0};
+      if (granting)
+        after_last <= {|grant[3:0], |grant[2:0], |grant[1:0], grant[0], 1'b0};
     end
   end
+
+`ifndef SYNTHESIS
+  // The turn moved at once on a choice, as it was before, must equal the
+  // turn in every cycle that has a candidate.
+  logic [4:0] after_direct;
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      after_direct <= 5'b11111;
+    else if (choice != '0)
+      after_direct <= {|choice[3:0], |choice[2:0], |choice[1:0], choice[0], 1'b0};
+    if (!rst_q && candidates != '0 && after_last != after_direct)
+      $error("lookup: the arbiter's turn differs from its direct update");
+  end
+`endif
 
   // ==========================================================================
   // Stage 1, request
