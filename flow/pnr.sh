@@ -8,18 +8,19 @@
 # not finished in four hours is stopped (exit 124 from timeout) and counts as
 # a seed without a report.  router1 is used because router2 stalled on this
 # design with 11,000 to 20,000 overused wires where router1 finished.
-# The port FIFOs' EBR are held beside their banks by flow/port_ebr.py.
-# FLOORPLAN=flow/floorplan.py puts the full placement regions in its place.
-# These are left out by default, because with them the static placer's
-# strict legalisation stalled on most trials and was stopped after 15
-# minutes without progress.
+# No placement is fixed by default. FLOORPLAN names a pre-place hook:
+# flow/port_ebr.py holds the port FIFOs' EBR beside their banks, and
+# flow/floorplan.py puts in the full placement regions. With the regions the
+# static placer's strict legalisation stalled on most trials. With the EBR
+# held, the router had 5% to 25% more arcs left at the same iteration on
+# three of three seeds (run record "Full-Size Run 1.3-J on 81c29e7").
 set -eu
 synth=$1
 out=$2
 shift 2
 [ $# -gt 0 ] || { echo "pnr.sh: no seeds given" >&2; exit 2; }
 seeds="$*"
-hook="--pre-place ${FLOORPLAN:-flow/port_ebr.py}"
+hook=${FLOORPLAN:+--pre-place $FLOORPLAN}
 mkdir -p "$out"
 
 for seed in $seeds; do

@@ -378,8 +378,14 @@ module host_queue_port
   logic                    clear;
   logic [ADDRESS_BITS:0]   base_next;
 
-  assign row          = prefetch[prefetch_head];
-  assign current      = half ? row[71:36] : row[35:0];
+  // The word multiplexer takes kept copies of the head and half registers,
+  // so that the originals stay by the take logic while the copies follow
+  // the prefetch rows, which can lie far from the port.
+  (* keep *) logic [1:0] head_data;
+  (* keep *) logic       half_data;
+
+  assign row          = prefetch[head_data];
+  assign current      = half_data ? row[71:36] : row[35:0];
   assign current_last = prefetch_last[prefetch_head][half];
   assign output_free  = !tx_valid || tx_ready;
 
@@ -436,6 +442,7 @@ module host_queue_port
       prefetch_head  <= '0;
       prefetch_tail  <= '0;
       prefetch_count <= '0;
+      head_data      <= '0;
       in_flight      <= 1'b0;
       captured       <= 1'b0;
       status_next    <= 1'b0;
@@ -468,17 +475,23 @@ module host_queue_port
         prefetch_head  <= '0;
         prefetch_tail  <= '0;
         prefetch_count <= '0;
+        head_data      <= '0;
       end else begin
         if (captured)
           prefetch_tail <= (prefetch_tail == 2'd2) ? 2'd0 : prefetch_tail + 2'd1;
         if (pop)
           prefetch_head <= (prefetch_head == 2'd2) ? 2'd0 : prefetch_head + 2'd1;
+        if (pop)
+          head_data <= (prefetch_head == 2'd2) ? 2'd0 : prefetch_head + 2'd1;
         prefetch_count <= prefetch_count + 2'(captured) - 2'(pop);
       end
-      if (pop || clear || start)
-        half <= 1'b0;
-      else if (take)
-        half <= 1'b1;
+      if (pop || clear || start) begin
+        half      <= 1'b0;
+        half_data <= 1'b0;
+      end else if (take) begin
+        half      <= 1'b1;
+        half_data <= 1'b1;
+      end
 
       if (start) begin
         read_state   <= READ_SEND;
@@ -567,6 +580,9 @@ module host_queue_port
   logic status_stored [DESCRIPTORS];
   logic look_stored;
   logic snap_stored;
+  logic copies_set;
+
+  initial copies_set = 1'b0;
 
   always_ff @(posedge clk) begin
     if (admit) begin
@@ -582,6 +598,10 @@ module host_queue_port
 
     look_stored <= status_stored[head[INDEX_BITS-1:0]];
     snap_stored <= look_stored;
+
+    copies_set <= !rst_q && (copies_set || start);
+    if (copies_set && (half_data !== half || head_data !== prefetch_head))
+      $error("host_queue_port %m: a word select copy differs from its original");
 
     if (!rst_q && issue && !snap_known && !row_stored[read_address])
       $error("host_queue_port %m: row %0d read before it was written", read_address);

@@ -335,7 +335,8 @@ module stats
   // Events are summed per line and a scanner issues each sum to the counter
   // pipeline in every cycle that no report operation takes.
   logic [3:0] pending [8*EVENT_SLOTS];
-  logic [8*EVENT_SLOTS-1:0] scan_select;
+  (* keep *) logic [8*EVENT_SLOTS-1:0] scan_select;
+  (* keep *) logic [8*EVENT_SLOTS-1:0] scan_local;
   logic [8*EVENT_SLOTS-1:0] event_line;
   logic [2:0] scan_port;
   logic [3:0] scan_slot;
@@ -364,12 +365,14 @@ module stats
   // The visited line is taken into a register of its port, and the eight
   // port registers are merged in the next cycle, which splits the 80-line
   // selection over two cycles. A taken sum waits there until the scan
-  // advances again, so it is passed on exactly once.
+  // advances again, so it is passed on exactly once. The lines read a kept
+  // copy of the ring, loaded from the ring itself, so that the ring can lie
+  // anywhere and reach each copy without logic.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       port_pick[p] = '0;
       for (int k = 0; k < EVENT_SLOTS; k++)
-        port_pick[p] |= scan_select[EVENT_SLOTS*p + k] ? pending[EVENT_SLOTS*p + k] : 4'h0;
+        port_pick[p] |= scan_local[EVENT_SLOTS*p + k] ? pending[EVENT_SLOTS*p + k] : 4'h0;
     end
   end
 
@@ -421,8 +424,10 @@ module stats
       scan_port   <= '0;
       scan_slot   <= '0;
       scan_select <= (8*EVENT_SLOTS)'(1);
+      scan_local  <= (8*EVENT_SLOTS)'(1);
     end else if (scan_advance) begin
       scan_select <= {scan_select[8*EVENT_SLOTS-2:0], scan_select[8*EVENT_SLOTS-1]};
+      scan_local  <= {scan_select[8*EVENT_SLOTS-2:0], scan_select[8*EVENT_SLOTS-1]};
       if (scan_slot == 4'(EVENT_SLOTS - 1)) begin
         scan_slot <= '0;
         scan_port <= scan_port + 3'd1;
@@ -435,7 +440,7 @@ module stats
     for (int l = 0; l < 8*EVENT_SLOTS; l++)
       if (rst_q)
         pending[l] <= '0;
-      else if (scan_advance && scan_select[l])
+      else if (scan_advance && scan_local[l])
         pending[l] <= 4'(event_line[l]);
       else
         pending[l] <= pending[l] + 4'(event_line[l]);
@@ -835,6 +840,8 @@ module stats
       if (!rst_q && event_line[l] && pending[l] == '1 && !(scan_advance && scan_select[l]))
         $error("stats: event count of port %0d line %0d overflowed",
                l / EVENT_SLOTS, l % EVENT_SLOTS);
+    if (!rst_q && scan_local != scan_select)
+      $error("stats: the scan select copy differs from the ring");
     if (tenant_collide && tenant_write_enable)
       $error("stats: tenant row %0d written in the cycle a register read takes it", tenant_row);
   end
