@@ -19,7 +19,8 @@ Row R30 was found by the first full-size run of that work, row R31 by
 the second, by the lookup harness and by reading the engine, and rows R32
 and R33 by the full-size runs of the R31 changes, row R34 by the
 full-size run of the parser's pick stage, row R35 by the full-size run
-of the late checks, and row R36 by the runs after its fix. Rows W1 to W6 were found
+of the late checks, row R36 by the runs after its fix, and row R37 by the runs of
+81c29e7. Rows W1 to W6 were found
 in the plan of Neighbor Discovery inspection and ARP probes before that
 work, by working concrete cases through it. Each finding
 below shows a failing case. The
@@ -200,6 +201,13 @@ R36    M    with the logic cells under the placer's aim, the worst       the tim
             column 99 (1.3-E seed 2, tx_clk 108.07 MHz), and a parser's
             probe-in-flight flag by the lookup's response output while
             its clear lies beside the parser (1.3-F seed 3, 80.10 MHz)
+R37    M    the port FIFO EBR held beside their banks slowed the         no placement is fixed by default; the word multiplexer      host queue smoke test and tb tests
+            router (5% to 25% more arcs left than without the hook,      reads kept copies of the half and head registers, and the   (copies equal to their originals,
+            no seed routed in run 1.3-I); without the hook, a host       scan lines a kept copy of the ring loaded from the ring,    each seen to fail on a planted
+            queue's half flag placed by its prefetch rows 99 columns     so each long net runs from register to register             fault); full-size run 1.3-K
+            from its take logic (1.3-J seed 3, 67.11 MHz) and the
+            counter scan's select ring 105 columns from a port's line
+            pick (1.3-J seed 2, 96.49 MHz)
 W1     S    holding a frame's STATUS word in the parser until its        the pending STATUS word and the frame report wait in        tb line_rate_nd_four,
             target probe answers costs about 125.7 cycles for the        registers of their own while the parser goes on with the    line_rate_nd_three,
             smallest advertisement, against one every 121.6 at line      next frame, which cannot send a word before its own         line_rate_nd_mixed_four,

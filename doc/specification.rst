@@ -410,13 +410,16 @@ every clock, in the release-candidate run on 803886a and in the release run
 on 537a881. The full-size flow therefore applies the regions only when
 ``FLOORPLAN`` names the hook, and they are described here for such trials.
 
-Only the 32 EBR of the ports' receive and transmit FIFOs are always held,
-by the hook ``flow/port_ebr.py``, in the EBR row beside their port's pins
-and the 19 columns nearest its edge, as given in the following table. With
-the EBR at 89% the placer set some of them across the die, and the port's
-FIFO logic followed: the transmit FIFO of network port 0 lay at column 99
-on seed 2 of run 1.3-E, and its read side missed tx_clk at 108.07 MHz. The
-hook fails when it finds other than 32 such EBR.
+The hook ``flow/port_ebr.py`` holds only the 32 EBR of the ports' receive
+and transmit FIFOs, in the EBR row beside their port's pins and the 19
+columns nearest its edge, as given in the following table. It was written
+because, with the EBR at 89%, the placer set some of them across the die
+and the port's FIFO logic followed: the transmit FIFO of network port 0 lay
+at column 99 on seed 2 of run 1.3-E, and its read side missed tx_clk at
+108.07 MHz. With the EBR held, the router left more arcs unrouted on every
+seed of run 1.3-I, and without it tx_clk met on both routed seeds of run
+1.3-J, so the hook also applies only when ``FLOORPLAN`` names it. It fails
+when it finds other than 32 such EBR.
 
 ============  ==========  ==========  ======================
 Ports         X           Y           EBR sites

@@ -66,11 +66,13 @@ sessions. A stage reruns when the content of its inputs changes.
 
 Release 1.2 on commit 9608254 is the last release (run record *Release Run
 1.2 on 9608254*). The main line carries the work of release 1.3, Neighbor
-Discovery inspection and ARP probes, whose release run on 4e449b9 passed
-every target except two (run record *Release Run 1.3 on 4e449b9*): the
-full device does not close (known issue 1), and the lookup alone misses
-133 MHz on two of three seeds (known issue 2). Release 1.3 is therefore not
-made. The commits after 4e449b9 add only run records and documents.
+Discovery inspection and ARP probes. Its release run on 81c29e7 passed
+every target except the full device, which did not route in four hours on
+any seed (run record *Release Run 1.3 on 81c29e7*, known issue 1), so
+release 1.3 is not made. Commit 8314023 adds kept copies of two select
+flags, for the worst paths of run 1.3-J, and places without the port EBR
+hook. Its tests pass in CI, but its full-size run had not ended when it was
+landed. The commits after it add only run records and documents.
 
 An inner IPv6 frame that its first verdict delivers is walked to the end of
 its extension-header chain, and an advertisement or redirect is delivered
@@ -78,26 +80,26 @@ only when its target is bound to the frame's tenant, MAC and endpoint,
 checked by a second, binding-only lookup (interface document, section 4.9).
 A frame from :: passes only as a solicitation whose target is bound, and an
 ARP probe is keyed on its target. The figures of the main line are given in
-the following table, on 4e449b9 from a fresh clone with an empty build
+the following table, on 81c29e7 from a fresh clone with an empty build
 folder and an empty HOME.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Late checks, target probe and ARP probes, model and RTL bit for bit | met in simulation | scenarios `nd_traffic` (778 frames) and `nd_cases` (104 frames), 880 expected reasons checked against the model, and the `nd_*` tests | `make test`, release run 1.3 |
-| Line rate with the smallest advertisements, no valid frame lost | met | 0.8224 Mpps per uplink over four and three host ports, and mixed with the smallest untagged and tagged frames | tb long `line_rate_nd_*`, release run 1.3 |
-| Line rate, minimum frames | met | 0.9328 Mpps untagged, 0.9058 tagged, 0.9195 mixed, no loss | tb long, release run 1.3 |
+| Late checks, target probe and ARP probes, model and RTL bit for bit | met in simulation | scenarios `nd_traffic` (778 frames) and `nd_cases` (104 frames), 880 expected reasons checked against the model, and the `nd_*` tests | `make test`, release run 1.3 on 81c29e7 |
+| Line rate with the smallest advertisements, no valid frame lost | met | 0.8224 Mpps per uplink over four and three host ports, and mixed with the smallest untagged and tagged frames | tb long `line_rate_nd_*`, release run 1.3 on 81c29e7 |
+| Line rate, minimum frames | met | 0.9328 Mpps untagged, 0.9058 tagged, 0.9195 mixed, no loss | tb long, release run 1.3 on 81c29e7 |
 | Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.3 and 104.3 of 107 and 110 per minimum frame | parser smoke test |
 | First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement with a target probe 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency` |
 | Table churn with advertisements whose targets move | met | 25,140 and 25,130 inserts a second, 362,597 and 361,179 frames with none lost, 184 and 195 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` |
 | Worst insert with the two-probe load | met | 8,176 cycles | lookup smoke test |
-| Parser alone at 133 MHz on three seeds | met | 152.95, 154.46, 150.69 MHz | `make ooc`, release run 1.3 |
-| Lookup alone at 133 MHz on three seeds | **not met** | 131.73, 132.77, 145.94 MHz (147.80, 143.82, 141.04 on 3853984) | lookup harness, release run 1.3; known issue 2 |
-| CI (`make test`), empty HOME | met | 12 of 12 stages: 138,813 unit checks, 572 model checks, 81 testbench tests, 3 planted faults, 91 timing-check self-tests | release run 1.3; `.ci/run` |
-| Line coverage | met | 3,920 of 4,158 lines, 94.28%, unreached lines listed by cause | run record *Line Coverage on 4e449b9* |
-| Netlist checks | met | 44 and 13 checks | `make netlist`, release run 1.3 |
-| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model`, release run 1.3 |
-| RTL at full size | within the device | 52,469 LUT, 49,510 FF, 186 of 208 EBR; logic cells 68.5% of their sites in the placer's count | `make test` synthesis |
-| Timing on the full device | **not met** | no seed of da86875 (netlist of 4e449b9) routed before landing; best routed core_clk of this work 91.76 MHz (run 1.3-E, seed 2), committed seed 80.10 MHz (run 1.3-F) | known issue 1; run records 1.3-D to 1.3-H |
+| Parser alone at 133 MHz on three seeds | met | 152.95, 154.46, 150.69 MHz | `make ooc`, release run 1.3 on 81c29e7 |
+| Lookup alone at 133 MHz on three seeds | met | 145.18, 143.06, 137.10 MHz | lookup harness, release run 1.3 on 81c29e7 |
+| CI (`make test`), empty HOME | met | 12 of 12 stages: 138,813 unit checks, 572 model checks, 81 testbench tests, 3 planted faults, 91 timing-check self-tests | release run 1.3 on 81c29e7; `.ci/run` |
+| Line coverage | met | 3,926 of 4,164 lines, 94.28%, unreached lines listed by cause | run record *Line Coverage on 81c29e7* |
+| Netlist checks | met | 44 and 13 checks | `make netlist`, release run 1.3 on 81c29e7 |
+| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model`, release run 1.3 on 81c29e7 |
+| RTL at full size | within the device | 52,461 LUT, 49,510 FF, 186 of 208 EBR; logic cells 68.5% of their sites in the placer's count | `make test` synthesis |
+| Timing on the full device | **not met** | no seed of 81c29e7 routed in four hours with the port EBR hook (run 1.3-I); without it seeds 3 and 2 reached 67.11 and 96.49 MHz (run 1.3-J), the best routed figure since the late checks | known issue 1; run records 1.3-D to 1.3-J |
 
 Release 1.2 adds to release 1.1 a registered engine busy flag, the lookup's
 local registers, kept copies of the port state and late held and complete
@@ -115,41 +117,43 @@ reason.
 1. **core_clk on the full device is not met with the late checks.**
    Release 1.2 (9608254) met on the committed seed 3 (105.76 MHz) and
    seed 2 (109.03). The parser's pick stage alone (94f5117) met on seed 3
-   (106.46) and seed 1 (100.66) in run 1.3-C. With the late checks, five
+   (106.46) and seed 1 (100.66) in run 1.3-C. With the late checks, seven
    full-size runs were made, each led by the reports of the one before,
-   and none met: run 1.3-D (efc2900) did not route in 6,600 s, because the
-   logic cells took 72.3% of their sites against the 70% that the static
-   placer spreads to (review row R35). Run 1.3-E (68f2894, 68.5%) routed
-   seeds 1 and 2 at 79.76 and 91.76 MHz (tx_clk 108.07 on seed 2), run
-   1.3-F (3853984) its committed seed at 80.10 MHz, and runs 1.3-G and
-   1.3-H (74f3fd0, da86875, the netlist of 4e449b9), with the fixes for
-   those paths (review row R36), had not routed when this work landed.
-   Every routed seed ended on one flag whose loop or loads crossed the die,
-   and the placed wirelength stayed about 30% above that of run 1.3-C in
-   every run (run records *Full-Size Run 1.3-D on efc2900* to *Full-Size
-   Run 1.3-H on da86875*). The best figure of this release is 91.76 MHz,
-   on a seed that was not the committed one, and the limit is the
-   placement of the grown parsers. Cutting the parsers' flip-flops and
-   wiring, first the report register's copy of the capture, is the next
-   change.
-2. **Units alone.** The lookup alone reaches 131.73, 132.77 and 145.94 MHz
-   on seeds 1 to 3 of 4e449b9, against 133. The scrub flag's register stage
-   of 74f3fd0 moved the engine's placement in the harness, and seed 1 ends
-   in the sequencer (7.59 ns), seed 2 in the arbiter (7.53 ns); without it,
-   on 3853984, the harness gave 147.80, 143.82 and 141.04 MHz. The host
-   queues alone were not routed again since 7045cd2 (140.41 MHz or more),
-   because their RTL has not changed, and the return path alone reached
-   157.36, 165.76 and 168.58 MHz on the working tree of efc2900, whose
-   return path is that of 4e449b9.
+   and none met. Run 1.3-D (efc2900) did not route, because the logic
+   cells took 72.3% of their sites against the 70% that the static placer
+   spreads to (review row R35). Runs 1.3-E and 1.3-F (68.5%) routed three
+   seeds at 79.76 to 91.76 MHz. Runs 1.3-G to 1.3-I, which held the port
+   FIFO EBR beside their banks, routed no seed, and run 1.3-J, the netlist
+   of 81c29e7 without that hook, routed the committed seed at 67.11 MHz
+   and seed 2 at 96.49 MHz (run records *Full-Size Run 1.3-D on efc2900*
+   to *Full-Size Run 1.3-J on 81c29e7*). Every routed seed ended on one
+   flag placed far from one of its loads, and the placed wirelength stayed
+   14% to 40% above that of run 1.3-C. Against run 1.3-C the parsers hold
+   5,318 more flip-flops (13,306 against 7,988), 3,440 of them in the four
+   report registers, and 2,000 more logic cells. The best figure of this release is 96.49 MHz, on a
+   seed that was not the committed one, and the limit is the placement of
+   the grown parsers. Commit 8314023 carries the fixes for the two worst
+   paths of run 1.3-J and places without the EBR hook; its full-size run
+   had not ended when it was landed. Seed 1 spent four hours in the static
+   placer's strict legalisation in runs 1.3-I and 1.3-J. The next change
+   is to keep the report's copy of the capture in distributed RAM, written
+   with the capture, which saves about 1,500 flip-flops net of a written
+   mask and takes part of the row multiplexers into the RAM's read port.
+2. **Units alone.** The host queues alone were not routed again since
+   7045cd2 (140.41 MHz or more), because their RTL had not changed until
+   8314023, whose kept copies were not routed alone. The return path alone
+   reached 157.36, 165.76 and 168.58 MHz on the working tree of efc2900,
+   whose return path is that of 81c29e7.
 3. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled, so the
    floorplan is off by default (run record *Floorplan Trials*), and a trial
-   on the netlist of 3853984 stalled the same way for 15 minutes. Only the
-   32 port FIFO EBR are held, by `flow/port_ebr.py`, whose regions are
-   fixed tile ranges checked against the device once.
+   on the netlist of 3853984 stalled the same way for 15 minutes. Holding
+   the 32 port FIFO EBR beside their banks (`flow/port_ebr.py`) slowed the
+   router on every seed of 81c29e7 (run record *Full-Size Run 1.3-I on
+   81c29e7*), so since 8314023 no placement is fixed by default.
 4. **LUT estimates exceeded:** the lookup and engine take about 16,700
    logic cells against an estimate of 8,000 LUT4, and the ports about 1,400
-   each. The device total, 52,469 LUT on 4e449b9, exceeds the 50,400
+   each. The device total, 52,461 LUT on 81c29e7, exceeds the 50,400
    estimate by 4%, mostly through the late checks and the report register
    of each parser (about 3,600 logic cells and 3,275 FF for a parser of
    3853984 in the floorplan hook's count, against 3,111 and 2,019 in run
@@ -181,9 +185,9 @@ reason.
     counters of frames in flight across a soft reset and frames discarded
     from a host queue (`Model::discard_expected`). The testbench checks
     these by hand-written rules (`tb/README.rst`).
-10. **Coverage gaps.** Line coverage is 94.28% on 4e449b9 (3,920 of 4,158
+10. **Coverage gaps.** Line coverage is 94.28% on 81c29e7 (3,926 of 4,164
     lines), and its 238 unreached lines are listed by cause in the run
-    record *Line Coverage on 4e449b9*: 99 by design, 111 not driven by the
+    record *Line Coverage on 81c29e7*: 99 by design, 111 not driven by the
     CI set, 13 simulation-only and 15 that the tool does not count after a
     `return`. The scrub flag's set by its registered tick is reached only
     in the scrub build; before 74f3fd0 the exact build reached its old form
@@ -192,8 +196,10 @@ reason.
     (`late_checks`, reached by its unit test), the back-pressure arms of
     `rgmii_port` and `return_path` and the register block's stats time-out.
     The causes of unchanged files were carried over after a mechanical
-    comparison of their data with 1754ac3, the comparison scripts are not
-    in the repository, and unit-test coverage is not merged.
+    comparison of their data with 4e449b9 (and, for that commit, with
+    1754ac3), the comparison scripts are not in the repository, and
+    unit-test coverage is not merged. The coverage run was not repeated on
+    8314023.
 11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained lookup, the QSPI crossing
     and soft reset are not modelled (run record *Model Check of the Table
