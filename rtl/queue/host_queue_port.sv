@@ -580,9 +580,13 @@ module host_queue_port
   logic status_stored [DESCRIPTORS];
   logic look_stored;
   logic snap_stored;
+  logic copies_reset;
   logic copies_set;
 
-  initial copies_set = 1'b0;
+  initial begin
+    copies_reset = 1'b0;
+    copies_set   = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (admit) begin
@@ -599,7 +603,8 @@ module host_queue_port
     look_stored <= status_stored[head[INDEX_BITS-1:0]];
     snap_stored <= look_stored;
 
-    copies_set <= !rst_q && (copies_set || start);
+    copies_reset <= copies_reset || rst_q;
+    copies_set   <= copies_reset && !rst_q && (copies_set || start);
     if (copies_set && (half_data !== half || head_data !== prefetch_head))
       $error("host_queue_port %m: a word select copy differs from its original");
 

@@ -835,12 +835,17 @@ module stats
   // ==========================================================================
   // Checks
   // ==========================================================================
+  logic scan_reset_seen;
+
+  initial scan_reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 8*EVENT_SLOTS; l++)
       if (!rst_q && event_line[l] && pending[l] == '1 && !(scan_advance && scan_select[l]))
         $error("stats: event count of port %0d line %0d overflowed",
                l / EVENT_SLOTS, l % EVENT_SLOTS);
-    if (!rst_q && scan_local != scan_select)
+    scan_reset_seen <= scan_reset_seen || rst_q;
+    if (scan_reset_seen && !rst_q && scan_local != scan_select)
       $error("stats: the scan select copy differs from the ring");
     if (tenant_collide && tenant_write_enable)
       $error("stats: tenant row %0d written in the cycle a register read takes it", tenant_row);
