@@ -71,8 +71,10 @@ every target except the full device, which did not route in four hours on
 any seed (run record *Release Run 1.3 on 81c29e7*, known issue 1), so
 release 1.3 is not made. Commit 8314023 adds kept copies of two select
 flags, for the worst paths of run 1.3-J, and places without the port EBR
-hook. Its tests pass in CI, but its full-size run had not ended when it was
-landed. The commits after it add only run records and documents.
+hook, and 23422d2 starts their simulation checks only after a reset, which
+the register-bus corner test needs. The netlist is the same for both
+commits, and its full-size run had not ended when the work was landed.
+The commits after 23422d2 add only run records and documents.
 
 An inner IPv6 frame that its first verdict delivers is walked to the end of
 its extension-header chain, and an advertisement or redirect is delivered
