@@ -141,11 +141,15 @@ reason.
    is to keep the report's copy of the capture in distributed RAM, written
    with the capture, which saves about 1,500 flip-flops net of a written
    mask and takes part of the row multiplexers into the RAM's read port.
-2. **Units alone.** The host queues alone were not routed again since
-   7045cd2 (140.41 MHz or more), because their RTL had not changed until
-   8314023, whose kept copies were not routed alone. The return path alone
-   reached 157.36, 165.76 and 168.58 MHz on the working tree of efc2900,
-   whose return path is that of 81c29e7.
+2. **Units alone.** With the kept copies of 8314023, the host queues alone
+   reach 133.07, 133.16 and 134.25 MHz on seeds 1 to 3 and the counter
+   block 150.56, 153.40 and 157.21 MHz (`make ooc` on the RTL of a4cc7b8).
+   The host queues meet 133 MHz with almost no margin, against 140.41 MHz
+   or more on 7045cd2. Seed 1 ends on the take logic into the reset of the
+   new `half_data` copy, five LUTs from `prefetch_last` (7.51 ns); the other
+   seeds' paths were not read. The return
+   path alone reached 157.36, 165.76 and 168.58 MHz on the working tree of
+   efc2900, whose return path is that of 81c29e7.
 3. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled, so the
    floorplan is off by default (run record *Floorplan Trials*), and a trial
