@@ -146,7 +146,7 @@ reason.
    block 150.56, 153.40 and 157.21 MHz (`make ooc` on the RTL of a4cc7b8).
    The host queues meet 133 MHz with almost no margin, against 140.41 MHz
    or more on 7045cd2. Seed 1 ends on the take logic into the reset of the
-   new `half_data` copy, five LUTs from `prefetch_last` (7.51 ns); the other
+   new `half_data` copy, seven LUTs from `prefetch_last` (7.51 ns); the other
    seeds' paths were not read. The return
    path alone reached 157.36, 165.76 and 168.58 MHz on the working tree of
    efc2900, whose return path is that of 81c29e7.
