@@ -73,7 +73,9 @@ release 1.3 is not made. Commit 8314023 adds kept copies of two select
 flags, for the worst paths of run 1.3-J, and places without the port EBR
 hook, and 23422d2 starts their simulation checks only after a reset, which
 the register-bus corner test needs. The netlist is the same for both
-commits, and its full-size run had not ended when the work was landed.
+commits, and its full-size run (1.3-K) had routed no seed when the work was
+landed: the committed seed and seed 2 were still in the placer's strict
+legalisation at 16:21 UTC (run record *Full-Size Run 1.3-K on 8314023*).
 The commits after 23422d2 add only run records and documents.
 
 An inner IPv6 frame that its first verdict delivers is walked to the end of
@@ -101,7 +103,7 @@ folder and an empty HOME.
 | Netlist checks | met | 44 and 13 checks | `make netlist`, release run 1.3 on 81c29e7 |
 | Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model`, release run 1.3 on 81c29e7 |
 | RTL at full size | within the device | 52,461 LUT, 49,510 FF, 186 of 208 EBR; logic cells 68.5% of their sites in the placer's count | `make test` synthesis |
-| Timing on the full device | **not met** | no seed of 81c29e7 routed in four hours with the port EBR hook (run 1.3-I); without it seeds 3 and 2 reached 67.11 and 96.49 MHz (run 1.3-J), the best routed figure since the late checks | known issue 1; run records 1.3-D to 1.3-J |
+| Timing on the full device | **not met** | no seed of 81c29e7 routed in four hours with the port EBR hook (run 1.3-I); without it seeds 3 and 2 reached 67.11 and 96.49 MHz (run 1.3-J), the best routed figure since the late checks | known issue 1; run records 1.3-D to 1.3-K |
 
 Release 1.2 adds to release 1.1 a registered engine busy flag, the lookup's
 local registers, kept copies of the port state and late held and complete
@@ -135,9 +137,10 @@ reason.
    report registers, and 2,000 more logic cells. The best figure of this release is 96.49 MHz, on a
    seed that was not the committed one, and the limit is the placement of
    the grown parsers. Commit 8314023 carries the fixes for the two worst
-   paths of run 1.3-J and places without the EBR hook; its full-size run
-   had not ended when it was landed. Seed 1 spent four hours in the static
-   placer's strict legalisation in runs 1.3-I and 1.3-J. The next change
+   paths of run 1.3-J and places without the EBR hook; its run 1.3-K had
+   routed no seed when it was landed. Seed 1 spent four hours in the static
+   placer's strict legalisation in runs 1.3-I and 1.3-J, and seeds 3 and 2
+   were still there at the last reading of run 1.3-K. The next change
    is to keep the report's copy of the capture in distributed RAM, written
    with the capture, which saves about 1,500 flip-flops net of a written
    mask and takes part of the row multiplexers into the RAM's read port.
