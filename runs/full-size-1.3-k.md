@@ -34,3 +34,6 @@ The run gives no timing figure, so the kept copies are not shown to help
 at full size. The design is at the edge of what the static placer
 legalises, and the next change should cut the parsers' flip-flops first
 (README known issue 1).
+
+There is no placement picture, because the flow writes the placement only
+with the routed design.
