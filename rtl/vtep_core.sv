@@ -88,6 +88,7 @@ module vtep_core
   report_count_t     report_count          [4];
   logic [3:0]        report_count_valid;
   logic [127:0]      report_words          [4];
+  logic [127:0]      capture_words         [4];
   logic [2:0]        log_row;
 
   command_t          command;
@@ -167,7 +168,9 @@ module vtep_core
       .out_ready               (inner_ready[p]),
       .report                  (report[p]),
       .report_valid            (report_valid[p]),
-      .report_ready            (report_ready[p])
+      .report_ready            (report_ready[p]),
+      .capture_row             (log_row[1:0]),
+      .capture_words           (capture_words[p])
     );
 
     // The inner frame crosses from the parser to the host queues.
@@ -198,6 +201,7 @@ module vtep_core
       .count                   (report_count[p]),
       .count_valid             (report_count_valid[p]),
       .row                     (log_row),
+      .capture_words           (capture_words[p]),
       .words                   (report_words[p])
     );
   end

@@ -196,7 +196,6 @@ package vtep_pkg;
     logic [7:0]   icmp_type;
     logic         target_valid;
     logic [127:0] target;      // ND target, network order as an integer
-    logic [511:0] capture;     // first 64 bytes, lanes as in stream words
   } frame_report_t;
 
   // The part of a frame report that the counters take. The drop log takes

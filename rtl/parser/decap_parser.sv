@@ -34,7 +34,9 @@ module decap_parser
 
   output frame_report_t    report,
   output logic             report_valid,
-  input  logic             report_ready
+  input  logic             report_ready,
+  input  logic [1:0]       capture_row,
+  output logic [127:0]     capture_words
 );
 
   // ==========================================================================
@@ -664,6 +666,48 @@ module decap_parser
         copy_bytes[copy_address[q]] <= pick_rotated[8*q +: 8];
 
     assign replay_read[8*q +: 8] = copy_bytes[replay_address];
+  end
+
+  // ==========================================================================
+  // Report copy of the capture
+  // ==========================================================================
+  // The drop log reads the reported frame's capture from a second copy in
+  // distributed RAM, while the next frame is captured. The copy has two
+  // halves that swap when the report loads. The RAM of bank b and lane q
+  // holds the bytes of words 4r + b, so one address gives a whole row of the
+  // log. The copy is never cleared. A written mask, set and cleared like the
+  // capture's bytes and taken into the report at its load, reads the bytes
+  // that the frame never wrote as zero.
+  logic        capture_half;
+  logic [63:0] written;
+  logic [63:0] report_written;
+
+  always_ff @(posedge clk)
+    if (reset_q)
+      capture_half <= 1'b0;
+    else if (report_load)
+      capture_half <= !capture_half;
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < 16; k++)
+      for (int q = 0; q < 4; q++) begin
+        if (pick_write[q][k] && !clear_frame)
+          written[4*k + q] <= 1'b1;
+        else if (clear_pending)
+          written[4*k + q] <= 1'b0;
+      end
+
+  for (genvar b = 0; b < 4; b++) begin : g_report_bank
+    for (genvar q = 0; q < 4; q++) begin : g_lane
+      (* ram_style = "distributed" *) logic [7:0] report_bytes [8];
+
+      always_ff @(posedge clk)
+        if (copy_write[q] && !clear_frame && copy_address[q][1:0] == 2'(b))
+          report_bytes[{capture_half, copy_address[q][3:2]}] <= pick_rotated[8*q +: 8];
+
+      assign capture_words[32*b + 8*q +: 8] = report_bytes[{!capture_half, capture_row}]
+                                            & {8{report_written[16*capture_row + 4*b + q]}};
+    end
   end
 
   // ==========================================================================
@@ -1776,7 +1820,6 @@ module decap_parser
   logic         report_tag;
   logic [11:0]  report_vid;
   logic [15:0]  report_length;
-  logic [511:0] report_capture;
   reason_t      report_reason;
   logic         report_late;
   logic         report_type_valid;
@@ -1799,7 +1842,7 @@ module decap_parser
       report_tag          <= outer_tag;
       report_vid          <= outer_tag ? outer_vid : 12'd0;
       report_length       <= tunnel ? inner_length[15:0] : rx_status[31:16];
-      report_capture      <= capture;
+      report_written      <= written;
     end
   end
 
@@ -1847,8 +1890,7 @@ module decap_parser
                     icmp_type_valid: report_type_valid,
                     icmp_type:       report_type,
                     target_valid:    report_target_valid,
-                    target:          report_target,
-                    capture:         report_capture};
+                    target:          report_target};
 
 `ifndef SYNTHESIS
   // ==========================================================================
@@ -2021,6 +2063,13 @@ module decap_parser
   reason_t         base_q;
   logic            report_load_q;
 
+  // the report copy of the capture against a register of the whole capture
+  logic [511:0] report_capture;
+
+  always_ff @(posedge clk)
+    if (report_load)
+      report_capture <= capture;
+
   always_ff @(posedge clk) begin
     request_open  <= lookup_request_valid && !lookup_request_ready;
     request_q     <= lookup_request;
@@ -2036,6 +2085,8 @@ module decap_parser
         $error("decap_parser %m: lookup response without a request");
       if (report_load && report_full)
         $error("decap_parser %m: report register loaded while full");
+      if (report_valid && capture_words != report_capture[128*capture_row +: 128])
+        $error("decap_parser %m: report copy of the capture differs from the capture");
       if (request_open && !(lookup_request_valid && lookup_request == request_q))
         $error("decap_parser %m: lookup request changed or dropped before its grant");
       if (report_load_q && base_q != REASON_PASS && report_reason != base_q)

@@ -6,8 +6,9 @@
 // bank w%4. This unit sits beside its parser and hands the counter block one
 // row at a time, so the 64-byte capture and the outer source never cross the
 // device in full. The row asked for in one cycle is on `words` in the next.
-// The two timestamp words (7 and 8) are zero here and filled in by the
-// counter block.
+// Rows 4 to 7 hold the capture, which the parser reads from its RAM copy
+// for the low two bits of the row. The two timestamp words (7 and 8) are
+// zero here and filled in by the counter block.
 //
 // The counted fields and the valid flag are registered here too, so that
 // the counter block decides its grant from registers beside it rather than
@@ -29,6 +30,7 @@ module report_rows
   output report_count_t count,
   output logic          count_valid,
   input  logic [2:0]    row,
+  input  logic [127:0]  capture_words,
   output logic [127:0]  words
 );
 
@@ -60,10 +62,7 @@ module report_rows
       3'd1:    words <= {32'd0, word6, report.source[127:64]};
       3'd2:    words <= {report.target[31:0], word10, word9, 32'd0};
       3'd3:    words <= {32'd0, report.target[127:32]};
-      3'd4:    words <= report.capture[127:0];
-      3'd5:    words <= report.capture[255:128];
-      3'd6:    words <= report.capture[383:256];
-      3'd7:    words <= report.capture[511:384];
+      default: words <= capture_words;
     endcase
   end
 

@@ -72,6 +72,8 @@ module tb_decap_parser;
   frame_report_t    report;
   logic             report_valid;
   logic             report_ready;
+  logic [1:0]       capture_row = 2'd0;
+  logic [127:0]     capture_words;
 
   always #5 clk = ~clk;
 
@@ -723,11 +725,17 @@ module tb_decap_parser;
   // ==========================================================================
   // Report checker
   // ==========================================================================
-  int reports_seen = 0;
-  longint last_report_cycle = 0;
+  // The capture is read from the parser one row a cycle, as the drop log
+  // reads it, and the report is taken once all four rows are in. The rate
+  // runs take a delivered frame's report at once, unread, as the counter
+  // block does.
+  int           reports_seen = 0;
+  longint       last_report_cycle = 0;
+  logic [3:0]   rows_read = 4'd0;
+  logic [511:0] capture_read;
 
   always @(posedge clk) begin
-    report_ready <= $urandom_range(99) >= report_stall_pct;
+    capture_row <= capture_row + 2'd1;
     if (report_valid && report_ready) begin
       reports_seen++;
       last_report_cycle = cycle;
@@ -738,9 +746,13 @@ module tb_decap_parser;
         bit capture_ok;
         c = report_queue.pop_front();
         capture_ok = 1;
-        for (int i = 0; i < 64; i++)
-          if (report.capture[8*i +: 8] != c.capture[i])
-            capture_ok = 0;
+        if (rows_read == 4'hf) begin
+          for (int i = 0; i < 64; i++)
+            if (capture_read[8*i +: 8] != c.capture[i])
+              capture_ok = 0;
+        end else
+          check(report_stall_pct == 0 && report.reason == REASON_PASS,
+                {c.name, ": report taken before its capture was read"});
         check(report.port == 2'(PORT), {c.name, ": port"});
         check(report.reason == c.reason, $sformatf("%s: reason %s, expected %s", c.name,
               report.reason.name(), c.reason.name()));
@@ -766,7 +778,14 @@ module tb_decap_parser;
                         report.icmp_type_valid, report.icmp_type, report.target_valid,
                         report.target));
       end
+      rows_read = 4'd0;
+    end else if (report_valid) begin
+      capture_read[128*capture_row +: 128] = capture_words;
+      rows_read[capture_row] = 1'b1;
     end
+    report_ready <= $urandom_range(99) >= report_stall_pct
+                 && (rows_read == 4'hf
+                     || report_stall_pct == 0 && (!report_valid || report.reason == REASON_PASS));
   end
 
   // ==========================================================================

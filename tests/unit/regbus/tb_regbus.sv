@@ -159,11 +159,23 @@ module tb_regbus;
   );
 
   // The counter block takes the count fields of each report and its log
-  // rows from report_rows, as in the core.
+  // rows from report_rows, as in the core. The capture of a report stands
+  // in for the parser's RAM copy and is made from the report's other fields.
+  function automatic logic [31:0] capture_word(input frame_report_t f, input int i);
+    return f.source[32*(i%4) +: 32] ^ {f.vni, 8'(17*i)} ^ {f.endpoint, 6'(i), f.length};
+  endfunction
+
   report_count_t report_count [4];
   logic [3:0]    report_count_valid;
   logic [127:0]  report_words [4];
   logic [2:0]    log_row;
+
+  logic [127:0] capture_words [4];
+
+  always_comb
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 4; b++)
+        capture_words[p][32*b +: 32] = capture_word(report[p], 4*int'(log_row[1:0]) + b);
 
   for (genvar p = 0; p < 4; p++) begin : g_rows
     report_rows u_rows (
@@ -174,8 +186,9 @@ module tb_regbus;
       .report_ready (report_ready[p]),
       .count        (report_count[p]),
       .count_valid  (report_count_valid[p]),
-      .row     (log_row),
-      .words   (report_words[p])
+      .row          (log_row),
+      .capture_words(capture_words[p]),
+      .words        (report_words[p])
     );
   end
 
@@ -520,8 +533,6 @@ module tb_regbus;
     f.source         = {$urandom, $urandom, $urandom, $urandom};
     f.inner_found    = tenant_valid;
     f.length         = 16'(length);
-    for (int i = 0; i < 16; i++)
-      f.capture[32*i +: 32] = $urandom;
     return f;
   endfunction
 
@@ -659,7 +670,7 @@ module tb_regbus;
         2, 3, 4, 5: expect_word = f.source[32*(w-2) +: 32];
         6:       expect_word = {16'd0, f.length};
         7, 8:    expect_word = read_words[w];
-        default: expect_word = w >= 16 ? f.capture[32*(w-16) +: 32] : 32'd0;
+        default: expect_word = w >= 16 ? capture_word(f, w - 16) : 32'd0;
       endcase
       if (read_words[w] != expect_word) begin
         errors++;
@@ -712,7 +723,8 @@ module tb_regbus;
   // the sequence. Verilator 5.046 splits a long initial block into several
   // functions and lost the sync variable of a fork that way, and tasks do not
   // help because it inlines them.
-  typedef enum int {PART_NONE, PART_RX_DELAY_WRITES, PART_RX_DELAY_RESETS, PART_RESET_CUT} part_t;
+  typedef enum int {PART_NONE, PART_RX_DELAY_WRITES, PART_RX_DELAY_RESETS, PART_RESET_CUT,
+                    PART_EVENT_READS} part_t;
 
   part_t part_request = PART_NONE;
   bit    part_done    = 1'b0;
@@ -727,6 +739,7 @@ module tb_regbus;
   initial begin
     logic [31:0] value;
     logic [31:0] other;
+    bit          events_busy;
 
     forever begin
       wait (part_request != PART_NONE && !part_done);
@@ -806,6 +819,38 @@ module tb_regbus;
         end
         end
         default: ;
+        PART_EVENT_READS: begin
+        events_busy = 1'b1;
+        fork
+          for (int offset = 0; offset < 24; offset++) begin
+            logic [31:0] earlier;
+            read_register(16'h0100 + 16'(16*1 + 9), earlier);
+            fork
+              read_register(16'h0100 + 16'(16*1 + 9), value);
+              begin
+                wait_cycles(offset);
+                push_report(make_report(1, REASON_PASS, 1'b1, 1'b0, 0, 64));
+              end
+            join
+            check(value == earlier || value == earlier + 1, "port read against a write of its row");
+            drain_reports();
+            if (offset == 23)
+              events_busy = 1'b0;
+          end
+          while (events_busy) begin
+            @(posedge clk);
+            for (int p = 0; p < 8; p++) begin
+              port_events[p] <= cycle % 8 == 0 ? '1 : '0;
+              if (cycle % 8 == 0)
+                for (int k = 0; k < 9; k++)
+                  expect_port[16*p + k]++;
+            end
+          end
+        join
+        @(posedge clk);
+        for (int p = 0; p < 8; p++)
+          port_events[p] <= '0;
+        end
       endcase
       part_done = 1'b1;
     end
@@ -825,7 +870,6 @@ module tb_regbus;
     logic [8:0]      bits;
     logic            pulse;
     frame_report_t   f;
-    bit              events_busy;
 
     for (int p = 0; p < 8; p++)
       port_events[p] = '0;
@@ -1092,36 +1136,7 @@ module tb_regbus;
     end
     // every event line fires each 8 cycles, so scanner reads of other rows
     // fall between a port operation's read and its write
-    events_busy = 1'b1;
-    fork
-      for (int offset = 0; offset < 24; offset++) begin
-        logic [31:0] earlier;
-        read_register(16'h0100 + 16'(16*1 + 9), earlier);
-        fork
-          read_register(16'h0100 + 16'(16*1 + 9), value);
-          begin
-            wait_cycles(offset);
-            push_report(make_report(1, REASON_PASS, 1'b1, 1'b0, 0, 64));
-          end
-        join
-        check(value == earlier || value == earlier + 1, "port read against a write of its row");
-        drain_reports();
-        if (offset == 23)
-          events_busy = 1'b0;
-      end
-      while (events_busy) begin
-        @(posedge clk);
-        for (int p = 0; p < 8; p++) begin
-          port_events[p] <= cycle % 8 == 0 ? '1 : '0;
-          if (cycle % 8 == 0)
-            for (int k = 0; k < 9; k++)
-              expect_port[16*p + k]++;
-        end
-      end
-    join
-    @(posedge clk);
-    for (int p = 0; p < 8; p++)
-      port_events[p] <= '0;
+    run_part(PART_EVENT_READS);
     drain_reports();
     check(tenant_collisions > 0, "tenant reads met writes of their row");
     check(port_collisions > 0, "port reads met writes of their row");

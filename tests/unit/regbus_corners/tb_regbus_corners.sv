@@ -155,6 +155,7 @@ module tb_regbus_corners;
       .count        (report_count[p]),
       .count_valid  (report_count_valid[p]),
       .row          (log_row),
+      .capture_words(128'd0),
       .words        (report_words[p])
     );
   end
