@@ -688,14 +688,17 @@ module decap_parser
     else if (report_load)
       capture_half <= !capture_half;
 
-  always_ff @(posedge clk)
+  // The mask is written as logic rather than through clock enables, because
+  // an enable for each bit gave 64 flip-flops of a control set of their own.
+  logic [63:0] written_set;
+
+  always_comb
     for (int k = 0; k < 16; k++)
-      for (int q = 0; q < 4; q++) begin
-        if (pick_write[q][k] && !clear_frame)
-          written[4*k + q] <= 1'b1;
-        else if (clear_pending)
-          written[4*k + q] <= 1'b0;
-      end
+      for (int q = 0; q < 4; q++)
+        written_set[4*k + q] = pick_write[q][k] && !clear_frame;
+
+  always_ff @(posedge clk)
+    written <= written & ~{64{clear_pending}} | written_set;
 
   for (genvar b = 0; b < 4; b++) begin : g_report_bank
     for (genvar q = 0; q < 4; q++) begin : g_lane
