@@ -350,7 +350,7 @@ module stats
   logic       hold_take;
   logic [3:0] hold_amount;
   logic [7:0] hold_row;
-  logic       spare_valid;
+  logic       spare_full;
   logic [3:0] spare_amount;
   logic [7:0] spare_row;
 
@@ -376,11 +376,25 @@ module stats
     end
   end
 
+  // Each port's lines advance on a kept copy of the scan's advance flag,
+  // registered beside them from the same next value, because the flag fans
+  // out to all 80 lines across the device.
+  logic [7:0] port_advance;
+
+  for (genvar p = 0; p < 8; p++) begin : g_port_advance
+    (* keep *) logic advance;
+
+    always_ff @(posedge clk)
+      advance <= rst_q || hold_take;
+
+    assign port_advance[p] = advance;
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 8; p++)
       if (rst_q)
         port_amount[p] <= '0;
-      else if (scan_advance)
+      else if (port_advance[p])
         port_amount[p] <= port_pick[p];
     if (scan_advance)
       scan_row <= {1'b0, scan_port, scan_slot == 4'd9 ? 4'd11 : scan_slot};
@@ -393,29 +407,32 @@ module stats
   end
 
   // A taken sum goes to the hold register, or to the spare register while
-  // the hold waits for its slot, and an empty sum is passed over. The scan
-  // stops only while the spare is full, so its advance, which fans out to
-  // every line, depends on one register alone.
+  // the hold waits for its slot, and an empty hold is passed over. The spare
+  // counts as full from the first cycle that the hold is not taken, even
+  // when it holds an empty sum, so the scan stops on a flag registered from
+  // the hold alone and never on the sum's value.
   assign hold_valid   = hold_amount != '0;
-  assign spare_valid  = spare_amount != '0;
-  assign scan_advance = !spare_valid;
+  assign scan_advance = !spare_full;
   assign hold_take    = !hold_valid || scan_issue;
+
+  always_ff @(posedge clk)
+    spare_full <= !rst_q && !hold_take;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       hold_amount  <= '0;
       spare_amount <= '0;
     end else if (hold_take) begin
-      hold_amount  <= spare_valid ? spare_amount : scan_amount;
+      hold_amount  <= spare_full ? spare_amount : scan_amount;
       spare_amount <= '0;
-    end else if (!spare_valid)
+    end else if (!spare_full)
       spare_amount <= scan_amount;
   end
 
   always_ff @(posedge clk) begin
     if (hold_take)
-      hold_row <= spare_valid ? spare_row : scan_row;
-    else if (!spare_valid)
+      hold_row <= spare_full ? spare_row : scan_row;
+    else if (!spare_full)
       spare_row <= scan_row;
   end
 
@@ -424,10 +441,8 @@ module stats
       scan_port   <= '0;
       scan_slot   <= '0;
       scan_select <= (8*EVENT_SLOTS)'(1);
-      scan_local  <= (8*EVENT_SLOTS)'(1);
     end else if (scan_advance) begin
       scan_select <= {scan_select[8*EVENT_SLOTS-2:0], scan_select[8*EVENT_SLOTS-1]};
-      scan_local  <= {scan_select[8*EVENT_SLOTS-2:0], scan_select[8*EVENT_SLOTS-1]};
       if (scan_slot == 4'(EVENT_SLOTS - 1)) begin
         scan_slot <= '0;
         scan_port <= scan_port + 3'd1;
@@ -436,11 +451,18 @@ module stats
     end
   end
 
+  always_ff @(posedge clk)
+    for (int l = 0; l < 8*EVENT_SLOTS; l++)
+      if (rst_q)
+        scan_local[l] <= l == 0;
+      else if (port_advance[l / EVENT_SLOTS])
+        scan_local[l] <= scan_select[(l + 8*EVENT_SLOTS - 1) % (8*EVENT_SLOTS)];
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 8*EVENT_SLOTS; l++)
       if (rst_q)
         pending[l] <= '0;
-      else if (scan_advance && scan_local[l])
+      else if (port_advance[l / EVENT_SLOTS] && scan_local[l])
         pending[l] <= 4'(event_line[l]);
       else
         pending[l] <= pending[l] + 4'(event_line[l]);
@@ -847,6 +869,8 @@ module stats
     scan_reset_seen <= scan_reset_seen || rst_q;
     if (scan_reset_seen && !rst_q && scan_local != scan_select)
       $error("stats: the scan select copy differs from the ring");
+    if (scan_reset_seen && !rst_q && port_advance != {8{scan_advance}})
+      $error("stats: a port's copy of the scan advance differs from it");
     if (tenant_collide && tenant_write_enable)
       $error("stats: tenant row %0d written in the cycle a register read takes it", tenant_row);
   end
