@@ -19,8 +19,8 @@ Row R30 was found by the first full-size run of that work, row R31 by
 the second, by the lookup harness and by reading the engine, and rows R32
 and R33 by the full-size runs of the R31 changes, row R34 by the
 full-size run of the parser's pick stage, row R35 by the full-size run
-of the late checks, row R36 by the runs after its fix, and row R37 by the runs of
-81c29e7. Rows W1 to W6 were found
+of the late checks, row R36 by the runs after its fix, row R37 by the runs of
+81c29e7, row R38 by run 1.3-K and row R39 by run 1.3-M. Rows W1 to W6 were found
 in the plan of Neighbor Discovery inspection and ARP probes before that
 work, by working concrete cases through it. Each finding
 below shows a failing case. The
@@ -208,6 +208,15 @@ R37    M    the port FIFO EBR held beside their banks slowed the         no plac
             from its take logic (1.3-J seed 3, 67.11 MHz) and the
             counter scan's select ring 105 columns from a port's line
             pick (1.3-J seed 2, 96.49 MHz)
+R38    M    no seed of 8314023 routed in four hours (run 1.3-K);         the report's capture is read from a copy in distributed     parser smoke test (rows read
+            against run 1.3-C the parsers held 5,318 more flip-flops,    RAM of two halves, written with the capture, through a      against a register of the capture,
+            2,048 of them in the capture copies of the four report       written mask; 2,428 fewer flip-flops in synthesis           seen to fail on a planted fault);
+            registers                                                                                                                register-bus test; tb scenarios
+                                                                                                                                     (drop log against the model);
+                                                                                                                                     full-size run 1.3-M
+R39    M    the scan's advance was decoded from the spare register's     the spare counts as full from the first cycle the hold is   register-bus test (copies equal to
+            four bits and reached the pending counters of every port on  not taken, so the advance is a register, and each port's    the advance, seen to fail on a
+            one net (1.3-M seed 3, 95.12 MHz, 5.42 ns to port 1)         lines take a kept copy of it                                planted fault); full-size run 1.3-N
 W1     S    holding a frame's STATUS word in the parser until its        the pending STATUS word and the frame report wait in        tb line_rate_nd_four,
             target probe answers costs about 125.7 cycles for the        registers of their own while the parser goes on with the    line_rate_nd_three,
             smallest advertisement, against one every 121.6 at line      next frame, which cannot send a word before its own         line_rate_nd_mixed_four,

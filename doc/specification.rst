@@ -815,9 +815,9 @@ as soon as the output has room, with ``ST_OK`` and ``ST_LATE`` set from it. The 
 a word is held, so no word of it can be pushed first. A STATUS word that is
 bad anyway (receive error or length check) is never held.
 
-The frame report goes through a report register of 860 flip-flops
-(``frame_report_t`` with the 64-byte capture and the late fields), which is
-the only source of the report. It is loaded in one cycle from a registered
+The frame report goes through a report register of 412 flip-flops
+(``frame_report_t`` with the late fields, and the written mask of the
+capture), which is the only source of the report. It is loaded in one cycle from a registered
 load enable, which is armed in the last cycle of the stream phase or in
 ``S_REPORT`` once the register is empty, the unit is done and any probe has
 been raised. The parser then resets for the next frame, and waits for the
@@ -832,6 +832,21 @@ would otherwise be ``PASS``. The late fields are zero unless the late checks
 gave the reason, and ``report_rows`` places them in words 10 to 14 of the
 drop-log entry.
 
+The report's 64-byte capture is kept in distributed RAM rather than in the
+register. Every capture byte is written a second time into one of sixteen
+RAMs, one for each word bank (word number modulo 4) and lane, so that one
+address reads a whole row of four words for the drop log. Each RAM has two
+halves of four rows, which swap when the report is loaded, so the next
+frame is captured into one half while the drop log reads the other. The
+RAMs are never cleared. A written mask of 64 bits is set and cleared like
+the capture's bytes and taken into the report register at its load, and
+the bytes that the frame never wrote read as zero through it. A simulation
+check compares every row read while the report is valid with a register of
+the whole capture. Against the report register of 512 capture bits, each
+parser has 610 fewer flip-flops and 32 more DPR16X4 (synthesis of
+f2489ad), because the capture bytes that only the report used are gone
+too.
+
 The registers that the late checks add to each parser, beside the unit
 itself, are given in the following table.
 
@@ -841,7 +856,7 @@ Register               Bits  Contents
 late word stage        36    pushed data word, its last flag and last lane
 held STATUS word       33    valid flag and the word, byte count and status bits
 target probe           56    MAC, wait, grant and response flags, result, probe edge
-report register        860   frame report with the capture and the late fields
+report register        412   frame report with the late fields and the written mask
 =====================  ====  ==========================================================
 
 The smallest advertisement takes 152 bytes on the wire, 1,216 ns or 121.6
@@ -1266,7 +1281,12 @@ report is therefore taken at most every 4 cycles, against one every 27 at
 line rate. The grant is decided from registered state, so a parser never
 waits longer than one minimum-frame time. Port events are summed per line,
 and a scanner hands the sums to the same pipeline in cycles that no report
-takes.
+takes. A taken sum waits in a hold register, and in a spare register behind
+it while the hold waits for its slot. The scan stops while the spare is
+full, which it counts as from the first cycle that the hold is not taken,
+so its advance is a register. Each port's lines take a kept copy of the
+advance and of the scan's select ring, registered beside them, because both
+reach all 80 lines across the device.
 
 A register read answers in 3 cycles: the RAM read, the choice of its
 source, registered one-hot, and the read data register. A register read
@@ -1280,6 +1300,8 @@ complete. The counter block takes only the counted fields of each report.
 A small unit beside each parser hands it the entry one registered row of
 four words at a time, so the 64-byte capture and the outer source do not
 cross the device in full: 4 x 128 wires reach the log instead of 4 x 712.
+Rows 4 to 7 come from the parser's RAM copy of the capture, read at the low
+two bits of the row (section 7.2).
 The same unit registers the counted fields and a copy of the report's valid
 flag, which rises a cycle after the parser's and falls with the handshake,
 so the counter block's grant is decided from registers.

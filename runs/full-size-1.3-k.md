@@ -23,7 +23,9 @@ sites. At 16:21 UTC no seed had routed, and the run ends with the session.
 | arcs left at the last reading | | 39,568 | | 68,649 |
 
 Seeds 3 and 2 were in the static placer's strict legalisation at every
-reading from 15:38 UTC on. It stalls on two seeds of four here, against
+reading from 15:38 UTC on. The run was stopped at 16:34 UTC, with seeds 3
+and 2 still there and seeds 1 and 4 routing with 28,904 and 56,687 arcs
+left after 4,115 and 4,078 s. It stalls on two seeds of four here, against
 one seed in runs 1.3-I and 1.3-J. The seeds that
 routed in run 1.3-J placed at 618,414 and 633,505, and the two placed
 seeds of this run lie above both.
