@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # check_kept.py : kept registers stay apart after synthesis
 # ----------------------------------------------------------------------------
-# usage: check_kept.py NETLIST_JSON [--constants LIST]
+# usage: check_kept.py NETLIST_JSON [--constants LIST] [--copies LIST]
 import argparse
 import collections
 import json
@@ -11,6 +11,7 @@ import re
 import sys
 
 DEFAULT_LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "kept_constants.txt")
+DEFAULT_COPIES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "kept_copies.txt")
 
 
 def is_set(value):
@@ -51,6 +52,69 @@ def read_list(path):
 
 
 # ============================================================================
+# List of register copies
+# ============================================================================
+# Synthesis folds a register without keep into a kept copy with the same
+# inputs, so both nets then name one flip-flop, and no two kept nets share a
+# bit. Each entry names an original and its copy, which must not share a bit
+# wherever both appear in one scope.
+def read_copies(path):
+    """Entries of ORIGINAL COPY REASON."""
+    entries = []
+    try:
+        with open(path) as f:
+            lines = f.readlines()
+    except OSError as error:
+        fail("cannot read %s: %s" % (path, error))
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        fields = text.split(None, 2)
+        if len(fields) < 3 or len(fields[2].split()) < 3:
+            fail("%s line %d: original, copy and a reason of three words or more needed"
+                 % (path, number))
+        entries.append({"line": number, "original": fields[0], "copy": fields[1],
+                        "reason": fields[2], "pairs": 0})
+    return entries
+
+
+def check_copies(path, entries):
+    """Failures for originals and copies that share a bit, and unused entries."""
+    try:
+        with open(path) as f:
+            modules = json.load(f)["modules"]
+        failures = []
+        for module, content in sorted(modules.items()):
+            netnames = content["netnames"]
+            for entry in entries:
+                for name in sorted(netnames):
+                    if name != entry["original"] and not name.endswith("." + entry["original"]):
+                        continue
+                    scope = name[:len(name) - len(entry["original"])]
+                    copy = netnames.get(scope + entry["copy"])
+                    if copy is None:
+                        continue
+                    entry["pairs"] += 1
+                    original_bits = {bit for bit in netnames[name]["bits"] if isinstance(bit, int)}
+                    shared = original_bits & {bit for bit in copy["bits"] if isinstance(bit, int)}
+                    if shared:
+                        failures.append("copy %s%s of %s in module %s shares %d of its bits"
+                                        % (scope, entry["copy"], entry["original"], module,
+                                           len(shared)))
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        fail("cannot read %s: %s" % (path, error))
+    for entry in entries:
+        if entry["pairs"]:
+            print("copies %d x %s of %s: %s"
+                  % (entry["pairs"], entry["copy"], entry["original"], entry["reason"]))
+        else:
+            failures.append("copy list line %d (%s %s) names no pair"
+                            % (entry["line"], entry["original"], entry["copy"]))
+    return failures
+
+
+# ============================================================================
 # Netlist
 # ============================================================================
 def read_netlist(path):
@@ -81,9 +145,11 @@ def main():
     parser = argparse.ArgumentParser(description="kept registers stay apart after synthesis")
     parser.add_argument("netlist")
     parser.add_argument("--constants", default=DEFAULT_LIST)
+    parser.add_argument("--copies", default=DEFAULT_COPIES)
     args = parser.parse_args()
 
     entries = read_list(args.constants)
+    copies = read_copies(args.copies)
     kept = read_netlist(args.netlist)
     if not any(nets for nets, _ in kept.values()):
         fail("no kept nets found")
@@ -127,6 +193,8 @@ def main():
         else:
             failures.append("list line %d (%s %s) names no constant kept net"
                             % (entry["line"], entry["module"], entry["pattern"]))
+
+    failures += check_copies(args.netlist, copies)
 
     for text in failures:
         print("FAIL " + text)

@@ -356,12 +356,12 @@ module host_queue_port
   (* ram_style = "logic" *)
   logic [71:0]             prefetch [3];
   logic [1:0]              prefetch_last [3];
-  logic [1:0]              prefetch_head;
+  (* keep *) logic [1:0]   prefetch_head;
   logic [1:0]              prefetch_tail;
   logic [1:0]              prefetch_count;
   logic                    in_flight;
   logic                    captured;
-  logic                    half;
+  (* keep *) logic         half;
   logic                    reading_done;
   logic                    status_next;
   logic                    forced_bad;
@@ -380,7 +380,8 @@ module host_queue_port
 
   // The word multiplexer takes kept copies of the head and half registers,
   // so that the originals stay by the take logic while the copies follow
-  // the prefetch rows, which can lie far from the port.
+  // the prefetch rows, which can lie far from the port. The originals are
+  // kept too, because synthesis otherwise folds each into its copy.
   (* keep *) logic [1:0] head_data;
   (* keep *) logic       half_data;
 

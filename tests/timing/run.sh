@@ -243,7 +243,8 @@ expect timing_clock_missing 1 "only 10 clocks reported, 11 expected" \
 
 # Kept copies after synthesis
 kept() {
-  $python scripts/check_kept.py "tests/cases/kept/$1" --constants "tests/cases/kept/${2:-constants_none.txt}"
+  $python scripts/check_kept.py "tests/cases/kept/$1" --constants "tests/cases/kept/${2:-constants_none.txt}" \
+    --copies "tests/cases/kept/${3:-copies_none.txt}"
 }
 expect kept_distinct        0 "kept nets 3, modules 1, bits shared 0, constant nets 0" \
   kept kept_distinct.json
@@ -273,6 +274,16 @@ expect kept_missing_list    1 "cannot read tests/cases/kept/constants_absent.txt
   kept kept_constant.json constants_absent.txt
 expect kept_submodule_named 0 "constant 1 x lookup_engine spare_sync.stages" \
   kept kept_submodule.json constants_submodule.txt
+expect kept_copies_apart    0 "copies 1 x scan_local of scan_select" \
+  kept kept_copies.json constants_none.txt copies_apart.txt
+expect kept_copies_folded   1 "copy u_queue.half_data of half in module vtep_top shares 1 of its bits" \
+  kept kept_copies.json constants_none.txt copies_folded.txt
+expect kept_copies_stale    1 "copy list line 3 (scan_ring ring_copy) names no pair" \
+  kept kept_copies.json constants_none.txt copies_stale.txt
+expect kept_copies_no_reason 1 "line 2: original, copy and a reason" \
+  kept kept_copies.json constants_none.txt copies_no_reason.txt
+expect kept_copies_missing  1 "cannot read tests/cases/kept/copies_absent.txt" \
+  kept kept_copies.json constants_none.txt copies_absent.txt
 expect kept_submodule_shared 1 "bit 4 of module lookup_engine shared by 2 kept nets: rst_copy, rst_q" \
   kept kept_submodule_shared.json constants_submodule.txt
 expect kept_submodule_constant 1 "kept net lookup_engine spare_sync.stages is constant" \
