@@ -270,7 +270,14 @@ module rgmii_port
     .event_overflow  (rx_event[5])
   );
 
-  assign rx_fifo_rst = core_rst_local || port_down;
+  // The FIFO's reset is registered beside it, because the port state and
+  // the local core reset come from logic by the pins while the FIFO's EBR
+  // may lie across the device.
+  (* keep *) logic rx_fifo_reset;
+
+  always_ff @(posedge core_clk) rx_fifo_reset <= core_rst_local || port_down;
+
+  assign rx_fifo_rst = rx_fifo_reset;
 
   cdc_fifo #(
     .WIDTH  (36),

@@ -79,15 +79,17 @@ module host_queues
   // ==========================================================================
   // Requests are registered and checked for room, one is picked in
   // round-robin order, its fields are selected in the next cycle, and the
-  // selection is applied in the cycle after. The room check is a cycle old,
-  // so no pick follows until a grant has been applied, which leaves one
-  // grant in four cycles. A request waits while its parser's previous frame
+  // selection is applied in the cycle after. Each queue takes its admission
+  // a cycle after the grant, from registers of its own, and the room check
+  // is a cycle old, so no pick follows until the queue has applied the grant,
+  // which leaves one grant in five cycles. A request waits while its parser's previous frame
   // is still being written.
   logic          request_valid  [4];
   logic          request_ready  [4];
   logic          picked;
   logic [1:0]    picked_parser;
   logic          applied;
+  logic          admitted;
   logic [1:0]    request_queue  [4];
   logic [10:0]   request_length [4];
   logic [3:0]    eligible;
@@ -148,13 +150,15 @@ module host_queues
       picked       <= 1'b0;
       select_valid <= 1'b0;
       applied      <= 1'b0;
+      admitted     <= 1'b0;
       rr_pointer   <= '0;
       admit_done   <= '0;
     end else begin
-      picked       <= !picked && !select_valid && !applied && pick_any;
+      picked       <= !picked && !select_valid && !applied && !admitted && pick_any;
       select_valid <= picked;
       applied      <= select_valid;
-      if (!picked && !select_valid && !applied && pick_any)
+      admitted     <= applied;
+      if (!picked && !select_valid && !applied && !admitted && pick_any)
         rr_pointer <= pick + 2'd1;
       admit_done <= '0;
       if (select_valid)
@@ -237,6 +241,16 @@ module host_queues
   // Queues
   // ==========================================================================
   for (genvar q = 0; q < 4; q++) begin : g_queue
+    logic       admit_q;
+    logic [7:0] admit_rows_q;
+    logic [2:0] admit_tail_q;
+
+    always_ff @(posedge clk) begin
+      admit_q      <= queue_admit[q];
+      admit_rows_q <= need_rows;
+      admit_tail_q <= select_tail;
+    end
+
     for (genvar p = 0; p < 4; p++) begin : g_lines
       assign queue_rows[q][p]   = row_request[p][q];
       assign queue_status[q][p] = status_request[p][q];
@@ -251,9 +265,9 @@ module host_queues
       .clk              (clk),
       .rst              (rst),
       .host_up          (host_up[q]),
-      .admit            (queue_admit[q]),
-      .admit_rows       (need_rows),
-      .admit_tail       (select_tail),
+      .admit            (admit_q),
+      .admit_rows       (admit_rows_q),
+      .admit_tail       (admit_tail_q),
       .tail_index       (tail_index[q]),
       .alloc_address    (alloc_address[q]),
       .free_rows        (free_rows[q]),
