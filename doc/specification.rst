@@ -1130,8 +1130,11 @@ that order, so space is freed in order at the head and no free list is
 needed. This replaces the plan's 128-byte cells, which rounded every
 60-byte frame up to 128 bytes. A frame is admitted when its verdict passes
 and its inner length fits, and is refused whole otherwise. Admission picks
-one request in round-robin order and applies it two cycles later, which
-admits one frame in four cycles against one in 27 needed at line rate. When
+one request in round-robin order and grants it two cycles later. Each
+queue takes the admission from registers of its own a cycle after the
+grant, because the grant is decided in the middle of the device, and the
+next pick waits for it, which admits one frame in five cycles against one
+in 27 needed at line rate. When
 the port is idle, the head frame is read as soon as its first words are
 written. A frame whose status is bad before its transmission starts is
 discarded and freed.

@@ -64,52 +64,53 @@ sessions. A stage reruns when the content of its inputs changes.
 
 ## Status
 
-Release 1.2 on commit 9608254 is the last release (run record *Release Run
-1.2 on 9608254*). The main line carries the work of release 1.3, Neighbor
-Discovery inspection and ARP probes. Its release run on 81c29e7 passed
-every target except the full device, which did not route in four hours on
-any seed (run record *Release Run 1.3 on 81c29e7*, known issue 1), so
-release 1.3 is not made. Commit 8314023 adds kept copies of two select
-flags, for the worst paths of run 1.3-J, and places without the port EBR
-hook, and 23422d2 starts their simulation checks only after a reset, which
-the register-bus corner test needs. The netlist is the same for both
-commits, and its full-size run (1.3-K) had routed no seed when the work was
-landed: the committed seed and seed 2 were still in the placer's strict
-legalisation at 16:21 UTC (run record *Full-Size Run 1.3-K on 8314023*).
-The commits after 23422d2 add only run records and documents.
+Release 1.3 on commit 70d3815 is the last release (run record *Release Run
+1.3 on 70d3815*). It adds Neighbor Discovery inspection and ARP probes to
+release 1.2 and meets the requirements' timing target on the full device:
+in run 1.3-P the committed seed 3 reached 101.80 MHz core_clk, and seeds
+1 and 4 104.74 and 100.91 MHz, with every port and QSPI clock met
+(run record *Full-Size Run 1.3-P on 70d3815*). The full device met
+after the report's capture moved into distributed RAM (review row R38),
+which took the parsers from about 2,710 to 2,100 flip-flops each and let
+every seed place and route within 2.5 hours, and after four runs fixed
+the worst paths of the ones before (runs 1.3-M to 1.3-P). The host queues
+alone miss 133 MHz on one seed of three by 0.14 MHz (known issue 2). The
+commits after 70d3815 add only run records and documents.
 
 An inner IPv6 frame that its first verdict delivers is walked to the end of
 its extension-header chain, and an advertisement or redirect is delivered
 only when its target is bound to the frame's tenant, MAC and endpoint,
 checked by a second, binding-only lookup (interface document, section 4.9).
 A frame from :: passes only as a solicitation whose target is bound, and an
-ARP probe is keyed on its target. The figures of the main line are given in
-the following table, on 81c29e7 from a fresh clone with an empty build
+ARP probe is keyed on its target. The figures of release 1.3 are given in
+the following table, on 70d3815 from a fresh clone with an empty build
 folder and an empty HOME.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Late checks, target probe and ARP probes, model and RTL bit for bit | met in simulation | scenarios `nd_traffic` (778 frames) and `nd_cases` (104 frames), 880 expected reasons checked against the model, and the `nd_*` tests | `make test`, release run 1.3 on 81c29e7 |
-| Line rate with the smallest advertisements, no valid frame lost | met | 0.8224 Mpps per uplink over four and three host ports, and mixed with the smallest untagged and tagged frames | tb long `line_rate_nd_*`, release run 1.3 on 81c29e7 |
-| Line rate, minimum frames | met | 0.9328 Mpps untagged, 0.9058 tagged, 0.9195 mixed, no loss | tb long, release run 1.3 on 81c29e7 |
-| Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.3 and 104.3 of 107 and 110 per minimum frame | parser smoke test |
+| Timing on the full device | met | committed seed 3: core_clk 101.80 MHz, tx_clk 150.49, receive clocks 173.19 or more, qspi_sck 89.41; seed 1: 104.74 MHz; seed 4: 100.91 MHz | `make full`, run 1.3-P |
+| Crossings, hold, I/O figures, kept copies | met | 1,850 crossing paths within their bounds, hold slack 161 ps, QSPI budget closes, 1,000 kept nets and three pairs of copies apart, bitstream packed | `make full`, run 1.3-P |
+| Late checks, target probe and ARP probes, model and RTL bit for bit | met in simulation | scenarios `nd_traffic` (778 frames) and `nd_cases` (104 frames), 880 expected reasons checked against the model, and the `nd_*` tests | `make test`, release run 1.3 |
+| Line rate with the smallest advertisements, no valid frame lost | met | 0.8224 Mpps per uplink over four and three host ports, and mixed with the smallest untagged and tagged frames | tb long `line_rate_nd_*`, release run 1.3 |
+| Line rate, minimum frames | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed, no loss | tb long, release run 1.3 |
+| Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.2 and 104.2 of 107 and 110 per minimum frame | parser smoke test |
 | First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement with a target probe 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency` |
-| Table churn with advertisements whose targets move | met | 25,140 and 25,130 inserts a second, 362,597 and 361,179 frames with none lost, 184 and 195 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` |
+| Table churn with advertisements whose targets move | met | 25,130 inserts a second in both runs, 362,970 and 361,179 frames with none lost, 145 and 197 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` |
 | Worst insert with the two-probe load | met | 8,176 cycles | lookup smoke test |
-| Parser alone at 133 MHz on three seeds | met | 152.95, 154.46, 150.69 MHz | `make ooc`, release run 1.3 on 81c29e7 |
-| Lookup alone at 133 MHz on three seeds | met | 145.18, 143.06, 137.10 MHz | lookup harness, release run 1.3 on 81c29e7 |
-| CI (`make test`), empty HOME | met | 12 of 12 stages: 138,813 unit checks, 572 model checks, 81 testbench tests, 3 planted faults, 91 timing-check self-tests | release run 1.3 on 81c29e7; `.ci/run` |
-| Line coverage | met | 3,926 of 4,164 lines, 94.28%, unreached lines listed by cause | run record *Line Coverage on 81c29e7* |
-| Netlist checks | met | 44 and 13 checks | `make netlist`, release run 1.3 on 81c29e7 |
-| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model`, release run 1.3 on 81c29e7 |
-| RTL at full size | within the device | 52,461 LUT, 49,510 FF, 186 of 208 EBR; logic cells 68.5% of their sites in the placer's count | `make test` synthesis |
-| Timing on the full device | **not met** | no seed of 81c29e7 routed in four hours with the port EBR hook (run 1.3-I); without it seeds 3 and 2 reached 67.11 and 96.49 MHz (run 1.3-J), the best routed figure since the late checks | known issue 1; run records 1.3-D to 1.3-K |
+| Parser alone at 133 MHz on three seeds | met | 141.06, 148.17, 150.49 MHz | `make ooc`, release run 1.3 |
+| Lookup alone at 133 MHz on three seeds | met | 145.18, 143.06, 137.10 MHz | lookup harness, release run 1.3 |
+| Host queues alone at 133 MHz on three seeds | **not met** | 139.70, 132.86, 137.23 MHz | `make ooc`, release run 1.3; known issue 2 |
+| CI (`make test`), empty HOME | met | 12 of 12 stages: 139,215 unit checks, 572 model checks, 81 testbench tests, 3 planted faults, 96 timing-check self-tests | release run 1.3; `.ci/run` |
+| Line coverage | met | 3,976 of 4,214 lines, 94.35%, unreached lines listed by cause | run record *Line Coverage on 70d3815* |
+| Netlist checks | met | 44 and 13 checks | `make netlist`, release run 1.3 |
+| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model`, release run 1.3 |
+| RTL at full size | within the device | 51,709 LUT, 47,215 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 68% of their sites in the placer's count | `make test` synthesis |
 
-Release 1.2 adds to release 1.1 a registered engine busy flag, the lookup's
-local registers, kept copies of the port state and late held and complete
-counts in the return paths, and met the requirements' timing target on the
-committed seed 3 (105.76 MHz) and seed 2 (109.03 MHz). Its figures are given
-in its run record. Release 1.1 stands on 7045cd2 (run record *Release Run
+Release 1.2 on 9608254 adds to release 1.1 a registered engine busy flag,
+the lookup's local registers, kept copies of the port state and late held
+and complete counts in the return paths, and met the requirements' timing
+target on the committed seed 3 (105.76 MHz) and seed 2 (109.03 MHz). Its
+figures are given in its run record *Release Run 1.2 on 9608254*. Release 1.1 stands on 7045cd2 (run record *Release Run
 1.1 on 7045cd2*) and release 1.0 on 537a881 (run record *Release Run 1.0 on
 537a881*).
 
@@ -118,55 +119,43 @@ in its run record. Release 1.1 stands on 7045cd2 (run record *Release Run
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **core_clk on the full device is not met with the late checks.**
-   Release 1.2 (9608254) met on the committed seed 3 (105.76 MHz) and
-   seed 2 (109.03). The parser's pick stage alone (94f5117) met on seed 3
-   (106.46) and seed 1 (100.66) in run 1.3-C. With the late checks, seven
-   full-size runs were made, each led by the reports of the one before,
-   and none met. Run 1.3-D (efc2900) did not route, because the logic
-   cells took 72.3% of their sites against the 70% that the static placer
-   spreads to (review row R35). Runs 1.3-E and 1.3-F (68.5%) routed three
-   seeds at 79.76 to 91.76 MHz. Runs 1.3-G to 1.3-I, which held the port
-   FIFO EBR beside their banks, routed no seed, and run 1.3-J, the netlist
-   of 81c29e7 without that hook, routed the committed seed at 67.11 MHz
-   and seed 2 at 96.49 MHz (run records *Full-Size Run 1.3-D on efc2900*
-   to *Full-Size Run 1.3-J on 81c29e7*). Every routed seed ended on one
-   flag placed far from one of its loads, and the placed wirelength stayed
-   14% to 40% above that of run 1.3-C. Against run 1.3-C the parsers hold
-   5,318 more flip-flops (13,306 against 7,988), 3,440 of them in the four
-   report registers, and 2,000 more logic cells. The best figure of this release is 96.49 MHz, on a
-   seed that was not the committed one, and the limit is the placement of
-   the grown parsers. Commit 8314023 carries the fixes for the two worst
-   paths of run 1.3-J and places without the EBR hook; its run 1.3-K had
-   routed no seed when it was landed. Seed 1 spent four hours in the static
-   placer's strict legalisation in runs 1.3-I and 1.3-J, and seeds 3 and 2
-   were still there at the last reading of run 1.3-K. The next change
-   is to keep the report's copy of the capture in distributed RAM, written
-   with the capture, which saves about 1,500 flip-flops net of a written
-   mask and takes part of the row multiplexers into the RAM's read port.
-2. **Units alone.** With the kept copies of 8314023, the host queues alone
-   reach 133.07, 133.16 and 134.25 MHz on seeds 1 to 3 and the counter
-   block 150.56, 153.40 and 157.21 MHz (`make ooc` on the RTL of a4cc7b8).
-   The host queues meet 133 MHz with almost no margin, against 140.41 MHz
-   or more on 7045cd2. Seed 1 ends on the take logic into the reset of the
-   new `half_data` copy, seven LUTs from `prefetch_last` (7.51 ns); the other
-   seeds' paths were not read. The return
-   path alone reached 157.36, 165.76 and 168.58 MHz on the working tree of
-   efc2900, whose return path is that of 81c29e7.
+1. **core_clk margin on the full device is small, and one flag recurs.**
+   Release 1.3 meets on the committed seed 3 at 101.80 MHz and on seeds 1
+   and 4 (run 1.3-P), 0.9% to 4.7% above the target. Seed 2 of that run
+   missed at 94.18 MHz on the return path's near stage. On the runs before, the lookup engine's scrub flag
+   (`scrub_due`) lay 60 to 106 columns from the sequencer that clears it
+   and ended four seeds of runs 1.3-N and 1.3-O at 72.30 to 95.81 MHz; run
+   1.3-P does not end on it, but its RTL is unchanged. Registering the
+   flag's clear would cut the loop. Single flip-flops that the legaliser
+   leaves far from every cell they connect to ended seed 1 of run 1.3-M.
+   The port FIFO EBR hook was tried again on the netlist of 70d3815
+   (seeds 3 and 2, run record *Full-Size Run 1.3-P on 70d3815*) and had
+   not finished routing, with 69,267 and 32,676 arcs left at 21:50 UTC, when every seed without it had routed when this work was landed.
+2. **Host queues alone miss 133 MHz on one seed.** On 70d3815 the host
+   queues alone reach 139.70, 132.86 and 137.23 MHz on seeds 1 to 3
+   (`make ooc`, release run 1.3). Seed 2 ends on writer 3's row stage,
+   from `low_valid` through six LUTs to the enable of `spare_data`
+   (7.53 ns, 6.03 of routing); the writer's RTL is unchanged since release
+   1.2. On 3b23b1e, before each queue registered its admission, they
+   reached 138.08, 135.10 and 141.62 MHz. The kept copies of 8314023 were
+   folded into their originals by synthesis until 3b23b1e, so the figures
+   given for them before (133.07 to 134.25 MHz) were of one flip-flop each.
+   The counter block alone reaches 157.75, 153.42 and 143.55 MHz on
+   70d3815, and the return path 157.36, 165.76 and 168.58 MHz on the
+   working tree of efc2900, whose return path is that of 70d3815.
 3. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled, so the
    floorplan is off by default (run record *Floorplan Trials*), and a trial
    on the netlist of 3853984 stalled the same way for 15 minutes. Holding
    the 32 port FIFO EBR beside their banks (`flow/port_ebr.py`) slowed the
    router on every seed of 81c29e7 (run record *Full-Size Run 1.3-I on
-   81c29e7*), so since 8314023 no placement is fixed by default.
+   81c29e7*), so since 8314023 no placement is fixed by default. Without
+   it, a port's FIFO EBR can lie across the die, and its synchronizers and
+   the transmit MAC's word register follow it (runs 1.3-M to 1.3-O).
 4. **LUT estimates exceeded:** the lookup and engine take about 16,700
    logic cells against an estimate of 8,000 LUT4, and the ports about 1,400
-   each. The device total, 52,461 LUT on 81c29e7, exceeds the 50,400
-   estimate by 4%, mostly through the late checks and the report register
-   of each parser (about 3,600 logic cells and 3,275 FF for a parser of
-   3853984 in the floorplan hook's count, against 3,111 and 2,019 in run
-   1.3-C).
+   each. The device total, 51,709 LUT on 70d3815, exceeds the 50,400
+   estimate by 2.6%, mostly through the late checks.
 5. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
    analysis and gives every primary clock net 0 ns, so `scripts/hold_check.py`
    takes 0.8 of the SDF's minimum delays and an assumed clock skew of
@@ -194,21 +183,22 @@ reason.
     counters of frames in flight across a soft reset and frames discarded
     from a host queue (`Model::discard_expected`). The testbench checks
     these by hand-written rules (`tb/README.rst`).
-10. **Coverage gaps.** Line coverage is 94.28% on 81c29e7 (3,926 of 4,164
+10. **Coverage gaps.** Line coverage is 94.35% on 70d3815 (3,976 of 4,214
     lines), and its 238 unreached lines are listed by cause in the run
-    record *Line Coverage on 81c29e7*: 99 by design, 111 not driven by the
+    record *Line Coverage on 70d3815*: 99 by design, 111 not driven by the
     CI set, 13 simulation-only and 15 that the tool does not count after a
-    `return`. The scrub flag's set by its registered tick is reached only
-    in the scrub build; before 74f3fd0 the exact build reached its old form
-    only at the first clock edge before reset. Reached by no CI test: a
-    fragment offset word arriving after a pause in the word stream
-    (`late_checks`, reached by its unit test), the back-pressure arms of
-    `rgmii_port` and `return_path` and the register block's stats time-out.
-    The causes of unchanged files were carried over after a mechanical
-    comparison of their data with 4e449b9 (and, for that commit, with
-    1754ac3), the comparison scripts are not in the repository, and
-    unit-test coverage is not merged. The coverage run was not repeated on
-    8314023.
+    `return`. The unreached set is that of 3f152ea and 81c29e7 line for
+    line. The scrub flag's set by its registered tick is reached only in
+    the scrub build. Reached by no CI test: a fragment offset word arriving
+    after a pause in the word stream (`late_checks`, reached by its unit
+    test), the back-pressure arms of `rgmii_port` and `return_path` and the
+    register block's stats time-out. The causes of unchanged files were
+    carried over after a mechanical comparison of their data with 3f152ea,
+    81c29e7 and 4e449b9, the comparison scripts are not in the repository,
+    unit-test coverage is not merged, and the causes of `decap_parser.sv`
+    lines 1008, 1326 and 1426 to 1429 and `lookup_engine.sv` line 932 are
+    inferred, not traced. Whether a grant ever met the cycle that the
+    admission's new wait blocks is not shown.
 11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained lookup, the QSPI crossing
     and soft reset are not modelled (run record *Model Check of the Table
@@ -267,9 +257,11 @@ reason.
     port-down row any launching file, with no self-test for either. Several
     self-tests expect the report's exact column spacing. The pad to
     input-register delay inside the I/O cell has no SDF figure.
-    `check_kept.py` finds a bit shared by two kept nets, but not a
-    register without keep that synthesis folds into a kept register with
-    the same inputs, nor equal bits of one kept register written by one
+    `check_kept.py` finds a bit shared by two kept nets, and a bit shared
+    by an original and its copy for the pairs listed in
+    `scripts/kept_copies.txt` (the host queue's half and head registers and
+    the counter scan's ring, since 3b23b1e), but not a fold of any pair
+    left off that list, nor equal bits of one kept register written by one
     process, which become one flip-flop. Both are in the release RTL: the
     engine's copies of the job table, ready and sweep flags, brought in by
     2282d82, are merged (run record *Lookup Alone after Release 1.1*), and
