@@ -50,7 +50,7 @@ The same netlist was placed on seeds 3 and 2 with the pre-place hook that
 holds the port FIFO EBR beside their banks (`FLOORPLAN=flow/port_ebr.py`),
 from 20:23 UTC beside the run. Both placed, at 598,899 and 579,310
 (placer estimates 70.03 and 77.76 MHz), and at 21:50 UTC they were still
-routing with 69,267 and 32,676 arcs left, against none left on any seed
+routing with 69,267 and 32,676 arcs left and were stopped, against none left on any seed
 of the run without the hook. The hook is left off.
 
 The picture shows the placement of seed 3, in the colours of the release
