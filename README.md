@@ -122,15 +122,17 @@ reason.
 1. **core_clk margin on the full device is small, and one flag recurs.**
    Release 1.3 meets on the committed seed 3 at 101.80 MHz and on seeds 1
    and 4 (run 1.3-P), 0.9% to 4.7% above the target. Seed 2 of that run
-   missed at 94.18 MHz on the return path's near stage. On the runs before, the lookup engine's scrub flag
-   (`scrub_due`) lay 60 to 106 columns from the sequencer that clears it
+   missed at 94.18 MHz on the return path's near stage. On the runs
+   before, the lookup engine's scrub flag (`scrub_due`) lay 60 to 106
+   columns from the sequencer that clears it
    and ended four seeds of runs 1.3-N and 1.3-O at 72.30 to 95.81 MHz; run
    1.3-P does not end on it, but its RTL is unchanged. Registering the
    flag's clear would cut the loop. Single flip-flops that the legaliser
    leaves far from every cell they connect to ended seed 1 of run 1.3-M.
    The port FIFO EBR hook was tried again on the netlist of 70d3815
-   (seeds 3 and 2, run record *Full-Size Run 1.3-P on 70d3815*) and had
-   not finished routing, with 69,267 and 32,676 arcs left at 21:50 UTC, when every seed without it had routed when this work was landed.
+   (seeds 3 and 2, run record *Full-Size Run 1.3-P on 70d3815*). Both
+   were stopped at 21:50 UTC with 69,267 and 32,676 arcs left, when every
+   seed without it had routed, so the hook stays off.
 2. **Host queues alone miss 133 MHz on one seed.** On 70d3815 the host
    queues alone reach 139.70, 132.86 and 137.23 MHz on seeds 1 to 3
    (`make ooc`, release run 1.3). Seed 2 ends on writer 3's row stage,
