@@ -46,7 +46,10 @@ the planted faults and the self-tests of the timing checks, and
 synthesizes the whole design, checks that its kept registers stay apart and
 packs it for the device. Synthesis runs
 beside the simulations. It needs yosys (with `read_slang`), nextpnr-ecp5,
-ecppack, Verilator 5, Icarus Verilog, g++ and Python 3.
+ecppack, Verilator 5, Icarus Verilog, g++ and Python 3. `.ci/run` builds
+in a fresh folder under `/tmp`, which it removes when it ends, and stops at
+once if `/tmp` has less than 6 GB free (`CI_MIN_FREE_GB` sets the figure);
+the test command writes about 2 GB.
 
 Outside CI:
 
