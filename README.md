@@ -49,7 +49,7 @@ beside the simulations. It needs yosys (with `read_slang`), nextpnr-ecp5,
 ecppack, Verilator 5, Icarus Verilog, g++ and Python 3. `.ci/run` builds
 in a fresh folder under `/tmp`, which it removes when it ends, and stops at
 once if `/tmp` has less than 6 GB free (`CI_MIN_FREE_GB` sets the figure);
-the test command writes about 2 GB.
+one run of the test command leaves about 1.7 GB there.
 
 Outside CI:
 
