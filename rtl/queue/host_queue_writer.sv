@@ -108,13 +108,17 @@ module host_queue_writer
   assign push = pair || low_flush;
   assign pop  = row_valid && row_taken;
 
+  // Each row register loads in every cycle in which it holds no row to keep
+  // (row_data also in the cycle of its grant), so its enable comes from
+  // flip-flops and not from the push decision. A row loaded without a push
+  // is never offered. This relies on two rules, checked below: the spare is
+  // full only while a row is offered, and no push comes while the spare is
+  // full, because the input then stops.
   always_ff @(posedge clk) begin
-    if (pop)
+    if (pop || !row_valid)
       row_data <= spare_valid ? spare_data : formed;
-    else if (push && !row_valid)
-      row_data <= formed;
 
-    if (push && row_valid && !pop)
+    if (!spare_valid)
       spare_data <= formed;
 
     if (accept && !low_valid)
@@ -223,6 +227,8 @@ module host_queue_writer
       $error("host_queue_writer %m: row grant without a row");
     if (!rst_q && status_taken && !(busy && closing && status_request != '0))
       $error("host_queue_writer %m: status grant without a status");
+    if (!rst_q && ((spare_valid && !row_valid) || (push && spare_valid)))
+      $error("host_queue_writer %m: a spare row without an offered row, or a push onto it");
   end
 `endif
 

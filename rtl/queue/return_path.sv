@@ -43,19 +43,23 @@ module return_path
   // ==========================================================================
   // The host stream arrives from a stage at the host port, across the
   // device, so it is registered once more here before it reaches the write
-  // enable and the fill count. Like the far stage, this one takes only the
-  // global reset, so a core reset never drops a word of the host stream.
+  // decision. Like the far stage, this one takes only the global reset, so
+  // a core reset never drops a word of the host stream. The status flag is
+  // decoded on the way in and registered beside the word, so the write
+  // decision takes a flip-flop of its own and not the word's kind bits,
+  // which load the buffer's data register.
   stream_word_t near_word;
+  logic         near_status;
   logic         near_valid;
   logic         near_ready;
 
-  stream_slice #(.WIDTH($bits(stream_word_t))) u_near_slice (
+  stream_slice #(.WIDTH($bits(stream_word_t) + 1)) u_near_slice (
     .clk       (clk),
     .rst       (rst_global),
-    .in_data   (rx_word),
+    .in_data   ({rx_word.kind == KIND_STATUS, rx_word}),
     .in_valid  (rx_valid),
     .in_ready  (rx_ready),
-    .out_data  (near_word),
+    .out_data  ({near_status, near_word}),
     .out_valid (near_valid),
     .out_ready (near_ready)
   );
@@ -63,8 +67,11 @@ module return_path
   // ==========================================================================
   // Buffer
   // ==========================================================================
+  logic               store;
+  logic               store_status;
   logic               write_enable;
   logic [POINTER-1:0] write_pointer;
+  stream_word_t       write_word;
   (* keep *) logic    read_enable;
   (* keep *) logic    ram_read_enable;
   logic [POINTER-1:0] read_pointer;
@@ -77,6 +84,21 @@ module return_path
   logic               full;
   logic               take_q;   // take and status_sent one cycle late
   logic               sent_q;
+  logic [1:0]         in_flight;
+
+  // The accepted word, its write enable and its status flag are registered,
+  // so a word is written a cycle after it is accepted, and the write
+  // decision drives no EBR input and no count.
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      write_enable   <= 1'b0;
+      status_written <= 1'b0;
+    end else begin
+      write_enable   <= store;
+      status_written <= store_status;
+    end
+    write_word <= near_word;
+  end
 
   // The buffer is two 18-bit halves of one tile each. As one memory of two
   // 36-bit tiles, which differ only in their row, the static placer kept
@@ -89,7 +111,7 @@ module return_path
       .write_clk     (clk),
       .write_enable  (write_enable),
       .write_address (write_pointer),
-      .write_data    (near_word[18*half +: 18]),
+      .write_data    (write_word[18*half +: 18]),
       .read_clk      (clk),
       .read_enable   (ram_read_enable),
       .read_address  (read_pointer),
@@ -114,31 +136,39 @@ module return_path
     end
   end
 
-  // The room and full flags come from compares of the count made in the
-  // cycle before, chosen by the change of the count since. This keeps the
-  // count's carry chain off the write enable.
+  // Room and full are taken on the occupancy, the words in the buffer and
+  // the one being written (used + write_enable), so the word in flight is
+  // counted before it reaches used. Each flag comes from compares of the
+  // occupancy in the cycle before, chosen by its change since (this cycle's
+  // write less the last cycle's read), which keeps the count's carry chain
+  // off the write decision.
   localparam int LIMIT = DEPTH - ROOM;
 
-  logic [2:0] room_after;   // the count rose, stayed or fell by one
+  logic [3:0] room_used;    // used at most LIMIT + 1 down to LIMIT - 2
+  logic [2:0] full_used;    // used equal to DEPTH down to DEPTH - 2
+  logic [2:0] room_after;   // the occupancy rose, stayed or fell by one
   logic [1:0] full_after;
   logic       rose;
   logic       fell;
+
+  assign room_used = {used <= (POINTER+1)'(LIMIT + 1), used <= (POINTER+1)'(LIMIT),
+                      used <= (POINTER+1)'(LIMIT - 1), used <= (POINTER+1)'(LIMIT - 2)};
+  assign full_used = {used == (POINTER+1)'(DEPTH), used == (POINTER+1)'(DEPTH - 1),
+                      used == (POINTER+1)'(DEPTH - 2)};
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
       room_after <= '1;
       full_after <= '0;
-      rose       <= 1'b0;
-      fell       <= 1'b0;
     end else begin
-      room_after <= {used <= (POINTER+1)'(LIMIT + 1), used <= (POINTER+1)'(LIMIT),
-                     used <= (POINTER+1)'(LIMIT - 1)};
-      full_after <= {used == (POINTER+1)'(DEPTH), used == (POINTER+1)'(DEPTH - 1)};
-      rose       <= write_enable && !read_enable;
-      fell       <= read_enable && !write_enable;
+      room_after <= write_enable ? room_used[2:0] : room_used[3:1];
+      full_after <= write_enable ? full_used[1:0] : full_used[2:1];
     end
   end
 
+  // in_flight[0] is the read enable of the cycle before
+  assign rose = write_enable && !in_flight[0];
+  assign fell = in_flight[0] && !write_enable;
   assign room = rose ? room_after[0] : fell ? room_after[2] : room_after[1];
   assign full = rose ? full_after[0] : !fell && full_after[1];
 
@@ -161,11 +191,11 @@ module return_path
 
   assign near_ready = !rst_q && (in_state != IN_PASS || !full);
   assign accept     = near_valid && near_ready;
-  assign first      = accept && in_state == IN_IDLE && near_word.kind != KIND_STATUS;
-  assign admit    = first && up_q && room;
+  assign first      = accept && in_state == IN_IDLE && !near_status;
+  assign admit      = first && up_q && room;
 
-  assign write_enable   = accept && (in_state == IN_PASS || admit);
-  assign status_written = write_enable && near_word.kind == KIND_STATUS;
+  assign store        = accept && (in_state == IN_PASS || admit);
+  assign store_status = store && near_status;
 
   // The host stream and its input stage keep running through a core reset,
   // so a frame cut by one continues after it. host_open follows the stream
@@ -176,7 +206,7 @@ module return_path
     if (rst_global_q)
       host_open <= 1'b0;
     else if (accept)
-      host_open <= near_word.kind != KIND_STATUS;
+      host_open <= !near_status;
   end
 
   always_ff @(posedge clk) begin
@@ -187,7 +217,7 @@ module return_path
       drop <= first && !admit;
       if (first)
         in_state <= admit ? IN_PASS : IN_DISCARD;
-      else if (accept && near_word.kind == KIND_STATUS)
+      else if (accept && near_status)
         in_state <= IN_IDLE;
     end
   end
@@ -219,7 +249,6 @@ module return_path
   logic             used_many;
   logic             used_one;
   logic             reading_next;
-  logic [1:0]       in_flight;
   logic [POINTER:0] held;
   logic             head_last;
   logic             output_free;
@@ -337,24 +366,49 @@ module return_path
   );
 
 `ifndef SYNTHESIS
-  // the true counts, taking take and status_sent in their own cycle
+  // the true counts, taking each stored word, take and status_sent in their
+  // own cycle
   logic [POINTER:0] held_ref;
   logic [POINTER:0] complete_ref;
+  logic [POINTER:0] occupancy_ref;
+  logic [POINTER:0] held_written;
+  logic [POINTER:0] complete_written;
+  logic             reset_seen;
+  logic             checked;
+
+  // the flags hold no value before the first reset
+  initial reset_seen = 1'b0;
+
+  assign checked          = reset_seen && !rst_q;
+  assign held_written     = held_ref - (POINTER+1)'(write_enable);
+  assign complete_written = complete_ref - (POINTER+1)'(status_written);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      held_ref     <= '0;
-      complete_ref <= '0;
+      reset_seen    <= 1'b1;
+      held_ref      <= '0;
+      complete_ref  <= '0;
+      occupancy_ref <= '0;
     end else begin
-      held_ref     <= held_ref + (POINTER+1)'(write_enable) - (POINTER+1)'(take);
-      complete_ref <= complete_ref + (POINTER+1)'(status_written)
-                      - (POINTER+1)'(status_sent);
+      held_ref      <= held_ref + (POINTER+1)'(store) - (POINTER+1)'(take);
+      complete_ref  <= complete_ref + (POINTER+1)'(store_status)
+                       - (POINTER+1)'(status_sent);
+      occupancy_ref <= occupancy_ref + (POINTER+1)'(store) - (POINTER+1)'(read_enable);
     end
-    if (!rst_q && (held - (POINTER+1)'(take_q) != held_ref
-                   || complete - (POINTER+1)'(sent_q) != complete_ref))
+    if (checked && (held + (POINTER+1)'(write_enable) - (POINTER+1)'(take_q) != held_ref
+                    || complete + (POINTER+1)'(status_written) - (POINTER+1)'(sent_q)
+                       != complete_ref
+                    || used + (POINTER+1)'(write_enable) != occupancy_ref))
       $error("return_path %m: a late count differs from its true count");
-    if (!rst_q && start != (out_state == OUT_IDLE
-                            && (held_ref >= (POINTER+1)'(START_WORDS) || complete_ref != '0)))
+    if (checked && POINTER'(write_pointer - read_pointer) != POINTER'(used))
+      $error("return_path %m: the buffer pointers differ from the used count");
+    if (checked && (occupancy_ref > (POINTER+1)'(DEPTH)
+                    || full != (occupancy_ref == (POINTER+1)'(DEPTH))
+                    || room != (occupancy_ref <= (POINTER+1)'(LIMIT))))
+      $error("return_path %m: full or room differs from the occupancy %0d", occupancy_ref);
+    if (checked && start != (out_state == OUT_IDLE
+                             && (held_written >= (POINTER+1)'(START_WORDS)
+                                 || complete_written != '0)))
       $error("return_path %m: start differs from the rule on the true counts");
   end
 
