@@ -112,10 +112,10 @@ struct Grant {
 };
 
 // Records every grant of the lookup's arbiter, every response, the first
-// cycle in which a STATUS word is offered to each parser, the network
-// ports going down and the core reset. Every table read and write of a
-// lookup or an engine job takes its place in the pipeline at its grant, so
-// the order of grants is the order in which they see the tables.
+// cycle in which a STATUS word is offered to each parser, the ports going
+// down and the core reset. Every table read and write of a lookup or an
+// engine job takes its place in the pipeline at its grant, so the order of
+// grants is the order in which they see the tables.
 class LookupTrace : public Monitor {
  public:
   explicit LookupTrace(Bench& bench)
@@ -130,6 +130,8 @@ class LookupTrace : public Monitor {
       std::string parser = "u_core.g_parser[" + std::to_string(p) + "].u_parser.";
       rx_valid_.push_back(std::make_unique<Probe>(bench.sim, parser + "rx_valid"));
       rx_word_.push_back(std::make_unique<Signal>(bench.sim, parser + "rx_word"));
+    }
+    for (int p = 0; p < kPorts; p++) {
       port_up_.push_back(std::make_unique<Probe>(
           bench.sim, "g_port[" + std::to_string(p) + "].u_port.port_up"));
       last_up_[size_t(p)] = port_up_.back()->read() != 0;
@@ -168,6 +170,8 @@ class LookupTrace : public Monitor {
         if (on_status) on_status(p, now);
       }
       last_offered_[size_t(p)] = offered;
+    }
+    for (int p = 0; p < kPorts; p++) {
       bool up = port_up_[size_t(p)]->read() != 0;
       if (!up && last_up_[size_t(p)]) ports_down[size_t(p)].push_back(now);
       last_up_[size_t(p)] = up;
@@ -209,7 +213,7 @@ class LookupTrace : public Monitor {
   std::vector<Grant> grants;
   std::array<std::vector<uint64_t>, 4> responses;
   std::array<std::vector<uint64_t>, 4> status_offered;
-  std::array<std::vector<uint64_t>, 4> ports_down;
+  std::array<std::vector<uint64_t>, kPorts> ports_down;
   std::vector<uint64_t> core_resets;
   std::function<void(int, uint64_t)> on_status;
 
@@ -227,7 +231,7 @@ class LookupTrace : public Monitor {
   uint32_t last_grant_ = 0;
   uint32_t last_response_ = 0;
   std::array<bool, 4> last_offered_{};
-  std::array<bool, 4> last_up_{};
+  std::array<bool, kPorts> last_up_{};
   bool last_reset_ = false;
 };
 
@@ -787,28 +791,51 @@ TB_TEST(nd_probe_race) {
 // Events while a STATUS word is pending
 // ============================================================================
 // An advertisement's STATUS word waits in its parser from the cycle it is
-// offered until the target probe answers. A flush of the network port, a
-// lost receive clock or a soft reset is made to land in that window, and the
-// frame and the first frame after the port or the engine is back are
-// compared with the model. The window and the write-to-effect time of the
-// flush and the soft reset are measured first. A lost clock takes the port
-// down only after 320 ns without a clock edge, which is longer than the
-// window, so there the clock stops in the window and the port goes down
-// after it.
+// offered until the target probe answers. A port going down or a soft reset
+// is made to land in that window, and the frame and the first frame after
+// the port or the engine is back are compared with the model. The window
+// and the time from each cause to its effect are measured first. A frame
+// whose host port goes down waits in that port's queue for its STATUS word
+// and is discarded with the queue. A lost clock takes the port down only
+// after 320 ns without a clock edge, which is longer than the window, so
+// there the clock stops in the window and the port goes down after it.
 namespace {
 
-enum class Pending { kFlush, kClock, kSoftReset };
+enum class Pending { kFlush, kClock, kLink, kSoftReset, kHostFlush, kHostLink };
 
 const char* pending_name(Pending event) {
-  return event == Pending::kFlush ? "flush" : event == Pending::kClock ? "lost clock"
-                                                                       : "soft reset";
+  switch (event) {
+    case Pending::kFlush:     return "flush";
+    case Pending::kClock:     return "lost clock";
+    case Pending::kLink:      return "link loss";
+    case Pending::kSoftReset: return "soft reset";
+    case Pending::kHostFlush: return "host flush";
+    case Pending::kHostLink:  return "host link loss";
+  }
+  return "?";
+}
+
+bool on_host(Pending event) { return event == Pending::kHostFlush || event == Pending::kHostLink; }
+bool by_flush(Pending event) { return event == Pending::kFlush || event == Pending::kHostFlush; }
+bool by_link(Pending event) { return event == Pending::kLink || event == Pending::kHostLink; }
+
+// a TX_ER frame that is the wanted frame cut short
+bool cut_from(const TxFrame& seen, const Bytes& wanted) {
+  if (!seen.tx_error || seen.bytes.size() > wanted.size()) return false;
+  size_t compared = std::min<size_t>(64, seen.bytes.size() > 5 ? seen.bytes.size() - 5 : 0);
+  return std::equal(seen.bytes.begin(), seen.bytes.begin() + long(compared), wanted.begin());
 }
 
 }  // namespace
 
 static void pending_test(Bench& bench, TestContext& context, Pending event) {
   const int net = 1;
-  const uint32_t flush = 1u << (kFlushShift + net);
+  NdWorld nd;
+  const int host = 4 + nd.endpoint.host_port;
+  const int port = on_host(event) ? host : net;
+  const uint32_t flush = 1u << (kFlushShift + port);
+  const uint8_t others_up = uint8_t(0xFF & ~(1u << port));
+  const std::string where = port_name(port);
   bench.power_up();
   LookupTrace trace(bench);
   std::string name = pending_name(event);
@@ -825,7 +852,6 @@ static void pending_test(Bench& bench, TestContext& context, Pending event) {
     if (!bench.wait_ready(2000 * kUs)) bench.sim.fail("not ready after the soft reset");
   }
 
-  NdWorld nd;
   ScenarioRun run(bench);
   auto install = [&] {
     EventList setup;
@@ -835,21 +861,40 @@ static void pending_test(Bench& bench, TestContext& context, Pending event) {
   };
   install();
 
-  if (event == Pending::kFlush) {
-    size_t before = trace.ports_down[net].size();
-    bench.write(reg::kControl, flush);
-    uint64_t start = bench.qspi.last_start();
-    if (!bench.sim.run_until([&] { return trace.ports_down[net].size() > before; }, 20 * kUs))
-      bench.sim.fail("net1 did not go down on its flush bit");
-    latency = trace.ports_down[net].back() - start;
-    run.model.write_register(reg::kControl, flush);
-    bench.write(reg::kControl, 0);
-    run.model.write_register(reg::kControl, 0);
-    if (!bench.wait_ports(0xFF, 400 * kUs)) bench.sim.fail("net1 not up after its flush");
+  // the port's cause at the pins and in the model
+  auto take_down = [&] {
+    if (by_flush(event)) bench.write(reg::kControl, flush);
+    else bench.sources[port]->set_link(false);
+  };
+  auto bring_up = [&] {
+    if (by_flush(event)) bench.write(reg::kControl, 0);
+    else if (event == Pending::kClock) bench.sources[port]->set_clock(ClockMode::kNormal);
+    else bench.sources[port]->set_link(true);
+  };
+  auto model_down = [&](bool down) {
+    if (by_flush(event)) run.model.write_register(reg::kControl, down ? flush : 0);
+    else run.model.set_port_up(port, !down);
+  };
+
+  // cause to port down
+  if (by_flush(event) || by_link(event)) {
+    size_t before = trace.ports_down[port].size();
+    uint64_t start = bench.sim.now();
+    take_down();
+    if (by_flush(event)) start = bench.qspi.last_start();
+    if (!bench.sim.run_until([&] { return trace.ports_down[port].size() > before; }, 20 * kUs))
+      bench.sim.fail(where + " did not go down on its " + (by_flush(event) ? "flush bit" : "link status"));
+    latency = trace.ports_down[port].back() - start;
+    model_down(true);
+    bring_up();
+    model_down(false);
+    if (!bench.wait_ports(0xFF, 400 * kUs)) bench.sim.fail(where + " not up after its " + name);
     run.sync();
-    merge(context, run, "flush calibration");
+    merge(context, run, name + " calibration");
   }
-  if (latency) context.note("write to " + name + ": " + ns(latency) + " from cs_n falling");
+  if (latency)
+    context.note((by_link(event) ? "link status to " : "write to ") + name + ": " + ns(latency) +
+                 (by_link(event) ? " from the status change" : " from cs_n falling"));
 
   // the pending window of one advertisement, from its queueing
   uint64_t queued = bench.sim.now() + 2 * kUs;
@@ -881,9 +926,18 @@ static void pending_test(Bench& bench, TestContext& context, Pending event) {
   for (int attempt = 0; attempt < 3 && !landed; attempt++) {
     attempts++;
     std::string label = name + ", attempt " + std::to_string(attempt + 1);
+
+    // host port and tenant counts, read before the frame is queued
+    Words host_before;
+    std::array<uint32_t, 3> tenant_before{};
+    if (on_host(event)) {
+      host_before = port_counters(bench, host);
+      tenant_before = tenant_counters(bench, nd.endpoint.tenant);
+    }
+
     queued = bench.sim.now() + 3 * kUs;
     frame = nd.advert(uint32_t(10 + attempt));
-    size_t host_seen = bench.sinks[4 + nd.endpoint.host_port]->frames().size();
+    size_t host_seen = bench.sinks[size_t(host)]->frames().size();
     bench.sim.at(queued, [&bench, frame, net] { bench.send(net, frame, 0); });
     int64_t wanted = int64_t(queued + window_start + (window_end - window_start) * 6 / 10) + shift;
 
@@ -891,8 +945,8 @@ static void pending_test(Bench& bench, TestContext& context, Pending event) {
     uint64_t effect = kNever;
     std::unique_ptr<ReleaseWatch> bus;
     if (event == Pending::kClock) {
-      trace.on_status = [&](int port, uint64_t now) {
-        if (port != net || now < queued || effect != kNever) return;
+      trace.on_status = [&](int parser, uint64_t now) {
+        if (parser != net || now < queued || effect != kNever) return;
         bench.sources[net]->set_clock(ClockMode::kStopped);
         effect = now;
       };
@@ -903,8 +957,9 @@ static void pending_test(Bench& bench, TestContext& context, Pending event) {
       if (event == Pending::kSoftReset)
         bus = std::make_unique<ReleaseWatch>(bench.sim, "u_core.u_registers.accessible", 0);
       bench.sim.advance_to(uint64_t(std::max<int64_t>(int64_t(bench.sim.now()), wanted - int64_t(latency))));
-      bench.write(reg::kControl, event == Pending::kFlush ? flush : 1);
-      const auto& times = event == Pending::kFlush ? trace.ports_down[net] : trace.core_resets;
+      if (event == Pending::kSoftReset) bench.write(reg::kControl, 1);
+      else take_down();
+      const auto& times = event == Pending::kSoftReset ? trace.core_resets : trace.ports_down[port];
       bench.sim.run_until([&] { return LookupTrace::first_after(times, queued) != kNever; }, 20 * kUs);
       effect = LookupTrace::first_after(times, queued);
       if (effect == kNever) bench.sim.fail(label + ": " + name + " took no effect");
@@ -927,7 +982,6 @@ static void pending_test(Bench& bench, TestContext& context, Pending event) {
     if (!landed) shift -= int64_t(effect - answer) + int64_t(window_end - window_start) / 2;
 
     // the frame, the event and the first frame after it
-    int host = 4 + nd.endpoint.host_port;
     Bytes next = nd.advert(uint32_t(20 + attempt));
     if (event == Pending::kSoftReset) {
       // The pending frame stays out of the model, like every frame in flight
@@ -972,24 +1026,91 @@ static void pending_test(Bench& bench, TestContext& context, Pending event) {
       run.log_extra.clear();
       run.log_lost_slack = 0;
       install();
+    } else if (on_host(event)) {
+      // The frame waits in the host queue for its STATUS word, so the port
+      // takes it with the queue: it ends with TX_ER or leaves nothing, counts
+      // in DISCARDED with its L and stays passed for its tenant.
+      verdict = run.model.net_frame(net, received(frame));
+      auto& expected = run.model.expected(net, host);
+      if (expected.empty()) bench.sim.fail(label + ": the model delivers nothing to " + where);
+      size_t index = expected.size() - 1;
+      Bytes inner = expected[index].bytes;
+      uint32_t length = uint32_t(expected[index].length);
+      model_down(true);
+      if (!bench.wait_ports(others_up, 100 * kUs)) bench.sim.fail(label + ": " + where + " did not go down");
+      bench.wait_sources_idle(100 * kUs);
+      bench.wait_quiet(3 * kUs, 100 * kUs);
+      bench.sim.advance(5 * kUs);
+
+      auto& frames = bench.sinks[size_t(host)]->frames();
+      int whole = 0, ended = 0, other = 0;
+      size_t ended_at = 0;
+      for (size_t k = host_seen; k < frames.size(); k++) {
+        if (!frames[k].tx_error && frames[k].bytes == inner) {
+          whole++;
+        } else if (cut_from(frames[k], inner)) {
+          ended++;
+          ended_at = k;
+        } else {
+          other++;
+        }
+      }
+      context.check(other == 0 && whole + ended <= 1,
+                    label + ": " + where + " sent " + std::to_string(whole) + " whole, " +
+                        std::to_string(ended) + " cut and " + std::to_string(other) + " other frames");
+      context.check(!landed || whole == 0,
+                    label + ": the frame left " + where + " whole although its port went down "
+                            "while its STATUS word was pending");
+      bool lost = whole == 0;
+      if (ended) frames.erase(frames.begin() + long(ended_at));
+      if (lost) run.model.discard_expected(net, host, index, ended > 0);
+      context.note(label + ": the frame " +
+                   (whole ? std::string("left whole") : ended ? "ended with TX_ER" : "left nothing"));
+
+      Words host_after = port_counters(bench, host);
+      std::array<uint32_t, 3> tenant_after = tenant_counters(bench, nd.endpoint.tenant);
+      std::string counter = label + ": " + where + " ";
+      check_delta(context, counter + "TX_FRAMES", host_before[vtep::kTxFrames],
+                  host_after[vtep::kTxFrames], uint32_t(whole));
+      check_delta(context, counter + "TX_ERRORS", host_before[vtep::kTxErrors],
+                  host_after[vtep::kTxErrors], uint32_t(ended));
+      check_delta(context, counter + "DISCARDED", host_before[vtep::kDiscarded],
+                  host_after[vtep::kDiscarded], lost ? 1 : 0);
+      check_delta(context, counter + "DISCARDED_BYTES", host_before[vtep::kDiscardedBytes],
+                  host_after[vtep::kDiscardedBytes], lost ? length : 0);
+      check_delta(context, label + ": passed frames", tenant_before[0], tenant_after[0], 1);
+      check_delta(context, label + ": passed bytes", tenant_before[1], tenant_after[1], length);
+      check_delta(context, label + ": dropped frames", tenant_before[2], tenant_after[2], 0);
+
+      // the next frame is queued on net1 as the host port comes up
+      model_down(false);
+      vtep::apply_event(run.model, net_event(net, next));
+      size_t sent = bench.sources[net]->sent().size();
+      ReleaseWatch release(bench.sim, "g_port[" + std::to_string(host) + "].u_port.port_up", 0,
+                           [&bench, next, net](uint64_t) { bench.send(net, next, 0); });
+      bring_up();
+      if (!bench.sim.run_until([&] { return release.released() && bench.sources[net]->sent().size() > sent; },
+                               400 * kUs))
+        bench.sim.fail(label + ": " + where + " did not come back");
+      run.sync();
+      merge(context, run, label);
+      context.check(verdict.reason == vtep::kPass && verdict.probed,
+                    label + ": model gives " + vtep::reason_name(verdict.reason));
     } else {
       verdict = run.model.net_frame(net, received(frame));
-      if (event == Pending::kFlush) run.model.write_register(reg::kControl, flush);
-      else run.model.set_port_up(net, false);
-      if (!bench.wait_ports(0xFD, 100 * kUs)) bench.sim.fail(label + ": net1 did not go down");
+      model_down(true);
+      if (!bench.wait_ports(others_up, 100 * kUs)) bench.sim.fail(label + ": net1 did not go down");
       if (event == Pending::kClock)
         context.note(label + ": net1 down " +
                      ns(LookupTrace::first_after(trace.ports_down[net], queued) - effect) +
                      " after its clock stopped");
 
-      if (event == Pending::kFlush) run.model.write_register(reg::kControl, 0);
-      else run.model.set_port_up(net, true);
+      model_down(false);
       vtep::apply_event(run.model, net_event(net, next));
       ReleaseWatch release(bench.sim, rx_reset(net), 1,
                            [&bench, next, net](uint64_t) { bench.send(net, next, 0); });
       size_t sent = bench.sources[net]->sent().size();
-      if (event == Pending::kFlush) bench.write(reg::kControl, 0);
-      else bench.sources[net]->set_clock(ClockMode::kNormal);
+      bring_up();
       if (!bench.sim.run_until([&] { return release.released() && bench.sources[net]->sent().size() > sent; },
                                400 * kUs))
         bench.sim.fail(label + ": net1 did not come back");
@@ -1016,3 +1137,11 @@ static void pending_test(Bench& bench, TestContext& context, Pending event) {
 TB_TEST(nd_pending_flush) { pending_test(bench, context, Pending::kFlush); }
 TB_TEST(nd_pending_clock) { pending_test(bench, context, Pending::kClock); }
 TB_TEST(nd_pending_soft_reset) { pending_test(bench, context, Pending::kSoftReset); }
+
+// Each of these causes runs on two seeds, which the test names give.
+TB_TEST(nd_pending_link) { pending_test(bench, context, Pending::kLink); }
+TB_TEST(nd_pending_link_seed2) { pending_test(bench, context, Pending::kLink); }
+TB_TEST(nd_pending_host_flush) { pending_test(bench, context, Pending::kHostFlush); }
+TB_TEST(nd_pending_host_flush_seed2) { pending_test(bench, context, Pending::kHostFlush); }
+TB_TEST(nd_pending_host_link) { pending_test(bench, context, Pending::kHostLink); }
+TB_TEST(nd_pending_host_link_seed2) { pending_test(bench, context, Pending::kHostLink); }
