@@ -132,6 +132,7 @@ CI_TESTS   += nd_latency nd_late_before_start nd_late_after_start nd_probe_race 
               nd_pending_flush nd_pending_clock nd_pending_soft_reset
 CI_TESTS   += nd_pending_link nd_pending_link_seed2 nd_pending_host_flush \
               nd_pending_host_flush_seed2 nd_pending_host_link nd_pending_host_link_seed2
+CI_TESTS   += nd_race_target nd_race_source
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi selftest_reconcile
 PHY_TESTS   := phy_reset_full_width
