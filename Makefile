@@ -8,7 +8,7 @@ JOBS     ?= $(shell nproc)
 RTL_PKGS := rtl/vtep_pkg.sv rtl/generated/vtep_hash_pkg.sv
 RTL      := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(shell find rtl -name '*.sv')))
 
-.PHONY: all test generated docs pins lint model-test unit tb tb-test mutation synth \
+.PHONY: all test generated docs pins lint model-test unit tb tb-test decode mutation synth \
         pack model full ooc netlist timing-checks clean
 
 all: test
@@ -44,6 +44,17 @@ tb:
 
 tb-test:
 	$(MAKE) -C tb test -j$(JOBS) BUILD=$(abspath $(BUILD))/tb
+
+# every network frame of these scenarios and of the testbench's nd_* tests,
+# decoded by scapy and compared with the model's parse
+DECODE_SCN = $(addprefix tests/cases/,nd_traffic.scn nd_cases.scn tagged_traffic.scn \
+             tagged_cases.scn) $(sort $(wildcard tests/cases/directed_*.scn))
+
+decode:
+	$(MAKE) -C model $(abspath $(BUILD))/model/vtep_parse_dump BUILD=$(abspath $(BUILD))/model
+	$(MAKE) -C tb $(abspath $(BUILD))/tb/exact/vtep_tb BUILD=$(abspath $(BUILD))/tb JOBS=$(JOBS)
+	$(PYTHON) tests/decode/check_decode.py --parse-dump $(BUILD)/model/vtep_parse_dump \
+	  --testbench $(BUILD)/tb/exact/vtep_tb --work $(BUILD)/decode --jobs $(JOBS) $(DECODE_SCN)
 
 mutation:
 	$(PYTHON) scripts/mutation.py run --build $(BUILD)/mutation
@@ -101,4 +112,4 @@ model:
 	$(MAKE) -C murphi BUILD=$(abspath $(BUILD))/murphi
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/unit $(BUILD)/tb $(BUILD)/model
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/ooc $(BUILD)/unit $(BUILD)/tb $(BUILD)/model $(BUILD)/decode

@@ -148,6 +148,7 @@ struct Model::State {
   uint32_t snapshot_high = 0;
   std::vector<int> touched;
   std::set<int> touched_set;
+  FrameFields* fields = nullptr;
 
   void clear_core() {
     for (int t = 0; t < 3; ++t) tables[t]->clear();
@@ -214,6 +215,8 @@ void Model::set_port_up(int port, bool up) {
 bool Model::port_up(int port) const { return state_->up(port); }
 
 void Model::set_queue_room(int host_port, bool room) { state_->room[host_port & 3] = room; }
+
+void Model::record_fields(FrameFields* fields) { state_->fields = fields; }
 
 void Model::discard_expected(int in_port, int out_port, size_t index, bool ended) {
   State& s = *state_;
@@ -445,29 +448,39 @@ bool followed_header(int next) {
 // Every byte read lies below L, so a frame that ends before one of them fails
 // its length check, which overrides the outcome. The walk then stops where it
 // stands, and only the probe already decided has an effect.
-LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length) {
+LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length,
+                      FrameFields* record = nullptr) {
   LateFacts facts;
   const uint8_t* x = b.data() + inner;
   const int received = int(b.size()) - inner;
   auto u16 = [x](int at) { return int(x[at]) << 8 | x[at + 1]; };
   const int payload_end = 54 + u16(18);
   const int end = std::min(payload_end, length);
+  FrameFields scratch;
+  FrameFields& fields = record ? *record : scratch;
+  fields.walked = true;
 
   // extension chain
   int next = x[20], offset = 54;
   bool first_fragment = false, has_upper = true;
   while (followed_header(next)) {
+    fields.chain_end = offset;
     if (offset + 8 > end) {
+      fields.chain = FrameFields::kPast;
       facts.reason = kInnerType;
       return facts;
     }
+    fields.chain = FrameFields::kCut;
     if (offset + 4 > received) return facts;
     int size = next == 44 ? 8 : next == 51 ? 4 * (x[offset + 1] + 2) : 8 * (x[offset + 1] + 1);
     if (offset + size > end) {
+      fields.chain = FrameFields::kPast;
       facts.reason = kInnerType;
       return facts;
     }
-    bool later_fragment = next == 44 && (u16(offset + 2) >> 3) != 0;
+    int fragment_offset = next == 44 ? u16(offset + 2) >> 3 : 0;
+    if (next == 44) fields.fragment_offsets.push_back(fragment_offset);
+    bool later_fragment = fragment_offset != 0;
     first_fragment |= next == 44 && !later_fragment;
     next = x[offset];
     offset += size;
@@ -477,6 +490,9 @@ LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length) {
     }
   }
   const int upper = offset;
+  fields.chain_end = upper;
+  fields.chain = has_upper ? FrameFields::kDone : FrameFields::kFragment;
+  fields.upper = has_upper ? next : -1;
 
   // ICMPv6 type and target
   bool icmp = has_upper && next == 58;
@@ -484,6 +500,7 @@ LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length) {
     if (upper + 1 > received) return facts;
     facts.type_valid = true;
     facts.type = x[upper];
+    fields.icmp_type = facts.type;
   }
   bool nd_type = facts.type_valid && facts.type >= 133 && facts.type <= 137;
   bool nd = nd_type && !first_fragment;
@@ -493,6 +510,8 @@ LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length) {
     if (upper + 24 > received) return facts;
     facts.target_valid = true;
     std::copy(x + upper + 8, x + upper + 24, facts.target.begin());
+    fields.target_valid = true;
+    fields.target = facts.target;
   }
   bool unspecified = std::all_of(x + 22, x + 38, [](uint8_t v) { return v == 0; });
   bool same = std::equal(x + 22, x + 38, facts.target.begin());
@@ -510,21 +529,31 @@ LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length) {
 
   // options, up to P only
   bool lladdr = false;
+  if (nd) fields.options = FrameFields::kDone;
   for (int at = upper + fixed; nd && at < payload_end;) {
     if (at + 2 > payload_end) {
+      fields.options = FrameFields::kPast;
       facts.reason = kInnerType;
       return facts;
     }
+    fields.options = FrameFields::kCut;
     if (at + 2 > received) return facts;
     int units = x[at + 1];
+    fields.option_list.push_back({x[at], units, -1});
     if (units == 0 || at + 8 * units > payload_end) {
+      fields.options = units == 0 ? FrameFields::kZero : FrameFields::kPast;
       facts.reason = kInnerType;
       return facts;
     }
     if (x[at] == 1 || x[at] == 2) {
       if (at + 8 > received) return facts;
-      lladdr |= !std::equal(x + at + 2, x + at + 8, x + 6);
+      const uint8_t* address = x + at + 2;
+      lladdr |= !std::equal(address, address + 6, x + 6);
+      int64_t value = 0;
+      for (int k = 0; k < 6; ++k) value = value << 8 | address[k];
+      fields.option_list.back().address = value;
     }
+    fields.options = FrameFields::kDone;
     at += 8 * units;
   }
   if (lladdr)
@@ -578,6 +607,9 @@ Verdict Model::net_frame(int port, const RxFrame& frame,
   count_receive(s.port_counters[port], status);
   auto have = [n](int end) { return end <= n; };
   auto u16 = [&b](int at) { return int(b[at]) << 8 | b[at + 1]; };
+  auto u32 = [&u16](int at) { return uint32_t(u16(at)) << 16 | uint32_t(u16(at + 2)); };
+  FrameFields* record = s.fields;
+  if (record) *record = FrameFields{};
 
   // frame facts gathered on the way
   bool early = false;          // ended before a field a step reads
@@ -595,6 +627,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame,
     early = true;
   } else {
     ether_type = u16(12);
+    if (record) record->outer_type = ether_type;
     if (ether_type == 0x0800) {
       if (!have(34)) {
         early = true;
@@ -656,6 +689,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame,
           inner = u + 8 + 4 * (b[u] & 0x3F);
         }
         vni = uint32_t(b[u + 4]) << 16 | b[u + 5] << 8 | b[u + 6];
+        if (record) record->vni = int(vni);
         bool bad_source = ether_type == 0x86DD &&
                           (source[0] == 0xFF ||
                            (std::all_of(source.begin(), source.begin() + 10,
@@ -665,6 +699,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame,
           reason = kOuterHeader;
         else
           tunnel = vni_valid = true;
+        if (record) record->tunnel = tunnel;
       }
     }
   }
@@ -686,36 +721,71 @@ Verdict Model::net_frame(int port, const RxFrame& frame,
   bool looked_up = false;
   int host_port = 0;
   int type = -1;   // binding table, or -1 for unsupported
+  if (record && tunnel) {
+    record->inner = inner;
+    record->length = length;
+  }
   if (tunnel) {
     int needed = inner + 14;
+    int inner_type = -1;
     if (!have(needed)) {
       early = true;
     } else {
-      int inner_type = u16(inner + 12);
+      inner_type = u16(inner + 12);
+      if (record) record->inner_type = inner_type;
       if (inner_type == 0x0800 && length >= 34) { type = kBind4; needed = inner + 30; }
       else if (inner_type == 0x86DD && length >= 54) { type = kBind6; needed = inner + 38; }
       else if (inner_type == 0x0806 && length >= 42) { type = kBind4; needed = inner + 32; }
       else inner_reason = kInnerType;
-      if (!have(needed)) {
-        early = true;
-      } else if (type >= 0) {
-        bool arp = inner_type == 0x0806;
-        if (arp && !(u16(inner + 14) == 1 && u16(inner + 16) == 0x0800 && b[inner + 18] == 6 &&
-                     b[inner + 19] == 4))
-          inner_reason = kInnerType;
-        else if (length > 1514)
-          inner_reason = kInnerLength;
-        else if (arp && !std::equal(b.begin() + inner + 6, b.begin() + inner + 12, b.begin() + inner + 22))
-          inner_reason = kLladdr;
-      }
+      if (!have(needed)) early = true;
+    }
+
+    // ARP fields, each read once
+    const bool arp = type == kBind4 && !early && inner_type == 0x0806;
+    const int arp_operation = arp ? u16(inner + 20) : -1;
+    const uint8_t* arp_sender_mac = arp ? &b[inner + 22] : nullptr;
+    const uint32_t arp_sender = arp ? u32(inner + 28) : 0;
+    const bool arp_target_read = arp && have(inner + 42);
+    const uint32_t arp_target = arp_target_read ? u32(inner + 38) : 0;
+    if (!early && type >= 0) {
+      if (arp && !(u16(inner + 14) == 1 && u16(inner + 16) == 0x0800 && b[inner + 18] == 6 &&
+                   b[inner + 19] == 4))
+        inner_reason = kInnerType;
+      else if (length > 1514)
+        inner_reason = kInnerLength;
+      else if (arp && !std::equal(b.begin() + inner + 6, b.begin() + inner + 12, arp_sender_mac))
+        inner_reason = kLladdr;
     }
 
     // An ARP probe is keyed on its target address, which ends at inner byte 41.
-    bool arp_probe = type == kBind4 && !early && inner_reason == kPass &&
-                     u16(inner + 12) == 0x0806 && u16(inner + 20) == 1 &&
-                     std::all_of(b.begin() + inner + 28, b.begin() + inner + 32,
-                                 [](uint8_t v) { return v == 0; });
-    if (arp_probe && !have(inner + 42)) early = true;
+    bool arp_probe = arp && inner_reason == kPass && arp_operation == 1 && arp_sender == 0;
+    if (arp_probe && !arp_target_read) early = true;
+
+    // binding key without its tenant
+    Bits bind;
+    if (type >= 0 && !early) {
+      for (int k = 0; k < 6; ++k) bind.set_field(8 * (5 - k), 8, b[inner + 6 + k]);
+      if (type == kBind6)
+        for (int k = 0; k < 16; ++k) bind.set_field(48 + 8 * (15 - k), 8, b[inner + 22 + k]);
+      else
+        bind.set_field(48, 32, arp_probe ? arp_target : arp ? arp_sender : u32(inner + 26));
+    }
+
+    if (record && arp && inner_reason != kInnerType) {
+      record->arp_operation = arp_operation;
+      record->arp_sender_mac = 0;
+      for (int k = 0; k < 6; ++k) record->arp_sender_mac = record->arp_sender_mac << 8 | arp_sender_mac[k];
+      record->arp_sender = arp_sender;
+      if (arp_target_read) record->arp_target = arp_target;
+    }
+    if (record && type >= 0 && !early) {
+      record->inner_mac = int64_t(bind.field(0, 48));
+      if (inner_reason == kPass) {
+        int bytes = type == kBind6 ? 16 : 4;
+        for (int k = bytes - 1; k >= 0; --k)
+          record->source.push_back(uint8_t(bind.field(48 + 8 * k, 8)));
+      }
+    }
 
     // Every tunnel frame looks up its endpoint, even one that ends before its
     // inner key, so that its drop is charged to the tenant.
@@ -753,14 +823,6 @@ Verdict Model::net_frame(int port, const RxFrame& frame,
                              std::all_of(b.begin() + inner + 22, b.begin() + inner + 38,
                                          [](uint8_t v) { return v == 0; });
           if (!unspecified) {
-            Bits bind;
-            for (int k = 0; k < 6; ++k) bind.set_field(8 * (5 - k), 8, b[inner + 6 + k]);
-            if (table == kBind6) {
-              for (int k = 0; k < 16; ++k) bind.set_field(48 + 8 * (15 - k), 8, b[inner + 22 + k]);
-            } else {
-              int at = arp_probe ? inner + 38 : u16(inner + 12) == 0x0806 ? inner + 28 : inner + 26;
-              for (int k = 0; k < 4; ++k) bind.set_field(48 + 8 * (3 - k), 8, b[at + k]);
-            }
             bind.set_field(g.tenant_low, 10, verdict.tenant);
             CuckooTable::Lookup binding = read_binding(table, bind);
             if (binding.parity_error[0] || binding.parity_error[1])
@@ -784,8 +846,10 @@ Verdict Model::net_frame(int port, const RxFrame& frame,
   // late checks and target probe of a delivered inner IPv6 frame
   bool delivered = tunnel && looked_up && !early && reason == kPass;
   LateFacts late;
+  if (record && !delivered && type == kBind6 && !early && inner_reason == kPass)
+    late_checks(b, inner, length, record);
   if (delivered && type == kBind6) {
-    late = late_checks(b, inner, length);
+    late = late_checks(b, inner, length, record);
     int late_reason = late.reason;
     if (late.probe) {
       const Geometry& g = geometry(kBind6);

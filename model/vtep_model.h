@@ -156,6 +156,44 @@ struct Verdict {
   Address16 probe_target{};
 };
 
+// Fields of a network frame as net_frame reads them, for the decode check.
+// Offsets count in the frame without its tag, and -1 or an empty list means
+// that the field was not read. The late walk is made for every inner IPv6
+// frame whose binding key is complete, whatever its first verdict.
+struct FrameFields {
+  enum End { kNone, kDone, kFragment, kPast, kCut, kZero };
+
+  struct Option {
+    int     type = 0;
+    int     units = 0;
+    int64_t address = -1;       // bytes 2 to 7 of a link-layer option
+  };
+
+  int     outer_type = -1;
+  int     vni = -1;
+  bool    tunnel = false;
+  int     inner = -1;           // S
+  int     length = -1;          // L
+  int     inner_type = -1;
+  int64_t inner_mac = -1;       // binding key
+  std::vector<uint8_t> source;  // binding key, 4 or 16 bytes
+  int     arp_operation = -1;
+  int64_t arp_sender_mac = -1;
+  int64_t arp_sender = -1;
+  int64_t arp_target = -1;
+
+  bool    walked = false;
+  End     chain = kNone;
+  int     chain_end = -1;       // U, or where the walk stopped
+  int     upper = -1;
+  std::vector<int> fragment_offsets;
+  int     icmp_type = -1;
+  bool    target_valid = false;
+  Address16 target{};
+  End     options = kNone;
+  std::vector<Option> option_list;
+};
+
 // CRC-32 of IEEE 802.3, reflected, as appended to a frame (low byte first)
 uint32_t crc32(const uint8_t* data, size_t length);
 uint32_t crc32(const std::vector<uint8_t>& data);
@@ -223,6 +261,9 @@ class Model {
 
   // host queue room, assumed present unless cleared here (QUEUE_FULL)
   void set_queue_room(int host_port, bool room);
+
+  // net_frame fills *fields for every frame while set, nullptr to stop
+  void record_fields(FrameFields* fields);
 
   // The engine lost frame index of expected(in_port, out_port) in its host
   // queue when the port went down, which the model does not predict. The

@@ -39,6 +39,7 @@ stage lint       make --no-print-directory lint
 stage model-test make --no-print-directory model-test BUILD="$build" PYTHON="$python"
 stage unit       make --no-print-directory unit       BUILD="$build" PYTHON="$python"
 stage tb-test    make --no-print-directory tb-test    BUILD="$build" PYTHON="$python"
+stage decode     make --no-print-directory decode     BUILD="$build" PYTHON="$python"
 stage mutation   make --no-print-directory mutation   BUILD="$build" PYTHON="$python"
 stage timing-checks make --no-print-directory timing-checks BUILD="$build" PYTHON="$python"
 wait $implementation

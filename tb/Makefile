@@ -61,9 +61,14 @@ $(MODEL_LIB): $(wildcard $(ROOT)/model/*.cc $(ROOT)/model/*.h $(ROOT)/model/gene
 # ============================================================================
 # Verilated builds
 # ============================================================================
+# Verilator's own make does not see the model library, which comes in
+# through the linker flags, so each binary is removed first and a change
+# of the model alone still relinks it.
+
 # exact: the scrub never runs, so every table read is predictable
 $(OUT)/exact/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 	@mkdir -p $(OUT)/exact
+	@rm -f $@
 	$(VERILATOR) $(VFLAGS) $(call reset_flags,$(PHY_RESET_SHORT)) \
 	  -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/exact/obj \
 	  -o ../vtep_tb $(RTL) $(TB_CPP) > $(OUT)/exact/verilator.log 2>&1 \
@@ -72,6 +77,7 @@ $(OUT)/exact/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 # scrub: every row is scrubbed within a few tens of microseconds
 $(OUT)/scrub/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 	@mkdir -p $(OUT)/scrub
+	@rm -f $@
 	$(VERILATOR) $(VFLAGS) $(call reset_flags,$(PHY_RESET_SHORT)) \
 	  -GSCRUB_ROW_CYCLES=$(SCRUB_FAST) -Mdir $(OUT)/scrub/obj \
 	  -o ../vtep_tb $(RTL) $(TB_CPP) > $(OUT)/scrub/verilator.log 2>&1 \
@@ -80,6 +86,7 @@ $(OUT)/scrub/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 # phy_reset: the PHY resets keep their full width of 10 ms
 $(OUT)/phy_reset/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 	@mkdir -p $(OUT)/phy_reset
+	@rm -f $@
 	$(VERILATOR) $(VFLAGS) $(call reset_flags,$(PHY_RESET_FULL)) \
 	  -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/phy_reset/obj \
 	  -o ../vtep_tb $(RTL) $(TB_CPP) > $(OUT)/phy_reset/verilator.log 2>&1 \
@@ -88,6 +95,7 @@ $(OUT)/phy_reset/vtep_tb: $(RTL_ALL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 # selftest: loopback stand-ins for the design units
 $(OUT)/selftest/vtep_tb: $(STUB_RTL) $(TB_CPP) $(TB_H) $(TB_VLT) $(MODEL_LIB)
 	@mkdir -p $(OUT)/selftest
+	@rm -f $@
 	$(VERILATOR) $(VFLAGS) $(call reset_flags,$(PHY_RESET_SHORT)) \
 	  -GSCRUB_ROW_CYCLES=$(SCRUB_EXACT) -Mdir $(OUT)/selftest/obj \
 	  -o ../vtep_tb $(STUB_RTL) $(TB_CPP) > $(OUT)/selftest/verilator.log 2>&1 \

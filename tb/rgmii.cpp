@@ -4,6 +4,7 @@
 #include "rgmii.h"
 
 #include <cstdio>
+#include <cstdlib>
 
 std::string port_name(int port) {
   return (is_host(port) ? "host" : "net") + std::to_string(port & 3);
@@ -19,6 +20,26 @@ constexpr uint8_t kInbandDown = 0xC;
 template <typename T>
 void set_bit(T& word, int bit, bool value) {
   word = value ? T(word | (T(1) << bit)) : T(word & ~(T(1) << bit));
+}
+
+// every frame of a network port as it goes on the wire, one hex line each,
+// while VTEP_FRAME_DUMP names a file
+void dump_frame(int port, const RxFrame& frame) {
+  static FILE* file = [] {
+    const char* path = std::getenv("VTEP_FRAME_DUMP");
+    if (!path || !*path) return static_cast<FILE*>(nullptr);
+    FILE* opened = std::fopen(path, "w");
+    if (!opened) {
+      std::fprintf(stderr, "cannot write the frame dump %s\n", path);
+      std::exit(2);
+    }
+    return opened;
+  }();
+  if (!file) return;
+  std::fprintf(file, "%s%s ", port_name(port).c_str(), frame.raw ? " raw" : "");
+  for (uint8_t byte : frame.bytes) std::fprintf(file, "%02x", byte);
+  std::fprintf(file, "\n");
+  std::fflush(file);
 }
 
 }  // namespace
@@ -111,6 +132,7 @@ void RgmiiSource::next_byte() {
         }
         current_ = queue_.front();
         queue_.pop_front();
+        if (!is_host(port_)) dump_frame(port_, current_);
         gap_left_ = current_.gap;
         state_ = State::kGap;
         continue;
