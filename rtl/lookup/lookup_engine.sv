@@ -239,11 +239,13 @@ module lookup_engine
   logic                  scrub_tick;
   logic                  scrub_due;
   logic                  scrub_taken;
+  logic                  scrub_clear;
   logic [8:0]            scrub_row;
 
-  // The timer's end is registered before it sets scrub_due, so that the
-  // flag, which the sequencer clears in the cycle it starts a scrub, is
-  // placed by the sequencer rather than by the timer.
+  // Both ends of the scrub flag are registered: the timer's end sets it and
+  // the sequencer's registered take clears it, so the flag has no loop
+  // through the sequencer and can sit beside it. A tick wins over the
+  // clear, which serves only the ticks before the take.
   always_ff @(posedge clk) begin
     if (rst_q) begin
       scrub_timer <= SCRUB_BITS'(SCRUB_ROW_CYCLES - 1);
@@ -255,10 +257,10 @@ module lookup_engine
         scrub_timer <= SCRUB_BITS'(SCRUB_ROW_CYCLES - 1);
       else if (ready)
         scrub_timer <= scrub_timer - 1'b1;
+      if (scrub_clear)
+        scrub_due <= 1'b0;
       if (scrub_tick)
         scrub_due <= 1'b1;
-      if (scrub_taken)
-        scrub_due <= 1'b0;
     end
   end
 
@@ -331,12 +333,6 @@ module lookup_engine
   logic            cleared;
   logic [2:0]      reinsert;
   logic [9:0]      table_slots;
-  // The engine's own copy of job_table, loaded with it. job_table drives the
-  // tables' address logic in lookup_top, and the copy drives the engine's
-  // table shape, stash selection and reinsert flags, so that neither load
-  // pulls the register away from the other. A check at the end asserts
-  // that the two are equal.
-  (* keep *) logic [1:0] engine_table;
   logic [4:0]      pick0, pick1, pick_stash, free0, free1;
 
   // breadth-first queue: two roots, then the depth-1 buckets
@@ -361,8 +357,8 @@ module lookup_engine
   // Table shape, registered. The engine sets its table at least two cycles
   // before a state that reads these.
   always_ff @(posedge clk) begin
-    table_slots <= slot_mask(engine_table);
-    last_slot   <= slots_of(engine_table) - 4'd1;
+    table_slots <= slot_mask(job_table);
+    last_slot   <= slots_of(job_table) - 4'd1;
   end
 
   // Search limits, registered. S_SEARCH_CHECK is entered only through
@@ -406,8 +402,15 @@ module lookup_engine
 
   assign start_reinsert = ready && reinsert_waiting;
   assign start_command  = ready && !start_reinsert && command_waiting && result_room;
-  assign start_scrub    = ready && !start_reinsert && !start_command && scrub_due;
+  assign start_scrub    = ready && !start_reinsert && !start_command && scrub_due && !scrub_clear;
   assign scrub_taken    = state[S_IDLE] && start_scrub;
+
+  // The flag falls a cycle after its take, so start_scrub ignores it in
+  // that cycle. A tick in the cycle of the take is left standing for a row
+  // of its own.
+  always_ff @(posedge clk)
+    scrub_clear <= scrub_taken && !scrub_tick;
+
   // busy is registered, so that STATUS reads it from a register beside the
   // engine. It follows its terms by one cycle: it rises one cycle after a
   // command word is held, and falls one cycle after the engine returns to
@@ -443,18 +446,17 @@ module lookup_engine
     probe_extract_bad <= probe_extract_bad_in;
   end
 
-  // The stash occupancy of the job's table is selected here, from the
-  // engine_table copy, and its lowest free entry is found a cycle ahead of
-  // use: stash_here serves S_STASH_NEXT, which is entered only from
-  // S_STASH_LOOK with the same table and index, and stash_free serves
-  // S_INSERT_STASH, entered between jobs from S_SEARCH_CHECK, while the
-  // stash does not change.
+  // The stash occupancy of the job's table is selected here, and its lowest
+  // free entry is found a cycle ahead of use: stash_here serves
+  // S_STASH_NEXT, which is entered only from S_STASH_LOOK with the same
+  // table and index, and stash_free serves S_INSERT_STASH, entered between
+  // jobs from S_SEARCH_CHECK, while the stash does not change.
   logic [3:0] stash_table;
   logic       stash_here;
   logic [4:0] stash_free;
 
-  assign stash_table = engine_table == TABLE_ENDPOINT ? stash_valid[0] :
-                       engine_table == TABLE_BIND4    ? stash_valid[1] : stash_valid[2];
+  assign stash_table = job_table == TABLE_ENDPOINT ? stash_valid[0] :
+                       job_table == TABLE_BIND4    ? stash_valid[1] : stash_valid[2];
 
   always_ff @(posedge clk) begin
     stash_here <= stash_table[stash_index];
@@ -689,7 +691,6 @@ module lookup_engine
           next_state = hot(S_IDLE);
         end else if (start_reinsert) begin
           job_table    <= reinsert[0] ? TABLE_ENDPOINT : reinsert[1] ? TABLE_BIND4 : TABLE_BIND6;
-          engine_table <= reinsert[0] ? TABLE_ENDPOINT : reinsert[1] ? TABLE_BIND4 : TABLE_BIND6;
           stash_index <= '0;
           stash_again <= 1'b0;
           next_state = hot(S_STASH_LOOK);
@@ -734,7 +735,6 @@ module lookup_engine
         cleared         <= 1'b0;
         clean_source    <= 2'd1;
         job_table       <= table_code;
-        engine_table    <= table_code;
         job_report      <= 1'b0;
         job_flip        <= '0;
         job_stash       <= 1'b0;
@@ -1122,12 +1122,14 @@ module lookup_engine
       // ======================================================================
       // The stash is cleared from entry 3 down, and the 3 is taken from the
       // last row rather than written as a constant, which keeps a
-      // synchronous reset and its enable logic off job_slot.
+      // synchronous reset and its enable logic off job_slot. For the same
+      // reason a stash index is loaded into the low two bits of job_slot
+      // alone, since the tables read no more of it for a stash job.
       state[S_CLEAR_ROW]: begin
         if (clear_row_last) begin
           job_kind_ref <= JOB_STASH;
           load_entry <= LOAD_CLEAR;
-          job_slot   <= {2'b00, job_row[1:0]};
+          job_slot[1:0] <= job_row[1:0];
           after      <= hot(S_CLEAR_STASH);
           next_state = hot(S_ISSUE);
         end else begin
@@ -1137,10 +1139,10 @@ module lookup_engine
       end
 
       state[S_CLEAR_STASH]: begin
-        if (job_slot == 4'd0) begin
+        if (job_slot[1:0] == 2'd0) begin
           next_state = hot(S_RESULT);
         end else begin
-          job_slot <= job_slot - 4'd1;
+          job_slot[1:0] <= job_slot[1:0] - 2'd1;
           next_state = hot(S_ISSUE);
         end
       end
@@ -1158,7 +1160,7 @@ module lookup_engine
         if (stash_here) begin
           job_kind_ref <= JOB_DIRECT;
           job_stash <= 1'b1;
-          job_slot  <= 4'(stash_index);
+          job_slot[1:0] <= stash_index;
           after     <= hot(S_STASH_ENTRY);
           next_state = hot(S_ISSUE);
         end else begin
@@ -1174,7 +1176,7 @@ module lookup_engine
           stash_index <= '0;
           stash_again <= 1'b0;
         end else begin
-          reinsert_next[engine_table] = 1'b0;
+          reinsert_next[job_table] = 1'b0;
           next_state = hot(S_IDLE);
         end
       end
@@ -1241,7 +1243,7 @@ module lookup_engine
       state[S_STASH_FREE]: begin
         job_kind_ref <= JOB_STASH;
         load_entry <= LOAD_CLEAR;
-        job_slot  <= 4'(stash_index);
+        job_slot[1:0] <= stash_index;
         after     <= hot(S_STASH_ADVANCE);
         next_state = hot(S_ISSUE);
       end
@@ -1256,7 +1258,6 @@ module lookup_engine
           next_state = hot(S_IDLE);
         end else begin
           job_table    <= scrub_table;
-          engine_table <= scrub_table;
           job_kind_ref <= JOB_DIRECT;
           job_row      <= scrub_row;
           job_stash    <= 1'b0;
@@ -1275,7 +1276,7 @@ module lookup_engine
         clean_return <= hot(S_SCRUB_NEXT);
         next_state = hot(S_CLEAN);
         if (parity_flagged != '0)
-          reinsert_next[engine_table] = 1'b1;
+          reinsert_next[job_table] = 1'b1;
       end
 
       // ======================================================================
@@ -1287,7 +1288,7 @@ module lookup_engine
         next_state = hot(S_COMMIT);
         if (((op_delete || op_clear_slot) && result_status != RESULT_BAD_COMMAND)
             || cleared)
-          reinsert_next[engine_table] = 1'b1;
+          reinsert_next[job_table] = 1'b1;
       end
 
       state[S_COMMIT]: begin
@@ -1369,8 +1370,6 @@ module lookup_engine
       $error("engine: clear_row_last is stale in S_CLEAR_ROW");
     if ((kind_started || state[S_ISSUE]) && job_kind !== job_kind_ref)
       $error("engine: job_kind differs from the sequencer's job_kind_ref");
-    if (engine_table !== job_table)
-      $error("engine: engine_table differs from job_table");
     if (!rst_q && !busy && (result_commit || (command_waiting && command_count != '0)))
       $error("engine: busy is low while a command or its result is on its way");
     if (!rst_q && reinsert_waiting != (reinsert != '0))
@@ -1388,6 +1387,36 @@ module lookup_engine
         && {clean_any, clean_bank, clean_pick} != {mask_first0[4] || mask_first1[4], !mask_first0[4],
                                                    mask_first0[4] ? mask_first0[3:0] : mask_first1[3:0]})
       $error("engine: the clean pick is stale in S_CLEAN");
+  end
+
+  // Scrub rows against timer ticks, from the state one cycle late. A tick
+  // that meets a row owed and not started in its own cycle merges with it,
+  // so at most one row is owed. A row must start only when one is owed,
+  // and the idle engine with nothing else to start must start it.
+  int unsigned scrub_ticks, scrub_starts, scrub_merged;
+  logic        tick_before, idle_before, free_before, reset_before;
+
+  always_ff @(posedge clk) begin
+    automatic logic        started = idle_before && state[S_SCRUB_NEXT];
+    automatic int unsigned owed    = scrub_ticks - scrub_starts - scrub_merged;
+    tick_before  <= scrub_tick;
+    idle_before  <= state[S_IDLE];
+    free_before  <= state[S_IDLE] && ready && !start_reinsert && !start_command;
+    reset_before <= rst_q;
+    if (!reset_seen || rst_q || reset_before) begin
+      scrub_ticks  <= 0;
+      scrub_starts <= 0;
+      scrub_merged <= 0;
+    end else begin
+      if (started && owed == 0)
+        $error("engine: a scrub row starts with no timer tick owed (%0d ticks, %0d rows)",
+               scrub_ticks, scrub_starts);
+      if (free_before && owed != 0 && !started)
+        $error("engine: a timer tick is owed and the idle engine starts no scrub row");
+      scrub_ticks  <= scrub_ticks + 32'(tick_before);
+      scrub_starts <= scrub_starts + 32'(started);
+      scrub_merged <= scrub_merged + 32'(tick_before && owed != 0 && !started);
+    end
   end
 `endif
 

@@ -45,25 +45,18 @@ module lookup_top
   (* keep *) logic       rst_q;
   logic       sweep;
   logic [8:0] sweep_row;
-  // The arbiter takes the ready flag from a kept copy of its own, loaded
-  // with ready, so that the output, which the parsers, the engine and the
-  // register block read, does not pull the register away from the
-  // arbiter. A check below asserts that the two are equal.
-  (* keep *) logic ready_arbiter;
 
   always_ff @(posedge clk) begin
     rst_q <= rst;
     if (rst_q) begin
-      sweep         <= 1'b1;
-      sweep_row     <= '0;
-      ready         <= 1'b0;
-      ready_arbiter <= 1'b0;
+      sweep     <= 1'b1;
+      sweep_row <= '0;
+      ready     <= 1'b0;
     end else if (sweep) begin
       sweep_row <= sweep_row + 9'd1;
       if (sweep_row == 9'd511) begin
-        sweep         <= 1'b0;
-        ready         <= 1'b1;
-        ready_arbiter <= 1'b1;
+        sweep <= 1'b0;
+        ready <= 1'b1;
       end
     end
   end
@@ -75,13 +68,19 @@ module lookup_top
   assign sweep_write = sweep && !rst_q;
 
   // Each table takes the sweep flag from a kept register of its own, equal
-  // in every cycle to sweep_write, so that the flag is not one gate spread
-  // over the three tables' write and stash logic. A check below asserts
-  // the equality.
-  (* keep *) logic [2:0] sweep_table;
+  // in every cycle to sweep_write, so that the clear of each table's stash
+  // is a gate beside that table rather than one gate of some 1,900 loads
+  // across all three. A check below asserts the equality.
+  (* keep *) logic sweep_endpoint, sweep_bind4, sweep_bind6;
+  logic            sweep_next;
 
-  always_ff @(posedge clk)
-    sweep_table <= {3{!rst && (rst_q || (sweep && sweep_row != 9'd511))}};
+  assign sweep_next = !rst && (rst_q || (sweep && sweep_row != 9'd511));
+
+  always_ff @(posedge clk) begin
+    sweep_endpoint <= sweep_next;
+    sweep_bind4    <= sweep_next;
+    sweep_bind6    <= sweep_next;
+  end
 
 `ifndef SYNTHESIS
   logic sweep_reset_seen;
@@ -90,10 +89,8 @@ module lookup_top
 
   always_ff @(posedge clk) begin
     sweep_reset_seen <= sweep_reset_seen || rst_q;
-    if (sweep_reset_seen && sweep_table != {3{sweep_write}})
+    if (sweep_reset_seen && {sweep_endpoint, sweep_bind4, sweep_bind6} != {3{sweep_write}})
       $error("lookup: a table's sweep flag differs from sweep_write");
-    if (sweep_reset_seen && ready_arbiter !== ready)
-      $error("lookup: the arbiter's ready flag differs from ready");
   end
 `endif
 
@@ -233,7 +230,7 @@ module lookup_top
   // the free cycle, from the registered grant: no choice is made in that
   // cycle, so the turn is the same in every cycle that reads it, and it no
   // longer waits on the choice's own LUTs.
-  assign candidates = ready_arbiter && !granting ? {job_request, request_valid} : 5'b0;
+  assign candidates = ready && !granting ? {job_request, request_valid} : 5'b0;
   assign masked     = candidates & after_last;
   assign choice     = masked != '0 ? first_of(masked) : first_of(candidates);
 
@@ -517,7 +514,7 @@ module lookup_top
   ) u_endpoint (
     .clk             (clk),
     .rst             (rst_q),
-    .sweep           (sweep_table[0]),
+    .sweep           (sweep_endpoint),
     .sweep_row       (sweep_row),
     .read_enable     (ep_read_4),
     .read_row        (ep_row_4),
@@ -633,7 +630,7 @@ module lookup_top
   ) u_bind4 (
     .clk             (clk),
     .rst             (rst_q),
-    .sweep           (sweep_table[1]),
+    .sweep           (sweep_bind4),
     .sweep_row       (sweep_row),
     .read_enable     (b4_read_12),
     .read_row        (b4_row_12),
@@ -668,7 +665,7 @@ module lookup_top
   ) u_bind6 (
     .clk             (clk),
     .rst             (rst_q),
-    .sweep           (sweep_table[2]),
+    .sweep           (sweep_bind6),
     .sweep_row       (sweep_row),
     .read_enable     (b6_read_12),
     .read_row        (b6_row_12),
@@ -765,17 +762,23 @@ module lookup_top
 
   // The engine report leaves at stage 20 for every table, where no lookup
   // can meet it, so its fields are taken at stage 11 while the job is current.
+  // The job's bank and row are read at stage 12 from the IPv6 binding
+  // table's copy of the job, which is loaded from them in the same cycle.
   logic           report_r      [12:LAST];
-  parity_report_t report_data_r [12:LAST];
+  table_t         report_table_12;
+  logic [1:0]     report_source_12;
+  parity_report_t report_data_r [13:LAST];
 
   always_ff @(posedge clk) begin
     report_r[12]      <= stage_engine[11] && job_report;
-    report_data_r[12] <= '{table_id: table_t'(pipe_table), bank: job_bank, row: job_row,
-                          source: job_report_source};
-    for (int s = 13; s <= LAST; s++) begin
-      report_r[s]      <= report_r[s-1];
+    report_table_12   <= table_t'(pipe_table);
+    report_source_12  <= job_report_source;
+    report_data_r[13] <= '{table_id: report_table_12, bank: b6_place.bank, row: b6_place.row,
+                          source: report_source_12};
+    for (int s = 13; s <= LAST; s++)
+      report_r[s] <= report_r[s-1];
+    for (int s = 14; s <= LAST; s++)
       report_data_r[s] <= report_data_r[s-1];
-    end
   end
 
   // ==========================================================================
