@@ -685,6 +685,422 @@ module tb_lookup;
 
   int             reports_before;
 
+  // ==========================================================================
+  // Scrub rows against timer ticks
+  // ==========================================================================
+  // A second lookup scrubs a row every SCRUB_FAST cycles. Its clock runs only
+  // while the scrub test runs, so it costs nothing before.
+  localparam int SCRUB_FAST = 320;
+
+  logic             fast_on = 1'b0;
+  logic             fast_clk;
+  logic             fast_rst = 1'b1;
+  lookup_request_t  fast_request [4];
+  request_word_t    fast_request_word [4];
+  logic [3:0]       fast_request_valid = '0;
+  logic [3:0]       fast_request_ready;
+  lookup_response_t fast_response;
+  logic [3:0]       fast_response_valid;
+  command_t         fast_command;
+  logic             fast_command_valid = 1'b0;
+  logic             fast_command_ready;
+  logic [31:0]      fast_result_data;
+  logic             fast_result_available;
+  logic             fast_result_pop = 1'b0;
+  logic             fast_busy;
+  parity_report_t   fast_parity_report;
+  logic             fast_parity_valid;
+  logic             fast_ready;
+
+  // fast_on changes only while clk is low
+  assign fast_clk = clk & fast_on;
+
+  for (genvar p = 0; p < 4; p++) begin : g_fast_halves
+    request_halves u_halves (
+      .clk     (fast_clk),
+      .request (fast_request[p]),
+      .ready   (fast_request_ready[p]),
+      .word    (fast_request_word[p])
+    );
+  end
+
+  lookup_top #(.SCRUB_ROW_CYCLES(SCRUB_FAST)) fast_dut (
+    .clk              (fast_clk),
+    .rst              (fast_rst),
+    .request          (fast_request_word),
+    .request_valid    (fast_request_valid),
+    .request_ready    (fast_request_ready),
+    .response         (fast_response),
+    .response_valid   (fast_response_valid),
+    .command          (fast_command),
+    .command_valid    (fast_command_valid),
+    .command_ready    (fast_command_ready),
+    .result_address   (4'd0),
+    .result_data      (fast_result_data),
+    .result_available (fast_result_available),
+    .result_pop       (fast_result_pop),
+    .busy             (fast_busy),
+    .parity_report    (fast_parity_report),
+    .parity_valid     (fast_parity_valid),
+    .ready            (fast_ready)
+  );
+
+  longint fast_cycle = 0;
+
+  always @(posedge fast_clk) begin
+    fast_cycle      <= fast_cycle + 1;
+    fast_result_pop <= fast_result_available && !fast_result_pop;
+  end
+
+  // random lookups on all four ports while fast_traffic is set
+  bit           fast_traffic = 1'b0;
+  logic [151:0] fast_endpoint;
+  entry_t       fast_keys [$];
+
+  always @(posedge fast_clk)
+    for (int p = 0; p < 4; p++)
+      if (!fast_request_valid[p] || fast_request_ready[p]) begin
+        automatic entry_t pick = fast_keys.size() != 0 ? fast_keys[$urandom_range(fast_keys.size() - 1)]
+                                                       : '0;
+        automatic pending_t lookup = blank_lookup(lookup_kind_t'($urandom_range(3)));
+        lookup.endpoint_key = fast_endpoint;
+        lookup.bind_key     = pick[185:0];
+        lookup.endpoint     = 10'd50;
+        fast_request[p]       <= as_request(lookup);
+        fast_request_valid[p] <= fast_traffic && $urandom_range(3) != 0;
+      end
+
+  // Each cycle n is settled at the edge that ends cycle n + 1, once the
+  // state shows whether the idle engine started a scrub row in cycle n. A
+  // tick is owed from its cycle until a row starts for it. A row that starts
+  // with no tick owed is doubled, an engine that idles with a tick owed has
+  // lost it, and a tick that finds an earlier one still owed and not started
+  // merges with it, which the test's load must never cause.
+  bit          scrub_watch = 1'b0;
+  longint      owed [$];
+  int          scrub_ticks, scrub_takes, scrub_rows, scrub_lost, scrub_doubled, scrub_merged;
+  int          tick_after_take [3];
+  int          command_after_take [3];
+  int          command_over_scrub, reinsert_over_scrub;
+  longint      last_take = -100;
+  longint      last_tick = -100;
+  longint      round_from = -1;
+  longint      round_take = -1;
+  bit          idle_last, tick_last, written_last;
+  logic [8:0]  row_last;
+  bit          in_scrub;
+  logic [2:0]  tables_read;
+  int          scrub_reported;
+
+  function automatic void scrub_fault(input string what);
+    scrub_reported++;
+    if (scrub_reported <= 8)
+      check(1'b0, what);
+  endfunction
+
+  // The sequencer's one-hot state bits of S_IDLE, S_SCRUB_NEXT and S_FETCH
+  // are learnt from the engine's first idle cycle, scrub and command,
+  // because this simulator cannot name the engine's state labels from here.
+  logic [63:0] fast_state;
+  int          idle_bit = 0, scrub_next_bit = 0, fetch_bit = 0;
+
+  assign fast_state = 64'(fast_dut.u_engine.state);
+
+  function automatic int hot_bit(input logic [63:0] vector);
+    hot_bit = -1;
+    if ($onehot(vector))
+      for (int b = 0; b < 64; b++)
+        if (vector[b])
+          hot_bit = b;
+  endfunction
+
+  always @(posedge fast_clk) begin
+    automatic bit         idle  = fast_state[idle_bit];
+    automatic bit         start = fast_state[scrub_next_bit];
+    automatic logic [8:0] row   = fast_dut.u_engine.scrub_row;
+    automatic longint m = fast_cycle - 1;
+    if (scrub_watch) begin
+      // a row started in cycle m
+      if (idle_last && start) begin
+        scrub_takes++;
+        last_take = m;
+        if (round_take < 0 && round_from >= 0 && m > round_from)
+          round_take = m;
+        if (owed.size() == 0 || owed[0] >= m) begin
+          scrub_doubled++;
+          scrub_fault($sformatf("scrub row started in cycle %0d with no timer tick owed", m));
+        end else begin
+          void'(owed.pop_front());
+        end
+        in_scrub    = 1'b1;
+        tables_read = '0;
+      end
+
+      // the idle engine started nothing
+      if (idle_last && idle && owed.size() != 0 && owed[0] < m) begin
+        scrub_lost++;
+        scrub_fault($sformatf("timer tick of cycle %0d lost: engine idle in cycle %0d, last row started in cycle %0d",
+                              owed[0], m, last_take));
+        void'(owed.pop_front());
+      end
+
+      // a command or a reinsert pass started over an owed tick
+      if (idle_last && !idle && !start && owed.size() != 0 && owed[0] < m) begin
+        if (fast_state[fetch_bit])
+          command_over_scrub++;
+        else
+          reinsert_over_scrub++;
+      end
+
+      if (tick_last) begin
+        scrub_ticks++;
+        if (m - last_take inside {[0:2]})
+          tick_after_take[m - last_take]++;
+        if (owed.size() != 0) begin
+          scrub_merged++;
+          scrub_fault($sformatf("timer tick of cycle %0d still owed at the tick of cycle %0d", owed[0], m));
+          void'(owed.pop_front());
+        end
+        owed.push_back(m);
+        last_tick = m;
+      end
+
+      if (written_last && m - last_take inside {[0:2]})
+        command_after_take[m - last_take]++;
+
+      // one row, every table read once, per start
+      if (row != row_last) begin
+        scrub_rows++;
+        if (row != row_last + 9'd1 || !in_scrub || tables_read != 3'b111)
+          scrub_fault($sformatf("scrub row %0d ended as row %0d, %0s, tables read %b", row_last, row,
+                                in_scrub ? "started" : "never started", tables_read));
+        in_scrub = 1'b0;
+      end
+      if (fast_dut.job_grant && in_scrub && fast_dut.job_kind == 3'd1) begin
+        tables_read[fast_dut.job_table] = 1'b1;
+        if (fast_dut.job_row != row)
+          scrub_fault($sformatf("scrub of row %0d reads row %0d of table %0d", row, fast_dut.job_row,
+                                fast_dut.job_table));
+      end
+    end
+    idle_last    = idle;
+    tick_last    = fast_dut.u_engine.scrub_tick;
+    written_last = fast_command_valid && fast_command_ready;
+    row_last     = row;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Drivers, all acting at falling edges
+  // ---------------------------------------------------------------------------
+  task automatic fast_at(input longint cycle_number);
+    do @(negedge fast_clk); while (fast_cycle < cycle_number);
+  endtask
+
+  // The command is offered from the current falling edge and taken at the
+  // first rising edge at which the engine is ready.
+  task automatic fast_issue(input opcode_t op, input table_t code, input entry_t data);
+    fast_command.data    = data;
+    fast_command.op_word = {16'(fast_cycle), 10'b0, code, op};
+    fast_command_valid   = 1'b1;
+    do @(posedge fast_clk); while (!fast_command_ready);
+    @(negedge fast_clk);
+    fast_command_valid = 1'b0;
+  endtask
+
+  task automatic fast_wait_tick();
+    do @(negedge fast_clk); while (!fast_dut.u_engine.scrub_tick);
+  endtask
+
+  typedef enum {BURST_FIND, BURST_REINSERT} burst_t;
+
+  entry_t fast_endpoint_entry, fast_bind4, fast_bind6;
+
+  // five FINDs, or a DELETE and an INSERT of an IPv6 and an IPv4 key, each
+  // DELETE followed by a reinsert pass over a stash that keeps its entry
+  task automatic fast_burst(input burst_t kind);
+    if (kind == BURST_FIND) begin
+      fast_issue(OP_FIND, TABLE_BIND4, fast_bind4);
+      fast_issue(OP_FIND, TABLE_BIND6, fast_bind6);
+      fast_issue(OP_FIND, TABLE_ENDPOINT, fast_endpoint_entry);
+      fast_issue(OP_FIND, TABLE_BIND4, fast_bind4);
+      fast_issue(OP_FIND, TABLE_BIND6, fast_keys[fast_keys.size() - 1]);
+    end else begin
+      fast_issue(OP_DELETE, TABLE_BIND6, fast_bind6);
+      fast_issue(OP_INSERT, TABLE_BIND6, fast_bind6);
+      fast_issue(OP_DELETE, TABLE_BIND4, fast_bind4);
+      fast_issue(OP_INSERT, TABLE_BIND4, fast_bind4);
+    end
+  endtask
+
+  // cycles from the burst's first cycle to the row that starts as it ends
+  int burst_length [2];
+
+  // The watch settles a cycle two edges after it ends, so a tick or a
+  // start of the last cycles shows only after a few edges.
+  task automatic fast_wait_idle();
+    int waited = 0;
+    repeat (3) @(negedge fast_clk);
+    while ((fast_busy || owed.size() != 0 || in_scrub || !fast_state[idle_bit]) && waited < 20_000) begin
+      @(negedge fast_clk);
+      waited++;
+    end
+    if (waited == 20_000)
+      scrub_fault("scrub test: engine not idle for 20,000 cycles");
+  endtask
+
+  task automatic scrub_rows_test();
+    longint start, anchor;
+    int     on_time;
+    int     rounds;
+    int     stashed;
+
+    // reset and tables
+    @(negedge clk);
+    fast_on = 1'b1;
+    repeat (4) @(negedge fast_clk);
+    fast_rst = 1'b0;
+
+    // State bits: idle through the table sweep, then a FIND as the sweep
+    // ends, a period before the first tick, and the scrub after that tick.
+    repeat (2) @(negedge fast_clk);
+    idle_bit = hot_bit(fast_state);
+    do @(negedge fast_clk); while (!fast_ready);
+    fast_endpoint_entry = endpoint_entry(mapped(32'hC0A80077), 24'd777, 10'd12, 10'd50, 2'd0);
+    fork
+      fast_issue(OP_FIND, TABLE_ENDPOINT, fast_endpoint_entry);
+      begin
+        while (!fast_command_valid) @(negedge fast_clk);
+        while (fast_state[idle_bit]) @(negedge fast_clk);
+        fetch_bit = hot_bit(fast_state);
+      end
+    join
+    fast_wait_tick();
+    while (fast_state[idle_bit]) @(negedge fast_clk);
+    scrub_next_bit = hot_bit(fast_state);
+    check(idle_bit >= 0 && scrub_next_bit >= 0 && fetch_bit >= 0 && idle_bit != scrub_next_bit &&
+          idle_bit != fetch_bit && scrub_next_bit != fetch_bit,
+          $sformatf("scrub test: state bits %0d idle, %0d scrub, %0d fetch", idle_bit, scrub_next_bit,
+                    fetch_bit));
+    fast_endpoint = fast_endpoint_entry[151:0];
+    fast_bind4 = bind4_entry(48'h02AABBCC0077, 32'h0A000077, 10'd12, 10'd50);
+    for (int candidate = 0; ; candidate++) begin
+      fast_bind6 = bind6_entry(48'h02600000D001, 128'h20010db8007700000000000000000000 | 128'(candidate),
+                               10'd12, 10'd50);
+      if (bind6_index(1'b0, fast_bind6[185:0]) >= 9'd2 && bind6_index(1'b1, fast_bind6[185:0]) >= 9'd2)
+        break;
+    end
+    fast_issue(OP_INSERT, TABLE_ENDPOINT, fast_endpoint_entry);
+    fast_issue(OP_INSERT, TABLE_BIND4, fast_bind4);
+    fast_issue(OP_INSERT, TABLE_BIND6, fast_bind6);
+    fast_keys.delete();
+    fast_keys.push_back(fast_bind6);
+
+    // The churn keys share rows 0 and 1 of both banks, so nine of them leave
+    // an entry in the stash that never finds room.
+    for (int i = 0; i < 9; i++) begin
+      entry = bind6_entry(churn[i][47:0], churn[i][175:48], 10'd12, 10'd50);
+      fast_issue(OP_INSERT, TABLE_BIND6, entry);
+      fast_keys.push_back(entry);
+    end
+    fast_wait_idle();
+    stashed = $countones(fast_dut.stash_valid[2]);
+    check(stashed > 0, $sformatf("scrub test: %0d IPv6 stash entries for the reinsert passes", stashed));
+
+    // watching starts once a tick's row is done
+    fast_wait_tick();
+    fast_wait_idle();
+    owed.delete();
+    scrub_watch = 1'b1;
+
+    // Aligned ends. A burst that keeps the engine busy across a tick ends
+    // e cycles before the tick one period later, where the owed row starts,
+    // and an extra FIND is offered j cycles after that start.
+    foreach (burst_length[kind]) begin
+      fast_wait_tick();
+      fast_wait_idle();
+      start      = fast_cycle + 1;
+      round_from = start;
+      round_take = -1;
+      fast_at(start);
+      fast_burst(burst_t'(kind));
+      fast_wait_idle();
+      burst_length[kind] = int'(round_take - start);
+      $display("scrub test: %s burst ends in a row start %0d cycles after it begins",
+               burst_t'(kind) == BURST_FIND ? "FIND" : "reinsert", burst_length[kind]);
+      check(burst_length[kind] >= SCRUB_FAST + 20 && burst_length[kind] <= 2 * SCRUB_FAST - 150,
+            $sformatf("scrub test: burst of %0d cycles spans one tick and leaves room for two rows",
+                      burst_length[kind]));
+    end
+
+    on_time = 0;
+    rounds  = 0;
+    foreach (burst_length[kind])
+      for (int e = 0; e < 4; e++)
+        for (int j = 0; j < 4; j++) begin
+          fast_wait_tick();
+          anchor = fast_cycle;
+          fast_wait_idle();
+          start = anchor + 2 * SCRUB_FAST - e - burst_length[kind];
+          if (start <= fast_cycle) begin
+            scrub_fault($sformatf("scrub test: round starts %0d cycles late", fast_cycle + 1 - start));
+            continue;
+          end
+          round_from = start;
+          round_take = -1;
+          fast_at(start);
+          fast_burst(burst_t'(kind));
+          if (j < 3) begin
+            fast_at(start + burst_length[kind] + j);
+            fast_issue(OP_FIND, TABLE_ENDPOINT, fast_endpoint_entry);
+          end
+          fast_wait_idle();
+          rounds++;
+          if (round_take == start + burst_length[kind])
+            on_time++;
+        end
+    $display("scrub test: %0d aligned rounds, %0d ended on their planned cycle", rounds, on_time);
+
+    // Random commands and reinserts under lookup traffic, each started while
+    // no tick is owed, so that no tick can wait a whole period.
+    fast_traffic = 1'b1;
+    for (int round = 0; round < 150; round++) begin
+      fast_wait_tick();
+      fast_at(fast_cycle + $urandom_range(SCRUB_FAST - 1));
+      if (!fast_busy && owed.size() == 0 && !in_scrub) begin
+        if ($urandom_range(1) == 0) begin
+          fast_issue(OP_FIND, TABLE_BIND6, fast_keys[$urandom_range(fast_keys.size() - 1)]);
+        end else begin
+          fast_issue(OP_DELETE, TABLE_BIND6, fast_bind6);
+          fast_issue(OP_INSERT, TABLE_BIND6, fast_bind6);
+        end
+      end
+    end
+    fast_traffic = 1'b0;
+    fast_wait_tick();
+    fast_wait_tick();
+    fast_wait_idle();
+    scrub_watch = 1'b0;
+    fast_on     = 1'b0;
+
+    $display("scrub test: %0d ticks, %0d rows started, %0d rows scrubbed; lost %0d, doubled %0d, merged %0d",
+             scrub_ticks, scrub_takes, scrub_rows, scrub_lost, scrub_doubled, scrub_merged);
+    $display("  ticks 0, 1 and 2 cycles after a row start: %0d, %0d, %0d",
+             tick_after_take[0], tick_after_take[1], tick_after_take[2]);
+    $display("  commands written 0, 1 and 2 cycles after a row start: %0d, %0d, %0d",
+             command_after_take[0], command_after_take[1], command_after_take[2]);
+    $display("  started over an owed tick: %0d commands, %0d reinsert passes", command_over_scrub,
+             reinsert_over_scrub);
+    check(scrub_ticks >= 200 && scrub_lost == 0 && scrub_doubled == 0 && scrub_merged == 0 &&
+          scrub_rows == scrub_ticks && scrub_takes == scrub_ticks,
+          $sformatf("scrub test: one row per tick (%0d ticks, %0d rows)", scrub_ticks, scrub_rows));
+    check(tick_after_take[0] > 0 && tick_after_take[1] > 0 && tick_after_take[2] > 0,
+          "scrub test: ticks met a row start in its cycle and in the two after");
+    check(command_after_take[0] > 0 && command_after_take[1] > 0 && command_after_take[2] > 0,
+          "scrub test: commands written in the cycle of a row start and in the two after");
+    check(command_over_scrub > 0 && reinsert_over_scrub > 0,
+          "scrub test: commands and reinsert passes started ahead of an owed row");
+  endtask
+
   initial begin
     parity_seen = '{0, 0, 0};
     repeat (4) @(posedge clk);
@@ -1351,6 +1767,11 @@ module tb_lookup;
     stop_traffic();
     check(lookups_checked > 9500 && lookup_misses == 0, $sformatf(
           "%0d dense lookups, %0d misses", lookups_checked, lookup_misses));
+
+    // ------------------------------------------------------------------------
+    // Scrub rows against timer ticks
+    // ------------------------------------------------------------------------
+    scrub_rows_test();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
