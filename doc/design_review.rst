@@ -22,7 +22,9 @@ full-size run of the parser's pick stage, row R35 by the full-size run
 of the late checks, row R36 by the runs after its fix, row R37 by the runs of
 81c29e7, row R38 by run 1.3-K and row R39 by run 1.3-M. Rows W1 to W6 were found
 in the plan of Neighbor Discovery inspection and ARP probes before that
-work, by working concrete cases through it. Each finding
+work, by working concrete cases through it. Rows H1 to H8 are weaknesses that
+release 1.3 left in its known issues, found by its full-size runs, the
+units alone and the limits of its tests. Each finding
 below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The last column
 names the test or run that would fail if the fault came back, or says that
@@ -158,12 +160,12 @@ R30    M    the worst core_clk paths of the first full-size run of the   in_read
             gate of the ready flags fed all four parsers; the engine's
             result multiplexer drove the result EBR on the far side
 R31    M    STATUS showed the engine idle for one cycle at the end of a  busy is a register one cycle behind its terms, which        engine and lookup checks in every
-            command before its result was counted, and the busy gate     clears in the cycle the result is counted; the engine       simulation (busy, table copy, job
-            lay 47 rows from the read multiplexer (seed 1 of full-size   keeps a copy of job_table; the command RAM reads through    kind, last row, sweep and ready
-            run 1.1-B); in the lookup harness the job table register     the block's output register; the sequencer reads            copies), each seen to fail on a
-            fed both the tables' address logic and the stash selection,  registered opcode and last-row flags; each table takes the  planted fault; lookup harness on
-            the command RAM's 5 ns output crossed the engine, one sweep  sweep flag, and the arbiter the ready flag, from a kept     three seeds
-            gate reached the stash logic of all three tables, the ready  register of its own; the job kind is a sum of one-hot
+            command before its result was counted, and the busy gate     clears in the cycle the result is counted; the engine       simulation (busy, job kind, last
+            lay 47 rows from the read multiplexer (seed 1 of full-size   keeps a copy of job_table; the command RAM reads through    row, sweep copies), each seen to
+            run 1.1-B); in the lookup harness the job table register     the block's output register; the sequencer reads            fail on a planted fault; the table
+            fed both the tables' address logic and the stash selection,  registered opcode and last-row flags; each table takes the  and ready copy checks went with
+            the command RAM's 5 ns output crossed the engine, one sweep  sweep flag, and the arbiter the ready flag, from a kept     their copies (row H4); lookup
+            gate reached the stash logic of all three tables, the ready  register of its own; the job kind is a sum of one-hot       harness on three seeds
             output pulled the arbiter's flag away, and the job kind had  terms
             six LUT levels
 R32    M    the worst core_clk paths of the full device with the R31     the receive gating takes port_up through a kept register    return path checks in every
@@ -242,6 +244,45 @@ W6     M    an advertisement with *L* = 62 has its target past the       an ND m
             frame; it got ``OUTER_LENGTH`` for a correct outer length,   and the IPv6 payload is dropped with ``INNER_TYPE`` at      and nd_traffic (truncated
             and a parser waiting for the target would hold its STATUS    the frame's end                                             messages of every length)
             word for ever
+H1     M    the engine's scrub flag was cleared combinationally by the   the clear is a register loaded by the start, one cycle      lookup smoke test (one scrub row
+            sequencer, 60 to 106 columns away, and ended four seeds of   later, and the sequencer starts no scrub in that cycle; a   per tick, seen to fail on the
+            full-size runs 1.3-N and 1.3-O at 72.30 to 95.81 MHz; a      tick in the start's cycle stands for a row of its own and   combinational clear and on planted
+            timer tick in the cycle of a scrub's start was lost (8 of 8  a tick wins over the clear                                  faults); engine check (ticks
+            in the lookup smoke test)                                                                                                against rows); full-size run 1.4-A
+H2     M    the return path decoded its near word 65 columns from the    the status flag is decoded in front of the near stage and   return path smoke test and checks
+            register and drove its buffer EBR and counts from a          registered with the word; the write enable, word and        in every simulation (late counts,
+            combinational write enable (1.3-P seed 2, 94.18 MHz)         status flag are registered, and room and full are taken on  pointers, occupancy flags, each
+                                                                         the occupancy, which counts the word in flight              seen to fail on a planted fault);
+                                                                                                                                     return path alone on three seeds;
+                                                                                                                                     full-size run 1.4-A
+H3     M    the host queue writer's row stage ran from low_valid         the row and spare registers load in every cycle in which    host queue smoke test and a writer
+            through five LUT levels to the enable of spare_data (host    they hold no row to keep, so their enables come from flip-  check (no spare row without an
+            queues alone, seed 2, 132.86 MHz)                            flops                                                       offered row, seen to fail on a
+                                                                                                                                     planted fault); host queues alone
+                                                                                                                                     on three seeds
+H4     M    the engine's copy of the job table, the arbiter's copy of    the merged copies are removed and the report reads the      kept-copy check (a fold of the
+            the ready flag and the parity report's row and bank          IPv6 binding table's copy of the job; the sweep flag is     sweep pairs seen to fail); sweep
+            register were merged into their originals by synthesis, and  three kept registers, one for each table, listed as pairs   check in every simulation; lookup
+            the three sweep copies were one flip-flop, so the RTL        for the kept-copy check; a stash job loads only the slot's  alone on three seeds
+            described copies that the netlist did not hold; the one      two low bits
+            sweep gate of 1,904 loads ended the lookup alone at 126.61
+            MHz on one seed
+H5     M    the model, the scenario expectations and the late-check      every network frame of the ND, tagged and directed          make decode (1,943 frames, seen to
+            smoke test's reference were each written from the            scenarios and of the testbench's nd_* tests is decoded by   fail on a planted misparse)
+            interface's text, so a misreading shared by all three would  scapy and compared with the model's parse, field by field,
+            pass                                                         with the interface's own rules listed as exceptions
+H6     M    in the pending STATUS tests the port went down only after    a flush and an in-band link loss of the frame's host port,  tb nd_pending_host_flush,
+            the window, the host port never went down, and each test     and a link loss of its uplink, are aimed inside the         nd_pending_host_link,
+            ran on one seed                                              measured window on two seeds each                           nd_pending_link and their second
+                                                                                                                                     seeds (each seen to fail with the
+                                                                                                                                     event outside the window)
+H7     M    only single-write commands were raced against the two        an INSERT whose one-move path moves the target or the       tb nd_race_target, nd_race_source
+            lookups of an advertisement, not an INSERT that moves a      source binding is swept across both lookups                 (seen to fail on an engine that
+            binding along its cuckoo path                                                                                            overwrites before it copies)
+H8     M    release 1.3 gave the first-byte latencies of 81c29e7 to the  none needed: the tests measure at the pins, and the         tb latency, latency_tagged,
+            digit although each host queue admits a cycle later          queue's reader starts a frame ten cycles after the grant,   nd_latency; run record Release 1.4
+                                                                         from a snapshot of its first row, which the admission       Hardening
+                                                                         register does not delay
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32

@@ -1043,16 +1043,19 @@ decision equals its source in each state that reads it. The job kind is
 loaded from a sum of terms, one for each state and condition that sets it,
 rather than through the sequencer's case statement, whose priority form put
 six LUT levels in front of the register; a simulation check asserts that it
-equals the value the case statement gives. The engine keeps its own copy
-of the job's table, and the arbiter and each table their own copies of the
-ready and sweep flags, so that no register is pulled between distant
-loads. The slot and row of
+equals the value the case statement gives. Each table takes its own kept
+copy of the sweep flag, so that the clear of each stash is a gate beside
+its table rather than one gate of some 1,900 loads across all three, which
+ended the lookup alone at 126.61 MHz on one seed. The engine's own copy of
+the job's table and the arbiter's copy of the ready flag were merged into
+their originals by synthesis and are not in the design. The slot and row of
 a job are never loaded from a constant, because synthesis turned such a load
 into a synchronous reset of ``job_slot`` whose logic carried the register's
 whole enable, and that reset was the worst path of the lookup on each of
 three seeds. A CLEAR therefore clears the stash from entry 3 down, taking
-the 3 from its last row, and a scrub leaves the bank and slot of its job as
-they were, since it reads whole buckets.
+the 3 from its last row, a stash job loads only the two low bits of the
+slot, and a scrub leaves the bank and slot of its job as they were, since
+it reads whole buckets.
 
 The sequencer decides in one cycle and loads its wide registers in the
 next. A state that sets the job entry, the result entry or the entry being
@@ -1089,9 +1092,16 @@ checks parity on every word it reads and never copies a slot with
 a parity error, because copying would give a corrupted entry fresh parity
 and could admit a frame that was never bound. The scrub reads one row of
 each table in idle cycles and clears any slot with a parity error. The end
-of the scrub timer is registered before it sets the scrub flag, so that the
-flag, which the sequencer clears in the cycle it starts a scrub, is placed
-by the sequencer and not by the timer. A parity
+of the scrub timer is registered before it sets the scrub flag, and the
+sequencer clears the flag one cycle after it starts a scrub, from a
+register of its own, so the flag has no loop through the sequencer (the
+combinational clear lay 60 to 106 columns from the sequencer and ended four
+full-size seeds of release 1.3). In the cycle of the registered clear the
+sequencer starts no scrub. A tick that arrives in the cycle of the start is
+left standing for a row of its own, and a tick wins over the clear, so the
+engine scrubs exactly one row for each tick of the timer unless a tick
+arrives while a row is still owed. A simulation check counts ticks against
+scrub rows. A parity
 clear during an INSERT's search restarts the INSERT, a fault that the
 Murphi model of the pipelines found in the first order of steps (the run
 record of the model check).
@@ -1148,8 +1158,15 @@ the grant is seen. Because a writer still shows its old request in that
 cycle, the queue skips it for one cycle. A writer forms at most one row
 every two cycles, so the skip costs nothing. While a row waits for its
 grant, the writer forms the next one in a spare row register, so a parser
-sending one word a cycle is never held back. The end-of-frame status is
-handed over in the same way, with fixed priority.
+sending one word a cycle is never held back. The row and spare registers
+load in every cycle in which they hold no row to keep, so their enables
+come from flip-flops and not from the push decision (the row stage from
+``low_valid`` to the spare's enable limited the queues alone to
+132.86 MHz on one seed of release 1.3). A row loaded without a push is
+never offered, because the spare is full only while a row is offered and
+the input stops while the spare is full, which a simulation check
+asserts. The end-of-frame status is handed over in the same way, with
+fixed priority.
 
 The reader samples the state of the head frame (present, still being
 written, rows written so far, reservation and status) in one cycle and
@@ -1213,6 +1230,22 @@ skid word each, one beside the host port and one beside the buffer. With
 the first stage alone, the route across the device (3.40 ns from column 101
 to column 37 in the release run) lay in front of the write enable and the
 fill count, and it was the worst core_clk path of the committed seed.
+
+The status flag of the host stream is decoded in front of the second stage
+and registered beside the word, so the write decision takes a flip-flop of
+its own. The decision is registered, with the accepted word, and the
+registered enable drives the EBR write port, the write pointer and the
+counts, so a word is written one cycle after it is accepted and the return
+path takes one core_clk cycle more. Decoding the word's kind 65 columns
+from its register in front of a combinational write enable ended seed 2 of
+the run record *Full-Size Run 1.3-P on 70d3815* at 94.18 MHz. The room and
+full flags are taken on the occupancy, the words in the buffer and the one
+being written, so the word in flight is counted before it reaches the
+count. A word is stored only when the occupancy is below 1,024, or at most
+523 for a frame's first word, so the occupancy never exceeds 1,024.
+Simulation checks assert that the late counts equal the true counts, that
+the pointers differ by the used count and that room and full equal their
+rules on the occupancy.
 
 The buffer is read through the EBR output register, so a word reaches the
 logic two cycles after its read. It goes into a prefetch FIFO of four words,
