@@ -42,11 +42,13 @@ It checks that the generated files match their generators, that every
 document parses and that the pin plan matches its table, the top level and
 the package database, lints the RTL, runs the reference model's unit tests
 and scenarios, the units' smoke tests, the top-level testbench's CI set,
-the planted faults and the self-tests of the timing checks, and
+the planted faults and the self-tests of the timing checks, decodes the
+test frames with scapy and compares them with the model's parse, and
 synthesizes the whole design, checks that its kept registers stay apart and
 packs it for the device. Synthesis runs
 beside the simulations. It needs yosys (with `read_slang`), nextpnr-ecp5,
-ecppack, Verilator 5, Icarus Verilog, g++ and Python 3. `.ci/run` builds
+ecppack, Verilator 5, Icarus Verilog, g++ and Python 3 with scapy (Debian's
+`python3-scapy`, which `.ci/run` installs). `.ci/run` builds
 in a fresh folder under `/tmp`, which it removes when it ends, and stops at
 once if `/tmp` has less than 6 GB free (`CI_MIN_FREE_GB` sets the figure);
 one run of the test command leaves about 1.7 GB there.
