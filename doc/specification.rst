@@ -981,21 +981,27 @@ request was added. The copy is loaded in every cycle, and the engine sets
 the table at least a cycle before its grant, so the copy is current from
 the grant to the job's done, which a simulation check asserts.
 
-The lookup's figures alone are given in the following table. They come from
-the lookup placed and routed in its harness (``tests/unit/lookup/pnr.sh``),
-whose own shift registers are included in the counts.
+The lookup's figures alone are given in the following table, on 3fb4723
+(run record *Release 1.4 Hardening on 3fb4723*). The harness
+(``tests/unit/lookup/pnr.sh``) adds shift registers of its own, which are
+included in its counts.
 
-=========================================  =====================  ========================
+=========================================  =====================  ==============================
 Figure                                     Value                  Run
-=========================================  =====================  ========================
-Fmax alone, target 133 MHz                 141.04 to 147.80 MHz   ``pnr.sh``, seeds 1-3
-LUT4 and flip-flops with the harness       16,253 and 18,953      ``pnr.sh``, synthesis
-EBR and distributed-RAM cells              106 and 68             ``pnr.sh``, synthesis
-=========================================  =====================  ========================
+=========================================  =====================  ==============================
+Fmax alone, target 133 MHz                 143.62 to 152.18 MHz   ``make ooc``, seeds 1-3
+Fmax in the harness, target 133 MHz        133.71 to 142.09 MHz   ``pnr.sh``, seeds 1-3
+LUT4 and flip-flops alone                  15,435 and 16,575      ``make ooc`` synthesis
+LUT4 and flip-flops with the harness       16,249 and 18,957      ``pnr.sh``, synthesis
+EBR and distributed-RAM cells              106 and 68             ``make ooc`` synthesis
+=========================================  =====================  ==============================
 
-The worst path on seeds 1 and 3 still runs from the engine's table register
-to its stash pick, with 1.65 ns of logic and 5.12 to 5.44 ns of routing. On
-seed 2 it runs from the engine state to the reset of a state register.
+The worst path on seeds 1 and 3 runs from a request's carried tenant
+through the binding row hash to the IPv6 binding row register, with
+1.50 ns of logic and 5.07 to 5.43 ns of routing. On seed 2 it runs from the
+lookup's reset register through the IPv6 table's sweep gate to a stash
+entry enable. The harness's seed 3 ends on the job table through the stash
+free pick to its synchronous reset.
 
 7.4 Table Update Engine
 -----------------------

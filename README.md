@@ -138,18 +138,15 @@ reason.
    (seeds 3 and 2, run record *Full-Size Run 1.3-P on 70d3815*). Both
    were stopped at 21:50 UTC with 69,267 and 32,676 arcs left, when every
    seed without it had routed, so the hook stays off.
-2. **Host queues alone miss 133 MHz on one seed.** On 70d3815 the host
-   queues alone reach 139.70, 132.86 and 137.23 MHz on seeds 1 to 3
-   (`make ooc`, release run 1.3). Seed 2 ends on writer 3's row stage,
-   from `low_valid` through six LUTs to the enable of `spare_data`
-   (7.53 ns, 6.03 of routing); the writer's RTL is unchanged since release
-   1.2. On 3b23b1e, before each queue registered its admission, they
-   reached 138.08, 135.10 and 141.62 MHz. The kept copies of 8314023 were
-   folded into their originals by synthesis until 3b23b1e, so the figures
-   given for them before (133.07 to 134.25 MHz) were of one flip-flop each.
-   The counter block alone reaches 157.75, 153.42 and 143.55 MHz on
-   70d3815, and the return path 157.36, 165.76 and 168.58 MHz on the
-   working tree of efc2900, whose return path is that of 70d3815.
+2. **Host queues alone: small margin on the new RTL.** Release 1.3
+   (70d3815) misses 133 MHz on seed 2 of 3 (139.70, 132.86 and 137.23 MHz),
+   on writer 3's row stage. On 3fb4723 the writer loads its row and spare
+   registers from flip-flop enables, and the queues alone reach 136.26,
+   142.71 and 138.73 MHz (run record *Release 1.4 Hardening on 3fb4723*).
+   Every seed now ends in queue 3's reader, whose take reaches the reset of
+   `half_data` through six or seven LUTs, 2.4% above the target on seed 1.
+   The counter block alone reaches 157.75, 153.42 and 143.55 MHz, and the
+   return path 192.75, 194.86 and 194.48 MHz on 3fb4723.
 3. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled, so the
    floorplan is off by default (run record *Floorplan Trials*), and a trial
@@ -266,20 +263,22 @@ reason.
     input-register delay inside the I/O cell has no SDF figure.
     `check_kept.py` finds a bit shared by two kept nets, and a bit shared
     by an original and its copy for the pairs listed in
-    `scripts/kept_copies.txt` (the host queue's half and head registers and
-    the counter scan's ring, since 3b23b1e), but not a fold of any pair
+    `scripts/kept_copies.txt` (the host queue's half and head registers,
+    the counter scan's ring and the three sweep flags), but not a fold of
+    any pair
     left off that list, nor equal bits of one kept register written by one
-    process, which become one flip-flop. Both are in the release RTL: the
-    engine's copies of the job table, ready and sweep flags, brought in by
-    2282d82, are merged (run record *Lookup Alone after Release 1.1*), and
-    the first kind folds the parity report's row and bank register into the
-    binding table's kept placement copy. The new port-state copy of the
-    register block takes its reset so that it stays apart, and the
-    synthesis of 9608254 shows it as eight flip-flops of its own. A
-    stricter check (a `copy_of` attribute naming the copied net, and a
-    repeated bit) and an RTL keeping every copy apart were tried on a
-    branch, and the lookup alone then fell to 131.63 MHz on seed 3, so
-    neither was committed.
+    process, which become one flip-flop. Release 1.3 holds both kinds: the
+    engine's copies of the job table, ready and sweep flags are merged, and
+    the parity report's row and bank register folds into the binding
+    table's kept placement copy. On 3fb4723 the merged copies are removed,
+    the report reads the binding table's copy, and the sweep flag is three
+    kept registers listed as pairs (run record *Release 1.4 Hardening on
+    3fb4723*). The copies in the RTL are the host queue's half and head
+    registers, the counter scan's ring and the three sweep flags, which the
+    check covers, the port-state copy of the register block, and the job's
+    placement copies in each table and the pipeline, whose bits the
+    synthesis of 3fb4723 keeps apart from the job registers (read from the
+    netlist by hand, not by the check).
 20. **ND behaviours documented rather than changed.** Every frame from ::
     other than a Neighbor Solicitation is dropped as `BINDING_MISS`,
     Router Solicitations from :: included, which RFC 4861 allows. A
@@ -298,20 +297,29 @@ reason.
     unit's outcome does not depend on the lanes after the last byte in
     two-state simulation, but an X on those lanes in a four-state run
     could hide a failure.
-22. **Limits of the ND tests.** The model, the scenario expectations and
-    the late-check smoke test's reference were each written from the
-    interface's text, so a misreading shared by all of them would not
-    show. In `nd_pending_clock` the port goes down only after 320 ns
-    without a clock, later than the 260 ns window of the pending STATUS
-    word, so only the clock stop falls inside it. The pending tests ran on
-    one seed, and only single-write commands were raced against the two
-    lookups. A frame that ends before its IPv6 length while its late
-    checks run, and a parity error met by a target probe, are reached on
-    some ports only.
-23. **The return path's write enable is combinational** into its buffer
-    EBR and its local counts. It was not among the worst paths of run
-    1.3-C, but the placer could pull it beside the EBR as it did the read
-    enable.
+22. **Limits of the ND tests.** The scapy check compares the model's parse
+    of every test frame with scapy's decode, but the walks of the extension
+    chain and the ND options in its reference are its own, written from the
+    RFCs, the RTL's parse is compared only through the model, the late-check
+    unit's own frames are not decoded, and interface rules that no test
+    frame exercises (an outer source in ::ffff:0:0/96, the Geneve O bit, a
+    UDP length other than the IP length) have no exception. Most test
+    advertisements set the Solicited flag while sent to ff02::1, and twelve
+    ND messages behind a routing header with segments left carry a checksum
+    over the wrong destination, which the engine does not check. Of the
+    pending STATUS tests, `nd_pending_flush` and `nd_pending_soft_reset`
+    still run on one seed, `nd_pending_clock` takes its port down only
+    after the 270 ns window, and the host-port tests reach only a frame
+    already started at the pins. The move race covers one-move paths in the
+    IPv6 binding table on one port and one seed, with 40 ns steps. A frame
+    that ends before its IPv6 length while its late checks run, and a parity
+    error met by a target probe, are reached on some ports only.
+23. **The return path takes a cycle more.** On 3fb4723 a host word is
+    written to the buffer a cycle after it is accepted, so the return path
+    from host to network is one core_clk cycle longer (a 4-word frame from
+    9 to 10 cycles in a bench outside the repository). No top-level test
+    measures the return path's latency, and the interface does not bound
+    it.
 24. **The parser's `make depth` fails its own limits** (375 flip-flops
     behind more than 4 LUT levels, 256 before the late checks; it failed
     already before the pick stage). It does not run in CI.
@@ -322,3 +330,17 @@ reason.
     simulation. The registered request valid relies on a request being
     held unchanged until its grant, and the probe flag's copy on being
     updated like its original; both are checked in simulation, not proved.
+26. **Scrub rows merge under a long backlog.** The scrub flag holds one
+    owed row, so a tick that arrives while a row is still owed merges with
+    it, which happens only when commands keep the engine busy for more than
+    a scrub period (65,536 cycles). The guard that keeps the sequencer from
+    starting a scrub in the cycle of the registered clear never acts,
+    because a start always leaves the idle state, so a planted fault that
+    removes it passes the scrub test.
+27. **Latency figures are up to 0.33 ns high.** The latency tests compute
+    the arrival of the first inner byte with the receive period truncated
+    to whole picoseconds, which overstates every latency by up to 0.33 ns.
+28. **The decode check needs scapy in the Python that runs it.** CI passes
+    Debian's `/usr/bin/python3` with `python3-scapy`; a local `make test`
+    with another `python3` fails its decode stage until scapy is installed
+    there.
