@@ -9,7 +9,7 @@ RTL_PKGS := rtl/vtep_pkg.sv rtl/generated/vtep_hash_pkg.sv
 RTL      := $(RTL_PKGS) $(filter-out $(RTL_PKGS),$(sort $(shell find rtl -name '*.sv')))
 
 .PHONY: all test generated docs pins lint model-test unit tb tb-test decode mutation synth \
-        pack model full ooc netlist timing-checks clean
+        pack model full ooc netlist timing-checks coverage-checks clean
 
 all: test
 
@@ -61,6 +61,9 @@ mutation:
 
 timing-checks:
 	sh tests/timing/run.sh $(BUILD)/timing $(PYTHON)
+
+coverage-checks:
+	sh tests/coverage/run.sh $(BUILD)/coverage-checks $(PYTHON)
 
 # ============================================================================
 # Implementation

@@ -42,6 +42,7 @@ stage tb-test    make --no-print-directory tb-test    BUILD="$build" PYTHON="$py
 stage decode     make --no-print-directory decode     BUILD="$build" PYTHON="$python"
 stage mutation   make --no-print-directory mutation   BUILD="$build" PYTHON="$python"
 stage timing-checks make --no-print-directory timing-checks BUILD="$build" PYTHON="$python"
+stage coverage-checks make --no-print-directory coverage-checks BUILD="$build" PYTHON="$python"
 wait $implementation
 
 # summary
