@@ -3,9 +3,11 @@
 ## 1 Run
 
 The CI set of the top-level testbench was run with line coverage on a
-checkout of commit fd73b36, whose RTL is that of 3fb4723:
+fresh clone of commit fd73b36, whose RTL is that of 3fb4723, with an empty
+HOME, in two steps so that the merge follows every test:
 
-    make -C tb COVERAGE=1 test coverage
+    make -C tb COVERAGE=1 test -j4 JOBS=4
+    make -C tb COVERAGE=1 coverage
 
 Verilator 5.046 built the exact, scrub and self-test variants.
 All 89 CI checks passed (17 scenarios, 71 testbench tests and the check of
