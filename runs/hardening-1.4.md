@@ -120,15 +120,26 @@ measures and the interface does not bound.
 `make decode` decodes the network frames of `nd_traffic`, `nd_cases`,
 `tagged_traffic`, `tagged_cases`, the five directed scenarios and the 17
 `nd_*` tests of the CI set with scapy and compares them with the model's
-parse. On 761d90b it compared 1,943 frames and 23,358 fields with no
-disagreement, with scapy 2.8.0 and with Debian's 2.6.1. A fragment offset
-read from the identification field failed 54 frames. The reference's walk
-of the extension chain and of the ND options is the check's own, written
-from RFC 8200 and RFC 4861, and only the model's parse is compared, not
-the RTL's.
+parse. In the CI run of 702520e it compared 1,943 frames and 23,358 fields
+with Debian's scapy 2.6.1 and found no disagreement, as it did on the
+working tree before with scapy 2.8.0. A fragment offset read from the
+identification field failed 54 frames. The reference's walk of the
+extension chain and of the ND options is the check's own, written from
+RFC 8200 and RFC 4861, and only the model's parse is compared, not the
+RTL's.
 
-## Not run
+## Checks
 
-The full `make test`, `make netlist`, the long set and coverage were not
-run on 3fb4723 for this record; the full-size run 1.4-A gives the device
-figures.
+`.ci/run` on a fresh clone of 702520e, whose RTL is that of 3fb4723, with
+an empty HOME, passed 13 of 13 stages in 763 s: 139,223 unit checks, 572
+model checks, 89 testbench tests, 1,943 decoded frames, 3 planted faults
+and 96 timing-check self-tests, with synthesis, the kept-copy check and
+packing.
+
+On a fresh clone of fd73b36, whose RTL is also that of 3fb4723, with an
+empty HOME, `make -C tb long` passed 17 of 17 (4,462 s, table churn
+362,970 frames with none lost), `make netlist` passed 44 and 13 checks,
+`make model` explored 4,149,528 and 465,349 states and caught 7 of 7
+planted bugs, and the coverage run reached 4,002 of 4,239 lines, 94.41%
+(run record *Line Coverage on fd73b36*). The full-size run 1.4-A gives the
+device figures.
