@@ -1323,12 +1323,23 @@ report is therefore taken at most every 4 cycles, against one every 27 at
 line rate. The grant is decided from registered state, so a parser never
 waits longer than one minimum-frame time. Port events are summed per line,
 and a scanner hands the sums to the same pipeline in cycles that no report
-takes. A taken sum waits in a hold register, and in a spare register behind
-it while the hold waits for its slot. The scan stops while the spare is
-full, which it counts as from the first cycle that the hold is not taken,
-so its advance is a register. Each port's lines take a kept copy of the
-advance and of the scan's select ring, registered beside them, because both
-reach all 80 lines across the device.
+takes. A taken sum waits in a hold register, and in one of three spare
+registers behind it while the hold waits for its slot. The decision to
+advance is registered once (``scan_run``), and the ring and each port's
+kept copy of the advance are loaded from that register alone, so the ring
+and the lines advance a cycle after the decision and the net to the ports
+has a whole cycle. The decision from the register bus's read request,
+through the hold's take, to the copies had crossed the die in one cycle
+(seed 4 of run 1.4-A, 98.42 MHz, and the committed seed of run 1.3-P).
+Because the scan stops a cycle later, two more sums can be on their way
+when it is told to stop, which the two added spares take. The scan keeps
+running only while the filled spares, the sums on their way and the next
+sum fit in three. Simulation checks assert that the advance follows
+``scan_run`` by one cycle, that no sum arrives with every spare full and
+that the events counted since reset, less the amounts issued, equal the
+sums that the lines, the hold and the spares hold. Each port's lines also
+take a kept copy of the scan's select ring, because it reaches all 80
+lines across the device.
 
 A register read answers in 3 cycles: the RAM read, the choice of its
 source, registered one-hot, and the read data register. A register read

@@ -345,14 +345,18 @@ module stats
   logic [3:0] scan_amount;
   logic [7:0] scan_row;
   logic       scan_issue;
-  logic       scan_advance;
+  logic       scan_run;
+  (* keep *) logic scan_advance;
+  logic       scan_new;
   logic       hold_valid;
   logic       hold_take;
   logic [3:0] hold_amount;
   logic [7:0] hold_row;
-  logic       spare_full;
-  logic [3:0] spare_amount;
-  logic [7:0] spare_row;
+  logic [2:0] spare_full;
+  logic [2:0] spare_next;
+  logic [3:0] spare_amount [3];
+  logic [7:0] spare_row    [3];
+  logic [3:0] new_amount;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
@@ -364,10 +368,10 @@ module stats
 
   // The visited line is taken into a register of its port, and the eight
   // port registers are merged in the next cycle, which splits the 80-line
-  // selection over two cycles. A taken sum waits there until the scan
-  // advances again, so it is passed on exactly once. The lines read a kept
-  // copy of the ring, loaded from the ring itself, so that the ring can lie
-  // anywhere and reach each copy without logic.
+  // selection over two cycles. The merged sum is handed over in that cycle
+  // only, flagged by scan_new. The lines read a kept copy of the ring,
+  // loaded from the ring itself, so that the ring can lie anywhere and reach
+  // each copy without logic.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       port_pick[p] = '0;
@@ -376,18 +380,24 @@ module stats
     end
   end
 
-  // Each port's lines advance on a kept copy of the scan's advance flag,
-  // registered beside them from the same next value, because the flag fans
-  // out to all 80 lines across the device.
+  // The ring and each port's lines advance on kept copies of scan_run,
+  // loaded from that register alone, one cycle after the decision. The
+  // decision waits on the register bus, and the flag fans out to all 80
+  // lines across the device, so the two are a register apart.
   logic [7:0] port_advance;
 
   for (genvar p = 0; p < 8; p++) begin : g_port_advance
     (* keep *) logic advance;
 
     always_ff @(posedge clk)
-      advance <= rst_q || hold_take;
+      advance <= scan_run;
 
     assign port_advance[p] = advance;
+  end
+
+  always_ff @(posedge clk) begin
+    scan_advance <= scan_run;
+    scan_new     <= !rst_q && scan_advance;
   end
 
   always_ff @(posedge clk) begin
@@ -406,34 +416,57 @@ module stats
       scan_amount |= port_amount[p];
   end
 
-  // A taken sum goes to the hold register, or to the spare register while
-  // the hold waits for its slot, and an empty hold is passed over. The spare
-  // counts as full from the first cycle that the hold is not taken, even
-  // when it holds an empty sum, so the scan stops on a flag registered from
-  // the hold alone and never on the sum's value.
-  assign hold_valid   = hold_amount != '0;
-  assign scan_advance = !spare_full;
-  assign hold_take    = !hold_valid || scan_issue;
+  // A new sum goes to the hold register, or behind the sums already in the
+  // three spare registers, which pass on to the hold in scan order, and an
+  // empty hold is passed over. A spare counts as full even when it holds an
+  // empty sum, so the scan stops on flags and never on a sum's value.
+  assign hold_valid = hold_amount != '0;
+  assign hold_take  = !hold_valid || scan_issue;
+  assign new_amount = scan_new ? scan_amount : 4'd0;
 
-  always_ff @(posedge clk)
-    spare_full <= !rst_q && !hold_take;
+  always_comb begin
+    if (hold_take)
+      spare_next = {1'b0, spare_full[2:1]} | (spare_full & {3{scan_new}});
+    else
+      spare_next = spare_full | ({spare_full[1:0], 1'b1} & {3{scan_new}});
+  end
 
+  // Up to two sums are on their way when scan_run is decided, the ones of
+  // scan_advance and of scan_run, so the scan runs on only while the spares
+  // have room for them and its own.
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      hold_amount  <= '0;
-      spare_amount <= '0;
-    end else if (hold_take) begin
-      hold_amount  <= spare_full ? spare_amount : scan_amount;
-      spare_amount <= '0;
-    end else if (!spare_full)
-      spare_amount <= scan_amount;
+      spare_full <= '0;
+      scan_run   <= 1'b0;
+    end else begin
+      spare_full <= spare_next;
+      scan_run   <= !spare_next[2] && !(spare_next[1] && (scan_advance || scan_run))
+                 && !(spare_next[0] && scan_advance && scan_run);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      hold_amount <= '0;
+    else if (hold_take)
+      hold_amount <= spare_full[0] ? spare_amount[0] : new_amount;
   end
 
   always_ff @(posedge clk) begin
     if (hold_take)
-      hold_row <= spare_full ? spare_row : scan_row;
-    else if (!spare_full)
-      spare_row <= scan_row;
+      hold_row <= spare_full[0] ? spare_row[0] : scan_row;
+    for (int s = 0; s < 2; s++)
+      if (hold_take) begin
+        spare_amount[s] <= spare_full[s + 1] ? spare_amount[s + 1] : new_amount;
+        spare_row[s]    <= spare_full[s + 1] ? spare_row[s + 1]    : scan_row;
+      end else if (!spare_full[s]) begin
+        spare_amount[s] <= new_amount;
+        spare_row[s]    <= scan_row;
+      end
+    if (hold_take || !spare_full[2]) begin
+      spare_amount[2] <= new_amount;
+      spare_row[2]    <= scan_row;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -857,9 +890,23 @@ module stats
   // ==========================================================================
   // Checks
   // ==========================================================================
-  logic scan_reset_seen;
+  logic        scan_reset_seen;
+  logic        scan_run_past;
+  int unsigned scan_balance;
+  int unsigned scan_held;
 
   initial scan_reset_seen = 1'b0;
+
+  // Events not yet issued, against the sums held in the lines, the new sum,
+  // the hold and the spares
+  always_comb begin
+    scan_held = 32'(new_amount) + 32'(hold_amount);
+    for (int l = 0; l < 8*EVENT_SLOTS; l++)
+      scan_held += 32'(pending[l]);
+    for (int s = 0; s < 3; s++)
+      if (spare_full[s])
+        scan_held += 32'(spare_amount[s]);
+  end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 8*EVENT_SLOTS; l++)
@@ -867,10 +914,23 @@ module stats
         $error("stats: event count of port %0d line %0d overflowed",
                l / EVENT_SLOTS, l % EVENT_SLOTS);
     scan_reset_seen <= scan_reset_seen || rst_q;
+    scan_run_past   <= scan_run;
+    if (rst_q)
+      scan_balance <= 0;
+    else
+      scan_balance <= scan_balance + 32'($countones(event_line))
+                    - (scan_issue ? 32'(hold_amount) : 32'd0);
     if (scan_reset_seen && !rst_q && scan_local != scan_select)
       $error("stats: the scan select copy differs from the ring");
     if (scan_reset_seen && !rst_q && port_advance != {8{scan_advance}})
       $error("stats: a port's copy of the scan advance differs from it");
+    if (scan_reset_seen && !rst_q && scan_advance != scan_run_past)
+      $error("stats: the scan advance does not follow scan_run by one cycle");
+    if (!rst_q && scan_new && !hold_take && spare_full[2])
+      $error("stats: a scan sum arrived with every spare full");
+    if (scan_reset_seen && !rst_q && scan_balance != scan_held)
+      $error("stats: %0d port events not issued, %0d held by the scanner",
+             scan_balance, scan_held);
     if (tenant_collide && tenant_write_enable)
       $error("stats: tenant row %0d written in the cycle a register read takes it", tenant_row);
   end
