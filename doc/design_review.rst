@@ -24,7 +24,8 @@ of the late checks, row R36 by the runs after its fix, row R37 by the runs of
 in the plan of Neighbor Discovery inspection and ARP probes before that
 work, by working concrete cases through it. Rows H1 to H8 are weaknesses that
 release 1.3 left in its known issues, found by its full-size runs, the
-units alone and the limits of its tests. Each finding
+units alone and the limits of its tests, and row H9 was found by
+full-size run 1.4-A. Each finding
 below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The last column
 names the test or run that would fail if the fault came back, or says that
@@ -283,6 +284,13 @@ H8     M    release 1.3 gave the first-byte latencies of 81c29e7 to the  none ne
             digit although each host queue admits a cycle later          queue's reader starts a frame ten cycles after the grant,   nd_latency; run record Release 1.4
                                                                          from a snapshot of its first row, which the admission       Hardening
                                                                          register does not delay
+H9     M    the counter scan's advance decision, four LUT levels from    the decision is registered once and the ring and the port   checks in every simulation (advance
+            the register bus's read request, reached each port's kept    copies load from that register alone, a cycle later; two    one cycle after the decision, no
+            copy of the advance in the same cycle across the die (full-  more spare registers take the sums on their way when the    sum into full spares, events
+            size run 1.4-A seed 4, 98.42 MHz; committed seed of run      scan stops                                                  counted equal to amounts issued and
+            1.3-P)                                                                                                                   held, each seen to fail on a
+                                                                                                                                     planted fault); tb CI set; counter
+                                                                                                                                     block alone on three seeds
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32
