@@ -58,6 +58,7 @@ module vtep_core
   logic [3:0]        lookup_request_ready;
   lookup_response_t  lookup_response;
   logic [3:0]        lookup_response_valid;
+  logic [3:0]        lookup_response_valid_next;
 
   admit_request_t    admit_request         [4];
   logic [3:0]        admit_valid;
@@ -158,6 +159,7 @@ module vtep_core
       .lookup_request_ready    (lookup_request_ready[p]),
       .lookup_response         (lookup_response),
       .lookup_response_valid   (lookup_response_valid[p]),
+      .lookup_response_valid_next (lookup_response_valid_next[p]),
       .admit_request           (admit_request[p]),
       .admit_valid             (admit_valid[p]),
       .admit_done              (admit_done[p]),
@@ -219,6 +221,7 @@ module vtep_core
     .request_ready         (lookup_request_ready),
     .response              (lookup_response),
     .response_valid        (lookup_response_valid),
+    .response_valid_next   (lookup_response_valid_next),
     .command               (command),
     .command_valid         (command_valid),
     .command_ready         (command_ready),

@@ -17,6 +17,7 @@ module lookup_top
   output logic [3:0]        request_ready,
   output lookup_response_t  response,
   output logic [3:0]        response_valid,
+  output logic [3:0]        response_valid_next,
 
   input  command_t          command,
   input  logic              command_valid,
@@ -823,6 +824,9 @@ module lookup_top
   // ==========================================================================
   // Stage 21, response and parity report
   // ==========================================================================
+  // next value of response_valid, for the parsers' local copies
+  assign response_valid_next = rst_q || !lookup_done ? 4'b0 : 4'b0001 << done_port;
+
   always_ff @(posedge clk) begin
     response_valid <= '0;
     parity_valid   <= 1'b0;

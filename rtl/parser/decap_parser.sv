@@ -21,6 +21,7 @@ module decap_parser
   input  logic             lookup_request_ready,
   input  lookup_response_t lookup_response,
   input  logic             lookup_response_valid,
+  input  logic             lookup_response_valid_next,
 
   output admit_request_t   admit_request,
   output logic             admit_valid,
@@ -199,6 +200,7 @@ module decap_parser
   logic               request_granted;
   logic               target_out;
   (* keep *) logic    target_out_copy;
+  (* keep *) logic    response_valid_local;
   logic               target_seen;
   logic               target_pass;
   logic [47:0]        target_mac;
@@ -1621,7 +1623,7 @@ module decap_parser
   logic target_raise;
 
   assign target_raise  = late_active && late_probe && !late_probe_q;
-  assign main_response = lookup_response_valid && lookup_pending && !target_out;
+  assign main_response = response_valid_local && lookup_pending && !target_out;
   assign target_pass   = target_result == REASON_PASS;
 
   always_ff @(posedge clk) begin
@@ -1637,7 +1639,7 @@ module decap_parser
         target_wait <= 1'b0;
         target_out  <= 1'b1;
       end
-      if (lookup_response_valid && target_out) begin
+      if (response_valid_local && target_out) begin
         target_out  <= 1'b0;
         target_seen <= 1'b1;
       end else if (late_start)
@@ -1646,6 +1648,13 @@ module decap_parser
     if (target_raise)
       target_mac <= byte_swap48(capture[8*6 +: 48]);
   end
+
+  // The parser's own flags take the response valid from a kept register of
+  // their own, loaded from the lookup's next value and so equal to the
+  // lookup's register in every cycle. Their loops then stay beside the
+  // parser, and the long net ends on this register's input.
+  always_ff @(posedge clk)
+    response_valid_local <= lookup_response_valid_next;
 
   // The response registers are placed by the lookup's response output, so
   // their enables take a copy of target_out that clears itself there. The
@@ -2096,6 +2105,8 @@ module decap_parser
         $error("decap_parser %m: late outcome applied to a dropped frame");
       if (target_out_copy != target_out)
         $error("decap_parser %m: copy of target_out differs from it");
+      if (response_valid_local != lookup_response_valid)
+        $error("decap_parser %m: local copy of the response valid differs from the lookup's");
       if (target_raise && (target_wait || target_out))
         $error("decap_parser %m: second target probe while one is outstanding");
       if (late_start && (target_wait || target_out || status_held || report_waiting))

@@ -18,6 +18,7 @@ module tb_lookup;
   logic [3:0]       request_ready;
   lookup_response_t response;
   logic [3:0]       response_valid;
+  logic [3:0]       response_valid_next;
   command_t         command;
   logic             command_valid = 1'b0;
   logic             command_ready;

@@ -58,7 +58,7 @@ s/if (pick_write\[q\]\[k\] \&\& !clear_frame)/if (pick_write[q][k] \&\& !clear_p
 s/|| type_ipv4 \&\& IPV4_NEXT/|| type_ipv6 \&\& IPV4_NEXT/
 s/check_wait <= 2'd3;/check_wait <= 2'd2;/
 s/  assign status_go    = !status_good || late_final;/  assign status_go    = 1'b1;/
-s/lookup_response_valid \&\& lookup_pending \&\& !target_out;/lookup_response_valid \&\& lookup_pending;/
+s/response_valid_local \&\& lookup_pending \&\& !target_out;/response_valid_local \&\& lookup_pending;/
 s/: arp_probe  ? capture\[8\*38 +: 32\]/: arp_probe  ? capture[8*28 +: 32]/
 s/: source_unspecified ? LOOKUP_ENDPOINT_ONLY/: 1'b0 ? LOOKUP_ENDPOINT_ONLY/
 s/\.word_last    (late_last \&\& late_at_end),/.word_last    (late_last),/

@@ -61,6 +61,7 @@ module tb_decap_parser;
   logic             lookup_request_ready;
   lookup_response_t lookup_response;
   logic             lookup_response_valid;
+  logic             lookup_response_valid_next;
   admit_request_t   admit_request;
   logic             admit_valid;
   logic             admit_done;
@@ -607,23 +608,35 @@ module tb_decap_parser;
 
   lookup_request_t last_request;
   bit              request_seen = 0;
+  answer_t         staged;
 
+  // The answer is taken a cycle ahead, so the parser sees the next value of
+  // the response valid, as the lookup gives it.
   always @(posedge clk) begin
-    lookup_response_valid <= 1'b0;
+    bit taken_ahead;
+
+    taken_ahead = 0;
+    lookup_response_valid      <= lookup_response_valid_next;
+    lookup_response_valid_next <= 1'b0;
+    if (lookup_response_valid_next) begin
+      lookup_response <= staged.response;
+      if (!staged.target) begin
+        verdict_cycle        = cycle;
+        first_output_pending = staged.response.reason == REASON_PASS;
+      end
+    end
     if (rst)
       answers.delete();
-    else if (answers.size() != 0 && answers[0].due <= cycle) begin
-      lookup_response       <= answers[0].response;
-      lookup_response_valid <= 1'b1;
-      if (!answers[0].target) begin
-        verdict_cycle        = cycle;
-        first_output_pending = answers[0].response.reason == REASON_PASS;
-      end
+    else if (answers.size() != 0 && answers[0].due <= cycle + 1) begin
+      staged                      = answers[0];
+      taken_ahead                 = 1;
+      lookup_response_valid_next <= 1'b1;
       void'(answers.pop_front());
     end
     if (lookup_request_valid && lookup_request_ready) begin
       answer_t a;
-      check(answers.size() < 2, "at most a target probe and a first lookup outstanding");
+      check(answers.size() + int'(taken_ahead) < 2,
+            "at most a target probe and a first lookup outstanding");
       a.response = answer(lookup_request);
       a.target   = lookup_request.kind == LOOKUP_TARGET6;
       a.due      = cycle + (grant_wait < 0 ? 1 + lookup_delay_min + $urandom_range(lookup_delay_span - 1)
@@ -1401,6 +1414,7 @@ module tb_decap_parser;
   initial begin
     lookup_response_valid = 0;
     lookup_request_ready  = 0;
+    lookup_response_valid_next = 0;
     admit_done            = 0;
     admit_granted         = 0;
     admit_reason          = REASON_PASS;
