@@ -24,8 +24,8 @@ of the late checks, row R36 by the runs after its fix, row R37 by the runs of
 in the plan of Neighbor Discovery inspection and ARP probes before that
 work, by working concrete cases through it. Rows H1 to H8 are weaknesses that
 release 1.3 left in its known issues, found by its full-size runs, the
-units alone and the limits of its tests, and row H9 was found by
-full-size run 1.4-A. Each finding
+units alone and the limits of its tests, and rows H9 and H10 were found
+by full-size run 1.4-A. Each finding
 below shows a failing case. The
 plan was corrected for each, and no requirement was eased. The last column
 names the test or run that would fail if the fault came back, or says that
@@ -291,6 +291,12 @@ H9     M    the counter scan's advance decision, four LUT levels from    the dec
             1.3-P)                                                                                                                   held, each seen to fail on a
                                                                                                                                      planted fault); tb CI set; counter
                                                                                                                                      block alone on three seeds
+H10    M    a parser's target flag was cleared by a LUT that also read   the lookup exports the next value of its response valid,    parser checks in every simulation
+            the lookup's response valid and grant, which the placer put  and each parser loads a kept copy from it, which the        (copy equal to the lookup's
+            beside the lookup, so the flag's loop crossed the die twice  flag's clear and the main response decode read              register, seen to fail on a copy a
+            (full-size run 1.4-A seeds 3 and 1, 98.58 and 95.55 MHz)                                                                 cycle late in the parser and top-
+                                                                                                                                     level testbenches); kept-copy
+                                                                                                                                     check; parser alone on three seeds
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32

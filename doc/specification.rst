@@ -802,7 +802,15 @@ that marks the probe in flight has a kept copy that enables the response
 registers and clears itself there, because those registers lie by the
 lookup's response output and the flag's own clear logic beside the parser
 (run record *Full-Size Run 1.3-F on 3853984*). A simulation check keeps
-the two equal.
+the two equal. The flag's own clear and the decode of the frame's main
+response read the response valid from a kept register of the parser,
+loaded from the next value that the lookup exports and so equal to the
+lookup's register in every cycle, which a simulation check asserts. With
+the lookup's register read directly, the clear's LUT was placed beside the
+lookup and the flag's loop crossed the die twice (seeds 3 and 1 of run
+1.4-A, 98.58 and 95.55 MHz). The grant is not copied, because its next
+value is the arbiter's choice from the parsers' own requests, and a copy
+would cross the die twice itself.
 
 A good STATUS word is not pushed before the late outcome is final, that is
 until the unit is done and rows 1 to 6 have failed, no probe is needed or

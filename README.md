@@ -111,6 +111,29 @@ folder and an empty HOME.
 | Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model`, release run 1.3 |
 | RTL at full size | within the device | 51,709 LUT, 47,215 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 68% of their sites in the placer's count | `make test` synthesis |
 
+The main line holds the release 1.4 work, which adds no function and
+removes weaknesses of release 1.3: the scrub flag's clear, the return
+path's write and the queue writer's row loads are registered, the copies
+that synthesis merged are removed, the test frames are decoded by scapy
+against the model, and new tests race a cuckoo move against an
+advertisement's two lookups and take a port down while a STATUS word is
+pending (run record *Release 1.4 Hardening on 3fb4723*). Release 1.4 is
+not made: in the first full-size run of that RTL, run 1.4-A, no seed met
+every clock (known issue 1). The figures of the release 1.4 work
+are given in the following table.
+
+| Item | State | Figure | Run |
+|---|---|---|---|
+| Timing on the full device | **not met** | committed seed 3: core_clk 98.58 MHz, tx_clk 110.51; seeds 1, 2, 4: core_clk 95.55, 97.71, 98.42, tx_clk 124.94, 91.97, 91.89 | `make full` on 3fb4723, run 1.4-A |
+| Crossings, hold, I/O figures, kept copies | met | 1,850 crossing paths within their bounds, hold slack 161 ps, QSPI budget closes, 1,000 kept nets, no bit shared | `make full` on 3fb4723, run 1.4-A |
+| Units alone at 133 MHz on three seeds | met | parser 141.06, 148.17, 150.49; lookup 152.18, 143.62, 144.22; host queues 136.26, 142.71, 138.73; return path 192.75, 194.86, 194.48; counter block 157.75, 153.42, 143.55 MHz | `make ooc` on 3fb4723 |
+| Counter block alone after the scan change | met | 143.66, 152.70, 160.59 MHz | `flow/ooc.sh` on the counter block of 2190e08 |
+| Parser and lookup alone after the response copy | met | parser 146.41, 145.01, 146.26; lookup 145.94, 142.57, 145.10 MHz | `flow/ooc.sh` on the RTL of 0533a7e |
+| Test frames decoded by scapy, agreeing with the model | met | 1,943 frames, 23,358 fields | `make test`, CI run of 702520e |
+| Long set, netlist checks, Murphi models | met | long 17 of 17, netlist 44 and 13 checks, 4,149,528 and 465,349 states with 7 of 7 planted bugs caught | fd73b36 (RTL of 3fb4723) |
+| Line coverage | met | 4,002 of 4,239 lines, 94.41%, every unreached line listed by cause | run record *Line Coverage on fd73b36* |
+| First-byte latency | met | the figures of release 1.3 to the digit | tb `latency`, `latency_tagged`, `nd_latency` |
+
 Release 1.2 on 9608254 adds to release 1.1 a registered engine busy flag,
 the lookup's local registers, kept copies of the port state and late held
 and complete counts in the return paths, and met the requirements' timing
@@ -124,20 +147,25 @@ figures are given in its run record *Release Run 1.2 on 9608254*. Release 1.1 st
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **core_clk margin on the full device is small, and one flag recurs.**
+1. **The release 1.4 RTL does not close on the full device yet.**
    Release 1.3 meets on the committed seed 3 at 101.80 MHz and on seeds 1
-   and 4 (run 1.3-P), 0.9% to 4.7% above the target. Seed 2 of that run
-   missed at 94.18 MHz on the return path's near stage. On the runs
-   before, the lookup engine's scrub flag (`scrub_due`) lay 60 to 106
-   columns from the sequencer that clears it
-   and ended four seeds of runs 1.3-N and 1.3-O at 72.30 to 95.81 MHz; run
-   1.3-P does not end on it, but its RTL is unchanged. Registering the
-   flag's clear would cut the loop. Single flip-flops that the legaliser
-   leaves far from every cell they connect to ended seed 1 of run 1.3-M.
-   The port FIFO EBR hook was tried again on the netlist of 70d3815
-   (seeds 3 and 2, run record *Full-Size Run 1.3-P on 70d3815*). Both
-   were stopped at 21:50 UTC with 69,267 and 32,676 arcs left, when every
-   seed without it had routed, so the hook stays off.
+   and 4 (run 1.3-P), 0.9% to 4.7% above the target. On the hardened RTL
+   of 3fb4723 no seed of run 1.4-A meets every clock: core_clk reaches
+   98.58 MHz on the committed seed 3 and 95.55, 97.71 and 98.42 MHz on
+   seeds 1, 2 and 4, and tx_clk 110.51, 124.94, 91.97 and 91.89 MHz
+   (run record *Full-Size Run 1.4-A on 3fb4723*). The scrub flag, the
+   return path's near stage and the queue writer end no seed. Seeds 3 and
+   1 end on a parser's target flag, whose clear mixed the parser's flag
+   with the lookup's response valid and was placed by the lookup, so its
+   loop crossed the die twice; 0533a7e takes the response valid from a
+   local copy (review row H10). Seed 2 ends on a parser's input word, 70
+   columns from its field decode (review row R33), for which no fix is
+   made, and seed 4 on the counter scan's advance, which 2190e08 registers
+   (review row H9). Neither change has been placed on the full device. The
+   transmit and receive paths end on single port cells that legalisation
+   left 60 to 110 columns from their port. The port FIFO EBR hook, which
+   holds the FIFOs beside their banks, was placed again on seeds 3 and 2
+   of this netlist beside the run; at 03:15 UTC, after 3,300 s of routing, they had 51,719 and 88,683 arcs left, where seed 3 without the hook had 39,357 at the same time and seed 2 had finished, so the hook again slows the router.
 2. **Host queues alone: small margin on the new RTL.** Release 1.3
    (70d3815) misses 133 MHz on seed 2 of 3 (139.70, 132.86 and 137.23 MHz),
    on writer 3's row stage. On 3fb4723 the writer loads its row and spare
@@ -187,22 +215,26 @@ reason.
     counters of frames in flight across a soft reset and frames discarded
     from a host queue (`Model::discard_expected`). The testbench checks
     these by hand-written rules (`tb/README.rst`).
-10. **Coverage gaps.** Line coverage is 94.35% on 70d3815 (3,976 of 4,214
-    lines), and its 238 unreached lines are listed by cause in the run
-    record *Line Coverage on 70d3815*: 99 by design, 111 not driven by the
-    CI set, 13 simulation-only and 15 that the tool does not count after a
-    `return`. The unreached set is that of 3f152ea and 81c29e7 line for
-    line. The scrub flag's set by its registered tick is reached only in
-    the scrub build. Reached by no CI test: a fragment offset word arriving
-    after a pause in the word stream (`late_checks`, reached by its unit
-    test), the back-pressure arms of `rgmii_port` and `return_path` and the
-    register block's stats time-out. The causes of unchanged files were
-    carried over after a mechanical comparison of their data with 3f152ea,
-    81c29e7 and 4e449b9, the comparison scripts are not in the repository,
-    unit-test coverage is not merged, and the causes of `decap_parser.sv`
-    lines 1008, 1326 and 1426 to 1429 and `lookup_engine.sv` line 932 are
-    inferred, not traced. Whether a grant ever met the cycle that the
-    admission's new wait blocks is not shown.
+10. **Coverage gaps.** Line coverage is 94.41% on fd73b36, whose RTL is
+    that of 3fb4723 (4,002 of 4,239 lines), and its 237 unreached lines
+    are listed by cause in the run record *Line Coverage on fd73b36*: 98
+    by design, 111 not driven by the CI set, 13 simulation-only and 15
+    that the tool does not count after a `return`. Of these causes, 221
+    were carried from 70d3815 by `scripts/coverage_causes.py`, which
+    carries a cause only when the line and three lines either side lie
+    outside every hunk of `git diff` and the earlier table gives the line
+    the same mark; it compares line marks only, not the copy that misses a
+    line or the tests that reach it. The 16 lines of `lookup_engine.sv`
+    that it left were read again. The 70d3815 causes rest in turn on
+    comparisons with 3f152ea, 81c29e7 and 4e449b9 whose scripts are not in
+    the repository, unit-test coverage is not merged, and the causes of
+    `decap_parser.sv` lines 1008, 1326 and 1426 to 1429 and of one line of
+    `lookup_engine.sv` are inferred, not traced. Reached by no CI test: a
+    fragment offset word arriving after a pause in the word stream
+    (`late_checks`, reached by its unit test), the back-pressure arms of
+    `rgmii_port` and `return_path` and the register block's stats
+    time-out. The RTL changed again after fd73b36 (counter scan, parser
+    response copy), and coverage was not run on it.
 11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained lookup, the QSPI crossing
     and soft reset are not modelled (run record *Model Check of the Table
@@ -344,3 +376,10 @@ reason.
     Debian's `/usr/bin/python3` with `python3-scapy`; a local `make test`
     with another `python3` fails its decode stage until scapy is installed
     there.
+29. **The counter scan's stop rule is shown by argument.** Since 2190e08
+    the scan stops a cycle after its decision and three spare registers
+    take the sums on their way. No test stalls the hold long enough to
+    fill them: dropping a term of the stop rule failed no test of the
+    register bus, and the bound rests on an argument and a cycle model
+    outside the repository. The checks in every simulation would flag a
+    sum that meets three full spares and any event lost or counted twice.
