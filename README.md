@@ -42,15 +42,15 @@ It checks that the generated files match their generators, that every
 document parses and that the pin plan matches its table, the top level and
 the package database, lints the RTL, runs the reference model's unit tests
 and scenarios, the units' smoke tests, the top-level testbench's CI set,
-the planted faults and the self-tests of the timing checks, decodes the
-test frames with scapy and compares them with the model's parse, and
-synthesizes the whole design, checks that its kept registers stay apart and
-packs it for the device. Synthesis runs
-beside the simulations. It needs yosys (with `read_slang`), nextpnr-ecp5,
+the planted faults and the self-tests of the timing checks and of the
+coverage script, decodes the test frames with scapy and compares them with
+the model's parse, and synthesizes the whole design, checks that its kept
+registers stay apart and packs it for the device. Synthesis runs beside
+the simulations. It needs yosys (with `read_slang`), nextpnr-ecp5,
 ecppack, Verilator 5, Icarus Verilog, g++ and Python 3 with scapy (Debian's
-`python3-scapy`, which `.ci/run` installs). `.ci/run` builds
-in a fresh folder under `/tmp`, which it removes when it ends, and stops at
-once if `/tmp` has less than 6 GB free (`CI_MIN_FREE_GB` sets the figure);
+`python3-scapy`, which `.ci/run` installs). `.ci/run` builds in a fresh
+folder under `/tmp`, which it removes when it ends, and stops at once if
+`/tmp` has less than 6 GB free (`CI_MIN_FREE_GB` sets the figure);
 one run of the test command leaves about 1.7 GB there.
 
 Outside CI:
@@ -129,10 +129,11 @@ are given in the following table.
 | Units alone at 133 MHz on three seeds | met | parser 141.06, 148.17, 150.49; lookup 152.18, 143.62, 144.22; host queues 136.26, 142.71, 138.73; return path 192.75, 194.86, 194.48; counter block 157.75, 153.42, 143.55 MHz | `make ooc` on 3fb4723 |
 | Counter block alone after the scan change | met | 143.66, 152.70, 160.59 MHz | `flow/ooc.sh` on the counter block of 2190e08 |
 | Parser and lookup alone after the response copy | met | parser 146.41, 145.01, 146.26; lookup 145.94, 142.57, 145.10 MHz | `flow/ooc.sh` on the RTL of 0533a7e |
+| CI (`make test`), empty HOME | met | 14 of 14 stages in 684 s: 139,223 unit checks, 572 model checks, 89 testbench tests, 1,943 decoded frames, 3 planted faults, 96 timing-check and 17 coverage-script self-tests | `.ci/run` on 5466539 |
 | Test frames decoded by scapy, agreeing with the model | met | 1,943 frames, 23,358 fields | `make test`, CI run of 702520e |
 | Long set, netlist checks, Murphi models | met | long 17 of 17, netlist 44 and 13 checks, 4,149,528 and 465,349 states with 7 of 7 planted bugs caught | fd73b36 (RTL of 3fb4723) |
 | Line coverage | met | 4,002 of 4,239 lines, 94.41%, every unreached line listed by cause | run record *Line Coverage on fd73b36* |
-| First-byte latency | met | the figures of release 1.3 to the digit | tb `latency`, `latency_tagged`, `nd_latency` |
+| First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500, the figures of release 1.3 | tb `latency`, `latency_tagged`, `nd_latency` on 5466539 (RTL of 0533a7e) |
 
 Release 1.2 on 9608254 adds to release 1.1 a registered engine busy flag,
 the lookup's local registers, kept copies of the port state and late held
@@ -165,7 +166,10 @@ reason.
    transmit and receive paths end on single port cells that legalisation
    left 60 to 110 columns from their port. The port FIFO EBR hook, which
    holds the FIFOs beside their banks, was placed again on seeds 3 and 2
-   of this netlist beside the run; at 03:15 UTC, after 3,300 s of routing, they had 51,719 and 88,683 arcs left, where seed 3 without the hook had 39,357 at the same time and seed 2 had finished, so the hook again slows the router.
+   of this netlist beside the run. After 3,300 s of routing the two had
+   51,719 and 88,683 arcs left, where seed 3 without the hook had 39,357
+   at the same time and seed 2 had finished, so the hook again slows the
+   router.
 2. **Host queues alone: small margin on the new RTL.** Release 1.3
    (70d3815) misses 133 MHz on seed 2 of 3 (139.70, 132.86 and 137.23 MHz),
    on writer 3's row stage. On 3fb4723 the writer loads its row and spare
