@@ -24,10 +24,12 @@ of the late checks, row R36 by the runs after its fix, row R37 by the runs of
 in the plan of Neighbor Discovery inspection and ARP probes before that
 work, by working concrete cases through it. Rows H1 to H8 are weaknesses that
 release 1.3 left in its known issues, found by its full-size runs, the
-units alone and the limits of its tests, and rows H9 and H10 were found
-by full-size run 1.4-A. Each finding
+units alone and the limits of its tests, rows H9 and H10 were found
+by full-size run 1.4-A and row H11, which has no fix yet, by run
+1.4-B. Each finding
 below shows a failing case. The
-plan was corrected for each, and no requirement was eased. The last column
+plan was corrected for each, except where the fix column says none, and
+no requirement was eased. The last column
 names the test or run that would fail if the fault came back, or says that
 the row rests on a figure of a document or a reading of a run record. Test
 names are those of the top-level testbench (tb), its scenarios in
@@ -297,6 +299,11 @@ H10    M    a parser's target flag was cleared by a LUT that also read   the loo
             (full-size run 1.4-A seeds 3 and 1, 98.58 and 95.55 MHz)                                                                 cycle late in the parser and top-
                                                                                                                                      level testbenches); kept-copy
                                                                                                                                      check; parser alone on three seeds
+H11    M    a parser's flag that waits for the target probe's grant is   none yet: the grant's next value is the arbiter's choice    a reading of run 1.4-B, not a check
+            cleared by a LUT that reads the lookup's registered grant,   from the parsers' own request flags, so a copy loaded from
+            which the placer put beside the lookup, so the flag's loop   it would cross the die twice itself
+            crossed the die twice (full-size run 1.4-B seed 2, 94.07
+            MHz)
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32

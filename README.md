@@ -79,8 +79,7 @@ after the report's capture moved into distributed RAM (review row R38),
 which took the parsers from about 2,710 to 2,100 flip-flops each and let
 every seed place and route within 2.5 hours, and after four runs fixed
 the worst paths of the ones before (runs 1.3-M to 1.3-P). The host queues
-alone miss 133 MHz on one seed of three by 0.14 MHz (known issue 2). The
-commits after 70d3815 add only run records and documents.
+alone miss 133 MHz on one seed of three by 0.14 MHz (known issue 2).
 
 An inner IPv6 frame that its first verdict delivers is walked to the end of
 its extension-header chain, and an advertisement or redirect is delivered
@@ -119,12 +118,18 @@ against the model, and new tests race a cuckoo move against an
 advertisement's two lookups and take a port down while a STATUS word is
 pending (run record *Release 1.4 Hardening on 3fb4723*). Release 1.4 is
 not made: in the first full-size run of that RTL, run 1.4-A, no seed met
-every clock (known issue 1). The figures of the release 1.4 work
+every clock, and in run 1.4-B on 0533a7e seed 1 met every clock (core_clk
+104.66 MHz) but the committed seed 3, which met core_clk at 101.57 MHz,
+missed tx_clk and two receive clocks on port flip-flops placed across the
+die (known issue 1). With the port FIFO EBR hook, seed 3 of the netlist of
+run 1.4-A met every clock (core_clk 104.96 MHz). The figures of the release 1.4 work
 are given in the following table.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Timing on the full device | **not met** | committed seed 3: core_clk 98.58 MHz, tx_clk 110.51; seeds 1, 2, 4: core_clk 95.55, 97.71, 98.42, tx_clk 124.94, 91.97, 91.89 | `make full` on 3fb4723, run 1.4-A |
+| Timing on the full device | **not met** | committed seed 3: core_clk 101.57 MHz, tx_clk 104.28, net_rxc[0] 86.67; seed 1: every clock met, core_clk 104.66, tx_clk 152.51; seed 2: core_clk 94.07, tx_clk 115.39; seed 4 not routed when the session ended | `make full` on 0533a7e, run 1.4-B |
+| Timing with the port FIFO EBR hook | met on one seed | seed 3 of the netlist of 3fb4723: core_clk 104.96 MHz, tx_clk 148.72, receive clocks 171.50 or more, 7,886 s; seed 2 not routed after 7,500 s | run record *Full-Size Run 1.4-A on 3fb4723* |
+| Timing on the full device, hardened RTL | **not met** | committed seed 3: core_clk 98.58 MHz, tx_clk 110.51; seeds 1, 2, 4: core_clk 95.55, 97.71, 98.42, tx_clk 124.94, 91.97, 91.89 | `make full` on 3fb4723, run 1.4-A |
 | Crossings, hold, I/O figures, kept copies | met | 1,850 crossing paths within their bounds, hold slack 161 ps, QSPI budget closes, 1,000 kept nets, no bit shared | `make full` on 3fb4723, run 1.4-A |
 | Units alone at 133 MHz on three seeds | met | parser 141.06, 148.17, 150.49; lookup 152.18, 143.62, 144.22; host queues 136.26, 142.71, 138.73; return path 192.75, 194.86, 194.48; counter block 157.75, 153.42, 143.55 MHz | `make ooc` on 3fb4723 |
 | Counter block alone after the scan change | met | 143.66, 152.70, 160.59 MHz | `flow/ooc.sh` on the counter block of 2190e08 |
@@ -162,14 +167,22 @@ reason.
    local copy (review row H10). Seed 2 ends on a parser's input word, 70
    columns from its field decode (review row R33), for which no fix is
    made, and seed 4 on the counter scan's advance, which 2190e08 registers
-   (review row H9). Neither change has been placed on the full device. The
+   (review row H9). In run 1.4-B on 0533a7e, which holds both changes,
+   the committed seed 3 meets core_clk at 101.57 MHz and seed 2 reaches
+   94.07 MHz, ending on the parser flag that waits for the probe's grant,
+   whose clear reads the lookup's grant (review row H11, no fix yet). Seed
+   3 misses tx_clk at 104.28 MHz and net_rxc[0] and net_rxc[1] at 86.67
+   and 123.56 MHz, each on a single port flip-flop placed 60 to 100
+   columns from its port (run record *Full-Size Run 1.4-B on 0533a7e*).
+   Seed 1 meets every clock, and seed 4 had not routed when the session
+   ended. The
    transmit and receive paths end on single port cells that legalisation
    left 60 to 110 columns from their port. The port FIFO EBR hook, which
    holds the FIFOs beside their banks, was placed again on seeds 3 and 2
-   of this netlist beside the run. After 3,300 s of routing the two had
-   51,719 and 88,683 arcs left, where seed 3 without the hook had 39,357
-   at the same time and seed 2 had finished, so the hook again slows the
-   router.
+   of the netlist of run 1.4-A. It slows the router again, but seed 3
+   routed in 7,886 s with every clock met (core_clk 104.96 MHz, tx_clk
+   148.72 MHz), so the next run places the RTL with the hook on; seed 2
+   with the hook had 43,028 arcs left after 7,500 s.
 2. **Host queues alone: small margin on the new RTL.** Release 1.3
    (70d3815) misses 133 MHz on seed 2 of 3 (139.70, 132.86 and 137.23 MHz),
    on writer 3's row stage. On 3fb4723 the writer loads its row and spare

@@ -80,7 +80,12 @@ rose to 103.19 MHz tx_clk on both and 78.19 and 69.68 MHz core_clk, against
 89.59 and 68.28 MHz tx_clk without the hook. The router was slower again:
 after 3,300 s of routing the two had 51,719 and 88,683 arcs left, where
 seed 3 without the hook had 39,357 at the same time and seed 2 had
-finished after 2,903 s in all.
+finished after 2,903 s in all. Seed 3 with the hook routed after 7,886 s,
+against 7,579 s without it, and met every clock: core_clk 104.96 MHz,
+tx_clk 148.72 MHz, every receive clock 171.50 MHz or more and qspi_sck
+106.91 MHz. Seed 2 with the hook still had 43,028 arcs left after 7,500 s
+of routing when the session ended. No crossing report or hold check was
+run on the hook's placement.
 
 The picture shows the placement of seed 3, in the colours of the
 release run record.
