@@ -85,9 +85,17 @@ COMMITTED_SEED := 3
 SEEDS := $(COMMITTED_SEED) 1 2 4
 SEED_DIR := $(BUILD)/pnr/seed$(COMMITTED_SEED)
 
+# The port FIFO EBR hook is on by default: without it, legalisation left
+# single port flip-flops 60 to 110 columns from their ports on every seed of
+# runs 1.4-A and 1.4-B, and with it seed 3 of the netlist of run 1.4-A met
+# every clock (run record "Full-Size Run 1.4-B on 0533a7e"). FLOORPLAN=
+# places without it.
+FLOORPLAN ?= flow/port_ebr.py
+
 full: synth
 	$(PYTHON) scripts/stage.py $(BUILD)/pnr/.stamp $(BUILD)/synth/vtep_top.json \
-	  constraints/vtep.lpf flow/pnr.sh flow/floorplan.py flow/port_ebr.py -- sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr $(SEEDS)
+	  constraints/vtep.lpf flow/pnr.sh flow/floorplan.py flow/port_ebr.py -- \
+	  env FLOORPLAN=$(FLOORPLAN) sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr $(SEEDS)
 	$(PYTHON) scripts/run_record.py $(BUILD)/pnr --seed $(COMMITTED_SEED) > $(BUILD)/pnr/record.md
 	$(PYTHON) scripts/placement_png.py $(SEED_DIR)/routed.json $(BUILD)/pnr/placement.png
 	status=0; \

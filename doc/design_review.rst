@@ -25,8 +25,7 @@ in the plan of Neighbor Discovery inspection and ARP probes before that
 work, by working concrete cases through it. Rows H1 to H8 are weaknesses that
 release 1.3 left in its known issues, found by its full-size runs, the
 units alone and the limits of its tests, rows H9 and H10 were found
-by full-size run 1.4-A and row H11, which has no fix yet, by run
-1.4-B. Each finding
+by full-size run 1.4-A and row H11 by run 1.4-B. Each finding
 below shows a failing case. The
 plan was corrected for each, except where the fix column says none, and
 no requirement was eased. The last column
@@ -299,11 +298,12 @@ H10    M    a parser's target flag was cleared by a LUT that also read   the loo
             (full-size run 1.4-A seeds 3 and 1, 98.58 and 95.55 MHz)                                                                 cycle late in the parser and top-
                                                                                                                                      level testbenches); kept-copy
                                                                                                                                      check; parser alone on three seeds
-H11    M    a parser's flag that waits for the target probe's grant is   none yet: the grant's next value is the arbiter's choice    a reading of run 1.4-B, not a check
-            cleared by a LUT that reads the lookup's registered grant,   from the parsers' own request flags, so a copy loaded from
-            which the placer put beside the lookup, so the flag's loop   it would cross the die twice itself
-            crossed the die twice (full-size run 1.4-B seed 2, 94.07
-            MHz)
+H11    M    a parser's flag that waits for the target probe's grant is   the probe's grant is taken into a parser register whose     parser checks in every simulation
+            cleared by a LUT that reads the lookup's registered grant,   only lookup input is the grant; the waiting and in-flight   (flags equal to flags cleared by
+            which the placer put beside the lookup, so the flag's loop   flags change from it a cycle later, and the parser reads    the grant directly, seen to fail on
+            crossed the die twice (full-size run 1.4-B seed 2, 94.07     each flag combined with the taken grant, so both change in  a waiting flag that ignores the
+            MHz)                                                         the same cycles as before                                   taken grant); parser alone on three
+                                                                                                                                     seeds
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12 are a calculation, not a run. A dense plan of 32

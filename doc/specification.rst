@@ -408,7 +408,9 @@ neither of nextpnr's placers legalised the full-size netlist reliably, as
 described at the end of this section, while without them seeds 3 and 4 met
 every clock, in the release-candidate run on 803886a and in the release run
 on 537a881. The full-size flow therefore applies the regions only when
-``FLOORPLAN`` names the hook, and they are described here for such trials.
+``FLOORPLAN`` names their hook, and they are described here for such trials.
+The port FIFO EBR hook below is the one the full-size flow applies by
+default; ``FLOORPLAN=`` places without any hook.
 
 The hook ``flow/port_ebr.py`` holds only the 32 EBR of the ports' receive
 and transmit FIFOs, in the EBR row beside their port's pins and the 19
@@ -418,8 +420,12 @@ and the port's FIFO logic followed: the transmit FIFO of network port 0 lay
 at column 99 on seed 2 of run 1.3-E, and its read side missed tx_clk at
 108.07 MHz. With the EBR held, the router left more arcs unrouted on every
 seed of run 1.3-I, and without it tx_clk met on both routed seeds of run
-1.3-J, so the hook also applies only when ``FLOORPLAN`` names it. It fails
-when it finds other than 32 such EBR.
+1.3-J, so from 8314023 the flow placed without it. On the hardened RTL of
+release 1.4, every seed of runs 1.4-A and 1.4-B placed without the hook
+ended a port clock on a single port flip-flop that legalisation left 60 to
+110 columns from its port, while seed 3 of run 1.4-A's netlist placed with
+the hook met every clock. The full-size flow therefore applies this hook by
+default again. It fails when it finds other than 32 such EBR.
 
 ============  ==========  ==========  ======================
 Ports         X           Y           EBR sites
@@ -810,7 +816,14 @@ the lookup's register read directly, the clear's LUT was placed beside the
 lookup and the flag's loop crossed the die twice (seeds 3 and 1 of run
 1.4-A, 98.58 and 95.55 MHz). The grant is not copied, because its next
 value is the arbiter's choice from the parsers' own requests, and a copy
-would cross the die twice itself.
+would cross the die twice itself. Instead the probe's grant is taken into a
+register of the parser, whose only input from the lookup is the grant, and
+the waiting flag and the in-flight flag change from that register a cycle
+later. The parser's view of each flag is its register combined with the
+taken grant, so it changes in the same cycles as a flag cleared by the grant
+itself; a simulation check compares the two in every cycle. With the waiting
+flag cleared by the grant directly, its LUT was placed beside the lookup and
+its loop crossed the die twice (seed 2 of run 1.4-B, 94.07 MHz).
 
 A good STATUS word is not pushed before the late outcome is final, that is
 until the unit is done and rows 1 to 6 have failed, no probe is needed or
@@ -863,7 +876,7 @@ Register               Bits  Contents
 =====================  ====  ==========================================================
 late word stage        36    pushed data word, its last flag and last lane
 held STATUS word       33    valid flag and the word, byte count and status bits
-target probe           56    MAC, wait, grant and response flags, result, probe edge
+target probe           57    MAC, wait, grant, taken-grant and response flags, result, probe edge
 report register        412   frame report with the late fields and the written mask
 =====================  ====  ==========================================================
 

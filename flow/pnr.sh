@@ -8,12 +8,13 @@
 # not finished in four hours is stopped (exit 124 from timeout) and counts as
 # a seed without a report.  router1 is used because router2 stalled on this
 # design with 11,000 to 20,000 overused wires where router1 finished.
-# No placement is fixed by default. FLOORPLAN names a pre-place hook:
-# flow/port_ebr.py holds the port FIFOs' EBR beside their banks, and
-# flow/floorplan.py puts in the full placement regions. With the regions the
-# static placer's strict legalisation stalled on most trials. With the EBR
-# held, the router had 5% to 25% more arcs left at the same iteration on
-# three of three seeds (run record "Full-Size Run 1.3-J on 81c29e7").
+# FLOORPLAN names a pre-place hook; without it no placement is fixed.
+# flow/port_ebr.py, which the Makefile gives by default, holds the port
+# FIFOs' EBR beside their banks, and flow/floorplan.py puts in the full
+# placement regions. With the regions the static placer's strict
+# legalisation stalled on most trials. With the EBR held, the router had 5%
+# to 25% more arcs left at the same iteration on three of three seeds (run
+# record "Full-Size Run 1.3-J on 81c29e7"), but the port paths stay short.
 set -eu
 synth=$1
 out=$2

@@ -196,9 +196,12 @@ module decap_parser
 
   // target probe and held STATUS word
   logic               target_wait;
+  logic               target_wait_flag;
+  logic               target_taken;
   logic               request_raised;
   logic               request_granted;
   logic               target_out;
+  logic               target_out_flag;
   (* keep *) logic    target_out_copy;
   (* keep *) logic    response_valid_local;
   logic               target_seen;
@@ -1626,22 +1629,36 @@ module decap_parser
   assign main_response = response_valid_local && lookup_pending && !target_out;
   assign target_pass   = target_result == REASON_PASS;
 
+  // The probe's grant is taken into target_taken, whose only input from
+  // the lookup is the grant itself, and the two flags change from that
+  // register a cycle later. Each flag's loop then reads parser registers
+  // alone, and the long net from the lookup's grant ends on target_taken's
+  // input, with no loop through it. target_taken needs no term of its own:
+  // the offer drops in the cycle after every grant, so it cannot be set
+  // twice for one probe. Seen from outside, target_wait and target_out
+  // change in the same cycles as flags that read the grant directly; the
+  // simulation checks below compare them with such flags in every cycle.
+  assign target_wait = target_wait_flag && !target_taken;
+  assign target_out  = target_out_flag || target_taken;
+
   always_ff @(posedge clk) begin
     late_probe_q <= late_probe;
     if (reset_q) begin
-      target_wait <= 1'b0;
-      target_out  <= 1'b0;
-      target_seen <= 1'b0;
+      target_wait_flag <= 1'b0;
+      target_taken     <= 1'b0;
+      target_out_flag  <= 1'b0;
+      target_seen      <= 1'b0;
     end else begin
+      target_taken <= target_wait_flag && request_granted;
+      if (target_taken)
+        target_wait_flag <= 1'b0;
       if (target_raise)
-        target_wait <= 1'b1;
-      if (target_wait && request_granted) begin
-        target_wait <= 1'b0;
-        target_out  <= 1'b1;
-      end
+        target_wait_flag <= 1'b1;
+      if (target_taken)
+        target_out_flag <= 1'b1;
       if (response_valid_local && target_out) begin
-        target_out  <= 1'b0;
-        target_seen <= 1'b1;
+        target_out_flag <= 1'b0;
+        target_seen     <= 1'b1;
       end else if (late_start)
         target_seen <= 1'b0;
     end
@@ -1920,6 +1937,26 @@ module decap_parser
   int          direct_marks [3];
   logic        frame_reset_q;
   logic        pick_any;
+  logic        target_wait_ref;
+  logic        target_out_ref;
+
+  // The target flags as they were before target_taken: each reads the
+  // lookup's grant in the cycle of the grant.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      target_wait_ref <= 1'b0;
+      target_out_ref  <= 1'b0;
+    end else begin
+      if (target_raise)
+        target_wait_ref <= 1'b1;
+      if (target_wait_ref && request_granted) begin
+        target_wait_ref <= 1'b0;
+        target_out_ref  <= 1'b1;
+      end
+      if (response_valid_local && target_out_ref)
+        target_out_ref <= 1'b0;
+    end
+  end
 
   always_comb begin
     for (int q = 0; q < 4; q++)
@@ -2105,6 +2142,10 @@ module decap_parser
         $error("decap_parser %m: late outcome applied to a dropped frame");
       if (target_out_copy != target_out)
         $error("decap_parser %m: copy of target_out differs from it");
+      if (target_wait != target_wait_ref || target_out != target_out_ref)
+        $error("decap_parser %m: target flags differ from flags that read the grant directly");
+      if (target_taken && lookup_request_valid)
+        $error("decap_parser %m: probe offered again in the cycle after its grant");
       if (response_valid_local != lookup_response_valid)
         $error("decap_parser %m: local copy of the response valid differs from the lookup's");
       if (target_raise && (target_wait || target_out))
