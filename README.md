@@ -57,7 +57,7 @@ Outside CI:
 
 | Command | Runs |
 |---|---|
-| `make full` | full-size place and route on four seeds, crossing report, hold check and I/O figures on the committed seed (seed 3), timing report, bitstream from the committed seed |
+| `make full` | full-size place and route on four seeds with the port FIFO EBR hook (`FLOORPLAN=` places without it), crossing report, hold check and I/O figures on the committed seed (seed 3), timing report, bitstream from the committed seed |
 | `make ooc` | each unit alone, out of context, a third above its clock |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
 | `make -C tb long` | the long testbench runs: line rate, tagged line rate, full dense tables, the full PHY reset width, table churn under line-rate traffic on two seeds |
@@ -69,142 +69,110 @@ sessions. A stage reruns when the content of its inputs changes.
 
 ## Status
 
-Release 1.3 on commit 70d3815 is the last release (run record *Release Run
-1.3 on 70d3815*). It adds Neighbor Discovery inspection and ARP probes to
-release 1.2 and meets the requirements' timing target on the full device:
-in run 1.3-P the committed seed 3 reached 101.80 MHz core_clk, and seeds
-1 and 4 104.74 and 100.91 MHz, with every port and QSPI clock met
-(run record *Full-Size Run 1.3-P on 70d3815*). The full device met
-after the report's capture moved into distributed RAM (review row R38),
-which took the parsers from about 2,710 to 2,100 flip-flops each and let
-every seed place and route within 2.5 hours, and after four runs fixed
-the worst paths of the ones before (runs 1.3-M to 1.3-P). The host queues
-alone miss 133 MHz on one seed of three by 0.14 MHz (known issue 2).
+Release 1.4 on commit a90aa79 is the last release (run record *Release Run
+1.4 on a90aa79*). It adds no function to release 1.3. It removes
+weaknesses that release 1.3 left: the scrub flag's clear, the return
+path's write and the queue writer's row loads are registered, the copies
+that synthesis merged are removed or kept and checked, the test frames are
+decoded by scapy against the model, and new tests race a cuckoo move
+against an advertisement's two lookups and take a port down while a STATUS
+word is pending (run record *Release 1.4 Hardening on 3fb4723*). It closes
+again on the full device: in run 1.4-C the committed seed 3 reached
+106.07 MHz core_clk, and seeds 1 and 2 102.84 and 108.58 MHz, with every
+port and QSPI clock met (run record *Full-Size Run 1.4-C on a90aa79*).
+The full device met after two runs fixed the worst paths of the ones
+before: the counter scan's advance and the parser's target flags read
+across the die (review rows H9 to H11), and single port flip-flops left
+far from their ports, which the port FIFO EBR hook, now on by default,
+holds near them (runs 1.4-A and 1.4-B). Seed 4 met every clock as well,
+at 102.85 MHz core_clk, after 13,634 s of the flow's four-hour limit
+(known issue 1).
 
-An inner IPv6 frame that its first verdict delivers is walked to the end of
-its extension-header chain, and an advertisement or redirect is delivered
-only when its target is bound to the frame's tenant, MAC and endpoint,
-checked by a second, binding-only lookup (interface document, section 4.9).
-A frame from :: passes only as a solicitation whose target is bound, and an
-ARP probe is keyed on its target. The figures of release 1.3 are given in
-the following table, on 70d3815 from a fresh clone with an empty build
-folder and an empty HOME.
+The figures of release 1.4 are given in the following table, on a90aa79
+from fresh clones with empty build folders and an empty HOME.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Timing on the full device | met | committed seed 3: core_clk 101.80 MHz, tx_clk 150.49, receive clocks 173.19 or more, qspi_sck 89.41; seed 1: 104.74 MHz; seed 4: 100.91 MHz | `make full`, run 1.3-P |
-| Crossings, hold, I/O figures, kept copies | met | 1,850 crossing paths within their bounds, hold slack 161 ps, QSPI budget closes, 1,000 kept nets and three pairs of copies apart, bitstream packed | `make full`, run 1.3-P |
-| Late checks, target probe and ARP probes, model and RTL bit for bit | met in simulation | scenarios `nd_traffic` (778 frames) and `nd_cases` (104 frames), 880 expected reasons checked against the model, and the `nd_*` tests | `make test`, release run 1.3 |
-| Line rate with the smallest advertisements, no valid frame lost | met | 0.8224 Mpps per uplink over four and three host ports, and mixed with the smallest untagged and tagged frames | tb long `line_rate_nd_*`, release run 1.3 |
-| Line rate, minimum frames | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed, no loss | tb long, release run 1.3 |
-| Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.2 and 104.2 of 107 and 110 per minimum frame | parser smoke test |
-| First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement with a target probe 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency` |
+| Timing on the full device | met | committed seed 3: core_clk 106.07 MHz, tx_clk 142.51, receive clocks 181.98 or more, qspi_sck 107.78; seed 1: core_clk 102.84, tx_clk 145.65; seed 2: core_clk 108.58, tx_clk 146.11; seed 4: core_clk 102.85, tx_clk 146.63 | `make full`, run 1.4-C |
+| Crossings, hold, I/O figures, kept copies, bitstream | met | 1,850 crossing paths within their bounds, hold slack 161 ps, QSPI budget closes, 1,005 kept nets with no bit shared and the listed copies apart, bitstream packed from seed 3 | `make full`, run 1.4-C |
+| Units alone at 133 MHz on three seeds | met | parser 150.33, 157.16, 153.94; lookup 145.94, 142.57, 145.10; host queues 136.26, 142.71, 138.73; return path 192.75, 194.86, 194.48; counter block 143.66, 152.70, 160.59 MHz | `make ooc`, release run 1.4 |
+| CI (`make test`), empty HOME | met | 14 of 14 stages: 139,223 unit checks, 572 model checks, 89 testbench tests, 1,943 decoded frames, 3 planted faults, 96 timing-check and 17 coverage-script self-tests | release run 1.4; `.ci/run` |
+| Test frames decoded by scapy, agreeing with the model | met | 1,943 frames, 23,358 fields, no disagreement | `make test`, release run 1.4 |
+| Late checks, target probe and ARP probes, model and RTL bit for bit | met in simulation | scenarios `nd_traffic` and `nd_cases` and the `nd_*` tests, among them six pending-STATUS tests on two seeds and two move races | `make test`, release run 1.4 |
+| Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long, release run 1.4 |
+| Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.2 and 104.2 of 107 and 110 per minimum frame | parser smoke test, release run 1.4 |
+| First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement with a target probe 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency`, release run 1.4 |
 | Table churn with advertisements whose targets move | met | 25,130 inserts a second in both runs, 362,970 and 361,179 frames with none lost, 145 and 197 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` |
 | Worst insert with the two-probe load | met | 8,176 cycles | lookup smoke test |
-| Parser alone at 133 MHz on three seeds | met | 141.06, 148.17, 150.49 MHz | `make ooc`, release run 1.3 |
-| Lookup alone at 133 MHz on three seeds | met | 145.18, 143.06, 137.10 MHz | lookup harness, release run 1.3 |
-| Host queues alone at 133 MHz on three seeds | **not met** | 139.70, 132.86, 137.23 MHz | `make ooc`, release run 1.3; known issue 2 |
-| CI (`make test`), empty HOME | met | 12 of 12 stages: 139,215 unit checks, 572 model checks, 81 testbench tests, 3 planted faults, 96 timing-check self-tests | release run 1.3; `.ci/run` |
-| Line coverage | met | 3,976 of 4,214 lines, 94.35%, unreached lines listed by cause | run record *Line Coverage on 70d3815* |
-| Netlist checks | met | 44 and 13 checks | `make netlist`, release run 1.3 |
-| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model`, release run 1.3 |
-| RTL at full size | within the device | 51,709 LUT, 47,215 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 68% of their sites in the placer's count | `make test` synthesis |
+| Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long, release run 1.4 |
+| Line coverage | met | 4,056 of 4,293 lines, 94.48%, every unreached line listed by cause | run record *Line Coverage on a90aa79* |
+| Netlist checks | met | 44 and 13 checks | `make netlist`, release run 1.4 |
+| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model`, release run 1.4 |
+| RTL at full size | within the device | 51,777 LUT, 47,403 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 68% of their sites in the placer's count | `make full` synthesis, release run 1.4 |
 
-The main line holds the release 1.4 work, which adds no function and
-removes weaknesses of release 1.3: the scrub flag's clear, the return
-path's write and the queue writer's row loads are registered, the copies
-that synthesis merged are removed, the test frames are decoded by scapy
-against the model, and new tests race a cuckoo move against an
-advertisement's two lookups and take a port down while a STATUS word is
-pending (run record *Release 1.4 Hardening on 3fb4723*). Release 1.4 is
-not made: in the first full-size run of that RTL, run 1.4-A, no seed met
-every clock, and in run 1.4-B on 0533a7e seed 1 met every clock (core_clk
-104.66 MHz) but the committed seed 3, which met core_clk at 101.57 MHz,
-missed tx_clk and two receive clocks on port flip-flops placed across the
-die (known issue 1). With the port FIFO EBR hook, seed 3 of the netlist of
-run 1.4-A met every clock (core_clk 104.96 MHz). The figures of the release 1.4 work
-are given in the following table.
+The commits after a90aa79 add run records, documents and the unit test of
+the target probe's grant (`tests/unit/target_grant`), and leave the RTL and
+flow as they are.
 
-| Item | State | Figure | Run |
-|---|---|---|---|
-| Timing on the full device | **not met** | committed seed 3: core_clk 101.57 MHz, tx_clk 104.28, net_rxc[0] 86.67; seed 1: every clock met, core_clk 104.66, tx_clk 152.51; seed 2: core_clk 94.07, tx_clk 115.39; seed 4 not routed when the session ended | `make full` on 0533a7e, run 1.4-B |
-| Timing with the port FIFO EBR hook | met on one seed | seed 3 of the netlist of 3fb4723: core_clk 104.96 MHz, tx_clk 148.72, receive clocks 171.50 or more, 7,886 s; seed 2 not routed after 7,500 s | run record *Full-Size Run 1.4-A on 3fb4723* |
-| Timing on the full device, hardened RTL | **not met** | committed seed 3: core_clk 98.58 MHz, tx_clk 110.51; seeds 1, 2, 4: core_clk 95.55, 97.71, 98.42, tx_clk 124.94, 91.97, 91.89 | `make full` on 3fb4723, run 1.4-A |
-| Crossings, hold, I/O figures, kept copies | met | 1,850 crossing paths within their bounds, hold slack 161 ps, QSPI budget closes, 1,000 kept nets, no bit shared | `make full` on 3fb4723, run 1.4-A |
-| Units alone at 133 MHz on three seeds | met | parser 141.06, 148.17, 150.49; lookup 152.18, 143.62, 144.22; host queues 136.26, 142.71, 138.73; return path 192.75, 194.86, 194.48; counter block 157.75, 153.42, 143.55 MHz | `make ooc` on 3fb4723 |
-| Counter block alone after the scan change | met | 143.66, 152.70, 160.59 MHz | `flow/ooc.sh` on the counter block of 2190e08 |
-| Parser and lookup alone after the response copy | met | parser 146.41, 145.01, 146.26; lookup 145.94, 142.57, 145.10 MHz | `flow/ooc.sh` on the RTL of 0533a7e |
-| CI (`make test`), empty HOME | met | 14 of 14 stages in 684 s: 139,223 unit checks, 572 model checks, 89 testbench tests, 1,943 decoded frames, 3 planted faults, 96 timing-check and 17 coverage-script self-tests | `.ci/run` on 5466539 |
-| Test frames decoded by scapy, agreeing with the model | met | 1,943 frames, 23,358 fields | `make test`, CI run of 702520e |
-| Long set, netlist checks, Murphi models | met | long 17 of 17, netlist 44 and 13 checks, 4,149,528 and 465,349 states with 7 of 7 planted bugs caught | fd73b36 (RTL of 3fb4723) |
-| Line coverage | met | 4,002 of 4,239 lines, 94.41%, every unreached line listed by cause | run record *Line Coverage on fd73b36* |
-| First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500, the figures of release 1.3 | tb `latency`, `latency_tagged`, `nd_latency` on 5466539 (RTL of 0533a7e) |
-
-Release 1.2 on 9608254 adds to release 1.1 a registered engine busy flag,
-the lookup's local registers, kept copies of the port state and late held
-and complete counts in the return paths, and met the requirements' timing
-target on the committed seed 3 (105.76 MHz) and seed 2 (109.03 MHz). Its
-figures are given in its run record *Release Run 1.2 on 9608254*. Release 1.1 stands on 7045cd2 (run record *Release Run
-1.1 on 7045cd2*) and release 1.0 on 537a881 (run record *Release Run 1.0 on
-537a881*).
+Release 1.3 on 70d3815 adds Neighbor Discovery inspection and ARP probes
+to release 1.2: an inner IPv6 frame that its first verdict delivers is
+walked to the end of its extension-header chain, an advertisement or
+redirect is delivered only when its target is bound to the frame's tenant,
+MAC and endpoint, checked by a second, binding-only lookup, and a frame
+from :: passes only as a solicitation whose target is bound (interface
+document, section 4.9). It met on the committed seed 3 at 101.80 MHz and on
+seeds 1 and 4 (run record *Release Run 1.3 on 70d3815*). Release 1.2 on
+9608254 adds to release 1.1 a registered engine busy flag, the lookup's
+local registers, kept copies of the port state and late held and complete
+counts in the return paths, and met on the committed seed 3 (105.76 MHz)
+and seed 2 (109.03 MHz); its figures are given in its run record *Release
+Run 1.2 on 9608254*. Release 1.1 stands on 7045cd2 (run record *Release
+Run 1.1 on 7045cd2*) and release 1.0 on 537a881 (run record *Release Run
+1.0 on 537a881*).
 
 ## Known issues
 
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **The release 1.4 RTL does not close on the full device yet.**
-   Release 1.3 meets on the committed seed 3 at 101.80 MHz and on seeds 1
-   and 4 (run 1.3-P), 0.9% to 4.7% above the target. On the hardened RTL
-   of 3fb4723 no seed of run 1.4-A meets every clock: core_clk reaches
-   98.58 MHz on the committed seed 3 and 95.55, 97.71 and 98.42 MHz on
-   seeds 1, 2 and 4, and tx_clk 110.51, 124.94, 91.97 and 91.89 MHz
-   (run record *Full-Size Run 1.4-A on 3fb4723*). The scrub flag, the
-   return path's near stage and the queue writer end no seed. Seeds 3 and
-   1 end on a parser's target flag, whose clear mixed the parser's flag
-   with the lookup's response valid and was placed by the lookup, so its
-   loop crossed the die twice; 0533a7e takes the response valid from a
-   local copy (review row H10). Seed 2 ends on a parser's input word, 70
-   columns from its field decode (review row R33), for which no fix is
-   made, and seed 4 on the counter scan's advance, which 2190e08 registers
-   (review row H9). In run 1.4-B on 0533a7e, which holds both changes,
-   the committed seed 3 meets core_clk at 101.57 MHz and seed 2 reaches
-   94.07 MHz, ending on the parser flag that waits for the probe's grant,
-   whose clear reads the lookup's grant (review row H11, no fix yet). Seed
-   3 misses tx_clk at 104.28 MHz and net_rxc[0] and net_rxc[1] at 86.67
-   and 123.56 MHz, each on a single port flip-flop placed 60 to 100
-   columns from its port (run record *Full-Size Run 1.4-B on 0533a7e*).
-   Seed 1 meets every clock, and seed 4 had not routed when the session
-   ended. The
-   transmit and receive paths end on single port cells that legalisation
-   left 60 to 110 columns from their port. The port FIFO EBR hook, which
-   holds the FIFOs beside their banks, was placed again on seeds 3 and 2
-   of the netlist of run 1.4-A. It slows the router again, but seed 3
-   routed in 7,886 s with every clock met (core_clk 104.96 MHz, tx_clk
-   148.72 MHz), so the next run places the RTL with the hook on; seed 2
-   with the hook had 43,028 arcs left after 7,500 s.
-2. **Host queues alone: small margin on the new RTL.** Release 1.3
-   (70d3815) misses 133 MHz on seed 2 of 3 (139.70, 132.86 and 137.23 MHz),
-   on writer 3's row stage. On 3fb4723 the writer loads its row and spare
-   registers from flip-flop enables, and the queues alone reach 136.26,
-   142.71 and 138.73 MHz (run record *Release 1.4 Hardening on 3fb4723*).
-   Every seed now ends in queue 3's reader, whose take reaches the reset of
-   `half_data` through six or seven LUTs, 2.4% above the target on seed 1.
-   The counter block alone reaches 157.75, 153.42 and 143.55 MHz, and the
-   return path 192.75, 194.86 and 194.48 MHz on 3fb4723.
+1. **Full-size routing comes close to the flow's time limit.** With the
+   port FIFO EBR hook, the seeds of run 1.4-C routed in 6,241 to 13,634 s,
+   and seed 4 finished 766 s before the four-hour limit at which
+   `flow/pnr.sh` stops a seed and `make full` fails. Without the hook the
+   routed seeds of run 1.4-B took 2,468 to 3,562 s, but every seed of run
+   1.4-A and the committed seed of run 1.4-B missed a clock (run records
+   *Full-Size Run 1.4-A on 3fb4723* and *Full-Size Run 1.4-B on 0533a7e*).
+   The core_clk margins of run 1.4-C are 2.8% to 8.6%, each seed ending on
+   a read enable or a counter sum with one or two nets across the die: the
+   host queues' bank read enable on the committed seed 3 (106.07 MHz), a
+   return path's read enable, the counter block's port sum and its tenant
+   RAM read enable on seeds 1, 2 and 4 (run record *Full-Size Run 1.4-C on
+   a90aa79*).
+2. **Host queues alone: small margin.** Release 1.3 (70d3815) missed
+   133 MHz on seed 2 of 3 (132.86 MHz), on writer 3's row stage. On
+   a90aa79 the writer loads its row and spare registers from flip-flop
+   enables, and the queues alone reach 136.26, 142.71 and 138.73 MHz
+   (release run 1.4), 2.4% above the target on seed 1. Every seed ends in
+   queue 3's reader, whose take reaches the reset of `half_data` through
+   six or seven LUTs. On the committed seed of run 1.4-C, core_clk ends on
+   queue 0's bank read enable, 9.43 ns with one net of 3.85 ns across the
+   die.
 3. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled, so the
    floorplan is off by default (run record *Floorplan Trials*), and a trial
    on the netlist of 3853984 stalled the same way for 15 minutes. Holding
-   the 32 port FIFO EBR beside their banks (`flow/port_ebr.py`) slowed the
-   router on every seed of 81c29e7 (run record *Full-Size Run 1.3-I on
-   81c29e7*), so since 8314023 no placement is fixed by default. Without
-   it, a port's FIFO EBR can lie across the die, and its synchronizers and
-   the transmit MAC's word register follow it (runs 1.3-M to 1.3-O).
+   the 32 port FIFO EBR beside their banks (`flow/port_ebr.py`) slows the
+   router: it did so on every seed of 81c29e7 (run record *Full-Size Run
+   1.3-I on 81c29e7*), and the seeds of run 1.4-C took 6,241 to
+   13,634 s, against 2,468 to 3,562 s for the routed seeds of run 1.4-B
+   without it. Without it, a port's FIFO EBR can lie across the die, and
+   single port flip-flops follow it or are left across the die by
+   legalisation (runs 1.3-M to 1.3-O, 1.4-A and 1.4-B), so since a90aa79
+   the hook is on by default again. No region holds the port logic itself.
 4. **LUT estimates exceeded:** the lookup and engine take about 16,700
    logic cells against an estimate of 8,000 LUT4, and the ports about 1,400
-   each. The device total, 51,709 LUT on 70d3815, exceeds the 50,400
-   estimate by 2.6%, mostly through the late checks.
+   each. The device total, 51,777 LUT on a90aa79, exceeds the 50,400
+   estimate by 2.7%, mostly through the late checks.
 5. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
    analysis and gives every primary clock net 0 ns, so `scripts/hold_check.py`
    takes 0.8 of the SDF's minimum delays and an assumed clock skew of
@@ -232,26 +200,26 @@ reason.
     counters of frames in flight across a soft reset and frames discarded
     from a host queue (`Model::discard_expected`). The testbench checks
     these by hand-written rules (`tb/README.rst`).
-10. **Coverage gaps.** Line coverage is 94.41% on fd73b36, whose RTL is
-    that of 3fb4723 (4,002 of 4,239 lines), and its 237 unreached lines
-    are listed by cause in the run record *Line Coverage on fd73b36*: 98
-    by design, 111 not driven by the CI set, 13 simulation-only and 15
-    that the tool does not count after a `return`. Of these causes, 221
-    were carried from 70d3815 by `scripts/coverage_causes.py`, which
-    carries a cause only when the line and three lines either side lie
-    outside every hunk of `git diff` and the earlier table gives the line
-    the same mark; it compares line marks only, not the copy that misses a
-    line or the tests that reach it. The 16 lines of `lookup_engine.sv`
-    that it left were read again. The 70d3815 causes rest in turn on
-    comparisons with 3f152ea, 81c29e7 and 4e449b9 whose scripts are not in
-    the repository, unit-test coverage is not merged, and the causes of
-    `decap_parser.sv` lines 1008, 1326 and 1426 to 1429 and of one line of
-    `lookup_engine.sv` are inferred, not traced. Reached by no CI test: a
-    fragment offset word arriving after a pause in the word stream
-    (`late_checks`, reached by its unit test), the back-pressure arms of
-    `rgmii_port` and `return_path` and the register block's stats
-    time-out. The RTL changed again after fd73b36 (counter scan, parser
-    response copy), and coverage was not run on it.
+10. **Coverage gaps.** Line coverage is 94.48% on a90aa79 (4,056 of
+    4,293 lines), and its 237 unreached lines are listed by cause in the
+    run record *Line Coverage on a90aa79*: 98 by design, 111 not driven by
+    the CI set, 13 simulation-only and 15 that the tool does not count
+    after a `return`. Every cause was carried from fd73b36 by
+    `scripts/coverage_causes.py`, which carries a cause only when the line
+    and three lines either side lie outside every hunk of `git diff` and
+    the earlier table gives the line the same mark; it compares line marks
+    only, not the copy that misses a line or the tests that reach it. On
+    fd73b36, 221 causes were carried from 70d3815 the same way and 16 lines
+    of `lookup_engine.sv` were read again. The 70d3815 causes rest in turn
+    on comparisons with 3f152ea, 81c29e7 and 4e449b9 whose scripts are not
+    in the repository, unit-test coverage is not merged, and the causes of
+    the parser's replay of a frame whose last word was taken before its
+    verdict, of its STATUS-only frame while the tables are not ready, and
+    of one line of `lookup_engine.sv` are inferred, not traced. Reached by
+    no CI test: a fragment offset word arriving after a pause in the word
+    stream (`late_checks`, reached by its unit test), the back-pressure arms
+    of `rgmii_port` and `return_path` and the register block's stats
+    time-out.
 11. **Murphi models are cut down:** 2 x 2 buckets of 1 slot, a one-entry
     stash, 3 or 4 keys, one table; the chained lookup, the QSPI crossing
     and soft reset are not modelled (run record *Model Check of the Table
@@ -267,8 +235,9 @@ reason.
     grant (run record *Insert Time of the Update Engine*). Restarts after
     parity clears have no bound.
 13. **QSPI reads at 50 MHz and 45/55 duty are sampled half a cycle late.**
-    The first nibble's enable leaves the io pin 5.04 ns after the sck pin
-    on the committed seed, 0.04 ns over a next-rising-edge sample, and the
+    The first nibble's enable leaves the io pin 5.036 ns after the sck pin
+    on the committed seed of run 1.4-C, 0.036 ns over a next-rising-edge
+    sample, and the
     clock insertion delay that nextpnr omits adds to it. The controller and
     board figures of the budget are assumed (interface document, section
     8.2).
@@ -313,7 +282,8 @@ reason.
     `check_kept.py` finds a bit shared by two kept nets, and a bit shared
     by an original and its copy for the pairs listed in
     `scripts/kept_copies.txt` (the host queue's half and head registers,
-    the counter scan's ring and the three sweep flags), but not a fold of
+    the counter scan's ring, the three sweep flags and the parsers' copies
+    of the response valid), but not a fold of
     any pair
     left off that list, nor equal bits of one kept register written by one
     process, which become one flip-flop. Release 1.3 holds both kinds: the
@@ -323,8 +293,10 @@ reason.
     the report reads the binding table's copy, and the sweep flag is three
     kept registers listed as pairs (run record *Release 1.4 Hardening on
     3fb4723*). The copies in the RTL are the host queue's half and head
-    registers, the counter scan's ring and the three sweep flags, which the
-    check covers, the port-state copy of the register block, and the job's
+    registers, the counter scan's ring, the three sweep flags and the
+    parsers' copies of the response valid, which the check covers, the
+    parser's copy of its target flag, the port-state copy of the register
+    block, and the job's
     placement copies in each table and the pipeline, whose bits the
     synthesis of 3fb4723 keeps apart from the job registers (read from the
     netlist by hand, not by the check).
@@ -379,6 +351,19 @@ reason.
     simulation. The registered request valid relies on a request being
     held unchanged until its grant, and the probe flag's copy on being
     updated like its original; both are checked in simulation, not proved.
+    The same holds for the parser's target flags, which read the probe's
+    grant through `target_taken` a cycle late and rest on the offer
+    dropping after each grant and on no probe being raised while one is
+    outstanding; a simulation check compares them in every cycle with flags
+    cleared by the grant directly.
+    The target probe's request does not hold its VNI and outer source: they
+    come from the frame being parsed, so a probe that waits 35 cycles or
+    more for its grant takes the next frame's VNI into its request. The
+    lookup ignores both fields for a target probe, and no top-level
+    simulation, whose checks stop on a changed request, has met it, but the
+    longest grant wait that the arbiter allows was not derived.
+    `make -C tests/unit/target_grant new-vni` holds a probe's grant 40 to
+    64 cycles and fails on the parser's check, and is left out of CI.
 26. **Scrub rows merge under a long backlog.** The scrub flag holds one
     owed row, so a tick that arrives while a row is still owed merges with
     it, which happens only when commands keep the engine busy for more than
