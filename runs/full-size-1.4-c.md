@@ -45,7 +45,8 @@ I/O figures with the QSPI budget closed (read data sampled half a cycle
 late, as before; the first nibble's enable leaves the io pin 5.036 ns after
 the sck pin). The kept-copy check passes with 1,005 kept nets, no bit
 shared and the pairs of `scripts/kept_copies.txt` apart, among them the
-four parsers' copies of the response valid. The bitstream was packed from seed 3.
+four parsers' copies of the response valid. The bitstream was packed
+from seed 3.
 
 ## Worst paths
 
@@ -61,11 +62,13 @@ four parsers' copies of the response valid. The bitstream was packed from seed 3
             LUTs (77,21) -> tenant_read_enable (44,21) -> (71,22)
                                                         9.73 ns, 7.72 routing
 
-Neither the parser's target flags nor any port flip-flop far from its port
-is on any seed's worst path. Each core_clk path now ends on a read enable
-or a counter sum whose LUT the placer put beside one end, with one or two
-long nets of 1.8 to 3.9 ns, and meets the target by 2.8% to 8.6%; no such path
-was changed for this run. With the hook, the seeds needed 6,241 to 13,634
+The parser's target flags are on no seed's worst path. Seed 3's tx_clk
+path still ends on a port register placed away from its port, port 1's
+transmit word register 47 rows from its MAC, but the path meets tx_clk at
+142.51 MHz. Each core_clk path now ends on a read enable or a counter sum
+whose LUT the placer put beside one end, with one or two long nets of 1.8
+to 3.9 ns, and meets the target by 2.8% to 8.6%. No such path was changed
+for this run. With the hook, the seeds needed 6,241 to 13,634
 s, against 2,468 to 3,562 s for the routed seeds of run 1.4-B without it:
 the router needed 880,000 to 955,000 arc iterations where run 1.4-B's
 seeds needed 580,000 to 790,000. A seed that needs more than four hours is
