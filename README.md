@@ -112,7 +112,8 @@ from fresh clones with empty build folders and an empty HOME.
 
 The commits after a90aa79 add run records, documents and the unit test of
 the target probe's grant (`tests/unit/target_grant`), and leave the RTL and
-flow as they are.
+flow as they are. `.ci/run` on a fresh clone of 940f4ee with an empty HOME
+passed 14 of 14 stages in 607 s, with 159,658 unit checks.
 
 Release 1.3 on 70d3815 adds Neighbor Discovery inspection and ARP probes
 to release 1.2: an inner IPv6 frame that its first verdict delivers is
