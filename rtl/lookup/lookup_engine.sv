@@ -602,7 +602,8 @@ module lookup_engine
   // the register. The lookup reads it from the grant until the job's done.
   // The sequencer still computes the same value in its own form, as
   // job_kind_ref, which synthesis drops; a check at the end asserts that
-  // the two are equal in every cycle.
+  // the two are equal in every cycle from the first job after a reset. Both
+  // have no reset, so they agree only once loaded together.
   logic [2:0] job_kind_ref;
   logic       kind_load;
   logic [2:0] kind_value;
@@ -1365,10 +1366,10 @@ module lookup_engine
       $error("engine: a free pick is stale where it is read");
     if (!rst_q && state[S_INSERT_STASH] && stash_free != lowest({6'b0, ~stash_table}))
       $error("engine: stash_free is stale in S_INSERT_STASH");
-    kind_started <= kind_started || kind_load;
+    kind_started <= !rst_q && (kind_started || kind_load);
     if (!rst_q && state[S_CLEAR_ROW] && clear_row_last != (job_row == 9'd511))
       $error("engine: clear_row_last is stale in S_CLEAR_ROW");
-    if ((kind_started || state[S_ISSUE]) && job_kind !== job_kind_ref)
+    if (!rst_q && (kind_started || state[S_ISSUE]) && job_kind !== job_kind_ref)
       $error("engine: job_kind differs from the sequencer's job_kind_ref");
     if (!rst_q && !busy && (result_commit || (command_waiting && command_count != '0)))
       $error("engine: busy is low while a command or its result is on its way");
