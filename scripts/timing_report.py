@@ -5,6 +5,9 @@
 # usage: timing_report.py PNRDIR --committed-seed N
 # Passes when the committed seed meets every clock and at least one other
 # seed does too, and every seed finished with a report of every clock.
+# nextpnr's fmax section is setup alone, so a seed meets timing only when
+# its hold check and its QSPI budget (hold.txt and io_figures.txt, written
+# by scripts/hold_check.py from the seed's SDF) pass as well.
 # nextpnr exits 1 when a clock misses its target, so a seed counts as
 # finished with exit 0, or with exit 1 when its log ends normally and every
 # error in it is a missed clock.  Any other seed (a crash, or 124 when the
@@ -40,6 +43,43 @@ def ended_on_timing(seed_dir):
     errors = [line for line in lines if line.startswith("ERROR:")]
     finished = any(line.strip() == "Info: Program finished normally." for line in lines[-5:])
     return finished and bool(errors) and all(TIMING_ERROR.match(line) for line in errors)
+
+
+HOLD_PASS = re.compile(r"^PASS: worst hold slack (-?\d+) ps$")
+HOLD_FAIL = re.compile(r"^FAIL: \d+ paths with negative hold slack, worst (-?\d+) ps$")
+IO_PASS = "PASS: the QSPI budget closes"
+
+
+def hold_verdict(seed_dir):
+    """(passed, text) from the last line of the seed's hold report."""
+    path = os.path.join(seed_dir, "hold.txt")
+    if not os.path.exists(path):
+        return False, "no hold report"
+    with open(path) as f:
+        lines = [line.strip() for line in f if line.strip()]
+    last = lines[-1] if lines else ""
+    passed = HOLD_PASS.match(last)
+    if passed:
+        return True, "worst slack %s ps  met" % passed.group(1)
+    failed = HOLD_FAIL.match(last)
+    if failed:
+        return False, "worst slack %s ps  MISSED" % failed.group(1)
+    return False, "last line of the hold report not parsed: '%s'" % last
+
+
+def io_verdict(seed_dir):
+    """(passed, text) from the seed's I/O figures."""
+    path = os.path.join(seed_dir, "io_figures.txt")
+    if not os.path.exists(path):
+        return False, "no I/O figures"
+    with open(path) as f:
+        lines = [line.strip() for line in f if line.strip()]
+    failures = [line for line in lines if line.startswith("FAIL:")]
+    if failures:
+        return False, failures[0]
+    if IO_PASS in lines:
+        return True, "QSPI budget closes"
+    return False, "I/O figures end without a verdict"
 
 
 def main():
@@ -79,7 +119,11 @@ def main():
             verdict = "met" if achieved >= target else "MISSED by %.1f%%" % (100 * (1 - achieved / target))
             ok = ok and achieved >= target
             print("  %-44s %8.2f MHz  target %6.1f  %s" % (clock, achieved, target, verdict))
-        met[seed] = ok
+        hold_ok, hold_text = hold_verdict(seed_dir)
+        io_ok, io_text = io_verdict(seed_dir)
+        print("  %-44s %s" % ("hold", hold_text))
+        print("  %-44s %s" % ("QSPI pins", io_text))
+        met[seed] = ok and hold_ok and io_ok
 
     committed = met.get(args.committed_seed, False)
     others = [s for s, ok in met.items() if ok and s != args.committed_seed]

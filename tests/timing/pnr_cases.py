@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 # usage: pnr_cases.py OUTDIR
 # Each case is a folder of seed folders holding what flow/pnr.sh leaves:
-# report.json (only its fmax section), exit, seconds and the end of
-# nextpnr.log.  A seed that misses a clock exits 1, as nextpnr does.
+# report.json (only its fmax section), exit, seconds, the end of
+# nextpnr.log and the last lines of the hold report and the I/O figures.
+# A seed that misses a clock exits 1, as nextpnr does.
 import json
 import os
 import sys
@@ -16,9 +17,22 @@ CLOCKS.update({"$glbnet$net_rxc[%d]$TRELLIS_IO_IN" % i: 125.0 for i in range(4)}
 CLOCKS.update({"$glbnet$host_rxc[%d]$TRELLIS_IO_IN" % i: 125.0 for i in range(4)})
 
 
-def seed(case, number, core=101.0, exit_code=None, report=True, drop=None, error=None):
+HOLD_PASS = "PASS: worst hold slack 161 ps"
+HOLD_FAIL = "FAIL: 3 paths with negative hold slack, worst -42 ps"
+IO_PASS = "PASS: the QSPI budget closes"
+IO_FAIL = "FAIL: write setup margin -236 ps"
+
+
+def seed(case, number, core=101.0, exit_code=None, report=True, drop=None, error=None,
+         hold=HOLD_PASS, io=IO_PASS):
     d = os.path.join(case, "seed%d" % number)
     os.makedirs(d, exist_ok=True)
+    if hold is not None:
+        with open(os.path.join(d, "hold.txt"), "w") as f:
+            f.write("hold check of vtep_top.sdf\n\n%s\n" % hold)
+    if io is not None:
+        with open(os.path.join(d, "io_figures.txt"), "w") as f:
+            f.write("I/O figures of vtep_top.sdf, ps, min and max\n\n%s\n" % io)
     if exit_code is None:
         exit_code = 0 if core >= 100.0 and error is None else 1
     errors = [] if core >= 100.0 else [
@@ -78,6 +92,30 @@ def main():
     seed(os.path.join(out, "pnr_clock_missing"), 1, 97.0)
     seed(os.path.join(out, "pnr_clock_missing"), 2, 95.0)
     seed(os.path.join(out, "pnr_clock_missing"), 4, 100.9, drop="$glbnet$net_rxc[2]$TRELLIS_IO_IN")
+    # the committed seed meets setup and misses hold
+    seed(os.path.join(out, "pnr_hold_committed"), 3, 101.9, hold=HOLD_FAIL)
+    for n in (1, 2, 4):
+        seed(os.path.join(out, "pnr_hold_committed"), n, 100.9)
+    # seed 4, the only other seed meeting setup, misses hold
+    seed(os.path.join(out, "pnr_hold_other"), 3, 101.9)
+    seed(os.path.join(out, "pnr_hold_other"), 1, 97.0)
+    seed(os.path.join(out, "pnr_hold_other"), 2, 95.0)
+    seed(os.path.join(out, "pnr_hold_other"), 4, 100.9, hold=HOLD_FAIL)
+    # seed 4 has no hold report
+    seed(os.path.join(out, "pnr_hold_missing"), 3, 101.9)
+    seed(os.path.join(out, "pnr_hold_missing"), 1, 97.0)
+    seed(os.path.join(out, "pnr_hold_missing"), 2, 95.0)
+    seed(os.path.join(out, "pnr_hold_missing"), 4, 100.9, hold=None)
+    # seed 4's hold report ends in a line that is not a verdict
+    seed(os.path.join(out, "pnr_hold_unparsed"), 3, 101.9)
+    seed(os.path.join(out, "pnr_hold_unparsed"), 1, 97.0)
+    seed(os.path.join(out, "pnr_hold_unparsed"), 2, 95.0)
+    seed(os.path.join(out, "pnr_hold_unparsed"), 4, 100.9, hold="worst paths of core_clk")
+    # seed 4 misses the QSPI budget
+    seed(os.path.join(out, "pnr_io_other"), 3, 101.9)
+    seed(os.path.join(out, "pnr_io_other"), 1, 97.0)
+    seed(os.path.join(out, "pnr_io_other"), 2, 95.0)
+    seed(os.path.join(out, "pnr_io_other"), 4, 100.9, io=IO_FAIL)
 
 
 if __name__ == "__main__":

@@ -240,6 +240,20 @@ expect timing_other_error   1 "FAIL: seeds without a finished run: 2" \
   report pnr_other_error
 expect timing_clock_missing 1 "only 10 clocks reported, 11 expected" \
   report pnr_clock_missing
+expect timing_hold_committed 1 "committed seed 3 MISSES timing" \
+  report pnr_hold_committed
+expect timing_hold_figure   1 "worst slack -42 ps  MISSED" \
+  report pnr_hold_committed
+expect timing_hold_other    1 "other seeds meeting timing: none" \
+  report pnr_hold_other
+expect timing_hold_missing  1 "no hold report" \
+  report pnr_hold_missing
+expect timing_hold_unparsed 1 "last line of the hold report not parsed" \
+  report pnr_hold_unparsed
+expect timing_io_other      1 "FAIL: write setup margin -236 ps" \
+  report pnr_io_other
+expect timing_hold_met      0 "worst slack 161 ps  met" \
+  report pnr_pass
 
 # Kept copies after synthesis
 kept() {
