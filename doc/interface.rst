@@ -69,8 +69,9 @@ on RXC. RXD[3:0] carries bits [3:0] of a byte on the rising edge of RXC and
 bits [7:4] on the falling edge. RX_CTL carries RX_DV on the rising edge and
 RX_DV XOR RX_ER on the falling edge. A frame is the run of bytes with RX_DV
 set. The preamble and the SFD (0xD5) are removed, and every byte after the
-SFD, FCS included, is the received frame. A frame without an SFD among its
-first eight bytes is discarded and counted as a runt.
+SFD, FCS included, is the received frame. A run without an SFD among its
+first eight bytes is discarded. It is not a received frame. It counts only
+in ``RX_RUNT`` and has no outcome (section 4.1).
 
 A received frame is good when all of the following hold. Otherwise it is bad
 and the first failing condition in this list is its receive error.
@@ -78,7 +79,8 @@ and the first failing condition in this list is its receive error.
 ==========  ==========================================================
 Error       Condition
 ==========  ==========================================================
-rx_er       RX_ER is asserted in any byte of the frame
+rx_er       RX_ER is asserted in any byte with RX_DV set, preamble and SFD
+            included
 runt        fewer than 64 bytes, FCS included
 oversize    more than 2,000 bytes, FCS included
 fcs         the CRC-32 over all bytes after the SFD is not the residue
@@ -110,10 +112,13 @@ A frame that is *ended with a transmit error* is sent with TX_ER asserted
 during its last four byte times, where the FCS stands. A receiver discards it.
 This happens when the frame's outer status turns out bad after transmission
 started, when the transmit FIFO runs empty inside a frame, when a host port
-goes down (section 3.3) and when a soft reset cuts a return-path frame. Such
-a frame is counted as a transmit error and never as transmitted. A frame cut
-short by the port going down can carry a byte that is not part of the frame
-ahead of the four TX_ER byte times.
+goes down (section 3.3) and when a soft reset cuts a return-path frame, in
+the last two cases only to a frame that is still being passed into the
+port's transmit FIFO. Such a frame is counted as a transmit error and never
+as transmitted. A frame cut short by the port going down can carry a byte
+that is not part of the frame ahead of the four TX_ER byte times. A cut
+frame is padded to 60 bytes like any other before its four TX_ER byte
+times.
 
 3.3 Port state
 --------------
@@ -121,16 +126,20 @@ ahead of the four TX_ER byte times.
 A port is up when its receive clock and its in-band status have both passed
 for a continuous 1 ms, its flush bit is clear, its PHY reset is high
 (section 9.3) and its receive delay is not changing (section 8.3). The receive clock passes
-when it toggles within every 320 ns and completes between 1,256 and 1,304
-cycles in every 10.24 µs window. The in-band status passes when it reports
+when it toggles within every 320 ns and its divided clock, which changes
+every 4 RXC cycles, changes 314 to 326 times in every window of 1,024
+core_clk cycles (10.24 µs). The in-band status passes when it reports
 link up at 1000 Mb/s full duplex. A port that fails either test, or whose
 flush bit is set, goes down at once. While a port is down, its receive FIFO
 is flushed, a frame being received is ended as aborted, and frames routed to
-it are dropped. A host port that goes down also discards every frame waiting
-in its host queue and ends the frame it is sending with a transmit error.
-These frames stay counted as passed or bypassed and are counted in
+it are dropped. A host port that goes down
+also discards every frame waiting in its host queue and ends with a transmit
+error the frame that the queue is still passing to the port's transmit FIFO
+of 2 KB. A frame already whole in that FIFO leaves whole and counts in
+``TX_FRAMES``. The discarded and cut frames stay counted as passed or bypassed and are counted in
 ``DISCARDED`` of the host port (section 7.2). A port comes back up on its
-own when both tests pass again for 1 ms, without any reset. A frame already
+own when both tests pass again for 1 ms, without any reset. A network
+port that goes down still sends the return frame it has begun. A frame already
 on the pins when the port comes up is ignored whole and counted nowhere.
 Every transition is shown in ``STATUS`` and raises the port interrupt.
 
@@ -299,7 +308,9 @@ the same for a frame with and without its tag.
    outcome of steps 2 to 7 and of any late outcome. A frame that ends before a field
    that a step reads is decided by this step alone: ``RX_ERROR`` when its
    status is bad, ``OUTER_LENGTH`` when it is a tunnel frame, and
-   ``OUTER_HEADER`` otherwise.
+   ``OUTER_HEADER`` otherwise. A tunnel frame that passes the length check
+   and whose *L* is below its type's minimum is ``INNER_TYPE`` (section
+   4.2).
 
 4.2 Inner frame
 ---------------
@@ -396,8 +407,8 @@ A bypassed frame leaves host port *n* as it was received without its FCS,
 padded and with a new FCS. A tagged frame keeps its tag. A bypassed frame
 counts only in the port counter ``BYPASSED``, is never logged, and reserves
 1,514 bytes in the host queue. One longer than 1,514 bytes without FCS, tag
-included, is still counted as bypassed, and its output is ended with a
-transmit error. When host port *n* is down or its queue lacks the room, the
+included, is still counted as bypassed. Its first 1,514 bytes leave,
+followed by the four TX_ER byte times. When host port *n* is down or its queue lacks the room, the
 frame is dropped, counted only in ``BYPASS_DROPPED`` and not logged. A
 bypass-eligible frame whose receive status turns out bad is an ``RX_ERROR``
 drop of its port by step 8, logged and not counted as bypassed, and its
@@ -679,7 +690,8 @@ DELETE          2       Remove the key (``OK``) or report ``NOT_FOUND``.
 FIND            3       Return the key's location and entry, or
                         ``NOT_FOUND``.
 READ_SLOT       4       Return the raw words of one slot, with ``PARITY``
-                        when a word fails parity. Nothing is changed.
+                        when a word fails parity. Nothing is changed. A
+                        freed slot reads as zero words.
 CLEAR_SLOT      5       Re-read one slot and clear it only when a word still
                         fails parity (``OK``). A slot with good parity is
                         left alone (``NOT_CLEARED``). The read and the clear
@@ -734,7 +746,7 @@ The engine checks parity on every word it reads. It never copies a slot with
 a parity error. Such a slot found by INSERT, DELETE or FIND, by a move or by
 the scrub is cleared and reported in ``PARITY_INFO``. The scrub reads one row
 of every table, both banks, each 65,536 core clock cycles (655 µs) when no
-command is waiting, so each of the 512 rows is read every 0.34 s.
+command can start, so each of the 512 rows is read every 0.34 s.
 
 6.2 Results
 -----------
@@ -757,13 +769,14 @@ Word    Bits        Field
 1       [3:0]       slot, or stash entry when bit 14 is set
 1       [12:4]      row
 1       [13]        bank
-1       [14]        stash
+1       [14]        stash, and then row and bank are zero
 1       [15]        location valid
 1       [23:16]     entries moved by an INSERT
 2-8     [31:0]      entry data, word 2 holding bits [31:0]
 ======  ==========  =======================================================
 
-Words 2 to 8 hold the entry as stored, valid bit set, for INSERT, the
+Word 1 is zero for a failed command and for CLEAR. Words 2 to 8 hold the
+entry as stored, valid bit set, for INSERT, the
 removed entry for DELETE and the found entry for FIND. For READ_SLOT they
 hold the slot's raw 36-bit words, word *w* in bits [36w+35:36w] of the
 224-bit vector that words 2 to 8 form. They are zero for every other
@@ -868,8 +881,10 @@ port whole. This happens in three ways:
 
 * The host port goes down, or its flush bit is set, while the frame waits
   in the host queue. The frame is discarded without leaving the queue.
-* The host port goes down while the frame is being sent. The frame is ended
-  with a transmit error and also counts in ``TX_ERRORS``.
+* The host port goes down while the queue is still passing the frame to
+  the port's transmit FIFO. The frame is ended with a transmit error and
+  also counts in ``TX_ERRORS``. A frame already whole in that FIFO leaves
+  whole and counts in ``TX_FRAMES``.
 * A bypassed frame is longer than 1,514 bytes without FCS. Its output is
   ended with a transmit error, or it is discarded in the queue when its end
   is known before its transmission starts.
@@ -1166,7 +1181,8 @@ Address        Name               Access  Reset  Content
 0x0029         ``RESULT_POP``     WO      -      any value removes the head result
 0x0030         ``PARITY_INFO``    RO      G      last parity error: [1:0] table, [2] bank,
                                                  [11:3] row, [13:12] source (0 lookup,
-                                                 1 command, 2 scrub)
+                                                 1 command, also for the stash pass
+                                                 after any clear, 2 scrub)
 0x0031         ``PARITY_COUNT``   RO      G      parity errors found
 0x0040         ``LOG_STATUS``     RO      G S    [6:0] entries held
 0x0041         ``LOG_POP``        WO      -      any value removes the head entry
@@ -1217,7 +1233,8 @@ and then clears itself. From the write until ``STATUS`` bit 0 is set, and in
 the same way after the global reset, ``CONTROL`` and ``STATUS`` read as usual
 and every other read returns zero without side effect. In that time a write
 to ``CONTROL`` sets the bypass and flush bits, and its bit 0 starts a soft
-reset only when none is under way. A write to any other address is discarded
+reset only when none is under way. The clearing after a global reset is
+not a soft reset, so bit 0 starts one. A write to any other address is discarded
 and counted in ``DISCARDED``. The register bus itself takes only the global
 reset.
 
@@ -1311,8 +1328,8 @@ QSPI framing     ``qspi_cs_n`` high                  bit counter, phase and
 ===============  ==================================  ===========================
 
 No port accepts a transfer while the logic behind it is in reset. A frame
-that is being transmitted when its source is reset is ended with a transmit
-error.
+that is being transmitted when its source port goes down before the frame's
+last byte was received is ended with a transmit error.
 
 The QSPI framing is cleared only by ``qspi_cs_n``. A blanking flag in the
 register bus is set by the global reset and cleared at the first core_clk
@@ -1625,7 +1642,9 @@ frame received across a soft reset             counters, log   may be counted af
                                                                its output port
 return-path frame being sent at a soft reset   transmit port   ended with a transmit error and counted in
                                                                ``TX_ERRORS``, never sent cut short with a
-                                                               bad FCS
+                                                               bad FCS, unless it is already whole in the
+                                                               transmit FIFO, which it can be only once its
+                                                               last byte has arrived on the host port
 frame starting as its port comes up            receive port    received whole or ignored whole
 change of a bypass bit during classification   parser          the frame uses the bit before or after the
                                                                change

@@ -270,9 +270,12 @@ During a soft reset CONTROL bit 0 reads 1 and STATUS bit 0 reads 0, other
 registers read zero, and writes other than to CONTROL are discarded and
 counted in DISCARDED. A frame whose first word reaches its parser before
 the clearing ends is dropped as NOT_READY. A frame that a host queue was
-sending is ended with a transmit error. A frame that the return path was
-sending is ended with a transmit error too, and the rest of it, which still
-arrives from the host port, is discarded without a drop count (section 7.6).
+still passing to its port's transmit FIFO is ended with a transmit error,
+and one already whole in that FIFO leaves whole. A frame that the return
+path was sending is ended with a transmit error too, and the rest of it,
+which still arrives from the host port, is discarded without a drop count
+(section 7.6), unless it is already whole in the transmit FIFO, which it can
+be only once its last byte has arrived on the host port.
 
 The global reset clears every domain at once and also takes every port
 down, so each port comes up only after its PHY reset has risen and then its
