@@ -102,6 +102,14 @@ module ecp5_io_cell (
   logic out_q;
   logic enable_q;
 
+  // The device holds the cell clear while clear is high, from configuration
+  // on, but the edge-triggered clear below acts only on a rise, so the
+  // start values stand in for a clear that is high at power-up.
+  initial begin
+    out_q    = 1'b0;
+    enable_q = 1'b0;
+  end
+
   always_ff @(posedge clk) in_q <= pin;
 
   always_ff @(negedge clk or posedge clear) begin

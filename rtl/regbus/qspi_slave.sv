@@ -71,6 +71,16 @@ module qspi_slave (
   assign word    = {shift, io_q};
   assign command = word[7:0];
 
+`ifndef SYNTHESIS
+  // A cs_n that is high from power-up holds the framing clear in the
+  // device, but has no rise for the clear of simulation to act on.
+  initial begin
+    phase   = PHASE_COMMAND;
+    nibble  = '0;
+    reading = 1'b0;
+  end
+`endif
+
   always_ff @(posedge sck or posedge cs_n) begin
     if (cs_n) begin
       phase   <= PHASE_COMMAND;
