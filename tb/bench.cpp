@@ -6,8 +6,8 @@
 
 #include <cstdio>
 
-Bench::Bench(const std::string& name, uint64_t seed)
-    : sim(name, false),
+Bench::Bench(const std::string& name, uint64_t seed, uint32_t initial_seed)
+    : sim(name, false, initial_seed),
       random(seed),
       oscillator(sim, 7 * kNs + random() % (20 * kNs)),
       qspi(sim) {

@@ -77,7 +77,7 @@ using Words = std::vector<uint32_t>;
 
 class Bench {
  public:
-  Bench(const std::string& name, uint64_t seed);
+  Bench(const std::string& name, uint64_t seed, uint32_t initial_seed = 0);
 
   Sim                 sim;
   std::mt19937_64     random;

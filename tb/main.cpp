@@ -17,8 +17,8 @@
 #include "scenario.h"
 #include "tests.h"
 
-std::map<std::string, TestFunction>& test_registry() {
-  static std::map<std::string, TestFunction> registry;
+std::map<std::string, TestEntry>& test_registry() {
+  static std::map<std::string, TestEntry> registry;
   return registry;
 }
 
@@ -118,7 +118,13 @@ int main(int argc, char** argv) {
   std::unique_ptr<Bench> keep;
   std::unique_ptr<Reconciliation> counters;
   try {
-    keep = std::make_unique<Bench>(g_name, seed);
+    const TestEntry* entry = nullptr;
+    if (mode == "test") {
+      auto found = test_registry().find(target);
+      if (found == test_registry().end()) throw std::runtime_error("no test named " + target);
+      entry = &found->second;
+    }
+    keep = std::make_unique<Bench>(g_name, seed, entry ? entry->initial_seed : 0);
     Bench& bench = *keep;
     bool stand_in = g_name.rfind("selftest_", 0) == 0;
     if (!stand_in) counters = std::make_unique<Reconciliation>(bench);
@@ -130,10 +136,8 @@ int main(int argc, char** argv) {
       run.run(events);
       context.failures = run.failures;
       context.note(std::to_string(run.frames_compared()) + " frames compared");
-    } else if (mode == "test") {
-      auto found = test_registry().find(target);
-      if (found == test_registry().end()) throw std::runtime_error("no test named " + target);
-      found->second(bench, context);
+    } else if (entry) {
+      entry->function(bench, context);
     } else {
       usage();
     }
@@ -144,7 +148,10 @@ int main(int argc, char** argv) {
     snprintf(text, sizeof text, "%.1f s", wall);
     context.note(std::to_string(bench.sim.now() / kNs) + " ns simulated in " + text + ", " +
                  std::to_string(bench.sim.evaluations()) + " evaluations, seed " +
-                 std::to_string(seed));
+                 std::to_string(seed) +
+                 (entry && entry->initial_seed ? ", initial values from seed " +
+                                                     std::to_string(entry->initial_seed)
+                                               : ""));
   } catch (const TestFailure& failure) {
     context.failures.insert(context.failures.begin(), failure.reason);
   } catch (const std::exception& error) {

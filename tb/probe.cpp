@@ -18,6 +18,16 @@ uint32_t Probe::read() const {
   return uint32_t(value.value.integer);
 }
 
+uint64_t Probe::read_wide() const {
+  s_vpi_value value;
+  value.format = vpiVectorVal;
+  vpi_get_value(static_cast<vpiHandle>(handle_), &value);
+  int width = vpi_get(vpiSize, static_cast<vpiHandle>(handle_));
+  uint64_t bits = uint32_t(value.value.vector[0].aval);
+  if (width > 32) bits |= uint64_t(uint32_t(value.value.vector[1].aval)) << 32;
+  return bits;
+}
+
 void Probe::write(uint32_t value) {
   s_vpi_value put;
   put.format = vpiIntVal;

@@ -15,6 +15,7 @@ class Probe {
   Probe(Sim& sim, const std::string& path);
 
   uint32_t read() const;
+  uint64_t read_wide() const;      // up to 64 bits
   void write(uint32_t value);
   const std::string& path() const { return path_; }
 

@@ -47,8 +47,8 @@ void QspiMaster::after_eval(uint64_t now) {
   }
   if (driving_ && enable)
     sim_.fail("QSPI contention: engine drives io while the controller does");
-  if (top.qspi_cs_n && enable)
-    sim_.fail("QSPI io driven while cs_n is high");
+  if (check_idle_io && top.qspi_cs_n && enable)
+    sim_.fail("QSPI io driven while cs_n is high at " + std::to_string(now / kNs) + " ns");
 }
 
 const QspiMaster::Drive& QspiMaster::engine_at(uint64_t time) const {

@@ -27,6 +27,10 @@ class QspiMaster : public Monitor {
   enum class Order { kTogether, kCsFirst, kSckFirst };
   Order last_fall_order = Order::kTogether;
 
+  // io must be released while cs_n is high; cleared by a test that checks
+  // the pins itself
+  bool check_idle_io = true;
+
   // ==========================================================================
   // Read sampling
   // ==========================================================================

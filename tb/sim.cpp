@@ -6,10 +6,14 @@
 #include <algorithm>
 #include <cstdio>
 
-Sim::Sim(const std::string& name, bool trace) {
+Sim::Sim(const std::string& name, bool trace, uint32_t initial_seed) {
   context_ = std::make_unique<VerilatedContext>();
   context_->traceEverOn(trace);
   context_->fatalOnError(false);
+  if (initial_seed != 0) {
+    context_->randReset(2);
+    context_->randSeed(int(initial_seed));
+  }
   top_ = std::make_unique<Vvtep_top>(context_.get(), "top");
   (void)name;
 }
@@ -67,7 +71,15 @@ void Sim::run_slot(uint64_t time, bool forced) {
   if (!needed) return;
   top_->eval();
   evaluations_++;
-  if (context_->gotError()) fail("simulation error (assertion or $fatal)");
+  if (context_->gotError()) {
+    if (!tolerate_checks)
+      fail("simulation error (assertion or $fatal) at " + std::to_string(time / kNs) + " ns");
+    checks_tolerated++;
+    first_tolerated = std::min(first_tolerated, time);
+    last_tolerated = time;
+    context_->gotError(false);
+    context_->gotFinish(false);
+  }
   for (Monitor* monitor : monitors_) monitor->after_eval(time);
 }
 

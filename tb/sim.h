@@ -48,7 +48,9 @@ struct TestFailure {
 // ============================================================================
 class Sim {
  public:
-  Sim(const std::string& name, bool trace);
+  // A nonzero initial_seed starts every variable at a random value drawn
+  // from that seed, as --x-initial unique allows, rather than at zero.
+  Sim(const std::string& name, bool trace, uint32_t initial_seed = 0);
   ~Sim();
 
   Vvtep_top& top() { return *top_; }
@@ -74,6 +76,13 @@ class Sim {
 
   uint64_t evaluations() const { return evaluations_; }
   bool skip_data_slots = true;
+
+  // While set, an evaluation in which a simulation check fires is counted
+  // and the run goes on.
+  bool     tolerate_checks = false;
+  uint64_t checks_tolerated = 0;
+  uint64_t first_tolerated = kNever;
+  uint64_t last_tolerated = 0;
   void write_coverage(const std::string& path);
 
  private:

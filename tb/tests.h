@@ -24,11 +24,17 @@ struct TestContext {
 
 using TestFunction = std::function<void(Bench&, TestContext&)>;
 
-std::map<std::string, TestFunction>& test_registry();
+// initial_seed, when nonzero, is the seed of the random power-up values
+struct TestEntry {
+  TestFunction function;
+  uint32_t     initial_seed = 0;
+};
+
+std::map<std::string, TestEntry>& test_registry();
 
 struct RegisterTest {
-  RegisterTest(const std::string& name, TestFunction function) {
-    test_registry()[name] = std::move(function);
+  RegisterTest(const std::string& name, TestFunction function, uint32_t initial_seed = 0) {
+    test_registry()[name] = TestEntry{std::move(function), initial_seed};
   }
 };
 
