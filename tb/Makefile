@@ -141,7 +141,11 @@ CI_TESTS   += nd_latency nd_late_before_start nd_late_after_start nd_probe_race 
 CI_TESTS   += nd_pending_link nd_pending_link_seed2 nd_pending_host_flush \
               nd_pending_host_flush_seed2 nd_pending_host_link nd_pending_host_link_seed2
 CI_TESTS   += nd_race_target nd_race_source
-SCRUB_TESTS := scrub_repair table_commands_scrub
+# random power-up values, one test for each seed of the initial values
+POWER_UP_SEEDS := 1 2 3 4 5 6 7 8
+POWER_UP_TESTS := $(foreach case,global scrub soft,$(POWER_UP_SEEDS:%=power_up_$(case)_%))
+CI_TESTS   += $(POWER_UP_TESTS)
+SCRUB_TESTS := scrub_repair table_commands_scrub $(POWER_UP_SEEDS:%=power_up_scrub_%)
 SELF_TESTS  := selftest_loopback selftest_qspi selftest_reconcile
 PHY_TESTS   := phy_reset_full_width
 LONG_TESTS  := dense_tables line_rate_four line_rate_three line_rate_tagged_four \
