@@ -50,16 +50,24 @@ const Geometry& geometry(int table) {
 }
 
 Bits mix(const Bits& value, int width) {
-  using vtep_hash::kMixShifts;
-  Bits round;
+  using vtep_hash::kChi;
+  using vtep_hash::kSpread;
+  int table = width == geometry(kEndpoint).hash_bits ? kEndpoint
+              : width == geometry(kBind4).hash_bits  ? kBind4
+                                                     : kBind6;
+  Bits spread;
   for (int i = 0; i < width; ++i)
-    round.set(i, value.bit(i) ^ (!value.bit((i + kMixShifts[0]) % width) &
-                                 value.bit((i + kMixShifts[1]) % width)));
-  Bits out;
-  for (int i = 0; i < width; ++i)
-    out.set(i, round.bit(i) ^ (!round.bit((i + kMixShifts[2]) % width) &
-                               round.bit((i + kMixShifts[3]) % width)));
-  return out;
+    spread.set(i, value.bit(i) ^ value.bit((i + kSpread[table][0]) % width) ^
+                      value.bit((i + kSpread[table][1]) % width));
+  Bits round = spread;
+  for (const auto& offsets : kChi) {
+    Bits next;
+    for (int i = 0; i < width; ++i)
+      next.set(i, round.bit(i) ^ (!round.bit((i + offsets[0]) % width) &
+                                  round.bit((i + offsets[1]) % width)));
+    round = next;
+  }
+  return round;
 }
 
 namespace {

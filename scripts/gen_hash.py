@@ -13,7 +13,13 @@ TENANT_BITS = 10
 
 # key widths: endpoint {vni, source}, IPv4 {address, mac}, IPv6 {address, mac}
 KEYS = {"ep": 152, "b4": 80, "b6": 176}
-MIX_SHIFTS = (1, 2, 11, 29)
+
+# The spread offsets lie far apart and keep the spread layer invertible, so
+# every key bit has three distant images before the chi rounds combine
+# neighbours. Chi offsets (a, b) give bit i the term ~x[i+a] & x[i+b].
+SPREAD = {"ep": (37, 71), "b4": (19, 47), "b6": (43, 89)}
+CHI = ((1, 2), (3, 7))
+WIDTH_TABLE = {width: name for name, width in KEYS.items()}
 
 
 def mix(value, width):
@@ -22,11 +28,11 @@ def mix(value, width):
     def rotr(v, k):
         return ((v >> k) | (v << (width - k))) & mask
 
-    # two chi rounds; bit i takes bits i+a and i+b of the round input
-    first, second, third, fourth = MIX_SHIFTS
-    y = value ^ (~rotr(value, first) & rotr(value, second) & mask)
-    z = y ^ (~rotr(y, third) & rotr(y, fourth) & mask)
-    return z & mask
+    near, far = SPREAD[WIDTH_TABLE[width]]
+    x = (value ^ rotr(value, near) ^ rotr(value, far)) & mask
+    for a, b in CHI:
+        x = x ^ (~rotr(x, a) & rotr(x, b) & mask)
+    return x & mask
 
 
 def rank(rows, width):
@@ -89,13 +95,16 @@ def write_sv(path, mats):
         "package vtep_hash_pkg;",
         "",
     ]
-    first, second, third, fourth = MIX_SHIFTS
+    (first, second), (third, fourth) = CHI
     for name, width in KEYS.items():
+        near, far = SPREAD[name]
         out += [
             "  function automatic logic [%d:0] %s_mix(input logic [%d:0] key);" % (width - 1, name, width - 1),
-            "    logic [%d:0] round;" % (width - 1),
+            "    logic [%d:0] spread, round;" % (width - 1),
             "    for (int i = 0; i < %d; i++)" % width,
-            "      round[i] = key[i] ^ (~key[(i + %d) %% %d] & key[(i + %d) %% %d]);" % (first, width, second, width),
+            "      spread[i] = key[i] ^ key[(i + %d) %% %d] ^ key[(i + %d) %% %d];" % (near, width, far, width),
+            "    for (int i = 0; i < %d; i++)" % width,
+            "      round[i] = spread[i] ^ (~spread[(i + %d) %% %d] & spread[(i + %d) %% %d]);" % (first, width, second, width),
             "    for (int i = 0; i < %d; i++)" % width,
             "      %s_mix[i] = round[i] ^ (~round[(i + %d) %% %d] & round[(i + %d) %% %d]);" % (name, third, width, fourth, width),
             "  endfunction",
@@ -148,7 +157,9 @@ def write_header(path, mats):
         "namespace vtep_hash {",
         "",
         "constexpr int kIndexBits = %d;" % INDEX_BITS,
-        "constexpr int kMixShifts[4] = {%s};" % ", ".join(str(s) for s in MIX_SHIFTS),
+        "// spread offsets of the endpoint, IPv4 and IPv6 keys, then chi offsets",
+        "constexpr int kSpread[3][2] = {%s};" % ", ".join("{%d, %d}" % SPREAD[n] for n in KEYS),
+        "constexpr int kChi[2][2] = {%s};" % ", ".join("{%d, %d}" % c for c in CHI),
         "",
         "// each row is a key-width bit mask, 64-bit limbs, least significant first",
     ]

@@ -8,7 +8,9 @@
 namespace vtep_hash {
 
 constexpr int kIndexBits = 9;
-constexpr int kMixShifts[4] = {1, 2, 11, 29};
+// spread offsets of the endpoint, IPv4 and IPv6 keys, then chi offsets
+constexpr int kSpread[3][2] = {{37, 71}, {19, 47}, {43, 89}};
+constexpr int kChi[2][2] = {{1, 2}, {3, 7}};
 
 // each row is a key-width bit mask, 64-bit limbs, least significant first
 constexpr int kEPWidth = 152;

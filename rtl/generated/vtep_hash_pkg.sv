@@ -6,11 +6,13 @@
 package vtep_hash_pkg;
 
   function automatic logic [151:0] ep_mix(input logic [151:0] key);
-    logic [151:0] round;
+    logic [151:0] spread, round;
     for (int i = 0; i < 152; i++)
-      round[i] = key[i] ^ (~key[(i + 1) % 152] & key[(i + 2) % 152]);
+      spread[i] = key[i] ^ key[(i + 37) % 152] ^ key[(i + 71) % 152];
     for (int i = 0; i < 152; i++)
-      ep_mix[i] = round[i] ^ (~round[(i + 11) % 152] & round[(i + 29) % 152]);
+      round[i] = spread[i] ^ (~spread[(i + 1) % 152] & spread[(i + 2) % 152]);
+    for (int i = 0; i < 152; i++)
+      ep_mix[i] = round[i] ^ (~round[(i + 3) % 152] & round[(i + 7) % 152]);
   endfunction
 
   localparam logic [151:0] EP_KEY0 [9] = '{
@@ -38,11 +40,13 @@ package vtep_hash_pkg;
   };
 
   function automatic logic [79:0] b4_mix(input logic [79:0] key);
-    logic [79:0] round;
+    logic [79:0] spread, round;
     for (int i = 0; i < 80; i++)
-      round[i] = key[i] ^ (~key[(i + 1) % 80] & key[(i + 2) % 80]);
+      spread[i] = key[i] ^ key[(i + 19) % 80] ^ key[(i + 47) % 80];
     for (int i = 0; i < 80; i++)
-      b4_mix[i] = round[i] ^ (~round[(i + 11) % 80] & round[(i + 29) % 80]);
+      round[i] = spread[i] ^ (~spread[(i + 1) % 80] & spread[(i + 2) % 80]);
+    for (int i = 0; i < 80; i++)
+      b4_mix[i] = round[i] ^ (~round[(i + 3) % 80] & round[(i + 7) % 80]);
   endfunction
 
   localparam logic [79:0] B4_KEY0 [9] = '{
@@ -70,11 +74,13 @@ package vtep_hash_pkg;
   };
 
   function automatic logic [175:0] b6_mix(input logic [175:0] key);
-    logic [175:0] round;
+    logic [175:0] spread, round;
     for (int i = 0; i < 176; i++)
-      round[i] = key[i] ^ (~key[(i + 1) % 176] & key[(i + 2) % 176]);
+      spread[i] = key[i] ^ key[(i + 43) % 176] ^ key[(i + 89) % 176];
     for (int i = 0; i < 176; i++)
-      b6_mix[i] = round[i] ^ (~round[(i + 11) % 176] & round[(i + 29) % 176]);
+      round[i] = spread[i] ^ (~spread[(i + 1) % 176] & spread[(i + 2) % 176]);
+    for (int i = 0; i < 176; i++)
+      b6_mix[i] = round[i] ^ (~round[(i + 3) % 176] & round[(i + 7) % 176]);
   endfunction
 
   localparam logic [175:0] B6_KEY0 [9] = '{
