@@ -699,6 +699,7 @@ def scenario_churn():
     guest = Workload(tenant, stashed, 0x02D0000003E7, 0x0AC8E701, 0x20010DB8 << 96 | 0xE7 << 64 | 1)
     block_paths(place, rng, used, stashed.value(), burst)
     s.cmd("insert", "bind4", bind4_value(tenant, guest.mac, guest.address4, stashed.ident))
+    s.cmd("insert", "bind6", bind6_value(tenant, guest.mac, guest.address6, stashed.ident))
     s.cmd("insert", "endpoint", stashed.value())
     s.cmd("find", "endpoint", stashed.value())
     s.sync()
