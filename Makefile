@@ -35,6 +35,7 @@ lint:
 
 model-test:
 	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
+	$(PYTHON) scripts/hash_spread.py --build $(abspath $(BUILD))/model/hash_spread
 
 unit:
 	$(PYTHON) scripts/run_unit_tests.py --build $(BUILD)/unit
