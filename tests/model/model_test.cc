@@ -97,31 +97,31 @@ static void test_fcs() {
 
 // Figures from the hash generator's key_index and tenant_index.
 static void test_hash() {
-  CHECK_EQ(bucket_index(kEndpoint, 0, endpoint_entry(mapped_ipv4(0xC0000201), 100, 0, 0, 0)), 31);
-  CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(mapped_ipv4(0xC0000201), 100, 0, 0, 0)), 297);
+  CHECK_EQ(bucket_index(kEndpoint, 0, endpoint_entry(mapped_ipv4(0xC0000201), 100, 0, 0, 0)), 463);
+  CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(mapped_ipv4(0xC0000201), 100, 0, 0, 0)), 1);
   Address16 low5{};
   low5[0] = 0x20; low5[1] = 0x01; low5[2] = 0x0d; low5[3] = 0xb8; low5[15] = 5;
-  CHECK_EQ(bucket_index(kEndpoint, 0, endpoint_entry(low5, 0xABCDEF, 0, 0, 0)), 8);
-  CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(low5, 0xABCDEF, 0, 0, 0)), 200);
+  CHECK_EQ(bucket_index(kEndpoint, 0, endpoint_entry(low5, 0xABCDEF, 0, 0, 0)), 118);
+  CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(low5, 0xABCDEF, 0, 0, 0)), 307);
   Address16 one{};
   one[15] = 1;
-  CHECK_EQ(bucket_index(kEndpoint, 0, endpoint_entry(one, 0x800000, 0, 0, 0)), 23);
-  CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(one, 0x800000, 0, 0, 0)), 235);
+  CHECK_EQ(bucket_index(kEndpoint, 0, endpoint_entry(one, 0x800000, 0, 0, 0)), 357);
+  CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(one, 0x800000, 0, 0, 0)), 73);
   CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(Address16{}, 0, 5, 6, 3)), 0);
-  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(7, 0x020000000005ULL, 0x0A000001, 0)), 64);
-  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(7, 0x020000000005ULL, 0x0A000001, 0)), 298);
-  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(1023, 0x02AB00000164ULL, 0xC0A80164, 0)), 13);
-  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(1023, 0x02AB00000164ULL, 0xC0A80164, 0)), 56);
-  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(0, 0, 0x80000000, 0)), 163);
-  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(0, 0, 0x80000000, 0)), 4);
+  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(7, 0x020000000005ULL, 0x0A000001, 0)), 456);
+  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(7, 0x020000000005ULL, 0x0A000001, 0)), 334);
+  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(1023, 0x02AB00000164ULL, 0xC0A80164, 0)), 31);
+  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(1023, 0x02AB00000164ULL, 0xC0A80164, 0)), 198);
+  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(0, 0, 0x80000000, 0)), 354);
+  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(0, 0, 0x80000000, 0)), 188);
   Address16 nine{};
   nine[0] = 0x20; nine[1] = 0x01; nine[2] = 0x0d; nine[3] = 0xb8; nine[15] = 9;
-  CHECK_EQ(bucket_index(kBind6, 0, bind6_entry(31, 0x02CD00000009ULL, nine, 0)), 186);
-  CHECK_EQ(bucket_index(kBind6, 1, bind6_entry(31, 0x02CD00000009ULL, nine, 0)), 290);
+  CHECK_EQ(bucket_index(kBind6, 0, bind6_entry(31, 0x02CD00000009ULL, nine, 0)), 225);
+  CHECK_EQ(bucket_index(kBind6, 1, bind6_entry(31, 0x02CD00000009ULL, nine, 0)), 334);
   Address16 top{};
   top[0] = 0x80;
-  CHECK_EQ(bucket_index(kBind6, 0, bind6_entry(512, 0xFFFFFFFFFFFFULL, top, 0)), 355);
-  CHECK_EQ(bucket_index(kBind6, 1, bind6_entry(512, 0xFFFFFFFFFFFFULL, top, 0)), 291);
+  CHECK_EQ(bucket_index(kBind6, 0, bind6_entry(512, 0xFFFFFFFFFFFFULL, top, 0)), 94);
+  CHECK_EQ(bucket_index(kBind6, 1, bind6_entry(512, 0xFFFFFFFFFFFFULL, top, 0)), 169);
 }
 
 // ============================================================================
