@@ -74,10 +74,12 @@ R11    S    with the bypass bit set, a tunnel frame made unparseable     bypass 
             (IPv4 fragments, options, an outer VLAN tag) went            one 802.1Q tag, that pass the outer header checks and are   model test bypass
             unchecked to a host whose own stack decapsulated it          not UDP to 4789 or 6081; every other non-tunnel frame, a
                                                                          second tag and other TPIDs included, is dropped
-R12    S    a fixed linear hash on dense address plans has rank below 9  a nonlinear mix (two rounds) before the fold of the MAC     model test capacity; lookup
-            with about 12% probability, so a bank reaches 256 buckets    and address and of the endpoint key; full-rank tenant       smoke dense fill; tb long
-            and over 500 of 8,192 inserts fail (a calculation, given     matrices                                                    dense_tables
-            below the table)
+R12    S    a fixed linear hash on dense address plans has rank below 9  a spread step x ⊕ rot(x, p) ⊕ rot(x, q) with distant        check hash_spread in model-test
+            with about 12% probability, so a bank reaches 256 buckets    offsets, then two chi rounds, before the fold of the        (twelve dense plans, 40 bases each,
+            and over 500 of 8,192 inserts fail (a calculation, given     endpoint key and of the MAC and address (interface 5.2);    seen to fail on the chi rounds
+            below the table)                                             full-rank tenant matrices                                   alone); model test capacity; lookup
+                                                                                                                                     smoke dense fill; tb long
+                                                                                                                                     dense_tables
 R13    S    the controller's CLEAR_SLOT for a reported parity error      CLEAR_SLOT re-reads the slot and clears it only while its   Murphi table_commands
             erased a good binding that a move had placed in the slot     parity is wrong, as one operation, else NOT_CLEARED         (BugClearNoReread); scenario
             after the scrub cleared it                                                                                               parity
@@ -306,7 +308,7 @@ H11    M    a parser's flag that waits for the target probe's grant is   the pro
                                                                                                                                      seeds
 =====  ===  ===========================================================  ==========================================================  ===================================
 
-The figures of R12 are a calculation, not a run. A dense plan of 32
+The figures of R12's failing case are a calculation. A dense plan of 32
 tenants, each with 256 consecutive addresses whose MACs follow the address,
 varies 13 bits of the key: 8 address bits, which the MAC repeats, and 5
 tenant bits. A linear hash gives each bank's index as the product of a fixed
@@ -314,3 +316,39 @@ random 9 by 13 matrix over GF(2) with those bits. Such a matrix has rank
 below 9 with a probability of 6.1%, or 11.8% for either of two banks. A bank
 of rank 8 reaches 256 of its 512 buckets, so the IPv4 table holds 7,680
 slots and 4 stash entries, and 508 of 8,192 inserts fail.
+
+The check hash_spread loads each plan of the following table into empty
+tables of the reference model through its INSERT, the first from the base
+given and every other one from 40 random bases. It fails on a FULL, on a
+stored key that is not found again, or on a bank whose hash reaches fewer
+than 400 buckets with 1,024 keys or 500 with 8,192. A uniform hash gives
+1,024 keys 443 buckets on average. The table gives the least number of
+buckets that the hash reaches in a bank over the bases, with the hash of
+interface 5.2 and with its two chi rounds alone at offsets (1, 2) and (11,
+29), and the FULL results of the latter.
+
+================================================  =====  =====  ==========  ==============
+Plan                                              Keys   Hash   Chi alone   FULL, chi
+                                                                            alone
+================================================  =====  =====  ==========  ==============
+VNI 0xB8C000 + *i*, source ::ffff:10.168.198.184  1,024  438    128         268
+consecutive VNIs, one IPv4 source                 1,024  421    243         70 in 3 bases
+consecutive VNIs, one IPv6 source                 1,024  417    128         1
+consecutive IPv4 sources, one VNI                 1,024  428    188         394 in 2 bases
+consecutive IPv6 sources, one VNI                 1,024  429    254         0
+consecutive VNIs and IPv4 sources                 1,024  429    412         0
+32 IPv4 sources by 32 VNIs                        1,024  420    249         0
+IPv6 bindings, one tenant                         1,024  421    410         0
+IPv6 addresses shared by 32 tenants               1,024  428    400         0
+IPv4 bindings, one tenant                         8,192  512    512         0
+IPv4 bindings, MAC from the address               8,192  512    512         0
+IPv4 bindings, 32 tenants by 256                  8,192  512    512         0
+256 IPv4 keys shared by 32 tenants                8,192  512    512         0
+================================================  =====  =====  ==========  ==============
+
+With the hash of interface 5.2 no plan returns FULL, and no insert needs
+more than two moves. The tenant term is linear, so a plan that repeats one
+set of {address, MAC} keys in consecutive tenants reaches whole cosets of
+the tenants' subspace in each bank. With 32 IPv6 keys in each of 32
+tenants, the hash reached as few as 320 buckets of a bank over 300 bases,
+without a FULL, and this plan is not part of the check.

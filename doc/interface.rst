@@ -631,12 +631,45 @@ of bank 1, or the stash. The bucket indices are 9-bit hashes:
 * binding: *h*\ :sub:`b` = *A*\ :sub:`b` · mix({address, MAC}) ⊕
   *T*\ :sub:`b` · tenant, with 80 bits for IPv4 and 176 for IPv6.
 
-Each product is over GF(2). mix() applies two rounds of
-*y*\ :sub:`i` = *x*\ :sub:`i` ⊕ (¬*x*\ :sub:`i+a` ∧ *x*\ :sub:`i+b`),
-indices modulo the width, with (*a*, *b*) = (1, 2) and then (11, 29). The
-matrices are generated from a fixed seed by the project's hash generator,
-and the tenant matrices have rank 9. The nonlinear mix keeps dense address
-plans from collapsing onto a subspace of the buckets.
+A key is a little-endian bit vector of width *n* laid out as the low bits
+of its entry (section 5.1), so the source or the MAC starts at bit 0. Each
+product is over GF(2). Row *i* of a matrix gives bit *i* of the index, and
+bit *j* of a row multiplies bit *j* of the mixed key or of the tenant, so
+bit *i* of *h*\ :sub:`b` is the parity of row *i* ANDed with its operand.
+
+mix() is a spread step followed by two chi rounds, with every index taken
+modulo *n*:
+
+* *s*\ :sub:`i` = *x*\ :sub:`i` ⊕ *x*\ :sub:`i+p` ⊕ *x*\ :sub:`i+q`;
+* *r*\ :sub:`i` = *s*\ :sub:`i` ⊕ (¬*s*\ :sub:`i+1` ∧ *s*\ :sub:`i+2`);
+* mix(*x*)\ :sub:`i` = *r*\ :sub:`i` ⊕ (¬*r*\ :sub:`i+3` ∧ *r*\ :sub:`i+7`).
+
+The spread offsets are given in the following table.
+
+=============  =====  =====  =====
+Table          *n*    *p*    *q*
+=============  =====  =====  =====
+Endpoint       152    37     71
+IPv4 binding   80     19     47
+IPv6 binding   176    43     89
+=============  =====  =====  =====
+
+The spread step is invertible for these widths. It places three copies of
+every key bit far apart, and the chi rounds then combine neighbouring bits,
+so every mixed bit has nonlinear terms in key bits that lie far apart. A
+dense field, such as the low bits of consecutive VNIs or addresses,
+therefore does not stay in a subspace that a matrix could map onto part of
+the buckets.
+
+The matrices are drawn from Python's ``random.Random(0x6D656D6D)`` in the
+order *A*\ :sub:`0` and *A*\ :sub:`1` of the endpoint, IPv4 and IPv6
+tables, then *T*\ :sub:`0` and *T*\ :sub:`1` of IPv4 and of IPv6. A matrix
+is drawn as nine rows of ``getrandbits(n)``, row 0 first, with *n* = 10 for
+a tenant matrix, and is drawn again until it has rank 9. The project's hash
+generator writes them into the RTL and the model. The tenant term stays
+linear because the tenant is known only after the endpoint lookup. Keys
+that repeat one set of addresses and MACs in consecutive tenants therefore
+fill whole cosets of the subspace that those tenants span in each bank.
 
 6 Table Commands
 ================
