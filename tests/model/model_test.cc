@@ -1092,6 +1092,143 @@ static void test_capacity() {
 }
 
 // ============================================================================
+// Dense address plans
+// ============================================================================
+// splitmix64, as in the lookup smoke test, so that both draw the same bases
+struct Draw {
+  uint64_t state;
+  uint64_t next() {
+    uint64_t z = state += 0x9E3779B97F4A7C15ULL;
+    z = (z ^ (z >> 30)) * 0xBF58476D1CE4E5B9ULL;
+    z = (z ^ (z >> 27)) * 0x94D049BB133111EBULL;
+    return z ^ (z >> 31);
+  }
+};
+
+enum DensePlan { kEndpointVni, kEndpointSources, kBind6Run, kBind4Run, kBind4Tenants };
+
+struct DenseBase {
+  uint64_t word[4];
+};
+
+struct DensePlanInfo {
+  const char* name;
+  int table;
+  int entries;
+  uint64_t seed;
+};
+
+static const DensePlanInfo kDensePlans[] = {
+    {"endpoint_vni", kEndpoint, 1024, 0xD0E11},
+    {"endpoint_sources", kEndpoint, 1024, 0xD0E12},
+    {"bind6_run", kBind6, 1024, 0xD0E13},
+    {"bind4_run", kBind4, 8192, 0xD0E14},
+    {"bind4_tenants", kBind4, 8192, 0xD0E15},
+};
+
+// Base 0 of the VNI plan is the tunnel endpoint 10.168.198.184 with VNIs
+// from 0xB8C000, whose INSERT 567 returned FULL in release 1.4.
+static std::vector<DenseBase> dense_bases(int plan, int count) {
+  Draw draw{kDensePlans[plan].seed};
+  std::vector<DenseBase> bases;
+  for (int b = 0; b < count; ++b) {
+    DenseBase base;
+    for (auto& word : base.word) word = draw.next();
+    if (plan == kEndpointVni && b == 0) {
+      base.word[0] = 0x0AA8C6B8;
+      base.word[1] = 0xB8C000;
+    }
+    bases.push_back(base);
+  }
+  return bases;
+}
+
+static EntryWords dense_entry(int plan, const DenseBase& base, int i) {
+  const uint64_t* w = base.word;
+  switch (plan) {
+    case kEndpointVni:
+      return endpoint_entry(mapped_ipv4(uint32_t(w[0])), uint32_t(w[1] % (0x1000000 - 1024)) + i, i,
+                            i, i % 4);
+    case kEndpointSources:
+      return endpoint_entry(mapped_ipv4(uint32_t(w[0] % (0x100000000ULL - 1024)) + i),
+                            uint32_t(w[1] & 0xFFFFFF), i, i, i % 4);
+    case kBind6Run: {
+      Address16 address{};
+      uint64_t low = w[3] % (~0ULL - 1024) + i;
+      for (int k = 0; k < 8; ++k) {
+        address[k] = uint8_t(w[2] >> (56 - 8 * k));
+        address[8 + k] = uint8_t(low >> (56 - 8 * k));
+      }
+      return bind6_entry(int(w[0] % 1024), w[1] % ((1ULL << 48) - 1024) + i, address, i);
+    }
+    case kBind4Run: {
+      uint32_t address = uint32_t(w[1] % (0x100000000ULL - 8192)) + i;
+      return bind4_entry(int(w[0] % 1024), (w[2] & 0xFFFF) << 32 | address, address, i % 1024);
+    }
+    default: {
+      // every tenant holds the same 256 addresses
+      uint32_t address = uint32_t(w[1] % (0x100000000ULL - 256)) + i % 256;
+      return bind4_entry(int(w[0] % (1024 - 32)) + i / 256, (w[2] & 0xFFFF) << 32 | address,
+                         address, i / 256);
+    }
+  }
+}
+
+static int valid_bit(int table) { return table == kEndpoint ? 174 : table == kBind4 ? 100 : 196; }
+
+static bool same_entry(const Result& r, EntryWords stored, int table) {
+  stored[valid_bit(table) / 32] |= 1u << (valid_bit(table) % 32);
+  for (int k = 0; k < 7; ++k)
+    if (r[2 + k] != stored[k]) return false;
+  return true;
+}
+
+// Each base is loaded into an empty table, and every INSERT must store its
+// entry and every key be found afterwards.
+static void dense_plan(int plan, int count) {
+  const DensePlanInfo& info = kDensePlans[plan];
+  int bases_full = 0, most_stashed = 0;
+  for (const DenseBase& base : dense_bases(plan, count)) {
+    Model m;
+    int full = 0, first_full = -1, other = 0, found = 0, stashed = 0;
+    for (int i = 0; i < info.entries; ++i) {
+      EntryWords e = dense_entry(plan, base, i);
+      Result r = run(m, kInsert, info.table, e, i & 0xFFFF);
+      int status = status_of(r);
+      if (status == kFull && first_full < 0) first_full = i;
+      full += status == kFull;
+      stashed += status == kStashed;
+      other += (status != kOk && status != kStashed && status != kFull) ||
+               (status != kFull && !same_entry(r, e, info.table));
+    }
+    for (int i = 0; i < info.entries; ++i) {
+      EntryWords e = dense_entry(plan, base, i);
+      Result r = run(m, kFind, info.table, e);
+      found += status_of(r) == kOk && (r[1] >> 15 & 1) && same_entry(r, e, info.table);
+    }
+    CHECK_EQ(full, 0);
+    CHECK_EQ(other, 0);
+    CHECK_EQ(found, info.entries);
+    CHECK(m.stash_used(info.table) == stashed && stashed <= kStashSize);
+    if (full != 0) {
+      ++bases_full;
+      std::printf("%s base %016llx %016llx: INSERT %d FULL first, %d FULL, %d of %d found\n",
+                  info.name, (unsigned long long)base.word[0], (unsigned long long)base.word[1],
+                  first_full, full, found, info.entries);
+    }
+    if (stashed > most_stashed) most_stashed = stashed;
+  }
+  std::printf("%s: %d bases of %d entries, %d with FULL, stash use up to %d\n", info.name, count,
+              info.entries, bases_full, most_stashed);
+}
+
+static void test_dense_endpoint_vni() { dense_plan(kEndpointVni, 40); }
+static void test_dense_endpoint_sources() { dense_plan(kEndpointSources, 40); }
+static void test_dense_bind6() { dense_plan(kBind6Run, 40); }
+static void test_dense_bind4() { dense_plan(kBind4Run, 16); }
+static void test_dense_bind4_tenants() { dense_plan(kBind4Tenants, 16); }
+
+// ============================================================================
 // Late checks
 // ============================================================================
 static const Address16 kSourceA = ipv6(0x2001, 0xA);
@@ -1670,6 +1807,11 @@ int main() {
       {"bad_commands", test_bad_commands},
       {"parity", test_parity},
       {"capacity", test_capacity},
+      {"dense_endpoint_vni", test_dense_endpoint_vni},
+      {"dense_endpoint_sources", test_dense_endpoint_sources},
+      {"dense_bind6", test_dense_bind6},
+      {"dense_bind4", test_dense_bind4},
+      {"dense_bind4_tenants", test_dense_bind4_tenants},
       {"parser", test_parser},
       {"late_delivered", test_late_delivered},
       {"late_chain", test_late_chain},
