@@ -1159,17 +1159,19 @@ static EntryWords dense_entry(int plan, const DenseBase& base, int i) {
         address[k] = uint8_t(w[2] >> (56 - 8 * k));
         address[8 + k] = uint8_t(low >> (56 - 8 * k));
       }
-      return bind6_entry(int(w[0] % 1024), w[1] % ((1ULL << 48) - 1024) + i, address, i);
+      int tenant = int(w[0] % 1024);
+      return bind6_entry(tenant, w[1] % ((1ULL << 48) - 1024) + i, address, tenant);
     }
     case kBind4Run: {
       uint32_t address = uint32_t(w[1] % (0x100000000ULL - 8192)) + i;
-      return bind4_entry(int(w[0] % 1024), (w[2] & 0xFFFF) << 32 | address, address, i % 1024);
+      int tenant = int(w[0] % 1024);
+      return bind4_entry(tenant, (w[2] & 0xFFFF) << 32 | address, address, tenant);
     }
     default: {
       // every tenant holds the same 256 addresses
       uint32_t address = uint32_t(w[1] % (0x100000000ULL - 256)) + i % 256;
-      return bind4_entry(int(w[0] % (1024 - 32)) + i / 256, (w[2] & 0xFFFF) << 32 | address,
-                         address, i / 256);
+      int tenant = int(w[0] % (1024 - 32)) + i / 256;
+      return bind4_entry(tenant, (w[2] & 0xFFFF) << 32 | address, address, tenant);
     }
   }
 }
@@ -1187,7 +1189,7 @@ static bool same_entry(const Result& r, EntryWords stored, int table) {
 // entry and every key be found afterwards.
 static void dense_plan(int plan, int count) {
   const DensePlanInfo& info = kDensePlans[plan];
-  int bases_full = 0, most_stashed = 0;
+  int bases_full = 0, most_stashed = 0, index = 0;
   for (const DenseBase& base : dense_bases(plan, count)) {
     Model m;
     int full = 0, first_full = -1, other = 0, found = 0, stashed = 0;
@@ -1212,10 +1214,10 @@ static void dense_plan(int plan, int count) {
     CHECK(m.stash_used(info.table) == stashed && stashed <= kStashSize);
     if (full != 0) {
       ++bases_full;
-      std::printf("%s base %016llx %016llx: INSERT %d FULL first, %d FULL, %d of %d found\n",
-                  info.name, (unsigned long long)base.word[0], (unsigned long long)base.word[1],
-                  first_full, full, found, info.entries);
+      std::printf("%s base %d: INSERT %d FULL first, %d FULL, %d of %d found\n", info.name,
+                  index, first_full, full, found, info.entries);
     }
+    ++index;
     if (stashed > most_stashed) most_stashed = stashed;
   }
   std::printf("%s: %d bases of %d entries, %d with FULL, stash use up to %d\n", info.name, count,
