@@ -279,7 +279,8 @@ module tb_lookup;
   // ==========================================================================
   // LOAD_ADVERTISEMENT sends each port's requests in pairs, a BIND4 probe
   // and then a TARGET6 probe with the same outer source and VNI.
-  typedef enum {LOAD_BIND4, LOAD_ADVERTISEMENT, LOAD_MIXED, LOAD_TARGET} load_t;
+  typedef enum {LOAD_BIND4, LOAD_ADVERTISEMENT, LOAD_MIXED, LOAD_TARGET, LOAD_ENDPOINT,
+                LOAD_BIND6} load_t;
 
   typedef struct {
     lookup_kind_t kind;
@@ -377,6 +378,17 @@ module tb_lookup;
         choice = pick_target('0);
         if ($urandom_range(7) == 0)
           choice.endpoint = choice.endpoint + 10'd1;
+      end
+
+      LOAD_ENDPOINT: begin
+        choice = blank_lookup(LOOKUP_ENDPOINT_ONLY);
+        choice.endpoint_key = traffic_endpoints[$urandom_range(traffic_endpoints.size() - 1)];
+      end
+
+      LOAD_BIND6: begin
+        choice = blank_lookup(LOOKUP_BIND6);
+        choice.bind_key     = traffic_targets[$urandom_range(traffic_targets.size() - 1)];
+        choice.endpoint_key = endpoint_of_tenant(choice.bind_key[185:176]);
       end
 
       default:
@@ -622,6 +634,204 @@ module tb_lookup;
     if (dut.job_grant && dut.job_kind == 3'd0 && dut.job_table == TABLE_BIND4 &&
         dut.job_entry[89:0] == hash_key)
       hash_jobs <= hash_jobs + 1;
+
+  // ==========================================================================
+  // Dense address plans
+  // ==========================================================================
+  // The bases come from splitmix64 on the seeds of the model test, so the
+  // model and the RTL load the same plans.
+  typedef enum {PLAN_ENDPOINT_VNI, PLAN_ENDPOINT_SOURCES, PLAN_BIND6_RUN, PLAN_BIND4_RUN,
+                PLAN_BIND4_TENANTS} dense_plan_t;
+
+  longint unsigned draw_state;
+  longint unsigned dense_base [4];
+
+  function automatic longint unsigned draw();
+    longint unsigned z;
+    draw_state = draw_state + 64'h9E3779B97F4A7C15;
+    z = draw_state;
+    z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic table_t plan_table(input dense_plan_t plan);
+    case (plan)
+      PLAN_ENDPOINT_VNI, PLAN_ENDPOINT_SOURCES: return TABLE_ENDPOINT;
+      PLAN_BIND6_RUN:                           return TABLE_BIND6;
+      default:                                  return TABLE_BIND4;
+    endcase
+  endfunction
+
+  function automatic entry_t dense_entry(input dense_plan_t plan, input int i);
+    longint unsigned w0 = dense_base[0];
+    longint unsigned w1 = dense_base[1];
+    longint unsigned w2 = dense_base[2];
+    longint unsigned w3 = dense_base[3];
+    logic [31:0]     address;
+    logic [9:0]      tenant;
+    case (plan)
+      PLAN_ENDPOINT_VNI:
+        return endpoint_entry(mapped(w0[31:0]), 24'(w1 % 64'hFFFC00 + 64'(i)), 10'(i), 10'(i),
+                              2'(i));
+      PLAN_ENDPOINT_SOURCES:
+        return endpoint_entry(mapped(32'(w0 % 64'hFFFFFC00 + 64'(i))), w1[23:0], 10'(i), 10'(i),
+                              2'(i));
+      PLAN_BIND6_RUN: begin
+        tenant = 10'(w0 % 1024);
+        return bind6_entry(48'(w1 % 64'hFFFFFFFFFC00 + 64'(i)),
+                           {w2, w3 % 64'hFFFFFFFFFFFFFBFF + 64'(i)}, tenant, tenant);
+      end
+      PLAN_BIND4_RUN: begin
+        address = 32'(w1 % 64'hFFFFE000 + 64'(i));
+        tenant  = 10'(w0 % 1024);
+        return bind4_entry({w2[15:0], address}, address, tenant, tenant);
+      end
+      default: begin
+        // every tenant holds the same 256 addresses
+        address = 32'(w1 % 64'hFFFFFF00 + 64'(i % 256));
+        tenant  = 10'(w0 % 992 + 64'(i / 256));
+        return bind4_entry({w2[15:0], address}, address, tenant, tenant);
+      end
+    endcase
+  endfunction
+
+  // Each base is loaded into empty tables. Every INSERT must store its entry,
+  // every key must be found, and lookups from four ports must agree with the
+  // mirror.
+  task automatic dense_plan(input dense_plan_t plan, input int bases);
+    table_t      code    = plan_table(plan);
+    int          entries = plan == PLAN_BIND4_RUN || plan == PLAN_BIND4_TENANTS ? 8192 : 1024;
+    int          bases_full = 0;
+    int          dense_full, first_full, other, found, stashed;
+    entry_t      entry;
+    logic [9:0]  tenant;
+    logic [9:0]  tenants [$];
+    string       name = plan.name();
+
+    draw_state = 64'hD0E11 + 64'(plan);
+    for (int b = 0; b < bases; b++) begin
+      foreach (dense_base[k])
+        dense_base[k] = draw();
+      if (plan == PLAN_ENDPOINT_VNI && b == 0) begin
+        dense_base[0] = 64'h0AA8C6B8;
+        dense_base[1] = 64'hB8C000;
+      end
+
+      // empty tables and mirrors
+      run(OP_CLEAR, TABLE_ENDPOINT, '0);
+      check(status() == RESULT_OK, $sformatf("%s base %0d: clear endpoint table", name, b));
+      run(OP_CLEAR, TABLE_BIND4, '0);
+      check(status() == RESULT_OK, $sformatf("%s base %0d: clear IPv4 table", name, b));
+      run(OP_CLEAR, TABLE_BIND6, '0);
+      check(status() == RESULT_OK, $sformatf("%s base %0d: clear IPv6 table", name, b));
+      endpoint_map.delete();
+      bind4_map.delete();
+      bind6_map.delete();
+      bind6_known.delete();
+      traffic_endpoints.delete();
+      traffic_bindings.delete();
+      traffic_targets.delete();
+
+      // one endpoint for each tenant of a binding plan
+      tenants.delete();
+      if (code == TABLE_BIND4)
+        for (int i = 0; i < entries; i += 256) begin
+          entry  = dense_entry(plan, i);
+          tenant = entry[89:80];
+          if (tenants.size() == 0 || tenants[$] != tenant)
+            tenants.push_back(tenant);
+        end
+      else if (code == TABLE_BIND6) begin
+        entry = dense_entry(plan, 0);
+        tenants.push_back(entry[185:176]);
+      end
+      foreach (tenants[t]) begin
+        entry = endpoint_entry(mapped(32'hC6330000 | 32'(tenants[t])), 24'd7000 + 24'(tenants[t]),
+                               tenants[t], tenants[t], 2'(tenants[t]));
+        insert_endpoint(entry);
+        check(status() == RESULT_OK, $sformatf("%s base %0d: endpoint of tenant %0d", name, b,
+                                               tenants[t]));
+        traffic_endpoints.push_back(entry[151:0]);
+      end
+
+      // inserts
+      dense_full = 0;
+      first_full = -1;
+      other      = 0;
+      stashed    = 0;
+      for (int i = 0; i < entries; i++) begin
+        entry = dense_entry(plan, i);
+        case (code)
+          TABLE_ENDPOINT: begin
+            insert_endpoint(entry);
+            traffic_endpoints.push_back(entry[151:0]);
+          end
+          TABLE_BIND4: begin
+            insert_bind4(entry);
+            traffic_bindings.push_back(entry[89:0]);
+          end
+          default: begin
+            insert_bind6(entry);
+            traffic_targets.push_back(entry[185:0]);
+          end
+        endcase
+        if (status() == RESULT_FULL && first_full < 0)
+          first_full = i;
+        if (status() == RESULT_FULL)
+          dense_full++;
+        else if (!(status() inside {RESULT_OK, RESULT_STASHED}) || result_entry() != entry)
+          other++;
+        if (status() == RESULT_STASHED)
+          stashed++;
+      end
+
+      // every key found with its entry
+      found = 0;
+      for (int i = 0; i < entries; i++) begin
+        entry = dense_entry(plan, i);
+        run(OP_FIND, code, entry);
+        if (status() == RESULT_OK && result[1][15] && result_entry() == entry)
+          found++;
+      end
+      check(dense_full == 0, $sformatf("%s base %0d: %0d FULL, the first at INSERT %0d", name, b,
+                                       dense_full, first_full));
+      check(other == 0, $sformatf("%s base %0d: %0d results neither OK nor STASHED with the entry",
+                                  name, b, other));
+      check(found == entries, $sformatf("%s base %0d: %0d of %0d keys found", name, b, found,
+                                        entries));
+      if (dense_full != 0)
+        bases_full++;
+
+      // lookups from four ports
+      clear_traffic_counts();
+      load    = code == TABLE_ENDPOINT ? LOAD_ENDPOINT : code == TABLE_BIND4 ? LOAD_BIND4 : LOAD_BIND6;
+      traffic = 1'b1;
+      repeat (4000) @(posedge clk);
+      stop_traffic();
+      check(lookups_checked > 1500 && lookup_misses == 0,
+            $sformatf("%s base %0d: %0d lookups, %0d misses", name, b, lookups_checked,
+                      lookup_misses));
+    end
+    $display("dense %s: %0d bases of %0d entries, %0d with FULL", name, bases, entries, bases_full);
+  endtask
+
+  // The first bases of each plan of the model test. They run in a process of
+  // their own that the test sequence starts and awaits, because inlined into
+  // that sequence they make Verilator 5.046 split it and lose a fork's sync
+  // variable.
+  bit dense_start = 1'b0;
+  bit dense_done  = 1'b0;
+
+  initial begin
+    wait (dense_start);
+    dense_plan(PLAN_ENDPOINT_VNI, 5);
+    dense_plan(PLAN_ENDPOINT_SOURCES, 4);
+    dense_plan(PLAN_BIND6_RUN, 4);
+    dense_plan(PLAN_BIND4_RUN, 1);
+    dense_plan(PLAN_BIND4_TENANTS, 1);
+    dense_done = 1'b1;
+  end
 
   // ==========================================================================
   // Test sequence
@@ -1768,6 +1978,12 @@ module tb_lookup;
     stop_traffic();
     check(lookups_checked > 9500 && lookup_misses == 0, $sformatf(
           "%0d dense lookups, %0d misses", lookups_checked, lookup_misses));
+
+    // ------------------------------------------------------------------------
+    // Dense address plans
+    // ------------------------------------------------------------------------
+    dense_start = 1'b1;
+    wait (dense_done);
 
     // ------------------------------------------------------------------------
     // Scrub rows against timer ticks
