@@ -121,7 +121,8 @@ ND          := nd_traffic nd_cases
 SCENARIOS   = $(sort $(DIRECTED) $(TAGGED) $(ND) $(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.scn))))
 CI_SCN      = $(filter-out long_%,$(SCENARIOS))
 LONG_SCN    = $(filter long_%,$(SCENARIOS))
-CI_TESTS   := qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
+# dense_endpoint_vnis takes about 110 s, so it is listed first to start early
+CI_TESTS   := dense_endpoint_vnis qspi_back_to_back qspi_early_cs qspi_first_edge qspi_cs_abort \
               ports_up_after_reset port_slow_clock port_clock_stop port_link_down host_link_down_sending \
               soft_reset_odd soft_reset_even global_reset_traffic latency latency_tagged \
               backpressure_overflow scrub_repair selftest_loopback selftest_qspi \
@@ -144,7 +145,7 @@ CI_TESTS   += nd_race_target nd_race_source
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi selftest_reconcile
 PHY_TESTS   := phy_reset_full_width
-LONG_TESTS  := dense_tables line_rate_four line_rate_three line_rate_tagged_four \
+LONG_TESTS  := dense_tables dense_endpoint_vnis line_rate_four line_rate_three line_rate_tagged_four \
                line_rate_tagged_three line_rate_mixed_tags_four line_rate_mixed_tags_three table_churn \
                table_churn_seed2 line_rate_nd_four line_rate_nd_three line_rate_nd_mixed_four \
                line_rate_nd_mixed_three \

@@ -144,6 +144,75 @@ TB_TEST(dense_tables) {
 }
 
 // ============================================================================
+// Dense endpoint plan
+// ============================================================================
+// One tunnel endpoint, 10.168.198.184, that carries 1,024 consecutive VNIs
+// from 0xB8C000, loaded through the pins into the empty endpoint table. The
+// pins must give the model's result for every command, and the model must
+// store every entry and find it again, so no INSERT at the pins may return
+// FULL. Frames to a sample of the VNIs follow.
+TB_TEST(dense_endpoint_vnis) {
+  bench.power_up();
+  EventList list;
+  vtep::Model model;
+  model.reset();
+  auto command = [&](int opcode, const vtep::EntryWords& entry) {
+    list.command(opcode, vtep::kEndpoint, entry);
+    vtep::Result result = model.command(entry, uint32_t(opcode) | vtep::kEndpoint << 4);
+    model.write_register(vtep::kRegResultPop, 0);
+    return result;
+  };
+
+  std::vector<Endpoint> endpoints;
+  for (int i = 0; i < 1024; i++) {
+    Endpoint endpoint;
+    endpoint.source4 = 0x0AA8C6B8u;
+    endpoint.vni = 0xB8C000u + uint32_t(i);
+    endpoint.tenant = i;
+    endpoint.id = i;
+    endpoint.host_port = i % 4;
+    endpoints.push_back(endpoint);
+  }
+
+  // inserts, then a FIND of every key
+  int full = 0, first_full = -1, found = 0;
+  for (int i = 0; i < 1024; i++) {
+    int status = int(command(vtep::kInsert, endpoints[size_t(i)].entry())[0] >> 16 & 15);
+    if (status == vtep::kFull && first_full < 0) first_full = i;
+    full += status == vtep::kFull;
+  }
+  for (int i = 0; i < 1024; i++) {
+    vtep::Result result = command(vtep::kFind, endpoints[size_t(i)].entry());
+    found += (result[0] >> 16 & 15) == vtep::kOk && (result[1] >> 15 & 1);
+  }
+  context.check(full == 0, std::to_string(full) + " INSERTs returned FULL, the first INSERT " +
+                               std::to_string(first_full));
+  context.check(found == 1024, std::to_string(found) + " of 1,024 endpoints found");
+
+  // one binding for every 32nd VNI, the last one among them
+  std::vector<int> sample;
+  for (int i = 31; i < 1024; i += 32) sample.push_back(i);
+  auto workload = [](int i) {
+    Workload w;
+    w.address4 = 0x0A640000u + uint32_t(i);
+    w.mac = 0x020000640000ULL + uint64_t(i);
+    return w;
+  };
+  for (int i : sample) list.command(vtep::kInsert, vtep::kBind4, workload(i).binding(i, i));
+  list.sync();
+  for (int n = 0; n < 128; n++) {
+    int i = sample[size_t(n) % sample.size()];
+    list.net(n % 4, tunnel_frame(endpoints[size_t(i)], inner_frame(workload(i), 60, uint8_t(n))));
+  }
+
+  ScenarioRun run(bench);
+  run.run(list.events);
+  merge(context, run, "dense endpoints");
+  context.note(std::to_string(model.stash_used(vtep::kEndpoint)) +
+               " endpoints in the model's stash");
+}
+
+// ============================================================================
 // Line rate
 // ============================================================================
 // Minimum frames back to back on all four uplinks, spread evenly over the
