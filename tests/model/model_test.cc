@@ -1178,23 +1178,34 @@ static EntryWords dense_entry(int plan, const DenseBase& base, int i) {
 
 static int valid_bit(int table) { return table == kEndpoint ? 174 : table == kBind4 ? 100 : 196; }
 
-static bool same_entry(const Result& r, EntryWords stored, int table) {
-  stored[valid_bit(table) / 32] |= 1u << (valid_bit(table) % 32);
+static EntryWords with_valid(EntryWords entry, int table) {
+  entry[valid_bit(table) / 32] |= 1u << (valid_bit(table) % 32);
+  return entry;
+}
+
+static bool same_entry(const Result& r, const EntryWords& entry, int table) {
+  EntryWords stored = with_valid(entry, table);
   for (int k = 0; k < 7; ++k)
     if (r[2 + k] != stored[k]) return false;
   return true;
 }
 
 // Each base is loaded into an empty table, and every INSERT must store its
-// entry and every key be found afterwards.
+// entry and every key be found afterwards. The FNV-1a hash of the entry
+// words of base 0, valid bit set, is printed to compare the plan with the
+// smoke test's.
 static void dense_plan(int plan, int count) {
   const DensePlanInfo& info = kDensePlans[plan];
   int bases_full = 0, most_stashed = 0, index = 0;
+  uint64_t fingerprint = 0xCBF29CE484222325ULL;
   for (const DenseBase& base : dense_bases(plan, count)) {
     Model m;
     int full = 0, first_full = -1, other = 0, found = 0, stashed = 0;
     for (int i = 0; i < info.entries; ++i) {
       EntryWords e = dense_entry(plan, base, i);
+      EntryWords stored = with_valid(e, info.table);
+      for (int k = 0; k < 7 && index == 0; ++k)
+        fingerprint = (fingerprint ^ stored[k]) * 0x100000001B3ULL;
       Result r = run(m, kInsert, info.table, e, i & 0xFFFF);
       int status = status_of(r);
       if (status == kFull && first_full < 0) first_full = i;
@@ -1220,8 +1231,9 @@ static void dense_plan(int plan, int count) {
     ++index;
     if (stashed > most_stashed) most_stashed = stashed;
   }
-  std::printf("%s: %d bases of %d entries, %d with FULL, stash use up to %d\n", info.name, count,
-              info.entries, bases_full, most_stashed);
+  std::printf("%s: %d bases of %d entries, %d with FULL, stash use up to %d, base 0 %016llx\n",
+              info.name, count, info.entries, bases_full, most_stashed,
+              (unsigned long long)fingerprint);
 }
 
 static void test_dense_endpoint_vni() { dense_plan(kEndpointVni, 40); }

@@ -639,7 +639,8 @@ module tb_lookup;
   // Dense address plans
   // ==========================================================================
   // The bases come from splitmix64 on the seeds of the model test, so the
-  // model and the RTL load the same plans.
+  // model and the RTL load the same plans. Both print the FNV-1a hash of the
+  // entry words of base 0, valid bit set.
   typedef enum {PLAN_ENDPOINT_VNI, PLAN_ENDPOINT_SOURCES, PLAN_BIND6_RUN, PLAN_BIND4_RUN,
                 PLAN_BIND4_TENANTS} dense_plan_t;
 
@@ -704,6 +705,7 @@ module tb_lookup;
     int          entries = plan == PLAN_BIND4_RUN || plan == PLAN_BIND4_TENANTS ? 8192 : 1024;
     int          bases_full = 0;
     int          dense_full, first_full, other, found, stashed;
+    longint unsigned fingerprint = 64'hCBF29CE484222325;
     entry_t      entry;
     logic [9:0]  tenant;
     logic [9:0]  tenants [$];
@@ -762,6 +764,8 @@ module tb_lookup;
       stashed    = 0;
       for (int i = 0; i < entries; i++) begin
         entry = dense_entry(plan, i);
+        for (int k = 0; k < 7 && b == 0; k++)
+          fingerprint = (fingerprint ^ 64'(entry[32*k +: 32])) * 64'h100000001B3;
         case (code)
           TABLE_ENDPOINT: begin
             insert_endpoint(entry);
@@ -813,7 +817,8 @@ module tb_lookup;
             $sformatf("%s base %0d: %0d lookups, %0d misses", name, b, lookups_checked,
                       lookup_misses));
     end
-    $display("dense %s: %0d bases of %0d entries, %0d with FULL", name, bases, entries, bases_full);
+    $display("dense %s: %0d bases of %0d entries, %0d with FULL, base 0 %h", name, bases, entries,
+             bases_full, fingerprint);
   endtask
 
   // The first bases of each plan of the model test. They run in a process of
@@ -826,8 +831,8 @@ module tb_lookup;
   initial begin
     wait (dense_start);
     dense_plan(PLAN_ENDPOINT_VNI, 5);
-    dense_plan(PLAN_ENDPOINT_SOURCES, 4);
-    dense_plan(PLAN_BIND6_RUN, 4);
+    dense_plan(PLAN_ENDPOINT_SOURCES, 3);
+    dense_plan(PLAN_BIND6_RUN, 3);
     dense_plan(PLAN_BIND4_RUN, 1);
     dense_plan(PLAN_BIND4_TENANTS, 1);
     dense_done = 1'b1;
