@@ -184,11 +184,19 @@ module rgmii_port
   // ==========================================================================
   // Receive resets
   // ==========================================================================
-  // The global receive reset keeps the clock check and event counts; the
-  // port reset also follows the port state from the core domain.
+  // The global receive reset keeps the clock check and event counts. The
+  // port reset of the MAC follows the port state and the receive drain from
+  // the core domain, and the FIFO's write side is reset with its read side.
   logic rx_global_rst;
   logic rx_port_rst;
+  logic rx_write_rst;
   logic port_down;
+  logic rx_stopped;
+
+  // The FIFO's reset is registered beside it, because the port state and
+  // the local core reset come from logic by the pins while the FIFO's EBR
+  // may lie across the device.
+  (* keep *) logic rx_fifo_reset;
 
   assign port_down = !port_up;
 
@@ -198,10 +206,18 @@ module rgmii_port
     .rst        (rx_global_rst)
   );
 
+  // rx_stopped rises after port_down and falls only while the port is up,
+  // so the OR of the two flip-flops never glitches low during a reset.
   reset_sync u_rx_port_reset (
     .clk        (rxc),
-    .rst_async  (!rst_async_n || port_down),
+    .rst_async  (!rst_async_n || port_down || rx_stopped),
     .rst        (rx_port_rst)
+  );
+
+  reset_sync u_rx_write_reset (
+    .clk        (rxc),
+    .rst_async  (!rst_async_n || rx_fifo_reset),
+    .rst        (rx_write_rst)
   );
 
   // ==========================================================================
@@ -248,7 +264,6 @@ module rgmii_port
   stream_word_t rx_write_word;
   logic [9:0]   rx_write_free;
   logic [5:0]   rx_event;
-  logic         rx_fifo_rst;
   logic         rx_fifo_valid;
   stream_word_t rx_fifo_word;
   logic         rx_fifo_ready;
@@ -270,46 +285,67 @@ module rgmii_port
     .event_overflow  (rx_event[5])
   );
 
-  // The FIFO's reset is registered beside it, because the port state and
-  // the local core reset come from logic by the pins while the FIFO's EBR
-  // may lie across the device.
-  (* keep *) logic rx_fifo_reset;
+  localparam int STATUS_BITS = 10;
 
-  always_ff @(posedge core_clk) rx_fifo_reset <= core_rst_local || port_down;
-
-  assign rx_fifo_rst = rx_fifo_reset;
+  logic [STATUS_BITS-1:0] statuses_written;
 
   cdc_fifo #(
-    .WIDTH  (36),
-    .DEPTH  (512)
+    .WIDTH      (36),
+    .DEPTH      (512),
+    .MARK_BITS  (STATUS_BITS)
   ) u_rx_fifo (
-    .write_clk    (rxc),
-    .write_rst    (rx_port_rst),
-    .write_valid  (rx_write_valid),
-    .write_data   (rx_write_word),
-    .write_mark   (1'b0),
-    .write_ready  (),
-    .write_free   (rx_write_free),
-    .read_clk     (core_clk),
-    .read_rst     (rx_fifo_rst),
-    .read_valid   (rx_fifo_valid),
-    .read_data    (rx_fifo_word),
-    .read_ready   (rx_fifo_ready),
-    .read_mark    (1'b0),
-    .read_count   (),
-    .read_marked  ()
+    .write_clk           (rxc),
+    .write_rst           (rx_write_rst),
+    .write_valid         (rx_write_valid),
+    .write_data          (rx_write_word),
+    .write_mark          (rx_write_word.kind == KIND_STATUS),
+    .write_ready         (),
+    .write_free          (rx_write_free),
+    .read_clk            (core_clk),
+    .read_rst            (rx_fifo_reset),
+    .read_valid          (rx_fifo_valid),
+    .read_data           (rx_fifo_word),
+    .read_ready          (rx_fifo_ready),
+    .read_mark           (1'b0),
+    .read_count          (),
+    .read_marked         (),
+    .read_marks_written  (statuses_written)
   );
 
   // ==========================================================================
-  // Abort insertion
+  // Receive drain
   // ==========================================================================
-  // A frame partly delivered when the port goes down is closed with an
-  // ABORTED status, so the reader never waits for an end that is flushed.
+  // A frame whose STATUS word was written before the port went down is read
+  // out whole, and only the words behind the last such STATUS are flushed.
+  // The count of STATUS words written crosses with the FIFO's own Gray
+  // pointers, so the core side needs no receive clock to find that point.
+  //
+  // The MAC can write a word up to two receive clock edges after the port
+  // goes down. The drain waits SETTLE_CYCLES for that word to cross, which
+  // covers a receive clock down to about 12 MHz. The flush then holds both
+  // FIFO sides in reset for at least FLUSH_CYCLES, the time the write side
+  // needs to reset while the port is up again.
+  localparam int SETTLE_CYCLES = 32;
+  localparam int FLUSH_CYCLES  = 16;
+
+  typedef enum logic [1:0] {
+    RX_RUN,
+    RX_DRAIN,
+    RX_FLUSH
+  } rx_state_t;
+
   (* keep *) logic        core_reset;
-  logic        frame_open;
-  logic        abort_pending;
-  logic [15:0] delivered;
-  logic        abort_event;
+  (* keep *) logic        port_up_rx;
+  rx_state_t              rx_state;
+  rx_state_t              rx_state_next;
+  logic [4:0]             rx_wait;
+  logic [STATUS_BITS-1:0] statuses_taken;
+  logic [STATUS_BITS-1:0] statuses_taken_plus;
+  logic                   head_complete;
+  logic                   rx_pass;
+  logic                   status_taken;
+  logic                   frame_open;
+  logic                   abort_pending;
 
   always_ff @(posedge core_clk) core_reset <= core_rst_local;
 
@@ -317,14 +353,74 @@ module rgmii_port
   // own beside the FIFO's read side, because port_up also goes to the
   // register block, the host queues and the return path across the device.
   // The gating follows port_up one cycle late, so a frame may deliver one
-  // more word before it is closed with ABORTED, as if the port had gone
-  // down one cycle later. It falls at the same edge as port_up in a reset.
-  (* keep *) logic port_up_rx;
-
+  // more word before the drain takes over, as if the port had gone down one
+  // cycle later. It falls at the same edge as port_up in a reset.
   always_ff @(posedge core_clk) port_up_rx <= port_up && !core_rst_local;
 
-  assign rx_valid      = abort_pending || (rx_fifo_valid && port_up_rx);
-  assign rx_fifo_ready = rx_ready && !abort_pending && port_up_rx;
+  // Head of a written frame
+  // head_complete is set while a written STATUS word has not been taken, so
+  // the FIFO's head word belongs to a frame received whole. It is exact for
+  // the words taken and at most a cycle late for the words written.
+  assign status_taken = rx_fifo_valid && rx_fifo_ready && rx_fifo_word.kind == KIND_STATUS;
+
+  always_ff @(posedge core_clk) begin
+    if (rx_fifo_reset) begin
+      statuses_taken      <= '0;
+      statuses_taken_plus <= STATUS_BITS'(1);
+      head_complete       <= 1'b0;
+    end else begin
+      statuses_taken      <= statuses_taken + STATUS_BITS'(status_taken);
+      statuses_taken_plus <= statuses_taken_plus + STATUS_BITS'(status_taken);
+      head_complete       <= status_taken ? statuses_written != statuses_taken_plus
+                                          : statuses_written != statuses_taken;
+    end
+  end
+
+  // Drain state
+  always_comb begin
+    rx_state_next = rx_state;
+    unique case (rx_state)
+      RX_RUN:
+        if (!port_up_rx)
+          rx_state_next = RX_DRAIN;
+      RX_DRAIN:
+        if (rx_wait == '0 && !head_complete && !frame_open && !abort_pending)
+          rx_state_next = RX_FLUSH;
+      RX_FLUSH:
+        if (rx_wait == '0 && port_up_rx)
+          rx_state_next = RX_RUN;
+      default:
+        rx_state_next = RX_FLUSH;
+    endcase
+    if (core_rst_local)
+      rx_state_next = RX_FLUSH;
+  end
+
+  always_ff @(posedge core_clk) begin
+    rx_state      <= rx_state_next;
+    rx_stopped    <= rx_state_next != RX_RUN;
+    rx_fifo_reset <= rx_state_next == RX_FLUSH;
+
+    if (core_rst_local)
+      rx_wait <= 5'(FLUSH_CYCLES - 1);
+    else if (rx_state_next != rx_state)
+      rx_wait <= 5'(rx_state_next == RX_DRAIN ? SETTLE_CYCLES - 1 : FLUSH_CYCLES - 1);
+    else if (rx_wait != '0)
+      rx_wait <= rx_wait - 5'd1;
+  end
+
+  assign rx_pass = (port_up_rx && rx_state == RX_RUN) || (head_complete && rx_state == RX_DRAIN);
+
+  // ==========================================================================
+  // Abort insertion
+  // ==========================================================================
+  // A frame partly delivered when the drain ends is closed with an ABORTED
+  // status, so the reader never waits for an end that is flushed.
+  logic [15:0] delivered;
+  logic        abort_event;
+
+  assign rx_valid      = abort_pending || (rx_fifo_valid && rx_pass);
+  assign rx_fifo_ready = rx_ready && !abort_pending && rx_pass;
 
   always_comb begin
     rx_word = rx_fifo_word;
@@ -348,7 +444,7 @@ module rgmii_port
         delivered     <= '0;
         abort_event   <= 1'b1;
       end
-    end else if (!port_up_rx) begin
+    end else if (rx_state == RX_DRAIN && rx_wait == '0 && !head_complete) begin
       abort_pending <= frame_open;
     end else if (rx_valid && rx_ready) begin
       frame_open <= rx_word.kind != KIND_STATUS;
@@ -411,7 +507,8 @@ module rgmii_port
     .read_ready   (tx_head_ready),
     .read_mark    (tx_head_word.kind == KIND_STATUS),
     .read_count   (tx_read_count),
-    .read_marked  (tx_frame_ready)
+    .read_marked  (tx_frame_ready),
+    .read_marks_written ()
   );
 
   tx_mac #(
