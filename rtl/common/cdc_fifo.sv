@@ -5,9 +5,8 @@
 
 module cdc_fifo #(
   parameter int WIDTH = 36,
-  parameter int DEPTH     = 512,
-  parameter int ADDR      = $clog2(DEPTH),
-  parameter int MARK_BITS = 4
+  parameter int DEPTH = 512,
+  parameter int ADDR  = $clog2(DEPTH)
 ) (
   input  logic             write_clk,
   input  logic             write_rst,
@@ -24,9 +23,10 @@ module cdc_fifo #(
   input  logic             read_ready,
   input  logic             read_mark,
   output logic [ADDR:0]    read_count,
-  output logic             read_marked,
-  output logic [MARK_BITS-1:0] read_marks_written
+  output logic             read_marked
 );
+
+  localparam int MARK_BITS = 4;
 
   function automatic logic [ADDR:0] to_gray(input logic [ADDR:0] value);
     return value ^ (value >> 1);
@@ -260,10 +260,6 @@ module cdc_fifo #(
       read_count   <= (write_pointer_sync - read_pointer) + (ADDR+1)'(held_words);
     end
   end
-
-  // The mark count is decoded a cycle ahead of the write pointer, so a
-  // marked word that it counts may not be readable yet.
-  assign read_marks_written = write_marks_sync;
 
 `ifndef SYNTHESIS
   // The issue rule counts the words held past the RAM in one register.

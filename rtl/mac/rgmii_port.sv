@@ -285,46 +285,43 @@ module rgmii_port
     .event_overflow  (rx_event[5])
   );
 
-  localparam int STATUS_BITS = 10;
-
-  logic [STATUS_BITS-1:0] statuses_written;
+  logic [9:0] rx_fifo_count;
 
   cdc_fifo #(
-    .WIDTH      (36),
-    .DEPTH      (512),
-    .MARK_BITS  (STATUS_BITS)
+    .WIDTH  (36),
+    .DEPTH  (512)
   ) u_rx_fifo (
-    .write_clk           (rxc),
-    .write_rst           (rx_write_rst),
-    .write_valid         (rx_write_valid),
-    .write_data          (rx_write_word),
-    .write_mark          (rx_write_word.kind == KIND_STATUS),
-    .write_ready         (),
-    .write_free          (rx_write_free),
-    .read_clk            (core_clk),
-    .read_rst            (rx_fifo_reset),
-    .read_valid          (rx_fifo_valid),
-    .read_data           (rx_fifo_word),
-    .read_ready          (rx_fifo_ready),
-    .read_mark           (1'b0),
-    .read_count          (),
-    .read_marked         (),
-    .read_marks_written  (statuses_written)
+    .write_clk    (rxc),
+    .write_rst    (rx_write_rst),
+    .write_valid  (rx_write_valid),
+    .write_data   (rx_write_word),
+    .write_mark   (1'b0),
+    .write_ready  (),
+    .write_free   (rx_write_free),
+    .read_clk     (core_clk),
+    .read_rst     (rx_fifo_reset),
+    .read_valid   (rx_fifo_valid),
+    .read_data    (rx_fifo_word),
+    .read_ready   (rx_fifo_ready),
+    .read_mark    (1'b0),
+    .read_count   (rx_fifo_count),
+    .read_marked  ()
   );
 
   // ==========================================================================
   // Receive drain
   // ==========================================================================
-  // A frame whose STATUS word was written before the port went down is read
-  // out whole, and only the words behind the last such STATUS are flushed.
-  // The count of STATUS words written crosses with the FIFO's own Gray
-  // pointers, so the core side needs no receive clock to find that point.
+  // The MAC stops at port down, but the FIFO is read out before it is reset,
+  // so a frame whose STATUS word was written still leaves whole. A frame cut
+  // by the MAC's reset leaves what it wrote and is then closed as aborted.
   //
-  // The MAC can write a word up to two receive clock edges after the port
-  // goes down. The drain waits SETTLE_CYCLES for that word to cross, which
-  // covers a receive clock down to about 12 MHz. The flush then holds both
-  // FIFO sides in reset for at least FLUSH_CYCLES, the time the write side
-  // needs to reset while the port is up again.
+  // The MAC can write a word up to two receive clock edges after port_down
+  // rises, and the write pointer takes four core cycles more to reach
+  // rx_fifo_count. The drain therefore trusts an empty count only after
+  // SETTLE_CYCLES, which covers a receive clock down to about 12 MHz. A
+  // stopped clock writes nothing. The flush then holds both sides in reset
+  // for FLUSH_CYCLES at least, so the write side is reset even when the
+  // port is up again by then.
   localparam int SETTLE_CYCLES = 32;
   localparam int FLUSH_CYCLES  = 16;
 
@@ -334,49 +331,25 @@ module rgmii_port
     RX_FLUSH
   } rx_state_t;
 
-  (* keep *) logic        core_reset;
-  (* keep *) logic        port_up_rx;
-  rx_state_t              rx_state;
-  rx_state_t              rx_state_next;
-  logic [4:0]             rx_wait;
-  logic [STATUS_BITS-1:0] statuses_taken;
-  logic [STATUS_BITS-1:0] statuses_taken_plus;
-  logic                   head_complete;
-  logic                   rx_pass;
-  logic                   status_taken;
-  logic                   frame_open;
-  logic                   abort_pending;
+  (* keep *) logic core_reset;
+  (* keep *) logic port_up_rx;
+  rx_state_t       rx_state;
+  rx_state_t       rx_state_next;
+  logic [4:0]      rx_wait;
+  logic            rx_drained;
+  logic            rx_pass;
+  logic            frame_open;
+  logic            abort_pending;
 
   always_ff @(posedge core_clk) core_reset <= core_rst_local;
 
-  // The receive gating takes the port state through a kept register of its
-  // own beside the FIFO's read side, because port_up also goes to the
-  // register block, the host queues and the return path across the device.
-  // The gating follows port_up one cycle late, so a frame may deliver one
-  // more word before the drain takes over, as if the port had gone down one
-  // cycle later. It falls at the same edge as port_up in a reset.
+  // The drain takes the port state through a kept register of its own
+  // beside the FIFO's read side, because port_up also goes to the register
+  // block, the host queues and the return path across the device.
   always_ff @(posedge core_clk) port_up_rx <= port_up && !core_rst_local;
 
-  // Head of a written frame
-  // head_complete is set while a written STATUS word has not been taken, so
-  // the FIFO's head word belongs to a frame received whole. It is exact for
-  // the words taken and at most a cycle late for the words written.
-  assign status_taken = rx_fifo_valid && rx_fifo_ready && rx_fifo_word.kind == KIND_STATUS;
+  assign rx_drained = rx_state == RX_DRAIN && rx_wait == '0 && rx_fifo_count == '0;
 
-  always_ff @(posedge core_clk) begin
-    if (rx_fifo_reset) begin
-      statuses_taken      <= '0;
-      statuses_taken_plus <= STATUS_BITS'(1);
-      head_complete       <= 1'b0;
-    end else begin
-      statuses_taken      <= statuses_taken + STATUS_BITS'(status_taken);
-      statuses_taken_plus <= statuses_taken_plus + STATUS_BITS'(status_taken);
-      head_complete       <= status_taken ? statuses_written != statuses_taken_plus
-                                          : statuses_written != statuses_taken;
-    end
-  end
-
-  // Drain state
   always_comb begin
     rx_state_next = rx_state;
     unique case (rx_state)
@@ -384,7 +357,7 @@ module rgmii_port
         if (!port_up_rx)
           rx_state_next = RX_DRAIN;
       RX_DRAIN:
-        if (rx_wait == '0 && !head_complete && !frame_open && !abort_pending)
+        if (rx_drained && !frame_open && !abort_pending)
           rx_state_next = RX_FLUSH;
       RX_FLUSH:
         if (rx_wait == '0 && port_up_rx)
@@ -400,6 +373,7 @@ module rgmii_port
     rx_state      <= rx_state_next;
     rx_stopped    <= rx_state_next != RX_RUN;
     rx_fifo_reset <= rx_state_next == RX_FLUSH;
+    rx_pass       <= rx_state_next != RX_FLUSH;
 
     if (core_rst_local)
       rx_wait <= 5'(FLUSH_CYCLES - 1);
@@ -409,13 +383,11 @@ module rgmii_port
       rx_wait <= rx_wait - 5'd1;
   end
 
-  assign rx_pass = (port_up_rx && rx_state == RX_RUN) || (head_complete && rx_state == RX_DRAIN);
-
   // ==========================================================================
   // Abort insertion
   // ==========================================================================
-  // A frame partly delivered when the drain ends is closed with an ABORTED
-  // status, so the reader never waits for an end that is flushed.
+  // A frame still open when the drain has emptied the FIFO is closed with
+  // an ABORTED status, so the reader never waits for an end that is flushed.
   logic [15:0] delivered;
   logic        abort_event;
 
@@ -444,7 +416,7 @@ module rgmii_port
         delivered     <= '0;
         abort_event   <= 1'b1;
       end
-    end else if (rx_state == RX_DRAIN && rx_wait == '0 && !head_complete) begin
+    end else if (rx_drained) begin
       abort_pending <= frame_open;
     end else if (rx_valid && rx_ready) begin
       frame_open <= rx_word.kind != KIND_STATUS;
@@ -507,8 +479,7 @@ module rgmii_port
     .read_ready   (tx_head_ready),
     .read_mark    (tx_head_word.kind == KIND_STATUS),
     .read_count   (tx_read_count),
-    .read_marked  (tx_frame_ready),
-    .read_marks_written ()
+    .read_marked  (tx_frame_ready)
   );
 
   tx_mac #(

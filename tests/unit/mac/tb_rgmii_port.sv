@@ -853,6 +853,92 @@ module tb_rgmii_port;
     wait_frames(NET, 1);
     check_rx(NET, frame, ST_OK, "after flush: good frame");
 
+    // Port down behind frames received whole: they leave whole, and only the
+    // frame still on the pins is aborted
+    good_before = count_good[NET];
+    begin
+      int overflow_before;
+      bit sent;
+
+      overflow_before = count_overflow[NET];
+      sent = 0;
+      @(posedge core_clk);
+      #1 hold_rx[NET] = 1;
+      make_frame(frame, 200, 1, 33);
+      make_frame(frame2, 100, 1, 34);
+      make_frame(frame3, 600, 1, 35);
+      u_phy_net.send(frame);
+      u_phy_net.send(frame2);
+      fork
+        begin
+          u_phy_net.send(frame3);
+          sent = 1;
+        end
+      join_none
+      #2000;
+      @(posedge core_clk);
+      #1 flush[NET] = 1'b1;
+      core_cycles(8);
+      #1 hold_rx[NET] = 0;
+      wait_frames(NET, 3);
+      core_cycles(100);
+      check(received[NET].size() == 3, $sformatf("queued at flush: %0d frames delivered",
+                                                 received[NET].size()));
+      check_rx(NET, frame, ST_OK, "queued at flush: first frame whole");
+      check_rx(NET, frame2, ST_OK, "queued at flush: second frame whole");
+      if (received[NET].size() > 0) begin
+        rx_frame_t f;
+        f = received[NET].pop_front();
+        check(f.status[6:0] == 7'(1 << ST_ABORTED) && f.status[31:16] == 16'(f.data.size())
+              && f.data.size() > 0, $sformatf("queued at flush: third frame aborted, status %h",
+                                              f.status));
+      end
+      check(count_good[NET] == good_before + 2 && count_overflow[NET] == overflow_before + 1,
+            $sformatf("queued at flush: %0d good, %0d overflow events",
+                      count_good[NET] - good_before, count_overflow[NET] - overflow_before));
+      wait (sent);
+      flush[NET] = 1'b0;
+      core_cycles(PORT_UP_CYCLES + 40);
+      check(port_up[NET], "queued at flush: port up again");
+    end
+
+    // Port down just after a frame's end, by flush and by in-band status
+    for (int wait_ns = 60; wait_ns <= 300; wait_ns += 80) begin
+      int overflow_before;
+
+      overflow_before = count_overflow[NET];
+      for (int cause = 0; cause < 2; cause++) begin
+        good_before = count_good[NET];
+        make_frame(frame, 60 + wait_ns / 2, 1, 40 + cause);
+        u_phy_net.send(frame);
+        if (cause == 0) begin
+          #(wait_ns);
+          flush[NET] = 1'b1;
+        end else begin
+          u_phy_net.link = 0;
+          u_phy_net.idle(wait_ns / 8 + 4);
+        end
+        wait_frames(NET, 1);
+        core_cycles(60);
+        check_rx(NET, frame, ST_OK, $sformatf("%s %0d ns after the end: frame whole",
+                                              cause == 0 ? "flush" : "link down", wait_ns));
+        check(count_good[NET] == good_before + 1 && count_overflow[NET] == overflow_before,
+              $sformatf("%s %0d ns after the end: %0d good, %0d overflow events",
+                        cause == 0 ? "flush" : "link down", wait_ns,
+                        count_good[NET] - good_before, count_overflow[NET] - overflow_before));
+        flush[NET] = 1'b0;
+        u_phy_net.link = 1;
+        u_phy_net.idle(4);
+        up_cycles = 0;
+        while (!port_up[NET] && up_cycles < 5000) begin
+          @(posedge core_clk);
+          up_cycles++;
+        end
+        core_cycles(40);
+        check(port_up[NET], "down after the end: port up again");
+      end
+    end
+
     core_cycles(100);
     check(received[NET].size() == 0 && received[HOST].size() == 0, "no stray frames");
     check(u_phy_net.frames.size() == 0 && u_phy_host.frames.size() == 0, "no stray line_bytes frames");
