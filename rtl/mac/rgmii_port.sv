@@ -214,6 +214,20 @@ module rgmii_port
     .rst        (rx_port_rst)
   );
 
+  // The MAC's reset follows the port reset STOP_CYCLES later, so a frame
+  // whose last byte reached the pins before the port went down still has
+  // its STATUS word written. The FIFO flush resets the MAC at once, because
+  // a receive clock that starts again after a stop would otherwise end the
+  // cut frame with a STATUS word of its own. The release is not delayed.
+  localparam int STOP_CYCLES = 8;
+
+  logic [STOP_CYCLES-1:0] rx_stop_delay;
+  logic                   rx_mac_rst;
+
+  always_ff @(posedge rxc) rx_stop_delay <= {rx_stop_delay[STOP_CYCLES-2:0], rx_port_rst};
+
+  assign rx_mac_rst = rx_write_rst || (rx_port_rst && rx_stop_delay[STOP_CYCLES-1]);
+
   reset_sync u_rx_write_reset (
     .clk        (rxc),
     .rst_async  (!rst_async_n || rx_fifo_reset),
@@ -270,7 +284,7 @@ module rgmii_port
 
   rx_mac u_rx_mac (
     .clk             (rxc),
-    .rst             (rx_port_rst),
+    .rst             (rx_mac_rst),
     .rx_byte         (rx_byte),
     .rx_dv           (rx_dv),
     .rx_er           (rx_er),
@@ -315,15 +329,21 @@ module rgmii_port
   // so a frame whose STATUS word was written still leaves whole. A frame cut
   // by the MAC's reset leaves what it wrote and is then closed as aborted.
   //
-  // The MAC can write a word up to two receive clock edges after port_down
-  // rises, and the write pointer takes four core cycles more to reach
-  // rx_fifo_count. The drain therefore trusts an empty count only after
-  // SETTLE_CYCLES, which covers a receive clock down to about 12 MHz. A
-  // stopped clock writes nothing. The flush then holds both sides in reset
-  // for FLUSH_CYCLES at least, so the write side is reset even when the
-  // port is up again by then.
-  localparam int SETTLE_CYCLES = 32;
+  // The MAC can write a word up to STOP_CYCLES + 2 receive clock edges
+  // after port_down rises, and the write pointer takes four core cycles
+  // more to reach rx_fifo_count. The drain therefore trusts an empty count
+  // only after SETTLE_CYCLES, which covers a receive clock down to about
+  // 28 MHz. A stopped clock writes nothing. The flush then holds both
+  // sides in reset for FLUSH_CYCLES at least, so the write side is reset
+  // even when the port is up again by then.
+  localparam int SETTLE_CYCLES = 40;
   localparam int FLUSH_CYCLES  = 16;
+
+  // An empty FIFO is drained within the time the port needs to come up
+  // again, so the receive path runs when port_up is seen.
+  if (PORT_UP_CYCLES < SETTLE_CYCLES + FLUSH_CYCLES + 2) begin : g_check
+    $error("PORT_UP_CYCLES must be at least SETTLE_CYCLES + FLUSH_CYCLES + 2");
+  end
 
   typedef enum logic [1:0] {
     RX_RUN,
@@ -335,7 +355,7 @@ module rgmii_port
   (* keep *) logic port_up_rx;
   rx_state_t       rx_state;
   rx_state_t       rx_state_next;
-  logic [4:0]      rx_wait;
+  logic [5:0]      rx_wait;
   logic            rx_drained;
   logic            rx_pass;
   logic            frame_open;
@@ -376,11 +396,11 @@ module rgmii_port
     rx_pass       <= rx_state_next != RX_FLUSH;
 
     if (core_rst_local)
-      rx_wait <= 5'(FLUSH_CYCLES - 1);
+      rx_wait <= 6'(FLUSH_CYCLES - 1);
     else if (rx_state_next != rx_state)
-      rx_wait <= 5'(rx_state_next == RX_DRAIN ? SETTLE_CYCLES - 1 : FLUSH_CYCLES - 1);
+      rx_wait <= 6'(rx_state_next == RX_DRAIN ? SETTLE_CYCLES - 1 : FLUSH_CYCLES - 1);
     else if (rx_wait != '0)
-      rx_wait <= rx_wait - 5'd1;
+      rx_wait <= rx_wait - 6'd1;
   end
 
   // ==========================================================================

@@ -902,14 +902,15 @@ module tb_rgmii_port;
       check(port_up[NET], "queued at flush: port up again");
     end
 
-    // Port down just after a frame's end, by flush and by in-band status
-    for (int wait_ns = 60; wait_ns <= 300; wait_ns += 80) begin
+    // Port down just after a frame's end, by flush and by in-band status.
+    // send returns one idle byte after the last byte.
+    for (int wait_ns = 0; wait_ns <= 300; wait_ns += 60) begin
       int overflow_before;
 
       overflow_before = count_overflow[NET];
       for (int cause = 0; cause < 2; cause++) begin
         good_before = count_good[NET];
-        make_frame(frame, 60 + wait_ns / 2, 1, 40 + cause);
+        make_frame(frame, 64 + wait_ns / 2, 1, 40 + cause);
         u_phy_net.send(frame);
         if (cause == 0) begin
           #(wait_ns);
