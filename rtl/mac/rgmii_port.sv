@@ -339,6 +339,10 @@ module rgmii_port
   localparam int SETTLE_CYCLES = 40;
   localparam int FLUSH_CYCLES  = 16;
 
+  if (SETTLE_CYCLES > 64 || FLUSH_CYCLES > 16) begin : g_count_check
+    $error("SETTLE_CYCLES or FLUSH_CYCLES exceeds its counter");
+  end
+
   // An empty FIFO is drained within the time the port needs to come up
   // again, so the receive path runs when port_up is seen.
   if (PORT_UP_CYCLES < SETTLE_CYCLES + FLUSH_CYCLES + 2) begin : g_check
@@ -355,7 +359,9 @@ module rgmii_port
   (* keep *) logic port_up_rx;
   rx_state_t       rx_state;
   rx_state_t       rx_state_next;
-  logic [5:0]      rx_wait;
+  logic [6:0]      settle_count;
+  logic [4:0]      flush_count;
+  logic            rx_fifo_empty;
   logic            rx_drained;
   logic            rx_pass;
   logic            frame_open;
@@ -368,7 +374,26 @@ module rgmii_port
   // block, the host queues and the return path across the device.
   always_ff @(posedge core_clk) port_up_rx <= port_up && !core_rst_local;
 
-  assign rx_drained = rx_state == RX_DRAIN && rx_wait == '0 && rx_fifo_count == '0;
+  // Wait counters
+  // Each counter is held at its start outside its own state and stops when
+  // its top bit sets, so the state logic reads that bit alone. The empty
+  // flag is a cycle old, which is safe because the count only falls once
+  // the drain has settled.
+  always_ff @(posedge core_clk) begin
+    if (rx_state != RX_DRAIN)
+      settle_count <= 7'(64 - SETTLE_CYCLES);
+    else if (!settle_count[6])
+      settle_count <= settle_count + 7'd1;
+
+    if (rx_state != RX_FLUSH)
+      flush_count <= 5'(16 - FLUSH_CYCLES);
+    else if (!flush_count[4])
+      flush_count <= flush_count + 5'd1;
+
+    rx_fifo_empty <= rx_fifo_count == '0;
+  end
+
+  assign rx_drained = rx_state == RX_DRAIN && settle_count[6] && rx_fifo_empty;
 
   always_comb begin
     rx_state_next = rx_state;
@@ -380,7 +405,7 @@ module rgmii_port
         if (rx_drained && !frame_open && !abort_pending)
           rx_state_next = RX_FLUSH;
       RX_FLUSH:
-        if (rx_wait == '0 && port_up_rx)
+        if (flush_count[4] && port_up_rx)
           rx_state_next = RX_RUN;
       default:
         rx_state_next = RX_FLUSH;
@@ -394,13 +419,6 @@ module rgmii_port
     rx_stopped    <= rx_state_next != RX_RUN;
     rx_fifo_reset <= rx_state_next == RX_FLUSH;
     rx_pass       <= rx_state_next != RX_FLUSH;
-
-    if (core_rst_local)
-      rx_wait <= 6'(FLUSH_CYCLES - 1);
-    else if (rx_state_next != rx_state)
-      rx_wait <= 6'(rx_state_next == RX_DRAIN ? SETTLE_CYCLES - 1 : FLUSH_CYCLES - 1);
-    else if (rx_wait != '0)
-      rx_wait <= rx_wait - 6'd1;
   end
 
   // ==========================================================================
