@@ -195,8 +195,10 @@ module rgmii_port
 
   // The FIFO's reset is registered beside it, because the port state and
   // the local core reset come from logic by the pins while the FIFO's EBR
-  // may lie across the device.
+  // may lie across the device. The write side's reset synchronizer takes a
+  // kept copy of its own, so the crossing starts by the pins.
   (* keep *) logic rx_fifo_reset;
+  (* keep *) logic rx_write_flush;
 
   assign port_down = !port_up;
 
@@ -230,7 +232,7 @@ module rgmii_port
 
   reset_sync u_rx_write_reset (
     .clk        (rxc),
-    .rst_async  (!rst_async_n || rx_fifo_reset),
+    .rst_async  (!rst_async_n || rx_write_flush),
     .rst        (rx_write_rst)
   );
 
@@ -415,10 +417,11 @@ module rgmii_port
   end
 
   always_ff @(posedge core_clk) begin
-    rx_state      <= rx_state_next;
-    rx_stopped    <= rx_state_next != RX_RUN;
-    rx_fifo_reset <= rx_state_next == RX_FLUSH;
-    rx_pass       <= rx_state_next != RX_FLUSH;
+    rx_state       <= rx_state_next;
+    rx_stopped     <= rx_state_next != RX_RUN;
+    rx_fifo_reset  <= rx_state_next == RX_FLUSH;
+    rx_write_flush <= rx_state_next == RX_FLUSH;
+    rx_pass        <= rx_state_next != RX_FLUSH;
   end
 
   // ==========================================================================
