@@ -83,7 +83,7 @@ runt        fewer than 64 bytes, FCS included
 oversize    more than 2,000 bytes, FCS included
 fcs         the CRC-32 over all bytes after the SFD is not the residue
 overflow    the frame did not fit the receive FIFO and was truncated
-aborted     the port went down while the frame was being received
+aborted     the port went down before the frame's last byte was received
 ==========  ==========================================================
 
 Each port's receive FIFO holds 512 words of 4 bytes. A frame takes one word
@@ -124,9 +124,10 @@ for a continuous 1 ms, its flush bit is clear, its PHY reset is high
 when it toggles within every 320 ns and completes between 1,256 and 1,304
 cycles in every 10.24 µs window. The in-band status passes when it reports
 link up at 1000 Mb/s full duplex. A port that fails either test, or whose
-flush bit is set, goes down at once. While a port is down, its receive FIFO
-is flushed, a frame being received is ended as aborted, and frames routed to
-it are dropped. A host port that goes down also discards every frame waiting
+flush bit is set, goes down at once. The frames that a port received whole
+before it went down are still delivered from its receive FIFO, the frame
+being received is ended as aborted, and the FIFO is then flushed. While a
+port is down, frames routed to it are dropped. A host port that goes down also discards every frame waiting
 in its host queue and ends the frame it is sending with a transmit error.
 These frames stay counted as passed or bypassed and are counted in
 ``DISCARDED`` of the host port (section 7.2). A port comes back up on its
