@@ -208,8 +208,10 @@ module rgmii_port
     .rst        (rx_global_rst)
   );
 
-  // rx_stopped rises after port_down and falls only while the port is up,
-  // so the OR of the two flip-flops never glitches low during a reset.
+  // rx_stopped rises after port_down and falls only after port_up has been
+  // high for a cycle. A glitch between the two, possible only when the port
+  // goes down again at that edge, cannot release the synchronizer, because
+  // its three stages stay set until three receive clock edges pass.
   reset_sync u_rx_port_reset (
     .clk        (rxc),
     .rst_async  (!rst_async_n || port_down || rx_stopped),
