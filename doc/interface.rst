@@ -85,7 +85,7 @@ runt        fewer than 64 bytes, FCS included
 oversize    more than 2,000 bytes, FCS included
 fcs         the CRC-32 over all bytes after the SFD is not the residue
 overflow    the frame did not fit the receive FIFO and was truncated
-aborted     the port went down while the frame was being received
+aborted     the port went down before the frame's last byte was received
 ==========  ==========================================================
 
 Each port's receive FIFO holds 512 words of 4 bytes. A frame takes one word
@@ -125,23 +125,25 @@ times.
 
 A port is up when its receive clock and its in-band status have both passed
 for a continuous 1 ms, its flush bit is clear, its PHY reset is high
-(section 9.3) and its receive delay is not changing (section 8.3). The receive clock passes
-when it toggles within every 320 ns and its divided clock, which changes
-every 4 RXC cycles, changes 314 to 326 times in every window of 1,024
-core_clk cycles (10.24 µs). The in-band status passes when it reports
-link up at 1000 Mb/s full duplex. A port that fails either test, or whose
-flush bit is set, goes down at once. While a port is down, its receive FIFO
-is flushed, a frame being received is ended as aborted, and frames routed to
-it are dropped. A host port that goes down
-also discards every frame waiting in its host queue and ends with a transmit
-error the frame that the queue is still passing to the port's transmit FIFO
-of 2 KB. A frame already whole in that FIFO leaves whole and counts in
-``TX_FRAMES``. The discarded and cut frames stay counted as passed or bypassed and are counted in
-``DISCARDED`` of the host port (section 7.2). A port comes back up on its
-own when both tests pass again for 1 ms, without any reset. A network
-port that goes down still sends the return frame it has begun. A frame already
-on the pins when the port comes up is ignored whole and counted nowhere.
-Every transition is shown in ``STATUS`` and raises the port interrupt.
+(section 9.3) and its receive delay is not changing (section 8.3). The
+receive clock passes when it toggles within every 320 ns and its divided
+clock, which changes every 4 RXC cycles, changes 314 to 326 times in every
+window of 1,024 core_clk cycles (10.24 µs). The in-band status passes when
+it reports link up at 1000 Mb/s full duplex. A port that fails either test,
+or whose flush bit is set, goes down at once. The frames that a port
+received whole before it went down are still delivered from its receive
+FIFO, the frame being received is ended as aborted, and the FIFO is then
+flushed. While a port is down, frames routed to it are dropped. A host port
+that goes down also discards every frame waiting in its host queue and ends
+with a transmit error the frame that the queue is still passing to the
+port's transmit FIFO of 2 KB. A frame already whole in that FIFO leaves
+whole and counts in ``TX_FRAMES``. The discarded and cut frames stay counted
+as passed or bypassed and are counted in ``DISCARDED`` of the host port
+(section 7.2). A port comes back up on its own when both tests pass again
+for 1 ms, without any reset. A network port that goes down still sends the
+return frame it has begun. A frame already on the pins when the port comes
+up is ignored whole and counted nowhere. Every transition is shown in
+``STATUS`` and raises the port interrupt.
 
 3.4 Receive timing budget
 -------------------------

@@ -184,11 +184,21 @@ module rgmii_port
   // ==========================================================================
   // Receive resets
   // ==========================================================================
-  // The global receive reset keeps the clock check and event counts; the
-  // port reset also follows the port state from the core domain.
+  // The global receive reset keeps the clock check and event counts. The
+  // port reset of the MAC follows the port state and the receive drain from
+  // the core domain, and the FIFO's write side is reset with its read side.
   logic rx_global_rst;
   logic rx_port_rst;
+  logic rx_write_rst;
   logic port_down;
+  logic rx_stopped;
+
+  // The FIFO's reset is registered beside it, because the port state and
+  // the local core reset come from logic by the pins while the FIFO's EBR
+  // may lie across the device. The write side's reset synchronizer takes a
+  // kept copy of its own, so the crossing starts by the pins.
+  (* keep *) logic rx_fifo_reset;
+  (* keep *) logic rx_write_flush;
 
   assign port_down = !port_up;
 
@@ -198,10 +208,34 @@ module rgmii_port
     .rst        (rx_global_rst)
   );
 
+  // rx_stopped rises after port_down and falls only after port_up has been
+  // high for a cycle. A glitch between the two, possible only when the port
+  // goes down again at that edge, cannot release the synchronizer, because
+  // its three stages stay set until three receive clock edges pass.
   reset_sync u_rx_port_reset (
     .clk        (rxc),
-    .rst_async  (!rst_async_n || port_down),
+    .rst_async  (!rst_async_n || port_down || rx_stopped),
     .rst        (rx_port_rst)
+  );
+
+  // The MAC's reset follows the port reset STOP_CYCLES later, so a frame
+  // whose last byte reached the pins before the port went down still has
+  // its STATUS word written. The FIFO flush resets the MAC at once, because
+  // a receive clock that starts again after a stop would otherwise end the
+  // cut frame with a STATUS word of its own. The release is not delayed.
+  localparam int STOP_CYCLES = 8;
+
+  logic [STOP_CYCLES-1:0] rx_stop_delay;
+  logic                   rx_mac_rst;
+
+  always_ff @(posedge rxc) rx_stop_delay <= {rx_stop_delay[STOP_CYCLES-2:0], rx_port_rst};
+
+  assign rx_mac_rst = rx_write_rst || (rx_port_rst && rx_stop_delay[STOP_CYCLES-1]);
+
+  reset_sync u_rx_write_reset (
+    .clk        (rxc),
+    .rst_async  (!rst_async_n || rx_write_flush),
+    .rst        (rx_write_rst)
   );
 
   // ==========================================================================
@@ -248,14 +282,13 @@ module rgmii_port
   stream_word_t rx_write_word;
   logic [9:0]   rx_write_free;
   logic [5:0]   rx_event;
-  logic         rx_fifo_rst;
   logic         rx_fifo_valid;
   stream_word_t rx_fifo_word;
   logic         rx_fifo_ready;
 
   rx_mac u_rx_mac (
     .clk             (rxc),
-    .rst             (rx_port_rst),
+    .rst             (rx_mac_rst),
     .rx_byte         (rx_byte),
     .rx_dv           (rx_dv),
     .rx_er           (rx_er),
@@ -270,61 +303,139 @@ module rgmii_port
     .event_overflow  (rx_event[5])
   );
 
-  // The FIFO's reset is registered beside it, because the port state and
-  // the local core reset come from logic by the pins while the FIFO's EBR
-  // may lie across the device.
-  (* keep *) logic rx_fifo_reset;
-
-  always_ff @(posedge core_clk) rx_fifo_reset <= core_rst_local || port_down;
-
-  assign rx_fifo_rst = rx_fifo_reset;
+  logic [9:0] rx_fifo_count;
 
   cdc_fifo #(
     .WIDTH  (36),
     .DEPTH  (512)
   ) u_rx_fifo (
     .write_clk    (rxc),
-    .write_rst    (rx_port_rst),
+    .write_rst    (rx_write_rst),
     .write_valid  (rx_write_valid),
     .write_data   (rx_write_word),
     .write_mark   (1'b0),
     .write_ready  (),
     .write_free   (rx_write_free),
     .read_clk     (core_clk),
-    .read_rst     (rx_fifo_rst),
+    .read_rst     (rx_fifo_reset),
     .read_valid   (rx_fifo_valid),
     .read_data    (rx_fifo_word),
     .read_ready   (rx_fifo_ready),
     .read_mark    (1'b0),
-    .read_count   (),
+    .read_count   (rx_fifo_count),
     .read_marked  ()
   );
 
   // ==========================================================================
-  // Abort insertion
+  // Receive drain
   // ==========================================================================
-  // A frame partly delivered when the port goes down is closed with an
-  // ABORTED status, so the reader never waits for an end that is flushed.
-  (* keep *) logic        core_reset;
-  logic        frame_open;
-  logic        abort_pending;
-  logic [15:0] delivered;
-  logic        abort_event;
+  // The MAC stops at port down, but the FIFO is read out before it is reset,
+  // so a frame whose STATUS word was written still leaves whole. A frame cut
+  // by the MAC's reset leaves what it wrote and is then closed as aborted.
+  //
+  // The MAC can write a word up to STOP_CYCLES + 2 receive clock edges
+  // after port_down rises, and the write pointer takes four core cycles
+  // more to reach rx_fifo_count. The drain therefore trusts an empty count
+  // only after SETTLE_CYCLES, which covers a receive clock down to about
+  // 28 MHz. A stopped clock writes nothing. The flush then holds both
+  // sides in reset for FLUSH_CYCLES at least, so the write side is reset
+  // even when the port is up again by then.
+  localparam int SETTLE_CYCLES = 40;
+  localparam int FLUSH_CYCLES  = 16;
+
+  if (SETTLE_CYCLES > 64 || FLUSH_CYCLES > 16) begin : g_count_check
+    $error("SETTLE_CYCLES or FLUSH_CYCLES exceeds its counter");
+  end
+
+  // An empty FIFO is drained within the time the port needs to come up
+  // again, so the receive path runs when port_up is seen.
+  if (PORT_UP_CYCLES < SETTLE_CYCLES + FLUSH_CYCLES + 2) begin : g_check
+    $error("PORT_UP_CYCLES must be at least SETTLE_CYCLES + FLUSH_CYCLES + 2");
+  end
+
+  typedef enum logic [1:0] {
+    RX_RUN,
+    RX_DRAIN,
+    RX_FLUSH
+  } rx_state_t;
+
+  (* keep *) logic core_reset;
+  (* keep *) logic port_up_rx;
+  rx_state_t       rx_state;
+  rx_state_t       rx_state_next;
+  logic [6:0]      settle_count;
+  logic [4:0]      flush_count;
+  logic            rx_fifo_empty;
+  logic            rx_drained;
+  logic            rx_pass;
+  logic            frame_open;
+  logic            abort_pending;
 
   always_ff @(posedge core_clk) core_reset <= core_rst_local;
 
-  // The receive gating takes the port state through a kept register of its
-  // own beside the FIFO's read side, because port_up also goes to the
-  // register block, the host queues and the return path across the device.
-  // The gating follows port_up one cycle late, so a frame may deliver one
-  // more word before it is closed with ABORTED, as if the port had gone
-  // down one cycle later. It falls at the same edge as port_up in a reset.
-  (* keep *) logic port_up_rx;
-
+  // The drain takes the port state through a kept register of its own
+  // beside the FIFO's read side, because port_up also goes to the register
+  // block, the host queues and the return path across the device.
   always_ff @(posedge core_clk) port_up_rx <= port_up && !core_rst_local;
 
-  assign rx_valid      = abort_pending || (rx_fifo_valid && port_up_rx);
-  assign rx_fifo_ready = rx_ready && !abort_pending && port_up_rx;
+  // Wait counters
+  // Each counter is held at its start outside its own state and stops when
+  // its top bit sets, so the state logic reads that bit alone. The empty
+  // flag is a cycle old, which is safe because the count only falls once
+  // the drain has settled.
+  always_ff @(posedge core_clk) begin
+    if (rx_state != RX_DRAIN)
+      settle_count <= 7'(64 - SETTLE_CYCLES);
+    else if (!settle_count[6])
+      settle_count <= settle_count + 7'd1;
+
+    if (rx_state != RX_FLUSH)
+      flush_count <= 5'(16 - FLUSH_CYCLES);
+    else if (!flush_count[4])
+      flush_count <= flush_count + 5'd1;
+
+    rx_fifo_empty <= rx_fifo_count == '0;
+  end
+
+  assign rx_drained = rx_state == RX_DRAIN && settle_count[6] && rx_fifo_empty;
+
+  always_comb begin
+    rx_state_next = rx_state;
+    unique case (rx_state)
+      RX_RUN:
+        if (!port_up_rx)
+          rx_state_next = RX_DRAIN;
+      RX_DRAIN:
+        if (rx_drained && !frame_open && !abort_pending)
+          rx_state_next = RX_FLUSH;
+      RX_FLUSH:
+        if (flush_count[4] && port_up_rx)
+          rx_state_next = RX_RUN;
+      default:
+        rx_state_next = RX_FLUSH;
+    endcase
+    if (core_rst_local)
+      rx_state_next = RX_FLUSH;
+  end
+
+  always_ff @(posedge core_clk) begin
+    rx_state       <= rx_state_next;
+    rx_stopped     <= rx_state_next != RX_RUN;
+    rx_fifo_reset  <= rx_state_next == RX_FLUSH;
+    rx_write_flush <= rx_state_next == RX_FLUSH;
+    rx_pass        <= rx_state_next != RX_FLUSH;
+  end
+
+  // ==========================================================================
+  // Abort insertion
+  // ==========================================================================
+  // A frame still open when the drain has emptied the FIFO is closed with
+  // an ABORTED status, so the reader never waits for an end that is flushed.
+  logic [15:0] delivered;
+  logic        abort_event;
+
+  assign rx_valid      = abort_pending || (rx_fifo_valid && rx_pass);
+  assign rx_fifo_ready = rx_ready && !abort_pending && rx_pass;
 
   always_comb begin
     rx_word = rx_fifo_word;
@@ -348,7 +459,7 @@ module rgmii_port
         delivered     <= '0;
         abort_event   <= 1'b1;
       end
-    end else if (!port_up_rx) begin
+    end else if (rx_drained) begin
       abort_pending <= frame_open;
     end else if (rx_valid && rx_ready) begin
       frame_open <= rx_word.kind != KIND_STATUS;
