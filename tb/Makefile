@@ -141,6 +141,10 @@ CI_TESTS   += nd_latency nd_late_before_start nd_late_after_start nd_probe_race 
 CI_TESTS   += nd_pending_link nd_pending_link_seed2 nd_pending_host_flush \
               nd_pending_host_flush_seed2 nd_pending_host_link nd_pending_host_link_seed2
 CI_TESTS   += nd_race_target nd_race_source
+CI_TESTS   += fcs_runt_vni_low_byte_rx_error fcs_ipv6_vni_in_fcs_outer_header \
+              fcs_outer_and_inner_fields_not_read link_down_after_frame_counted_good \
+              flush_after_frame_counted_good host_flush_after_return_frame_sent_whole \
+              flush_inside_frame_aborted
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi selftest_reconcile
 PHY_TESTS   := phy_reset_full_width

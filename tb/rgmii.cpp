@@ -120,13 +120,25 @@ uint64_t RgmiiSource::backlog_time() const {
   return bytes * (period_fs_ / 1000);
 }
 
+uint64_t RgmiiSource::frame_end_time() const {
+  if (state_ != State::kData || index_ == 0) return kNever;
+  return (first_fs_ + (current_.bytes.size() - 1) * period_fs_) / 1000;
+}
+
+uint8_t RgmiiSource::idle_status() {
+  if (down_in_ >= 0 && down_in_-- == 0) {
+    link_up_ = false;
+    link_lost_ = (cycle_fs_ + period_fs_) / 1000;
+  }
+  return link_up_ ? kInbandUp : kInbandDown;
+}
+
 void RgmiiSource::next_byte() {
-  uint8_t status = link_up_ ? kInbandUp : kInbandDown;
   for (;;) {
     switch (state_) {
       case State::kIdle:
         if (queue_.empty()) {
-          byte_ = status;
+          byte_ = idle_status();
           dv_ = er_ = false;
           return;
         }
@@ -139,7 +151,7 @@ void RgmiiSource::next_byte() {
       case State::kGap:
         if (gap_left_ > 0) {
           gap_left_--;
-          byte_ = status;
+          byte_ = idle_status();
           dv_ = er_ = false;
           return;
         }
@@ -157,13 +169,18 @@ void RgmiiSource::next_byte() {
         return;
       case State::kData:
         if (index_ < int(current_.bytes.size())) {
-          if (index_ == 0) current_.first_byte_time = (cycle_fs_ + period_fs_) / 1000;
+          if (index_ == 0) {
+            first_fs_ = cycle_fs_ + period_fs_;
+            current_.first_byte_time = first_fs_ / 1000;
+          }
           byte_ = current_.bytes[index_];
           dv_ = true;
           er_ = index_ == current_.rx_er_byte;
           index_++;
           return;
         }
+        current_.last_byte_time = cycle_fs_ / 1000;
+        down_in_ = current_.link_down_after;
         sent_.push_back(current_);
         state_ = State::kIdle;
         continue;

@@ -28,6 +28,8 @@ struct RxFrame {
   uint64_t first_byte_time = 0;   // rising edge of byte 0, set when sent
   bool     aborted = false;
   bool     raw = false;             // bytes sent as they are, no preamble or SFD
+  int      link_down_after = -1;    // idle bytes after the frame before the link drops
+  uint64_t last_byte_time = 0;      // rising edge of the last byte, set when sent
 };
 
 enum class ClockMode { kNormal, kStopped, kSlow };
@@ -49,6 +51,11 @@ class RgmiiSource : public Agent {
 
   void set_link(bool up) { link_up_ = up; }
   bool link() const { return link_up_; }
+  // rising edge of the last byte of the frame on the wire, kNever before
+  // its first byte has been sent
+  uint64_t frame_end_time() const;
+  // rising edge of the first idle byte with the link down, from link_down_after
+  uint64_t link_lost_time() const { return link_lost_; }
   void set_clock(ClockMode mode);
   ClockMode clock_mode() const { return mode_; }
   double ppm() const { return ppm_; }
@@ -60,6 +67,7 @@ class RgmiiSource : public Agent {
   enum class State { kIdle, kGap, kPreamble, kData };
 
   void next_byte();
+  uint8_t idle_status();
   void drive(uint8_t nibble, bool ctl);
   void drive_clock(bool level);
 
@@ -78,6 +86,9 @@ class RgmiiSource : public Agent {
   State    state_ = State::kIdle;
   RxFrame  current_;
   int      index_ = 0;
+  uint64_t first_fs_ = 0;
+  int      down_in_ = -1;
+  uint64_t link_lost_ = kNever;
   int      gap_left_ = 0;
   uint8_t  byte_ = 0;
   bool     dv_ = false;
