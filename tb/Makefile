@@ -115,7 +115,7 @@ scenarios: $(OUT)/selftest/vtep_tb
 # Scenarios named long_* and the tests in LONG_TESTS run only in the long set.
 # The directed, tagged and ND scenarios are listed, so a missing file is a failure.
 DIRECTED    := directed_r4_trailer directed_r5_parity directed_host_down \
-               directed_backpressure directed_inner_types
+               directed_backpressure directed_inner_types directed_fcs_fields
 TAGGED      := tagged_traffic tagged_cases
 ND          := nd_traffic nd_cases
 SCENARIOS   = $(sort $(DIRECTED) $(TAGGED) $(ND) $(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.scn))))

@@ -413,6 +413,7 @@ std::vector<ScenarioWriter>& scenario_writers() {
       {"directed_backpressure", "bursts from four uplinks to one host port",
        write_backpressure},
       {"directed_inner_types", "inner frame drops charged to the tenant", write_inner_types},
+      {"directed_fcs_fields", "header fields that end in the FCS", write_fcs_fields},
   };
   return writers;
 }

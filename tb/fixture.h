@@ -54,6 +54,7 @@ struct ScenarioWriter {
   void (*write)(EventList&);
 };
 std::vector<ScenarioWriter>& scenario_writers();
+void write_fcs_fields(EventList& list);
 
 // ============================================================================
 // Counter reconciliation

@@ -235,6 +235,54 @@ Workload workload4() {
   return workload;
 }
 
+Endpoint outer6() {
+  Endpoint endpoint;
+  endpoint.outer_v6 = true;
+  endpoint.source6 = ipv6_address(0x20010db800010000ULL, 0x4D);
+  endpoint.vni = 0x00BEEF;
+  return endpoint;
+}
+
+// ============================================================================
+// Frames
+// ============================================================================
+// VXLAN over IPv4 cut inside its VNI, the endpoint's VNI completed with the
+// first FCS byte
+Bytes vni_runt(Endpoint& endpoint, bool tagged, uint16_t tci) {
+  int data = tagged ? 52 : 48;
+  auto build = [&] {
+    Bytes frame = tunnel_frame(endpoint, inner_frame(workload4(), 60));
+    return tagged ? with_tag(frame, tci) : frame;
+  };
+  Bytes runt = cut(build(), data);
+  endpoint.vni |= runt[size_t(data)];
+  Bytes whole = build();
+  if (!std::equal(runt.begin(), runt.begin() + data, whole.begin())) return {};
+  return runt;
+}
+
+// Searches the values of a free byte pair of whole until the first FCS
+// byte after the first data bytes equals wanted. Empty when none does.
+Bytes fcs_equal(const Bytes& whole, int data, int free, uint8_t wanted, bool checksum) {
+  Bytes frame = whole;
+  for (uint32_t value = 0; value < 0x10000; value++) {
+    frame[size_t(free)] = uint8_t(value >> 8);
+    frame[size_t(free + 1)] = uint8_t(value);
+    if (checksum) set_ipv4_checksum(frame, 14);
+    Bytes out = cut(frame, data);
+    if (out[size_t(data)] == wanted) return out;
+  }
+  return {};
+}
+
+// IPv4 destination address, UDP destination port and inner IPv4 source,
+// each with its last byte in the FCS
+Bytes ipv4_header_cut(const Bytes& whole) { return fcs_equal(whole, 33, 18, whole[33], true); }
+Bytes udp_port_cut(const Bytes& whole) { return fcs_equal(whole, 37, 34, 0xB5, false); }
+Bytes inner_source_cut(const Bytes& whole, int start) {
+  return fcs_equal(whole, start + 29, start + 4, whole[size_t(start + 29)], false);
+}
+
 }  // namespace
 
 // ============================================================================
@@ -248,22 +296,13 @@ Workload workload4() {
 // the VNI after received byte 51.
 TB_TEST(fcs_runt_vni_low_byte_rx_error) {
   bench.power_up();
-  Workload workload = workload4();
 
   for (bool tagged : {false, true}) {
     const int port = tagged ? 1 : 0;
     const uint16_t tci = 0x6123;
     Endpoint endpoint = outer4(tagged ? 0x125600u : 0x123400u, tagged ? 41 : 40, tagged ? 141 : 140);
-    int data = tagged ? 52 : 48;
-    auto build = [&] {
-      Bytes frame = tunnel_frame(endpoint, inner_frame(workload, 60));
-      return tagged ? with_tag(frame, tci) : frame;
-    };
-    Bytes runt = cut(build(), data);
-    endpoint.vni |= runt[size_t(data)];
-    Bytes whole = build();
-    if (!std::equal(runt.begin(), runt.begin() + data, whole.begin()))
-      bench.sim.fail("runt is not the start of the tunnel frame");
+    Bytes runt = vni_runt(endpoint, tagged, tci);
+    if (runt.empty()) bench.sim.fail("runt is not the start of the tunnel frame");
     insert(bench, context, vtep::kEndpoint, endpoint.entry(), port + 1);
 
     FrameWant want;
@@ -298,10 +337,7 @@ TB_TEST(fcs_runt_vni_low_byte_rx_error) {
 // VNI, which makes a tunnel frame that ends early, an OUTER_LENGTH drop.
 TB_TEST(fcs_ipv6_vni_in_fcs_outer_header) {
   bench.power_up();
-  Endpoint endpoint;
-  endpoint.outer_v6 = true;
-  endpoint.source6 = ipv6_address(0x20010db800010000ULL, 0x4D);
-  endpoint.vni = 0x00BEEF;
+  Endpoint endpoint = outer6();
   Bytes inner = inner_frame(workload4(), 60);
   const uint16_t tci = 0xA0C8;
   int count = 0;
@@ -360,24 +396,13 @@ TB_TEST(fcs_outer_and_inner_fields_not_read) {
   insert(bench, context, vtep::kBind4, workload.binding(endpoint.tenant, endpoint.id), 2);
   Bytes inner = inner_frame(workload, 60);
   const Bytes whole = tunnel_frame(endpoint, inner);
-
-  // Searches the values of a free byte pair until the first FCS byte of
-  // the first data bytes equals wanted.
-  auto craft = [&](int data, int free, uint8_t wanted, bool checksum) {
-    Bytes frame = whole;
-    for (uint32_t value = 0; value < 0x10000; value++) {
-      frame[size_t(free)] = uint8_t(value >> 8);
-      frame[size_t(free + 1)] = uint8_t(value);
-      if (checksum) set_ipv4_checksum(frame, 14);
-      Bytes out = cut(frame, data);
-      if (out[size_t(data)] == wanted) return out;
-    }
-    bench.sim.fail("no frame found with FCS byte " + std::to_string(wanted));
-  };
+  for (const Bytes& frame : {ipv4_header_cut(whole), udp_port_cut(whole),
+                             inner_source_cut(whole, inner_offset(endpoint))})
+    if (frame.empty()) bench.sim.fail("no frame found with the wanted FCS byte");
 
   {
     // IPv4 identification varied, destination address low byte in the FCS
-    Bytes frame = craft(33, 18, whole[33], true);
+    Bytes frame = ipv4_header_cut(whole);
     FrameWant want;
     want.label = "IPv4 header cut at byte 33, N = 37";
     want.port = 2;
@@ -390,7 +415,7 @@ TB_TEST(fcs_outer_and_inner_fields_not_read) {
   }
   {
     // UDP source port varied, destination port low byte in the FCS
-    Bytes frame = craft(37, 34, 0xB5, false);
+    Bytes frame = udp_port_cut(whole);
     FrameWant want;
     want.label = "UDP destination port cut at byte 37, N = 41";
     want.port = 3;
@@ -405,7 +430,7 @@ TB_TEST(fcs_outer_and_inner_fields_not_read) {
   {
     // inner destination MAC varied, inner source low byte in the FCS
     const int start = inner_offset(endpoint);
-    Bytes frame = craft(start + 29, start + 4, whole[size_t(start + 29)], false);
+    Bytes frame = inner_source_cut(whole, start);
     FrameWant want;
     want.label = "inner IPv4 source cut at inner byte 29, N = 83";
     want.port = 0;
@@ -422,4 +447,60 @@ TB_TEST(fcs_outer_and_inner_fields_not_read) {
     want.entry.capture(Bytes(frame.begin() + start, frame.end()), 29);
     run_frame(bench, context, want);
   }
+}
+
+// ============================================================================
+// Scenario
+// ============================================================================
+// The same frames against the model, each with the reason that the
+// Interface gives it
+void write_fcs_fields(EventList& list) {
+  Workload workload = workload4();
+  Endpoint runt_endpoint = outer4(0x123400u, 40, 140);
+  Bytes runt = vni_runt(runt_endpoint, false, 0);
+  Endpoint tagged_endpoint = outer4(0x125600u, 41, 141);
+  Bytes tagged_runt = vni_runt(tagged_endpoint, true, 0x6123);
+  Endpoint bound = outer4(0x00ABCD, 42, 142);
+  list.comment("endpoints of the runts and a bound workload");
+  list.command(vtep::kInsert, vtep::kEndpoint, runt_endpoint.entry());
+  list.command(vtep::kInsert, vtep::kEndpoint, tagged_endpoint.entry());
+  list.command(vtep::kInsert, vtep::kEndpoint, bound.entry());
+  list.command(vtep::kInsert, vtep::kBind4, workload.binding(bound.tenant, bound.id));
+  list.sync();
+
+  list.comment("runts cut inside the VNI, the low VNI byte read from the FCS");
+  list.expect(0, vtep::kRxError);
+  list.net(0, runt);
+  list.expect(1, vtep::kRxError);
+  list.net(1, tagged_runt);
+  list.sync();
+
+  Endpoint endpoint = outer6();
+  Bytes inner = inner_frame(workload, 60);
+  int port = 0;
+  for (int options : {-1, 0}) {
+    Bytes whole = tunnel_frame(endpoint, inner, options);
+    for (bool tagged : {false, true}) {
+      list.comment(std::string(options < 0 ? "VXLAN" : "Geneve") + " over IPv6" +
+                   (tagged ? ", tagged," : "") + " cut inside and after the VNI");
+      for (int n : {70, 71, 72, 73}) {
+        Bytes frame = cut(whole, n - 4);
+        if (tagged) frame = with_tag(frame, 0xA0C8);
+        list.expect(port, n == 73 ? vtep::kOuterLength : vtep::kOuterHeader);
+        list.net(port, frame);
+        port = (port + 1) % 4;
+      }
+      list.sync();
+    }
+  }
+
+  Bytes bound_whole = tunnel_frame(bound, inner);
+  list.comment("IPv4 header, UDP destination port and inner source ending in the FCS");
+  list.expect(2, vtep::kRxError);
+  list.net(2, ipv4_header_cut(bound_whole));
+  list.expect(3, vtep::kRxError);
+  list.net(3, udp_port_cut(bound_whole));
+  list.expect(0, vtep::kOuterLength);
+  list.net(0, inner_source_cut(bound_whole, inner_offset(bound)));
+  list.sync();
 }
