@@ -143,8 +143,9 @@ CI_TESTS   += nd_pending_link nd_pending_link_seed2 nd_pending_host_flush \
 CI_TESTS   += nd_race_target nd_race_source
 CI_TESTS   += fcs_runt_vni_low_byte_rx_error fcs_ipv6_vni_in_fcs_outer_header \
               fcs_outer_and_inner_fields_not_read link_down_after_frame_counted_good \
-              flush_after_frame_counted_good host_flush_after_return_frame_sent_whole \
-              flush_inside_frame_aborted
+              flush_after_frame_counted_good flush_right_after_frame_counted_good \
+              host_flush_after_return_frame_sent_whole \
+              host_flush_right_after_return_frame_sent_whole flush_inside_frame_aborted
 SCRUB_TESTS := scrub_repair table_commands_scrub
 SELF_TESTS  := selftest_loopback selftest_qspi selftest_reconcile
 PHY_TESTS   := phy_reset_full_width

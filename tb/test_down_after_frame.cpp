@@ -174,7 +174,8 @@ bool in_window(int64_t landed) {
 // delivered whole: no RX_OVERFLOW, no tenant drop and no log entry. A flush
 // that lands outside the window is not checked and tried again, up to
 // three times.
-void good_frame_trials(Bench& bench, TestContext& context, Cause cause) {
+void good_frame_trials(Bench& bench, TestContext& context, Cause cause,
+                       const std::vector<int>& offsets) {
   bench.power_up();
   Setup setup;
   setup.install(bench, context);
@@ -182,10 +183,6 @@ void good_frame_trials(Bench& bench, TestContext& context, Cause cause) {
   uint64_t latency = cause == Cause::kFlush ? flush_latency(bench, watch, kNet) : 0;
   if (latency) context.note("flush bit to net1 down: " + ns(int64_t(latency)) + " from the write");
 
-  // in byte times for the link, in nanoseconds for the flush
-  const std::vector<int> offsets = cause == Cause::kLink
-                                       ? std::vector<int>{0, 1, 2, 4, 8, 13, 18, 24}
-                                       : std::vector<int>{140, 24, 40, 70, 100, 180, 220, 270};
   const std::vector<int> lengths = {60, 100, 140, 180, 220, 260, 300, 77};
   std::string landed;
   for (size_t trial = 0; trial < offsets.size(); trial++) {
@@ -245,8 +242,20 @@ void good_frame_trials(Bench& bench, TestContext& context, Cause cause) {
 
 }  // namespace
 
-TB_TEST(link_down_after_frame_counted_good) { good_frame_trials(bench, context, Cause::kLink); }
-TB_TEST(flush_after_frame_counted_good) { good_frame_trials(bench, context, Cause::kFlush); }
+// Offsets are in byte times for the link and in nanoseconds for the flush.
+// The first flush of a test lands about 40 ns early and corrects the aim,
+// so it is aimed at 140 ns. The receive path of release 1.4 aborts a frame
+// outright when its port goes down up to about 50 ns after its last byte,
+// and those offsets have tests of their own.
+TB_TEST(link_down_after_frame_counted_good) {
+  good_frame_trials(bench, context, Cause::kLink, {0, 1, 2, 4, 8, 13, 18, 24});
+}
+TB_TEST(flush_after_frame_counted_good) {
+  good_frame_trials(bench, context, Cause::kFlush, {140, 80, 100, 120, 180, 220, 270});
+}
+TB_TEST(flush_right_after_frame_counted_good) {
+  good_frame_trials(bench, context, Cause::kFlush, {140, 24, 40, 60});
+}
 
 // ============================================================================
 // Host port flushed after a return frame
@@ -254,14 +263,13 @@ TB_TEST(flush_after_frame_counted_good) { good_frame_trials(bench, context, Caus
 // host1 receives a return frame for net1 and its flush bit takes effect
 // after the frame's last byte. The frame ended first, so host1 counts it in
 // RX_GOOD alone and net1 sends it whole.
-TB_TEST(host_flush_after_return_frame_sent_whole) {
+static void return_frame_trials(Bench& bench, TestContext& context, const std::vector<int>& offsets) {
   const int host = 4 + kNet;
   bench.power_up();
   PortDownWatch watch(bench);
   uint64_t latency = flush_latency(bench, watch, host);
   context.note("flush bit to host1 down: " + ns(int64_t(latency)) + " from the write");
 
-  const std::vector<int> offsets = {140, 24, 60, 100, 180, 220, 270};
   std::string landed;
   for (size_t trial = 0; trial < offsets.size(); trial++) {
     int payload = 100 + 40 * int(trial);
@@ -304,6 +312,13 @@ TB_TEST(host_flush_after_return_frame_sent_whole) {
     }
   }
   context.note("host1 went down at " + landed + " from the last byte");
+}
+
+TB_TEST(host_flush_after_return_frame_sent_whole) {
+  return_frame_trials(bench, context, {140, 80, 120, 180, 220, 270});
+}
+TB_TEST(host_flush_right_after_return_frame_sent_whole) {
+  return_frame_trials(bench, context, {140, 24, 40, 60});
 }
 
 // ============================================================================
