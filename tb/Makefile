@@ -115,7 +115,7 @@ scenarios: $(OUT)/selftest/vtep_tb
 # Scenarios named long_* and the tests in LONG_TESTS run only in the long set.
 # The directed, tagged and ND scenarios are listed, so a missing file is a failure.
 DIRECTED    := directed_r4_trailer directed_r5_parity directed_host_down \
-               directed_backpressure directed_inner_types
+               directed_backpressure directed_inner_types directed_fcs_fields
 TAGGED      := tagged_traffic tagged_cases
 ND          := nd_traffic nd_cases
 SCENARIOS   = $(sort $(DIRECTED) $(TAGGED) $(ND) $(basename $(notdir $(wildcard $(ROOT)/tests/cases/*.scn))))
@@ -142,6 +142,12 @@ CI_TESTS   += nd_latency nd_late_before_start nd_late_after_start nd_probe_race 
 CI_TESTS   += nd_pending_link nd_pending_link_seed2 nd_pending_host_flush \
               nd_pending_host_flush_seed2 nd_pending_host_link nd_pending_host_link_seed2
 CI_TESTS   += nd_race_target nd_race_source
+CI_TESTS   += fcs_runt_vni_low_byte_rx_error fcs_ipv6_vni_in_fcs_outer_header \
+              fcs_outer_and_inner_fields_not_read link_down_after_frame_counted_good \
+              flush_after_frame_counted_good flush_right_after_frame_counted_good \
+              host_flush_after_return_frame_sent_whole \
+              host_flush_right_after_return_frame_sent_whole flush_inside_frame_aborted
+
 # random power-up values, one test for each seed of the initial values
 POWER_UP_SEEDS := 1 2 3 4 5 6 7 8
 POWER_UP_TESTS := $(foreach case,global scrub soft,$(POWER_UP_SEEDS:%=power_up_$(case)_%))
