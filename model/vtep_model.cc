@@ -594,7 +594,8 @@ Verdict Model::net_frame(int port, const RxFrame& frame,
   // work on the frame without it. Bypass and the log keep the received bytes.
   const std::vector<uint8_t>& received = frame.bytes;
   const int received_n = int(received.size());
-  bool tagged = received_n >= 16 && (received[12] << 8 | received[13]) == 0x8100;
+  // A field is read only when its last byte lies before the FCS, at N - 4.
+  bool tagged = received_n >= 20 && (received[12] << 8 | received[13]) == 0x8100;
   uint32_t tci = tagged ? uint32_t(received[14] << 8 | received[15]) : 0;
   std::vector<uint8_t> untagged;
   if (tagged) {
@@ -605,7 +606,7 @@ Verdict Model::net_frame(int port, const RxFrame& frame,
   const int n = int(b.size());
   RxStatus status = receive_status(frame);
   count_receive(s.port_counters[port], status);
-  auto have = [n](int end) { return end <= n; };
+  auto have = [n](int end) { return end <= n - 4; };
   auto u16 = [&b](int at) { return int(b[at]) << 8 | b[at + 1]; };
   auto u32 = [&u16](int at) { return uint32_t(u16(at)) << 16 | uint32_t(u16(at + 2)); };
   FrameFields* record = s.fields;
@@ -676,7 +677,8 @@ Verdict Model::net_frame(int port, const RxFrame& frame,
       int port_number = u16(udp + 2);
       if (port_number != 4789 && port_number != 6081) {
         eligible = true;
-      } else if (!have(udp + 16)) {
+      } else if (!have(udp + 15)) {
+        // the VNI, bytes U + 4 to U + 6, is the last field of the tunnel header
         early = true;
       } else {
         int u = udp + 8;

@@ -93,6 +93,9 @@ module decap_parser
   logic [1:0]         check_wait;
   logic               settle;
   logic               check_idle;
+  logic               check_decides;
+  logic               next_known;
+  logic               field_ok;
   logic               frame_reset;
 
   // frame progress
@@ -122,6 +125,8 @@ module decap_parser
   logic               response_seen;
   lookup_kind_t       request_kind;
   logic               request_admits;
+  logic               key_check;
+  logic [2:0]         key_need;
   lookup_response_t   response;
   logic               inner_fail;
   reason_t            inner_reason;
@@ -444,6 +449,35 @@ module decap_parser
       if (word_index == tunnel_word + 5'd1 && ether_present)
         check_next = CHECK_TUNNEL;
     end
+  end
+
+  // ==========================================================================
+  // Data end at a checkpoint
+  // ==========================================================================
+  // A byte at frame position p is data only when the frame has p + 5 bytes,
+  // so a checkpoint's fields are known to end before the FCS only from the
+  // word after the checkpoint word. No word is taken during a checkpoint, so
+  // the offered word is that next word. A data word brings five bytes or
+  // more, a last word top_lane + 1, and a STATUS word none.
+  logic [2:0] offered_bytes;
+  logic [2:0] check_need;
+
+  assign offered_bytes = rx_word.kind == KIND_STATUS ? 3'd0
+                       : rx_word.kind == KIND_LAST   ? 3'(rx_word.last_bytes) + 3'd1
+                       :                               3'd5;
+
+  // bytes the decision needs from the next word, the VNI's last byte included
+  always_comb
+    case (check)
+      CHECK_ETHER:  check_need = tag_found ? 3'd4 : 3'd2;
+      CHECK_NEXT:   check_need = 3'd1;
+      CHECK_TUNNEL: check_need = 3'd5;
+      default:      check_need = 3'd2;
+    endcase
+
+  always_ff @(posedge clk) begin
+    next_known <= rx_valid;
+    field_ok   <= rx_valid && offered_bytes >= check_need;
   end
 
   // ==========================================================================
@@ -807,6 +841,14 @@ module decap_parser
   reason_t inner_reason_q;
   logic    inner_ipv6_q;
 
+  // bytes of the next word that the key needs, from the key's end mark
+  logic [6:0] key_mark;
+  logic [2:0] key_need_now;
+
+  assign key_mark     = type_ipv4 ? 7'(MARK_IPV4) : type_ipv6 ? 7'(MARK_IPV6)
+                      : arp_probe ? 7'(MARK_PROBE) : 7'(MARK_ARP);
+  assign key_need_now = 3'(7'd4 + key_mark - avail);
+
   always_ff @(posedge clk) begin
     inner_fail_q       <= inner_fail_now;
     inner_reason_q     <= inner_reason_now;
@@ -1117,13 +1159,15 @@ module decap_parser
     eval_reason_q  <= eval_reason;
     eval_tunnel_q  <= eval_tunnel;
     eval_request_q <= eval_request;
+    check_decides  <= eval_bypass || eval_tunnel || eval_tag
+                   || eval_drop && eval_reason == REASON_NOT_TUNNEL;
   end
 
   // go flags of the receive handshake
   logic acted_open;
 
   assign acted_open = check_wait == 2'd0 && !eval_bypass_q && !eval_drop_q
-                   && !eval_tunnel_q && !eval_request_q;
+                   && !eval_tunnel_q && !eval_request_q && (!check_decides || field_ok);
 
   always_comb begin
     if (state != S_PARSE || take && !started && !ready || take_status)
@@ -1186,11 +1230,11 @@ module decap_parser
   logic signed [17:0] remaining_stepped;
 
   assign tunnel_load   = state == S_PARSE && check != CHECK_NONE && check_wait == 2'd0
-                      && !eval_bypass_q && !eval_drop_q && eval_tunnel_q;
+                      && !eval_bypass_q && !eval_drop_q && eval_tunnel_q && field_ok;
   assign bypass_load   = state == S_PARSE && check != CHECK_NONE && check_wait == 2'd0
-                      && eval_bypass_q;
+                      && eval_bypass_q && field_ok;
   assign tag_load      = state == S_PARSE && check != CHECK_NONE && check_wait == 2'd0
-                      && eval_tag_q;
+                      && eval_tag_q && field_ok;
   assign realign_clear = reset_q || frame_reset;
 
   assign word_index_stepped = word_index == 5'd31 ? word_index : word_index + 5'd1;
@@ -1278,6 +1322,7 @@ module decap_parser
       outer_reason   <= REASON_OUTER_HEADER;
       requested      <= 1'b0;
       request_admits <= 1'b0;
+      key_check      <= 1'b0;
       response_seen  <= 1'b0;
       late_active    <= 1'b0;
       inner_fail     <= 1'b0;
@@ -1305,7 +1350,8 @@ module decap_parser
       end
       if (take)
         started <= 1'b1;
-      if (pick_valid && (pick_index == 5'd7 && !is_v6 || pick_index == 5'd9 && is_v6)
+      // The header is known to end before the FCS only from the next word on.
+      if (pick_valid && (pick_index == 5'd9 && !is_v6 || pick_index == 5'd10 && is_v6)
           && pick_top >= 2'd1)
         source_done <= 1'b1;
       if (take_status) begin
@@ -1347,9 +1393,18 @@ module decap_parser
 
           // evaluation cycle, no word is taken
           settle <= 1'b0;
+          // A decision waits for the next word, and a field that runs into
+          // the FCS leaves the frame to step 8.
           if (check != CHECK_NONE && check_wait != 2'd0)
             check_wait <= check_wait - 2'd1;
-          else if (check != CHECK_NONE) begin
+          else if (check != CHECK_NONE && check_decides && !field_ok) begin
+            if (next_known) begin
+              check        <= CHECK_NONE;
+              check_idle   <= 1'b1;
+              outer_reason <= REASON_OUTER_HEADER;
+              state        <= S_DISCARD;
+            end
+          end else if (check != CHECK_NONE) begin
             check      <= CHECK_NONE;
             check_idle <= 1'b1;
             if (eval_ip_ok_q)
@@ -1378,6 +1433,8 @@ module decap_parser
                               : source_unspecified ? LOOKUP_ENDPOINT_ONLY
                               :                      LOOKUP_BIND6;
               request_admits <= !inner_fail_q;
+              key_check      <= !inner_fail_q;
+              key_need       <= key_need_now;
               state          <= S_REQUEST;
             end
           end
@@ -1385,6 +1442,15 @@ module decap_parser
 
         // --------------------------------------------------------------------
         S_REQUEST: begin
+          // The binding key is read only when it ends before the FCS, and
+          // the offered word, which is the next one, tells.
+          if (key_check && rx_valid) begin
+            key_check <= 1'b0;
+            if (offered_bytes < key_need) begin
+              request_kind   <= LOOKUP_ENDPOINT_ONLY;
+              request_admits <= 1'b0;
+            end
+          end
           if (request_granted && !target_wait) begin
             requested      <= 1'b1;
             lookup_pending <= 1'b1;
@@ -1731,7 +1797,7 @@ module decap_parser
   // raises it, so the lookup's arbiter sees a flip-flop rather than the
   // state and target decode across the device. The offer drops for a cycle
   // after each grant, and the request itself holds until its grant.
-  assign request_raised  = state == S_REQUEST || target_wait;
+  assign request_raised  = state == S_REQUEST && (!key_check || rx_valid) || target_wait;
   assign request_granted = lookup_request_valid && lookup_request_ready;
 
   always_ff @(posedge clk)
@@ -2045,7 +2111,7 @@ module decap_parser
                               : 5'(remaining - 18'sd8);
       avail_next_direct      <= avail_direct <= 8'd64 ? 7'(avail_direct) : 7'd127;
     end else if (state == S_PARSE && check != CHECK_NONE && check_wait == 2'd0
-                 && !eval_bypass_q && !eval_drop_q && eval_tunnel_q) begin
+                 && !eval_bypass_q && !eval_drop_q && eval_tunnel_q && field_ok) begin
       base_direct            <= base_load;
       base_prev_direct       <= base_load - 8'sd1;
       remaining_direct       <= remaining_load;

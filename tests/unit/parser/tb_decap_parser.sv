@@ -1053,7 +1053,7 @@ module tb_decap_parser;
     frame_case c;
     tag_bytes(b, tpid, tci);
     c = raw_case(name, b, reason, good);
-    c.outer_tag = tpid == 16'h8100 && b.size() >= 16;
+    c.outer_tag = tpid == 16'h8100 && b.size() >= 20;
     c.outer_vid = 12'(tci);
     return c;
   endfunction
@@ -1062,6 +1062,7 @@ module tb_decap_parser;
     frame_case c;
     bytes_t    b;
     int        tci_set [3] = '{16'h0000, 16'h0064, 16'hffff};
+    int        udp6_sizes [5] = '{64, 65, 66, 68, 72};
 
     // both families, VXLAN and Geneve, option lengths up to the last inner offset
     foreach (tci_set[t]) begin
@@ -1144,12 +1145,14 @@ module tb_decap_parser;
     tag_bytes(b, 16'h8100, 200);
     c = tagged_raw("second tag", b, 16'h8100, 100, REASON_NOT_TUNNEL);
     submit(c);
-    for (int n = 13; n <= 17; n++) begin
+    // The tag is present only when its last byte lies before the FCS.
+    for (int n = 13; n <= 21; n++) begin
       b = ethernet(48'h02_00_00_00_00_01, 16'h8100);
       b.push_back(8'h01); b.push_back(8'h23); b.push_back(8'h08); b.push_back(8'h00);
+      while (b.size() < n) b.push_back(8'h45);
       while (b.size() > n) void'(b.pop_back());
       c = raw_case($sformatf("tag runt %0d", n), b, REASON_RX_ERROR, 0);
-      c.outer_tag = n >= 16; c.outer_vid = 12'h123;
+      c.outer_tag = n >= 20; c.outer_vid = 12'h123;
       submit(c);
     end
     c = tunnel_case("tag not ready", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_NOT_READY, 0, 0);
@@ -1177,16 +1180,20 @@ module tb_decap_parser;
     submit(c);
 
     // The UDP port of a tagged IPv6 frame is in its sixteenth word, so the
-    // bypass replays 64 bytes, the whole capture.
-    for (int n = 64; n <= 72; n += 4) begin
+    // bypass replays 64 bytes, the whole capture. Its last byte is received
+    // byte 61, so a frame of 64 or 65 bytes ends inside it.
+    foreach (udp6_sizes[i]) begin
+      int n = udp6_sizes[i];
       b = ethernet(48'h02_00_00_00_00_01, 16'h86dd);
       append(b, ipv6_header(SRC6, 17, 100));
       put16(b, 1000); put16(b, 53); put16(b, 108); put16(b, 0);
       while (b.size() > n - 4) void'(b.pop_back());
       while (b.size() < n - 4) b.push_back(8'h55);
-      c = tagged_raw($sformatf("tag udp6 bypassed %0d", n), b, 16'h8100, 100, REASON_PASS);
+      c = tagged_raw($sformatf("tag udp6 bypassed %0d", n), b, 16'h8100, 100,
+                     n >= 66 ? REASON_PASS : REASON_OUTER_HEADER);
       c.source_valid = 1; c.source = SRC6;
-      expect_bypass(c, 1);
+      if (n >= 66)
+        expect_bypass(c, 1);
       submit(c);
     end
 
