@@ -55,9 +55,9 @@ class UniformExtension(Packet):
 # reference takes the interface's definition. Each rule counts the frames
 # it changed.
 EXCEPTIONS = [
-    ("cut", "every field",
-     "A frame that ends before the end of its outer headers or IP packet is read up to its "
-     "last byte, FCS included, because its end is known only after that byte.",
+    ("cut", "extension chain and Neighbor Discovery fields",
+     "The late checks of a frame that ends before the end of its IP packet read up to its "
+     "last byte, FCS included. Every earlier field is read only when it ends before the FCS.",
      "4.1, step 8"),
     ("s_tag", "outer EtherType and all after it",
      "A TPID of 0x88A8 is not parsed as a tag, so 0x88A8 is the EtherType and the frame is "
@@ -157,7 +157,7 @@ class Reference:
 
     def decode(self):
         frame = self.frame
-        tagged = len(frame) >= 16 and frame[12:14] == b"\x81\x00"
+        tagged = len(frame) >= 20 and frame[12:14] == b"\x81\x00"
         tag = 4 if tagged else 0
 
         # the outer headers' own end, from the received bytes
@@ -170,9 +170,7 @@ class Reference:
                 announced += layer.len
             elif isinstance(layer, IPv6):
                 announced += 40 + layer.plen
-        if len(data) < announced:
-            self.rule("cut")
-            data = frame
+        self.walk_bytes = frame if len(data) < announced else data
         self.outer(data, tag)
         return self
 
@@ -230,9 +228,12 @@ class Reference:
         if protocol != 17 or len(data) < udp_at + 4:
             return
         udp = ip.payload
-        if udp.dport not in (4789, 6081) or len(data) < udp_at + 16:
+        if udp.dport not in (4789, 6081) or len(data) < udp_at + 15:
             return
+        # the VNI ends at U + 6, and the reserved byte after it is not read
         tunnel = udp.payload
+        if len(data) == udp_at + 15:
+            tunnel = dissect(VXLAN if udp.dport == 4789 else GENEVE, data[udp_at + 8:])
         if udp.dport == 4789:
             assert isinstance(tunnel, VXLAN), tunnel
             valid = bool(tunnel.flags & 0x08)        # RFC 7348, the I flag
@@ -248,12 +249,12 @@ class Reference:
         self.set("tunnel", 1)
         self.set("S", inner - tag)
         self.set("L", end - inner)
-        self.inner(data[inner:], end - inner)
+        self.inner(data[inner:], end - inner, self.walk_bytes[inner:])
 
     # ------------------------------------------------------------------
     # Inner frame, section 4.2
     # ------------------------------------------------------------------
-    def inner(self, data, length):
+    def inner(self, data, length, walk_data):
         if len(data) < 14:
             return
         frame = Ether(data[:length])
@@ -303,7 +304,9 @@ class Reference:
             self.set("source", arp_source)
         else:
             self.set("source", address_hex(frame[IPv6].src, socket.AF_INET6))
-            self.late(data, length, frame[IPv6])
+            if len(walk_data) > len(data):
+                self.rule("cut")
+            self.late(walk_data, length, frame[IPv6])
 
     # ------------------------------------------------------------------
     # Extension chain and Neighbor Discovery, section 4.9

@@ -653,18 +653,19 @@ static void test_outer_tag() {
   CHECK_EQ(m.port_counter(0, kBypassed), 2);
   m.write_register(kRegControl, 0);
 
-  // frames that end inside the tag and right after it are runts
+  // Frames that end inside the tag or within four bytes after it are runts,
+  // and their tag counts only when it ends before the FCS.
   m.log().clear();
   Bytes head = frames::tagged(good_frame(), 0x0ABC);
-  for (int length : {14, 15, 16}) {
+  for (int length : {14, 15, 16, 19, 20}) {
     v = send(m, Bytes(head.begin(), head.begin() + length));
     CHECK(v.reason == kRxError && !v.inner_found);
   }
-  CHECK_EQ(m.log().size(), 3u);
-  CHECK_EQ(log_word(m, 0, 9) | log_word(m, 1, 9), 0u);
-  CHECK_EQ(log_word(m, 2, 9), 0xABCu | 1u << 16);
-  CHECK_EQ(log_word(m, 2, 6), 16u);
-  CHECK_EQ(log_word(m, 2, 19), 0xBC0A0081u);
+  CHECK_EQ(m.log().size(), 5u);
+  CHECK_EQ(log_word(m, 0, 9) | log_word(m, 1, 9) | log_word(m, 2, 9) | log_word(m, 3, 9), 0u);
+  CHECK_EQ(log_word(m, 4, 9), 0xABCu | 1u << 16);
+  CHECK_EQ(log_word(m, 4, 6), 20u);
+  CHECK_EQ(log_word(m, 4, 19), 0xBC0A0081u);
 }
 
 // ============================================================================

@@ -1208,6 +1208,65 @@ module tb_decap_parser;
     wait_idle();
   endtask
 
+  // Fields that end in the FCS: a frame that ends within four bytes after
+  // the VNI, or after the binding key, is decided by step 8 alone.
+  task automatic fcs_cases();
+    frame_case c;
+    int        sizes [4] = '{70, 71, 72, 73};
+
+    // The low byte of the VNI is the first FCS byte of a 52-byte runt.
+    for (int n = 52; n <= 53; n++) begin
+      c = tunnel_case($sformatf("fcs vni4 %0d", n), 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                      REASON_RX_ERROR, n == 53, n == 53 ? 10'd17 : 10'd0, 0, 0, 0);
+      while (c.frame.size() > n) void'(c.frame.pop_back());
+      if (n == 52) begin
+        c.vni_valid = 0; c.vni = 0; c.inner_found = 0; c.length = n;
+        c.capture = capture_of(c.frame, 0, n);
+      end else
+        c.capture = capture_of(c.frame, 50, n);
+      submit(c);
+    end
+
+    // IPv6 tunnel frames with a good FCS that end inside the VNI or right after it
+    for (int geneve = 0; geneve < 2; geneve++)
+      for (int tag = 0; tag < 2; tag++)
+        foreach (sizes[i]) begin
+          int n = sizes[i] + 4 * tag;
+          bit whole = sizes[i] == 73;
+          c = tunnel_case($sformatf("fcs vni6 g%0d t%0d %0d", geneve, tag, n), 1, geneve, 0,
+                          SRC6, 24'h200, 6, MAC_A, IP6_A, 60,
+                          whole ? REASON_OUTER_LENGTH : REASON_OUTER_HEADER, whole,
+                          whole ? 10'd18 : 10'd0);
+          if (!whole) begin
+            c.vni_valid = 0; c.vni = 0; c.inner_found = 0;
+          end
+          if (tag)
+            add_tag(c, 16'h123);
+          while (c.frame.size() > n) void'(c.frame.pop_back());
+          if (whole)
+            c.capture = capture_of(c.frame, 70 + 4 * tag, n);
+          else begin
+            c.length  = n;
+            c.capture = capture_of(c.frame, 0, n);
+          end
+          submit(c);
+        end
+
+    // The binding key ends at inner byte 29, received byte 79, so the frame
+    // must hold 84 bytes before it is looked up on the key and cut through.
+    for (int n = 80; n <= 85; n++) begin
+      c = tunnel_case($sformatf("fcs key4 %0d", n), 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                      REASON_OUTER_LENGTH, 1, 17, 0, 114 - n);
+      c.capture = capture_of(c.frame, 50, n);
+      if (n >= 84) begin
+        c.delivered = 1;
+        c.out_bytes = slice(c.frame, 50, n);
+      end
+      submit(c);
+    end
+    wait_idle();
+  endtask
+
   // every end alignment, with trailers and cuts
   task automatic sweep_cases();
     frame_case c;
@@ -1432,6 +1491,7 @@ module tb_decap_parser;
     functional_cases();
     tagged_cases();
     sweep_cases();
+    fcs_cases();
     late_cases();
     key_latency_max     = 0;
     verdict_latency_max = 0;
