@@ -2172,6 +2172,23 @@ module decap_parser
     end
   end
 
+  // fields read against the data end, N - 4
+  logic [16:0] frame_bytes;
+  logic [16:0] tag_bytes;
+
+  assign frame_bytes = 17'(rx_word.data[31:16]);
+  assign tag_bytes   = 17'({outer_tag, 2'b00});
+
+  always_ff @(posedge clk) begin
+    if (!reset_q && take_status) begin
+      if (tunnel && frame_bytes < (is_v6 ? 17'd73 : 17'd53) + tag_bytes)
+        $error("decap_parser %m: tunnel frame whose VNI ends in the FCS");
+      if (requested && request_admits
+          && frame_bytes < 17'(inner_start) + 17'(key_mark) + 17'd4 + tag_bytes)
+        $error("decap_parser %m: binding key read from the FCS");
+    end
+  end
+
   // late checks, target probe and report register
   logic            request_open;
   lookup_request_t request_q;
