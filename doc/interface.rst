@@ -237,7 +237,9 @@ that decides ends the classification, except that receive errors and the
 length check are applied at the end of the frame and override a lookup
 outcome, as stated in step 8.
 
-A frame has *N* bytes, FCS included, so its data ends at *N* − 4. A network
+A frame has *N* bytes, FCS included, so its data ends at *N* − 4. A field is
+read only when its last byte lies before *N* − 4, and a frame whose data end
+earlier ends before that field in the sense of step 8. A network
 frame may carry one IEEE 802.1Q tag of four bytes after the outer source MAC,
 and tagged and untagged frames are accepted on every network port in any
 order. The tag's PCP, DEI and VID are neither checked nor part of any key.
@@ -973,8 +975,8 @@ when the upper layer is ICMPv6 and *U* < *Q*. The target is valid for an
 ND message of type 135 to 137 with *U* + 24 ≤ *Q*, and is held as an integer
 in network order, like the outer source.
 
-The outer tag is present when received bytes 12 and 13 hold 0x8100 and the
-frame holds all four tag bytes, whatever its outcome. The VID is received
+The outer tag is present when received bytes 12 and 13 hold 0x8100 and all
+four tag bytes lie before the FCS, whatever the outcome. The VID is received
 bytes 14 and 15 with PCP and DEI masked off. Word 9 reads zero for an
 untagged frame, for a frame that ends inside its tag, for TPID 0x88A8 and
 0x9100, and for ``NOT_READY``, which is decided before the tag is read.

@@ -638,6 +638,19 @@ in the third, and the decision is acted on in the fourth, so no compare
 drives the state directly. The tunnel checkpoint loads the realigner, and
 one more cycle without a take follows it.
 
+A byte at frame position *p* is data only when the frame has *p* + 5 bytes,
+so whether a checkpoint's fields end before the FCS is known only from the
+next word, which is offered but not taken during the checkpoint. A tag,
+bypass, tunnel or ``NOT_TUNNEL`` decision waits in the fourth cycle until
+that word is offered. When it brings fewer bytes than the fields need, the
+frame is dropped with ``OUTER_HEADER`` and step 8 of the classification
+decides it. The tunnel decision needs a next word that another word
+follows, because the next word holds the VNI's last byte. The request of the key
+checkpoint waits in the same way, and a key that ends in the FCS gives an
+endpoint-only request that does not admit. The outer source counts as
+complete from the word after the last byte of the IPv4 header or the IPv6
+source. Neither wait acts when the next word is already offered.
+
 The inner checkpoints are the word that completes inner byte 14, which ends
 the EtherType, and the word that completes the key of the inner type, inner
 byte 30 for IPv4, 38 for IPv6 and 32 for ARP. An unsupported type is decided
