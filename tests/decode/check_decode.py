@@ -276,7 +276,7 @@ class Reference:
         # ARP
         arp_source = None
         if ether_type == 0x0806:
-            arp = frame[ARP]
+            arp = frame[ARP] if ARP in frame else dissect(ARP, data[14:length])
             if (arp.hwtype, arp.ptype, arp.hwlen, arp.plen) != (1, 0x0800, 6, 4):
                 self.rule("arp_header")
                 self.set("mac", mac_hex(frame.src))

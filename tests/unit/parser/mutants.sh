@@ -70,6 +70,11 @@ s/avail_at\[4\] \&\& (!arp_probe || avail_at\[6\])/avail_at[4]/
 s/late_cut_age == 3'd7;/late_cut_age != 3'd0;/
 s/copy_bytes\[copy_address\[q\]\] <= pick_rotated\[8\*q +: 8\];/copy_bytes[copy_address[q]] <= pick_rotated[8*q +: 8] ^ 8'(q == 3);/
 s/^      if (lookup_response_valid \&\& target_out_copy)$/      if (lookup_response_valid \&\& target_out_copy \&\& 1'b0)/
+s/CHECK_TUNNEL: check_need = 3'd5;/CHECK_TUNNEL: check_need = 3'd4;/
+s/CHECK_ETHER:  check_need = tag_found ? 3'd4 : 3'd2;/CHECK_ETHER:  check_need = tag_found ? 3'd1 : 3'd2;/
+s/      default:      check_need = 3'd2;/      default:      check_need = 3'd1;/
+s/assign key_need_now = 3'(7'd4 + key_mark - avail);/assign key_need_now = 3'(7'd3 + key_mark - avail);/
+s/pick_index == 5'd9 \&\& !is_v6 || pick_index == 5'd10 \&\& is_v6/pick_index == 5'd8 \&\& !is_v6 || pick_index == 5'd10 \&\& is_v6/
 LIST
 
 echo "$((n - missed)) passed, $missed failed"
