@@ -1227,6 +1227,19 @@ module tb_decap_parser;
       submit(c);
     end
 
+    // The IPv4 header ends at byte 33, so the source is valid from 38 bytes on.
+    for (int n = 34; n <= 38; n++) begin
+      c = tunnel_case($sformatf("fcs header4 %0d", n), 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                      REASON_RX_ERROR, 0, 0, 0, 0, 0);
+      while (c.frame.size() > n) void'(c.frame.pop_back());
+      c.vni_valid = 0; c.vni = 0; c.inner_found = 0; c.length = n;
+      c.source_valid = n >= 38;
+      if (n < 38)
+        c.source = 0;
+      c.capture = capture_of(c.frame, 0, n);
+      submit(c);
+    end
+
     // IPv6 tunnel frames with a good FCS that end inside the VNI or right after it
     for (int geneve = 0; geneve < 2; geneve++)
       for (int tag = 0; tag < 2; tag++)
