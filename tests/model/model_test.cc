@@ -543,6 +543,52 @@ static uint32_t log_word(Model& m, size_t entry, int word) {
   return entry < m.log().size() ? m.log()[entry][size_t(word)] : 0xDEADDEADu;
 }
 
+// ============================================================================
+// Fields that end in the FCS
+// ============================================================================
+static void test_fcs_fields() {
+  // A 52-byte runt whose VNI ends with the first FCS byte is no tunnel frame,
+  // even when that byte completes a VNI of the endpoint table.
+  Model m;
+  frames::Outer outer;
+  outer.vni = 0x123400;
+  outer.cut = 50 + 60 - 48;
+  Bytes runt = frames::tunnel(outer, frames::inner_ipv4(kMac, kAddress, 60));
+  uint32_t vni = 0x123400 | runt[48];
+  run(m, kInsert, kEndpoint, endpoint_entry(mapped_ipv4(outer.source4), vni, kTenant, kEndpointId,
+                                            kHost));
+  Verdict v = send(m, runt);
+  CHECK(runt.size() == 52 && v.reason == kRxError && !v.tenant_valid && !v.inner_found);
+  CHECK_EQ(m.port_drops(0, kRxError), 1u);
+  CHECK_EQ(m.tenant_dropped(kTenant), 0u);
+  CHECK_EQ(m.log().size(), 1u);
+  CHECK_EQ(log_word(m, 0, 0) & (1u << 18 | 1u << 29 | 1u << 30), 0u);
+  CHECK_EQ(log_word(m, 0, 1) & 1u << 24, 0u);
+  CHECK_EQ(log_word(m, 0, 6), 52u);
+  CHECK_EQ(log_word(m, 0, 28), uint32_t(runt[48] | runt[49] << 8 | runt[50] << 16) |
+                                   uint32_t(runt[51]) << 24);
+
+  // IPv6 tunnel frames with a good FCS that end inside the VNI, tagged or not
+  for (int geneve = 0; geneve < 2; ++geneve)
+    for (int n = 70; n <= 73; ++n) {
+      frames::Outer six;
+      six.ipv6 = true;
+      six.source6 = ipv6(0x2001, 0x77);
+      six.geneve = geneve;
+      six.cut = 70 + 60 - (n - 4);
+      Bytes frame = frames::tunnel(six, frames::inner_ipv4(kMac, kAddress, 60));
+      for (const Bytes& sent : {frame, frames::tagged(frame, 0x123)}) {
+        m.log().clear();
+        v = send(m, sent, 1);
+        CHECK_EQ(v.reason, n < 73 ? kOuterHeader : kOuterLength);
+        CHECK_EQ(v.inner_found, n == 73);
+        CHECK_EQ(log_word(m, 0, 0) >> 30 & 1, uint32_t(n == 73));
+        CHECK_EQ(log_word(m, 0, 1) >> 24 & 1, uint32_t(n == 73));
+        CHECK_EQ(log_word(m, 0, 6), n < 73 ? uint32_t(sent.size()) : 60u);
+      }
+    }
+}
+
 static void test_outer_tag() {
   Model m;
   bind_default(m);
@@ -1653,6 +1699,7 @@ int main() {
       {"fcs", test_fcs},
       {"hash", test_hash},
       {"pass_vxlan", test_pass_vxlan},
+      {"fcs_fields", test_fcs_fields},
       {"geneve_options", test_geneve_options},
       {"endpoint_checks", test_endpoint_checks},
       {"inner_types", test_inner_types},
