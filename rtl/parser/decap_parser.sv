@@ -1166,8 +1166,8 @@ module decap_parser
   // go flags of the receive handshake
   logic acted_open;
 
-  assign acted_open = check_wait == 2'd0 && (!check_decides || field_ok) && !eval_bypass_q
-                   && !eval_drop_q && !eval_tunnel_q && !eval_request_q;
+  assign acted_open = check_wait == 2'd0 && !eval_bypass_q && !eval_drop_q
+                   && !eval_tunnel_q && !eval_request_q && (!check_decides || field_ok);
 
   always_comb begin
     if (state != S_PARSE || take && !started && !ready || take_status)

@@ -39,7 +39,7 @@ s/q + 32'(shift) < 4/q + 32'(shift) <= 4/
 s/else if (inner_fail)/else if (1'b0)/
 s/near + 5'sd4 <=/near + 5'sd5 <=/
 s/checksum == 20'(k \* 65535)/checksum == 20'(k * 65534)/
-s/\&\& !eval_tunnel_q \&\& !eval_request_q;/\&\& !eval_request_q;/
+s/\&\& !eval_tunnel_q \&\& !eval_request_q \&\& (!check_decides/\&\& !eval_request_q \&\& (!check_decides/
 s/                  \&\& !(take_data \&\& trailer \&\& !status_sent);/                  ;/
 s/realign_clear || tunnel_load || bypass_load;/realign_clear || tunnel_load;/
 s/base_load - 8'sd1 : base_prev_stepped/base_load : base_prev_stepped/
