@@ -1053,7 +1053,7 @@ module tb_decap_parser;
     frame_case c;
     tag_bytes(b, tpid, tci);
     c = raw_case(name, b, reason, good);
-    c.outer_tag = tpid == 16'h8100 && b.size() >= 16;
+    c.outer_tag = tpid == 16'h8100 && b.size() >= 20;
     c.outer_vid = 12'(tci);
     return c;
   endfunction
@@ -1062,6 +1062,7 @@ module tb_decap_parser;
     frame_case c;
     bytes_t    b;
     int        tci_set [3] = '{16'h0000, 16'h0064, 16'hffff};
+    int        udp6_sizes [5] = '{64, 65, 66, 68, 72};
 
     // both families, VXLAN and Geneve, option lengths up to the last inner offset
     foreach (tci_set[t]) begin
@@ -1144,12 +1145,14 @@ module tb_decap_parser;
     tag_bytes(b, 16'h8100, 200);
     c = tagged_raw("second tag", b, 16'h8100, 100, REASON_NOT_TUNNEL);
     submit(c);
-    for (int n = 13; n <= 17; n++) begin
+    // The tag is present only when its last byte lies before the FCS.
+    for (int n = 13; n <= 21; n++) begin
       b = ethernet(48'h02_00_00_00_00_01, 16'h8100);
       b.push_back(8'h01); b.push_back(8'h23); b.push_back(8'h08); b.push_back(8'h00);
+      while (b.size() < n) b.push_back(8'h45);
       while (b.size() > n) void'(b.pop_back());
       c = raw_case($sformatf("tag runt %0d", n), b, REASON_RX_ERROR, 0);
-      c.outer_tag = n >= 16; c.outer_vid = 12'h123;
+      c.outer_tag = n >= 20; c.outer_vid = 12'h123;
       submit(c);
     end
     c = tunnel_case("tag not ready", 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60, REASON_NOT_READY, 0, 0);
@@ -1177,16 +1180,20 @@ module tb_decap_parser;
     submit(c);
 
     // The UDP port of a tagged IPv6 frame is in its sixteenth word, so the
-    // bypass replays 64 bytes, the whole capture.
-    for (int n = 64; n <= 72; n += 4) begin
+    // bypass replays 64 bytes, the whole capture. Its last byte is received
+    // byte 61, so a frame of 64 or 65 bytes ends inside it.
+    foreach (udp6_sizes[i]) begin
+      int n = udp6_sizes[i];
       b = ethernet(48'h02_00_00_00_00_01, 16'h86dd);
       append(b, ipv6_header(SRC6, 17, 100));
       put16(b, 1000); put16(b, 53); put16(b, 108); put16(b, 0);
       while (b.size() > n - 4) void'(b.pop_back());
       while (b.size() < n - 4) b.push_back(8'h55);
-      c = tagged_raw($sformatf("tag udp6 bypassed %0d", n), b, 16'h8100, 100, REASON_PASS);
+      c = tagged_raw($sformatf("tag udp6 bypassed %0d", n), b, 16'h8100, 100,
+                     n >= 66 ? REASON_PASS : REASON_OUTER_HEADER);
       c.source_valid = 1; c.source = SRC6;
-      expect_bypass(c, 1);
+      if (n >= 66)
+        expect_bypass(c, 1);
       submit(c);
     end
 
@@ -1198,6 +1205,78 @@ module tb_decap_parser;
       submit(c);
     end
 
+    wait_idle();
+  endtask
+
+  // Fields that end in the FCS: a frame that ends within four bytes after
+  // the VNI, or after the binding key, is decided by step 8 alone.
+  task automatic fcs_cases();
+    frame_case c;
+    int        sizes [4] = '{70, 71, 72, 73};
+
+    // The low byte of the VNI is the first FCS byte of a 52-byte runt.
+    for (int n = 52; n <= 53; n++) begin
+      c = tunnel_case($sformatf("fcs vni4 %0d", n), 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                      REASON_RX_ERROR, n == 53, n == 53 ? 10'd17 : 10'd0, 0, 0, 0);
+      while (c.frame.size() > n) void'(c.frame.pop_back());
+      if (n == 52) begin
+        c.vni_valid = 0; c.vni = 0; c.inner_found = 0; c.length = n;
+        c.capture = capture_of(c.frame, 0, n);
+      end else
+        c.capture = capture_of(c.frame, 50, n);
+      submit(c);
+    end
+
+    // The IPv4 header ends at byte 33, so the source is valid from 38 bytes on.
+    for (int n = 34; n <= 38; n++) begin
+      c = tunnel_case($sformatf("fcs header4 %0d", n), 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                      REASON_RX_ERROR, 0, 0, 0, 0, 0);
+      while (c.frame.size() > n) void'(c.frame.pop_back());
+      c.vni_valid = 0; c.vni = 0; c.inner_found = 0; c.length = n;
+      c.source_valid = n >= 38;
+      if (n < 38)
+        c.source = 0;
+      c.capture = capture_of(c.frame, 0, n);
+      submit(c);
+    end
+
+    // IPv6 tunnel frames with a good FCS that end inside the VNI or right after it
+    for (int geneve = 0; geneve < 2; geneve++)
+      for (int tag = 0; tag < 2; tag++)
+        foreach (sizes[i]) begin
+          int n = sizes[i] + 4 * tag;
+          bit whole = sizes[i] == 73;
+          c = tunnel_case($sformatf("fcs vni6 g%0d t%0d %0d", geneve, tag, n), 1, geneve, 0,
+                          SRC6, 24'h200, 6, MAC_A, IP6_A, 60,
+                          whole ? REASON_OUTER_LENGTH : REASON_OUTER_HEADER, whole,
+                          whole ? 10'd18 : 10'd0);
+          if (!whole) begin
+            c.vni_valid = 0; c.vni = 0; c.inner_found = 0;
+          end
+          if (tag)
+            add_tag(c, 16'h123);
+          while (c.frame.size() > n) void'(c.frame.pop_back());
+          if (whole)
+            c.capture = capture_of(c.frame, 70 + 4 * tag, n);
+          else begin
+            c.length  = n;
+            c.capture = capture_of(c.frame, 0, n);
+          end
+          submit(c);
+        end
+
+    // The binding key ends at inner byte 29, received byte 79, so the frame
+    // must hold 84 bytes before it is looked up on the key and cut through.
+    for (int n = 80; n <= 85; n++) begin
+      c = tunnel_case($sformatf("fcs key4 %0d", n), 0, 0, 0, SRC4, 24'h100, 4, MAC_A, IP4_A, 60,
+                      REASON_OUTER_LENGTH, 1, 17, 0, 114 - n);
+      c.capture = capture_of(c.frame, 50, n);
+      if (n >= 84) begin
+        c.delivered = 1;
+        c.out_bytes = slice(c.frame, 50, n);
+      end
+      submit(c);
+    end
     wait_idle();
   endtask
 
@@ -1425,6 +1504,7 @@ module tb_decap_parser;
     functional_cases();
     tagged_cases();
     sweep_cases();
+    fcs_cases();
     late_cases();
     key_latency_max     = 0;
     verdict_latency_max = 0;
