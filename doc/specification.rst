@@ -238,11 +238,12 @@ their row describes the global reset as it reaches them.
 ===============  ========================  ================================  ==================================
 Domain           Own reset                 Cleared                           Keeps running
 ===============  ========================  ================================  ==================================
-rx_clk[n]        port down: clock lost,    receive MAC and the write side    pin registers, clock monitor
-                 in-band link down or      of the receive FIFO; the read     divider, link status and event
-                 flush bit                 side is held empty, and a frame   toggles, which take only the
-                                           open towards the core is closed   global reset; the port's transmit
-                                           with an aborted STATUS word       side; every other port
+rx_clk[n]        port down: clock lost,    receive MAC; the read side        pin registers, clock monitor
+                 in-band link down or      first delivers every word         divider, link status and event
+                 flush bit                 written, a frame still open is    toggles, which take only the
+                                           closed with an aborted STATUS     global reset; the port's transmit
+                                           word, and then both sides of the  side; every other port
+                                           receive FIFO are reset
 tx_clk           none                      transmit MACs, read sides of the  nothing in this domain
                                            transmit FIFOs, TX_CTL low
 core_clk         soft reset bit, held 16   parsers, lookup, update engine,   register bus with both halves of
@@ -264,7 +265,8 @@ dropped as HOST_DOWN, host frames for it as a network port are counted in
 RETURN_DROPPED, and its LINK_DOWN counter, STATUS bit and port interrupt
 record the change. A frame being received when the port goes down is
 counted in RX_OVERFLOW, and its output, once started, ends with a transmit
-error.
+error. A frame whose last byte was received before the port went down is
+read out of the receive FIFO like any other and is not aborted.
 
 During a soft reset CONTROL bit 0 reads 1 and STATUS bit 0 reads 0, other
 registers read zero, and writes other than to CONTROL are discarded and
