@@ -25,7 +25,9 @@ in the plan of Neighbor Discovery inspection and ARP probes before that
 work, by working concrete cases through it. Rows H1 to H8 are weaknesses that
 release 1.3 left in its known issues, found by its full-size runs, the
 units alone and the limits of its tests, rows H9 and H10 were found
-by full-size run 1.4-A and row H11 by run 1.4-B. Each finding
+by full-size run 1.4-A and row H11 by run 1.4-B. Rows H12 to H15 were
+found in release 1.4 by working cases through the interface document and
+by simulation from random power-up values. Each finding
 below shows a failing case. The
 plan was corrected for each, except where the fix column says none, and
 no requirement was eased. The last column
@@ -306,6 +308,30 @@ H11    M    a parser's flag that waits for the target probe's grant is   the pro
             crossed the die twice (full-size run 1.4-B seed 2, 94.07     each flag combined with the taken grant, so both change in  a waiting flag that ignores the
             MHz)                                                         the same cycles as before                                   taken grant); parser alone on three
                                                                                                                                      seeds
+H12    S    a header field was read from FCS bytes: a 52-byte VXLAN      a field counts only when its last byte lies before N - 4,   tb fcs_runt_vni_low_byte_rx_error,
+            runt whose VNI's low byte was the first FCS byte was looked  which the parser learns from the next word offered; a       fcs_ipv6_vni_in_fcs_outer_header,
+            up and charged to a tenant, and IPv6 tunnel frames cut       field in the FCS leaves the frame to step 8, and a binding  fcs_outer_and_inner_fields_not_read;
+            inside the VNI were OUTER_LENGTH, not OUTER_HEADER           key in the FCS makes an endpoint-only request that does     scenario directed_fcs_fields; model
+                                                                         not admit; the model reads every field against N - 4        fcs_fields; parser checks in every
+                                                                                                                                     simulation
+H13    S    a frame whose last byte was received just before its port    at port down the read side first delivers every word        tb
+            went down was counted in RX_GOOD and RX_OVERFLOW and         written, closes a frame still open with an aborted STATUS   link_down_after_frame_counted_good,
+            dropped, because port down reset the receive FIFO's read     word, and only then resets both sides of the FIFO; the      flush_after_frame_counted_good,
+            side and aborted the frame the reader had open               receive MAC stops 8 receive clocks after port down so that  flush_right_after_frame_counted_good,
+                                                                         a frame already at its end writes its STATUS                host_flush_after_return_frame_sent_whole,
+                                                                                                                                     host_flush_right_after_return_frame_sent_whole,
+                                                                                                                                     flush_inside_frame_aborted; MAC
+                                                                                                                                     smoke test
+H14    M    from random power-up values the engine's job-kind check      the check's start flag is cleared in reset and the check    tb power_up_global_1 to 8,
+            fired from the release of reset until the first job, the     is gated by it; the QSPI framing and the behavioural I/O    power_up_soft_1 to 8,
+            QSPI io pins were driven while cs_n was high and the first   cell start at their clear values in simulation, as the      power_up_scrub_1 to 8
+            read was not driven at its sample point                      device holds them clear while cs_n is high
+H15    M    make full ran the hold check on the committed seed only,     the hold check and the I/O figures run on every seed's      timing-check self-tests
+            and a seed counted as meeting timing from nextpnr's fmax     SDF, and a seed meets timing only when setup, hold and the  timing_hold_committed,
+            section, which is setup alone                                QSPI budget pass                                            timing_hold_other,
+                                                                                                                                     timing_hold_missing,
+                                                                                                                                     timing_hold_unparsed,
+                                                                                                                                     timing_io_other
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12's failing case are a calculation. A dense plan of 32
