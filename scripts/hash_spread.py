@@ -150,6 +150,36 @@ PLANS = [
 ]
 
 
+# one key set repeated in consecutive tenants
+def repeated(kind, keys, tenants):
+    def plan(rng):
+        tenant = rng.getrandbits(10)
+        mac = unicast_mac(rng)
+        if kind == BIND4:
+            address = rng.getrandbits(32)
+            return [bind4(wrap(tenant + i // keys, 10), wrap(mac + i % keys, 48), wrap(address + i % keys, 32))
+                    for i in range(keys * tenants)]
+        prefix = rng.getrandbits(64) << 64
+        host = rng.getrandbits(64)
+        return [bind6(wrap(tenant + i // keys, 10), wrap(mac + i % keys, 48), prefix | wrap(host + i % keys, 64))
+                for i in range(keys * tenants)]
+    return plan
+
+
+# Repeated key sets fail the floor with the linear tenant term, so they run
+# apart from CI (make hash-tenants)
+REPEATED = [
+    ("bind6_32_keys_in_32_tenants", BIND6, repeated(BIND6, 32, 32)),
+    ("bind6_64_keys_in_16_tenants", BIND6, repeated(BIND6, 64, 16)),
+    ("bind6_8_keys_in_128_tenants", BIND6, repeated(BIND6, 8, 128)),
+    ("bind6_128_keys_in_8_tenants", BIND6, repeated(BIND6, 128, 8)),
+    ("bind4_32_keys_in_32_tenants", BIND4, repeated(BIND4, 32, 32)),
+    ("bind4_8_keys_in_128_tenants", BIND4, repeated(BIND4, 8, 128)),
+    ("bind4_64_keys_in_128_tenants", BIND4, repeated(BIND4, 64, 128)),
+    ("bind4_1024_keys_in_8_tenants", BIND4, repeated(BIND4, 1024, 8)),
+]
+
+
 # the problem case: one tunnel endpoint carrying 1,024 VNIs
 def reported_plan():
     return [endpoint(MAPPED | 0x0AA8C6B8, 0xB8C000 + i) for i in range(1024)]
@@ -194,6 +224,8 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     parser.add_argument("--bases", type=int, default=BASES)
+    parser.add_argument("--repeated", action="store_true",
+                        help="the plans of one key set repeated in consecutive tenants")
     args = parser.parse_args()
     start = time.time()
 
@@ -201,10 +233,10 @@ def main():
     generator = load_generator(args.root)
     matrices = generator.matrices()
 
-    jobs = [("reported", ENDPOINT, reported_plan())]
+    jobs = [] if args.repeated else [("reported", ENDPOINT, reported_plan())]
     rng = random.Random(SEED)
     for base in range(args.bases):
-        for name, table, plan in PLANS:
+        for name, table, plan in REPEATED if args.repeated else PLANS:
             jobs.append(("%s/%d" % (name, base), table, plan(rng)))
 
     feed = []
