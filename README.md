@@ -41,7 +41,8 @@ The test command, which CI runs through `.ci/run`, is
 It checks that the generated files match their generators, that every
 document parses and that the pin plan matches its table, the top level and
 the package database, lints the RTL, runs the reference model's unit tests
-and scenarios, the units' smoke tests, the top-level testbench's CI set,
+and scenarios, loads dense address plans into the model's tables
+(`scripts/hash_spread.py`), runs the units' smoke tests, the top-level testbench's CI set,
 the planted faults and the self-tests of the timing checks and of the
 coverage script, decodes the test frames with scapy and compares them with
 the model's parse, and synthesizes the whole design, checks that its kept
@@ -57,7 +58,8 @@ Outside CI:
 
 | Command | Runs |
 |---|---|
-| `make full` | full-size place and route on four seeds with the port FIFO EBR hook (`FLOORPLAN=` places without it), crossing report, hold check and I/O figures on the committed seed (seed 3), timing report, bitstream from the committed seed |
+| `make full` | full-size place and route on four seeds with the port FIFO EBR hook (`FLOORPLAN=` places without it), hold check and I/O figures on every seed, crossing report on the committed seed (seed 3), timing report counting a seed as meeting only with setup, hold and the QSPI budget met, bitstream from the committed seed |
+| `make hash-tenants` | dense plans of one key set repeated in consecutive tenants (fails, known issue 30) |
 | `make ooc` | each unit alone, out of context, a third above its clock |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
 | `make -C tb long` | the long testbench runs: line rate, tagged line rate, full dense tables, the full PHY reset width, table churn under line-rate traffic on two seeds |
@@ -386,3 +388,50 @@ reason.
     register bus, and the bound rests on an argument and a cycle model
     outside the repository. The checks in every simulation would flag a
     sum that meets three full spares and any event lost or counted twice.
+30. **Key sets repeated in consecutive tenants do not spread.** The
+    binding index XORs a linear tenant term into the key's hash, because
+    the tenant is known only after the endpoint lookup, so one set of
+    addresses and MACs repeated in consecutive tenants fills whole cosets
+    of the subspace that those tenants span. `make hash-tenants` (outside
+    CI) fails 41 of 320 plans on the bucket floor: a bank of 8 IPv4 keys
+    in 128 tenants reached 214 buckets, and one base of 8 IPv6 keys in
+    128 tenants returned FULL for 4 of its 1,024 inserts, below the
+    required 1,024 IPv6 bindings. A nonlinear tenant term of one LUT level
+    spread these plans like a random hash (at least 410 buckets, no FULL),
+    but took the lookup alone to 138.48, 124.73 and 131.87 MHz on seeds 1
+    to 3 against 133 MHz, so it was not taken. A registered tenant term
+    would add a pipeline stage and was not tried.
+31. **The late checks can still read FCS bytes.** In a frame cut inside
+    its inner IPv6 frame, the ND walk can take a target from FCS bytes and
+    make a target probe, whose parity errors are then counted. The frame
+    is an `OUTER_LENGTH` drop either way, and the model does the same.
+    For an IPv6 frame of 42 to 57 bytes the RTL marks the outer source
+    valid and can bypass a packet that is not UDP, while the model
+    requires the whole IPv6 header first; no test reaches it. The
+    parser's wait for the word after a checkpoint, which tells whether a
+    field ends before the FCS, costs a cycle only when that word is late,
+    and no test offers it late.
+32. **Limits of the receive drain at port down.** A frame with no word in
+    the receive FIFO yet (fewer than about 5 bytes received) is counted
+    nowhere. A reader that stalls the drain until the port is up again
+    keeps the receive MAC in reset, so frames arriving meanwhile are not
+    counted. A receive clock that stops for about 320 to 720 ns and
+    restarts while the drain settles lets the MAC end the cut frame with
+    its own STATUS, likely counted as `RX_FCS` rather than aborted, and a
+    clock that stops within one edge of a STATUS write leaves the word and
+    its `RX_GOOD` event unseen until it restarts. `PORT_UP_CYCLES` must
+    be at least 58 so that the drain fits in a port-up time.
+33. **Limits of the random power-up tests.** The `power_up_*` tests
+    tolerate checks that fire before every reset has been seen asserted
+    and both PLL outputs have run four cycles (up to 223 ns, the checks
+    firing for at most 31 ns), because the device starts with its reset
+    synchronizers set while the simulation starts them at random. The
+    scrub case uses a row every 16 cycles, not the default, and a test
+    reports only its first failure. The 24 tests reach 27 lines that
+    other tests do not, some of them `default` arms held unreachable by
+    design, so line coverage without them is 94.51%.
+34. **Dense-plan tests that do not tell the old hash apart.** The IPv6
+    plan and the IPv4 plan of 32 tenants of the model and smoke tests
+    passed with the hash of release 1.4 on every base tried, and the
+    failing source and IPv4 bases of the model test are not run in the
+    lookup smoke test.
