@@ -49,6 +49,13 @@ while read -r unit mhz top; do
       tee -q -o $dir/stat.txt stat
       write_json $dir/$unit.json
     " > /dev/null 2>&1 || status=$?
+    # qspi_sck runs at 50 MHz, so the register bus's sck side is timed a
+    # third above that rather than at the core's figure
+    clocks=
+    if [ "$unit" = qspi_slave ]; then
+      echo 'ctx.addClock("sck", 66.7)' > "$dir/clocks.py"
+      clocks="--pre-pack $dir/clocks.py"
+    fi
     for seed in $seeds; do
       (
         tail=
@@ -59,7 +66,7 @@ while read -r unit mhz top; do
         fi
         if [ $status = 0 ]; then
           timeout "${OOC_TIMEOUT:-2400}" nextpnr-ecp5 --85k --speed 7 --package CABGA554 --out-of-context \
-            --json "$dir/$unit.json" --freq "$mhz" --placer static $seed_option \
+            --json "$dir/$unit.json" --freq "$mhz" --placer static $seed_option $clocks \
             --detailed-timing-report \
             --report "$dir/report$tail.json" --log "$dir/nextpnr$tail.log" -q \
             > /dev/null 2>&1 || status=$?

@@ -14,7 +14,9 @@ module ecp5_io_cell (
 
 `ifdef OUT_OF_CONTEXT
 
-  // Out-of-context timing has no pins, so fabric registers stand in
+  // Out-of-context timing has no pins, so fabric registers stand in. The
+  // pin is driven by an AND of both registers rather than a tristate,
+  // which nextpnr cannot place out of context, so each keeps a load.
   logic out_q;
   logic enable_q;
 
@@ -25,7 +27,7 @@ module ecp5_io_cell (
     enable_q <= enable_d;
   end
 
-  assign pin = enable_q ? out_q : 1'bz;
+  assign pin = enable_q & out_q;
 
 `elsif SYNTHESIS
 
