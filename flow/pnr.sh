@@ -5,8 +5,10 @@
 # usage: pnr.sh SYNTHDIR OUTDIR SEED...
 # The first seed is the committed seed: the bitstream is packed from it.
 # nextpnr places on one core, so the seeds run side by side.  A seed that has
-# not finished in four hours is stopped (exit 124 from timeout) and counts as
-# a seed without a report.  router1 is used because router2 stalled on this
+# not finished in five hours is stopped (exit 124 from timeout) and counts as
+# a seed without a report. The routed seeds of run 1.4-C needed up to 13,634
+# s with the logic cells at 68%; at 70% the router takes longer (run record
+# "Full-Size Run 1.5-A on 55d6a04").  router1 is used because router2 stalled on this
 # design with 11,000 to 20,000 overused wires where router1 finished.
 # FLOORPLAN names a pre-place hook; without it no placement is fixed.
 # flow/port_ebr.py, which the Makefile gives by default, holds the port
@@ -29,7 +31,7 @@ for seed in $seeds; do
   mkdir -p "$out/seed$seed"
   ( start=$(date +%s)
     status=0
-    timeout 14400 nextpnr-ecp5 --85k --speed 7 --package CABGA554 \
+    timeout 18000 nextpnr-ecp5 --85k --speed 7 --package CABGA554 \
       --json "$synth/vtep_top.json" --lpf constraints/vtep.lpf \
       $hook --placer static --router router1 --seed "$seed" \
       --report "$out/seed$seed/report.json" --detailed-timing-report \

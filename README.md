@@ -245,7 +245,7 @@ reason.
     board figures of the budget are assumed (interface document, section
     8.2).
 14. **router2 does not finish this design,** so the flow routes with
-    router1, and a seed that has not routed in four hours is stopped. On
+    router1, and a seed that has not routed in five hours is stopped. On
     the netlist of run 1.3-D router2's overuse fell to 33,446 wires and
     then rose again.
 15. **Behaviours documented rather than changed:** RESULT0-8 read the last
