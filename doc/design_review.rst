@@ -332,6 +332,12 @@ H15    M    make full ran the hold check on the committed seed only,     the hol
                                                                                                                                      timing_hold_missing,
                                                                                                                                      timing_hold_unparsed,
                                                                                                                                      timing_io_other
+H16    M    with the changes of release 1.5 the logic cells took 70.10%  adders and subtracters of up to six result bits outside     full-size runs 1.5-B (70.10%) and
+            of their sites in nextpnr's count, above the static          the lookup are mapped to LUT4s, because nextpnr adds four   1.5-D (69.57%), same RTL; CI
+            placer's aim of 70%, so it placed no spacers among them;     logic cells to every carry chain: 69.57% of the sites; the  synthesis and pack
+            legalisation added 169,000 to 181,000 to each seed's         flow stops a seed after five hours, not four
+            wirelength, and three seeds of run 1.5-A had 44,000 to
+            75,000 arcs left after two hours of routing
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12's failing case are a calculation. A dense plan of 32

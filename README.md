@@ -155,7 +155,8 @@ reason.
    133 MHz on seed 2 of 3 (132.86 MHz), on writer 3's row stage. On
    a90aa79 the writer loads its row and spare registers from flip-flop
    enables, and the queues alone reach 136.26, 142.71 and 138.73 MHz
-   (release run 1.4), 2.4% above the target on seed 1. Every seed ends in
+   (release run 1.4), 2.4% above the target on seed 1, and 138.43, 138.95
+   and 142.90 MHz with the adders of caa5991. Every seed ends in
    queue 3's reader, whose take reaches the reset of `half_data` through
    six or seven LUTs. On the committed seed of run 1.4-C, core_clk ends on
    queue 0's bank read enable, 9.43 ns with one net of 3.85 ns across the
@@ -163,7 +164,10 @@ reason.
 3. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled, so the
    floorplan is off by default (run record *Floorplan Trials*), and a trial
-   on the netlist of 3853984 stalled the same way for 15 minutes. Holding
+   on the netlist of 3853984 stalled the same way for 15 minutes.
+   `flow/floorplan.py` stays in the tree outside the default flow and CI
+   (`make full FLOORPLAN=flow/floorplan.py`); it was last run on the
+   netlists of 0976528 and a47ebd2 and on that of 3853984. Holding
    the 32 port FIFO EBR beside their banks (`flow/port_ebr.py`) slows the
    router: it did so on every seed of 81c29e7 (run record *Full-Size Run
    1.3-I on 81c29e7*), and the seeds of run 1.4-C took 6,241 to
@@ -174,13 +178,18 @@ reason.
    the hook is on by default again. No region holds the port logic itself.
 4. **LUT estimates exceeded:** the lookup and engine take about 16,700
    logic cells against an estimate of 8,000 LUT4, and the ports about 1,400
-   each. The device total, 51,777 LUT on a90aa79, exceeds the 50,400
-   estimate by 2.7%, mostly through the late checks.
+   each. The device total, 53,095 LUT on caa5991 (47,449 LUT4 and 2,823
+   CCU2C), exceeds the 50,400 estimate by 5.3%, mostly through the late
+   checks. The changes of release 1.5 added 1,140 LUT to the 51,777 of
+   a90aa79; 112 of them are the receive drain's carry cells, and the rest
+   were not split between the hash's spread step, the parser's field rule
+   and the drain, because the mapped LUT4s carry no source name.
 5. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
    analysis and gives every primary clock net 0 ns, so `scripts/hold_check.py`
    takes 0.8 of the SDF's minimum delays and an assumed clock skew of
    100 ps (run record *Timing Checks: Crossings, Hold and I/O Figures on
-   912be53*). The ODDRX1F data inputs take the output register's hold time
+   912be53*). It runs on every seed's SDF, and a seed meets timing only
+   when it passes (review row H15). The ODDRX1F data inputs take the output register's hold time
    (0 ps), and paths from a LUT RAM's write to its read output have no SDF
    figure and are not checked.
 6. **Receive sampling point not yet centred.** The input delay is a DELAYF
@@ -203,15 +212,18 @@ reason.
     counters of frames in flight across a soft reset and frames discarded
     from a host queue (`Model::discard_expected`). The testbench checks
     these by hand-written rules (`tb/README.rst`).
-10. **Coverage gaps.** Line coverage is 94.48% on a90aa79 (4,056 of
-    4,293 lines), and its 237 unreached lines are listed by cause in the
-    run record *Line Coverage on a90aa79*: 98 by design, 111 not driven by
-    the CI set, 13 simulation-only and 15 that the tool does not count
-    after a `return`. Every cause was carried from fd73b36 by
-    `scripts/coverage_causes.py`, which carries a cause only when the line
-    and three lines either side lie outside every hunk of `git diff` and
-    the earlier table gives the line the same mark; it compares line marks
-    only, not the copy that misses a line or the tests that reach it. On
+10. **Coverage gaps.** Line coverage is 95.17% on 0ba49e4 (4,161 of
+    4,372 lines), and again on c71e385, whose simulated RTL is the same.
+    The 211 unreached lines are listed by cause in the run record *Line
+    Coverage on 0ba49e4*: 87 by design, 96 not driven by the CI set, 13
+    simulation-only and 15 that the tool does not count after a `return`.
+    26 causes were read afresh and 185 carried from a90aa79, whose causes
+    were carried from fd73b36, by `scripts/coverage_causes.py`, which
+    carries a cause only when the line and three lines either side lie
+    outside every hunk of `git diff` and the earlier table gives the line
+    the same mark; it compares line marks only, not the copy that misses a
+    line or the tests that reach it. Without the power-up tests the figure
+    is 94.51% (known issue 33). On
     fd73b36, 221 causes were carried from 70d3815 the same way and 16 lines
     of `lookup_engine.sv` were read again. The 70d3815 causes rest in turn
     on comparisons with 3f152ea, 81c29e7 and 4e449b9 whose scripts are not
