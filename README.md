@@ -71,51 +71,59 @@ sessions. A stage reruns when the content of its inputs changes.
 
 ## Status
 
-Release 1.4 on commit a90aa79 is the last release (run record *Release Run
-1.4 on a90aa79*). It adds no function to release 1.3. It removes
-weaknesses that release 1.3 left: the scrub flag's clear, the return
-path's write and the queue writer's row loads are registered, the copies
-that synthesis merged are removed or kept and checked, the test frames are
-decoded by scapy against the model, and new tests race a cuckoo move
-against an advertisement's two lookups and take a port down while a STATUS
-word is pending (run record *Release 1.4 Hardening on 3fb4723*). It closes
-again on the full device: in run 1.4-C the committed seed 3 reached
-106.07 MHz core_clk, and seeds 1 and 2 102.84 and 108.58 MHz, with every
-port and QSPI clock met (run record *Full-Size Run 1.4-C on a90aa79*).
-The full device met after two runs fixed the worst paths of the ones
-before: the counter scan's advance and the parser's target flags read
-across the die (review rows H9 to H11), and single port flip-flops left
-far from their ports, which the port FIFO EBR hook, now on by default,
-holds near them (runs 1.4-A and 1.4-B). Seed 4 met every clock as well,
-at 102.85 MHz core_clk, after 13,634 s of the flow's four-hour limit
-(known issue 1).
+Release 1.5 on commit caa5991 is the last release (run record *Release
+Run 1.5 on caa5991*). It adds no function to release 1.4 and mends five of
+its faults: dense address plans that reached only part of the buckets (a
+spread step ahead of the two nonlinear rounds of every table's hash,
+interface document section 5.2, review row R12), header fields read from
+the FCS bytes (a field counts only when it ends before the FCS, row H12), a
+frame counted twice when its port went down just after it (the receive
+side delivers every frame received whole before it resets, row H13), the
+engine's job check after a random power-up (row H14), and a hold check
+made on one seed only (row H15). These changes took the logic cells to
+70.10% of their sites, above the static placer's aim of 70%. On that
+netlist (c71e385) the committed seed 3 had not routed after 16,000 s, seed
+2 missed tx_clk at 124.15 MHz (run 1.5-B), and seeds 5 and 6 of a run
+outside the committed set met every clock (run 1.5-C). Commit caa5991 maps
+adders of up to six bits to LUT4s, which brings the logic cells to 69.57%
+(row H16), and in run 1.5-D the committed seed 3 met every clock at
+107.89 MHz core_clk and seed 2 at 108.87 MHz, hold included (run record
+*Full-Size Run 1.5-D on caa5991*). Seeds 1 and 4 were still routing when
+the work of this release was landed (known issue 1).
 
-The figures of release 1.4 are given in the following table, on a90aa79
-from fresh clones with empty build folders and an empty HOME.
+The figures of release 1.5 are given in the following table, from fresh
+clones with empty build folders and an empty HOME. Commits c71e385 and
+caa5991 have the same RTL, so the simulations ran on c71e385 and the
+synthesized targets on caa5991.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Timing on the full device | met | committed seed 3: core_clk 106.07 MHz, tx_clk 142.51, receive clocks 181.98 or more, qspi_sck 107.78; seed 1: core_clk 102.84, tx_clk 145.65; seed 2: core_clk 108.58, tx_clk 146.11; seed 4: core_clk 102.85, tx_clk 146.63 | `make full`, run 1.4-C |
-| Crossings, hold, I/O figures, kept copies, bitstream | met | 1,850 crossing paths within their bounds, hold slack 161 ps, QSPI budget closes, 1,005 kept nets with no bit shared and the listed copies apart, bitstream packed from seed 3 | `make full`, run 1.4-C |
-| Units alone at 133 MHz on three seeds | met | parser 150.33, 157.16, 153.94; lookup 145.94, 142.57, 145.10; host queues 136.26, 142.71, 138.73; return path 192.75, 194.86, 194.48; counter block 143.66, 152.70, 160.59 MHz | `make ooc`, release run 1.4 |
-| CI (`make test`), empty HOME | met | 14 of 14 stages: 139,223 unit checks, 572 model checks, 89 testbench tests, 1,943 decoded frames, 3 planted faults, 96 timing-check and 17 coverage-script self-tests | release run 1.4; `.ci/run` |
-| Test frames decoded by scapy, agreeing with the model | met | 1,943 frames, 23,358 fields, no disagreement | `make test`, release run 1.4 |
-| Late checks, target probe and ARP probes, model and RTL bit for bit | met in simulation | scenarios `nd_traffic` and `nd_cases` and the `nd_*` tests, among them six pending-STATUS tests on two seeds and two move races | `make test`, release run 1.4 |
-| Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long, release run 1.4 |
-| Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.2 and 104.2 of 107 and 110 per minimum frame | parser smoke test, release run 1.4 |
-| First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement with a target probe 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency`, release run 1.4 |
-| Table churn with advertisements whose targets move | met | 25,130 inserts a second in both runs, 362,970 and 361,179 frames with none lost, 145 and 197 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` |
-| Worst insert with the two-probe load | met | 8,176 cycles | lookup smoke test |
-| Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long, release run 1.4 |
-| Line coverage | met | 4,056 of 4,293 lines, 94.48%, every unreached line listed by cause | run record *Line Coverage on a90aa79* |
-| Netlist checks | met | 44 and 13 checks | `make netlist`, release run 1.4 |
-| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model`, release run 1.4 |
-| RTL at full size | within the device | 51,777 LUT, 47,403 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 68% of their sites in the placer's count | `make full` synthesis, release run 1.4 |
+| Timing on the full device | met | committed seed 3: core_clk 107.89 MHz, tx_clk 147.49, receive clocks 180.77 or more, qspi_sck 108.96; seed 2: core_clk 108.87, tx_clk 134.01, receive clocks 146.28 or more, qspi_sck 112.97; seeds 1 and 4 not finished (known issue 1) | `make full` on caa5991, run 1.5-D |
+| Crossings, hold, I/O figures, kept copies, bitstream | met | 1,898 crossing paths within their bounds on seed 3; hold slack 161 ps and the QSPI budget closed on seeds 3 and 2; 1,021 kept nets with no bit shared and the listed copies apart; bitstream packed from seed 3 | run 1.5-D, the flow's scripts run on the finished seeds (known issue 1) |
+| Units alone, a third above their clocks, three seeds | met | parser 146.76, 143.84, 148.48; lookup 149.68, 145.54, 145.60; host queues 138.43, 138.95, 142.90; return path 229.41, 245.46, 191.94; counter block 145.92, 156.35, 154.20; register block 177.75, 174.25, 172.59; register bus 378.50, 456.83, 395.57 (sck 126.55, 126.10, 123.27 against 66.7); ports 185.25 MHz or more against 166 in every clock | `make ooc` on caa5991 |
+| CI (`make test`), empty HOME | met | 14 of 14 stages: 160,327 unit checks, 1,270 model checks, 124 testbench tests, 1,964 decoded frames, 3 planted faults, 103 timing-check and 17 coverage-script self-tests | c71e385; `.ci/run` on 5237858 |
+| Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, 23,478 fields, no disagreement | `make test` on c71e385 |
+| Header fields and the FCS, frames at port down, checks after a random power-up | met in simulation | the `fcs_*` tests and scenario `directed_fcs_fields`, the six port-down tests, the 24 `power_up_*` tests | `make test` on c71e385 |
+| Dense address plans | met | 1,024 VNIs of one endpoint stored through the pins with no FULL (`dense_endpoint_vnis`); dense plans from several bases in the model and lookup smoke tests; see known issue 30 for key sets repeated across tenants | `make test`, tb long |
+| Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long on c71e385 |
+| Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.3 and 104.3 of 107 and 110 per minimum frame | parser smoke test on c71e385 |
+| First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement with a target probe 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency` on c71e385 |
+| Table churn with advertisements whose targets move | met | 25,120 and 25,077 inserts a second, 360,604 and 361,385 frames with none lost, 223 and 187 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` on c71e385 |
+| Worst insert with the two-probe load | met | 8,176 cycles | lookup smoke test on c71e385 |
+| Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long on c71e385 |
+| Line coverage | met | 4,161 of 4,372 lines, 95.17%, every unreached line listed by cause | run record *Line Coverage on 0ba49e4*; the same figure on c71e385 |
+| Netlist checks | met | 44 and 13 checks | `make netlist` on c71e385 |
+| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model` on c71e385 |
+| RTL at full size | within the device | 53,095 LUT, 47,800 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 69.57% of their sites in the placer's count | `make full` synthesis on caa5991 |
 
-The commits after a90aa79 add run records, documents and the unit test of
-the target probe's grant (`tests/unit/target_grant`), and leave the RTL and
-flow as they are. `.ci/run` on a fresh clone of 940f4ee with an empty HOME
-passed 14 of 14 stages in 607 s, with 159,658 unit checks.
+The commits after caa5991 add run records and documents and leave the RTL
+and flow as they are.
+
+Release 1.4 on a90aa79 removed weaknesses of release 1.3 (registered
+scrub clear, return-path write and queue-writer rows, merged copies
+removed or kept and checked, scapy decode, move races and pending-STATUS
+tests) and met on every seed of run 1.4-C, the committed seed 3 at 106.07
+MHz (run record *Release Run 1.4 on a90aa79*).
 
 Release 1.3 on 70d3815 adds Neighbor Discovery inspection and ARP probes
 to release 1.2: an inner IPv6 frame that its first verdict delivers is
@@ -138,19 +146,28 @@ Run 1.1 on 7045cd2*) and release 1.0 on 537a881 (run record *Release Run
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **Full-size routing comes close to the flow's time limit.** With the
-   port FIFO EBR hook, the seeds of run 1.4-C routed in 6,241 to 13,634 s,
-   and seed 4 finished 766 s before the four-hour limit at which
-   `flow/pnr.sh` stops a seed and `make full` fails. Without the hook the
-   routed seeds of run 1.4-B took 2,468 to 3,562 s, but every seed of run
-   1.4-A and the committed seed of run 1.4-B missed a clock (run records
-   *Full-Size Run 1.4-A on 3fb4723* and *Full-Size Run 1.4-B on 0533a7e*).
-   The core_clk margins of run 1.4-C are 2.8% to 8.6%, each seed ending on
-   a read enable or a counter sum with one or two nets across the die: the
-   host queues' bank read enable on the committed seed 3 (106.07 MHz), a
-   return path's read enable, the counter block's port sum and its tenant
-   RAM read enable on seeds 1, 2 and 4 (run record *Full-Size Run 1.4-C on
-   a90aa79*).
+1. **Full-size routing takes most of the flow's time limit.** In run
+   1.5-D (caa5991, logic cells at 69.57%, port FIFO EBR hook) seeds 3 and
+   2 routed in 12,163 and 13,546 s of the five-hour limit at which
+   `flow/pnr.sh` stops a seed, and seeds 1 and 4 had 6,536 and
+   1,650 arcs left after about 13,800 s of routing at the last reading
+   before the work of release 1.5 was landed. `make full` had therefore not ended,
+   and its later steps (crossing report, kept-copy check, placement
+   picture, hold check and I/O figures, timing report, bitstream) were
+   run by hand with the flow's own scripts and commands on the finished
+   seeds; the timing report counts seeds 1 and 4 as seeds without a
+   finished run. At 70.10% of the sites (c71e385) the static placer
+   inserts no spacers among the logic cells, and in run 1.5-B the
+   committed seed 3 had 5,942 arcs left after 16,304 s of routing; seeds 5 and 6 of the
+   same netlist met every clock in run 1.5-C. The core_clk margins of run
+   1.5-D are 7.9% and 8.9%, ending on the counter block's port sum (seed
+   3, two nets of 3.04 and 4.15 ns across the die) and on a host queue's
+   bank read enable (seed 2). The tx_clk paths of seed 2 of runs 1.5-B and
+   1.5-D and of seeds 5 and 6 of run 1.5-C start at a port's transmit
+   FIFO flag `peer_write_running`, placed up to 30 rows from the MAC that
+   reads it; it cost seed 2 of run 1.5-B tx_clk (124.15 MHz) and was not
+   changed (run records *Full-Size Run 1.5-B on c71e385* to *Full-Size
+   Run 1.5-D on caa5991*).
 2. **Host queues alone: small margin.** Release 1.3 (70d3815) missed
    133 MHz on seed 2 of 3 (132.86 MHz), on writer 3's row stage. On
    a90aa79 the writer loads its row and spare registers from flip-flop
