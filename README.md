@@ -82,14 +82,15 @@ side delivers every frame received whole before it resets, row H13), the
 engine's job check after a random power-up (row H14), and a hold check
 made on one seed only (row H15). These changes took the logic cells to
 70.10% of their sites, above the static placer's aim of 70%. On that
-netlist (c71e385) the committed seed 3 had not routed after 16,000 s, seed
+netlist (c71e385) the committed seed 3 did not route within the flow's
+five-hour limit, seed
 2 missed tx_clk at 124.15 MHz (run 1.5-B), and seeds 5 and 6 of a run
 outside the committed set met every clock (run 1.5-C). Commit caa5991 maps
 adders of up to six bits to LUT4s, which brings the logic cells to 69.57%
 (row H16), and in run 1.5-D the committed seed 3 met every clock at
-107.89 MHz core_clk and seed 2 at 108.87 MHz, hold included (run record
-*Full-Size Run 1.5-D on caa5991*). Seeds 1 and 4 were still routing when
-the work of this release was landed (known issue 1).
+107.89 MHz core_clk and seeds 1 and 2 at 106.53 and 108.87 MHz, hold
+included (run record *Full-Size Run 1.5-D on caa5991*). Seed 4 was still
+routing when the work of this release was landed (known issue 1).
 
 The figures of release 1.5 are given in the following table, from fresh
 clones with empty build folders and an empty HOME. Commits c71e385 and
@@ -98,8 +99,8 @@ synthesized targets on caa5991.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Timing on the full device | met | committed seed 3: core_clk 107.89 MHz, tx_clk 147.49, receive clocks 180.77 or more, qspi_sck 108.96; seed 2: core_clk 108.87, tx_clk 134.01, receive clocks 146.28 or more, qspi_sck 112.97; seeds 1 and 4 not finished (known issue 1) | `make full` on caa5991, run 1.5-D |
-| Crossings, hold, I/O figures, kept copies, bitstream | met | 1,898 crossing paths within their bounds on seed 3; hold slack 161 ps and the QSPI budget closed on seeds 3 and 2; 1,021 kept nets with no bit shared and the listed copies apart; bitstream packed from seed 3 | run 1.5-D, the flow's scripts run on the finished seeds (known issue 1) |
+| Timing on the full device | met | committed seed 3: core_clk 107.89 MHz, tx_clk 147.49, receive clocks 180.77 or more, qspi_sck 108.96; seed 1: core_clk 106.53, tx_clk 126.20, receive clocks 159.24 or more, qspi_sck 109.39; seed 2: core_clk 108.87, tx_clk 134.01, receive clocks 146.28 or more, qspi_sck 112.97; seed 4 not finished (known issue 1) | `make full` on caa5991, run 1.5-D |
+| Crossings, hold, I/O figures, kept copies, bitstream | met | 1,898 crossing paths within their bounds on seed 3; hold slack 161 ps and the QSPI budget closed on seeds 3, 1 and 2; 1,021 kept nets with no bit shared and the listed copies apart; bitstream packed from seed 3 | run 1.5-D, the flow's scripts run on the finished seeds (known issue 1) |
 | Units alone, a third above their clocks, three seeds | met | parser 146.76, 143.84, 148.48; lookup 149.68, 145.54, 145.60; host queues 138.43, 138.95, 142.90; return path 229.41, 245.46, 191.94; counter block 145.92, 156.35, 154.20; register block 177.75, 174.25, 172.59; register bus 378.50, 456.83, 395.57 (sck 126.55, 126.10, 123.27 against 66.7); ports 185.25 MHz or more against 166 in every clock | `make ooc` on caa5991 |
 | CI (`make test`), empty HOME | met | 14 of 14 stages: 160,327 unit checks, 1,270 model checks, 124 testbench tests, 1,964 decoded frames, 3 planted faults, 103 timing-check and 17 coverage-script self-tests | c71e385; `.ci/run` on 5237858 |
 | Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, 23,478 fields, no disagreement | `make test` on c71e385 |
@@ -117,7 +118,8 @@ synthesized targets on caa5991.
 | RTL at full size | within the device | 53,095 LUT, 47,800 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 69.57% of their sites in the placer's count | `make full` synthesis on caa5991 |
 
 The commits after caa5991 add run records and documents and leave the RTL
-and flow as they are.
+and flow as they are. `.ci/run` on a fresh clone of 23adab0 with an empty
+HOME passed 14 of 14 stages in 1,363 s, beside up to six nextpnr runs.
 
 Release 1.4 on a90aa79 removed weaknesses of release 1.3 (registered
 scrub clear, return-path write and queue-writer rows, merged copies
@@ -146,28 +148,31 @@ Run 1.1 on 7045cd2*) and release 1.0 on 537a881 (run record *Release Run
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **Full-size routing takes most of the flow's time limit.** In run
-   1.5-D (caa5991, logic cells at 69.57%, port FIFO EBR hook) seeds 3 and
-   2 routed in 12,163 and 13,546 s of the five-hour limit at which
-   `flow/pnr.sh` stops a seed, and seeds 1 and 4 had 6,536 and
-   1,650 arcs left after about 13,800 s of routing at the last reading
-   before the work of release 1.5 was landed. `make full` had therefore not ended,
-   and its later steps (crossing report, kept-copy check, placement
-   picture, hold check and I/O figures, timing report, bitstream) were
-   run by hand with the flow's own scripts and commands on the finished
-   seeds; the timing report counts seeds 1 and 4 as seeds without a
-   finished run. At 70.10% of the sites (c71e385) the static placer
-   inserts no spacers among the logic cells, and in run 1.5-B the
-   committed seed 3 had 5,942 arcs left after 16,304 s of routing; seeds 5 and 6 of the
-   same netlist met every clock in run 1.5-C. The core_clk margins of run
-   1.5-D are 7.9% and 8.9%, ending on the counter block's port sum (seed
-   3, two nets of 3.04 and 4.15 ns across the die) and on a host queue's
-   bank read enable (seed 2). The tx_clk paths of seed 2 of runs 1.5-B and
-   1.5-D and of seeds 5 and 6 of run 1.5-C start at a port's transmit
-   FIFO flag `peer_write_running`, placed up to 30 rows from the MAC that
-   reads it; it cost seed 2 of run 1.5-B tx_clk (124.15 MHz) and was not
-   changed (run records *Full-Size Run 1.5-B on c71e385* to *Full-Size
-   Run 1.5-D on caa5991*).
+1. **Full-size routing takes most of the flow's time limit.** In run 1.5-D
+   (caa5991, logic cells at 69.57%, port FIFO EBR hook) seeds 3, 1 and 2
+   routed in 12,163, 15,315 and 13,546 s of the five-hour limit at which
+   `flow/pnr.sh` stops a seed, and seed 4 had 269 arcs left after 14,984 s
+   of routing at the last reading before the work of release 1.5 was
+   landed. `make full` had therefore not ended, and its later steps
+   (crossing report, kept-copy check, placement picture, hold check and I/O
+   figures, timing report, bitstream) were run by hand with the flow's own
+   scripts and commands on the finished seeds; the timing report counts
+   seed 4 as a seed without a finished run. At 70.10% of the sites
+   (c71e385) the static placer inserts no spacers among the logic cells,
+   and in run 1.5-B the committed seed 3 was stopped by the five-hour limit
+   with 2,635 arcs left, and `make full` then stopped at its run record,
+   which needs the committed seed's report, before the hold checks of the
+   other seeds; seeds 5 and 6 of the same netlist met every clock in run
+   1.5-C. The core_clk margins of run 1.5-D are 6.5% to 8.9%, ending on the
+   counter block's port sum (seed 3, two nets of 3.04 and 4.15 ns across
+   the die), a parser path of seven LUT levels (seed 1) and a host queue's
+   bank read enable (seed 2). tx_clk meets by only 1.0% on seed 1. The
+   tx_clk paths of seeds 1 and 2 of run 1.5-D, seed 2 of run 1.5-B and
+   seeds 5 and 6 of run 1.5-C start at a port's transmit FIFO flag
+   `peer_write_running`, placed up to 34 rows from the MAC that reads it;
+   it cost seed 2 of run 1.5-B tx_clk (124.15 MHz) and was not changed (run
+   records *Full-Size Run 1.5-B on c71e385* to *Full-Size Run 1.5-D on
+   caa5991*).
 2. **Host queues alone: small margin.** Release 1.3 (70d3815) missed
    133 MHz on seed 2 of 3 (132.86 MHz), on writer 3's row stage. On
    a90aa79 the writer loads its row and spare registers from flip-flop

@@ -15,11 +15,11 @@ spacers among them. The hook held the 32 port FIFO EBR on every seed.
 
 | Figure | Seed 3 (committed) | Seed 1 | Seed 2 | Seed 4 |
 |---|---|---|---|---|
-| state | routing | routing | routed, tx_clk missed | routing |
+| state | stopped (exit 124) | stopped (exit 124) | routed, tx_clk missed | stopped (exit 124) |
 | placed wirelength | 636,008 | 623,954 | 618,327 | 636,061 |
 | placer estimate, core_clk MHz | 80.29 | 76.35 | 74.02 | 71.69 |
-| run time, s |  |  | 9,648 |  |
-| arcs left at the last reading | 5,942 after 16,304 s of routing | 25,642 after 16,287 s of routing |  | 40,798 after 16,051 s of routing |
+| run time, s | 18,001 | 18,001 | 9,648 | 18,001 |
+| arcs left at the last reading | 2,635 after 17,114 s of routing | 25,662 after 17,143 s of routing |  | 39,065 after 16,958 s of routing |
 | core_clk, MHz (target 100) |  |  | **105.95** |  |
 | tx_clk, MHz (target 125) |  |  | 124.15 (missed) |  |
 | lowest receive clock, MHz (target 125) |  |  | **net_rxc[0] 161.63** |  |
@@ -28,9 +28,11 @@ spacers among them. The hook held the 32 port FIFO EBR on every seed.
 
 Seed 2 routed in 9,648 s and missed tx_clk by 0.06 ns; its hold check
 passed with a worst slack of 161 ps and its I/O figures closed the QSPI
-budget. At the last reading, at 05:08 UTC, seeds 3, 1 and 4 were still
-routing, with the arcs left of the table, and the flow's five-hour limit
-stops them at about 05:19 UTC. At the same routing time the seeds of run
+budget, both run by hand with the flow's scripts. The flow's five-hour
+limit stopped seeds 3, 1 and 4 at 05:19 UTC (exit 124), seed 3 with 2,635
+arcs left. `make full` then failed in `scripts/run_record.py`, which
+found no report for the committed seed, so it ran neither the crossing
+report nor the hold checks. At the same routing time the seeds of run
 1.5-D on the netlist of caa5991 had routed or had fewer arcs left (run
 record *Full-Size Run 1.5-D on caa5991*).
 
@@ -49,5 +51,4 @@ from the transmit MAC that reads it, and its one net took 3.17 ns of the
 8.00 ns period. The same flag starts the worst tx_clk path of seeds 5 and
 6 of run 1.5-C, which met. No change was made for it in this release.
 
-There is no placement picture, because the committed seed did not route
-while the work of this record was written.
+There is no placement picture, because the committed seed did not route.

@@ -21,31 +21,31 @@ every seed. Placement started at 01:05 UTC.
 
 | Figure | Seed 3 (committed) | Seed 1 | Seed 2 | Seed 4 |
 |---|---|---|---|---|
-| state | routed, every clock met | routing | routed, every clock met | routing |
+| state | routed, every clock met | routed, every clock met | routed, every clock met | routing |
 | placed wirelength | 578,285 | 628,505 | 596,173 | 610,106 |
 | placer estimate, core_clk MHz | 79.45 | 69.93 | 76.38 | 73.59 |
-| run time, s | 12,163 |  | 13,546 |  |
-| arcs left at the last reading |  | 6,536 after 13,828 s of routing |  | 1,650 after 13,755 s of routing |
-| core_clk, MHz (target 100) | **107.89** |  | **108.87** |  |
-| tx_clk, MHz (target 125) | **147.49** |  | **134.01** |  |
-| lowest receive clock, MHz (target 125) | **net_rxc[0] 180.77** |  | **net_rxc[0] 146.28** |  |
-| qspi_sck, MHz (target 55.6) | 108.96 |  | 112.97 |  |
-| worst hold slack, ps | 161 |  | 161 |  |
+| run time, s | 12,163 | 15,315 | 13,546 |  |
+| arcs left at the last reading |  |  |  | 269 after 14,984 s of routing |
+| core_clk, MHz (target 100) | **107.89** | **106.53** | **108.87** |  |
+| tx_clk, MHz (target 125) | **147.49** | **126.20** | **134.01** |  |
+| lowest receive clock, MHz (target 125) | **net_rxc[0] 180.77** | **host_rxc[0] 159.24** | **net_rxc[0] 146.28** |  |
+| qspi_sck, MHz (target 55.6) | 108.96 | 109.39 | 112.97 |  |
+| worst hold slack, ps | 161 | 161 | 161 |  |
 
-The last reading of seeds 1 and 4 was taken at 05:08 UTC.
+The last reading of seed 4 was taken at 05:30 UTC.
 
-Seeds 3 and 2 met every clock, and the committed seed 3 with it, so the
+Seeds 3, 1 and 2 met every clock, the committed seed 3 among them, so the
 run meets the release rule. `make full` had not ended when the work of
-release 1.5 was landed, because seeds 1 and 4 were still routing, so the
+release 1.5 was landed, because seed 4 was still routing, so the
 flow's later steps were run by hand with its own scripts and commands on
 the finished seeds. On seed 3 the crossing report passed with 1,898
 crossing paths within their bounds, and `ecppack --compress` packed the
-bitstream from its configuration. On seeds 3 and 2 the hold check passed
+bitstream from its configuration. On seeds 3, 1 and 2 the hold check passed
 with a worst slack of 161 ps and the I/O figures closed the QSPI budget.
 The kept-copy check passed with 1,021 kept nets, no bit shared and the
 listed copies apart. `scripts/timing_report.py` over the four seed
 folders gave "committed seed 3 meets timing; other seeds meeting timing:
-2" and failed with "seeds without a finished run: 1, 4".
+1, 2" and failed with "seeds without a finished run: 4".
 
 ## Worst paths
 
@@ -55,17 +55,24 @@ folders gave "committed seed 3 meets timing; other seeds meeting timing:
     seed 3  tx_clk: port 0 transmit MAC last_byte (3,31) -> LUTs (2,36),
             (4,32), (3,38), (2,35)                     6.78 ns, 4.86 routing
 
+    seed 1  core_clk: parser 0 length_fail (29,21) -> LUTs (34,17) to
+            (42,18) -> slot[0] enable (42,23)          9.39 ns, 7.47 routing
+    seed 1  tx_clk: port 4 transmit FIFO peer_write_running (95,8) ->
+            LUTs (119,42), (115,41) -> queue[2] enable (87,28)
+                                                        7.92 ns, 6.84 routing
     seed 2  core_clk: host queue 2 status_next -> LUTs (115,39), (114,37)
             -> bank 1 read enable, EBR CEB (51,22)     9.19 ns, 7.59 routing
     seed 2  tx_clk: port 4 transmit FIFO peer_write_running (95,17) ->
             LUTs (122,41), (120,45), (120,44) -> queue[1] enable (124,45)
                                                         7.46 ns, 6.17 routing
 
-The core_clk paths end on a counter sum and a bank read enable whose
-LUTs lie beside one end, with nets of 3.0 to 4.2 ns across the die, as in
-run 1.4-C. Seed 2's tx_clk path starts at the transmit FIFO's
-`peer_write_running` flag, placed 27 columns and 24 rows from the MAC that
-reads it, the flag that cost seed 2 of run 1.5-B its tx_clk.
+The core_clk paths of seeds 3 and 2 end on a counter sum and a bank read
+enable whose LUTs lie beside one end, with nets of 3.0 to 4.2 ns across
+the die, as in run 1.4-C; seed 1's is a parser path of seven LUT levels.
+The tx_clk paths of seeds 1 and 2 start at the transmit FIFO's
+`peer_write_running` flag, placed 24 to 34 rows from the MAC that reads
+it, the flag that cost seed 2 of run 1.5-B its tx_clk; seed 1 meets
+tx_clk by 0.08 ns.
 
 Strict legalisation added 157,000 to 184,000 to the wirelength, as in run
 1.5-B (169,000 to 181,000), so the spacers did not make legalisation

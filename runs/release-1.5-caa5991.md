@@ -9,7 +9,8 @@ c71e385: `make test`, `make -C tb long -j4`, `make netlist`, `make model`
 and the coverage run `make -C tb COVERAGE=1 test coverage`. The targets
 that synthesize with the flow ran on caa5991: `make ooc` for every unit
 with `OOC_SEEDS="1 2 3"`, one unit at a time, and `make full` (run 1.5-D).
-`.ci/run` ran on 5237858, whose RTL and flow are those of caa5991. Runs
+`.ci/run` ran on 5237858 and on 23adab0, whose RTL and flow are those of
+caa5991. Runs
 1.5-B and 1.5-C placed the netlist of c71e385 beside them. Tools: yosys
 0.69 (`read_slang`, `synth_ecp5 -nowidelut`), nextpnr-ecp5 0.11.1
 (`--placer static --router router1`, port FIFO EBR hook), Verilator
@@ -21,8 +22,8 @@ rows H12 to H15 and R12: the bucket hash's spread step for dense address
 plans, the parser's rule that a field counts only when it ends before the
 FCS, the receive drain at port down, the engine's job check cleared by the
 reset, and the hold check on every seed. In run 1.5-D
-the committed seed 3 and seed 2 met every clock, hold included, while
-seeds 1 and 4 were still routing when the work was landed. Every other
+the committed seed 3 and seeds 1 and 2 met every clock, hold included,
+while seed 4 was still routing when the work was landed. Every other
 target of release 1.5 and of the earlier releases passed, and release 1.5
 is made on caa5991.
 
@@ -31,13 +32,13 @@ is made on caa5991.
 | Target | Command | Commit | Figure | Time s |
 |---|---|---|---|---|
 | CI set | `make test` | c71e385 | 14 of 14 stages pass: 160,327 unit checks, 1,270 model checks, 124 testbench tests, 1,964 decoded frames with 23,478 fields, 3 planted faults, 103 timing-check and 17 coverage-script self-tests, 1,021 kept nets apart | 1,832 |
-| CI entry | `.ci/run` | 5237858 | 14 of 14 stages pass | 1,290 |
+| CI entry | `.ci/run` | 5237858, 23adab0 | 14 of 14 stages pass on each | 1,290 and 1,363 |
 | Long runs | `make -C tb long -j4` | c71e385 | 18 of 18 pass | 2,607 |
 | Netlist checks | `make netlist` | c71e385 | four-state run 44 of 44, smoke test 13 of 13 | 1,116 |
 | Murphi models | `make model` | c71e385 | 4,149,528 and 465,349 states, no error; 7 of 7 planted bugs caught | 197 |
 | Line coverage | `make -C tb COVERAGE=1 test coverage` | c71e385 | 4,161 of 4,372 RTL lines, 95.17%, 124 CI checks pass | 1,843 |
 | Units alone | `OOC_ONLY=<unit> OOC_SEEDS="1 2 3" make ooc` | caa5991 | every unit above its target on three seeds (table below) | 610 |
-| Full size | `make full` | caa5991 | committed seed 3 at 107.89 MHz core_clk and 147.49 MHz tx_clk, seed 2 at 108.87 and 134.01 MHz, hold slack 161 ps on both; seeds 1 and 4 still routing at the landing; crossings, I/O figures, kept copies and bitstream pass (run record *Full-Size Run 1.5-D on caa5991*) | 12,163 and 13,546 for seeds 3 and 2 |
+| Full size | `make full` | caa5991 | committed seed 3 at 107.89 MHz core_clk and 147.49 MHz tx_clk, seed 1 at 106.53 and 126.20 MHz, seed 2 at 108.87 and 134.01 MHz, hold slack 161 ps on each; seed 4 still routing at the landing; crossings, I/O figures, kept copies and bitstream pass (run record *Full-Size Run 1.5-D on caa5991*) | 12,163, 15,315 and 13,546 for seeds 3, 1 and 2 |
 
 The times were taken with up to fourteen jobs side by side, most of them
 nextpnr runs of runs 1.5-B to 1.5-D.
@@ -70,7 +71,7 @@ document.
 | frames at port down (item 3) | a frame received whole before port down counted once and delivered | the six port-down tests of the CI set | yes |
 | engine check after reset (item 4) | no check fires after a random power-up | the 24 `power_up_*` tests | yes |
 | hold on every seed (item 5) | hold checked on every seed, a seed meets only with it | the hold check ran on every finished seed of runs 1.5-B to 1.5-D, 161 ps on each; the timing report counts a seed only with setup, hold and the QSPI budget | yes |
-| full device | committed seed and one of three others meet every clock, hold included, all four reported | committed seed 3: core_clk 107.89, tx_clk 147.49, receive clocks 180.77 or more, qspi_sck 108.96 MHz; seed 2: 108.87, 134.01, 146.28 or more, 112.97 MHz; seeds 1 and 4 reported unfinished | yes |
+| full device | committed seed and one of three others meet every clock, hold included, all four reported | committed seed 3: core_clk 107.89, tx_clk 147.49, receive clocks 180.77 or more, qspi_sck 108.96 MHz; seed 1: 106.53, 126.20, 159.24 or more, 109.39 MHz; seed 2: 108.87, 134.01, 146.28 or more, 112.97 MHz; seed 4 reported unfinished | yes |
 | first-byte latency | at most 1,500 ns | 1,220.5 and 1,226.3 ns; tagged 1,228.5 and 1,227.1 ns; advertisement 1,220.7 ns, solicitation from :: 1,221.4 ns | yes |
 | worst insert | 10,000 inserts a second | 8,176 cycles, also under the advertisement load | yes |
 | line rate | no loss | 0.9328, 0.9057 and 0.9195 Mpps minimum frames; 0.8224 Mpps smallest advertisements, no loss | yes |
