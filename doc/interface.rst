@@ -129,8 +129,9 @@ for a continuous 1 ms, its flush bit is clear, its PHY reset is high
 receive clock passes when it toggles within every 320 ns and its divided
 clock, which changes every 4 RXC cycles, changes 314 to 326 times in every
 window of 1,024 core_clk cycles (10.24 µs). The in-band status passes when
-it reports link up at 1000 Mb/s full duplex. A port that fails either test,
-or whose flush bit is set, goes down at once. The frames that a port
+it reports link up at 1000 Mb/s full duplex. A link-down report must last
+two byte times or more, and a shorter one can be missed. A port that fails
+either test, or whose flush bit is set, goes down at once. The frames that a port
 received whole before it went down are still delivered from its receive
 FIFO, the frame being received is ended as aborted, and the FIFO is then
 flushed. While a port is down, frames routed to it are dropped. A host port
