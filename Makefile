@@ -83,8 +83,10 @@ pack: synth
 	sh flow/pack.sh $(BUILD)/synth
 
 # full-size place and route on four seeds, outside CI; the hold check and
-# I/O figures are taken on every seed, and the crossing report, placement
-# picture and bitstream on the committed seed, which is listed first.  Seed 3 is committed because it met
+# I/O figures are taken on every routed seed, and the crossing report,
+# placement picture and bitstream on the committed seed, which is listed
+# first.  Every step runs whatever an earlier one found, and timing.txt
+# reports all four seeds, one stopped by the time limit as such.  Seed 3 is committed because it met
 # every clock in the release-candidate run of 803886a, where seeds 1 and 2 had
 # not finished routing (run record "Release-Candidate Run on 803886a").
 COMMITTED_SEED := 3
@@ -102,21 +104,29 @@ full: synth
 	$(PYTHON) scripts/stage.py $(BUILD)/pnr/.stamp $(BUILD)/synth/vtep_top.json \
 	  constraints/vtep.lpf flow/pnr.sh flow/floorplan.py flow/port_ebr.py -- \
 	  env FLOORPLAN=$(FLOORPLAN) sh flow/pnr.sh $(BUILD)/synth $(BUILD)/pnr $(SEEDS)
-	$(PYTHON) scripts/run_record.py $(BUILD)/pnr --seed $(COMMITTED_SEED) > $(BUILD)/pnr/record.md
-	$(PYTHON) scripts/placement_png.py $(SEED_DIR)/routed.json $(BUILD)/pnr/placement.png
 	status=0; \
+	$(PYTHON) scripts/run_record.py $(BUILD)/pnr --seed $(COMMITTED_SEED) \
+	  > $(BUILD)/pnr/record.md || status=1; \
+	if [ -f $(SEED_DIR)/routed.json ]; then \
+	  $(PYTHON) scripts/placement_png.py $(SEED_DIR)/routed.json $(BUILD)/pnr/placement.png || status=1; \
+	  $(PYTHON) scripts/crossing_report.py $(SEED_DIR)/routed.json $(SEED_DIR)/vtep_top.sdf \
+	    --report $(SEED_DIR)/crossings.txt || status=1; \
+	else \
+	  echo "FAIL: committed seed $(COMMITTED_SEED) has no routed netlist, so no crossing report or picture"; \
+	  status=1; \
+	fi; \
 	$(PYTHON) scripts/check_kept.py $(BUILD)/synth/vtep_top.json || status=1; \
-	$(PYTHON) scripts/crossing_report.py $(SEED_DIR)/routed.json $(SEED_DIR)/vtep_top.sdf \
-	  --report $(SEED_DIR)/crossings.txt || status=1; \
 	for seed in $(SEEDS); do \
 	  dir=$(BUILD)/pnr/seed$$seed; rm -f $$dir/hold.txt $$dir/io_figures.txt; \
+	  [ -f $$dir/vtep_top.sdf ] || continue; \
 	  ( $(PYTHON) scripts/hold_check.py $$dir/vtep_top.sdf --report $$dir/hold.txt \
 	      > $$dir/hold.log 2>&1; \
 	    $(PYTHON) scripts/hold_check.py $$dir/vtep_top.sdf --io $$dir/routed.json \
 	      --report $$dir/io_figures.txt > $$dir/io_figures.log 2>&1 ) & \
 	done; wait; \
-	cat $(SEED_DIR)/hold.log $(SEED_DIR)/io_figures.log; \
-	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr --committed-seed $(COMMITTED_SEED) || status=1; \
+	$(PYTHON) scripts/timing_report.py $(BUILD)/pnr --committed-seed $(COMMITTED_SEED) \
+	  > $(BUILD)/pnr/timing.txt || status=1; \
+	cat $(BUILD)/pnr/timing.txt; \
 	exit $$status
 
 ooc:

@@ -5,8 +5,8 @@
 # usage: run_record.py PNRDIR --seed N
 # Prints, in Markdown, the clocks of every seed, the utilisation, the cells
 # of each unit and each placement region in the routed netlist and the worst
-# paths of one seed.  Exits 1 when a cell that the floorplan hook constrained
-# lies outside its region.
+# paths of one seed.  Exits 1 when that seed has no report or a cell that the
+# floorplan hook constrained lies outside its region.
 import argparse
 import collections
 import glob
@@ -50,8 +50,16 @@ def clocks(pnr):
                                                           f["constraint"], slack, seconds))
 
 
+def load_report(seed):
+    path = os.path.join(seed, "report.json")
+    return json.load(open(path)) if os.path.exists(path) else None
+
+
 def utilisation(seed):
-    report = json.load(open(os.path.join(seed, "report.json")))
+    report = load_report(seed)
+    if report is None:
+        print("(no report)")
+        return
     print("| Resource | Used | Available |")
     print("|---|---|---|")
     for kind in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_RAMW", "EHXPLLL", "TRELLIS_IO", "DCCA"):
@@ -131,7 +139,10 @@ def regions(top):
 
 
 def paths(seed, count):
-    report = json.load(open(os.path.join(seed, "report.json")))
+    report = load_report(seed)
+    if report is None:
+        print("(no report)")
+        return
     for path in report["critical_paths"][:count]:
         steps = path["path"]
         total = sum(s["delay"] for s in steps)
@@ -159,6 +170,9 @@ def main():
     status = regions(top)
     print("\n### Worst paths, seed %d\n" % args.seed)
     paths(seed, args.paths)
+    if load_report(seed) is None:
+        print("\nSeed %d has no report." % args.seed)
+        status = 1
     sys.exit(status)
 
 

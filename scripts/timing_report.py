@@ -11,7 +11,8 @@
 # nextpnr exits 1 when a clock misses its target, so a seed counts as
 # finished with exit 0, or with exit 1 when its log ends normally and every
 # error in it is a missed clock.  Any other seed (a crash, or 124 when the
-# flow's time limit stopped it) fails the check, whatever the other seeds did.
+# flow's time limit stopped it) fails the check, whatever the other seeds did,
+# and is listed with the last progress line of its log.
 import argparse
 import glob
 import json
@@ -43,6 +44,32 @@ def ended_on_timing(seed_dir):
     errors = [line for line in lines if line.startswith("ERROR:")]
     finished = any(line.strip() == "Info: Program finished normally." for line in lines[-5:])
     return finished and bool(errors) and all(TIMING_ERROR.match(line) for line in errors)
+
+
+ROUTER_LINE = re.compile(r"^Info:\s+(\d+) \|\s+\d+\s+\d+ \|\s+-?\d+\s+-?\d+ \|\s+(\d+)\|\s+[\d.]+\s+([\d.]+)\|$")
+
+
+def progress(seed_dir):
+    """The last placer or router progress of an unfinished seed's log."""
+    path = os.path.join(seed_dir, "nextpnr.log")
+    if not os.path.exists(path):
+        return "no log"
+    with open(path) as f:
+        lines = [line.rstrip("\n") for line in f]
+    for line in reversed(lines):
+        routed = ROUTER_LINE.match(line)
+        if routed:
+            return "routing, %s arcs left after %.0f s of routing" % (routed.group(2), float(routed.group(3)))
+    last = next((line for line in reversed(lines) if line.strip()), "")
+    return "before routing, log ends with '%s'" % last.strip()[:100]
+
+
+def describe_exit(status, seed_dir):
+    if status == "124":
+        return "stopped by the flow's time limit (exit 124), %s" % progress(seed_dir)
+    if status == "missing":
+        return "no exit status: the run did not end, %s" % progress(seed_dir)
+    return "ended with exit %s, %s" % (status, progress(seed_dir))
 
 
 HOLD_PASS = re.compile(r"^PASS: worst hold slack (-?\d+) ps$")
@@ -106,6 +133,8 @@ def main():
         finished = status == "0" or (status == "1" and ended_on_timing(seed_dir))
         if report is None or not finished:
             unfinished.append(seed)
+        if not finished:
+            print("  " + describe_exit(status, seed_dir))
         if report is None:
             print("  no report")
             met[seed] = False

@@ -23,8 +23,16 @@ IO_PASS = "PASS: the QSPI budget closes"
 IO_FAIL = "FAIL: write setup margin -236 ps"
 
 
+ROUTER_TAIL = """Info: Routing 268251 arcs.
+Info:            |   (re-)routed arcs  |   delta    | remaining|       time spent     |
+Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+Info:     830000 |   286757     539457 |  558   442 |       269|     204.83   14984.72|
+Info:     831000 |   287302     539912 |  545   455 |       267|     276.50   15261.22|
+"""
+
+
 def seed(case, number, core=101.0, exit_code=None, report=True, drop=None, error=None,
-         hold=HOLD_PASS, io=IO_PASS):
+         hold=HOLD_PASS, io=IO_PASS, log=None):
     d = os.path.join(case, "seed%d" % number)
     os.makedirs(d, exist_ok=True)
     if hold is not None:
@@ -40,11 +48,11 @@ def seed(case, number, core=101.0, exit_code=None, report=True, drop=None, error
         "%.2f MHz (FAIL at 100.00 MHz)" % core]
     if error:
         errors.append(error)
+    if log is None:
+        log = "Info: Routing complete.\n" + "".join(line + "\n" for line in errors)
+        log += "0 warnings, %d errors\n\nInfo: Program finished normally.\n" % len(errors)
     with open(os.path.join(d, "nextpnr.log"), "w") as f:
-        f.write("Info: Routing complete.\n")
-        for line in errors:
-            f.write(line + "\n")
-        f.write("0 warnings, %d errors\n\nInfo: Program finished normally.\n" % len(errors))
+        f.write(log)
     with open(os.path.join(d, "exit"), "w") as f:
         f.write("%d\n" % exit_code)
     with open(os.path.join(d, "seconds"), "w") as f:
@@ -79,8 +87,15 @@ def main():
     # seed 2 stopped by the time limit without a report
     seed(os.path.join(out, "pnr_unfinished"), 3, 101.9)
     seed(os.path.join(out, "pnr_unfinished"), 1, 97.0)
-    seed(os.path.join(out, "pnr_unfinished"), 2, exit_code=124, report=False)
+    seed(os.path.join(out, "pnr_unfinished"), 2, exit_code=124, report=False, log=ROUTER_TAIL,
+         hold=None, io=None)
     seed(os.path.join(out, "pnr_unfinished"), 4, 100.9)
+    # seed 4 stopped by the time limit while placing
+    seed(os.path.join(out, "pnr_stopped_placing"), 3, 101.9)
+    seed(os.path.join(out, "pnr_stopped_placing"), 1, 100.5)
+    seed(os.path.join(out, "pnr_stopped_placing"), 2, 95.0)
+    seed(os.path.join(out, "pnr_stopped_placing"), 4, exit_code=124, report=False,
+         log="Info: Running strict legalisation...\n", hold=None, io=None)
     # seed 2 ends with an error other than a missed clock
     seed(os.path.join(out, "pnr_other_error"), 3, 101.9)
     seed(os.path.join(out, "pnr_other_error"), 1, 97.0)

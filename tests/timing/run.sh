@@ -236,6 +236,12 @@ expect timing_alone         1 "other seeds meeting timing: none" \
   report pnr_alone
 expect timing_unfinished    1 "FAIL: seeds without a finished run: 2" \
   report pnr_unfinished
+expect timing_stopped       1 "stopped by the flow's time limit (exit 124), routing, 267 arcs left after 15261 s of routing" \
+  report pnr_unfinished
+expect timing_stopped_placing 1 "stopped by the flow's time limit (exit 124), before routing, log ends with 'Info: Running strict legalisation...'" \
+  report pnr_stopped_placing
+expect timing_stopped_others 1 "committed seed 3 meets timing; other seeds meeting timing: 1" \
+  report pnr_stopped_placing
 expect timing_other_error   1 "FAIL: seeds without a finished run: 2" \
   report pnr_other_error
 expect timing_clock_missing 1 "only 10 clocks reported, 11 expected" \

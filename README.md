@@ -58,7 +58,7 @@ Outside CI:
 
 | Command | Runs |
 |---|---|
-| `make full` | full-size place and route on four seeds with the port FIFO EBR hook (`FLOORPLAN=` places without it), hold check and I/O figures on every seed, crossing report on the committed seed (seed 3), timing report counting a seed as meeting only with setup, hold and the QSPI budget met, bitstream from the committed seed |
+| `make full` | full-size place and route on four seeds with the port FIFO EBR hook (`FLOORPLAN=` places without it), each seed stopped after five hours; hold check and I/O figures on every routed seed, crossing report on the committed seed (seed 3), timing report of all four seeds in `build/pnr/timing.txt`, counting a seed as meeting only with setup, hold and the QSPI budget met and giving a stopped seed's last router progress, bitstream from the committed seed; every step runs whatever an earlier one found |
 | `make hash-tenants` | dense plans of one key set repeated in consecutive tenants (fails, known issue 30) |
 | `make ooc` | each unit alone, out of context, a third above its clock |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
