@@ -119,6 +119,10 @@ int bucket_index(int table, int bank, const EntryWords& entry) {
   return hash_index(table, bank, Bits::from_words(entry));
 }
 
+int key_index(int table, int bank, const EntryWords& entry) {
+  return key_index(table, bank, Bits::from_words(entry));
+}
+
 uint32_t location_word(int slot, int row, int bank, bool stash) {
   return uint32_t(slot & 0xF) | uint32_t(row & 0x1FF) << 4 | uint32_t(bank & 1) << 13 |
          uint32_t(stash) << 14;

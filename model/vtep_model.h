@@ -215,6 +215,10 @@ EntryWords bind6_entry(int tenant, uint64_t mac, const Address16& address,
 
 // bucket index of an entry's key in a bank, section 5.2 of the interface
 int bucket_index(int table, int bank, const EntryWords& entry);
+// key index before any tenant term, and a binding's tenant term, which takes
+// the key index of the other bank
+int key_index(int table, int bank, const EntryWords& entry);
+int tenant_term(int table, int bank, int tenant, int other);
 
 // location word, as result word 1 and CMD_DATA0 of slot commands
 uint32_t location_word(int slot, int row, int bank, bool stash);

@@ -83,35 +83,49 @@ int fold(const uint64_t (&rows)[vtep_hash::kIndexBits][Limbs], const Bits& mixed
   return index;
 }
 
-int fold_tenant(const uint16_t (&rows)[vtep_hash::kIndexBits], int tenant) {
+int gather(int value, const int* positions, int count) {
   int index = 0;
-  for (int b = 0; b < vtep_hash::kIndexBits; ++b)
-    index |= (__builtin_popcount(rows[b] & tenant) & 1) << b;
+  for (int k = 0; k < count; ++k) index |= ((value >> positions[k]) & 1) << k;
+  return index;
+}
+
+int fold_tenant(const vtep_hash::TenantBit (&rows)[vtep_hash::kIndexBits], int tenant, int other) {
+  int index = 0;
+  for (int b = 0; b < vtep_hash::kIndexBits; ++b) {
+    const vtep_hash::TenantBit& row = rows[b];
+    int top = gather(tenant, row.order + 8, 2) | gather(other, row.pick, 2) << 2;
+    int bit = (row.low >> gather(tenant, row.order, 4)) ^ (row.middle >> gather(tenant, row.order + 4, 4)) ^
+              (row.top >> top);
+    index |= (bit & 1) << b;
+  }
   return index;
 }
 
 }  // namespace
 
-int hash_index(int table, int bank, const Bits& entry) {
+int key_index(int table, int bank, const Bits& entry) {
   const Geometry& g = geometry(table);
   Bits key = entry;
   key.keep_low(g.hash_bits);
   Bits mixed = mix(key, g.hash_bits);
   using namespace vtep_hash;
   switch (table) {
-    case kEndpoint:
-      return bank ? fold(kEPKey1, mixed) : fold(kEPKey0, mixed);
-    case kBind4: {
-      int tenant = int(entry.field(g.tenant_low, 10));
-      return bank ? fold(kB4Key1, mixed) ^ fold_tenant(kB4Tenant1, tenant)
-                  : fold(kB4Key0, mixed) ^ fold_tenant(kB4Tenant0, tenant);
-    }
-    default: {
-      int tenant = int(entry.field(g.tenant_low, 10));
-      return bank ? fold(kB6Key1, mixed) ^ fold_tenant(kB6Tenant1, tenant)
-                  : fold(kB6Key0, mixed) ^ fold_tenant(kB6Tenant0, tenant);
-    }
+    case kEndpoint: return bank ? fold(kEPKey1, mixed) : fold(kEPKey0, mixed);
+    case kBind4: return bank ? fold(kB4Key1, mixed) : fold(kB4Key0, mixed);
+    default: return bank ? fold(kB6Key1, mixed) : fold(kB6Key0, mixed);
   }
+}
+
+int tenant_term(int table, int bank, int tenant, int other) {
+  using namespace vtep_hash;
+  if (table == kBind4) return fold_tenant(bank ? kB4Tenant1 : kB4Tenant0, tenant, other);
+  return fold_tenant(bank ? kB6Tenant1 : kB6Tenant0, tenant, other);
+}
+
+int hash_index(int table, int bank, const Bits& entry) {
+  if (table == kEndpoint) return key_index(table, bank, entry);
+  int tenant = int(entry.field(geometry(table).tenant_low, 10));
+  return key_index(table, bank, entry) ^ tenant_term(table, bank, tenant, key_index(table, 1 - bank, entry));
 }
 
 // ============================================================================

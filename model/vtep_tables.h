@@ -46,6 +46,7 @@ struct Geometry {
 
 const Geometry& geometry(int table);
 Bits mix(const Bits& value, int width);
+int key_index(int table, int bank, const Bits& entry);
 int hash_index(int table, int bank, const Bits& entry);
 
 // ============================================================================

@@ -50,6 +50,66 @@ def rank(rows, width):
     return r
 
 
+def ones(value):
+    return bin(value).count("1")
+
+
+def affine(table):
+    bit = [table >> x & 1 for x in range(16)]
+    return all(bit[x ^ y] == bit[x] ^ bit[y] ^ bit[0] for x in range(16) for y in range(16))
+
+
+def gather(value, positions):
+    return sum((value >> p & 1) << k for k, p in enumerate(positions))
+
+
+# other: the key index of the other bank, before its tenant term
+def tenant_term(rows, tenant, other):
+    index = 0
+    for bit, (order, pick, low, middle, top) in enumerate(rows):
+        value = low >> gather(tenant, order[0:4]) ^ middle >> gather(tenant, order[4:8]) ^ \
+            top >> (gather(tenant, order[8:10]) | gather(other, pick) << 2)
+        index |= (value & 1) << bit
+    return index
+
+
+def below(rng, limit):
+    value = rng.getrandbits(4)
+    while value >= limit:
+        value = rng.getrandbits(4)
+    return value
+
+
+# Fisher-Yates from getrandbits alone, so that the draw does not depend on
+# the Python version
+def tenant_order(rng):
+    order = list(range(TENANT_BITS))
+    for k in range(TENANT_BITS - 1, 0, -1):
+        j = below(rng, k + 1)
+        order[k], order[j] = order[j], order[k]
+    return order
+
+
+def key_pick(rng):
+    first = below(rng, INDEX_BITS)
+    second = below(rng, INDEX_BITS)
+    while second == first:
+        second = below(rng, INDEX_BITS)
+    return [first, second]
+
+
+def lookup_table(rng):
+    while True:
+        table = rng.getrandbits(16)
+        if ones(table) == 8 and not affine(table):
+            return table
+
+
+def tenant_rows(rng):
+    return [(tenant_order(rng), key_pick(rng), lookup_table(rng), lookup_table(rng), lookup_table(rng))
+            for _ in range(INDEX_BITS)]
+
+
 def matrices():
     rng = random.Random(SEED)
     out = {}
@@ -62,11 +122,7 @@ def matrices():
             out["%s_key%d" % (name, bank)] = rows
     for name in ("b4", "b6"):
         for bank in (0, 1):
-            while True:
-                rows = [rng.getrandbits(TENANT_BITS) for _ in range(INDEX_BITS)]
-                if rank(rows, TENANT_BITS) == INDEX_BITS:
-                    break
-            out["%s_tenant%d" % (name, bank)] = rows
+            out["%s_tenant%d" % (name, bank)] = tenant_rows(rng)
     return out
 
 
@@ -81,8 +137,9 @@ def key_index(table, bank, key):
     return fold(matrices()["%s_key%d" % (table, bank)], mix(key, KEYS[table]))
 
 
-def tenant_index(table, bank, tenant):
-    return fold(matrices()["%s_tenant%d" % (table, bank)], tenant)
+def binding_index(mats, table, bank, key, tenant):
+    own, other = (fold(mats["%s_key%d" % (table, b)], mix(key, KEYS[table])) for b in (bank, 1 - bank))
+    return own ^ tenant_term(mats["%s_tenant%d" % (table, bank)], tenant, other)
 
 
 def write_sv(path, mats):
@@ -116,13 +173,39 @@ def write_sv(path, mats):
             out.append(",\n".join("    %d'h%0*x" % (width, (width + 3) // 4, r) for r in rows))
             out.append("  };")
             out.append("")
+    out += [
+        "  // one bit of a tenant term: LOW and MIDDLE take four tenant bits each, TOP",
+        "  // two tenant bits and two bits of the other bank's key index. ORDER lists",
+        "  // the tenant bits and PICK the key index bits, one hex digit a bit.",
+        "  function automatic logic tenant_bit(input logic [9:0] tenant, input logic [8:0] other,",
+        "                                      input logic [39:0] order, input logic [7:0] pick,",
+        "                                      input logic [15:0] low, input logic [15:0] middle,",
+        "                                      input logic [15:0] top);",
+        "    logic [3:0] low_index, middle_index, top_index;",
+        "    for (int k = 0; k < 4; k++) begin",
+        "      low_index[k]    = tenant[order[4 * k +: 4]];",
+        "      middle_index[k] = tenant[order[4 * k + 16 +: 4]];",
+        "    end",
+        "    for (int k = 0; k < 2; k++) begin",
+        "      top_index[k]     = tenant[order[4 * k + 32 +: 4]];",
+        "      top_index[k + 2] = other[pick[4 * k +: 4]];",
+        "    end",
+        "    return low[low_index] ^ middle[middle_index] ^ top[top_index];",
+        "  endfunction",
+        "",
+    ]
     for name in ("b4", "b6"):
         for bank in (0, 1):
             rows = mats["%s_tenant%d" % (name, bank)]
-            out.append("  localparam logic [%d:0] %s_TENANT%d [%d] = '{%s};" % (
-                TENANT_BITS - 1, name.upper(), bank, INDEX_BITS,
-                ", ".join("10'h%03x" % r for r in rows)))
-    out.append("")
+            prefix = "%s_%%s%d" % (name.upper(), bank)
+            out.append("  localparam logic [39:0] %-10s [9] = '{%s};" % (
+                prefix % "ORDER", ", ".join("40'h%s" % "".join("%x" % p for p in reversed(r[0])) for r in rows)))
+            out.append("  localparam logic [7:0]  %-10s [9] = '{%s};" % (
+                prefix % "PICK", ", ".join("8'h%x%x" % (r[1][1], r[1][0]) for r in rows)))
+            for field, column in (("LOW", 2), ("MIDDLE", 3), ("TOP", 4)):
+                out.append("  localparam logic [15:0] %-10s [9] = '{%s};" % (
+                    prefix % field, ", ".join("16'h%04x" % r[column] for r in rows)))
+            out.append("")
     for name, width in KEYS.items():
         out += [
             "  // index of a mixed key, before any tenant term",
@@ -134,9 +217,18 @@ def write_sv(path, mats):
         ]
     for name in ("b4", "b6"):
         out += [
-            "  function automatic logic [8:0] %s_tenant_fold(input logic bank, input logic [9:0] tenant);" % name,
-            "    for (int b = 0; b < 9; b++)",
-            "      %s_tenant_fold[b] = bank ? ^(tenant & %s_TENANT1[b]) : ^(tenant & %s_TENANT0[b]);" % (name, name.upper(), name.upper()),
+            "  // tenant term of a binding index, other: the other bank's key index.",
+            "  // Unrolled, because Verilator 5.046 faults on these calls in a loop.",
+            "  function automatic logic [8:0] %s_tenant_fold(input logic bank, input logic [9:0] tenant," % name,
+            "                                                 input logic [8:0] other);",
+            "    logic [8:0] term [2];",
+        ]
+        for bank in (0, 1):
+            for bit in range(INDEX_BITS):
+                out.append("    term[{1}][{2}] = tenant_bit(tenant, other, {0}_ORDER{1}[{2}], {0}_PICK{1}[{2}], "
+                           "{0}_LOW{1}[{2}], {0}_MIDDLE{1}[{2}], {0}_TOP{1}[{2}]);".format(name.upper(), bank, bit))
+        out += [
+            "    return term[bank];",
             "  endfunction",
             "",
         ]
@@ -172,11 +264,26 @@ def write_header(path, mats):
             for r in rows:
                 out.append("    {%s}," % ", ".join("0x%016xULL" % ((r >> (64 * i)) & (2 ** 64 - 1)) for i in range(limbs)))
             out.append("};")
+    out += [
+        "",
+        "// tenant term bit: low and middle take tenant bits order[0..3] and [4..7],",
+        "// top tenant bits order[8..9] and bits pick[0..1] of the other bank's key index",
+        "struct TenantBit {",
+        "  int order[10];",
+        "  int pick[2];",
+        "  uint16_t low;",
+        "  uint16_t middle;",
+        "  uint16_t top;",
+        "};",
+    ]
     for name in ("b4", "b6"):
         for bank in (0, 1):
             rows = mats["%s_tenant%d" % (name, bank)]
-            out.append("constexpr uint16_t k%sTenant%d[%d] = {%s};" % (
-                name.upper(), bank, INDEX_BITS, ", ".join("0x%03x" % r for r in rows)))
+            out.append("constexpr TenantBit k%sTenant%d[%d] = {" % (name.upper(), bank, INDEX_BITS))
+            for order, pick, low, middle, top in rows:
+                out.append("    {{%s}, {%d, %d}, 0x%04x, 0x%04x, 0x%04x}," % (
+                    ", ".join("%d" % p for p in order), pick[0], pick[1], low, middle, top))
+            out.append("};")
     out += ["", "}  // namespace vtep_hash"]
     with open(path, "w") as handle:
         handle.write("\n".join(out) + "\n")

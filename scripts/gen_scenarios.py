@@ -161,8 +161,7 @@ def bucket(table, bank, value):
     name, width, tenant_at = ("b4", 80, 80) if table == "bind4" else ("b6", 176, 176)
     key = value & ((1 << width) - 1)
     tenant = (value >> tenant_at) & 0x3FF
-    return gen_hash.fold(MATRICES["%s_key%d" % (name, bank)], gen_hash.mix(key, width)) ^ \
-        gen_hash.fold(MATRICES["%s_tenant%d" % (name, bank)], tenant)
+    return gen_hash.binding_index(MATRICES, name, bank, key, tenant)
 
 
 def location(slot, row, bank):

@@ -45,26 +45,17 @@ vtep::EntryWords binding_key(int table, int tenant, uint32_t n) {
   return vtep::bind6_entry(tenant, mac, ipv6_address(0xfd00000000000077ULL, n), 600 + int(n % 300));
 }
 
-// The tenant term of a binding hash is linear, so for each address the
-// tenant that moves it to both wanted rows is found by table lookup.
+// A binding's bucket is its key index XOR a tenant term that also takes the
+// other bank's key index, so every tenant is tried for each address.
 vtep::EntryWords binding_pair(int table, int row0, int row1, uint32_t& n) {
-  static std::map<int, std::map<int, int>> tenant_of;
-  vtep::EntryWords origin = binding_key(table, 0, 0);
-  int base0 = vtep::bucket_index(table, 0, origin);
-  int base1 = vtep::bucket_index(table, 1, origin);
-  auto& tenants = tenant_of[table];
-  if (tenants.empty())
-    for (int tenant = 0; tenant < 1024; tenant++) {
-      vtep::EntryWords entry = binding_key(table, tenant, 0);
-      tenants.emplace((vtep::bucket_index(table, 0, entry) ^ base0) << 9 |
-                          (vtep::bucket_index(table, 1, entry) ^ base1),
-                      tenant);
-    }
   for (uint32_t limit = n + 200000; n < limit; n++) {
     vtep::EntryWords entry = binding_key(table, 0, n);
-    auto found = tenants.find((vtep::bucket_index(table, 0, entry) ^ row0) << 9 |
-                              (vtep::bucket_index(table, 1, entry) ^ row1));
-    if (found != tenants.end()) return binding_key(table, found->second, n++);
+    int key0 = vtep::key_index(table, 0, entry);
+    int key1 = vtep::key_index(table, 1, entry);
+    for (int tenant = 0; tenant < 1024; tenant++)
+      if ((key0 ^ vtep::tenant_term(table, 0, tenant, key1)) == row0 &&
+          (key1 ^ vtep::tenant_term(table, 1, tenant, key0)) == row1)
+        return binding_key(table, tenant, n++);
   }
   throw std::runtime_error("no binding key for rows " + std::to_string(row0) + ", " +
                            std::to_string(row1));
@@ -81,7 +72,7 @@ Group binding_group(int table, int count) {
   return group;
 }
 
-// Endpoint keys have no linear term, so keys are hashed until enough row
+// Endpoint keys have no tenant term, so keys are hashed until enough row
 // pairs have collected a full group each, with no row shared between groups.
 std::vector<Group> endpoint_groups(int groups, int per_group) {
   std::map<int, Group> by_pair;

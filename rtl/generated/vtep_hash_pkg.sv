@@ -107,10 +107,48 @@ package vtep_hash_pkg;
     176'hf078106c0c07574d5bcd506bb63e3fc92758715714e4
   };
 
-  localparam logic [9:0] B4_TENANT0 [9] = '{10'h392, 10'h3ac, 10'h262, 10'h28a, 10'h180, 10'h005, 10'h360, 10'h39d, 10'h260};
-  localparam logic [9:0] B4_TENANT1 [9] = '{10'h18d, 10'h0d0, 10'h3aa, 10'h26d, 10'h054, 10'h182, 10'h331, 10'h08e, 10'h07c};
-  localparam logic [9:0] B6_TENANT0 [9] = '{10'h0bf, 10'h35d, 10'h2af, 10'h134, 10'h3b7, 10'h131, 10'h30e, 10'h1e1, 10'h260};
-  localparam logic [9:0] B6_TENANT1 [9] = '{10'h02e, 10'h253, 10'h23b, 10'h264, 10'h0c7, 10'h004, 10'h2de, 10'h0fb, 10'h2f6};
+  // one bit of a tenant term: LOW and MIDDLE take four tenant bits each, TOP
+  // two tenant bits and two bits of the other bank's key index. ORDER lists
+  // the tenant bits and PICK the key index bits, one hex digit a bit.
+  function automatic logic tenant_bit(input logic [9:0] tenant, input logic [8:0] other,
+                                      input logic [39:0] order, input logic [7:0] pick,
+                                      input logic [15:0] low, input logic [15:0] middle,
+                                      input logic [15:0] top);
+    logic [3:0] low_index, middle_index, top_index;
+    for (int k = 0; k < 4; k++) begin
+      low_index[k]    = tenant[order[4 * k +: 4]];
+      middle_index[k] = tenant[order[4 * k + 16 +: 4]];
+    end
+    for (int k = 0; k < 2; k++) begin
+      top_index[k]     = tenant[order[4 * k + 32 +: 4]];
+      top_index[k + 2] = other[pick[4 * k +: 4]];
+    end
+    return low[low_index] ^ middle[middle_index] ^ top[top_index];
+  endfunction
+
+  localparam logic [39:0] B4_ORDER0  [9] = '{40'h9608312475, 40'h5401398627, 40'h8043512697, 40'h3217960485, 40'h1943085276, 40'h2864051937, 40'h4136790582, 40'h0958634217, 40'h8795264103};
+  localparam logic [7:0]  B4_PICK0   [9] = '{8'h38, 8'h52, 8'h56, 8'h50, 8'h68, 8'h02, 8'h32, 8'h16, 8'h84};
+  localparam logic [15:0] B4_LOW0    [9] = '{16'h61e5, 16'hb0ea, 16'h552e, 16'h153e, 16'h25b9, 16'h25b5, 16'h416f, 16'hb651, 16'he266};
+  localparam logic [15:0] B4_MIDDLE0 [9] = '{16'h6837, 16'h66b2, 16'h169b, 16'h60f3, 16'hb2cc, 16'h8e6c, 16'h92d9, 16'h52bc, 16'h2f51};
+  localparam logic [15:0] B4_TOP0    [9] = '{16'hb30d, 16'h56d8, 16'h81fa, 16'he534, 16'hb19c, 16'h3978, 16'hcb15, 16'h7934, 16'h5b58};
+
+  localparam logic [39:0] B4_ORDER1  [9] = '{40'h1375960428, 40'h5948672013, 40'h8140937562, 40'h8579602341, 40'h0154726938, 40'h8715429063, 40'h3105284976, 40'h4320657198, 40'h6740859123};
+  localparam logic [7:0]  B4_PICK1   [9] = '{8'h32, 8'h04, 8'h38, 8'h12, 8'h70, 8'h32, 8'h61, 8'h52, 8'h80};
+  localparam logic [15:0] B4_LOW1    [9] = '{16'hba92, 16'h60eb, 16'ha2d6, 16'h11be, 16'hac95, 16'hf08d, 16'hed41, 16'h94ea, 16'hf0e8};
+  localparam logic [15:0] B4_MIDDLE1 [9] = '{16'h343d, 16'h6b85, 16'h09eb, 16'h17a6, 16'hcd38, 16'h745a, 16'hf270, 16'h37e0, 16'he546};
+  localparam logic [15:0] B4_TOP1    [9] = '{16'hdcc1, 16'h427b, 16'hcd4c, 16'h4997, 16'h569c, 16'h2f1a, 16'h591b, 16'h1397, 16'hb615};
+
+  localparam logic [39:0] B6_ORDER0  [9] = '{40'h0623751489, 40'h2584739160, 40'h7916348250, 40'h1752680439, 40'h8013249567, 40'h2873604951, 40'h8420316957, 40'h1397620584, 40'h8430956271};
+  localparam logic [7:0]  B6_PICK0   [9] = '{8'h27, 8'h81, 8'h62, 8'h36, 8'h35, 8'h86, 8'h42, 8'h17, 8'h80};
+  localparam logic [15:0] B6_LOW0    [9] = '{16'hbc54, 16'h5f44, 16'h7487, 16'h2b17, 16'h54c7, 16'hc987, 16'hda8c, 16'hc3b8, 16'h4ae6};
+  localparam logic [15:0] B6_MIDDLE0 [9] = '{16'hb0f1, 16'h133e, 16'hd8c6, 16'h618f, 16'h760e, 16'h163d, 16'h6475, 16'h878b, 16'h5c87};
+  localparam logic [15:0] B6_TOP0    [9] = '{16'hde28, 16'h9517, 16'h9fc0, 16'he788, 16'h3a5c, 16'h163d, 16'h9595, 16'h87aa, 16'h9b46};
+
+  localparam logic [39:0] B6_ORDER1  [9] = '{40'h2694073581, 40'h5631879420, 40'h3145976802, 40'h2789145036, 40'h7514896203, 40'h4619037852, 40'h2046857391, 40'h7514698023, 40'h9147028653};
+  localparam logic [7:0]  B6_PICK1   [9] = '{8'h32, 8'h41, 8'h16, 8'h67, 8'h61, 8'h52, 8'h16, 8'h16, 8'h20};
+  localparam logic [15:0] B6_LOW1    [9] = '{16'h28bd, 16'hcb45, 16'hb233, 16'h9a56, 16'h92f1, 16'he58c, 16'h67c8, 16'h5c65, 16'h4796};
+  localparam logic [15:0] B6_MIDDLE1 [9] = '{16'h39d8, 16'hf08e, 16'hc47a, 16'h29ea, 16'h02f7, 16'h32d9, 16'he06d, 16'h5c4b, 16'hc6c6};
+  localparam logic [15:0] B6_TOP1    [9] = '{16'he526, 16'h3a95, 16'h0ee9, 16'hd686, 16'h99a9, 16'h1c5d, 16'hf154, 16'h0be6, 16'h5a59};
 
   // index of a mixed key, before any tenant term
   function automatic logic [8:0] ep_fold(input logic bank, input logic [151:0] mixed);
@@ -130,14 +168,56 @@ package vtep_hash_pkg;
       b6_fold[b] = bank ? ^(mixed & B6_KEY1[b]) : ^(mixed & B6_KEY0[b]);
   endfunction
 
-  function automatic logic [8:0] b4_tenant_fold(input logic bank, input logic [9:0] tenant);
-    for (int b = 0; b < 9; b++)
-      b4_tenant_fold[b] = bank ? ^(tenant & B4_TENANT1[b]) : ^(tenant & B4_TENANT0[b]);
+  // tenant term of a binding index, other: the other bank's key index.
+  // Unrolled, because Verilator 5.046 faults on these calls in a loop.
+  function automatic logic [8:0] b4_tenant_fold(input logic bank, input logic [9:0] tenant,
+                                                 input logic [8:0] other);
+    logic [8:0] term [2];
+    term[0][0] = tenant_bit(tenant, other, B4_ORDER0[0], B4_PICK0[0], B4_LOW0[0], B4_MIDDLE0[0], B4_TOP0[0]);
+    term[0][1] = tenant_bit(tenant, other, B4_ORDER0[1], B4_PICK0[1], B4_LOW0[1], B4_MIDDLE0[1], B4_TOP0[1]);
+    term[0][2] = tenant_bit(tenant, other, B4_ORDER0[2], B4_PICK0[2], B4_LOW0[2], B4_MIDDLE0[2], B4_TOP0[2]);
+    term[0][3] = tenant_bit(tenant, other, B4_ORDER0[3], B4_PICK0[3], B4_LOW0[3], B4_MIDDLE0[3], B4_TOP0[3]);
+    term[0][4] = tenant_bit(tenant, other, B4_ORDER0[4], B4_PICK0[4], B4_LOW0[4], B4_MIDDLE0[4], B4_TOP0[4]);
+    term[0][5] = tenant_bit(tenant, other, B4_ORDER0[5], B4_PICK0[5], B4_LOW0[5], B4_MIDDLE0[5], B4_TOP0[5]);
+    term[0][6] = tenant_bit(tenant, other, B4_ORDER0[6], B4_PICK0[6], B4_LOW0[6], B4_MIDDLE0[6], B4_TOP0[6]);
+    term[0][7] = tenant_bit(tenant, other, B4_ORDER0[7], B4_PICK0[7], B4_LOW0[7], B4_MIDDLE0[7], B4_TOP0[7]);
+    term[0][8] = tenant_bit(tenant, other, B4_ORDER0[8], B4_PICK0[8], B4_LOW0[8], B4_MIDDLE0[8], B4_TOP0[8]);
+    term[1][0] = tenant_bit(tenant, other, B4_ORDER1[0], B4_PICK1[0], B4_LOW1[0], B4_MIDDLE1[0], B4_TOP1[0]);
+    term[1][1] = tenant_bit(tenant, other, B4_ORDER1[1], B4_PICK1[1], B4_LOW1[1], B4_MIDDLE1[1], B4_TOP1[1]);
+    term[1][2] = tenant_bit(tenant, other, B4_ORDER1[2], B4_PICK1[2], B4_LOW1[2], B4_MIDDLE1[2], B4_TOP1[2]);
+    term[1][3] = tenant_bit(tenant, other, B4_ORDER1[3], B4_PICK1[3], B4_LOW1[3], B4_MIDDLE1[3], B4_TOP1[3]);
+    term[1][4] = tenant_bit(tenant, other, B4_ORDER1[4], B4_PICK1[4], B4_LOW1[4], B4_MIDDLE1[4], B4_TOP1[4]);
+    term[1][5] = tenant_bit(tenant, other, B4_ORDER1[5], B4_PICK1[5], B4_LOW1[5], B4_MIDDLE1[5], B4_TOP1[5]);
+    term[1][6] = tenant_bit(tenant, other, B4_ORDER1[6], B4_PICK1[6], B4_LOW1[6], B4_MIDDLE1[6], B4_TOP1[6]);
+    term[1][7] = tenant_bit(tenant, other, B4_ORDER1[7], B4_PICK1[7], B4_LOW1[7], B4_MIDDLE1[7], B4_TOP1[7]);
+    term[1][8] = tenant_bit(tenant, other, B4_ORDER1[8], B4_PICK1[8], B4_LOW1[8], B4_MIDDLE1[8], B4_TOP1[8]);
+    return term[bank];
   endfunction
 
-  function automatic logic [8:0] b6_tenant_fold(input logic bank, input logic [9:0] tenant);
-    for (int b = 0; b < 9; b++)
-      b6_tenant_fold[b] = bank ? ^(tenant & B6_TENANT1[b]) : ^(tenant & B6_TENANT0[b]);
+  // tenant term of a binding index, other: the other bank's key index.
+  // Unrolled, because Verilator 5.046 faults on these calls in a loop.
+  function automatic logic [8:0] b6_tenant_fold(input logic bank, input logic [9:0] tenant,
+                                                 input logic [8:0] other);
+    logic [8:0] term [2];
+    term[0][0] = tenant_bit(tenant, other, B6_ORDER0[0], B6_PICK0[0], B6_LOW0[0], B6_MIDDLE0[0], B6_TOP0[0]);
+    term[0][1] = tenant_bit(tenant, other, B6_ORDER0[1], B6_PICK0[1], B6_LOW0[1], B6_MIDDLE0[1], B6_TOP0[1]);
+    term[0][2] = tenant_bit(tenant, other, B6_ORDER0[2], B6_PICK0[2], B6_LOW0[2], B6_MIDDLE0[2], B6_TOP0[2]);
+    term[0][3] = tenant_bit(tenant, other, B6_ORDER0[3], B6_PICK0[3], B6_LOW0[3], B6_MIDDLE0[3], B6_TOP0[3]);
+    term[0][4] = tenant_bit(tenant, other, B6_ORDER0[4], B6_PICK0[4], B6_LOW0[4], B6_MIDDLE0[4], B6_TOP0[4]);
+    term[0][5] = tenant_bit(tenant, other, B6_ORDER0[5], B6_PICK0[5], B6_LOW0[5], B6_MIDDLE0[5], B6_TOP0[5]);
+    term[0][6] = tenant_bit(tenant, other, B6_ORDER0[6], B6_PICK0[6], B6_LOW0[6], B6_MIDDLE0[6], B6_TOP0[6]);
+    term[0][7] = tenant_bit(tenant, other, B6_ORDER0[7], B6_PICK0[7], B6_LOW0[7], B6_MIDDLE0[7], B6_TOP0[7]);
+    term[0][8] = tenant_bit(tenant, other, B6_ORDER0[8], B6_PICK0[8], B6_LOW0[8], B6_MIDDLE0[8], B6_TOP0[8]);
+    term[1][0] = tenant_bit(tenant, other, B6_ORDER1[0], B6_PICK1[0], B6_LOW1[0], B6_MIDDLE1[0], B6_TOP1[0]);
+    term[1][1] = tenant_bit(tenant, other, B6_ORDER1[1], B6_PICK1[1], B6_LOW1[1], B6_MIDDLE1[1], B6_TOP1[1]);
+    term[1][2] = tenant_bit(tenant, other, B6_ORDER1[2], B6_PICK1[2], B6_LOW1[2], B6_MIDDLE1[2], B6_TOP1[2]);
+    term[1][3] = tenant_bit(tenant, other, B6_ORDER1[3], B6_PICK1[3], B6_LOW1[3], B6_MIDDLE1[3], B6_TOP1[3]);
+    term[1][4] = tenant_bit(tenant, other, B6_ORDER1[4], B6_PICK1[4], B6_LOW1[4], B6_MIDDLE1[4], B6_TOP1[4]);
+    term[1][5] = tenant_bit(tenant, other, B6_ORDER1[5], B6_PICK1[5], B6_LOW1[5], B6_MIDDLE1[5], B6_TOP1[5]);
+    term[1][6] = tenant_bit(tenant, other, B6_ORDER1[6], B6_PICK1[6], B6_LOW1[6], B6_MIDDLE1[6], B6_TOP1[6]);
+    term[1][7] = tenant_bit(tenant, other, B6_ORDER1[7], B6_PICK1[7], B6_LOW1[7], B6_MIDDLE1[7], B6_TOP1[7]);
+    term[1][8] = tenant_bit(tenant, other, B6_ORDER1[8], B6_PICK1[8], B6_LOW1[8], B6_MIDDLE1[8], B6_TOP1[8]);
+    return term[bank];
   endfunction
 
 endpackage

@@ -572,8 +572,10 @@ module lookup_top
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
-      b4_row_12[b] <= stage11_direct ? job_row : carry_11.b4_term[b] ^ b4_tenant_fold(1'(b), lookup_tenant);
-      b6_row_12[b] <= stage11_direct ? job_row : carry_11.b6_term[b] ^ b6_tenant_fold(1'(b), lookup_tenant);
+      b4_row_12[b] <= stage11_direct ? job_row
+                      : carry_11.b4_term[b] ^ b4_tenant_fold(1'(b), lookup_tenant, carry_11.b4_term[1-b]);
+      b6_row_12[b] <= stage11_direct ? job_row
+                      : carry_11.b6_term[b] ^ b6_tenant_fold(1'(b), lookup_tenant, carry_11.b6_term[1-b]);
     end
     b4_key_12 <= {lookup_tenant, carry_11.address[31:0], carry_11.mac};
     b6_key_12 <= {lookup_tenant, carry_11.address, carry_11.mac};

@@ -95,7 +95,7 @@ static void test_fcs() {
   CHECK(!fcs_good(frame));
 }
 
-// Figures from the hash generator's key_index and tenant_index.
+// Figures from the hash generator's key_index and binding_index.
 static void test_hash() {
   CHECK_EQ(bucket_index(kEndpoint, 0, endpoint_entry(mapped_ipv4(0xC0000201), 100, 0, 0, 0)), 463);
   CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(mapped_ipv4(0xC0000201), 100, 0, 0, 0)), 1);
@@ -108,20 +108,20 @@ static void test_hash() {
   CHECK_EQ(bucket_index(kEndpoint, 0, endpoint_entry(one, 0x800000, 0, 0, 0)), 357);
   CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(one, 0x800000, 0, 0, 0)), 73);
   CHECK_EQ(bucket_index(kEndpoint, 1, endpoint_entry(Address16{}, 0, 5, 6, 3)), 0);
-  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(7, 0x020000000005ULL, 0x0A000001, 0)), 456);
-  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(7, 0x020000000005ULL, 0x0A000001, 0)), 334);
-  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(1023, 0x02AB00000164ULL, 0xC0A80164, 0)), 31);
-  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(1023, 0x02AB00000164ULL, 0xC0A80164, 0)), 198);
-  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(0, 0, 0x80000000, 0)), 354);
-  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(0, 0, 0x80000000, 0)), 188);
+  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(7, 0x020000000005ULL, 0x0A000001, 0)), 351);
+  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(7, 0x020000000005ULL, 0x0A000001, 0)), 70);
+  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(1023, 0x02AB00000164ULL, 0xC0A80164, 0)), 116);
+  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(1023, 0x02AB00000164ULL, 0xC0A80164, 0)), 405);
+  CHECK_EQ(bucket_index(kBind4, 0, bind4_entry(0, 0, 0x80000000, 0)), 497);
+  CHECK_EQ(bucket_index(kBind4, 1, bind4_entry(0, 0, 0x80000000, 0)), 2);
   Address16 nine{};
   nine[0] = 0x20; nine[1] = 0x01; nine[2] = 0x0d; nine[3] = 0xb8; nine[15] = 9;
-  CHECK_EQ(bucket_index(kBind6, 0, bind6_entry(31, 0x02CD00000009ULL, nine, 0)), 225);
-  CHECK_EQ(bucket_index(kBind6, 1, bind6_entry(31, 0x02CD00000009ULL, nine, 0)), 334);
+  CHECK_EQ(bucket_index(kBind6, 0, bind6_entry(31, 0x02CD00000009ULL, nine, 0)), 145);
+  CHECK_EQ(bucket_index(kBind6, 1, bind6_entry(31, 0x02CD00000009ULL, nine, 0)), 473);
   Address16 top{};
   top[0] = 0x80;
-  CHECK_EQ(bucket_index(kBind6, 0, bind6_entry(512, 0xFFFFFFFFFFFFULL, top, 0)), 94);
-  CHECK_EQ(bucket_index(kBind6, 1, bind6_entry(512, 0xFFFFFFFFFFFFULL, top, 0)), 169);
+  CHECK_EQ(bucket_index(kBind6, 0, bind6_entry(512, 0xFFFFFFFFFFFFULL, top, 0)), 412);
+  CHECK_EQ(bucket_index(kBind6, 1, bind6_entry(512, 0xFFFFFFFFFFFFULL, top, 0)), 438);
 }
 
 // ============================================================================

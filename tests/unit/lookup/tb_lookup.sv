@@ -98,11 +98,13 @@ module tb_lookup;
   endfunction
 
   function automatic logic [8:0] bind4_index(input logic bank, input logic [89:0] key);
-    bind4_index = b4_fold(bank, b4_mix(key[79:0])) ^ b4_tenant_fold(bank, key[89:80]);
+    logic [79:0] mixed = b4_mix(key[79:0]);
+    bind4_index = b4_fold(bank, mixed) ^ b4_tenant_fold(bank, key[89:80], b4_fold(!bank, mixed));
   endfunction
 
   function automatic logic [8:0] bind6_index(input logic bank, input logic [185:0] key);
-    bind6_index = b6_fold(bank, b6_mix(key[175:0])) ^ b6_tenant_fold(bank, key[185:176]);
+    logic [175:0] mixed = b6_mix(key[175:0]);
+    bind6_index = b6_fold(bank, mixed) ^ b6_tenant_fold(bank, key[185:176], b6_fold(!bank, mixed));
   endfunction
 
   function automatic logic [8:0] endpoint_index(input logic bank, input logic [151:0] key);
