@@ -37,11 +37,6 @@ model-test:
 	$(MAKE) -C model test BUILD=$(abspath $(BUILD))/model
 	$(PYTHON) scripts/hash_spread.py --build $(abspath $(BUILD))/model/hash_spread
 
-# key sets repeated in consecutive tenants, outside CI: fails the bucket
-# floor with the linear tenant term (README known issues)
-hash-tenants:
-	$(PYTHON) scripts/hash_spread.py --repeated --build $(abspath $(BUILD))/model/hash_spread
-
 unit:
 	$(PYTHON) scripts/run_unit_tests.py --build $(BUILD)/unit
 

@@ -79,7 +79,7 @@ R11    S    with the bypass bit set, a tunnel frame made unparseable     bypass 
 R12    S    a fixed linear hash on dense address plans has rank below 9  a spread step x ⊕ rot(x, p) ⊕ rot(x, q) with distant        check hash_spread in model-test
             with about 12% probability, so a bank reaches 256 buckets    offsets, then two chi rounds, before the fold of the        (twelve dense plans, 40 bases each,
             and over 500 of 8,192 inserts fail (a calculation, given     endpoint key and of the MAC and address (interface 5.2);    seen to fail on the chi rounds
-            below the table)                                             full-rank tenant matrices                                   alone); model test capacity; lookup
+            below the table)                                             a nonlinear tenant term (H17)                               alone); model test capacity; lookup
                                                                                                                                      smoke dense fill; tb long
                                                                                                                                      dense_tables
 R13    S    the controller's CLEAR_SLOT for a reported parity error      CLEAR_SLOT re-reads the slot and clears it only while its   Murphi table_commands
@@ -338,6 +338,11 @@ H16    M    with the changes of release 1.5 the logic cells took 70.10%  adders 
             legalisation added 169,000 to 181,000 to each seed's         flow stops a seed after five hours, not four
             wirelength, and three seeds of run 1.5-A had 44,000 to
             75,000 arcs left after two hours of routing
+H17    S    one set of addresses and MACs repeated in consecutive        bit i of the tenant term is three balanced, non-affine      check hash_spread in model-test
+            tenants filled whole cosets of the tenants' subspace under   4-input tables over tenant bits of its own and two bits of  (the reported plan and twelve
+            the linear tenant term: of 8 IPv6 keys in tenants 53 to      the other bank's key index, XORed, which keeps two logic    repeated-tenant plans, 40 bases
+            180, insert 1,023 returned FULL, and 41 of 320 such plans    levels after the tenant (interface 5.2)                     each, seen to fail on the hash of
+            fell below the bucket floor                                                                                              release 1.5)
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12's failing case are a calculation. A dense plan of 32
@@ -357,7 +362,8 @@ than 400 buckets with 1,024 keys or 500 with 8,192. A uniform hash gives
 1,024 keys 443 buckets on average. The table gives the least number of
 buckets that the hash reaches in a bank over the bases, with the hash of
 interface 5.2 and with its two chi rounds alone at offsets (1, 2) and (11,
-29), and the FULL results of the latter.
+29), and the FULL results of the latter. The binding rows of the last two
+columns were measured with the linear tenant term of release 1.5.
 
 ================================================  =====  =====  ==========  ==============
 Plan                                              Keys   Hash   Chi alone   FULL, chi
@@ -370,7 +376,7 @@ consecutive IPv4 sources, one VNI                 1,024  428    188         394 
 consecutive IPv6 sources, one VNI                 1,024  429    254         0
 consecutive VNIs and IPv4 sources                 1,024  429    412         0
 32 IPv4 sources by 32 VNIs                        1,024  420    249         0
-IPv6 bindings, one tenant                         1,024  421    410         0
+IPv6 bindings, one tenant                         1,024  429    410         0
 IPv6 addresses shared by 32 tenants               1,024  428    400         0
 IPv4 bindings, one tenant                         8,192  512    512         0
 IPv4 bindings, MAC from the address               8,192  512    512         0
@@ -379,8 +385,44 @@ IPv4 bindings, 32 tenants by 256                  8,192  512    512         0
 ================================================  =====  =====  ==========  ==============
 
 With the hash of interface 5.2 no plan returns FULL, and no insert needs
-more than two moves. The tenant term is linear, so a plan that repeats one
-set of {address, MAC} keys in consecutive tenants reaches whole cosets of
-the tenants' subspace in each bank. With 32 IPv6 keys in each of 32
-tenants, the hash reached as few as 320 buckets of a bank over 300 bases,
-without a FULL, and this plan is not part of the check.
+more than two moves. The linear tenant term of release 1.5 filled whole
+cosets of the tenants' subspace when one set of {address, MAC} keys was
+repeated in consecutive tenants (H17). The check therefore also loads the
+plans of the following table, the first from the base given and every other
+one from 40 random bases of a seed of their own, and compares the least
+number of buckets reached in a bank with the hash of release 1.5 on the
+same bases.
+
+================================================  =====  =====  ===========  ===============
+Plan                                              Keys   Hash   Release 1.5  FULL, release
+                                                                             1.5
+================================================  =====  =====  ===========  ===============
+8 IPv6 keys in tenants 53 to 180, MAC             1,024  434    384          1
+8a:27:c7:d7:3d:d0 + *i*, address
+0742:02f4:710f:f817:3a69:dad5:8ee5:0c68 + *i*
+4 IPv6 keys in 256 tenants                        1,024  428    256          13 in 2 bases
+8 IPv6 keys in 128 tenants                        1,024  430    328          0
+16 IPv6 keys in 64 tenants                        1,024  426    373          0
+32 IPv6 keys in 32 tenants                        1,024  427    390          0
+64 IPv6 keys in 16 tenants                        1,024  426    400          0
+128 IPv6 keys in 8 tenants                        1,024  429    407          0
+4 IPv4 keys in 256 tenants                        1,024  424    236          0
+8 IPv4 keys in 128 tenants                        1,024  429    256          0
+16 IPv4 keys in 64 tenants                        1,024  426    270          0
+32 IPv4 keys in 32 tenants                        1,024  426    362          0
+64 IPv4 keys in 128 tenants                       8,192  512    512          0
+1,024 IPv4 keys in 8 tenants                      8,192  512    512          0
+================================================  =====  =====  ===========  ===============
+
+With the hash of release 1.5, 91 of the 962 plans of the check fail. With
+one order of tenant bits shared by all nine index bits, the buckets that a
+bank reached over 1,000 bases had a standard deviation of 15 to 20, against
+10 for a random tenant function, and 2% to 5% of the banks fell below the
+floor. A
+tenant term of the tenant alone still lets two keys of a template whose key
+indices agree in a bank share that bank's bucket in every tenant, which
+took a bank of 4 keys in 256 tenants below the floor in about 1% of the
+bases. With the other bank's key index in the term, no bank of 2, 4, 8 or
+16 keys in 512 to 64 tenants fell below 407 buckets over 500 bases, and the
+standard deviation was about 7, as for a uniform hash. These trials were run on
+the generator's functions in Python and are not part of the check.

@@ -644,14 +644,15 @@ of bank 1, or the stash. The bucket indices are 9-bit hashes:
 
 * endpoint: *h*\ :sub:`b` = *A*\ :sub:`b` · mix(key), with the key
   {VNI, source} as 152 bits;
-* binding: *h*\ :sub:`b` = *A*\ :sub:`b` · mix({address, MAC}) ⊕
-  *T*\ :sub:`b` · tenant, with 80 bits for IPv4 and 176 for IPv6.
+* binding: *h*\ :sub:`b` = *k*\ :sub:`b` ⊕ *g*\ :sub:`b`\ (tenant,
+  *k*\ :sub:`1−b`), with the key index *k*\ :sub:`b` = *A*\ :sub:`b` ·
+  mix({address, MAC}) of 80 bits for IPv4 and 176 for IPv6.
 
 A key is a little-endian bit vector of width *n* laid out as the low bits
 of its entry (section 5.1), so the source or the MAC starts at bit 0. Each
 product is over GF(2). Row *i* of a matrix gives bit *i* of the index, and
-bit *j* of a row multiplies bit *j* of the mixed key or of the tenant, so
-bit *i* of *h*\ :sub:`b` is the parity of row *i* ANDed with its operand.
+bit *j* of a row multiplies bit *j* of the mixed key, so bit *i* of the
+product is the parity of row *i* ANDed with the mixed key.
 
 mix() is a spread step followed by two chi rounds, with every index taken
 modulo *n*:
@@ -677,15 +678,48 @@ dense field, such as the low bits of consecutive VNIs or addresses,
 therefore does not stay in a subspace that a matrix could map onto part of
 the buckets.
 
-The matrices are drawn from Python's ``random.Random(0x6D656D6D)`` in the
-order *A*\ :sub:`0` and *A*\ :sub:`1` of the endpoint, IPv4 and IPv6
-tables, then *T*\ :sub:`0` and *T*\ :sub:`1` of IPv4 and of IPv6. A matrix
-is drawn as nine rows of ``getrandbits(n)``, row 0 first, with *n* = 10 for
-a tenant matrix, and is drawn again until it has rank 9. The project's hash
-generator writes them into the RTL and the model. The tenant term stays
-linear because the tenant is known only after the endpoint lookup. Keys
-that repeat one set of addresses and MACs in consecutive tenants therefore
-fill whole cosets of the subspace that those tenants span in each bank.
+The tenant term *g*\ :sub:`b` takes the 10-bit tenant *t* and the key
+index *k* of the other bank. Bit *i* of *g*\ :sub:`b` is
+
+    *L*\ [*u*] ⊕ *M*\ [*v*] ⊕ *U*\ [*w*],
+
+where *L*, *M* and *U* are 16-bit tables of bit *i* of bank *b*, *X*\ [*j*]
+is bit *j* of table *X*, and the table addresses are
+
+* *u* = *t*\ :sub:`π(0)` + 2\ *t*\ :sub:`π(1)` + 4\ *t*\ :sub:`π(2)` +
+  8\ *t*\ :sub:`π(3)`;
+* *v* = *t*\ :sub:`π(4)` + 2\ *t*\ :sub:`π(5)` + 4\ *t*\ :sub:`π(6)` +
+  8\ *t*\ :sub:`π(7)`;
+* *w* = *t*\ :sub:`π(8)` + 2\ *t*\ :sub:`π(9)` + 4\ *k*\ :sub:`σ(0)` +
+  8\ *k*\ :sub:`σ(1)`.
+
+Here π is an order of the ten tenant bits and σ a pair of distinct bits of
+*k*, again of bit *i* of bank *b*. Each bit of the term is three 4-input
+functions and their XOR, so it adds two logic levels after the tenant, which
+is known only after the endpoint lookup. Each bit addresses its tables with
+tenant bits of its own, so consecutive tenants do not fall into a structured
+set of indices. Two keys whose key indices agree in one bank differ in the
+other bank's key index, and therefore take different buckets in most
+tenants.
+
+Every matrix and table is drawn from Python's ``random.Random(0x6D656D6D)``.
+The matrices come first, in the order *A*\ :sub:`0` and *A*\ :sub:`1` of
+the endpoint, IPv4 and IPv6 tables. A matrix is drawn as nine rows of
+``getrandbits(n)``, row 0 first, and is drawn again until it has rank 9.
+The tenant terms of the IPv4 and then the IPv6 table follow, bank 0 before
+bank 1 and bit 0 first. For each bit, π, σ(0), σ(1), *L*, *M* and *U* are
+drawn in this order:
+
+* π starts as the list 0 to 9, and for *m* = 9 down to 1 its element *m* is
+  swapped with element *j*;
+* *j*, σ(0) and σ(1) are each ``getrandbits(4)``, drawn again while *j* is
+  above *m* or σ is above 8, and σ(1) also while it equals σ(0);
+* a table is ``getrandbits(16)``, drawn again until it has eight ones and is
+  not affine, that is, until *X*\ [*x* ⊕ *y*] ≠ *X*\ [*x*] ⊕ *X*\ [*y*] ⊕
+  *X*\ [0] for some *x* and *y*.
+
+The project's hash generator writes the matrices and tables into the RTL
+and the model.
 
 6 Table Commands
 ================

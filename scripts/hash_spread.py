@@ -134,22 +134,6 @@ def bind4_shared_by_32_tenants(rng):
             for i in range(8192)]
 
 
-PLANS = [
-    ("endpoint_vni", ENDPOINT, endpoint_vni),
-    ("endpoint_vni_source6", ENDPOINT, endpoint_vni_source6),
-    ("endpoint_source4", ENDPOINT, endpoint_source4),
-    ("endpoint_source6", ENDPOINT, endpoint_source6),
-    ("endpoint_vni_and_source4", ENDPOINT, endpoint_vni_and_source4),
-    ("endpoint_source4_by_vni", ENDPOINT, endpoint_source4_by_vni),
-    ("bind6_one_tenant", BIND6, bind6_one_tenant),
-    ("bind6_addresses_shared_by_32_tenants", BIND6, bind6_addresses_shared_by_32_tenants),
-    ("bind4_one_tenant", BIND4, bind4_one_tenant),
-    ("bind4_mac_from_address", BIND4, bind4_mac_from_address),
-    ("bind4_32_tenants", BIND4, bind4_32_tenants),
-    ("bind4_shared_by_32_tenants", BIND4, bind4_shared_by_32_tenants),
-]
-
-
 # one key set repeated in consecutive tenants
 def repeated(kind, keys, tenants):
     def plan(rng):
@@ -166,23 +150,47 @@ def repeated(kind, keys, tenants):
     return plan
 
 
-# Repeated key sets fail the floor with the linear tenant term, so they run
-# apart from CI (make hash-tenants)
+PLANS = [
+    ("endpoint_vni", ENDPOINT, endpoint_vni),
+    ("endpoint_vni_source6", ENDPOINT, endpoint_vni_source6),
+    ("endpoint_source4", ENDPOINT, endpoint_source4),
+    ("endpoint_source6", ENDPOINT, endpoint_source6),
+    ("endpoint_vni_and_source4", ENDPOINT, endpoint_vni_and_source4),
+    ("endpoint_source4_by_vni", ENDPOINT, endpoint_source4_by_vni),
+    ("bind6_one_tenant", BIND6, bind6_one_tenant),
+    ("bind6_addresses_shared_by_32_tenants", BIND6, bind6_addresses_shared_by_32_tenants),
+    ("bind4_one_tenant", BIND4, bind4_one_tenant),
+    ("bind4_mac_from_address", BIND4, bind4_mac_from_address),
+    ("bind4_32_tenants", BIND4, bind4_32_tenants),
+    ("bind4_shared_by_32_tenants", BIND4, bind4_shared_by_32_tenants),
+]
+
+# drawn from a seed of their own, so that the plans above keep their bases
 REPEATED = [
+    ("bind6_4_keys_in_256_tenants", BIND6, repeated(BIND6, 4, 256)),
+    ("bind6_8_keys_in_128_tenants", BIND6, repeated(BIND6, 8, 128)),
+    ("bind6_16_keys_in_64_tenants", BIND6, repeated(BIND6, 16, 64)),
     ("bind6_32_keys_in_32_tenants", BIND6, repeated(BIND6, 32, 32)),
     ("bind6_64_keys_in_16_tenants", BIND6, repeated(BIND6, 64, 16)),
-    ("bind6_8_keys_in_128_tenants", BIND6, repeated(BIND6, 8, 128)),
     ("bind6_128_keys_in_8_tenants", BIND6, repeated(BIND6, 128, 8)),
-    ("bind4_32_keys_in_32_tenants", BIND4, repeated(BIND4, 32, 32)),
+    ("bind4_4_keys_in_256_tenants", BIND4, repeated(BIND4, 4, 256)),
     ("bind4_8_keys_in_128_tenants", BIND4, repeated(BIND4, 8, 128)),
+    ("bind4_16_keys_in_64_tenants", BIND4, repeated(BIND4, 16, 64)),
+    ("bind4_32_keys_in_32_tenants", BIND4, repeated(BIND4, 32, 32)),
     ("bind4_64_keys_in_128_tenants", BIND4, repeated(BIND4, 64, 128)),
     ("bind4_1024_keys_in_8_tenants", BIND4, repeated(BIND4, 1024, 8)),
 ]
 
 
-# the problem case: one tunnel endpoint carrying 1,024 VNIs
-def reported_plan():
+# the problem cases: one tunnel endpoint carrying 1,024 VNIs, and eight
+# workloads of one template in 128 consecutive tenants
+def reported_endpoint():
     return [endpoint(MAPPED | 0x0AA8C6B8, 0xB8C000 + i) for i in range(1024)]
+
+
+def reported_bind6():
+    return [bind6(53 + i // 8, 0x8A27C7D73DD0 + i % 8, 0x074202F4710FF8173A69DAD58EE50C68 + i % 8)
+            for i in range(1024)]
 
 
 # ============================================================================
@@ -211,9 +219,13 @@ def load_generator(root):
 def generator_index(generator, matrices, table, bank, value):
     name, width, tenant_low = [("ep", 152, None), ("b4", 80, 80), ("b6", 176, 176)][table]
     index = generator.fold(matrices["%s_key%d" % (name, bank)], generator.mix(wrap(value, width), width))
-    if tenant_low is not None:
-        index ^= generator.fold(matrices["%s_tenant%d" % (name, bank)], (value >> tenant_low) & 0x3FF)
-    return index
+    if tenant_low is None:
+        return index
+    tenant = (value >> tenant_low) & 0x3FF
+    # a generator older than the tenant tables has a tenant matrix
+    if not hasattr(generator, "binding_index"):
+        return index ^ generator.fold(matrices["%s_tenant%d" % (name, bank)], tenant)
+    return generator.binding_index(matrices, name, bank, wrap(value, width), tenant)
 
 
 # ============================================================================
@@ -224,8 +236,6 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--root", default=os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     parser.add_argument("--bases", type=int, default=BASES)
-    parser.add_argument("--repeated", action="store_true",
-                        help="the plans of one key set repeated in consecutive tenants")
     args = parser.parse_args()
     start = time.time()
 
@@ -233,11 +243,12 @@ def main():
     generator = load_generator(args.root)
     matrices = generator.matrices()
 
-    jobs = [] if args.repeated else [("reported", ENDPOINT, reported_plan())]
-    rng = random.Random(SEED)
-    for base in range(args.bases):
-        for name, table, plan in REPEATED if args.repeated else PLANS:
-            jobs.append(("%s/%d" % (name, base), table, plan(rng)))
+    jobs = [("reported_endpoint", ENDPOINT, reported_endpoint()), ("reported_bind6", BIND6, reported_bind6())]
+    for seed, plans in ((SEED, PLANS), (SEED + 1, REPEATED)):
+        rng = random.Random(seed)
+        for base in range(args.bases):
+            for name, table, plan in plans:
+                jobs.append(("%s/%d" % (name, base), table, plan(rng)))
 
     feed = []
     for name, table, values in jobs:

@@ -547,11 +547,11 @@ module lookup_top
   // ==========================================================================
   // Stage 11, binding address
   // ==========================================================================
-  // The tenant fold and one XOR are all that lie between the endpoint result
-  // and the registered binding address. An engine job and a binding-only
-  // request (LOOKUP_TARGET6) take the tenant from the carry instead, and that
-  // select is decoded at stage 10 into a register, so that it adds no logic
-  // to this path.
+  // The tenant term, three 4-input tables and their XOR, and one more XOR are
+  // all that lie between the endpoint result and the registered binding
+  // address. An engine job and a binding-only request (LOOKUP_TARGET6) take
+  // the tenant from the carry instead, and that select is decoded at stage 10
+  // into a register, so that it adds no logic to this path.
   logic             carried_tenant_11, target_11;
   logic [9:0]       lookup_tenant;
   logic [1:0][8:0]  b4_row_12, b6_row_12;

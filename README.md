@@ -59,7 +59,6 @@ Outside CI:
 | Command | Runs |
 |---|---|
 | `make full` | full-size place and route on four seeds with the port FIFO EBR hook (`FLOORPLAN=` places without it), hold check and I/O figures on every seed, crossing report on the committed seed (seed 3), timing report counting a seed as meeting only with setup, hold and the QSPI budget met, bitstream from the committed seed |
-| `make hash-tenants` | dense plans of one key set repeated in consecutive tenants (fails, known issue 30) |
 | `make ooc` | each unit alone, out of context, a third above its clock |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
 | `make -C tb long` | the long testbench runs: line rate, tagged line rate, full dense tables, the full PHY reset width, table churn under line-rate traffic on two seeds |
@@ -105,7 +104,7 @@ synthesized targets on caa5991.
 | CI (`make test`), empty HOME | met | 14 of 14 stages: 160,327 unit checks, 1,270 model checks, 124 testbench tests, 1,964 decoded frames, 3 planted faults, 103 timing-check and 17 coverage-script self-tests | c71e385; `.ci/run` on 5237858 |
 | Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, 23,478 fields, no disagreement | `make test` on c71e385 |
 | Header fields and the FCS, frames at port down, checks after a random power-up | met in simulation | the `fcs_*` tests and scenario `directed_fcs_fields`, the six port-down tests, the 24 `power_up_*` tests | `make test` on c71e385 |
-| Dense address plans | met | 1,024 VNIs of one endpoint stored through the pins with no FULL (`dense_endpoint_vnis`); dense plans from several bases in the model and lookup smoke tests; see known issue 30 for key sets repeated across tenants | `make test`, tb long |
+| Dense address plans | met | 1,024 VNIs of one endpoint stored through the pins with no FULL (`dense_endpoint_vnis`); dense plans from several bases in the model and lookup smoke tests | `make test`, tb long |
 | Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long on c71e385 |
 | Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.3 and 104.3 of 107 and 110 per minimum frame | parser smoke test on c71e385 |
 | First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement with a target probe 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency` on c71e385 |
@@ -245,7 +244,7 @@ reason.
     outside every hunk of `git diff` and the earlier table gives the line
     the same mark; it compares line marks only, not the copy that misses a
     line or the tests that reach it. Without the power-up tests the figure
-    is 94.51% (known issue 33). On
+    is 94.51% (known issue 32). On
     fd73b36, 221 causes were carried from 70d3815 the same way and 16 lines
     of `lookup_engine.sv` were read again. The 70d3815 causes rest in turn
     on comparisons with 3f152ea, 81c29e7 and 4e449b9 whose scripts are not
@@ -422,20 +421,7 @@ reason.
     register bus, and the bound rests on an argument and a cycle model
     outside the repository. The checks in every simulation would flag a
     sum that meets three full spares and any event lost or counted twice.
-30. **Key sets repeated in consecutive tenants do not spread.** The
-    binding index XORs a linear tenant term into the key's hash, because
-    the tenant is known only after the endpoint lookup, so one set of
-    addresses and MACs repeated in consecutive tenants fills whole cosets
-    of the subspace that those tenants span. `make hash-tenants` (outside
-    CI) fails 41 of 320 plans on the bucket floor: a bank of 8 IPv4 keys
-    in 128 tenants reached 214 buckets, and one base of 8 IPv6 keys in
-    128 tenants returned FULL for 4 of its 1,024 inserts, below the
-    required 1,024 IPv6 bindings. A nonlinear tenant term of one LUT level
-    spread these plans like a random hash (at least 410 buckets, no FULL),
-    but took the lookup alone to 138.48, 124.73 and 131.87 MHz on seeds 1
-    to 3 against 133 MHz, so it was not taken. A registered tenant term
-    would add a pipeline stage and was not tried.
-31. **The late checks can still read FCS bytes.** In a frame cut inside
+30. **The late checks can still read FCS bytes.** In a frame cut inside
     its inner IPv6 frame, the ND walk can take a target from FCS bytes and
     make a target probe, whose parity errors are then counted. The frame
     is an `OUTER_LENGTH` drop either way, and the model does the same.
@@ -445,7 +431,7 @@ reason.
     parser's wait for the word after a checkpoint, which tells whether a
     field ends before the FCS, costs a cycle only when that word is late,
     and no test offers it late.
-32. **Limits of the receive drain at port down.** A frame with no word in
+31. **Limits of the receive drain at port down.** A frame with no word in
     the receive FIFO yet (fewer than about 5 bytes received) is counted
     nowhere. A reader that stalls the drain until the port is up again
     keeps the receive MAC in reset, so frames arriving meanwhile are not
@@ -455,7 +441,7 @@ reason.
     clock that stops within one edge of a STATUS write leaves the word and
     its `RX_GOOD` event unseen until it restarts. `PORT_UP_CYCLES` must
     be at least 58 so that the drain fits in a port-up time.
-33. **Limits of the random power-up tests.** The `power_up_*` tests
+32. **Limits of the random power-up tests.** The `power_up_*` tests
     tolerate checks that fire before every reset has been seen asserted
     and both PLL outputs have run four cycles (up to 223 ns, the checks
     firing for at most 31 ns), because the device starts with its reset
@@ -464,7 +450,7 @@ reason.
     reports only its first failure. The 24 tests reach 27 lines that
     other tests do not, some of them `default` arms held unreachable by
     design, so line coverage without them is 94.51%.
-34. **Dense-plan tests that do not tell the old hash apart.** The IPv6
+33. **Dense-plan tests that do not tell the old hash apart.** The IPv6
     plan and the IPv4 plan of 32 tenants of the model and smoke tests
     passed with the hash of release 1.4 on every base tried, and the
     failing source and IPv4 bases of the model test are not run in the
