@@ -1646,6 +1646,29 @@ module decap_parser
 
   assign late_quiet = !late_active || late_done || late_cut_age == 3'd7;
 
+  // data end
+  logic signed [9:0] data_base;
+  logic [8:0]        data_words;
+
+  // Inner word k's lane 1 is received lane 3 of the word that holds its
+  // lanes 0 and 1, because every inner frame starts in lane 2. That byte is
+  // data exactly when the next word is full, so a full word taken at base b
+  // shows it for every inner word below b. data_base is base without its
+  // limit at 64, and data_words holds the inner words shown so far.
+  always_ff @(posedge clk) begin
+    if (realign_clear)
+      data_base <= 10'sd0;
+    else if (tunnel_load)
+      data_base <= 10'(base_load);
+    else if (take_data)
+      data_base <= data_base + 10'sd1;
+
+    if (realign_clear)
+      data_words <= 9'd0;
+    else if (take_data && tunnel_ok && top_lane == 2'd3 && !data_base[9])
+      data_words <= data_base[8:0];
+  end
+
   late_checks u_late (
     .clk          (clk),
     .rst          (reset_q),
@@ -1658,6 +1681,8 @@ module decap_parser
     .word_valid   (late_valid && (late_at_end || !late_last || late_top != 2'd0)),
     .word_last    (late_last && late_at_end),
     .word_top     (late_top),
+    .data_words   (data_words),
+    .data_final   (in_ended),
     .done         (late_done),
     .fail         (late_fail),
     .reason       (late_reason),
@@ -2187,6 +2212,22 @@ module decap_parser
           && frame_bytes < 17'(inner_start) + 17'(key_mark) + 17'd4 + tag_bytes)
         $error("decap_parser %m: binding key read from the FCS");
     end
+  end
+
+  // The target's last byte is inner byte 4 * tail_word + 1.
+  logic       probe_made;
+  logic [8:0] probe_tail;
+
+  always_ff @(posedge clk) begin
+    if (reset_q || report_load)
+      probe_made <= 1'b0;
+    else if (target_raise) begin
+      probe_made <= 1'b1;
+      probe_tail <= u_late.tail_word;
+    end
+    if (!reset_q && report_load && probe_made
+        && 17'(rx_status[31:16]) < 17'(inner_start) + 17'({probe_tail, 2'b00}) + 17'd6 + tag_bytes)
+      $error("decap_parser %m: target probe made on a target read from the FCS");
   end
 
   // late checks, target probe and report register

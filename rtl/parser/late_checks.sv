@@ -17,6 +17,8 @@ module late_checks
   input  logic         word_valid,
   input  logic         word_last,
   input  logic [1:0]   word_top,
+  input  logic [8:0]   data_words,
+  input  logic         data_final,
 
   output logic         done,
   output logic         fail,
@@ -119,6 +121,16 @@ module late_checks
   logic               low_equal;
   logic [3:0]         high_equal;
 
+  // data end of the target
+  logic [8:0]         word_count;
+  logic [8:0]         tail_word;
+  logic               target_ready;
+  logic               target_held;
+  logic               target_data;
+  logic               target_open;
+  logic               probe_now;
+  logic               probe_held;
+
   // link-layer options
   logic [1:0]         link_phase;
   logic               link_high_equal;
@@ -130,6 +142,7 @@ module late_checks
   logic               type_fail_now;
   logic               lladdr_fail;
   logic [1:0]         finish;
+  logic               walked;
 
   // ==========================================================================
   // Input stage
@@ -366,13 +379,46 @@ module late_checks
       target_last <= in_valid && target_phase[5];
   end
 
+  // ==========================================================================
+  // Target against the data end
+  // ==========================================================================
+  // The target is read only when its last byte lies before N - 4. That byte
+  // is lane 1 of its word, and the parser counts in data_words the words
+  // whose lane 1 is known to be data. The count can come after the target,
+  // so the target then waits for it or for the frame's end.
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      word_count <= 9'd0;
+    else if (in_valid)
+      word_count <= word_count + 9'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && target_phase[5])
+      tail_word <= word_count;
+  end
+
+  assign target_ready = target_last && target_fits && (solicitation || target_compare);
+  assign target_data  = data_words > tail_word;
+  assign target_open  = (target_ready || target_held) && !target_data && !data_final;
+  assign probe_now    = target_compare && !(low_equal && &high_equal) || solicitation && unspecified;
+
+  always_ff @(posedge clk) begin
+    if (target_ready)
+      probe_held <= probe_now;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || start) begin
+      target_held  <= 1'b0;
       target_valid <= 1'b0;
       probe        <= 1'b0;
-    end else if (target_last && target_fits && (solicitation || target_compare)) begin
-      target_valid <= 1'b1;
-      probe        <= target_compare && !(low_equal && &high_equal) || solicitation && unspecified;
+    end else begin
+      target_held <= target_open;
+      if ((target_ready || target_held) && target_data) begin
+        target_valid <= 1'b1;
+        probe        <= target_ready ? probe_now : probe_held;
+      end
     end
   end
 
@@ -435,16 +481,20 @@ module late_checks
   // Result
   // ==========================================================================
   // Every flag is final two cycles after the last word enters the input
-  // stage, when a step on that word has run its second cycle.
+  // stage, when a step on that word has run its second cycle. A target that
+  // still waits for the data end holds done back.
   always_ff @(posedge clk) begin
     if (rst || start) begin
       finish <= 2'd0;
+      walked <= 1'b0;
       done   <= 1'b0;
       fail   <= 1'b0;
       reason <= REASON_PASS;
     end else begin
       finish <= {finish[0], in_valid && in_last};
-      if (finish[1]) begin
+      if (finish[1])
+        walked <= 1'b1;
+      if ((finish[1] || walked) && !done && !target_open) begin
         done <= 1'b1;
         fail <= type_fail || lladdr_fail || unspecified && !solicitation;
         if (type_fail)

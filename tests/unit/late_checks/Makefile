@@ -27,9 +27,10 @@ $(BUILD)/tb_late_checks: $(SOURCES)
 	verilator --binary --timing -j 8 -O2 -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tb_late_checks --Mdir $(BUILD)/obj -o $@ $(SOURCES)
 
-# a wrong reference and a wrong target byte must each fail the test
+# a wrong reference, a wrong target byte and a target read from the FCS
+# must each fail the test
 planted: $(BUILD)/tb_late_checks
-	@for fault in reference word; do \
+	@for fault in reference word fcs; do \
 	  if $(BUILD)/tb_late_checks +verilator+quiet +plant=$$fault +frames=500 \
 	       > $(BUILD)/planted_$$fault.log 2>&1; then \
 	    echo "planted $$fault: not detected"; exit 1; \

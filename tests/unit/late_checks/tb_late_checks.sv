@@ -17,6 +17,7 @@ module tb_late_checks;
     bit           type_valid;
     bit           target_valid;
     int           upper_offset;
+    bit           target_fits;
   } outcome_t;
 
   // ==========================================================================
@@ -33,6 +34,8 @@ module tb_late_checks;
   logic         word_valid  = 0;
   logic         word_last   = 0;
   logic [1:0]   word_top    = '0;
+  logic [8:0]   data_words  = '0;
+  logic         data_final  = 0;
   logic         done;
   logic         fail;
   reason_t      reason;
@@ -77,20 +80,24 @@ module tb_late_checks;
   int  random_frames   = 6000;
   bit  plant_reference = 0;
   bit  plant_word      = 0;
+  bit  plant_fcs       = 0;
 
   // ==========================================================================
   // Reference: a plain walk over the inner bytes
   // ==========================================================================
+  // data_end is the frame's data end, N - 4, in inner bytes. Only the target
+  // is held to it, because step 8 overrides rows 1 to 6 in a frame that
+  // ends before a field they read.
   function automatic outcome_t reference(input bytes_t f, input int frame_length,
                                          input logic [47:0] mac, input logic [127:0] address,
-                                         input bit from_any);
+                                         input bit from_any, input int data_end);
     outcome_t     r;
     int           p, q, at, next, size, fixed, option, units, options_end;
     bit           chain_fits, upper, first_fragment, nd, option_bad, mac_wrong;
     logic [47:0]  option_mac;
 
     r = '{fail: 0, reason: REASON_PASS, probe: 0, target: '0, icmp_type: '0,
-          type_valid: 0, target_valid: 0, upper_offset: 0};
+          type_valid: 0, target_valid: 0, upper_offset: 0, target_fits: 0};
     p = 54 + 256 * f[18] + f[19];
     q = (p < frame_length) ? p : frame_length;
 
@@ -140,7 +147,8 @@ module tb_late_checks;
       r.icmp_type  = f[at];
     end
     nd = r.type_valid && r.icmp_type inside {[133:137]} && !first_fragment;
-    if (nd && r.icmp_type >= 135 && at + 24 <= q) begin
+    r.target_fits = nd && r.icmp_type >= 135 && at + 24 <= q;
+    if (r.target_fits && (at + 24 <= data_end || plant_fcs)) begin
       r.target_valid = 1;
       for (int i = 0; i < 16; i++)
         r.target = {r.target[119:0], f[at + 8 + i]};
@@ -347,6 +355,7 @@ module tb_late_checks;
   int       start_cycle;
   int       last_word_cycle;
   int       target_word_cycle;
+  int       target_word;
   bit       cleared;
   bit       done_seen;
   int       done_cycle;
@@ -364,6 +373,52 @@ module tb_late_checks;
   string    hold_note;
   int       done_latency_max  = 0;
   int       probe_latency_max = 0;
+
+  // The data end reaches the unit data_lag cycles after the words, and one
+  // word ahead, as the parser's count of full words taken does.
+  int       data_lag;
+  int       data_total;
+  int       frame_words;
+  int       word_cycles [$];
+  int       proof_cycle;
+  int       final_cycle;
+
+  function automatic void drive_data();
+    int shown;
+
+    if (!frame_open)
+      return;
+    shown = 0;
+    foreach (word_cycles[k])
+      if (word_cycles[k] < cycle - data_lag)
+        shown++;
+    data_words = 9'((shown + 1 < data_total) ? shown + 1 : data_total);
+    data_final = shown == frame_words;
+    if (target_word >= 0 && proof_cycle < 0 && int'(data_words) > target_word)
+      proof_cycle = cycle;
+    if (data_final && final_cycle < 0)
+      final_cycle = cycle;
+  endfunction
+
+  // A target that fits waits for the data end, and done with it.
+  function automatic int done_due();
+    int decided;
+
+    if (last_word_cycle < 0)
+      return -1;
+    if (!expected.target_fits)
+      return last_word_cycle + 4;
+    decided = expected.target_valid ? proof_cycle : final_cycle;
+    if (decided < 0)
+      return -1;
+    return ((decided > last_word_cycle) ? decided : last_word_cycle) + 4;
+  endfunction
+
+  function automatic int probe_due();
+    if (target_word_cycle < 0 || proof_cycle < 0)
+      return -1;
+    return ((proof_cycle > target_word_cycle) ? proof_cycle : target_word_cycle) + 4;
+  endfunction
 
   function automatic outcome_t outputs_now();
     outcome_t o;
@@ -413,14 +468,14 @@ module tb_late_checks;
       probe_unwanted       = 1;
       probe_unwanted_cycle = cycle - start_cycle;
     end
-    if (expected.probe && target_word_cycle >= 0 && cycle == target_word_cycle + 4) begin
+    if (expected.probe && cycle == probe_due()) begin
       probe_checked = 1;
       probe_in_time = probe === 1'b1 && target === expected.target;
     end
     if (probe === 1'b1 && probe_cycle < 0)
       probe_cycle = cycle;
 
-    if (last_word_cycle >= 0 && cycle == last_word_cycle + 4) begin
+    if (cycle == done_due()) begin
       done_checked = 1;
       done_in_time = done === 1'b1;
     end
@@ -437,8 +492,8 @@ module tb_late_checks;
       done_seen  = 1;
       done_cycle = cycle;
       seen       = now;
-      if (last_word_cycle >= 0 && cycle - last_word_cycle > done_latency_max)
-        done_latency_max = cycle - last_word_cycle;
+      if (done_due() >= 0 && cycle - done_due() + 4 > done_latency_max)
+        done_latency_max = cycle - done_due() + 4;
     end
   endfunction
 
@@ -446,6 +501,7 @@ module tb_late_checks;
     @(negedge clk);
     cycle++;
     sample();
+    drive_data();
   endtask
 
   // results of the open frame, taken just before the next start
@@ -461,8 +517,8 @@ module tb_late_checks;
     if (!done_checked)
       done_in_time = done_seen;
     if (done_seen)
-      detail = $sformatf("%s: done rose %0d cycles after the last word", frame_name,
-                         done_cycle - last_word_cycle);
+      detail = $sformatf("%s: done rose %0d cycles after the last word and the data end", frame_name,
+                         done_cycle - done_due() + 4);
     else
       detail = {frame_name, ": done never rose"};
     check(done_seen && done_in_time, detail, BY_DONE);
@@ -471,13 +527,12 @@ module tb_late_checks;
     check(detail == "", {frame_name, ":", detail}, BY_OUTPUTS);
 
     if (expected.probe) begin
-      if (probe_cycle >= 0 && target_word_cycle >= 0 &&
-          probe_cycle - target_word_cycle > probe_latency_max)
-        probe_latency_max = probe_cycle - target_word_cycle;
+      if (probe_cycle >= 0 && probe_due() >= 0 && probe_cycle - probe_due() + 4 > probe_latency_max)
+        probe_latency_max = probe_cycle - probe_due() + 4;
       if (!probe_checked)
         probe_in_time = probe_now && target_now === expected.target;
-      check(probe_in_time, {frame_name, ": probe and target not up 4 cycles after byte U+23"},
-            BY_PROBE);
+      check(probe_in_time, {frame_name, ": probe and target not up 4 cycles after byte U+23 ",
+                            "and its data end"}, BY_PROBE);
     end else
       check(!probe_unwanted,
             $sformatf("%s: probe rose %0d cycles after start with none needed", frame_name,
@@ -490,9 +545,9 @@ module tb_late_checks;
   // ==========================================================================
   // Driver
   // ==========================================================================
-  task automatic run_frame(input string name, input bytes_t bytes, input int gap);
+  task automatic run_frame(input string name, input bytes_t bytes, input int gap,
+                           input int data_end, input int lag);
     int           words;
-    int           target_word;
     logic [127:0] address;
     logic [47:0]  mac;
     bytes_t       driven;
@@ -506,8 +561,8 @@ module tb_late_checks;
       address = {address[119:0], bytes[i]};
 
     frame_name        = name;
-    expected          = reference(bytes, bytes.size(), mac, address, address == 0);
-    target_word       = expected.probe ? (expected.upper_offset + 23) / 4 : -1;
+    expected          = reference(bytes, bytes.size(), mac, address, address == 0, data_end);
+    target_word       = expected.target_fits ? (expected.upper_offset + 23) / 4 : -1;
     frame_open        = 1;
     start_cycle       = cycle;
     last_word_cycle   = -1;
@@ -522,6 +577,14 @@ module tb_late_checks;
     probe_cycle       = -1;
     hold_broken       = 0;
     hold_note         = "";
+    data_lag          = lag;
+    data_total        = (data_end + 2) / 4;
+    frame_words       = words;
+    word_cycles       = {};
+    proof_cycle       = -1;
+    final_cycle       = -1;
+    data_words        = '0;
+    data_final        = 0;
 
     // a planted wrong byte on the first target byte
     driven = bytes;
@@ -544,10 +607,11 @@ module tb_late_checks;
       word_valid = 1;
       word_last  = k == words - 1;
       word_top   = word_last ? 2'((bytes.size() - 1) % 4) : 2'(build.below(4));
-      if (k == target_word)
+      if (k == target_word && expected.probe)
         target_word_cycle = cycle;
       if (word_last)
         last_word_cycle = cycle;
+      word_cycles.push_back(cycle);
       next_cycle();
       word_valid = 0;
       word_last  = 0;
@@ -570,20 +634,24 @@ module tb_late_checks;
     bytes_t  bytes;
     reason_t want;
     bit      want_probe;
+    int      data_end;
   endclass
 
   directed_case cases [$];
 
-  function automatic void add_case(input string name, input reason_t want, input bit want_probe);
+  // a data end below zero is the end of the inner frame, L
+  function automatic void add_case(input string name, input reason_t want, input bit want_probe,
+                                   input int data_end = -1);
     directed_case c = new;
     c.name       = name;
     c.bytes      = build.frame;
     c.want       = want;
     c.want_probe = want_probe;
+    c.data_end   = data_end < 0 ? build.frame.size() : data_end;
     cases.push_back(c);
   endfunction
 
-  task automatic run_directed(input int gap);
+  task automatic run_directed(input int gap, input int lag_most);
     outcome_t     e;
     logic [127:0] address;
     logic [47:0]  mac;
@@ -593,13 +661,14 @@ module tb_late_checks;
         mac = {mac[39:0], cases[n].bytes[i]};
       for (int i = 22; i < 38; i++)
         address = {address[119:0], cases[n].bytes[i]};
-      e = reference(cases[n].bytes, cases[n].bytes.size(), mac, address, address == 0);
+      e = reference(cases[n].bytes, cases[n].bytes.size(), mac, address, address == 0,
+                    cases[n].data_end);
       check((e.fail ? e.reason : REASON_PASS) == cases[n].want && e.probe == cases[n].want_probe,
             $sformatf("reference %s: %s probe %0d, table gives %s probe %0d", cases[n].name,
                       e.fail ? e.reason.name() : "PASS", e.probe, cases[n].want.name(),
                       cases[n].want_probe),
             BY_REFERENCE);
-      run_frame(cases[n].name, cases[n].bytes, gap);
+      run_frame(cases[n].name, cases[n].bytes, gap, cases[n].data_end, build.below(lag_most + 1));
     end
   endtask
 
@@ -1144,7 +1213,45 @@ module tb_late_checks;
     add_case("ah of 12 then redirect without destination", REASON_INNER_TYPE, 1);
   endfunction
 
+  // The target is read only when its last byte lies before the data end.
+  // Rows 1 to 6 still read to L, and step 8 overrides them.
+  function automatic void data_end_cases();
+    for (int fcs = 1; fcs <= 4; fcs++) begin
+      build.begin_frame(MAC, SOURCE); build.add_nd(136, TARGET); build.close_payload();
+      add_case($sformatf("smallest advertisement, last %0d target bytes in the FCS", fcs),
+               REASON_PASS, 0, 78 - fcs);
+    end
+
+    build.begin_frame(MAC, SOURCE); build.add_nd(136, TARGET); build.close_payload();
+    add_case("smallest advertisement, target ends at the data end", REASON_PASS, 1, 78);
+
+    build.begin_frame(MAC, ANY); build.add_nd(135, TARGET); build.close_payload();
+    add_case("ns from ::, last target byte in the FCS", REASON_PASS, 0, 77);
+
+    build.begin_frame(MAC, ANY); build.add_header(0, 8); build.add_nd(135, TARGET);
+    build.close_payload();
+    add_case("ns from :: behind hop-by-hop, target ends at the data end", REASON_PASS, 1, 86);
+
+    build.begin_frame(MAC, SOURCE); build.add_nd(137, TARGET); build.close_payload();
+    add_case("redirect, destination in the FCS", REASON_PASS, 1, 78);
+
+    build.begin_frame(MAC, SOURCE); build.add_nd(137, TARGET); build.close_payload();
+    add_case("redirect, last target byte in the FCS", REASON_PASS, 0, 77);
+
+    build.begin_frame(MAC, SOURCE); build.add_nd(136, TARGET); build.add_option(2, 1, FORGED);
+    build.close_payload();
+    add_case("na with forged tll in the FCS", REASON_LLADDR, 1, 80);
+
+    build.begin_frame(MAC, SOURCE); build.add_nd(136, TARGET); build.add_option(2, 1, MAC);
+    build.close_payload();
+    add_case("na with tll, data end at the first target byte", REASON_PASS, 0, 62);
+
+    build.begin_frame(MAC, SOURCE); build.add_nd(136, SOURCE); build.close_payload();
+    add_case("na target = source, target in the FCS", REASON_PASS, 0, 74);
+  endfunction
+
   function automatic void directed_cases();
+    data_end_cases();
     basic_cases();
     option_cases();
     truncated_cases();
@@ -1165,6 +1272,7 @@ module tb_late_checks;
     int           headers;
     int           pick;
     int           place;
+    int           data_end;
 
     mac     = build.wide();
     address = build.chance(25) ? ANY : build.wide();
@@ -1234,8 +1342,20 @@ module tb_late_checks;
       build.set_payload_end(54 + build.below(65536));
     build.cut(1514);
 
+    // data end: the whole frame, a trailer, an end inside the last four
+    // bytes as in a frame that ends at E, or an end anywhere
+    pick = build.below(100);
+    if (pick < 60)
+      data_end = build.frame.size();
+    else if (pick < 70)
+      data_end = build.frame.size() + 1 + build.below(8);
+    else if (pick < 90)
+      data_end = build.frame.size() - 1 - build.below(4);
+    else
+      data_end = 54 + build.below(build.frame.size() - 53);
+
     run_frame($sformatf("random %0d", index), build.frame,
-              build.chance(40) ? 0 : 5 + build.below(50));
+              build.chance(40) ? 0 : 5 + build.below(50), data_end, build.below(9));
     random_reasons[expected.fail ? expected.reason : REASON_PASS]++;
     random_probes += expected.probe;
   endtask
@@ -1278,6 +1398,7 @@ module tb_late_checks;
     if ($value$plusargs("plant=%s", plant)) begin
       plant_reference = plant == "reference";
       plant_word      = plant == "word";
+      plant_fcs       = plant == "fcs";
       $display("planted fault: %s", plant);
     end
 
@@ -1286,10 +1407,10 @@ module tb_late_checks;
     repeat (3) next_cycle();
 
     directed_cases();
-    run_directed(0);
-    run_directed(30);
+    run_directed(0, 0);
+    run_directed(30, 8);
     reset_in_frame();
-    run_directed(10);
+    run_directed(10, 8);
     for (int i = 0; i < random_frames; i++)
       random_frame(i);
     close_frame();

@@ -1385,16 +1385,21 @@ module tb_decap_parser;
     submit(nd_case("nd first fragment", ipv6_inner(MAC_A, ND_S, 44, b), REASON_INNER_TYPE, 136, 0,
                    '0, 0));
 
-    // Step 8 keeps its reason, and a probe with the whole target still counts.
+    // Step 8 keeps its reason, and a probe on a target that ends before
+    // N - 4 still counts. A target with a byte in the FCS is not read.
     submit(nd_case("nd advert bad fcs", advert(ND_U), REASON_RX_ERROR, 136, 1, ND_U, 1, 0, 0, 0));
     submit(nd_case("nd advert trailer", advert(ND_U), REASON_OUTER_LENGTH, 136, 1, ND_U, 1, 2));
-    submit(nd_case("nd advert ends at E", advert(ND_U), REASON_OUTER_LENGTH, 136, 1, ND_U, 1, 0, 4));
+    for (int cut = 1; cut <= 4; cut++)
+      submit(nd_case($sformatf("nd advert target with %0d bytes in the FCS", cut), advert(ND_U),
+                     REASON_OUTER_LENGTH, 136, 1, ND_U, 0, 0, cut));
     submit(nd_case("nd advert ends in its target", advert(ND_U), REASON_OUTER_LENGTH, 136, 1, ND_U,
                    0, 0, 5));
-    submit(nd_case("nd advert ends after its target", advert(ND_U, own), REASON_OUTER_LENGTH, 136,
-                   1, ND_U, 1, 0, 12));
-    submit(nd_case("nd advert ends one byte after its target", advert(ND_U, own),
-                   REASON_OUTER_LENGTH, 136, 1, ND_U, 1, 0, 11));
+    submit(nd_case("nd advert target ends at N - 4", advert(ND_U, own), REASON_OUTER_LENGTH, 136,
+                   1, ND_U, 1, 0, 8));
+    submit(nd_case("nd advert target ends at N - 3", advert(ND_U, own), REASON_OUTER_LENGTH, 136,
+                   1, ND_U, 0, 0, 9));
+    submit(nd_case("nd advert target ends 4 bytes before N - 4", advert(ND_U, own),
+                   REASON_OUTER_LENGTH, 136, 1, ND_U, 1, 0, 4));
 
     // ARP probes are keyed on their target address
     c = tunnel_case("arp probe", 0, 0, 0, SRC4, 24'h100, 1, MAC_B, '0, 60, REASON_PASS, 1, 17);
