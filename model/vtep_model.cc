@@ -445,14 +445,15 @@ bool followed_header(int next) {
   return std::find(std::begin(kHeaders), std::end(kHeaders), next) != std::end(kHeaders);
 }
 
-// Every byte read lies below L, so a frame that ends before one of them fails
-// its length check, which overrides the outcome. The walk then stops where it
-// stands, and only the probe already decided has an effect.
+// Every byte read lies below L and before the FCS, at N - 4. A frame whose
+// data end before such a byte fails its length check, which overrides the
+// outcome, so the walk then stops where it stands, and only a probe already
+// decided has an effect.
 LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length,
                       FrameFields* record = nullptr) {
   LateFacts facts;
   const uint8_t* x = b.data() + inner;
-  const int received = int(b.size()) - inner;
+  const int data_end = int(b.size()) - 4 - inner;
   auto u16 = [x](int at) { return int(x[at]) << 8 | x[at + 1]; };
   const int payload_end = 54 + u16(18);
   const int end = std::min(payload_end, length);
@@ -471,7 +472,7 @@ LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length,
       return facts;
     }
     fields.chain = FrameFields::kCut;
-    if (offset + 4 > received) return facts;
+    if (offset + 4 > data_end) return facts;
     int size = next == 44 ? 8 : next == 51 ? 4 * (x[offset + 1] + 2) : 8 * (x[offset + 1] + 1);
     if (offset + size > end) {
       fields.chain = FrameFields::kPast;
@@ -497,7 +498,7 @@ LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length,
   // ICMPv6 type and target
   bool icmp = has_upper && next == 58;
   if (icmp && upper < end) {
-    if (upper + 1 > received) return facts;
+    if (upper + 1 > data_end) return facts;
     facts.type_valid = true;
     facts.type = x[upper];
     fields.icmp_type = facts.type;
@@ -507,7 +508,7 @@ LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length,
   static const int kFixed[] = {8, 16, 24, 24, 40};
   int fixed = nd ? kFixed[facts.type - 133] : 0;
   if (nd && facts.type >= 135 && upper + 24 <= end) {
-    if (upper + 24 > received) return facts;
+    if (upper + 24 > data_end) return facts;
     facts.target_valid = true;
     std::copy(x + upper + 8, x + upper + 24, facts.target.begin());
     fields.target_valid = true;
@@ -537,7 +538,7 @@ LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length,
       return facts;
     }
     fields.options = FrameFields::kCut;
-    if (at + 2 > received) return facts;
+    if (at + 2 > data_end) return facts;
     int units = x[at + 1];
     fields.option_list.push_back({x[at], units, -1});
     if (units == 0 || at + 8 * units > payload_end) {
@@ -546,7 +547,7 @@ LateFacts late_checks(const std::vector<uint8_t>& b, int inner, int length,
       return facts;
     }
     if (x[at] == 1 || x[at] == 2) {
-      if (at + 8 > received) return facts;
+      if (at + 8 > data_end) return facts;
       const uint8_t* address = x + at + 2;
       lladdr |= !std::equal(address, address + 6, x + 6);
       int64_t value = 0;

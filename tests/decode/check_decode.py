@@ -55,10 +55,6 @@ class UniformExtension(Packet):
 # reference takes the interface's definition. Each rule counts the frames
 # it changed.
 EXCEPTIONS = [
-    ("cut", "extension chain and Neighbor Discovery fields",
-     "The late checks of a frame that ends before the end of its IP packet read up to its "
-     "last byte, FCS included. Every earlier field is read only when it ends before the FCS.",
-     "4.1, step 8"),
     ("s_tag", "outer EtherType and all after it",
      "A TPID of 0x88A8 is not parsed as a tag, so 0x88A8 is the EtherType and the frame is "
      "not a tunnel frame. scapy decodes an 802.1ad tag.",
@@ -160,17 +156,7 @@ class Reference:
         tagged = len(frame) >= 20 and frame[12:14] == b"\x81\x00"
         tag = 4 if tagged else 0
 
-        # the outer headers' own end, from the received bytes
         data = frame[:-4]
-        announced = 14 + tag
-        if len(frame) >= announced + 20:
-            first = Ether(frame)
-            layer = first.payload.payload if tag else first.payload
-            if isinstance(layer, IP):
-                announced += layer.len
-            elif isinstance(layer, IPv6):
-                announced += 40 + layer.plen
-        self.walk_bytes = frame if len(data) < announced else data
         self.outer(data, tag)
         return self
 
@@ -249,12 +235,12 @@ class Reference:
         self.set("tunnel", 1)
         self.set("S", inner - tag)
         self.set("L", end - inner)
-        self.inner(data[inner:], end - inner, self.walk_bytes[inner:])
+        self.inner(data[inner:], end - inner)
 
     # ------------------------------------------------------------------
     # Inner frame, section 4.2
     # ------------------------------------------------------------------
-    def inner(self, data, length, walk_data):
+    def inner(self, data, length):
         if len(data) < 14:
             return
         frame = Ether(data[:length])
@@ -304,9 +290,7 @@ class Reference:
             self.set("source", arp_source)
         else:
             self.set("source", address_hex(frame[IPv6].src, socket.AF_INET6))
-            if len(walk_data) > len(data):
-                self.rule("cut")
-            self.late(walk_data, length, frame[IPv6])
+            self.late(data, length, frame[IPv6])
 
     # ------------------------------------------------------------------
     # Extension chain and Neighbor Discovery, section 4.9

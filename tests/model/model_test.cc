@@ -1535,6 +1535,51 @@ static void test_late_truncated() {
   CHECK_EQ(send_inner(m, trailer_option).reason, kPass);
 }
 
+// A target with a byte in the FCS is not read, so no probe meets a parity
+// error in the bucket of the target as received.
+static void test_late_target_in_fcs() {
+  Model m;
+  bind_nd(m);
+  EntryWords source = bind6_entry(kTenant, kMac, kSourceA, kEndpointId);
+  auto inject = [&m, &source](const Address16& target) {
+    EntryWords key = bind6_entry(kTenant, kMac, target, kEndpointId);
+    int bank = bucket_index(kBind6, 0, key) != bucket_index(kBind6, 0, source) ? 0 : 1;
+    CHECK(bucket_index(kBind6, bank, key) != bucket_index(kBind6, bank, source));
+    uint32_t slot = location_word(1, bucket_index(kBind6, bank, key), bank, false);
+    m.command({slot}, kInject | kBind6 << 4);
+    return slot;
+  };
+
+  // the smallest advertisement with its last 1 to 4 target bytes in the FCS
+  for (int fcs = 1; fcs <= 4; ++fcs) {
+    frames::Outer cut;
+    cut.cut = fcs;
+    Bytes frame = frames::tunnel(cut, advertisement(kTargetD));
+    CHECK_EQ(frame.size(), size_t(132 - fcs));
+    Address16 received{};
+    std::copy(frame.begin() + 112, frame.begin() + 128, received.begin());
+    uint32_t slot = inject(received);
+    uint32_t count = m.parity_count(), info = m.parity_info();
+    Verdict v = send(m, frame);
+    CHECK(v.reason == kOuterLength && !v.probed && v.tenant == kTenant);
+    CHECK_EQ(m.parity_count(), count);
+    CHECK_EQ(m.parity_info(), info);
+    m.command({slot}, kClearSlot | kBind6 << 4);
+  }
+
+  // a target that ends at N - 4 is read and probed, one that ends at N - 3 not
+  uint32_t slot = inject(kTargetD);
+  uint32_t count = m.parity_count();
+  for (int cut_bytes : {8, 9}) {
+    frames::Outer cut;
+    cut.cut = cut_bytes;
+    Verdict v = send(m, frames::tunnel(cut, advertisement(kTargetD, link_option(2, kMac))));
+    CHECK(v.reason == kOuterLength && v.probed == (cut_bytes == 8));
+    CHECK_EQ(m.parity_count(), count + 1);
+  }
+  m.command({slot}, kClearSlot | kBind6 << 4);
+}
+
 // outcome rows 5 and 6
 static void test_late_lladdr_unspecified() {
   Model m;
@@ -1879,6 +1924,7 @@ int main() {
       {"late_chain", test_late_chain},
       {"late_fragments", test_late_fragments},
       {"late_truncated", test_late_truncated},
+      {"late_target_in_fcs", test_late_target_in_fcs},
       {"late_lladdr", test_late_lladdr_unspecified},
       {"late_target", test_late_target},
       {"arp_probe", test_arp_probe},
