@@ -310,10 +310,11 @@ H11    M    a parser's flag that waits for the target probe's grant is   the pro
                                                                                                                                      seeds
 H12    S    a header field was read from FCS bytes: a 52-byte VXLAN      a field counts only when its last byte lies before N - 4,   tb fcs_runt_vni_low_byte_rx_error,
             runt whose VNI's low byte was the first FCS byte was looked  which the parser learns from the next word offered; a       fcs_ipv6_vni_in_fcs_outer_header,
-            up and charged to a tenant, and IPv6 tunnel frames cut       field in the FCS leaves the frame to step 8, and a binding  fcs_outer_and_inner_fields_not_read;
-            inside the VNI were OUTER_LENGTH, not OUTER_HEADER           key in the FCS makes an endpoint-only request that does     scenario directed_fcs_fields; model
-                                                                         not admit; the model reads every field against N - 4        fcs_fields; parser checks in every
-                                                                                                                                     simulation
+            up and charged to a tenant, IPv6 tunnel frames cut inside    field in the FCS leaves the frame to step 8, a binding key  fcs_outer_and_inner_fields_not_read;
+            the VNI were OUTER_LENGTH, not OUTER_HEADER, and an ND       in the FCS makes an endpoint-only request that does not     scenario directed_fcs_fields; model
+            target cut by the FCS made a target probe                    admit, and a target probe waits until its target is known   fcs_fields, late_target_in_fcs;
+                                                                         to end before N - 4; the model reads every field against    late-check and parser smoke tests;
+                                                                         N - 4                                                       parser checks in every simulation
 H13    S    a frame whose last byte was received just before its port    at port down the read side first delivers every word        tb
             went down was counted in RX_GOOD and RX_OVERFLOW and         written, closes a frame still open with an aborted STATUS   link_down_after_frame_counted_good,
             dropped, because port down reset the receive FIFO's read     word, and only then resets both sides of the FIFO; the      flush_after_frame_counted_good,

@@ -564,8 +564,8 @@ table, with the tenant of the first verdict, the inner source MAC and the
 target. It hits when a valid binding with that key names the endpoint of
 the first verdict. An advertisement or redirect whose target equals its
 source needs no probe, and neither does a solicitation from a bound source.
-The probe is made whenever such a message's target lies inside the frame
-(*U* + 24 ≤ *Q*), whatever the other late checks and step 8 give, so a
+The probe is made whenever such a message's target ends before *N* − 4 as
+well as *U* + 24 ≤ *Q*, whatever the other late checks and step 8 give, so a
 parity error that it meets is counted and reported (section 8.3) even when
 the frame is dropped for another reason.
 

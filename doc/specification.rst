@@ -806,16 +806,32 @@ each pushed data word one cycle after the push, so no word meets its start.
 A frame that its first verdict drops and a bypassed frame never start it.
 Its frame inputs (*L*, the inner source MAC and address and the flag for ::)
 are capture and frame registers, which hold until the frame's report is
-loaded. The unit is done at most 4 cycles after the last word reaches it.
+loaded. The unit is done at most 4 cycles after the last word reaches it,
+or one cycle after the data end of a waiting target is known.
 
 The last word is marked when the count of pushed bytes equals *L*. A frame
 that ends before *L* closes its output with a shorter last word, and step 8
 drops it anyway. That word is passed as a data word, or withheld when it
 holds a single byte, because its second lane would otherwise be read as the
 last target byte. The unit is then never done, so the parser waits 7 cycles
-after that word for a probe that the word may still raise. A probe is
-therefore made exactly when the frame holds the whole target, as the model
-makes it.
+after that word for a probe that the word may still raise.
+
+The target is read only when its last byte lies before *N* − 4. Every inner
+frame starts in lane 2 of a received word, so the target's last byte, lane 1
+of its inner word, is lane 3 of a received word, and it is data exactly when
+the next received word is full. The parser counts in ``data_words`` the
+inner words known to pass this test, because a full received word shows it
+for the inner word that ends in the word before. The unit keeps the index
+of the target's last word and makes the probe, and reports the target, once
+that index is below the count. Until then the target waits, and ``done``
+with it, and when the frame's last word is taken without the count reaching
+it the target is not read. The received words run ahead of the pushed ones,
+so the target waits only when it ends at *L* and the next received word is
+not yet taken, as the FCS word of the smallest advertisement can be. A probe
+is therefore made exactly when the target ends at or before *Q* and before
+*N* − 4, as the model makes it. Rows 1 to 6 still read bytes up to *L*,
+because step 8 overrides them in a frame that ends before one of their
+fields.
 
 When the unit raises its probe flag, the parser requests a
 ``LOOKUP_TARGET6`` lookup with the tenant and endpoint of the first verdict,
@@ -900,6 +916,7 @@ itself, are given in the following table.
 Register               Bits  Contents
 =====================  ====  ==========================================================
 late word stage        36    pushed data word, its last flag and last lane
+data end count         19    inner word of the next received word, and ``data_words``
 held STATUS word       33    valid flag and the word, byte count and status bits
 target probe           57    MAC, wait, grant, taken-grant and response flags, result, probe edge
 report register        412   frame report with the late fields and the written mask
@@ -934,8 +951,9 @@ advertisement took 120.2 cycles.
 Simulation checks flag a word of another frame pushed while a STATUS word is
 held, a good STATUS word pushed before its late outcome, a lookup response
 without a request, a request changed or withdrawn before its grant, a
-second target probe while one is outstanding, the unit started while the
-last frame still waits, a report load into a full register, and a late
+second target probe while one is outstanding, a target probe on a target
+that does not end before *N* − 4, the unit started while the last frame
+still waits, a report load into a full register, and a late
 outcome applied to a reason other than ``PASS``.
 
 7.3 Chained Lookup

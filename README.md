@@ -344,12 +344,14 @@ reason.
     an on-link redirect whose target is another workload is dropped as
     `ND_TARGET`. A solicitation from :: with the target :: is probed on
     that key. The hop limit, the ICMPv6 code and checksum are not checked.
-    A target probe is made whenever the target lies inside the frame, also
-    for a frame that another late check or step 8 drops, so its parity
-    errors are counted (interface document, section 4.9).
+    A target probe is made whenever the target lies inside the IPv6
+    payload and ends before the FCS, also for a frame that another late
+    check or step 8 drops, so its parity errors are counted (interface
+    document, section 4.9).
 21. **Late checks at their limits and a simulator workaround.** The
-    late-check unit is done exactly 4 cycles after the last word, the
-    limit its parser relies on, with no cycle to spare. Verilator 5.046 at
+    late-check unit is done exactly 4 cycles after the last word when the
+    data end of its target is known by then, the limit its parser relies
+    on, with no cycle to spare. Verilator 5.046 at
     `-O2` corrupted part-select writes of a 128-bit register in the unit's
     first form, so the target is held in five registers of its own. The
     unit's outcome does not depend on the lanes after the last byte in
@@ -435,16 +437,12 @@ reason.
     but took the lookup alone to 138.48, 124.73 and 131.87 MHz on seeds 1
     to 3 against 133 MHz, so it was not taken. A registered tenant term
     would add a pipeline stage and was not tried.
-31. **The late checks can still read FCS bytes.** In a frame cut inside
-    its inner IPv6 frame, the ND walk can take a target from FCS bytes and
-    make a target probe, whose parity errors are then counted. The frame
-    is an `OUTER_LENGTH` drop either way, and the model does the same.
-    For an IPv6 frame of 42 to 57 bytes the RTL marks the outer source
-    valid and can bypass a packet that is not UDP, while the model
-    requires the whole IPv6 header first; no test reaches it. The
-    parser's wait for the word after a checkpoint, which tells whether a
-    field ends before the FCS, costs a cycle only when that word is late,
-    and no test offers it late.
+31. **Limits of the checks against the FCS.** For an IPv6 frame of 42 to
+    57 bytes the RTL marks the outer source valid and can bypass a packet
+    that is not UDP, while the model requires the whole IPv6 header first;
+    no test reaches it. The parser's wait for the word after a checkpoint,
+    which tells whether a field ends before the FCS, costs a cycle only
+    when that word is late, and no test offers it late.
 32. **Limits of the receive drain at port down.** A frame with no word in
     the receive FIFO yet (fewer than about 5 bytes received) is counted
     nowhere. A reader that stalls the drain until the port is up again
