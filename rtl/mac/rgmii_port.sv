@@ -185,13 +185,12 @@ module rgmii_port
   // Receive resets
   // ==========================================================================
   // The global receive reset keeps the clock check and event counts. The
-  // port reset of the MAC follows the port state and the receive drain from
-  // the core domain, and the FIFO's write side is reset with its read side.
+  // receive drain halts the MAC from the core domain, and the FIFO's write
+  // side is reset with its read side.
   logic rx_global_rst;
-  logic rx_port_rst;
+  logic rx_start_rst;
+  logic rx_mac_rst;
   logic rx_write_rst;
-  logic port_down;
-  logic rx_stopped;
 
   // The FIFO's reset is registered beside it, because the port state and
   // the local core reset come from logic by the pins while the FIFO's EBR
@@ -199,8 +198,7 @@ module rgmii_port
   // kept copy of its own, so the crossing starts by the pins.
   (* keep *) logic rx_fifo_reset;
   (* keep *) logic rx_write_flush;
-
-  assign port_down = !port_up;
+  (* keep *) logic rx_halt;
 
   reset_sync u_rx_global_reset (
     .clk        (rxc),
@@ -208,29 +206,21 @@ module rgmii_port
     .rst        (rx_global_rst)
   );
 
-  // rx_stopped rises after port_down and falls only after port_up has been
-  // high for a cycle. A glitch between the two, possible only when the port
-  // goes down again at that edge, cannot release the synchronizer, because
-  // its three stages stay set until three receive clock edges pass.
-  reset_sync u_rx_port_reset (
+  // The halt resets the frame start check and the MAC at once, with or
+  // without receive clock edges. The MAC takes its reset through a register
+  // of its own and sees each byte four cycles after the check, so it is
+  // released three cycles later, and both take up the stream at one byte.
+  reset_sync u_rx_start_reset (
     .clk        (rxc),
-    .rst_async  (!rst_async_n || port_down || rx_stopped),
-    .rst        (rx_port_rst)
+    .rst_async  (!rst_async_n || rx_halt),
+    .rst        (rx_start_rst)
   );
 
-  // The MAC's reset follows the port reset STOP_CYCLES later, so a frame
-  // whose last byte reached the pins before the port went down still has
-  // its STATUS word written. The FIFO flush resets the MAC at once, because
-  // a receive clock that starts again after a stop would otherwise end the
-  // cut frame with a STATUS word of its own. The release is not delayed.
-  localparam int STOP_CYCLES = 8;
-
-  logic [STOP_CYCLES-1:0] rx_stop_delay;
-  logic                   rx_mac_rst;
-
-  always_ff @(posedge rxc) rx_stop_delay <= {rx_stop_delay[STOP_CYCLES-2:0], rx_port_rst};
-
-  assign rx_mac_rst = rx_write_rst || (rx_port_rst && rx_stop_delay[STOP_CYCLES-1]);
+  reset_sync u_rx_mac_reset (
+    .clk        (rxc),
+    .rst_async  (rx_start_rst),
+    .rst        (rx_mac_rst)
+  );
 
   reset_sync u_rx_write_reset (
     .clk        (rxc),
@@ -279,31 +269,40 @@ module rgmii_port
   // Receive MAC and FIFO
   // ==========================================================================
   logic         rx_write_valid;
+  logic         rx_write_enable;
   stream_word_t rx_write_word;
   logic [9:0]   rx_write_free;
   logic [5:0]   rx_event;
+  logic         rx_unwritten;
   logic         rx_fifo_valid;
   stream_word_t rx_fifo_word;
   logic         rx_fifo_ready;
 
   rx_mac u_rx_mac (
-    .clk             (rxc),
-    .rst             (rx_mac_rst),
-    .rx_byte         (rx_byte),
-    .rx_dv           (rx_dv),
-    .rx_er           (rx_er),
-    .write_valid     (rx_write_valid),
-    .write_word      (rx_write_word),
-    .write_free      (rx_write_free),
-    .event_good      (rx_event[0]),
-    .event_fcs       (rx_event[1]),
-    .event_runt      (rx_event[2]),
-    .event_oversize  (rx_event[3]),
-    .event_rx_er     (rx_event[4]),
-    .event_overflow  (rx_event[5])
+    .clk              (rxc),
+    .rst              (rx_mac_rst),
+    .rx_byte          (rx_byte),
+    .rx_dv            (rx_dv),
+    .rx_er            (rx_er),
+    .write_valid      (rx_write_valid),
+    .write_word       (rx_write_word),
+    .write_free       (rx_write_free),
+    .event_good       (rx_event[0]),
+    .event_fcs        (rx_event[1]),
+    .event_runt       (rx_event[2]),
+    .event_oversize   (rx_event[3]),
+    .event_rx_er      (rx_event[4]),
+    .event_overflow   (rx_event[5]),
+    .event_unwritten  (rx_unwritten)
   );
 
+  // The MAC's reset is taken up a cycle late by the MAC, so the words and
+  // events it has registered are gated here by the reset itself. A halt
+  // with the receive clock stopped then lets none of them leave when the
+  // clock starts again.
   logic [9:0] rx_fifo_count;
+
+  assign rx_write_enable = rx_write_valid && !rx_mac_rst;
 
   cdc_fifo #(
     .WIDTH  (36),
@@ -311,7 +310,7 @@ module rgmii_port
   ) u_rx_fifo (
     .write_clk    (rxc),
     .write_rst    (rx_write_rst),
-    .write_valid  (rx_write_valid),
+    .write_valid  (rx_write_enable),
     .write_data   (rx_write_word),
     .write_mark   (1'b0),
     .write_ready  (),
@@ -327,35 +326,145 @@ module rgmii_port
   );
 
   // ==========================================================================
+  // Frame start check
+  // ==========================================================================
+  // A frame cut by the halt is closed by the drain even when none of its
+  // words reached the FIFO, as when the receive clock stops within its
+  // first dozen bytes. This check applies the MAC's preamble and SFD rules
+  // to the input cells' outputs, four bytes ahead of the MAC, and counts
+  // the frames that the MAC will take, from the second byte after the SFD
+  // on. A frame counts as ended when its STATUS word reaches the write
+  // pointer that the read side sees, or when the MAC ends it without a word.
+  typedef enum logic [1:0] {
+    START_WAIT_IDLE,
+    START_IDLE,
+    START_PREAMBLE,
+    START_FRAME
+  } start_state_t;
+
+  start_state_t start_state;
+  logic [2:0]   start_count;
+  logic         start_last;
+  logic         early_dv;
+  logic         early_start;
+  logic         status_written;
+  logic [1:0]   frames_begun;
+  logic [1:0]   frames_ended;
+  logic [1:0]   frames_ended_next;
+  logic         frame_begun_rx;
+
+  assign early_dv    = pin_rise[4];
+  assign early_start = early_dv && !rx_start_rst
+                    && pin_rise[3:0] == 4'h5 && pin_fall[3:0] == 4'hD
+                    && (start_state == START_IDLE || start_state == START_PREAMBLE);
+
+  always_ff @(posedge rxc) begin
+    if (rx_start_rst) begin
+      start_state <= START_WAIT_IDLE;
+      start_count <= '0;
+      start_last  <= 1'b0;
+    end else begin
+      unique case (start_state)
+        START_WAIT_IDLE:
+          if (!early_dv)
+            start_state <= START_IDLE;
+        START_IDLE: begin
+          start_count <= 3'd1;
+          start_last  <= 1'b0;
+          if (early_start)
+            start_state <= START_FRAME;
+          else if (early_dv)
+            start_state <= START_PREAMBLE;
+        end
+        START_PREAMBLE: begin
+          start_count <= start_count + 3'd1;
+          start_last  <= start_count == 3'd6;
+          if (!early_dv)
+            start_state <= START_IDLE;
+          else if (early_start)
+            start_state <= START_FRAME;
+          else if (start_last)
+            start_state <= START_WAIT_IDLE;
+        end
+        default:
+          if (!early_dv)
+            start_state <= START_IDLE;
+      endcase
+    end
+  end
+
+  // Frame counts
+  // A STATUS word is written in the cycle after write_valid and its pointer
+  // leaves a cycle later, when the count takes it. Both counts clear with
+  // the FIFO's write side, and the halt leaves them as they are.
+  assign frames_ended_next = frames_ended + 2'(status_written) + 2'(rx_unwritten && !rx_mac_rst);
+
+  always_ff @(posedge rxc or posedge rx_write_rst) begin
+    if (rx_write_rst) begin
+      status_written <= 1'b0;
+      frames_begun   <= '0;
+      frames_ended   <= '0;
+      frame_begun_rx <= 1'b0;
+    end else begin
+      status_written <= rx_write_enable && rx_write_word.kind == KIND_STATUS;
+      frames_begun   <= frames_begun + 2'(early_start);
+      frames_ended   <= frames_ended_next;
+      frame_begun_rx <= early_start || frames_begun != frames_ended_next;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The check must see every frame start of the MAC four cycles ahead.
+  logic [3:0] start_trail;
+
+  always_ff @(posedge rxc) begin
+    start_trail <= {start_trail[2:0], early_start};
+    if (!rx_mac_rst && !u_rx_mac.reset && start_trail[3] != u_rx_mac.frame_start)
+      $error("rgmii_port %m: frame start check %0d, MAC %0d", start_trail[3], u_rx_mac.frame_start);
+  end
+`endif
+
+  // ==========================================================================
   // Receive drain
   // ==========================================================================
-  // The MAC stops at port down, but the FIFO is read out before it is reset,
-  // so a frame whose STATUS word was written still leaves whole. A frame cut
-  // by the MAC's reset leaves what it wrote and is then closed as aborted.
+  // At port down the MAC runs on for HALT_CYCLES, so a frame whose last byte
+  // reached the pins before the port went down still has its STATUS word
+  // written. The drain then halts the MAC, which stops it at once even with
+  // the receive clock stopped. The FIFO is read out before it is reset, so
+  // every frame whose STATUS word was written leaves whole. A frame still
+  // open at the reader, or begun with no word read, is then closed with an
+  // aborted STATUS word, and FIFO words that arrive after that are flushed.
   //
-  // The MAC can write a word up to STOP_CYCLES + 2 receive clock edges
-  // after port_down rises, and the write pointer takes four core cycles
-  // more to reach rx_fifo_count. The drain therefore trusts an empty count
-  // only after SETTLE_CYCLES, which covers a receive clock down to about
-  // 28 MHz. A stopped clock writes nothing. The flush then holds both
-  // sides in reset for FLUSH_CYCLES at least, so the write side is reset
-  // even when the port is up again by then.
-  localparam int SETTLE_CYCLES = 40;
+  // A halted MAC writes nothing, but a pointer written at the receive edge
+  // before a clock stop leaves at the next edge. The drain trusts an empty
+  // count SETTLE_CYCLES after the halt, which covers that edge down to a
+  // receive clock of about 40 MHz. The flush then holds both sides in reset
+  // for FLUSH_CYCLES at least, so the write side is reset even when the
+  // port is up again by then.
+  localparam int HALT_CYCLES   = 8;
+  localparam int SETTLE_CYCLES = 32;
   localparam int FLUSH_CYCLES  = 16;
 
-  if (SETTLE_CYCLES > 64 || FLUSH_CYCLES > 16) begin : g_count_check
-    $error("SETTLE_CYCLES or FLUSH_CYCLES exceeds its counter");
+  // The frame flag takes BEGUN_DELAY cycles more than its synchronizer, so
+  // that when a STATUS word leaves at a late receive edge the flag falls
+  // only after the word is in the count (5 cycles at least) and before the
+  // reader can have taken it (8 cycles at most).
+  localparam int BEGUN_DELAY   = 6;
+
+  if (HALT_CYCLES > 8 || SETTLE_CYCLES > 64 || FLUSH_CYCLES > 16) begin : g_count_check
+    $error("HALT_CYCLES, SETTLE_CYCLES or FLUSH_CYCLES exceeds its counter");
   end
 
   // An empty FIFO is drained within the time the port needs to come up
   // again, so the receive path runs when port_up is seen.
-  if (PORT_UP_CYCLES < SETTLE_CYCLES + FLUSH_CYCLES + 2) begin : g_check
-    $error("PORT_UP_CYCLES must be at least SETTLE_CYCLES + FLUSH_CYCLES + 2");
+  if (PORT_UP_CYCLES < HALT_CYCLES + SETTLE_CYCLES + FLUSH_CYCLES + 2) begin : g_check
+    $error("PORT_UP_CYCLES must be at least HALT_CYCLES + SETTLE_CYCLES + FLUSH_CYCLES + 2");
   end
 
   typedef enum logic [1:0] {
     RX_RUN,
     RX_DRAIN,
+    RX_CLOSE,
     RX_FLUSH
   } rx_state_t;
 
@@ -363,12 +472,16 @@ module rgmii_port
   (* keep *) logic port_up_rx;
   rx_state_t       rx_state;
   rx_state_t       rx_state_next;
+  logic [3:0]      halt_count;
   logic [6:0]      settle_count;
   logic [4:0]      flush_count;
   logic            rx_fifo_empty;
   logic            rx_drained;
   logic            rx_pass;
   logic            frame_open;
+  logic            frame_begun_sync;
+  logic [BEGUN_DELAY-1:0] frame_begun_delay;
+  logic            frame_begun;
   logic            abort_pending;
 
   always_ff @(posedge core_clk) core_reset <= core_rst_local;
@@ -378,13 +491,30 @@ module rgmii_port
   // block, the host queues and the return path across the device.
   always_ff @(posedge core_clk) port_up_rx <= port_up && !core_rst_local;
 
+  sync_bit u_frame_begun (
+    .clk  (core_clk),
+    .rst  (core_rst_local),
+    .d    (frame_begun_rx),
+    .q    (frame_begun_sync)
+  );
+
+  always_ff @(posedge core_clk)
+    frame_begun_delay <= {frame_begun_delay[BEGUN_DELAY-2:0], frame_begun_sync};
+
+  assign frame_begun = frame_begun_delay[BEGUN_DELAY-1];
+
   // Wait counters
-  // Each counter is held at its start outside its own state and stops when
+  // Each counter is held at its start outside its own phase and stops when
   // its top bit sets, so the state logic reads that bit alone. The empty
   // flag is a cycle old, which is safe because the count only falls once
   // the drain has settled.
   always_ff @(posedge core_clk) begin
     if (rx_state != RX_DRAIN)
+      halt_count <= 4'(8 - HALT_CYCLES);
+    else if (!halt_count[3])
+      halt_count <= halt_count + 4'd1;
+
+    if (rx_state != RX_DRAIN || !rx_halt)
       settle_count <= 7'(64 - SETTLE_CYCLES);
     else if (!settle_count[6])
       settle_count <= settle_count + 7'd1;
@@ -406,13 +536,14 @@ module rgmii_port
         if (!port_up_rx)
           rx_state_next = RX_DRAIN;
       RX_DRAIN:
-        if (rx_drained && !frame_open && !abort_pending)
+        if (rx_drained)
+          rx_state_next = frame_open || frame_begun ? RX_CLOSE : RX_FLUSH;
+      RX_CLOSE:
+        if (rx_ready)
           rx_state_next = RX_FLUSH;
-      RX_FLUSH:
+      default:
         if (flush_count[4] && port_up_rx)
           rx_state_next = RX_RUN;
-      default:
-        rx_state_next = RX_FLUSH;
     endcase
     if (core_rst_local)
       rx_state_next = RX_FLUSH;
@@ -420,22 +551,24 @@ module rgmii_port
 
   always_ff @(posedge core_clk) begin
     rx_state       <= rx_state_next;
-    rx_stopped     <= rx_state_next != RX_RUN;
+    rx_halt        <= rx_state_next != RX_RUN
+                   && (rx_state_next != RX_DRAIN || rx_halt || halt_count[3]);
     rx_fifo_reset  <= rx_state_next == RX_FLUSH;
     rx_write_flush <= rx_state_next == RX_FLUSH;
-    rx_pass        <= rx_state_next != RX_FLUSH;
+    rx_pass        <= rx_state_next == RX_RUN || rx_state_next == RX_DRAIN;
+    abort_pending  <= rx_state_next == RX_CLOSE;
   end
 
   // ==========================================================================
   // Abort insertion
   // ==========================================================================
-  // A frame still open when the drain has emptied the FIFO is closed with
-  // an ABORTED status, so the reader never waits for an end that is flushed.
+  // The closing STATUS word carries the bytes delivered so far, zero for a
+  // frame that the reader has not opened.
   logic [15:0] delivered;
   logic        abort_event;
 
   assign rx_valid      = abort_pending || (rx_fifo_valid && rx_pass);
-  assign rx_fifo_ready = rx_ready && !abort_pending && rx_pass;
+  assign rx_fifo_ready = rx_ready && rx_pass;
 
   always_comb begin
     rx_word = rx_fifo_word;
@@ -449,18 +582,14 @@ module rgmii_port
   always_ff @(posedge core_clk) begin
     abort_event <= 1'b0;
     if (core_reset) begin
-      frame_open    <= 1'b0;
-      abort_pending <= 1'b0;
-      delivered     <= '0;
+      frame_open <= 1'b0;
+      delivered  <= '0;
     end else if (abort_pending) begin
       if (rx_ready) begin
-        abort_pending <= 1'b0;
-        frame_open    <= 1'b0;
-        delivered     <= '0;
-        abort_event   <= 1'b1;
+        frame_open  <= 1'b0;
+        delivered   <= '0;
+        abort_event <= 1'b1;
       end
-    end else if (rx_drained) begin
-      abort_pending <= frame_open;
     end else if (rx_valid && rx_ready) begin
       frame_open <= rx_word.kind != KIND_STATUS;
       case (rx_word.kind)
@@ -618,7 +747,7 @@ module rgmii_port
     pulse_sync u_sync (
       .source_clk         (rxc),
       .source_rst         (rx_global_rst),
-      .source_pulse       (rx_event[i]),
+      .source_pulse       (rx_event[i] && !rx_mac_rst),
       .destination_clk    (core_clk),
       .destination_rst    (core_rst_local),
       .destination_pulse  (rx_event_core[i])

@@ -22,7 +22,8 @@ module rx_mac
   output logic         event_runt,
   output logic         event_oversize,
   output logic         event_rx_er,
-  output logic         event_overflow
+  output logic         event_overflow,
+  output logic         event_unwritten
 );
 
   localparam logic [7:0]  SFD          = 8'hD5;
@@ -339,16 +340,24 @@ module rx_mac
   // Each event has one flip-flop of its own, outside the state machine's
   // reset and strobe logic. A runt or overflow found by the state machine
   // leaves a cycle after it is found, in step with the STATUS word's events,
-  // so the two never fall in the same cycle.
+  // so the two never fall in the same cycle. event_unwritten marks a frame
+  // after its SFD that ends without a word, in step with its event.
+  logic unwritten_seen;
+
   always_ff @(posedge clk) begin
-    event_good     <= !reset && status_pending && error_bits[ST_OK];
-    event_fcs      <= !reset && status_pending && error_bits[ST_FCS];
-    event_oversize <= !reset && status_pending && error_bits[ST_OVERSIZE];
-    event_rx_er    <= !reset && status_pending && error_bits[ST_RX_ER];
-    event_runt     <= runt_seen
-                   || (!reset && status_pending && error_bits[ST_RUNT]);
-    event_overflow <= overflow_seen
-                   || (!reset && status_pending && error_bits[ST_TRUNCATED]);
+    unwritten_seen <= !reset && state == S_FRAME && !in_dv && (!counted || dropped);
+  end
+
+  always_ff @(posedge clk) begin
+    event_good      <= !reset && status_pending && error_bits[ST_OK];
+    event_fcs       <= !reset && status_pending && error_bits[ST_FCS];
+    event_oversize  <= !reset && status_pending && error_bits[ST_OVERSIZE];
+    event_rx_er     <= !reset && status_pending && error_bits[ST_RX_ER];
+    event_runt      <= runt_seen
+                    || (!reset && status_pending && error_bits[ST_RUNT]);
+    event_overflow  <= overflow_seen
+                    || (!reset && status_pending && error_bits[ST_TRUNCATED]);
+    event_unwritten <= unwritten_seen;
   end
 
 endmodule

@@ -940,6 +940,79 @@ module tb_rgmii_port;
       end
     end
 
+    // Receive clock stopped inside a frame. Each frame begun before the
+    // port went down is closed once as aborted, whether its clock stays
+    // stopped past the drain (after_sfd bytes sent after the SFD) or starts
+    // again with the rest of the frame while the drain settles.
+    begin
+      int after_sfd [7] = '{2, 3, 5, 8, 12, 20, 60};
+      int bytes_left [5] = '{2, 2, 10, 40, 2};
+      int pause_ns [5] = '{673, 700, 720, 690, 450};
+
+      for (int c = 0; c < 12; c++) begin
+        int events_before [6];
+        int sent;
+        int pause;
+        string label;
+
+        events_before = '{count_good[NET], count_fcs[NET], count_runt[NET], count_oversize[NET],
+                          count_rx_er[NET], count_overflow[NET]};
+        if (c < 7) begin
+          make_frame(frame, 100, 1, 70 + c);
+          sent  = after_sfd[c];
+          pause = 5000;
+          label = $sformatf("clock stopped %0d bytes after the SFD", sent);
+        end else begin
+          make_frame(frame, 216, 1, 70 + c);
+          sent  = 216 - bytes_left[c-7];
+          pause = pause_ns[c-7];
+          label = $sformatf("clock paused %0d ns with %0d bytes left", pause, 216 - sent);
+        end
+
+        u_phy_net.idle(12);
+        for (int i = 0; i < 7; i++)
+          u_phy_net.drive(8'h55, 1'b1, 1'b0);
+        u_phy_net.drive(8'hD5, 1'b1, 1'b0);
+        for (int i = 0; i < sent; i++)
+          u_phy_net.drive(frame[i], 1'b1, 1'b0);
+        u_phy_net.clock_on = 0;
+        #(pause);
+        if (c < 7)
+          check(!port_up[NET], {label, ": port down"});
+        u_phy_net.clock_on = 1;
+        for (int i = sent; i < frame.size(); i++)
+          u_phy_net.drive(frame[i], 1'b1, 1'b0);
+        u_phy_net.idle(1);
+
+        wait_frames(NET, 1, 2000);
+        core_cycles(200);
+        if (received[NET].size() == 1) begin
+          rx_frame_t f;
+          f = received[NET].pop_front();
+          check(f.status[6:0] == 7'(1 << ST_ABORTED) && f.status[31:16] == 16'(f.data.size())
+                && f.data.size() <= sent
+                && (f.data.size() == 0 || same(f.data, frame[0:f.data.size()-1])),
+                $sformatf("%s: aborted status %h after %0d bytes", label, f.status, f.data.size()));
+        end else
+          check(0, $sformatf("%s: %0d frames delivered, one expected", label, received[NET].size()));
+        check(count_overflow[NET] == events_before[5] + 1
+              && count_good[NET] == events_before[0] && count_fcs[NET] == events_before[1]
+              && count_runt[NET] == events_before[2] && count_oversize[NET] == events_before[3]
+              && count_rx_er[NET] == events_before[4],
+              $sformatf("%s: %0d overflow, %0d good, %0d FCS, %0d runt events", label,
+                        count_overflow[NET] - events_before[5], count_good[NET] - events_before[0],
+                        count_fcs[NET] - events_before[1], count_runt[NET] - events_before[2]));
+        received[NET].delete();
+
+        up_cycles = 0;
+        while (!port_up[NET] && up_cycles < 5000) begin
+          @(posedge core_clk);
+          up_cycles++;
+        end
+        check(port_up[NET], {label, ": port up again"});
+      end
+    end
+
     core_cycles(100);
     check(received[NET].size() == 0 && received[HOST].size() == 0, "no stray frames");
     check(u_phy_net.frames.size() == 0 && u_phy_host.frames.size() == 0, "no stray line_bytes frames");
@@ -1061,7 +1134,7 @@ module tb_rgmii_port;
   end
 
   initial begin
-    #3ms;
+    #4ms;
     $display("%0d passed, %0d failed", passed, failed + 1);
     $fatal(1, "time-out");
   end
