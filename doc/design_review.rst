@@ -317,7 +317,7 @@ H12    S    a header field was read from FCS bytes: a 52-byte VXLAN      a field
 H13    S    a frame whose last byte was received just before its port    at port down the read side first delivers every word        tb
             went down was counted in RX_GOOD and RX_OVERFLOW and         written, closes a frame still open with an aborted STATUS   link_down_after_frame_counted_good,
             dropped, because port down reset the receive FIFO's read     word, and only then resets both sides of the FIFO; the      flush_after_frame_counted_good,
-            side and aborted the frame the reader had open               receive MAC stops 8 receive clocks after port down so that  flush_right_after_frame_counted_good,
+            side and aborted the frame the reader had open               receive MAC runs 8 core cycles into the drain, so that      flush_right_after_frame_counted_good,
                                                                          a frame already at its end writes its STATUS                host_flush_after_return_frame_sent_whole,
                                                                                                                                      host_flush_right_after_return_frame_sent_whole,
                                                                                                                                      flush_inside_frame_aborted; MAC

@@ -247,10 +247,10 @@ Domain           Own reset                 Cleared                           Kee
 ===============  ========================  ================================  ==================================
 rx_clk[n]        port down: clock lost,    receive MAC; the read side        pin registers, clock monitor
                  in-band link down or      first delivers every word         divider, link status and event
-                 flush bit                 written, a frame still open is    toggles, which take only the
-                                           closed with an aborted STATUS     global reset; the port's transmit
-                                           word, and then both sides of the  side; every other port
-                                           receive FIFO are reset
+                 flush bit                 written, a frame still open or    toggles, which take only the
+                                           begun is closed with an aborted   global reset; the port's transmit
+                                           STATUS word, and then both sides  side; every other port
+                                           of the receive FIFO are reset
 tx_clk           none                      transmit MACs, read sides of the  nothing in this domain
                                            transmit FIFOs, TX_CTL low
 core_clk         soft reset bit, held 16   parsers, lookup, update engine,   register bus with both halves of
@@ -608,6 +608,34 @@ reset asynchronously, so a count whose clock has stopped still clears with
 the global reset. An abort that the port inserts is counted as a receive
 overflow, in the first cycle that carries no overflow from the receive
 side.
+
+When the port goes down, the receive drain in core_clk lets the MAC run on
+for 8 core cycles, so a frame whose last byte reached the pins before the
+port went down still writes its STATUS word. It then halts the MAC through
+an asynchronous reset, which takes effect whether or not the receive clock
+runs, and gates the MAC's registered FIFO write and events until the MAC
+itself is reset. The halt is released through a reset synchronizer on the
+receive clock when the port is up again. The drain trusts an empty FIFO 32
+core cycles after the halt, which covers a pointer written at the last
+receive edge before a clock stop and published at the next one down to a
+receive clock of about 40 MHz. It then closes the reader's open frame, or a
+frame begun with no word read, with an aborted STATUS word, passes no FIFO
+word after that, and holds both sides of the FIFO in reset for 16 cycles at
+least.
+
+A frame is begun when its SFD leaves the input cells. A frame start check
+applies the MAC's preamble and SFD rules to the input cells' outputs, four
+receive cycles ahead of the MAC, and counts the frames that the MAC will
+take. The MAC is released from the halt three cycles after the check, so
+both take up the byte stream at the same byte, and a simulation check
+compares every frame start of the two. A frame counts as ended when its
+STATUS word reaches the write pointer that the read side sees, or when the
+MAC ends it without a word (an SFD without bytes, a frame dropped at its
+start). The counts clear with the FIFO's write side, and a flag that they
+differ crosses to core_clk through two registers. It is delayed 6 core
+cycles more, so that when a STATUS word leaves at a late receive edge the
+flag falls only after the word is in the FIFO's count (5 cycles at least)
+and before the reader can have taken it (8 cycles at most).
 
 Streams that cross the device pass a registered valid/ready stage with one
 skid word: from each receive FIFO into its parser, into and out of each
@@ -1503,6 +1531,7 @@ link status (x8)            rx_clk[n]          core_clk               level, two
 receive events (x8)         rx_clk[n]          core_clk               Gray count per event kind, two registers    8 ns
 transmit events (x8)        tx_clk             core_clk               Gray count per event kind, two registers    8 ns
 port down to receive (x8)   core_clk           rx_clk[n]              level reset, asynchronous assert            8 ns
+frame begun (x8)            rx_clk[n]          core_clk               level, two registers                        10 ns
 register write/read         qspi_sck           core_clk               toggle handshake, data held                 10 ns
 register read data          core_clk           qspi_sck               read data and blanking flag held            20 ns
 global reset                osc_clk            every domain           asynchronous assert, synchronous release    n/a

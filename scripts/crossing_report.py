@@ -46,6 +46,7 @@ RULES = {
     "receive events":        ("pulse_sync.sv",   "sync",  None),
     "transmit events":       ("pulse_sync.sv",   "sync",  None),
     "port down to receive":  (None,              "reset", None),
+    "frame begun":           ("rgmii_port.sv",   "sync",  "u_frame_begun"),
     "register write/read":   ("qspi_slave.sv",   "any",   None),
     "register read data":    ("qspi_slave.sv",   "held",  None),
     "global reset":          (tuple(GLOBAL_RESET), "async", None),
