@@ -77,7 +77,7 @@ vtep::RxFrame received(const Bytes& frame) {
 }
 
 std::string rx_reset(int port) {
-  return "g_port[" + std::to_string(port) + "].u_port.rx_port_rst";
+  return "g_port[" + std::to_string(port) + "].u_port.rx_mac_rst";
 }
 
 // ============================================================================

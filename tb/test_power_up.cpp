@@ -120,7 +120,7 @@ class PowerUpWindow : public Monitor {
                                       "u_clock_reset.tx_rst"};
     for (int port = 0; port < kPorts; port++) {
       std::string unit = "g_port[" + std::to_string(port) + "].u_port.";
-      names.push_back(unit + "rx_port_rst");
+      names.push_back(unit + "rx_mac_rst");
       names.push_back(unit + "tx_rst_local");
     }
     for (const auto& name : names) signals_.push_back(std::make_unique<Probe>(sim, name));

@@ -52,7 +52,7 @@ Bytes return_frame(int port, int length, uint8_t fill) {
 }
 
 std::string rx_reset(int port) {
-  return "g_port[" + std::to_string(port) + "].u_port.rx_port_rst";
+  return "g_port[" + std::to_string(port) + "].u_port.rx_mac_rst";
 }
 
 std::string tx_reset(int port) {

@@ -153,7 +153,7 @@ TB_TEST(rx_delay_flushed) {
   {
     const int port = 1;
     const uint32_t value = 2;
-    Probe port_reset(bench.sim, "g_port[1].u_port.rx_port_rst");
+    Probe port_reset(bench.sim, "g_port[1].u_port.rx_mac_rst");
     flush_port(bench, run, port, true);
     bench.write(uint16_t(kRxDelay0 + port), value);
     uint64_t written = bench.qspi.last_end();
