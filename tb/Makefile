@@ -155,7 +155,8 @@ CI_TESTS   += $(POWER_UP_TESTS)
 SCRUB_TESTS := scrub_repair table_commands_scrub $(POWER_UP_SEEDS:%=power_up_scrub_%)
 SELF_TESTS  := selftest_loopback selftest_qspi selftest_reconcile
 PHY_TESTS   := phy_reset_full_width
-LONG_TESTS  := dense_tables dense_endpoint_vnis line_rate_four line_rate_three line_rate_tagged_four \
+LONG_TESTS  := dense_tables dense_endpoint_vnis dense_bind6_template dense_bind6_template_seed2 \
+               dense_bind6_template_seed3 line_rate_four line_rate_three line_rate_tagged_four \
                line_rate_tagged_three line_rate_mixed_tags_four line_rate_mixed_tags_three table_churn \
                table_churn_seed2 line_rate_nd_four line_rate_nd_three line_rate_nd_mixed_four \
                line_rate_nd_mixed_three \

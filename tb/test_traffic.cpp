@@ -4,6 +4,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <map>
+#include <set>
 
 #include "fixture.h"
 #include "scenario.h"
@@ -211,6 +212,136 @@ TB_TEST(dense_endpoint_vnis) {
   context.note(std::to_string(model.stash_used(vtep::kEndpoint)) +
                " endpoints in the model's stash");
 }
+
+// ============================================================================
+// IPv6 bindings of one template in consecutive tenants
+// ============================================================================
+// Eight workloads whose MACs and addresses follow a base, repeated in 128
+// consecutive tenants, make 1,024 IPv6 bindings. They are inserted one at a
+// time through the pins into the empty table after the global reset, with
+// the ports idle. Every result must equal the model's, no INSERT may return
+// FULL, and a FIND of every key must return its entry.
+namespace {
+
+struct Template {
+  int             tenant = 0;
+  uint64_t        mac = 0;
+  vtep::Address16 address{};
+};
+
+vtep::Address16 address_plus(vtep::Address16 address, unsigned offset) {
+  for (int byte = 15; byte >= 0 && offset != 0; byte--) {
+    offset += address[size_t(byte)];
+    address[size_t(byte)] = uint8_t(offset);
+    offset >>= 8;
+  }
+  return address;
+}
+
+vtep::EntryWords template_binding(const Template& base, int i) {
+  int tenant = base.tenant + i / 8;
+  uint64_t mac = (base.mac + uint64_t(i % 8)) & 0xFFFFFFFFFFFFULL;
+  return vtep::bind6_entry(tenant, mac, address_plus(base.address, unsigned(i % 8)), tenant);
+}
+
+// a unicast MAC and a tenant range that does not wrap
+Template drawn_template(Bench& bench) {
+  Template base;
+  base.tenant = int(bench.random() % (1024 - 128 + 1));
+  base.mac = bench.random() & 0xFEFFFFFFFFFFULL;
+  for (auto& byte : base.address) byte = uint8_t(bench.random());
+  return base;
+}
+
+std::string template_text(const Template& base) {
+  char text[96];
+  snprintf(text, sizeof text, "tenant %d, MAC %012llx, address ", base.tenant,
+           static_cast<unsigned long long>(base.mac));
+  std::string out = text;
+  for (int i = 0; i < 16; i += 2) {
+    snprintf(text, sizeof text, "%s%02x%02x", i ? ":" : "", base.address[size_t(i)],
+             base.address[size_t(i + 1)]);
+    out += text;
+  }
+  return out;
+}
+
+void template_plan(Bench& bench, TestContext& context, const Template& base) {
+  bench.power_up();
+  vtep::Model model;
+  model.reset();
+  context.note("base " + template_text(base));
+
+  int tag = 1, differ = 0;
+  auto command = [&](int opcode, const vtep::EntryWords& entry, int i) {
+    uint32_t op_word = uint32_t(opcode) | uint32_t(vtep::kBind6) << 4 | uint32_t(tag++) << 16;
+    vtep::Result expected = model.command(entry, op_word);
+    model.write_register(vtep::kRegResultPop, 0);
+    vtep::Result result = bench.command(entry, op_word);
+    for (int w = 0; w < 9; w++)
+      if (result[size_t(w)] != expected[size_t(w)]) {
+        char text[128];
+        snprintf(text, sizeof text, "%s %d: result word %d is %08x, model %08x",
+                 opcode == vtep::kInsert ? "INSERT" : "FIND", i, w, result[size_t(w)],
+                 expected[size_t(w)]);
+        if (differ++ < 10) context.check(false, text);
+        break;
+      }
+    return result;
+  };
+
+  // inserts
+  int full = 0, first_full = -1, stashed = 0;
+  for (int i = 0; i < 1024; i++) {
+    vtep::EntryWords entry = template_binding(base, i);
+    int status = int(command(vtep::kInsert, entry, i)[0] >> 16 & 15);
+    if (status == vtep::kFull && first_full < 0) first_full = i;
+    full += status == vtep::kFull;
+    stashed += status == vtep::kStashed;
+  }
+
+  // every key found with its entry, and the rows that hold it
+  int found = 0;
+  std::set<int> held[2], reached[2];
+  for (int i = 0; i < 1024; i++) {
+    vtep::EntryWords entry = template_binding(base, i);
+    vtep::Result result = command(vtep::kFind, entry, i);
+    bool same = true;
+    for (int w = 0; w < 6; w++) same = same && result[size_t(w + 2)] == entry[size_t(w)];
+    same = same && result[8] == (entry[6] | 1u << (196 - 192));
+    if ((result[0] >> 16 & 15) == vtep::kOk && (result[1] >> 15 & 1) && same) {
+      found++;
+      if (!(result[1] >> 14 & 1)) held[result[1] >> 13 & 1].insert(int(result[1] >> 4 & 511));
+    }
+    for (int bank = 0; bank < 2; bank++)
+      reached[bank].insert(vtep::bucket_index(vtep::kBind6, bank, entry));
+  }
+
+  context.check(differ == 0, std::to_string(differ) + " results differ from the model");
+  context.check(full == 0, std::to_string(full) + " INSERTs returned FULL, the first INSERT " +
+                               std::to_string(first_full));
+  context.check(found == 1024, std::to_string(found) + " of 1,024 bindings found");
+  context.note("the hash reaches " + std::to_string(reached[0].size()) + " rows of bank 0 and " +
+               std::to_string(reached[1].size()) + " of bank 1, the bindings are held in " +
+               std::to_string(held[0].size()) + " and " + std::to_string(held[1].size()) +
+               " rows, " + std::to_string(stashed) + " INSERTs returned STASHED");
+}
+
+}  // namespace
+
+// tenant 53 onwards, MAC 8a:27:c7:d7:3d:d0, address 742:2f4:710f:f817:3a69:dad5:8ee5:c68
+TB_TEST(dense_bind6_template) {
+  Template base;
+  base.tenant = 53;
+  base.mac = 0x8A27C7D73DD0ULL;
+  base.address = {0x07, 0x42, 0x02, 0xF4, 0x71, 0x0F, 0xF8, 0x17,
+                  0x3A, 0x69, 0xDA, 0xD5, 0x8E, 0xE5, 0x0C, 0x68};
+  template_plan(bench, context, base);
+}
+
+// bases drawn from the seed of the test name
+TB_TEST(dense_bind6_template_seed2) { template_plan(bench, context, drawn_template(bench)); }
+TB_TEST(dense_bind6_template_seed3) { template_plan(bench, context, drawn_template(bench)); }
 
 // ============================================================================
 // Line rate

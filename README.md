@@ -62,7 +62,7 @@ Outside CI:
 | `make hash-tenants` | dense plans of one key set repeated in consecutive tenants (fails, known issue 30) |
 | `make ooc` | each unit alone, out of context, a third above its clock |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
-| `make -C tb long` | the long testbench runs: line rate, tagged line rate, full dense tables, the full PHY reset width, table churn under line-rate traffic on two seeds |
+| `make -C tb long` | the long testbench runs: line rate, tagged line rate, full dense tables, IPv6 bindings of one template in 128 tenants, the full PHY reset width, table churn under line-rate traffic on two seeds |
 | `make -C tb COVERAGE=1 test coverage` | line coverage of the testbench, failing under 90% of lines |
 | `make netlist` | a four-state run and a smoke test on a synthesized netlist (Icarus Verilog) |
 
