@@ -220,7 +220,9 @@ TB_TEST(dense_endpoint_vnis) {
 // consecutive tenants, make 1,024 IPv6 bindings. They are inserted one at a
 // time through the pins into the empty table after the global reset, with
 // the ports idle. Every result must equal the model's, no INSERT may return
-// FULL, and a FIND of every key must return its entry.
+// FULL, and a FIND of every key must return its entry. The model's hash must
+// reach at least 400 of the 512 rows of each bank, as a random hash does
+// with 1,024 keys (443 on average).
 namespace {
 
 struct Template {
@@ -321,6 +323,9 @@ void template_plan(Bench& bench, TestContext& context, const Template& base) {
   context.check(full == 0, std::to_string(full) + " INSERTs returned FULL, the first INSERT " +
                                std::to_string(first_full));
   context.check(found == 1024, std::to_string(found) + " of 1,024 bindings found");
+  context.check(reached[0].size() >= 400 && reached[1].size() >= 400,
+                "the hash reaches " + std::to_string(reached[0].size()) + " rows of bank 0 and " +
+                    std::to_string(reached[1].size()) + " of bank 1, fewer than 400");
   context.note("the hash reaches " + std::to_string(reached[0].size()) + " rows of bank 0 and " +
                std::to_string(reached[1].size()) + " of bank 1, the bindings are held in " +
                std::to_string(held[0].size()) + " and " + std::to_string(held[1].size()) +
