@@ -10,6 +10,8 @@ mkdir -p "$build"
 
 verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_lookup -Mdir "$build/obj" -o tb_lookup \
+  -CFLAGS "-std=c++17 -I$root/model" \
+  "$root/model/vtep_model.cc" "$root/model/vtep_tables.cc" "$root/tests/unit/lookup/model_dpi.cc" \
   "$root/rtl/vtep_pkg.sv" "$root/rtl/generated/vtep_hash_pkg.sv" \
   "$root/rtl/common/sdp_ram.sv" "$root/rtl/common/ebr_ram.sv" "$root"/rtl/lookup/*.sv \
   "$root/tests/unit/lookup/tb_lookup.sv" > "$build/build.log" 2>&1 \

@@ -821,10 +821,140 @@ module tb_lookup;
              bases_full, fingerprint);
   endtask
 
-  // The first bases of each plan of the model test. They run in a process of
-  // their own that the test sequence starts and awaits, because inlined into
-  // that sequence they make Verilator 5.046 split it and lose a fork's sync
-  // variable.
+  // ==========================================================================
+  // Key sets repeated in consecutive tenants
+  // ==========================================================================
+  // One set of MACs and addresses, consecutive from a base, is repeated in
+  // consecutive tenants. Each base is loaded into an empty table beside the
+  // reference model, which must give the same result for every INSERT and
+  // FIND. No INSERT may return FULL, every key must be found again, and the
+  // hash of each bank must reach at least 400 of its 512 rows, as a random
+  // hash does with 1,024 keys.
+  import "DPI-C" function void model_reset();
+  import "DPI-C" function void model_command(input bit [223:0] data, input bit [31:0] op_word,
+                                             output bit [287:0] words);
+  import "DPI-C" function int model_bucket(input int code, input int bank, input bit [223:0] data);
+
+  localparam int SPREAD_FLOOR = 400;
+
+  int           template_keys;
+  logic [9:0]   template_tenant;
+  logic [47:0]  template_mac;
+  logic [127:0] template_address;
+
+  function automatic entry_t template_entry(input table_t code, input int i);
+    logic [9:0]  tenant = template_tenant + 10'(i / template_keys);
+    logic [47:0] mac    = template_mac + 48'(i % template_keys);
+    if (code == TABLE_BIND6)
+      return bind6_entry(mac, template_address + 128'(i % template_keys), tenant, tenant);
+    return bind4_entry(mac, template_address[31:0] + 32'(i % template_keys), tenant, tenant);
+  endfunction
+
+  // Base 0 of eight IPv6 keys in 128 tenants is given, the others are drawn.
+  task automatic tenant_plan(input table_t code, input int keys, input int tenants,
+                             input int bases);
+    int           entries = keys * tenants;
+    int           bases_failed = 0;
+    int           full, first_full, differ, found, fewest;
+    int           rows [2];
+    logic [511:0] reached [2];
+    entry_t       entry;
+    logic [31:0]  op_word;
+    logic [287:0] expected;
+    string        name = $sformatf("tenants %s %0d x %0d", code == TABLE_BIND6 ? "IPv6" : "IPv4",
+                                   keys, tenants);
+
+    template_keys = keys;
+    draw_state    = 64'h7E4A47 + 64'(keys) * 64'h10000 + 64'(code);
+    fewest        = 512;
+    for (int b = 0; b < bases; b++) begin
+      template_tenant  = 10'(draw() % 64'(1024 - tenants + 1));
+      template_mac     = 48'(draw()) & ~48'h0100_0000_0000;
+      template_address = {draw(), draw()};
+      if (code == TABLE_BIND6 && keys == 8 && tenants == 128 && b == 0) begin
+        template_tenant  = 10'd53;
+        template_mac     = 48'h8A27_C7D7_3DD0;
+        template_address = 128'h0742_02F4_710F_F817_3A69_DAD5_8EE5_0C68;
+      end
+
+      run(OP_CLEAR, code, '0);
+      check(status() == RESULT_OK, $sformatf("%s base %0d: clear", name, b));
+      if (code == TABLE_BIND6) begin
+        bind6_map.delete();
+        bind6_known.delete();
+      end else begin
+        bind4_map.delete();
+      end
+      model_reset();
+
+      // inserts and finds, each against the model
+      full       = 0;
+      first_full = -1;
+      differ     = 0;
+      found      = 0;
+      for (int pass = 0; pass < 2; pass++)
+        for (int i = 0; i < entries; i++) begin
+          opcode_t op = pass == 0 ? OP_INSERT : OP_FIND;
+          entry = template_entry(code, i);
+          if (op == OP_FIND)
+            run(op, code, entry);
+          else if (code == TABLE_BIND6)
+            insert_bind6(entry);
+          else
+            insert_bind4(entry);
+          op_word = {16'd0, 10'd0, code, op};
+          model_command(entry, op_word, expected);
+          if (result[0][31:16] != expected[31:16] || {result[8], result[7], result[6], result[5],
+                result[4], result[3], result[2], result[1]} != expected[287:32]) begin
+            if (differ < 5)
+              $display("  %s base %0d: %s %0d gives %h %h, model %h %h", name, b, op.name(), i,
+                       result[0][31:16], result[1], expected[31:16], expected[63:32]);
+            differ++;
+          end
+          if (op == OP_INSERT && status() == RESULT_FULL) begin
+            if (first_full < 0)
+              first_full = i;
+            full++;
+          end
+          if (op == OP_FIND && status() == RESULT_OK && result[1][15] &&
+              result_entry() == entry)
+            found++;
+        end
+
+      // rows that the model's hash reaches in each bank
+      reached = '{default: '0};
+      for (int i = 0; i < entries; i++) begin
+        entry = template_entry(code, i);
+        for (int bank = 0; bank < 2; bank++)
+          reached[bank][model_bucket(int'(code), bank, entry)] = 1'b1;
+      end
+      foreach (rows[bank]) begin
+        rows[bank] = $countones(reached[bank]);
+        if (rows[bank] < fewest)
+          fewest = rows[bank];
+      end
+
+      check(differ == 0, $sformatf("%s base %0d: %0d results differ from the model", name, b,
+                                   differ));
+      check(full == 0, $sformatf("%s base %0d: %0d FULL, the first at INSERT %0d", name, b, full,
+                                 first_full));
+      check(found == entries, $sformatf("%s base %0d: %0d of %0d keys found", name, b, found,
+                                        entries));
+      check(rows[0] >= SPREAD_FLOOR && rows[1] >= SPREAD_FLOOR,
+            $sformatf("%s base %0d: the hash reaches %0d rows of bank 0 and %0d of bank 1", name,
+                      b, rows[0], rows[1]));
+      if (differ != 0 || full != 0 || found != entries || rows[0] < SPREAD_FLOOR ||
+          rows[1] < SPREAD_FLOOR)
+        bases_failed++;
+    end
+    $display("%s: %0d bases, %0d failed, fewest rows reached %0d", name, bases, bases_failed,
+             fewest);
+  endtask
+
+  // The first bases of each plan of the model test, then the key sets
+  // repeated in consecutive tenants. They run in a process of their own that
+  // the test sequence starts and awaits, because inlined into that sequence
+  // they make Verilator 5.046 split it and lose a fork's sync variable.
   bit dense_start = 1'b0;
   bit dense_done  = 1'b0;
 
@@ -835,6 +965,11 @@ module tb_lookup;
     dense_plan(PLAN_BIND6_RUN, 3);
     dense_plan(PLAN_BIND4_RUN, 1);
     dense_plan(PLAN_BIND4_TENANTS, 1);
+    tenant_plan(TABLE_BIND6, 8, 128, 3);
+    tenant_plan(TABLE_BIND6, 4, 256, 3);
+    tenant_plan(TABLE_BIND6, 16, 64, 3);
+    tenant_plan(TABLE_BIND4, 8, 128, 3);
+    tenant_plan(TABLE_BIND4, 64, 16, 3);
     dense_done = 1'b1;
   end
 
