@@ -61,7 +61,7 @@ Outside CI:
 | `make full` | full-size place and route on four seeds with the port FIFO EBR hook (`FLOORPLAN=` places without it), each seed stopped after five hours; hold check and I/O figures on every routed seed, crossing report on the committed seed (seed 3), timing report of all four seeds in `build/pnr/timing.txt`, counting a seed as meeting only with setup, hold and the QSPI budget met and giving a stopped seed's last router progress, bitstream from the committed seed; every step runs whatever an earlier one found |
 | `make ooc` | each unit alone, out of context, a third above its clock |
 | `make model` | the Murphi models (needs Debian's `rumur`) |
-| `make -C tb long` | the long testbench runs: line rate, tagged line rate, full dense tables, the full PHY reset width, table churn under line-rate traffic on two seeds |
+| `make -C tb long` | the long testbench runs: line rate, tagged line rate, full dense tables, IPv6 bindings of one template in 128 tenants, the full PHY reset width, table churn under line-rate traffic on two seeds |
 | `make -C tb COVERAGE=1 test coverage` | line coverage of the testbench, failing under 90% of lines |
 | `make netlist` | a four-state run and a smoke test on a synthesized netlist (Icarus Verilog) |
 
