@@ -1669,7 +1669,7 @@ module tb_lookup;
     // inserts need a cuckoo path, and overfilling the rows sends the
     // target's own insert to the stash.
     for (int candidate = 0; churn.size() < 17; candidate++) begin
-      key6 = {10'd12, 128'h20010db8000c00000000000000000000 | 128'(candidate), 48'h02600000C001};
+      key6 = {10'd13, 128'h20010db8000c00000000000000000000 | 128'(candidate), 48'h02600000C001};
       if (bind6_index(1'b0, key6) < 9'd2 && bind6_index(1'b1, key6) < 9'd2)
         churn.push_back(key6);
     end
@@ -1687,11 +1687,11 @@ module tb_lookup;
     target_places.delete();
     target_moves   = 0;
     target_stashed = 0;
-    insert_bind6(bind6_entry(churn_target[47:0], churn_target[175:48], 10'd12, 10'd50));
+    insert_bind6(bind6_entry(churn_target[47:0], churn_target[175:48], 10'd13, 10'd50));
     check(status() == RESULT_OK, "churn target insert");
     place_target(1'b1);
     for (int i = 1; i < 7; i++) begin
-      insert_bind6(bind6_entry(churn[i][47:0], churn[i][175:48], 10'd12, 10'd50));
+      insert_bind6(bind6_entry(churn[i][47:0], churn[i][175:48], 10'd13, 10'd50));
       neighbours.push_back(churn[i]);
       place_target(1'b0);
     end
@@ -1701,12 +1701,12 @@ module tb_lookup;
     for (int round = 0; round < 24; round++) begin
       key6 = churn[next_neighbour];
       next_neighbour = next_neighbour == 16 ? 1 : next_neighbour + 1;
-      insert_bind6(bind6_entry(key6[47:0], key6[175:48], 10'd12, 10'd50));
+      insert_bind6(bind6_entry(key6[47:0], key6[175:48], 10'd13, 10'd50));
       if (status() != RESULT_FULL)
         neighbours.push_back(key6);
       place_target(1'b0);
       key6 = neighbours.pop_front();
-      delete_bind6(bind6_entry(key6[47:0], key6[175:48], 10'd12, 10'd50));
+      delete_bind6(bind6_entry(key6[47:0], key6[175:48], 10'd13, 10'd50));
       place_target(1'b0);
     end
 
@@ -1715,15 +1715,15 @@ module tb_lookup;
       for (int i = 0; i < 3; i++) begin
         key6 = churn[next_neighbour];
         next_neighbour = next_neighbour == 16 ? 1 : next_neighbour + 1;
-        insert_bind6(bind6_entry(key6[47:0], key6[175:48], 10'd12, 10'd50));
+        insert_bind6(bind6_entry(key6[47:0], key6[175:48], 10'd13, 10'd50));
         if (status() != RESULT_FULL)
           neighbours.push_back(key6);
       end
       place_target(1'b0);
-      delete_bind6(bind6_entry(churn_target[47:0], churn_target[175:48], 10'd12, 10'd50));
+      delete_bind6(bind6_entry(churn_target[47:0], churn_target[175:48], 10'd13, 10'd50));
       check(status() == RESULT_OK, "churn target delete");
       repeat (100) @(posedge clk);
-      insert_bind6(bind6_entry(churn_target[47:0], churn_target[175:48], 10'd12, 10'd50));
+      insert_bind6(bind6_entry(churn_target[47:0], churn_target[175:48], 10'd13, 10'd50));
       check(status() inside {RESULT_OK, RESULT_STASHED}, "churn target insert again");
       place_target(1'b1);
       for (int i = 0; i < 3; i++) begin
