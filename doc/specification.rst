@@ -811,10 +811,9 @@ or one cycle after the data end of a waiting target is known.
 
 The last word is marked when the count of pushed bytes equals *L*. A frame
 that ends before *L* closes its output with a shorter last word, and step 8
-drops it anyway. That word is passed as a data word, or withheld when it
-holds a single byte, because its second lane would otherwise be read as the
-last target byte. The unit is then never done, so the parser waits 7 cycles
-after that word for a probe that the word may still raise.
+drops it anyway. That word is passed as a data word, and the unit is then
+never done, so the parser waits 7 cycles after that word for a probe that
+the word may still raise.
 
 The target is read only when its last byte lies before *N* − 4. Every inner
 frame starts in lane 2 of a received word, so the target's last byte, lane 1

@@ -1628,12 +1628,11 @@ module decap_parser
     late_data  <= push_word.data;
   end
 
-  // A frame that ends before L closes its output early. Its last word is
-  // passed as a data word, and dropped when it holds one byte, because its
-  // second lane would be read as the last target byte. The outcome is then
-  // step 8's, and only a probe already decided counts. Such a frame is not
-  // done, so the report waits 7 cycles for a probe that its last word may
-  // still raise, which the unit does within 4.
+  // A frame that ends before L closes its output early, and its last word
+  // is passed as a data word. The outcome is then step 8's, and only a
+  // probe already decided counts. Such a frame is not done, so the report
+  // waits 7 cycles for a probe that its last word may still raise, which
+  // the unit does within 4.
   assign late_at_end = out_bytes == inner_length[15:0];
   assign late_cut    = late_valid && late_last && !late_at_end;
 
@@ -1678,7 +1677,7 @@ module decap_parser
     .source       (byte_swap128(capture[8*22 +: 128])),
     .unspecified  (source_unspecified),
     .word         (late_data),
-    .word_valid   (late_valid && (late_at_end || !late_last || late_top != 2'd0)),
+    .word_valid   (late_valid),
     .word_last    (late_last && late_at_end),
     .word_top     (late_top),
     .data_words   (data_words),

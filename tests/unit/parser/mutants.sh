@@ -62,7 +62,8 @@ s/response_valid_local \&\& lookup_pending \&\& !target_out;/response_valid_loca
 s/: arp_probe  ? capture\[8\*38 +: 32\]/: arp_probe  ? capture[8*28 +: 32]/
 s/: source_unspecified ? LOOKUP_ENDPOINT_ONLY/: 1'b0 ? LOOKUP_ENDPOINT_ONLY/
 s/\.word_last    (late_last \&\& late_at_end),/.word_last    (late_last),/
-s/(late_at_end || !late_last || late_top != 2'd0)/(1'b1)/
+s/ \&\& top_lane == 2'd3 \&\& !data_base\[9\]/ \&\& !data_base[9]/
+s/\.data_final   (in_ended),/.data_final   (1'b0),/
 s/  assign lookup_request.mac      = target_wait ? target_mac : /  assign lookup_request.mac      = /
 s/status_data\[ST_OK\]              = status_good \&\& !late_dropped;/status_data[ST_OK]              = status_good;/
 s/      report_valid   <= !load_wait;/      report_valid   <= 1'b1;/
