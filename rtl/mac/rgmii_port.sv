@@ -332,9 +332,14 @@ module rgmii_port
   // words reached the FIFO, as when the receive clock stops within its
   // first dozen bytes. This check applies the MAC's preamble and SFD rules
   // to the input cells' outputs, four bytes ahead of the MAC, and counts
-  // the frames that the MAC will take, from the second byte after the SFD
-  // on. A frame counts as ended when its STATUS word reaches the write
-  // pointer that the read side sees, or when the MAC ends it without a word.
+  // the frames that the MAC will take. A frame counts as ended when its
+  // STATUS word reaches the write pointer that the read side sees, or when
+  // the MAC ends it without a word.
+  //
+  // The SFD reaches a register only at the second edge after it, so a run
+  // whose seventh byte is preamble is taken as begun until its next byte is
+  // seen. A clock that stops right after the SFD then still leaves a frame
+  // to close, and a run whose next byte is no SFD drops the flag again.
   typedef enum logic [1:0] {
     START_WAIT_IDLE,
     START_IDLE,
@@ -347,6 +352,7 @@ module rgmii_port
   logic         start_last;
   logic         early_dv;
   logic         early_start;
+  logic         early_pending;
   logic         status_written;
   logic [1:0]   frames_begun;
   logic [1:0]   frames_ended;
@@ -357,6 +363,8 @@ module rgmii_port
   assign early_start = early_dv && !rx_start_rst
                     && pin_rise[3:0] == 4'h5 && pin_fall[3:0] == 4'hD
                     && (start_state == START_IDLE || start_state == START_PREAMBLE);
+  assign early_pending = early_dv && !rx_start_rst && !early_start
+                      && start_state == START_PREAMBLE && start_count == 3'd6;
 
   always_ff @(posedge rxc) begin
     if (rx_start_rst) begin
@@ -409,7 +417,7 @@ module rgmii_port
       status_written <= rx_write_enable && rx_write_word.kind == KIND_STATUS;
       frames_begun   <= frames_begun + 2'(early_start);
       frames_ended   <= frames_ended_next;
-      frame_begun_rx <= early_start || frames_begun != frames_ended_next;
+      frame_begun_rx <= early_start || early_pending || frames_begun != frames_ended_next;
     end
   end
 

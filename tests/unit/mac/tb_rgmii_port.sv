@@ -945,11 +945,11 @@ module tb_rgmii_port;
     // stopped past the drain (after_sfd bytes sent after the SFD) or starts
     // again with the rest of the frame while the drain settles.
     begin
-      int after_sfd [7] = '{2, 3, 5, 8, 12, 20, 60};
+      int after_sfd [8] = '{1, 2, 3, 5, 8, 12, 20, 60};
       int bytes_left [5] = '{2, 2, 10, 40, 2};
       int pause_ns [5] = '{673, 700, 720, 690, 450};
 
-      for (int c = 0; c < 12; c++) begin
+      for (int c = 0; c < 13; c++) begin
         int events_before [6];
         int sent;
         int pause;
@@ -957,15 +957,15 @@ module tb_rgmii_port;
 
         events_before = '{count_good[NET], count_fcs[NET], count_runt[NET], count_oversize[NET],
                           count_rx_er[NET], count_overflow[NET]};
-        if (c < 7) begin
+        if (c < 8) begin
           make_frame(frame, 100, 1, 70 + c);
           sent  = after_sfd[c];
           pause = 5000;
           label = $sformatf("clock stopped %0d bytes after the SFD", sent);
         end else begin
           make_frame(frame, 216, 1, 70 + c);
-          sent  = 216 - bytes_left[c-7];
-          pause = pause_ns[c-7];
+          sent  = 216 - bytes_left[c-8];
+          pause = pause_ns[c-8];
           label = $sformatf("clock paused %0d ns with %0d bytes left", pause, 216 - sent);
         end
 
@@ -977,7 +977,7 @@ module tb_rgmii_port;
           u_phy_net.drive(frame[i], 1'b1, 1'b0);
         u_phy_net.clock_on = 0;
         #(pause);
-        if (c < 7)
+        if (c < 8)
           check(!port_up[NET], {label, ": port down"});
         u_phy_net.clock_on = 1;
         for (int i = sent; i < frame.size(); i++)
