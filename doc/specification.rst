@@ -623,10 +623,11 @@ frame begun with no word read, with an aborted STATUS word, passes no FIFO
 word after that, and holds both sides of the FIFO in reset for 16 cycles at
 least.
 
-A frame is begun when its SFD leaves the input cells. A frame start check
-applies the MAC's preamble and SFD rules to the input cells' outputs, four
-receive cycles ahead of the MAC, and counts the frames that the MAC will
-take. The MAC is released from the halt three cycles after the check, so
+A frame start check applies the MAC's preamble and SFD rules to the input
+cells' outputs, four receive cycles ahead of the MAC, and counts the frames
+that the MAC will take. The SFD reaches a register only at the second
+receive edge after it, so a run whose seventh byte is preamble is taken as
+a frame begun until its next byte is seen. The MAC is released from the halt three cycles after the check, so
 both take up the byte stream at the same byte, and a simulation check
 compares every frame start of the two. A frame counts as ended when its
 STATUS word reaches the write pointer that the read side sees, or when the
