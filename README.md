@@ -453,7 +453,7 @@ reason.
     the clock starts again, when it is counted as well. A run whose clock
     stops right after its seventh preamble byte is ended as an aborted
     frame, whether an SFD would have followed or not. A clock that starts
-    again within about 40 ns after the port went down can let the MAC
+    again within about 30 ns after the port went down can let the MAC
     finish its frame before the halt. A reader that stalls the drain until
     the port is up again keeps the receive MAC in reset, so frames arriving
     meanwhile are not counted. `PORT_UP_CYCLES` must be at least 58 so
