@@ -296,12 +296,11 @@ module rgmii_port
     .event_unwritten  (rx_unwritten)
   );
 
-  // The MAC's reset is taken up a cycle late by the MAC, so the words and
-  // events it has registered are gated here by the reset itself. A halt
-  // with the receive clock stopped then lets none of them leave when the
-  // clock starts again.
   logic [9:0] rx_fifo_count;
 
+  // The MAC takes up its reset a cycle late, so the words and events it has
+  // registered are gated here by the reset itself. A halt with the receive
+  // clock stopped then lets none of them leave when the clock starts again.
   assign rx_write_enable = rx_write_valid && !rx_mac_rst;
 
   cdc_fifo #(
