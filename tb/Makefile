@@ -147,6 +147,7 @@ CI_TESTS   += fcs_runt_vni_low_byte_rx_error fcs_ipv6_vni_in_fcs_outer_header \
               flush_after_frame_counted_good flush_right_after_frame_counted_good \
               host_flush_after_return_frame_sent_whole \
               host_flush_right_after_return_frame_sent_whole flush_inside_frame_aborted
+CI_TESTS   += fcs_nd_target_not_probed clock_pause_near_frame_end clock_stop_after_sfd
 
 # random power-up values, one test for each seed of the initial values
 POWER_UP_SEEDS := 1 2 3 4 5 6 7 8
@@ -158,7 +159,7 @@ PHY_TESTS   := phy_reset_full_width
 LONG_TESTS  := dense_tables dense_endpoint_vnis line_rate_four line_rate_three line_rate_tagged_four \
                line_rate_tagged_three line_rate_mixed_tags_four line_rate_mixed_tags_three table_churn \
                table_churn_seed2 line_rate_nd_four line_rate_nd_three line_rate_nd_mixed_four \
-               line_rate_nd_mixed_three \
+               line_rate_nd_mixed_three clock_pause_near_frame_end_sweep \
                $(PHY_TESTS)
 
 RESULTS     = $(OUT)/results

@@ -191,6 +191,17 @@ void RgmiiSource::next_byte() {
 // Data changes halfway between clock edges and is sampled only on them, so
 // those slots need no evaluation of their own.
 bool RgmiiSource::fire(uint64_t now) {
+  // clock pause inside a frame, after the falling edge of its last byte sent
+  if (quarter_ == 3 && state_ == State::kData && index_ == current_.pause_after) {
+    uint64_t delay = current_.pause * 1000 - period_fs_ / 2;
+    current_.pause_start_time = (cycle_fs_ + period_fs_ / 2) / 1000;
+    current_.pause_after = -1;
+    cycle_fs_ += delay;
+    first_fs_ += delay;
+    next_ps_ = (cycle_fs_ + quarter_ * period_fs_ / 4) / 1000;
+    return false;
+  }
+
   (void)now;
   bool edge = quarter_ % 2 == 0;
   switch (quarter_) {

@@ -30,6 +30,13 @@ struct RxFrame {
   bool     raw = false;             // bytes sent as they are, no preamble or SFD
   int      link_down_after = -1;    // idle bytes after the frame before the link drops
   uint64_t last_byte_time = 0;      // rising edge of the last byte, set when sent
+
+  // RXC stops, with RXD and RX_CTL held, once pause_after bytes after the
+  // SFD have been sent, and its next edge comes pause picoseconds after its
+  // last one. The rest of the frame follows.
+  int      pause_after = -1;
+  uint64_t pause = 0;
+  uint64_t pause_start_time = 0;    // falling edge of the last byte before it
 };
 
 enum class ClockMode { kNormal, kStopped, kSlow };

@@ -63,6 +63,11 @@ struct EntryWant {
   }
   void vni(uint32_t vni) { words[1] |= vni | 1u << 24; }
   void tag(uint16_t tci) { words[9] = (tci & 0xFFFu) | 1u << 16; }
+  void late(int type, const vtep::Address16& target) {
+    words[10] = uint32_t(type) | 7u << 8;
+    for (int k = 0; k < 16; k++)
+      words[size_t(11 + (15 - k) / 4)] |= uint32_t(target[size_t(k)]) << (8 * ((15 - k) % 4));
+  }
 
   // Captured byte i is bytes[i]. Bytes from unknown on are left out and
   // bytes from bytes.size() on must read zero.
@@ -93,6 +98,7 @@ struct FrameWant {
   int reason = vtep::kRxError;
   int tenant = -1;               // charged tenant, -1 for a port drop
   int host = -1;                 // host port that must stay silent
+  bool cut_output = false;       // the host port may send it ended with TX_ER
   EntryWant entry;
 };
 
@@ -173,13 +179,21 @@ void run_frame(Bench& bench, TestContext& context, const FrameWant& want) {
   }
   if (want.host >= 0) {
     Words host_after = port_counters(bench, want.host);
-    for (int k : {vtep::kTxFrames, vtep::kTxErrors, vtep::kDiscarded})
-      found.check(host_after[size_t(k)] == host[size_t(k)],
+    const auto& frames = bench.sinks[size_t(want.host)]->frames();
+    uint32_t ended = 0;
+    for (size_t k = host_seen; k < frames.size(); k++)
+      if (frames[k].tx_error) ended++;
+    if (!want.cut_output) ended = 0;
+    for (int k : {vtep::kTxFrames, vtep::kTxErrors, vtep::kDiscarded}) {
+      uint32_t expected = k == vtep::kTxErrors ? ended : 0;
+      found.check(host_after[size_t(k)] - host[size_t(k)] == expected,
                     port_name(want.host) + " " + names[k] + " rose by " +
-                        std::to_string(host_after[size_t(k)] - host[size_t(k)]) + ", expected 0");
-    size_t seen = bench.sinks[size_t(want.host)]->frames().size() - host_seen;
-    found.check(seen == 0, std::to_string(seen) + " frames left " +
-                                 port_name(want.host) + ", expected none");
+                        std::to_string(host_after[size_t(k)] - host[size_t(k)]) + ", expected " +
+                        std::to_string(expected));
+    }
+    size_t seen = frames.size() - host_seen - ended;
+    found.check(seen == 0, std::to_string(seen) + " frames left " + port_name(want.host) +
+                                 (want.cut_output ? " without TX_ER" : "") + ", expected none");
   }
 
   // log entry
@@ -447,6 +461,151 @@ TB_TEST(fcs_outer_and_inner_fields_not_read) {
     want.entry.capture(Bytes(frame.begin() + start, frame.end()), 29);
     run_frame(bench, context, want);
   }
+}
+
+// ============================================================================
+// ND target in the FCS
+// ============================================================================
+namespace {
+
+constexpr int kTargetStart = 62;   // inner offset of an advertisement's target
+
+Workload workload6() {
+  Workload workload;
+  workload.v6 = true;
+  workload.mac = 0x021000000046ULL;
+  workload.address6 = ipv6_address(0xfd00000000000010ULL, 0x46);
+  return workload;
+}
+
+struct TargetCase {
+  std::string label;
+  Bytes frame;
+  int  length = 0;       // L
+  bool probed = false;   // the target ends before N - 4
+  int  reason = vtep::kOuterLength;
+  vtep::Address16 target{};   // as received, FCS bytes included
+};
+
+// Advertisements of an unbound target, cut so that the last j target bytes
+// are FCS bytes, and two whose target ends before N - 4: one cut inside
+// its link-layer option, and the whole frame. The target is chosen so that
+// no bucket of its probe keys is a bucket of the source binding.
+std::vector<TargetCase> target_cases(const Endpoint& endpoint, const Workload& workload) {
+  const int start = inner_offset(endpoint) + kTargetStart;
+  vtep::EntryWords source = workload.binding(endpoint.tenant, endpoint.id);
+  for (uint64_t low = 0x200;; low++) {
+    vtep::Address16 target = ipv6_address(0xfd00000000000010ULL, low);
+    Bytes whole = tunnel_frame(endpoint, advertisement(workload, target));
+    Bytes optioned = tunnel_frame(endpoint, advertisement(workload, target,
+                                                          lladdr_option(2, workload.mac)));
+    std::vector<TargetCase> cases;
+    for (int j = 1; j <= 4; j++) {
+      TargetCase item;
+      item.frame = cut(whole, int(whole.size()) - 4 - j);
+      item.label = "target with " + std::to_string(j) + " bytes in the FCS, N = " +
+                   std::to_string(item.frame.size());
+      item.length = 78;
+      cases.push_back(item);
+    }
+    TargetCase option;
+    option.frame = cut(optioned, int(optioned.size()) - 10);
+    option.label = "option cut, target before N - 4, N = " + std::to_string(option.frame.size());
+    option.length = 86;
+    option.probed = true;
+    cases.push_back(option);
+    TargetCase full;
+    full.frame = whole;
+    full.label = "whole frame, N = " + std::to_string(whole.size());
+    full.length = 78;
+    full.probed = true;
+    full.reason = vtep::kParity;
+    cases.push_back(full);
+
+    bool apart = true;
+    for (TargetCase& item : cases) {
+      std::copy(item.frame.begin() + start, item.frame.begin() + start + 16, item.target.begin());
+      vtep::EntryWords key = vtep::bind6_entry(endpoint.tenant, workload.mac, item.target, endpoint.id);
+      for (int bank : {0, 1})
+        if (vtep::bucket_index(vtep::kBind6, bank, key) == vtep::bucket_index(vtep::kBind6, bank, source))
+          apart = false;
+    }
+    if (apart) return cases;
+  }
+}
+
+}  // namespace
+
+// An untagged VXLAN frame over IPv4 carries a Neighbor Advertisement of 78
+// inner bytes from a bound workload for an unbound target at frame bytes
+// 112 to 127. Before each frame INJECT_ERROR inverts the parity of word 0
+// of slot 1 in the IPv6 binding bucket that the probe key, with the target
+// as received, hashes to in one bank. The scrub never runs in this build,
+// so the error waits for the frame. A target that ends at N - 4 or later is
+// not read, so the frame is an OUTER_LENGTH drop without a probe and the
+// parity error stays unreported. The two controls read the target, so the
+// probe meets the error and reports it with source 0.
+TB_TEST(fcs_nd_target_not_probed) {
+  bench.power_up();
+  Workload workload = workload6();
+  Endpoint endpoint = outer4(0x00ACE0, 43, 143);
+  insert(bench, context, vtep::kEndpoint, endpoint.entry(), 1);
+  insert(bench, context, vtep::kBind6, workload.binding(endpoint.tenant, endpoint.id), 2);
+  const int start = inner_offset(endpoint);
+  uint32_t tag = 3;
+  int trial = 0;
+
+  for (const TargetCase& item : target_cases(endpoint, workload)) {
+    vtep::EntryWords key = vtep::bind6_entry(endpoint.tenant, workload.mac, item.target, endpoint.id);
+    for (int bank : {0, 1}) {
+      const int port = trial++ % 4;
+      const int row = vtep::bucket_index(vtep::kBind6, bank, key);
+      const std::string label = item.label + ", bank " + std::to_string(bank) + " row " +
+                                std::to_string(row) + ", " + port_name(port);
+      const uint32_t location = vtep::location_word(1, row, bank, false);
+      auto result = bench.command({location, 0, 0, 0, 0, 0, 0},
+                                  uint32_t(vtep::kInject) | uint32_t(vtep::kBind6) << 4 | tag++ << 16);
+      context.check(((result[0] >> 16) & 15) == vtep::kOk, label + ": INJECT_ERROR failed");
+      uint32_t count = bench.read(reg::kParityCount);
+      uint32_t info = bench.read(reg::kParityInfo);
+
+      FrameWant want;
+      want.label = label;
+      want.port = port;
+      want.frame = item.frame;
+      want.receive = vtep::kRxGood;
+      want.reason = item.reason;
+      want.tenant = endpoint.tenant;
+      want.host = 4 + endpoint.host_port;
+      want.cut_output = true;
+      want.entry = entry_base(port, item.reason, item.length);
+      want.entry.words[0] |= 1u << 30;
+      want.entry.tenant(endpoint.tenant, endpoint.id);
+      want.entry.vni(endpoint.vni);
+      want.entry.source(endpoint.key_source());
+      want.entry.capture(Bytes(item.frame.begin() + start, item.frame.begin() + start + 64));
+      if (item.reason == vtep::kParity) want.entry.late(136, item.target);
+      run_frame(bench, context, want);
+
+      uint32_t count_after = bench.read(reg::kParityCount);
+      uint32_t info_after = bench.read(reg::kParityInfo);
+      uint32_t info_expected = item.probed ? 2u | uint32_t(bank) << 2 | uint32_t(row) << 3 : info;
+      context.check(count_after - count == (item.probed ? 1u : 0u),
+                    label + ": PARITY_COUNT rose by " + std::to_string(count_after - count) +
+                        ", expected " + (item.probed ? "1" : "0"));
+      context.check(info_after == info_expected, label + ": PARITY_INFO is " + hex32(info_after) +
+                                                     ", expected " + hex32(info_expected));
+
+      // the slot must still fail parity, so the error was in place for the frame
+      result = bench.command({location, 0, 0, 0, 0, 0, 0},
+                             uint32_t(vtep::kClearSlot) | uint32_t(vtep::kBind6) << 4 | tag++ << 16);
+      context.check(((result[0] >> 16) & 15) == vtep::kOk,
+                    label + ": CLEAR_SLOT gave status " + std::to_string((result[0] >> 16) & 15) +
+                        ", the injected error was gone");
+    }
+  }
+  context.note("tenant " + std::to_string(endpoint.tenant) + ", " + std::to_string(trial) +
+               " frames, scrub off");
 }
 
 // ============================================================================
