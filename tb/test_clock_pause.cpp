@@ -103,6 +103,9 @@ struct Setup {
 // ============================================================================
 // One paused frame
 // ============================================================================
+// whole frame length of an inner frame of length bytes, VXLAN over IPv4
+int outer_size(int length) { return 54 + length; }
+
 struct Pause {
   int length = 0;      // inner frame bytes
   int after = 0;       // bytes after the SFD sent before the stop
@@ -115,9 +118,9 @@ struct Pause {
 // endpoint known (tunnel frame) the drop is the tenant's, and otherwise
 // it is net1's with an entry of no tenant. A frame cut after fewer than
 // 64 bytes is counted in RX_OVERFLOW or in RX_RUNT. Returns the time from
-// the stop to net1 going down.
+// the stop to net1 going down, and whether the frame was counted right.
 int64_t paused_frame(Bench& bench, TestContext& context, const Setup& setup, PortDownWatch& watch,
-                     const Pause& pause, uint8_t fill) {
+                     const Pause& pause, uint8_t fill, bool& right) {
   static const char* names[16] = {"RX_GOOD", "RX_FCS", "RX_RUNT", "RX_OVERSIZE", "RX_ER",
                                   "RX_OVERFLOW", "TX_FRAMES", "TX_ERRORS", "LINK_DOWN",
                                   "BYPASSED", "BYPASS_DROPPED", "RETURN_DROPPED", "DISCARDED",
@@ -222,6 +225,7 @@ int64_t paused_frame(Bench& bench, TestContext& context, const Setup& setup, Por
   }
   for (uint32_t k = 0; k < held; k++) bench.write(reg::kLogPop, 0);
   found.report(context, label);
+  right = found.items.empty();
   return down;
 }
 
@@ -237,17 +241,25 @@ void pause_trials(Bench& bench, TestContext& context, const std::vector<Pause>& 
   setup.install(bench, context);
   PortDownWatch watch(bench, kNet);
   std::vector<int64_t> downs;
+  std::string wrong;
+  int wrong_count = 0;
   uint8_t fill = 0;
   for (const Pause& pause : pauses) {
-    int64_t down = paused_frame(bench, context, setup, watch, pause, fill++);
+    bool right = false;
+    int64_t down = paused_frame(bench, context, setup, watch, pause, fill++, right);
     if (down > 0) downs.push_back(down);
+    if (!right) {
+      wrong_count++;
+      wrong += " " + std::to_string(pause.pause_ns) + "/" +
+               std::to_string(outer_size(pause.length) - pause.after);
+    }
   }
   context.note(std::to_string(pauses.size()) + " frames, net1 down " + spread(downs) +
                " after the stop");
+  if (wrong_count)
+    context.note(std::to_string(wrong_count) + " frames miscounted, by stop in ns/bytes left:" +
+                 wrong);
 }
-
-// whole frame length of an inner frame of length bytes, VXLAN over IPv4
-int outer_size(int length) { return 54 + length; }
 
 Pause near_end(int length, int left, int pause_ns) {
   return Pause{length, outer_size(length) - left, pause_ns};
@@ -266,9 +278,11 @@ Pause near_end(int length, int left, int pause_ns) {
 // dropped frame of its tenant with one RX_ERROR entry, and nowhere else.
 TB_TEST(clock_pause_near_frame_end) {
   pause_trials(bench, context,
-               {near_end(162, 2, 673), near_end(60, 1, 650), near_end(100, 8, 660),
-                near_end(200, 16, 680), near_end(300, 40, 690), near_end(250, 4, 700),
-                near_end(140, 24, 712), near_end(180, 3, 722), near_end(120, 10, 420),
+               {near_end(162, 2, 673), near_end(60, 1, 650), near_end(93, 40, 660),
+                near_end(127, 4, 680), near_end(256, 5, 684), near_end(273, 13, 692),
+                near_end(87, 8, 696), near_end(179, 8, 700), near_end(123, 2, 704),
+                near_end(252, 3, 708), near_end(177, 5, 712), near_end(158, 2, 716),
+                near_end(213, 1, 720), near_end(200, 16, 722), near_end(120, 10, 420),
                 near_end(220, 30, 510), near_end(280, 2, 600)});
 }
 
