@@ -250,14 +250,14 @@ void pause_trials(Bench& bench, TestContext& context, const std::vector<Pause>& 
     if (down > 0) downs.push_back(down);
     if (!right) {
       wrong_count++;
-      wrong += " " + std::to_string(pause.pause_ns) + "/" +
+      wrong += " " + std::to_string(pause.pause_ns) + "/" + std::to_string(pause.after) + "+" +
                std::to_string(outer_size(pause.length) - pause.after);
     }
   }
   context.note(std::to_string(pauses.size()) + " frames, net1 down " + spread(downs) +
                " after the stop");
   if (wrong_count)
-    context.note(std::to_string(wrong_count) + " frames miscounted, by stop in ns/bytes left:" +
+    context.note(std::to_string(wrong_count) + " frames miscounted, as pause in ns/bytes sent+left:" +
                  wrong);
 }
 
