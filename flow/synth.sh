@@ -20,11 +20,12 @@ mkdir -p "$out"
 # the static placer aims at 70% of the logic cells and the design lies
 # close to that. The lookup keeps its carry chains: as logic its compares
 # took the lookup alone from 141.04 to 130.14 MHz on seed 3.
-# Adders and subtracters of up to six result bits outside the lookup are
+# Adders and subtracters of up to ten result bits outside the lookup are
 # mapped to plain logic as well: nextpnr adds four logic cells to every
-# carry chain, so a 5-bit counter takes ten as a chain of three CCU2C. As
-# logic, these 157 chains leave nextpnr's packer with 58,185 logic cells
-# (69.57%) in place of 58,635 (70.10%) on the netlist of 55d6a04.
+# carry chain, so a 5-bit counter takes ten as a chain of three CCU2C. On
+# the netlist of the receive drain's halt, nextpnr's packer counts 58,739
+# logic cells (70.23%) with a limit of six bits, 58,319 with eight and
+# 58,175 (69.55%) with ten.
 # -nowidelut leaves multiplexers in LUT4s, so that the placer is not bound
 # to keep PFUMX and L6MUX21 clusters together.
 export TMPDIR=/tmp
@@ -36,7 +37,7 @@ yosys -q -l "$out/synth.log" -p "
   tee -q -o $out/kept.txt select -count c:* a:keep %i
   opt_expr
   techmap -map +/cmp2softlogic.v t:\$lt t:\$le t:\$gt t:\$ge %u %u %u a:src=*/lookup/* %d
-  techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=6 %i a:src=*/lookup/* %d
+  techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=10 %i a:src=*/lookup/* %d
   synth_ecp5 -top vtep_top -nowidelut
   tee -q -o $out/stat.txt stat -top vtep_top
   write_json $out/vtep_top.json
