@@ -1424,8 +1424,8 @@ module tb_late_checks;
     $display("failures: reference %0d, outputs %0d, done time %0d, probe %0d, start or hold %0d",
              tally[BY_REFERENCE], tally[BY_OUTPUTS], tally[BY_DONE], tally[BY_PROBE],
              tally[BY_HOLD]);
-    $display("latency: done %0d cycles after the last word, probe %0d after byte U+23 (most seen)",
-             done_latency_max, probe_latency_max);
+    $display("latency: done %0d cycles after the last word, probe %0d after byte U+23, %s",
+             done_latency_max, probe_latency_max, "or after the data end if later (most seen)");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $fatal(1, "late-checks smoke test failed");
