@@ -820,17 +820,17 @@ frame starts in lane 2 of a received word, so the target's last byte, lane 1
 of its inner word, is lane 3 of a received word, and it is data exactly when
 the next received word is full. The parser counts in ``data_words`` the
 inner words known to pass this test, because a full received word shows it
-for the inner word that ends in the word before. The unit keeps the index
-of the target's last word and makes the probe, and reports the target, once
-that index is below the count. Until then the target waits, and ``done``
-with it, and when the frame's last word is taken without the count reaching
-it the target is not read. The received words run ahead of the pushed ones,
-so the target waits only when it ends at *L* and the next received word is
-not yet taken, as the FCS word of the smallest advertisement can be. A probe
-is therefore made exactly when the target ends at or before *Q* and before
-*N* − 4, as the model makes it. Rows 1 to 6 still read bytes up to *L*,
-because step 8 overrides them in a frame that ends before one of their
-fields.
+for the inner word whose lane 1 ends the word before. The unit keeps the
+index of the target's last word and makes the probe, and reports the target,
+once that index is below the count. Until then the target waits, and
+``done`` with it, and when the frame's last word is taken without the count
+reaching it the target is not read. The received words run ahead of the
+pushed ones, so the target waits only when it ends at *L* and the next
+received word is not yet taken, as the FCS word of the smallest
+advertisement can be. A probe is therefore made exactly when the target ends
+at or before *Q* and before *N* − 4, as the model makes it. Rows 1 to 6
+still read bytes up to *L*, because step 8 overrides them in a frame that
+ends before one of their fields.
 
 When the unit raises its probe flag, the parser requests a
 ``LOOKUP_TARGET6`` lookup with the tenant and endpoint of the first verdict,
