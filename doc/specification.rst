@@ -618,7 +618,7 @@ itself is reset. The halt is released through a reset synchronizer on the
 receive clock when the port is up again. The drain trusts an empty FIFO 32
 core cycles after the halt, which covers a pointer written at the last
 receive edge before a clock stop and published at the next one down to a
-receive clock of about 40 MHz. It then closes the reader's open frame, or a
+receive clock of about 4 MHz. It then closes the reader's open frame, or a
 frame begun with no word read, with an aborted STATUS word, passes no FIFO
 word after that, and holds both sides of the FIFO in reset for 16 cycles at
 least.

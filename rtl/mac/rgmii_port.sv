@@ -445,7 +445,7 @@ module rgmii_port
   // A halted MAC writes nothing, but a pointer written at the receive edge
   // before a clock stop leaves at the next edge. The drain trusts an empty
   // count SETTLE_CYCLES after the halt, which covers that edge down to a
-  // receive clock of about 40 MHz. The flush then holds both sides in reset
+  // receive clock of about 4 MHz. The flush then holds both sides in reset
   // for FLUSH_CYCLES at least, so the write side is reset even when the
   // port is up again by then.
   localparam int HALT_CYCLES   = 8;

@@ -448,16 +448,17 @@ reason.
 32. **Limits of the receive drain at port down.** A frame whose last byte
     reached the pins less than about 9 receive cycles before its clock
     stopped is ended as aborted, since the MAC has not yet written its
-    STATUS word. A clock that stops between a STATUS write and the next
-    edge leaves that frame aborted and its `RX_GOOD` event unseen until
-    the clock starts again, when it is counted as well. A run whose clock
-    stops right after its seventh preamble byte is ended as an aborted
-    frame, whether an SFD would have followed or not. A clock that starts
-    again within about 30 ns after the port went down can let the MAC
-    finish its frame before the halt. A reader that stalls the drain until
-    the port is up again keeps the receive MAC in reset, so frames arriving
-    meanwhile are not counted. `PORT_UP_CYCLES` must be at least 58 so
-    that the drain fits in a port-up time.
+    STATUS word, and so is a frame at its end when a clock slower than
+    about 80 MHz takes the port down. A clock that stops between a STATUS
+    write and the next edge leaves that frame aborted and its `RX_GOOD`
+    event unseen until the clock starts again, when it is counted as well.
+    A run whose clock stops right after its seventh preamble byte is ended
+    as an aborted frame, whether an SFD would have followed or not. A clock
+    that starts again within about 30 ns after the port went down can let
+    the MAC finish its frame before the halt. A reader that stalls the
+    drain until the port is up again keeps the receive MAC in reset, so
+    frames arriving meanwhile are not counted. `PORT_UP_CYCLES` must be at
+    least 58 so that the drain fits in a port-up time.
 33. **Limits of the random power-up tests.** The `power_up_*` tests
     tolerate checks that fire before every reset has been seen asserted
     and both PLL outputs have run four cycles (up to 223 ns, the checks
