@@ -7,6 +7,8 @@
 #include <memory>
 #include <random>
 #include <set>
+#include <stdexcept>
+#include <utility>
 
 #include "frames.h"
 #include "scenario.h"
@@ -110,7 +112,10 @@ class Planner {
  private:
   Binding make(int table, const Workload& workload, int tenant, Role role) const;
   Workload random_workload(int table);
-  void rows_of(int table, const Workload& workload, int tenant, int rows[2]) const;
+  void key_indices(int table, const Workload& workload, int index[2]) const;
+  std::pair<const uint16_t*, const uint16_t*> tenants_with(int table, int bank, int other,
+                                                           int term) const;
+  int placed(const Binding& binding, int row0, int row1);
   std::vector<int> traffic_moves(int table, vtep::CuckooTable& trial);
   std::vector<int> endpoint_moves(vtep::CuckooTable& trial);
   std::vector<int> table_traffic(int table) const;
@@ -120,8 +125,8 @@ class Planner {
   vtep::CuckooTable shadow4_{vtep::kBind4};
   vtep::CuckooTable shadow6_{vtep::kBind6};
   vtep::CuckooTable shadow_ep_{vtep::kEndpoint};
-  std::vector<int> image_[3];
-  std::vector<int> tenants_[3][2][vtep::kRows];   // tenant term of one bank
+  std::vector<uint16_t> by_term_[3][2];           // tenants by term, per other key index
+  std::vector<uint16_t> term_start_[3][2];
   std::vector<int> deletable_[3];
   std::set<uint64_t> macs_;
   int present_[3] = {0, 0, 0};
@@ -132,31 +137,58 @@ const vtep::CuckooTable::Reporter kQuiet = [](int, int) {};
 
 Endpoint endpoint_of(int tenant);
 
-// The tenant enters each bucket index through its own linear term, so a key
-// of any MAC and address is moved onto a wanted bucket pair by its tenant
-// whenever the difference lies in the image of the tenant matrices.
+// A binding's bucket in bank b is its key index k_b XOR a tenant term that
+// takes the tenant and k_(1-b). The tenants are sorted by their term for
+// each bank and each value of the other key index, so the tenants that put
+// a workload on a wanted bucket are read directly.
 Planner::Planner(uint64_t seed)
     : endpoints(vtep::kTenants), traffic_uses(vtep::kTenants, 0), random_(seed) {
-  for (int table : {vtep::kBind4, vtep::kBind6}) {
-    image_[table].assign(1 << 18, -1);
-    Workload reference = random_workload(table);
-    int base[2];
-    rows_of(table, reference, 0, base);
-    for (int tenant = 0; tenant < vtep::kTenants; tenant++) {
-      int rows[2];
-      rows_of(table, reference, tenant, rows);
-      int vector = (rows[0] ^ base[0]) | (rows[1] ^ base[1]) << 9;
-      if (image_[table][size_t(vector)] < 0) image_[table][size_t(vector)] = tenant;
-      for (int bank = 0; bank < 2; bank++)
-        tenants_[table][bank][rows[bank] ^ base[bank]].push_back(tenant);
+  for (int table : {vtep::kBind4, vtep::kBind6})
+    for (int bank = 0; bank < 2; bank++) {
+      auto& sorted = by_term_[table][bank];
+      auto& start = term_start_[table][bank];
+      sorted.assign(size_t(vtep::kRows) * vtep::kTenants, 0);
+      start.assign(size_t(vtep::kRows) * (vtep::kRows + 1), 0);
+      std::vector<int> terms(vtep::kTenants);
+      for (int other = 0; other < vtep::kRows; other++) {
+        uint16_t* first = &start[size_t(other) * (vtep::kRows + 1)];
+        for (int tenant = 0; tenant < vtep::kTenants; tenant++) {
+          terms[size_t(tenant)] = vtep::tenant_term(table, bank, tenant, other);
+          first[terms[size_t(tenant)] + 1]++;
+        }
+        for (int term = 0; term < vtep::kRows; term++) first[term + 1] += first[term];
+        std::vector<uint16_t> next(first, first + vtep::kRows);
+        for (int tenant = 0; tenant < vtep::kTenants; tenant++)
+          sorted[size_t(other) * vtep::kTenants + next[size_t(terms[size_t(tenant)])]++] =
+              uint16_t(tenant);
+      }
     }
-  }
 }
 
-void Planner::rows_of(int table, const Workload& workload, int tenant, int rows[2]) const {
-  vtep::EntryWords entry = workload.binding(tenant, tenant);
-  rows[0] = vtep::bucket_index(table, 0, entry);
-  rows[1] = vtep::bucket_index(table, 1, entry);
+void Planner::key_indices(int table, const Workload& workload, int index[2]) const {
+  vtep::EntryWords entry = workload.binding(0, 0);
+  index[0] = vtep::key_index(table, 0, entry);
+  index[1] = vtep::key_index(table, 1, entry);
+}
+
+std::pair<const uint16_t*, const uint16_t*> Planner::tenants_with(int table, int bank, int other,
+                                                                  int term) const {
+  const uint16_t* first = &term_start_[table][bank][size_t(other) * (vtep::kRows + 1)];
+  const uint16_t* sorted = &by_term_[table][bank][size_t(other) * vtep::kTenants];
+  return {sorted + first[term], sorted + first[term + 1]};
+}
+
+// Every planned binding is hashed again by bucket_index, and rows other
+// than the planned ones stop the test.
+int Planner::placed(const Binding& binding, int row0, int row1) {
+  int key = add(binding);
+  const Binding& added = keys[size_t(key)];
+  if (added.rows[0] != row0 || added.rows[1] != row1)
+    throw std::runtime_error("planned binding of tenant " + std::to_string(added.tenant) +
+                             " hashes to rows " + std::to_string(added.rows[0]) + ", " +
+                             std::to_string(added.rows[1]) + ", planned " + std::to_string(row0) +
+                             ", " + std::to_string(row1));
+  return key;
 }
 
 Workload Planner::random_workload(int table) {
@@ -228,16 +260,23 @@ int Planner::random_key(int table, int host, Role role) {
   return add(make(table, random_workload(table), tenant, role));
 }
 
+// About one workload in 256 has a tenant for a given bucket pair, so the
+// search ends in a few milliseconds, and a failure after 16,384 workloads
+// stops the test.
 int Planner::key_with_rows(int table, int row0, int row1, Role role) {
-  for (;;) {
+  for (int tries = 0; tries < 16384; tries++) {
     Workload workload = random_workload(table);
-    int base[2];
-    rows_of(table, workload, 0, base);
-    int tenant = image_[table][size_t((row0 ^ base[0]) | (row1 ^ base[1]) << 9)];
-    if (tenant >= 0 && (role != Role::kTraffic || usable(tenant)))
-      return add(make(table, workload, tenant, role));
+    int index[2];
+    key_indices(table, workload, index);
+    auto [begin, end] = tenants_with(table, 0, index[1], row0 ^ index[0]);
+    for (const uint16_t* tenant = begin; tenant != end; tenant++)
+      if ((index[1] ^ vtep::tenant_term(table, 1, *tenant, index[0])) == row1 &&
+          (role != Role::kTraffic || usable(*tenant)))
+        return placed(make(table, workload, *tenant, role), row0, row1);
     macs_.erase(workload.mac);
   }
+  throw std::runtime_error("no binding found for rows " + std::to_string(row0) + ", " +
+                           std::to_string(row1));
 }
 
 // Another address of an IPv6 traffic key's tenant and MAC, so that each of
@@ -255,11 +294,14 @@ int Planner::partner_key(int key) {
 int Planner::key_beside(int table, int bank, int row) {
   for (int tries = 0; tries < 8; tries++) {
     Workload workload = random_workload(table);
-    int base[2];
-    rows_of(table, workload, 0, base);
-    for (int tenant : tenants_[table][bank][row ^ base[bank]]) {
-      int other = vtep::bucket_index(table, 1 - bank, workload.binding(tenant, tenant));
-      if (bucket_full(table, 1 - bank, other)) return add(make(table, workload, tenant, Role::kPlaced));
+    int index[2];
+    key_indices(table, workload, index);
+    auto [begin, end] = tenants_with(table, bank, index[1 - bank], row ^ index[bank]);
+    for (const uint16_t* tenant = begin; tenant != end; tenant++) {
+      int other = index[1 - bank] ^ vtep::tenant_term(table, 1 - bank, *tenant, index[bank]);
+      if (bucket_full(table, 1 - bank, other))
+        return placed(make(table, workload, *tenant, Role::kPlaced), bank == 0 ? row : other,
+                      bank == 1 ? row : other);
     }
     macs_.erase(workload.mac);
   }
