@@ -27,7 +27,9 @@ release 1.3 left in its known issues, found by its full-size runs, the
 units alone and the limits of its tests, rows H9 and H10 were found
 by full-size run 1.4-A and row H11 by run 1.4-B. Rows H12 to H15 were
 found in release 1.4 by working cases through the interface document and
-by simulation from random power-up values. Each finding
+by simulation from random power-up values, and row H16 by runs 1.5-A and
+1.5-B. Rows H17 to H19 were found in release 1.5 by working cases through
+the interface document and by its release run. Each finding
 below shows a failing case. The
 plan was corrected for each, except where the fix column says none, and
 no requirement was eased. The last column
@@ -333,17 +335,27 @@ H15    M    make full ran the hold check on the committed seed only,     the hol
                                                                                                                                      timing_hold_missing,
                                                                                                                                      timing_hold_unparsed,
                                                                                                                                      timing_io_other
-H16    M    with the changes of release 1.5 the logic cells took 70.10%  adders and subtracters of up to six result bits outside     full-size runs 1.5-B (70.10%) and
+H16    M    with the changes of release 1.5 the logic cells took 70.10%  adders and subtracters of up to ten result bits outside     full-size runs 1.5-B (70.10%) and
             of their sites in nextpnr's count, above the static          the lookup are mapped to LUT4s, because nextpnr adds four   1.5-D (69.57%), same RTL; CI
-            placer's aim of 70%, so it placed no spacers among them;     logic cells to every carry chain: 69.57% of the sites; the  synthesis and pack
-            legalisation added 169,000 to 181,000 to each seed's         flow stops a seed after five hours, not four
-            wirelength, and three seeds of run 1.5-A had 44,000 to
+            placer's aim of 70%, so it placed no spacers among them;     logic cells to every carry chain: 69.46% of the sites on    synthesis and pack; units alone
+            legalisation added 169,000 to 181,000 to each seed's         a4b2465 (six bits until caa5991); the flow stops a seed     on three seeds
+            wirelength, and three seeds of run 1.5-A had 44,000 to       after five hours, not four
             75,000 arcs left after two hours of routing
 H17    S    one set of addresses and MACs repeated in consecutive        bit i of the tenant term is three balanced, non-affine      check hash_spread in model-test
             tenants filled whole cosets of the tenants' subspace under   4-input tables over tenant bits of its own and two bits of  (the reported plan and twelve
             the linear tenant term: of 8 IPv6 keys in tenants 53 to      the other bank's key index, XORed, which keeps two logic    repeated-tenant plans, 40 bases
             180, insert 1,023 returned FULL, and 41 of 320 such plans    levels after the tenant (interface 5.2)                     each, seen to fail on the hash of
             fell below the bucket floor                                                                                              release 1.5)
+H18    S    a receive clock that stopped inside a frame and started      the drain halts the receive MAC through an asynchronous     tb clock_pause_near_frame_end,
+            again 650 to 722 ns later let the MAC write the cut frame's  reset a fixed 8 core cycles after port down, which gates    clock_pause_near_frame_end_sweep,
+            rest after the drain had closed it, so it was counted twice  the words and events it holds; a frame start check ahead    clock_stop_after_sfd; MAC smoke
+            as aborted, and a frame stopped 1 to 12 bytes after its SFD  of the MAC counts frames begun, and the drain closes a      test
+            was counted nowhere, because the MAC's reset waited for      frame begun with no word read as aborted
+            receive clock edges and the abort needed an opened frame
+H19    M    make full stopped at its run record when the committed seed  every step after routing runs whatever an earlier one       timing-check self-tests
+            had no report, before the other seeds' hold checks, and the  found, and the timing report names a seed stopped by the    timing_stopped,
+            timing report said only that a seed had not finished         time limit and its last router progress                     timing_stopped_placing,
+                                                                                                                                     timing_stopped_others
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12's failing case are a calculation. A dense plan of 32

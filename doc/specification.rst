@@ -121,11 +121,12 @@ placer's count, the flip-flops 59.2% and the EBR 89.4%. The EBR lie above
 the aim, as they did in every release.
 
 nextpnr's packer adds four logic cells to every carry chain. Synthesis
-therefore also maps each adder and subtracter of up to six result bits
+therefore also maps each adder and subtracter of up to ten result bits
 outside the lookup to LUT4s, most of them the 5-bit counters of the pulse
-synchronizers: on caa5991 this leaves 58,185 logic cells, 69.57% of
-their sites, where carry chains had taken 58,635, 70.10% (design review,
-row H16).
+synchronizers and the receive drain's and late checks' counters: on
+a4b2465 this leaves 58,097 logic cells, 69.46% of their sites, where a
+limit of six bits had left 58,739, 70.23%, on an earlier merge of the same
+changes (design review, row H16).
 
 3 Clocks
 ========

@@ -23,9 +23,8 @@ mkdir -p "$out"
 # Adders and subtracters of up to ten result bits outside the lookup are
 # mapped to plain logic as well: nextpnr adds four logic cells to every
 # carry chain, so a 5-bit counter takes ten as a chain of three CCU2C. On
-# the netlist of the receive drain's halt, nextpnr's packer counts 58,739
-# logic cells (70.23%) with a limit of six bits, 58,319 with eight and
-# 58,175 (69.55%) with ten.
+# one netlist nextpnr's packer counted 58,739 logic cells (70.23%) with a
+# limit of six bits, 58,319 with eight and 58,175 (69.55%) with ten.
 # -nowidelut leaves multiplexers in LUT4s, so that the placer is not bound
 # to keep PFUMX and L6MUX21 clusters together.
 export TMPDIR=/tmp
