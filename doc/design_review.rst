@@ -337,10 +337,10 @@ H15    M    make full ran the hold check on the committed seed only,     the hol
                                                                                                                                      timing_io_other
 H16    M    with the changes of release 1.5 the logic cells took 70.10%  adders and subtracters of up to ten result bits outside     full-size runs 1.5-B (70.10%) and
             of their sites in nextpnr's count, above the static          the lookup are mapped to LUT4s, because nextpnr adds four   1.5-D (69.57%), same RTL; CI
-            placer's aim of 70%, so it placed no spacers among them;     logic cells to every carry chain: 69.46% of the sites on    synthesis and pack; units alone
-            legalisation added 169,000 to 181,000 to each seed's         a4b2465 (six bits until caa5991); the flow stops a seed     on three seeds
-            wirelength, and three seeds of run 1.5-A had 44,000 to       after five hours, not four
-            75,000 arcs left after two hours of routing
+            placer's aim of 70%, so it placed no spacers among them;     logic cells to every carry chain, except the port FIFOs'    synthesis and pack; units alone
+            legalisation added 169,000 to 181,000 to each seed's         pointer arithmetic above six bits: 69.53% of the sites      on three seeds
+            wirelength, and three seeds of run 1.5-A had 44,000 to       (six bits for all until caa5991); the flow stops a seed
+            75,000 arcs left after two hours of routing                  after five hours, not four
 H17    S    one set of addresses and MACs repeated in consecutive        bit i of the tenant term is three balanced, non-affine      check hash_spread in model-test
             tenants filled whole cosets of the tenants' subspace under   4-input tables over tenant bits of its own and two bits of  (the reported plan and twelve
             the linear tenant term: of 8 IPv6 keys in tenants 53 to      the other bank's key index, XORed, which keeps two logic    repeated-tenant plans, 40 bases

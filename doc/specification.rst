@@ -123,10 +123,11 @@ the aim, as they did in every release.
 nextpnr's packer adds four logic cells to every carry chain. Synthesis
 therefore also maps each adder and subtracter of up to ten result bits
 outside the lookup to LUT4s, most of them the 5-bit counters of the pulse
-synchronizers and the receive drain's and late checks' counters: on
-a4b2465 this leaves 58,097 logic cells, 69.46% of their sites, where a
-limit of six bits had left 58,739, 70.23%, on an earlier merge of the same
-changes (design review, row H16).
+synchronizers and the receive drain's and late checks' counters. The port
+FIFOs keep chains for their pointer arithmetic above six bits, which as
+logic took a port alone from 191 to 167 MHz. This leaves 58,156 logic
+cells, 69.53% of their sites, where a limit of six bits had left 58,739,
+70.23%, on an earlier merge of the same RTL (design review, row H16).
 
 3 Clocks
 ========

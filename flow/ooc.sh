@@ -45,7 +45,8 @@ while read -r unit mhz top; do
       setattr -set keep 1 w:* a:keep %i %ci1:+[Q] c:* %i
       opt_expr
       techmap -map +/cmp2softlogic.v t:\$lt t:\$le t:\$gt t:\$ge %u %u %u a:src=*/lookup/* %d
-      techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=10 %i a:src=*/lookup/* %d
+      techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=6 %i a:src=*/lookup/* %d
+      techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=10 %i a:src=*/lookup/* %d a:src=*/cdc_fifo.sv* %d
       synth_ecp5 -top $top -nowidelut
       tee -q -o $dir/stat.txt stat
       write_json $dir/$unit.json

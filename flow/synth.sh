@@ -24,7 +24,10 @@ mkdir -p "$out"
 # mapped to plain logic as well: nextpnr adds four logic cells to every
 # carry chain, so a 5-bit counter takes ten as a chain of three CCU2C. On
 # one netlist nextpnr's packer counted 58,739 logic cells (70.23%) with a
-# limit of six bits, 58,319 with eight and 58,175 (69.55%) with ten.
+# limit of six bits, 58,319 with eight and 58,175 (69.55%) with ten. The
+# port FIFOs' 10-bit pointer arithmetic keeps its chains above six bits,
+# because as logic it took a port alone from 191 to 167 MHz (tx_clk and
+# core_clk, target 166), for 59 logic cells.
 # -nowidelut leaves multiplexers in LUT4s, so that the placer is not bound
 # to keep PFUMX and L6MUX21 clusters together.
 export TMPDIR=/tmp
@@ -36,7 +39,8 @@ yosys -q -l "$out/synth.log" -p "
   tee -q -o $out/kept.txt select -count c:* a:keep %i
   opt_expr
   techmap -map +/cmp2softlogic.v t:\$lt t:\$le t:\$gt t:\$ge %u %u %u a:src=*/lookup/* %d
-  techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=10 %i a:src=*/lookup/* %d
+  techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=6 %i a:src=*/lookup/* %d
+  techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=10 %i a:src=*/lookup/* %d a:src=*/cdc_fifo.sv* %d
   synth_ecp5 -top vtep_top -nowidelut
   tee -q -o $out/stat.txt stat -top vtep_top
   write_json $out/vtep_top.json
