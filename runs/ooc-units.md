@@ -134,3 +134,34 @@ The second port row starts from the port of 760a7a8, whose own run gave
 the before figures. The lookup and, on one of three seeds, the host queues
 stay below their targets (README, known issue 4). The register bus and the
 QSPI slave were not rerun; their last figures are those of 56df31f above.
+
+## Release 1.6 candidate on 42385df and 50f09d1
+
+`OOC_SEEDS="1 2 3" make ooc` ran every unit on a fresh clone of 42385df,
+which maps adders of up to ten bits outside the lookup to LUT4s. Commit
+50f09d1 keeps the port FIFOs' carry chains above six bits, which changes
+only the port unit, and `OOC_ONLY=rgmii_port OOC_SEEDS="1 2 3" make ooc`
+ran it again. The figures are routed Fmax in MHz on seeds 1, 2 and 3, with
+release 1.5 (caa5991) beside them.
+
+| Unit | 1.5, caa5991 | 42385df | 50f09d1 | Target |
+|---|---|---|---|---|
+| decap_parser | 146.76, 143.84, 148.48 | 152.51, 145.82, 145.82 | same netlist | 133 |
+| lookup_top | 149.68, 145.54, 145.60 | 146.93, 136.41, 144.57 | same netlist | 133 |
+| host_queues (four) | 138.43, 138.95, 142.90 | 134.48, 143.43, 137.36 | same netlist | 133 |
+| return_path | 229.41, 245.46, 191.94 | 206.74, 232.83, 224.97 | same netlist | 133 |
+| stats | 145.92, 156.35, 154.20 | 158.65, 162.23, 162.10 | same netlist | 133 |
+| registers | 177.75, 174.25, 172.59 | 177.75, 174.25, 172.59 | same netlist | 133 |
+| qspi_slave, sck | 126.55, 126.10, 123.27 | 126.55, 126.10, 123.27 | same netlist | 66.7 |
+| rgmii_port, core_clk | 185.25 or more | 176.49, 176.68, 166.94 | 198.89, 212.40, 201.33 | 166 |
+| rgmii_port, tx_clk | 185.25 or more | 169.78, 174.70, 178.19 | 191.39, 202.72, 194.33 | 166 |
+| rgmii_port, rxc | 185.25 or more | 184.71, 187.41, 171.67 | 238.44, 225.84, 247.59 | 166 |
+
+On 42385df the port's worst paths were its transmit FIFO's 10-bit used and
+count subtracters as LUT4s, nine and eight cells deep (5.99 ns on core_clk
+of seed 3, 5.89 ns on tx_clk of seed 1). The lookup's worst path on seed 3
+is the new tenant term, from the endpoint payload through the tenant select
+and four LUTs into the binding row (6.92 ns); on seed 2 it is the endpoint
+hash from the engine's job register, with routes of 1.9 ns. The host queues
+end on the take logic into `half_data`'s reset on seed 1 (10 cells, 7.44 ns),
+as in release 1.5 (README, known issue 2).
