@@ -775,3 +775,35 @@ void Reconciliation::check(TestContext& context) {
                number(sums.discarded[0] + sums.discarded[1] + sums.discarded[2] +
                       sums.discarded[3]) + " discarded");
 }
+
+// ============================================================================
+// Counter reads
+// ============================================================================
+void Findings::check(bool condition, const std::string& text) {
+  if (!condition) items.push_back(text);
+}
+
+void Findings::rise(const std::string& what, uint32_t before, uint32_t after, uint32_t expected) {
+  uint32_t rise = after - before;
+  check(rise == expected,
+        what + " rose by " + std::to_string(rise) + ", expected " + std::to_string(expected));
+}
+
+void Findings::report(TestContext& context, const std::string& label) const {
+  std::string text;
+  for (const auto& item : items) text += (text.empty() ? "" : "; ") + item;
+  context.check(items.empty(), label + ": " + text);
+}
+
+Words port_counters(Bench& bench, int port) {
+  return bench.read(uint16_t(reg::kPortCounter + 16 * port), 16);
+}
+
+Words port_drops(Bench& bench, int port) {
+  return bench.read(uint16_t(reg::kPortDrop + 16 * port), 16);
+}
+
+std::array<uint32_t, 3> tenant_counters(Bench& bench, int tenant) {
+  Words words = bench.read(uint16_t(reg::kTenant + 8 * tenant), 6);
+  return {words[0], words[2], words[4]};
+}

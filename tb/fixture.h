@@ -14,6 +14,20 @@
 #include "tests.h"
 #include "vtep_model.h"
 
+// Differences found in one trial, reported as one failure
+struct Findings {
+  std::vector<std::string> items;
+  void check(bool condition, const std::string& text);
+  void rise(const std::string& what, uint32_t before, uint32_t after, uint32_t expected);
+  void report(TestContext& context, const std::string& label) const;
+};
+
+Words port_counters(Bench& bench, int port);
+Words port_drops(Bench& bench, int port);
+
+// passed frames, passed bytes and dropped frames, low words
+std::array<uint32_t, 3> tenant_counters(Bench& bench, int tenant);
+
 class EventList {
  public:
   EventList();

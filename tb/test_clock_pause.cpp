@@ -48,38 +48,6 @@ class PortDownWatch : public Monitor {
   bool   last_ = false;
 };
 
-// Differences found in one trial, reported as one failure
-struct Findings {
-  std::vector<std::string> items;
-  void check(bool condition, const std::string& text) {
-    if (!condition) items.push_back(text);
-  }
-  void rise(const std::string& what, uint32_t before, uint32_t after, uint32_t expected) {
-    uint32_t rise = after - before;
-    check(rise == expected,
-          what + " rose by " + std::to_string(rise) + ", expected " + std::to_string(expected));
-  }
-  void report(TestContext& context, const std::string& label) const {
-    std::string text;
-    for (const auto& item : items) text += (text.empty() ? "" : "; ") + item;
-    context.check(items.empty(), label + ": " + text);
-  }
-};
-
-Words port_counters(Bench& bench, int port) {
-  return bench.read(uint16_t(reg::kPortCounter + 16 * port), 16);
-}
-
-Words port_drops(Bench& bench, int port) {
-  return bench.read(uint16_t(reg::kPortDrop + 16 * port), 16);
-}
-
-// passed frames, passed bytes and dropped frames, low words
-std::array<uint32_t, 3> tenant_counters(Bench& bench, int tenant) {
-  Words words = bench.read(uint16_t(reg::kTenant + 8 * tenant), 6);
-  return {words[0], words[2], words[4]};
-}
-
 // ============================================================================
 // Setup
 // ============================================================================

@@ -14,19 +14,6 @@ std::string hex32(uint32_t value) {
   return text;
 }
 
-// Differences found for one frame, reported as one failure
-struct Findings {
-  std::vector<std::string> items;
-  void check(bool condition, const std::string& text) {
-    if (!condition) items.push_back(text);
-  }
-  void report(TestContext& context, const std::string& label) const {
-    std::string text;
-    for (const auto& item : items) text += (text.empty() ? "" : "; ") + item;
-    context.check(items.empty(), label + ": " + text);
-  }
-};
-
 // the frame's first count bytes and their own FCS
 Bytes cut(const Bytes& frame, int count) {
   return with_fcs(Bytes(frame.begin(), frame.begin() + count));
@@ -101,20 +88,6 @@ struct FrameWant {
   bool cut_output = false;       // the host port may send it ended with TX_ER
   EntryWant entry;
 };
-
-Words port_counters(Bench& bench, int port) {
-  return bench.read(uint16_t(reg::kPortCounter + 16 * port), 16);
-}
-
-Words port_drops(Bench& bench, int port) {
-  return bench.read(uint16_t(reg::kPortDrop + 16 * port), 16);
-}
-
-// passed frames, passed bytes and dropped frames, low words
-std::array<uint32_t, 3> tenant_counters(Bench& bench, int tenant) {
-  Words words = bench.read(uint16_t(reg::kTenant + 8 * tenant), 6);
-  return {words[0], words[2], words[4]};
-}
 
 void insert(Bench& bench, TestContext& context, int table, const vtep::EntryWords& entry,
             int tag) {

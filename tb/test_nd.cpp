@@ -53,16 +53,6 @@ void merge(TestContext& context, ScenarioRun& run, const std::string& phase) {
   run.failures.clear();
 }
 
-Words port_counters(Bench& bench, int port) {
-  return bench.read(uint16_t(reg::kPortCounter + 16 * port), 16);
-}
-
-// passed frames, passed bytes and dropped frames, low words
-std::array<uint32_t, 3> tenant_counters(Bench& bench, int tenant) {
-  Words words = bench.read(uint16_t(reg::kTenant + 8 * tenant), 6);
-  return {words[0], words[2], words[4]};
-}
-
 void check_delta(TestContext& context, const std::string& what, uint32_t before, uint32_t after,
                  uint32_t expected) {
   uint32_t got = after - before;
