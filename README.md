@@ -70,55 +70,64 @@ sessions. A stage reruns when the content of its inputs changes.
 
 ## Status
 
-Release 1.5 on commit caa5991 is the last release (run record *Release
-Run 1.5 on caa5991*). It adds no function to release 1.4 and mends five of
-its faults: dense address plans that reached only part of the buckets (a
-spread step ahead of the two nonlinear rounds of every table's hash,
-interface document section 5.2, review row R12), header fields read from
-the FCS bytes (a field counts only when it ends before the FCS, row H12), a
-frame counted twice when its port went down just after it (the receive
-side delivers every frame received whole before it resets, row H13), the
-engine's job check after a random power-up (row H14), and a hold check
-made on one seed only (row H15). These changes took the logic cells to
-70.10% of their sites, above the static placer's aim of 70%. On that
-netlist (c71e385) the committed seed 3 did not route within the flow's
-five-hour limit, seed
-2 missed tx_clk at 124.15 MHz (run 1.5-B), and seeds 5 and 6 of a run
-outside the committed set met every clock (run 1.5-C). Commit caa5991 maps
-adders of up to six bits to LUT4s, which brings the logic cells to 69.57%
-(row H16), and in run 1.5-D the committed seed 3 met every clock at
-107.89 MHz core_clk and seeds 1 and 2 at 106.53 and 108.87 MHz, hold
-included (run record *Full-Size Run 1.5-D on caa5991*). Seed 4 was still
-routing when the work of this release was landed (known issue 1).
+Release 1.5 on commit caa5991 is the last release. The main line after it
+carries the mends of release 1.6, whose full-size run has not ended
+(known issue 1), so release 1.6 is not made. The mends are the following:
 
-The figures of release 1.5 are given in the following table, from fresh
-clones with empty build folders and an empty HOME. Commits c71e385 and
-caa5991 have the same RTL, so the simulations ran on c71e385 and the
-synthesized targets on caa5991.
+* the binding hash's tenant term is nonlinear and takes two bits of the
+  other bank's key index, so one set of addresses and MACs repeated in
+  consecutive tenants spreads like random keys (interface document section
+  5.2, review row H17);
+* the late checks read the ND target only when it ends before *N* − 4, in
+  the RTL and the model, so no target probe is made on FCS bytes (section
+  4.9, row H12);
+* the receive drain halts the MAC from the core side a fixed time after
+  port down and counts frames begun, so a receive clock that stops inside
+  a frame neither adds a second aborted frame nor loses one (row H18);
+* `make full` runs every step after routing whatever an earlier one found
+  and reports all four seeds, a seed stopped by the time limit as such
+  (row H19);
+* synthesis maps adders of up to ten bits outside the lookup and the port
+  FIFOs' pointers to LUT4s, which keeps the logic cells at 69.53% of their
+  sites (row H16).
+
+Commit 50f09d1 holds all of them. Commits after it add run records and
+documents. The figures of the main line are given in the following table,
+from fresh clones with empty build folders and an empty HOME. The RTL is
+the same from a4b2465 on, and 50f09d1 changes the synthesis of the port
+FIFOs alone.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Timing on the full device | met | committed seed 3: core_clk 107.89 MHz, tx_clk 147.49, receive clocks 180.77 or more, qspi_sck 108.96; seed 1: core_clk 106.53, tx_clk 126.20, receive clocks 159.24 or more, qspi_sck 109.39; seed 2: core_clk 108.87, tx_clk 134.01, receive clocks 146.28 or more, qspi_sck 112.97; seed 4 not finished (known issue 1) | `make full` on caa5991, run 1.5-D |
-| Crossings, hold, I/O figures, kept copies, bitstream | met | 1,898 crossing paths within their bounds on seed 3; hold slack 161 ps and the QSPI budget closed on seeds 3, 1 and 2; 1,021 kept nets with no bit shared and the listed copies apart; bitstream packed from seed 3 | run 1.5-D, the flow's scripts run on the finished seeds (known issue 1) |
-| Units alone, a third above their clocks, three seeds | met | parser 146.76, 143.84, 148.48; lookup 149.68, 145.54, 145.60; host queues 138.43, 138.95, 142.90; return path 229.41, 245.46, 191.94; counter block 145.92, 156.35, 154.20; register block 177.75, 174.25, 172.59; register bus 378.50, 456.83, 395.57 (sck 126.55, 126.10, 123.27 against 66.7); ports 185.25 MHz or more against 166 in every clock | `make ooc` on caa5991 |
-| CI (`make test`), empty HOME | met | 14 of 14 stages: 160,327 unit checks, 1,270 model checks, 124 testbench tests, 1,964 decoded frames, 3 planted faults, 103 timing-check and 17 coverage-script self-tests | c71e385; `.ci/run` on 5237858 |
-| Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, 23,478 fields, no disagreement | `make test` on c71e385 |
-| Header fields and the FCS, frames at port down, checks after a random power-up | met in simulation | the `fcs_*` tests and scenario `directed_fcs_fields`, the six port-down tests, the 24 `power_up_*` tests | `make test` on c71e385 |
-| Dense address plans | met | 1,024 VNIs of one endpoint stored through the pins with no FULL (`dense_endpoint_vnis`); dense plans from several bases in the model and lookup smoke tests | `make test`, tb long |
-| Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long on c71e385 |
-| Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.3 and 104.3 of 107 and 110 per minimum frame | parser smoke test on c71e385 |
-| First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement with a target probe 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency` on c71e385 |
-| Table churn with advertisements whose targets move | met | 25,120 and 25,077 inserts a second, 360,604 and 361,385 frames with none lost, 223 and 187 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` on c71e385 |
-| Worst insert with the two-probe load | met | 8,176 cycles | lookup smoke test on c71e385 |
-| Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long on c71e385 |
-| Line coverage | met | 4,161 of 4,372 lines, 95.17%, every unreached line listed by cause | run record *Line Coverage on 0ba49e4*; the same figure on c71e385 |
-| Netlist checks | met | 44 and 13 checks | `make netlist` on c71e385 |
-| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model` on c71e385 |
-| RTL at full size | within the device | 53,095 LUT, 47,800 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 69.57% of their sites in the placer's count | `make full` synthesis on caa5991 |
+| Timing on the full device | open | run 1.6-B on 50f09d1 had not ended when this work was landed; run 1.6-A on a4b2465 was stopped for it (known issue 1) | `make full`, run records *Full-Size Run 1.6-A on a4b2465* and *Full-Size Run 1.6-B on 50f09d1* |
+| Crossings, hold, I/O figures, kept copies, bitstream | open | need a finished full-size run; the kept-copy check of CI synthesis passes | `make test` on a4b2465 |
+| Units alone, a third above their clocks, three seeds | met | parser 152.51, 145.82, 145.82; lookup 146.93, 136.41, 144.57; host queues 134.48, 143.43, 137.36; return path 206.74, 232.83, 224.97; counter block 158.65, 162.23, 162.10; register block 177.75, 174.25, 172.59; register bus sck 126.55, 126.10, 123.27 against 66.7; ports 191.39 MHz or more against 166 in every clock | `make ooc` on 42385df, ports on 50f09d1 (run record *Units Alone, Out of Context*) |
+| CI (`make test`), empty HOME | met | 14 of 14 stages: 160,880 unit checks, 1,295 model checks and 962 dense plans, 127 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | a4b2465 |
+| Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `make test` on a4b2465 |
+| IPv6 bindings of one template in 128 tenants | met | 1,024 bindings stored through the pins from three bases, no FULL and no STASHED, every result as the model predicts, each bank's hash reaching 434 to 460 rows; the lookup smoke test's plans of 4 to 64 keys in 16 to 256 tenants from three bases; 962 dense plans of the model with no FULL and at least 424 buckets per bank | tb long `dense_bind6_template`, `_seed2`, `_seed3` on 75f06d3; `make test` on a4b2465 |
+| Target probes and FCS bytes | met in simulation | no probe on a target with 1 to 4 bytes in the FCS, in both banks, and the probe made when the target ends before *N* − 4 | tb `fcs_nd_target_not_probed`, model `late_target_in_fcs`, late-check and parser smoke tests on a4b2465 |
+| Frames at a stopped receive clock | met in simulation | one aborted frame and one drop for pauses of 420 to 800 ns with 1 to 40 bytes left and for stops 1 to 12 and 20 bytes after the SFD; see known issue 31 for the cases left | tb `clock_pause_near_frame_end`, `clock_stop_after_sfd` on a4b2465, `clock_pause_near_frame_end_sweep` on 75f06d3 |
+| Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long on 75f06d3, 22 of 22 passed |
+| Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.3 and 104.3 of 107 and 110 per minimum frame | parser smoke test on a4b2465 |
+| First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement with a target probe 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency` on a4b2465 |
+| Table churn with advertisements whose targets move | met | 25,130 and 25,120 inserts a second, 360,263 and 363,179 frames with none lost, 202 and 177 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` on 75f06d3 |
+| Worst insert with the two-probe load | met | 8,176 cycles | lookup smoke test on a4b2465 |
+| Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long on 75f06d3 |
+| Line coverage | met | 4,293 of 4,504 lines, 95.32%, every unreached line listed by cause | run record *Line Coverage on 75f06d3* |
+| Netlist checks | met | 44 and 13 checks | `make netlist` on a4b2465 |
+| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model` on a4b2465 |
+| RTL at full size | within the device | 53,518 LUT, 48,128 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 69.53% of their sites in the placer's count | synthesis on 50f09d1 |
 
-The commits after caa5991 add run records and documents and leave the RTL
-and flow as they are. `.ci/run` on a fresh clone of 23adab0 with an empty
-HOME passed 14 of 14 stages in 1,363 s, beside up to six nextpnr runs.
+Release 1.5 on caa5991 mended five faults of release 1.4: dense address
+plans that reached only part of the buckets (review row R12), header fields
+read from the FCS bytes (row H12), a frame counted twice when its port went
+down just after it (row H13), the engine's job check after a random
+power-up (row H14), and a hold check made on one seed only (row H15). In
+its run 1.5-D the committed seed 3 met every clock at 107.89 MHz core_clk
+and 147.49 MHz tx_clk, and seeds 1 and 2 at 106.53 and 108.87 MHz
+core_clk, hold included; seed 4 was still routing when the release was
+landed, and the later steps of `make full` were run by hand on the
+finished seeds (run record *Release Run 1.5 on caa5991*).
 
 Release 1.4 on a90aa79 removed weaknesses of release 1.3 (registered
 scrub clear, return-path write and queue-writer rows, merged copies
@@ -147,37 +156,31 @@ Run 1.1 on 7045cd2*) and release 1.0 on 537a881 (run record *Release Run
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **Full-size routing takes most of the flow's time limit.** In run 1.5-D
-   (caa5991, logic cells at 69.57%, port FIFO EBR hook) seeds 3, 1 and 2
-   routed in 12,163, 15,315 and 13,546 s of the five-hour limit at which
-   `flow/pnr.sh` stops a seed, and seed 4 had 269 arcs left after 14,984 s
-   of routing at the last reading before the work of release 1.5 was
-   landed. `make full` had therefore not ended, and its later steps
-   (crossing report, kept-copy check, placement picture, hold check and I/O
-   figures, timing report, bitstream) were run by hand with the flow's own
-   scripts and commands on the finished seeds; the timing report counts
-   seed 4 as a seed without a finished run. At 70.10% of the sites
-   (c71e385) the static placer inserts no spacers among the logic cells,
-   and in run 1.5-B the committed seed 3 was stopped by the five-hour limit
-   with 2,635 arcs left, and `make full` then stopped at its run record,
-   which needs the committed seed's report, before the hold checks of the
-   other seeds; seeds 5 and 6 of the same netlist met every clock in run
-   1.5-C. The core_clk margins of run 1.5-D are 6.5% to 8.9%, ending on the
-   counter block's port sum (seed 3, two nets of 3.04 and 4.15 ns across
-   the die), a parser path of seven LUT levels (seed 1) and a host queue's
-   bank read enable (seed 2). tx_clk meets by only 1.0% on seed 1. The
-   tx_clk paths of seeds 1 and 2 of run 1.5-D, seed 2 of run 1.5-B and
-   seeds 5 and 6 of run 1.5-C start at a port's transmit FIFO flag
-   `peer_write_running`, placed up to 34 rows from the MAC that reads it;
-   it cost seed 2 of run 1.5-B tx_clk (124.15 MHz) and was not changed (run
-   records *Full-Size Run 1.5-B on c71e385* to *Full-Size Run 1.5-D on
-   caa5991*).
+1. **Release 1.6 has no finished full-size run.** Run 1.6-B on 50f09d1
+   started from a fresh clone at 09:47 UTC and had not ended when this
+   work was landed (every seed still routing), so timing on the full device, the
+   crossing report, hold and I/O figures, kept copies at full size and the
+   bitstream of release 1.6 are open. Routing takes most of the flow's
+   five-hour limit a seed: in run 1.5-D (caa5991, logic cells at 69.57%)
+   seeds 3, 1 and 2 routed in 12,163, 15,315 and 13,546 s, and seed 4 had
+   269 arcs left after 14,984 s of routing when release 1.5 was landed, so
+   that run's `make full` had not ended either, and its later steps were
+   run by hand on the finished seeds. At 70.10% of the sites (c71e385, run
+   1.5-B) three of four seeds were stopped by the limit. The core_clk
+   margins of run 1.5-D are 6.5% to 8.9%, and tx_clk met by only 1.0% on
+   seed 1, where the tx_clk paths of several seeds start at a port's
+   transmit FIFO flag `peer_write_running`, placed up to 34 rows from the
+   MAC that reads it; it cost seed 2 of run 1.5-B tx_clk (124.15 MHz) and
+   was not changed (run records *Full-Size Run 1.5-B on c71e385* to
+   *Full-Size Run 1.6-B on 50f09d1*).
 2. **Host queues alone: small margin.** Release 1.3 (70d3815) missed
    133 MHz on seed 2 of 3 (132.86 MHz), on writer 3's row stage. On
    a90aa79 the writer loads its row and spare registers from flip-flop
    enables, and the queues alone reach 136.26, 142.71 and 138.73 MHz
-   (release run 1.4), 2.4% above the target on seed 1, and 138.43, 138.95
-   and 142.90 MHz with the adders of caa5991. Every seed ends in
+   (release run 1.4), 2.4% above the target on seed 1, 138.43, 138.95
+   and 142.90 MHz with the adders of caa5991, and 134.48, 143.43 and
+   137.36 MHz with adders of up to ten bits as logic (42385df), 1.1% above
+   the target on seed 1. Every seed ends in
    queue 3's reader, whose take reaches the reset of `half_data` through
    six or seven LUTs. On the committed seed of run 1.4-C, core_clk ends on
    queue 0's bank read enable, 9.43 ns with one net of 3.85 ns across the
@@ -199,12 +202,15 @@ reason.
    the hook is on by default again. No region holds the port logic itself.
 4. **LUT estimates exceeded:** the lookup and engine take about 16,700
    logic cells against an estimate of 8,000 LUT4, and the ports about 1,400
-   each. The device total, 53,095 LUT on caa5991 (47,449 LUT4 and 2,823
-   CCU2C), exceeds the 50,400 estimate by 5.3%, mostly through the late
+   each. The device total, 53,518 LUT on 50f09d1 (48,838 LUT4 and 2,340
+   CCU2C), exceeds the 50,400 estimate by 6.2%, mostly through the late
    checks. The changes of release 1.5 added 1,140 LUT to the 51,777 of
-   a90aa79; 112 of them are the receive drain's carry cells, and the rest
-   were not split between the hash's spread step, the parser's field rule
-   and the drain, because the mapped LUT4s carry no source name.
+   a90aa79. Against caa5991, 50f09d1 has 1,389 more LUT4 and 483 fewer
+   CCU2C, most of the change being adders moved from carry chains to
+   LUT4s; by the cells' names the eight ports take 421 LUT4 more and 176
+   CCU2C fewer, the parsers 402 more and 118 fewer, and the lookup 174
+   more, where the tenant term, its only change, took 32 LUT4 more in the
+   lookup alone.
 5. **The hold check rests on assumed figures.** nextpnr-ecp5 has no hold
    analysis and gives every primary clock net 0 ns, so `scripts/hold_check.py`
    takes 0.8 of the SDF's minimum delays and an assumed clock skew of
@@ -233,18 +239,19 @@ reason.
     counters of frames in flight across a soft reset and frames discarded
     from a host queue (`Model::discard_expected`). The testbench checks
     these by hand-written rules (`tb/README.rst`).
-10. **Coverage gaps.** Line coverage is 95.17% on 0ba49e4 (4,161 of
-    4,372 lines), and again on c71e385, whose simulated RTL is the same.
-    The 211 unreached lines are listed by cause in the run record *Line
-    Coverage on 0ba49e4*: 87 by design, 96 not driven by the CI set, 13
-    simulation-only and 15 that the tool does not count after a `return`.
-    26 causes were read afresh and 185 carried from a90aa79, whose causes
-    were carried from fd73b36, by `scripts/coverage_causes.py`, which
-    carries a cause only when the line and three lines either side lie
-    outside every hunk of `git diff` and the earlier table gives the line
-    the same mark; it compares line marks only, not the copy that misses a
-    line or the tests that reach it. Without the power-up tests the figure
-    is 94.51% (known issue 32). On
+10. **Coverage gaps.** Line coverage is 95.32% on 75f06d3 (4,293 of
+    4,504 lines). The 211 unreached lines are listed by cause in the run
+    record *Line Coverage on 75f06d3*: 87 by design, 96 not driven by the
+    CI set, 13 simulation-only and 15 that the tool does not count after a
+    `return`. 209 causes were carried from 0ba49e4 and two read afresh.
+    On 0ba49e4, 26 causes were read afresh and 185 carried from a90aa79,
+    whose causes were carried from fd73b36, by
+    `scripts/coverage_causes.py`, which carries a cause only when the line
+    and three lines either side lie outside every hunk of `git diff` and
+    the earlier table gives the line the same mark; it compares line marks
+    only, not the copy that misses a line or the tests that reach it, so
+    it can carry a cause that a new run contradicts. Without the power-up
+    tests the figure is 94.74% (known issue 32). On
     fd73b36, 221 causes were carried from 70d3815 the same way and 16 lines
     of `lookup_engine.sv` were read again. The 70d3815 causes rest in turn
     on comparisons with 3f152ea, 81c29e7 and 4e449b9 whose scripts are not
@@ -428,7 +435,14 @@ reason.
     that is not UDP, while the model requires the whole IPv6 header first;
     no test reaches it. The parser's wait for the word after a checkpoint,
     which tells whether a field ends before the FCS, costs a cycle only
-    when that word is late, and no test offers it late.
+    when that word is late, and no test offers it late. Rows 1 to 6 of the
+    late checks (extension chain, ICMPv6 type, options) still read bytes up
+    to *L* in the RTL, while the model stops every read at *N* − 4. Step 8
+    drops every frame cut before one of their fields, so no outcome, count
+    or log entry differs, but the RTL does not follow the field rule there.
+    The late checks' wait for a target's data end and the drain's wait in
+    its closing state are reached in line coverage only by the power-up
+    tests (run record *Line Coverage on 75f06d3*).
 31. **Limits of the receive drain at port down.** A frame whose last byte
     reached the pins less than about 9 receive cycles before its clock
     stopped is ended as aborted, since the MAC has not yet written its
@@ -449,11 +463,19 @@ reason.
     firing for at most 31 ns), because the device starts with its reset
     synchronizers set while the simulation starts them at random. The
     scrub case uses a row every 16 cycles, not the default, and a test
-    reports only its first failure. The 24 tests reach 27 lines that
+    reports only its first failure. The 24 tests reach 26 lines that
     other tests do not, some of them `default` arms held unreachable by
-    design, so line coverage without them is 94.51%.
-33. **Dense-plan tests that do not tell the old hash apart.** The IPv6
+    design, so line coverage without them is 94.74% on 75f06d3.
+33. **Dense-plan tests that do not tell an older hash apart.** The IPv6
     plan and the IPv4 plan of 32 tenants of the model and smoke tests
     passed with the hash of release 1.4 on every base tried, and the
     failing source and IPv4 bases of the model test are not run in the
-    lookup smoke test.
+    lookup smoke test. Of the lookup smoke test's repeated-tenant plans,
+    4 IPv6 keys in 256 tenants and 64 IPv4 keys in 16 tenants pass with
+    the hash of release 1.5 on the three bases drawn, where 4 keys in 256
+    tenants returned FULL for about one base in a hundred, and the IPv4
+    plans of 1,024 keys can fail only on the bucket floor of 400 rows. The
+    three template tests through the pins run in the long set (100 to 120
+    s each), not in CI. The churn test plans its bindings through the
+    documented form of the hash, key index XOR tenant term, and stops when
+    a planned binding hashes to other rows.
