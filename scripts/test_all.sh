@@ -3,8 +3,8 @@
 # test_all.sh : every CI stage, synthesis beside the simulations
 # ----------------------------------------------------------------------------
 # usage: test_all.sh BUILD PYTHON
-# Synthesis takes one core for about ten minutes, so it runs beside the
-# simulation stages.  Each stage's log is kept in BUILD/logs; a stage passes
+# Synthesis takes one core for about ten minutes and the planted faults
+# about as long, so both run beside the simulation stages.  Each stage's log is kept in BUILD/logs; a stage passes
 # only when its command exits 0.
 set -u
 build=$1
@@ -37,13 +37,18 @@ stage docs       make --no-print-directory docs       PYTHON="$python"
 stage pins       make --no-print-directory pins       PYTHON="$python"
 stage lint       make --no-print-directory lint
 stage model-test make --no-print-directory model-test BUILD="$build" PYTHON="$python"
+
+# planted faults, each in a copy of the tree, beside the simulations
+( stage mutation make --no-print-directory mutation BUILD="$build" PYTHON="$python" ) &
+mutation=$!
+
 stage unit       make --no-print-directory unit       BUILD="$build" PYTHON="$python"
 stage tb-test    make --no-print-directory tb-test    BUILD="$build" PYTHON="$python"
 stage decode     make --no-print-directory decode     BUILD="$build" PYTHON="$python"
-stage mutation   make --no-print-directory mutation   BUILD="$build" PYTHON="$python"
 stage timing-checks make --no-print-directory timing-checks BUILD="$build" PYTHON="$python"
 stage coverage-checks make --no-print-directory coverage-checks BUILD="$build" PYTHON="$python"
 wait $implementation
+wait $mutation
 
 # summary
 passed=$(grep -l "^PASS" "$logs"/*.result | wc -l)
