@@ -92,7 +92,8 @@ carries the mends of release 1.6, whose full-size run has not ended
   sites (row H16).
 
 Commit 50f09d1 holds all of them. Commits after it add run records and
-documents. The figures of the main line are given in the following table,
+documents, share the testbench's counter reads between its tests and run
+CI's planted faults beside its simulations. The figures of the main line are given in the following table,
 from fresh clones with empty build folders and an empty HOME. The RTL is
 the same from a4b2465 on, and 50f09d1 changes the synthesis of the port
 FIFOs alone.
@@ -102,7 +103,7 @@ FIFOs alone.
 | Timing on the full device | open | run 1.6-B on 50f09d1 had not ended when this work was landed; run 1.6-A on a4b2465 was stopped for it (known issue 1) | `make full`, run records *Full-Size Run 1.6-A on a4b2465* and *Full-Size Run 1.6-B on 50f09d1* |
 | Crossings, hold, I/O figures, kept copies, bitstream | open | need a finished full-size run; the kept-copy check of CI synthesis passes | `make test` on a4b2465 |
 | Units alone, a third above their clocks, three seeds | met | parser 152.51, 145.82, 145.82; lookup 146.93, 136.41, 144.57; host queues 134.48, 143.43, 137.36; return path 206.74, 232.83, 224.97; counter block 158.65, 162.23, 162.10; register block 177.75, 174.25, 172.59; register bus sck 126.55, 126.10, 123.27 against 66.7; ports 191.39 MHz or more against 166 in every clock | `make ooc` on 42385df, ports on 50f09d1 (run record *Units Alone, Out of Context*) |
-| CI (`make test`), empty HOME | met | 14 of 14 stages: 160,880 unit checks, 1,295 model checks and 962 dense plans, 127 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | a4b2465 |
+| CI (`make test`), empty HOME | met | 14 of 14 stages: 160,880 unit checks, 1,295 model checks and 962 dense plans, 127 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | a4b2465; `.ci/run` on b9cc1ad in 882 s, beside four nextpnr runs |
 | Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `make test` on a4b2465 |
 | IPv6 bindings of one template in 128 tenants | met | 1,024 bindings stored through the pins from three bases, no FULL and no STASHED, every result as the model predicts, each bank's hash reaching 434 to 460 rows; the lookup smoke test's plans of 4 to 64 keys in 16 to 256 tenants from three bases; 962 dense plans of the model with no FULL and at least 424 buckets per bank | tb long `dense_bind6_template`, `_seed2`, `_seed3` on 75f06d3; `make test` on a4b2465 |
 | Target probes and FCS bytes | met in simulation | no probe on a target with 1 to 4 bytes in the FCS, in both banks, and the probe made when the target ends before *N* − 4 | tb `fcs_nd_target_not_probed`, model `late_target_in_fcs`, late-check and parser smoke tests on a4b2465 |
