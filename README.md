@@ -158,18 +158,26 @@ Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
 1. **Release 1.6 has no finished full-size run.** Run 1.6-B on 50f09d1
-   started from a fresh clone at 09:47 UTC and had not ended when this
-   work was landed (every seed still routing), so timing on the full device, the
-   crossing report, hold and I/O figures, kept copies at full size and the
-   bitstream of release 1.6 are open. Routing takes most of the flow's
-   five-hour limit a seed: in run 1.5-D (caa5991, logic cells at 69.57%)
-   seeds 3, 1 and 2 routed in 12,163, 15,315 and 13,546 s, and seed 4 had
-   269 arcs left after 14,984 s of routing when release 1.5 was landed, so
-   that run's `make full` had not ended either, and its later steps were
-   run by hand on the finished seeds. At 70.10% of the sites (c71e385, run
-   1.5-B) three of four seeds were stopped by the limit. The core_clk
-   margins of run 1.5-D are 6.5% to 8.9%, and tx_clk met by only 1.0% on
-   seed 1, where the tx_clk paths of several seeds start at a port's
+   started from a fresh clone at 09:47 UTC and had not ended when this work
+   was landed (every seed still routing, with 34,809 to 77,496 arcs left
+   after about 8,700 s), so timing on the full device, the crossing report,
+   hold and I/O figures, kept copies at full size and the bitstream of
+   release 1.6 are open. Its seeds route more slowly than those of run
+   1.5-D, and its placements have 1% to 11% more wirelength than the same
+   seeds of run 1.5-D. Placement trials on seeds 3 and 1 put 3.5% to 5% of
+   that on the RTL changes and 1.5% to 5% on the adders of seven to ten bits
+   as LUT4s, which keep the logic cells at 69.53%, under the placer's aim
+   (run record *Full-Size Run 1.6-B on 50f09d1*). At the rate of its last
+   half hour, seed 3 would reach the five-hour limit, so a release run of
+   this netlist may end with seeds stopped by the limit. Routing takes most
+   of the flow's five-hour limit a seed: in run 1.5-D (caa5991, logic cells
+   at 69.57%) seeds 3, 1 and 2 routed in 12,163, 15,315 and 13,546 s, and
+   seed 4 had 269 arcs left after 14,984 s of routing when release 1.5 was
+   landed, so that run's `make full` had not ended either, and its later
+   steps were run by hand on the finished seeds. At 70.10% of the sites
+   (c71e385, run 1.5-B) three of four seeds were stopped by the limit. The
+   core_clk margins of run 1.5-D are 6.5% to 8.9%, and tx_clk met by only
+   1.0% on seed 1, where the tx_clk paths of several seeds start at a port's
    transmit FIFO flag `peer_write_running`, placed up to 34 rows from the
    MAC that reads it; it cost seed 2 of run 1.5-B tx_clk (124.15 MHz) and
    was not changed (run records *Full-Size Run 1.5-B on c71e385* to
