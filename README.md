@@ -71,8 +71,8 @@ sessions. A stage reruns when the content of its inputs changes.
 ## Status
 
 Release 1.5 on commit caa5991 is the last release. The main line after it
-carries the mends of release 1.6, whose full-size run has not ended
-(known issue 1), so release 1.6 is not made. The mends are the following:
+carries the mends of release 1.6, whose full-size run 1.6-C ended without
+meeting the release rule (known issue 1), so release 1.6 is not made. The mends are the following:
 
 * the binding hash's tenant term is nonlinear and takes two bits of the
   other bank's key index, so one set of addresses and MACs repeated in
@@ -100,8 +100,8 @@ FIFOs alone.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Timing on the full device | open | run 1.6-B on 50f09d1 had not ended when this work was landed; run 1.6-A on a4b2465 was stopped for it (known issue 1) | `make full`, run records *Full-Size Run 1.6-A on a4b2465* and *Full-Size Run 1.6-B on 50f09d1* |
-| Crossings, hold, I/O figures, kept copies, bitstream | open | need a finished full-size run; the kept-copy check of CI synthesis passes | `make test` on a4b2465 |
+| Timing on the full device | missed | committed seed 3 and seeds 1 and 4 stopped by the five-hour limit; seed 2 routed: core_clk 104.42, tx_clk 108.66, lowest receive clock 122.68 MHz, hold 37 ps (known issue 1) | `make full` on 59bd04e, run record *Full-Size Run 1.6-C on 59bd04e* |
+| Crossings, hold, I/O figures, kept copies, bitstream | open | no crossing report, committed-seed I/O figures or bitstream, since seed 3 did not route; hold and the QSPI budget pass on seed 2; the kept-copy check passes (1,045 kept nets) | `make full` on 59bd04e |
 | Units alone, a third above their clocks, three seeds | met | parser 152.51, 145.82, 145.82; lookup 146.93, 136.41, 144.57; host queues 134.48, 143.43, 137.36; return path 206.74, 232.83, 224.97; counter block 158.65, 162.23, 162.10; register block 177.75, 174.25, 172.59; register bus sck 126.55, 126.10, 123.27 against 66.7; ports 191.39 MHz or more against 166 in every clock | `make ooc` on 42385df, ports on 50f09d1 (run record *Units Alone, Out of Context*) |
 | CI (`make test`), empty HOME | met | 14 of 14 stages: 160,880 unit checks, 1,295 model checks and 962 dense plans, 127 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | a4b2465; `.ci/run` on b9cc1ad in 882 s, beside four nextpnr runs |
 | Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `make test` on a4b2465 |
@@ -157,31 +157,31 @@ Run 1.1 on 7045cd2*) and release 1.0 on 537a881 (run record *Release Run
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **Release 1.6 has no finished full-size run.** Run 1.6-B on 50f09d1
-   started from a fresh clone at 09:47 UTC and had not ended when this work
-   was landed (every seed still routing, with 34,809 to 77,496 arcs left
-   after about 8,700 s), so timing on the full device, the crossing report,
-   hold and I/O figures, kept copies at full size and the bitstream of
-   release 1.6 are open. Its seeds route more slowly than those of run
-   1.5-D, and its placements have 1% to 11% more wirelength than the same
-   seeds of run 1.5-D. Placement trials on seeds 3 and 1 put 3.5% to 5% of
-   that on the RTL changes and 1.5% to 5% on the adders of seven to ten bits
-   as LUT4s, which keep the logic cells at 69.53%, under the placer's aim
-   (run record *Full-Size Run 1.6-B on 50f09d1*). At the rate of its last
-   half hour, seed 3 would reach the five-hour limit, so a release run of
-   this netlist may end with seeds stopped by the limit. Routing takes most
-   of the flow's five-hour limit a seed: in run 1.5-D (caa5991, logic cells
-   at 69.57%) seeds 3, 1 and 2 routed in 12,163, 15,315 and 13,546 s, and
-   seed 4 had 269 arcs left after 14,984 s of routing when release 1.5 was
-   landed, so that run's `make full` had not ended either, and its later
-   steps were run by hand on the finished seeds. At 70.10% of the sites
-   (c71e385, run 1.5-B) three of four seeds were stopped by the limit. The
-   core_clk margins of run 1.5-D are 6.5% to 8.9%, and tx_clk met by only
-   1.0% on seed 1, where the tx_clk paths of several seeds start at a port's
-   transmit FIFO flag `peer_write_running`, placed up to 34 rows from the
-   MAC that reads it; it cost seed 2 of run 1.5-B tx_clk (124.15 MHz) and
-   was not changed (run records *Full-Size Run 1.5-B on c71e385* to
-   *Full-Size Run 1.6-B on 50f09d1*).
+1. **Release 1.6 misses timing on the full device.** `make full` on
+   59bd04e (RTL and flow of 50f09d1, run 1.6-C) ran from a fresh clone and
+   ended with every step run: the committed seed 3 and seeds 1 and 4 were
+   stopped by the five-hour limit with 42,261, 32,067 and 27,682 arcs left,
+   and seed 2 routed and met core_clk (104.42 MHz) and hold (37 ps) but
+   missed tx_clk at 108.66 MHz and host_rxc[0] at 122.68 MHz. The crossing
+   report, the I/O figures of the committed seed and the bitstream of
+   release 1.6 were therefore not made (run record *Full-Size Run 1.6-C on
+   59bd04e*). Both of seed 2's misses end on a single port flip-flop far
+   from its port: the transmit MAC's `next_end`, whose reset comes through
+   its LSR input, and the frame start check's reset register `rx_start_rst`
+   (row H18). Trials on the same netlist (run record *Routing Time of the
+   Release 1.6 Netlist*) found the router's congestion in the binding
+   tables, the host queues, the counter block and parsers 0 and 1, not by
+   the ports; without the port FIFO EBR hook, or with its regions widened
+   to half the die, seed 1 routed in 20 to 53 minutes, but every routed
+   trial missed a port clock on the same kind of stray flip-flop. Seed 3
+   routed slowly with every hook tried. Run 1.6-B on the same netlist was
+   cut off by the end of its session. Release 1.5 routed at 69.57% of the
+   logic sites in 12,163 to 15,315 s on three seeds (run 1.5-D), and at
+   70.10% (run 1.5-B) three of four seeds were stopped by the limit, so
+   routing time is the flow's tightest margin. The tx_clk paths of several
+   seeds of runs 1.5-B and 1.5-D start at a port's transmit FIFO flag
+   `peer_write_running`, as does seed 2's here, and that flag was not
+   changed.
 2. **Host queues alone: small margin.** Release 1.3 (70d3815) missed
    133 MHz on seed 2 of 3 (132.86 MHz), on writer 3's row stage. On
    a90aa79 the writer loads its row and spare registers from flip-flop
