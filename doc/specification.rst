@@ -56,7 +56,9 @@ STATUS     1000    bit 0 good, bits 1 to 7 fcs, rx_er, runt, oversize,
 =========  ======  =========================================================
 
 Every frame is DATA words, one LAST word and exactly one STATUS word. A
-frame can be a STATUS word alone. A network frame may carry one 802.1Q tag
+frame can be a STATUS word alone. On every stream, a DATA word is followed
+by at least one byte of its frame, so a reader that is offered a DATA word
+knows that the frame has at least five more bytes from the word's first. A network frame may carry one 802.1Q tag
 after its source MAC. The tag is four bytes long and starts at byte 12, so
 it fills word 3 exactly and every later byte keeps its lane. On every stream that ends at a transmit
 MAC, a LAST word is offered only when its STATUS word can follow in the next
@@ -623,7 +625,11 @@ receive edge before a clock stop and published at the next one down to a
 receive clock of about 4 MHz. It then closes the reader's open frame, or a
 frame begun with no word read, with an aborted STATUS word, passes no FIFO
 word after that, and holds both sides of the FIFO in reset for 16 cycles at
-least.
+least. The port's reader offers a DATA word only when a word lies behind it
+in the FIFO. The MAC writes a DATA word only once the frame's next byte has
+come, so only a frame that the drain ends can lack that word. Once the drain
+trusts the FIFO, such a frame's last word is offered as a LAST word of four
+bytes, and the aborted STATUS word counts it.
 
 A frame start check applies the MAC's preamble and SFD rules to the input
 cells' outputs, four receive cycles ahead of the MAC, and counts the frames

@@ -23,7 +23,8 @@ module cdc_fifo #(
   input  logic             read_ready,
   input  logic             read_mark,
   output logic [ADDR:0]    read_count,
-  output logic             read_marked
+  output logic             read_marked,
+  output logic             read_more
 );
 
   localparam int MARK_BITS = 4;
@@ -217,6 +218,11 @@ module cdc_fifo #(
 
   // Output register and queue
   assign read_valid   = output_valid && peer_write_running;
+
+  // A word lies behind the output word: in the queue, in flight or in the
+  // RAM. Each term is registered state that lags a write but never shows a
+  // word that has left, so the flag can come late but is never wrong.
+  assign read_more    = queue_count != '0 || in_flight != '0 || rows_pending;
   assign output_take  = read_valid && read_ready;
   assign output_free  = !output_valid || output_take;
 

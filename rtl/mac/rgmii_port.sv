@@ -297,6 +297,7 @@ module rgmii_port
   );
 
   logic [9:0] rx_fifo_count;
+  logic       rx_fifo_more;
 
   // The MAC takes up its reset a cycle late, so the words and events it has
   // registered are gated here by the reset itself. A halt with the receive
@@ -321,7 +322,8 @@ module rgmii_port
     .read_ready   (rx_fifo_ready),
     .read_mark    (1'b0),
     .read_count   (rx_fifo_count),
-    .read_marked  ()
+    .read_marked  (),
+    .read_more    (rx_fifo_more)
   );
 
   // ==========================================================================
@@ -569,16 +571,31 @@ module rgmii_port
   // ==========================================================================
   // Abort insertion
   // ==========================================================================
-  // The closing STATUS word carries the bytes delivered so far, zero for a
-  // frame that the reader has not opened.
+  // A DATA word leaves only once a word lies behind it, so a reader may
+  // count on at least one byte after every DATA word. The MAC writes a DATA
+  // word only when the frame's next byte has come, so this holds for every
+  // frame that the MAC ends. A frame that the drain ends has no word behind
+  // its last one: once the drain has settled, that word leaves as a LAST
+  // word of four bytes. The closing STATUS word carries the bytes delivered
+  // so far, zero for a frame that the reader has not opened.
   logic [15:0] delivered;
   logic        abort_event;
+  logic        rx_settled;
+  logic        rx_cut_word;
+  logic        rx_head_ok;
 
-  assign rx_valid      = abort_pending || (rx_fifo_valid && rx_pass);
-  assign rx_fifo_ready = rx_ready && rx_pass;
+  assign rx_settled    = rx_state == RX_DRAIN && settle_count[6];
+  assign rx_cut_word   = rx_fifo_word.kind == KIND_DATA && !rx_fifo_more;
+  assign rx_head_ok    = !rx_cut_word || rx_settled;
+  assign rx_valid      = abort_pending || (rx_fifo_valid && rx_pass && rx_head_ok);
+  assign rx_fifo_ready = rx_ready && rx_pass && rx_head_ok;
 
   always_comb begin
     rx_word = rx_fifo_word;
+    if (rx_cut_word) begin
+      rx_word.kind       = KIND_LAST;
+      rx_word.last_bytes = 2'd3;
+    end
     if (abort_pending) begin
       rx_word.kind       = KIND_STATUS;
       rx_word.last_bytes = 2'd0;
@@ -658,7 +675,8 @@ module rgmii_port
     .read_ready   (tx_head_ready),
     .read_mark    (tx_head_word.kind == KIND_STATUS),
     .read_count   (tx_read_count),
-    .read_marked  (tx_frame_ready)
+    .read_marked  (tx_frame_ready),
+    .read_more    ()
   );
 
   tx_mac #(

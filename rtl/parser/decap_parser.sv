@@ -458,7 +458,8 @@ module decap_parser
   // so a checkpoint's fields are known to end before the FCS only from the
   // word after the checkpoint word. No word is taken during a checkpoint, so
   // the offered word is that next word. A data word brings five bytes or
-  // more, a last word top_lane + 1, and a STATUS word none.
+  // more, because the port offers it only with a byte of its frame behind
+  // it, a last word top_lane + 1, and a STATUS word none.
   logic [2:0] offered_bytes;
   logic [2:0] check_need;
 
