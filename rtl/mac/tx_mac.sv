@@ -265,17 +265,20 @@ module tx_mac
     end
   end
 
-  // Word registers, shifted a byte at a time
+  // Word registers, rotated a byte at a time
+  // Neither register loads a constant, so synthesis gives them no reset
+  // input: a reset net from the state logic would hold them by the MAC,
+  // while their data come from the FIFO's block RAM.
   always_ff @(posedge clk) begin
     if (take_head && fetch_next) begin
       next_payload <= head_word.data;
-      next_end     <= head_word.kind == KIND_LAST ? head_word.last_bytes : 2'd3;
+      next_end     <= head_word.last_bytes | {2{head_word.kind != KIND_LAST}};
     end
     if (take_data || take_last) begin
       current_data <= next_payload;
       current_end  <= next_end;
     end else if (state == S_DATA)
-      current_data <= current_data >> 8;
+      current_data <= {current_data[7:0], current_data[31:8]};
   end
 
   // ==========================================================================
