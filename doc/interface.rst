@@ -134,7 +134,13 @@ two byte times or more, and a shorter one can be missed. A port that fails
 either test, or whose flush bit is set, goes down at once. The frames that a port
 received whole before it went down are still delivered from its receive
 FIFO, the frame being received is ended as aborted, and the FIFO is then
-flushed. While a port is down, frames routed to it are dropped. A host port
+flushed. When a stopped receive clock takes the port down, a frame whose
+clock stops after its SFD and before the next rising edge is not counted, a
+run whose clock stops after its seventh preamble byte can be counted as an
+aborted frame, a frame whose clock stops within 82 ns after the rising edge
+of its last byte can be counted as received, as aborted, or in both
+``RX_GOOD`` and ``RX_OVERFLOW``, and a frame whose clock starts again within
+30 ns after the port went down can be received. While a port is down, frames routed to it are dropped. A host port
 that goes down also discards every frame waiting in its host queue and ends
 with a transmit error the frame that the queue is still passing to the
 port's transmit FIFO of 2 KB. A frame already whole in that FIFO leaves

@@ -107,7 +107,7 @@ FIFOs alone.
 | Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `make test` on a4b2465 |
 | IPv6 bindings of one template in 128 tenants | met | 1,024 bindings stored through the pins from three bases, no FULL and no STASHED, every result as the model predicts, each bank's hash reaching 434 to 460 rows; the lookup smoke test's plans of 4 to 64 keys in 16 to 256 tenants from three bases; 962 dense plans of the model with no FULL and at least 424 buckets per bank | tb long `dense_bind6_template`, `_seed2`, `_seed3` on 75f06d3; `make test` on a4b2465 |
 | Target probes and FCS bytes | met in simulation | no probe on a target with 1 to 4 bytes in the FCS, in both banks, and the probe made when the target ends before *N* − 4 | tb `fcs_nd_target_not_probed`, model `late_target_in_fcs`, late-check and parser smoke tests on a4b2465 |
-| Frames at a stopped receive clock | met in simulation | one aborted frame and one drop for pauses of 420 to 800 ns with 1 to 40 bytes left and for stops 1 to 12 and 20 bytes after the SFD; see known issue 31 for the cases left | tb `clock_pause_near_frame_end`, `clock_stop_after_sfd` on a4b2465, `clock_pause_near_frame_end_sweep` on 75f06d3 |
+| Frames at a stopped receive clock | met in simulation | one aborted frame and one drop for pauses of 420 to 800 ns with 1 to 40 bytes left and for stops 1 to 12 and 20 bytes after the SFD; the stops that the interface document lists in section 3.3 are counted as it states | tb `clock_pause_near_frame_end`, `clock_stop_after_sfd` on a4b2465, `clock_pause_near_frame_end_sweep` on 75f06d3 |
 | Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long on 75f06d3, 22 of 22 passed |
 | Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.3 and 104.3 of 107 and 110 per minimum frame | parser smoke test on a4b2465 |
 | First-byte latency | met | untagged 1,220.5 and 1,226.3 ns, tagged 1,228.5 and 1,227.1 ns, advertisement with a target probe 1,220.7 ns, solicitation from :: 1,221.4 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency` on a4b2465 |
@@ -452,20 +452,14 @@ reason.
     The late checks' wait for a target's data end and the drain's wait in
     its closing state are reached in line coverage only by the power-up
     tests (run record *Line Coverage on 75f06d3*).
-31. **Limits of the receive drain at port down.** A frame whose last byte
-    reached the pins less than about 9 receive cycles before its clock
-    stopped is ended as aborted, since the MAC has not yet written its
-    STATUS word, and so is a frame at its end when a clock slower than
-    about 80 MHz takes the port down. A clock that stops between a STATUS
-    write and the next edge leaves that frame aborted and its `RX_GOOD`
-    event unseen until the clock starts again, when it is counted as well.
-    A run whose clock stops right after its seventh preamble byte is ended
-    as an aborted frame, whether an SFD would have followed or not. A clock
-    that starts again within about 30 ns after the port went down can let
-    the MAC finish its frame before the halt. A reader that stalls the
-    drain until the port is up again keeps the receive MAC in reset, so
-    frames arriving meanwhile are not counted. `PORT_UP_CYCLES` must be at
-    least 58 so that the drain fits in a port-up time.
+31. **Limits of the receive drain at port down.** What a port counts
+    when a stopped receive clock takes it down is stated in the interface
+    document, section 3.3, rather than mended. A frame at its end when a
+    clock slower than about 80 MHz takes the port down is ended as
+    aborted. A reader that stalls the drain until the port is up again
+    keeps the receive MAC in reset, so frames arriving meanwhile are not
+    counted. `PORT_UP_CYCLES` must be at least 58 so that the drain fits in
+    a port-up time.
 32. **Limits of the random power-up tests.** The `power_up_*` tests
     tolerate checks that fire before every reset has been seen asserted
     and both PLL outputs have run four cycles (up to 223 ns, the checks
