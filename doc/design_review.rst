@@ -29,7 +29,8 @@ by full-size run 1.4-A and row H11 by run 1.4-B. Rows H12 to H15 were
 found in release 1.4 by working cases through the interface document and
 by simulation from random power-up values, and row H16 by runs 1.5-A and
 1.5-B. Rows H17 to H19 were found in release 1.5 by working cases through
-the interface document and by its release run. Each finding
+the interface document and by its release run, and row H20 by working a
+case through the interface document after them. Each finding
 below shows a failing case. The
 plan was corrected for each, except where the fix column says none, and
 no requirement was eased. The last column
@@ -356,6 +357,13 @@ H19    M    make full stopped at its run record when the committed seed  every s
             had no report, before the other seeds' hold checks, and the  found, and the timing report names a seed stopped by the    timing_stopped,
             timing report said only that a seed had not finished         time limit and its last router progress                     timing_stopped_placing,
                                                                                                                                      timing_stopped_others
+H20    S    a frame that the receive drain ended as aborted after 13     the port offers a DATA word only with a word of its frame   tb clock_stop_vni_cut_port_drop,
+            DATA words had its last four bytes read as data, because     behind it in the FIFO, and once the drain trusts the FIFO   clock_stop_vni_whole_tenant_drop
+            the drain closed it with the aborted STATUS word right       a cut frame's last word leaves as a LAST word of four
+            after a DATA word while the parser counts a DATA word as     bytes, so every field is read against N - 4 (specification
+            five bytes or more: the VNI of a VXLAN frame stopped after   1.1)
+            byte 60 (N = 52) was read and the drop charged to the
+            tenant
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12's failing case are a calculation. A dense plan of 32
