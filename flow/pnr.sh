@@ -12,8 +12,7 @@
 # design with 11,000 to 20,000 overused wires where router1 finished.
 # FLOORPLAN names a pre-place hook; without it no placement is fixed.
 # flow/port_ebr.py, which the Makefile gives by default, holds the port
-# FIFOs' EBR on their side of the die and the receive reset registers by
-# their pins, and flow/floorplan.py puts in the full
+# FIFOs' EBR on their side of the die, and flow/floorplan.py puts in the full
 # placement regions. With the regions the static placer's strict
 # legalisation stalled on most trials. With the EBR held, the router had 5%
 # to 25% more arcs left at the same iteration on three of three seeds (run
