@@ -165,3 +165,28 @@ and four LUTs into the binding row (6.92 ns); on seed 2 it is the endpoint
 hash from the engine's job register, with routes of 1.9 ns. The host queues
 end on the take logic into `half_data`'s reset on seed 1 (10 cells, 7.44 ns),
 as in release 1.5 (README, known issue 2).
+
+## Receive port mend on 552c212
+
+Commit 72c6f24 holds each DATA word at the port's receive reader until a
+word lies behind it, and dd82095 takes the reset nets off two transmit word
+registers. Both change the port unit alone, and the parser's source changed
+only in a comment. `OOC_ONLY="rgmii_port decap_parser" OOC_SEEDS="1 2 3"
+make ooc` ran both units on the working tree of 552c212 before it was
+committed, with the same RTL. The figures are routed Fmax in MHz on seeds
+1, 2 and 3.
+
+| Unit | 42385df and 50f09d1 | 552c212 | Target |
+|---|---|---|---|
+| decap_parser | 152.51, 145.82, 145.82 | 150.47, 139.96, 146.86 | 133 |
+| rgmii_port, core_clk | 198.89, 212.40, 201.33 | 184.77, 173.10, 171.91 | 166 |
+| rgmii_port, tx_clk | 191.39, 202.72, 194.33 | 201.13, 198.45, 212.90 | 166 |
+| rgmii_port, rxc | 238.44, 225.84, 247.59 | 236.74, 193.87, 238.55 | 166 |
+
+The port's worst core_clk path on seed 3 is new: the kind bits of the
+receive FIFO's output word, through the look-behind flag and the DATA to
+LAST select of the offered word, into the carry chain of the delivered
+byte count (5.82 ns). The parser's netlist differs from that of 42385df
+only by its source line attributes, and its seed 2 ends on the state
+register into the admission logic (7.15 ns, 5.44 ns of it routing). The
+port has 1,268 LUT4 and 1,566 FF alone.
