@@ -103,17 +103,17 @@ FIFOs alone.
 | Timing on the full device | missed | committed seed 3 and seeds 1 and 4 stopped by the five-hour limit; seed 2 routed: core_clk 104.42, tx_clk 108.66, lowest receive clock 122.68 MHz, hold 37 ps (known issue 1) | `make full` on 59bd04e, run record *Full-Size Run 1.6-C on 59bd04e* |
 | Crossings, hold, I/O figures, kept copies, bitstream | open | no crossing report, committed-seed I/O figures or bitstream, since seed 3 did not route; hold and the QSPI budget pass on seed 2; the kept-copy check passes (1,045 kept nets) | `make full` on 59bd04e |
 | Units alone, a third above their clocks, three seeds | met | parser 150.47, 139.96, 146.86; lookup 146.93, 136.41, 144.57; host queues 134.48, 143.43, 137.36; return path 206.74, 232.83, 224.97; counter block 158.65, 162.23, 162.10; register block 177.75, 174.25, 172.59; register bus sck 126.55, 126.10, 123.27 against 66.7; ports 171.91 MHz or more against 166 in every clock | `make ooc` on 42385df, parser and ports on 552c212 (run record *Units Alone, Out of Context*) |
-| CI (`make test`), empty HOME | met | 14 of 14 stages: 160,880 unit checks, 1,295 model checks and 962 dense plans, 127 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | a4b2465; `.ci/run` on b9cc1ad in 882 s, beside four nextpnr runs |
-| Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `make test` on a4b2465 |
-| IPv6 bindings of one template in 128 tenants | met | 1,024 bindings stored through the pins from three bases, no FULL and no STASHED, every result as the model predicts, each bank's hash reaching 434 to 460 rows; the lookup smoke test's plans of 4 to 64 keys in 16 to 256 tenants from three bases; 962 dense plans of the model with no FULL and at least 424 buckets per bank | tb long `dense_bind6_template`, `_seed2`, `_seed3` on 75f06d3; `make test` on a4b2465 |
+| CI (`make test`), empty HOME | met | 14 of 14 stages: 160,880 unit checks, 1,295 model checks and 962 dense plans, 129 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | `.ci/run` on 7f2a0cb in 1,272 s, beside four nextpnr runs |
+| Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `.ci/run` on 7f2a0cb |
+| IPv6 bindings of one template in 128 tenants | met | 1,024 bindings stored through the pins from three bases, no FULL and no STASHED, every result as the model predicts, each bank's hash reaching 434 to 460 rows; the lookup smoke test's plans of 4 to 64 keys in 16 to 256 tenants from three bases; 962 dense plans of the model with no FULL and at least 424 buckets per bank | tb long `dense_bind6_template`, `_seed2`, `_seed3` on 552c212; `make test` on a4b2465 |
 | Target probes and FCS bytes | met in simulation | no probe on a target with 1 to 4 bytes in the FCS, in both banks, and the probe made when the target ends before *N* − 4 | tb `fcs_nd_target_not_probed`, model `late_target_in_fcs`, late-check and parser smoke tests on a4b2465 |
 | Frames at a stopped receive clock | met in simulation | one aborted frame and one drop for pauses of 420 to 800 ns with 1 to 40 bytes left and for stops 1 to 12 and 20 bytes after the SFD; the stops that the interface document lists in section 3.3 are counted as it states; a frame cut at *N* 48 and 52 is a drop of its port without VNI or tenant, at *N* 56 a drop of its tenant | tb `clock_pause_near_frame_end`, `clock_stop_after_sfd`, `clock_stop_vni_cut_port_drop`, `clock_stop_vni_whole_tenant_drop` on bc6c694, `clock_pause_near_frame_end_sweep` on 552c212 |
-| Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long on 75f06d3, 22 of 22 passed |
+| Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long on 552c212, 22 of 22 passed |
 | Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.3 and 104.3 of 107 and 110 per minimum frame | parser smoke test on a4b2465 |
 | First-byte latency | met | untagged 1,228.5 and 1,226.3 ns, tagged 1,229.9 and 1,227.1 ns, advertisement with a target probe 1,223.8 ns, solicitation from :: 1,224.6 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency` on bc6c694, in the line-coverage run |
-| Table churn with advertisements whose targets move | met | 25,130 and 25,120 inserts a second, 360,263 and 363,179 frames with none lost, 202 and 177 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` on 75f06d3 |
+| Table churn with advertisements whose targets move | met | 25,130 and 25,140 inserts a second, 360,266 and 363,103 frames with none lost, 229 and 165 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` on 552c212 |
 | Worst insert with the two-probe load | met | 8,176 cycles | lookup smoke test on a4b2465 |
-| Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long on 75f06d3 |
+| Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long on 552c212 |
 | Line coverage | met | 4,296 of 4,507 lines, 95.32%, every unreached line listed by cause | run record *Line Coverage on bc6c694* |
 | Netlist checks | met | 44 and 13 checks | `make netlist` on 552c212 |
 | Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model` on 552c212 |
