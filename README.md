@@ -71,8 +71,9 @@ sessions. A stage reruns when the content of its inputs changes.
 ## Status
 
 Release 1.5 on commit caa5991 is the last release. The main line after it
-carries the mends of release 1.6, whose full-size run 1.6-C ended without
-meeting the release rule (known issue 1), so release 1.6 is not made. The mends are the following:
+carries the mends of release 1.6, whose full-size run 1.6-E on 7f2a0cb
+ended without meeting the release rule (known issue 1), so release 1.6 is
+not made. The mends are the following:
 
 * the binding hash's tenant term is nonlinear and takes two bits of the
   other bank's key index, so one set of addresses and MACs repeated in
@@ -88,20 +89,26 @@ meeting the release rule (known issue 1), so release 1.6 is not made. The mends 
   and reports all four seeds, a seed stopped by the time limit as such
   (row H19);
 * synthesis maps adders of up to ten bits outside the lookup and the port
-  FIFOs' pointers to LUT4s, which keeps the logic cells at 69.53% of their
-  sites (row H16).
+  FIFOs' pointers to LUT4s, which keeps the logic cells under 70% of their
+  sites (69.65% from dd82095 on, row H16);
+* the receive port offers a DATA word only with a word of its frame behind
+  it, and a frame that the drain ends leaves its last word as a LAST word,
+  so every field of such a frame is read against *N* − 4 (specification
+  section 1.1, row H20);
+* the transmit MAC's word registers load no constant, so synthesis gives
+  them no reset net, and the placement hook lets each port's FIFO EBR take
+  the 39 columns of its side of the die.
 
-Commit 50f09d1 holds all of them. Commits after it add run records and
-documents, share the testbench's counter reads between its tests and run
-CI's planted faults beside its simulations. The figures of the main line are given in the following table,
-from fresh clones with empty build folders and an empty HOME. The RTL is
-the same from a4b2465 on, and 50f09d1 changes the synthesis of the port
-FIFOs alone.
+Commit 7f2a0cb holds all of them, and commits after it add run records
+and documents. The figures of the main line are given in the following
+table, from fresh clones with empty build folders and an empty HOME. The
+RTL is the same from dd82095 on, 552c212 and bc6c694 change documents and
+tests, and 7f2a0cb changes the placement hook alone.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Timing on the full device | missed | committed seed 3 and seeds 1 and 4 stopped by the five-hour limit; seed 2 routed: core_clk 104.42, tx_clk 108.66, lowest receive clock 122.68 MHz, hold 37 ps (known issue 1) | `make full` on 59bd04e, run record *Full-Size Run 1.6-C on 59bd04e* |
-| Crossings, hold, I/O figures, kept copies, bitstream | open | no crossing report, committed-seed I/O figures or bitstream, since seed 3 did not route; hold and the QSPI budget pass on seed 2; the kept-copy check passes (1,045 kept nets) | `make full` on 59bd04e |
+| Timing on the full device | missed | committed seed 3 and seed 2 stopped unrouted at the landing (38,943 and 35,201 arcs left); seed 1: core_clk 101.36 MHz, every receive clock (lowest 146.54), QSPI and hold (161 ps) met, tx_clk 107.84 MHz missed; seed 4: core_clk 90.60, tx_clk 123.24, net_rxc[0] 121.79 MHz missed (known issue 1) | `make full` on 7f2a0cb, run record *Full-Size Run 1.6-E on 7f2a0cb* |
+| Crossings, hold, I/O figures, kept copies, bitstream | open | no crossing report, committed-seed I/O figures or bitstream, since seed 3 did not route; hold and the QSPI budget pass on seeds 1 and 4; the kept-copy check passes (1,045 kept nets) | `make full` on 7f2a0cb |
 | Units alone, a third above their clocks, three seeds | met | parser 150.47, 139.96, 146.86; lookup 146.93, 136.41, 144.57; host queues 134.48, 143.43, 137.36; return path 206.74, 232.83, 224.97; counter block 158.65, 162.23, 162.10; register block 177.75, 174.25, 172.59; register bus sck 126.55, 126.10, 123.27 against 66.7; ports 171.91 MHz or more against 166 in every clock | `make ooc` on 42385df, parser and ports on 552c212 (run record *Units Alone, Out of Context*) |
 | CI (`make test`), empty HOME | met | 14 of 14 stages: 160,880 unit checks, 1,295 model checks and 962 dense plans, 129 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | `.ci/run` on 7f2a0cb in 1,272 s, beside four nextpnr runs |
 | Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `.ci/run` on 7f2a0cb |
@@ -158,30 +165,34 @@ Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
 1. **Release 1.6 misses timing on the full device.** `make full` on
-   59bd04e (RTL and flow of 50f09d1, run 1.6-C) ran from a fresh clone and
-   ended with every step run: the committed seed 3 and seeds 1 and 4 were
-   stopped by the five-hour limit with 42,261, 32,067 and 27,682 arcs left,
-   and seed 2 routed and met core_clk (104.42 MHz) and hold (37 ps) but
-   missed tx_clk at 108.66 MHz and host_rxc[0] at 122.68 MHz. The crossing
-   report, the I/O figures of the committed seed and the bitstream of
-   release 1.6 were therefore not made (run record *Full-Size Run 1.6-C on
-   59bd04e*). Both of seed 2's misses end on a single port flip-flop far
-   from its port: the transmit MAC's `next_end`, whose reset comes through
-   its LSR input, and the frame start check's reset register `rx_start_rst`
-   (row H18). Trials on the same netlist (run record *Routing Time of the
-   Release 1.6 Netlist*) found the router's congestion in the binding
-   tables, the host queues, the counter block and parsers 0 and 1, not by
-   the ports; without the port FIFO EBR hook, or with its regions widened
-   to half the die, seed 1 routed in 20 to 53 minutes, but every routed
-   trial missed a port clock on the same kind of stray flip-flop. Seed 3
-   routed slowly with every hook tried. Run 1.6-B on the same netlist was
-   cut off by the end of its session. Release 1.5 routed at 69.57% of the
-   logic sites in 12,163 to 15,315 s on three seeds (run 1.5-D), and at
-   70.10% (run 1.5-B) three of four seeds were stopped by the limit, so
-   routing time is the flow's tightest margin. The tx_clk paths of several
-   seeds of runs 1.5-B and 1.5-D start at a port's transmit FIFO flag
-   `peer_write_running`, as does seed 2's here, and that flag was not
-   changed.
+   7f2a0cb (run 1.6-E) ran from a fresh clone with an empty build folder
+   and HOME. Seeds 1 and 4 routed in 6,241 and 9,809 s. Seed 1 met
+   core_clk (101.36 MHz), every receive clock, the QSPI budget and hold
+   (161 ps) but missed tx_clk at 107.84 MHz, and seed 4 missed core_clk
+   (90.60), tx_clk (123.24) and net_rxc[0] (121.79 MHz). The committed
+   seed 3 and seed 2 still had 38,943 and 35,201 arcs left after about
+   13,700 s of routing and were stopped so that the work could land, so
+   no crossing report, committed-seed I/O figures or bitstream exist
+   (run record *Full-Size Run 1.6-E on 7f2a0cb*). Run 1.6-C on the
+   netlist before the data-end mend routed one seed of four (core_clk
+   104.42, tx_clk 108.66, host_rxc[0] 122.68 MHz), and run 1.6-D stalled
+   in legalisation with regions for the receive reset flip-flops. The
+   best figures are therefore tx_clk at 107.84 MHz, 13.7% short, with
+   every other clock and hold met (run 1.6-E seed 1), and 116.21 MHz with
+   every other clock met on a trial of run 1.6-C's netlist whose hold and
+   QSPI budget were not checked (run record *Routing Time of the Release
+   1.6 Netlist*). What limits
+   them is placement, not logic depth: every missed path runs to a port
+   register that legalisation left tens of tiles from its port, or through
+   a handshake that crosses a long route twice in one cycle. The transmit
+   FIFO's read side takes the MAC's ready into its queue enables in the
+   same tx_clk cycle (seeds 1 and 4, and runs 1.5-B, 1.5-D and 1.6-C),
+   and host queue 0's status register takes host port 0's FIFO
+   `write_ready` across the die (seed 4, 11.04 ns). The count of stray
+   port flip-flops varies more between seeds than between the two EBR
+   hooks tried, and does not follow their reset or enable inputs.
+   Routing time also limits the flow: at 69.65% of the logic sites two
+   seeds of four did not route in about 3.8 hours.
 2. **Host queues alone: small margin.** Release 1.3 (70d3815) missed
    133 MHz on seed 2 of 3 (132.86 MHz), on writer 3's row stage. On
    a90aa79 the writer loads its row and spare registers from flip-flop
@@ -211,9 +222,10 @@ reason.
    the hook is on by default again. No region holds the port logic itself.
 4. **LUT estimates exceeded:** the lookup and engine take about 16,700
    logic cells against an estimate of 8,000 LUT4, and the ports about 1,400
-   each. The device total, 53,518 LUT on 50f09d1 (48,838 LUT4 and 2,340
-   CCU2C), exceeds the 50,400 estimate by 6.2%, mostly through the late
-   checks. The changes of release 1.5 added 1,140 LUT to the 51,777 of
+   each. The device total, 53,616 LUT on dd82095 (48,938 LUT4 and 2,339
+   CCU2C), exceeds the 50,400 estimate by 6.4%, mostly through the late
+   checks. The port changes of 72c6f24 and dd82095 added 98 LUT to the
+   53,518 of 50f09d1. The changes of release 1.5 added 1,140 LUT to the 51,777 of
    a90aa79. Against caa5991, 50f09d1 has 1,389 more LUT4 and 483 fewer
    CCU2C, most of the change being adders moved from carry chains to
    LUT4s; by the cells' names the eight ports take 421 LUT4 more and 176
