@@ -79,6 +79,9 @@ module vtep_core
   stream_word_t      return_in_word        [4];
   logic [3:0]        return_in_valid;
   logic [3:0]        return_in_ready;
+  stream_word_t      queue_tx_word         [4];
+  logic [3:0]        queue_tx_valid;
+  logic [3:0]        queue_tx_ready;
   stream_word_t      return_out_word       [4];
   logic [3:0]        return_out_valid;
   logic [3:0]        return_out_ready;
@@ -250,12 +253,28 @@ module vtep_core
     .in_word               (queue_word),
     .in_valid              (queue_valid),
     .in_ready              (queue_ready),
-    .tx_word               (host_tx_word),
-    .tx_valid              (host_tx_valid),
-    .tx_ready              (host_tx_ready),
+    .tx_word               (queue_tx_word),
+    .tx_valid              (queue_tx_valid),
+    .tx_ready              (queue_tx_ready),
     .discard               (queue_discard),
     .discard_bytes         (queue_discard_bytes)
   );
+
+  // The host queues sit in the middle of the die and the host ports at its
+  // edge. A registered stage by each port keeps the queue's take logic, which
+  // waits for the port's ready, from crossing the die twice in one cycle.
+  for (genvar q = 0; q < 4; q++) begin : g_host_out
+    stream_slice #(.WIDTH($bits(stream_word_t))) u_out_slice (
+      .clk                 (clk),
+      .rst                 (rst),
+      .in_data             (queue_tx_word[q]),
+      .in_valid            (queue_tx_valid[q]),
+      .in_ready            (queue_tx_ready[q]),
+      .out_data            (host_tx_word[q]),
+      .out_valid           (host_tx_valid[q]),
+      .out_ready           (host_tx_ready[q])
+    );
+  end
 
   // ==========================================================================
   // Return path
