@@ -364,6 +364,12 @@ H20    S    a frame that the receive drain ended as aborted after 13     the por
             five bytes or more: the VNI of a VXLAN frame stopped after   1.1)
             byte 60 (N = 52) was read and the drop charged to the
             tenant
+H21    M    the transmit FIFO's read side took the MAC's ready into its  a registered one-word stage lies between each transmit      MAC smoke test; tb latency and the
+            output enables in the cycle in which its valid reached the   FIFO and its MAC and between each host queue and its port,  long runs at line rate; run 1.6-F
+            MAC, and each host queue's take logic took its port's FIFO   and the MAC's start threshold counts the word it holds
+            ready across the die in the same way, so one path crossed    (specification 7.1 and 7.5)
+            the distance twice: tx_clk 107.84 MHz on seed 1 and
+            core_clk 90.60 MHz on seed 4 of run 1.6-E
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12's failing case are a calculation. A dense plan of 32

@@ -429,7 +429,7 @@ The port FIFO EBR hook below is the one the full-size flow applies by
 default; ``FLOORPLAN=`` places without any hook.
 
 The hook ``flow/port_ebr.py`` holds only the 32 EBR of the ports' receive
-and transmit FIFOs, in the EBR row beside their port's pins and the 19
+and transmit FIFOs, in the EBR row beside their port's pins and the 39
 columns nearest its edge, as given in the following table. It was written
 because, with the EBR at 89%, the placer set some of them across the die
 and the port's FIFO logic followed: the transmit FIFO of network port 0 lay
@@ -446,12 +446,12 @@ default again. It fails when it finds other than 32 such EBR.
 ============  ==========  ==========  ======================
 Ports         X           Y           EBR sites
 ============  ==========  ==========  ======================
-net1          2 to 20     22          8, 4 used
-net0, net2    2 to 20     46          8, 8 used
-net3          2 to 20     70 and 82   16, 4 used
-host1         104 to 124  22          8, 4 used
-host0, host2  104 to 124  46          8, 8 used
-host3         104 to 124  70 and 82   16, 4 used
+net1          2 to 40     22          17, 4 used
+net0, net2    2 to 40     46          17, 8 used
+net3          2 to 40     70 and 82   34, 4 used
+host1         86 to 124   22          16, 4 used
+host0, host2  86 to 124   46          16, 8 used
+host3         86 to 124   70 and 82   32, 4 used
 ============  ==========  ==========  ======================
 
 The floorplan places each unit of the full-size image inside a rectangular
@@ -551,7 +551,12 @@ does not fit is truncated, keeping space for its STATUS word. The transmit side 
 frame or a start threshold of 8 words is present. It fetches the next word
 and the frame's status into registers of its own, with a ready that is
 itself a register, set a cycle ahead for each cycle in which a word has a
-place. It serializes from a word register shifted a byte at a time.
+place. The words pass a registered stage of one word between the FIFO and
+the MAC, so that the MAC's ready no longer reaches the FIFO's output
+enables in the cycle in which the FIFO's valid reaches the MAC (9.27 ns on
+seed 1 of the run record *Full-Size Run 1.6-E on 7f2a0cb*). The stage
+passes a word every second cycle, twice the MAC's rate. The word in the
+stage counts toward the start threshold. It serializes from a word register shifted a byte at a time.
 The serial byte is registered before the CRC, and the FCS bytes are filled
 in from the CRC one stage later. The data leaves through ODDRX1F cells, and
 TXC is forwarded by another ODDRX1F so clock and data leave aligned. Three
@@ -1283,7 +1288,13 @@ row multiplexer of the three 512-row banks follows it, so a row reaches the
 reader two cycles after its read and enters a three-row prefetch FIFO one
 cycle later. Three rows cover the five cycles from a read to the release
 of its FIFO entry at one word a cycle. The LAST word of a frame waits for
-the frame's status (FCS hold).
+the frame's status (FCS hold). The outgoing word passes a registered stage
+of one word before the host port, which adds one core_clk cycle and passes
+a word every second cycle (200 MB/s against the port's 125 MB/s). The
+queues lie in the middle of the device and the host ports at its edge, and
+without the stage the queue's take logic waited for the port's FIFO ready
+in the cycle in which its word crossed (11.04 ns on seed 4 of the run
+record *Full-Size Run 1.6-E on 7f2a0cb*).
 
 The timing of one queue is given in the following table, in core cycles.
 
@@ -1659,6 +1670,7 @@ and the receive MAC input register, on the main line            803886a         
 and the stages for core_clk margin (22-cycle lookup)            2632546           1,221.1 / 1,218.5
 and the parser's pick stage and the late checks                 1754ac3           1,211.8 / 1,218.3
 and the registered request valid flag                           4e449b9           1,220.5 / 1,226.3
+and the transmit head stage and host output stages              a757fad           1,236.5 / 1,234.3
 ==============================================================  ================  ==================
 
 The commit that brought the 21-cycle lookup gave 1,050.5 and 1,045.1 ns, and
@@ -1679,8 +1691,8 @@ frames and 1,228.5 and 1,227.1 ns for the tagged frames of test
 -----------------------------------
 
 A queue writes one 64-bit word per cycle, 800 MB/s, against at most 500 MB/s
-from four parsers at line rate, and reads 400 MB/s into a transmit FIFO that
-drains at 125 MB/s. With four network ports sending minimum frames to one host
+from four parsers at line rate, and reads 400 MB/s, passed on at 200 MB/s by
+the stage before the port, into a transmit FIFO that drains at 125 MB/s. With four network ports sending minimum frames to one host
 port, the queue fills at 224 MB/s and drains at 89 MB/s of inner bytes, so
 its 12,288 bytes absorb about 91 µs of such a burst.
 
@@ -1694,7 +1706,7 @@ following table.
 FIFO                 Depth    Worst stall of the reader                        Covers
 ===================  =======  ===============================================  ==========
 receive FIFO         2 KB     verdict wait and admission, under 0.5 µs         16 µs
-transmit FIFO        2 KB     none, the writer is 3.2 times faster             -
+transmit FIFO        2 KB     none, the writer is 1.6 times faster or more     -
 host queue           12 KB    transmit at line rate, see 9.3                   91 µs
 return buffer        4 KB     clock offset of 200 ppm                          84 ms
 command FIFO         64       one INSERT, up to about 10 µs                    -

@@ -263,8 +263,9 @@ module vtep_core
   // The host queues sit in the middle of the die and the host ports at its
   // edge. A registered stage by each port keeps the queue's take logic, which
   // waits for the port's ready, from crossing the die twice in one cycle.
+  // Its half rate, 200 MB/s, is above the port's 125 MB/s.
   for (genvar q = 0; q < 4; q++) begin : g_host_out
-    stream_slice #(.WIDTH($bits(stream_word_t))) u_out_slice (
+    stream_hold #(.WIDTH($bits(stream_word_t))) u_out_stage (
       .clk                 (clk),
       .rst                 (rst),
       .in_data             (queue_tx_word[q]),

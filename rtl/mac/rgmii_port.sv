@@ -688,16 +688,12 @@ module rgmii_port
   // The FIFO's output registers and the MAC can be placed far apart, and
   // the MAC's ready used to reach the FIFO's queue enables in the cycle
   // that the FIFO's valid reached the MAC. The stage between them turns
-  // that loop into single crossings. Its words still count toward the
-  // MAC's start threshold, and a STATUS word held in it still marks a
-  // whole frame, because the MAC waits at a frame's first word with the
-  // stage full.
-  logic       fifo_take;
-  logic       head_take;
-  logic [1:0] stage_words;
-  logic [1:0] stage_ends;
-
-  stream_slice #(.WIDTH($bits(stream_word_t))) u_tx_head_slice (
+  // that loop into single crossings. The MAC takes a word every fourth
+  // cycle at most, so a stage at half rate serves. Its word still counts
+  // toward the MAC's start threshold. The FIFO's whole-frame flag needs no
+  // such term, because a frame starts only from a word other than STATUS in
+  // the stage, with its own STATUS word still in the FIFO.
+  stream_hold #(.WIDTH($bits(stream_word_t))) u_tx_head_stage (
     .clk        (tx_clk),
     .rst        (tx_rst_local),
     .in_data    (fifo_head_word),
@@ -708,31 +704,8 @@ module rgmii_port
     .out_ready  (tx_head_ready)
   );
 
-  assign fifo_take = fifo_head_valid && fifo_head_ready;
-  assign head_take = tx_head_valid && tx_head_ready;
-
-  always_ff @(posedge tx_clk) begin
-    if (tx_rst_local) begin
-      stage_words <= '0;
-      stage_ends  <= '0;
-    end else begin
-      stage_words <= stage_words + 2'(fifo_take) - 2'(head_take);
-      stage_ends  <= stage_ends + 2'(fifo_take && fifo_head_word.kind == KIND_STATUS)
-                                - 2'(head_take && tx_head_word.kind == KIND_STATUS);
-    end
-  end
-
-  assign tx_read_count  = fifo_read_count + 10'(stage_words);
-  assign tx_frame_ready = fifo_frame_ready || stage_ends != '0;
-
-`ifndef SYNTHESIS
-  always_ff @(posedge tx_clk) begin
-    if (!tx_rst_local && stage_words > 2'd2)
-      $error("rgmii_port %m: %0d words counted in the transmit head stage", stage_words);
-    if (!tx_rst_local && stage_words == '0 && tx_head_valid)
-      $error("rgmii_port %m: transmit head stage offers a word it has not counted");
-  end
-`endif
+  assign tx_read_count  = fifo_read_count + 10'(tx_head_valid);
+  assign tx_frame_ready = fifo_frame_ready;
 
   tx_mac #(
     .APPEND_FCS   (APPEND_FCS),
