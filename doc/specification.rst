@@ -1670,8 +1670,14 @@ and the receive MAC input register, on the main line            803886a         
 and the stages for core_clk margin (22-cycle lookup)            2632546           1,221.1 / 1,218.5
 and the parser's pick stage and the late checks                 1754ac3           1,211.8 / 1,218.3
 and the registered request valid flag                           4e449b9           1,220.5 / 1,226.3
-and the transmit head stage and host output stages              a757fad           1,236.5 / 1,234.3
+and the one-word transmit and host output stages                e1ea64a           1,300.5 / 1,298.3
 ==============================================================  ================  ==================
+
+The one-word stages add 72 ns to the 1,228.5 and 1,226.3 ns of bc6c694.
+The same stages with a skid word (a757fad) added 8 ns but took the logic
+cells above 70% of their sites. The rest comes from the host output stage's
+half rate, at which the eight words of the start threshold take twice as
+long to reach the transmit FIFO.
 
 The commit that brought the 21-cycle lookup gave 1,050.5 and 1,045.1 ns, and
 the 16-cycle lookup before it 979 and 981 ns.

@@ -809,11 +809,20 @@ bool on_host(Pending event) { return event == Pending::kHostFlush || event == Pe
 bool by_flush(Pending event) { return event == Pending::kFlush || event == Pending::kHostFlush; }
 bool by_link(Pending event) { return event == Pending::kLink || event == Pending::kHostLink; }
 
-// a TX_ER frame that is the wanted frame cut short
+// A cut frame is a prefix of the frame, at most one byte that is not part
+// of it, zero padding to 60 bytes and four TX_ER byte times.
 bool cut_from(const TxFrame& seen, const Bytes& wanted) {
-  if (!seen.tx_error || seen.bytes.size() > wanted.size()) return false;
-  size_t compared = std::min<size_t>(64, seen.bytes.size() > 5 ? seen.bytes.size() - 5 : 0);
-  return std::equal(seen.bytes.begin(), seen.bytes.begin() + long(compared), wanted.begin());
+  if (!seen.tx_error || seen.bytes.size() < 64 || wanted.size() < 4) return false;
+  size_t body = seen.bytes.size() - 4;
+  size_t frame = wanted.size() - 4;
+
+  // longest matching prefix
+  size_t cut = 0;
+  while (cut < body && cut < frame && seen.bytes[cut] == wanted[cut]) cut++;
+
+  if (body > std::max<size_t>(60, cut + 1)) return false;
+  return std::all_of(seen.bytes.begin() + long(std::min(body, cut + 1)),
+                     seen.bytes.begin() + long(body), [](uint8_t byte) { return byte == 0; });
 }
 
 }  // namespace
