@@ -9,8 +9,15 @@ module tb_rgmii_port;
   localparam int PORT_UP_CYCLES   = 64;
   localparam int PHY_RESET_CYCLES = 300;
   localparam int STEP_CYCLES      = 12;
+  localparam int THRESHOLD_WORDS  = 8;
+  localparam int SHORT_FRAME_NS   = 2000;
+  localparam int SLOW_CYCLES      = 8;
+  // A word is counted 2 core and 6 tx_clk cycles after its write, and TX_EN follows 10 tx_clk later
+  localparam int START_LAG_NS     = 2 * 10 + 16 * 8;
+  localparam int START_LAG_WORDS  = START_LAG_NS / (10 * SLOW_CYCLES);
   localparam int NET  = 0;
   localparam int HOST = 1;
+  localparam string PORT_NAMES [2] = '{"network", "host"};
 
   int passed = 0;
   int failed = 0;
@@ -373,6 +380,71 @@ module tb_rgmii_port;
     check(f.has_last, {name, ": LAST word"});
     check(f.status[6:0] == 7'(1 << status_bit), $sformatf("%s: status %h", name, f.status));
     check(f.status[31:16] == 16'(count), $sformatf("%s: byte count %0d", name, f.status[31:16]));
+  endtask
+
+  function automatic int wire_count(input int p);
+    return (p == NET) ? u_phy_net.frames.size() : u_phy_host.frames.size();
+  endfunction
+
+  // Oldest frame on the wire against the frame pushed
+  task automatic check_wire(input int p, input byte unsigned pushed[$], input string name);
+    byte unsigned frame_bytes[$];
+    byte unsigned expect_bytes[$];
+    byte unsigned wire_bytes[$];
+    int           errors;
+
+    if (wire_count(p) == 0) begin
+      check(0, {name, ": no frame on the wire"});
+      return;
+    end
+    if (p == NET) begin
+      wire_bytes = u_phy_net.frames[0].data;
+      errors     = u_phy_net.frames[0].error_count;
+      void'(u_phy_net.frames.pop_front());
+    end else begin
+      wire_bytes = u_phy_host.frames[0].data;
+      errors     = u_phy_host.frames[0].error_count;
+      void'(u_phy_host.frames.pop_front());
+    end
+
+    frame_bytes = pushed;
+    if (p == HOST) begin
+      while (frame_bytes.size() < 60) frame_bytes.push_back(8'h00);
+      add_fcs(frame_bytes);
+    end
+    with_preamble(expect_bytes, frame_bytes);
+    check(same(wire_bytes, expect_bytes),
+          $sformatf("%s: %0d bytes on the wire", name, wire_bytes.size()));
+    check(errors == 0, $sformatf("%s: no TX_ER (%0d byte times)", name, errors));
+  endtask
+
+  // One word every SLOW_CYCLES until TX_EN rises at the PHY model, then one a
+  // cycle, so that the start threshold decides and the frame cannot underrun
+  task automatic push_paced(input int p, input byte unsigned data[$], output int words_at_start);
+    int words  = (data.size() + 3) / 4;
+    int pushed = 0;
+    int seen   = -1;
+
+    fork
+      begin
+        if (p == NET)
+          wait (u_phy_net.en_rise === 1'b1);
+        else
+          wait (u_phy_host.en_rise === 1'b1);
+        seen = pushed;
+      end
+    join_none
+
+    for (int w = 0; w < words; w++) begin
+      push_frame(p, data, 1, w, w + 1);
+      pushed++;
+      if (seen < 0)
+        core_cycles(SLOW_CYCLES - 1);
+    end
+
+    wait_wire(p, 1);
+    disable fork;
+    words_at_start = seen;
   endtask
 
   // ==========================================================================
@@ -774,6 +846,94 @@ module tb_rgmii_port;
           $sformatf("network tx events %0d/%0d", count_tx_frame[NET], count_tx_error[NET]));
     check(count_tx_frame[HOST] == 6 && count_tx_error[HOST] == 1,
           $sformatf("host tx events %0d/%0d", count_tx_frame[HOST], count_tx_error[HOST]));
+
+    // ------------------------------------------------------------------------
+    // Transmit head stage
+    // ------------------------------------------------------------------------
+    // Short frames with nothing pushed behind them, into an idle port and
+    // right behind a frame. Behind a frame the short frame's words wait at
+    // the MAC until the gap has run out, and it must still count as whole.
+    begin
+      int slowest_ns = 0;
+
+      for (int p = 0; p < 2; p++) begin
+        for (int behind = 0; behind < 2; behind++) begin
+          for (int size = 1; size <= 8; size++) begin
+            string label;
+            time   pushed_time;
+
+            label = $sformatf("%s short frame of length %0d", PORT_NAMES[p], size);
+            if (behind)
+              label = {label, " behind a frame"};
+            make_frame(frame, 12, 1, 80 + size);
+            frame = frame[0:size-1];
+            make_frame(frame2, 40, 1, 90 + size);
+
+            if (behind)
+              push_frame(p, frame2, 1);
+            push_frame(p, frame, 1);
+            pushed_time = $time;
+            wait_wire(p, 1 + behind, SHORT_FRAME_NS / 10);
+            check(wire_count(p) == 1 + behind && $time - pushed_time <= SHORT_FRAME_NS,
+                  $sformatf("%s: sent within %0d ns of its STATUS word (%0d ns)", label,
+                            SHORT_FRAME_NS, $time - pushed_time));
+            if (wire_count(p) == 1 + behind && $time - pushed_time > slowest_ns)
+              slowest_ns = $time - pushed_time;
+
+            core_cycles(100);
+            check(wire_count(p) == 1 + behind,
+                  $sformatf("%s: %0d wire frames, %0d expected", label, wire_count(p), 1 + behind));
+            if (behind)
+              check_wire(p, frame2, {label, ": frame ahead"});
+            check_wire(p, frame, label);
+            u_phy_net.frames.delete();
+            u_phy_host.frames.delete();
+          end
+        end
+      end
+      $display("  short frames: on the wire at most %0d ns after their STATUS words", slowest_ns);
+    end
+
+    // Start threshold with a writer slower than the wire
+    for (int p = 0; p < 2; p++) begin
+      string label;
+      int    words_at_start;
+
+      label = $sformatf("%s start threshold", PORT_NAMES[p]);
+      make_frame(frame, 400, 1, 90 + p);
+      push_paced(p, frame, words_at_start);
+      $display("  %s: TX_EN after %0d words", label, words_at_start);
+      check(words_at_start >= THRESHOLD_WORDS
+            && words_at_start <= THRESHOLD_WORDS + START_LAG_WORDS,
+            $sformatf("%s: TX_EN after %0d words, %0d to %0d allowed", label, words_at_start,
+                      THRESHOLD_WORDS, THRESHOLD_WORDS + START_LAG_WORDS));
+      core_cycles(20);
+      check(wire_count(p) == 1, $sformatf("%s: %0d wire frames, 1 expected", label, wire_count(p)));
+      check_wire(p, frame, label);
+      u_phy_net.frames.delete();
+      u_phy_host.frames.delete();
+    end
+
+    // Three whole frames pushed at once
+    begin
+      byte unsigned sent [3][$];
+
+      u_phy_net.min_gap = 1_000_000;
+      for (int i = 0; i < 3; i++) begin
+        make_frame(sent[i], 60, 1, 95 + i);
+        push_frame(NET, sent[i], 1);
+      end
+      wait_wire(NET, 3);
+      core_cycles(100);
+      $display("  three whole frames: gap of %0d byte times", u_phy_net.min_gap);
+      check(wire_count(NET) == 3, $sformatf("three whole frames: %0d wire frames, 3 expected",
+                                            wire_count(NET)));
+      check(wire_count(NET) == 3 && u_phy_net.min_gap >= 12,
+            $sformatf("three whole frames: gap of %0d byte times", u_phy_net.min_gap));
+      for (int i = 0; i < 3; i++)
+        check_wire(NET, sent[i], $sformatf("three whole frames: frame %0d", i + 1));
+      u_phy_net.frames.delete();
+    end
 
     // ------------------------------------------------------------------------
     // Port state

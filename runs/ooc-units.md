@@ -190,3 +190,29 @@ byte count (5.82 ns). The parser's netlist differs from that of 42385df
 only by its source line attributes, and its seed 2 ends on the state
 register into the admission logic (7.15 ns, 5.44 ns of it routing). The
 port has 1,268 LUT4 and 1,566 FF alone.
+
+## Transmit head stage on a757fad and e1ea64a
+
+Commit a757fad puts a skid slice between each port's transmit FIFO and its
+MAC, and e1ea64a replaces it with a one-word stage at half rate. Both change
+the port unit alone among the units timed here; the host output stages lie
+in `vtep_core`, which is not timed alone. `OOC_ONLY=rgmii_port
+OOC_SEEDS="1 2 3" make ooc` ran on a clone of each commit. The figures are
+routed Fmax in MHz on seeds 1, 2 and 3.
+
+| Clock | 552c212 | a757fad | e1ea64a | Target |
+|---|---|---|---|---|
+| core_clk | 184.77, 173.10, 171.91 | 183.96, 179.47, 168.61 | 175.35, 175.07, **164.53** | 166 |
+| tx_clk | 201.13, 198.45, 212.90 | 197.67, 191.06, 191.02 | 202.84, 195.39, 199.08 | 166 |
+| rxc | 236.74, 193.87, 238.55 | 214.92, 216.17, 218.67 | 249.13, 241.20, 221.73 | 166 |
+
+Seed 3 of e1ea64a misses the unit's target on core_clk by 1%, on the
+receive path that the record of 552c212 names: the kind bits of the
+receive FIFO's output word through the look-behind flag, the pass and
+valid logic into the enable of `frame_open`, five LUTs and 4.58 ns of
+routing in 6.08 ns. The transmit side, which these commits change, does
+not end a worst path on any seed. A working tree between the two commits,
+whose start flag had one more term, gave 156.01 MHz on core_clk of seed 1
+on the same receive path. Against core_clk's own period the path has 39%
+to spare, and it did not end a worst path in run 1.6-E. The port has
+1,273 LUT4 and 1,606 FF alone on e1ea64a (1,320 and 1,649 on a757fad).
