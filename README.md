@@ -71,9 +71,10 @@ sessions. A stage reruns when the content of its inputs changes.
 ## Status
 
 Release 1.5 on commit caa5991 is the last release. The main line after it
-carries the mends of release 1.6, whose full-size run 1.6-E on 7f2a0cb
-ended without meeting the release rule (known issue 1), so release 1.6 is
-not made. The mends are the following:
+carries the mends of release 1.6. Its last finished full-size run, 1.6-E
+on 7f2a0cb, ended without meeting the release rule (known issue 1), so
+release 1.6 is not made. The timing rows below are those of run 1.6-E,
+whose RTL lacks the last mend. The mends are the following:
 
 * the binding hash's tenant term is nonlinear and takes two bits of the
   other bank's key index, so one set of addresses and MACs repeated in
@@ -97,34 +98,38 @@ not made. The mends are the following:
   section 1.1, row H20);
 * the transmit MAC's word registers load no constant, so synthesis gives
   them no reset net, and the placement hook lets each port's FIFO EBR take
-  the 39 columns of its side of the die.
+  the 39 columns of its side of the die;
+* a registered one-word stage lies between each transmit FIFO and its MAC
+  and between each host queue and its port, so that neither handshake
+  crosses its distance twice in a cycle (specification sections 7.1 and
+  7.5, row H21).
 
-Commit 7f2a0cb holds all of them, and commits after it add run records
-and documents. The figures of the main line are given in the following
-table, from fresh clones with empty build folders and an empty HOME. The
-RTL is the same from dd82095 on, 552c212 and bc6c694 change documents and
-tests, and 7f2a0cb changes the placement hook alone.
+Commit e1ea64a holds all of them, and commits after it add tests, run
+records and documents. The figures of the main line are given in the
+following table, from fresh clones with empty build folders. `.ci/run` and
+`make full` ran with an empty HOME, the other runs from a shell with its
+HOME set. The RTL is the same from e1ea64a on.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
 | Timing on the full device | missed | committed seed 3 and seed 2 stopped unrouted at the landing (38,943 and 35,201 arcs left); seed 1: core_clk 101.36 MHz, every receive clock (lowest 146.54), QSPI and hold (161 ps) met, tx_clk 107.84 MHz missed; seed 4: core_clk 90.60, tx_clk 123.24, net_rxc[0] 121.79 MHz missed (known issue 1) | `make full` on 7f2a0cb, run record *Full-Size Run 1.6-E on 7f2a0cb* |
 | Crossings, hold, I/O figures, kept copies, bitstream | open | no crossing report, committed-seed I/O figures or bitstream, since seed 3 did not route; hold and the QSPI budget pass on seeds 1 and 4; the kept-copy check passes (1,045 kept nets) | `make full` on 7f2a0cb |
-| Units alone, a third above their clocks, three seeds | met | parser 150.47, 139.96, 146.86; lookup 146.93, 136.41, 144.57; host queues 134.48, 143.43, 137.36; return path 206.74, 232.83, 224.97; counter block 158.65, 162.23, 162.10; register block 177.75, 174.25, 172.59; register bus sck 126.55, 126.10, 123.27 against 66.7; ports 171.91 MHz or more against 166 in every clock | `make ooc` on 42385df, parser and ports on 552c212 (run record *Units Alone, Out of Context*) |
-| CI (`make test`), empty HOME | met | 14 of 14 stages: 160,880 unit checks, 1,295 model checks and 962 dense plans, 129 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | `.ci/run` on 7f2a0cb in 1,272 s, beside four nextpnr runs |
-| Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `.ci/run` on 7f2a0cb |
-| IPv6 bindings of one template in 128 tenants | met | 1,024 bindings stored through the pins from three bases, no FULL and no STASHED, every result as the model predicts, each bank's hash reaching 434 to 460 rows; the lookup smoke test's plans of 4 to 64 keys in 16 to 256 tenants from three bases; 962 dense plans of the model with no FULL and at least 424 buckets per bank | tb long `dense_bind6_template`, `_seed2`, `_seed3` on 552c212; `make test` on a4b2465 |
+| Units alone, a third above their clocks, three seeds | met but for one port seed | parser 150.47, 139.96, 146.86; lookup 146.93, 136.41, 144.57; host queues 134.48, 143.43, 137.36; return path 206.74, 232.83, 224.97; counter block 158.65, 162.23, 162.10; register block 177.75, 174.25, 172.59; register bus sck 126.55, 126.10, 123.27 against 66.7; ports: tx_clk 195.39 MHz or more, rxc 221.73 or more, core_clk 175.35, 175.07 and 164.53 against 166 (known issue 35) | `make ooc` on 42385df, parser on 552c212, ports on e1ea64a (run record *Units Alone, Out of Context*) |
+| CI (`make test`), empty HOME | met | 14 of 14 stages: 161,056 unit checks, 1,295 model checks and 962 dense plans, 129 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | `.ci/run` on 18c2c13 in 1,385 s, beside four nextpnr runs |
+| Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `.ci/run` on 18c2c13 |
+| IPv6 bindings of one template in 128 tenants | met | 1,024 bindings stored through the pins from three bases, no FULL and no STASHED, every result as the model predicts, each bank's hash reaching 434 to 460 rows; the lookup smoke test's plans of 4 to 64 keys in 16 to 256 tenants from three bases; 962 dense plans of the model with no FULL and at least 424 buckets per bank | tb long `dense_bind6_template`, `_seed2`, `_seed3` on e1ea64a; `make test` on a4b2465 |
 | Target probes and FCS bytes | met in simulation | no probe on a target with 1 to 4 bytes in the FCS, in both banks, and the probe made when the target ends before *N* − 4 | tb `fcs_nd_target_not_probed`, model `late_target_in_fcs`, late-check and parser smoke tests on a4b2465 |
-| Frames at a stopped receive clock | met in simulation | one aborted frame and one drop for pauses of 420 to 800 ns with 1 to 40 bytes left and for stops 1 to 12 and 20 bytes after the SFD; the stops that the interface document lists in section 3.3 are counted as it states; a frame cut at *N* 48 and 52 is a drop of its port without VNI or tenant, at *N* 56 a drop of its tenant | tb `clock_pause_near_frame_end`, `clock_stop_after_sfd`, `clock_stop_vni_cut_port_drop`, `clock_stop_vni_whole_tenant_drop` on bc6c694, `clock_pause_near_frame_end_sweep` on 552c212 |
-| Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long on 552c212, 22 of 22 passed |
+| Frames at a stopped receive clock | met in simulation | one aborted frame and one drop for pauses of 420 to 800 ns with 1 to 40 bytes left and for stops 1 to 12 and 20 bytes after the SFD; the stops that the interface document lists in section 3.3 are counted as it states; a frame cut at *N* 48 and 52 is a drop of its port without VNI or tenant, at *N* 56 a drop of its tenant | tb `clock_pause_near_frame_end`, `clock_stop_after_sfd`, `clock_stop_vni_cut_port_drop`, `clock_stop_vni_whole_tenant_drop` and `clock_pause_near_frame_end_sweep` on e1ea64a |
+| Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long on e1ea64a, 22 of 22 passed |
 | Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.3 and 104.3 of 107 and 110 per minimum frame | parser smoke test on a4b2465 |
-| First-byte latency | met | untagged 1,228.5 and 1,226.3 ns, tagged 1,229.9 and 1,227.1 ns, advertisement with a target probe 1,223.8 ns, solicitation from :: 1,224.6 ns, against 1,500 | tb `latency`, `latency_tagged`, `nd_latency` on bc6c694, in the line-coverage run |
-| Table churn with advertisements whose targets move | met | 25,130 and 25,140 inserts a second, 360,266 and 363,103 frames with none lost, 229 and 165 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` on 552c212 |
+| First-byte latency | met | untagged 1,300.5 and 1,298.3 ns, tagged 1,293.9 and 1,291.9 ns, advertisement with a target probe 1,295.8 ns, solicitation from :: 1,296.6 ns, against 1,500 (72 ns more than before the stages, specification section 9.2) | tb `latency`, `latency_tagged`, `nd_latency` on e1ea64a |
+| Table churn with advertisements whose targets move | met | 25,130 and 25,140 inserts a second, 360,266 and 363,103 frames with none lost, 229 and 165 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` on e1ea64a |
 | Worst insert with the two-probe load | met | 8,176 cycles | lookup smoke test on a4b2465 |
-| Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long on 552c212 |
-| Line coverage | met | 4,296 of 4,507 lines, 95.32%, every unreached line listed by cause | run record *Line Coverage on bc6c694* |
-| Netlist checks | met | 44 and 13 checks | `make netlist` on 552c212 |
-| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model` on 552c212 |
-| RTL at full size | within the device | 53,616 LUT, 48,128 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 69.65% of their sites in the placer's count | synthesis on 552c212 (run 1.6-D) |
+| Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long on e1ea64a |
+| Line coverage | met | 4,306 of 4,516 lines, 95.35%, every unreached line listed by cause | run record *Line Coverage on 1e964a0* |
+| Netlist checks | met | 44 and 13 checks | `make netlist` on e1ea64a |
+| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model` on 552c212; the models and the update engine have not changed since |
+| RTL at full size | within the device | 53,524 LUT, 48,596 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 69.54% of their sites in the placer's count | synthesis on e1ea64a (run 1.6-F) |
 
 Release 1.5 on caa5991 mended five faults of release 1.4: dense address
 plans that reached only part of the buckets (review row R12), header fields
@@ -222,10 +227,12 @@ reason.
    the hook is on by default again. No region holds the port logic itself.
 4. **LUT estimates exceeded:** the lookup and engine take about 16,700
    logic cells against an estimate of 8,000 LUT4, and the ports about 1,400
-   each. The device total, 53,616 LUT on dd82095 (48,938 LUT4 and 2,339
-   CCU2C), exceeds the 50,400 estimate by 6.4%, mostly through the late
-   checks. The port changes of 72c6f24 and dd82095 added 98 LUT to the
-   53,518 of 50f09d1. The changes of release 1.5 added 1,140 LUT to the 51,777 of
+   each. The device total, 53,524 LUT on e1ea64a (48,846 LUT4 and 2,339
+   CCU2C), exceeds the 50,400 estimate by 6.2%, mostly through the late
+   checks. The one-word stages of e1ea64a took 92 LUT off the 53,616 of
+   dd82095, and the skid slices of a757fad before them took 58,753 logic
+   cells, 70.24% of their sites. The port changes of 72c6f24 and dd82095
+   added 98 LUT to the 53,518 of 50f09d1. The changes of release 1.5 added 1,140 LUT to the 51,777 of
    a90aa79. Against caa5991, 50f09d1 has 1,389 more LUT4 and 483 fewer
    CCU2C, most of the change being adders moved from carry chains to
    LUT4s; by the cells' names the eight ports take 421 LUT4 more and 176
@@ -507,3 +514,16 @@ reason.
     section 4.1 gives only when the VNI ends before *N* − 4; none of
     their trials stops after bytes 49 to 59, where the two differ. Both
     were found by reading and are not mended.
+35. **A port alone misses its core_clk target on one seed of three.** On
+    e1ea64a, `rgmii_port` alone reaches 175.35, 175.07 and 164.53 MHz on
+    core_clk against the unit's 166 MHz, on the receive path from the
+    FIFO's output word through the look-behind flag into the enable of
+    `frame_open` (five LUTs, 4.58 ns of routing in 6.08 ns). A third above
+    core_clk's own 100 MHz is 133 MHz, which every seed meets, and the
+    path ended no worst path of run 1.6-E (run record *Units Alone, Out of
+    Context*).
+36. **The host output stages lengthen the first-byte latency by 72 ns.**
+    They pass a word every second cycle, so the start threshold of a host
+    port's transmit FIFO fills at half the queue's rate. The latency stays
+    within 1,500 ns (1,300.5 ns at most on e1ea64a, specification section
+    9.2).
