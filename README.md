@@ -71,10 +71,9 @@ sessions. A stage reruns when the content of its inputs changes.
 ## Status
 
 Release 1.5 on commit caa5991 is the last release. The main line after it
-carries the mends of release 1.6. Its last finished full-size run, 1.6-E
-on 7f2a0cb, ended without meeting the release rule (known issue 1), so
-release 1.6 is not made. The timing rows below are those of run 1.6-E,
-whose RTL lacks the last mend. The mends are the following:
+carries the mends of release 1.6. Its full-size run 1.6-F on e1ea64a
+ended without meeting the release rule (known issue 1), so release 1.6 is
+not made. The mends are the following:
 
 * the binding hash's tenant term is nonlinear and takes two bits of the
   other bank's key index, so one set of addresses and MACs repeated in
@@ -112,8 +111,8 @@ HOME set. The RTL is the same from e1ea64a on.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Timing on the full device | missed | committed seed 3 and seed 2 stopped unrouted at the landing (38,943 and 35,201 arcs left); seed 1: core_clk 101.36 MHz, every receive clock (lowest 146.54), QSPI and hold (161 ps) met, tx_clk 107.84 MHz missed; seed 4: core_clk 90.60, tx_clk 123.24, net_rxc[0] 121.79 MHz missed (known issue 1) | `make full` on 7f2a0cb, run record *Full-Size Run 1.6-E on 7f2a0cb* |
-| Crossings, hold, I/O figures, kept copies, bitstream | open | no crossing report, committed-seed I/O figures or bitstream, since seed 3 did not route; hold and the QSPI budget pass on seeds 1 and 4; the kept-copy check passes (1,045 kept nets) | `make full` on 7f2a0cb |
+| Timing on the full device | missed | committed seed 3: core_clk 91.69, tx_clk 88.39, host_rxc[0] 116.52, net_rxc[0] 123.52 MHz missed, hold (120 ps) met; seed 2: every clock but core_clk (72.11 MHz) met, tx_clk 126.28, hold 161 ps; seed 4: core_clk 106.62 met, tx_clk 95.64 and net_rxc[0] 102.90 missed; seed 1 stopped by the time limit with 4,222 arcs left (known issue 1) | `make full` on e1ea64a, run record *Full-Size Run 1.6-F on e1ea64a* |
+| Crossings, hold, I/O figures, kept copies, bitstream | open | crossing report of seed 3 passes (1,906 paths); hold and the QSPI budget pass on seeds 3, 2 and 4; the kept-copy check passes (1,045 kept nets); no bitstream, since seed 3 misses timing | `make full` on e1ea64a |
 | Units alone, a third above their clocks, three seeds | met but for one port seed | parser 150.47, 139.96, 146.86; lookup 146.93, 136.41, 144.57; host queues 134.48, 143.43, 137.36; return path 206.74, 232.83, 224.97; counter block 158.65, 162.23, 162.10; register block 177.75, 174.25, 172.59; register bus sck 126.55, 126.10, 123.27 against 66.7; ports: tx_clk 195.39 MHz or more, rxc 221.73 or more, core_clk 175.35, 175.07 and 164.53 against 166 (known issue 35) | `make ooc` on 42385df, parser on 552c212, ports on e1ea64a (run record *Units Alone, Out of Context*) |
 | CI (`make test`), empty HOME | met | 14 of 14 stages: 161,056 unit checks, 1,295 model checks and 962 dense plans, 129 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | `.ci/run` on 18c2c13 in 1,385 s, beside four nextpnr runs |
 | Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `.ci/run` on 18c2c13 |
@@ -170,34 +169,32 @@ Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
 1. **Release 1.6 misses timing on the full device.** `make full` on
-   7f2a0cb (run 1.6-E) ran from a fresh clone with an empty build folder
-   and HOME. Seeds 1 and 4 routed in 6,241 and 9,809 s. Seed 1 met
-   core_clk (101.36 MHz), every receive clock, the QSPI budget and hold
-   (161 ps) but missed tx_clk at 107.84 MHz, and seed 4 missed core_clk
-   (90.60), tx_clk (123.24) and net_rxc[0] (121.79 MHz). The committed
-   seed 3 and seed 2 still had 38,943 and 35,201 arcs left after about
-   13,700 s of routing and were stopped so that the work could land, so
-   no crossing report, committed-seed I/O figures or bitstream exist
-   (run record *Full-Size Run 1.6-E on 7f2a0cb*). Run 1.6-C on the
-   netlist before the data-end mend routed one seed of four (core_clk
-   104.42, tx_clk 108.66, host_rxc[0] 122.68 MHz), and run 1.6-D stalled
-   in legalisation with regions for the receive reset flip-flops. The
-   best figures are therefore tx_clk at 107.84 MHz, 13.7% short, with
-   every other clock and hold met (run 1.6-E seed 1), and 116.21 MHz with
-   every other clock met on a trial of run 1.6-C's netlist whose hold and
-   QSPI budget were not checked (run record *Routing Time of the Release
-   1.6 Netlist*). What limits
-   them is placement, not logic depth: every missed path runs to a port
-   register that legalisation left tens of tiles from its port, or through
-   a handshake that crosses a long route twice in one cycle. The transmit
-   FIFO's read side takes the MAC's ready into its queue enables in the
-   same tx_clk cycle (seeds 1 and 4, and runs 1.5-B, 1.5-D and 1.6-C),
-   and host queue 0's status register takes host port 0's FIFO
-   `write_ready` across the die (seed 4, 11.04 ns). The count of stray
-   port flip-flops varies more between seeds than between the two EBR
-   hooks tried, and does not follow their reset or enable inputs.
-   Routing time also limits the flow: at 69.65% of the logic sites two
-   seeds of four did not route in about 3.8 hours.
+   e1ea64a (run 1.6-F) ran from a fresh clone with an empty build folder
+   and HOME and ended. Seeds 4, 2 and 3 routed in 11,699, 13,553 and
+   15,782 s of routing, and seed 1 was stopped by the five-hour limit with
+   4,222 arcs left. The committed seed 3 missed core_clk (91.69 MHz),
+   tx_clk (88.39), host_rxc[0] (116.52) and net_rxc[0] (123.52 MHz), with
+   hold (120 ps) and the QSPI budget met. Seed 2 met every clock but
+   core_clk (72.11 MHz), tx_clk at 126.28 MHz, and seed 4 met core_clk
+   (106.62) but missed tx_clk (95.64) and net_rxc[0] (102.90 MHz). No seed
+   meets the release rule, and no bitstream exists (run record *Full-Size
+   Run 1.6-F on e1ea64a*). The best figures are tx_clk at 107.84 MHz,
+   13.7% short, with every other clock and hold met (seed 1 of run 1.6-E
+   on 7f2a0cb), and core_clk at 72.11 MHz with every other clock and hold
+   met (seed 2 of run 1.6-F). The one-word stages of e1ea64a removed the
+   handshakes that crossed their distance twice (review row H21): no
+   missed path of run 1.6-F runs between a transmit FIFO and its MAC or a
+   host queue and its port. What limits the figures is placement: every
+   missed path runs to or from a register that legalisation left tens of
+   tiles from the rest of its unit, such as port 0's transmit FIFO queue
+   registers beside port 3, a queue writer's flag 51 columns from its
+   logic, and receive reset registers 48 columns from their port. The
+   placement-only run of seed 3 left 316 port flip-flops more than 40
+   tiles from their port, against 76 on seed 3 of run 1.6-E, and the
+   count follows neither the reset nor the enable inputs (run 1.6-E).
+   Routing time also limits the flow: at 69.54% of the logic sites the
+   committed seed took 15,782 s of routing and one seed of four did not
+   finish in five hours.
 2. **Host queues alone: small margin.** Release 1.3 (70d3815) missed
    133 MHz on seed 2 of 3 (132.86 MHz), on writer 3's row stage. On
    a90aa79 the writer loads its row and spare registers from flip-flop
