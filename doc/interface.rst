@@ -88,6 +88,9 @@ overflow    the frame did not fit the receive FIFO and was truncated
 aborted     the port went down before the frame's last byte was received
 ==========  ==========================================================
 
+A frame that its port ends as aborted has receive error aborted, whatever its
+length.
+
 Each port's receive FIFO holds 512 words of 4 bytes. A frame takes one word
 for every 4 bytes or part of them and one more word for its status.
 

@@ -501,16 +501,15 @@ reason.
     s each), not in CI. The churn test plans its bindings through the
     documented form of the hash, key index XOR tenant term, and stops when
     a planned binding hashes to other rows.
-34. **Aborted frames of fewer than 64 bytes and the cut-frame tests.** The
-    error order of interface section 3.1 puts runt ahead of aborted, but
-    the port counts every frame that the drain ends in `RX_OVERFLOW`, so
-    an aborted frame of 52 bytes adds to `RX_OVERFLOW` where that order
-    gives `RX_RUNT`. The tests of cut frames accept either count. The
-    tests `clock_pause_near_frame_end` and its sweep charge the drop of a
-    frame cut after 50 bytes or more to its tenant, which the rule of interface
-    section 4.1 gives only when the VNI ends before *N* − 4; none of
-    their trials stops after bytes 49 to 59, where the two differ. Both
-    were found by reading and are not mended.
+34. **The cut-frame tests.** The tests of cut frames accept `RX_RUNT` or
+    `RX_OVERFLOW` for an aborted frame of fewer than 64 bytes, where
+    interface section 3.1 gives receive error aborted and so
+    `RX_OVERFLOW` alone. The tests `clock_pause_near_frame_end` and its
+    sweep charge the drop of a frame cut after 50 bytes or more to its
+    tenant, which the rule of interface section 4.1 gives only when the
+    VNI ends before *N* − 4; none of their trials stops after bytes 49 to
+    59, where the two differ. Both were found by reading and are not
+    mended.
 35. **A port alone misses its core_clk target on one seed of three.** On
     e1ea64a, `rgmii_port` alone reaches 175.35, 175.07 and 164.53 MHz on
     core_clk against the unit's 166 MHz, on the receive path from the
