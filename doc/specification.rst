@@ -799,6 +799,15 @@ bytes of each replayed word with the capture. They also flag any
 take in a realigner load, tag or table refresh cycle, and any capture write
 in the clear at a frame's end.
 
+A bypassed frame's output ends at the lesser of 1,514 bytes and *N* − 4.
+Its remaining count starts at 1,514, and only its last word shows where the
+FCS begins. When the count runs out in a data word, the parser therefore
+takes one more word before it sends the output's last word. If that word is
+the frame's last word with *b* bytes and *b* is less than 4, only the first
+*b* bytes of the held word are data, because the rest of it is FCS. The held
+word keeps its bytes while that word is taken. A port offers a data word
+only with a word of its frame behind it, so that word is always there.
+
 The parser's figures are given in the following table, from ``make ooc``
 and the parser tests on 4e449b9, except the LUT levels, which were counted
 on the working tree of the late checks. LUT levels

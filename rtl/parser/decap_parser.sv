@@ -152,6 +152,7 @@ module decap_parser
   logic [31:0]        replay_word;
   logic               output_ended;
   logic               pend_flush;
+  logic               flush_wait;
   logic [1:0]         flush_top;
   logic               pend_status;
   logic               status_sent;
@@ -865,12 +866,16 @@ module decap_parser
   // End of the output within a taken word, from the clamped remaining count,
   // the word's last lane and the shift. The results are tabulated a cycle
   // ahead for a data word and for each last lane, so that the taken word
-  // only selects a row.
+  // only selects a row. A bypassed frame's limit that ends in a data word
+  // defers its flush to the next word: a last word of fewer than four bytes
+  // puts part of this word in the FCS, so the output ends at the lesser of
+  // the limit and N - 4.
   typedef struct packed {
     logic       has;
     logic       last;
     logic [1:0] top;
     logic       flush;
+    logic       defer;
     logic [1:0] flush_top;
     logic       trailer;
   } live_t;
@@ -887,7 +892,8 @@ module decap_parser
     live_flags.has       = limit + 5'sd4 > offset;
     live_flags.last      = limit <= offset;
     live_flags.top       = 2'(limit - offset + 5'sd3);
-    live_flags.flush     = limit > offset && limit <= 5'sd4;
+    live_flags.flush     = limit > offset && limit <= 5'sd4 && !(raw && !last_word);
+    live_flags.defer     = limit > offset && limit <= 5'sd4 && raw && !last_word;
     live_flags.flush_top = 2'(limit - offset - 5'sd1);
     live_flags.trailer   = near + 5'sd4 <= $signed({3'd0, last_word ? top : 2'd3});
   endfunction
@@ -898,6 +904,7 @@ module decap_parser
   logic              live_has;
   logic              live_last;
   logic              live_flush;
+  logic              live_defer;
   logic [1:0]        live_top;
   logic [1:0]        live_flush_top;
   logic              trailer;
@@ -913,19 +920,19 @@ module decap_parser
 
   // The flags are tabulated over the bypass flag, the shift and the clamped
   // count, seven bits, so that no adder or compare is built for them.
-  function automatic logic [8*5*128-1:0] live_rom();
+  function automatic logic [9*5*128-1:0] live_rom();
     for (int row = 0; row < 5; row++)
       for (int index = 0; index < 128; index++)
-        live_rom[8*(128*row + index) +: 8] = live_flags({index[3], 4'(index)}, row < 4, 2'(row),
+        live_rom[9*(128*row + index) +: 9] = live_flags({index[3], 4'(index)}, row < 4, 2'(row),
                                                         index[6], 2'(index >> 4));
   endfunction
 
-  localparam logic [8*5*128-1:0] LIVE_ROM = live_rom();
+  localparam logic [9*5*128-1:0] LIVE_ROM = live_rom();
 
   always_comb
     for (int row = 0; row < 5; row++) begin
-      live_stay[row] = LIVE_ROM[8*(128*row + 32'({bypassed, shift, remaining_near[3:0]})) +: 8];
-      live_step[row] = LIVE_ROM[8*(128*row + 32'({bypassed, shift, remaining_ahead[3:0]})) +: 8];
+      live_stay[row] = LIVE_ROM[9*(128*row + 32'({bypassed, shift, remaining_near[3:0]})) +: 9];
+      live_step[row] = LIVE_ROM[9*(128*row + 32'({bypassed, shift, remaining_ahead[3:0]})) +: 9];
     end
 
   always_ff @(posedge clk)
@@ -938,6 +945,7 @@ module decap_parser
   assign live_last      = live.last;
   assign live_top       = live.top;
   assign live_flush     = live.flush;
+  assign live_defer     = live.defer;
   assign live_flush_top = live.flush_top;
   assign trailer        = live.trailer;
 
@@ -1187,6 +1195,7 @@ module decap_parser
                   && !(pend_flush && !(room && !stage_valid))
                   && !(pend_status && !(room && !stage_valid && !pend_flush))
                   && !(take_data && !output_ended && live_flush)
+                  && !(take_data && flush_wait)
                   && !(take_data && trailer && !status_sent);
   end
 
@@ -1298,7 +1307,7 @@ module decap_parser
   // spends one cycle in S_REPORT.
   logic stream_done;
 
-  assign stream_done = state == S_STREAM && frame_done && status_sent && !pend_flush
+  assign stream_done = state == S_STREAM && frame_done && status_sent && !pend_flush && !flush_wait
                     && !pend_status && !stage_valid;
 
   always_ff @(posedge clk) begin
@@ -1333,6 +1342,7 @@ module decap_parser
       replaying      <= 1'b0;
       output_ended   <= 1'b0;
       pend_flush     <= 1'b0;
+      flush_wait     <= 1'b0;
       pend_status    <= 1'b0;
       status_sent    <= 1'b0;
       out_bytes      <= 16'd0;
@@ -1508,11 +1518,23 @@ module decap_parser
             stage_valid <= 1'b1;
 
           if (take_data) begin
-            if (!output_ended && (live_last || live_flush))
+            if (!output_ended && (live_last || live_flush || live_defer))
               output_ended <= 1'b1;
             if (!output_ended && live_flush) begin
               pend_flush <= 1'b1;
               flush_top  <= live_flush_top;
+            end
+            if (!output_ended && live_defer) begin
+              flush_wait <= 1'b1;
+              flush_top  <= live_flush_top;
+            end
+            // the last word's bytes end the data at its own top lane in
+            // the held word
+            if (flush_wait) begin
+              flush_wait <= 1'b0;
+              pend_flush <= 1'b1;
+              if (rx_word.kind == KIND_LAST && rx_word.last_bytes < flush_top)
+                flush_top <= rx_word.last_bytes;
             end
             if (trailer && !status_sent)
               pend_status <= 1'b1;
@@ -1525,6 +1547,10 @@ module decap_parser
               pend_flush   <= 1'b1;
               flush_top    <= 2'd3 - shift;
               output_ended <= 1'b1;
+            end
+            if (flush_wait) begin
+              flush_wait <= 1'b0;
+              pend_flush <= 1'b1;
             end
             if (!status_sent)
               pend_status <= 1'b1;
@@ -1564,7 +1590,7 @@ module decap_parser
   end
 
   always_ff @(posedge clk) begin
-    if (take_data)
+    if (take_data && !flush_wait)
       hold <= rotated;
     if (stage_load) begin
       stage_word  <= live_word;
