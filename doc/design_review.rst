@@ -370,6 +370,12 @@ H21    M    the transmit FIFO's read side took the MAC's ready into its  a regis
             ready across the die in the same way, so one path crossed    (specification 7.1 and 7.5)
             the distance twice: tx_clk 107.84 MHz on seed 1 and
             core_clk 90.60 MHz on seed 4 of run 1.6-E
+H22    S    a bypassed frame of 1,513 bytes without FCS, tagged or not,  when a bypassed frame's limit ends in a DATA word, the      tb bypass_near_limit; parser smoke
+            left with the first byte of its FCS as data under a new      parser takes the next word before it sends the last output  test
+            FCS, because the parser ended its output at the 1,514-byte   word, and the output ends at N - 4 when that lies before
+            limit in the frame's last DATA word and the LAST word of     the limit (specification 7.2)
+            one byte that follows, which shows where the FCS starts,
+            came after the end was sent
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12's failing case are a calculation. A dense plan of 32

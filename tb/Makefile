@@ -149,6 +149,7 @@ CI_TESTS   += fcs_runt_vni_low_byte_rx_error fcs_ipv6_vni_in_fcs_outer_header \
               host_flush_right_after_return_frame_sent_whole flush_inside_frame_aborted
 CI_TESTS   += fcs_nd_target_not_probed clock_pause_near_frame_end clock_stop_after_sfd
 CI_TESTS   += clock_stop_vni_cut_port_drop clock_stop_vni_whole_tenant_drop
+CI_TESTS   += bypass_near_limit
 
 # random power-up values, one test for each seed of the initial values
 POWER_UP_SEEDS := 1 2 3 4 5 6 7 8

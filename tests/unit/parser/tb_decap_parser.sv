@@ -728,8 +728,12 @@ module tb_decap_parser;
               same = 0;
           check(same, $sformatf("%s: output bytes at %0d", c.name, out_index));
           out_index += count;
-          if (out_word.kind == KIND_LAST)
+          if (out_word.kind == KIND_LAST) begin
+            check(out_index == c.out_bytes.size(),
+                  $sformatf("%s: last word of %0d bytes ends the output at %0d, expected %0d",
+                            c.name, count, out_index, c.out_bytes.size()));
             out_closed = 1;
+          end
         end
       end
     end
@@ -1208,6 +1212,31 @@ module tb_decap_parser;
     wait_idle();
   endtask
 
+  // Bypassed frames around the 1,514-byte limit, untagged and tagged. N of
+  // 1,513 to 1,516 ends the output before the limit on lanes 0 to 3, with the
+  // FCS filling a LAST word of 1 to 4 bytes. N of 1,517 to 1,520 puts the
+  // limit word right ahead of a LAST word of 1 to 4 bytes, and up to 1,524
+  // a DATA word lies between them.
+  task automatic limit_cases();
+    frame_case c;
+    bytes_t    b;
+    for (int tag = 0; tag < 2; tag++)
+      for (int n = 1513; n <= 1524; n++) begin
+        b = ethernet(48'h02_00_00_00_00_01, 16'h0800);
+        append(b, ipv4_header(SRC4[31:0], 6, n - 38 - 4 * tag));
+        while (b.size() < n - 4 * tag)
+          b.push_back(8'(b.size() * 13 + n));
+        if (tag)
+          c = tagged_raw($sformatf("limit tag tcp bypassed %0d", n), b, 16'h8100, 100, REASON_PASS);
+        else
+          c = raw_case($sformatf("limit tcp bypassed %0d", n), b, REASON_PASS);
+        c.source_valid = 1; c.source = {80'd0, 16'hffff, SRC4[31:0]};
+        expect_bypass(c, 1);
+        submit(c);
+      end
+    wait_idle();
+  endtask
+
   // Fields that end in the FCS: a frame that ends within four bytes after
   // the VNI, or after the binding key, is decided by step 8 alone.
   task automatic fcs_cases();
@@ -1508,6 +1537,7 @@ module tb_decap_parser;
 
     functional_cases();
     tagged_cases();
+    limit_cases();
     sweep_cases();
     fcs_cases();
     late_cases();
