@@ -101,34 +101,38 @@ not made. The mends are the following:
 * a registered one-word stage lies between each transmit FIFO and its MAC
   and between each host queue and its port, so that neither handshake
   crosses its distance twice in a cycle (specification sections 7.1 and
-  7.5, row H21).
+  7.5, row H21);
+* a bypassed frame's output ends at the lesser of 1,514 bytes and *N* − 4,
+  so a frame of 1,513 bytes without FCS no longer leaves the first byte of
+  its FCS as data (specification section 7.2, row H22).
 
-Commit e1ea64a holds all of them, and commits after it add tests, run
+Commit 5601d18 holds all of them, and commits after it add tests, run
 records and documents. The figures of the main line are given in the
 following table, from fresh clones with empty build folders. `.ci/run` and
 `make full` ran with an empty HOME, the other runs from a shell with its
-HOME set. The RTL is the same from e1ea64a on.
+HOME set. The RTL is the same from 5601d18 on.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
 | Timing on the full device | missed | committed seed 3: core_clk 91.69, tx_clk 88.39, host_rxc[0] 116.52, net_rxc[0] 123.52 MHz missed, hold (120 ps) met; seed 2: every clock but core_clk (72.11 MHz) met, tx_clk 126.28, hold 161 ps; seed 4: core_clk 106.62 met, tx_clk 95.64 and net_rxc[0] 102.90 missed; seed 1 stopped by the time limit with 4,222 arcs left (known issue 1) | `make full` on e1ea64a, run record *Full-Size Run 1.6-F on e1ea64a* |
 | Crossings, hold, I/O figures, kept copies, bitstream | open | crossing report of seed 3 passes (1,906 paths); hold and the QSPI budget pass on seeds 3, 2 and 4; the kept-copy check passes (1,045 kept nets); no bitstream, since seed 3 misses timing | `make full` on e1ea64a |
-| Units alone, a third above their clocks, three seeds | met but for one port seed | parser 150.47, 139.96, 146.86; lookup 146.93, 136.41, 144.57; host queues 134.48, 143.43, 137.36; return path 206.74, 232.83, 224.97; counter block 158.65, 162.23, 162.10; register block 177.75, 174.25, 172.59; register bus sck 126.55, 126.10, 123.27 against 66.7; ports: tx_clk 195.39 MHz or more, rxc 221.73 or more, core_clk 175.35, 175.07 and 164.53 against 166 (known issue 35) | `make ooc` on 42385df, parser on 552c212, ports on e1ea64a (run record *Units Alone, Out of Context*) |
-| CI (`make test`), empty HOME | met | 14 of 14 stages: 161,056 unit checks, 1,295 model checks and 962 dense plans, 129 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | `.ci/run` on 18c2c13 in 1,385 s, beside four nextpnr runs |
-| Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `.ci/run` on 18c2c13 |
-| IPv6 bindings of one template in 128 tenants | met | 1,024 bindings stored through the pins from three bases, no FULL and no STASHED, every result as the model predicts, each bank's hash reaching 434 to 460 rows; the lookup smoke test's plans of 4 to 64 keys in 16 to 256 tenants from three bases; 962 dense plans of the model with no FULL and at least 424 buckets per bank | tb long `dense_bind6_template`, `_seed2`, `_seed3` on e1ea64a; `make test` on a4b2465 |
+| Units alone, a third above their clocks, three seeds | met but for one port seed | parser 157.48, 148.72, 149.21; lookup 146.93, 136.41, 144.57; host queues 134.48, 143.43, 137.36; return path 206.74, 232.83, 224.97; counter block 158.65, 162.23, 162.10; register block 177.75, 174.25, 172.59; register bus sck 126.55, 126.10, 123.27 against 66.7; ports: tx_clk 195.39 MHz or more, rxc 221.73 or more, core_clk 175.35, 175.07 and 164.53 against 166 (known issue 35) | `make ooc` on 42385df, parser on 5601d18, ports on e1ea64a (run record *Units Alone, Out of Context*) |
+| CI (`make test`), empty HOME | met | 14 of 14 stages: 180,810 unit checks, 1,295 model checks and 962 dense plans, 130 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | `.ci/run` on b1707d8 in 933 s, beside four nextpnr runs |
+| Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `.ci/run` on b1707d8 |
+| IPv6 bindings of one template in 128 tenants | met | 1,024 bindings stored through the pins from three bases, no FULL and no STASHED, every result as the model predicts, each bank's hash reaching 434 to 460 rows; the lookup smoke test's plans of 4 to 64 keys in 16 to 256 tenants from three bases; 962 dense plans of the model with no FULL and at least 424 buckets per bank | tb long `dense_bind6_template`, `_seed2`, `_seed3` on 5601d18; `make test` on a4b2465 |
 | Target probes and FCS bytes | met in simulation | no probe on a target with 1 to 4 bytes in the FCS, in both banks, and the probe made when the target ends before *N* − 4 | tb `fcs_nd_target_not_probed`, model `late_target_in_fcs`, late-check and parser smoke tests on a4b2465 |
-| Frames at a stopped receive clock | met in simulation | one aborted frame and one drop for pauses of 420 to 800 ns with 1 to 40 bytes left and for stops 1 to 12 and 20 bytes after the SFD; the stops that the interface document lists in section 3.3 are counted as it states; a frame cut at *N* 48 and 52 is a drop of its port without VNI or tenant, at *N* 56 a drop of its tenant | tb `clock_pause_near_frame_end`, `clock_stop_after_sfd`, `clock_stop_vni_cut_port_drop`, `clock_stop_vni_whole_tenant_drop` and `clock_pause_near_frame_end_sweep` on e1ea64a |
-| Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long on e1ea64a, 22 of 22 passed |
+| Bypassed frames near the 1,514-byte limit | met in simulation | frames of 1,511 to 1,518 bytes without FCS, untagged and tagged, leave byte for byte as interface section 4.4 states, TX_ER only on the cut ones; the parser's last word ends the output at min(*N* − 4, 1,514) for *N* 1,513 to 1,524 | tb `bypass_near_limit` and parser smoke test on b1707d8, both failing on f706191 |
+| Frames at a stopped receive clock | met in simulation | one aborted frame and one drop for pauses of 420 to 800 ns with 1 to 40 bytes left and for stops 1 to 12 and 20 bytes after the SFD; the stops that the interface document lists in section 3.3 are counted as it states; a frame cut at *N* 48 and 52 is a drop of its port without VNI or tenant, at *N* 56 a drop of its tenant | tb `clock_pause_near_frame_end`, `clock_stop_after_sfd`, `clock_stop_vni_cut_port_drop`, `clock_stop_vni_whole_tenant_drop` on b1707d8, `clock_pause_near_frame_end_sweep` on 5601d18 |
+| Line rate, minimum frames and smallest advertisements | met | 0.9328 Mpps untagged, 0.9057 tagged, 0.9195 mixed; 0.8224 Mpps advertisements per uplink over four and three host ports; no loss | tb long on 5601d18, 22 of 22 passed |
 | Parser cycles per frame, four ports contending | met | 114.2 of 121.6 per smallest advertisement; 99.3 and 104.3 of 107 and 110 per minimum frame | parser smoke test on a4b2465 |
-| First-byte latency | met | untagged 1,300.5 and 1,298.3 ns, tagged 1,293.9 and 1,291.9 ns, advertisement with a target probe 1,295.8 ns, solicitation from :: 1,296.6 ns, against 1,500 (72 ns more than before the stages, specification section 9.2) | tb `latency`, `latency_tagged`, `nd_latency` on e1ea64a |
-| Table churn with advertisements whose targets move | met | 25,130 and 25,140 inserts a second, 360,266 and 363,103 frames with none lost, 229 and 165 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` on e1ea64a |
+| First-byte latency | met | untagged 1,300.5 and 1,298.3 ns, tagged 1,293.9 and 1,291.9 ns, advertisement with a target probe 1,295.8 ns, solicitation from :: 1,296.6 ns, against 1,500 (72 ns more than before the stages, specification section 9.2) | tb `latency`, `latency_tagged`, `nd_latency` on 5601d18 |
+| Table churn with advertisements whose targets move | met | 25,130 and 25,140 inserts a second, 360,266 and 363,103 frames with none lost, 229 and 165 target probes met a moving binding | tb long `table_churn`, `table_churn_seed2` on 5601d18 |
 | Worst insert with the two-probe load | met | 8,176 cycles | lookup smoke test on a4b2465 |
-| Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long on e1ea64a |
+| Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long on 5601d18 |
 | Line coverage | met | 4,306 of 4,516 lines, 95.35%, every unreached line listed by cause | run record *Line Coverage on 1e964a0* |
 | Netlist checks | met | 44 and 13 checks | `make netlist` on e1ea64a |
 | Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model` on 552c212; the models and the update engine have not changed since |
-| RTL at full size | within the device | 53,524 LUT, 48,596 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 69.54% of their sites in the placer's count | synthesis on e1ea64a (run 1.6-F) |
+| RTL at full size | within the device | 53,586 LUT, 48,604 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 69.61% of their sites in the placer's count | synthesis on 5601d18 (run 1.6-G) |
 
 Release 1.5 on caa5991 mended five faults of release 1.4: dense address
 plans that reached only part of the buckets (review row R12), header fields
@@ -414,9 +418,10 @@ reason.
     9 to 10 cycles in a bench outside the repository). No top-level test
     measures the return path's latency, and the interface does not bound
     it.
-24. **The parser's `make depth` fails its own limits** (375 flip-flops
-    behind more than 4 LUT levels, 256 before the late checks; it failed
-    already before the pick stage). It does not run in CI.
+24. **The parser's `make depth` fails its own limits.** On 5601d18, 303
+    flip-flops lie behind more than 4 LUT levels and 12 more than 3 levels
+    after the take, against 359 and 17 on f706191; it failed already
+    before the pick stage. It does not run in CI.
 25. **Invariants held by simulation checks only.** The parser's replay
     copy of the capture is never cleared, so a replayed byte that was not
     written since the last clear would come out stale, where the capture

@@ -216,3 +216,21 @@ whose start flag had one more term, gave 156.01 MHz on core_clk of seed 1
 on the same receive path. Against core_clk's own period the path has 39%
 to spare, and it did not end a worst path in run 1.6-E. The port has
 1,273 LUT4 and 1,606 FF alone on e1ea64a (1,320 and 1,649 on a757fad).
+
+## Bypass limit on 5601d18
+
+Commit 5601d18 lets the parser take one more word before it ends a
+bypassed frame's output in a DATA word. It adds a defer bit to the output
+flag table, one flip-flop and one term of the take's stage control, and
+changes the parser alone. `OOC_ONLY=decap_parser OOC_SEEDS="1 2 3" make ooc`
+ran on the working tree of 5601d18 before it was committed, with the same
+RTL. The figures are routed Fmax in MHz on seeds 1, 2 and 3.
+
+| Unit | 552c212 | 5601d18 | Target |
+|---|---|---|---|
+| decap_parser | 150.47, 139.96, 146.86 | 157.48, 148.72, 149.21 | 133 |
+
+Seed 1 ends on the replay's last-word flag (6.35 ns), seed 2 on the
+output stage's slot enables (6.72 ns) and seed 3 on the byte count table
+(6.70 ns), each with 4.04 to 4.81 ns of routing. No worst path runs
+through the deferred flush. The parser has 3,471 LUT4 and 2,292 FF alone.
