@@ -30,6 +30,13 @@ mkdir -p "$out"
 # core_clk, target 166), for 59 logic cells.
 # -nowidelut leaves multiplexers in LUT4s, so that the placer is not bound
 # to keep PFUMX and L6MUX21 clusters together.
+# Synchronous resets that drive fewer than eight flip-flops are turned into
+# logic ahead of synth_ecp5's own flip-flop mapping. nextpnr lets the eight
+# flip-flops of a logic tile share one clock and one LSR net only, so each
+# such reset took a tile for a few flip-flops, and the port flip-flops that
+# found no tile of their own clock and reset near their port were placed
+# tens of tiles away (run record "Control Sets of the Release 1.6 Netlist").
+# The cell list is synth_ecp5's own.
 export TMPDIR=/tmp
 yosys -q -l "$out/synth.log" -p "
   read_slang -D SYNTHESIS $* --top vtep_top
@@ -41,7 +48,11 @@ yosys -q -l "$out/synth.log" -p "
   techmap -map +/cmp2softlogic.v t:\$lt t:\$le t:\$gt t:\$ge %u %u %u a:src=*/lookup/* %d
   techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=6 %i a:src=*/lookup/* %d
   techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=10 %i a:src=*/lookup/* %d a:src=*/cdc_fifo.sv* %d
-  synth_ecp5 -top vtep_top -nowidelut
+  synth_ecp5 -top vtep_top -nowidelut -run :map_ffs
+  opt_clean
+  dfflegalize -minsrst 8 -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_SDFF_?P?_ r \
+    -cell \$_DFFE_??_ 01 -cell \$_DFFE_?P??_ r -cell \$_SDFFE_?P??_ r -cell \$_DLATCH_?_ x
+  synth_ecp5 -top vtep_top -nowidelut -run map_ffs:
   tee -q -o $out/stat.txt stat -top vtep_top
   write_json $out/vtep_top.json
 "
