@@ -376,6 +376,13 @@ H22    S    a bypassed frame of 1,513 bytes without FCS, tagged or not,  when a 
             limit in the frame's last DATA word and the LAST word of     the limit (specification 7.2)
             one byte that follows, which shows where the FCS starts,
             came after the end was sent
+H23    M    each port's flip-flops formed 45 to 48 clock and LSR pairs,  synthesis turns each synchronous reset of fewer than eight  placement trials (run record
+            many of them synchronous resets of a few flip-flops, and a   flip-flops into logic before its flip-flop mapping, which   Control Sets of the Release 1.6
+            logic tile takes the flip-flops of one pair only, so         leaves 30 to 32 pairs a port (specification 2)              Netlist); run 1.6-H
+            legalisation left 581 port flip-flops more than 40 tiles
+            from their port on seed 3 of the netlist of 5601d18; the
+            missed paths of runs 1.6-E and 1.6-F ended on registers
+            left far from their unit
 =====  ===  ===========================================================  ==========================================================  ===================================
 
 The figures of R12's failing case are a calculation. A dense plan of 32

@@ -131,6 +131,16 @@ logic took a port alone from 191 to 167 MHz. This leaves 58,156 logic
 cells, 69.53% of their sites, where a limit of six bits had left 58,739,
 70.23%, on an earlier merge of the same RTL (design review, row H16).
 
+nextpnr accepts a logic tile only when its eight flip-flops share one clock
+net and one LSR net. Synthesis therefore turns each synchronous reset of
+fewer than eight flip-flops into logic in front of their D inputs, ahead of
+``synth_ecp5``'s own flip-flop mapping. Each such reset took a tile for a
+few flip-flops, and port flip-flops that found no tile of their own clock
+and reset near their port were placed tens of tiles away. Each port now
+has 30 to 32 clock and LSR pairs, where it had 45 to 48, for 318 more LUT4,
+and the logic cells take 69.97% of their sites in the placer's count
+(design review, row H23).
+
 3 Clocks
 ========
 

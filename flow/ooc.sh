@@ -3,7 +3,8 @@
 # ooc.sh : each unit alone, out of context, a third above its clock
 # ----------------------------------------------------------------------------
 # usage: ooc.sh OUTDIR RTL...
-# Units run side by side, since nextpnr places on one core.
+# Units run side by side, since nextpnr places on one core. Each is
+# synthesized as flow/synth.sh synthesizes the whole design.
 set -eu
 out=$1
 shift
@@ -47,7 +48,11 @@ while read -r unit mhz top; do
       techmap -map +/cmp2softlogic.v t:\$lt t:\$le t:\$gt t:\$ge %u %u %u a:src=*/lookup/* %d
       techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=6 %i a:src=*/lookup/* %d
       techmap -map +/techmap.v t:\$add t:\$sub %u r:Y_WIDTH<=10 %i a:src=*/lookup/* %d a:src=*/cdc_fifo.sv* %d
-      synth_ecp5 -top $top -nowidelut
+      synth_ecp5 -top $top -nowidelut -run :map_ffs
+      opt_clean
+      dfflegalize -minsrst 8 -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_SDFF_?P?_ r \
+        -cell \$_DFFE_??_ 01 -cell \$_DFFE_?P??_ r -cell \$_SDFFE_?P??_ r -cell \$_DLATCH_?_ x
+      synth_ecp5 -top $top -nowidelut -run map_ffs:
       tee -q -o $dir/stat.txt stat
       write_json $dir/$unit.json
     " > /dev/null 2>&1 || status=$?
