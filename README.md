@@ -116,9 +116,9 @@ HOME set. The RTL is the same from 5601d18 on.
 |---|---|---|---|
 | Timing on the full device | missed | committed seed 3: core_clk 91.69, tx_clk 88.39, host_rxc[0] 116.52, net_rxc[0] 123.52 MHz missed, hold (120 ps) met; seed 2: every clock but core_clk (72.11 MHz) met, tx_clk 126.28, hold 161 ps; seed 4: core_clk 106.62 met, tx_clk 95.64 and net_rxc[0] 102.90 missed; seed 1 stopped by the time limit with 4,222 arcs left (known issue 1) | `make full` on e1ea64a, run record *Full-Size Run 1.6-F on e1ea64a* |
 | Crossings, hold, I/O figures, kept copies, bitstream | open | crossing report of seed 3 passes (1,906 paths); hold and the QSPI budget pass on seeds 3, 2 and 4; the kept-copy check passes (1,045 kept nets); no bitstream, since seed 3 misses timing | `make full` on e1ea64a |
-| Units alone, a third above their clocks, three seeds | met but for one port seed | parser 157.48, 148.72, 149.21; lookup 146.93, 136.41, 144.57; host queues 134.48, 143.43, 137.36; return path 206.74, 232.83, 224.97; counter block 158.65, 162.23, 162.10; register block 177.75, 174.25, 172.59; register bus sck 126.55, 126.10, 123.27 against 66.7; ports: tx_clk 195.39 MHz or more, rxc 221.73 or more, core_clk 175.35, 175.07 and 164.53 against 166 (known issue 35) | `make ooc` on 42385df, parser on 5601d18, ports on e1ea64a (run record *Units Alone, Out of Context*) |
-| CI (`make test`), empty HOME | met | 14 of 14 stages: 180,810 unit checks, 1,295 model checks and 962 dense plans, 130 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | `.ci/run` on b1707d8 in 933 s, beside four nextpnr runs |
-| Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `.ci/run` on b1707d8 |
+| Units alone, a third above their clocks, three seeds | met but for two port seeds | parser 149.48, 150.44, 147.69; lookup 146.33, 147.99, 135.57; host queues 148.30, 153.00, 149.28; return path 220.85, 202.72, 222.77; counter block 156.30, 156.08, 160.23; register block 158.83, 157.41, 165.84; register bus sck 128.17, 128.30, 130.28 against 66.7; ports: tx_clk 187.09 MHz or more, rxc 210.26 or more, core_clk 163.19, 178.73 and 160.62 against 166 (known issue 35) | `make ooc` on f88aad0 (run record *Units Alone, Out of Context*) |
+| CI (`make test`), empty HOME | met | 14 of 14 stages: 180,810 unit checks, 1,295 model checks and 962 dense plans, 130 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | `.ci/run` on 4560178 in 896 s, beside eight nextpnr runs |
+| Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `.ci/run` on 4560178 |
 | IPv6 bindings of one template in 128 tenants | met | 1,024 bindings stored through the pins from three bases, no FULL and no STASHED, every result as the model predicts, each bank's hash reaching 434 to 460 rows; the lookup smoke test's plans of 4 to 64 keys in 16 to 256 tenants from three bases; 962 dense plans of the model with no FULL and at least 424 buckets per bank | tb long `dense_bind6_template`, `_seed2`, `_seed3` on 5601d18; `make test` on a4b2465 |
 | Target probes and FCS bytes | met in simulation | no probe on a target with 1 to 4 bytes in the FCS, in both banks, and the probe made when the target ends before *N* − 4 | tb `fcs_nd_target_not_probed`, model `late_target_in_fcs`, late-check and parser smoke tests on a4b2465 |
 | Bypassed frames near the 1,514-byte limit | met in simulation | frames of 1,511 to 1,518 bytes without FCS, untagged and tagged, leave byte for byte as interface section 4.4 states, TX_ER only on the cut ones; the parser's last word ends the output at min(*N* − 4, 1,514) for *N* 1,513 to 1,524 | tb `bypass_near_limit` and parser smoke test on b1707d8, both failing on f706191 |
@@ -199,18 +199,15 @@ reason.
    Routing time also limits the flow: at 69.54% of the logic sites the
    committed seed took 15,782 s of routing and one seed of four did not
    finish in five hours.
-2. **Host queues alone: small margin.** Release 1.3 (70d3815) missed
-   133 MHz on seed 2 of 3 (132.86 MHz), on writer 3's row stage. On
-   a90aa79 the writer loads its row and spare registers from flip-flop
-   enables, and the queues alone reach 136.26, 142.71 and 138.73 MHz
-   (release run 1.4), 2.4% above the target on seed 1, 138.43, 138.95
-   and 142.90 MHz with the adders of caa5991, and 134.48, 143.43 and
-   137.36 MHz with adders of up to ten bits as logic (42385df), 1.1% above
-   the target on seed 1. Every seed ends in
-   queue 3's reader, whose take reaches the reset of `half_data` through
-   six or seven LUTs. On the committed seed of run 1.4-C, core_clk ends on
-   queue 0's bank read enable, 9.43 ns with one net of 3.85 ns across the
-   die.
+2. **Host queues alone: the margin depends on synthesis.** With the
+   control-set step of f88aad0 the queues alone reach 148.30, 153.00 and
+   149.28 MHz, 11.5% above the 133 MHz target on seed 1. Without it they
+   reached 134.48, 143.43 and 137.36 MHz (42385df), 1.1% above on seed 1,
+   every seed ending in queue 3's reader, whose take reaches the reset of
+   `half_data` through six or seven LUTs, and release 1.3 missed the
+   target on one seed. On the committed seed of run 1.4-C, core_clk ended
+   on queue 0's bank read enable, 9.43 ns with one net of 3.85 ns across
+   the die.
 3. **Placement regions do not work with this design.** With the regions of
    `flow/floorplan.py` the static placer's legalisation stalled, so the
    floorplan is off by default (run record *Floorplan Trials*), and a trial
@@ -515,14 +512,14 @@ reason.
     VNI ends before *N* − 4; none of their trials stops after bytes 49 to
     59, where the two differ. Both were found by reading and are not
     mended.
-35. **A port alone misses its core_clk target on one seed of three.** On
-    e1ea64a, `rgmii_port` alone reaches 175.35, 175.07 and 164.53 MHz on
-    core_clk against the unit's 166 MHz, on the receive path from the
-    FIFO's output word through the look-behind flag into the enable of
-    `frame_open` (five LUTs, 4.58 ns of routing in 6.08 ns). A third above
-    core_clk's own 100 MHz is 133 MHz, which every seed meets, and the
-    path ended no worst path of run 1.6-E (run record *Units Alone, Out of
-    Context*).
+35. **A port alone misses its core_clk target on two seeds of three.** On
+    f88aad0, `rgmii_port` alone reaches 163.19, 178.73 and 160.62 MHz on
+    core_clk against the unit's 166 MHz (175.35, 175.07 and 164.53 on
+    e1ea64a, before the control-set step). Seed 3 ends on the receive path
+    from the FIFO's queue count through the offered word's kind into the
+    carry chain of the delivered byte count (6.23 ns, 4.01 ns of it
+    routing). A third above core_clk's own 100 MHz is 133 MHz, which every
+    seed meets (run record *Units Alone, Out of Context*).
 36. **The host output stages lengthen the first-byte latency by 72 ns.**
     They pass a word every second cycle, so the start threshold of a host
     port's transmit FIFO fills at half the queue's rate. The latency stays

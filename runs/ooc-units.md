@@ -234,3 +234,34 @@ Seed 1 ends on the replay's last-word flag (6.35 ns), seed 2 on the
 output stage's slot enables (6.72 ns) and seed 3 on the byte count table
 (6.70 ns), each with 4.04 to 4.81 ns of routing. No worst path runs
 through the deferred flush. The parser has 3,471 LUT4 and 2,292 FF alone.
+
+## Control-set step on f88aad0
+
+Commit f88aad0 gives `flow/ooc.sh` the step of `flow/synth.sh` that turns
+each synchronous reset of fewer than eight flip-flops into logic (run
+record *Control Sets of the Release 1.6 Netlist*). `OOC_SEEDS="1 2 3" make
+ooc` ran every unit on the working tree of f88aad0 before it was committed,
+in four groups (`OOC_ONLY`). The figures are routed Fmax in MHz on seeds 1,
+2 and 3, against the last figures of each unit without the step.
+
+| Unit | Without the step | f88aad0 | Target |
+|---|---|---|---|
+| rgmii_port, core_clk | 175.35, 175.07, 164.53 (e1ea64a) | **163.19**, 178.73, **160.62** | 166 |
+| rgmii_port, tx_clk | 202.84, 195.39, 199.08 (e1ea64a) | 201.94, 209.38, 187.09 | 166 |
+| rgmii_port, rxc | 249.13, 241.20, 221.73 (e1ea64a) | 233.92, 226.55, 210.26 | 166 |
+| decap_parser | 157.48, 148.72, 149.21 (5601d18) | 149.48, 150.44, 147.69 | 133 |
+| lookup_top | 146.93, 136.41, 144.57 (42385df) | 146.33, 147.99, 135.57 | 133 |
+| host_queues | 134.48, 143.43, 137.36 (42385df) | 148.30, 153.00, 149.28 | 133 |
+| return_path | 206.74, 232.83, 224.97 (42385df) | 220.85, 202.72, 222.77 | 133 |
+| stats | 158.65, 162.23, 162.10 (42385df) | 156.30, 156.08, 160.23 | 133 |
+| registers | 177.75, 174.25, 172.59 (42385df) | 158.83, 157.41, 165.84 | 133 |
+| qspi_slave, sck | 126.55, 126.10, 123.27 (42385df) | 128.17, 128.30, 130.28 | 66.7 |
+
+The port misses its core_clk target on seeds 1 and 3. Seed 3 ends on the
+path that the record of 552c212 names, from the receive FIFO's queue count
+through the offered word's kind into the carry chain of the delivered byte
+count, 6.23 ns with 4.01 ns of routing. The step leaves that path as it
+was: `delivered` keeps its reset on LSR, and the clear at a STATUS word was
+logic before it. The port has 1,293 LUT4 and 1,606 FF alone (1,273 and
+1,606 on e1ea64a). Against the 100 MHz of core_clk the path has 37% to
+spare.
