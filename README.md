@@ -131,7 +131,7 @@ HOME set. The RTL is the same from 5601d18 on.
 | Full dense tables, PHY reset width | met | 1,024, 8,192 and 1,024 entries loaded; PHY resets 250,032.5 and 250,028.7 osc_clk periods | tb long on 5601d18 |
 | Line coverage | met | 4,316 of 4,529 lines, 95.30%, every unreached line listed by cause | run record *Line Coverage on b1707d8* |
 | Netlist checks | met | 44 and 13 checks | `make netlist` on b1707d8 |
-| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model` on 552c212; the models and the update engine have not changed since |
+| Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model` on cf2422e |
 | RTL at full size | within the device | 53,586 LUT, 48,604 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 69.61% of their sites in the placer's count | synthesis on 5601d18 (run 1.6-G) |
 
 Release 1.5 on caa5991 mended five faults of release 1.4: dense address
