@@ -70,10 +70,13 @@ sessions. A stage reruns when the content of its inputs changes.
 
 ## Status
 
-Release 1.5 on commit caa5991 is the last release. The main line after it
-carries the mends of release 1.6. Its full-size run 1.6-F on e1ea64a
-ended without meeting the release rule (known issue 1), so release 1.6 is
-not made. The mends are the following:
+Release 1.6 is commit 4560178. Its full-size run 1.6-H, from a fresh
+clone with an empty build folder and HOME, met the release rule: the
+committed seed 3 and seed 1 meet every clock, hold included, and all four
+seeds are reported (run record *Full-Size Run 1.6-H on 4560178*). Run
+1.6-G on 5601d18, the same RTL synthesized without the control-set step,
+met the rule as well, on seeds 3 and 2. Release 1.5 on caa5991 was the one
+before. Release 1.6 mends the following:
 
 * the binding hash's tenant term is nonlinear and takes two bits of the
   other bank's key index, so one set of addresses and MACs repeated in
@@ -104,18 +107,23 @@ not made. The mends are the following:
   7.5, row H21);
 * a bypassed frame's output ends at the lesser of 1,514 bytes and *N* − 4,
   so a frame of 1,513 bytes without FCS no longer leaves the first byte of
-  its FCS as data (specification section 7.2, row H22).
+  its FCS as data (specification section 7.2, row H22);
+* synthesis turns each synchronous reset of fewer than eight flip-flops
+  into logic, so that a logic tile, which holds the flip-flops of one
+  clock and LSR pair only, is not taken by a few of them (specification
+  section 2, row H23).
 
-Commit 5601d18 holds all of them, and commits after it add tests, run
-records and documents. The figures of the main line are given in the
-following table, from fresh clones with empty build folders. `.ci/run` and
-`make full` ran with an empty HOME, the other runs from a shell with its
-HOME set. The RTL is the same from 5601d18 on.
+Commit 4560178 holds all of them. The commits after it add the same step
+to the out-of-context flow, tests, run records and documents. The figures
+are given in the following table, from fresh clones with empty build
+folders. `.ci/run` and `make full` ran with an empty HOME, the other runs
+from a shell with its HOME set. The RTL is the same from 5601d18 on.
 
 | Item | State | Figure | Run |
 |---|---|---|---|
-| Timing on the full device | missed | committed seed 3: core_clk 91.69, tx_clk 88.39, host_rxc[0] 116.52, net_rxc[0] 123.52 MHz missed, hold (120 ps) met; seed 2: every clock but core_clk (72.11 MHz) met, tx_clk 126.28, hold 161 ps; seed 4: core_clk 106.62 met, tx_clk 95.64 and net_rxc[0] 102.90 missed; seed 1 stopped by the time limit with 4,222 arcs left (known issue 1) | `make full` on e1ea64a, run record *Full-Size Run 1.6-F on e1ea64a* |
-| Crossings, hold, I/O figures, kept copies, bitstream | open | crossing report of seed 3 passes (1,906 paths); hold and the QSPI budget pass on seeds 3, 2 and 4; the kept-copy check passes (1,045 kept nets); no bitstream, since seed 3 misses timing | `make full` on e1ea64a |
+| Timing on the full device | met | committed seed 3: core_clk 110.46, tx_clk 147.69, lowest receive clock host_rxc[1] 155.98 MHz; seed 1: core_clk 111.66, tx_clk 138.97, net_rxc[0] 160.98 MHz; seed 2 missed tx_clk (124.97 MHz), seed 4 tx_clk (117.65 MHz); hold 161 ps on all four (known issue 1) | `make full` on 4560178, run record *Full-Size Run 1.6-H on 4560178* |
+| Timing without the control-set step | met | seed 3: core_clk 106.81, tx_clk 132.19 MHz, hold 121 ps; seed 2: core_clk 104.43, tx_clk 133.98 MHz, hold 161 ps; seed 1 missed core_clk (91.27), tx_clk (107.60) and net_rxc[2] (105.25), seed 4 tx_clk (113.07 MHz) | `make full` on 5601d18, run record *Full-Size Run 1.6-G on 5601d18* |
+| Crossings, hold, I/O figures, kept copies, bitstream | met | crossing report of seed 3 passes (1,898 paths); hold and the QSPI budget pass on all four seeds; the kept-copy check passes (1,045 kept nets); bitstream packed from seed 3 (MD5 a91c4474f3dd09e6d939abcb3d692688) | `make full` on 4560178 |
 | Units alone, a third above their clocks, three seeds | met but for two port seeds | parser 149.48, 150.44, 147.69; lookup 146.33, 147.99, 135.57; host queues 148.30, 153.00, 149.28; return path 220.85, 202.72, 222.77; counter block 156.30, 156.08, 160.23; register block 158.83, 157.41, 165.84; register bus sck 128.17, 128.30, 130.28 against 66.7; ports: tx_clk 187.09 MHz or more, rxc 210.26 or more, core_clk 163.19, 178.73 and 160.62 against 166 (known issue 35) | `make ooc` on f88aad0 (run record *Units Alone, Out of Context*) |
 | CI (`make test`), empty HOME | met | 14 of 14 stages: 180,810 unit checks, 1,295 model checks and 962 dense plans, 130 testbench tests, 1,964 decoded frames, 3 planted faults, 106 timing-check and 17 coverage-script self-tests | `.ci/run` on 4560178 in 896 s, beside eight nextpnr runs |
 | Test frames decoded by scapy, agreeing with the model | met | 1,964 frames, no disagreement | `.ci/run` on 4560178 |
@@ -132,7 +140,7 @@ HOME set. The RTL is the same from 5601d18 on.
 | Line coverage | met | 4,316 of 4,529 lines, 95.30%, every unreached line listed by cause | run record *Line Coverage on b1707d8* |
 | Netlist checks | met | 44 and 13 checks | `make netlist` on b1707d8 |
 | Murphi models | met | 4,149,528 and 465,349 states, 7 of 7 planted bugs caught | `make model` on cf2422e |
-| RTL at full size | within the device | 53,586 LUT, 48,604 FF, 520 distributed RAMs, 186 of 208 EBR; logic cells 69.61% of their sites in the placer's count | synthesis on 5601d18 (run 1.6-G) |
+| RTL at full size | within the device | release: 53,586 LUT, 48,604 FF, 520 distributed RAMs, 186 of 208 EBR, logic cells 69.61% of their sites in the placer's count; main line: 53,890 LUT and 69.97% | synthesis on 5601d18 (run 1.6-G) and 4560178 (run 1.6-H) |
 
 Release 1.5 on caa5991 mended five faults of release 1.4: dense address
 plans that reached only part of the buckets (review row R12), header fields
@@ -172,33 +180,21 @@ Run 1.1 on 7045cd2*) and release 1.0 on 537a881 (run record *Release Run
 Missed targets, failing checks, unbuilt parts and weaknesses, each with its
 reason.
 
-1. **Release 1.6 misses timing on the full device.** `make full` on
-   e1ea64a (run 1.6-F) ran from a fresh clone with an empty build folder
-   and HOME and ended. Seeds 4, 2 and 3 routed in 11,699, 13,553 and
-   15,782 s of routing, and seed 1 was stopped by the five-hour limit with
-   4,222 arcs left. The committed seed 3 missed core_clk (91.69 MHz),
-   tx_clk (88.39), host_rxc[0] (116.52) and net_rxc[0] (123.52 MHz), with
-   hold (120 ps) and the QSPI budget met. Seed 2 met every clock but
-   core_clk (72.11 MHz), tx_clk at 126.28 MHz, and seed 4 met core_clk
-   (106.62) but missed tx_clk (95.64) and net_rxc[0] (102.90 MHz). No seed
-   meets the release rule, and no bitstream exists (run record *Full-Size
-   Run 1.6-F on e1ea64a*). The best figures are tx_clk at 107.84 MHz,
-   13.7% short, with every other clock and hold met (seed 1 of run 1.6-E
-   on 7f2a0cb), and core_clk at 72.11 MHz with every other clock and hold
-   met (seed 2 of run 1.6-F). The one-word stages of e1ea64a removed the
-   handshakes that crossed their distance twice (review row H21): no
-   missed path of run 1.6-F runs between a transmit FIFO and its MAC or a
-   host queue and its port. What limits the figures is placement: every
-   missed path runs to or from a register that legalisation left tens of
-   tiles from the rest of its unit, such as port 0's transmit FIFO queue
-   registers beside port 3, a queue writer's flag 51 columns from its
-   logic, and receive reset registers 48 columns from their port. The
-   placement-only run of seed 3 left 316 port flip-flops more than 40
-   tiles from their port, against 76 on seed 3 of run 1.6-E, and the
-   count follows neither the reset nor the enable inputs (run 1.6-E).
-   Routing time also limits the flow: at 69.54% of the logic sites the
-   committed seed took 15,782 s of routing and one seed of four did not
-   finish in five hours.
+1. **Two seeds of four miss timing on the full device.** In release run
+   1.6-H on 4560178, seed 2 missed tx_clk by 0.03 MHz (124.97 MHz) after
+   12,038 s of routing, and seed 4 missed tx_clk at 117.65 MHz, while the
+   committed seed 3 has 10.5% to spare on core_clk and 18.2% on tx_clk,
+   and seed 1 11.7% and 11.2%. The paths of the two missed seeds were not
+   read. Before the control-set step, the missed paths of runs 1.6-E and
+   1.6-F all ended on a register that legalisation had left tens of tiles
+   from its unit: nextpnr lets a logic tile hold the flip-flops of one
+   clock and LSR pair only, and each port had 45 to 48 such pairs (run
+   record *Control Sets of the Release 1.6 Netlist*). With the step the
+   seeds of run 1.6-H routed in 2,119 to 12,038 s, and seeds 3 and 1 left
+   330 and 462 port flip-flops more than 40 tiles from their port,
+   against 581 on seed 3 of 5601d18, whose run 1.6-G met on seeds 3 and 2
+   with 6.8% and 4.4% to spare on core_clk and 6,610 to 10,410 s of
+   routing.
 2. **Host queues alone: the margin depends on synthesis.** With the
    control-set step of f88aad0 the queues alone reach 148.30, 153.00 and
    149.28 MHz, 11.5% above the 133 MHz target on seed 1. Without it they
@@ -225,9 +221,11 @@ reason.
    the hook is on by default again. No region holds the port logic itself.
 4. **LUT estimates exceeded:** the lookup and engine take about 16,700
    logic cells against an estimate of 8,000 LUT4, and the ports about 1,400
-   each. The device total, 53,524 LUT on e1ea64a (48,846 LUT4 and 2,339
-   CCU2C), exceeds the 50,400 estimate by 6.2%, mostly through the late
-   checks. The one-word stages of e1ea64a took 92 LUT off the 53,616 of
+   each. The device total, 53,890 LUT on 4560178 (49,226 LUT4 and 2,332
+   CCU2C), exceeds the 50,400 estimate by 6.9%, mostly through the late
+   checks. The control-set step of 4560178 took 304 LUT more than the
+   53,586 of 5601d18, whose bypass mend took 62 more than the 53,524 of
+   e1ea64a. The one-word stages of e1ea64a took 92 LUT off the 53,616 of
    dd82095, and the skid slices of a757fad before them took 58,753 logic
    cells, 70.24% of their sites. The port changes of 72c6f24 and dd82095
    added 98 LUT to the 53,518 of 50f09d1. The changes of release 1.5 added 1,140 LUT to the 51,777 of

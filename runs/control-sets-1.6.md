@@ -61,10 +61,11 @@ its legalisation:
 
 ## 3 Result
 
-The step became part of `flow/synth.sh` and `flow/ooc.sh` on 4560178.
-The placer's estimates are not routed figures. The record *Full-Size Run
-1.6-H on 4560178* gives the routed result. Not every stray is wrong: some
-port flip-flops, such as the counter event registers, feed the counter
-block and are drawn towards it. The trials placed two seeds only, and the
-cost in routed timing of the logic in front of the D inputs was not
-measured on the full device.
+The step became part of `flow/synth.sh` on 4560178 and of `flow/ooc.sh`
+on f88aad0. The placer's estimates are not routed figures. Run 1.6-H
+placed seeds 3 and 1 exactly as these trials did, and routed them at
+110.46 and 111.66 MHz core_clk and 147.69 and 138.97 MHz tx_clk (record
+*Full-Size Run 1.6-H on 4560178*). Not every stray is wrong: some port
+flip-flops, such as the counter event registers, feed the counter block
+and are drawn towards it. The trials placed two seeds only, and no path
+was read to find what the logic in front of the D inputs costs.

@@ -14,7 +14,7 @@ e4cb440ed06b93e7a7c606ae43df6ace).
 
 ## Results
 
-`make full` ended at 17:51 UTC with exit 0 and closed its timing report
+`make full` ended at 17:52 UTC with exit 0 and closed its timing report
 with "committed seed 3 meets timing; other seeds meeting timing: 2". Every
 seed routed. The crossing report of seed 3 passed (1,906 crossing paths,
 each within its bound), hold passed on every seed, the QSPI budget closed
